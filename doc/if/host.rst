@@ -1,0 +1,26 @@
+The host link is an 8-bit synchronous FIFO bridge clocked by the bridge's 60 MHz CLKOUT. Every
+message starts with a type byte, and multi-byte fields are sent most significant byte first.
+
+.. table:: Messages from the host
+
+   =====  ===================================  ==============================================
+   Type   Bytes after the type                 Action
+   =====  ===================================  ==============================================
+   0x57   address (2), data (4)                Register write
+   0x52   address (2)                          Register read, answered by a 0x72 message
+   0x42   address (2), count n (2), n x data   n writes of data (4 each) to one address, used
+                                               for TBL_DATA and PF_DATA
+   =====  ===================================  ==============================================
+
+.. table:: Messages to the host
+
+   =====  ===================================  ==============================================
+   Type   Bytes after the type                 Content
+   =====  ===================================  ==============================================
+   0x72   address (2), data (4)                Read data, in the order of the reads
+   0x55   n x 4                                One record of section 6, n from its first word
+   =====  ===================================  ==============================================
+
+A message to the host is never interleaved with another. An unknown type byte from the host is
+dropped and counted in the shell's ``HOST_ERRORS`` register, and the bridge resynchronizes on the
+next byte.
