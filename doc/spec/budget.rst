@@ -1,1 +1,95 @@
-To be written.
+The figures below are derived from the field widths and the line rate. Figures measured by a run
+name that run, and the README lists them with the commit that made them.
+
+8.1 Frame and byte rates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gigabit port carries 125 MB/s on the wire. Every frame also takes 8 bytes of preamble and SFD
+and at least 12 bytes of interframe gap, so the rates per port are the following.
+
+.. table:: Rates per port at line rate
+
+   ==================  ==============  ==============  =========================
+   Frame size (FCS)    Frames/s        Frame bytes     TCP/IPv4 payload
+   ==================  ==============  ==============  =========================
+   64 B                1,488,095       95.2 MB/s       0 (padding only)
+   1,518 B             81,274          123.4 MB/s      118.7 MB/s (1,460 B each)
+   ==================  ==============  ==============  =========================
+
+Four ports bring 493.6 MB/s of frame bytes and 5.95 Mpps at minimum size. The core side of a
+receive FIFO reads one 16-bit word per core cycle, 180 MB/s against 123.4 MB/s.
+
+8.2 Verifier rate
+~~~~~~~~~~~~~~~~~
+
+Eight lanes walk one byte per core cycle each, 8 x 90 = 720 MB/s. Walking 1.4 times the
+arriving frame bytes at full size needs 1.4 x 493.6 = 691 MB/s, a margin of 4%. The margin holds
+only when buckets balance. With N equal connections the busiest lane carries ceil(N/8)/N of the
+load, which stays within 90/691 = 0.130 only for N of 169 or more. At minimum-size frames the
+lanes have 720 M / 5.95 M = 121 lane cycles per frame for job set-up and walking.
+
+A table write takes one cycle from every lane that holds the group. At the throttled rate of one
+million writes per second this costs 1.1% of each lane's cycles.
+
+8.3 Wire-rate conflict of one connection per lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame of a connection is walked by one lane, in order, so that its saved state is
+consistent. One lane walks 90 MB/s, while one connection at line rate carries 118.7 MB/s of
+payload. One group walked over every byte therefore falls behind by 28.7 MB/s, and the connection
+is inspected in full at line rate only when skipping removes at least 1 - 90/118.7 = 24% of its
+payload (more with two groups). The external figure (wire rate on every port) stands. Beyond this
+point the connection's verdicts become late, the late-verdict policy applies and is counted, and
+when the store needs room the oldest frames released by policy are abandoned and counted.
+
+8.4 Verdict latency
+~~~~~~~~~~~~~~~~~~~
+
+An inline verdict is due 24 us after the frame's last byte (2,160 core cycles, the reset value of
+DEADLINE). A 1,460-byte payload arrives in 11.7 us. Walked once from the segment start on an idle
+lane, behind the arriving data, it is finished 16.2 us after the first payload byte, 4.5 us after
+the last byte. A second group walked in full adds 16.2 us, 20.7 us in all. A frame can never meet
+the deadline when it needs more than (11.7 + 24) us x 90 MB/s = 3.2 KB of walking.
+
+8.5 Block RAM
+~~~~~~~~~~~~~
+
+The device has 208 DP16KD (18 Kbit each). The table below counts them from the memory sizes of
+the Interface and the Architecture.
+
+.. table:: Block RAM count
+
+   ================================  ================================  ======  =====  ======
+   Memory                            Words x bits                      Mode    Count  Total
+   ================================  ================================  ======  =====  ======
+   TRANS, per lane                   8,192 x 20                        8Kx2    10 x 8     80
+   CMAP, per pair                    16,384 x 5                        16Kx1   5 x 4      20
+   ROOT, per pair                    2,048 x 13                        2Kx9    2 x 4       8
+   MAPSEL, per pair                  2,048 x 6                         2Kx9    1 x 4       4
+   ACTION, per pair                  2,048 x 9                         2Kx9    1 x 4       4
+   AUX, per pair                     1,024 x 18                        1Kx18   1 x 4       4
+   Frame store, per port             1,024 x 72                        1Kx18   4 x 4      16
+   Prefilter table, per port         4,096 x 18                        1Kx18   4 x 4      16
+   Flow table                        1,024 x 288                       1Kx18   16         16
+   Receive and transmit FIFOs        2 KB each, 8 FIFOs                \-      2 x 8      16
+   HyperRAM and capture DMA          \-                                \-      4           4
+   Host bridge                       \-                                \-      2           2
+   Total                                                                              190
+   ================================  ================================  ======  =====  ======
+
+The 190 block RAMs are 91% of the device, against 174 in the Architecture's estimate. The
+difference is the per-lane transition tables (80 against 72) and the per-pair maps, which replace
+four shared copies of 16,384 dense transitions. The counts of the built design are those of the
+synthesis run that the README names.
+
+8.6 Transition capacity
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A dense table with rows aligned to the class count needs 2^k entries for every state of a group
+with up to 2^k classes. A group of unanchored literals with 16 to 32 classes then takes 32
+entries a state, and 512 rules of one 8-byte literal each take about 4,096 x 16 = 65,536
+entries, which fills the Architecture's four dense copies with no replication. The sparse format
+of the Interface stores one entry for every transition that differs from the group's idle row. In
+a literal trie that is about one entry per state plus the failure transitions into deeper
+states, so the same rules need about 5,000 entries, which fit every lane's 8,192 with full
+replication. The fill of the 512-rule set is given in its run record.

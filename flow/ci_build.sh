@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# ci_build.sh : synthesize, place, route and pack both images
+# ---------------------------------------------------------------------------
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci/images
+mkdir -p "$out"
+seed=$(cat flow/seed)
+
+flow/synth.sh inline "$out" > "$out/inline-synth.out" 2>&1 &
+synth_inline=$!
+flow/synth.sh sensor "$out" > "$out/sensor-synth.out" 2>&1 &
+synth_sensor=$!
+status=0
+wait $synth_inline || { echo "synthesis inline: FAIL"; tail -n 30 "$out/inline-synth.out"; status=1; }
+wait $synth_sensor || { echo "synthesis sensor: FAIL"; tail -n 30 "$out/sensor-synth.out"; status=1; }
+[ $status -eq 0 ] || exit 1
+cat "$out/inline-synth.out" "$out/sensor-synth.out"
+
+flow/pnr.sh inline "$out" "$out" "$seed" ci > "$out/inline-pnr.out" 2>&1 &
+pnr_inline=$!
+flow/pnr.sh sensor "$out" "$out" "$seed" ci > "$out/sensor-pnr.out" 2>&1 &
+pnr_sensor=$!
+wait $pnr_inline || { echo "pnr inline: FAIL"; status=1; }
+wait $pnr_sensor || { echo "pnr sensor: FAIL"; status=1; }
+cat "$out/inline-pnr.out" "$out/sensor-pnr.out"
+[ $status -eq 0 ] || exit 1
+
+for image in inline sensor; do
+    [ -s "$out/$image-s$seed.bit" ] || { echo "no bitstream for $image"; exit 1; }
+    echo "bitstream $image: $(stat -c %s "$out/$image-s$seed.bit") bytes"
+done
