@@ -53,7 +53,12 @@ payload byte of each frame. Signals are active high unless their name ends in ``
 
 .. include:: spec/budget.rst
 
-9. Known issues
----------------
+9. Reference model
+------------------
+
+.. include:: spec/model.rst
+
+10. Known issues
+----------------
 
 .. include:: spec/known_issues.rst

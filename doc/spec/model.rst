@@ -1,0 +1,322 @@
+The reference model (``python3 -m dyer.model``, with ``PYTHONPATH=sw``) is a single-lane,
+event-driven Python model of the variant region. It reads the same table image and traffic file
+as the testbench and writes the result file of Interface section 7.2. The table image reaches the
+model through the register writes that the host library makes of it, so tables, descriptors and
+connection classes pass through the same register map as in the device. The model walks every
+payload byte of every job. Skipping is checked separately (9.7).
+
+9.1 Command line
+~~~~~~~~~~~~~~~~~
+
+The model is run as ``python3 -m dyer.model --traffic CASE/traffic.txt -o result.txt`` with the
+options below. It exits with 2 on any input error (an unparsed line, a missing file, an image
+that does not load), and with 1 when the skip check finds a difference.
+
+.. table:: Model options
+
+   =========================  =====================================================================
+   Option                     Meaning
+   =========================  =====================================================================
+   ``--image IMG``            Initial table image. By default the image that the traffic file
+                              names in a ``# image`` comment, relative to the case folder
+   ``--image-mode MODE``      ``inline`` or ``sensor``. By default the ``# mode`` comment, else inline
+   ``--hints FILE``           Frame events and swap times of a hardware run (9.6)
+   ``--check-skip``           Walk every job again with skipping and compare (9.7)
+   =========================  =====================================================================
+
+The initial image is loaded and swapped in before time 0. A traffic file therefore starts at the
+moment that the testbench has finished loading it, and the testbench counts the same table writes
+and swap in its counters.
+
+9.2 Time and order
+~~~~~~~~~~~~~~~~~~~
+
+A frame of n bytes (FCS excluded) whose line gives time t occupies the wire from t to
+t + 8 (8 + n + 4) ns at 8 ns per byte. Its first byte (the destination address) arrives at
+t + 64 ns. An ``R`` line counts its raw bytes instead of n + 4.
+
+Each frame is handled in two steps. The dispatch step runs at the arrival of the first byte. It
+parses the headers, looks up the connection class and the groups in the active bank, and accesses
+the flow table. The job step runs when the last byte has arrived, or later when the previous
+frame's jobs end, because the single lane serves jobs in dispatch order. It walks the groups,
+writes the states back, sets the verdict and releases the frame. A job takes no time in the model.
+Frames of different ports are therefore ordered by the arrival of their first bytes, and a frame
+sees the block marks and freed entries of every frame whose last byte arrived before its first.
+
+Events at the same time are handled in this order: job steps, dispatch steps, register writes.
+A frame whose first byte arrives exactly at the swap time still uses the old bank.
+
+9.3 Register writes and table swaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``W`` line is applied at its time. A ``T`` line is turned into the register writes of the host
+library (every table write, every descriptor, every PORTCLS entry and GROUPSEL word, then SWAP).
+The model applies all writes except SWAP at the line's time and the SWAP write at the nominal swap
+time, unless a hint gives the real one. The nominal swap time is the line's time plus
+
+   ``load = 1,000 ns x (TBL_DATA and PF_DATA writes) + 116.7 ns x (other writes)``
+
+which assumes the throttle of one table write per microsecond and seven message bytes at 60 MHz
+for every other write, truncated to whole nanoseconds. A swap makes the shadow bank active and leaves the shadow bank as it was.
+The host library writes every entry of the shadow bank before each swap, so the result never
+depends on what the shadow bank held.
+
+The descriptors that a frame's jobs use are those of the bank active at its dispatch. The table
+memories are read when the job runs. A compiler image built on top of the running one writes only
+rows, maps and slots that the running image leaves free, so an old-epoch job in flight reads the
+same values before and after the writes.
+
+The generated traffic keeps every first byte out of the interval from 2 us before to
+20 us plus a tenth of the load time after the nominal swap time. Only frames that straddle the
+swap, with their first byte before this interval and their last byte after the swap, have jobs in
+flight across it.
+
+9.4 Receive, parsing and flow table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive checks follow the shell. A frame is received with an error when its FCS is wrong,
+when it is shorter than 64 bytes or longer than 1,522 bytes (FCS included), or when it overlaps a
+stop of its port's receive clock (``S`` line, or an ``X`` line for domain ``rx0`` to ``rx3``).
+Such a frame counts in ``rx_frames`` and ``rx_errors`` (a stopped clock also in ``cut``), gets the
+verdict ``cut``, and changes no flow entry. A frame that lies wholly inside a clock stop is an
+error of the traffic file, because the device never sees it and would number the frames of its
+port differently. An ``X`` line for ``tx0`` to ``tx3`` flushes the frames released to that port
+while it lasts. Every other domain is refused.
+
+The header parser and the connection hash follow the repository's shared definitions. A frame is
+inspected only when its Ethernet, IP and L4 headers lie wholly within the received bytes. The
+payload is bounded by the IP length and then by the received bytes.
+
+Every good frame that parses as TCP or UDP accesses the flow table at dispatch, whether it is
+blocked, carries FIN or RST, or has no group. A hit makes its way the most recently used one. A
+miss takes the lowest invalid way of the set, else the least recently used way, and counts an
+eviction. A TCP frame with FIN or RST frees its entry after its own jobs. Jobs that were
+dispatched to an entry keep their own copy of it when the entry is evicted or freed, as the
+victim buffer provides, and their write-backs go to that copy. Idle entries do not age out in the
+model.
+
+9.5 Jobs, verdicts and release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A job follows Specification 4.1 and 4.2. The group is walked on the lowest lane of its
+descriptor's ``lanes`` field, with the TRANS copy of that lane and the pair memories of its pair.
+The points below are how the model reads cases that Specification 4 leaves open.
+
+* The pending byte_test is checked once per byte, after the EXP events of that byte, and is
+  resolved when its last operand byte is at or before the current position. A byte_test set up by
+  the actions of a BT event is therefore checked at the next byte at the earliest.
+* An operand that fails at once (a negative start, or a start more than 15 bytes before the next
+  byte) presents BT_FALSE after the rest of the action list has been applied.
+* EXPk is presented for a counter that reached zero on the byte only while no action since the
+  decrement, including those of EXP0 for EXP1, has loaded counter k (N = 0 included).
+* A class map that gives a class below 5 for a payload byte is an error of the image.
+* A report during SEG is recorded at payload position 0.
+
+The verdict of a frame is chosen in this order.
+
+.. table:: Verdicts
+
+   ================  ==================================================================
+   Verdict           Frame
+   ================  ==================================================================
+   ``cut``           Received with an error (9.4), or hinted as cut
+   ``uninspected``   Not TCP or UDP as parsed, or no valid group for its class and
+                     direction
+   ``blocked``       Its connection direction was marked blocked at dispatch
+   ``drop``          Inline image, a job reported a rule with action drop
+   ``pass``          Otherwise, and every frame of the sensor image that is walked
+   ================  ==================================================================
+
+A drop in the inline image marks the direction blocked. Released frames go to the other port of
+the segment (0 and 1, 2 and 3) when the inline image is modelled and the segment's inline bit in
+``CONTROL`` is set at the job step. Frames with verdict ``pass`` or ``uninspected`` are released, in
+arrival order per port. The frame number of an ``E`` line is the number that the frame has on its
+receiving port, and its data are the received bytes without the FCS. The fail-closed bits of ``CONTROL`` choose the verdict of a late frame.
+
+Counters are written as ``port<P>.<name>`` with the names of Interface section 3.1, and as
+``global.evictions``, ``global.swaps`` and ``global.table_writes``. The initial image load counts
+in the last two. The global counters of migrations, victim-buffer stalls and lost alert records
+depend on the hardware's timing and are not written. A job's reports beyond its first eight
+distinct rules are counted by the model (``alerts_not_sent``) but have no register.
+
+9.6 Timing-dependent outcomes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A verdict that misses the deadline, an abandoned frame and a port reset depend on the lane load
+and the clocks, which the single-lane model does not time. The testbench records the frame event
+records of its run and passes them to the model as a hints file (kind ``hints``), and the model
+is run again with it. ``python3 -m dyer.host decode UP.bin --hints hints.txt`` writes this file from
+the device-to-host byte stream.
+
+.. table:: Hints file lines
+
+   =============================  ==============================================================
+   Line                           Meaning
+   =============================  ==============================================================
+   ``H <port> <frame> <event>``   Frame event: ``abandoned``, ``late``, ``blocked`` or ``cut``
+                                  (or the event numbers 1 to 4 of Interface section 6)
+   ``T <index> <t_ns>``           The swap of the index-th ``T`` line (from 0) took effect at t_ns
+   =============================  ==============================================================
+
+A late frame keeps its alerts and its block mark. Its verdict and release follow the segment's
+fail-open or fail-closed bit, and it counts in ``late`` instead of ``drops``. An abandoned frame
+is walked by no job and has no alerts. Both group slots of its connection direction are cleared,
+so the next frame of that direction starts from ``start``. It counts in ``abandoned`` and in
+``late``, because only a frame released by policy can be abandoned. A cut frame is handled as a
+frame received with an error. The ``blocked`` event carries no information that the model lacks,
+and is accepted and ignored. Alerts, verdicts and released frames of all other frames must be
+equal.
+
+9.7 Skip check
+~~~~~~~~~~~~~~~
+
+With ``--check-skip`` every job is walked a second time from the same saved state with the most
+aggressive skipping that Specification 4.4 allows. The prefilter hits are computed from the
+prefilter table loaded from the image and the hash of Interface section 5.5. A byte at position i
+is skipped when the group's ``noskip`` bit is clear, i is at or beyond ``depth``, the state is
+``idle`` with both counters clear and no byte_test pending, i lies in no window from p - (L - 1)
+to p of a hit at p for the group or for group 63, and i is before the last L - 1 bytes of the
+payload. The check fails when the final state, the counters or the list of reports (rule and
+position) of any job differs from the full walk. It prints the share of payload bytes that the
+skipping walk visited.
+
+9.8 Traffic cases
+~~~~~~~~~~~~~~~~~~
+
+The cases in ``tests/cases/traffic/`` are written by ``python3 -m dyer.traffic CASE -o FOLDER``
+from the definitions in ``sw/dyer/traffic/cases.py``, all with fixed seeds, and
+``tests/cases/traffic/make_cases.py`` writes them all. Every case folder holds its rule files, the
+images that the rule compiler makes of them (later images built with ``--base`` on the initial
+one) and ``traffic.txt``, whose comments name the initial image and the mode. A case on a
+committed rule set of ``tests/cases/rules`` names that set's image instead.
+
+Unless a case tests rate, frames follow each other by at least 2 us across ports, so that no two
+frames race in the dispatcher, and a frame that depends on the verdict, block mark or FIN of an
+earlier one follows it by at least 30 us, more than the 24 us deadline.
+
+.. table:: Traffic cases
+
+   ======================  ===================================================================
+   Case                    Content
+   ======================  ===================================================================
+   ``cross_segment``       Literal split at four points and over three segments, chains with
+                           windows of 40 and 600 bytes inside and beyond the window
+   ``migration``           16 connections in buckets 0, 8, 16 and 24 (one lane under a reset
+                           bucket map of bucket mod 8 or bucket / 32) at full rate on ports 0
+                           and 2, every byte walked, a marker split in mid-connection,
+                           migration thresholds low
+   ``min_size_short``      60-byte frames back to back on four ports, 40 per port
+   ``min_size_long``       The same, 1,500 per port (outside CI)
+   ``swap``                Swap to a new version of a group, a split literal across the swap,
+                           frames straddling the swap
+   ``swap_renumber``       Swap that adds classes ahead of the old ones and drops one, frames
+                           of four protocols before and after, frames straddling the swap
+   ``rx_errors``           Bad FCS inside a split literal, runts, 64 and 1,522-byte
+                           boundaries, oversize, a raw frame with a wrong FCS
+   ``vlan``                One, two (0x88A8 and 0x8100) and three VLAN tags
+   ``ipv6``                TCP and UDP over IPv6, tagged, and with a hop-by-hop header
+   ``non_ip``              ARP, LLDP, 802.3, ICMP, a fragment, IPv4 options, a TCP data
+                           offset below 5, Ethernet padding after a short IP length
+   ``blocked_retransmit``  A drop, two retransmissions, the other direction, RST and reuse
+   ``byte_test_tail``      byte_test operands ending on the last payload byte and one past it
+   ``positional_second``   Modbus function code at offset 7 in the second request, and two
+                           requests in one segment
+   ``within_gap``          A 400-byte window across segments with jobs of two other
+                           connections of the same bucket in between
+   ``rx_stop``             Receive clock of port 2 stopped in mid-frame, the frame after
+   ``flow_set``            Seven connections of one flow-table set, a bad frame in a full set
+   ``tiny_rules``          A hit and a near miss for every rule of the committed tiny rule set,
+                           whose image it uses
+   ======================  ===================================================================
+
+9.9 Rule oracle
+~~~~~~~~~~~~~~~~
+
+The rule oracle (``python3 -m dyer.oracle RULES --traffic traffic.txt -o oracle.txt``) interprets
+rules directly, without tables, so that tests can check the compiler and the model together
+against the rule semantics. Its output lists alerts by port, frame and sid, and verdicts. Each
+direction of a connection is one stream of segments, which starts again after a FIN or RST in
+either direction. A frame sees the rules that its connection class and direction select
+(Specification 5.3). Its class is named by its destination port, else by its source port, when
+that port is named by a rule of its protocol, and it sees the rules that name the port on the
+same side, together with the rules whose ports are both ``any``. A frame of class 0 sees the
+latter rules of both protocols. A drop blocks the direction until the connection ends.
+
+A rule reports in a segment when some placement of all its items completes there, the completion
+being the largest end among the items. Items are placed as the compiler's contract (Specification
+5.2) states, and the table below summarizes it.
+
+.. table:: Item placement in the oracle
+
+   ==============================================  ================================================
+   Item                                            Placement
+   ==============================================  ================================================
+   Content with offset or depth, absolute          In one segment, from offset up to offset plus
+   byte_test                                       depth bytes. All of them lie in the same segment
+   First content, no modifiers                     Anywhere in the stream, spanning segments
+   Later content, no modifiers                     As distance 0
+   First relative item                             As offset and depth (or an absolute byte_test)
+   Relative item with a window (or byte_test)      In the same segment as that content
+   after a content of fixed position
+   Other content with distance or within           Stream coordinates, from distance to distance
+                                                   plus within bytes after the previous content,
+                                                   and after the positional set has completed
+   Other relative byte_test                        After the previous content, in the segment of
+                                                   that content's last byte
+   ==============================================  ================================================
+
+A content has a fixed position when its depth equals its length (or its within, for a first
+relative content) and no item in stream coordinates precedes it. Steps with a gap of 16 bytes or
+more keep one anchor: a window belongs to the latest completion of the previous content before
+the match ends, and a byte_test is dropped when the previous content completes again within its
+gap.
+
+The oracle takes one rule set and no resets, and assumes that no entry is evicted, so its results
+are compared with the model's only on traffic without ``T`` and ``X`` lines and with no
+evictions. Random traffic built to meet or just miss the rules of the tiny and the 512-rule set
+gives equal alerts from the oracle and from the model on the compiled images.
+
+9.10 Host library
+~~~~~~~~~~~~~~~~~~
+
+The host library (``sw/dyer/host``) turns a table image into the host-to-device byte stream of
+Interface section 4 and parses the stream in the other direction. The testbench feeds its bridge
+model from it, and the model executes the same register writes. The load sequence is the
+following.
+
+.. table:: Table load sequence
+
+   ======================  ============================================================
+   Step                    Messages
+   ======================  ============================================================
+   Table memories          TBL_SEL and TBL_ADDR per run of consecutive addresses, then
+                           one 0x42 burst of TBL_DATA words per run
+   Rule actions            Memory 6 (one bit per rule index, 1 for drop), unless the image
+                           lists these writes itself
+   Prefilter               PF_ADDR per run, then one 0x42 burst of PF_DATA words
+   Descriptors             DESC_SEL, DESC_0, DESC_1, DESC_2 for all 64 groups
+   Connection classes      32 PORTCLS words, then 32 GROUPSEL words (16 classes, 2
+                           directions), invalid entries included
+   Swap                    SWAP = 1
+   ======================  ============================================================
+
+``python3 -m dyer.host load IMG -o load.bin [--no-swap] [--poll]`` writes the stream, and
+``python3 -m dyer.host decode UP.bin [--hints hints.txt]`` prints read data, alert records and
+frame event records. The library also builds the reads of every counter that the model writes
+and turns their replies into result-file names.
+
+9.11 Known issues
+~~~~~~~~~~~~~~~~~~
+
+* Idle entries do not age out in the model, because no ageing time is specified yet.
+* The saved slot number alone decides whether a state belongs to the running version. A slot that
+  is reused by another version after two swaps would resume a stale state.
+* The model releases no captured frames for the sensor image, because the result file has no line
+  for them.
+* Resets of domains other than the receive and transmit sides of a port (``X`` lines) are refused.
+* The nominal swap time neglects host bridge stalls, so traffic keeps a guard band around it
+  unless the testbench passes the real swap time as a hint.
+* The committed compiler images write every TRANS and prefilter word, so a load takes about
+  12.6 ms at the throttled rate, and the swap cases hold their traffic for that long.
+* Frame numbers in records have 16 bits, so hints of a run with more than 65,536 frames on one
+  port are ambiguous.

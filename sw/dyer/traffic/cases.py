@@ -1,0 +1,794 @@
+# ---------------------------------------------------------------------------
+# cases.py : traffic cases for the testbench and the model
+# ---------------------------------------------------------------------------
+
+import random
+
+from dyer.host import image as host_image
+from dyer.host import registers as reg
+
+from . import packets
+from .packets import TCP_ACK, TCP_FIN, TCP_PSH, TCP_RST, TCP_SYN
+from .writer import connection_hash, find_client_port, with_fcs
+
+SERVER_NET = "10.20.0."
+CLIENT_NET = "10.10.0."
+
+# Guard around a nominal swap time in which no frame starts: before it for the bound's
+# error, after it for host bridge stalls that delay the swap.
+SWAP_GUARD_BEFORE_NS = 2000
+SWAP_GUARD_AFTER_NS = 20000
+
+# A frame's verdict, block mark and FIN or RST release can come as late as the 24 us
+# deadline after its last byte, so frames that depend on them wait longer than that.
+SETTLE_NS = 30000
+SERIAL_GAP_NS = 2000
+
+
+class Connection:
+    """A TCP connection whose client sits on an even port and server on the odd one."""
+
+    def __init__(self, traffic, segment, client, server, client_port, server_port,
+                 version=4, vlans=()):
+        self.traffic = traffic
+        self.port = 2 * segment
+        self.tcp = packets.TcpConnection(client, server, client_port, server_port,
+                                         version=version, vlans=vlans)
+
+    def send(self, direction, payload=b"", flags=TCP_ACK | TCP_PSH, at=None, advance=True,
+             bad_fcs=False, settle=False):
+        """Queue one segment. settle holds later frames until its verdict is certain."""
+        frame = self.tcp.frame(direction, payload, flags=flags, advance=advance)
+        sent = self.traffic.frame(self.port + direction, frame, at=at, bad_fcs=bad_fcs)
+        if settle or flags & (TCP_FIN | TCP_RST):
+            self.traffic.wait(SETTLE_NS)
+        return sent
+
+    def open(self, at=None):
+        self.send(0, flags=TCP_SYN, at=at)
+        self.send(1, flags=TCP_SYN | TCP_ACK)
+        self.send(0, flags=TCP_ACK)
+
+    def close(self, at=None):
+        self.send(0, flags=TCP_FIN | TCP_ACK, at=at)
+        self.send(1, flags=TCP_FIN | TCP_ACK)
+        self.send(0, flags=TCP_ACK)
+
+
+class Filler:
+    """Deterministic payload bytes that no case rule matches (lower case and blanks)."""
+
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+
+    def __call__(self, length):
+        return bytes(self.random.choice(b"abcdefghijklmnopqrstuvwxyz ") for _ in range(length))
+
+
+class Case:
+    name = ""
+    title = ""
+    seed = 0
+    rules = {}
+    initial = "base"
+    external = None
+
+    serial = True
+
+    def __init__(self, context):
+        self.context = context
+        self.traffic = context.traffic(self.title,
+                                       serial_gap=SERIAL_GAP_NS if self.serial else None)
+        self.fill = Filler(self.seed)
+        self.random = random.Random(self.seed)
+
+    def connection(self, segment, index, server_port, version=4, vlans=(), predicate=None,
+                   server_index=1):
+        if version == 4:
+            client = f"{CLIENT_NET}{index + 1}"
+            server = f"{SERVER_NET}{server_index}"
+        else:
+            client = f"fd00:10::{index + 1:x}"
+            server = f"fd00:20::{server_index:x}"
+        client_port = 40000 + 17 * index
+        if predicate is not None:
+            client_port = find_client_port(client, server, server_port, predicate,
+                                           start=client_port)
+        return Connection(self.traffic, segment, client, server, client_port, server_port,
+                          version=version, vlans=vlans)
+
+    def build(self):
+        raise NotImplementedError
+
+
+# ---------------------------------------------------------------------------
+# Matches across segment boundaries
+# ---------------------------------------------------------------------------
+
+class CrossSegment(Case):
+    name = "cross_segment"
+    title = "Literals and chains split across segment boundaries"
+    seed = 101
+    rules = {"base": """\
+alert tcp any any -> any 502 (msg:"split literal"; content:"SPLITLITERAL42"; sid:1001;)
+alert tcp any any -> any 502 (msg:"short chain across segments"; content:"BEGINX"; content:"FINISHX"; distance:0; within:40; sid:1002;)
+alert tcp any any -> any 502 (msg:"long chain across segments"; content:"ALPHA7"; content:"OMEGA9"; distance:0; within:600; sid:1003;)
+"""}
+
+    def build(self):
+        literal = b"SPLITLITERAL42"
+        index = 0
+        for split in (1, 4, 7, 13):
+            connection = self.connection(index % 2, index, 502)
+            connection.open()
+            connection.send(0, self.fill(40) + literal[:split])
+            connection.send(1, self.fill(8))
+            connection.send(0, literal[split:] + self.fill(30))
+            index += 1
+
+        # Three segments, the middle one of four bytes
+        connection = self.connection(0, index, 502)
+        connection.open()
+        connection.send(0, self.fill(20) + literal[:5])
+        connection.send(0, literal[5:9])
+        connection.send(0, literal[9:] + self.fill(10))
+        index += 1
+
+        # Short chain: inside and beyond the window of 40
+        for gap in (10, 50):
+            connection = self.connection(1, index, 502)
+            connection.open()
+            connection.send(0, self.fill(30) + b"BEGINX")
+            connection.send(0, self.fill(gap) + b"FINISHX" + self.fill(5))
+            index += 1
+
+        # Long chain over three segments: 300 and 700 bytes after the anchor
+        for gap in (300, 700):
+            connection = self.connection(0, index, 502)
+            connection.open()
+            connection.send(0, self.fill(50) + b"ALPHA7" + self.fill(100))
+            connection.send(0, self.fill(gap - 200))
+            connection.send(0, self.fill(100) + b"OMEGA9" + self.fill(20))
+            index += 1
+
+
+# ---------------------------------------------------------------------------
+# Overload of one lane, forcing migration in mid-connection
+# ---------------------------------------------------------------------------
+
+def _lane0_bucket(flow_hash):
+    return flow_hash.bucket in (0, 8, 16, 24)
+
+
+class Migration(Case):
+    name = "migration"
+    title = "Overload of one lane's buckets forcing migration in mid-connection"
+    seed = 202
+    serial = False
+    rules = {"base": """\
+alert tcp any any -> any 20000 (msg:"marker split in mid-connection"; content:"MIGRATEMARK"; sid:2001;)
+alert tcp any any -> any 20000 (msg:"positional in every segment"; content:"|05 64|"; offset:0; depth:2; sid:2002;)
+alert tcp any any -> any 20000 (msg:"short literal, every byte walked"; content:"|ff 00|"; sid:2003;)
+"""}
+
+    def build(self):
+        traffic = self.traffic
+        traffic.note("Connections use buckets 0, 8, 16 and 24 and distinct flow-table sets. These")
+        traffic.note("share one lane under a reset bucket map of bucket mod 8 or of bucket / 32.")
+        traffic.note("A two-byte literal keeps the group from skipping, so every byte is walked.")
+        traffic.write(0, reg.MIG_HIGH, 1024)
+        traffic.write(0, reg.MIG_HOLD, 90)
+        traffic.write(0, reg.MIG_COOL, 4500)
+        traffic.write(0, reg.MIG_WINDOW, 900)
+        traffic.idle_all(2000)
+
+        sets = set()
+        connections = []
+        for index in range(16):
+            def chosen(flow_hash):
+                return _lane0_bucket(flow_hash) and flow_hash.set_index not in sets
+            connection = self.connection(index % 2, index, 20000, predicate=chosen)
+            sets.add(connection_hash(connection.tcp.client, connection.tcp.server,
+                                     connection.tcp.client_port, 20000).set_index)
+            connection.open()
+            connections.append(connection)
+
+        marker = b"MIGRATEMARK"
+        for step in range(6):
+            for number, connection in enumerate(connections):
+                body = self.fill(1000)
+                if step == 2:
+                    body = body[:-5] + marker[:5]
+                elif step == 3:
+                    body = marker[5:] + body[6:]
+                if number % 4 == 0 and step != 3:
+                    body = b"\x05\x64" + body[2:]
+                if number == 5 and step == 4:
+                    body = body[:500] + b"\xff\x00" + body[502:]
+                connection.send(0, body)
+            for connection in connections[::4]:
+                connection.send(1, self.fill(20))
+
+
+# ---------------------------------------------------------------------------
+# Minimum-size frames at full rate on four ports
+# ---------------------------------------------------------------------------
+
+class MinSize(Case):
+    name = "min_size_short"
+    title = "Minimum-size frames back to back on all four ports"
+    seed = 303
+    serial = False
+    frames_per_port = 40
+    rules = {"base": """\
+alert tcp any any -> any 44818 (msg:"literal over two minimum frames"; content:"MINFRAMEHIT"; sid:3001;)
+alert tcp any any -> any 44818 (msg:"positional in a minimum frame"; content:"|7e 7e|"; offset:2; depth:2; sid:3002;)
+alert udp any 2222 -> any any (msg:"literal over udp datagrams"; content:"UDPMARKER"; sid:3003;)
+drop udp any 2222 -> any any (msg:"drop a udp direction"; content:"|ff ee|"; offset:0; depth:2; sid:3004;)
+"""}
+
+    def build(self):
+        traffic = self.traffic
+        count = self.frames_per_port
+        tcp_connections = [[self.connection(segment, 8 * segment + k, 44818)
+                            for k in range(8)] for segment in range(2)]
+        udp_flows = [[(f"{SERVER_NET}{segment + 1}", f"{CLIENT_NET}{16 * segment + k + 1}",
+                       50000 + 31 * k) for k in range(8)] for segment in range(2)]
+
+        for step in range(count):
+            for segment in range(2):
+                # Client side: 6 payload bytes fill a 60-byte TCP frame
+                connection = tcp_connections[segment][step % 8]
+                payload = self.fill(6)
+                if step % 16 == 3:
+                    payload = b"MINFRA"
+                elif step % 16 == 11:
+                    payload = b"MEHIT" + self.fill(1)
+                elif step % 10 == 7:
+                    payload = payload[:2] + b"\x7e\x7e" + payload[4:]
+                frame = connection.tcp.frame(0, payload)
+                traffic.frame(2 * segment, frame)
+
+                # Server side: 18 payload bytes fill a 60-byte UDP frame
+                server, client, client_port = udp_flows[segment][step % 8]
+                payload = self.fill(18)
+                if step % 24 == 5:
+                    payload = self.fill(12) + b"UDPMAR"
+                elif step % 24 == 13:
+                    payload = b"KER" + self.fill(15)
+                elif step == count - 4:
+                    payload = b"\xff\xee" + self.fill(16)
+                frame = packets.udp4(server, client, 2222, client_port, payload)
+                traffic.frame(2 * segment + 1, frame)
+
+
+class MinSizeLong(MinSize):
+    name = "min_size_long"
+    title = "Minimum-size frames back to back on all four ports, long run"
+    seed = 304
+    frames_per_port = 1500
+
+
+# ---------------------------------------------------------------------------
+# Table swaps
+# ---------------------------------------------------------------------------
+
+class Swap(Case):
+    name = "swap"
+    title = "Table swap in mid-traffic with a frame straddling the swap"
+    seed = 404
+    rules = {
+        "base": """\
+alert tcp any any -> any 502 (msg:"old version rule"; content:"OLDPATTERN"; sid:4001;)
+alert tcp any any -> any 502 (msg:"kept rule"; content:"KEEPPATTERN"; sid:4002;)
+""",
+        "swap": """\
+alert tcp any any -> any 502 (msg:"new version rule"; content:"NEWPATTERN"; sid:4003;)
+alert tcp any any -> any 502 (msg:"kept rule"; content:"KEEPPATTERN"; sid:4002;)
+"""}
+    swap_image = "swap"
+
+    def frames_before(self, connections):
+        for connection in connections:
+            connection.send(0, self.fill(30) + b"OLDPATTERN" + self.fill(10))
+            connection.send(0, self.fill(30) + b"NEWPATTERN" + self.fill(10))
+            connection.send(1, self.fill(20))
+
+    def frames_after(self, connections):
+        for connection in connections:
+            connection.send(0, self.fill(30) + b"OLDPATTERN" + self.fill(10))
+            connection.send(0, self.fill(30) + b"NEWPATTERN" + self.fill(10))
+            connection.send(0, self.fill(10) + b"KEEPPATTERN")
+
+    def server_ports(self):
+        return [502, 502, 502, 502]
+
+    def build(self):
+        traffic = self.traffic
+        ports = self.server_ports()
+        connections = [self.connection(index % 2, index, ports[index]) for index in range(4)]
+        for connection in connections:
+            connection.open()
+        self.frames_before(connections)
+
+        # Split literal whose first part lands before the swap
+        connections[2].send(0, self.fill(40) + b"KEEPPA")
+
+        # Load starts now, the swap follows the nominal load time
+        load_start = traffic.now() + 2000
+        load = host_image.load_time_ns(
+            host_image.register_writes(self.context.image(self.swap_image)))
+        swap_at = load_start + load
+        traffic.swap(load_start, self.context.image_file(self.swap_image))
+        traffic.note(f"Nominal swap at {swap_at} ns: load of {load} ns from {load_start} ns.")
+
+        # Traffic during the load, old descriptors
+        traffic.hold = load_start + 1000
+        during = [self.connection(index % 2, 10 + index, ports[index]) for index in range(2)]
+        for connection in during:
+            connection.open()
+            connection.send(0, self.fill(20) + b"OLDPATTERN")
+
+        # Straddling frames of 1,400 payload bytes (11.7 us on the wire): first bytes 5.1 and
+        # 3.0 us before the swap, last bytes after it
+        earliest = swap_at - SWAP_GUARD_BEFORE_NS - 3100 - 64
+        if traffic.now() > earliest:
+            raise ValueError("ports still busy when the straddling frames are due")
+        for number, connection in enumerate(connections[:2]):
+            start = earliest + number * 2100
+            connection.send(0, self.fill(1380) + b"OLDPATTERN" + self.fill(10), at=start)
+
+        traffic.idle_all(swap_at + SWAP_GUARD_AFTER_NS + load // 10)
+        connections[2].send(0, b"TTERN" + self.fill(20))
+        self.frames_after(connections)
+        for connection in during:
+            connection.send(0, self.fill(20) + b"NEWPATTERN")
+            connection.close()
+
+
+class SwapRenumber(Swap):
+    name = "swap_renumber"
+    title = "Table swap that renumbers connection classes with jobs in flight"
+    seed = 505
+    rules = {
+        "base": """\
+alert tcp any any -> any 502 (msg:"modbus rule"; content:"MODBUSMARK"; sid:5001;)
+alert tcp any any -> any 20000 (msg:"dnp3 rule"; content:"DNPMARK1"; sid:5002;)
+""",
+        "swap": """\
+alert tcp any any -> any 102 (msg:"s7 rule"; content:"S7MARK12"; sid:5003;)
+alert tcp any any -> any 2404 (msg:"iec104 rule"; content:"IEC104MARK"; sid:5004;)
+alert tcp any any -> any 502 (msg:"modbus rule"; content:"MODBUSMARK"; sid:5001;)
+"""}
+
+    def server_ports(self):
+        return [502, 20000, 102, 2404]
+
+    def frames_before(self, connections):
+        for connection in connections:
+            for mark in (b"MODBUSMARK", b"DNPMARK1", b"S7MARK12", b"IEC104MARK"):
+                connection.send(0, self.fill(16) + mark + self.fill(4))
+            connection.send(1, self.fill(20))
+
+    def frames_after(self, connections):
+        self.frames_before(connections)
+
+
+# ---------------------------------------------------------------------------
+# Receive errors
+# ---------------------------------------------------------------------------
+
+class RxErrors(Case):
+    name = "rx_errors"
+    title = "Bad FCS, runt and oversize frames between good ones"
+    seed = 606
+    rules = {"base": """\
+alert tcp any any -> any 502 (msg:"error check literal"; content:"ERRORCHECK1"; sid:6001;)
+alert tcp any any -> any 502 (msg:"error positional"; content:"|ab cd|"; offset:0; depth:2; sid:6002;)
+"""}
+
+    def build(self):
+        traffic = self.traffic
+        connection = self.connection(0, 0, 502)
+        connection.open()
+
+        # A bad frame between the two halves changes no state
+        connection.send(0, self.fill(20) + b"ERRORCH")
+        connection.send(0, b"XXXX" + self.fill(20), advance=False, bad_fcs=True)
+        connection.send(0, b"ECK1" + self.fill(20))
+
+        # A matching frame with a bad FCS gives no alert
+        connection.send(0, b"\xab\xcd" + self.fill(20), bad_fcs=True)
+        connection.send(0, b"\xab\xcd" + self.fill(20))
+
+        # Runts: short F line, short R line with a good FCS
+        short = connection.tcp.frame(0, b"\xab\xcd", advance=False)[:40]
+        traffic.frame(0, short)
+        traffic.raw(0, with_fcs(connection.tcp.frame(0, b"\xab\xcd", advance=False)[:59]))
+
+        # Boundaries: 64 bytes and 1522 bytes with FCS are good, 63 and 1523 are not
+        frame = connection.tcp.frame(0, b"\xab\xcd" + self.fill(4), advance=False)
+        traffic.raw(0, with_fcs(frame))
+        traffic.raw(0, with_fcs(frame[:59]))
+        big = connection.tcp.frame(0, b"\xab\xcd" + self.fill(1518 - 54 - 2), advance=False)
+        traffic.frame(0, big)
+        oversize = connection.tcp.frame(0, b"\xab\xcd" + self.fill(1519 - 54 - 2), advance=False)
+        traffic.frame(0, oversize)
+
+        # Cut frame: raw bytes with a wrong FCS
+        traffic.raw(0, with_fcs(connection.tcp.frame(0, b"\xab\xcd" + self.fill(40)), good=False))
+
+        connection.send(1, self.fill(10), bad_fcs=True)
+        connection.send(1, self.fill(10))
+        connection.send(0, b"\xab\xcd" + self.fill(20))
+        connection.close()
+
+
+# ---------------------------------------------------------------------------
+# Header variants
+# ---------------------------------------------------------------------------
+
+class Vlan(Case):
+    name = "vlan"
+    title = "Frames with one, two and three VLAN tags"
+    seed = 707
+    rules = {"base": """\
+alert tcp any any -> any 502 (msg:"vlan literal"; content:"VLANMATCH1"; sid:7001;)
+"""}
+
+    def build(self):
+        tags = [
+            ((0x8100, 10),),
+            ((0x88A8, 100), (0x8100, 20)),
+            ((0x8100, 30), (0x8100, 31)),
+            ((0x88A8, 200), (0x8100, 40), (0x8100, 41)),
+        ]
+        for index, vlans in enumerate(tags):
+            connection = self.connection(index % 2, index, 502, vlans=vlans)
+            connection.open()
+            connection.send(0, self.fill(10) + b"VLANMA")
+            connection.send(0, b"TCH1" + self.fill(10))
+            connection.send(1, self.fill(30))
+            connection.send(0, self.fill(3) + b"VLANMATCH1")
+            connection.close()
+
+
+class Ipv6(Case):
+    name = "ipv6"
+    title = "TCP and UDP over IPv6, plain, tagged and with an extension header"
+    seed = 808
+    rules = {"base": """\
+alert tcp any any -> any 502 (msg:"ipv6 tcp literal"; content:"IPV6MATCH"; sid:8001;)
+alert udp any any -> any 47808 (msg:"ipv6 udp literal"; content:"BACNETMARK"; sid:8002;)
+"""}
+
+    def build(self):
+        traffic = self.traffic
+        plain = self.connection(0, 0, 502, version=6)
+        tagged = self.connection(1, 1, 502, version=6, vlans=((0x8100, 12),))
+        for connection in (plain, tagged):
+            connection.open()
+            connection.send(0, self.fill(20) + b"IPV6MA")
+            connection.send(0, b"TCH" + self.fill(20))
+            connection.send(1, self.fill(30))
+
+        for step in range(3):
+            payload = self.fill(10) + (b"BACNETMARK" if step == 1 else b"") + self.fill(5)
+            traffic.frame(0, packets.udp6("fd00:10::99", "fd00:20::1", 47808, 47808, payload))
+
+        # Hop-by-hop options header in front of TCP: not inspected
+        segment = packets.tcp("fd00:10::7", "fd00:20::1", 40007, 502, b"IPV6MATCH")
+        hop = bytes([6, 0]) + bytes(6)
+        frame = packets.ethernet(packets.ipv6("fd00:10::7", "fd00:20::1", 0, hop + segment),
+                                 0x86DD)
+        traffic.frame(0, frame)
+        plain.close()
+
+
+class NonIp(Case):
+    name = "non_ip"
+    title = "Frames that are not inspected: ARP, LLDP, 802.3, ICMP, fragments"
+    seed = 909
+    rules = {"base": """\
+alert tcp any any -> any 502 (msg:"inspected literal"; content:"NONIPMATCH"; sid:9001;)
+"""}
+
+    def build(self):
+        traffic = self.traffic
+        arp = bytes.fromhex("0001080006040001") + bytes(6) + bytes([10, 10, 0, 1]) + bytes(10)
+        traffic.frame(0, packets.ethernet(arp, 0x0806, dst="ff:ff:ff:ff:ff:ff"))
+        traffic.frame(1, packets.ethernet(b"\x02\x07\x04" + bytes(40), 0x88CC,
+                                          dst="01:80:c2:00:00:0e"))
+        traffic.frame(2, packets.ethernet(b"\x42\x42\x03" + bytes(43), 46))
+        icmp = b"\x08\x00\x00\x00\x00\x01\x00\x01" + b"NONIPMATCH"
+        traffic.frame(0, packets.ethernet(packets.ipv4("10.10.0.1", "10.20.0.1", 1, icmp),
+                                          0x0800))
+
+        # Fragment with the literal: MF set, not inspected
+        segment = packets.tcp("10.10.0.2", "10.20.0.1", 40002, 502, b"NONIPMATCH")
+        frame = packets.ethernet(packets.ipv4("10.10.0.2", "10.20.0.1", 6, segment,
+                                              fragment=0x2000), 0x0800)
+        traffic.frame(0, frame)
+
+        # IPv4 options are inspected
+        segment = packets.tcp("10.10.0.3", "10.20.0.1", 40003, 502, b"xxNONIPMATCH")
+        frame = packets.ethernet(packets.ipv4("10.10.0.3", "10.20.0.1", 6, segment,
+                                              options=b"\x01\x01\x01\x00"), 0x0800)
+        traffic.frame(0, frame)
+
+        # TCP data offset below 5: not inspected
+        segment = bytearray(packets.tcp("10.10.0.4", "10.20.0.1", 40004, 502, b"NONIPMATCH"))
+        segment[12] = 4 << 4
+        frame = packets.ethernet(packets.ipv4("10.10.0.4", "10.20.0.1", 6, bytes(segment)),
+                                 0x0800)
+        traffic.frame(0, frame)
+
+        # IP length shorter than the frame: the padding is not payload
+        segment = packets.tcp("10.10.0.5", "10.20.0.1", 40005, 502, b"NONIPM")
+        frame = packets.ethernet(packets.ipv4("10.10.0.5", "10.20.0.1", 6, segment),
+                                 0x0800, pad=False) + b"ATCH" + bytes(10)
+        traffic.frame(0, frame)
+        traffic.frame(0, packets.tcp4("10.10.0.5", "10.20.0.1", 40005, 502, b"ATCHxx",
+                                      seq=6))
+
+
+# ---------------------------------------------------------------------------
+# Blocking
+# ---------------------------------------------------------------------------
+
+class BlockedRetransmit(Case):
+    name = "blocked_retransmit"
+    title = "Blocked direction with a retransmission of the dropped segment"
+    seed = 1010
+    rules = {"base": """\
+drop tcp any any -> any 23 (msg:"blocked command"; content:"DROPMENOW"; sid:10001;)
+alert tcp any any -> any 23 (msg:"plain alert"; content:"LOGINMARK"; sid:10002;)
+alert tcp any 23 -> any any (msg:"server alert"; content:"BANNERMARK"; sid:10003;)
+"""}
+
+    def build(self):
+        connection = self.connection(0, 0, 23)
+        connection.open()
+        connection.send(1, b"BANNERMARK" + self.fill(10))
+        connection.send(0, b"LOGINMARK" + self.fill(10))
+        payload = self.fill(12) + b"DROPMENOW" + self.fill(12)
+        connection.send(0, payload, advance=False, settle=True)
+        connection.send(0, payload, advance=False)
+        connection.send(0, payload)
+        connection.send(0, b"LOGINMARK" + self.fill(10))
+        connection.send(1, b"BANNERMARK" + self.fill(10))
+        connection.send(0, self.fill(5), flags=TCP_RST | TCP_ACK)
+
+        # Same four-tuple again: the RST freed the entry and its mark
+        connection.tcp.seq = {0: 90000, 1: 70000}
+        connection.open()
+        connection.send(0, b"LOGINMARK" + self.fill(10))
+        connection.close()
+
+        other = self.connection(1, 1, 23)
+        other.open()
+        other.send(0, b"LOGINMARK" + self.fill(10))
+        other.close()
+
+
+# ---------------------------------------------------------------------------
+# byte_test at the payload end
+# ---------------------------------------------------------------------------
+
+class ByteTestTail(Case):
+    name = "byte_test_tail"
+    title = "byte_test operands on the last payload bytes and past the end"
+    seed = 1111
+    rules = {"base": """\
+alert tcp any any -> any 2404 (msg:"length field at the end"; content:"LENFIELD="; byte_test:2,>,1000,0,relative; sid:11001;)
+alert tcp any any -> any 2404 (msg:"little endian at the end"; content:"LEFIELD="; byte_test:4,=,305419896,0,relative,little; sid:11002;)
+alert tcp any any -> any 2404 (msg:"absolute start byte"; content:"|68|"; offset:0; depth:1; byte_test:1,<,10,1; sid:11003;)
+"""}
+
+    def build(self):
+        connection = self.connection(0, 0, 2404)
+        connection.open()
+        connection.send(0, self.fill(20) + b"LENFIELD=\x10\x00")
+        connection.send(0, self.fill(20) + b"LENFIELD=\x03\xe8")
+        connection.send(0, self.fill(20) + b"LENFIELD=\x10")
+        connection.send(0, b"\x00" + self.fill(20))
+        connection.send(0, self.fill(20) + b"LEFIELD=\x78\x56\x34\x12")
+        connection.send(0, self.fill(20) + b"LEFIELD=\x78\x56\x34")
+        connection.send(0, b"\x12" + self.fill(10))
+        connection.send(0, b"\x68\x04" + self.fill(4))
+        connection.send(0, b"\x68\x0e" + self.fill(14))
+        connection.send(0, b"\x68")
+        connection.close()
+
+
+# ---------------------------------------------------------------------------
+# Positional rule in the second request of a long connection
+# ---------------------------------------------------------------------------
+
+def modbus(transaction, function, data):
+    body = bytes([1, function]) + data
+    return (transaction.to_bytes(2, "big") + b"\x00\x00" + len(body).to_bytes(2, "big") + body)
+
+
+class PositionalSecond(Case):
+    name = "positional_second"
+    title = "Positional rule in the second request of a long connection"
+    seed = 1212
+    rules = {"base": """\
+alert tcp any any -> any 502 (msg:"write single coil"; content:"|05|"; offset:7; depth:1; sid:12001;)
+drop tcp any any -> any 502 (msg:"write to coil ffff"; content:"|05 ff ff|"; offset:7; depth:3; sid:12002;)
+"""}
+
+    def build(self):
+        connection = self.connection(0, 0, 502)
+        connection.open()
+        connection.send(0, modbus(1, 3, b"\x00\x10\x00\x02"))
+        connection.send(1, modbus(1, 3, b"\x04\x00\x01\x00\x02"))
+        connection.send(0, modbus(2, 5, b"\x00\x01\xff\x00"))
+        connection.send(1, modbus(2, 5, b"\x00\x01\xff\x00"))
+        for transaction in range(3, 12):
+            connection.send(0, modbus(transaction, 3, b"\x00\x10\x00\x02"))
+            connection.send(1, modbus(transaction, 3, b"\x04\x00\x01\x00\x02"))
+
+        # Two requests in one segment: the second one's code is at offset 19
+        connection.send(0, modbus(12, 3, b"\x00\x10\x00\x02") + modbus(13, 5, b"\x00\x02\xff\x00"))
+        connection.send(0, modbus(14, 5, b"\x00\x03\x00\x00"))
+        connection.send(0, modbus(15, 5, b"\xff\xff\xff\x00"), settle=True)
+        connection.send(0, modbus(16, 3, b"\x00\x10\x00\x02"))
+        connection.close()
+
+
+# ---------------------------------------------------------------------------
+# Gap across segments with another connection's job in between
+# ---------------------------------------------------------------------------
+
+class WithinGap(Case):
+    name = "within_gap"
+    title = "Counter gap across segments with another connection's job in between"
+    seed = 1313
+    rules = {"base": """\
+alert tcp any any -> any 21 (msg:"admin within 400 of auth"; content:"AUTHREQ"; content:"ADMINUSER"; distance:0; within:400; sid:13001;)
+"""}
+
+    def build(self):
+        first = self.connection(0, 0, 21)
+        bucket = connection_hash(first.tcp.client, first.tcp.server,
+                                 first.tcp.client_port, 21).bucket
+        same_bucket = lambda flow_hash: flow_hash.bucket == bucket
+        second = self.connection(0, 1, 21, predicate=same_bucket)
+        third = self.connection(0, 2, 21, predicate=same_bucket)
+        self.traffic.note(f"All three connections use bucket {bucket}.")
+        for connection in (first, second, third):
+            connection.open()
+
+        first.send(0, self.fill(100) + b"AUTHREQ" + self.fill(150))
+        second.send(0, self.fill(10) + b"AUTHREQ" + self.fill(300))
+        third.send(0, self.fill(50) + b"AUTHREQ" + self.fill(200))
+        second.send(0, self.fill(200) + b"ADMINUSER")
+        first.send(0, self.fill(100) + b"ADMINUSER" + self.fill(10))
+        third.send(0, self.fill(250) + b"ADMINUSER" + self.fill(10))
+        for connection in (first, second, third):
+            connection.close()
+
+
+# ---------------------------------------------------------------------------
+# Receive clock stopped in mid-frame
+# ---------------------------------------------------------------------------
+
+class RxStop(Case):
+    name = "rx_stop"
+    title = "Receive clock stopped in mid-frame and restarted"
+    seed = 1414
+    rules = {"base": """\
+alert tcp any any -> any 502 (msg:"stop literal"; content:"STOPMARK77"; sid:14001;)
+"""}
+
+    def build(self):
+        traffic = self.traffic
+        connection = self.connection(1, 0, 502)
+        connection.open()
+        connection.send(0, self.fill(20) + b"STOPMA")
+        number, start, end = connection.send(0, b"RK77" + self.fill(600), advance=False)
+        traffic.stop((start + end) // 2, 2, 5000)
+        traffic.idle(2, end + 6000)
+        connection.send(0, b"RK77" + self.fill(20))
+        connection.send(0, self.fill(10) + b"STOPMARK77")
+        connection.close()
+
+
+# ---------------------------------------------------------------------------
+# Full flow-table set
+# ---------------------------------------------------------------------------
+
+class FlowSet(Case):
+    name = "flow_set"
+    title = "Six connections in one flow-table set, evictions and a bad frame"
+    seed = 1515
+    rules = {"base": """\
+alert tcp any any -> any 502 (msg:"set literal"; content:"SETMARK99"; sid:15001;)
+"""}
+
+    def build(self):
+        target = connection_hash(f"{CLIENT_NET}1", f"{SERVER_NET}1", 40000, 502).set_index
+        in_set = lambda flow_hash: flow_hash.set_index == target
+        connections = [self.connection(0, index, 502, predicate=in_set)
+                       for index in range(7)]
+        self.traffic.note(f"All connections use flow-table set {target}.")
+
+        # Four fill the set, each with half a literal pending
+        for connection in connections[:4]:
+            connection.open()
+            connection.send(0, self.fill(20) + b"SETMA")
+
+        # A bad frame of a fifth connection must not evict anything
+        connections[6].send(0, b"RK99" + self.fill(20), flags=TCP_SYN, bad_fcs=True)
+        connections[0].send(0, b"RK99" + self.fill(20))
+
+        # Two more connections evict the least recently used entries (1, then 2)
+        for connection in connections[4:6]:
+            connection.open()
+            connection.send(0, self.fill(20) + b"SETMARK99")
+        for connection in connections[1:4]:
+            connection.send(0, b"RK99" + self.fill(20))
+
+
+# ---------------------------------------------------------------------------
+# Every rule of the committed tiny set
+# ---------------------------------------------------------------------------
+
+class TinyRules(Case):
+    name = "tiny_rules"
+    title = "Hits and near misses for every rule of the tiny rule set"
+    seed = 1616
+    external = "tiny"
+
+    def build(self):
+        traffic = self.traffic
+        modbus_write = lambda count: (b"\x00\x01\x00\x00\x00\x0b\x01\x10\x00\x20"
+                                      + count.to_bytes(2, "big") + b"\x04\x00\x01\x00\x02")
+        modbus = self.connection(0, 0, 502)
+        modbus.open()
+        modbus.send(0, modbus_write(101))
+        modbus.send(0, modbus_write(100))
+        modbus.send(1, b"\x00\x01\x00\x00\x00\x06\x01\x10\x00\x20\x00\x65")
+        modbus.send(0, b"\x00\x02\x00\x00\x00\x06\x01\x08\x00\x01\x00\x00")
+        modbus.send(0, b"\x00\x03\x00\x00\x00\x06\x01\x08\x00\x04\x00\x00", settle=True)
+        modbus.send(0, modbus_write(500))
+
+        web = self.connection(1, 1, 80)
+        web.open()
+        web.send(0, b"GET /cgi-bin/s")
+        web.send(0, b"h HTTP/1.0\r\n\r\n")
+        web.send(0, b"POST /login HTTP/1.0\r\n\r\nuser=admin&x=1&pw=secret")
+        web.send(0, b"POST /login HTTP/1.0\r\n\r\nuser=admin&lang=english&pw=secret")
+        web.send(0, b"POST /login HTTP/1.0\r\nX-Len: 9\r\n")
+        web.send(0, b"POST /login HTTP/1.0\r\nX-Len: 1\r\n")
+        web.send(1, b"HTTP/1.0 200 OK\r\nX-Len: 9\r\n")
+        web.close()
+
+        telnet = self.connection(0, 2, 23)
+        telnet.open()
+        telnet.send(0, b"login: operator\r\n$ su root\r\n")
+        telnet.send(0, b"password: ********\r\n# passwd\r\n", settle=True)
+        telnet.send(0, b"# ls\r\n")
+        telnet.close()
+
+        telnet = self.connection(0, 3, 23)
+        telnet.open()
+        telnet.send(0, b"$ su root\r\n# passwd\r\n")
+        telnet.close()
+
+        traffic.frame(2, packets.udp4("10.10.0.9", "10.10.0.255", 47808, 47808,
+                                      b"\x81\x0b\x00\x0c\x10\x08\x00\x00\x00\x00"))
+        traffic.frame(2, packets.udp4("10.10.0.9", "10.10.0.255", 47808, 47808,
+                                      b"\x81\x0a\x00\x0c\x10\x08\x00\x00\x00\x00"))
+
+        outstation = Connection(traffic, 1, "10.10.0.20", "10.20.0.7", 20000, 40020)
+        outstation.send(0, b"\x05\x64\x0a\x44\x03\x00\x04\x00\x00\x00\x80\x00")
+        outstation.send(0, b"\x05\x64\x0a\x44\x03\x00\x04\x00\x00\x00\x40\x00")
+
+
+CASES = {case.name: case for case in (
+    CrossSegment, Migration, MinSize, MinSizeLong, Swap, SwapRenumber, RxErrors, Vlan, Ipv6,
+    NonIp, BlockedRetransmit, ByteTestTail, PositionalSecond, WithinGap, RxStop, FlowSet,
+    TinyRules)}
