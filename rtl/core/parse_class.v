@@ -1,0 +1,59 @@
+// ---------------------------------------------------------------------------
+// parse_class.v : connection class lookup in the PORTCLS copy
+// ---------------------------------------------------------------------------
+`default_nettype none
+
+module parse_class (
+    input  wire           clk,
+    input  wire [703:0]   pc_table,
+    input  wire [15:0]    port,
+    input  wire           udp,
+    input  wire           load_src,
+    input  wire           load_dst,
+    output reg  [3:0]     conn_class,
+    output reg            dst_matched
+);
+
+    reg  [31:0] match_now;
+    reg  [31:0] src_first;
+    reg  [31:0] dst_first;
+
+    // entry e: {valid, udp, class[3:0], port[15:0]} at bits 22e+21:22e
+    integer e;
+    always @* begin
+        for (e = 0; e < 32; e = e + 1)
+            match_now[e] = pc_table[22*e+21] && (pc_table[22*e+20] == udp) &&
+                           (pc_table[22*e +: 16] == port);
+    end
+
+    // lowest matching entry, isolated in the compare cycle
+    wire [31:0] first_now = match_now & (~match_now + 32'd1);
+
+    always @(posedge clk) begin
+        if (load_src)
+            src_first <= first_now;
+        if (load_dst)
+            dst_first <= first_now;
+    end
+
+    reg  [3:0]  dst_class;
+    reg  [3:0]  src_class;
+
+    always @* begin
+        dst_class = 4'd0;
+        src_class = 4'd0;
+        for (e = 0; e < 32; e = e + 1) begin
+            dst_class = dst_class | ({4{dst_first[e]}} & pc_table[22*e+16 +: 4]);
+            src_class = src_class | ({4{src_first[e]}} & pc_table[22*e+16 +: 4]);
+        end
+    end
+
+    // dst port before src port
+    always @(posedge clk) begin
+        dst_matched <= |dst_first;
+        conn_class  <= (|dst_first) ? dst_class : src_class;
+    end
+
+endmodule
+
+`default_nettype wire
