@@ -1,1 +1,228 @@
-To be written.
+The pinout is the same in both images. The four RGMII PHYs sit in the 2.5 V banks on the left
+and right sides, two per side, and the 1.8 V HyperRAM and the 3.3 V host bridge use the two banks of
+the top side. Ball names and bank membership are taken from the Trellis database of the
+LFE5U-85F in the CABGA381 package, and ``flow/lpf_check.py`` checks the LPF against that
+database, against the ports of ``dyer_top`` and against the table of section 1.2.
+
+1.1 Bank plan
+~~~~~~~~~~~~~
+
+Each bank carries one I/O standard, so that its VCCIO is fixed by the board. The table below
+gives the use of each bank.
+
+.. table:: Banks
+
+   ====  =====  =====  ========  ==================================================================
+   Bank  Side   VCCIO  Standard  Use
+   ====  =====  =====  ========  ==================================================================
+   7     left   2.5 V  LVCMOS25  PHY 0, RXC on PCLKT7_0 (F2)
+   6     left   2.5 V  LVCMOS25  PHY 1, RXC on PCLKT6_0 (H2)
+   2     right  2.5 V  LVCMOS25  PHY 2, RXC on PCLKT2_0 (J20)
+   3     right  2.5 V  LVCMOS25  PHY 3, RXC on PCLKT3_0 (L19)
+   0     top    1.8 V  LVCMOS18  HyperRAM, CK and CK# on the true and complement pair of E6 and D6
+   1     top    3.3 V  LVCMOS33  Host bridge with CLKOUT on PCLKT1_0 (B12), 25 MHz oscillator on
+                                 URC_GPLL1T_IN (A19), relay drivers, LEDs
+   8     \-     \-     \-        Configuration, not used
+   ====  =====  =====  ========  ==================================================================
+
+Each PHY bank holds the RX group (RXC, RXD[3:0], RX_CTL) in the rows next to its PCLK pin, the TX
+group in the rows below or above it, and MDC, MDIO, the reset and the interrupt further along the
+side. The VREF pins (B2, K5, D20, P16) and the complement pins of the clock inputs are left
+unused. 101 of the 205 user I/O are used.
+
+1.2 Pins
+~~~~~~~~
+
+Every top-level port is listed below. Directions are seen from the FPGA.
+
+.. table:: Top-level pins
+
+   ===========  ====  ====  ========  =====  =======================
+   Port         Ball  Bank  Standard  Dir    Function
+   ===========  ====  ====  ========  =====  =======================
+   clk_25m      A19   1     LVCMOS33  in     25 MHz reference
+   phy0_rxc     F2    7     LVCMOS25  in     PHY 0 RX clock, 125 MHz
+   phy0_rxd[0]  G3    7     LVCMOS25  in     PHY 0 RX data 0
+   phy0_rxd[1]  F3    7     LVCMOS25  in     PHY 0 RX data 1
+   phy0_rxd[2]  H4    7     LVCMOS25  in     PHY 0 RX data 2
+   phy0_rxd[3]  G5    7     LVCMOS25  in     PHY 0 RX data 3
+   phy0_rx_ctl  H5    7     LVCMOS25  in     PHY 0 RX_CTL
+   phy0_txc     H3    7     LVCMOS25  out    PHY 0 TX clock
+   phy0_txd[0]  C1    7     LVCMOS25  out    PHY 0 TX data 0
+   phy0_txd[1]  D1    7     LVCMOS25  out    PHY 0 TX data 1
+   phy0_txd[2]  D2    7     LVCMOS25  out    PHY 0 TX data 2
+   phy0_txd[3]  E1    7     LVCMOS25  out    PHY 0 TX data 3
+   phy0_tx_ctl  A2    7     LVCMOS25  out    PHY 0 TX_CTL
+   phy0_mdc     F4    7     LVCMOS25  out    PHY 0 MDC, held low
+   phy0_mdio    E3    7     LVCMOS25  inout  PHY 0 MDIO, not driven
+   phy0_rst_n   E5    7     LVCMOS25  out    PHY 0 reset
+   phy0_int_n   F5    7     LVCMOS25  in     PHY 0 interrupt
+   phy1_rxc     H2    6     LVCMOS25  in     PHY 1 RX clock, 125 MHz
+   phy1_rxd[0]  G2    6     LVCMOS25  in     PHY 1 RX data 0
+   phy1_rxd[1]  F1    6     LVCMOS25  in     PHY 1 RX data 1
+   phy1_rxd[2]  J4    6     LVCMOS25  in     PHY 1 RX data 2
+   phy1_rxd[3]  J5    6     LVCMOS25  in     PHY 1 RX data 3
+   phy1_rx_ctl  J3    6     LVCMOS25  in     PHY 1 RX_CTL
+   phy1_txc     K3    6     LVCMOS25  out    PHY 1 TX clock
+   phy1_txd[0]  K2    6     LVCMOS25  out    PHY 1 TX data 0
+   phy1_txd[1]  J1    6     LVCMOS25  out    PHY 1 TX data 1
+   phy1_txd[2]  H1    6     LVCMOS25  out    PHY 1 TX data 2
+   phy1_txd[3]  K1    6     LVCMOS25  out    PHY 1 TX data 3
+   phy1_tx_ctl  K4    6     LVCMOS25  out    PHY 1 TX_CTL
+   phy1_mdc     M4    6     LVCMOS25  out    PHY 1 MDC, held low
+   phy1_mdio    N5    6     LVCMOS25  inout  PHY 1 MDIO, not driven
+   phy1_rst_n   N4    6     LVCMOS25  out    PHY 1 reset
+   phy1_int_n   P5    6     LVCMOS25  in     PHY 1 interrupt
+   phy2_rxc     J20   2     LVCMOS25  in     PHY 2 RX clock, 125 MHz
+   phy2_rxd[0]  J19   2     LVCMOS25  in     PHY 2 RX data 0
+   phy2_rxd[1]  K19   2     LVCMOS25  in     PHY 2 RX data 1
+   phy2_rxd[2]  G19   2     LVCMOS25  in     PHY 2 RX data 2
+   phy2_rxd[3]  H20   2     LVCMOS25  in     PHY 2 RX data 3
+   phy2_rx_ctl  J18   2     LVCMOS25  in     PHY 2 RX_CTL
+   phy2_txc     K18   2     LVCMOS25  out    PHY 2 TX clock
+   phy2_txd[0]  E20   2     LVCMOS25  out    PHY 2 TX data 0
+   phy2_txd[1]  F19   2     LVCMOS25  out    PHY 2 TX data 1
+   phy2_txd[2]  F20   2     LVCMOS25  out    PHY 2 TX data 2
+   phy2_txd[3]  G20   2     LVCMOS25  out    PHY 2 TX data 3
+   phy2_tx_ctl  C20   2     LVCMOS25  out    PHY 2 TX_CTL
+   phy2_mdc     H18   2     LVCMOS25  out    PHY 2 MDC, held low
+   phy2_mdio    H17   2     LVCMOS25  inout  PHY 2 MDIO, not driven
+   phy2_rst_n   J17   2     LVCMOS25  out    PHY 2 reset
+   phy2_int_n   J16   2     LVCMOS25  in     PHY 2 interrupt
+   phy3_rxc     L19   3     LVCMOS25  in     PHY 3 RX clock, 125 MHz
+   phy3_rxd[0]  L20   3     LVCMOS25  in     PHY 3 RX data 0
+   phy3_rxd[1]  M20   3     LVCMOS25  in     PHY 3 RX data 1
+   phy3_rxd[2]  L16   3     LVCMOS25  in     PHY 3 RX data 2
+   phy3_rxd[3]  L17   3     LVCMOS25  in     PHY 3 RX data 3
+   phy3_rx_ctl  L18   3     LVCMOS25  in     PHY 3 RX_CTL
+   phy3_txc     M18   3     LVCMOS25  out    PHY 3 TX clock
+   phy3_txd[0]  N16   3     LVCMOS25  out    PHY 3 TX data 0
+   phy3_txd[1]  M17   3     LVCMOS25  out    PHY 3 TX data 1
+   phy3_txd[2]  N18   3     LVCMOS25  out    PHY 3 TX data 2
+   phy3_txd[3]  P17   3     LVCMOS25  out    PHY 3 TX data 3
+   phy3_tx_ctl  N17   3     LVCMOS25  out    PHY 3 TX_CTL
+   phy3_mdc     N19   3     LVCMOS25  out    PHY 3 MDC, held low
+   phy3_mdio    N20   3     LVCMOS25  inout  PHY 3 MDIO, not driven
+   phy3_rst_n   P19   3     LVCMOS25  out    PHY 3 reset
+   phy3_int_n   P18   3     LVCMOS25  in     PHY 3 interrupt
+   hram_ck      E6    0     LVCMOS18  out    HyperRAM CK
+   hram_ck_n    D6    0     LVCMOS18  out    HyperRAM CK#
+   hram_cs_n    E7    0     LVCMOS18  out    HyperRAM CS#
+   hram_rwds    D7    0     LVCMOS18  inout  HyperRAM RWDS
+   hram_dq[0]   C6    0     LVCMOS18  inout  HyperRAM DQ0
+   hram_dq[1]   C7    0     LVCMOS18  inout  HyperRAM DQ1
+   hram_dq[2]   E8    0     LVCMOS18  inout  HyperRAM DQ2
+   hram_dq[3]   D8    0     LVCMOS18  inout  HyperRAM DQ3
+   hram_dq[4]   C8    0     LVCMOS18  inout  HyperRAM DQ4
+   hram_dq[5]   B8    0     LVCMOS18  inout  HyperRAM DQ5
+   hram_dq[6]   A7    0     LVCMOS18  inout  HyperRAM DQ6
+   hram_dq[7]   A8    0     LVCMOS18  inout  HyperRAM DQ7
+   hram_rst_n   D9    0     LVCMOS18  out    HyperRAM RESET#
+   host_clk     B12   1     LVCMOS33  in     Bridge CLKOUT, 60 MHz
+   host_d[0]    A12   1     LVCMOS33  inout  Bridge D0
+   host_d[1]    A13   1     LVCMOS33  inout  Bridge D1
+   host_d[2]    B13   1     LVCMOS33  inout  Bridge D2
+   host_d[3]    C13   1     LVCMOS33  inout  Bridge D3
+   host_d[4]    D13   1     LVCMOS33  inout  Bridge D4
+   host_d[5]    E13   1     LVCMOS33  inout  Bridge D5
+   host_d[6]    A14   1     LVCMOS33  inout  Bridge D6
+   host_d[7]    C14   1     LVCMOS33  inout  Bridge D7
+   host_rxf_n   D14   1     LVCMOS33  in     Bridge RXF#
+   host_txe_n   E14   1     LVCMOS33  in     Bridge TXE#
+   host_rd_n    A15   1     LVCMOS33  out    Bridge RD#
+   host_wr_n    B15   1     LVCMOS33  out    Bridge WR#
+   host_oe_n    C15   1     LVCMOS33  out    Bridge OE#
+   host_siwu_n  D15   1     LVCMOS33  out    Bridge SIWU#, held high
+   relay_a[0]   E15   1     LVCMOS33  out    Segment A relay 0
+   relay_a[1]   A16   1     LVCMOS33  out    Segment A relay 1
+   relay_b[0]   B16   1     LVCMOS33  out    Segment B relay 0
+   relay_b[1]   C16   1     LVCMOS33  out    Segment B relay 1
+   led[0]       D16   1     LVCMOS33  out    LED 0, heartbeat at 1.5 Hz
+   led[1]       B17   1     LVCMOS33  out    LED 1, both PLLs locked
+   led[2]       C17   1     LVCMOS33  out    LED 2, segment A inline
+   led[3]       A17   1     LVCMOS33  out    LED 3, segment B inline
+   ===========  ====  ====  ========  =====  =======================
+
+The relay drivers have the LPF pull-down, and the board must hold them low with its own pull-down
+resistors as well, because the ECP5 pulls its I/O up while it is unconfigured. A relay driver at 1
+energizes the relay, which puts its segment inline, and 0 leaves the copper pairs in bypass.
+
+The shell drives no management traffic. MDC is held low and MDIO is not driven, so the PHYs run
+from their strap settings, which must select 1000BASE-T with the 2 ns RX and TX clock delays of
+RGMII-ID. The PHY resets are held low for 2^18 reference cycles (10.5 ms) after configuration.
+
+No HyperRAM controller is built yet. The shell holds HyperRAM RESET# low and CS# high, drives CK low
+and CK# high, and leaves DQ and RWDS undriven with their pull-downs. SIWU# is held high.
+
+1.3 Timing budgets
+~~~~~~~~~~~~~~~~~~
+
+The budgets below close each external interface at the FPGA balls. Figures marked (a) are
+assumed from typical device data sheets and the board layout, and must be confirmed against the
+parts that are fitted. nextpnr does not time paths through I/O cells, so the FPGA figures that are
+not assumed come from its report of the committed build (pin to first register, or register to
+pin).
+
+RGMII receive data is captured by IDDRX1F registers clocked by RXC through the primary clock
+network. The PHY centers RXC in the data eye with its internal delay.
+
+.. table:: RGMII receive budget, half period 4.0 ns
+
+   ======================================================  ========  ========
+   Item                                                    Setup     Hold
+   ======================================================  ========  ========
+   PHY data valid around RXC at its pins (a)               1.20 ns   1.20 ns
+   Board skew between RXC and RXD (a)                      -0.10 ns  -0.10 ns
+   IDDRX1F requirement with clock on a PCLK pin (a)        -0.52 ns  -0.52 ns
+   Margin                                                  0.58 ns   0.58 ns
+   ======================================================  ========  ========
+
+The transmit data and TXC both leave through ODDRX1F registers on the same clock, so they change
+together at the FPGA balls and the PHY adds 2 ns to TXC.
+
+.. table:: RGMII transmit budget, half period 4.0 ns
+
+   ======================================================  ========  ========
+   Item                                                    Setup     Hold
+   ======================================================  ========  ========
+   TXC delay added in the PHY (a)                          2.00 ns   2.00 ns
+   ODDRX1F skew between TXC and TXD at the balls (a)       -0.50 ns  -0.50 ns
+   Board skew between TXC and TXD (a)                      -0.10 ns  -0.10 ns
+   PHY requirement at its pins (a)                         -1.00 ns  -1.00 ns
+   Margin                                                  0.40 ns   0.40 ns
+   ======================================================  ========  ========
+
+The host bridge clocks both directions with its 60 MHz CLKOUT (16.67 ns). The bridge changes its
+outputs 1 to 7.15 ns after the rising edge and needs its inputs 7.5 ns before the next one (a).
+TXE# reaches the transmit holding registers through logic within the same cycle, because the
+byte that follows must be chosen on the edge at which the bridge takes the present one.
+
+.. table:: Host bridge budget, one CLKOUT period 16.67 ns
+
+   ======================================================  ========
+   Item                                                    Value
+   ======================================================  ========
+   Bridge CLKOUT to RXF#, TXE# and data (a)                7.15 ns
+   Board delay, each way (a)                               0.50 ns
+   Ball to register, worst input (nextpnr)                 6.00 ns
+   Input margin, before the clock insertion delay          3.02 ns
+   CLKOUT ball to FPGA registers, clock insertion (a)      2.50 ns
+   Register to ball, worst output (nextpnr)                2.85 ns
+   Bridge input setup (a)                                  7.50 ns
+   Output margin                                           3.32 ns
+   ======================================================  ========
+
+The input margin grows by the clock insertion delay, which delays the capturing edge. The bridge
+needs no hold time, and every FPGA output changes at least the clock insertion delay after the
+edge.
+
+1.4 Known issues
+~~~~~~~~~~~~~~~~
+
+- The RGMII budgets rest on assumed PHY, board and IDDRX1F figures, and the RXC clock insertion
+  delay is not modelled by nextpnr, so no input delay element is set. A board measurement or the
+  vendor timing model is needed before release.
+- The host bridge budget uses an assumed clock insertion delay of 2.5 ns for CLKOUT.
+- MDIO is not driven, so the PHYs cannot be configured or read from the FPGA.
+- Only 1000 Mb/s is supported. A PHY that links at 10 or 100 Mb/s delivers a clock that the MAC
+  cannot use, see the Specification, section 2.

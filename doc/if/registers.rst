@@ -1,4 +1,5 @@
-Addresses 0x0000 to 0x00FF belong to the shell and are answered by it. Addresses from 0x0100
+Addresses 0x0000 to 0x00FF belong to the shell and are answered by it (Specification, section
+2, shell registers). Addresses from 0x0100
 belong to the variant region. The table below gives the variant registers. Descriptor and class
 writes go to the shadow bank, which a swap makes active.
 
@@ -43,4 +44,4 @@ is acknowledged within 16 cycles.
 3.1 Counters
 ~~~~~~~~~~~~
 
-.. include:: if/counters.rst
+.. include:: counters.rst

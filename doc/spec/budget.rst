@@ -71,13 +71,14 @@ the Interface and the Architecture.
    Frame store, per port             1,024 x 72                        1Kx18   4 x 4      16
    Prefilter table, per port         4,096 x 18                        1Kx18   4 x 4      16
    Flow table                        1,024 x 288                       1Kx18   16         16
-   Receive and transmit FIFOs        2 KB each, 8 FIFOs                \-      2 x 8      16
+   Receive and transmit FIFOs        2 KB each, 8 FIFOs                1Kx18   1 x 8       8
+   Record FIFO to the host           \-                                \-      1           1
    HyperRAM and capture DMA          \-                                \-      4           4
    Host bridge                       \-                                \-      2           2
-   Total                                                                              190
+   Total                                                                              183
    ================================  ================================  ======  =====  ======
 
-The 190 block RAMs are 91% of the device, against 174 in the Architecture's estimate. The
+The 183 block RAMs are 88% of the device, against 174 in the Architecture's estimate. The
 difference is the per-lane transition tables (80 against 72) and the per-pair maps, which replace
 four shared copies of 16,384 dense transitions. The counts of the built design are those of the
 synthesis run that the README names.

@@ -1,1 +1,338 @@
-To be written.
+The shell runs nine clock domains. Eight carry the data path and the host link, and the ninth is
+the 25 MHz reference itself, which keeps the reset sequencer, the clock monitors, the watchdog and
+the relay drivers running when a PLL loses lock. Every clock crossing of the design is in the
+shell, and the variant region sees the core clock alone.
+
+2.1 Clock domains
+~~~~~~~~~~~~~~~~~
+
+The table below lists the domains, their sources and what each one contains.
+
+.. table:: Clock domains
+
+   ========  ==========  ============================  ===============================================
+   Domain    Frequency   Source                        Contents
+   ========  ==========  ============================  ===============================================
+   rx0-rx3   125 MHz     RXC of PHY 0 to 3, PCLK pin   IDDRX1F capture, RX MAC, RX FIFO write side
+   tx        125 MHz     PLL A, CLKOP                  TX MACs, ODDRX1F and TXC, TX FIFO read sides
+   hram      100 MHz     PLL A, CLKOS and CLKOS2       HyperRAM pins (controller not built)
+   core      90 MHz      PLL B, CLKOP                  Variant region, FIFO core sides, register bus
+   host      60 MHz      Bridge CLKOUT, PCLKT1_0       Bridge pins, command parser, shell registers
+   ref       25 MHz      Oscillator, URC_GPLL1T_IN     Reset sequencer, clock monitors, watchdog,
+                                                       relay drivers, LEDs, PHY reset
+   ========  ==========  ============================  ===============================================
+
+Both PLLs take the oscillator directly. Their settings are given below, with the phase of CLKOS2
+set 1.25 VCO periods (2.5 ns) behind CLKOS.
+
+.. table:: PLL settings
+
+   =====  ========  =========  ======  =========================================================
+   PLL    CLKI_DIV  CLKFB_DIV  VCO     Outputs (divider)
+   =====  ========  =========  ======  =========================================================
+   A      1         5          500     CLKOP 125 MHz (4), CLKOS 100 MHz (5), CLKOS2 100 MHz at
+                                       90 degrees (5)
+   B      5         18         630     CLKOP 90 MHz (7), phase detector at 5 MHz
+   =====  ========  =========  ======  =========================================================
+
+The RX MAC supports 1000 Mb/s only. Any RXC slower than 3.2 MHz is reported as stopped (section
+2.4), so a PHY linked at 10 Mb/s keeps its port in reset, while one linked at 100 Mb/s delivers
+frames that fail their FCS.
+
+2.2 Domain resets
+~~~~~~~~~~~~~~~~~
+
+Every domain has its own reset. It is asserted asynchronously by the reset sequencer of the
+reference domain and released on the domain's own clock through a two-stage synchronizer, so the
+logic of a domain whose clock has stopped is still held in reset. The reference domain itself is
+reset only for its first 15 cycles after configuration, which resets every other domain.
+
+A domain is held in reset for the causes below. The hold inputs of the shell are tied off in
+``dyer_top`` and are driven only by testbenches.
+
+.. table:: Reset causes
+
+   ========  ===================================================================================
+   Domain    Held in reset while
+   ========  ===================================================================================
+   rx p      RXC of port p is stopped, or hold p
+   tx        PLL A is unlocked, the tx clock is stopped, or hold 4
+   hram      PLL A is unlocked, or hold 5
+   core      PLL B is unlocked, the core clock is stopped, or hold 6
+   host      CLKOUT of the bridge is stopped, or hold 7
+   ========  ===================================================================================
+
+A reset of one domain alone has the effects below at the ports. No other domain is reset.
+
+.. table:: Effect of a reset of one domain
+
+   ========  ===================================================================================
+   Domain    Effect
+   ========  ===================================================================================
+   rx p      The frame in progress on port p is lost. The core side ends a frame that it has
+             started to deliver with a terminator word (``rx_eof`` and ``rx_err`` set, data zero)
+             and then raises ``rx_down[p]``. Other ports are not affected.
+   tx        ``tx_down`` rises on all four ports and ``tx_ready`` falls. A frame being sent is
+             ended with TX_ER for one byte. Frames in the TX FIFOs and a frame that the core was
+             writing are dropped.
+   hram      No effect at the ports while no controller is built.
+   core      The variant region is reset. Frames arriving on the RGMII ports are dropped and
+             counted in RX_OVERFLOW, and the TX MACs end any frame with TX_ER and empty their
+             FIFOs. Host accesses to variant registers are refused (section 2.8), and a record
+             that was being sent to the host is completed with zero bytes. The relays drop.
+   host      Bytes of a partly received command and the rest of a message being sent to the
+             host are lost. The core side holds ``up_ready`` low and starts no register access
+             until the host domain returns. The shell registers return to their reset values,
+             and WDOG_TIMEOUT is sent to the reference domain again.
+   ========  ===================================================================================
+
+2.3 Paired reset of the clock crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock crossing with pointers or toggles is reset as a pair of sides, one in each domain. The
+pairs are the four RX FIFOs (rx p and core), the four TX FIFOs (core and tx), the record FIFO (core
+and host) and the register crossing (host and core). For every domain d, the sequencer raises two
+flags towards the peer sides of d, down and clear, and steps through the sequence below.
+
+1. Notice. Down is raised. Every peer side stops accepting transfers, ends a partial frame with
+   an error, and acknowledges. It leaves its pointers and synchronizers as they are, because the
+   sides in domain d may still be transferring.
+2. Reset. Once at least 16 reference cycles have passed and every peer side has acknowledged,
+   the reset of d is asserted, which clears the sides in domain d.
+3. Clear. Once the reset of d is seen, clear is raised, and every peer side clears its pointer
+   and its synchronizers.
+4. Release. Once the cause is gone and 16 more cycles have passed, the reset of d is released.
+   When the release is seen, down and clear fall and the peer sides resume.
+
+Both pointers of a pair are therefore zero before either side transfers again. A peer side that
+cleared its pointer while the other side was still reading would show that side a jump of the
+write pointer, and stale words would be read.
+
+Every flag is synchronized into the side's own domain by two registers, and every acknowledge
+into the reference domain by two registers. With any side clock of 25 MHz or more, the round trip
+from a flag to its acknowledge takes fewer than 8 reference cycles, so an acknowledge seen 16
+cycles after the notice was given after the side saw it. RGMII clocks run at 2.5, 25 or 125 MHz,
+and the first is reported stopped. The table below gives what each side
+does.
+
+.. table:: Pair sides on notice and on clear
+
+   =================  ======  ==============================================  ========================
+   Side               Domain  On notice, before the acknowledge               On clear
+   =================  ======  ==============================================  ========================
+   RX FIFO write      rx p    Drops arriving frames, counted in RX_OVERFLOW   Write pointer
+   RX FIFO read       core    Withdraws an offered word, sends the            Read pointer, output
+                              terminator if a frame was started, then          register
+                              raises ``rx_down``
+   TX FIFO write      core    Lowers ``tx_ready``, raises ``tx_down``,        Write pointer
+                              forgets a partial frame
+   TX FIFO read       tx      Ends a frame with TX_ER, starts no frame        Read pointer
+   Record FIFO write  core    Lowers ``up_ready``, drops the rest of a        Write pointer
+                              record cut by the notice
+   Record FIFO read   host    Completes a message in progress with zero       Read pointer
+                              bytes, reads no further records
+   Register, host     host    Refuses new accesses, ends a pending one as     Request toggle
+                              refused
+   Register, core     core    Finishes an access already on the bus, starts   Acknowledge toggle
+                              no new one
+   =================  ======  ==============================================  ========================
+
+The TX MACs also see the notice of their own domain, so that a frame cut by a reset of the tx
+domain ends with TX_ER. A port never accepts a transfer while the logic behind it is in reset.
+
+2.4 Stopped clocks
+~~~~~~~~~~~~~~~~~~
+
+The reference domain watches the clocks rx0 to rx3, tx, core and host. Each watched domain runs a
+5-bit divider without reset, and its top bit is synchronized by three registers into the reference
+domain. A clock is reported stopped after 128 reference cycles (5.12 us) without an edge of that
+bit, which is at most 5.24 us after it stops, and running again after 64 edges without such a gap
+(8.2 us at 125 MHz, 17 us at 60 MHz). The divider bit changes every 16 clock cycles, so any clock
+above 3.2 MHz is seen as running and a 125 MHz bit is sampled more than twice per level.
+
+A stopped clock is a reset cause of its own domain (section 2.2). A side whose clock has stopped
+cannot acknowledge, so the sequencer acknowledges for it. That side is frozen and is then held
+in asynchronous reset by the sequencer of its own domain. When the clock returns, its domain goes
+through the sequence of section 2.3 again and the pair is cleared before it is used. A stopped
+RXC therefore affects only its own port, and a missing CLKOUT of the host bridge never holds the
+core in reset.
+
+2.5 Watchdog and relays
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The watchdog counts reference cycles from the last write to WDOG_KICK and expires when the count
+reaches WDOG_TIMEOUT. It is alive once it has been kicked and until it expires. A kick after an
+expiry makes it alive again. A WDOG_TIMEOUT of zero turns the watchdog off, and it is then always
+alive. The reset value of 25,000,000 gives 1 s.
+
+Each segment has two relay drivers, driven alike. In the inline image they are energized when
+all of the following hold, and in the sensor image they are never energized.
+
+- PLL A and PLL B are locked.
+- The core domain is out of reset and its sequencer is idle.
+- The watchdog is alive.
+- ``seg_fault`` of the segment, synchronized from the core domain, is low.
+
+The decision is registered in the reference domain, and the raw LOCK outputs of both PLLs gate
+the drivers after that register. A stopped oscillator freezes the reference domain, but it also
+unlocks both PLLs, so the relays still drop.
+
+2.6 Clock crossings
+~~~~~~~~~~~~~~~~~~~
+
+Every crossing of the design is listed below. Multi-bit values that are not gray-coded are held
+stable by their source from before the toggle or request that announces them until the
+acknowledge, so they are sampled at least two destination cycles after they settle. In the
+routed shell with a stand-in variant, the largest delay between any two domains is 3.7 ns
+(reference to host), below the shortest destination period of 8 ns, so every gray pointer bit arrives within one
+destination cycle of the others.
+
+.. table:: Clock crossings
+
+   ==========================  =============  ===================================  ==================
+   Crossing                    Direction      Signals                              Synchronizer
+   ==========================  =============  ===================================  ==================
+   RX FIFO pointers            rx p, core     Write and read pointer, 11 bits      2 FF, gray
+   TX FIFO pointers            core, tx       Committed write, read pointer, 11    2 FF, gray
+                                              bits, four FIFOs
+   Record FIFO pointers        core, host     Committed write, read pointer, 10    2 FF, gray
+                                              bits
+   Register request            host to core   Toggle, with address, data and       2 FF, held data
+                                              direction held
+   Register reply              core to host   Toggle, with read data and timeout   2 FF, held data
+                                              flag held
+   Transmit backlog            core to tx     ``tx_backlog``, 4 levels             2 FF each
+   MAC events                  rx p to host   Overflow, runt, oversize, bad FCS    Toggle, 3 FF
+   Watchdog kick               host to ref    One event                            Toggle, 3 FF
+   WDOG_TIMEOUT                host to ref    32 bits                              4-phase, held data
+   Status                      ref to host    Monitors, locks, relays, watchdog,   2 FF each
+                                              domains up (28 levels)
+   Segment faults              core to ref    ``seg_fault``, 2 levels              2 FF each
+   PLL lock                    async to ref,  LOCK of both PLLs                    2 FF each
+                               host
+   PHY interrupts              async to host  ``phyP_int_n``                       2 FF each
+   Clock monitor ticks         each to ref    Divider bit of each watched clock    3 FF
+   Down and clear flags        ref to sides   2 flags per side                     2 FF each
+   Quiet acknowledges          sides to ref   12 levels                            2 FF each
+   Domain resets               ref to each    Reset, released by the domain        2 FF, async set
+   Reset status                each to ref    Synchronized reset of each domain    2 FF each
+   ==========================  =============  ===================================  ==================
+
+A single-cycle event crosses as a toggle and is seen once the toggle has been stable for one
+destination cycle. MAC events come at most once per frame. With a preamble and SFD of 8 bytes and
+a gap of at least 4 bytes, frames on one port end at least 96 ns apart, against 50 ns for three
+host cycles, so no event is lost.
+
+2.7 Receive and transmit MACs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RX MAC accepts any number of preamble bytes (0x55) followed by the SFD (0xD5) and drops a
+frame that starts with any other byte. It checks the FCS, strips it and writes the frame as
+16-bit words, first byte in bits 7:0, into the RX FIFO. A frame ends with an error when its FCS
+is wrong, when the PHY signals an error in it, when it is shorter than 64 bytes or longer than
+1,522 bytes (FCS included), or when the FIFO overflowed during it. Data words past byte 1,522 are
+not written. An error frame ends with a terminator word whose data is zero and whose ``rx_odd``
+is clear, so its last bytes are not delivered. Each frame is counted in at most one of the MAC
+counters, in the order overflow, oversize, runt, bad FCS (which includes PHY errors).
+
+The RX FIFO holds 1,024 words (2 KB) in one DP16KD, each with a 2-bit tag (more words, last word
+of two bytes, last word of one byte, error). The core side marks the first word after a last word,
+or after the port comes up, with ``rx_sof``, and drives the stream from registers. It reads one
+word per core cycle, 180 MB/s against at most 125 MB/s arriving, so the FIFO absorbs a core stall
+of 2,048 B / 125 MB/s = 16.4 us. When the FIFO is full, the rest of the frame is dropped and the frame is ended with
+an error as soon as there is room for the terminator. A frame that starts while a terminator is
+still waiting is dropped whole. Both cases count in RX_OVERFLOW.
+
+The TX FIFO is store-and-forward. A frame becomes visible to the TX MAC once its last word is
+written, and a frame longer than 1,518 bytes (759 words, FCS excluded) is dropped by the core
+side. A ``tx_sof`` word while a frame is open drops the open frame and starts a new one, and words
+before the first ``tx_sof`` are dropped. ``tx_ready`` depends on ``tx_valid`` and ``tx_sof`` in
+the same cycle, so ``tx_valid`` must not depend on ``tx_ready``. The FIFO holds 2 KB in one DP16KD. A 1,518-byte frame
+leaves 530 B free, and while the core writes the next frame at 180 MB/s the MAC frees 125 MB/s,
+so the next full-size frame is complete after 8.4 us, well before the 12.3 us that the present
+one takes on the wire.
+
+The TX MAC sends 7 preamble bytes, the SFD, the frame padded with zero bytes to 60 bytes, and the
+FCS. It keeps a gap of 12 bytes between frames, or 11 bytes while ``tx_backlog`` of the port is
+asserted. A full-size frame then takes 1,537 instead of 1,538 byte times, so a sender whose clock
+runs up to 1/1,538 = 650 ppm faster can be followed at full-size frames.
+
+2.8 Host bridge
+~~~~~~~~~~~~~~~
+
+The bridge reads bytes from the host while RXF# is low and at least 4 of the 16 places of its
+receive queue are free, and writes bytes while TXE# is low. It turns the data bus around with one idle cycle between OE#
+rising and the FPGA driving the bus, and switches direction after 64 bytes if the other
+direction is waiting.
+
+Messages from the host are executed one at a time, in order. An address below 0x0100 is answered
+by the shell in the host domain, so shell registers can be read while the core is busy or in
+reset. Any other address becomes one strobe on the core register bus through the register
+crossing. An access that gets no ``reg_ack`` within 1,024 core cycles is ended, and a read
+returns zero. While the core domain is down, a variant access is refused at once and a read
+returns zero. Refused and ended accesses are counted in HOST_ERRORS.
+
+The record FIFO holds 512 words of 32 bits in one DP16KD. A record becomes visible when its last
+word (``up_last``) is written. A record whose length differs from the word count in bits 23:16 of
+its first word, or whose count is zero, is dropped. Each record is sent as one 0x55 message, and
+read replies and records are sent whole, alternating when both wait.
+
+2.9 Shell registers
+~~~~~~~~~~~~~~~~~~~
+
+The shell answers addresses 0x0000 to 0x00FF. Its registers are listed below. Other addresses in
+this range read zero. The shell registers are reset with the host domain.
+
+.. table:: Shell registers
+
+   ==============  ============  ====  ===============================================================
+   Address         Name          Mode  Content
+   ==============  ============  ====  ===============================================================
+   0x0000          ID            RO    0x44595231
+   0x0004          IMAGE         RO    0: image is inline
+   0x0008          STATUS        RO    Status bits, table below
+   0x000C          WDOG_KICK     WO    Any write kicks the watchdog
+   0x0010          WDOG_TIMEOUT  RW    Timeout in reference cycles (40 ns), 0 turns the watchdog off.
+                                       Reset 25,000,000
+   0x0014          HOST_ERRORS   RO    15:0 unknown message type bytes, 31:16 variant accesses
+                                       refused or ended without ``reg_ack``
+   0x0020 + 0x10p  RX_OVERFLOW   RO    Port p: frames cut or dropped for a full FIFO or a core reset
+   0x0024 + 0x10p  RX_RUNT       RO    Port p: frames below 64 bytes
+   0x0028 + 0x10p  RX_OVERSIZE   RO    Port p: frames above 1,522 bytes
+   0x002C + 0x10p  RX_BAD_FCS    RO    Port p: frames with a wrong FCS or a PHY error
+   ==============  ============  ====  ===============================================================
+
+Counters saturate at their maximum. STATUS holds the bits below, each synchronized on its own.
+
+.. table:: STATUS bits
+
+   =====  ===================================================================
+   Bits   Content
+   =====  ===================================================================
+   3:0    RXC of port 0 to 3 running
+   4      tx clock running
+   5      Core clock running
+   6      Host clock running
+   8      PLL A locked
+   9      PLL B locked
+   12     Relays of segment A energized
+   13     Relays of segment B energized
+   14     Watchdog alive
+   23:16  Domain up: rx0 to rx3, tx, hram, core, host
+   27:24  PHY 0 to 3 interrupt asserted
+   =====  ===================================================================
+
+2.10 Known issues
+~~~~~~~~~~~~~~~~~
+
+- The HyperRAM controller and the capture DMA are not built. The HyperRAM pins are idle and
+  capture words are accepted and dropped.
+- MDIO management is not built, and only 1000 Mb/s is supported.
+- The gray pointer skew is bounded by the largest routed delay between domains, read from the
+  nextpnr report of one build. No constraint holds it, because nextpnr has none for it.
+- An access that is on the core bus when the core side is told to stop may take effect although
+  the host is told that it was refused.
+- A record being sent when the core enters reset is completed with zero bytes, so the host sees
+  its announced length with zero words at the end.
+- The 16-cycle acknowledge settle time assumes side clocks of 25 MHz or more. An RXC between
+  3.2 and 25 MHz, which no RGMII PHY delivers, is seen as running without meeting it.

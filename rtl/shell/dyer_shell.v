@@ -1,0 +1,578 @@
+// ---------------------------------------------------------------------------
+// dyer_shell.v : shell, I/O, clocks, resets, MACs and host bridge
+// ---------------------------------------------------------------------------
+module dyer_shell #(
+    parameter INLINE         = 1,
+    parameter PHY_RESET_BITS = 18
+) (
+    input         clk_25m,
+
+    input  [3:0]  phy_rxc,
+    input  [15:0] phy_rxd,
+    input  [3:0]  phy_rx_ctl,
+    output [3:0]  phy_txc,
+    output [15:0] phy_txd,
+    output [3:0]  phy_tx_ctl,
+    output [3:0]  phy_mdc,
+    inout  [3:0]  phy_mdio,
+    output [3:0]  phy_rst_n,
+    input  [3:0]  phy_int_n,
+
+    output        hram_ck,
+    output        hram_ck_n,
+    output        hram_cs_n,
+    inout         hram_rwds,
+    inout  [7:0]  hram_dq,
+    output        hram_rst_n,
+
+    input         host_clk,
+    inout  [7:0]  host_d,
+    input         host_rxf_n,
+    input         host_txe_n,
+    output        host_rd_n,
+    output        host_wr_n,
+    output        host_oe_n,
+    output        host_siwu_n,
+
+    output [1:0]  relay_a,
+    output [1:0]  relay_b,
+    output [3:0]  led,
+
+    // reset hold per domain, tied off in the top level and driven by tests
+    input  [7:0]  hold,
+
+    // variant region, core clock domain
+    output        core_clk,
+    output        core_rst,
+    output [63:0] rx_data,
+    output [3:0]  rx_valid,
+    output [3:0]  rx_sof,
+    output [3:0]  rx_eof,
+    output [3:0]  rx_odd,
+    output [3:0]  rx_err,
+    input  [3:0]  rx_ready,
+    output [3:0]  rx_down,
+    input  [63:0] tx_data,
+    input  [3:0]  tx_valid,
+    input  [3:0]  tx_sof,
+    input  [3:0]  tx_eof,
+    input  [3:0]  tx_odd,
+    output [3:0]  tx_ready,
+    input  [3:0]  tx_backlog,
+    output [3:0]  tx_down,
+    output [15:0] reg_addr,
+    output [31:0] reg_wdata,
+    output        reg_write,
+    output        reg_read,
+    input  [31:0] reg_rdata,
+    input         reg_ack,
+    input  [31:0] up_data,
+    input         up_valid,
+    input         up_last,
+    output        up_ready,
+    input  [1:0]  seg_fault,
+    input  [63:0] cap_data,
+    input         cap_valid,
+    input         cap_last,
+    output        cap_ready
+);
+
+    // ------------------------------------------------------------------
+    // clocks
+    // ------------------------------------------------------------------
+    wire clk_ref = clk_25m;
+    wire clk_tx;
+    wire clk_hram;
+    wire clk_hram_90;
+    wire pll_a_locked;
+    wire pll_b_locked;
+
+    shell_clocks clocks (
+        .clk_25m      (clk_25m),
+        .clk_tx       (clk_tx),
+        .clk_hram     (clk_hram),
+        .clk_hram_90  (clk_hram_90),
+        .clk_core     (core_clk),
+        .pll_a_locked (pll_a_locked),
+        .pll_b_locked (pll_b_locked)
+    );
+
+    // ------------------------------------------------------------------
+    // reference domain power-on reset
+    // ------------------------------------------------------------------
+    reg [3:0] power_on;
+
+    initial power_on = 4'd0;
+
+    always @(posedge clk_ref) begin
+        if (power_on != 4'hF)
+            power_on <= power_on + 1'b1;
+    end
+
+    wire rst_ref = (power_on != 4'hF);
+
+    // ------------------------------------------------------------------
+    // domain resets: 0 to 3 rx, 4 tx, 5 hram, 6 core, 7 host
+    // ------------------------------------------------------------------
+    wire [7:0] domain_reset;
+    wire [7:0] down;
+    wire [7:0] clear;
+    wire [7:0] up;
+    wire [6:0] running;
+    wire [3:0] rst_rx;
+    wire       rst_tx;
+    wire       rst_hram;
+    wire       rst_host;
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : rx_reset
+            reset_sync unit (
+                .clk  (phy_rxc[p]),
+                .arst (domain_reset[p]),
+                .rst  (rst_rx[p])
+            );
+        end
+    endgenerate
+
+    reset_sync tx_reset (
+        .clk  (clk_tx),
+        .arst (domain_reset[4]),
+        .rst  (rst_tx)
+    );
+
+    reset_sync hram_reset (
+        .clk  (clk_hram),
+        .arst (domain_reset[5]),
+        .rst  (rst_hram)
+    );
+
+    reset_sync core_reset (
+        .clk  (core_clk),
+        .arst (domain_reset[6]),
+        .rst  (core_rst)
+    );
+
+    reset_sync host_reset (
+        .clk  (host_clk),
+        .arst (domain_reset[7]),
+        .rst  (rst_host)
+    );
+
+    // ------------------------------------------------------------------
+    // clock monitors and reset sequencers
+    // ------------------------------------------------------------------
+    wire [6:0] ticks;
+    wire [3:0] rx_quiet;
+    wire [3:0] tx_port_quiet;
+    wire [3:0] core_rx_quiet;
+    wire [3:0] core_tx_port_quiet;
+    wire       record_host_quiet;
+    wire       record_core_quiet;
+    wire       register_host_quiet;
+    wire       register_core_quiet;
+    reg        tx_quiet;
+    reg        core_tx_quiet;
+    reg        host_quiet;
+    reg        core_host_quiet;
+    wire       pll_a_seen;
+    wire       pll_b_seen;
+
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : rx_tick
+            clock_tick unit (
+                .clk  (phy_rxc[p]),
+                .tick (ticks[p])
+            );
+        end
+    endgenerate
+
+    clock_tick tx_tick (
+        .clk  (clk_tx),
+        .tick (ticks[4])
+    );
+
+    clock_tick core_tick (
+        .clk  (core_clk),
+        .tick (ticks[5])
+    );
+
+    clock_tick host_tick (
+        .clk  (host_clk),
+        .tick (ticks[6])
+    );
+
+    always @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx)
+            tx_quiet <= 1'b1;
+        else
+            tx_quiet <= &tx_port_quiet;
+    end
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            core_tx_quiet   <= 1'b1;
+            core_host_quiet <= 1'b1;
+        end else begin
+            core_tx_quiet   <= &core_tx_port_quiet;
+            core_host_quiet <= record_core_quiet && register_core_quiet;
+        end
+    end
+
+    always @(posedge host_clk or posedge rst_host) begin
+        if (rst_host)
+            host_quiet <= 1'b1;
+        else
+            host_quiet <= record_host_quiet && register_host_quiet;
+    end
+
+    reset_control resets (
+        .clk                 (clk_ref),
+        .rst                 (rst_ref),
+        .ticks               (ticks),
+        .pll_a_locked        (pll_a_locked),
+        .pll_b_locked        (pll_b_locked),
+        .hold                (hold),
+        .rx_quiet          (rx_quiet),
+        .tx_quiet          (tx_quiet),
+        .host_quiet        (host_quiet),
+        .core_rx_quiet     (core_rx_quiet),
+        .core_tx_quiet     (core_tx_quiet),
+        .core_host_quiet   (core_host_quiet),
+        .domain_in_reset_raw ({rst_host, core_rst, rst_hram, rst_tx, rst_rx}),
+        .domain_reset        (domain_reset),
+        .down                (down),
+        .clear               (clear),
+        .up                  (up),
+        .running             (running),
+        .pll_a_seen          (pll_a_seen),
+        .pll_b_seen          (pll_b_seen)
+    );
+
+    // ------------------------------------------------------------------
+    // receive ports
+    // ------------------------------------------------------------------
+    wire [15:0] port_events_rx;
+
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : rx
+            rx_port port (
+                .rx_clk         (phy_rxc[p]),
+                .rx_rst         (rst_rx[p]),
+                .phy_rxd        (phy_rxd[4*p +: 4]),
+                .phy_rx_ctl     (phy_rx_ctl[p]),
+                .core_down      (down[6]),
+                .core_clear     (clear[6]),
+                .rx_quiet       (rx_quiet[p]),
+                .count_overflow (port_events_rx[4*p + 0]),
+                .count_runt     (port_events_rx[4*p + 1]),
+                .count_oversize (port_events_rx[4*p + 2]),
+                .count_bad_fcs  (port_events_rx[4*p + 3]),
+                .core_clk       (core_clk),
+                .core_rst       (core_rst),
+                .rx_side_down   (down[p]),
+                .rx_side_clear  (clear[p]),
+                .core_quiet     (core_rx_quiet[p]),
+                .rx_data        (rx_data[16*p +: 16]),
+                .rx_valid       (rx_valid[p]),
+                .rx_sof         (rx_sof[p]),
+                .rx_eof         (rx_eof[p]),
+                .rx_odd         (rx_odd[p]),
+                .rx_err         (rx_err[p]),
+                .rx_ready       (rx_ready[p]),
+                .rx_down        (rx_down[p])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // transmit ports
+    // ------------------------------------------------------------------
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : tx
+            tx_port port (
+                .core_clk      (core_clk),
+                .core_rst      (core_rst),
+                .tx_side_down  (down[4]),
+                .tx_side_clear (clear[4]),
+                .core_quiet    (core_tx_port_quiet[p]),
+                .tx_data       (tx_data[16*p +: 16]),
+                .tx_valid      (tx_valid[p]),
+                .tx_sof        (tx_sof[p]),
+                .tx_eof        (tx_eof[p]),
+                .tx_odd        (tx_odd[p]),
+                .tx_ready      (tx_ready[p]),
+                .tx_backlog    (tx_backlog[p]),
+                .tx_down       (tx_down[p]),
+                .tx_clk        (clk_tx),
+                .tx_rst        (rst_tx),
+                .core_down     (down[6]),
+                .core_clear    (clear[6]),
+                .own_down      (down[4]),
+                .tx_quiet      (tx_port_quiet[p]),
+                .phy_txc       (phy_txc[p]),
+                .phy_txd       (phy_txd[4*p +: 4]),
+                .phy_tx_ctl    (phy_tx_ctl[p])
+            );
+        end
+    endgenerate
+
+    // PHY management is not driven, the PHYs run from their straps
+    assign phy_mdc  = 4'b0000;
+    assign phy_mdio = 4'bzzzz;
+
+    // ------------------------------------------------------------------
+    // host bridge
+    // ------------------------------------------------------------------
+    wire [7:0]  host_d_out;
+    wire        host_d_drive;
+    wire        in_valid;
+    wire [7:0]  in_byte;
+    wire        in_ready;
+    wire        out_valid;
+    wire [7:0]  out_byte;
+    wire        out_ready;
+    wire        record_valid;
+    wire [7:0]  record_byte;
+    wire        record_last;
+    wire        record_ready;
+    wire [15:0] command_address;
+    wire [31:0] command_data;
+    wire        local_write;
+    wire [31:0] local_data;
+    wire        remote_start;
+    wire        remote_write;
+    wire        remote_done;
+    wire        remote_failed;
+    wire [31:0] remote_data;
+    wire        bad_type;
+    wire        failed;
+
+    assign host_d      = host_d_drive ? host_d_out : 8'hzz;
+    assign host_siwu_n = 1'b1;
+
+    host_pins pins (
+        .clk       (host_clk),
+        .rst       (rst_host),
+        .d_in      (host_d),
+        .d_out     (host_d_out),
+        .d_drive   (host_d_drive),
+        .rxf_n     (host_rxf_n),
+        .txe_n     (host_txe_n),
+        .rd_n      (host_rd_n),
+        .wr_n      (host_wr_n),
+        .oe_n      (host_oe_n),
+        .in_valid  (in_valid),
+        .in_byte   (in_byte),
+        .in_ready  (in_ready),
+        .out_valid (out_valid),
+        .out_byte  (out_byte),
+        .out_ready (out_ready)
+    );
+
+    host_command command (
+        .clk           (host_clk),
+        .rst           (rst_host),
+        .in_valid      (in_valid),
+        .in_byte       (in_byte),
+        .in_ready      (in_ready),
+        .out_valid     (out_valid),
+        .out_byte      (out_byte),
+        .out_ready     (out_ready),
+        .record_valid  (record_valid),
+        .record_byte   (record_byte),
+        .record_last   (record_last),
+        .record_ready  (record_ready),
+        .address       (command_address),
+        .write_data    (command_data),
+        .local_write   (local_write),
+        .local_data    (local_data),
+        .remote_start  (remote_start),
+        .remote_write  (remote_write),
+        .remote_done   (remote_done),
+        .remote_failed (remote_failed),
+        .remote_data   (remote_data),
+        .bad_type      (bad_type),
+        .failed        (failed)
+    );
+
+    register_cdc registers_cdc (
+        .host_clk     (host_clk),
+        .host_rst     (rst_host),
+        .core_down    (down[6]),
+        .core_clear   (clear[6]),
+        .host_quiet   (register_host_quiet),
+        .start        (remote_start),
+        .write        (remote_write),
+        .address      (command_address),
+        .write_data   (command_data),
+        .done         (remote_done),
+        .failed       (remote_failed),
+        .read_data    (remote_data),
+        .core_clk     (core_clk),
+        .core_rst     (core_rst),
+        .host_down    (down[7]),
+        .host_clear   (clear[7]),
+        .core_quiet   (register_core_quiet),
+        .reg_addr     (reg_addr),
+        .reg_wdata    (reg_wdata),
+        .reg_write    (reg_write),
+        .reg_read     (reg_read),
+        .reg_rdata    (reg_rdata),
+        .reg_ack      (reg_ack)
+    );
+
+    record_port records (
+        .core_clk     (core_clk),
+        .core_rst     (core_rst),
+        .host_down    (down[7]),
+        .host_clear   (clear[7]),
+        .core_quiet   (record_core_quiet),
+        .up_data      (up_data),
+        .up_valid     (up_valid),
+        .up_last      (up_last),
+        .up_ready     (up_ready),
+        .host_clk     (host_clk),
+        .host_rst     (rst_host),
+        .core_down    (down[6]),
+        .core_clear   (clear[6]),
+        .host_quiet   (record_host_quiet),
+        .record_valid (record_valid),
+        .record_byte  (record_byte),
+        .record_last  (record_last),
+        .record_ready (record_ready)
+    );
+
+    // ------------------------------------------------------------------
+    // shell registers and status
+    // ------------------------------------------------------------------
+    wire [15:0] port_events;
+    wire [1:0]  relay_on;
+    wire        watchdog_alive;
+    wire        kick_host;
+    wire        kick_ref;
+    wire [31:0] timeout_host;
+    wire        timeout_update;
+    wire [31:0] timeout_ref;
+    wire [27:0] status_seen;
+    wire        phy_reset_n;
+
+    generate
+        for (p = 0; p < 16; p = p + 1) begin : event_crossing
+            event_sync unit (
+                .source_clk   (phy_rxc[p / 4]),
+                .source_event (port_events_rx[p]),
+                .dest_clk     (host_clk),
+                .dest_rst     (rst_host),
+                .dest_event   (port_events[p])
+            );
+        end
+    endgenerate
+
+    // 6:0 clocks running (rx0 to rx3, tx, core, host), 8 and 9 PLL locks,
+    // 13:12 relays, 14 watchdog alive, 23:16 domains up, 27:24 PHY interrupt
+    sync_level #(.WIDTH(28)) status_sync (
+        .clk (host_clk),
+        .rst (rst_host),
+        .d   ({~phy_int_n, up, 1'b0, watchdog_alive, relay_on, 2'b00,
+               pll_b_locked, pll_a_locked, 1'b0, running}),
+        .q   (status_seen)
+    );
+
+    wire [31:0] status = {4'd0, status_seen};
+
+    shell_registers #(.INLINE(INLINE)) shell_regs (
+        .clk            (host_clk),
+        .rst            (rst_host),
+        .address        (command_address),
+        .write_data     (command_data),
+        .write          (local_write),
+        .read_data      (local_data),
+        .status         (status),
+        .port_events    (port_events),
+        .bad_type       (bad_type),
+        .failed         (failed),
+        .kick           (kick_host),
+        .timeout        (timeout_host),
+        .timeout_update (timeout_update)
+    );
+
+    // ------------------------------------------------------------------
+    // watchdog, relays and LEDs
+    // ------------------------------------------------------------------
+    event_sync kick_crossing (
+        .source_clk   (host_clk),
+        .source_event (kick_host),
+        .dest_clk     (clk_ref),
+        .dest_rst     (rst_ref),
+        .dest_event   (kick_ref)
+    );
+
+    value_cdc #(.WIDTH(32), .RESET_VALUE(32'd25000000)) timeout_crossing (
+        .source_clk    (host_clk),
+        .source_rst    (rst_host),
+        .source_value  (timeout_host),
+        .source_update (timeout_update),
+        .dest_clk      (clk_ref),
+        .dest_rst      (rst_ref),
+        .dest_value    (timeout_ref)
+    );
+
+    supervisor #(
+        .INLINE         (INLINE),
+        .PHY_RESET_BITS (PHY_RESET_BITS)
+    ) supervision (
+        .clk            (clk_ref),
+        .rst            (rst_ref),
+        .pll_a_locked   (pll_a_locked),
+        .pll_b_locked   (pll_b_locked),
+        .pll_a_seen     (pll_a_seen),
+        .pll_b_seen     (pll_b_seen),
+        .core_up        (up[6]),
+        .seg_fault      (seg_fault),
+        .kick           (kick_ref),
+        .timeout        (timeout_ref),
+        .watchdog_alive (watchdog_alive),
+        .relay_on       (relay_on),
+        .relay_a        (relay_a),
+        .relay_b        (relay_b),
+        .led            (led),
+        .phy_rst_n      (phy_reset_n)
+    );
+
+    assign phy_rst_n = {4{phy_reset_n}};
+
+    // ------------------------------------------------------------------
+    // HyperRAM, no controller yet: device held in reset, pins idle
+    // ------------------------------------------------------------------
+
+    ODDRX1F hram_clock (
+        .SCLK (clk_hram_90),
+        .RST  (1'b0),
+        .D0   (1'b0),
+        .D1   (1'b0),
+        .Q    (hram_ck)
+    );
+
+    ODDRX1F hram_clock_n (
+        .SCLK (clk_hram_90),
+        .RST  (1'b0),
+        .D0   (1'b1),
+        .D1   (1'b1),
+        .Q    (hram_ck_n)
+    );
+
+    assign hram_cs_n  = 1'b1;
+    assign hram_rst_n = 1'b0;
+    assign hram_rwds  = 1'bz;
+    assign hram_dq    = 8'hzz;
+
+    // capture words are taken and dropped until the capture DMA exists
+    assign cap_ready = 1'b1;
+
+    // the HyperRAM domain has no pair yet, and capture data is not stored
+    // verilator lint_off UNUSEDSIGNAL
+    wire unused = &{1'b0, down[5], clear[5], cap_data, cap_valid, cap_last};
+    // verilator lint_on UNUSEDSIGNAL
+
+endmodule

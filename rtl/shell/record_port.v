@@ -1,0 +1,217 @@
+// ---------------------------------------------------------------------------
+// record_port.v : record stream from the core to host messages
+// ---------------------------------------------------------------------------
+module record_port (
+    // core domain
+    input             core_clk,
+    input             core_rst,
+    input             host_down,
+    input             host_clear,
+    output reg        core_quiet,
+    input      [31:0] up_data,
+    input             up_valid,
+    input             up_last,
+    output reg        up_ready,
+
+    // host domain
+    input             host_clk,
+    input             host_rst,
+    input             core_down,
+    input             core_clear,
+    output reg        host_quiet,
+    output            record_valid,
+    output reg [7:0]  record_byte,
+    output            record_last,
+    input             record_ready
+);
+
+    localparam [7:0] MSG_RECORD = 8'h55;
+
+    // ------------------------------------------------------------------
+    // core side, a record becomes visible once it is complete and its
+    // length matches the word count in its first word
+    // ------------------------------------------------------------------
+    reg        down;
+    reg        in_record;
+    reg        discard;
+    reg  [7:0] expected;
+    reg  [7:0] count;
+    reg        write_valid;
+    reg        write_abort;
+    wire       write_ready;
+    wire       peer_down;
+    wire       peer_clear;
+
+    sync_level #(.WIDTH(2), .RESET_VALUE(2'b11)) host_down_sync (
+        .clk (core_clk),
+        .rst (core_rst),
+        .d   ({host_clear, host_down}),
+        .q   ({peer_clear, peer_down})
+    );
+
+    wire [7:0] length = in_record ? expected : up_data[23:16];
+    wire [8:0] index  = in_record ? {1'b0, count} + 1'b1 : 9'd1;
+    wire       bad    = (length == 8'd0) || (index > {1'b0, length}) ||
+                        (up_last && index != {1'b0, length});
+
+    always @(*) begin
+        up_ready    = 1'b0;
+        write_valid = 1'b0;
+        write_abort = 1'b0;
+        // up_ready does not depend on the word, a bad word is taken and the
+        // record is rewound
+        if (!down) begin
+            up_ready = discard || write_ready;
+            if (!discard) begin
+                write_valid = up_valid && !bad;
+                write_abort = up_valid && bad && write_ready;
+            end
+        end
+    end
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            down         <= 1'b1;
+            in_record    <= 1'b0;
+            discard      <= 1'b0;
+            expected     <= 8'd0;
+            count        <= 8'd0;
+            core_quiet   <= 1'b1;
+        end else begin
+            down         <= peer_down;
+            core_quiet   <= down;
+            if (down) begin
+                // the rest of a cut record is dropped when the host returns
+                discard   <= discard || in_record;
+                in_record <= 1'b0;
+            end else if (up_valid && up_ready) begin
+                if (discard || bad) begin
+                    in_record <= 1'b0;
+                    discard   <= !up_last;
+                end else begin
+                    in_record <= !up_last;
+                    expected  <= length;
+                    count     <= index[7:0];
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // FIFO, 512 x 33 in one block RAM
+    // ------------------------------------------------------------------
+    wire        hold;
+    wire        hold_clear;
+    wire        word_valid;
+    wire [32:0] word;
+    reg         word_ready;
+
+    gray_fifo #(.WIDTH(33), .ABITS(9)) fifo (
+        .write_clk    (core_clk),
+        .write_rst    (core_rst),
+        .write_flush  (peer_clear),
+        .write_valid  (write_valid),
+        .write_data   ({up_last, up_data}),
+        .write_commit (up_last),
+        .write_abort  (write_abort),
+        .write_ready  (write_ready),
+        .read_clk     (host_clk),
+        .read_rst     (host_rst),
+        .read_flush   (hold_clear),
+        .read_valid   (word_valid),
+        .read_data    (word),
+        .read_ready   (word_ready)
+    );
+
+    // ------------------------------------------------------------------
+    // host side, type byte then the words, most significant byte first
+    // ------------------------------------------------------------------
+    localparam [1:0] IDLE  = 2'd0,
+                     BYTES = 2'd1,
+                     PAD   = 2'd2;
+
+    reg  [1:0] state;
+    reg  [1:0] byte_index;
+    reg  [7:0] words_left;
+    reg  [9:0] pad_left;
+
+    sync_level #(.WIDTH(2), .RESET_VALUE(2'b11)) core_down_sync (
+        .clk (host_clk),
+        .rst (host_rst),
+        .d   ({core_clear, core_down}),
+        .q   ({hold_clear, hold})
+    );
+
+    wire word_last = word[32];
+    wire sending   = record_valid && record_ready;
+
+    assign record_valid = ((state == IDLE) && word_valid && !hold) ||
+                          ((state == BYTES) && word_valid && !hold) ||
+                          (state == PAD);
+    assign record_last  = ((state == BYTES) && byte_index == 2'd0 && word_last) ||
+                          ((state == PAD) && pad_left == 10'd1);
+
+    always @(*) begin
+        record_byte = 8'h00;
+        word_ready  = 1'b0;
+        case (state)
+            IDLE: record_byte = MSG_RECORD;
+            BYTES: begin
+                case (byte_index)
+                    2'd3:    record_byte = word[31:24];
+                    2'd2:    record_byte = word[23:16];
+                    2'd1:    record_byte = word[15:8];
+                    default: record_byte = word[7:0];
+                endcase
+                word_ready = sending && (byte_index == 2'd0);
+            end
+            default: ;
+        endcase
+    end
+
+    always @(posedge host_clk or posedge host_rst) begin
+        if (host_rst) begin
+            state        <= IDLE;
+            byte_index   <= 2'd3;
+            words_left   <= 8'd0;
+            pad_left     <= 10'd0;
+            host_quiet   <= 1'b1;
+        end else begin
+            host_quiet   <= hold;
+            case (state)
+                IDLE: begin
+                    byte_index <= 2'd3;
+                    if (sending) begin
+                        words_left <= word[23:16];
+                        state      <= BYTES;
+                    end
+                end
+
+                BYTES: begin
+                    if (hold) begin
+                        // A message already started is completed with zero
+                        // bytes, so the host keeps its framing.
+                        pad_left <= {words_left - 1'b1, 2'b00} + {8'd0, byte_index} + 1'b1;
+                        state    <= PAD;
+                    end else if (sending) begin
+                        byte_index <= byte_index - 1'b1;
+                        if (byte_index == 2'd0) begin
+                            words_left <= words_left - 1'b1;
+                            if (word_last)
+                                state <= IDLE;
+                        end
+                    end
+                end
+
+                default: begin
+                    if (sending) begin
+                        pad_left <= pad_left - 1'b1;
+                        if (pad_left == 10'd1)
+                            state <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,121 @@
+// ---------------------------------------------------------------------------
+// tb_rx.v : receive MAC and clock-crossing FIFO testbench
+// ---------------------------------------------------------------------------
+`timescale 1ns / 1ps
+module tb_rx;
+
+`include "shell_harness.vh"
+
+    integer good;
+    integer errors;
+    integer other;
+    real    stopped_at;
+    real    down_at;
+
+    function [31:0] counter;
+        input integer index;
+        begin
+            counter = dut.shell_regs.counter[index];
+        end
+    endfunction
+
+    initial begin
+        $timeformat(-6, 3, " us", 12);
+        wait_up;
+
+        // ------------------------------------------------------------------
+        // good frames: minimum, odd, typical and maximum length
+        // ------------------------------------------------------------------
+        phy0.send_pattern(60, 0);
+        phy0.send_pattern(61, 0);
+        phy0.send_pattern(101, 0);
+        phy0.send_pattern(1514, 0);
+        phy0.send_pattern(1518, 0);
+        repeat (200) @(posedge core_clk);
+        expect(check0.good == 5, "five good frames");
+        expect(check0.errors == 0 && check0.mismatches == 0, "no errors on good frames");
+        expect(check0.last_length == 1518, "longest frame length");
+
+        // ------------------------------------------------------------------
+        // bad FCS, PHY error, runt and oversize frames end with rx_err
+        // ------------------------------------------------------------------
+        phy0.send_pattern(100, 1);
+        phy0.send_pattern(100, 2);
+        phy0.send_pattern(59, 0);
+        phy0.fill(3);
+        phy0.send_raw(3);
+        phy0.send_pattern(1519, 0);
+        phy0.send_pattern(62, 0);
+        repeat (200) @(posedge core_clk);
+        expect(check0.errors == 5, "five error frames");
+        expect(check0.good == 6, "good frame after the errors");
+        expect(check0.mismatches == 0, "no mismatch");
+        expect(counter(3) == 2, "bad FCS counter");
+        expect(counter(1) == 2, "runt counter");
+        expect(counter(2) == 1, "oversize counter");
+        expect(counter(0) == 0, "overflow counter still zero");
+
+        // ------------------------------------------------------------------
+        // overflow: the core stops reading for three long frames
+        // ------------------------------------------------------------------
+        check0.stall_percent = 100;
+        good   = check0.good;
+        errors = check0.errors;
+        phy0.send_pattern(1500, 0);
+        phy0.send_pattern(1500, 0);
+        phy0.send_pattern(1500, 0);
+        check0.stall_percent = 20;
+        phy0.send_pattern(300, 0);
+        repeat (2000) @(posedge core_clk);
+        expect(check0.good == good + 2, "first and last frame survive the overflow");
+        expect(check0.errors == errors + 1, "cut frame ends with an error");
+        expect(counter(0) == 2, "overflow counter counts cut and dropped frames");
+        expect(check0.mismatches == 0, "no mismatch after overflow");
+
+        // ------------------------------------------------------------------
+        // clock of port 0 stops in a frame, port 1 keeps receiving
+        // ------------------------------------------------------------------
+        good   = check0.good;
+        errors = check0.errors;
+        other  = check1.good;
+        fork
+            phy0.send_pattern(1200, 0);
+            begin
+                #4000;
+                phy0.running = 1'b0;
+                stopped_at = $realtime;
+                wait (rx_down[0]);
+                down_at = $realtime;
+            end
+            begin
+                phy1.send_pattern(500, 0);
+                phy1.send_pattern(500, 0);
+                phy1.send_pattern(500, 0);
+                phy1.send_pattern(500, 0);
+                #20000;
+                phy0.running = 1'b1;
+            end
+        join
+        $display("%t port 0 down %0.2f us after its clock stopped", $realtime, (down_at - stopped_at) / 1000.0);
+        expect(down_at - stopped_at < 10000.0, "stopped clock seen within 10 us");
+        expect(check0.errors == errors + 1, "frame cut by the stop ends with an error");
+        expect(check1.good == other + 4, "port 1 unaffected");
+        expect(check1.mismatches == 0 && check1.errors == 0, "port 1 clean");
+        wait (!rx_down[0]);
+        phy0.send_pattern(80, 0);
+        phy0.send_pattern(81, 0);
+        repeat (200) @(posedge core_clk);
+        expect(check0.good == good + 2, "first frames after the restart");
+        expect(check0.mismatches == 0, "no mismatch after the restart");
+        expect(check2.errors + check3.errors + check2.mismatches + check3.mismatches == 0, "ports 2 and 3 quiet");
+
+        finish;
+    end
+
+    initial begin
+        #3000000;
+        $display("FAIL timeout");
+        $finish;
+    end
+
+endmodule
