@@ -9,6 +9,11 @@ module tb_rx;
     integer good;
     integer errors;
     integer other;
+    integer overflows;
+    integer runts;
+    integer oversizes;
+    integer bad_frames;
+    reg     room_at_end;
     real    stopped_at;
     real    down_at;
 
@@ -71,6 +76,45 @@ module tb_rx;
         expect(check0.errors == errors + 1, "cut frame ends with an error");
         expect(counter(0) == 2, "overflow counter counts cut and dropped frames");
         expect(check0.mismatches == 0, "no mismatch after overflow");
+
+        // ------------------------------------------------------------------
+        // overflow with room again at the frame end
+        // ------------------------------------------------------------------
+        // The core reads again as soon as the FIFO overflows, so the cut frame
+        // ends while the FIFO can take its terminator.
+        check0.stall_percent = 100;
+        good        = check0.good;
+        errors      = check0.errors;
+        overflows   = counter(0);
+        runts       = counter(1);
+        oversizes   = counter(2);
+        bad_frames  = counter(3);
+        room_at_end = 1'b0;
+        fork
+            begin
+                phy0.send_pattern(1500, 0);
+                phy0.send_pattern(1500, 0);
+            end
+            begin
+                wait (dut.rx[0].port.mac.overflow);
+                check0.stall_percent = 20;
+                @(posedge dut.rx[0].port.mac.clk);
+                while (dut.rx[0].port.mac.state != 3'd2 || dut.rx[0].port.mac.rx_dv)
+                    @(posedge dut.rx[0].port.mac.clk);
+                room_at_end = dut.rx[0].port.mac.word_ready && dut.rx[0].port.mac.overflow;
+            end
+        join
+        phy0.send_pattern(300, 0);
+        repeat (2000) @(posedge core_clk);
+        expect(room_at_end, "FIFO overflowed in the frame and had room at its end");
+        expect(check0.errors == errors + 1, "frame cut by the overflow ends with an error");
+        expect(check0.good == good + 2, "frames before and after the cut frame survive");
+        expect(check0.last_length == 300, "frame after the cut frame received");
+        expect(check0.mismatches == 0, "no mismatch around the cut frame");
+        expect(counter(0) == overflows + 1, "cut frame counted once as overflow");
+        expect(counter(1) == runts, "cut frame not counted as runt");
+        expect(counter(2) == oversizes, "cut frame not counted as oversize");
+        expect(counter(3) == bad_frames, "cut frame not counted as bad FCS");
 
         // ------------------------------------------------------------------
         // clock of port 0 stops in a frame, port 1 keeps receiving
