@@ -1,1 +1,299 @@
-To be written.
+The rule compiler (``python3 -m dyer.compiler``) turns a file of rules in a subset of the Snort
+language into one table image (Interface, section 5). Every rule is assigned to connection
+classes and directions, the rules of one class and direction are split into at most two groups,
+and each group becomes one anchored DFA over position-dependent byte classes. The DFAs are packed
+into the sparse transition tables of the lanes, and the image carries everything the host needs to
+load them while the previous rule set keeps running. This section is the contract between a rule
+file and the behaviour of the loaded tables. The reference oracle implements the matching rules of
+5.2 directly.
+
+5.1 Rule language
+~~~~~~~~~~~~~~~~~
+
+A rule is one line (a trailing backslash continues it) of the form
+``action proto src sport -> dst dport (options)``. Lines that are empty or start with ``#`` are
+ignored. The accepted header fields and options are listed below. Anything else is refused with
+one error message that names the file, the line and the sid, and no output file is written.
+
+.. table:: Accepted rule syntax
+
+   ==================  ===================================================================
+   Field or option     Accepted form
+   ==================  ===================================================================
+   action              ``alert`` or ``drop``
+   proto               ``tcp`` or ``udp``
+   src, dst            ``any``
+   sport, dport        ``any``, a port, or a list ``[a,b,...]``. Only one side may name
+                       ports. Ranges are refused
+   ``msg``             Quoted text
+   ``sid``             Positive integer, unique in the file
+   ``rev``, ``flow``   Accepted and ignored
+   ``content``         Quoted bytes with ``|hex|`` escapes and ``\`` escapes, 1 to 63 bytes.
+                       Negation and ``nocase`` are refused
+   ``offset``          0 or more. Every positional window must end by payload byte 2,047
+   ``depth``           At least the content length
+   ``distance``        0 to 16,383 (negative values are refused)
+   ``within``          Content length to 16,383
+   ``byte_test``       ``bytes,op,value,offset[,relative][,little][,big]`` with 1, 2 or 4
+                       bytes, op one of ``< > = ! & ^`` with an optional leading ``!``
+                       (negate), value 0 to 2^32 - 1
+   ==================  ===================================================================
+
+The byte_test operators map onto the operators of Interface 5.4: ``<`` less than, ``>`` greater
+than, ``=`` equal, ``!`` equal with negate, ``&`` bitwise AND non-zero and ``^`` bitwise XOR
+non-zero. The operand is big endian unless ``little`` is given, and a value wider than the operand
+is compared as a number (``^`` is then always true). At most 512 rules are accepted.
+
+5.2 Matching semantics
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each direction of a connection is one stream of segments. Positions in a segment count from 0 at
+its first payload byte. Stream positions count the payload bytes of all segments of the direction
+in arrival order, so a match may run across a segment boundary where the rule allows it.
+
+The items of a rule are its contents and byte_tests in rule order. The compiler first rewrites
+relative items as follows. A content without modifiers that is not the first item is read as
+``distance:0``. A relative item (a content with ``distance`` or ``within``, or a relative
+byte_test) that has no content before it counts from the payload start, so ``distance:d;
+within:w`` becomes ``offset:d; depth:w`` and a relative byte_test becomes absolute. A relative
+item that directly follows a content at a fixed position (its depth equals its length), or a chain
+of such items, becomes positional in the same segment when it is a byte_test or a content with
+``within``: with E the position of the previous content's last byte, the content may start from
+E + 1 + d to E + d + w - length and the byte_test reads from E + 1 + offset.
+
+After the rewrite a rule has a positional set and a chain. The positional set holds the contents
+with ``offset`` or ``depth`` and the absolute byte_tests. The chain starts either with an
+unanchored first content or, after a positional set, with the first relative item. A positional
+item after a chain item is refused.
+
+The positional set matches in a segment when every one of its items matches in that segment, in
+any order, as in Snort. A content with offset o and depth n matches when it starts at some
+position s with o <= s <= o + n - length and lies wholly in the segment (without depth, any s >= o).
+An absolute byte_test holds when its operand lies wholly in the segment and the comparison is true.
+
+The chain steps are matched in stream positions. The anchor of a step is the last byte a of the
+previous content's match (byte_tests never move it). Its rules are:
+
+* An unanchored first content matches anywhere in the stream.
+* After a positional set, the anchor is the last byte of the last positional content in rule
+  order, and chain items match only in bytes that arrive after the positional set has matched.
+* A content with distance d and within w matches when its first byte is at or after a + 1 + d and
+  its last byte at or before a + d + w. Without within there is no upper bound, and the search
+  then lasts for the rest of the direction.
+* A relative byte_test with offset o reads the operand a + 1 + o to a + o + size. It holds when the
+  operand lies wholly in the segment of byte a and the comparison is true, as in Snort. Byte_tests
+  after one content are evaluated in order of their last operand byte. A following content must
+  have a distance of at least o + size.
+* A rule reports once for every byte that completes its last item with all earlier items matched,
+  in the segment of that byte. Specification 4.3 then keeps the first report of each rule per
+  segment.
+
+A step is counted when its gap G is 16 or more, where G = d + w for a content with within, G = d
+for a content without within and G = o + size for a byte_test. A rule may have at most one counted
+step. Uncounted steps are exact: every completion of the previous item anchors its own window.
+Counted steps keep one anchor per rule, as the following rules state precisely:
+
+* Content with within: a match with first byte s and last byte e counts when the latest
+  completion a of the previous item with a < e gives s >= a + 1 + d and e <= a + d + w. A new
+  completion of the previous item therefore restarts the window and abandons a partial match in
+  progress.
+* Content without within: the first completion of the previous item anchors the search, which is
+  exact.
+* Byte_test: the test anchored at a is evaluated only when the previous content does not complete
+  again at a byte in a + 1 to a + G.
+
+5.3 Groups
+~~~~~~~~~~
+
+The connection classes are formed from the ports that rules name. Each (protocol, port) pair gets
+one entry of the class table, and pairs with the same rules in both directions share one class.
+Direction 0 of a class holds the rules whose dport names the port, direction 1 those whose sport
+names it. A rule with both ports ``any`` is added to both directions of every class of its protocol
+and to class 0. At most 15 classes and 32 entries are accepted.
+
+The rules of one class and direction are split into at most two groups. The compiler builds the
+candidate splits below and keeps the valid one with the fewest transition entries, counting a
+second group as 64 entries because it costs a second job per frame.
+
+.. table:: Candidate splits of a class and direction
+
+   ==============================  ==============================================================
+   Split                           Purpose
+   ==============================  ==============================================================
+   All rules in one group          Fewest jobs
+   Positional, stream              Positional rules never multiply with the literal automaton
+   Positional and plain, chains    A chain's window copies its group's literal automaton (5.8)
+   Positional and chains, plain    As above, where the chains are cheaper beside the positions
+   Balanced by literal bytes       Literal sets above the class budget
+   Balanced by byte classes        Bit tests and positional bytes above the class budget
+   ==============================  ==============================================================
+
+Identical rule lists of different classes or directions share their groups. A group is invalid
+when it needs more than 27 byte classes, more than two rules with counted steps, more than 20,000
+DFA states, or when two different byte_tests complete on one byte.
+
+5.4 DFA construction
+~~~~~~~~~~~~~~~~~~~~
+
+The group DFA is built by exploring the joint match state of its rules. A state is the position in
+the segment (exact below the group's anchored depth D, the end of its last bounded positional
+window), each rule's positional progress, its chain threads and its counted step, together with
+the actions taken on entering it. The input is the symbol stream of Specification 4.1. Symbols
+that cannot occur in a state (events without a running counter or pending byte_test, and byte
+classes of other positions) take the idle state's transition, so they cost no entry. The result is
+minimized with the actions as the initial partition, and byte classes whose columns are equal in
+every state are merged afterwards.
+
+The byte classes are planned before the exploration. Bytes of stream literals form the
+unanchored classes, one per byte value plus one for all other bytes, and these keep their numbers
+at every position. At a position below D the bytes are further split by the positional tests
+there (equality with a content byte, the three-way comparison for ``< > = !``, AND with the mask
+for ``&``). The extra classes of a position take numbers that belong to one unanchored class, so a
+state that is used at every position (the idle state and every state after D) treats them like
+that class and one row serves every position. Positions share one class map when their merged
+split adds at most one class and the group stays within 27 byte classes. Positions from D on use
+the map of the unanchored classes, which is also the tail map unless D exceeds 32.
+
+Absolute byte_tests are compiled into the DFA as comparisons of the operand bytes. A relative
+byte_test is issued by the state that the operand's last byte enters, with operand offset -size,
+so the byte_test unit never holds a test across a byte and ``BT_TRUE`` or ``BT_FALSE`` follows in
+the same step. A segment start ends every relative byte_test that still waits for its operand.
+A counted step loads the rule's counter with the remaining gap when its anchor completes
+(N >= 16). For a counted byte_test the state entered by ``EXP`` issues the test, which reads the
+position i of Specification 4.2 as the position of the byte that the event follows.
+
+The descriptor fields are filled as the table below gives.
+
+.. table:: Group descriptor values
+
+   ============  ========================================================================
+   Field         Value
+   ============  ========================================================================
+   ``idle``      State with no positional, literal or chain progress, whose row is ROOT
+   ``start``     The idle state
+   ``resume``    The idle state, which is the state of a fresh direction
+   ``tail_map``  Unanchored class map, or the map of positions 32 and above when D > 32
+   ``longest``   Longest unanchored first content of the group, at least 1
+   ``depth``     D
+   ``noskip``    Set when an unanchored first content is shorter than 4 bytes
+   ``lanes``     Lanes of the pair set that holds the group (5.6)
+   ============  ========================================================================
+
+Only unanchored first contents can leave the idle state on a byte, so they alone get prefilter
+fragments. Positional contents lie below D, and relative contents are only searched in states
+other than idle.
+
+5.5 Table packing
+~~~~~~~~~~~~~~~~~
+
+A state stores the entries of the classes on which its row differs from the ROOT row of its slot.
+State ids are packed into TRANS blocks of 32 by first fit, largest entry sets first: a state with
+entry set X may take offset o of a block when o is free there and none of the addresses o XOR x
+is in use. States with actions are placed first, in blocks 0 to 63, so that their ids stay below
+2,048. Action lists are deduplicated per pair set, start at even AUX words and hold reports first,
+then counter loads, then the byte_test. Class maps are deduplicated per pair set.
+
+Every image writes each TRANS address of its lanes, the unused ones with zero, except addresses
+that a running base image still uses (5.7). A new state id therefore never finds a stale entry of
+an earlier owner. ACTION is written for every state id below 2,048 that a group uses.
+
+The prefilter table gets one fragment per unanchored first content of every group without
+``noskip``. Among the 4-byte windows of the literal, the one whose index already holds the group
+or holds the fewest groups is chosen.
+
+5.6 Placement and replication
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All groups of one connection class, both directions, are placed on the same lanes. The compiler
+tries the pair layouts below in order and uses the first that fits every per-pair limit: 8,192
+TRANS entries and state ids per lane, 2,048 ids with actions, 64 ROOT rows and class maps, and
+1,024 AUX words. Classes are assigned to the pair sets of a layout largest first, each to the
+least used set that holds it.
+
+.. table:: Pair layouts
+
+   ==========================  ==========================================
+   Layout                      Lanes per class
+   ==========================  ==========================================
+   {0,1,2,3}                   8
+   {0,1} {2,3}                 4
+   {0,1} {2} {3}               4 or 2
+   {0} {1} {2} {3}             2
+   ==========================  ==========================================
+
+The fill member of the image records the layout, the layouts refused and why, and the lanes of
+each class.
+
+5.7 Live update
+~~~~~~~~~~~~~~~
+
+With ``--base OLD.tbl.json`` the compiler reads the running image back. It walks every group of
+it from its idle state through its TRANS and ROOT words and collects the state ids, TRANS
+addresses, class maps, AUX lists and slots in use. The new rule set is then compiled under these
+rules:
+
+* A sid keeps its rule index, and a new sid takes an index that the running image does not use.
+* A group whose rules (index and text) are unchanged keeps its number, slot, states and maps. It
+  is kept only when its rebuilt DFA, maps and descriptor fields match the running tables state by
+  state.
+* A changed group keeps the group number of its class and direction where it can, takes a slot
+  that the running image leaves free, and is packed into state ids, TRANS addresses, class maps and
+  AUX words that the running image leaves free. Identical class maps and action lists of the
+  running image are shared.
+* The pair layout of the running image is kept, and a class stays on its lanes.
+* The prefilter table is the union of the running one and the new fragments.
+* Writes never change a word that the running image uses, so the new image can be loaded while the
+  old one runs. If a slot, state id, entry, map or AUX word is missing, the compile fails with an
+  error that names the resource and writes nothing.
+
+The image lists every write of the new version, kept groups included, so it also loads into
+cleared memories. Its fill member lists the kept and new groups and the new slots.
+
+5.8 Costs and limits
+~~~~~~~~~~~~~~~~~~~~
+
+A positional rule costs a few states, each storing entries only for the classes of its own
+position. An unanchored literal costs about one state per byte with one or two entries. A window
+of a stream chain is the expensive case: while it is open, every state of the group's literal
+automaton exists a second time (once per unrolled position for an uncounted window), and these
+copies differ from ROOT in every class. A windowed chain alone costs 100 to 1,000 entries, and
+about 8,000 next to 33 literals, so such chains are best kept in a group of their own.
+
+The figures of the 512-rule set of ``tests/cases/rules`` are recorded in ``runs/fill-ics512.md``.
+The set compiles in about 20 s to 11,159 entries in two pair sets, and every class gets 4 lanes.
+
+5.9 Self-check
+~~~~~~~~~~~~~~
+
+With ``--check`` the compiler walks sample payloads of three segments each through the image (read
+back from its write list, by the job steps of Specification 4.1) and through its own DFA before
+packing. The samples are random mixtures of the group's literals, positional contents and bytes.
+States, counters and reports must agree after every segment, otherwise the compile fails. The
+figures are added to the fill member.
+
+5.10 Known issues
+~~~~~~~~~~~~~~~~~
+
+* No full replication for 512 rules: ACTION holds a 9-bit pointer p with p = 0 meaning none, so a
+  pair set holds at most 511 action lists, one fewer than 512 rules that each need a report list.
+* The 512-rule set needs 11,159 TRANS entries, more than the 8,192 of one lane, so it runs with 4
+  lanes per class.
+* States with actions share blocks 0 to 63, so their rows have 2,048 TRANS addresses per lane.
+* A group has 27 byte classes. Text literals of one class and direction that shares it with
+  positional rules must use at most 26 distinct byte values.
+* Bit tests (``&``) of k different masks on one byte need up to 2^k classes at that position.
+* A windowed stream chain copies its group's literal automaton (5.8).
+* Relative items after a content at a fixed position are matched in the same segment only.
+* Relative items after a positional set match only after the whole set has matched.
+* Counted content windows and counted byte_tests keep only the latest anchor (5.2).
+* A content without modifiers after other items is read as ``distance:0``, whereas Snort searches
+  the whole packet.
+* Chain contents may match in a later segment than their anchor, whereas Snort evaluates each
+  packet alone.
+* XOR addressing packs at most one row per 16-address half of a TRANS block when the row differs
+  from ROOT in all of 9 to 16 classes, so automata dense in such rows fill the action blocks early.
+* Rules with both ports ``any`` apply in class 0 to TCP and UDP alike.
+* A frame whose dport is a class port selects that class, so rules that name its sport through
+  another class do not see it.
+* Prefilter fragments of replaced versions stay in the table after an update.
+* An update needs a free slot per changed group. The 512-rule set uses 28 of 64 slots.

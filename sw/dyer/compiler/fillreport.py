@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------------------
+# fillreport.py : fill figures as plain text
+# ---------------------------------------------------------------------------
+
+LIMITS = {"trans_entries": 8192, "state_ids": 8192, "state_ids_below_2048": 2048,
+          "root_rows": 64, "class_maps": 64, "aux_words": 1024}
+
+
+def fill_text(fill, seconds):
+    lines = [f"# {fill['generator']} fill report", f"# {fill['command']}", ""]
+    lines.append(f"rules                {fill['rules']:>8}")
+    lines.append(f"groups               {fill['groups']:>8}")
+    lines.append(f"connection classes   {fill['connection_classes']:>8}")
+    lines.append(f"TRANS entries        {fill['trans_entries_total']:>8}")
+    lines.append(f"dense equivalent     {fill['dense_entries_total']:>8}")
+    lines.append(f"table writes         {fill['writes']:>8}")
+    lines.append(f"compile time (s)     {seconds:>8}")
+    layout = " + ".join("{" + ",".join(map(str, pairs)) + "}" for pairs in fill["layout"])
+    lines.append(f"pair layout          {layout}")
+    for refused in fill["layouts_refused"]:
+        lines.append(f"  refused            {refused}")
+    lines.append("")
+
+    names = ["pairs " + ",".join(map(str, home["pairs"])) for home in fill["bins"]]
+    lines.append("per lane-pair set     " + "".join(f"{name:>14}" for name in names)
+                 + "     limit")
+    for key, label in (("trans_entries", "TRANS entries/lane"), ("state_ids", "state ids"),
+                       ("state_ids_below_2048", "ids below 2048"),
+                       ("action_states", "action states"), ("root_rows", "ROOT rows"),
+                       ("class_maps", "class maps"), ("aux_words", "AUX words"),
+                       ("action_lists", "action lists")):
+        limit = LIMITS.get(key, "")
+        lines.append(f"{label:<22}" + "".join(f"{b[key]:>14}" for b in fill["bins"])
+                     + f"{limit:>10}")
+    lines.append("")
+
+    lines.append("group  states  entries  classes  maps  actions  depth  longest  noskip  "
+                 "lanes  rules  selected by")
+    for g in fill["group_detail"]:
+        lines.append(f"{g['group']:>5}  {g['states']:>6}  {g['entries']:>7}  "
+                     f"{g['byte_classes']:>7}  {g['maps']:>4}  {g['action_states']:>7}  "
+                     f"{g['depth']:>5}  {g['longest']:>7}  {g['noskip']:>6}  "
+                     f"{g['lanes']:>#5x}  {g['rules']:>5}  {'; '.join(g['where'])}")
+    lines.append("")
+
+    lines.append("class  lanes")
+    for klass, lanes in sorted(fill["replication_lanes"].items(), key=lambda kv: int(kv[0])):
+        lines.append(f"{klass:>5}  {lanes:>5}")
+    lines.append("")
+
+    prefilter = fill["prefilter"]
+    lines.append(f"prefilter fragments  {prefilter['fragments']:>8}")
+    lines.append(f"words in use         {prefilter['words_used']:>8}  of 4096")
+    lines.append(f"words with 2 groups  {prefilter['words_two_groups']:>8}")
+    lines.append(f"words for all (63)   {prefilter['words_all_groups']:>8}")
+    if "selfcheck" in fill:
+        check = fill["selfcheck"]
+        lines.append("")
+        lines.append(f"self-check payloads  {check['payloads']:>8}")
+        lines.append(f"self-check symbols   {check['symbols']:>8}")
+        lines.append(f"self-check reports   {check['reports']:>8}")
+    return "\n".join(lines) + "\n"

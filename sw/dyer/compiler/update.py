@@ -1,0 +1,203 @@
+# ---------------------------------------------------------------------------
+# update.py : running image read back for a live update
+# ---------------------------------------------------------------------------
+
+import json
+import re
+from collections import deque
+
+from .automaton import CLASSES, FIRST_CLASS, NO_ACTIONS
+from .parse import CompileError
+from .selfcheck import decode_list
+from .tables import ACTION, AUX, CMAP, MAPSEL, ROOT, TRANS, lane_mask
+
+FORMAT = "dyer-ips-table/1"
+
+
+class Used:
+    """Resources of one lane-pair set that the running image occupies."""
+
+    def __init__(self):
+        self.trans = set()
+        self.ids = set()
+        self.maps = {}
+        self.aux = {}
+        self.lists = {}
+
+
+class KeptGroup:
+    def __init__(self):
+        self.ids = None
+        self.mapsel = []
+        self.tail_map = 0
+        self.entries = {}
+        self.action = {}
+        self.maps = {}
+        self.lists = {}
+
+
+class BaseImage:
+    def __init__(self, path):
+        try:
+            with open(path) as handle:
+                data = json.load(handle)
+        except (OSError, ValueError) as error:
+            raise CompileError(f"base image: {error}", path=path)
+        if data.get("format") != FORMAT:
+            raise CompileError("base image is not a dyer-ips table image", path=path)
+        self.path = path
+        self.data = data
+        self.prefilter = data.get("prefilter", [])
+        self.rule_index = {rule["sid"]: rule["index"] for rule in data.get("rules", [])}
+        self.descriptors = {g["group"]: g for g in data.get("groups", []) if g.get("valid", 1)}
+        self.slots = {g["slot"] for g in self.descriptors.values()}
+        keys = data.get("fill", {}).get("group_detail", [])
+        self.keys = {detail.get("key"): detail["group"] for detail in keys if detail.get("key")}
+        self.where = {}
+        for detail in keys:
+            for where in detail.get("where", []):
+                where = re.sub(r"^class \d+ ", "", where)
+                self.where.setdefault(where, []).append(detail["group"])
+
+        masks = sorted({g["lanes"] for g in self.descriptors.values()})
+        self.layout = []
+        for mask in masks:
+            pairs = tuple(pair for pair in range(4) if mask >> (2 * pair) & 3)
+            if lane_mask(pairs) != mask:
+                raise CompileError(f"base image: lane mask {mask:#04x} does not cover whole pairs",
+                                   path=path)
+            self.layout.append(pairs)
+        for first in range(len(self.layout)):
+            for second in range(first + 1, len(self.layout)):
+                if set(self.layout[first]) & set(self.layout[second]):
+                    raise CompileError("base image: groups share part of a lane pair",
+                                       path=path)
+
+        self.memory = {}
+        for pairs in self.layout:
+            lane = 2 * pairs[0]
+            memories = {m: {} for m in range(6)}
+            for memory, mask, address, value in data.get("writes", []):
+                bit = (1 << lane) if memory == TRANS else (1 << (2 * pairs[0]))
+                if mask & bit:
+                    memories[memory][address] = value
+            self.memory[pairs] = memories
+        self.used = {pairs: Used() for pairs in self.layout}
+        self.states = {}
+        for number, descriptor in self.descriptors.items():
+            self._walk(number, descriptor)
+
+    def pairs_of(self, number):
+        mask = self.descriptors[number]["lanes"]
+        return tuple(pair for pair in range(4) if mask >> (2 * pair) & 3)
+
+    # Group walk
+    def _walk(self, number, descriptor):
+        pairs = self.pairs_of(number)
+        memory = self.memory[pairs]
+        used = self.used[pairs]
+        trans, root, action, aux = (memory[TRANS], memory[ROOT], memory[ACTION], memory[AUX])
+        slot = descriptor["slot"]
+        seen = {}
+        queue = deque()
+        for state in (descriptor["idle"], descriptor["start"], descriptor["resume"]):
+            if state not in seen:
+                seen[state] = None
+                queue.append(state)
+        while queue:
+            state = queue.popleft()
+            row = []
+            for x in range(CLASSES):
+                address = (state & ~31) | ((state & 31) ^ x)
+                entry = trans.get(address, 0)
+                if entry >> 18 & 1 and (entry >> 13 & 31) == x:
+                    target = entry & 0x1FFF
+                    used.trans.add(address)
+                else:
+                    target = root.get((slot << 5) | x, 0)
+                row.append(target)
+                if target not in seen:
+                    seen[target] = None
+                    queue.append(target)
+            pointer = action.get(state, 0) if state < 2048 else 0
+            words = ()
+            if pointer:
+                length = 0
+                for kind in decode_list(aux, pointer):
+                    length += 4 if kind[0] == "test" else 1
+                words = tuple(aux[2 * pointer + k] for k in range(length))
+                used.lists[words] = pointer
+                for k, word in enumerate(words):
+                    used.aux[2 * pointer + k] = word
+            seen[state] = (row, pointer, words)
+        used.ids.update(seen)
+        maps = [memory[MAPSEL].get((slot << 5) | p, 0) for p in range(32)]
+        maps.append(descriptor["tail_map"])
+        tables = {}
+        for number_of_map in set(maps):
+            table = tuple(memory[CMAP].get((number_of_map << 8) | v, 0) for v in range(256))
+            used.maps[table] = number_of_map
+            tables[number_of_map] = table
+        self.states[number] = (seen, maps, tables)
+
+    # Matching a rebuilt group against the running one
+    def match(self, number, group, tests, action_words):
+        """Return the running tables of group number if they equal group's, else None."""
+        seen, maps, tables = self.states[number]
+        descriptor = self.descriptors[number]
+        automaton = group.automaton
+        plan = automaton.plan
+        for position in range(32):
+            key = plan.bucket_map(position)
+            table = plan.maps[key] if key is not None else plan.free_map
+            if tables[maps[position]] != table:
+                return None
+        tail_key = plan.bucket_map(32) if group.depth > 32 else None
+        if tables[maps[32]] != (plan.maps[tail_key] if tail_key is not None else plan.free_map):
+            return None
+        if (descriptor["depth"] != group.depth or descriptor["noskip"] != int(group.noskip)
+                or descriptor["longest"] != min(group.longest, 63)):
+            return None
+
+        ids = [None] * automaton.state_count
+        ids[automaton.idle] = descriptor["idle"]
+        queue = deque([automaton.idle])
+        while queue:
+            state = queue.popleft()
+            old = ids[state]
+            if old not in seen:
+                return None
+            row, pointer, words = seen[old]
+            expected = automaton.actions[state]
+            if (expected == NO_ACTIONS) != (pointer == 0):
+                return None
+            if pointer and action_words(expected, tests) != words:
+                return None
+            for x, target in enumerate(automaton.rows[state]):
+                if x >= FIRST_CLASS + plan.count and target == automaton.rows[automaton.idle][x]:
+                    continue
+                if ids[target] is None:
+                    ids[target] = row[x]
+                    queue.append(target)
+                elif ids[target] != row[x]:
+                    return None
+        if None in ids or len(set(ids)) != len(ids):
+            return None
+
+        kept = KeptGroup()
+        kept.ids = ids
+        kept.mapsel = maps[:32]
+        kept.tail_map = maps[32]
+        memory = self.memory[self.pairs_of(number)]
+        for old in ids:
+            for x in range(CLASSES):
+                address = (old & ~31) | ((old & 31) ^ x)
+                entry = memory[TRANS].get(address, 0)
+                if entry >> 18 & 1 and (entry >> 13 & 31) == x:
+                    kept.entries[address] = entry
+            if old < 2048:
+                kept.action[old] = seen[old][1]
+                if seen[old][1]:
+                    kept.lists[seen[old][2]] = seen[old][1]
+        kept.maps = {tables[m]: m for m in set(maps)}
+        return kept

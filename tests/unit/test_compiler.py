@@ -1,0 +1,382 @@
+# ---------------------------------------------------------------------------
+# test_compiler.py : rule compiler, images and the 512-rule set
+# ---------------------------------------------------------------------------
+
+import importlib.util
+import json
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+SW = os.path.join(ROOT, "sw")
+RULES = os.path.join(ROOT, "tests", "cases", "rules")
+sys.path.insert(0, SW)
+
+from dyer.compiler.__main__ import main  # noqa: E402
+from dyer.compiler.compile import Compilation  # noqa: E402
+from dyer.compiler.parse import CompileError, Content, parse_file, parse_rule  # noqa: E402
+from dyer.compiler.selfcheck import ImageLane, Walker, check_image  # noqa: E402
+from dyer.compiler.tables import ACTION, AUX, CMAP, MAPSEL, ROOT as ROOT_MEMORY, TRANS  # noqa
+
+
+def compile_file(path, tmp_path, *extra):
+    output = os.path.join(str(tmp_path), os.path.basename(path) + ".tbl.json")
+    assert main([path, "-o", output, *extra]) == 0
+    with open(output) as handle:
+        return json.load(handle)
+
+
+def write_rules(tmp_path, name, lines):
+    path = os.path.join(str(tmp_path), name)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
+
+
+def walk(image, group, segments, lane=0):
+    descriptor = next(g for g in image["groups"] if g["group"] == group)
+    walker = Walker(*ImageLane(image, lane).view(descriptor))
+    sids = {rule["index"]: rule["sid"] for rule in image["rules"]}
+    state, counters = descriptor["start"], (0, 0)
+    out = []
+    for payload in segments:
+        state, counters, reports = walker.walk(payload, state, counters)
+        out.append(sorted({sids[rule] for rule, _ in reports}))
+    return out
+
+
+def group_of(image, sid):
+    rule = next(rule for rule in image["rules"] if rule["sid"] == sid)
+    return rule["group"]
+
+
+# Committed generated files
+def test_tiny_image_is_current(tmp_path):
+    fresh = compile_file(os.path.join(RULES, "tiny.rules"), tmp_path)
+    with open(os.path.join(RULES, "tiny.tbl.json")) as handle:
+        committed = json.load(handle)
+    assert committed["fill"]["generator"] == "dyer.compiler"
+    fresh.pop("fill")
+    committed.pop("fill")
+    assert fresh == committed
+
+
+def _generator():
+    spec = importlib.util.spec_from_file_location("make_ics512",
+                                                  os.path.join(RULES, "make_ics512.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def test_ics512_is_current():
+    with open(os.path.join(RULES, "ics512.rules")) as handle:
+        assert handle.read() == _generator().generate().text()
+
+
+def test_ics512_mix():
+    rules = parse_file(os.path.join(RULES, "ics512.rules"))
+    assert len(rules) == 512
+    unanchored = relative = byte_test = alert = 0
+    for rule in rules:
+        contents = [item for item in rule.items if isinstance(item, Content)]
+        first = rule.items[0]
+        plain = (isinstance(first, Content) and not first.positional()
+                 and not first.relative() and 6 <= len(first.data) <= 16)
+        chained = any(item.relative() for item in contents)
+        tested = any(not isinstance(item, Content) for item in rule.items)
+        unanchored += plain
+        relative += chained
+        byte_test += tested
+        alert += rule.action == "alert"
+        if not (plain or chained or tested):
+            assert contents and all(item.positional() for item in contents), rule.text
+    assert unanchored >= 0.20 * 512
+    assert relative >= 0.15 * 512
+    assert byte_test >= 0.10 * 512
+    assert 0.15 * 512 <= alert <= 0.25 * 512
+
+
+# Errors
+BAD_RULES = [
+    ("alert icmp any any -> any any (content:\"x\"; sid:1;)", "protocol"),
+    ("alert tcp any any -> any 80 (content:\"abc\"; nocase; sid:2;)", "nocase"),
+    ("alert tcp any any -> any 80 (content:\"abc\"; pcre:\"/a/\"; sid:3;)", "pcre"),
+    ("alert tcp any [1:5] -> any 80 (content:\"abc\"; sid:4;)", "port"),
+    ("alert tcp any any -> any 80 (content:\"abc\"; depth:2; sid:5;)", "depth"),
+    ("alert tcp any any -> any 80 (content:\"a\"; content:\"b\"; distance:-2; sid:6;)",
+     "negative distance"),
+    ("alert tcp any any -> any 80 (content:\"|0G|\"; sid:7;)", "hex"),
+    ("alert tcp any any -> any 80 (byte_test:3,>,1,0; content:\"x\"; sid:8;)", "operand"),
+    ("alert tcp any any -> any 80 (content:\"" + "a" * 64 + "\"; sid:9;)", "longer"),
+    ("alert tcp any 502 -> any 80 (content:\"abc\"; sid:10;)", "one side"),
+    ("alert tcp any any -> any 80 (content:\"ab\"; content:\"cd\"; distance:20; "
+     "content:\"ef\"; distance:30; sid:11;)", "more than one gap"),
+    ("alert tcp any any -> any 80 (content:\"abc\"; content:\"x\"; offset:4; sid:12;)",
+     "offset/depth after"),
+    ("alert tcp any any -> any 80 (content:\"abc\"; byte_test:1,>,1,0,relative; "
+     "byte_test:1,<,9,0,relative; sid:13;)", "same byte"),
+]
+
+
+@pytest.mark.parametrize("text, words", BAD_RULES)
+def test_unsupported_rule_names_sid_and_line(text, words, tmp_path, capsys):
+    path = write_rules(tmp_path, "bad.rules", ["# comment",
+                                              "alert tcp any any -> any 80 (content:\"ok\"; "
+                                              "sid:100;)", text])
+    output = os.path.join(str(tmp_path), "bad.tbl.json")
+    assert main([path, "-o", output]) == 1
+    error = capsys.readouterr().err
+    sid = text.split("sid:")[1].split(";")[0]
+    assert f"bad.rules:3" in error and f"sid {sid}" in error, error
+    assert words in error, error
+    assert not os.path.exists(output)
+
+
+def test_capacity_error_writes_nothing(tmp_path, capsys):
+    lines = []
+    for number in range(20):
+        lines.append(f"alert tcp any any -> any {1000 + number} (content:\"|0{number % 10}|\"; "
+                     f"offset:{number}; depth:1; sid:{number + 1};)")
+    path = write_rules(tmp_path, "classes.rules", lines)
+    output = os.path.join(str(tmp_path), "classes.tbl.json")
+    assert main([path, "-o", output, "--fill", output + ".txt"]) == 1
+    assert "connection classes" in capsys.readouterr().err
+    assert not os.path.exists(output) and not os.path.exists(output + ".txt")
+
+
+def test_duplicate_sid(tmp_path):
+    path = write_rules(tmp_path, "twice.rules", [
+        "alert tcp any any -> any 1 (content:\"a\"; sid:7;)",
+        "alert tcp any any -> any 2 (content:\"b\"; sid:7;)"])
+    with pytest.raises(CompileError, match="sid also used on line 1"):
+        parse_file(path)
+    with pytest.raises(CompileError, match="sid"):
+        parse_rule("alert tcp any any -> any 1 (content:\"a\"; sid:x;)", "f", 1)
+
+
+# Semantics through the packed image
+@pytest.fixture(scope="module")
+def tiny(tmp_path_factory):
+    return compile_file(os.path.join(RULES, "tiny.rules"), tmp_path_factory.mktemp("tiny"),
+                        "--check")
+
+
+CASES = [
+    (1000003, [b"GET /cgi-bin/sh HTTP/1.0"], [[1000003]]),
+    (1000003, [b"GET /cgi-b", b"in/sh"], [[], [1000003]]),
+    (1000004, [b"user=admin&pw=1"], [[1000004]]),
+    (1000004, [b"user=admin12345678&pw="], [[1000004]]),
+    (1000004, [b"user=admin123456789&pw="], [[]]),
+    (1000004, [b"xuser=adm", b"in", b"&pw="], [[], [], [1000004]]),
+    (1000005, [b"X-Len: 9"], [[1000005]]),
+    (1000005, [b"X-Len: 8"], [[]]),
+    (1000005, [b"X-Len: ", b"9"], [[], []]),
+    (1000005, [b"X-Len:", b" 9"], [[], [1000005]]),
+    (1000001, [bytes.fromhex("000100000006011000000065")], [[1000001]]),
+    (1000001, [bytes.fromhex("000100000006011000000064")], [[]]),
+    (1000001, [bytes.fromhex("0001000000060110"), bytes.fromhex("00000065")], [[], []]),
+    (1000002, [bytes.fromhex("000100000006010800040000")], [[1000002]]),
+    (1000002, [bytes.fromhex("ffff0001000000060108000400")], [[]]),
+    (1000008, [bytes.fromhex("056405c4010203040506ff")], [[1000008]]),
+    (1000008, [bytes.fromhex("056405c40102030405067f")], [[]]),
+    (1000006, [b"su root" + b"x" * 16 + b"passwd"], [[1000006]]),
+    (1000006, [b"su root" + b"x" * 15 + b"passwd"], [[]]),
+    (1000006, [b"su root" + b"x" * 50 + b"passwd"], [[1000006]]),
+    (1000006, [b"su root" + b"x" * 51 + b"passwd"], [[]]),
+    (1000006, [b"su root" + b"x" * 20, b"x" * 30 + b"passwd"], [[], [1000006]]),
+    (1000007, [bytes.fromhex("810b00001008")], [[1000007]]),
+]
+
+
+@pytest.mark.parametrize("sid, segments, expected", CASES)
+def test_tiny_semantics(tiny, sid, segments, expected):
+    reports = walk(tiny, group_of(tiny, sid), segments)
+    assert [[s for s in seg if s == sid] for seg in reports] == expected
+
+
+@pytest.fixture(scope="module")
+def chains(tmp_path_factory):
+    return compile_file(os.path.join(RULES, "chains.rules"), tmp_path_factory.mktemp("chains"),
+                        "--check")
+
+
+FILLER = b"." * 40
+CHAIN_CASES = [
+    # Counted window: the latest anchor restarts it, an uncounted one keeps every anchor
+    (3101, [b"QQxQZ"], [[3101]]),
+    (3101, [b"QQQZ"], [[]]),
+    (3102, [b"RRRZ"], [[3102]]),
+    (3101, [b"QQ" + FILLER[:18], b"QZ"], [[], [3101]]),
+    (3101, [b"QQ" + FILLER[:19], b"QZ"], [[], []]),
+    (3103, [b"HELLO" + FILLER[:20] + b"BYE"], [[3103]]),
+    (3103, [b"HELLO" + FILLER[:19] + b"BYE"], [[]]),
+    (3103, [b"HELLO" + FILLER[:10], FILLER[:10] + b"BYE", FILLER + b"BYE"], [[], [3103], [3103]]),
+    (3104, [b"START" + FILLER[:17] + b"STOP"], [[]]),
+    (3104, [b"START" + FILLER[:18] + b"STOP"], [[3104]]),
+    (3104, [b"START" + FILLER[:20] + b"STOP"], [[3104]]),
+    (3104, [b"START" + FILLER[:21] + b"STOP"], [[]]),
+    (3105, [b"HD" + FILLER[:16] + b"A"], [[3105]]),
+    (3105, [b"HD" + FILLER[:15] + b"A"], [[]]),
+    (3105, [b"HD" + FILLER[:5] + b"HD" + FILLER[:9] + b"A"], [[]]),
+    (3105, [b"HD" + FILLER[:10], FILLER[:6] + b"A"], [[], []]),
+    (3106, [b"LEN=x6"], [[3106]]),
+    (3106, [b"LEN=x5"], [[]]),
+    (3106, [b"LEN=", b"x6"], [[], []]),
+    (3107, [b"GET /x", b"y?passwd"], [[], [3107]]),
+    (3107, [b"PUT /x", b"y?passwd"], [[], []]),
+]
+
+
+@pytest.mark.parametrize("sid, segments, expected", CHAIN_CASES)
+def test_chain_semantics(chains, sid, segments, expected):
+    reports = walk(chains, group_of(chains, sid), segments)
+    assert [[s for s in seg if s == sid] for seg in reports] == expected
+
+
+def test_every_lane_holds_the_same_tables(tiny):
+    for group in tiny["groups"]:
+        results = []
+        for lane in range(8):
+            if group["lanes"] >> lane & 1:
+                results.append(walk(tiny, group["group"], [b"user=admin&pw=", b"/cgi-bin/sh"],
+                                    lane))
+        assert len(set(map(repr, results))) == 1
+
+
+def test_image_limits(tiny):
+    limits = {TRANS: (8192, 1 << 20), ROOT_MEMORY: (2048, 1 << 13), CMAP: (16384, 1 << 5),
+              MAPSEL: (2048, 1 << 6), ACTION: (2048, 1 << 9), AUX: (1024, 1 << 18)}
+    for memory, mask, address, data in tiny["writes"]:
+        words, top = limits[memory]
+        assert 0 <= address < words and 0 <= data < top
+        assert mask and mask < 256
+        if memory == CMAP:
+            assert data >= 5
+    for group in tiny["groups"]:
+        assert group["depth"] < 2048 and 1 <= group["longest"] < 64
+        assert max(group["idle"], group["start"], group["resume"]) < 8192
+    for address, word in tiny["prefilter"]:
+        assert 0 <= address < 4096 and word < (1 << 18)
+
+
+# Self-check
+def test_selfcheck_fails_on_a_corrupted_image(tmp_path):
+    compilation = Compilation(os.path.join(RULES, "tiny.rules"))
+    image = compilation.image()
+    check_image(compilation, image)
+    for write in image["writes"]:
+        if write[0] == ROOT_MEMORY and write[2] & 31 == 0:
+            write[3] ^= 1
+            break
+    with pytest.raises(CompileError, match="self-check"):
+        check_image(compilation, image, count=200)
+
+
+# Live update
+def _live(image):
+    """Addresses that the running image needs unchanged, per memory and lane mask bit."""
+    from dyer.compiler.update import BaseImage
+    path = image["_path"]
+    base = BaseImage(path)
+    live = {}
+    for pairs, used in base.used.items():
+        lanes = sum(3 << (2 * p) for p in pairs)
+        live[(TRANS, lanes)] = set(used.trans)
+        live[(ACTION, lanes)] = {s for s in used.ids if s < 2048}
+        live[(AUX, lanes)] = set(used.aux)
+        live[(CMAP, lanes)] = {(m << 8) | v for m in used.maps.values() for v in range(256)}
+    slots = {g["slot"] for g in image["groups"]}
+    return live, slots
+
+
+def test_update_leaves_running_tables_alone(tmp_path):
+    base_path = os.path.join(str(tmp_path), "base.tbl.json")
+    assert main([os.path.join(RULES, "tiny.rules"), "-o", base_path]) == 0
+    new_rules = os.path.join(RULES, "tiny_v2.rules")
+    new_path = os.path.join(str(tmp_path), "v2.tbl.json")
+    assert main([new_rules, "-o", new_path, "--base", base_path, "--check"]) == 0
+    with open(base_path) as handle:
+        base = json.load(handle)
+    with open(new_path) as handle:
+        new = json.load(handle)
+    base["_path"] = base_path
+    live, base_slots = _live(base)
+
+    base_content = {}
+    for memory, mask, address, data in base["writes"]:
+        base_content[(memory, mask, address)] = data
+    for memory, mask, address, data in new["writes"]:
+        if address in live.get((memory, mask), ()):
+            assert base_content[(memory, mask, address)] == data, (memory, address)
+    new_slots = {g["slot"] for g in new["groups"]}
+    changed = [g for g in new["groups"] if g["slot"] not in base_slots]
+    assert changed and len(changed) < len(new["groups"])
+    for memory, mask, address, data in new["writes"]:
+        if memory in (ROOT_MEMORY, MAPSEL) and (address >> 5) in base_slots:
+            assert base_content[(memory, mask, address)] == data
+    assert new_slots - base_slots == {g["slot"] for g in changed}
+
+    indexes = {rule["sid"]: rule["index"] for rule in new["rules"]}
+    old = {rule["sid"]: rule["index"] for rule in base["rules"]}
+    for sid, index in indexes.items():
+        if sid in old:
+            assert old[sid] == index
+        else:
+            assert index not in old.values()
+
+    assert walk(new, group_of(new, 1000001),
+                [bytes.fromhex("000100000006011000000078")]) == [[]]
+    assert walk(new, group_of(new, 1000001),
+                [bytes.fromhex("000100000006011000000079")]) == [[1000001]]
+    assert walk(new, group_of(new, 1000009), [b"POST /fw/upload"])[0] == [1000009]
+
+
+def test_update_without_room_fails_cleanly(tmp_path, capsys):
+    def rule_set(tag):
+        lines = []
+        for number in range(12):
+            port = 3000 + number
+            lines.append(f"alert tcp any any -> any {port} (content:\"{tag}{number:02d}head\"; "
+                         f"depth:12; sid:{100 + number};)")
+            lines.append(f"alert tcp any any -> any {port} (content:\"{tag}stream{number:02d}\"; "
+                         f"sid:{200 + number};)")
+            lines.append(f"alert tcp any {port} -> any any (content:\"{tag}back{number:02d}x\"; "
+                         f"offset:1; depth:11; sid:{300 + number};)")
+        return lines
+
+    base_path = os.path.join(str(tmp_path), "base.tbl.json")
+    assert main([write_rules(tmp_path, "a.rules", rule_set("aa")), "-o", base_path]) == 0
+    output = os.path.join(str(tmp_path), "b.tbl.json")
+    assert main([write_rules(tmp_path, "b.rules", rule_set("bb")), "-o", output,
+                 "--base", base_path]) == 1
+    error = capsys.readouterr().err
+    assert "free next to the running image" in error
+    assert not os.path.exists(output)
+
+
+def test_command_line_runs_as_module(tmp_path):
+    output = os.path.join(str(tmp_path), "tiny.tbl.json")
+    done = subprocess.run([sys.executable, "-m", "dyer.compiler",
+                           os.path.join(RULES, "tiny.rules"), "-o", output, "--fill",
+                           output + ".txt", "--check"],
+                          env=dict(os.environ, PYTHONPATH=SW), capture_output=True, text=True)
+    assert done.returncode == 0, done.stderr
+    with open(output + ".txt") as handle:
+        report = handle.read()
+    assert "TRANS entries" in report and "self-check payloads" in report
+
+
+# Full set
+def test_ics512_compiles_with_four_lanes_per_class(tmp_path):
+    image = compile_file(os.path.join(RULES, "ics512.rules"), tmp_path, "--check")
+    fill = image["fill"]
+    assert fill["rules"] == 512
+    assert min(fill["replication_lanes"].values()) >= 4
+    assert fill["selfcheck"]["reports"] > 0
+    for home in fill["bins"]:
+        assert home["trans_entries"] <= 8192 and home["class_maps"] <= 64
+        assert home["aux_words"] <= 1024 and home["state_ids_below_2048"] <= 2048
