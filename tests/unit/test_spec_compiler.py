@@ -13,9 +13,9 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(__file__))
 
-from test_spec_helpers import (ACTION, AUX, CMAP, MAPSEL, ROOT, SPEC_CASES, TRANS, GroupTables,
-                               Memories, class_of, compile_ok, compile_rules, descriptor, member_problems,
-                               reachable, run_tool, stream_sids, table_problems,
+from test_spec_support import (ACTION, AUX, CMAP, MAPSEL, ROOT, SPEC_CASES, TRANS, GroupTables,
+                               Memories, class_of, compile_ok, compile_rules, descriptor,
+                               member_problems, reachable, run_tool, stream_sids, table_problems,
                                transition_table, written_addresses)
 
 HEADER = "alert tcp any any -> any 80"
@@ -91,9 +91,10 @@ def test_comment_blank_and_continuation_lines_count_for_line_numbers(tmp_path):
     assert re.search(r"rules\.rules:5\b.*\bsid 2\b", result.stderr), result.stderr
 
 
-@pytest.mark.xfail(strict=True, reason="Specification 5.1 accepts offset and depth up to 2,047, but "
-                   "one rule with content \"ABC\" and offset 2047 (8,200 TRANS entries) or depth "
-                   "700 is refused as not fitting the tables, and 5.8 gives no such limit")
+@pytest.mark.xfail(strict=True, reason="Specification 5.1 accepts offset and depth up to "
+                   "2,047, but one rule with content \"ABC\" and offset 2047 (8,200 TRANS "
+                   "entries) or depth 700 is refused as not fitting the tables, and 5.8 gives no "
+                   "such limit")
 @pytest.mark.parametrize("options", ['offset:2047;', 'depth:700;'])
 def test_offset_and_depth_in_range_compile(tmp_path, options):
     rule = f'{HEADER} (msg:"x"; content:"ABC"; {options} sid:1;)\n'

@@ -11,7 +11,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(__file__))
 
-from test_spec_helpers import (BT_FALSE, BT_TRUE, EXP0, PORT_COUNTERS, SEG, SPEC_CASES, TCP_ACK,
+from test_spec_support import (BT_FALSE, BT_TRUE, EXP0, PORT_COUNTERS, SEG, SPEC_CASES, TCP_ACK,
                                TCP_FIN, TCP_PSH, TCP_RST, Connection, GroupTables, HandImage, Job,
                                TrafficFile, add_literal_group, class_of, compile_ok, descriptor,
                                ethernet, flow_set, ipv4, ipv6, memories_of, pad, run_model,

@@ -10,7 +10,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(__file__))
 
-from test_spec_helpers import (SPEC_CASES, TCP_ACK, TCP_SYN, Connection, GroupTables, Memories,
+from test_spec_support import (SPEC_CASES, TCP_ACK, TCP_SYN, Connection, GroupTables, Memories,
                                TrafficFile, bucket, class_of, compile_ok, descriptor, run_model,
                                run_tool)
 

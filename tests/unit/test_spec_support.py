@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# test_spec_helpers.py : image walker, frames and runners for spec tests
+# test_spec_support.py : image walker, frames and runners for spec tests
 # ---------------------------------------------------------------------------
 
 import json
@@ -823,7 +823,7 @@ class HandImage:
     def image(self):
         return {"format": "dyer-ips-table/1", "rules": self.rules, "ports": self.ports,
                 "classes": self.classes, "groups": self.groups, "writes": self.writes,
-                "prefilter": [], "fill": {"generator": "test_spec_helpers"}}
+                "prefilter": [], "fill": {"generator": "test_spec_support"}}
 
     def save(self, path):
         with open(path, "w") as handle:
@@ -866,7 +866,7 @@ def add_literal_group(hand, group, slot, literal, rules, first_block, lanes=0xFF
 
 
 # ---------------------------------------------------------------------------
-# Self-tests of the helpers
+# Self-tests of the walker, frames and checks
 # ---------------------------------------------------------------------------
 
 def test_hash_is_symmetric_and_matches_definition():
