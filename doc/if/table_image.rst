@@ -36,13 +36,14 @@ descriptor. The table below gives the memories that ``writes`` addresses.
    Memory    Id       Words        Bits    Address and content
    ========  =======  ===========  ======  ====================================================
    TRANS     0        8,192        20      Per lane. Sparse transition entries (5.2)
-   ROOT      1        2,048        13      Per pair. {slot[5:0], class[4:0]}: next state on a
-                                           class that the current state has no entry for
+   ROOT      1        4,096        13      Per pair. {slot[5:0], row, class[4:0]}: next state on
+                                           a class that the current state has no entry for,
+                                           from default row 0 or 1
    CMAP      2        16,384       5       Per pair. {map[5:0], byte[7:0]}: byte class
    MAPSEL    3        2,048        6       Per pair. {slot[5:0], position[4:0]}: class map for
                                            payload positions 0 to 31
-   ACTION    4        2,048        9       Per pair. State id 0 to 2,047: action list pointer p,
-                                           the list starts at AUX word 2p (0 means none)
+   ACTION    4        2,048        10      Per pair. State id 0 to 2,047: AUX address of the
+                                           state's action list (0 means none)
    AUX       5        1,024        18      Per pair. Action lists (5.4)
    ========  =======  ===========  ======  ====================================================
 
@@ -70,10 +71,14 @@ an entry belongs to exactly one state and the stored class identifies it.
 The transition function of a group whose descriptor names slot g is::
 
    e       = TRANS[{s[12:5], s[4:0] ^ x}]
-   delta   = (e.valid && e.check == x) ? e.next : ROOT[{g, x}]
+   delta   = (e.valid && e.check == x) ? e.next : ROOT[{g, s[0], x}]
 
-Every state of a group therefore stores only the classes on which it differs from the group's
-idle state, whose full row is the ROOT row of the slot. State ids 0 to 2,047 can carry actions.
+Every state of a group therefore stores only the classes on which it differs from one of the
+group's two default rows, and bit 0 of its id selects which. Row 0 is the row of the idle state.
+Row 1 serves a second family of states, typically the copy of the literal automaton that runs
+while a window is open, whose states would otherwise differ from row 0 on nearly every class.
+A lane reads both rows of a class at once, so the row choice costs no cycle. State ids 0 to 2,047
+can carry actions.
 
 5.3 Group descriptors
 ~~~~~~~~~~~~~~~~~~~~~

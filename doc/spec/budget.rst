@@ -59,27 +59,27 @@ the Interface and the Architecture.
 
 .. table:: Block RAM count
 
-   ================================  ================================  ======  =====  ======
-   Memory                            Words x bits                      Mode    Count  Total
-   ================================  ================================  ======  =====  ======
-   TRANS, per lane                   8,192 x 20                        8Kx2    10 x 8     80
-   CMAP, per pair                    16,384 x 5                        16Kx1   5 x 4      20
-   ROOT, per pair                    2,048 x 13                        2Kx9    2 x 4       8
-   MAPSEL, per pair                  2,048 x 6                         2Kx9    1 x 4       4
-   ACTION, per pair                  2,048 x 9                         2Kx9    1 x 4       4
-   AUX, per pair                     1,024 x 18                        1Kx18   1 x 4       4
-   Frame store, per port             1,024 x 72                        1Kx18   4 x 4      16
-   Prefilter table, per port         4,096 x 18                        1Kx18   4 x 4      16
-   Flow table                        1,024 x 288                       1Kx18   16         16
-   Receive and transmit FIFOs        2 KB each, 8 FIFOs                1Kx18   1 x 8       8
-   Record FIFO to the host           \-                                \-      1           1
-   HyperRAM and capture DMA          \-                                \-      4           4
-   Host bridge                       \-                                \-      2           2
-   Total                                                                              183
-   ================================  ================================  ======  =====  ======
+   ============================  =================  =======  ========  =======
+   Memory                        Words x bits       Mode        Count    Total
+   ============================  =================  =======  ========  =======
+   TRANS, per lane               8,192 x 20         8Kx2       10 x 8       80
+   CMAP, per pair                16,384 x 5         16Kx1       5 x 4       20
+   ROOT, per pair                4,096 x 13         2Kx9        3 x 4       12
+   MAPSEL, per pair              2,048 x 6          2Kx9        1 x 4        4
+   ACTION, per pair              2,048 x 10         2Kx9        2 x 4        8
+   AUX, per pair                 1,024 x 18         1Kx18       1 x 4        4
+   Frame store, per port         1,024 x 72         1Kx18       4 x 4       16
+   Prefilter table, per port     4,096 x 14         4Kx4        4 x 4       16
+   Flow table                    1,024 x 288        1Kx18          16       16
+   Receive and transmit FIFOs    1,024 x 18 each    1Kx18       1 x 8        8
+   Record FIFO to the host       1,024 x 18         1Kx18           1        1
+   HyperRAM and capture DMA      \-                 \-              4        4
+   Total                                                                   189
+   ============================  =================  =======  ========  =======
 
-The 183 block RAMs are 88% of the device, against 174 in the Architecture's estimate. The
-difference is the per-lane transition tables (80 against 72) and the per-pair maps, which replace
+The 189 block RAMs are 91% of the device, against 174 in the Architecture's estimate. The
+difference is the per-lane transition tables (80 against 72) and the per-pair maps and action
+tables, which replace
 four shared copies of 16,384 dense transitions. The counts of the built design are those of the
 synthesis run that the README names.
 

@@ -59,8 +59,8 @@ The actions of section 5.4 of the Interface do the following.
                 clears it without an EXP. The compiler uses counters only for N of
                 16 or more
    byte_test    Replace any pending byte_test. Relative: the operand starts at
-                i + 1 + offset, where i is the position of the byte that entered
-                the state (i = -1 for SEG). Absolute: it starts at the offset. An
+                i + 1 + offset, where i is the position of the last payload byte
+                presented before the action (i = -1 before the first byte). Absolute: it starts at the offset. An
                 operand that starts more than 15 bytes before i + 1 fails at once
                 with BT_FALSE presented, as does a negative start
    ===========  ====================================================================
