@@ -21,8 +21,8 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$synth/$image.json" --lpf constraints/dyer.lpf \
     --placer static --seed "$seed" $allow \
     --report "$out/$image-s$seed-report.json" \
-    --placed-svg "$out/$image-s$seed-placed.svg" \
     --textcfg "$out/$image-s$seed.config" \
+    --write "$out/$image-s$seed-routed.json" \
     > "$out/$image-s$seed-pnr.log" 2>&1 || {
         echo "pnr $image seed $seed: nextpnr failed, last lines:"
         tail -n 30 "$out/$image-s$seed-pnr.log"
@@ -30,6 +30,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     }
 
 ecppack --compress "$out/$image-s$seed.config" "$out/$image-s$seed.bit"
+python3 flow/place_picture.py "$out/$image-s$seed-routed.json" "$out/$image-s$seed-placed.png"
 python3 flow/pnr_report.py "$out/$image-s$seed-report.json" "$out/$image-s$seed-pnr.log" \
     > "$out/$image-s$seed-summary.txt"
 cat "$out/$image-s$seed-summary.txt"
