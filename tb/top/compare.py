@@ -1,0 +1,489 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# compare.py : top-level run against the reference model
+# ---------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+SW = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "sw")
+sys.path.insert(0, SW)
+
+from dyer.host import messages                       # noqa: E402
+
+# Counters that depend on the lane count or on timing the model does not see
+HARDWARE_ONLY = ("global.alerts_lost", "global.migrations", "global.victim_stalls")
+
+# A transmit reset cuts the frame on the wire: the longest frame before it, a margin after.
+MAX_FRAME_PS = 13000000
+RESET_SETTLE_PS = 2000000
+
+
+class RunError(Exception):
+    pass
+
+
+# ===========================================================================
+# Testbench outputs
+# ===========================================================================
+
+def data_lines(path, kind):
+    """Lines of a testbench file without its header and comments."""
+    if not os.path.exists(path):
+        raise RunError(f"{path} is missing")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].strip() != f"# dyer-ips {kind} 1":
+        raise RunError(f"{path}: first line is not '# dyer-ips {kind} 1'")
+    for number, text in enumerate(lines, 1):
+        text = text.strip()
+        if text and not text.startswith("#"):
+            yield number, text
+
+
+def read_status(run):
+    status = {}
+    path = os.path.join(run, "tb_status.txt")
+    for number, text in data_lines(path, "tb_status"):
+        fields = text.split()
+        try:
+            if fields[0] == "result" and len(fields) == 2:
+                status["result"] = fields[1]
+            elif len(fields) == 2:
+                status[fields[0]] = int(fields[1])
+            elif len(fields) == 3:
+                status[(fields[0], int(fields[1]))] = int(fields[2])
+            else:
+                raise ValueError
+        except ValueError:
+            raise RunError(f"{path}:{number}: cannot parse {text!r}") from None
+    for key in ("result", "origin_ps", "timeout", "control_errors", "bridge_errors",
+                "unknown_outputs"):
+        if key not in status:
+            raise RunError(f"{path}: no {key} line")
+    return status
+
+
+def read_device_messages(run):
+    """(time_ps, message) of every device-to-host message, and the lines not understood."""
+    path = os.path.join(run, "host_up.txt")
+    result = []
+    unparsed = []
+    for number, text in data_lines(path, "host_up"):
+        fields = text.split()
+        try:
+            if len(fields) != 2:
+                raise ValueError("two fields expected")
+            parsed = messages.parse_device_stream(bytes.fromhex(fields[1]))
+            if len(parsed) != 1:
+                raise ValueError("not exactly one message")
+            result.append((int(fields[0]), parsed[0]))
+        except (ValueError, messages.StreamError) as error:
+            unparsed.append(f"{path}:{number}: cannot parse {text[:60]!r} ({error})")
+    return result, unparsed
+
+
+def read_egress(run, port):
+    path = os.path.join(run, f"egress{port}.txt")
+    frames = []
+    for number, text in data_lines(path, "egress"):
+        fields = text.split()
+        if len(fields) == 3:
+            fields.append("")
+        try:
+            if len(fields) != 4:
+                raise ValueError("four fields expected")
+            frames.append({"start_ps": int(fields[0]), "status": fields[2],
+                           "data": bytes.fromhex(fields[3])})
+        except ValueError as error:
+            raise RunError(f"{path}:{number}: cannot parse {text[:60]!r} ({error})") from None
+    return frames
+
+
+def read_swaps(run):
+    path = os.path.join(run, "swaps.txt")
+    times = []
+    for number, text in data_lines(path, "swaps"):
+        try:
+            times.append(int(text))
+        except ValueError:
+            raise RunError(f"{path}:{number}: cannot parse {text!r}") from None
+    return times
+
+
+def read_ingress(run, port):
+    path = os.path.join(run, f"ingress{port}.txt")
+    frames = []
+    for number, text in data_lines(path, "ingress"):
+        fields = text.split()
+        try:
+            if len(fields) != 5 or fields[4] not in ("sent", "stopped"):
+                raise ValueError("five fields expected")
+            frames.append({"frame": int(fields[0]), "scheduled_ps": int(fields[1]),
+                           "start_ps": int(fields[2]), "end_ps": int(fields[3]),
+                           "status": fields[4]})
+        except ValueError as error:
+            raise RunError(f"{path}:{number}: cannot parse {text[:60]!r} ({error})") from None
+    return frames
+
+
+# ===========================================================================
+# Hardware result
+# ===========================================================================
+
+class Hardware:
+    def __init__(self, run, manifest, inline=True):
+        self.problems = []
+        self.notes = []
+        self.status = read_status(run)
+        self.origin_ps = self.status["origin_ps"]
+        self.check_status()
+        self.check_relays(manifest, inline)
+
+        self.alerts = []
+        self.alert_flags = {}
+        self.events = []
+        self.counters = {}
+        self.reply_times = []
+        self.device, unparsed = read_device_messages(run)
+        self.problems += unparsed
+        self.take_messages(manifest)
+
+        self.swaps = [time - self.origin_ps for time in read_swaps(run)
+                      if time >= self.origin_ps]
+        if len(self.swaps) != len(manifest["loads"]):
+            self.problems.append(f"{len(self.swaps)} SWAP writes after the boot load, "
+                                 f"{len(manifest['loads'])} table loads in the traffic")
+        self.ingress = [read_ingress(run, port) for port in range(4)]
+        self.egress = [read_egress(run, port) for port in range(4)]
+        self.judge_bad_frames(manifest)
+        self.egress_numbered = [self.number_egress(manifest, port) for port in range(4)]
+
+    def check_status(self):
+        status = self.status
+        if status["result"] != "pass":
+            self.problems.append("testbench reports a failure")
+        if status["timeout"]:
+            self.problems.append("simulation timed out")
+        for key in ("control_errors", "bridge_errors", "unknown_outputs"):
+            if status[key]:
+                self.problems.append(f"testbench {key.replace('_', ' ')}: {status[key]}")
+        for port in range(4):
+            for key in ("source_errors", "sink_errors"):
+                value = status.get((key, port))
+                if value is None:
+                    self.problems.append(f"tb_status.txt has no {key} line for port {port}")
+                elif value:
+                    self.problems.append(f"port {port} {key.replace('_', ' ')}: {value}")
+
+    def check_relays(self, manifest, inline):
+        """Relays energized when traffic starts, dropped only by a reset that must drop them."""
+        wanted = 15 if inline else 0
+        at_origin = self.status.get("relays_at_origin")
+        drops = self.status.get("relay_drops")
+        if at_origin is None or drops is None:
+            self.problems.append("tb_status.txt has no relay lines")
+            return
+        if at_origin != wanted:
+            self.problems.append(f"relays {at_origin:04b} when traffic starts, "
+                                 f"expected {wanted:04b}")
+        # A host reset restores the watchdog's timeout, which drops the relays until the
+        # testbench turns the watchdog off again.
+        dropping = [reset["domain"] for reset in manifest["resets"]
+                    if reset["domain"] in ("core", "host")]
+        if drops and not dropping:
+            self.problems.append(f"relays dropped {drops} times without a core or host reset")
+        elif drops:
+            self.notes.append(f"relays dropped {drops} times, resets of {' '.join(dropping)}")
+
+    def take_messages(self, manifest):
+        reads = manifest["reads"]
+        index = 0
+        for time_ps, message in self.device:
+            if isinstance(message, messages.ReadData):
+                if index >= len(reads):
+                    self.problems.append(f"read reply {index} was never asked for")
+                    index += 1
+                    continue
+                read = reads[index]
+                index += 1
+                self.reply_times.append(time_ps)
+                if message.address != read["address"]:
+                    self.problems.append(f"read reply {index - 1} is for 0x{message.address:04x},"
+                                         f" not 0x{read['address']:04x}")
+                    continue
+                if read["expect"] is not None and message.value != read["expect"]:
+                    self.problems.append(f"{read['purpose']} read of 0x{read['address']:04x} "
+                                         f"gave 0x{message.value:08x}, expected "
+                                         f"0x{read['expect']:08x}")
+                if read["purpose"] == "counter":
+                    self.counters[read["name"]] = message.value
+            elif isinstance(message, messages.AlertRecord):
+                self.alerts.append((message.port, message.frame, message.rule))
+                self.alert_flags[(message.port, message.frame, message.rule)] = (
+                    message.drop, message.late)
+            elif isinstance(message, messages.EventRecord):
+                self.events.append(message)
+        if index < len(reads):
+            self.problems.append(f"{len(reads) - index} register reads were never answered")
+
+    def judge_bad_frames(self, manifest):
+        """Drop frames that a reset of the transmit side cut, report every other bad one."""
+        for port in range(4):
+            windows = [(reset["time_ns"] * 1000, (reset["time_ns"] + reset["duration_ns"]) * 1000)
+                       for reset in manifest["resets"] if reset["domain"] in ("tx", f"tx{port}")]
+            kept = []
+            for frame in self.egress[port]:
+                if frame["status"] == "ok":
+                    kept.append(frame)
+                    continue
+                start = frame["start_ps"]
+                if any(low - MAX_FRAME_PS <= start <= high + RESET_SETTLE_PS
+                       for low, high in windows):
+                    self.notes.append(f"port {port} frame at {start // 1000} ns cut by a "
+                                      f"transmit reset ({frame['status']})")
+                else:
+                    self.problems.append(f"port {port} sent a bad frame at {start // 1000} ns "
+                                         f"({frame['status']})")
+            self.egress[port] = kept
+
+    def number_egress(self, manifest, port):
+        """(frame, data) of each frame sent on port, numbered by its ingress frame."""
+        sources = manifest["frames"][port ^ 1]
+        position = 0
+        numbered = []
+        for frame in self.egress[port]:
+            search = position
+            while search < len(sources) and bytes.fromhex(sources[search]["data"]) != frame["data"]:
+                search += 1
+            if search < len(sources):
+                numbered.append((sources[search]["frame"], frame["data"]))
+                position = search + 1
+            else:
+                numbered.append((-1, frame["data"]))
+        return numbered
+
+    def verdicts(self):
+        """The verdicts that the hardware states: blocked and cut events, drop bits."""
+        result = {}
+        for (port, frame, _), (drop, late) in self.alert_flags.items():
+            if drop and not late:
+                result[(port, frame)] = "drop"
+        for event in self.events:
+            if event.name in ("blocked", "cut"):
+                result[(event.port, event.frame)] = event.name
+        return result
+
+    def hints_text(self):
+        """Abandoned and late frames, and swap times. Cut frames are compared, not hinted."""
+        text = messages.hints_text([event for event in self.events
+                                    if event.name in ("abandoned", "late")])
+        for index, time_ps in enumerate(self.swaps):
+            text += f"T {index} {time_ps // 1000}\n"
+        return text
+
+    def write_result(self, path):
+        lines = ["# dyer-ips result 1", "# hardware run"]
+        for port, frame, rule in sorted(self.alerts):
+            lines.append(f"A {port} {frame} {rule}")
+        for (port, frame), verdict in sorted(self.verdicts().items()):
+            lines.append(f"V {port} {frame} {verdict}")
+        for port in range(4):
+            for frame, data in self.egress_numbered[port]:
+                lines.append(f"E {port} {frame} {data.hex()}")
+        for name in sorted(self.counters):
+            lines.append(f"C {name} {self.counters[name]}")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
+# ===========================================================================
+# Model result
+# ===========================================================================
+
+def read_result(path):
+    alerts, verdicts, egress, counters = [], {}, [[] for _ in range(4)], {}
+    for number, text in data_lines(path, "result"):
+        fields = text.split()
+        try:
+            if fields[0] == "A" and len(fields) == 4:
+                alerts.append(tuple(int(value) for value in fields[1:]))
+            elif fields[0] == "V" and len(fields) == 4:
+                verdicts[(int(fields[1]), int(fields[2]))] = fields[3]
+            elif fields[0] == "E" and len(fields) == 4:
+                egress[int(fields[1])].append((int(fields[2]), bytes.fromhex(fields[3])))
+            elif fields[0] == "C" and len(fields) == 3:
+                counters[fields[1]] = int(fields[2])
+            else:
+                raise ValueError("unknown line")
+        except (ValueError, IndexError) as error:
+            raise RunError(f"{path}:{number}: cannot parse {text[:60]!r} ({error})") from None
+    return alerts, verdicts, egress, counters
+
+
+def run_model(manifest, run, model_command, image_mode, hints_path):
+    output = os.path.join(run, "model_result.txt")
+    if os.path.exists(output):
+        os.remove(output)
+    command = list(model_command) + ["--image", manifest["image"], "--traffic",
+                                     manifest["traffic"], "-o", output, "--hints", hints_path,
+                                     "--image-mode", image_mode]
+    environment = dict(os.environ)
+    environment["PYTHONPATH"] = SW + os.pathsep + environment.get("PYTHONPATH", "")
+    completed = subprocess.run(command, env=environment, capture_output=True, text=True)
+    with open(os.path.join(run, "model.log"), "w") as handle:
+        handle.write(" ".join(command) + "\n" + completed.stdout + completed.stderr)
+    if completed.returncode != 0:
+        raise RunError(f"model exited with {completed.returncode}: "
+                       f"{completed.stderr.strip()[-300:]}")
+    return read_result(output)
+
+
+# ===========================================================================
+# Comparison
+# ===========================================================================
+
+def compare(hardware, model, manifest, limit=20):
+    model_alerts, model_verdicts, model_egress, model_counters = model
+    differences = []
+
+    # Zero words skipped at boot never reach the table write counter.
+    model_counters = dict(model_counters)
+    if "global.table_writes" in model_counters:
+        model_counters["global.table_writes"] -= manifest.get("boot_skipped", 0)
+
+    # alerts
+    extra = sorted(set(hardware.alerts) - set(model_alerts))
+    missing = sorted(set(model_alerts) - set(hardware.alerts))
+    for port, frame, rule in missing[:limit]:
+        differences.append(f"alert missing: port {port} frame {frame} rule {rule}")
+    for port, frame, rule in extra[:limit]:
+        differences.append(f"alert extra: port {port} frame {frame} rule {rule}")
+    for alert in sorted(set(hardware.alerts)):
+        if hardware.alerts.count(alert) > 1:
+            differences.append(f"alert repeated: port {alert[0]} frame {alert[1]} "
+                               f"rule {alert[2]}")
+
+    # verdicts the hardware states
+    stated = hardware.verdicts()
+    for key, verdict in sorted(stated.items()):
+        expected = model_verdicts.get(key)
+        if verdict == "drop" and expected == "drop":
+            continue
+        if verdict != expected:
+            differences.append(f"verdict: port {key[0]} frame {key[1]} hardware {verdict}, "
+                               f"model {expected}")
+    for key, verdict in sorted(model_verdicts.items()):
+        if verdict == "blocked" and stated.get(key) != "blocked":
+            differences.append(f"verdict: port {key[0]} frame {key[1]} model blocked, "
+                               f"hardware sent no blocked event")
+
+    # released frames
+    for port in range(4):
+        ours, theirs = hardware.egress_numbered[port], model_egress[port]
+        count = 0
+        for index in range(max(len(ours), len(theirs))):
+            mine = ours[index] if index < len(ours) else None
+            other = theirs[index] if index < len(theirs) else None
+            if mine != other:
+                differences.append(f"egress port {port} position {index}: hardware "
+                                   f"{describe(mine)}, model {describe(other)}")
+                count += 1
+                if count >= limit:
+                    break
+
+    # counters
+    for name in sorted(model_counters):
+        if name not in hardware.counters:
+            differences.append(f"counter {name}: not read from the hardware")
+        elif hardware.counters[name] != model_counters[name]:
+            differences.append(f"counter {name}: hardware {hardware.counters[name]}, "
+                               f"model {model_counters[name]}")
+    for name in sorted(hardware.counters):
+        if name not in model_counters and name not in HARDWARE_ONLY:
+            differences.append(f"counter {name}: the model has no such counter")
+    return differences
+
+
+def describe(item):
+    if item is None:
+        return "nothing"
+    frame, data = item
+    return f"frame {frame} ({len(data)} bytes)"
+
+
+def timing_notes(hardware, manifest):
+    """Warnings on stimulus that the model sees at other times than the wire did."""
+    notes = []
+    origin = hardware.origin_ps
+    starts = [(port, frame["frame"], frame["start_ps"]) for port in range(4)
+              for frame in hardware.ingress[port]]
+    for port in range(4):
+        for frame in hardware.ingress[port]:
+            late = frame["start_ps"] - frame["scheduled_ps"]
+            if late > 100000:
+                notes.append(f"port {port} frame {frame['frame']} left {late // 1000} ns late")
+    for read, time_ps in zip(manifest["reads"], hardware.reply_times):
+        if read["purpose"] != "load":
+            continue
+        load = manifest["loads"][int(read["name"])]
+        nominal = (load["time_ns"] + load["nominal_ns"]) * 1000
+        actual = time_ps - origin
+        low, high = min(nominal, actual), max(nominal, actual)
+        inside = [f"{port}/{frame}" for port, frame, start in starts if low <= start <= high]
+        notes.append(f"table load {read['name']} ({load['image']}): nominal swap "
+                     f"{nominal // 1000} ns, load answered at {actual // 1000} ns")
+        if inside:
+            notes.append(f"  frames between the two times, whose tables may differ: "
+                         f"{' '.join(inside[:20])}")
+    return notes
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Compare a tb_top run with the model.")
+    parser.add_argument("run", help="run folder of tb_top")
+    parser.add_argument("--image-mode", choices=("inline", "sensor"), default="inline")
+    parser.add_argument("--model", default=f"{sys.executable} -m dyer.model",
+                        help="model command line")
+    args = parser.parse_args(argv)
+
+    try:
+        with open(os.path.join(args.run, "manifest.json")) as handle:
+            manifest = json.load(handle)
+        hardware = Hardware(args.run, manifest, args.image_mode == "inline")
+        hardware.write_result(os.path.join(args.run, "result.txt"))
+        hints_path = os.path.join(args.run, "hints.txt")
+        with open(hints_path, "w") as handle:
+            handle.write(hardware.hints_text())
+        model = run_model(manifest, args.run, args.model.split(), args.image_mode, hints_path)
+    except (OSError, ValueError, KeyError, RunError) as error:
+        print(f"compare: FAIL: {error}")
+        return 1
+
+    for note in hardware.notes + timing_notes(hardware, manifest):
+        print(f"compare: note: {note}")
+    differences = compare(hardware, model, manifest)
+    problems = hardware.problems
+    for problem in problems[:50]:
+        print(f"compare: testbench: {problem}")
+    if len(problems) > 50:
+        print(f"compare: testbench: {len(problems) - 50} more problems")
+    for difference in differences:
+        print(f"compare: differs: {difference}")
+    alerts = len(hardware.alerts)
+    released = sum(len(frames) for frames in hardware.egress_numbered)
+    print(f"compare: {alerts} alerts, {released} released frames, {len(hardware.counters)} "
+          f"counters, {len(hardware.events)} frame events")
+    if problems or differences:
+        print(f"compare: FAIL, {len(problems)} testbench problems, {len(differences)} "
+              "differences")
+        return 1
+    print("compare: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# run_case.py : build, simulate and check one top-level case
+# ---------------------------------------------------------------------------
+
+import argparse
+import concurrent.futures
+import contextlib
+import glob
+import hashlib
+import io
+import os
+import random
+import shutil
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, HERE)
+
+import compare      # noqa: E402
+import tbevents     # noqa: E402
+
+BUILD = os.path.join(ROOT, "build", "tb")
+CASES = os.path.join(ROOT, "tests", "cases", "traffic")
+
+# Short cases that CI runs side by side on one build: label, case, options
+CI_CASES = [
+    ("tiny_rules",     "tiny_rules",     []),
+    ("rx_errors",      "rx_errors",      []),
+    ("rx_stop",        "rx_stop",        []),
+    ("min_size_short", "min_size_short", []),
+    ("stalls",         "rx_errors",      ["--stall", "400", "--seed", "7"]),
+    ("resets",         "resets",         []),
+]
+DESIGN_DIRS = ["rtl/shell", "rtl/core", "rtl/top", "tb/models"]
+TB_FILES = ["tb_top.v", "rgmii_source.v", "rgmii_sink.v", "ft245_bridge.v"]
+
+# Verilator warnings are the lint target's business, and the build must not stop on them.
+VERILATOR_FLAGS = ["--binary", "--timing", "-O3", "--default-language", "1364-2005",
+                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "fast",
+                   "--x-initial", "unique"]
+
+
+# ===========================================================================
+# Build
+# ===========================================================================
+
+def design_files(design_dirs):
+    files = []
+    for folder in design_dirs:
+        path = folder if os.path.isabs(folder) else os.path.join(ROOT, folder)
+        files += sorted(glob.glob(os.path.join(path, "*.v")))
+        files += sorted(glob.glob(os.path.join(path, "*.vh")))
+    return files
+
+
+def fingerprint(files, command):
+    digest = hashlib.sha256(" ".join(command).encode())
+    for path in files:
+        digest.update(path.encode())
+        with open(path, "rb") as handle:
+            digest.update(handle.read())
+    return digest.hexdigest()
+
+
+def library_flags(design_dirs, option):
+    flags = []
+    for folder in design_dirs:
+        path = folder if os.path.isabs(folder) else os.path.join(ROOT, folder)
+        if os.path.isdir(path):
+            flags += [option, path]
+    return flags
+
+
+def build(simulator, inline, design_dirs, threads):
+    tb_files = [os.path.join(HERE, name) for name in TB_FILES]
+    mode = "inline" if inline else "sensor"
+    if simulator == "verilator":
+        target = os.path.join(BUILD, f"verilator_{mode}")
+        binary = os.path.join(target, "Vtb_top")
+        command = (["verilator"] + VERILATOR_FLAGS
+                   + ["--top-module", "tb_top", f"-GINLINE={1 if inline else 0}",
+                      "-I" + HERE, "--Mdir", target, "-j", "0",
+                      "-o", "Vtb_top"]
+                   + (["--threads", str(threads)] if threads > 1 else [])
+                   + library_flags(design_dirs, "-y")
+                   + tb_files)
+    else:
+        target = os.path.join(BUILD, f"icarus_{mode}")
+        binary = os.path.join(target, "tb_top.vvp")
+        command = (["iverilog", "-g2005", "-s", "tb_top", "-P",
+                    f"tb_top.INLINE={1 if inline else 0}", "-I", HERE, "-Y", ".v",
+                    "-o", binary]
+                   + library_flags(design_dirs, "-y") + tb_files)
+
+    files = tb_files + [os.path.join(HERE, "tb_hooks.vh")] + design_files(design_dirs)
+    stamp = fingerprint(files, command)
+    stamp_path = os.path.join(target, "fingerprint")
+    if os.path.exists(binary) and os.path.exists(stamp_path):
+        with open(stamp_path) as handle:
+            if handle.read().strip() == stamp:
+                return binary
+    if os.path.isdir(target):
+        shutil.rmtree(target)
+    os.makedirs(target)
+    log_path = os.path.join(target, "build.log")
+    started = time.time()
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        completed = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=target)
+    if completed.returncode != 0 or not os.path.exists(binary):
+        with open(log_path) as handle:
+            tail = handle.read()[-3000:]
+        raise RuntimeError(f"{simulator} build failed, see {log_path}\n{tail}")
+    with open(stamp_path, "w") as handle:
+        handle.write(stamp + "\n")
+    print(f"run_case: built {binary} in {time.time() - started:.0f} s")
+    return binary
+
+
+# ===========================================================================
+# Case
+# ===========================================================================
+
+def find_case(name):
+    for path in (name, os.path.join(CASES, name)):
+        if os.path.isdir(path):
+            return os.path.abspath(path)
+    raise FileNotFoundError(f"no case folder {name!r} (looked in {CASES})")
+
+
+def long_traffic(case):
+    """Long variant of a case: its traffic_long.txt, or a sibling case NAME_long."""
+    inside = os.path.join(case, "traffic_long.txt")
+    if os.path.exists(inside):
+        return inside
+    name = os.path.basename(case)
+    for sibling in (name + "_long", name.replace("_short", "_long")):
+        path = os.path.join(os.path.dirname(case), sibling, "traffic.txt")
+        if sibling != name and os.path.exists(path):
+            return path
+    raise FileNotFoundError(f"{case} has no long variant")
+
+
+def find_image(case, traffic, given):
+    if given:
+        return os.path.abspath(given)
+    with open(traffic) as handle:
+        for line in handle:
+            if not line.startswith("#"):
+                break
+            fields = line.split()
+            if len(fields) == 3 and fields[1] == "image":
+                return os.path.normpath(os.path.join(case, fields[2]))
+    images = sorted(glob.glob(os.path.join(case, "*.tbl.json")))
+    if len(images) == 1:
+        return images[0]
+    raise FileNotFoundError(f"{traffic}: no '# image <path>' line and not exactly one "
+                            "*.tbl.json in the case folder")
+
+
+def plusargs(seed, manifest, options):
+    draw = random.Random(seed)
+    arguments = [f"+seed={draw.randrange(1, 1 << 31)}"]
+    limit = options.ppm_limit * 1000
+    for port in range(4):
+        arguments.append(f"+rx{port}_ppb={draw.randint(-limit, limit)}")
+        arguments.append(f"+rx{port}_drift={draw.choice((-1, 1)) * options.drift_ppb_us}")
+        arguments.append(f"+rx{port}_phase={draw.randrange(8000)}")
+    arguments.append(f"+ppb_limit={limit}")
+    arguments.append(f"+host_ppb={draw.randint(-50000, 50000)}")
+    arguments.append(f"+host_stall_rx={options.stall}")
+    arguments.append(f"+host_stall_tx={options.stall}")
+
+    # Boot load at about 1.1 us per throttled write, then the traffic and the drain.
+    boot_us = 200 + manifest["boot_writes"] * 11 // 10
+    timeout_us = boot_us + manifest["end_ns"] // 1000 + 500 + manifest["end_ns"] // 2000
+    arguments.append(f"+timeout_us={timeout_us}")
+    if options.xcheck_us is not None:
+        arguments.append(f"+xcheck_us={options.xcheck_us}")
+    return arguments
+
+
+def run(options, built=None):
+    case = find_case(options.case)
+    name = (os.path.basename(case) + ("_long" if options.long else "")
+            + ("_sensor" if options.image_mode == "sensor" else ""))
+    traffic = os.path.join(case, "traffic.txt")
+    if options.long:
+        traffic = long_traffic(case)
+        case = os.path.dirname(traffic)
+    image = find_image(case, traffic, options.image)
+    label = getattr(options, "label", None) or name
+    folder = options.output or os.path.join(BUILD, "runs", f"{name}_{options.simulator}")
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+
+    manifest = tbevents.convert(case, traffic, image, folder, options.drain_us * 1000,
+                                options.origin_margin_us * 1000,
+                                options.full_boot or options.random_init)
+    binary = built or build(options.simulator, options.image_mode == "inline", options.design,
+                            options.threads)
+
+    seed = options.seed if options.seed is not None else sum(name.encode())
+    arguments = plusargs(seed, manifest, options)
+    if options.simulator == "verilator":
+        command = [binary, f"+verilator+rand+reset+{2 if options.random_init else 0}",
+                   f"+verilator+seed+{seed % 1000 + 1}"] + arguments
+    else:
+        command = ["vvp", "-n", binary] + arguments
+    with open(os.path.join(folder, "command.txt"), "w") as handle:
+        handle.write(" ".join(command) + "\n")
+    started = time.time()
+    with open(os.path.join(folder, "sim.log"), "w") as log:
+        try:
+            completed = subprocess.run(command, cwd=folder, stdout=log,
+                                       stderr=subprocess.STDOUT, timeout=options.wall_limit)
+            code = completed.returncode
+        except subprocess.TimeoutExpired:
+            code = "wall-clock limit"
+    wall = time.time() - started
+    try:
+        status = compare.read_status(folder)
+        simulated_us = status["sim_time_ps"] / 1e6
+        print(f"run_case: {label}: {simulated_us:.1f} us simulated in {wall:.1f} s "
+              f"({simulated_us / max(wall, 1e-9):.2f} us/s)")
+    except (compare.RunError, KeyError) as error:
+        print(f"run_case: {label}: no testbench status ({error}), simulator exit {code}")
+    if code != 0:
+        print(f"run_case: simulator exit {code}, see {folder}/sim.log")
+        return 1
+
+    result = compare.main([folder, "--image-mode", options.image_mode]
+                          + (["--model", options.model] if options.model else []))
+    print(f"run_case: {label}: {'PASS' if result == 0 else 'FAIL'} ({folder})")
+    return result
+
+
+CASE_OPTIONS = ("--image-mode", "--seed", "--ppm-limit", "--drift-ppb-us", "--stall",
+                "--drain-us", "--origin-margin-us", "--xcheck-us")
+
+
+def case_options(parser, case, long):
+    """Options that the case itself gives on '# tb' comment lines of its traffic file."""
+    traffic = long_traffic(case) if long else os.path.join(case, "traffic.txt")
+    arguments = []
+    if os.path.exists(traffic):
+        with open(traffic) as handle:
+            for line in handle:
+                if not line.startswith("#"):
+                    break
+                if line.startswith("# mode "):
+                    arguments += ["--image-mode", line.split()[2]]
+                elif line.startswith("# tb "):
+                    fields = line.split()[2:]
+                    if not fields or fields[0] not in CASE_OPTIONS:
+                        raise ValueError(f"{traffic}: option {line.strip()!r} not allowed")
+                    arguments += fields
+    known = parser.parse_args([case] + arguments)
+    return {key: value for key, value in vars(known).items()
+            if "--" + key.replace("_", "-") in CASE_OPTIONS and value is not None}
+
+
+def make_parser():
+    parser = argparse.ArgumentParser(description="Run one top-level case, or with --ci the "
+                                                 "comparator self-test and the CI cases.")
+    parser.add_argument("case", help="case name in tests/cases/traffic or a case folder")
+    parser.add_argument("--long", action="store_true",
+                        help="run the long variant (traffic_long.txt or the case NAME_long)")
+    parser.add_argument("--image", help="initial table image")
+    parser.add_argument("--image-mode", choices=("inline", "sensor"), default="inline")
+    parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
+    parser.add_argument("--design", nargs="+", default=DESIGN_DIRS,
+                        help="folders holding the design and its simulation models")
+    parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--seed", type=int, help="seed of clock offsets and stalls")
+    parser.add_argument("--ppm-limit", type=int, default=100)
+    parser.add_argument("--drift-ppb-us", type=int, default=200)
+    parser.add_argument("--stall", type=int, default=20, help="stall starts per 1,024 cycles")
+    parser.add_argument("--drain-us", type=int, default=60)
+    parser.add_argument("--origin-margin-us", type=int, default=2)
+    parser.add_argument("--xcheck-us", type=int)
+    parser.add_argument("--full-boot", action="store_true",
+                        help="load the zero words of the initial image too")
+    parser.add_argument("--random-init", action="store_true",
+                        help="start Verilator's variables random (implies --full-boot)")
+    parser.add_argument("--wall-limit", type=int, default=3600, help="seconds")
+    parser.add_argument("--model", help="model command line")
+    parser.add_argument("--output", help="run folder")
+    return parser
+
+
+def case_parse(argv):
+    """Options of the command line over those of the case over the defaults."""
+    parser = make_parser()
+    options = parser.parse_args(argv)
+    parser.set_defaults(**case_options(parser, find_case(options.case), options.long))
+    return parser.parse_args(argv)
+
+
+def run_ci(argv):
+    """Comparator self-test, then the CI cases side by side on one build per image."""
+    passed = failed = 0
+    test = os.path.join(HERE, "test_compare.py")
+    completed = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider",
+                                test])
+    if completed.returncode == 0:
+        passed += 1
+    else:
+        print("run_case: comparator self-test FAIL")
+        failed += 1
+
+    jobs = []
+    binaries = {}
+    for label, name, extra in CI_CASES:
+        try:
+            options = case_parse([name] + extra + argv)
+            options.label = label
+            if options.output is None:
+                options.output = os.path.join(BUILD, "runs", f"ci_{label}")
+            mode = options.image_mode
+            if mode not in binaries:
+                binaries[mode] = build(options.simulator, mode == "inline", options.design,
+                                       options.threads)
+            jobs.append((name, options, binaries[mode]))
+        except (OSError, ValueError, RuntimeError) as error:
+            print(f"run_case: {label}: FAIL: {error}")
+            failed += 1
+
+    with concurrent.futures.ProcessPoolExecutor(max_workers=max(len(jobs), 1)) as pool:
+        futures = [pool.submit(run_quietly, options, binary) for _, options, binary in jobs]
+        for future in futures:
+            code, output = future.result()
+            print(output, end="")
+            if code == 0:
+                passed += 1
+            else:
+                failed += 1
+    print(f"top: {passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+def run_quietly(options, binary):
+    """run() with its output kept, so that cases run side by side print one after another."""
+    buffer = io.StringIO()
+    with contextlib.redirect_stdout(buffer):
+        try:
+            code = run(options, binary)
+        except (OSError, RuntimeError, tbevents.TrafficError) as error:
+            print(f"run_case: {options.case}: FAIL: {error}")
+            code = 1
+    return code, buffer.getvalue()
+
+
+def main(argv=None):
+    argv = sys.argv[1:] if argv is None else argv
+    if argv and argv[0] == "--ci":
+        return run_ci(argv[1:])
+    try:
+        return run(case_parse(argv))
+    except (OSError, ValueError, RuntimeError, tbevents.TrafficError) as error:
+        print(f"run_case: FAIL: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,195 @@
+# ---------------------------------------------------------------------------
+# test_compare.py : comparator against planted differences
+# ---------------------------------------------------------------------------
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(ROOT, "sw"))
+
+import compare      # noqa: E402
+import tbevents     # noqa: E402
+from dyer.host import messages  # noqa: E402
+from dyer.traffic import packets  # noqa: E402
+
+IMAGE = os.path.join(ROOT, "tests", "cases", "rules", "tiny.tbl.json")
+
+
+# ===========================================================================
+# A run that matches the model exactly
+# ===========================================================================
+
+def write_traffic(folder):
+    """A few frames on segment A, some of which the tiny rule set alerts on."""
+    connection = packets.TcpConnection("10.0.0.1", "10.0.0.2", 40000, 80)
+    lines = ["# dyer-ips traffic 1"]
+    time = 1000
+    frames = [(0, connection.frame(0, b"GET /cgi-bin/sh HTTP/1.0")),
+              (1, connection.frame(1, b"HTTP/1.0 200 ok")),
+              (0, connection.frame(0, b"nothing to see")),
+              (0, connection.frame(0, b"POST /login user=admin&pw=secret"))]
+    for port, frame in frames:
+        lines.append(f"F {time} {port} {frame.hex()}")
+        time += (len(frame) + 24) * 8 + 2000
+    lines.append(f"F {time} 2 {frames[2][1].hex()} bad_fcs")
+    with open(os.path.join(folder, "traffic.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def model_result(run, manifest):
+    hints = os.path.join(run, "hints.txt")
+    with open(hints, "w") as handle:
+        handle.write("# dyer-ips hints 1\n")
+    return compare.run_model(manifest, run, [sys.executable, "-m", "dyer.model"], "inline",
+                             hints)
+
+
+def fake_hardware(run, manifest, result):
+    """Testbench output files that a design agreeing with the model would leave."""
+    alerts, _, egress, counters = result
+    with open(os.path.join(run, "tb_status.txt"), "w") as handle:
+        handle.write("# dyer-ips tb_status 1\nresult pass\nsim_time_ps 1\norigin_ps 0\n"
+                     "timeout 0\ncontrol_errors 0\nbridge_errors 0\nunknown_outputs 0\n"
+                     "relays_at_origin 15\nrelay_drops 0\n")
+        for port in range(4):
+            handle.write(f"source_errors {port} 0\nsink_errors {port} 0\n")
+
+    with open(os.path.join(run, "swaps.txt"), "w") as handle:
+        handle.write("# dyer-ips swaps 1\n")
+
+    up = []
+    for port, frame, rule in alerts:
+        record = messages.AlertRecord(port=port, drop=False, late=False, rule=rule,
+                                      frame=frame, position=0, timestamp=0)
+        up.append(messages.record_message(messages.alert_words(record)))
+    for read in manifest["reads"]:
+        value = read["expect"] or 0
+        if read["purpose"] == "counter":
+            value = counters.get(read["name"], 0)
+            if read["name"] == "global.table_writes":
+                value -= manifest["boot_skipped"]
+        up.append(bytes([messages.MSG_READ_DATA]) + read["address"].to_bytes(2, "big")
+                  + value.to_bytes(4, "big"))
+    with open(os.path.join(run, "host_up.txt"), "w") as handle:
+        handle.write("# dyer-ips host_up 1\n")
+        for message in up:
+            handle.write(f"0 {message.hex()}\n")
+
+    for port in range(4):
+        with open(os.path.join(run, f"egress{port}.txt"), "w") as handle:
+            handle.write("# dyer-ips egress 1\n")
+            for _, data in egress[port]:
+                handle.write(f"0 {len(data)} ok {data.hex()}\n")
+        with open(os.path.join(run, f"ingress{port}.txt"), "w") as handle:
+            handle.write("# dyer-ips ingress 1\n")
+            for frame in manifest["frames"][port]:
+                start = frame["time_ns"] * 1000
+                handle.write(f"{frame['frame']} {start} {start} {start + 1} sent\n")
+
+
+@pytest.fixture
+def run(tmp_path):
+    assert os.path.exists(IMAGE), f"{IMAGE} is missing"
+    case = tmp_path / "case"
+    case.mkdir()
+    write_traffic(str(case))
+    folder = str(tmp_path / "run")
+    manifest = tbevents.convert(str(case), str(case / "traffic.txt"), IMAGE, folder, 60000, 2000)
+    result = model_result(folder, manifest)
+    assert result[0], "the traffic raises no alert, so alert checks would prove nothing"
+    assert any(result[2]), "the traffic releases no frame"
+    fake_hardware(folder, manifest, result)
+    return folder
+
+
+def run_compare(folder):
+    return subprocess.run([sys.executable, os.path.join(HERE, "compare.py"), folder],
+                          capture_output=True, text=True)
+
+
+def edit(path, change):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    lines = change(lines)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# ===========================================================================
+# Tests
+# ===========================================================================
+
+def test_agreeing_run_passes(run):
+    completed = run_compare(run)
+    assert completed.returncode == 0, completed.stdout
+    assert "compare: PASS" in completed.stdout
+
+
+def test_missing_alert_fails(run):
+    def drop_alert(lines):
+        index = next(number for number, line in enumerate(lines) if " 5541" in line)
+        return lines[:index] + lines[index + 1:]
+    edit(os.path.join(run, "host_up.txt"), drop_alert)
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "alert missing" in completed.stdout
+
+
+def test_changed_egress_byte_fails(run):
+    def flip(lines):
+        for number, line in enumerate(lines):
+            fields = line.split()
+            if not line.startswith("#") and len(fields) == 4:
+                data = bytearray.fromhex(fields[3])
+                data[40] ^= 0x01
+                fields[3] = data.hex()
+                lines[number] = " ".join(fields)
+                return lines
+        raise AssertionError("no egress frame to change")
+    port = next(port for port in range(4)
+                if len(open(os.path.join(run, f"egress{port}.txt")).readlines()) > 1)
+    edit(os.path.join(run, f"egress{port}.txt"), flip)
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert f"egress port {port}" in completed.stdout
+
+
+def test_changed_counter_fails(run):
+    def bump(lines):
+        last = lines[-1].split()
+        message = bytearray.fromhex(last[1])
+        message[-1] ^= 0x01
+        lines[-1] = f"{last[0]} {message.hex()}"
+        return lines
+    edit(os.path.join(run, "host_up.txt"), bump)
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "counter global." in completed.stdout
+
+
+def test_unparsed_line_fails(run):
+    edit(os.path.join(run, "egress1.txt"), lambda lines: lines + ["12 34 ok zz"])
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "cannot parse" in completed.stdout
+
+
+def test_missing_file_fails(run):
+    os.remove(os.path.join(run, "ingress3.txt"))
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "missing" in completed.stdout
+
+
+def test_testbench_error_fails(run):
+    edit(os.path.join(run, "tb_status.txt"),
+         lambda lines: [line.replace("sink_errors 2 0", "sink_errors 2 1") for line in lines])
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "sink errors" in completed.stdout
