@@ -1,0 +1,756 @@
+// ---------------------------------------------------------------------------
+// tb_release.v : release order, deadline, abandonment and backlog
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module tb_release;
+
+    localparam NF       = 400;
+    localparam DEADLINE = 600;
+    localparam NEVER    = -1;
+
+    reg clk = 1'b0;
+    reg rst = 1'b1;
+    always #5 clk = ~clk;
+
+    reg [31:0] now = 32'd0;
+    always @(posedge clk) now <= rst ? 32'd0 : now + 32'd1;
+
+    integer errors = 0;
+
+    // ------------------------------------------------------------------
+    // stimulus signals
+    // ------------------------------------------------------------------
+    reg         fs_we = 1'b0;
+    reg  [9:0]  fs_waddr = 10'd0;
+    reg  [71:0] fs_wdata = 72'd0;
+    reg         fd_take = 1'b0;
+    reg  [15:0] fd_frame_no = 16'd0;
+    reg  [9:0]  fd_start = 10'd0;
+    reg         fd_inspect = 1'b0;
+    reg         fe_valid = 1'b0;
+    reg  [15:0] fe_frame_no = 16'd0;
+    reg  [10:0] fe_len = 11'd0;
+    reg         fe_err = 1'b0;
+    reg  [31:0] fe_ts = 32'd0;
+    reg         rx_first = 1'b0;
+    reg         rx_down = 1'b0;
+    reg         dj_valid = 1'b0;
+    reg  [15:0] dj_frame_no = 16'd0;
+    reg  [1:0]  dj_njobs = 2'd0;
+    reg         dj_blocked = 1'b0;
+    reg         dj_uninspected = 1'b0;
+    reg  [7:0]  res_valid = 8'd0;
+    reg  [15:0] res_port = 16'd0;
+    reg  [127:0] res_frame_no = 128'd0;
+    reg  [7:0]  res_drop = 8'd0;
+    reg         arrive = 1'b0;
+    reg         fail_closed = 1'b0;
+    reg         tx_ready = 1'b1;
+    reg         tx_down = 1'b0;
+    reg         gnt_random = 1'b0;
+    reg         hold_results = 1'b0;
+    reg         fast = 1'b0;
+    reg         ready_random = 1'b0;
+
+    // ------------------------------------------------------------------
+    // DUT: one store, one release queue, one transmitter
+    // ------------------------------------------------------------------
+    wire [10:0] fs_room;
+    wire [9:0]  fs_wptr;
+    wire [9:0]  fs_tail;
+    wire        fs_held;
+    wire        fs_full;
+    wire        ra_req;
+    wire [9:0]  ra_addr;
+    wire        ra_gnt;
+    wire [71:0] ra_data;
+    wire        ra_dv;
+    wire [7:0]  rd_gnt;
+    wire [71:0] rd_data;
+    wire [7:0]  rd_dv;
+
+    frame_store store (
+        .clk (clk), .rst (rst),
+        .fs_we (fs_we), .fs_waddr (fs_waddr), .fs_wdata (fs_wdata),
+        .fs_room (fs_room), .fs_wptr (fs_wptr),
+        .fs_tail (fs_tail), .fs_held (fs_held), .fs_full (fs_full),
+        .ra_req (ra_req), .ra_addr (ra_addr), .ra_gnt (ra_gnt),
+        .ra_data (ra_data), .ra_dv (ra_dv),
+        .rd_req (8'd0), .rd_addr (80'd0), .rd_gnt (rd_gnt),
+        .rd_data (rd_data), .rd_dv (rd_dv)
+    );
+
+    wire [3:0]  m_valid;
+    wire [15:0] m_frame_no;
+    wire        m_drop;
+    wire        m_overflow;
+    wire        m_ready;
+
+    release_results merge (
+        .clk (clk), .rst (rst),
+        .res_valid (res_valid), .res_port (res_port),
+        .res_frame_no (res_frame_no), .res_drop (res_drop),
+        .out_valid (m_valid), .out_ready ({3'd0, m_ready}), .out_frame_no (m_frame_no),
+        .out_drop (m_drop),
+        .overflow (m_overflow)
+    );
+
+    wire        ab_req;
+    wire [15:0] ab_frame_no;
+    reg         ab_gnt_random = 1'b1;
+    wire        ab_gnt = ab_req && (!gnt_random || ab_gnt_random);
+    wire        emit_valid;
+    wire        emit_ready;
+    wire [9:0]  emit_start;
+    wire [10:0] emit_len;
+    wire [15:0] emit_frame_no;
+    wire [31:0] emit_ts;
+    wire        emit_done;
+    wire        emit_sent;
+    wire        ev_valid;
+    wire [18:0] ev_data;
+    wire        ev_lost;
+    wire        ev_ready;
+    wire [9:0]  count_inc;
+    wire        backlog;
+    wire        look_late;
+
+    release_queue #(.INLINE (1)) queue (
+        .clk (clk), .rst (rst), .now (now), .deadline (DEADLINE[31:0]),
+        .fail_closed (fail_closed), .events_on (1'b1),
+        .fd_take (fd_take), .fd_frame_no (fd_frame_no), .fd_start (fd_start),
+        .fd_inspect (fd_inspect),
+        .fe_valid (fe_valid), .fe_frame_no (fe_frame_no), .fe_len (fe_len),
+        .fe_err (fe_err), .fe_ts (fe_ts), .rx_first (rx_first), .rx_down (rx_down),
+        .dj_valid (dj_valid), .dj_frame_no (dj_frame_no), .dj_njobs (dj_njobs),
+        .dj_blocked (dj_blocked), .dj_uninspected (dj_uninspected),
+        .res_valid (m_valid[0]), .res_ready (m_ready), .res_frame_no (m_frame_no),
+        .res_drop (m_drop),
+        .mark_valid (1'b0), .mark_frame_no (16'd0),
+        .look_frame_no (16'd0), .look_late (look_late),
+        .fs_wptr (fs_wptr), .fs_room (fs_room), .arrive (arrive),
+        .fs_tail (fs_tail), .fs_held (fs_held), .fs_full (fs_full), .backlog (backlog),
+        .ab_req (ab_req), .ab_frame_no (ab_frame_no), .ab_gnt (ab_gnt),
+        .out_down (tx_down),
+        .emit_valid (emit_valid), .emit_ready (emit_ready), .emit_start (emit_start),
+        .emit_len (emit_len), .emit_frame_no (emit_frame_no), .emit_ts (emit_ts),
+        .emit_done (emit_done), .emit_sent (emit_sent),
+        .ev_valid (ev_valid), .ev_data (ev_data), .ev_ready (ev_ready), .ev_lost (ev_lost),
+        .count_inc (count_inc)
+    );
+
+    wire [15:0] tx_data;
+    wire        tx_valid;
+    wire        tx_sof;
+    wire        tx_eof;
+    wire        tx_odd;
+    reg         tx_ready_q = 1'b1;
+
+    release_tx transmit (
+        .clk (clk), .rst (rst),
+        .emit_valid (emit_valid), .emit_ready (emit_ready), .emit_start (emit_start),
+        .emit_len (emit_len), .emit_done (emit_done), .emit_sent (emit_sent),
+        .ra_req (ra_req), .ra_addr (ra_addr), .ra_gnt (ra_gnt),
+        .ra_data (ra_data[63:0]), .ra_dv (ra_dv),
+        .tx_data (tx_data), .tx_valid (tx_valid), .tx_sof (tx_sof), .tx_eof (tx_eof),
+        .tx_odd (tx_odd), .tx_ready (tx_ready_q), .tx_down (tx_down)
+    );
+
+    // the event reader stops for 2,000 cycles in every 4,000, so events
+    // wait in the queue's pending registers and some are lost
+    reg [31:0] ticks = 0;
+    always @(posedge clk) ticks <= ticks + 1;
+    assign ev_ready = (ticks % 4000) < 2000;
+
+    always @(posedge clk) begin
+        ab_gnt_random <= ($random & 3) != 0;
+        tx_ready_q    <= tx_ready && (!ready_random || (($random & 3) != 0));
+    end
+
+    // ------------------------------------------------------------------
+    // scenario per frame
+    // ------------------------------------------------------------------
+    integer len      [0:NF-1];
+    integer inspect  [0:NF-1];
+    integer err      [0:NF-1];
+    integer njobs    [0:NF-1];
+    integer blocked  [0:NF-1];
+    integer uninsp   [0:NF-1];
+    integer drop     [0:NF-1];
+    integer delay0   [0:NF-1];
+    integer delay1   [0:NF-1];
+    integer send_dj  [0:NF-1];
+    integer closed   [0:NF-1];
+
+    // observed and derived
+    integer fe_time  [0:NF-1];
+    integer due0     [0:NF-1];
+    integer due1     [0:NF-1];
+    integer sent0    [0:NF-1];
+    integer sent1    [0:NF-1];
+    integer late     [0:NF-1];
+    integer expect_tx[0:NF-1];
+    integer abandoned[0:NF-1];
+    integer late_ev  [0:NF-1];
+    integer ab_ev    [0:NF-1];
+    integer block_ev [0:NF-1];
+
+    integer frames = 0;
+    integer i;
+
+    function [7:0] pattern;
+        input integer f;
+        input integer k;
+        begin
+            if (k == 0)
+                pattern = f[7:0];
+            else if (k == 1)
+                pattern = f[15:8];
+            else
+                pattern = (f * 5 + k * 3) & 8'hFF;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // front end model: two bytes a cycle, room check before each frame
+    // ------------------------------------------------------------------
+    reg [9:0] wptr_tb = 10'd0;
+
+    task send_frame;
+        input integer f;
+        integer w;
+        integer k;
+        integer words;
+        reg [9:0] start;
+        begin
+            arrive <= 1'b1;
+            @(posedge clk);
+            while (fs_room < 11'd192)
+                @(posedge clk);
+            arrive   <= 1'b0;
+            rx_first <= 1'b1;
+            start     = wptr_tb;
+            words     = (len[f] + 7) / 8;
+            for (w = 0; w < words; w = w + 1) begin
+                fs_we    <= 1'b1;
+                fs_waddr <= wptr_tb;
+                for (k = 0; k < 8; k = k + 1)
+                    fs_wdata[8*k +: 8] <= (8*w + k < len[f]) ? pattern(f, 8*w + k) : 8'd0;
+                fs_wdata[71:64] <= 8'd0;
+                wptr_tb = wptr_tb + 10'd1;
+                if (w == 0) begin
+                    fd_take     <= 1'b1;
+                    fd_frame_no <= f[15:0];
+                    fd_start    <= start;
+                    fd_inspect  <= inspect[f][0];
+                end
+                @(posedge clk);
+                rx_first <= 1'b0;
+                fs_we    <= 1'b0;
+                fd_take  <= 1'b0;
+                if (!fast)
+                    repeat (3) @(posedge clk);
+            end
+            fe_valid    <= 1'b1;
+            fe_frame_no <= f[15:0];
+            fe_len      <= len[f][10:0];
+            fe_err      <= err[f][0];
+            fe_ts       <= now;
+            fe_time[f]   = now;
+            if (delay0[f] != NEVER) due0[f] = now + delay0[f];
+            if (delay1[f] != NEVER) due1[f] = now + delay1[f];
+            @(posedge clk);
+            fe_valid <= 1'b0;
+            repeat (6) @(posedge clk);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // dispatcher model: job count three cycles after the descriptor
+    // ------------------------------------------------------------------
+    reg [15:0] dj_queue [0:15];
+    integer    dj_wr = 0;
+    integer    dj_rd = 0;
+    integer    dj_wait = 0;
+
+    always @(posedge clk) begin
+        dj_valid <= 1'b0;
+        if (fd_take && send_dj[fd_frame_no] != 0) begin
+            dj_queue[dj_wr % 16] = fd_frame_no;
+            dj_wr = dj_wr + 1;
+        end
+        if (dj_rd != dj_wr) begin
+            dj_wait = dj_wait + 1;
+            if (dj_wait >= 3) begin
+                dj_wait         = 0;
+                dj_valid       <= 1'b1;
+                dj_frame_no    <= dj_queue[dj_rd % 16];
+                dj_njobs       <= njobs[dj_queue[dj_rd % 16]][1:0];
+                dj_blocked     <= blocked[dj_queue[dj_rd % 16]][0];
+                dj_uninspected <= uninsp[dj_queue[dj_rd % 16]][0];
+                dj_rd           = dj_rd + 1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // lane model: results of frame f on lane f mod 8
+    // ------------------------------------------------------------------
+    integer low = 0;
+    integer f_scan;
+    reg [7:0] busy;
+
+    always @(posedge clk) begin
+        res_valid <= 8'd0;
+        busy = 8'd0;
+        for (f_scan = low; f_scan < frames && f_scan < low + 80; f_scan = f_scan + 1) begin
+            if (hold_results) begin
+                busy = 8'hFF;
+            end else if (due0[f_scan] >= 0 && sent0[f_scan] == 0 && due0[f_scan] <= now &&
+                !busy[f_scan % 8]) begin
+                busy[f_scan % 8]            = 1'b1;
+                sent0[f_scan]               = now;
+                res_valid[f_scan % 8]      <= 1'b1;
+                res_frame_no[16*(f_scan % 8) +: 16] <= f_scan[15:0];
+                res_drop[f_scan % 8]       <= drop[f_scan][0];
+            end else if (due1[f_scan] >= 0 && sent1[f_scan] == 0 && due1[f_scan] <= now &&
+                         !busy[f_scan % 8]) begin
+                busy[f_scan % 8]            = 1'b1;
+                sent1[f_scan]               = now;
+                res_valid[f_scan % 8]      <= 1'b1;
+                res_frame_no[16*(f_scan % 8) +: 16] <= f_scan[15:0];
+                res_drop[f_scan % 8]       <= 1'b0;
+            end
+        end
+        while (low < frames && fe_time[low] >= 0 && (sent0[low] != 0 || due0[low] < 0) &&
+               (sent1[low] != 0 || due1[low] < 0))
+            low = low + 1;
+    end
+
+    // ------------------------------------------------------------------
+    // transmit monitor
+    // ------------------------------------------------------------------
+    integer tx_expect = 0;
+    integer tx_bytes  = 0;
+    integer tx_frame  = -1;
+    integer tx_count  = 0;
+    reg     tx_in     = 1'b0;
+    reg [7:0] b0;
+    reg [7:0] b1;
+
+    task next_expected;
+        begin
+            while (tx_expect < frames && expect_tx[tx_expect] == 0)
+                tx_expect = tx_expect + 1;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (tx_valid && tx_ready_q) begin
+            if (tx_sof) begin
+                if (tx_in) begin
+                    $display("FAIL %0t: sof inside frame %0d", $time, tx_frame);
+                    errors = errors + 1;
+                end
+                tx_in    = 1'b1;
+                tx_bytes = 0;
+                tx_frame = {tx_data[15:8], tx_data[7:0]};
+                next_expected;
+                if (tx_frame != tx_expect) begin
+                    $display("FAIL %0t: released frame %0d, expected %0d", $time, tx_frame, tx_expect);
+                    errors = errors + 1;
+                end
+            end
+            if (tx_odd && !tx_eof) begin
+                $display("FAIL %0t: tx_odd without tx_eof in frame %0d", $time, tx_frame);
+                errors = errors + 1;
+            end
+            b0 = tx_data[7:0];
+            b1 = tx_data[15:8];
+            if (b0 !== pattern(tx_frame, tx_bytes)) begin
+                $display("FAIL %0t: frame %0d byte %0d is %h", $time, tx_frame, tx_bytes, b0);
+                errors = errors + 1;
+            end
+            if (!(tx_eof && tx_odd) && b1 !== pattern(tx_frame, tx_bytes + 1)) begin
+                $display("FAIL %0t: frame %0d byte %0d is %h", $time, tx_frame, tx_bytes + 1, b1);
+                errors = errors + 1;
+            end
+            tx_bytes = tx_bytes + ((tx_eof && tx_odd) ? 1 : 2);
+            if (tx_eof) begin
+                if (tx_bytes != len[tx_frame]) begin
+                    $display("FAIL %0t: frame %0d released with %0d bytes, stored %0d",
+                             $time, tx_frame, tx_bytes, len[tx_frame]);
+                    errors = errors + 1;
+                end
+                tx_in     = 1'b0;
+                tx_count  = tx_count + 1;
+                tx_expect = tx_frame + 1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // abandonment, events and counters
+    // ------------------------------------------------------------------
+    integer count [0:9];
+    integer n_ab = 0;
+    integer last_ab = -1;
+    integer n_ev = 0;
+    integer n_ev_lost = 0;
+    integer n_ev_expected = 0;
+
+    initial for (i = 0; i < 10; i = i + 1) count[i] = 0;
+
+    always @(posedge clk) begin
+        for (i = 0; i < 10; i = i + 1)
+            if (count_inc[i]) count[i] = count[i] + 1;
+
+        if (ab_req && ab_gnt) begin
+            n_ab = n_ab + 1;
+            abandoned[ab_frame_no] = 1;
+            if (!arrive || fs_room >= 11'd192) begin
+                $display("FAIL %0t: frame %0d abandoned without need (room %0d)",
+                         $time, ab_frame_no, fs_room);
+                errors = errors + 1;
+            end
+            if (!late[ab_frame_no]) begin
+                $display("FAIL %0t: frame %0d abandoned but not late", $time, ab_frame_no);
+                errors = errors + 1;
+            end
+            if ($signed({1'b0, ab_frame_no}) <= last_ab) begin
+                $display("FAIL %0t: abandonment out of order (%0d after %0d)",
+                         $time, ab_frame_no, last_ab);
+                errors = errors + 1;
+            end
+            last_ab = ab_frame_no;
+        end
+
+        if (ev_valid && ev_ready) begin
+            n_ev = n_ev + 1;
+            case (ev_data[18:16])
+                3'd1: ab_ev[ev_data[15:0]]    = ab_ev[ev_data[15:0]] + 1;
+                3'd2: late_ev[ev_data[15:0]]  = late_ev[ev_data[15:0]] + 1;
+                3'd3: block_ev[ev_data[15:0]] = block_ev[ev_data[15:0]] + 1;
+                default: begin
+                    $display("FAIL %0t: unexpected event %0d", $time, ev_data[18:16]);
+                    errors = errors + 1;
+                end
+            endcase
+        end
+        if (ev_lost)
+            n_ev_lost = n_ev_lost + 1;
+        if (m_overflow) begin
+            $display("FAIL %0t: result lost", $time);
+            errors = errors + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // expected verdicts, known once the results are scheduled
+    // ------------------------------------------------------------------
+    task expect_frames;
+        input integer from;
+        input integer upto;
+        integer f;
+        integer complete;
+        begin
+            for (f = from; f < upto; f = f + 1) begin
+                late[f] = 0;
+                if (err[f] == 0 && inspect[f] != 0 && njobs[f] != 0) begin
+                    complete = (delay0[f] == NEVER) ? 1000000 : delay0[f];
+                    if (njobs[f] == 2)
+                        complete = (delay1[f] == NEVER || complete == 1000000) ? 1000000
+                                 : (delay1[f] > complete ? delay1[f] : complete);
+                    late[f] = (complete > DEADLINE) ? 1 : 0;
+                end
+                if (err[f] != 0)
+                    expect_tx[f] = 0;
+                else if (late[f] != 0)
+                    expect_tx[f] = (closed[f] == 0) ? 1 : 0;
+                else if (inspect[f] != 0 && (blocked[f] != 0 || drop[f] != 0))
+                    expect_tx[f] = 0;
+                else
+                    expect_tx[f] = 1;
+            end
+        end
+    endtask
+
+    task define_frame;
+        input integer f;
+        input integer l;
+        input integer insp;
+        input integer e;
+        input integer jobs;
+        input integer blk;
+        input integer dr;
+        input integer d0;
+        input integer d1;
+        integer jobs_used;
+        begin
+            jobs_used  = (insp != 0 && blk == 0) ? jobs : 0;
+            len[f]     = l;
+            inspect[f] = insp;
+            err[f]     = e;
+            njobs[f]   = jobs_used;
+            blocked[f] = (insp != 0) ? blk : 0;
+            uninsp[f]  = (insp != 0 && jobs_used == 0 && blk == 0) ? 1 : 0;
+            drop[f]    = (jobs_used != 0) ? dr : 0;
+            delay0[f]  = (jobs_used >= 1) ? d0 : NEVER;
+            delay1[f]  = (jobs_used == 2) ? d1 : NEVER;
+            send_dj[f] = (insp != 0 || (f % 3) != 0) ? 1 : 0;
+            closed[f]  = fail_closed;
+        end
+    endtask
+
+    task wait_idle;
+        input integer cycles;
+        integer n;
+        begin
+            n = 0;
+            while ((fs_room != 11'd1024 || tx_in) && n < cycles) begin
+                @(posedge clk);
+                n = n + 1;
+            end
+            if (n >= cycles) begin
+                $display("FAIL %0t: store not empty (room %0d) after %0d cycles",
+                         $time, fs_room, cycles);
+                errors = errors + 1;
+            end
+            repeat (10) @(posedge clk);
+        end
+    endtask
+
+    task check_count;
+        input integer index;
+        input integer expected;
+        input [80*8-1:0] name;
+        begin
+            if (count[index] != expected) begin
+                $display("FAIL: counter %0s is %0d, expected %0d", name, count[index], expected);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // phases
+    // ------------------------------------------------------------------
+    integer f;
+    integer first;
+    integer n_late;
+    integer n_drop;
+    integer n_block;
+    integer n_uninsp;
+    integer n_err;
+    integer n_tx;
+    integer r;
+
+    initial begin
+        for (i = 0; i < NF; i = i + 1) begin
+            due0[i] = -1; due1[i] = -1; sent0[i] = 0; sent1[i] = 0; fe_time[i] = -1;
+            abandoned[i] = 0; late_ev[i] = 0; ab_ev[i] = 0; block_ev[i] = 0;
+            expect_tx[i] = 0; send_dj[i] = 0; late[i] = 0;
+        end
+        repeat (5) @(posedge clk);
+        rst <= 1'b0;
+        repeat (5) @(posedge clk);
+
+        // phase 1: mixed verdicts, fail-open, late frames in between
+        fail_closed  = 1'b0;
+        ready_random = 1'b1;
+        first = frames;
+        for (f = first; f < first + 120; f = f + 1) begin
+            r = $random;
+            define_frame(f, 60 + ({$random} % 1459), (f % 7) != 3, (f % 23) == 5,
+                         (f % 5 == 0) ? 2 : ((f % 11 == 4) ? 0 : 1),
+                         (f % 17) == 9, (f % 13) == 2,
+                         ((f % 9) == 4) ? DEADLINE + 200 + {$random} % 300 : 20 + {$random} % 400,
+                         ((f % 10) == 5) ? DEADLINE + 100 : 30 + {$random} % 300);
+        end
+        expect_frames(first, first + 120);
+        frames = first + 120;
+        for (f = first; f < frames; f = f + 1)
+            send_frame(f);
+        wait_idle(40000);
+        $display("phase 1 (mixed, fail-open): %0d frames, %0d released", frames - first, tx_count);
+
+        // phase 2: fail-closed with late frames
+        fail_closed = 1'b1;
+        first = frames;
+        for (f = first; f < first + 40; f = f + 1)
+            define_frame(f, 64 + ({$random} % 600), 1, 0, 1, 0, 0,
+                         ((f % 4) == 1) ? DEADLINE + 150 : 40, 0);
+        expect_frames(first, first + 40);
+        frames = first + 40;
+        for (f = first; f < frames; f = f + 1)
+            send_frame(f);
+        wait_idle(40000);
+        $display("phase 2 (fail-closed): %0d frames, %0d released in all", frames - first, tx_count);
+
+        // phase 3: frames whose jobs never end fill the store and are abandoned
+        fail_closed = 1'b0;
+        gnt_random  = 1'b1;
+        first = frames;
+        for (f = first; f < first + 40; f = f + 1)
+            define_frame(f, 1000, 1, 0, 1, 0, 0,
+                         (f >= first + 5 && f < first + 25) ? NEVER : 50, 0);
+        expect_frames(first, first + 40);
+        frames = first + 40;
+        for (f = first; f < frames; f = f + 1)
+            send_frame(f);
+        wait_idle(40000);
+        for (f = first; f < frames; f = f + 1) begin
+            if ((abandoned[f] != 0) != (f >= first + 5 && f < first + 25)) begin
+                $display("FAIL: frame %0d abandoned %0d", f, abandoned[f]);
+                errors = errors + 1;
+            end
+        end
+        // results of abandoned frames that come late are ignored
+        for (f = first + 5; f < first + 10; f = f + 1) begin
+            due0[f] = now;
+            delay0[f] = 0;
+        end
+        low = first + 5;
+        repeat (50) @(posedge clk);
+        gnt_random = 1'b0;
+        $display("phase 3 (abandonment): %0d frames abandoned", n_ab);
+
+        // phase 4: backlog while the transmitter is stopped
+        ready_random = 1'b0;
+        tx_ready     = 1'b0;
+        first = frames;
+        for (f = first; f < first + 4; f = f + 1)
+            define_frame(f, 1518, 0, 0, 0, 0, 0, 0, 0);
+        expect_frames(first, first + 4);
+        frames = first + 4;
+        send_frame(first);
+        send_frame(first + 1);
+        repeat (20) @(posedge clk);
+        if (backlog) begin
+            $display("FAIL: backlog with two full frames queued");
+            errors = errors + 1;
+        end
+        send_frame(first + 2);
+        repeat (20) @(posedge clk);
+        if (!backlog) begin
+            $display("FAIL: no backlog with three full frames queued");
+            errors = errors + 1;
+        end
+        send_frame(first + 3);
+        tx_ready = 1'b1;
+        wait_idle(20000);
+        if (backlog) begin
+            $display("FAIL: backlog after the queue drained");
+            errors = errors + 1;
+        end
+        $display("phase 4 (backlog): checked");
+
+        // phase 5: transmit side down flushes frames for the port
+        tx_down = 1'b1;
+        first = frames;
+        for (f = first; f < first + 6; f = f + 1)
+            define_frame(f, 200 + 100 * (f - first), 0, 0, 0, 0, 0, 0, 0);
+        expect_frames(first, first + 6);
+        for (f = first; f < first + 3; f = f + 1)
+            expect_tx[f] = 0;
+        frames = first + 6;
+        for (f = first; f < first + 3; f = f + 1)
+            send_frame(f);
+        wait_idle(20000);
+        tx_down = 1'b0;
+        for (f = first + 3; f < frames; f = f + 1)
+            send_frame(f);
+        wait_idle(20000);
+        $display("phase 5 (tx_down flush): checked");
+
+        // phase 6: results held back, then two per lane in a burst
+        fast         = 1'b1;
+        hold_results = 1'b1;
+        first = frames;
+        for (f = first; f < first + 16; f = f + 1)
+            define_frame(f, 64, 1, 0, 1, 0, (f % 5) == 1, 10, 0);
+        expect_frames(first, first + 16);
+        frames = first + 16;
+        for (f = first; f < frames; f = f + 1)
+            send_frame(f);
+        repeat (20) @(posedge clk);
+        hold_results = 1'b0;
+        wait_idle(20000);
+        fast = 1'b0;
+        $display("phase 6 (result burst): checked");
+
+        // ------------------------------------------------------------------
+        // totals
+        // ------------------------------------------------------------------
+        n_late = 0; n_drop = 0; n_block = 0; n_uninsp = 0; n_err = 0; n_tx = 0;
+        for (f = 0; f < frames; f = f + 1) begin
+            if (err[f] != 0)
+                n_err = n_err + 1;
+            else if (late[f] != 0)
+                n_late = n_late + 1;
+            else if (inspect[f] != 0 && blocked[f] != 0)
+                n_block = n_block + 1;
+            else begin
+                if (inspect[f] == 0 || uninsp[f] != 0)
+                    n_uninsp = n_uninsp + 1;
+                if (inspect[f] != 0 && drop[f] != 0)
+                    n_drop = n_drop + 1;
+            end
+            if (expect_tx[f] != 0)
+                n_tx = n_tx + 1;
+            n_ev_expected = n_ev_expected + late[f] + abandoned[f] +
+                            ((err[f] == 0 && late[f] == 0 && inspect[f] != 0 && blocked[f] != 0) ? 1 : 0);
+            // events of a frame are checked one by one while none was lost
+            if (n_ev_lost == 0) begin
+                if (late_ev[f] != late[f]) begin
+                    $display("FAIL: frame %0d has %0d late events, late %0d", f, late_ev[f], late[f]);
+                    errors = errors + 1;
+                end
+                if (ab_ev[f] != abandoned[f]) begin
+                    $display("FAIL: frame %0d has %0d abandon events", f, ab_ev[f]);
+                    errors = errors + 1;
+                end
+                if (block_ev[f] != ((err[f] == 0 && late[f] == 0 && inspect[f] != 0 && blocked[f] != 0) ? 1 : 0)) begin
+                    $display("FAIL: frame %0d has %0d blocked events", f, block_ev[f]);
+                    errors = errors + 1;
+                end
+            end else if (late_ev[f] > late[f] || ab_ev[f] > abandoned[f]) begin
+                $display("FAIL: frame %0d has events it should not have", f);
+                errors = errors + 1;
+            end
+        end
+        if (n_ev + n_ev_lost != n_ev_expected) begin
+            $display("FAIL: %0d events read and %0d lost, expected %0d", n_ev, n_ev_lost, n_ev_expected);
+            errors = errors + 1;
+        end
+        if (tx_count != n_tx) begin
+            $display("FAIL: %0d frames released, expected %0d", tx_count, n_tx);
+            errors = errors + 1;
+        end
+        check_count(0, frames, "rx_frames");
+        check_count(1, n_err, "rx_errors");
+        check_count(2, n_uninsp, "uninspected");
+        check_count(4, n_drop, "drops");
+        check_count(5, n_block, "blocked");
+        check_count(6, n_late, "late");
+        check_count(7, n_ab, "abandoned");
+        check_count(9, n_tx, "tx_frames");
+
+        $display("frames %0d, released %0d, late %0d, abandoned %0d, dropped %0d, blocked %0d",
+                 frames, tx_count, n_late, n_ab, n_drop, n_block);
+        $display("frame events read %0d, lost %0d", n_ev, n_ev_lost);
+        if (errors == 0)
+            $display("PASS tb_release");
+        else
+            $display("FAIL tb_release: %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #3000000;
+        $display("FAIL tb_release: time-out");
+        $finish;
+    end
+
+endmodule
