@@ -12,13 +12,27 @@ RTL_CORE   := $(sort $(wildcard rtl/core/*.v))
 RTL_TOP    := rtl/top/dyer_top.v
 RTL        := $(RTL_TOP) $(RTL_SHELL) $(RTL_CORE)
 
-.PHONY: test lint pytest unit top synth pack model release clean
+.PHONY: test lint pytest unit top synth pack faults model release clean
 
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
-test: lint pytest unit top pack
-	@echo "make test: all stages passed"
+# The image build runs beside the simulations, because place and route takes one core.
+test:
+	@mkdir -p $(BUILD)/ci
+	@flow/ci_build.sh > $(BUILD)/ci/build.log 2>&1 & echo $$! > $(BUILD)/ci/build.pid
+	@status=0; \
+	for stage in lint pytest unit top faults; do \
+	    echo "=== $$stage"; \
+	    $(MAKE) --no-print-directory $$stage || status=1; \
+	done; \
+	echo "=== images"; \
+	wait_for=$$(cat $(BUILD)/ci/build.pid); \
+	while kill -0 $$wait_for 2>/dev/null; do sleep 5; done; \
+	cat $(BUILD)/ci/build.log; \
+	grep -q "^bitstream sensor" $(BUILD)/ci/build.log || status=1; \
+	if [ $$status -eq 0 ]; then echo "make test: all stages passed"; else echo "make test: FAILED"; fi; \
+	exit $$status
 
 lint:
 	flow/lint.sh
@@ -38,6 +52,9 @@ synth:
 
 pack:
 	flow/ci_build.sh
+
+faults:
+	$(PYTHON) flow/mutate.py run
 
 # ---------------------------------------------------------------------------
 # outside CI

@@ -11,8 +11,8 @@ models=$(ls tb/models/*.v 2>/dev/null | sort | tr '\n' ' ')
 
 status=0
 for inline in 1 0; do
-    if verilator --lint-only -Wall -Wno-MULTITOP --timescale 1ns/1ps --top-module dyer_top -GINLINE=$inline \
-        -Itb/models $sources $models; then
+    if verilator --lint-only -Wall --timing -Wno-MULTITOP --timescale 1ns/1ps --top-module dyer_top -GINLINE=$inline \
+        -Itb/models flow/lint.vlt $sources $models; then
         echo "lint INLINE=$inline: clean"
     else
         echo "lint INLINE=$inline: FAIL"
