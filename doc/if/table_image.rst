@@ -42,8 +42,8 @@ descriptor. The table below gives the memories that ``writes`` addresses.
    CMAP      2        16,384       5       Per pair. {map[5:0], byte[7:0]}: byte class
    MAPSEL    3        2,048        6       Per pair. {slot[5:0], position[4:0]}: class map for
                                            payload positions 0 to 31
-   ACTION    4        2,048        10      Per pair. State id 0 to 2,047: AUX address of the
-                                           state's action list (0 means none)
+   ACTION    4        1,024        13      Per pair. {tag[2:0], list[9:0]} at state id bits 9:0
+                                           (5.4)
    AUX       5        1,024        18      Per pair. Action lists (5.4)
    ========  =======  ===========  ======  ====================================================
 
@@ -77,8 +77,7 @@ Every state of a group therefore stores only the classes on which it differs fro
 group's two default rows, and bit 0 of its id selects which. Row 0 is the row of the idle state.
 Row 1 serves a second family of states, typically the copy of the literal automaton that runs
 while a window is open, whose states would otherwise differ from row 0 on nearly every class.
-A lane reads both rows of a class at once, so the row choice costs no cycle. State ids 0 to 2,047
-can carry actions.
+A lane reads both rows of a class at once, so the row choice costs no cycle.
 
 5.3 Group descriptors
 ~~~~~~~~~~~~~~~~~~~~~
@@ -107,6 +106,10 @@ descriptors are double buffered in the dispatcher, and a swap makes the shadow b
 
 5.4 Action lists
 ~~~~~~~~~~~~~~~~
+
+A state s has actions when ``ACTION[s[9:0]]`` holds tag ``s[12:10]`` and a non-zero list, which
+is the AUX address of its first word. The compiler gives no two states with actions the same id
+bits 9:0, so up to 1,024 states anywhere in the table can carry actions.
 
 An action list is a run of AUX words. Bits 16:15 give the type of an action, and bit 17 set on
 the first word of an action marks the last action of the list. The actions of a list are applied

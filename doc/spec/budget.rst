@@ -66,7 +66,7 @@ the Interface and the Architecture.
    CMAP, per pair                16,384 x 5         16Kx1       5 x 4       20
    ROOT, per pair                4,096 x 13         2Kx9        3 x 4       12
    MAPSEL, per pair              2,048 x 6          2Kx9        1 x 4        4
-   ACTION, per pair              2,048 x 10         2Kx9        2 x 4        8
+   ACTION, per pair              1,024 x 13         1Kx18        1 x 4        4
    AUX, per pair                 1,024 x 18         1Kx18       1 x 4        4
    Frame store, per port         1,024 x 72         1Kx18       4 x 4       16
    Prefilter table, per port     4,096 x 14         4Kx4        4 x 4       16
@@ -74,10 +74,10 @@ the Interface and the Architecture.
    Receive and transmit FIFOs    1,024 x 18 each    1Kx18       1 x 8        8
    Record FIFO to the host       1,024 x 18         1Kx18           1        1
    HyperRAM and capture DMA      \-                 \-              4        4
-   Total                                                                   189
+   Total                                                                   185
    ============================  =================  =======  ========  =======
 
-The 189 block RAMs are 91% of the device, against 174 in the Architecture's estimate. The
+The 185 block RAMs are 89% of the device, against 174 in the Architecture's estimate. The
 difference is the per-lane transition tables (80 against 72) and the per-pair maps and action
 tables, which replace
 four shared copies of 16,384 dense transitions. The counts of the built design are those of the

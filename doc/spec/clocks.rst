@@ -47,6 +47,14 @@ reference domain and released on the domain's own clock through a two-stage sync
 logic of a domain whose clock has stopped is still held in reset. The reference domain itself is
 reset only for its first 15 cycles after configuration, which resets every other domain.
 
+The synchronizer drives one reset register per unit of its domain, all asserted together and
+released on the same edge, one cycle after the synchronizer. The tx domain has five (four ports
+and the shell) and the core domain twelve (the variant region, the core side of every RX and TX
+port, the record port, the register crossing and the shell), because these units lie on both
+sides of the device. Reset registers and synchronizers carry the keep attribute, so that
+synthesis does not merge the identical ones of different units into one flip-flop routed across
+the device.
+
 A domain is held in reset for the causes below. The hold inputs of the shell are tied off in
 ``dyer_top`` and are driven only by testbenches.
 
@@ -180,23 +188,31 @@ unlocks both PLLs, so the relays still drop.
 2.6 Clock crossings
 ~~~~~~~~~~~~~~~~~~~
 
-Every crossing of the design is listed below. Multi-bit values that are not gray-coded are held
+Every crossing of the design is listed below. Pointers that step by one cross in gray code. The
+committed write pointer of a FIFO moves by a whole frame at a time, which gray code does not
+allow, so it crosses as a held value. The write side copies it into a register, toggles a flag and
+holds the copy until the read side has taken it and toggled its flag back, and commits made in
+the meantime go with the next copy. Other multi-bit values that are not gray-coded are also held
 stable by their source from before the toggle or request that announces them until the
 acknowledge, so they are sampled at least two destination cycles after they settle. In the
-routed shell with a stand-in variant, the largest delay between any two domains is 3.7 ns
-(reference to host), below the shortest destination period of 8 ns, so every gray pointer bit arrives within one
-destination cycle of the others.
+routed shell with a stand-in variant, the largest delay between any two domains is
+CROSS_DELAY, below the shortest destination period of 8 ns, so every gray pointer bit arrives
+within one destination cycle of the others and every held value has settled when it is taken.
 
 .. table:: Clock crossings
 
    ==========================  =============  ===================================  ==================
    Crossing                    Direction      Signals                              Synchronizer
    ==========================  =============  ===================================  ==================
-   RX FIFO pointers            rx p, core     Write and read pointer, 11 bits      2 FF, gray
-   TX FIFO pointers            core, tx       Committed write, read pointer, 11    2 FF, gray
-                                              bits, four FIFOs
-   Record FIFO pointers        core, host     Committed write, read pointer, 10    2 FF, gray
-                                              bits
+   RX FIFO read pointer        core to rx p   11 bits                              2 FF, gray
+   RX FIFO write pointer       rx p to core   Committed write pointer, 11 bits     Toggle, 2 FF, held
+                                                                                   data
+   TX word crossing            core to tx     Write pointer, 4 bits, with the      2 FF, gray
+                                              words in core-domain registers
+   TX word crossing            tx to core     Read pointer, 4 bits                 2 FF, gray
+   Record FIFO read pointer    host to core   10 bits                              2 FF, gray
+   Record FIFO write pointer   core to host   Committed write pointer, 10 bits     Toggle, 2 FF, held
+                                                                                   data
    Register request            host to core   Toggle, with address, data and       2 FF, held data
                                               direction held
    Register reply              core to host   Toggle, with read data and timeout   2 FF, held data
@@ -214,7 +230,8 @@ destination cycle of the others.
    Clock monitor ticks         each to ref    Divider bit of each watched clock    3 FF
    Down and clear flags        ref to sides   2 flags per side                     2 FF each
    Quiet acknowledges          sides to ref   12 levels                            2 FF each
-   Domain resets               ref to each    Reset, released by the domain        2 FF, async set
+   Domain resets               ref to each    Reset, released by the domain, one   2 FF, async set
+                                              register per unit
    Reset status                each to ref    Synchronized reset of each domain    2 FF each
    ==========================  =============  ===================================  ==================
 
@@ -243,9 +260,22 @@ of 2,048 B / 125 MB/s = 16.4 us. When the FIFO is full, the rest of the frame is
 an error as soon as there is room for the terminator. A frame that starts while a terminator is
 still waiting is dropped whole. Both cases count in RX_OVERFLOW.
 
+Every shell FIFO registers the write address, data and enable of its block RAM, and registers the
+RAM output in the fabric before it is used, so that each route to the RAM has a whole cycle
+wherever the RAM is placed. The read side fetches up to eight words ahead into LUT RAM. The write
+side works out its full flag from the pointers of the cycle before, and the RX MAC word is
+registered once more before the FIFO. The RX FIFO therefore takes a word only while at least
+three places are free, and room is seen at the MAC again about 0.1 us after the core side
+resumes reading.
+
 The TX FIFO is store-and-forward. A frame becomes visible to the TX MAC once its last word is
 written, and a frame longer than 1,518 bytes (759 words, FCS excluded) is dropped by the core
-side. A ``tx_sof`` word while a frame is open drops the open frame and starts a new one, and words
+side. Both ports of its DP16KD run on the core clock, because the 4.3 ns clock-to-output delay of
+the RAM leaves too little of a 125 MHz cycle for a route across the device. The words reach the
+tx domain through a FIFO of eight words held in core-domain registers, which the MAC reads
+through a multiplexer. The core side refills it at up to 90 Mwords/s while the MAC takes at
+most 62.5 Mwords/s, and a word freed by the MAC is refilled and seen again within about 80 ns,
+the time of five words, so it does not run empty within a frame while the core clock runs. A ``tx_sof`` word while a frame is open drops the open frame and starts a new one, and words
 before the first ``tx_sof`` are dropped. ``tx_ready`` depends on ``tx_valid`` and ``tx_sof`` in
 the same cycle, so ``tx_valid`` must not depend on ``tx_ready``. The FIFO holds 2 KB in one DP16KD. A 1,518-byte frame
 leaves 530 B free, and while the core writes the next frame at 180 MB/s the MAC frees 125 MB/s,
@@ -322,7 +352,25 @@ Counters saturate at their maximum. STATUS holds the bits below, each synchroniz
    27:24  PHY 0 to 3 interrupt asserted
    =====  ===================================================================
 
-2.10 Known issues
+2.10 Timing structure
+~~~~~~~~~~~~~~~~~~~~~
+
+The shell is closed with at least 15% margin on every clock that it owns, that is 143.8 MHz for
+rx0 to rx3 and tx, 69 MHz for host and 28.8 MHz for ref. The margin is measured on seed 1 of a
+full-device run of the shell with a stand-in variant region, placed with the LPF, and seed 2 must
+meet. A variant region that fills the device moves the shell's block RAMs away from their ports,
+so the margin rests on the structure below rather than on short routes.
+
+- No route to or from a block RAM is combinational in a 125 MHz domain. The write address, data
+  and enable are registers, the read address is a register and the read data is registered in
+  the fabric before use. The TX FIFO RAM runs on the core clock altogether (section 2.7).
+- A FIFO write depends on flip-flops through at most two LUT levels. Full flags, binary pointers
+  and the credit for words fetched ahead are registers.
+- Every unit has its own synchronizers and reset register (section 2.2).
+- The byte select of the TX MAC holds no CRC logic. The FCS bytes are filled in by its output
+  register from the finished CRC, which adds one cycle of latency.
+
+2.11 Known issues
 ~~~~~~~~~~~~~~~~~
 
 - The HyperRAM controller and the capture DMA are not built. The HyperRAM pins are idle and

@@ -100,7 +100,10 @@ model.
 
 A job follows Specification 4.1 and 4.2. The group is walked on the lowest lane of its
 descriptor's ``lanes`` field, with the TRANS copy of that lane and the pair memories of its pair.
-The points below are how the model reads cases that Specification 4 leaves open.
+Transitions and action lists are read as Interface 5.2 and 5.4 give them. A miss in TRANS takes
+the ROOT word at {slot, s[0], x}, and the ACTION word of a state below 1,024 is the AUX address of
+its list. An action list that runs past AUX word 1,023 is an error of the image. The points below
+are how the model reads cases that Specification 4 leaves open.
 
 * The pending byte_test is checked once per byte, after the EXP events of that byte, and is
   resolved when its last operand byte is at or before the current position. A byte_test set up by
@@ -274,7 +277,8 @@ gap.
 The oracle takes one rule set and no resets, and assumes that no entry is evicted, so its results
 are compared with the model's only on traffic without ``T`` and ``X`` lines and with no
 evictions. Random traffic built to meet or just miss the rules of the tiny and the 512-rule set
-gives equal alerts from the oracle and from the model on the compiled images.
+gives equal alerts from the oracle and from the model on the compiled images. Frames for a rule
+that names its sport are sent by the server, so both directions of every class are walked.
 
 9.10 Host library
 ~~~~~~~~~~~~~~~~~~
@@ -317,6 +321,6 @@ and turns their replies into result-file names.
 * The nominal swap time neglects host bridge stalls, so traffic keeps a guard band around it
   unless the testbench passes the real swap time as a hint.
 * The committed compiler images write every TRANS and prefilter word, so a load takes about
-  12.6 ms at the throttled rate, and the swap cases hold their traffic for that long.
+  12.7 ms at the throttled rate, and the swap cases hold their traffic for that long.
 * Frame numbers in records have 16 bits, so hints of a run with more than 65,536 frames on one
   port are ambiguous.

@@ -140,9 +140,9 @@ the segment (exact below the group's anchored depth D, the end of its last bound
 window), each rule's positional progress, its chain threads and its counted step, together with
 the actions taken on entering it. The input is the symbol stream of Specification 4.1. Symbols
 that cannot occur in a state (events without a running counter or pending byte_test, and byte
-classes of other positions) take the idle state's transition, so they cost no entry. The result is
-minimized with the actions as the initial partition, and byte classes whose columns are equal in
-every state are merged afterwards.
+classes of other positions) take the transition of the state's default row (5.5), so they cost no
+entry. The result is minimized with the actions as the initial partition, and byte classes whose
+columns are equal in every state are merged afterwards.
 
 The byte classes are planned before the exploration. Bytes of stream literals form the
 unanchored classes, one per byte value plus one for all other bytes, and these keep their numbers
@@ -170,6 +170,7 @@ The descriptor fields are filled as the table below gives.
    Field         Value
    ============  ========================================================================
    ``idle``      State with no positional, literal or chain progress, whose row is ROOT
+                 row 0
    ``start``     The idle state
    ``resume``    The idle state, which is the state of a fresh direction
    ``tail_map``  Unanchored class map, or the map of positions 32 and above when D > 32
@@ -186,16 +187,28 @@ other than idle.
 5.5 Table packing
 ~~~~~~~~~~~~~~~~~
 
-A state stores the entries of the classes on which its row differs from the ROOT row of its slot.
-State ids are packed into TRANS blocks of 32 by first fit, largest entry sets first: a state with
-entry set X may take offset o of a block when o is free there and none of the addresses o XOR x
-is in use. States with actions are placed first, in blocks 0 to 63, so that their ids stay below
-2,048. Action lists are deduplicated per pair set, start at even AUX words and hold reports first,
-then counter loads, then the byte_test. Class maps are deduplicated per pair set.
+Each slot has two default rows in ROOT. Row 0 is the row of the idle state. Row 1 is chosen per
+group to minimize its TRANS entries, and each state is given the row it differs from on fewer of
+the symbols that can occur in it (ties go to row 0). The choice starts from the symbol-wise
+majority of the states that differ from row 0 on more than half of the group's classes, and from
+the rows of the two states with the most differences. It then alternates between assigning
+states to the nearer row and setting each symbol of row 1 to the majority target of its states,
+for at most 12 rounds, and keeps the cheapest result. Row 1 stays a copy of row 0 when no state
+gains from it. In practice row 1 becomes the default of the copy of the literal automaton that
+runs while a counted window is open.
+
+A state stores the entries of the classes on which its row differs from its default row. A state
+of row 1 gets an odd id and every other state an even id. State ids are packed into TRANS blocks of
+32 by first fit, largest entry sets first: a state with entry set X may take offset o of a block
+when o is free there, has the parity of its row, and none of the addresses o XOR x is in use.
+States with actions are placed first, in blocks 0 to 31, so that their ids stay below 1,024.
+Action lists are deduplicated per pair set and hold reports first, then counter loads, then the
+byte_test. They are packed from AUX word 1 without gaps, because ACTION holds the address of the
+first word and 0 means no list. Class maps are deduplicated per pair set.
 
 Every image writes each TRANS address of its lanes, the unused ones with zero, except addresses
 that a running base image still uses (5.7). A new state id therefore never finds a stale entry of
-an earlier owner. ACTION is written for every state id below 2,048 that a group uses.
+an earlier owner. ACTION is written for every state id below 1,024 that a group uses.
 
 The prefilter table gets one fragment per unanchored first content of every group without
 ``noskip``. Among the 4-byte windows of the literal, the one whose index already holds the group
@@ -206,9 +219,9 @@ or holds the fewest groups is chosen.
 
 All groups of one connection class, both directions, are placed on the same lanes. The compiler
 tries the pair layouts below in order and uses the first that fits every per-pair limit: 8,192
-TRANS entries and state ids per lane, 2,048 ids with actions, 64 ROOT rows and class maps, and
-1,024 AUX words. Classes are assigned to the pair sets of a layout largest first, each to the
-least used set that holds it.
+TRANS entries and state ids per lane, 1,024 ids with actions, 64 slots, 64 class maps, and 1,024
+AUX words, of which word 0 is never used. Classes are assigned to the pair sets of a layout largest
+first, each to the least used set that holds it.
 
 .. table:: Pair layouts
 
@@ -221,8 +234,14 @@ least used set that holds it.
    {0} {1} {2} {3}             2
    ==========================  ==========================================
 
-The fill member of the image records the layout, the layouts refused and why, and the lanes of
-each class.
+The fill member of the image records the layout, the layouts refused and why, the lanes of each
+class, and the TRANS entries and state ids of every lane. Its ``full_replication`` member gives
+what all groups together need in one pair set against the limits above, so that a rule set that
+falls back to a smaller layout shows by how much it misses full replication. The figure
+``entries with actions`` is the number of TRANS entries of the states with actions, which share
+the 1,024 addresses of blocks 0 to 31. Rows that differ from their default row in many classes
+pack poorly there (5.10), so this limit is reached well before the count. For each group the
+report also gives its states on row 1 and the entries it would need with row 0 alone.
 
 5.7 Live update
 ~~~~~~~~~~~~~~~
@@ -233,9 +252,9 @@ addresses, class maps, AUX lists and slots in use. The new rule set is then comp
 rules:
 
 * A sid keeps its rule index, and a new sid takes an index that the running image does not use.
-* A group whose rules (index and text) are unchanged keeps its number, slot, states and maps. It
-  is kept only when its rebuilt DFA, maps and descriptor fields match the running tables state by
-  state.
+* A group whose rules (index and text) are unchanged keeps its number, slot, states, maps and
+  both ROOT rows. It is kept only when its rebuilt DFA, maps and descriptor fields match the
+  running tables state by state.
 * A changed group keeps the group number of its class and direction where it can, takes a slot
   that the running image leaves free, and is packed into state ids, TRANS addresses, class maps and
   AUX words that the running image leaves free. Identical class maps and action lists of the
@@ -254,13 +273,18 @@ cleared memories. Its fill member lists the kept and new groups and the new slot
 
 A positional rule costs a few states, each storing entries only for the classes of its own
 position. An unanchored literal costs about one state per byte with one or two entries. A window
-of a stream chain is the expensive case: while it is open, every state of the group's literal
-automaton exists a second time (once per unrolled position for an uncounted window), and these
-copies differ from ROOT in every class. A windowed chain alone costs 100 to 1,000 entries, and
-about 8,000 next to 33 literals, so such chains are best kept in a group of their own.
+of a stream chain is the expensive case, because while it is open every state of the group's
+literal automaton exists a second time. For one counted window these copies differ from row 1
+in few classes. A counted window of 400 bytes after ``AUTH`` costs 23 entries in a group of its
+own, against 119 with row 0 alone. An uncounted window is unrolled once per position, and the
+copies of different positions differ from each other in every class, so the same chain with a
+window of 14 bytes costs 614 entries. A group with two counted windows has up to six such copies
+and row 1 serves only one of them. Windowed chains are therefore best kept in a group of their own.
 
 The figures of the 512-rule set of ``tests/cases/rules`` are recorded in ``runs/fill-ics512.md``.
-The set compiles in about 20 s to 11,159 entries in two pair sets, and every class gets 4 lanes.
+The set compiles in about 20 s to 9,236 entries in three pair sets. Classes 1 and 10 get 4
+lanes and the other eight classes 2 lanes. All groups in one pair set would need 9,236 entries
+against 8,192, 1,670 entries of states with actions against 1,024, and 84 class maps against 64.
 
 5.9 Self-check
 ~~~~~~~~~~~~~~
@@ -274,11 +298,14 @@ figures are added to the fill member.
 5.10 Known issues
 ~~~~~~~~~~~~~~~~~
 
-* No full replication for 512 rules: ACTION holds a 9-bit pointer p with p = 0 meaning none, so a
-  pair set holds at most 511 action lists, one fewer than 512 rules that each need a report list.
-* The 512-rule set needs 11,159 TRANS entries, more than the 8,192 of one lane, so it runs with 4
-  lanes per class.
-* States with actions share blocks 0 to 63, so their rows have 2,048 TRANS addresses per lane.
+* No full replication for the 512-rule set. It needs 9,236 TRANS entries, 1,044 more than the
+  8,192 of one lane, 84 class maps, 20 more than one pair set holds, and 1,670 entries of states
+  with actions, which do not fit the 1,024 addresses of blocks 0 to 31 even in two pair sets. It
+  runs as {0,1} {2} {3}, and eight of its ten classes get only 2 lanes. Its 536 action lists no
+  longer limit it. With 2,048 ACTION words it placed as {0,1} {2,3} with 4 lanes per class.
+* Row 1 serves one family of states per group. The unrolled window of an uncounted chain and the
+  second counted window of a group still store nearly full rows.
+* States with actions share blocks 0 to 31, so their rows have 1,024 TRANS addresses per lane.
 * A group has 27 byte classes. Text literals of one class and direction that shares it with
   positional rules must use at most 26 distinct byte values.
 * Bit tests (``&``) of k different masks on one byte need up to 2^k classes at that position.
@@ -291,9 +318,12 @@ figures are added to the fill member.
 * Chain contents may match in a later segment than their anchor, whereas Snort evaluates each
   packet alone.
 * XOR addressing packs at most one row per 16-address half of a TRANS block when the row differs
-  from ROOT in all of 9 to 16 classes, so automata dense in such rows fill the action blocks early.
+  from its default row in all of 9 to 16 classes, so automata dense in such rows fill the action
+  blocks early.
 * Rules with both ports ``any`` apply in class 0 to TCP and UDP alike.
 * A frame whose dport is a class port selects that class, so rules that name its sport through
   another class do not see it.
 * Prefilter fragments of replaced versions stay in the table after an update.
+* Images written before ROOT had two rows per slot carry the same ``format`` string and are misread
+  by the host library, the model and ``--base``. They must be compiled again.
 * An update needs a free slot per changed group. The 512-rule set uses 28 of 64 slots.
