@@ -9,20 +9,25 @@ OTHER = 5
 class Dfa:
     """A group's automaton given state by state.
 
-    Every state has a dictionary class -> next state. Classes missing there go to
-    default (the idle state's row by default) so a small automaton stays small.
+    Every state has a dictionary class -> next state. Classes missing there follow the
+    state's default row: row 0 is the idle state's row, row 1 is second_row, which falls
+    back to row 0 for classes it does not name.
     """
 
     def __init__(self):
         self.rows = []
         self.actions = []
+        self.second = set()
+        self.second_row = {}
         self.idle = 0
         self.start = 0
         self.resume = 0
 
-    def state(self, actions=()):
+    def state(self, actions=(), row=0):
         self.rows.append({})
         self.actions.append(list(actions))
+        if row:
+            self.second.add(len(self.rows) - 1)
         return len(self.rows) - 1
 
     def edge(self, source, symbol, target):
@@ -106,7 +111,7 @@ class ImageBuilder:
         self.rules = []
         self.next_block = 0
         self.maps = 0
-        self.aux = [0, 0]
+        self.aux = [0]
 
     def rule(self, action, group, sid=None):
         index = len(self.rules)
@@ -133,26 +138,31 @@ class ImageBuilder:
         """Place a group. Returns the global state ids of its states."""
         ids = self._place(dfa)
         idle_row = dfa.rows[dfa.idle]
+        defaults = [[idle_row.get(symbol, dfa.idle) for symbol in range(32)]]
+        defaults.append([dfa.second_row.get(symbol, defaults[0][symbol])
+                         for symbol in range(32)])
 
-        for symbol in range(32):
-            target = idle_row.get(symbol, dfa.idle)
-            self.writes.append([1, 0x55, (slot << 5) | symbol, ids[target]])
+        for row in range(2):
+            for symbol in range(32):
+                self.writes.append([1, 0x55, (slot << 6) | (row << 5) | symbol,
+                                    ids[defaults[row][symbol]]])
         position_maps = position_maps or {}
         for position in range(32):
             self.writes.append([3, 0x55, (slot << 5) | position,
                                 position_maps.get(position, tail_map)])
 
         for state, row in enumerate(dfa.rows):
+            default = defaults[ids[state] & 1]
             for symbol in range(32):
-                target = row.get(symbol, idle_row.get(symbol, dfa.idle))
-                if target != idle_row.get(symbol, dfa.idle):
+                target = row.get(symbol, default[symbol])
+                if target != default[symbol]:
                     sid = ids[state]
                     address = (sid & 0x1FE0) | ((sid ^ symbol) & 0x1F)
                     entry = ids[target] | (symbol << 13) | (1 << 18)
                     self.writes.append([0, lanes, address, entry])
             if dfa.actions[state]:
-                pointer = self._action_list(dfa.actions[state])
-                self.writes.append([4, 0x55, ids[state], pointer])
+                address = self._action_list(dfa.actions[state])
+                self.writes.append([4, 0x55, ids[state], address])
 
         for fragment in fragments:
             self._prefilter(fragment, number)
@@ -164,17 +174,19 @@ class ImageBuilder:
         return ids
 
     def _place(self, dfa):
-        # One state per block, offset 0, in blocks not used before
+        # One state per block, in blocks not used before, at offset 1 for row 1
         ids = []
-        for _ in dfa.rows:
-            ids.append(self.next_block << 5)
+        for state in range(len(dfa.rows)):
+            ids.append((self.next_block << 5) | (state in dfa.second))
             self.next_block += 1
         return ids
 
+    def skip_aux(self, count):
+        """Leave AUX words unused, so that the next action list starts further up."""
+        self.aux += [0] * count
+
     def _action_list(self, actions):
-        if len(self.aux) % 2:
-            self.aux.append(0)
-        pointer = len(self.aux) // 2
+        address = len(self.aux)
         words = []
         for position, action in enumerate(actions):
             last = (position == len(actions) - 1) << 17
@@ -192,9 +204,9 @@ class ImageBuilder:
                 words.append(value & 0xFFFF)
                 words.append((value >> 16) & 0xFFFF)
         for offset, word in enumerate(words):
-            self.writes.append([5, 0x55, len(self.aux) + offset, word])
+            self.writes.append([5, 0x55, address + offset, word])
         self.aux += words
-        return pointer
+        return address
 
     def _prefilter(self, fragment, group):
         b0, b1, b2, b3 = fragment

@@ -248,8 +248,8 @@ def test_every_lane_holds_the_same_tables(tiny):
 
 
 def test_image_limits(tiny):
-    limits = {TRANS: (8192, 1 << 20), ROOT_MEMORY: (2048, 1 << 13), CMAP: (16384, 1 << 5),
-              MAPSEL: (2048, 1 << 6), ACTION: (2048, 1 << 9), AUX: (1024, 1 << 18)}
+    limits = {TRANS: (8192, 1 << 20), ROOT_MEMORY: (4096, 1 << 13), CMAP: (16384, 1 << 5),
+              MAPSEL: (2048, 1 << 6), ACTION: (1024, 1 << 10), AUX: (1024, 1 << 18)}
     for memory, mask, address, data in tiny["writes"]:
         words, top = limits[memory]
         assert 0 <= address < words and 0 <= data < top
@@ -263,15 +263,54 @@ def test_image_limits(tiny):
         assert 0 <= address < 4096 and word < (1 << 18)
 
 
+# Default rows and action addresses
+def test_state_id_parity_follows_the_default_row():
+    compilation = Compilation(os.path.join(RULES, "chains.rules"))
+    second = 0
+    for placed in compilation.placed:
+        automaton = placed.group.automaton
+        assert [state & 1 for state in placed.ids] == automaton.row_of
+        assert automaton.row_of[automaton.idle] == 0
+        assert placed.group.entry_count <= automaton.entries_one_row()
+        assert placed.root[:32] == [placed.ids[t] for t in automaton.rows[automaton.idle]]
+        second += sum(automaton.row_of)
+    assert second
+
+
+def test_counted_window_runs_on_row_1(tmp_path):
+    words = ["alpha", "bravo", "charlie", "delta", "echo", "foxtrot"]
+    lines = [f"alert tcp any any -> any 21 (content:\"{word}\"; sid:{10 + k};)"
+             for k, word in enumerate(words)]
+    lines.append("alert tcp any any -> any 21 (content:\"AUTH\"; content:\"admin\"; "
+                 "distance:0; within:400; sid:30;)")
+    path = write_rules(tmp_path, "window.rules", lines)
+    image = compile_file(path, tmp_path, "--check")
+    detail = {g["group"]: g for g in image["fill"]["group_detail"]}
+    window = detail[group_of(image, 30)]
+    assert window["row1_states"] >= 10
+    assert 3 * window["entries"] < window["entries_one_row"]
+    assert walk(image, group_of(image, 30), [b"xAUTH" + b"." * 300, b"..admin"]) == [[], [30]]
+    assert walk(image, group_of(image, 30), [b"xAUTH" + b"." * 400, b"admin"]) == [[], []]
+
+
+def test_action_lists_are_addressed_directly(tiny):
+    aux = {w[2]: w[3] for w in tiny["writes"] if w[0] == AUX}
+    starts = sorted({w[3] for w in tiny["writes"] if w[0] == ACTION and w[3]})
+    assert starts[0] == 1 and any(address & 1 for address in starts[1:])
+    assert sorted(aux) == list(range(1, len(aux) + 1))
+
+
 # Self-check
-def test_selfcheck_fails_on_a_corrupted_image(tmp_path):
-    compilation = Compilation(os.path.join(RULES, "tiny.rules"))
+@pytest.mark.parametrize("row", [0, 1])
+def test_selfcheck_fails_on_a_corrupted_image(row):
+    compilation = Compilation(os.path.join(RULES, "chains.rules"))
     image = compilation.image()
     check_image(compilation, image)
+    slots = {placed.slot for placed in compilation.placed if any(placed.group.automaton.row_of)}
     for write in image["writes"]:
-        if write[0] == ROOT_MEMORY and write[2] & 31 == 0:
-            write[3] ^= 1
-            break
+        if (write[0] == ROOT_MEMORY and write[2] >> 5 & 1 == row and write[2] >> 6 in slots
+                and write[2] & 31 >= 5):
+            write[3] ^= 2
     with pytest.raises(CompileError, match="self-check"):
         check_image(compilation, image, count=200)
 
@@ -286,7 +325,7 @@ def _live(image):
     for pairs, used in base.used.items():
         lanes = sum(3 << (2 * p) for p in pairs)
         live[(TRANS, lanes)] = set(used.trans)
-        live[(ACTION, lanes)] = {s for s in used.ids if s < 2048}
+        live[(ACTION, lanes)] = {s for s in used.ids if s < 1024}
         live[(AUX, lanes)] = set(used.aux)
         live[(CMAP, lanes)] = {(m << 8) | v for m in used.maps.values() for v in range(256)}
     slots = {g["slot"] for g in image["groups"]}
@@ -316,7 +355,8 @@ def test_update_leaves_running_tables_alone(tmp_path):
     changed = [g for g in new["groups"] if g["slot"] not in base_slots]
     assert changed and len(changed) < len(new["groups"])
     for memory, mask, address, data in new["writes"]:
-        if memory in (ROOT_MEMORY, MAPSEL) and (address >> 5) in base_slots:
+        slot = address >> 6 if memory == ROOT_MEMORY else address >> 5
+        if memory in (ROOT_MEMORY, MAPSEL) and slot in base_slots:
             assert base_content[(memory, mask, address)] == data
     assert new_slots - base_slots == {g["slot"] for g in changed}
 
@@ -371,12 +411,30 @@ def test_command_line_runs_as_module(tmp_path):
 
 
 # Full set
-def test_ics512_compiles_with_four_lanes_per_class(tmp_path):
-    image = compile_file(os.path.join(RULES, "ics512.rules"), tmp_path, "--check")
-    fill = image["fill"]
+@pytest.fixture(scope="module")
+def ics512(tmp_path_factory):
+    return compile_file(os.path.join(RULES, "ics512.rules"), tmp_path_factory.mktemp("ics512"),
+                        "--check")
+
+
+def test_ics512_compiles_with_four_lanes_per_class(ics512):
+    fill = ics512["fill"]
+    assert min(fill["replication_lanes"].values()) >= 4, fill["layouts_refused"]
+
+
+def test_ics512_fill_figures(ics512):
+    fill = ics512["fill"]
     assert fill["rules"] == 512
-    assert min(fill["replication_lanes"].values()) >= 4
     assert fill["selfcheck"]["reports"] > 0
     for home in fill["bins"]:
         assert home["trans_entries"] <= 8192 and home["class_maps"] <= 64
-        assert home["aux_words"] <= 1024 and home["state_ids_below_2048"] <= 2048
+        assert home["aux_words"] <= 1024 and home["action_block_ids"] <= 1024
+    assert [lane["lane"] for lane in fill["lanes"]] == list(range(8))
+
+    # More action lists than a 9-bit pointer could reach, and fewer entries with two rows
+    full = fill["full_replication"]
+    assert 511 < full["needs"]["action_lists"] <= full["limits"]["action_lists"]
+    groups = fill["group_detail"]
+    assert full["needs"]["trans_entries"] == sum(g["entries"] for g in groups)
+    assert sum(g["entries"] for g in groups) < 0.9 * sum(g["entries_one_row"] for g in groups)
+    assert full["fits"] == (fill["layout"] == [[0, 1, 2, 3]])

@@ -76,6 +76,29 @@ def test_register_writes_reproduce_the_image():
     assert tables.table_writes == len(image.writes) + len(image.prefilter) + 2
 
 
+def test_second_root_row_and_wide_action_words_load():
+    builder = ImageBuilder()
+    builder.skip_aux(600)
+    classes = {ord("a"): 6}
+    rule = builder.rule("alert", 0)
+    dfa = literal_dfa([(b"a", rule)], classes)
+    dfa.second = {1}
+    ids = builder.group(0, 63, dfa, builder.class_map(classes))
+    image = Image(builder.image())
+    roots = [write for write in image.writes if write[0] == reg.MEM_ROOT]
+    actions = [write for write in image.writes if write[0] == reg.MEM_ACTION]
+    assert max(write[2] for write in roots) == 4095 and ids[1] & 1
+    assert actions and all(write[3] > 511 for write in actions)
+
+    tables = Tables()
+    for address, value in register_writes(image):
+        tables.write(address, value)
+    for memory, mask, address, data in roots + actions:
+        assert tables.pair_memories[memory][0][address] == data
+    view = tables.view(tables.active.descriptors[0])
+    assert view.delta(ids[1], 6) == ids[1] and view.actions(ids[1]) == (("report", rule),)
+
+
 def test_stream_loads_without_swap():
     image = Image(small_image())
     stream = load_stream(image, swap=False)
@@ -101,6 +124,12 @@ def test_image_errors():
         Image(dict(data, writes=[[0, 255, 8192, 1]]))
     with pytest.raises(ImageError):
         Image(dict(data, writes=[[2, 255, 0, 32]]))
+    with pytest.raises(ImageError):
+        Image(dict(data, writes=[[1, 255, 4096, 0]]))
+    with pytest.raises(ImageError):
+        Image(dict(data, writes=[[4, 255, 5, 1024]]))
+    with pytest.raises(ImageError):
+        Image(dict(data, writes=[[4, 255, 1024, 1]]))
     broken = json.loads(json.dumps(data))
     del broken["groups"][0]["resume"]
     with pytest.raises(ImageError):

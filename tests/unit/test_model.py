@@ -204,9 +204,10 @@ def test_flow_table_lru_replacement_and_free():
 class Walker:
     """One hand-built group and its walk, without traffic."""
 
-    def __init__(self, dfa, classes, position_maps=None, depth=0):
+    def __init__(self, dfa, classes, position_maps=None, depth=0, aux_gap=0):
         self.builder = ImageBuilder()
         self.rules = [self.builder.rule("alert", 0) for _ in range(16)]
+        self.builder.skip_aux(aux_gap)
         tail = self.builder.class_map(classes)
         maps = {}
         for position, mapping in (position_maps or {}).items():
@@ -323,6 +324,41 @@ def test_position_maps_select_classes():
     walker = Walker(dfa, {}, position_maps={2: {ord("Q"): 6}})
     assert walker.walk(b"QQQQ").reports == [(3, 2)]
     assert walker.walk(b"Q" * 40).reports == [(3, 2)]
+
+
+def _window_dfa():
+    """'A' opens a window whose states default to row 1. 'B' in the window reports rule 2."""
+    dfa = Dfa()
+    idle = dfa.state()
+    window = dfa.state(row=1)
+    hit = dfa.state([("report", 2)])
+    dfa.edge(idle, 6, window)
+    dfa.second_row = {SEG: window, 6: window, 7: hit, OTHER: window}
+    return dfa
+
+
+def test_second_default_row_selected_by_state_bit_0():
+    walker = Walker(_window_dfa(), {ord("A"): 6, ord("B"): 7})
+    window_id = walker.view.delta(walker.view.descriptor.idle, 6)
+    assert window_id & 1
+
+    # The window state holds no TRANS entry, so every step inside it comes from row 1.
+    block = window_id & 0x1FE0
+    assert not [w for w in walker.builder.writes if w[0] == 0 and w[2] & 0x1FE0 == block]
+    assert walker.walk(b"xxAyyyBzB").reports == [(2, 6)]
+    assert walker.walk(b"xxB").reports == []
+
+    # The window stays open across a segment start.
+    first = walker.walk(b"A..")
+    assert first.state == window_id
+    assert walker.walk(b"..B", state=first.state).reports == [(2, 2)]
+
+
+def test_action_list_at_a_ten_bit_address():
+    walker = Walker(_counter_dfa(20), {ord("X"): 6}, aux_gap=700)
+    lists = [w[3] for w in walker.builder.writes if w[0] == 4]
+    assert min(lists) > 511 and any(address & 1 for address in lists)
+    assert walker.walk(b"abX" + b"." * 30).reports == [(0, 22)]
 
 
 def test_event_class_from_map_is_an_error():

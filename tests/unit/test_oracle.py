@@ -220,13 +220,12 @@ def random_traffic(rules, seed, count):
         if key not in flows:
             number = len(flows)
             client = f"10.{number // 200}.{number % 200}.{key[3] + 1}"
-            if target is not None:
-                flows[key] = (0, packets.TcpConnection(client, "10.99.0.1", 30000 + number,
-                                                       target))
-            else:
-                flows[key] = (1, packets.TcpConnection("10.99.0.1", client, 30000 + number,
-                                                       source))
-        port, connection = flows[key]
+            server_port = target if target is not None else source
+            flows[key] = (int(target is None),
+                          packets.TcpConnection(client, "10.99.0.1", 30000 + number, server_port))
+
+        # A rule that names its sport sees frames from the server, received on port 1
+        direction, connection = flows[key]
         payload = rule_payload(rule, generator)
         cuts = []
         if len(payload) > 1:
@@ -235,11 +234,14 @@ def random_traffic(rules, seed, count):
         for first, last in zip([0] + cuts, cuts + [len(payload)]):
             part = payload[first:last]
             if rule.proto == 17:
-                frame = packets.udp4(connection.client, connection.server,
-                                     connection.client_port, connection.server_port, part)
+                ends = (connection.client, connection.server, connection.client_port,
+                        connection.server_port)
+                if direction:
+                    ends = (ends[1], ends[0], ends[3], ends[2])
+                frame = packets.udp4(*ends, part)
             else:
-                frame = connection.frame(0, part)
-            traffic.frame(port, frame)
+                frame = connection.frame(direction, part)
+            traffic.frame(direction, frame)
             frames += 1
     return traffic
 
@@ -301,6 +303,11 @@ def test_ics512_rules_random_traffic(tmp_path, seed, inline):
     model, expected = compare_with_oracle(tmp_path, rules, image, seed, 1000, inline=inline)
     assert len(expected) > 20
     assert model == expected
+
+    # Rules on either side of a class port alert
+    server_side = {rule.sid for rule in rules if rule.src_ports}
+    assert {sid for _, _, sid in expected} & server_side
+    assert {sid for _, _, sid in expected} - server_side
 
 
 def test_byte_test_operand_in_next_segment(tmp_path):

@@ -13,6 +13,7 @@ CLASSES = 32
 BYTE_CLASSES = CLASSES - FIRST_CLASS
 BUCKETS = 32
 MAP_SLACK = 1
+ROW_ROUNDS = 12
 TAIL = 32
 EMPTY = frozenset()
 NO_ACTIONS = (EMPTY, (), None)
@@ -754,8 +755,11 @@ class GroupAutomaton:
         self.rows = [None] * len(order)
         self.actions = [None] * len(order)
         self.origin = [None] * len(order)
+        self.occurs = [0] * len(order)
         for number in range(len(states)):
             new = order[block[number]]
+            for symbol in rows[number]:
+                self.occurs[new] |= 1 << symbol
             if self.rows[new] is None:
                 self.rows[new] = [order[block[target]] for target in table[number]]
                 self.actions[new] = actions[number]
@@ -764,6 +768,7 @@ class GroupAutomaton:
         self.start = 0
         self.resume = 0
         self._merge_classes()
+        self._choose_rows()
         return self
 
     def _merge_classes(self):
@@ -788,8 +793,82 @@ class GroupAutomaton:
                 new[x] = root[x]
         self.rows = merged
         self.plan.renumber(renumber)
+        occurs = []
+        for mask in self.occurs:
+            new = mask & ((1 << FIRST_CLASS) - 1)
+            for x, target in renumber.items():
+                if mask >> x & 1:
+                    new |= 1 << target
+            occurs.append(new)
+        self.occurs = occurs
+
+    # Default rows
+    def _choose_rows(self):
+        # Symbols that never occur in a state (events of an idle counter, classes of other
+        # positions) are free, so a state of row 1 takes row 1 there at no cost.
+        rows = self.rows
+        occurs = self.occurs
+        zero = rows[self.idle]
+        width = FIRST_CLASS + self.plan.count
+        first = [_distance(row, zero, mask) for row, mask in zip(rows, occurs)]
+        best = (sum(first), list(zero), [0] * len(rows))
+
+        seeds = []
+        wide = [s for s, d in enumerate(first) if 2 * d > width]
+        if wide:
+            seeds.append(_column_modes(rows, occurs, wide, zero))
+        seeds += [rows[s] for s in sorted(range(len(rows)), key=lambda s: -first[s])[:2]]
+        for seed in seeds:
+            one = list(seed)
+            cost = None
+            for _ in range(ROW_ROUNDS):
+                side = [int(_distance(row, one, mask) < d)
+                        for row, mask, d in zip(rows, occurs, first)]
+                side[self.idle] = 0
+                members = [s for s, chosen in enumerate(side) if chosen]
+                if not members:
+                    break
+                one = _column_modes(rows, occurs, members, zero)
+                total = sum(_distance(row, one, mask) if chosen else d
+                            for row, mask, chosen, d in zip(rows, occurs, side, first))
+                if cost is not None and total >= cost:
+                    break
+                cost = total
+                if cost < best[0]:
+                    best = (cost, list(one), side)
+        self.default_rows = (list(zero), best[1])
+        self.row_of = best[2]
+
+        # The free symbols of each state follow its default row, as the tables will.
+        for row, mask, side in zip(rows, occurs, self.row_of):
+            default = self.default_rows[side]
+            for x in range(CLASSES):
+                if not mask >> x & 1:
+                    row[x] = default[x]
 
     # Summary figures
     def entries(self):
-        root = self.rows[0]
-        return [[x for x in range(CLASSES) if row[x] != root[x]] for row in self.rows]
+        return [[x for x in range(CLASSES) if row[x] != self.default_rows[side][x]]
+                for row, side in zip(self.rows, self.row_of)]
+
+    def entries_one_row(self):
+        zero = self.rows[self.idle]
+        return sum(_distance(row, zero, mask) for row, mask in zip(self.rows, self.occurs))
+
+
+def _distance(row, other, mask):
+    return sum(1 for x in range(CLASSES) if mask >> x & 1 and row[x] != other[x])
+
+
+def _column_modes(rows, occurs, members, zero):
+    # Ties keep the value of row 0, so a class that no member needs copies row 0.
+    out = []
+    for x in range(CLASSES):
+        counts = {}
+        for s in members:
+            if occurs[s] >> x & 1:
+                counts[rows[s][x]] = counts.get(rows[s][x], 0) + 1
+        top = max(counts.values(), default=0)
+        out.append(zero[x] if counts.get(zero[x], 0) == top
+                   else min(t for t, c in counts.items() if c == top))
+    return out

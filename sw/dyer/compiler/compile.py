@@ -291,7 +291,7 @@ class Compilation:
                 "lanes": home.lanes,
                 "trans_entries": len(home.entries),
                 "state_ids": ids,
-                "state_ids_below_2048": action_ids,
+                "action_block_ids": action_ids,
                 "action_states": actions,
                 "root_rows": len(home.groups),
                 "class_maps": len(home.maps),
@@ -317,6 +317,8 @@ class Compilation:
                 "states": automaton.state_count,
                 "explored": len(automaton.raw_states),
                 "entries": group.entry_count,
+                "entries_one_row": automaton.entries_one_row(),
+                "row1_states": sum(automaton.row_of),
                 "byte_classes": automaton.plan.count,
                 "maps": len(set(placed.mapsel) | {placed.tail_map}),
                 "action_states": sum(1 for a in automaton.actions if a != NO_ACTIONS),
@@ -331,6 +333,11 @@ class Compilation:
         for (klass, _), numbers in self.selection.items():
             for number in numbers:
                 replication[str(klass)] = bin(placed_by_number[number].bin.lanes).count("1")
+        lanes = []
+        for lane in range(2 * tables.PAIRS):
+            home = next(home for home in bins if home["lanes"] >> lane & 1)
+            lanes.append({"lane": lane, "trans_entries": home["trans_entries"],
+                          "state_ids": home["state_ids"], "groups": len(home["groups"])})
         return {
             "generator": "dyer.compiler",
             "command": self.command,
@@ -341,6 +348,8 @@ class Compilation:
             "layouts_refused": self.layout_failures,
             "replication_lanes": replication,
             "bins": bins,
+            "lanes": lanes,
+            "full_replication": self._full_replication(),
             "group_detail": groups,
             "trans_entries_total": sum(g.entry_count for g in self.groups),
             "dense_entries_total": dense,
@@ -355,6 +364,47 @@ class Compilation:
             },
             "writes": write_count,
         }
+
+    def _full_replication(self):
+        """What every group needs in one pair set, against the limits of one pair."""
+        maps = set()
+        lists = set()
+        for group in self.groups:
+            maps.update(tables.group_maps(group))
+            for actions in group.automaton.actions:
+                if actions != NO_ACTIONS:
+                    lists.add(action_words(actions, self.tests))
+        needs = {
+            "trans_entries": sum(group.entry_count for group in self.groups),
+            "state_ids": sum(group.automaton.state_count for group in self.groups),
+            "action_ids": sum(1 for group in self.groups for actions in group.automaton.actions
+                              if actions != NO_ACTIONS),
+            "action_entries": sum(len(row) for group in self.groups
+                                  for row, actions in zip(group.automaton.entries(),
+                                                          group.automaton.actions)
+                                  if actions != NO_ACTIONS),
+            "root_rows": len(self.groups),
+            "class_maps": len(maps),
+            "aux_words": 1 + sum(len(words) for words in lists),
+            "action_lists": len(lists),
+        }
+        full = [failure for failure in self.layout_failures if failure.startswith("0123:")]
+        return {
+            "fits": list(self.layout[0]) == [0, 1, 2, 3],
+            "needs": needs,
+            "limits": dict(FULL_LIMITS),
+            "refused": full[0][len("0123: "):] if full else None,
+        }
+
+
+# States with actions and their entries share the blocks below the size of ACTION.
+FULL_LIMITS = {"trans_entries": tables.MEMORY_WORDS[tables.TRANS],
+               "state_ids": tables.MEMORY_WORDS[tables.TRANS],
+               "action_ids": tables.MEMORY_WORDS[tables.ACTION],
+               "action_entries": tables.MEMORY_WORDS[tables.ACTION],
+               "root_rows": tables.SLOTS, "class_maps": tables.MAPS,
+               "aux_words": tables.MEMORY_WORDS[tables.AUX],
+               "action_lists": tables.MEMORY_WORDS[tables.AUX] - 1}
 
 
 def _snapshot(home):

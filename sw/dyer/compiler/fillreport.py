@@ -2,8 +2,12 @@
 # fillreport.py : fill figures as plain text
 # ---------------------------------------------------------------------------
 
-LIMITS = {"trans_entries": 8192, "state_ids": 8192, "state_ids_below_2048": 2048,
-          "root_rows": 64, "class_maps": 64, "aux_words": 1024}
+from .compile import FULL_LIMITS as LIMITS
+
+NEEDS = (("trans_entries", "TRANS entries"), ("state_ids", "state ids"),
+         ("action_ids", "ids with actions"), ("action_entries", "entries with actions"),
+         ("root_rows", "ROOT rows"), ("class_maps", "class maps"), ("aux_words", "AUX words"),
+         ("action_lists", "action lists"))
 
 
 def fill_text(fill, seconds):
@@ -25,19 +29,38 @@ def fill_text(fill, seconds):
     lines.append("per lane-pair set     " + "".join(f"{name:>14}" for name in names)
                  + "     limit")
     for key, label in (("trans_entries", "TRANS entries/lane"), ("state_ids", "state ids"),
-                       ("state_ids_below_2048", "ids below 2048"),
+                       ("action_block_ids", "ids in action blocks"),
                        ("action_states", "action states"), ("root_rows", "ROOT rows"),
                        ("class_maps", "class maps"), ("aux_words", "AUX words"),
                        ("action_lists", "action lists")):
-        limit = LIMITS.get(key, "")
+        limit = LIMITS.get("action_ids" if key == "action_block_ids" else key, "")
         lines.append(f"{label:<22}" + "".join(f"{b[key]:>14}" for b in fill["bins"])
                      + f"{limit:>10}")
     lines.append("")
 
-    lines.append("group  states  entries  classes  maps  actions  depth  longest  noskip  "
-                 "lanes  rules  selected by")
+    lines.append("lane  TRANS entries  state ids  groups")
+    for lane in fill["lanes"]:
+        lines.append(f"{lane['lane']:>4}  {lane['trans_entries']:>13}  {lane['state_ids']:>9}  "
+                     f"{lane['groups']:>6}")
+    lines.append("")
+
+    full = fill["full_replication"]
+    lines.append(f"full replication     {'yes' if full['fits'] else 'no':>8}")
+    if full["refused"]:
+        lines.append(f"  refused            {full['refused']}")
+    lines.append("all groups on one pair     needs     limit      over")
+    for key, label in NEEDS:
+        need = full["needs"][key]
+        limit = full["limits"][key]
+        over = need - limit if need > limit else ""
+        lines.append(f"{label:<22}{need:>10}{limit:>10}{over:>10}")
+    lines.append("")
+
+    lines.append("group  states  row 1  entries  one row  classes  maps  actions  depth  "
+                 "longest  noskip  lanes  rules  selected by")
     for g in fill["group_detail"]:
-        lines.append(f"{g['group']:>5}  {g['states']:>6}  {g['entries']:>7}  "
+        lines.append(f"{g['group']:>5}  {g['states']:>6}  {g['row1_states']:>5}  "
+                     f"{g['entries']:>7}  {g['entries_one_row']:>7}  "
                      f"{g['byte_classes']:>7}  {g['maps']:>4}  {g['action_states']:>7}  "
                      f"{g['depth']:>5}  {g['longest']:>7}  {g['noskip']:>6}  "
                      f"{g['lanes']:>#5x}  {g['rules']:>5}  {'; '.join(g['where'])}")

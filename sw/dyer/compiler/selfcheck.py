@@ -7,9 +7,11 @@ import random
 from .automaton import BT_FALSE, BT_TRUE, EXP0, SEG
 from .normal import PosContent
 from .parse import ByteTest, CompileError
-from .tables import ACTION, AUX, CMAP, MAPSEL, ROOT, TRANS
+from .tables import ACTION, AUX, CMAP, MAPSEL, MEMORY_WORDS, ROOT, TRANS
 
 HISTORY = 15
+AUX_WORDS = MEMORY_WORDS[AUX]
+ACTION_WORDS = MEMORY_WORDS[ACTION]
 SEGMENTS = 3
 
 
@@ -80,10 +82,11 @@ class Walker:
             self.present(BT_FALSE)
 
 
-def decode_list(aux, pointer):
+def decode_list(aux, address):
     actions = []
-    address = 2 * pointer
     while True:
+        if address >= AUX_WORDS:
+            raise CompileError(f"action list runs past AUX word {AUX_WORDS - 1}")
         word = aux.get(address, 0)
         kind = word >> 15 & 3
         if kind == 0:
@@ -132,7 +135,7 @@ class ImageLane:
             entry = trans.get(((state >> 5) << 5) | ((state & 31) ^ x), 0)
             if entry >> 18 & 1 and (entry >> 13 & 31) == x:
                 return entry & 0x1FFF
-            return root.get((slot << 5) | x, 0)
+            return root.get((slot << 6) | ((state & 1) << 5) | x, 0)
 
         def class_of(position, value):
             number = mapsel.get((slot << 5) | position, 0) if position < 32 \
@@ -140,8 +143,8 @@ class ImageLane:
             return cmap.get((number << 8) | value, 0)
 
         def actions(state):
-            pointer = action.get(state, 0) if state < 2048 else 0
-            return decode_list(aux, pointer) if pointer else []
+            address = action.get(state, 0) if state < ACTION_WORDS else 0
+            return decode_list(aux, address) if address else []
 
         return delta, class_of, actions
 

@@ -2,15 +2,15 @@
 # tables.py : lane placement and table memory packing
 # ---------------------------------------------------------------------------
 
-from .automaton import CLASSES, NO_ACTIONS
+from .automaton import NO_ACTIONS
 from .parse import OPERAND_CODES
 
 TRANS, ROOT, CMAP, MAPSEL, ACTION, AUX = range(6)
-MEMORY_WORDS = {TRANS: 8192, ROOT: 2048, CMAP: 16384, MAPSEL: 2048, ACTION: 2048, AUX: 1024}
+MEMORY_WORDS = {TRANS: 8192, ROOT: 4096, CMAP: 16384, MAPSEL: 2048, ACTION: 1024, AUX: 1024}
 BLOCKS = 256
 OFFSETS = 32
-FULL = (1 << OFFSETS) - 1
-ACTION_BLOCKS = 64
+PARITY = (0x55555555, 0xAAAAAAAA)
+ACTION_BLOCKS = MEMORY_WORDS[ACTION] // OFFSETS
 SLOTS = 64
 MAPS = 64
 PAIRS = 4
@@ -81,7 +81,7 @@ class Bin:
         self.aux_used = set()
         self.lists = {}
         self.shared_lists = {}
-        self.next_aux = 2
+        self.next_aux = 1
         self.groups = []
         self.entries = {}
         self.reserved = set()
@@ -97,9 +97,7 @@ class Bin:
         self.map_ids |= set(used.maps.values())
         self.shared_maps.update(used.maps)
         self.aux_used |= set(used.aux)
-        for words, pointer in used.lists.items():
-            self.shared_lists[words] = pointer
-        self.base_aux = used.aux
+        self.shared_lists.update(used.lists)
 
     # Resources
     def map_id(self, table):
@@ -115,35 +113,35 @@ class Bin:
             self.map_ids.add(number)
         return number
 
-    def list_pointer(self, words):
-        pointer = self.lists.get(words)
-        if pointer is None and words in self.shared_lists:
-            pointer = self.lists[words] = self.shared_lists[words]
+    def list_address(self, words):
+        address = self.lists.get(words)
+        if address is None and words in self.shared_lists:
+            address = self.lists[words] = self.shared_lists[words]
             for k, word in enumerate(words):
-                self.aux[2 * pointer + k] = word
-        if pointer is None:
+                self.aux[address + k] = word
+        if address is None:
+            # AUX word 0 stays unused, because ACTION 0 means no list.
             address = self.next_aux
             while any(address + k in self.aux_used for k in range(len(words))):
-                address += 2
+                address += 1
             if address + len(words) > MEMORY_WORDS[AUX]:
                 raise PlacementError(f"more than {MEMORY_WORDS[AUX]} AUX words on pairs "
                                      f"{self.pairs}")
             for k, word in enumerate(words):
                 self.aux[address + k] = word
                 self.aux_used.add(address + k)
-            pointer = address // 2
-            self.lists[words] = pointer
-            self.next_aux = address + len(words) + (len(words) & 1)
-        return pointer
+            self.lists[words] = address
+            self.next_aux = address + len(words)
+        return address
 
-    def place_state(self, mask, low):
+    def place_state(self, mask, low, row):
         count = bin(mask).count("1")
         masks = self._masks.get(mask)
         if masks is None:
             masks = self._masks[mask] = _xor_masks(mask)
         blocks = range(ACTION_BLOCKS) if low else range(BLOCKS - 1, -1, -1)
         for block in blocks:
-            free_ids = ~self.ids[block] & FULL
+            free_ids = ~self.ids[block] & PARITY[row]
             if not free_ids:
                 continue
             used = self.trans[block]
@@ -170,6 +168,7 @@ class PlacedGroup:
         self.ids = []
         self.mapsel = []
         self.tail_map = 0
+        self.root = []
 
 
 def place_group(placed, tests):
@@ -186,12 +185,14 @@ def place_group(placed, tests):
         for x in entries[state]:
             mask |= 1 << x
         low = actions[state] != NO_ACTIONS
-        number = home.place_state(mask, low)
+        number = home.place_state(mask, low, automaton.row_of[state])
         if number is None:
-            what = "action states (ids below 2,048)" if low else "TRANS entries"
+            what = (f"action states (ids below {MEMORY_WORDS[ACTION]:,})" if low
+                    else "TRANS entries")
             raise PlacementError(f"out of {what} on pairs {home.pairs}")
         ids[state] = number
     placed.ids = ids
+    placed.root = [ids[target] for row in automaton.default_rows for target in row]
 
     for state in range(automaton.state_count):
         row = automaton.rows[state]
@@ -200,20 +201,27 @@ def place_group(placed, tests):
         for x in entries[state]:
             home.entries[base | (offset ^ x)] = ids[row[x]] | (x << 13) | (1 << 18)
         if ids[state] < MEMORY_WORDS[ACTION]:
-            pointer = 0
+            address = 0
             if actions[state] != NO_ACTIONS:
-                pointer = home.list_pointer(action_words(actions[state], tests))
-            home.action[ids[state]] = pointer
+                address = home.list_address(action_words(actions[state], tests))
+            home.action[ids[state]] = address
 
-    plan = automaton.plan
-    placed.mapsel = []
+    maps = group_maps(group)
+    placed.mapsel = [home.map_id(table) for table in maps[:POSITIONS]]
+    placed.tail_map = home.map_id(maps[POSITIONS])
+    home.groups.append(placed)
+
+
+def group_maps(group):
+    """Class maps of positions 0 to 31, then the tail map."""
+    plan = group.automaton.plan
+    out = []
     for position in range(POSITIONS):
         bucket = plan.bucket_map(position)
-        table = plan.maps[bucket] if bucket is not None else plan.free_map
-        placed.mapsel.append(home.map_id(table))
-    tail = plan.bucket_map(max(POSITIONS, 0)) if group.depth > POSITIONS else None
-    placed.tail_map = home.map_id(plan.maps[tail] if tail is not None else plan.free_map)
-    home.groups.append(placed)
+        out.append(plan.maps[bucket] if bucket is not None else plan.free_map)
+    tail = plan.bucket_map(POSITIONS) if group.depth > POSITIONS else None
+    out.append(plan.maps[tail] if tail is not None else plan.free_map)
+    return out
 
 
 def place_kept(placed, kept):
@@ -222,14 +230,15 @@ def place_kept(placed, kept):
     placed.ids = kept.ids
     placed.mapsel = list(kept.mapsel)
     placed.tail_map = kept.tail_map
+    placed.root = list(kept.root)
     home.entries.update(kept.entries)
     home.action.update(kept.action)
     for table, number in kept.maps.items():
         home.maps[table] = number
-    for words, pointer in kept.lists.items():
-        home.lists[words] = pointer
+    for words, address in kept.lists.items():
+        home.lists[words] = address
         for k, word in enumerate(words):
-            home.aux[2 * pointer + k] = word
+            home.aux[address + k] = word
     home.groups.append(placed)
 
 
@@ -261,10 +270,8 @@ def memory_writes(bins, placed_groups, clear_trans=True):
         for position, number in enumerate(placed.mapsel):
             writes.append([MAPSEL, placed.bin.lanes, (placed.slot << 5) | position, number])
     for placed in placed_groups:
-        automaton = placed.group.automaton
-        root = automaton.rows[automaton.idle]
-        for x in range(CLASSES):
-            writes.append([ROOT, placed.bin.lanes, (placed.slot << 5) | x, placed.ids[root[x]]])
+        for index, state in enumerate(placed.root):
+            writes.append([ROOT, placed.bin.lanes, (placed.slot << 6) | index, state])
     for home in bins:
         for address in sorted(home.aux):
             writes.append([AUX, home.lanes, address, home.aux[address]])

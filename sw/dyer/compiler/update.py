@@ -9,7 +9,7 @@ from collections import deque
 from .automaton import CLASSES, FIRST_CLASS, NO_ACTIONS
 from .parse import CompileError
 from .selfcheck import decode_list
-from .tables import ACTION, AUX, CMAP, MAPSEL, ROOT, TRANS, lane_mask
+from .tables import ACTION, AUX, CMAP, MAPSEL, MEMORY_WORDS, ROOT, TRANS, lane_mask
 
 FORMAT = "dyer-ips-table/1"
 
@@ -30,6 +30,7 @@ class KeptGroup:
         self.ids = None
         self.mapsel = []
         self.tail_map = 0
+        self.root = []
         self.entries = {}
         self.action = {}
         self.maps = {}
@@ -114,22 +115,22 @@ class BaseImage:
                     target = entry & 0x1FFF
                     used.trans.add(address)
                 else:
-                    target = root.get((slot << 5) | x, 0)
+                    target = root.get((slot << 6) | ((state & 1) << 5) | x, 0)
                 row.append(target)
                 if target not in seen:
                     seen[target] = None
                     queue.append(target)
-            pointer = action.get(state, 0) if state < 2048 else 0
+            address = action.get(state, 0) if state < MEMORY_WORDS[ACTION] else 0
             words = ()
-            if pointer:
+            if address:
                 length = 0
-                for kind in decode_list(aux, pointer):
+                for kind in decode_list(aux, address):
                     length += 4 if kind[0] == "test" else 1
-                words = tuple(aux[2 * pointer + k] for k in range(length))
-                used.lists[words] = pointer
+                words = tuple(aux[address + k] for k in range(length))
+                used.lists[words] = address
                 for k, word in enumerate(words):
-                    used.aux[2 * pointer + k] = word
-            seen[state] = (row, pointer, words)
+                    used.aux[address + k] = word
+            seen[state] = (row, address, words)
         used.ids.update(seen)
         maps = [memory[MAPSEL].get((slot << 5) | p, 0) for p in range(32)]
         maps.append(descriptor["tail_map"])
@@ -167,11 +168,11 @@ class BaseImage:
             old = ids[state]
             if old not in seen:
                 return None
-            row, pointer, words = seen[old]
+            row, address, words = seen[old]
             expected = automaton.actions[state]
-            if (expected == NO_ACTIONS) != (pointer == 0):
+            if (expected == NO_ACTIONS) != (address == 0):
                 return None
-            if pointer and action_words(expected, tests) != words:
+            if address and action_words(expected, tests) != words:
                 return None
             for x, target in enumerate(automaton.rows[state]):
                 if x >= FIRST_CLASS + plan.count and target == automaton.rows[automaton.idle][x]:
@@ -189,13 +190,15 @@ class BaseImage:
         kept.mapsel = maps[:32]
         kept.tail_map = maps[32]
         memory = self.memory[self.pairs_of(number)]
+        slot = descriptor["slot"]
+        kept.root = [memory[ROOT].get((slot << 6) | index, 0) for index in range(2 * CLASSES)]
         for old in ids:
             for x in range(CLASSES):
                 address = (old & ~31) | ((old & 31) ^ x)
                 entry = memory[TRANS].get(address, 0)
                 if entry >> 18 & 1 and (entry >> 13 & 31) == x:
                     kept.entries[address] = entry
-            if old < 2048:
+            if old < MEMORY_WORDS[ACTION]:
                 kept.action[old] = seen[old][1]
                 if seen[old][1]:
                     kept.lists[seen[old][2]] = seen[old][1]

@@ -38,10 +38,10 @@ MEM_RULEACT = 6
 
 MEMORY_WORDS = {
     MEM_TRANS:   8192,
-    MEM_ROOT:    2048,
+    MEM_ROOT:    4096,
     MEM_CMAP:    16384,
     MEM_MAPSEL:  2048,
-    MEM_ACTION:  2048,
+    MEM_ACTION:  1024,
     MEM_AUX:     1024,
     MEM_RULEACT: 512,
 }
@@ -51,7 +51,7 @@ MEMORY_BITS = {
     MEM_ROOT:    13,
     MEM_CMAP:    5,
     MEM_MAPSEL:  6,
-    MEM_ACTION:  9,
+    MEM_ACTION:  10,
     MEM_AUX:     18,
     MEM_RULEACT: 1,
 }

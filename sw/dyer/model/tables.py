@@ -192,7 +192,7 @@ class GroupView:
         entry = self.trans[(state & 0x1FE0) | ((state ^ symbol) & 0x1F)]
         if entry >> 18 & 1 and (entry >> 13) & 0x1F == symbol:
             return entry & 0x1FFF
-        return self.root[(self.slot << 5) | symbol]
+        return self.root[(self.slot << 6) | ((state & 1) << 5) | symbol]
 
     def byte_class(self, position, byte):
         if position < 32:
@@ -203,18 +203,17 @@ class GroupView:
 
     def actions(self, state):
         """Decoded action list of a state, or an empty list."""
-        if state >= 2048:
+        if state >= len(self.action):
             return ()
         if state not in self._actions:
             self._actions[state] = self._decode(state)
         return self._actions[state]
 
     def _decode(self, state):
-        pointer = self.action[state]
-        if pointer == 0:
+        address = self.action[state]
+        if address == 0:
             return ()
         result = []
-        address = 2 * pointer
         while True:
             if address >= len(self.aux):
                 raise ModelError(f"action list of state {state} runs past the end of AUX")
