@@ -23,5 +23,6 @@ yosys -q -l "$out/$image-synth.log" -p "
     tee -o $out/$image-stat.txt stat
 "
 
+python3 flow/synth_log_check.py "$out/$image-synth.log"
 python3 flow/synth_report.py "$out/$image-stat.txt" > "$out/$image-util.txt"
 cat "$out/$image-util.txt"

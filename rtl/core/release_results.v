@@ -60,6 +60,7 @@ module release_results #(
     wire        load  = found && (out_valid == 4'd0 || taken);
 
     integer l;
+    integer m;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -91,16 +92,16 @@ module release_results #(
     end
 
     always @(posedge clk) begin
-        for (l = 0; l < LANES; l = l + 1) begin
-            if (load && pick == l[SEL_W-1:0]) begin
-                first[l]  <= has_second[l] ? second[l]
-                           : {res_port[2*l +: 2], res_frame_no[16*l +: 16], res_drop[l]};
-                second[l] <= {res_port[2*l +: 2], res_frame_no[16*l +: 16], res_drop[l]};
-            end else if (res_valid[l]) begin
-                if (!has_first[l])
-                    first[l] <= {res_port[2*l +: 2], res_frame_no[16*l +: 16], res_drop[l]};
-                else if (!has_second[l])
-                    second[l] <= {res_port[2*l +: 2], res_frame_no[16*l +: 16], res_drop[l]};
+        for (m = 0; m < LANES; m = m + 1) begin
+            if (load && pick == m[SEL_W-1:0]) begin
+                first[m]  <= has_second[m] ? second[m]
+                           : {res_port[2*m +: 2], res_frame_no[16*m +: 16], res_drop[m]};
+                second[m] <= {res_port[2*m +: 2], res_frame_no[16*m +: 16], res_drop[m]};
+            end else if (res_valid[m]) begin
+                if (!has_first[m])
+                    first[m] <= {res_port[2*m +: 2], res_frame_no[16*m +: 16], res_drop[m]};
+                else if (!has_second[m])
+                    second[m] <= {res_port[2*m +: 2], res_frame_no[16*m +: 16], res_drop[m]};
             end
         end
         if (load) begin
