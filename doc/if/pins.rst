@@ -160,8 +160,9 @@ and CK# high, and leaves DQ and RWDS undriven with their pull-downs. SIWU# is he
 The budgets below close each external interface at the FPGA balls. Figures marked (a) are
 assumed from typical device data sheets and the board layout, and must be confirmed against the
 parts that are fitted. nextpnr does not time paths through I/O cells, so the FPGA figures that are
-not assumed come from its report of the committed build (pin to first register, or register to
-pin).
+not assumed come from its detailed report (pin to first register, or register to pin). They are
+the worse of two full-device builds, one with a stand-in variant region and one with the present
+variant region.
 
 RGMII receive data is captured by IDDRX1F registers clocked by RXC through the primary clock
 network. The PHY centers RXC in the data eye with its internal delay.
@@ -204,12 +205,12 @@ byte that follows must be chosen on the edge at which the bridge takes the prese
    ======================================================  ========
    Bridge CLKOUT to RXF#, TXE# and data (a)                7.15 ns
    Board delay, each way (a)                               0.50 ns
-   Ball to register, worst input (nextpnr)                 6.00 ns
-   Input margin, before the clock insertion delay          3.02 ns
+   Ball to register, worst input (nextpnr)                 4.22 ns
+   Input margin, before the clock insertion delay          4.80 ns
    CLKOUT ball to FPGA registers, clock insertion (a)      2.50 ns
-   Register to ball, worst output (nextpnr)                2.85 ns
+   Register to ball, worst output (nextpnr)                2.67 ns
    Bridge input setup (a)                                  7.50 ns
-   Output margin                                           3.32 ns
+   Output margin                                           3.50 ns
    ======================================================  ========
 
 The input margin grows by the clock insertion delay, which delays the capturing edge. The bridge
@@ -223,6 +224,8 @@ edge.
   delay is not modelled by nextpnr, so no input delay element is set. A board measurement or the
   vendor timing model is needed before release.
 - The host bridge budget uses an assumed clock insertion delay of 2.5 ns for CLKOUT.
+- The nextpnr figures of the host bridge budget come from builds without a floorplan and must be
+  read again from the release build.
 - MDIO is not driven, so the PHYs cannot be configured or read from the FPGA.
 - Only 1000 Mb/s is supported. A PHY that links at 10 or 100 Mb/s delivers a clock that the MAC
   cannot use, see the Specification, section 2.

@@ -14,7 +14,7 @@ The table below lists the domains, their sources and what each one contains.
    Domain    Frequency   Source                        Contents
    ========  ==========  ============================  ===============================================
    rx0-rx3   125 MHz     RXC of PHY 0 to 3, PCLK pin   IDDRX1F capture, RX MAC, RX FIFO write side
-   tx        125 MHz     PLL A, CLKOP                  TX MACs, ODDRX1F and TXC, TX FIFO read sides
+   tx        125 MHz     PLL A, CLKOP                  TX MACs, ODDRX1F, TXC, TX crossing read sides
    hram      100 MHz     PLL A, CLKOS and CLKOS2       HyperRAM pins (controller not built)
    core      90 MHz      PLL B, CLKOP                  Variant region, FIFO core sides, register bus
    host      60 MHz      Bridge CLKOUT, PCLKT1_0       Bridge pins, command parser, shell registers
@@ -132,9 +132,9 @@ does.
    RX FIFO read       core    Withdraws an offered word, sends the            Read pointer, output
                               terminator if a frame was started, then          register
                               raises ``rx_down``
-   TX FIFO write      core    Lowers ``tx_ready``, raises ``tx_down``,        Write pointer
-                              forgets a partial frame
-   TX FIFO read       tx      Ends a frame with TX_ER, starts no frame        Read pointer
+   TX FIFO write      core    Lowers ``tx_ready``, raises ``tx_down``,        Both RAM pointers,
+                              forgets a partial frame                         crossing write pointer
+   TX FIFO read       tx      Ends a frame with TX_ER, starts no frame        Crossing read pointer
    Record FIFO write  core    Lowers ``up_ready``, drops the rest of a        Write pointer
                               record cut by the notice
    Record FIFO read   host    Completes a message in progress with zero       Read pointer
@@ -195,9 +195,10 @@ holds the copy until the read side has taken it and toggled its flag back, and c
 the meantime go with the next copy. Other multi-bit values that are not gray-coded are also held
 stable by their source from before the toggle or request that announces them until the
 acknowledge, so they are sampled at least two destination cycles after they settle. In the
-routed shell with a stand-in variant, the largest delay between any two domains is
-CROSS_DELAY, below the shortest destination period of 8 ns, so every gray pointer bit arrives
-within one destination cycle of the others and every held value has settled when it is taken.
+routed design, with a stand-in variant region and with the present one, the largest delay
+between any two domains is 5.5 ns (core to tx, from a word of the TX crossing into the MAC),
+below the shortest destination period of 8 ns. Every gray pointer bit therefore arrives within
+one destination cycle of the others, and every held value has settled when it is taken.
 
 .. table:: Clock crossings
 
@@ -361,11 +362,11 @@ full-device run of the shell with a stand-in variant region, placed with the LPF
 meet. A variant region that fills the device moves the shell's block RAMs away from their ports,
 so the margin rests on the structure below rather than on short routes.
 
-- No route to or from a block RAM is combinational in a 125 MHz domain. The write address, data
-  and enable are registers, the read address is a register and the read data is registered in
-  the fabric before use. The TX FIFO RAM runs on the core clock altogether (section 2.7).
-- A FIFO write depends on flip-flops through at most two LUT levels. Full flags, binary pointers
-  and the credit for words fetched ahead are registers.
+- Every block RAM port of the shell FIFOs is fed from registers and read into a register. The
+  TX FIFO RAM runs on the core clock altogether (section 2.7), so no RAM output is timed at
+  125 MHz.
+- The RX FIFO write depends on flip-flops through one LUT level. In every FIFO the full flag, the
+  binary pointers and the credit for words fetched ahead are registers.
 - Every unit has its own synchronizers and reset register (section 2.2).
 - The byte select of the TX MAC holds no CRC logic. The FCS bytes are filled in by its output
   register from the finished CRC, which adds one cycle of latency.
@@ -376,8 +377,14 @@ so the margin rests on the structure below rather than on short routes.
 - The HyperRAM controller and the capture DMA are not built. The HyperRAM pins are idle and
   capture words are accepted and dropped.
 - MDIO management is not built, and only 1000 Mb/s is supported.
-- The gray pointer skew is bounded by the largest routed delay between domains, read from the
-  nextpnr report of one build. No constraint holds it, because nextpnr has none for it.
+- The gray pointer skew and the settling of held values are bounded by the largest routed delay
+  between domains, read from the nextpnr reports of the builds named in section 2.6. No
+  constraint holds it, because nextpnr has none for it.
+- The shell's block RAMs are placed freely, because no floorplan is applied yet. With the present
+  variant region the smallest shell margin is 20.7% (tx, seeds 1 and 2) against at least 28.7%
+  with the stand-in variant region.
+- The stand-in variant region and the commands of the margin runs of section 2.10 are not part of
+  the flow yet, so those runs cannot be repeated from the repository alone.
 - An access that is on the core bus when the core side is told to stop may take effect although
   the host is told that it was refused.
 - A record being sent when the core enters reset is completed with zero bytes, so the host sees

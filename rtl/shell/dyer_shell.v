@@ -114,15 +114,18 @@ module dyer_shell #(
     // ------------------------------------------------------------------
     // domain resets: 0 to 3 rx, 4 tx, 5 hram, 6 core, 7 host
     // ------------------------------------------------------------------
-    wire [7:0] domain_reset;
-    wire [7:0] down;
-    wire [7:0] clear;
-    wire [7:0] up;
-    wire [6:0] running;
-    wire [3:0] rst_rx;
-    wire       rst_tx;
-    wire       rst_hram;
-    wire       rst_host;
+    wire [7:0]  domain_reset;
+    wire [7:0]  down;
+    wire [7:0]  clear;
+    wire [7:0]  up;
+    wire [6:0]  running;
+    wire [3:0]  rst_rx;
+    wire [4:0]  rst_tx_copy;
+    wire        rst_tx;
+    wire        rst_hram;
+    wire [11:0] rst_core;
+    wire        rst_core_shell;
+    wire        rst_host;
 
     genvar p;
     generate
@@ -135,11 +138,15 @@ module dyer_shell #(
         end
     endgenerate
 
-    reset_sync tx_reset (
+    // tx and core reach both sides of the device, so every port side gets
+    // its own copy of the reset: 0 to 3 ports, 4 shell
+    reset_sync #(.COPIES(5)) tx_reset (
         .clk  (clk_tx),
         .arst (domain_reset[4]),
-        .rst  (rst_tx)
+        .rst  (rst_tx_copy)
     );
+
+    assign rst_tx = rst_tx_copy[4];
 
     reset_sync hram_reset (
         .clk  (clk_hram),
@@ -147,11 +154,16 @@ module dyer_shell #(
         .rst  (rst_hram)
     );
 
-    reset_sync core_reset (
+    // 0 variant region, 1 to 4 rx ports, 5 to 8 tx ports, 9 records,
+    // 10 register crossing, 11 shell
+    reset_sync #(.COPIES(12)) core_reset (
         .clk  (core_clk),
         .arst (domain_reset[6]),
-        .rst  (core_rst)
+        .rst  (rst_core)
     );
+
+    assign core_rst       = rst_core[0];
+    assign rst_core_shell = rst_core[11];
 
     reset_sync host_reset (
         .clk  (host_clk),
@@ -209,8 +221,8 @@ module dyer_shell #(
             tx_quiet <= &tx_port_quiet;
     end
 
-    always @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always @(posedge core_clk or posedge rst_core_shell) begin
+        if (rst_core_shell) begin
             core_tx_quiet   <= 1'b1;
             core_host_quiet <= 1'b1;
         end else begin
@@ -239,7 +251,7 @@ module dyer_shell #(
         .core_rx_quiet     (core_rx_quiet),
         .core_tx_quiet     (core_tx_quiet),
         .core_host_quiet   (core_host_quiet),
-        .domain_in_reset_raw ({rst_host, core_rst, rst_hram, rst_tx, rst_rx}),
+        .domain_in_reset_raw ({rst_host, rst_core_shell, rst_hram, rst_tx, rst_rx}),
         .domain_reset        (domain_reset),
         .down                (down),
         .clear               (clear),
@@ -269,7 +281,7 @@ module dyer_shell #(
                 .count_oversize (port_events_rx[4*p + 2]),
                 .count_bad_fcs  (port_events_rx[4*p + 3]),
                 .core_clk       (core_clk),
-                .core_rst       (core_rst),
+                .core_rst       (rst_core[1 + p]),
                 .rx_side_down   (down[p]),
                 .rx_side_clear  (clear[p]),
                 .core_quiet     (core_rx_quiet[p]),
@@ -292,7 +304,7 @@ module dyer_shell #(
         for (p = 0; p < 4; p = p + 1) begin : tx
             tx_port port (
                 .core_clk      (core_clk),
-                .core_rst      (core_rst),
+                .core_rst      (rst_core[5 + p]),
                 .tx_side_down  (down[4]),
                 .tx_side_clear (clear[4]),
                 .core_quiet    (core_tx_port_quiet[p]),
@@ -305,7 +317,7 @@ module dyer_shell #(
                 .tx_backlog    (tx_backlog[p]),
                 .tx_down       (tx_down[p]),
                 .tx_clk        (clk_tx),
-                .tx_rst        (rst_tx),
+                .tx_rst        (rst_tx_copy[p]),
                 .core_down     (down[6]),
                 .core_clear    (clear[6]),
                 .own_down      (down[4]),
@@ -410,7 +422,7 @@ module dyer_shell #(
         .failed       (remote_failed),
         .read_data    (remote_data),
         .core_clk     (core_clk),
-        .core_rst     (core_rst),
+        .core_rst     (rst_core[10]),
         .host_down    (down[7]),
         .host_clear   (clear[7]),
         .core_quiet   (register_core_quiet),
@@ -424,7 +436,7 @@ module dyer_shell #(
 
     record_port records (
         .core_clk     (core_clk),
-        .core_rst     (core_rst),
+        .core_rst     (rst_core[9]),
         .host_down    (down[7]),
         .host_clear   (clear[7]),
         .core_quiet   (record_core_quiet),

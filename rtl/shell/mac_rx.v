@@ -47,6 +47,8 @@ module mac_rx (
     reg         terminator_pending;
     reg         crc_good;
     reg         long_enough;
+    reg         data_out;
+    reg         below_max;
 
     wire [31:0] crc_next;
 
@@ -58,9 +60,8 @@ module mac_rx (
 
     wire       sfd          = rx_dv && (rx_byte == 8'hD5);
     wire       preamble     = rx_dv && (rx_byte == 8'h55);
-    wire       data_out     = (byte_count >= 11'd4);
     wire [7:0] out_byte     = fcs_delay[7:0];
-    wire       keep_data    = !overflow && !oversize && (byte_count < MAX_BYTES);
+    wire       keep_data    = !overflow && !oversize && below_max;
     wire       word_done    = data_out && keep_data && half_valid;
     wire       frame_bad    = overflow || oversize || phy_error || !long_enough || !crc_good;
     wire       push_ok      = word_valid && word_ready;
@@ -103,6 +104,8 @@ module mac_rx (
             state              <= IDLE;
             fcs_delay          <= 32'h0;
             byte_count         <= 11'd0;
+            data_out           <= 1'b0;
+            below_max          <= 1'b1;
             crc                <= 32'hFFFFFFFF;
             half_valid         <= 1'b0;
             half_byte          <= 8'h00;
@@ -144,6 +147,8 @@ module mac_rx (
                             end else begin
                                 state         <= DATA;
                                 byte_count    <= 11'd0;
+                                data_out      <= 1'b0;
+                                below_max     <= 1'b1;
                                 crc           <= 32'hFFFFFFFF;
                                 half_valid    <= 1'b0;
                                 pending_valid <= 1'b0;
@@ -170,9 +175,12 @@ module mac_rx (
                             long_enough <= (byte_count >= MIN_BYTES - 1'b1);
                             if (byte_count != 11'h7FF)
                                 byte_count <= byte_count + 1'b1;
+                            // the count compares are registered with the count
+                            data_out  <= (byte_count >= 11'd3);
+                            below_max <= (byte_count < MAX_BYTES - 1'b1);
                             if (rx_er)
                                 phy_error <= 1'b1;
-                            if (byte_count >= MAX_BYTES)
+                            if (!below_max)
                                 oversize <= 1'b1;
                             if (word_valid && !word_ready)
                                 overflow <= 1'b1;

@@ -34,27 +34,32 @@ module mac_tx (
     reg         crc_enable;
     reg         drop_word;
 
+    reg  [7:0]  frame_byte;
+    reg         frame_en;
+    reg         frame_er;
+    reg         fcs_slot;
+    reg  [1:0]  fcs_index;
+
     reg  [7:0]  next_byte;
     reg         next_en;
     reg         next_er;
     wire [31:0] crc_next;
-    wire [31:8] fcs = ~crc[31:8];
+    wire [31:0] fcs = ~crc;
 
     wire        word_eof  = word[17];
     wire        word_odd  = word[16];
     wire        last_byte = word_eof && (high || word_odd);
     wire        padded    = (data_count >= MIN_DATA - 1'b1);
 
-    // The CRC follows the output register a cycle behind, which keeps the
-    // block RAM output out of the CRC path. The first FCS byte is taken from
-    // the CRC that is just absorbing the last data byte.
+    // The CRC follows the frame byte register a cycle behind, which keeps
+    // the FIFO output out of the CRC path. The FCS state only leaves room
+    // for the four FCS bytes, and the output register fills them in from
+    // the finished CRC.
     crc32_byte fcs_unit (
         .crc  (crc),
-        .data (tx_byte),
+        .data (frame_byte),
         .next (crc_next)
     );
-
-    wire [7:0]  fcs_first = ~crc_next[7:0];
 
     assign idle = (state == IDLE) || (state == GAP);
 
@@ -65,8 +70,8 @@ module mac_tx (
         next_byte  = 8'h00;
         next_en    = 1'b0;
         next_er    = 1'b0;
-        // The word is released a cycle after its only byte when odd, so that
-        // the block RAM output does not reach its own read enable.
+        // An odd last word is released a cycle after its only byte, so
+        // that the word does not reach its own read strobe.
         word_ready = drop_word;
         case (state)
             PREAMBLE: begin
@@ -78,17 +83,8 @@ module mac_tx (
                 next_byte  = high ? word[15:8] : word[7:0];
                 word_ready = high;
             end
-            PAD: begin
+            PAD, FCS: begin
                 next_en = 1'b1;
-            end
-            FCS: begin
-                next_en = 1'b1;
-                case (count[1:0])
-                    2'd0:    next_byte = fcs_first;
-                    2'd1:    next_byte = fcs[15:8];
-                    2'd2:    next_byte = fcs[23:16];
-                    default: next_byte = fcs[31:24];
-                endcase
             end
             ABORT: begin
                 next_en = 1'b1;
@@ -96,6 +92,30 @@ module mac_tx (
             end
             default: ;
         endcase
+    end
+
+    // ------------------------------------------------------------------
+    // output register
+    // ------------------------------------------------------------------
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            tx_byte <= 8'h00;
+            tx_en   <= 1'b0;
+            tx_er   <= 1'b0;
+        end else begin
+            tx_en <= frame_en;
+            tx_er <= frame_er;
+            if (fcs_slot) begin
+                case (fcs_index)
+                    2'd0:    tx_byte <= fcs[7:0];
+                    2'd1:    tx_byte <= fcs[15:8];
+                    2'd2:    tx_byte <= fcs[23:16];
+                    default: tx_byte <= fcs[31:24];
+                endcase
+            end else begin
+                tx_byte <= frame_byte;
+            end
+        end
     end
 
     // ------------------------------------------------------------------
@@ -109,16 +129,20 @@ module mac_tx (
             high       <= 1'b0;
             crc        <= 32'hFFFFFFFF;
             gap_end    <= 4'd10;
-            tx_byte    <= 8'h00;
-            tx_en      <= 1'b0;
-            tx_er      <= 1'b0;
+            frame_byte <= 8'h00;
+            frame_en   <= 1'b0;
+            frame_er   <= 1'b0;
+            fcs_slot   <= 1'b0;
+            fcs_index  <= 2'd0;
             crc_enable <= 1'b0;
             drop_word  <= 1'b0;
         end else begin
             drop_word  <= (state == DATA) && !high && word_valid && word_eof && word_odd;
-            tx_byte    <= next_byte;
-            tx_en      <= next_en;
-            tx_er      <= next_er;
+            frame_byte <= next_byte;
+            frame_en   <= next_en;
+            frame_er   <= next_er;
+            fcs_slot   <= (state == FCS);
+            fcs_index  <= count[1:0];
             crc_enable <= (state == DATA) || (state == PAD);
             if (crc_enable)
                 crc <= crc_next;

@@ -106,6 +106,8 @@ module record_port (
     wire [32:0] word;
     reg         word_ready;
 
+    // a word is written in the cycle it is offered, no room ahead is needed
+    // verilator lint_off PINCONNECTEMPTY
     gray_fifo #(.WIDTH(33), .ABITS(9)) fifo (
         .write_clk    (core_clk),
         .write_rst    (core_rst),
@@ -115,6 +117,7 @@ module record_port (
         .write_commit (up_last),
         .write_abort  (write_abort),
         .write_ready  (write_ready),
+        .write_room   (),
         .read_clk     (host_clk),
         .read_rst     (host_rst),
         .read_flush   (hold_clear),
@@ -122,6 +125,7 @@ module record_port (
         .read_data    (word),
         .read_ready   (word_ready)
     );
+    // verilator lint_on PINCONNECTEMPTY
 
     // ------------------------------------------------------------------
     // host side, type byte then the words, most significant byte first

@@ -42,6 +42,8 @@ module rx_port (
     wire        word_valid;
     wire [17:0] word;
     wire        word_ready;
+    reg         staged_valid;
+    reg  [17:0] staged_word;
 
     rgmii_rx_io io (
         .rxc     (rx_clk),
@@ -82,6 +84,20 @@ module rx_port (
             rx_quiet <= hold;
     end
 
+    // The MAC word is registered before the FIFO, so that the FIFO write
+    // decision depends on flip-flops only. write_room keeps a place free
+    // for the word held here.
+    always @(posedge rx_clk or posedge rx_rst) begin
+        if (rx_rst)
+            staged_valid <= 1'b0;
+        else
+            staged_valid <= word_valid && word_ready;
+    end
+
+    always @(posedge rx_clk) begin
+        staged_word <= word;
+    end
+
     // ------------------------------------------------------------------
     // FIFO, 1K x 18 in one block RAM
     // ------------------------------------------------------------------
@@ -90,15 +106,18 @@ module rx_port (
     wire        fifo_ready;
     wire        peer_clear;
 
+    // every staged word fits, so write_ready is not needed here
+    // verilator lint_off PINCONNECTEMPTY
     gray_fifo #(.WIDTH(18), .ABITS(10)) fifo (
         .write_clk    (rx_clk),
         .write_rst    (rx_rst),
         .write_flush  (hold_clear),
-        .write_valid  (word_valid),
-        .write_data   (word),
+        .write_valid  (staged_valid),
+        .write_data   (staged_word),
         .write_commit (1'b1),
         .write_abort  (1'b0),
-        .write_ready  (word_ready),
+        .write_ready  (),
+        .write_room   (word_ready),
         .read_clk     (core_clk),
         .read_rst     (core_rst),
         .read_flush   (peer_clear),
@@ -106,6 +125,7 @@ module rx_port (
         .read_data    (fifo_word),
         .read_ready   (fifo_ready)
     );
+    // verilator lint_on PINCONNECTEMPTY
 
     // ------------------------------------------------------------------
     // core domain, the stream is driven from registers

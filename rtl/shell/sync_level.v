@@ -14,6 +14,9 @@ module sync_level #(
     (* async_reg = "true" *) reg [WIDTH-1:0] stage1;
     (* async_reg = "true" *) reg [WIDTH-1:0] stage2;
 
+    // keep: identical synchronizers of different units must stay apart,
+    // or synthesis merges them into one flip-flop routed to every unit
+    (* keep *)
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             stage1 <= RESET_VALUE;

@@ -110,13 +110,22 @@ module tx_port (
     // ------------------------------------------------------------------
     // store-and-forward FIFO, a frame is visible once its last word is in
     // ------------------------------------------------------------------
+    // Both ports of the block RAM run on the core clock, because its
+    // clock-to-output delay leaves too little of a 125 MHz cycle for a
+    // route across the device. The words cross to the tx domain in a
+    // register FIFO next to the MAC.
     wire        hold;
     wire        hold_clear;
     wire        stopping;
+    wire        stored_valid;
+    wire [17:0] stored_word;
+    wire        stored_ready;
     wire        fifo_valid;
     wire [17:0] fifo_word;
     wire        fifo_ready;
 
+    // a word is written in the cycle it is offered, no room ahead is needed
+    // verilator lint_off PINCONNECTEMPTY
     gray_fifo #(.WIDTH(18), .ABITS(10)) fifo (
         .write_clk    (core_clk),
         .write_rst    (core_rst),
@@ -126,12 +135,29 @@ module tx_port (
         .write_commit (tx_eof),
         .write_abort  (write_abort),
         .write_ready  (write_ready),
-        .read_clk     (tx_clk),
-        .read_rst     (tx_rst),
-        .read_flush   (hold_clear),
-        .read_valid   (fifo_valid),
-        .read_data    (fifo_word),
-        .read_ready   (fifo_ready)
+        .write_room   (),
+        .read_clk     (core_clk),
+        .read_rst     (core_rst),
+        .read_flush   (peer_clear),
+        .read_valid   (stored_valid),
+        .read_data    (stored_word),
+        .read_ready   (stored_ready)
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    word_crossing #(.WIDTH(18), .ABITS(3)) crossing (
+        .write_clk   (core_clk),
+        .write_rst   (core_rst),
+        .write_flush (peer_clear),
+        .write_valid (stored_valid),
+        .write_data  (stored_word),
+        .write_ready (stored_ready),
+        .read_clk    (tx_clk),
+        .read_rst    (tx_rst),
+        .read_flush  (hold_clear),
+        .read_valid  (fifo_valid),
+        .read_data   (fifo_word),
+        .read_ready  (fifo_ready)
     );
 
     // ------------------------------------------------------------------

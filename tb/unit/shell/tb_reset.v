@@ -67,7 +67,7 @@ module tb_reset;
     generate
         for (g = 0; g < 4; g = g + 1) begin : rx_guard
             always @(posedge phy_rxc[g]) begin
-                if (core_rst && dut.rx[g].port.word_valid && dut.rx[g].port.word_ready) begin
+                if (core_rst && dut.rx[g].port.fifo.write_fire) begin
                     violations = violations + 1;
                     $display("%t rx%0d FIFO written while the core is in reset", $realtime, g);
                 end

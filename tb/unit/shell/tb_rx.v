@@ -70,6 +70,9 @@ module tb_rx;
         phy0.send_pattern(1500, 0);
         phy0.send_pattern(1500, 0);
         check0.stall_percent = 20;
+        // room is seen again about 0.1 us after the core resumes, so the
+        // waiting terminator is written before the next frame starts
+        phy0.idle(24);
         phy0.send_pattern(300, 0);
         repeat (2000) @(posedge core_clk);
         expect(check0.good == good + 2, "first and last frame survive the overflow");
@@ -115,6 +118,32 @@ module tb_rx;
         expect(counter(1) == runts, "cut frame not counted as runt");
         expect(counter(2) == oversizes, "cut frame not counted as oversize");
         expect(counter(3) == bad_frames, "cut frame not counted as bad FCS");
+
+        // ------------------------------------------------------------------
+        // core reads slower than the port writes, FIFO nearly full
+        // ------------------------------------------------------------------
+        // Words are taken and refused in turn over several frames, so a word
+        // that the MAC saw taken but that never reached the FIFO shows up as a
+        // mismatch in a frame that is not cut.
+        check0.stall_percent = 100;
+        good      = check0.good;
+        errors    = check0.errors;
+        overflows = counter(0);
+        fork
+            repeat (8) phy0.send_pattern(1500, 0);
+            begin
+                wait (dut.rx[0].port.fifo.used >= 11'd1000);
+                check0.stall_percent = 45;
+            end
+        join
+        check0.stall_percent = 20;
+        repeat (4000) @(posedge core_clk);
+        $display("%t near full: %0d whole, %0d cut, %0d counted as overflow", $realtime,
+                 check0.good - good, check0.errors - errors, counter(0) - overflows);
+        expect(check0.mismatches == 0, "no mismatch with the FIFO nearly full");
+        expect(counter(0) > overflows + 1, "the FIFO overflowed more than once");
+        expect(check0.good - good + counter(0) - overflows == 8, "every frame whole or counted as overflow");
+        expect(check0.errors - errors <= counter(0) - overflows, "only overflowed frames end with an error");
 
         // ------------------------------------------------------------------
         // clock of port 0 stops in a frame, port 1 keeps receiving
