@@ -60,7 +60,7 @@ faults:
 # outside CI
 # ---------------------------------------------------------------------------
 model:
-	$(MAKE) -C formal
+	$(MAKE) -C formal model
 
 release:
 	flow/release.sh

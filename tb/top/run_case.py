@@ -27,14 +27,27 @@ BUILD = os.path.join(ROOT, "build", "tb")
 CASES = os.path.join(ROOT, "tests", "cases", "traffic")
 
 # Short cases that CI runs side by side on one build: label, case, options
-CI_CASES = [
-    ("tiny_rules",     "tiny_rules",     []),
-    ("rx_errors",      "rx_errors",      []),
-    ("rx_stop",        "rx_stop",        []),
-    ("min_size_short", "min_size_short", []),
-    ("stalls",         "rx_errors",      ["--stall", "400", "--seed", "7"]),
-    ("resets",         "resets",         []),
-]
+CI_LIST = os.path.join(os.path.dirname(os.path.abspath(__file__)), "ci_cases.txt")
+
+
+def read_ci_cases(path=CI_LIST):
+    """CI cases: label, case, options, and 'pass' or 'miss' with the reason of a listed miss."""
+    cases = []
+    with open(path) as listing:
+        for number, line in enumerate(listing, start=1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields, _, reason = line.partition("|")
+            words = fields.split()
+            if len(words) < 3 or words[-1] not in ("pass", "miss"):
+                raise ValueError(f"{path}:{number}: expected 'LABEL CASE [OPTIONS] pass|miss [| reason]'")
+            if words[-1] == "miss" and not reason.strip():
+                raise ValueError(f"{path}:{number}: a listed miss needs its reason")
+            cases.append((words[0], words[1], words[2:-1], words[-1], reason.strip()))
+    return cases
+
+
 DESIGN_DIRS = ["rtl/shell", "rtl/core", "rtl/top", "tb/models"]
 TB_FILES = ["tb_top.v", "rgmii_source.v", "rgmii_sink.v", "ft245_bridge.v"]
 
@@ -305,7 +318,7 @@ def case_parse(argv):
 
 def run_ci(argv):
     """Comparator self-test, then the CI cases side by side on one build per image."""
-    passed = failed = 0
+    passed = failed = missed = 0
     test = os.path.join(HERE, "test_compare.py")
     completed = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider",
                                 test])
@@ -317,7 +330,9 @@ def run_ci(argv):
 
     jobs = []
     binaries = {}
-    for label, name, extra in CI_CASES:
+    expect = {}
+    for label, name, extra, outcome, reason in read_ci_cases():
+        expect[label] = (outcome, reason)
         try:
             options = case_parse([name] + extra + argv)
             options.label = label
@@ -327,21 +342,29 @@ def run_ci(argv):
             if mode not in binaries:
                 binaries[mode] = build(options.simulator, mode == "inline", options.design,
                                        options.threads)
-            jobs.append((name, options, binaries[mode]))
+            jobs.append((label, options, binaries[mode]))
         except (OSError, ValueError, RuntimeError) as error:
             print(f"run_case: {label}: FAIL: {error}")
             failed += 1
 
     with concurrent.futures.ProcessPoolExecutor(max_workers=max(len(jobs), 1)) as pool:
-        futures = [pool.submit(run_quietly, options, binary) for _, options, binary in jobs]
-        for future in futures:
+        futures = [(label, pool.submit(run_quietly, options, binary))
+                   for label, options, binary in jobs]
+        for label, future in futures:
             code, output = future.result()
             print(output, end="")
-            if code == 0:
+            outcome, reason = expect[label]
+            if code == 0 and outcome == "pass":
                 passed += 1
+            elif code != 0 and outcome == "miss":
+                print(f"run_case: {label}: listed miss ({reason})")
+                missed += 1
+            elif code == 0:
+                print(f"run_case: {label}: FAIL: listed as a miss but passes; update the list")
+                failed += 1
             else:
                 failed += 1
-    print(f"top: {passed} passed, {failed} failed")
+    print(f"top: {passed} passed, {failed} failed, {missed} listed misses")
     return 0 if failed == 0 else 1
 
 

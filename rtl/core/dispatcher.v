@@ -1,0 +1,929 @@
+// ---------------------------------------------------------------------------
+// dispatcher.v : job dispatch, bucket map, migration and table swap
+// ---------------------------------------------------------------------------
+
+module dispatcher #(
+    parameter LANES = 8
+) (
+    input  wire                clk,
+    input  wire                rst,
+    input  wire [31:0]         now,
+
+    // frame descriptors, port 0 in the low fields
+    input  wire [3:0]          fd_valid,
+    output reg  [3:0]          fd_ready,
+    input  wire [63:0]         fd_frame_no,
+    input  wire [39:0]         fd_start,
+    input  wire [3:0]          fd_inspect,
+    input  wire [43:0]         fd_payload_off,
+    input  wire [43:0]         fd_payload_len,
+    input  wire [255:0]        fd_sig,
+    input  wire [63:0]         fd_hash,
+    input  wire [15:0]         fd_class,
+    input  wire [3:0]          fd_dir,
+    input  wire [3:0]          fd_finrst,
+    input  wire [127:0]        fd_ts,
+
+    // frame ends
+    input  wire [3:0]          fe_valid,
+    input  wire [63:0]         fe_frame_no,
+    input  wire [3:0]          fe_err,
+
+    // dispatch records to release
+    output reg  [3:0]          dj_valid,
+    output reg  [63:0]         dj_frame_no,
+    output reg  [7:0]          dj_njobs,
+    output reg  [3:0]          dj_blocked,
+    output reg  [3:0]          dj_uninspected,
+
+    // jobs, one bus shared by the lanes
+    output reg  [LANES-1:0]    job_valid,
+    input  wire [LANES-1:0]    job_ready,
+    output reg  [1:0]          job_port,
+    output reg  [15:0]         job_frame_no,
+    output reg  [9:0]          job_start,
+    output reg  [10:0]         job_payload_off,
+    output reg  [10:0]         job_payload_len,
+    output reg  [5:0]          job_group,
+    output reg  [5:0]          job_slot,
+    output reg  [12:0]         job_idle,
+    output reg  [12:0]         job_start_state,
+    output reg  [12:0]         job_resume,
+    output reg  [5:0]          job_tail_map,
+    output reg  [5:0]          job_longest,
+    output reg  [10:0]         job_depth,
+    output reg                 job_noskip,
+    output reg  [10:0]         job_flow,
+    output reg                 job_dir,
+    output reg                 job_gslot,
+    output reg  [31:0]         job_ts,
+    output reg                 job_last,
+
+    // flow state service
+    input  wire [LANES-1:0]    fr_req,
+    input  wire [LANES*11-1:0] fr_flow,
+    input  wire [LANES-1:0]    fr_dir,
+    input  wire [LANES-1:0]    fr_gslot,
+    output wire [LANES-1:0]    fr_ack,
+    output wire                fr_valid,
+    output wire [5:0]          fr_slot,
+    output wire [12:0]         fr_state,
+    output wire [13:0]         fr_c0,
+    output wire [13:0]         fr_c1,
+    input  wire [LANES-1:0]    fw_req,
+    input  wire [LANES*11-1:0] fw_flow,
+    input  wire [LANES-1:0]    fw_dir,
+    input  wire [LANES-1:0]    fw_gslot,
+    input  wire [LANES*6-1:0]  fw_slot,
+    input  wire [LANES*13-1:0] fw_state,
+    input  wire [LANES*14-1:0] fw_c0,
+    input  wire [LANES*14-1:0] fw_c1,
+    input  wire [LANES-1:0]    fw_block,
+    input  wire [LANES-1:0]    fw_abort,
+    output wire [LANES-1:0]    fw_ack,
+
+    // descriptor and class writes, swap
+    input  wire                dw_valid,
+    input  wire [5:0]          dw_group,
+    input  wire [95:0]         dw_data,
+    input  wire                pc_valid,
+    input  wire [31:0]         pc_data,
+    input  wire                gs_valid,
+    input  wire [18:0]         gs_data,
+    input  wire                swap_req,
+    output wire                swap_busy,
+    output wire [3:0]          epoch,
+    output wire [10:0]         old_epoch_jobs,
+    output wire [32*22-1:0]    pc_table,
+
+    // migration settings
+    input  wire                mig_enable,
+    input  wire [31:0]         mig_high,
+    input  wire [31:0]         mig_hold,
+    input  wire [31:0]         mig_cool,
+    input  wire [31:0]         mig_window,
+
+    // event pulses for the counters
+    output wire                stat_stall,
+    output wire                stat_evict,
+    output reg                 stat_migrate
+);
+
+    localparam SIDE = 4'd8;
+
+    // active descriptor bank; the other one is the shadow
+    reg bank;
+
+    // fr_flow and fw_flow are not needed: the flow table follows each lane's
+    // job from its hand-off, including a redirect to the victim buffer
+    wire unused_flow = ^{fr_flow, fw_flow};
+
+    // lane mask and reserved bits of the register words: every group is on
+    // every lane, so one bucket map serves all classes
+    wire unused_words = ^{dw_data[94:76], dw_data[63:58], dw_data[31], pc_data[24:20]};
+
+    // -----------------------------------------------------------------------
+    // Queue pointers: eight lane queues and the side queue, 32 jobs each
+    // -----------------------------------------------------------------------
+
+    reg [5:0] q_wr  [0:8];
+    reg [5:0] q_rd  [0:8];
+    reg [5:0] q_fin [0:8];
+
+    wire [53:0] q_wr_flat;
+    wire [53:0] q_fin_flat;
+    genvar gq;
+    generate
+        for (gq = 0; gq < 9; gq = gq + 1) begin : flat
+            assign q_wr_flat[gq*6 +: 6]  = q_wr[gq];
+            assign q_fin_flat[gq*6 +: 6] = q_fin[gq];
+        end
+    endgenerate
+
+    function outstanding;
+        input [10:0] marker;
+        input [53:0] wr;
+        input [53:0] fin;
+        reg   [5:0]  w;
+        reg   [5:0]  e;
+        integer      q;
+        begin
+            w = 6'd0;
+            e = 6'd0;
+            for (q = 0; q < 9; q = q + 1)
+                if (marker[9:6] == q[3:0]) begin
+                    w = wr[q*6 +: 6];
+                    e = fin[q*6 +: 6];
+                end
+            outstanding = marker[10] && ((marker[5:0] - e) < (w - e));
+        end
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Memories: jobs, descriptors, bucket table, group selection
+    // -----------------------------------------------------------------------
+
+    // job record
+    //   102:101 port, 100:85 frame, 84:75 start, 74:64 offset, 63:53 length,
+    //   52:47 group, 46 gslot, 45:36 entry, 35 generation, 34 dir,
+    //   33:2 time stamp, 1 last, 0 bank
+    reg  [102:0] job_mem [0:511];
+    wire         jm_we;
+    wire [8:0]   jm_waddr;
+    wire [102:0] jm_wdata;
+    reg  [8:0]   jm_raddr;
+    reg  [102:0] jm_rdata;
+
+    always @(posedge clk) begin
+        if (jm_we) job_mem[jm_waddr] <= jm_wdata;
+        jm_rdata <= job_mem[jm_raddr];
+    end
+
+    // descriptor: 68 noskip, 67:57 depth, 56:44 resume, 43:31 start,
+    //   30:25 longest, 24:19 tail map, 18:13 slot, 12:0 idle
+    reg  [68:0] desc_mem [0:127];
+    reg  [6:0]  dm_raddr;
+    reg  [68:0] dm_rdata;
+    reg  [63:0] desc_ok [0:1];
+
+    always @(posedge clk) begin
+        if (dw_valid)
+            desc_mem[{!bank, dw_group}] <= {dw_data[75], dw_data[74:64],
+                                             dw_data[57:45], dw_data[44:32], dw_data[30:25],
+                                             dw_data[24:19], dw_data[18:13], dw_data[12:0]};
+        dm_rdata <= desc_mem[dm_raddr];
+    end
+
+    // bucket: 30 load window, 29:14 load, 13:8 marker position,
+    //   7:4 marker queue, 3 marker valid, 2:0 lane
+    reg  [30:0] bkt_mem [0:255];
+    reg         bk_we;
+    reg  [7:0]  bk_waddr;
+    reg  [30:0] bk_wdata;
+    reg  [7:0]  bk_raddr;
+    reg  [30:0] bk_rdata;
+
+    always @(posedge clk) begin
+        if (bk_we) bkt_mem[bk_waddr] <= bk_wdata;
+        bk_rdata <= bkt_mem[bk_raddr];
+    end
+
+    reg  [11:0] gsel_mem [0:63];
+    reg  [63:0] gsel_ok0;
+    reg  [63:0] gsel_ok1;
+
+    always @(posedge clk)
+        if (gs_valid) gsel_mem[{!bank, gs_data[18:15], gs_data[14]}] <= {gs_data[12:7], gs_data[5:0]};
+
+    // -----------------------------------------------------------------------
+    // Flow table
+    // -----------------------------------------------------------------------
+
+    wire        lk_ready;
+    wire        lk_req;
+    wire        lk_done;
+    wire        lk_retry;
+    wire [9:0]  lk_index;
+    wire        lk_gen;
+    wire        lk_blocked;
+    wire        ev_req;
+    wire [7:0]  ev_bucket;
+    wire        ho_hold;
+    wire [10:0] ho_flow;
+    wire        end_valid;
+    wire [2:0]  end_lane;
+
+    reg  [1:0]  cur_port;
+    reg  [63:0] cur_sig;
+    reg  [15:0] cur_frame;
+    reg         cur_dir;
+    reg         cur_fin;
+
+    reg         ho_valid;
+    reg  [2:0]  ho_lane;
+    reg  [102:0] h_job;
+
+    flow_table #(.LANES(LANES)) table_unit (
+        .clk         (clk),
+        .rst         (rst),
+        .now         (now),
+        .lk_ready    (lk_ready),
+        .lk_req      (lk_req),
+        .lk_port     (cur_port),
+        .lk_frame_no (cur_frame),
+        .lk_sig      (cur_sig),
+        .lk_dir      (cur_dir),
+        .lk_finrst   (cur_fin),
+        .lk_done     (lk_done),
+        .lk_retry    (lk_retry),
+        .lk_index    (lk_index),
+        .lk_gen      (lk_gen),
+        .lk_blocked  (lk_blocked),
+        .ev_req      (ev_req),
+        .ev_bucket   (ev_bucket),
+        .ev_marker   ({bk_rdata[3], bk_rdata[7:4], bk_rdata[13:8]}),
+        .q_wr        (q_wr_flat),
+        .q_end       (q_fin_flat),
+        .fe_valid    (fe_valid),
+        .fe_frame_no (fe_frame_no),
+        .fe_err      (fe_err),
+        .ho_valid    (ho_valid),
+        .ho_lane     (ho_lane),
+        .ho_index    (h_job[45:36]),
+        .ho_gen      (h_job[35]),
+        .ho_hold     (ho_hold),
+        .ho_flow     (ho_flow),
+        .end_valid   (end_valid),
+        .end_lane    (end_lane),
+        .fr_req      (fr_req),
+        .fr_dir      (fr_dir),
+        .fr_gslot    (fr_gslot),
+        .fr_ack      (fr_ack),
+        .fr_valid    (fr_valid),
+        .fr_slot     (fr_slot),
+        .fr_state    (fr_state),
+        .fr_c0       (fr_c0),
+        .fr_c1       (fr_c1),
+        .fw_req      (fw_req),
+        .fw_dir      (fw_dir),
+        .fw_gslot    (fw_gslot),
+        .fw_slot     (fw_slot),
+        .fw_state    (fw_state),
+        .fw_c0       (fw_c0),
+        .fw_c1       (fw_c1),
+        .fw_block    (fw_block),
+        .fw_abort    (fw_abort),
+        .fw_ack      (fw_ack),
+        .stat_stall  (stat_stall),
+        .stat_evict  (stat_evict)
+    );
+
+    // -----------------------------------------------------------------------
+    // State
+    // -----------------------------------------------------------------------
+
+    localparam I_INIT = 4'd0;
+    localparam I_IDLE = 4'd1;
+    localparam I_PREP = 4'd2;
+    localparam I_LOOK = 4'd3;
+    localparam I_JOBS = 4'd4;
+    localparam I_MOVE = 4'd5;
+    localparam I_REQ  = 4'd6;
+    localparam I_DONE = 4'd7;
+    localparam I_ROOM = 4'd8;
+    localparam I_MOVE2 = 4'd9;
+
+    localparam H_IDLE = 3'd0;
+    localparam H_READ = 3'd1;
+    localparam H_ADDR = 3'd5;
+    localparam H_HOLD = 3'd6;
+    localparam H_RES  = 3'd2;
+    localparam H_DESC = 3'd3;
+    localparam H_WAIT = 3'd4;
+
+    reg  [3:0]  epoch_count;
+    reg         swap_pending;
+    reg  [10:0] old_count;
+    reg  [10:0] total_out;
+
+    reg  [21:0] pc_shadow [0:31];
+    reg  [21:0] pc_active [0:31];
+
+    reg  [3:0]  intake;
+    reg         room_ok;
+    reg  [1:0]  rr_port;
+    reg  [8:0]  init_ptr;
+    reg  [7:0]  cur_bucket;
+    reg  [9:0]  cur_start;
+    reg  [10:0] cur_off;
+    reg  [10:0] cur_len;
+    reg  [31:0] cur_ts;
+    reg  [11:0] cur_groups;
+    reg         cur_g0;
+    reg  [3:0]  cur_class;
+    reg  [1:0]  cur_gsel_ok;
+    reg  [2:0]  cur_lane;
+    reg  [16:0] cur_load;
+    reg  [1:0]  cur_njobs;
+    reg  [1:0]  cur_made;
+    reg  [3:0]  job_queue;
+    reg         cur_blocked;
+    reg  [9:0]  cur_index;
+    reg         cur_gen;
+
+    reg  [2:0]  hand;
+    reg  [2:0]  h_rr;
+    reg  [3:0]  h_queue;
+
+    reg  [LANES-1:0] inflight;
+    reg  [3:0]  inf_queue [0:LANES-1];
+    reg  [10:0] inf_len   [0:LANES-1];
+    reg  [LANES-1:0] inf_bank;
+    reg         end_seen;
+    reg  [2:0]  end_slot;
+    reg  [3:0]  end_queue;
+    reg  [10:0] end_len;
+    reg         end_old;
+
+    reg  [16:0] backlog [0:LANES-1];
+
+    reg         fence;
+    reg  [10:0] fence_marker;
+    reg  [2:0]  side_lane;
+    reg  [7:0]  side_bucket;
+
+    reg  [255:0] cool;
+    reg  [7:0]  cool_bucket [0:7];
+    reg  [31:0] cool_until  [0:7];
+    reg  [2:0]  cool_head;
+    reg  [3:0]  cool_count;
+
+    reg         window;
+    reg  [31:0] window_timer;
+
+    reg  [2:0]  scan_lane;
+    reg  [16:0] scan_max;
+    reg  [2:0]  scan_max_lane;
+    reg  [16:0] scan_min;
+    reg  [2:0]  scan_min_lane;
+    reg  [16:0] max_bl;
+    reg  [2:0]  max_lane;
+    reg  [16:0] min_bl;
+    reg  [2:0]  min_lane;
+    reg         loads_ready;
+
+    reg         watch_valid;
+    reg  [2:0]  watch_lane;
+    reg  [31:0] watch_since;
+
+    reg         search;
+    reg  [8:0]  search_count;
+    reg  [2:0]  search_src;
+    reg  [2:0]  search_dst;
+    reg  [16:0] search_margin;
+    reg         best_valid;
+    reg  [7:0]  best_bucket;
+    reg  [15:0] best_load;
+    reg  [7:0]  scan_ptr;
+    reg         scan_rd;
+    reg  [7:0]  scan_at;
+    reg         scan_valid;
+    reg  [7:0]  scan_bucket;
+    reg  [2:0]  scan_lane_q;
+    reg  [15:0] scan_load;
+
+    reg         mv_pending;
+    reg  [30:3] mv_entry;
+    reg  [7:0]  mv_bucket;
+    reg  [2:0]  mv_target;
+
+    assign epoch          = epoch_count;
+    assign old_epoch_jobs = old_count;
+    assign swap_busy      = swap_pending || (old_count != 11'd0);
+
+    genvar gp;
+    generate
+        for (gp = 0; gp < 32; gp = gp + 1) begin : pc_out
+            assign pc_table[gp*22 +: 22] = pc_active[gp];
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Intake: the next port with a descriptor
+    // -----------------------------------------------------------------------
+
+    reg       port_found;
+    reg [1:0] port_next;
+    reg [1:0] port_cand;
+    integer n;
+    always @(*) begin
+        port_found = 1'b0;
+        port_next  = 2'd0;
+        for (n = 4; n >= 1; n = n - 1) begin
+            port_cand = rr_port + n[1:0];
+            if (fd_valid[port_cand]) begin
+                port_found = 1'b1;
+                port_next  = port_cand;
+            end
+        end
+    end
+
+    // queue of the current bucket: the side queue while its move is on
+    wire       moving    = (fence || q_rd[SIDE] != q_wr[SIDE]) && side_bucket == cur_bucket;
+    wire [3:0] new_queue = moving ? SIDE : {1'b0, cur_lane};
+    wire [3:0] cur_queue = job_queue;
+    wire [5:0] cur_fill  = q_wr[cur_queue] - q_fin[cur_queue];
+    wire       cur_room  = ({1'b0, cur_fill} + {5'd0, cur_njobs}) <= 7'd32;
+
+    // the first job takes g0 when it is valid, the second always g1
+    wire       job_gslot_sel = cur_made[0] || !cur_g0;
+    wire [5:0] job_group_sel = job_gslot_sel ? cur_groups[11:6] : cur_groups[5:0];
+    wire       job_finish    = (cur_made == cur_njobs);
+    wire       job_write     = (intake == I_JOBS) && !job_finish && (cur_made != 2'd0 || room_ok);
+    wire [5:0] last_pos      = q_wr[cur_queue] + {4'd0, cur_njobs} - 6'd1;
+    wire [15:0] load_sum     = ((cur_load[16] == window) ? cur_load[15:0] : 16'd0) +
+                               ({5'd0, cur_len} << (cur_njobs == 2'd2));
+
+    // group selection of the latched descriptor
+    wire [5:0]  gsel_addr = {bank, cur_class, cur_dir};
+    wire [11:0] gsel_word = gsel_mem[gsel_addr];
+    wire [5:0]  g0 = cur_groups[5:0];
+    wire [5:0]  g1 = cur_groups[11:6];
+    wire        g0_ok = cur_gsel_ok[0] && desc_ok[bank][g0];
+    wire        g1_ok = cur_gsel_ok[1] && desc_ok[bank][g1];
+
+    // -----------------------------------------------------------------------
+    // Hand-off: the next idle lane with a job
+    // -----------------------------------------------------------------------
+
+    wire side_open = !fence && q_rd[SIDE] != q_wr[SIDE];
+
+    reg       lane_found;
+    reg [2:0] lane_next;
+    reg [3:0] lane_queue;
+    reg [2:0] lane_cand;
+    always @(*) begin
+        lane_found = 1'b0;
+        lane_next  = 3'd0;
+        lane_queue = 4'd0;
+        for (n = LANES; n >= 1; n = n - 1) begin
+            lane_cand = h_rr + n[2:0];
+            if (!inflight[lane_cand] && job_ready[lane_cand] &&
+                ((side_open && side_lane == lane_cand) ||
+                 q_rd[{1'b0, lane_cand}] != q_wr[{1'b0, lane_cand}])) begin
+                lane_found = 1'b1;
+                lane_next  = lane_cand;
+                lane_queue = (side_open && side_lane == lane_cand) ? SIDE : {1'b0, lane_cand};
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Memory read address and write arbitration
+    // -----------------------------------------------------------------------
+
+    wire intake_read = (intake == I_IDLE) && port_found && fd_inspect[port_next] &&
+                       !(swap_pending && old_count == 11'd0) && !mv_pending;
+    wire move_read   = (intake == I_IDLE) && mv_pending;
+    wire scan_grant  = !ev_req && !intake_read && !move_read;
+
+    always @(*) begin
+        bk_raddr = scan_ptr;
+        if (ev_req)           bk_raddr = ev_bucket;
+        else if (intake_read) bk_raddr = fd_hash[port_next*16 + 8 +: 8];
+        else if (move_read)   bk_raddr = mv_bucket;
+
+        jm_raddr = {h_queue, q_rd[h_queue][4:0]};
+        dm_raddr = {h_job[0], h_job[52:47]};
+    end
+
+
+    always @(*) begin
+        bk_we    = 1'b0;
+        bk_waddr = scan_at;
+        bk_wdata = {window, 16'd0, bk_rdata[13:0]};
+        case (intake)
+            I_INIT: begin
+                bk_we    = 1'b1;
+                bk_waddr = init_ptr[7:0];
+                bk_wdata = {1'b0, 16'd0, 6'd0, 4'd0, 1'b0, init_ptr[2:0]};
+            end
+            I_JOBS: if (job_write && cur_made == 2'd0) begin
+                bk_we    = 1'b1;
+                bk_waddr = cur_bucket;
+                bk_wdata = {window, load_sum, last_pos, cur_queue, 1'b1, cur_lane};
+            end
+            I_MOVE2: begin
+                bk_we    = 1'b1;
+                bk_waddr = mv_bucket;
+                bk_wdata = {mv_entry[30:3], mv_target};
+            end
+            default: ;
+        endcase
+    end
+
+    // -----------------------------------------------------------------------
+    // Sequential logic
+    // -----------------------------------------------------------------------
+
+    integer i;
+    always @(posedge clk) begin
+        fd_ready     <= 4'd0;
+        dj_valid     <= 4'd0;
+        stat_migrate <= 1'b0;
+
+        // shadow bank writes
+        if (dw_valid) desc_ok[!bank][dw_group] <= dw_data[95];
+        if (gs_valid) begin
+            gsel_ok0[{!bank, gs_data[18:15], gs_data[14]}] <= gs_data[6];
+            gsel_ok1[{!bank, gs_data[18:15], gs_data[14]}] <= gs_data[13];
+        end
+        if (pc_valid)
+            pc_shadow[pc_data[29:25]] <= {pc_data[31], pc_data[30], pc_data[19:16], pc_data[15:0]};
+        if (swap_req) swap_pending <= 1'b1;
+
+        // job ends, one cycle late: the end count then trails the flow
+        // table, which only keeps markers outstanding a cycle longer
+        end_seen  <= end_valid;
+        end_slot  <= end_lane;
+        end_queue <= inf_queue[end_lane];
+        end_len   <= inf_len[end_lane];
+        end_old   <= inf_bank[end_lane] != bank;
+        if (end_seen) begin
+            q_fin[end_queue]   <= q_fin[end_queue] + 6'd1;
+            inflight[end_slot] <= 1'b0;
+            backlog[end_slot]  <= backlog[end_slot] - {6'd0, end_len};
+            if (end_old && old_count != 11'd0)
+                old_count <= old_count - 11'd1;
+        end
+
+        // fence opens when the old lane has ended the bucket's last job
+        if (fence && !outstanding(fence_marker, q_wr_flat, q_fin_flat))
+            fence <= 1'b0;
+
+        // intake
+        case (intake)
+            I_INIT: begin
+                init_ptr <= init_ptr + 9'd1;
+                if (init_ptr == 9'd255) intake <= I_IDLE;
+            end
+
+            I_IDLE: begin
+                if (swap_pending && old_count == 11'd0) begin
+                    bank         <= !bank;
+                    epoch_count  <= epoch_count + 4'd1;
+                    swap_pending <= 1'b0;
+                    old_count    <= total_out - {10'd0, end_seen};
+                    for (i = 0; i < 32; i = i + 1)
+                        pc_active[i] <= pc_shadow[i];
+                end else if (mv_pending) begin
+                    intake <= I_MOVE;
+                end else if (port_found) begin
+                    cur_port   <= port_next;
+                    cur_frame  <= fd_frame_no[port_next*16 +: 16];
+                    cur_sig    <= fd_sig[port_next*64 +: 64];
+                    cur_dir    <= fd_dir[port_next];
+                    cur_fin    <= fd_finrst[port_next];
+                    cur_bucket <= fd_hash[port_next*16 + 8 +: 8];
+                    cur_start  <= fd_start[port_next*10 +: 10];
+                    cur_off    <= fd_payload_off[port_next*11 +: 11];
+                    cur_len    <= fd_payload_len[port_next*11 +: 11];
+                    cur_ts     <= fd_ts[port_next*32 +: 32];
+                    cur_class  <= fd_class[port_next*4 +: 4];
+                    cur_made   <= 2'd0;
+                    if (fd_inspect[port_next]) begin
+                        intake <= I_PREP;
+                    end else begin
+                        rr_port                          <= port_next;
+                        fd_ready[port_next]              <= 1'b1;
+                        dj_valid[port_next]              <= 1'b1;
+                        dj_frame_no[port_next*16 +: 16]  <= fd_frame_no[port_next*16 +: 16];
+                        dj_njobs[port_next*2 +: 2]       <= 2'd0;
+                        dj_blocked[port_next]            <= 1'b0;
+                        dj_uninspected[port_next]        <= 1'b1;
+                        intake                           <= I_DONE;
+                    end
+                end
+            end
+
+            I_PREP: begin
+                cur_lane    <= bk_rdata[2:0];
+                cur_load    <= bk_rdata[30:14];
+                cur_groups  <= gsel_word;
+                cur_gsel_ok <= {gsel_ok1[gsel_addr], gsel_ok0[gsel_addr]};
+                intake      <= I_REQ;
+            end
+
+            I_REQ: begin
+                if (lk_ready) intake <= I_LOOK;
+            end
+
+            I_LOOK: begin
+                if (lk_done) begin
+                    if (lk_retry) begin
+                        rr_port <= cur_port;
+                        intake  <= I_IDLE;
+                    end else begin
+                        cur_index   <= lk_index;
+                        cur_gen     <= lk_gen;
+                        cur_blocked <= lk_blocked;
+                        job_queue   <= new_queue;
+                        cur_g0      <= g0_ok;
+                        cur_njobs   <= lk_blocked ? 2'd0 : {1'b0, g0_ok} + {1'b0, g1_ok};
+                        intake <= I_ROOM;
+                    end
+                end
+            end
+
+            // queue room for every job of the frame, registered
+            I_ROOM: begin
+                room_ok <= cur_room;
+                intake  <= I_JOBS;
+            end
+
+            I_JOBS: begin
+                if (!job_finish && cur_made == 2'd0 && !room_ok) begin
+                    intake <= I_ROOM;
+                end else if (job_finish) begin
+                    rr_port                        <= cur_port;
+                    fd_ready[cur_port]             <= 1'b1;
+                    dj_valid[cur_port]             <= 1'b1;
+                    dj_frame_no[cur_port*16 +: 16] <= cur_frame;
+                    dj_njobs[cur_port*2 +: 2]      <= cur_njobs;
+                    dj_blocked[cur_port]           <= cur_blocked;
+                    dj_uninspected[cur_port]       <= 1'b0;
+                    intake <= I_DONE;
+                end else if (job_write) begin
+                    q_wr[cur_queue] <= q_wr[cur_queue] + 6'd1;
+                    cur_made <= cur_made + 2'd1;
+                    backlog[cur_queue == SIDE ? side_lane : cur_queue[2:0]] <=
+                        backlog[cur_queue == SIDE ? side_lane : cur_queue[2:0]] + {6'd0, cur_len};
+                end
+            end
+
+            // the bucket entry was read in the idle cycle before
+            I_MOVE: begin
+                mv_entry <= bk_rdata[30:3];
+                intake   <= I_MOVE2;
+            end
+
+            I_MOVE2: begin
+                if (outstanding({mv_entry[3], mv_entry[7:4], mv_entry[13:8]}, q_wr_flat, q_fin_flat)) begin
+                    fence        <= 1'b1;
+                    fence_marker <= {mv_entry[3], mv_entry[7:4], mv_entry[13:8]};
+                end
+                side_lane   <= mv_target;
+                side_bucket <= mv_bucket;
+                cool[mv_bucket] <= 1'b1;
+                cool_bucket[cool_head + cool_count[2:0]] <= mv_bucket;
+                cool_until[cool_head + cool_count[2:0]]  <= now + mig_cool;
+                cool_count   <= cool_count + 4'd1;
+                mv_pending   <= 1'b0;
+                stat_migrate <= 1'b1;
+                intake       <= I_IDLE;
+            end
+
+            // the descriptor transfers in this cycle
+            I_DONE: intake <= I_IDLE;
+
+            default: intake <= I_IDLE;
+        endcase
+
+        // jobs outstanding in all, for the swap
+        if (job_write) begin
+            if (!end_seen) total_out <= total_out + 11'd1;
+        end else if (end_seen) begin
+            total_out <= total_out - 11'd1;
+        end
+
+        // hand-off
+        case (hand)
+            H_IDLE: begin
+                if (lane_found) begin
+                    ho_lane <= lane_next;
+                    h_queue <= lane_queue;
+                    h_rr    <= lane_next;
+                    hand    <= H_ADDR;
+                end
+            end
+            H_ADDR: hand <= H_READ;
+            H_READ: begin
+                h_job <= jm_rdata;
+                hand  <= H_HOLD;
+            end
+            H_HOLD: hand <= H_RES;
+            H_RES: begin
+                hand     <= H_IDLE;
+                if (!ho_hold) begin
+                    q_rd[h_queue]      <= q_rd[h_queue] + 6'd1;
+                    inflight[ho_lane]  <= 1'b1;
+                    inf_queue[ho_lane] <= h_queue;
+                    inf_len[ho_lane]   <= h_job[63:53];
+                    inf_bank[ho_lane]  <= h_job[0];
+                    job_flow           <= ho_flow;
+                    hand               <= H_DESC;
+                end
+            end
+            H_DESC: begin
+                job_valid[ho_lane] <= 1'b1;
+                job_port        <= h_job[102:101];
+                job_frame_no    <= h_job[100:85];
+                job_start       <= h_job[84:75];
+                job_payload_off <= h_job[74:64];
+                job_payload_len <= h_job[63:53];
+                job_group       <= h_job[52:47];
+                job_gslot       <= h_job[46];
+                job_dir         <= h_job[34];
+                job_ts          <= h_job[33:2];
+                job_last        <= h_job[1];
+                job_idle        <= dm_rdata[12:0];
+                job_slot        <= dm_rdata[18:13];
+                job_tail_map    <= dm_rdata[24:19];
+                job_longest     <= dm_rdata[30:25];
+                job_start_state <= dm_rdata[43:31];
+                job_resume      <= dm_rdata[56:44];
+                job_depth       <= dm_rdata[67:57];
+                job_noskip      <= dm_rdata[68];
+                hand            <= H_WAIT;
+            end
+            H_WAIT: begin
+                if (job_ready[ho_lane]) begin
+                    job_valid <= {LANES{1'b0}};
+                    hand      <= H_IDLE;
+                end
+            end
+            default: hand <= H_IDLE;
+        endcase
+
+        // -------------------------------------------------------------------
+        // Migration
+        // -------------------------------------------------------------------
+
+        // load window
+        if (window_timer >= mig_window) begin
+            window_timer <= 32'd0;
+            window       <= !window;
+        end else begin
+            window_timer <= window_timer + 32'd1;
+        end
+
+        // heaviest and lightest lane, one lane per cycle
+        scan_lane <= scan_lane + 3'd1;
+        if (scan_lane == 3'd0 || backlog[scan_lane] > scan_max) begin
+            scan_max      <= backlog[scan_lane];
+            scan_max_lane <= scan_lane;
+        end
+        if (scan_lane == 3'd0 || backlog[scan_lane] < scan_min) begin
+            scan_min      <= backlog[scan_lane];
+            scan_min_lane <= scan_lane;
+        end
+        if (scan_lane == 3'd7) begin
+            max_bl      <= (backlog[7] > scan_max) ? backlog[7] : scan_max;
+            max_lane    <= (backlog[7] > scan_max) ? 3'd7 : scan_max_lane;
+            min_bl      <= (backlog[7] < scan_min) ? backlog[7] : scan_min;
+            min_lane    <= (backlog[7] < scan_min) ? 3'd7 : scan_min_lane;
+            loads_ready <= 1'b1;
+        end
+
+        // a lane above the threshold for the hold time starts a search
+        if (loads_ready && !search && !mv_pending) begin
+            loads_ready <= 1'b0;
+            if (mig_enable && {15'd0, max_bl} > mig_high) begin
+                if (watch_valid && watch_lane == max_lane) begin
+                    if (now - watch_since >= mig_hold && !fence &&
+                        q_rd[SIDE] == q_wr[SIDE] && q_fin[SIDE] == q_wr[SIDE] &&
+                        cool_count != 4'd8 && {15'd0, min_bl} < mig_high && min_lane != max_lane) begin
+                        search        <= 1'b1;
+                        search_count  <= 9'd0;
+                        search_src    <= max_lane;
+                        search_dst    <= min_lane;
+                        search_margin <= mig_high[16:0] - min_bl;
+                        best_valid    <= 1'b0;
+                        best_load     <= 16'd0;
+                    end
+                end else begin
+                    watch_valid <= 1'b1;
+                    watch_lane  <= max_lane;
+                    watch_since <= now;
+                end
+            end else begin
+                watch_valid <= 1'b0;
+            end
+        end
+
+        // bucket scan: clears loads of past windows and finds the candidate
+        scan_rd <= scan_grant;
+        scan_at <= scan_ptr;
+        if (scan_grant) scan_ptr <= scan_ptr + 8'd1;
+        scan_valid  <= scan_rd;
+        scan_bucket <= scan_at;
+        scan_lane_q <= bk_rdata[2:0];
+        scan_load   <= (bk_rdata[30] == window) ? bk_rdata[29:14] : 16'd0;
+        if (scan_valid && search) begin
+            search_count <= search_count + 9'd1;
+            if (scan_lane_q == search_src && !cool[scan_bucket] && scan_load != 16'd0 &&
+                {1'b0, scan_load} < search_margin && scan_load > best_load) begin
+                best_valid  <= 1'b1;
+                best_bucket <= scan_bucket;
+                best_load   <= scan_load;
+            end
+        end
+        if (search && search_count == 9'd256) begin
+            search      <= 1'b0;
+            watch_valid <= 1'b0;
+            if (best_valid) begin
+                mv_pending <= 1'b1;
+                mv_bucket  <= best_bucket;
+                mv_target  <= search_dst;
+            end
+        end
+
+        // cool-down ends in move order
+        if (cool_count != 4'd0 && intake != I_MOVE2 && $signed(now - cool_until[cool_head]) >= 0) begin
+            cool[cool_bucket[cool_head]] <= 1'b0;
+            cool_head  <= cool_head + 3'd1;
+            cool_count <= cool_count - 4'd1;
+        end
+
+        if (rst) begin
+            intake       <= I_INIT;
+            init_ptr     <= 9'd0;
+            hand         <= H_IDLE;
+            h_rr         <= 3'd0;
+            rr_port      <= 2'd0;
+            bank         <= 1'b0;
+            epoch_count  <= 4'd0;
+            swap_pending <= 1'b0;
+            old_count    <= 11'd0;
+            total_out    <= 11'd0;
+            job_valid    <= {LANES{1'b0}};
+            inflight     <= {LANES{1'b0}};
+            end_seen     <= 1'b0;
+            fence        <= 1'b0;
+            side_lane    <= 3'd0;
+            side_bucket  <= 8'd0;
+            cool         <= 256'd0;
+            cool_head    <= 3'd0;
+            cool_count   <= 4'd0;
+            window       <= 1'b0;
+            window_timer <= 32'd0;
+            scan_lane    <= 3'd0;
+            loads_ready  <= 1'b0;
+            watch_valid  <= 1'b0;
+            search       <= 1'b0;
+            mv_pending   <= 1'b0;
+            scan_ptr     <= 8'd0;
+            scan_rd      <= 1'b0;
+            scan_valid   <= 1'b0;
+            desc_ok[0]   <= 64'd0;
+            desc_ok[1]   <= 64'd0;
+            gsel_ok0     <= 64'd0;
+            gsel_ok1     <= 64'd0;
+            for (i = 0; i < 9; i = i + 1) begin
+                q_wr[i]  <= 6'd0;
+                q_rd[i]  <= 6'd0;
+                q_fin[i] <= 6'd0;
+            end
+            for (i = 0; i < LANES; i = i + 1)
+                backlog[i] <= 17'd0;
+            for (i = 0; i < 32; i = i + 1) begin
+                pc_shadow[i] <= 22'd0;
+                pc_active[i] <= 22'd0;
+            end
+        end
+    end
+
+    // the hand-off asks the flow table in the cycle the job record is read
+    always @(*) ho_valid = (hand == H_RES);
+
+    // job record written in the cycle its queue pointer advances
+    assign jm_we    = job_write;
+    assign jm_waddr = {cur_queue, q_wr[cur_queue][4:0]};
+    assign jm_wdata = {cur_port, cur_frame, cur_start, cur_off, cur_len,
+                       job_group_sel, job_gslot_sel, cur_index, cur_gen, cur_dir,
+                       cur_ts, cur_made + 2'd1 == cur_njobs, bank};
+
+    // the lookup request is held until the flow table takes it
+    assign lk_req = (intake == I_REQ);
+
+endmodule

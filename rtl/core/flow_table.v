@@ -1,0 +1,918 @@
+// ---------------------------------------------------------------------------
+// flow_table.v : flow entries, victim buffer, lookup engine, lane service
+// ---------------------------------------------------------------------------
+
+module flow_table #(
+    parameter LANES = 8
+) (
+    input  wire                clk,
+    input  wire                rst,
+    input  wire [31:0]         now,
+
+    // lookup from the dispatcher
+    output wire                lk_ready,
+    input  wire                lk_req,
+    input  wire [1:0]          lk_port,
+    input  wire [15:0]         lk_frame_no,
+    input  wire [63:0]         lk_sig,
+    input  wire                lk_dir,
+    input  wire                lk_finrst,
+    output reg                 lk_done,
+    output reg                 lk_retry,
+    output reg  [9:0]          lk_index,
+    output reg                 lk_gen,
+    output reg                 lk_blocked,
+
+    // bucket of an evicted entry, its last-job marker one cycle later
+    output wire                ev_req,
+    output wire [7:0]          ev_bucket,
+    input  wire [10:0]         ev_marker,
+
+    // queue pointers of the dispatcher, nine queues of 6 bits
+    input  wire [53:0]         q_wr,
+    input  wire [53:0]         q_end,
+
+    // frame ends, four ports
+    input  wire [3:0]          fe_valid,
+    input  wire [63:0]         fe_frame_no,
+    input  wire [3:0]          fe_err,
+
+    // hand-off resolution
+    input  wire                ho_valid,
+    input  wire [2:0]          ho_lane,
+    input  wire [9:0]          ho_index,
+    input  wire                ho_gen,
+    output wire                ho_hold,
+    output wire [10:0]         ho_flow,
+
+    // job ends
+    output reg                 end_valid,
+    output reg  [2:0]          end_lane,
+
+    // flow state service
+    input  wire [LANES-1:0]    fr_req,
+    input  wire [LANES-1:0]    fr_dir,
+    input  wire [LANES-1:0]    fr_gslot,
+    output reg  [LANES-1:0]    fr_ack,
+    output reg                 fr_valid,
+    output reg  [5:0]          fr_slot,
+    output reg  [12:0]         fr_state,
+    output reg  [13:0]         fr_c0,
+    output reg  [13:0]         fr_c1,
+
+    input  wire [LANES-1:0]    fw_req,
+    input  wire [LANES-1:0]    fw_dir,
+    input  wire [LANES-1:0]    fw_gslot,
+    input  wire [LANES*6-1:0]  fw_slot,
+    input  wire [LANES*13-1:0] fw_state,
+    input  wire [LANES*14-1:0] fw_c0,
+    input  wire [LANES*14-1:0] fw_c1,
+    input  wire [LANES-1:0]    fw_block,
+    input  wire [LANES-1:0]    fw_abort,
+    output reg  [LANES-1:0]    fw_ack,
+
+    // event pulses for the counters
+    output reg                 stat_stall,
+    output reg                 stat_evict
+);
+
+    // -----------------------------------------------------------------------
+    // Entry layout
+    // -----------------------------------------------------------------------
+
+    // Slot k = {dir, gslot} holds bits 54k+53:54k, the header bits 287:216.
+    // Header byte 0 is {age, gen, valid}. Signature bits 39:32 follow from the
+    // set index and bits 55:48, so they are not stored.
+    localparam HEAD      = 216;
+    localparam HEAD_BYTE = 24;
+
+    localparam V_FREE     = 2'd0;
+    localparam V_ROLLBACK = 2'd1;
+    localparam V_DRAIN    = 2'd2;
+
+    localparam E_INIT = 3'd0;
+    localparam E_IDLE = 3'd1;
+    localparam E_LOOK = 3'd2;
+    localparam E_REST = 3'd3;
+    localparam E_SWP1 = 3'd4;
+    localparam E_SWP2 = 3'd5;
+    localparam E_FE   = 3'd6;
+    localparam E_FE2  = 3'd7;
+
+    function [53:0] slot_word;
+        input        blocked;
+        input [5:0]  slot;
+        input [12:0] state;
+        input [13:0] c0;
+        input [13:0] c1;
+        slot_word = {5'd0, blocked, 1'b1, slot, c1, c0, state};
+    endfunction
+
+    function [8:0] head_byte;
+        input       valid;
+        input       gen;
+        input [3:0] age;
+        head_byte = {3'd0, age, gen, valid};
+    endfunction
+
+    // queue position still outstanding: not yet passed by the end count
+    function outstanding;
+        input [10:0] marker;
+        input [53:0] wr;
+        input [53:0] fin;
+        reg   [5:0]  w;
+        reg   [5:0]  e;
+        integer      q;
+        begin
+            w = 6'd0;
+            e = 6'd0;
+            for (q = 0; q < 9; q = q + 1)
+                if (marker[9:6] == q[3:0]) begin
+                    w = wr[q*6 +: 6];
+                    e = fin[q*6 +: 6];
+                end
+            outstanding = marker[10] && ((marker[5:0] - e) < (w - e));
+        end
+    endfunction
+
+    function [7:0] touch;
+        input [7:0] ranks;
+        input [1:0] way;
+        integer w;
+        reg [1:0] mine;
+        begin
+            mine = 2'd0;
+            for (w = 0; w < 4; w = w + 1)
+                if (way == w[1:0]) mine = ranks[w*2 +: 2];
+            touch = ranks;
+            for (w = 0; w < 4; w = w + 1)
+                if (way == w[1:0]) touch[w*2 +: 2] = 2'd3;
+                else if (ranks[w*2 +: 2] > mine) touch[w*2 +: 2] = ranks[w*2 +: 2] - 2'd1;
+        end
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Entry memory, 16 columns
+    // -----------------------------------------------------------------------
+
+    reg  [9:0]   a_addr;
+    reg  [15:0]  a_ren;
+    reg  [31:0]  a_be;
+    reg  [287:0] a_wdata;
+    wire [287:0] a_rdata;
+    reg  [9:0]   b_addr;
+    reg  [15:0]  b_ren;
+    reg  [31:0]  b_be;
+    reg  [287:0] b_wdata;
+    wire [287:0] b_rdata;
+
+    genvar col;
+    generate
+        for (col = 0; col < 16; col = col + 1) begin : column
+            flow_ram ram (
+                .clk     (clk),
+                .a_addr  (a_addr),
+                .a_en    (a_ren[col]),
+                .a_we    (a_be[col*2 +: 2]),
+                .a_wdata (a_wdata[col*18 +: 18]),
+                .a_rdata (a_rdata[col*18 +: 18]),
+                .b_addr  (b_addr),
+                .b_en    (b_ren[col]),
+                .b_we    (b_be[col*2 +: 2]),
+                .b_wdata (b_wdata[col*18 +: 18]),
+                .b_rdata (b_rdata[col*18 +: 18])
+            );
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // LRU ranks per set (rank 3 most recent) and victim buffer
+    // -----------------------------------------------------------------------
+
+    reg [7:0]  lru_mem [0:255];
+    reg [7:0]  lru_raddr;
+    wire [7:0] lru_ranks = lru_mem[lru_raddr];
+    reg        lru_we;
+    reg [7:0]  lru_waddr;
+    reg [7:0]  lru_wdata;
+
+    always @(posedge clk)
+        if (lru_we) lru_mem[lru_waddr] <= lru_wdata;
+
+    reg [71:0] vic_head  [0:7];
+    reg [53:0] vic_slot0 [0:7];
+    reg [53:0] vic_slot1 [0:7];
+    reg [53:0] vic_slot2 [0:7];
+    reg [53:0] vic_slot3 [0:7];
+
+    reg  [2:0]   vram_raddr;
+    wire [287:0] vram_rdata = {vic_head[vram_raddr], vic_slot3[vram_raddr], vic_slot2[vram_raddr],
+                               vic_slot1[vram_raddr], vic_slot0[vram_raddr]};
+    reg          vram_we_all;
+    reg  [3:0]   vram_we_slot;
+    reg  [2:0]   vram_waddr;
+    reg  [287:0] vram_wdata;
+
+    always @(posedge clk) begin
+        if (vram_we_all) vic_head[vram_waddr] <= vram_wdata[287:216];
+        if (vram_we_all || vram_we_slot[0]) vic_slot0[vram_waddr] <= vram_wdata[53:0];
+        if (vram_we_all || vram_we_slot[1]) vic_slot1[vram_waddr] <= vram_wdata[107:54];
+        if (vram_we_all || vram_we_slot[2]) vic_slot2[vram_waddr] <= vram_wdata[161:108];
+        if (vram_we_all || vram_we_slot[3]) vic_slot3[vram_waddr] <= vram_wdata[215:162];
+    end
+
+    reg [1:0]  vic_state  [0:7];
+    reg [7:0]  vic_pending;
+    reg [9:0]  vic_orig   [0:7];
+    reg        vic_gen    [0:7];
+    reg [10:0] vic_marker [0:7];
+    reg        vic_live   [0:7];
+
+    // -----------------------------------------------------------------------
+    // Pending frames: one per port between descriptor and frame end
+    // -----------------------------------------------------------------------
+
+    reg [3:0]  pend_busy;
+    reg [7:0]  pend_set    [0:3];
+    reg [1:0]  pend_way    [0:3];
+    reg [3:0]  pend_insert;
+    reg [3:0]  pend_hasvic;
+    reg [2:0]  pend_vic    [0:3];
+    reg [3:0]  pend_fin;
+    reg [3:0]  pend_gen;
+    reg [15:0] pend_frame  [0:3];
+    reg [3:0]  fe_flag;
+    reg [3:0]  fe_bad;
+
+    // -----------------------------------------------------------------------
+    // Jobs held by lanes: the entry each one uses
+    // -----------------------------------------------------------------------
+
+    reg [LANES-1:0] inf_valid;
+    reg [LANES-1:0] inf_isvic;
+    reg [9:0]       inf_ref [0:LANES-1];
+    reg [7:0]       inf_set [0:LANES-1];
+
+    // -----------------------------------------------------------------------
+    // Lookup engine state
+    // -----------------------------------------------------------------------
+
+    reg [2:0]   eng;
+    reg [3:0]   stage;
+    reg         lock;
+    reg [7:0]   lock_set;
+    reg [10:0]  init_ptr;
+    reg [9:0]   sweep_ptr;
+    reg [11:0]  sweep_timer;
+
+    reg [1:0]   req_port;
+    reg [15:0]  req_frame;
+    reg [55:0]  req_sig;
+    reg         req_dir;
+    reg         req_fin;
+
+    reg [3:0]   way_valid;
+    reg [3:0]   way_match;
+    reg [3:0]   way_gen;
+    reg [3:0]   way_blocked;
+    reg [1:0]   choice;
+    reg         old_valid;
+    reg         old_gen;
+    reg [2:0]   new_vic;
+    reg         new_vic_ok;
+    reg [1:0]   rest_port;
+    reg [1:0]   fe_cur;
+    reg [7:0]   fe_set;
+    reg [7:0]   fe_ranks;
+
+    wire [3:0] age_now = now[31:28];
+
+    // ageing needs the top of the time stamp only
+    wire unused_now = ^now[27:0];
+
+    // way whose read data arrives in stages 2 to 5
+    wire [1:0] read_way = stage[1:0] - 2'd2;
+
+    // set index = hash16[7:0] of the signature's upper half
+    wire [7:0] lk_set = lk_sig[39:32] ^ lk_sig[55:48];
+
+    // fe work waiting, lowest port first
+    reg       fe_any;
+    reg [1:0] fe_port;
+    integer p;
+    always @(*) begin
+        fe_any  = 1'b0;
+        fe_port = 2'd0;
+        for (p = 3; p >= 0; p = p - 1)
+            if (fe_flag[p]) begin
+                fe_any  = 1'b1;
+                fe_port = p[1:0];
+            end
+    end
+
+    // The engine idles in the first cycle after an unlock, so a lane request
+    // granted in that cycle reaches the memory before the next lock.
+    reg gap;
+    assign lk_ready = (eng == E_IDLE) && !fe_any && !gap;
+
+    // another port has a frame pending in the requested set
+    reg set_busy;
+    always @(*) begin
+        set_busy = 1'b0;
+        for (p = 0; p < 4; p = p + 1)
+            if (pend_busy[p] && pend_set[p] == lk_set)
+                set_busy = 1'b1;
+    end
+
+    // free victim and a live victim of the chosen way
+    reg       free_ok;
+    reg [2:0] free_vic;
+    reg       way_has_vic;
+    integer v;
+    always @(*) begin
+        free_ok     = 1'b0;
+        free_vic    = 3'd0;
+        way_has_vic = 1'b0;
+        for (v = 7; v >= 0; v = v - 1)
+            if (vic_state[v] == V_FREE) begin
+                free_ok  = 1'b1;
+                free_vic = v[2:0];
+            end
+        for (v = 0; v < 8; v = v + 1)
+            if (vic_state[v] != V_FREE && vic_orig[v] == {lock_set, choice})
+                way_has_vic = 1'b1;
+    end
+
+    // first invalid way, else the least recently used one
+    reg [1:0] replace_way;
+    integer k;
+    reg [7:0] look_ranks;
+    always @(*) begin
+        replace_way = 2'd0;
+        for (k = 0; k < 4; k = k + 1)
+            if (look_ranks[k*2 +: 2] == 2'd0) replace_way = k[1:0];
+        for (k = 3; k >= 0; k = k - 1)
+            if (!way_valid[k]) replace_way = k[1:0];
+    end
+
+    reg       hit;
+    reg [1:0] hit_way;
+    always @(*) begin
+        hit     = 1'b0;
+        hit_way = 2'd0;
+        for (k = 0; k < 4; k = k + 1)
+            if (way_valid[k] && way_match[k]) begin
+                hit     = 1'b1;
+                hit_way = k[1:0];
+            end
+    end
+
+    // bucket of the entry read back at stage 7
+    // bucket = hash16[15:8] = signature bits 47:40 ^ 63:56
+    assign ev_req    = (eng == E_LOOK) && (stage == 4'd7);
+    assign ev_bucket = a_rdata[HEAD+41 +: 8] ^ a_rdata[HEAD+57 +: 8];
+
+    reg  need_victim;
+    reg  way_vic_q;
+    reg  [10:0] old_marker;
+
+    // -----------------------------------------------------------------------
+    // Hand-off resolution
+    // -----------------------------------------------------------------------
+
+    reg       ho_match;
+    reg       ho_rollback;
+    reg [2:0] ho_vic;
+    always @(*) begin
+        ho_match    = 1'b0;
+        ho_rollback = 1'b0;
+        ho_vic      = 3'd0;
+        for (v = 0; v < 8; v = v + 1)
+            if (vic_state[v] != V_FREE && vic_orig[v] == ho_index && vic_gen[v] == ho_gen) begin
+                ho_match    = 1'b1;
+                ho_rollback = (vic_state[v] == V_ROLLBACK);
+                ho_vic      = v[2:0];
+            end
+    end
+
+    // A job whose entry is only a rollback copy waits for the frame end that
+    // settles it, because a restore would free the victim under the lane. The
+    // resolution is registered and used by the commit in the next cycle: an
+    // eviction or restore of the set happens only under its lock, at least
+    // one cycle after a resolution that saw the set unlocked.
+    reg       res_hold;
+    reg       res_match;
+    reg [2:0] res_vic;
+    reg [9:0] res_index;
+    always @(posedge clk) begin
+        res_hold  <= ho_rollback || (lock && ho_index[9:2] == lock_set) || (eng == E_INIT);
+        res_match <= ho_match;
+        res_vic   <= ho_vic;
+        res_index <= ho_index;
+    end
+    assign ho_hold = res_hold;
+    assign ho_flow = res_match ? {1'b1, 7'd0, res_vic} : {1'b0, res_index};
+
+    // -----------------------------------------------------------------------
+    // Lane service: grant one cycle ahead, access in the next cycle
+    // -----------------------------------------------------------------------
+
+    reg [LANES-1:0] busy_fr;
+    reg [LANES-1:0] busy_fw;
+    reg [LANES-1:0] saved_blocked;
+    reg [2:0]       rr;
+
+    wire vram_busy = ((eng == E_LOOK) && (stage == 4'd7)) || (eng == E_REST && stage == 4'd1);
+
+    // Lock of the next cycle, so that each lane's lock flag is registered and
+    // exact: a grant sees the lock of its own cycle and the access the lock of
+    // the next one, in which it is cancelled if its set was locked meanwhile.
+    // a lookup that then retries without locking only costs a lane a cycle
+    wire       lock_look = (eng == E_IDLE) && !gap && !fe_any && lk_req;
+    wire       lock_rest = (eng == E_FE2) && fe_bad[fe_cur] && pend_insert[fe_cur];
+    wire       lock_free = ((eng == E_LOOK) && (stage == 4'd11)) || ((eng == E_REST) && (stage == 4'd2));
+    wire       lock_next = lock_look || lock_rest || (lock && !lock_free);
+
+    wire [7:0] set_next  = lock_look ? lk_set : (lock_rest ? fe_set : lock_set);
+
+    reg [LANES-1:0] set_locked;
+    reg [LANES-1:0] eligible;
+    integer l;
+    always @(*) begin
+        for (l = 0; l < LANES; l = l + 1)
+            eligible[l] = ((fr_req[l] && !busy_fr[l]) || (fw_req[l] && !busy_fw[l])) &&
+                          inf_valid[l] && !set_locked[l];
+    end
+
+    // round robin: the lowest eligible lane above the last grant, else the
+    // lowest eligible lane
+    wire [7:0] after_rr = ~((8'd2 << rr) - 8'd1);
+    wire [7:0] upper    = eligible & after_rr;
+    wire [7:0] pick     = (|upper) ? (upper & (~upper + 8'd1)) : (eligible & (~eligible + 8'd1));
+    wire       grant    = |eligible;
+    reg  [2:0] grant_lane;
+    integer n;
+    always @(*) begin
+        grant_lane = 3'd0;
+        for (n = 0; n < LANES; n = n + 1)
+            if (pick[n]) grant_lane = n[2:0];
+    end
+
+    // granted request, registered
+    reg       pg_valid;
+    reg [2:0] pg_lane;
+    reg       pg_read;
+    reg [1:0] pg_k;
+    reg       pg_vic;
+    reg [9:0] pg_ref;
+
+    // The set may have been locked in the cycle after the grant. The access is
+    // then dropped and the request competes again, so a lane never touches a
+    // locked set.
+    wire pg_cancel = set_locked[pg_lane] || (vram_busy && pg_vic);
+    wire go        = pg_valid && !pg_cancel;
+
+    reg [53:0] pg_word;
+    reg        pg_abort;
+    always @(*) begin
+        pg_word  = 54'd0;
+        pg_abort = 1'b0;
+        for (l = 0; l < LANES; l = l + 1)
+            if (pg_lane == l[2:0]) begin
+                pg_word  = slot_word(saved_blocked[l] | fw_block[l], fw_slot[l*6 +: 6],
+                                     fw_state[l*13 +: 13], fw_c0[l*14 +: 14], fw_c1[l*14 +: 14]);
+                pg_abort = fw_abort[l];
+            end
+    end
+
+    wire g_write = go && !pg_read && !pg_abort;
+
+    function [53:0] slot_of;
+        input [215:0] slots;
+        input [1:0]   which;
+        case (which)
+            2'd0:    slot_of = slots[53:0];
+            2'd1:    slot_of = slots[107:54];
+            2'd2:    slot_of = slots[161:108];
+            default: slot_of = slots[215:162];
+        endcase
+    endfunction
+
+    reg         s1_valid;
+    reg [2:0]   s1_lane;
+    reg         s1_vic;
+    reg [1:0]   s1_k;
+    reg [53:0]  s1_vdata;
+    wire [53:0] s1_word   = s1_vic ? s1_vdata : slot_of(b_rdata[215:0], s1_k);
+
+    // port B never reads the header columns
+    wire        unused_head = ^b_rdata[287:216];
+    wire        unused_s1 = ^s1_word[53:49];
+
+    // -----------------------------------------------------------------------
+    // Memory port and victim RAM controls
+    // -----------------------------------------------------------------------
+
+    always @(*) begin
+        a_addr      = {lock_set, 2'd0};
+        a_ren       = 16'd0;
+        a_be        = 32'd0;
+        a_wdata     = 288'd0;
+        lru_raddr   = lock_set;
+        vram_raddr  = pg_ref[2:0];
+        vram_we_all = 1'b0;
+        vram_waddr  = pg_ref[2:0];
+        vram_wdata  = {72'd0, {4{pg_word}}};
+        vram_we_slot = 4'd0;
+
+        case (eng)
+            E_INIT: begin
+                a_addr = init_ptr[9:0];
+                a_be   = 32'd1 << HEAD_BYTE;
+            end
+            E_FE: lru_raddr = fe_set;
+            E_FE2: begin
+                if (!fe_bad[fe_cur] && pend_fin[fe_cur]) begin
+                    a_addr = {pend_set[fe_cur], pend_way[fe_cur]};
+                    a_be   = 32'd1 << HEAD_BYTE;
+                    a_wdata[HEAD +: 9] = head_byte(1'b0, pend_gen[fe_cur], 4'd0);
+                end
+            end
+            E_LOOK: begin
+                if (stage >= 4'd1 && stage <= 4'd4) begin
+                    a_addr = {lock_set, stage[1:0] - 2'd1};
+                    a_ren  = 16'hffff;
+                end
+                if (stage == 4'd6) begin
+                    if (hit) begin
+                        a_addr = {lock_set, hit_way};
+                        a_be   = 32'd1 << HEAD_BYTE;
+                        a_wdata[HEAD +: 9] = head_byte(1'b1, way_gen[hit_way], age_now);
+                    end else begin
+                        a_addr = {lock_set, replace_way};
+                        a_ren  = 16'hffff;
+                    end
+                end
+                if (stage == 4'd7) begin
+                    vram_we_all = 1'b1;
+                    vram_waddr  = free_vic;
+                    vram_wdata  = a_rdata;
+                end
+                if (stage == 4'd10 && !((need_victim && !new_vic_ok) || way_vic_q)) begin
+                    a_addr = {lock_set, choice};
+                    a_be   = 32'hffffffff;
+                    a_wdata[HEAD +: 9]     = head_byte(1'b1, !old_gen, age_now);
+                    a_wdata[HEAD+9 +: 32]  = req_sig[31:0];
+                    a_wdata[HEAD+41 +: 24] = req_sig[55:32];
+                end
+            end
+            E_REST: begin
+                a_addr     = {lock_set, pend_way[rest_port]};
+                vram_raddr = pend_vic[rest_port];
+                if (stage == 4'd1) begin
+                    if (pend_hasvic[rest_port]) begin
+                        a_be    = 32'hffffffff;
+                        a_wdata = vram_rdata;
+                    end else begin
+                        a_be = 32'd1 << HEAD_BYTE;
+                        a_wdata[HEAD +: 9] = head_byte(1'b0, pend_gen[rest_port], 4'd0);
+                    end
+                end
+            end
+            E_SWP1: begin
+                a_addr = sweep_ptr;
+                a_ren  = 16'hf000;
+            end
+            E_SWP2: begin
+                a_addr = sweep_ptr;
+                if (a_rdata[HEAD] && (age_now - a_rdata[HEAD+2 +: 4]) >= 4'd8) begin
+                    a_be = 32'd1 << HEAD_BYTE;
+                    a_wdata[HEAD +: 9] = head_byte(1'b0, a_rdata[HEAD+1], a_rdata[HEAD+2 +: 4]);
+                end
+            end
+            default: ;
+        endcase
+
+        // victim accesses are dropped while the engine uses the victim RAM
+        if (g_write && pg_vic)
+            vram_we_slot = 4'd1 << pg_k;
+
+        b_addr  = pg_ref;
+        b_ren   = 16'd0;
+        b_be    = 32'd0;
+        b_wdata = {72'd0, {4{pg_word}}};
+        if (go && pg_read && !pg_vic)
+            case (pg_k)
+                2'd0:    b_ren = 16'h0007;
+                2'd1:    b_ren = 16'h0038;
+                2'd2:    b_ren = 16'h01c0;
+                default: b_ren = 16'h0e00;
+            endcase
+        if (g_write && !pg_vic)
+            case (pg_k)
+                2'd0:    b_be = 32'h0000003f;
+                2'd1:    b_be = 32'h00000fc0;
+                2'd2:    b_be = 32'h0003f000;
+                default: b_be = 32'h00fc0000;
+            endcase
+    end
+
+    // -----------------------------------------------------------------------
+    // Sequential logic
+    // -----------------------------------------------------------------------
+
+    integer i;
+    always @(posedge clk) begin
+        lk_done    <= 1'b0;
+        lk_retry   <= 1'b0;
+        end_valid  <= 1'b0;
+        fr_ack     <= {LANES{1'b0}};
+        fw_ack     <= {LANES{1'b0}};
+        stat_stall <= 1'b0;
+        stat_evict <= 1'b0;
+        lru_we     <= 1'b0;
+
+        // frame ends of pending frames
+        for (i = 0; i < 4; i = i + 1)
+            if (fe_valid[i] && pend_busy[i] && !fe_flag[i] && fe_frame_no[i*16 +: 16] == pend_frame[i] &&
+                !((eng == E_FE || eng == E_FE2) && fe_cur == i[1:0])) begin
+                fe_flag[i] <= 1'b1;
+                fe_bad[i]  <= fe_err[i];
+            end
+
+        // victims drain once their bucket has no job from before the eviction
+        for (i = 0; i < 8; i = i + 1) begin
+            vic_pending[i] <= outstanding(vic_marker[i], q_wr, q_end);
+            if (vic_state[i] == V_DRAIN && !vic_pending[i])
+                vic_state[i] <= V_FREE;
+        end
+
+        // hand-off records the entry of the job
+        if (ho_valid && !ho_hold) begin
+            inf_valid[ho_lane] <= 1'b1;
+            inf_isvic[ho_lane] <= res_match;
+            inf_ref[ho_lane]   <= res_match ? {7'd0, res_vic} : res_index;
+            inf_set[ho_lane]   <= res_index[9:2];
+        end
+
+        // lane service
+        for (i = 0; i < LANES; i = i + 1) begin
+            if (!fr_req[i]) busy_fr[i] <= 1'b0;
+            if (!fw_req[i]) busy_fw[i] <= 1'b0;
+        end
+        for (i = 0; i < LANES; i = i + 1)
+            set_locked[i] <= lock_next && inf_set[i] == set_next;
+
+        pg_valid <= grant;
+        if (grant) begin
+            rr      <= grant_lane;
+            pg_lane <= grant_lane;
+            pg_read <= fr_req[grant_lane] && !busy_fr[grant_lane];
+            pg_k    <= (fr_req[grant_lane] && !busy_fr[grant_lane])
+                       ? {fr_dir[grant_lane], fr_gslot[grant_lane]}
+                       : {fw_dir[grant_lane], fw_gslot[grant_lane]};
+            pg_vic  <= inf_isvic[grant_lane];
+            pg_ref  <= inf_ref[grant_lane];
+            if (fr_req[grant_lane] && !busy_fr[grant_lane]) busy_fr[grant_lane] <= 1'b1;
+            else                                            busy_fw[grant_lane] <= 1'b1;
+        end
+        s1_valid <= 1'b0;
+        if (pg_valid && pg_cancel) begin
+            if (pg_read) busy_fr[pg_lane] <= 1'b0;
+            else         busy_fw[pg_lane] <= 1'b0;
+        end
+        if (go) begin
+            if (pg_read) begin
+                s1_valid <= 1'b1;
+                s1_lane  <= pg_lane;
+                s1_vic   <= pg_vic;
+                s1_k     <= pg_k;
+                s1_vdata <= slot_of(vram_rdata[215:0], pg_k);
+            end else begin
+                fw_ack[pg_lane]    <= 1'b1;
+                inf_valid[pg_lane] <= 1'b0;
+                end_valid <= 1'b1;
+                end_lane  <= pg_lane;
+            end
+        end
+        if (s1_valid) begin
+            fr_ack[s1_lane]        <= 1'b1;
+            fr_valid               <= s1_word[47];
+            fr_slot                <= s1_word[46:41];
+            fr_state               <= s1_word[12:0];
+            fr_c0                  <= s1_word[26:13];
+            fr_c1                  <= s1_word[40:27];
+            saved_blocked[s1_lane] <= s1_word[47] & s1_word[48];
+        end
+
+        if (sweep_timer != 12'hfff) sweep_timer <= sweep_timer + 12'd1;
+        gap <= lock_free;
+
+        case (eng)
+            E_INIT: begin
+                lru_we    <= 1'b1;
+                lru_waddr <= init_ptr[7:0];
+                lru_wdata <= 8'b11_10_01_00;
+                init_ptr  <= init_ptr + 11'd1;
+                if (init_ptr == 11'd1023) eng <= E_IDLE;
+            end
+
+            // frame end of a pending frame: commit or roll back
+            E_FE: begin
+                fe_ranks <= lru_ranks;
+                eng      <= E_FE2;
+            end
+
+            E_FE2: begin
+                eng <= E_IDLE;
+                fe_flag[fe_cur] <= 1'b0;
+                if (!fe_bad[fe_cur]) begin
+                    lru_we    <= 1'b1;
+                    lru_waddr <= fe_set;
+                    lru_wdata <= touch(fe_ranks, pend_way[fe_cur]);
+                    if (pend_hasvic[fe_cur]) begin
+                        stat_evict <= vic_live[pend_vic[fe_cur]];
+                        vic_state[pend_vic[fe_cur]] <= V_DRAIN;
+                    end
+                    pend_busy[fe_cur] <= 1'b0;
+                end else if (pend_insert[fe_cur]) begin
+                    eng       <= E_REST;
+                    stage     <= 4'd1;
+                    lock      <= 1'b1;
+                    lock_set  <= pend_set[fe_cur];
+                    rest_port <= fe_cur;
+                end else begin
+                    pend_busy[fe_cur] <= 1'b0;
+                end
+            end
+
+            E_IDLE: begin
+                if (gap) begin
+                    // first cycle after an unlock
+                end else if (fe_any) begin
+                    fe_cur <= fe_port;
+                    fe_set <= pend_set[fe_port];
+                    eng    <= E_FE;
+                end else if (lk_req) begin
+                    if (set_busy || pend_busy[lk_port]) begin
+                        lk_done  <= 1'b1;
+                        lk_retry <= 1'b1;
+                    end else begin
+                        eng       <= E_LOOK;
+                        stage     <= 4'd1;
+                        lock      <= 1'b1;
+                        lock_set  <= lk_set;
+                        req_port  <= lk_port;
+                        req_frame <= lk_frame_no;
+                        req_sig   <= {lk_sig[63:40], lk_sig[31:0]};
+                        req_dir   <= lk_dir;
+                        req_fin   <= lk_finrst;
+                    end
+                end else if (sweep_timer == 12'hfff) begin
+                    eng         <= E_SWP1;
+                    sweep_timer <= 12'd0;
+                end
+            end
+
+            E_LOOK: begin
+                stage <= stage + 4'd1;
+                // ranks of the locked set, which no frame end can touch now
+                if (stage == 4'd2) look_ranks <= lru_ranks;
+                if (stage >= 4'd2 && stage <= 4'd5) begin
+                    way_valid[read_way]   <= a_rdata[HEAD];
+                    way_match[read_way]   <= {a_rdata[HEAD+41 +: 24], a_rdata[HEAD+9 +: 32]} == req_sig;
+                    way_gen[read_way]     <= a_rdata[HEAD+1];
+                    way_blocked[read_way] <= req_dir ? (a_rdata[2*54+48] | a_rdata[3*54+48])
+                                                     : (a_rdata[48] | a_rdata[54+48]);
+                end
+                if (stage == 4'd6) begin
+                    if (hit) begin
+                        lk_done     <= 1'b1;
+                        lk_index    <= {lock_set, hit_way};
+                        lk_gen      <= way_gen[hit_way];
+                        lk_blocked  <= way_blocked[hit_way];
+                        pend_busy[req_port]   <= 1'b1;
+                        pend_set[req_port]    <= lock_set;
+                        pend_way[req_port]    <= hit_way;
+                        pend_insert[req_port] <= 1'b0;
+                        pend_hasvic[req_port] <= 1'b0;
+                        pend_fin[req_port]    <= req_fin;
+                        pend_gen[req_port]    <= way_gen[hit_way];
+                        pend_frame[req_port]  <= req_frame;
+                        stage <= 4'd11;
+                    end else begin
+                        choice <= replace_way;
+                    end
+                end
+                if (stage == 4'd7) begin
+                    old_valid  <= a_rdata[HEAD];
+                    old_gen    <= a_rdata[HEAD+1];
+                    new_vic    <= free_vic;
+                    new_vic_ok <= free_ok;
+                end
+                // a victim of this way that drains meanwhile only costs a retry
+                if (stage == 4'd8) begin
+                    old_marker <= ev_marker;
+                    way_vic_q  <= way_has_vic;
+                end
+                if (stage == 4'd9) need_victim <= old_valid || outstanding(old_marker, q_wr, q_end);
+                if (stage == 4'd10) begin
+                    lk_done <= 1'b1;
+                    if ((need_victim && !new_vic_ok) || way_vic_q) begin
+                        lk_retry   <= 1'b1;
+                        stat_stall <= need_victim && !new_vic_ok;
+                    end else begin
+                        lk_index   <= {lock_set, choice};
+                        lk_gen     <= !old_gen;
+                        lk_blocked <= 1'b0;
+                        pend_busy[req_port]   <= 1'b1;
+                        pend_set[req_port]    <= lock_set;
+                        pend_way[req_port]    <= choice;
+                        pend_insert[req_port] <= 1'b1;
+                        pend_hasvic[req_port] <= need_victim;
+                        pend_vic[req_port]    <= new_vic;
+                        pend_fin[req_port]    <= req_fin;
+                        pend_gen[req_port]    <= !old_gen;
+                        pend_frame[req_port]  <= req_frame;
+                        if (need_victim) begin
+                            vic_state[new_vic]  <= V_ROLLBACK;
+                            vic_orig[new_vic]   <= {lock_set, choice};
+                            vic_gen[new_vic]    <= old_gen;
+                            vic_marker[new_vic] <= old_marker;
+                            vic_pending[new_vic] <= 1'b1;
+                            vic_live[new_vic]   <= old_valid;
+                            for (i = 0; i < LANES; i = i + 1)
+                                if (inf_valid[i] && !inf_isvic[i] && inf_ref[i] == {lock_set, choice}) begin
+                                    inf_isvic[i] <= 1'b1;
+                                    inf_ref[i]   <= {7'd0, new_vic};
+                                end
+                        end
+                    end
+                end
+                if (stage == 4'd11) begin
+                    lock  <= 1'b0;
+                    eng   <= E_IDLE;
+                    stage <= 4'd0;
+                end
+            end
+
+            E_REST: begin
+                stage <= stage + 4'd1;
+                if (stage == 4'd1) begin
+                    pend_busy[rest_port] <= 1'b0;
+                    if (pend_hasvic[rest_port]) begin
+                        vic_state[pend_vic[rest_port]] <= V_FREE;
+                        for (i = 0; i < LANES; i = i + 1)
+                            if (inf_isvic[i] && inf_ref[i][2:0] == pend_vic[rest_port]) begin
+                                inf_isvic[i] <= 1'b0;
+                                inf_ref[i]   <= {lock_set, pend_way[rest_port]};
+                            end
+                    end
+                end
+                if (stage == 4'd2) begin
+                    lock  <= 1'b0;
+                    eng   <= E_IDLE;
+                    stage <= 4'd0;
+                end
+            end
+
+            E_SWP1: eng <= E_SWP2;
+
+            E_SWP2: begin
+                sweep_ptr <= sweep_ptr + 10'd1;
+                eng       <= E_IDLE;
+            end
+
+            default: eng <= E_IDLE;
+        endcase
+
+        if (rst) begin
+            eng         <= E_INIT;
+            stage       <= 4'd0;
+            lock        <= 1'b0;
+            gap         <= 1'b0;
+            lock_set    <= 8'd0;
+            init_ptr    <= 11'd0;
+            sweep_ptr   <= 10'd0;
+            sweep_timer <= 12'd0;
+            pend_busy   <= 4'd0;
+            fe_flag     <= 4'd0;
+            fe_bad      <= 4'd0;
+            inf_valid   <= {LANES{1'b0}};
+            inf_isvic   <= {LANES{1'b0}};
+            busy_fr     <= {LANES{1'b0}};
+            busy_fw     <= {LANES{1'b0}};
+            rr          <= 3'd0;
+            pg_valid    <= 1'b0;
+            set_locked  <= {LANES{1'b0}};
+            s1_valid    <= 1'b0;
+            lk_done     <= 1'b0;
+            end_valid   <= 1'b0;
+            fr_ack      <= {LANES{1'b0}};
+            fw_ack      <= {LANES{1'b0}};
+            for (i = 0; i < 8; i = i + 1)
+                vic_state[i] <= V_FREE;
+        end
+    end
+
+endmodule

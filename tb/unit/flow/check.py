@@ -1,0 +1,332 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# check.py : checks a flow testbench log against a reference table
+# ---------------------------------------------------------------------------
+
+import argparse
+import json
+import sys
+
+
+class Failure(Exception):
+    pass
+
+
+def set_of(sig):
+    return ((sig >> 32) & 0xff) ^ ((sig >> 48) & 0xff)
+
+
+def read_stimulus(path):
+    frames = {}
+    writes = []
+    counts = [0, 0, 0, 0]
+    with open(path) as src:
+        for number, line in enumerate(src, 1):
+            fields = line.split()
+            if len(fields) != 10:
+                raise Failure("stimulus line %d not parsed" % number)
+            kind, time = int(fields[0]), int(fields[1])
+            values = [int(v, 16) for v in fields[2:]]
+            if kind == 3:
+                port, sig, word, length, delay, err, walk, block = values
+                frames[(port, counts[port])] = {
+                    "sig": sig, "class": (word >> 4) & 15, "dir": (word >> 3) & 1,
+                    "fin": (word >> 2) & 1, "inspect": (word >> 1) & 1, "err": err,
+                    "block": block, "index": port * 2048 + counts[port]}
+                counts[port] += 1
+            elif kind in (0, 1, 2):
+                writes.append((time, kind, values))
+    return frames, writes
+
+
+def read_log(path):
+    events = []
+    with open(path) as src:
+        for number, line in enumerate(src, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] not in ("SWAPREQ", "FE", "DJ", "JOB", "FR", "FW", "EPOCH", "MIGRATE",
+                                 "STALL", "EVICT", "MARK", "ERROR", "END", "TIMEOUT"):
+                raise Failure("log line %d not parsed: %s" % (number, line.strip()))
+            events.append(fields)
+    return events
+
+
+def decode_desc(values):
+    desc0, desc1, desc2 = values[1], values[2], values[3]
+    return {"idle": desc0 & 0x1fff, "slot": (desc0 >> 13) & 63, "tail": (desc0 >> 19) & 63,
+            "longest": (desc0 >> 25) & 63, "start": desc1 & 0x1fff,
+            "resume": (desc1 >> 13) & 0x1fff, "depth": desc2 & 0x7ff,
+            "noskip": (desc2 >> 11) & 1, "valid": (desc2 >> 31) & 1}
+
+
+class Banks:
+    """Descriptor and group-selection banks as the register writes and swaps leave them."""
+
+    def __init__(self, writes, epochs):
+        self.timeline = []
+        for time, kind, values in writes:
+            if kind in (0, 1):
+                self.timeline.append((time, 0, kind, values))
+        for time in epochs:
+            self.timeline.append((time, 1, None, None))
+        self.timeline.sort(key=lambda e: (e[0], e[1]))
+
+    def at(self, time):
+        desc = [dict(), dict()]
+        gsel = [dict(), dict()]
+        active = 0
+        for when, is_swap, kind, values in self.timeline:
+            if when >= time:
+                break
+            if is_swap:
+                active ^= 1
+            elif kind == 0:
+                desc[active ^ 1][values[0]] = decode_desc(values)
+            else:
+                word = values[0]
+                key = ((word >> 15) & 15, (word >> 14) & 1)
+                gsel[active ^ 1][key] = (word & 63, (word >> 6) & 1, (word >> 7) & 63,
+                                         (word >> 13) & 1)
+        return desc[active], gsel[active]
+
+
+class Reference:
+    """The flow table as the order of good frames alone leaves it."""
+
+    def __init__(self):
+        self.sets = {}
+
+    def ways(self, flow_set):
+        if flow_set not in self.sets:
+            self.sets[flow_set] = [{"valid": False, "sig": None, "rank": k,
+                                    "slots": [None] * 4, "blocked": [0, 0, 0, 0]}
+                                   for k in range(4)]
+        return self.sets[flow_set]
+
+    @staticmethod
+    def touch(ways, way):
+        mine = ways[way]["rank"]
+        for entry in ways:
+            if entry["rank"] > mine:
+                entry["rank"] -= 1
+        ways[way]["rank"] = 3
+
+    def lookup(self, sig):
+        ways = self.ways(set_of(sig))
+        for k, entry in enumerate(ways):
+            if entry["valid"] and entry["sig"] == sig:
+                return ways, k, True
+        for k, entry in enumerate(ways):
+            if not entry["valid"]:
+                return ways, k, False
+        for k, entry in enumerate(ways):
+            if entry["rank"] == 0:
+                return ways, k, False
+        raise Failure("LRU ranks broken")
+
+
+def check(stim_path, log_path, expect_path):
+    frames, writes = read_stimulus(stim_path)
+    events = read_log(log_path)
+    expect = json.load(open(expect_path))["expect"] if expect_path else []
+    problems = []
+
+    def problem(text):
+        problems.append(text)
+        if len(problems) > 40:
+            raise Failure("too many differences")
+
+    for ev in events:
+        if ev[0] in ("ERROR", "TIMEOUT"):
+            problem("testbench: " + " ".join(ev))
+    ends = [ev for ev in events if ev[0] == "END"]
+    if not ends:
+        problem("no END line: the run did not finish")
+    elif ends[0][2] != "0" or ends[0][3] != "0":
+        problem("at the end old_epoch_jobs=%s swap_busy=%s" % (ends[0][2], ends[0][3]))
+
+    epochs = [int(ev[1]) for ev in events if ev[0] == "EPOCH"]
+    banks = Banks(writes, epochs)
+
+    # jobs of each lane: JOB, then FR, then FW
+    jobs = []
+    current = {}
+    for ev in events:
+        if ev[0] == "JOB":
+            t, lane, port, frame, flow, direction, gslot, group, slot, idle, start, resume, \
+                tail, longest, depth, noskip, last, length = map(int, ev[1:])
+            if lane in current:
+                problem("lane %d took a job before ending the last one" % lane)
+            job = {"t": t, "lane": lane, "port": port, "frame": frame, "flow": flow,
+                   "dir": direction, "gslot": gslot, "group": group, "slot": slot,
+                   "idle": idle, "start": start, "resume": resume, "tail": tail,
+                   "longest": longest, "depth": depth, "noskip": noskip, "last": last,
+                   "fr": None, "end": None}
+            current[lane] = job
+            jobs.append(job)
+        elif ev[0] == "FR":
+            lane = int(ev[2])
+            if lane not in current:
+                problem("read by idle lane %d" % lane)
+                continue
+            current[lane]["fr"] = tuple(map(int, ev[3:8]))
+        elif ev[0] == "FW":
+            lane = int(ev[2])
+            if lane not in current:
+                problem("write-back by idle lane %d" % lane)
+                continue
+            current[lane]["end"] = int(ev[1])
+            current[lane]["abort"] = int(ev[3])
+            del current[lane]
+    for lane, job in current.items():
+        problem("job of port %d frame %d never ended on lane %d" % (job["port"], job["frame"], lane))
+
+    by_frame = {}
+    for job in jobs:
+        by_frame.setdefault((job["port"], job["frame"]), []).append(job)
+
+    # dispatch records in dispatch order against the reference
+    reference = Reference()
+    dispatched = set()
+    order = {}
+    blocked_seen = False
+    for ev in events:
+        if ev[0] != "DJ":
+            continue
+        t, port, number, njobs, blocked, uninspected = map(int, ev[1:])
+        key = (port, number)
+        if key in dispatched:
+            problem("frame %s dispatched twice" % (key,))
+        dispatched.add(key)
+        order[key] = len(order)
+        frame = frames.get(key)
+        if frame is None:
+            problem("dispatch of unknown frame %s" % (key,))
+            continue
+        frame_jobs = by_frame.get(key, [])
+        if len(frame_jobs) != njobs:
+            problem("frame %s: %d jobs for njobs %d" % (key, len(frame_jobs), njobs))
+        if uninspected != (1 - frame["inspect"]):
+            problem("frame %s: uninspected flag %d" % (key, uninspected))
+        if not frame["inspect"]:
+            if njobs:
+                problem("uninspected frame %s got jobs" % (key,))
+            continue
+
+        ways, way, hit = reference.lookup(frame["sig"])
+        entry = ways[way]
+        good = not frame["err"]
+        direction = frame["dir"]
+        expect_blocked = int(hit and bool(entry["blocked"][2 * direction] |
+                                          entry["blocked"][2 * direction + 1]))
+        if blocked != expect_blocked:
+            problem("frame %s: blocked %d, reference %d" % (key, blocked, expect_blocked))
+        blocked_seen |= bool(blocked)
+
+        desc, gsel = banks.at(t)
+        g0, g0v, g1, g1v = gsel.get((frame["class"], direction), (0, 0, 0, 0))
+        planned = []
+        if g0v and desc.get(g0, {}).get("valid"):
+            planned.append((g0, 0))
+        if g1v and desc.get(g1, {}).get("valid"):
+            planned.append((g1, 1))
+        if blocked:
+            planned = []
+        if njobs != len(planned):
+            problem("frame %s: njobs %d, expected %d" % (key, njobs, len(planned)))
+
+        if not hit and good:
+            entry.update({"valid": True, "sig": frame["sig"], "slots": [None] * 4,
+                          "blocked": [0, 0, 0, 0]})
+        for n, job in enumerate(frame_jobs):
+            if n < len(planned):
+                group, gslot = planned[n]
+                d = desc[group]
+                wanted = {"group": group, "gslot": gslot, "slot": d["slot"], "idle": d["idle"],
+                          "start": d["start"], "resume": d["resume"], "tail": d["tail"],
+                          "longest": d["longest"], "depth": d["depth"], "noskip": d["noskip"],
+                          "last": int(n == len(frame_jobs) - 1), "dir": direction}
+                for name, value in wanted.items():
+                    if job[name] != value:
+                        problem("frame %s job %d: %s %d, expected %d" % (key, n, name, job[name], value))
+            if job.get("abort") != frame["err"]:
+                problem("frame %s job %d: abort %s with err %d" % (key, n, job.get("abort"), frame["err"]))
+            if job["flow"] < 0x400 and good and job["flow"] != (set_of(frame["sig"]) << 2 | way):
+                problem("frame %s job %d: entry %d, reference %d" %
+                        (key, n, job["flow"], set_of(frame["sig"]) << 2 | way))
+            if not good:
+                continue
+            k = 2 * direction + job["gslot"]
+            saved = entry["slots"][k]
+            read = job["fr"]
+            if read is None:
+                problem("frame %s job %d: no read" % (key, n))
+            elif saved is None:
+                if read[0] != 0:
+                    problem("frame %s job %d: read a state %s from a fresh slot" % (key, n, read))
+            elif read != (1,) + saved:
+                problem("frame %s job %d: read %s, reference %s" % (key, n, read, (1,) + saved))
+            index = frame["index"]
+            entry["slots"][k] = (job["slot"], (index * 2 + job["gslot"]) & 0x1fff, index & 0x3fff,
+                                 (job["gslot"] << 13) | (direction << 12) | (index >> 12))
+            entry["blocked"][k] |= frame["block"]
+        if good:
+            Reference.touch(ways, way)
+            if frame["fin"]:
+                entry["valid"] = False
+
+    for key in frames:
+        if key not in dispatched:
+            problem("frame %s never dispatched" % (key,))
+
+    # ownership and order per connection
+    by_conn = {}
+    for job in jobs:
+        frame = frames.get((job["port"], job["frame"]))
+        if frame is not None:
+            by_conn.setdefault(frame["sig"], []).append(job)
+    for sig, conn_jobs in by_conn.items():
+        conn_jobs.sort(key=lambda j: j["t"])
+        for before, after in zip(conn_jobs, conn_jobs[1:]):
+            if after["lane"] != before["lane"] and before["end"] is not None and after["t"] <= before["end"]:
+                problem("connection %016x held by lanes %d and %d at cycle %d" %
+                        (sig, before["lane"], after["lane"], after["t"]))
+            rank_before = (order.get((before["port"], before["frame"]), -1), before["gslot"])
+            rank_after = (order.get((after["port"], after["frame"]), -1), after["gslot"])
+            if rank_after < rank_before:
+                problem("connection %016x: jobs out of dispatch order at cycle %d" % (sig, after["t"]))
+
+    marks = {ev[2] for ev in events if ev[0] == "MARK"}
+    words = {" ".join(ev[:1]) for ev in events} | {"%s %s" % (ev[0], ev[2]) for ev in events
+                                                   if ev[0] == "EPOCH"}
+    for name in expect:
+        negate = name.startswith("!")
+        name = name.lstrip("!")
+        present = name in marks or name in words or (name == "blocked" and blocked_seen)
+        if present == negate:
+            problem("scenario %s%s" % ("unexpected " if negate else "missing ", name))
+
+    return problems, len(jobs), len(dispatched), sorted(marks)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stimulus")
+    parser.add_argument("log")
+    parser.add_argument("--expect")
+    args = parser.parse_args()
+    try:
+        problems, njobs, nframes, marks = check(args.stimulus, args.log, args.expect)
+    except (Failure, OSError, ValueError) as error:
+        print("FAIL", error)
+        return 1
+    for text in problems:
+        print("FAIL", text)
+    print("%d frames, %d jobs, scenarios: %s" % (nframes, njobs, " ".join(marks) or "none"))
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,559 @@
+// ---------------------------------------------------------------------------
+// tb_flow.v : dispatcher and flow table unit testbench
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tb_flow;
+
+    localparam LANES  = 8;
+    localparam MAXREC = 8192;
+
+    reg clk = 1'b0;
+    reg rst = 1'b1;
+    always #5 clk = !clk;
+
+    reg [31:0] now;
+    always @(posedge clk) now <= rst ? 32'd0 : now + 32'd1;
+
+    // -----------------------------------------------------------------------
+    // Stimulus records
+    // -----------------------------------------------------------------------
+
+    integer rec_type [0:MAXREC-1];
+    integer rec_time [0:MAXREC-1];
+    reg [63:0] rec_a [0:MAXREC-1];
+    reg [63:0] rec_b [0:MAXREC-1];
+    reg [63:0] rec_c [0:MAXREC-1];
+    reg [63:0] rec_d [0:MAXREC-1];
+    reg [63:0] rec_e [0:MAXREC-1];
+    reg [63:0] rec_f [0:MAXREC-1];
+    reg [63:0] rec_g [0:MAXREC-1];
+    reg [63:0] rec_h [0:MAXREC-1];
+    integer records;
+    integer frames;
+    integer timeout;
+
+    // frame fields by frame number of its port
+    reg [63:0] fr_sig    [0:4*2048-1];
+    reg [15:0] fr_hash   [0:4*2048-1];
+    reg [3:0]  fr_class  [0:4*2048-1];
+    reg        fr_dir_r  [0:4*2048-1];
+    reg        fr_fin    [0:4*2048-1];
+    reg        fr_insp   [0:4*2048-1];
+    reg [10:0] fr_len    [0:4*2048-1];
+    reg [15:0] fr_delay  [0:4*2048-1];
+    reg        fr_err    [0:4*2048-1];
+    reg [15:0] fr_walk   [0:4*2048-1];
+    reg        fr_block  [0:4*2048-1];
+    integer    fr_time   [0:4*2048-1];
+    reg        fe_seen   [0:4*2048-1];
+    integer    port_count [0:3];
+
+    integer fd_in;
+    integer log_fd;
+    integer scan;
+    integer r;
+    integer t;
+    reg [63:0] a0, a1, a2, a3, a4, a5, a6, a7;
+    reg [1023:0] stim_name;
+    reg [1023:0] log_name;
+    integer seed;
+
+    initial begin
+        if (!$value$plusargs("stim=%s", stim_name)) begin
+            $display("FAIL no +stim");
+            $finish;
+        end
+        if (!$value$plusargs("log=%s", log_name)) begin
+            $display("FAIL no +log");
+            $finish;
+        end
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!$value$plusargs("timeout=%d", timeout)) timeout = 2000000;
+        fd_in = $fopen(stim_name, "r");
+        if (fd_in == 0) begin
+            $display("FAIL cannot open stimulus");
+            $finish;
+        end
+        log_fd = $fopen(log_name, "w");
+        records = 0;
+        for (r = 0; r < 4; r = r + 1) port_count[r] = 0;
+        scan = 1;
+        while (scan > 0) begin
+            scan = $fscanf(fd_in, "%d %d %h %h %h %h %h %h %h %h\n", r, t, a0, a1, a2, a3, a4, a5, a6, a7);
+            if (scan == 10) begin
+                if (r == 3) begin
+                    // frame: port, sig, {hash, class, dir, fin, inspect}, len, delay, err, walk, block
+                    fr_sig[a0*2048 + port_count[a0]]   = a1;
+                    fr_hash[a0*2048 + port_count[a0]]  = a2[23:8];
+                    fr_class[a0*2048 + port_count[a0]] = a2[7:4];
+                    fr_dir_r[a0*2048 + port_count[a0]] = a2[3];
+                    fr_fin[a0*2048 + port_count[a0]]   = a2[2];
+                    fr_insp[a0*2048 + port_count[a0]]  = a2[1];
+                    fr_len[a0*2048 + port_count[a0]]   = a3[10:0];
+                    fr_delay[a0*2048 + port_count[a0]] = a4[15:0];
+                    fr_err[a0*2048 + port_count[a0]]   = a5[0];
+                    fr_walk[a0*2048 + port_count[a0]]  = a6[15:0];
+                    fr_block[a0*2048 + port_count[a0]] = a7[0];
+                    fr_time[a0*2048 + port_count[a0]]  = t;
+                    fe_seen[a0*2048 + port_count[a0]]  = 1'b0;
+                    port_count[a0] = port_count[a0] + 1;
+                end else begin
+                    rec_type[records] = r;
+                    rec_time[records] = t;
+                    rec_a[records] = a0; rec_b[records] = a1; rec_c[records] = a2; rec_d[records] = a3;
+                    rec_e[records] = a4; rec_f[records] = a5; rec_g[records] = a6; rec_h[records] = a7;
+                    records = records + 1;
+                end
+            end else if (scan > 0) begin
+                $display("FAIL unparsed stimulus line");
+                $finish;
+            end
+        end
+        $fclose(fd_in);
+        frames = port_count[0] + port_count[1] + port_count[2] + port_count[3];
+        $display("stimulus: %0d records, %0d frames", records, frames);
+    end
+
+    // -----------------------------------------------------------------------
+    // Device under test
+    // -----------------------------------------------------------------------
+
+    reg  [3:0]   fd_valid;
+    wire [3:0]   fd_ready;
+    reg  [63:0]  fd_frame_no;
+    reg  [39:0]  fd_start;
+    reg  [3:0]   fd_inspect;
+    reg  [43:0]  fd_payload_off;
+    reg  [43:0]  fd_payload_len;
+    reg  [255:0] fd_sig;
+    reg  [63:0]  fd_hash;
+    reg  [15:0]  fd_class;
+    reg  [3:0]   fd_dir;
+    reg  [3:0]   fd_finrst;
+    reg  [127:0] fd_ts;
+    reg  [3:0]   fe_valid;
+    reg  [63:0]  fe_frame_no;
+    reg  [3:0]   fe_err;
+
+    wire [3:0]   dj_valid;
+    wire [63:0]  dj_frame_no;
+    wire [7:0]   dj_njobs;
+    wire [3:0]   dj_blocked;
+    wire [3:0]   dj_uninspected;
+
+    wire [LANES-1:0] job_valid;
+    reg  [LANES-1:0] job_ready;
+    wire [1:0]   job_port;
+    wire [15:0]  job_frame_no;
+    wire [9:0]   job_start;
+    wire [10:0]  job_payload_off;
+    wire [10:0]  job_payload_len;
+    wire [5:0]   job_group;
+    wire [5:0]   job_slot;
+    wire [12:0]  job_idle;
+    wire [12:0]  job_start_state;
+    wire [12:0]  job_resume;
+    wire [5:0]   job_tail_map;
+    wire [5:0]   job_longest;
+    wire [10:0]  job_depth;
+    wire         job_noskip;
+    wire [10:0]  job_flow;
+    wire         job_dir;
+    wire         job_gslot;
+    wire [31:0]  job_ts;
+    wire         job_last;
+
+    reg  [LANES-1:0]    fr_req;
+    reg  [LANES*11-1:0] fr_flow;
+    reg  [LANES-1:0]    fr_dir;
+    reg  [LANES-1:0]    fr_gslot;
+    wire [LANES-1:0]    fr_ack;
+    wire                fr_valid;
+    wire [5:0]          fr_slot;
+    wire [12:0]         fr_state;
+    wire [13:0]         fr_c0;
+    wire [13:0]         fr_c1;
+    reg  [LANES-1:0]    fw_req;
+    reg  [LANES*11-1:0] fw_flow;
+    reg  [LANES-1:0]    fw_dir;
+    reg  [LANES-1:0]    fw_gslot;
+    reg  [LANES*6-1:0]  fw_slot;
+    reg  [LANES*13-1:0] fw_state;
+    reg  [LANES*14-1:0] fw_c0;
+    reg  [LANES*14-1:0] fw_c1;
+    reg  [LANES-1:0]    fw_block;
+    reg  [LANES-1:0]    fw_abort;
+    wire [LANES-1:0]    fw_ack;
+
+    reg          dw_valid;
+    reg  [5:0]   dw_group;
+    reg  [95:0]  dw_data;
+    reg          pc_valid;
+    reg  [31:0]  pc_data;
+    reg          gs_valid;
+    reg  [18:0]  gs_data;
+    reg          swap_req;
+    wire         swap_busy;
+    wire [3:0]   epoch;
+    wire [10:0]  old_epoch_jobs;
+    wire [32*22-1:0] pc_table;
+    reg          mig_enable;
+    reg  [31:0]  mig_high;
+    reg  [31:0]  mig_hold;
+    reg  [31:0]  mig_cool;
+    reg  [31:0]  mig_window;
+    wire         stat_stall;
+    wire         stat_evict;
+    wire         stat_migrate;
+
+    dispatcher #(.LANES(LANES)) dut (
+        .clk (clk), .rst (rst), .now (now),
+        .fd_valid (fd_valid), .fd_ready (fd_ready), .fd_frame_no (fd_frame_no),
+        .fd_start (fd_start), .fd_inspect (fd_inspect), .fd_payload_off (fd_payload_off),
+        .fd_payload_len (fd_payload_len), .fd_sig (fd_sig), .fd_hash (fd_hash),
+        .fd_class (fd_class), .fd_dir (fd_dir), .fd_finrst (fd_finrst), .fd_ts (fd_ts),
+        .fe_valid (fe_valid), .fe_frame_no (fe_frame_no), .fe_err (fe_err),
+        .dj_valid (dj_valid), .dj_frame_no (dj_frame_no), .dj_njobs (dj_njobs),
+        .dj_blocked (dj_blocked), .dj_uninspected (dj_uninspected),
+        .job_valid (job_valid), .job_ready (job_ready), .job_port (job_port),
+        .job_frame_no (job_frame_no), .job_start (job_start), .job_payload_off (job_payload_off),
+        .job_payload_len (job_payload_len), .job_group (job_group), .job_slot (job_slot),
+        .job_idle (job_idle), .job_start_state (job_start_state), .job_resume (job_resume),
+        .job_tail_map (job_tail_map), .job_longest (job_longest), .job_depth (job_depth),
+        .job_noskip (job_noskip), .job_flow (job_flow), .job_dir (job_dir),
+        .job_gslot (job_gslot), .job_ts (job_ts), .job_last (job_last),
+        .fr_req (fr_req), .fr_flow (fr_flow), .fr_dir (fr_dir), .fr_gslot (fr_gslot),
+        .fr_ack (fr_ack), .fr_valid (fr_valid), .fr_slot (fr_slot), .fr_state (fr_state),
+        .fr_c0 (fr_c0), .fr_c1 (fr_c1),
+        .fw_req (fw_req), .fw_flow (fw_flow), .fw_dir (fw_dir), .fw_gslot (fw_gslot),
+        .fw_slot (fw_slot), .fw_state (fw_state), .fw_c0 (fw_c0), .fw_c1 (fw_c1),
+        .fw_block (fw_block), .fw_abort (fw_abort), .fw_ack (fw_ack),
+        .dw_valid (dw_valid), .dw_group (dw_group), .dw_data (dw_data),
+        .pc_valid (pc_valid), .pc_data (pc_data), .gs_valid (gs_valid), .gs_data (gs_data),
+        .swap_req (swap_req), .swap_busy (swap_busy), .epoch (epoch),
+        .old_epoch_jobs (old_epoch_jobs), .pc_table (pc_table),
+        .mig_enable (mig_enable), .mig_high (mig_high), .mig_hold (mig_hold),
+        .mig_cool (mig_cool), .mig_window (mig_window),
+        .stat_stall (stat_stall), .stat_evict (stat_evict), .stat_migrate (stat_migrate)
+    );
+
+    // -----------------------------------------------------------------------
+    // Register writes in time order
+    // -----------------------------------------------------------------------
+
+    integer next_rec;
+    integer lane_slow [0:LANES-1];
+    initial begin
+        for (r = 0; r < LANES; r = r + 1) lane_slow[r] = 1;
+    end
+
+    always @(posedge clk) begin
+        dw_valid <= 1'b0;
+        gs_valid <= 1'b0;
+        pc_valid <= 1'b0;
+        swap_req <= 1'b0;
+        if (rst) begin
+            next_rec   <= 0;
+            mig_enable <= 1'b0;
+            mig_high   <= 32'd4000;
+            mig_hold   <= 32'd200;
+            mig_cool   <= 32'd2000;
+            mig_window <= 32'd4096;
+        end else if (next_rec < records && now >= rec_time[next_rec]) begin
+            next_rec <= next_rec + 1;
+            case (rec_type[next_rec])
+                0: begin
+                    dw_valid <= 1'b1;
+                    dw_group <= rec_a[next_rec][5:0];
+                    dw_data  <= {rec_d[next_rec][31:0], rec_c[next_rec][31:0], rec_b[next_rec][31:0]};
+                end
+                1: begin
+                    gs_valid <= 1'b1;
+                    gs_data  <= rec_a[next_rec][18:0];
+                end
+                2: begin
+                    swap_req <= 1'b1;
+                    $fdisplay(log_fd, "SWAPREQ %0d", now);
+                end
+                4: begin
+                    mig_enable <= rec_a[next_rec][0];
+                    mig_high   <= rec_b[next_rec][31:0];
+                    mig_hold   <= rec_c[next_rec][31:0];
+                    mig_cool   <= rec_d[next_rec][31:0];
+                    mig_window <= rec_e[next_rec][31:0];
+                end
+                5: lane_slow[rec_a[next_rec]] = rec_b[next_rec];
+                6: begin
+                    pc_valid <= 1'b1;
+                    pc_data  <= rec_a[next_rec][31:0];
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Ports: descriptor, then frame end after the frame's delay
+    // -----------------------------------------------------------------------
+
+    integer sent [0:3];
+    integer fe_wait [0:3];
+    reg     waiting_fe [0:3];
+    integer p;
+    integer idx;
+
+    always @(posedge clk) begin
+        fe_valid <= 4'd0;
+        if (rst) begin
+            fd_valid <= 4'd0;
+            for (p = 0; p < 4; p = p + 1) begin
+                sent[p] = 0;
+                waiting_fe[p] = 1'b0;
+            end
+        end else begin
+            for (p = 0; p < 4; p = p + 1) begin
+                idx = p * 2048 + sent[p];
+                if (fd_valid[p] && fd_ready[p]) begin
+                    fd_valid[p]   <= 1'b0;
+                    waiting_fe[p] = 1'b1;
+                    fe_wait[p]    = fr_delay[idx];
+                end else if (waiting_fe[p]) begin
+                    if (fe_wait[p] == 0) begin
+                        fe_valid[p]             <= 1'b1;
+                        fe_frame_no[p*16 +: 16] <= sent[p];
+                        fe_err[p]               <= fr_err[idx];
+                        fe_seen[idx]            = 1'b1;
+                        $fdisplay(log_fd, "FE %0d %0d %0d %0d", now, p, sent[p], fr_err[idx]);
+                        waiting_fe[p] = 1'b0;
+                        sent[p]       = sent[p] + 1;
+                    end else begin
+                        fe_wait[p] = fe_wait[p] - 1;
+                    end
+                end else if (!fd_valid[p] && sent[p] < port_count[p] && now >= fr_time[idx]) begin
+                    fd_valid[p]                  <= 1'b1;
+                    fd_frame_no[p*16 +: 16]      <= sent[p];
+                    fd_start[p*10 +: 10]         <= sent[p] * 8;
+                    fd_inspect[p]                <= fr_insp[idx];
+                    fd_payload_off[p*11 +: 11]   <= 11'd54;
+                    fd_payload_len[p*11 +: 11]   <= fr_len[idx];
+                    fd_sig[p*64 +: 64]           <= fr_sig[idx];
+                    fd_hash[p*16 +: 16]          <= fr_hash[idx];
+                    fd_class[p*4 +: 4]           <= fr_class[idx];
+                    fd_dir[p]                    <= fr_dir_r[idx];
+                    fd_finrst[p]                 <= fr_fin[idx];
+                    fd_ts[p*32 +: 32]            <= now;
+                end
+            end
+        end
+    end
+
+    // dispatch records
+    always @(posedge clk)
+        for (p = 0; p < 4; p = p + 1)
+            if (dj_valid[p])
+                $fdisplay(log_fd, "DJ %0d %0d %0d %0d %0d %0d", now, p, dj_frame_no[p*16 +: 16],
+                          dj_njobs[p*2 +: 2], dj_blocked[p], dj_uninspected[p]);
+
+    // -----------------------------------------------------------------------
+    // Lanes
+    // -----------------------------------------------------------------------
+
+    localparam L_IDLE = 0;
+    localparam L_PRE  = 1;
+    localparam L_READ = 2;
+    localparam L_WALK = 3;
+    localparam L_WAIT = 4;
+    localparam L_WRIT = 5;
+
+    integer    lstate [0:LANES-1];
+    integer    lcount [0:LANES-1];
+    integer    lidx   [0:LANES-1];
+    reg [1:0]  lport  [0:LANES-1];
+    reg [15:0] lframe [0:LANES-1];
+    reg [10:0] lflow  [0:LANES-1];
+    reg        ldir   [0:LANES-1];
+    reg        lgslot [0:LANES-1];
+    reg [5:0]  lslot  [0:LANES-1];
+    reg [10:0] llen   [0:LANES-1];
+    integer    l;
+    integer    busy_lanes;
+    integer    jobs_open;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            job_ready <= {LANES{1'b0}};
+            fr_req    <= {LANES{1'b0}};
+            fw_req    <= {LANES{1'b0}};
+            for (l = 0; l < LANES; l = l + 1) lstate[l] = L_IDLE;
+        end else begin
+            for (l = 0; l < LANES; l = l + 1) begin
+                if (fr_ack[l] && lstate[l] != L_READ)
+                    $fdisplay(log_fd, "ERROR %0d read acknowledge to lane %0d not expected", now, l);
+                if (fw_ack[l] && lstate[l] != L_WRIT)
+                    $fdisplay(log_fd, "ERROR %0d write acknowledge to lane %0d not expected", now, l);
+                if (job_valid[l] && lstate[l] != L_IDLE)
+                    $fdisplay(log_fd, "ERROR %0d job offered to busy lane %0d", now, l);
+                case (lstate[l])
+                    L_IDLE: begin
+                        job_ready[l] <= 1'b1;
+                        if (job_valid[l] && job_ready[l]) begin
+                            job_ready[l] <= 1'b0;
+                            lport[l]  = job_port;
+                            lframe[l] = job_frame_no;
+                            lidx[l]   = job_port * 2048 + job_frame_no;
+                            lflow[l]  = job_flow;
+                            ldir[l]   = job_dir;
+                            lgslot[l] = job_gslot;
+                            lslot[l]  = job_slot;
+                            llen[l]   = job_payload_len;
+                            $fdisplay(log_fd, "JOB %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+                                      now, l, job_port, job_frame_no, job_flow, job_dir, job_gslot,
+                                      job_group, job_slot, job_idle, job_start_state, job_resume,
+                                      job_tail_map, job_longest, job_depth, job_noskip, job_last,
+                                      job_payload_len);
+                            lcount[l] = $unsigned($random(seed)) % 4;
+                            lstate[l] = L_PRE;
+                        end
+                    end
+                    L_PRE: begin
+                        if (lcount[l] == 0) begin
+                            fr_req[l]             <= 1'b1;
+                            fr_flow[l*11 +: 11]   <= lflow[l];
+                            fr_dir[l]             <= ldir[l];
+                            fr_gslot[l]           <= lgslot[l];
+                            lstate[l] = L_READ;
+                        end else begin
+                            lcount[l] = lcount[l] - 1;
+                        end
+                    end
+                    L_READ: begin
+                        if (fr_ack[l]) begin
+                            fr_req[l] <= 1'b0;
+                            $fdisplay(log_fd, "FR %0d %0d %0d %0d %0d %0d %0d", now, l, fr_valid,
+                                      fr_slot, fr_state, fr_c0, fr_c1);
+                            lcount[l] = (fr_walk[lidx[l]] + llen[l] / 16) * lane_slow[l] +
+                                        $unsigned($random(seed)) % 4;
+                            lstate[l] = L_WALK;
+                        end
+                    end
+                    L_WALK: begin
+                        if (lcount[l] == 0) lstate[l] = L_WAIT;
+                        else lcount[l] = lcount[l] - 1;
+                    end
+                    L_WAIT: begin
+                        if (fe_seen[lidx[l]]) begin
+                            fw_req[l]            <= 1'b1;
+                            fw_flow[l*11 +: 11]  <= lflow[l];
+                            fw_dir[l]            <= ldir[l];
+                            fw_gslot[l]          <= lgslot[l];
+                            fw_slot[l*6 +: 6]    <= lslot[l];
+                            fw_state[l*13 +: 13] <= (lidx[l] * 2 + lgslot[l]) & 13'h1fff;
+                            fw_c0[l*14 +: 14]    <= lidx[l] & 14'h3fff;
+                            fw_c1[l*14 +: 14]    <= {lgslot[l], ldir[l], 12'd0} | (lidx[l] >> 12);
+                            fw_block[l]          <= fr_block[lidx[l]];
+                            fw_abort[l]          <= fr_err[lidx[l]];
+                            lstate[l] = L_WRIT;
+                        end
+                    end
+                    L_WRIT: begin
+                        if (fw_ack[l]) begin
+                            fw_req[l] <= 1'b0;
+                            $fdisplay(log_fd, "FW %0d %0d %0d", now, l, fw_abort[l]);
+                            lstate[l] = L_IDLE;
+                        end
+                    end
+                    default: lstate[l] = L_IDLE;
+                endcase
+            end
+        end
+    end
+
+    // one job offered at a time
+    always @(posedge clk)
+        if (!rst && (job_valid & (job_valid - 1'b1)) != 0)
+            $fdisplay(log_fd, "ERROR %0d two jobs offered at once", now);
+
+    // epoch, swap and migration events
+    reg [3:0] epoch_seen;
+    always @(posedge clk) begin
+        if (rst) epoch_seen <= 4'd0;
+        else if (epoch != epoch_seen) begin
+            epoch_seen <= epoch;
+            $fdisplay(log_fd, "EPOCH %0d %0d", now, epoch);
+        end
+        if (!rst && stat_migrate) $fdisplay(log_fd, "MIGRATE %0d", now);
+        if (!rst && stat_stall)   $fdisplay(log_fd, "STALL %0d", now);
+        if (!rst && stat_evict)   $fdisplay(log_fd, "EVICT %0d", now);
+    end
+
+    // scenario markers for the directed cases
+    reg fence_seen;
+    always @(posedge clk) begin
+        if (rst) fence_seen <= 1'b0;
+        else begin
+            fence_seen <= dut.fence;
+            if (dut.fence && !fence_seen)
+                $fdisplay(log_fd, "MARK %0d fence", now);
+            if (dut.hand == 3'd6 && dut.table_unit.ho_rollback)
+                $fdisplay(log_fd, "MARK %0d hold_rollback", now);
+            if (dut.table_unit.ho_valid && !dut.table_unit.ho_hold && dut.table_unit.res_match)
+                $fdisplay(log_fd, "MARK %0d handoff_victim", now);
+            if (dut.table_unit.eng == 3'd2 && dut.table_unit.stage == 4'd10) begin
+                if (dut.table_unit.way_vic_q)
+                    $fdisplay(log_fd, "MARK %0d retry_way", now);
+                else if (dut.table_unit.need_victim && !dut.table_unit.new_vic_ok)
+                    $fdisplay(log_fd, "MARK %0d retry_full", now);
+                else if (dut.table_unit.need_victim)
+                    $fdisplay(log_fd, "MARK %0d victim", now);
+            end
+            if (dut.table_unit.eng == 3'd3 && dut.table_unit.stage == 4'd1 &&
+                dut.table_unit.pend_hasvic[dut.table_unit.rest_port])
+                $fdisplay(log_fd, "MARK %0d restore", now);
+            if (dut.hand == 3'd2 && !dut.ho_hold && dut.h_queue == 4'd8)
+                $fdisplay(log_fd, "MARK %0d side_handoff", now);
+            if (dut.table_unit.go && dut.table_unit.pg_vic)
+                $fdisplay(log_fd, "MARK %0d lane_uses_victim", now);
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Run control
+    // -----------------------------------------------------------------------
+
+    integer done_ports;
+    integer quiet;
+    initial begin
+        quiet = 0;
+        #1;
+        repeat (20) @(posedge clk);
+        rst <= 1'b0;
+        while (1) begin
+            @(posedge clk);
+            done_ports = 0;
+            for (p = 0; p < 4; p = p + 1)
+                if (sent[p] == port_count[p] && !waiting_fe[p]) done_ports = done_ports + 1;
+            busy_lanes = 0;
+            for (l = 0; l < LANES; l = l + 1)
+                if (lstate[l] != L_IDLE) busy_lanes = busy_lanes + 1;
+            if (done_ports == 4 && busy_lanes == 0 && job_valid == 0 && next_rec == records)
+                quiet = quiet + 1;
+            else
+                quiet = 0;
+            if (quiet == 2000) begin
+                $fdisplay(log_fd, "END %0d %0d %0d", now, old_epoch_jobs, swap_busy);
+                $fclose(log_fd);
+                $display("simulation ended at cycle %0d", now);
+                $finish;
+            end
+            if (now > timeout) begin
+                $fdisplay(log_fd, "TIMEOUT %0d", now);
+                $fclose(log_fd);
+                $display("FAIL timeout at cycle %0d", now);
+                $finish;
+            end
+        end
+    end
+
+endmodule
