@@ -13,10 +13,10 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(__file__))
 
-from test_spec_support import (ACTION, AUX, CMAP, MAPSEL, ROOT, SPEC_CASES, TRANS, GroupTables,
-                               Memories, class_of, compile_ok, compile_rules, descriptor,
-                               member_problems, reachable, run_tool, stream_sids, table_problems,
-                               transition_table, written_addresses)
+from test_spec_support import (ACTION, AUX, CMAP, LAYOUT_MASKS, MAPSEL, ROOT, SPEC_CASES, TRANS,
+                               GroupTables, Memories, class_of, compile_ok, compile_rules,
+                               descriptor, member_problems, reachable, root_address, run_tool,
+                               stream_sids, table_problems, transition_table, written_addresses)
 
 HEADER = "alert tcp any any -> any 80"
 
@@ -91,20 +91,25 @@ def test_comment_blank_and_continuation_lines_count_for_line_numbers(tmp_path):
     assert re.search(r"rules\.rules:5\b.*\bsid 2\b", result.stderr), result.stderr
 
 
+# A single rule gets this long to compile, against about 20 s for the 512-rule set.
+ONE_RULE_SECONDS = 20
+
+
 @pytest.mark.xfail(strict=True, reason="Specification 5.1 accepts offset and depth up to "
-                   "2,047, but one rule with content \"ABC\" and offset 2047 (8,200 TRANS "
-                   "entries) or depth 700 is refused as not fitting the tables, and 5.8 gives no "
-                   "such limit")
+                   "2,047, but one rule with content \"ABC\" and offset 2047 or depth 700 does "
+                   "not compile: it is refused as needing 8,196 or 8,352 TRANS entries, more "
+                   "than the 8,192 of a lane, or is not done within 20 s, and 5.8 gives no such "
+                   "limit")
 @pytest.mark.parametrize("options", ['offset:2047;', 'depth:700;'])
 def test_offset_and_depth_in_range_compile(tmp_path, options):
     rule = f'{HEADER} (msg:"x"; content:"ABC"; {options} sid:1;)\n'
-    result = compile_rules(str(tmp_path), rule)
+    result = compile_rules(str(tmp_path), rule, timeout=ONE_RULE_SECONDS)
     assert result.returncode == 0, result.stderr
 
 
 def test_offset_1000_compiles_and_matches_at_its_position(tmp_path):
     image = compile_ok(str(tmp_path), f'{HEADER} (msg:"x"; content:"ABC"; offset:1000; '
-                       f'sid:1;)\n').image
+                       f'sid:1;)\n', timeout=ONE_RULE_SECONDS).image
     assert sids_per_segment(image, 80, [b"." * 1000 + b"ABC", b"." * 999 + b"ABC",
                                         b"." * 1500 + b"ABC."]) == [{1}, set(), {1}]
 
@@ -435,23 +440,51 @@ def test_513_rules_refusal_names_the_rule(tmp_path):
     assert_refused(result, os.path.join(str(tmp_path), "rules.rules"), 513, 513)
 
 
-def test_full_replication_refused_layout_is_recorded(full_set):
-    # 512 report lists need 1,024 AUX words of one pair set and more than 511 pointers
+def test_512_positional_rules_take_every_lane(full_set):
     fill = full_set["fill"]
-    masks = {desc["lanes"] for desc in full_set["groups"] if desc["valid"]}
-    assert masks <= {0x0F, 0xF0}
-    assert len(masks) == 2
-    assert "0123" in json.dumps(fill)
-    classes = {}
-    for entry in full_set["classes"]:
-        for group in entry["groups"]:
-            classes.setdefault(entry["class"], set()).add(descriptor(full_set, group)["lanes"])
-    assert all(len(lanes) == 1 for lanes in classes.values())
+    assert {desc["lanes"] for desc in full_set["groups"] if desc["valid"]} == {0xFF}
+    assert "full_replication" in fill
     for port in (1000, 1007, 1014):
         step = 34 if port - 1000 < 2 else 33
         segments = [bytes([(step - 1) // 6, (step - 1) % 6]) + b"..", b"\x05\x05.."]
         assert sids_per_segment(full_set, port, segments)[0] == \
             {port - 1000 + 1 + 15 * (step - 1)}
+
+
+def window_rules(count):
+    """Uncounted windows of 14 bytes, about 600 TRANS entries each, one class per rule."""
+    return "".join(f'alert tcp any any -> any {1100 + index} (msg:"w{index}"; '
+                   f'content:"AUT{LETTERS[index]}"; content:"admi{LETTERS[26 + index]}"; '
+                   f'distance:0; within:14; sid:{index + 1};)\n' for index in range(count))
+
+
+@pytest.fixture(scope="module")
+def split_set(tmp_path_factory):
+    folder = str(tmp_path_factory.mktemp("split"))
+    return compile_ok(folder, window_rules(15)).image
+
+
+def test_refused_full_replication_is_recorded(split_set):
+    fill = split_set["fill"]
+    masks = {desc["lanes"] for desc in split_set["groups"] if desc["valid"]}
+    assert 0xFF not in masks and masks <= LAYOUT_MASKS
+    assert "0123" in json.dumps(fill)
+    assert "full_replication" in fill
+    classes = {}
+    for entry in split_set["classes"]:
+        for group in entry["groups"]:
+            classes.setdefault(entry["class"], set()).add(descriptor(split_set, group)["lanes"])
+    assert all(len(lanes) == 1 for lanes in classes.values())
+    for index in (0, 7, 14):
+        literal = f"AUT{LETTERS[index]}".encode()
+        second = f"admi{LETTERS[26 + index]}".encode()
+        assert sids_per_segment(split_set, 1100 + index, [literal + b"." * 9 + second,
+                                                          literal + b"." * 10 + second]) == \
+            [{index + 1}, set()]
+    assert member_problems(split_set) == []
+    assert table_problems(split_set) == []
+    for lane in range(8):
+        assert written_addresses(split_set, TRANS, lane) == set(range(8192)), lane
 
 
 def test_full_set_structure(full_set):
@@ -573,6 +606,20 @@ def test_sparse_entries_actions_and_maps(images, name):
     assert table_problems(images(name)) == []
 
 
+@pytest.mark.parametrize("name", ["accepted", "chains", "operands"])
+def test_action_lists_are_packed_from_aux_word_1(images, name):
+    image = images(name)
+    memories = Memories(image)
+    for pair in range(4):
+        addresses = sorted(written_addresses(image, AUX, 2 * pair))
+        assert addresses == list(range(1, len(addresses) + 1)), pair
+    starts = set()
+    for desc in image["groups"]:
+        tables = GroupTables(memories, desc)
+        starts |= {tables.action_list(state) for state in reachable(tables)} - {0}
+    assert starts and max(starts) <= len(written_addresses(image, AUX, 0))
+
+
 def test_committed_tiny_rule_set_structure(tmp_path):
     image = compile_ok(str(tmp_path), os.path.join(SPEC_CASES, "..", "rules", "tiny.rules"),
                        "tiny").image
@@ -673,9 +720,12 @@ def group_of_sid(image, sid):
 
 
 def used_words(image):
-    """Words that a running image reads: per lane TRANS entries, per pair ROOT, maps, actions."""
+    """Words that a running image reads, and the ACTION words of its states without actions.
+
+    The first is a set of (memory, lane or pair, address). The second maps (pair, ACTION address)
+    to the tags of running states that read the word and must not find their own tag in it."""
     memories = Memories(image)
-    used = set()
+    used, quiet = set(), {}
     for desc in image["groups"]:
         if not desc["valid"]:
             continue
@@ -691,25 +741,21 @@ def used_words(image):
                 maps.add(memories.word(lane, MAPSEL, desc["slot"] << 5 | position))
             for cmap in maps:
                 used.update((CMAP, pair, cmap << 8 | value) for value in range(256))
-            used.update((ROOT, pair, desc["slot"] << 5 | cls) for cls in range(32))
+            used.update((ROOT, pair, root_address(desc["slot"], row, cls))
+                        for row in (0, 1) for cls in range(32))
             for state in states:
                 for cls in range(32):
                     address, entry = tables.entry(state, cls)
                     if entry >> 18 & 1 and entry >> 13 & 31 == cls:
                         used.add((TRANS, lane, address))
-                if state < 2048:
-                    used.add((ACTION, pair, state))
-                    pointer = memories.word(lane, ACTION, state)
-                    if pointer:
-                        address = 2 * pointer
-                        while True:
-                            word = memories.word(lane, AUX, address)
-                            size = 4 if word >> 15 & 3 == 2 else 1
-                            used.update((AUX, pair, address + k) for k in range(size))
-                            address += size
-                            if word >> 17 & 1:
-                                break
-    return used
+                words = tables.action_words(state)
+                if words:
+                    used.add((ACTION, pair, state & 0x3FF))
+                else:
+                    quiet.setdefault((pair, state & 0x3FF), set()).add(state >> 10)
+                for address, action in words:
+                    used.update((AUX, pair, address + k) for k in range(len(action)))
+    return used, quiet
 
 
 def test_update_keeps_rule_indices(update):
@@ -726,8 +772,17 @@ def test_update_keeps_rule_indices(update):
 def test_update_writes_only_free_words(update):
     base, new, _ = update
     before = Memories(base)
-    used = used_words(base)
+    used, quiet = used_words(base)
+    assert any(place[0] == AUX for place in used)
     changed = []
+    for memory, lane_mask, address, data in new["writes"]:
+        if memory != ACTION:
+            continue
+        for pair in range(4):
+            tags = quiet.get((pair, address), set()) if lane_mask >> 2 * pair & 1 else set()
+            if data & 0x3FF and data >> 10 in tags:
+                changed.append(((ACTION, pair, address), "gives actions to a running state",
+                                data))
     for memory, lane_mask, address, data in new["writes"]:
         if memory == TRANS:
             places = [(memory, lane, address) for lane in range(8) if lane_mask >> lane & 1]

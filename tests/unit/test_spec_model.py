@@ -31,7 +31,8 @@ def run(tmp_path, hand, traffic, mode=None, name="traffic"):
 # Hand-built image for the symbol stream, one class per group
 # ---------------------------------------------------------------------------
 
-SEG_PORT, EXP_PORT, BT_PORT, DEDUP_PORT, SEG_BT_PORT, CHAINED_PORT = range(1001, 1007)
+SEG_PORT, EXP_PORT, BT_PORT, DEDUP_PORT, SEG_BT_PORT, CHAINED_PORT, ROW_PORT, TAG_PORT = \
+    range(1001, 1009)
 
 
 def bt(operator, size, relative, offset, value, little=0, negate=0):
@@ -59,7 +60,7 @@ def symbols():
                       160: ({}, [("report", rules["exp"])]),
                       192: ({}, [("counter", 0, 0)])},
                {ord("L"): 6, ord("Z"): 7, ord("C"): 8}, root={6: 96, EXP0: 128, 8: 192},
-               idle=7001)
+               idle=7002)
     hand.port(6, EXP_PORT, 2)
     hand.select(2, 0, [1])
 
@@ -83,31 +84,31 @@ def symbols():
         544: ({}, [("report", rules["order"])]),
     }, {ord("B"): 6, ord("Z"): 7, ord("N"): 8, ord("M"): 9, ord("Q"): 10, ord("O"): 11},
         root={6: 224, BT_TRUE: 256, BT_FALSE: 320, 8: 384, 9: 416, 10: 448, 11: 480, EXP0: 512},
-        idle=7002)
+        idle=7004)
     hand.port(6, BT_PORT, 3)
     hand.select(3, 0, [2])
 
     # ten rules on bytes a to j in each of two groups, rule j of the first is a drop rule
     rules["dedup"] = []
-    for group, first_block, sid in ((3, 20, 200), (4, 32, 300)):
+    for group, first, step, sid in ((3, 640, 32, 200), (4, 576, 2, 300)):
         states = {}
         root = {}
         for k in range(10):
             action = "drop" if (group, k) == (3, 9) else "alert"
             rule = hand.rule(sid + k, action=action, group=group)
             rules["dedup"].append(rule)
-            states[32 * (first_block + k)] = ({}, [("report", rule)])
-            root[6 + k] = 32 * (first_block + k)
+            states[first + step * k] = ({}, [("report", rule)])
+            root[6 + k] = first + step * k
         hand.group(group, group, states, {ord("a") + k: 6 + k for k in range(10)}, root=root,
-                   idle=7000 + group)
+                   idle=7000 + 2 * group)
     hand.port(6, DEDUP_PORT, 4)
     hand.select(4, 0, [3, 4])
 
     # a relative byte_test issued at SEG counts from position -1
     rules["seg_bt"] = hand.rule(130, group=5)
-    hand.group(5, 5, {1440: ({}, [bt(OPERATOR_EQUAL, 1, 1, 2, ord("X"))]),
-                      1472: ({}, [("report", rules["seg_bt"])])},
-               {}, root={SEG: 1440, BT_TRUE: 1472}, idle=7005)
+    hand.group(5, 5, {960: ({}, [bt(OPERATOR_EQUAL, 1, 1, 2, ord("X"))]),
+                      962: ({}, [("report", rules["seg_bt"])])},
+               {}, root={SEG: 960, BT_TRUE: 962}, idle=7010)
     hand.port(6, SEG_BT_PORT, 5)
     hand.select(5, 0, [5])
 
@@ -115,15 +116,22 @@ def symbols():
     # checked at the following byte at the earliest
     rules["chain_true"] = hand.rule(140, group=6)
     rules["chain_false"] = hand.rule(141, group=6)
-    waiting = {5: 1568, BT_TRUE: 1600, BT_FALSE: 1632}
-    hand.group(6, 6, {1504: ({}, [bt(OPERATOR_EQUAL, 1, 1, 0, 1)]),
-                      1536: (dict(waiting), [bt(OPERATOR_EQUAL, 1, 1, -1, 1)]),
-                      1568: (dict(waiting), []),
-                      1600: ({}, [("report", rules["chain_true"])]),
-                      1632: ({}, [("report", rules["chain_false"])])},
-               {ord("P"): 6}, root={6: 1504, BT_TRUE: 1536}, idle=7006)
+    waiting = {5: 1152, BT_TRUE: 2, BT_FALSE: 4}
+    hand.group(6, 6, {608: ({}, [bt(OPERATOR_EQUAL, 1, 1, 0, 1)]),
+                      992: (dict(waiting), [bt(OPERATOR_EQUAL, 1, 1, -1, 1)]),
+                      1152: (dict(waiting), []),
+                      2: ({}, [("report", rules["chain_true"])]),
+                      4: ({}, [("report", rules["chain_false"])])},
+               {ord("P"): 6}, root={6: 608, BT_TRUE: 992}, idle=7012)
     hand.port(6, CHAINED_PORT, 6)
     hand.select(6, 0, [6])
+
+    # "a" leads to odd state 6001, whose default row 1 sends a second "a" to the report
+    rules["row"] = hand.rule(150, group=7)
+    hand.group(7, 7, {6001: ({}, []), 130: ({}, [("report", rules["row"])])},
+               {ord("a"): 6}, root={6: 6001}, root1={6: 130}, idle=7014)
+    hand.port(6, ROW_PORT, 7)
+    hand.select(7, 0, [7])
     return hand, rules
 
 
@@ -222,6 +230,41 @@ def test_byte_test_set_by_a_bt_event_waits_for_the_next_byte(tmp_path, symbols, 
     (frames,) = [stream.case(payload)]
     result = run(tmp_path, hand, stream.traffic)
     assert sids(result, hand, 0, frames[0]) == expected
+
+
+@pytest.mark.parametrize("payload, expected", [(b"aa", True), (b".aa.", True), (b"a.a", False),
+                                               (b"a", False), (b"aaa", True)])
+def test_odd_state_takes_root_row_1(tmp_path, symbols, payload, expected):
+    hand, _ = symbols
+    stream = Stream(ROW_PORT)
+    (frames,) = [stream.case(payload)]
+    result = run(tmp_path, hand, stream.traffic)
+    assert sids(result, hand, 0, frames[0]) == ({150} if expected else set())
+
+
+@pytest.fixture(scope="module")
+def tagged():
+    # ACTION word 32 holds tag 0 and word 64 tag 2, so states 1056 and 64 have no actions
+    hand = HandImage()
+    rules = {name: hand.rule(sid) for name, sid in (("A", 160), ("C", 162), ("E", 164))}
+    hand.group(0, 0, {32: ({}, [("report", rules["A"])]), 1056: ({}, []),
+                      2112: ({}, [("report", rules["C"])]), 64: ({}, []),
+                      7268: ({}, [("report", rules["E"])])},
+               {ord(letter): 6 + k for k, letter in enumerate("ABCDE")},
+               root={6: 32, 7: 1056, 8: 2112, 9: 64, 10: 7268}, idle=7000)
+    hand.port(6, TAG_PORT, 1)
+    hand.select(1, 0, [0])
+    return hand
+
+
+@pytest.mark.parametrize("payload, expected", [(b".A.", {160}), (b".B.", set()), (b".C.", {162}),
+                                               (b".D.", set()), (b".E.", {164}),
+                                               (b"ABCDE", {160, 162, 164})])
+def test_action_word_tag_selects_the_state(tmp_path, tagged, payload, expected):
+    stream = Stream(TAG_PORT)
+    (frames,) = [stream.case(payload)]
+    result = run(tmp_path, tagged, stream.traffic)
+    assert sids(result, tagged, 0, frames[0]) == expected
 
 
 def test_report_dedup_keeps_first_eight_distinct_rules_per_job(tmp_path, symbols):

@@ -17,9 +17,11 @@ SPEC_CASES = os.path.join(ROOT_DIR, "tests", "cases", "spec")
 
 SEG, EXP0, EXP1, BT_TRUE, BT_FALSE = 0, 1, 2, 3, 4
 
-MEMORY_WORDS = {0: 8192, 1: 2048, 2: 16384, 3: 2048, 4: 2048, 5: 1024}
-MEMORY_BITS = {0: 20, 1: 13, 2: 5, 3: 6, 4: 9, 5: 18}
+MEMORY_WORDS = {0: 8192, 1: 4096, 2: 16384, 3: 2048, 4: 1024, 5: 1024}
+MEMORY_BITS = {0: 20, 1: 13, 2: 5, 3: 6, 4: 13, 5: 18}
 TRANS, ROOT, CMAP, MAPSEL, ACTION, AUX = range(6)
+STATES = MEMORY_WORDS[TRANS]
+AUX_WORDS = MEMORY_WORDS[AUX]
 
 PORT_COUNTERS = ("rx_frames", "rx_errors", "uninspected", "alerts", "drops", "blocked", "late",
                  "abandoned", "cut", "tx_frames")
@@ -35,9 +37,12 @@ def environment():
     return env
 
 
-def run_tool(arguments, cwd=None):
-    return subprocess.run([sys.executable, "-m"] + list(arguments), cwd=cwd, env=environment(),
-                          capture_output=True, text=True, timeout=120)
+def run_tool(arguments, cwd=None, timeout=120):
+    try:
+        return subprocess.run([sys.executable, "-m"] + list(arguments), cwd=cwd,
+                              env=environment(), capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise AssertionError(f"{arguments[0]} did not finish within {timeout} s") from None
 
 
 class CompileResult:
@@ -52,7 +57,7 @@ class CompileResult:
                 self.image = json.load(handle)
 
 
-def compile_rules(folder, rules, name="rules", base=None, extra=()):
+def compile_rules(folder, rules, name="rules", base=None, extra=(), timeout=120):
     """Compile rule text, or the rule file at an absolute path, by the command line."""
     if os.path.isabs(rules) and os.path.exists(rules):
         rules_path = rules
@@ -65,11 +70,11 @@ def compile_rules(folder, rules, name="rules", base=None, extra=()):
     if base is not None:
         arguments += ["--base", base]
     arguments += list(extra)
-    return CompileResult(run_tool(arguments), output)
+    return CompileResult(run_tool(arguments, timeout=timeout), output)
 
 
-def compile_ok(folder, rules, name="rules", base=None):
-    result = compile_rules(folder, rules, name, base)
+def compile_ok(folder, rules, name="rules", base=None, timeout=120):
+    result = compile_rules(folder, rules, name, base, timeout=timeout)
     assert result.returncode == 0, result.stderr
     assert result.image is not None
     return result
@@ -119,6 +124,16 @@ def descriptor(image, group):
     raise KeyError(group)
 
 
+def root_address(slot, state, cls):
+    """ROOT word {slot, s[0], x}: the default row that bit 0 of the state id selects."""
+    return slot << 6 | (state & 1) << 5 | cls
+
+
+def action_word(state, address):
+    """ACTION word {tag, list} that gives `state` the list at AUX `address`."""
+    return (state >> 10) << 10 | address
+
+
 class GroupTables:
     """One group's view of the memories of one lane (Interface 5.2 to 5.4)."""
 
@@ -132,11 +147,14 @@ class GroupTables:
         address = (state & ~31) | ((state & 31) ^ cls)
         return address, self.memories.word(self.lane, TRANS, address)
 
+    def default(self, state, cls):
+        return self.memories.word(self.lane, ROOT, root_address(self.slot, state, cls))
+
     def delta(self, state, cls):
         _, entry = self.entry(state, cls)
         if entry >> 18 & 1 and (entry >> 13) & 31 == cls:
             return entry & 0x1FFF
-        return self.memories.word(self.lane, ROOT, (self.slot << 5) | cls)
+        return self.default(state, cls)
 
     def byte_class(self, position, value):
         if position < 32:
@@ -145,41 +163,54 @@ class GroupTables:
             cmap = self.desc["tail_map"]
         return self.memories.word(self.lane, CMAP, (cmap << 8) | value)
 
+    def action_list(self, state):
+        """AUX address of the state's first action word, 0 when it has none (Interface 5.4)."""
+        word = self.memories.word(self.lane, ACTION, state & 0x3FF)
+        if word >> 10 != state >> 10:
+            return 0
+        return word & 0x3FF
+
+    def action_words(self, state):
+        """(AUX address, words) of every action of the state's list, in list order.
+
+        The walk ends at the last mark or fails at the end of AUX, so a list without its mark
+        is reported instead of followed."""
+        start = address = self.action_list(state)
+        result = []
+        while address:
+            word = self.memories.word(self.lane, AUX, address)
+            size = 4 if word >> 15 & 3 == 2 else 1
+            if address + size > AUX_WORDS:
+                raise AssertionError(f"lane {self.lane} state {state}: action list at AUX {start} "
+                                     f"runs past AUX word {AUX_WORDS - 1}")
+            result.append((address, [self.memories.word(self.lane, AUX, address + k)
+                                     for k in range(size)]))
+            if word >> 17 & 1:
+                break
+            address += size
+        return result
+
     def actions(self, state):
         """Decoded action list of a state: ('report', rule), ('counter', k, n), ('bt', ...)."""
-        if state >= 2048:
-            return []
-        pointer = self.memories.word(self.lane, ACTION, state)
-        if pointer == 0:
-            return []
         result = []
-        address = 2 * pointer
-        while True:
-            word = self.memories.word(self.lane, AUX, address)
-            kind = word >> 15 & 3
-            last = word >> 17 & 1
+        for address, words in self.action_words(state):
+            kind = words[0] >> 15 & 3
             if kind == 0:
-                result.append(("report", word & 0x1FF))
-                address += 1
+                result.append(("report", words[0] & 0x1FF))
             elif kind == 1:
-                result.append(("counter", word >> 14 & 1, word & 0x3FFF))
-                address += 1
+                result.append(("counter", words[0] >> 14 & 1, words[0] & 0x3FFF))
             elif kind == 2:
-                offset = self.memories.word(self.lane, AUX, address + 1) & 0xFFFF
+                first, offset, low, high = words[0], words[1] & 0xFFFF, words[2], words[3]
                 if offset & 0x8000:
                     offset -= 0x10000
-                low = self.memories.word(self.lane, AUX, address + 2) & 0xFFFF
-                high = self.memories.word(self.lane, AUX, address + 3) & 0xFFFF
-                size = {0: 1, 1: 2, 3: 4}[word >> 3 & 3]
-                result.append(("bt", word & 7, size, word >> 5 & 1, word >> 6 & 1,
-                               word >> 7 & 1, offset, low | high << 16))
-                address += 4
+                size = {0: 1, 1: 2, 3: 4}.get(first >> 3 & 3)
+                if size is None:
+                    raise AssertionError(f"reserved byte_test operand size at AUX {address}")
+                result.append(("bt", first & 7, size, first >> 5 & 1, first >> 6 & 1,
+                               first >> 7 & 1, offset, (low & 0xFFFF) | (high & 0xFFFF) << 16))
             else:
                 raise AssertionError(f"reserved action type at AUX {address}")
-            if last:
-                return result
-            if address - 2 * pointer > 64:
-                raise AssertionError(f"action list at AUX {2 * pointer} has no last mark")
+        return result
 
 
 def byte_test_holds(operator, size, little, negate, value, operand):
@@ -214,12 +245,24 @@ class Job:
         self.loaded = set()
         self.trace = []
 
-    def present(self, symbol, position):
+    def step(self, symbol, position):
         self.state = self.tables.delta(self.state, symbol)
         self.trace.append((position, symbol, self.state))
+
+    def present(self, symbol, position):
+        self.step(symbol, position)
         self.apply(position)
 
     def apply(self, position):
+        # a byte_test that fails at once presents BT_FALSE, whose state may issue another one
+        for _ in range(STATES):
+            if not self.apply_list(position):
+                return
+            self.step(BT_FALSE, position)
+        raise AssertionError(f"byte_tests failing at once loop through state {self.state} at "
+                             f"position {position}")
+
+    def apply_list(self, position):
         fail_now = False
         for action in self.tables.actions(self.state):
             if action[0] == "report":
@@ -234,16 +277,14 @@ class Job:
                 fail_now = start < 0 or start < position + 1 - 15
                 if not fail_now:
                     self.pending = (start, operator, size, little, negate, value)
-        if fail_now:
-            self.present(BT_FALSE, position)
+        return fail_now
 
     def run(self):
         self.present(SEG, -1)
         for position, value in enumerate(self.payload):
             cls = self.tables.byte_class(position, value)
             assert cls >= 5, f"class map gives event class {cls} for byte {value:#x}"
-            self.state = self.tables.delta(self.state, cls)
-            self.trace.append((position, cls, self.state))
+            self.step(cls, position)
             expired = []
             for k in (0, 1):
                 if self.counters[k]:
@@ -458,6 +499,8 @@ def table_problems(image, memories=None):
         if not desc["valid"]:
             continue
         used_lanes |= desc["lanes"]
+        if desc["idle"] & 1:
+            problems.append(f"group {desc['group']} idle state {desc['idle']} reads ROOT row 1")
         reference = None
         for lane in range(8):
             if not desc["lanes"] >> lane & 1:
@@ -478,18 +521,21 @@ def table_problems(image, memories=None):
                     if owner != desc["group"]:
                         problems.append(f"lane {lane} state {state} has entries and belongs "
                                         f"to groups {owner} and {desc['group']}")
-                    root = memories.word(lane, ROOT, desc["slot"] << 5 | cls)
-                    if entry & 0x1FFF == root:
+                    if entry & 0x1FFF == tables.default(state, cls):
                         problems.append(f"group {desc['group']} state {state} class {cls}: "
-                                        f"entry repeats the ROOT row")
-                if state < 2048:
-                    for action in tables.actions(state):
-                        if action[0] == "report" and \
-                                desc["group"] not in rule_groups.get(action[1], []):
-                            problems.append(f"group {desc['group']} state {state} reports rule "
-                                            f"{action[1]} of another group")
-                        if action[0] == "counter" and 0 < action[2] < 16:
-                            problems.append(f"state {state} loads counter with {action[2]}")
+                                        f"entry repeats the ROOT row {state & 1}")
+                try:
+                    actions = tables.actions(state)
+                except AssertionError as error:
+                    problems.append(f"group {desc['group']}: {error}")
+                    continue
+                for action in actions:
+                    if action[0] == "report" and \
+                            desc["group"] not in rule_groups.get(action[1], []):
+                        problems.append(f"group {desc['group']} state {state} reports rule "
+                                        f"{action[1]} of another group")
+                    if action[0] == "counter" and 0 < action[2] < 16:
+                        problems.append(f"state {state} loads counter with {action[2]}")
             for position in range(32):
                 cmap = memories.word(lane, MAPSEL, desc["slot"] << 5 | position)
                 for value in range(256):
@@ -757,8 +803,8 @@ class HandImage:
         self.classes = []
         self.groups = []
         self.writes = []
-        self.aux_next = 2
-        self.action_next = 1
+        self.aux_next = 1
+        self.action_states = {}
 
     def rule(self, sid, action="alert", group=0):
         index = len(self.rules)
@@ -786,18 +832,20 @@ class HandImage:
                 words.append([2 << 15 | negate << 7 | relative << 6 | little << 5 | code << 3 |
                               operator, offset & 0xFFFF, value & 0xFFFF, value >> 16 & 0xFFFF])
         words[-1][0] |= 1 << 17
-        pointer = self.aux_next // 2
+        address = self.aux_next
         flat = [word for action in words for word in action]
+        assert address + len(flat) <= AUX_WORDS, "hand-built action lists fill AUX"
         for number, word in enumerate(flat):
-            self.writes.append([AUX, 0x55, self.aux_next + number, word])
-        self.aux_next += len(flat) + (len(flat) & 1)
-        return pointer
+            self.writes.append([AUX, 0x55, address + number, word])
+        self.aux_next += len(flat)
+        return address
 
     def group(self, group, slot, states, byte_classes, root, idle=8000, start=None, resume=None,
-              depth=0, lanes=0xFF, maps=None, mapsel=None, tail_map=None):
+              depth=0, lanes=0xFF, maps=None, mapsel=None, tail_map=None, root1=None):
         """states: {id: (transitions {class: next}, actions)}; root: {class: next}, others idle.
 
-        byte_classes: {byte: class} of map `slot`, every other byte class 5."""
+        root is ROOT row 0 and root1 row 1, a copy of row 0 unless given. byte_classes:
+        {byte: class} of map `slot`, every other byte class 5."""
         cmap = slot if tail_map is None else tail_map
         for map_number, table in (maps or {cmap: byte_classes}).items():
             for value in range(256):
@@ -805,15 +853,20 @@ class HandImage:
         for position in range(32):
             chosen = cmap if mapsel is None else mapsel.get(position, cmap)
             self.writes.append([MAPSEL, 0x55, slot << 5 | position, chosen])
-        for cls in range(32):
-            self.writes.append([ROOT, 0x55, slot << 5 | cls, root.get(cls, idle)])
+        for row, defaults in ((0, root), (1, root if root1 is None else root1)):
+            for cls in range(32):
+                self.writes.append([ROOT, 0x55, root_address(slot, row, cls),
+                                    defaults.get(cls, idle)])
         for state, (transitions, actions) in states.items():
+            assert 0 <= state < STATES
             for cls, target in transitions.items():
                 address = (state & ~31) | ((state & 31) ^ cls)
                 self.writes.append([TRANS, lanes, address, 1 << 18 | cls << 13 | target])
             if actions:
-                assert state < 2048
-                self.writes.append([ACTION, 0x55, state, self.action_list(actions)])
+                other = self.action_states.setdefault(state & 0x3FF, state)
+                assert other == state, f"states {other} and {state} share ACTION word"
+                self.writes.append([ACTION, 0x55, state & 0x3FF,
+                                    action_word(state, self.action_list(actions))])
         self.groups.append({"group": group, "slot": slot, "idle": idle,
                             "start": idle if start is None else start,
                             "resume": idle if resume is None else resume, "tail_map": cmap,
@@ -834,11 +887,11 @@ class HandImage:
 def add_literal_group(hand, group, slot, literal, rules, first_block, lanes=0xFF):
     """Unanchored literal over its own byte classes, kept across segments, reporting `rules`.
 
-    Prefix k (1 to n) is state 32 (first_block + k - 1). The idle state is 7000 + slot."""
+    Prefix k (1 to n) is state 32 (first_block + k - 1). The idle state is 7000 + 2 slot."""
     classes = {}
     for value in literal:
         classes.setdefault(value, 6 + len(classes))
-    idle = 7000 + slot
+    idle = 7000 + 2 * slot
 
     def advance(length, value):
         text = literal[:length] + bytes([value])
@@ -902,6 +955,63 @@ def test_walker_on_hand_image():
     assert Job(tables, b"B", first.saved()).run().reports == [(rule, 0)]
 
 
+def test_walker_takes_the_default_row_of_bit_0():
+    # "A" leads from idle to odd state 41, whose row 1 sends "A" on to the reporting state
+    hand = HandImage()
+    rule = hand.rule(1)
+    hand.group(0, 0, {41: ({}, []), 64: ({}, [("report", rule)])}, {0x41: 6},
+               root={6: 41}, root1={6: 64})
+    image = hand.image()
+    tables = GroupTables(Memories(image), image["groups"][0])
+    assert [tables.delta(state, 6) for state in (8000, 41, 64)] == [41, 64, 41]
+    assert tables.delta(41, 5) == tables.delta(40, 5) == 8000
+    assert Job(tables, b"xAAx", None).run().reports == [(rule, 2)]
+    assert Job(tables, b"xAxA", None).run().reports == []
+
+
+def test_walker_reads_actions_by_tag():
+    # states 2080 and 32 share ACTION word 32; only the state with the stored tag has actions
+    hand = HandImage()
+    high, low = hand.rule(1), hand.rule(2)
+    hand.group(0, 0, {2080: ({}, [("report", high)]), 32: ({}, [])}, {0x41: 6, 0x42: 7},
+               root={6: 2080, 7: 32})
+    image = hand.image()
+    tables = GroupTables(Memories(image), image["groups"][0])
+    assert tables.actions(2080) == [("report", high)] and tables.actions(32) == []
+    assert tables.actions(1056) == [] and tables.actions(8000) == []
+    assert Job(tables, b"BAB", None).run().reports == [(high, 1)]
+    with pytest.raises(AssertionError, match="share ACTION word"):
+        hand.group(1, 1, {1056: ({}, [("report", low)])}, {}, root={}, idle=8002)
+
+
+def test_walker_stops_a_list_at_the_end_of_aux():
+    hand = HandImage()
+    rule = hand.rule(1)
+    hand.group(0, 0, {32: ({}, [("report", rule)])}, {0x41: 6}, root={6: 32})
+    image = hand.image()
+    image["writes"].append([ACTION, 0x55, 32, 1020])
+    tables = GroupTables(Memories(image), image["groups"][0])
+    with pytest.raises(AssertionError, match="runs past AUX word 1023"):
+        tables.actions(32)
+    image["writes"].append([AUX, 0x55, 1023, 1 << 17 | rule])
+    tables = GroupTables(Memories(image), image["groups"][0])
+    assert tables.actions(32) == [("report", 0)] * 3 + [("report", rule)]
+    image["writes"].append([AUX, 0x55, 1023, 2 << 15 | 1 << 17])
+    tables = GroupTables(Memories(image), image["groups"][0])
+    with pytest.raises(AssertionError, match="runs past AUX word 1023"):
+        tables.actions(32)
+
+
+def test_walker_stops_a_loop_of_failing_byte_tests():
+    hand = HandImage()
+    hand.group(0, 0, {32: ({}, [("bt", 2, 1, 0, 1, 0, -20, 0)])}, {0x41: 6},
+               root={6: 32, BT_FALSE: 32})
+    image = hand.image()
+    tables = GroupTables(Memories(image), image["groups"][0])
+    with pytest.raises(AssertionError, match="loop through state 32"):
+        Job(tables, b"A", None).run()
+
+
 def test_literal_group_walks_like_a_search():
     hand = HandImage()
     rule = hand.rule(5)
@@ -915,9 +1025,10 @@ def test_literal_group_walks_like_a_search():
 
 
 def checked_image():
+    # NOTICE sits in blocks 40 to 45, so its reporting state carries tag 1
     hand = HandImage()
     add_literal_group(hand, 0, 0, b"ATTACK", [hand.rule(1, group=0)], 1)
-    add_literal_group(hand, 1, 1, b"NOTICE", [hand.rule(2, group=1)], 8)
+    add_literal_group(hand, 1, 1, b"NOTICE", [hand.rule(2, group=1)], 40)
     hand.port(6, 80, 1)
     hand.select(1, 0, [0, 1])
     return hand.image()
@@ -927,11 +1038,17 @@ def test_structure_checks_pass_a_good_image():
     image = checked_image()
     assert member_problems(image) == []
     assert table_problems(image) == []
+    memories = Memories(image)
+    tables = GroupTables(memories, image["groups"][1])
+    assert Job(tables, b".NOTICE", None).run().reports == [(1, 6)]
 
 
 @pytest.mark.parametrize("corrupt, expected", [
     (lambda image: image["writes"].append([CMAP, 0x55, 0x41, 3]), "event class"),
     (lambda image: image["writes"].append([TRANS, 0xFF, 5, 1 << 19]), "bit 19"),
+    (lambda image: image["writes"].append([ROOT, 0x55, 4096, 0]), "write"),
+    (lambda image: image["writes"].append([ACTION, 0x55, 1024, 0]), "write"),
+    (lambda image: image["writes"].append([ACTION, 0x55, 0, 1 << 13]), "write"),
     (lambda image: image["groups"][0].update(slot=64), "slot"),
     (lambda image: image["groups"][1].update(slot=0), "slot 0 used twice"),
     (lambda image: image.pop("prefilter"), "members"),
@@ -950,14 +1067,23 @@ def test_member_check_finds_corruption(corrupt, expected):
     # a valid entry of state 4000, which no group reaches
     (lambda image: image["writes"].append([TRANS, 0xFF, 4000 ^ 9, 1 << 18 | 9 << 13 | 32]),
      "which no group uses"),
-    # state 32 of group 0 also given to group 1 through its ROOT row
-    (lambda image: image["writes"].append([ROOT, 0x55, 1 << 5 | 30, 32]), "belongs to groups"),
-    # an entry that repeats the ROOT row
+    # state 32 of group 0 also given to group 1 through row 0 of its slot
+    (lambda image: image["writes"].append([ROOT, 0x55, 1 << 6 | 30, 32]), "belongs to groups"),
+    # the same through row 1, which only odd states read
+    (lambda image: image["writes"].extend([[ROOT, 0x55, 1 << 6 | 1 << 5 | 30, 32],
+                                           [ROOT, 0x55, 1 << 6 | 29, 7003]]),
+     "belongs to groups"),
+    # an entry that repeats the default row of its state
     (lambda image: image["writes"].append([TRANS, 0xFF, 32 ^ 5, 1 << 18 | 5 << 13 | 7000]),
-     "repeats the ROOT row"),
-    (lambda image: image["writes"].append([AUX, 0x55, 2, 1 << 17 | 1 << 15 | 5]),
+     "repeats the ROOT row 0"),
+    (lambda image: image["writes"].append([AUX, 0x55, 1, 1 << 17 | 1 << 15 | 5]),
      "loads counter"),
+    # the reporting state of ATTACK given the list of NOTICE
+    (lambda image: image["writes"].append([ACTION, 0x55, 192, 2]), "of another group"),
+    (lambda image: image["writes"].append([ACTION, 0x55, 192, 1000]), "runs past AUX"),
     (lambda image: image["writes"].append([CMAP, 0x55, 1 << 8 | 0x41, 2]), "event class"),
+    (lambda image: image["groups"][1].update(idle=7003, start=7003, resume=7003),
+     "reads ROOT row 1"),
 ])
 def test_table_check_finds_corruption(corrupt, expected):
     image = checked_image()
