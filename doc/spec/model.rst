@@ -101,9 +101,10 @@ model.
 A job follows Specification 4.1 and 4.2. The group is walked on the lowest lane of its
 descriptor's ``lanes`` field, with the TRANS copy of that lane and the pair memories of its pair.
 Transitions and action lists are read as Interface 5.2 and 5.4 give them. A miss in TRANS takes
-the ROOT word at {slot, s[0], x}, and the ACTION word of a state below 1,024 is the AUX address of
-its list. An action list that runs past AUX word 1,023 is an error of the image. The points below
-are how the model reads cases that Specification 4 leaves open.
+the ROOT word at {slot, s[0], x}. State s has the list at AUX address ``list`` of ACTION word
+s[9:0] when that word's tag equals s[12:10] and ``list`` is not zero, and has no actions
+otherwise. An action list that runs past AUX word 1,023 is an error of the image. The points
+below are how the model reads cases that Specification 4 leaves open.
 
 * The pending byte_test is checked once per byte, after the EXP events of that byte, and is
   resolved when its last operand byte is at or before the current position. A byte_test set up by
@@ -320,7 +321,7 @@ and turns their replies into result-file names.
 * Resets of domains other than the receive and transmit sides of a port (``X`` lines) are refused.
 * The nominal swap time neglects host bridge stalls, so traffic keeps a guard band around it
   unless the testbench passes the real swap time as a hint.
-* The committed compiler images write every TRANS and prefilter word, so a load takes about
-  12.7 ms at the throttled rate, and the swap cases hold their traffic for that long.
+* The committed compiler images write every TRANS, ACTION and prefilter word, so a load takes
+  13.7 to 14.4 ms at the throttled rate, and the swap cases hold their traffic for that long.
 * Frame numbers in records have 16 bits, so hints of a run with more than 65,536 frames on one
   port are ambiguous.

@@ -141,8 +141,21 @@ window), each rule's positional progress, its chain threads and its counted step
 the actions taken on entering it. The input is the symbol stream of Specification 4.1. Symbols
 that cannot occur in a state (events without a running counter or pending byte_test, and byte
 classes of other positions) take the transition of the state's default row (5.5), so they cost no
-entry. The result is minimized with the actions as the initial partition, and byte classes whose
-columns are equal in every state are merged afterwards.
+entry. The result is minimized with the actions as the initial partition.
+
+States are then merged further where they differ only on symbols that cannot occur in one of
+them. Two states may share an id when they have the same actions and go to the same state, or to
+states that can share an id in turn, on every symbol that can occur in both. The shared state
+takes each symbol from a state in which it can occur. The merge is exact, because a job never
+presents a symbol to a state in which it cannot occur. Every symbol that does arrive therefore
+leads to the shared id of the state that the unmerged DFA enters, with the same actions. A
+typical case is a state that waits for the distance of a counted window, which differs from the
+state without the window only on the EXP event of its counter. A trial merge of two states also
+merges every pair of targets that they must agree on, and is undone when that would join states
+with different actions. Trials are made in state order, and only between states that have the
+same actions and the same symbols other than EXP0 and EXP1 and that lead to such states on all of
+them. This keeps the merge below 0.3 s for the largest group that the 512-rule set tries (4,368
+states). Byte classes whose columns are equal in every state are merged afterwards.
 
 The byte classes are planned before the exploration. Bytes of stream literals form the
 unanchored classes, one per byte value plus one for all other bytes, and these keep their numbers
@@ -201,14 +214,19 @@ A state stores the entries of the classes on which its row differs from its defa
 of row 1 gets an odd id and every other state an even id. State ids are packed into TRANS blocks of
 32 by first fit, largest entry sets first: a state with entry set X may take offset o of a block
 when o is free there, has the parity of its row, and none of the addresses o XOR x is in use.
-States with actions are placed first, in blocks 0 to 31, so that their ids stay below 1,024.
-Action lists are deduplicated per pair set and hold reports first, then counter loads, then the
-byte_test. They are packed from AUX word 1 without gaps, because ACTION holds the address of the
-first word and 0 means no list. Class maps are deduplicated per pair set.
+States with actions are placed first, from block 0 upwards, and the other states from block 255
+downwards. A state with actions may take any id whose bits 9:0 no other state with actions of the
+pair set uses. It then owns ACTION word s[9:0], which holds its tag s[12:10]. Blocks whose
+numbers differ by a multiple of 32 therefore share the ACTION words of their offsets. Action lists are deduplicated per pair
+set and hold reports first, then counter loads, then the byte_test. They are packed from AUX
+word 1 without gaps, because ACTION holds the address of the first word and 0 means no list.
+Class maps are deduplicated per pair set.
 
-Every image writes each TRANS address of its lanes, the unused ones with zero, except addresses
-that a running base image still uses (5.7). A new state id therefore never finds a stale entry of
-an earlier owner. ACTION is written for every state id below 1,024 that a group uses.
+Every image writes each TRANS address and each ACTION word of its lanes, the unused ones with
+zero, except those that a running base image still uses (5.7). A new state id therefore never
+finds a stale entry or a stale action list of an earlier owner. A state without actions never
+matches the tag of an ACTION word that another state owns, because the tag and the index
+together are the owner's id.
 
 The prefilter table gets one fragment per unanchored first content of every group without
 ``noskip``. Among the 4-byte windows of the literal, the one whose index already holds the group
@@ -219,9 +237,9 @@ or holds the fewest groups is chosen.
 
 All groups of one connection class, both directions, are placed on the same lanes. The compiler
 tries the pair layouts below in order and uses the first that fits every per-pair limit: 8,192
-TRANS entries and state ids per lane, 1,024 ids with actions, 64 slots, 64 class maps, and 1,024
-AUX words, of which word 0 is never used. Classes are assigned to the pair sets of a layout largest
-first, each to the least used set that holds it.
+TRANS entries and state ids per lane, 1,024 states with actions (one ACTION word each), 64 slots,
+64 class maps, and 1,024 AUX words, of which word 0 is never used. Classes are assigned to the pair
+sets of a layout largest first, each to the least used set that holds it.
 
 .. table:: Pair layouts
 
@@ -237,18 +255,16 @@ first, each to the least used set that holds it.
 The fill member of the image records the layout, the layouts refused and why, the lanes of each
 class, and the TRANS entries and state ids of every lane. Its ``full_replication`` member gives
 what all groups together need in one pair set against the limits above, so that a rule set that
-falls back to a smaller layout shows by how much it misses full replication. The figure
-``entries with actions`` is the number of TRANS entries of the states with actions, which share
-the 1,024 addresses of blocks 0 to 31. Rows that differ from their default row in many classes
-pack poorly there (5.10), so this limit is reached well before the count. For each group the
-report also gives its states on row 1 and the entries it would need with row 0 alone.
+falls back to a smaller layout shows by how much it misses full replication. For each group the
+report also gives the states that the merge of 5.4 removed, its states on row 1 and the entries it
+would need with row 0 alone.
 
 5.7 Live update
 ~~~~~~~~~~~~~~~
 
 With ``--base OLD.tbl.json`` the compiler reads the running image back. It walks every group of
 it from its idle state through its TRANS and ROOT words and collects the state ids, TRANS
-addresses, class maps, AUX lists and slots in use. The new rule set is then compiled under these
+addresses, ACTION words, class maps, AUX lists and slots in use. The new rule set is then compiled under these
 rules:
 
 * A sid keeps its rule index, and a new sid takes an index that the running image does not use.
@@ -256,14 +272,14 @@ rules:
   both ROOT rows. It is kept only when its rebuilt DFA, maps and descriptor fields match the
   running tables state by state.
 * A changed group keeps the group number of its class and direction where it can, takes a slot
-  that the running image leaves free, and is packed into state ids, TRANS addresses, class maps and
-  AUX words that the running image leaves free. Identical class maps and action lists of the
-  running image are shared.
+  that the running image leaves free, and is packed into state ids, TRANS addresses, ACTION words,
+  class maps and AUX words that the running image leaves free. Identical class maps and action
+  lists of the running image are shared.
 * The pair layout of the running image is kept, and a class stays on its lanes.
 * The prefilter table is the union of the running one and the new fragments.
 * Writes never change a word that the running image uses, so the new image can be loaded while the
-  old one runs. If a slot, state id, entry, map or AUX word is missing, the compile fails with an
-  error that names the resource and writes nothing.
+  old one runs. If a slot, state id, entry, ACTION word, map or AUX word is missing, the compile
+  fails with an error that names the resource and writes nothing.
 
 The image lists every write of the new version, kept groups included, so it also loads into
 cleared memories. Its fill member lists the kept and new groups and the new slots.
@@ -279,33 +295,36 @@ in few classes. A counted window of 400 bytes after ``AUTH`` costs 23 entries in
 own, against 119 with row 0 alone. An uncounted window is unrolled once per position, and the
 copies of different positions differ from each other in every class, so the same chain with a
 window of 14 bytes costs 614 entries. A group with two counted windows has up to six such copies
-and row 1 serves only one of them. Windowed chains are therefore best kept in a group of their own.
+and row 1 serves only one of them. The merge of 5.4 removes the copies that only wait for the
+distance of a window, which differ from the copy without it on EXP alone. Windowed chains are
+still best kept in a group of their own.
 
 The figures of the 512-rule set of ``tests/cases/rules`` are recorded in ``runs/fill-ics512.md``.
-The set compiles in about 20 s to 9,236 entries in three pair sets. Classes 1 and 10 get 4
-lanes and the other eight classes 2 lanes. All groups in one pair set would need 9,236 entries
-against 8,192, 1,670 entries of states with actions against 1,024, and 84 class maps against 64.
+The set compiles in about 17 s to 8,535 entries in two pair sets, and every class gets 4 lanes.
+All groups in one pair set would need 8,535 entries against 8,192 and 84 class maps against 64.
 
 5.9 Self-check
 ~~~~~~~~~~~~~~
 
 With ``--check`` the compiler walks sample payloads of three segments each through the image (read
-back from its write list, by the job steps of Specification 4.1) and through its own DFA before
-packing. The samples are random mixtures of the group's literals, positional contents and bytes.
-States, counters and reports must agree after every segment, otherwise the compile fails. The
-figures are added to the fill member.
+back from its write list, by the job steps of Specification 4.1) and through the DFA as explored,
+before minimization and the merges of 5.4, in the class numbers of the exploration. The samples are
+random mixtures of the group's literals, positional contents and bytes. After every segment the
+image state must be the id of the explored state, and counters and reports must agree. A symbol
+that reaches an explored state in which the exploration ruled it out also fails the compile,
+because the merges and the default rows rest on that ruling. The figures are added to the fill
+member.
 
 5.10 Known issues
 ~~~~~~~~~~~~~~~~~
 
-* No full replication for the 512-rule set. It needs 9,236 TRANS entries, 1,044 more than the
-  8,192 of one lane, 84 class maps, 20 more than one pair set holds, and 1,670 entries of states
-  with actions, which do not fit the 1,024 addresses of blocks 0 to 31 even in two pair sets. It
-  runs as {0,1} {2} {3}, and eight of its ten classes get only 2 lanes. Its 536 action lists no
-  longer limit it. With 2,048 ACTION words it placed as {0,1} {2,3} with 4 lanes per class.
+* No full replication for the 512-rule set. It needs 8,535 TRANS entries, 343 more than the
+  8,192 of one lane, and 84 class maps, 20 more than one pair set holds. It runs as {0,1} {2,3}
+  with 4 lanes per class.
+* The state merge is greedy, so it need not reach the fewest states. It starts trials only between
+  states in which the same symbols apart from EXP0 and EXP1 can occur.
 * Row 1 serves one family of states per group. The unrolled window of an uncounted chain and the
   second counted window of a group still store nearly full rows.
-* States with actions share blocks 0 to 31, so their rows have 1,024 TRANS addresses per lane.
 * A group has 27 byte classes. Text literals of one class and direction that shares it with
   positional rules must use at most 26 distinct byte values.
 * Bit tests (``&``) of k different masks on one byte need up to 2^k classes at that position.
@@ -318,8 +337,8 @@ figures are added to the fill member.
 * Chain contents may match in a later segment than their anchor, whereas Snort evaluates each
   packet alone.
 * XOR addressing packs at most one row per 16-address half of a TRANS block when the row differs
-  from its default row in all of 9 to 16 classes, so automata dense in such rows fill the action
-  blocks early.
+  from its default row in all of 9 to 16 classes, so such rows leave most ids of their block
+  unused.
 * Rules with both ports ``any`` apply in class 0 to TCP and UDP alike.
 * A frame whose dport is a class port selects that class, so rules that name its sport through
   another class do not see it.

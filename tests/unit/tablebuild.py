@@ -112,6 +112,7 @@ class ImageBuilder:
         self.next_block = 0
         self.maps = 0
         self.aux = [0]
+        self.action_owner = {}
 
     def rule(self, action, group, sid=None):
         index = len(self.rules)
@@ -162,7 +163,7 @@ class ImageBuilder:
                     self.writes.append([0, lanes, address, entry])
             if dfa.actions[state]:
                 address = self._action_list(dfa.actions[state])
-                self.writes.append([4, 0x55, ids[state], address])
+                self._action_word(ids[state], address)
 
         for fragment in fragments:
             self._prefilter(fragment, number)
@@ -180,6 +181,18 @@ class ImageBuilder:
             ids.append((self.next_block << 5) | (state in dfa.second))
             self.next_block += 1
         return ids
+
+    def skip_blocks(self, count):
+        """Leave TRANS blocks unused, so that the next states get higher ids."""
+        self.next_block += count
+
+    def _action_word(self, state, address):
+        # ACTION word state[9:0] holds {state[12:10], list}, so it has one owner.
+        index = state & 0x3FF
+        owner = self.action_owner.setdefault(index, state)
+        if owner != state:
+            raise ValueError(f"states {owner} and {state} share ACTION word {index}")
+        self.writes.append([4, 0x55, index, (state >> 10) << 10 | address])
 
     def skip_aux(self, count):
         """Leave AUX words unused, so that the next action list starts further up."""

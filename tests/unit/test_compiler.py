@@ -15,11 +15,13 @@ SW = os.path.join(ROOT, "sw")
 RULES = os.path.join(ROOT, "tests", "cases", "rules")
 sys.path.insert(0, SW)
 
+from dyer.compiler import automaton as automaton_module  # noqa: E402
 from dyer.compiler.__main__ import main  # noqa: E402
 from dyer.compiler.compile import Compilation  # noqa: E402
 from dyer.compiler.parse import CompileError, Content, parse_file, parse_rule  # noqa: E402
 from dyer.compiler.selfcheck import ImageLane, Walker, check_image  # noqa: E402
 from dyer.compiler.tables import ACTION, AUX, CMAP, MAPSEL, ROOT as ROOT_MEMORY, TRANS  # noqa
+from dyer.compiler.tables import Bin  # noqa: E402
 
 
 def compile_file(path, tmp_path, *extra):
@@ -249,7 +251,7 @@ def test_every_lane_holds_the_same_tables(tiny):
 
 def test_image_limits(tiny):
     limits = {TRANS: (8192, 1 << 20), ROOT_MEMORY: (4096, 1 << 13), CMAP: (16384, 1 << 5),
-              MAPSEL: (2048, 1 << 6), ACTION: (1024, 1 << 10), AUX: (1024, 1 << 18)}
+              MAPSEL: (2048, 1 << 6), ACTION: (1024, 1 << 13), AUX: (1024, 1 << 18)}
     for memory, mask, address, data in tiny["writes"]:
         words, top = limits[memory]
         assert 0 <= address < words and 0 <= data < top
@@ -295,9 +297,145 @@ def test_counted_window_runs_on_row_1(tmp_path):
 
 def test_action_lists_are_addressed_directly(tiny):
     aux = {w[2]: w[3] for w in tiny["writes"] if w[0] == AUX}
-    starts = sorted({w[3] for w in tiny["writes"] if w[0] == ACTION and w[3]})
+    starts = sorted({w[3] & 0x3FF for w in tiny["writes"] if w[0] == ACTION and w[3]})
     assert starts[0] == 1 and any(address & 1 for address in starts[1:])
     assert sorted(aux) == list(range(1, len(aux) + 1))
+
+
+def test_states_with_actions_take_any_id_with_their_own_action_word():
+    home = Bin((0,))
+    full = (1 << 32) - 1
+    ids = [home.place_state(full, True, 0) for _ in range(40)]
+    assert sorted(state >> 5 for state in ids) == list(range(40))
+    assert max(ids) >= 1024 and len({state & 0x3FF for state in ids}) == 40
+
+    ids += [home.place_state(0, True, 0) for _ in range(512 - 40)]
+    ids += [home.place_state(0, True, 1) for _ in range(512)]
+    assert None not in ids and len({state & 0x3FF for state in ids}) == 1024
+    assert home.action_words_free() == 0
+    assert home.place_state(0, True, 0) is None
+    assert home.place_state(0, False, 0) is not None
+
+
+def test_states_above_id_1023_keep_their_actions(monkeypatch):
+    from dyer.host.image import Image
+    from dyer.model import Device, lane as model_lane
+
+    # With blocks 0 to 39 taken every state gets an id above 1,023 and a tag above 0.
+    create = Bin.__init__
+
+    def low_blocks_taken(self, pairs):
+        create(self, pairs)
+        for block in range(40):
+            self.ids[block] = 0xFFFFFFFF
+
+    monkeypatch.setattr(Bin, "__init__", low_blocks_taken)
+    compilation = Compilation(os.path.join(RULES, "chains.rules"))
+    image = compilation.image()
+    check_image(compilation, image)
+    lists = [data for memory, _, _, data in image["writes"] if memory == ACTION and data]
+    assert lists and all(data >> 10 for data in lists)
+
+    device = Device()
+    device.load_image(Image(image))
+    sids = {rule["index"]: rule["sid"] for rule in image["rules"]}
+    for sid, segments, expected in CHAIN_CASES:
+        descriptor = device.tables.active.descriptors[group_of(image, sid)]
+        view = device.tables.view(descriptor)
+        saved = (descriptor.start, (0, 0))
+        found = []
+        for payload in segments:
+            result = model_lane.walk(view, payload, saved)
+            saved = (result.state, result.counters)
+            found.append([sids[rule] for rule, _ in result.reports if sids[rule] == sid][:1])
+        assert found == expected, sid
+        reports = walk(image, group_of(image, sid), segments)
+        assert [[s for s in seg if s == sid] for seg in reports] == expected, sid
+
+
+def _action_owners(image, lanes):
+    """State ids that own an ACTION word of the pair set, from the groups' reachable states."""
+    view = ImageLane(image, (lanes & -lanes).bit_length() - 1)
+    owners = {}
+    for descriptor in image["groups"]:
+        if descriptor["lanes"] != lanes:
+            continue
+        delta, _, actions = view.view(descriptor)
+        seen = {descriptor["idle"]}
+        queue = [descriptor["idle"]]
+        while queue:
+            state = queue.pop()
+            if actions(state):
+                assert owners.setdefault(state & 0x3FF, state) == state
+            for x in range(32):
+                target = delta(state, x)
+                if target not in seen:
+                    seen.add(target)
+                    queue.append(target)
+    return owners
+
+
+def test_action_words_carry_the_tag_of_their_state(ics512):
+    for home in ics512["fill"]["bins"]:
+        lanes = home["lanes"]
+        words = {}
+        for memory, mask, address, data in ics512["writes"]:
+            if memory == ACTION and mask == lanes:
+                assert address not in words
+                words[address] = data
+        assert sorted(words) == list(range(1024))
+        owners = _action_owners(ics512, lanes)
+        assert len(owners) == home["action_words"] == home["action_states"]
+        for index, data in words.items():
+            if index in owners:
+                assert data >> 10 == owners[index] >> 10 and data & 0x3FF
+            else:
+                assert data == 0
+
+
+# State merging
+def test_states_merge_where_a_counter_is_idle(tiny):
+    detail = {g["group"]: g for g in tiny["fill"]["group_detail"]}
+    telnet = detail[group_of(tiny, 1000006)]
+    assert telnet["merged"] > 0
+    assert telnet["states"] + telnet["merged"] <= telnet["explored"]
+
+
+def test_merge_keeps_the_idle_state_and_the_actions():
+    compilation = Compilation(os.path.join(RULES, "tiny.rules"))
+    for group in compilation.groups:
+        automaton = group.automaton
+        explored = automaton.raw_states
+        final = automaton.final_of
+        assert final[automaton.explored_start] == automaton.idle == 0
+        for state, (_, actions) in enumerate(explored):
+            assert automaton.actions[final[state]] == actions
+            for symbol, target in automaton.raw_rows[state].items():
+                symbol = automaton.class_renumber.get(symbol, symbol)
+                assert automaton.rows[final[state]][symbol] == final[target]
+
+
+def test_selfcheck_fails_on_an_unsound_merge(monkeypatch):
+    merge = automaton_module.GroupAutomaton._merge_states
+
+    def unsound(self):
+        events = (1 << automaton_module.EXP0) | (1 << automaton_module.EXP1)
+        self.occurs = [mask & ~events for mask in self.occurs]
+        merge(self)
+
+    monkeypatch.setattr(automaton_module.GroupAutomaton, "_merge_states", unsound)
+    compilation = Compilation(os.path.join(RULES, "chains.rules"))
+    with pytest.raises(CompileError, match="self-check: .* image gives state"):
+        check_image(compilation, compilation.image())
+
+
+def test_selfcheck_fails_on_a_symbol_ruled_out(monkeypatch):
+    possible = automaton_module.GroupAutomaton.possible
+    monkeypatch.setattr(automaton_module.GroupAutomaton, "possible",
+                        lambda self, config: (possible(self, config)[0], set()))
+    compilation = Compilation(os.path.join(RULES, "chains.rules"))
+    with pytest.raises(CompileError, match="ruled it out"):
+        check_image(compilation, compilation.image())
 
 
 # Self-check
@@ -325,7 +463,7 @@ def _live(image):
     for pairs, used in base.used.items():
         lanes = sum(3 << (2 * p) for p in pairs)
         live[(TRANS, lanes)] = set(used.trans)
-        live[(ACTION, lanes)] = {s for s in used.ids if s < 1024}
+        live[(ACTION, lanes)] = set(used.action)
         live[(AUX, lanes)] = set(used.aux)
         live[(CMAP, lanes)] = {(m << 8) | v for m in used.maps.values() for v in range(256)}
     slots = {g["slot"] for g in image["groups"]}
@@ -428,7 +566,7 @@ def test_ics512_fill_figures(ics512):
     assert fill["selfcheck"]["reports"] > 0
     for home in fill["bins"]:
         assert home["trans_entries"] <= 8192 and home["class_maps"] <= 64
-        assert home["aux_words"] <= 1024 and home["action_block_ids"] <= 1024
+        assert home["aux_words"] <= 1024 and home["action_words"] <= 1024
     assert [lane["lane"] for lane in fill["lanes"]] == list(range(8))
 
     # More action lists than a 9-bit pointer could reach, and fewer entries with two rows

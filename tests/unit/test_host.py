@@ -88,7 +88,7 @@ def test_second_root_row_and_wide_action_words_load():
     roots = [write for write in image.writes if write[0] == reg.MEM_ROOT]
     actions = [write for write in image.writes if write[0] == reg.MEM_ACTION]
     assert max(write[2] for write in roots) == 4095 and ids[1] & 1
-    assert actions and all(write[3] > 511 for write in actions)
+    assert actions and all(write[3] & 0x3FF > 511 for write in actions)
 
     tables = Tables()
     for address, value in register_writes(image):
@@ -127,7 +127,7 @@ def test_image_errors():
     with pytest.raises(ImageError):
         Image(dict(data, writes=[[1, 255, 4096, 0]]))
     with pytest.raises(ImageError):
-        Image(dict(data, writes=[[4, 255, 5, 1024]]))
+        Image(dict(data, writes=[[4, 255, 5, 1 << 13]]))
     with pytest.raises(ImageError):
         Image(dict(data, writes=[[4, 255, 1024, 1]]))
     broken = json.loads(json.dumps(data))

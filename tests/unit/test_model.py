@@ -356,9 +356,38 @@ def test_second_default_row_selected_by_state_bit_0():
 
 def test_action_list_at_a_ten_bit_address():
     walker = Walker(_counter_dfa(20), {ord("X"): 6}, aux_gap=700)
-    lists = [w[3] for w in walker.builder.writes if w[0] == 4]
+    lists = [w[3] & 0x3FF for w in walker.builder.writes if w[0] == 4]
     assert min(lists) > 511 and any(address & 1 for address in lists)
     assert walker.walk(b"abX" + b"." * 30).reports == [(0, 22)]
+
+
+def test_action_word_belongs_to_the_state_with_its_tag():
+    builder = ImageBuilder()
+    long_rule = builder.rule("alert", 0)
+    short_rule = builder.rule("alert", 1)
+    classes = {value: 6 + k for k, value in enumerate(b"abcdefghijkl")}
+    tail = builder.class_map(classes)
+    long_dfa = literal_dfa([(b"abcdefghijkl", long_rule)], classes)
+    long_ids = builder.group(0, 0, long_dfa, tail)
+    builder.skip_blocks(40 - builder.next_block)
+    short_ids = builder.group(1, 1, literal_dfa([(b"ab", short_rule)], classes), tail)
+
+    # State 320 of the long literal shares ACTION word 320 with the short literal's report
+    # state 1344, which owns it through tag 1.
+    assert short_ids[2] == 1344 and long_ids[10] == 320 and not long_dfa.actions[10]
+    word = next(w[3] for w in builder.writes if w[0] == 4 and w[2] == 320)
+    assert word >> 10 == 1
+    device = Device()
+    device.load_image(Image(builder.image()))
+    views = [device.tables.view(device.tables.active.descriptors[g]) for g in (0, 1)]
+    assert views[0].actions(320) == () and views[1].actions(1344) == (("report", short_rule),)
+    assert lane.walk(views[0], b"xabcdefghijkl", (0, (0, 0))).reports == [(long_rule, 12)]
+    assert lane.walk(views[1], b"xxab", (1280, (0, 0))).reports == [(short_rule, 3)]
+
+    # A report state in block 76 would need the ACTION word of state 384, the long report.
+    builder.skip_blocks(74 - builder.next_block)
+    with pytest.raises(ValueError, match="share ACTION word 384"):
+        builder.group(2, 2, literal_dfa([(b"ab", short_rule)], classes), tail)
 
 
 def test_event_class_from_map_is_an_error():

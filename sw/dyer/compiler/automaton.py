@@ -110,6 +110,7 @@ class ClassPlan:
             raise GroupError(f"group needs {self.count} byte classes, more than {BYTE_CLASSES}")
 
         self.maps = {}
+        self.explored_maps = None
         self.representative = {}
         self.owner = {}
         for b, per_u in self.bucket_groups.items():
@@ -152,6 +153,8 @@ class ClassPlan:
         return sum(variants.values())
 
     def renumber(self, renumber):
+        if self.explored_maps is None:
+            self.explored_maps = dict(self.maps)
         for b, table in list(self.maps.items()):
             self.maps[b] = tuple(renumber.get(x, x) for x in table)
         self.free_map = self.maps[None]
@@ -171,6 +174,12 @@ class ClassPlan:
     def class_of(self, position, value):
         b = self.bucket_map(position)
         return (self.maps[b] if b is not None else self.free_map)[value]
+
+    def explored_class_of(self, position, value):
+        """Class numbers of the exploration, before equal classes were merged."""
+        maps = self.explored_maps or self.maps
+        b = self.bucket_map(position)
+        return maps[b][value]
 
 
 _COLUMNS = {}
@@ -695,6 +704,7 @@ class GroupAutomaton:
             return effects.actions()
 
         self.idle = state_of(idle_config, NO_ACTIONS)
+        self.explored_start = self.idle
         while queue:
             number = queue.popleft()
             config = states[number][0]
@@ -764,12 +774,97 @@ class GroupAutomaton:
                 self.rows[new] = [order[block[target]] for target in table[number]]
                 self.actions[new] = actions[number]
                 self.origin[new] = number
+        self.final_of = [order[block[number]] for number in range(len(states))]
         self.idle = 0
         self.start = 0
         self.resume = 0
+        self._merge_states()
         self._merge_classes()
         self._choose_rows()
         return self
+
+    def _merge_states(self):
+        # A symbol that cannot occur in a state never reaches it, so states with the same
+        # actions may share an id when they agree on every symbol that can occur in both. The
+        # lower id survives, so idle stays 0.
+        self.merged_states = 0
+        count = self.state_count
+        rows = [list(row) for row in self.rows]
+        occurs = list(self.occurs)
+        actions = self.actions
+        parent = list(range(count))
+
+        def find(state):
+            while parent[state] != state:
+                state = parent[state]
+            return state
+
+        # Trial merge, undone when it would join different actions
+        def merge(first, second):
+            trail = []
+            work = [(first, second)]
+            while work:
+                one, other = work.pop()
+                one, other = find(one), find(other)
+                if one == other:
+                    continue
+                if actions[one] != actions[other]:
+                    for kept, gone, row, mask in reversed(trail):
+                        parent[gone] = gone
+                        rows[kept] = row
+                        occurs[kept] = mask
+                    return False
+                if other < one:
+                    one, other = other, one
+                trail.append((one, other, list(rows[one]), occurs[one]))
+                parent[other] = one
+                common = occurs[one] & occurs[other]
+                extra = occurs[other] & ~occurs[one]
+                for x in range(CLASSES):
+                    if common >> x & 1:
+                        work.append((rows[one][x], rows[other][x]))
+                    elif extra >> x & 1:
+                        rows[one][x] = rows[other][x]
+                occurs[one] |= occurs[other]
+            return True
+
+        # Trying every pair took minutes on large groups, so trials start only between states
+        # that have the same actions and symbols apart from EXP and lead to such states.
+        events = (1 << EXP0) | (1 << EXP1)
+        labels = {}
+        block = [labels.setdefault((actions[state], occurs[state] & ~events), len(labels))
+                 for state in range(count)]
+        while True:
+            labels = {}
+            refined = []
+            for state in range(count):
+                mask = occurs[state] & ~events
+                signature = (block[state],) + tuple(block[rows[state][x]] for x in range(CLASSES)
+                                                    if mask >> x & 1)
+                refined.append(labels.setdefault(signature, len(labels)))
+            if len(labels) == len(set(block)):
+                break
+            block = refined
+        families = {}
+        for state in range(count):
+            families.setdefault(block[state], []).append(state)
+        for members in families.values():
+            for k, first in enumerate(members):
+                for second in members[k + 1:]:
+                    if find(first) != find(second):
+                        merge(first, second)
+
+        roots = [state for state in range(count) if parent[state] == state]
+        if len(roots) == count:
+            return
+        number = {root: k for k, root in enumerate(roots)}
+        self.rows = [[number[find(target)] for target in rows[root]] for root in roots]
+        self.occurs = [occurs[root] for root in roots]
+        self.actions = [actions[root] for root in roots]
+        self.origin = [self.origin[root] for root in roots]
+        self.final_of = [number[find(state)] for state in self.final_of]
+        self.merged_states = count - len(roots)
+        self.state_count = len(roots)
 
     def _merge_classes(self):
         # Byte classes that lead every state to the same place share one number.
@@ -779,6 +874,7 @@ class GroupAutomaton:
         for x in range(FIRST_CLASS, FIRST_CLASS + self.plan.count):
             column = tuple(row[x] for row in rows)
             renumber[x] = columns.setdefault(column, FIRST_CLASS + len(columns))
+        self.class_renumber = renumber
         if len(columns) == self.plan.count:
             return
         merged = []

@@ -283,7 +283,6 @@ class Compilation:
         bins = []
         for home in self.bins:
             ids = sum(bin(word).count("1") for word in home.ids)
-            action_ids = sum(bin(word).count("1") for word in home.ids[:tables.ACTION_BLOCKS])
             actions = sum(1 for placed in home.groups for a in placed.group.automaton.actions
                           if a != NO_ACTIONS)
             bins.append({
@@ -291,7 +290,7 @@ class Compilation:
                 "lanes": home.lanes,
                 "trans_entries": len(home.entries),
                 "state_ids": ids,
-                "action_block_ids": action_ids,
+                "action_words": tables.ACTION_WORDS - home.action_words_free(),
                 "action_states": actions,
                 "root_rows": len(home.groups),
                 "class_maps": len(home.maps),
@@ -316,6 +315,7 @@ class Compilation:
                 "rules": len(group.rules),
                 "states": automaton.state_count,
                 "explored": len(automaton.raw_states),
+                "merged": automaton.merged_states,
                 "entries": group.entry_count,
                 "entries_one_row": automaton.entries_one_row(),
                 "row1_states": sum(automaton.row_of),
@@ -379,10 +379,6 @@ class Compilation:
             "state_ids": sum(group.automaton.state_count for group in self.groups),
             "action_ids": sum(1 for group in self.groups for actions in group.automaton.actions
                               if actions != NO_ACTIONS),
-            "action_entries": sum(len(row) for group in self.groups
-                                  for row, actions in zip(group.automaton.entries(),
-                                                          group.automaton.actions)
-                                  if actions != NO_ACTIONS),
             "root_rows": len(self.groups),
             "class_maps": len(maps),
             "aux_words": 1 + sum(len(words) for words in lists),
@@ -397,11 +393,10 @@ class Compilation:
         }
 
 
-# States with actions and their entries share the blocks below the size of ACTION.
+# Every state with actions owns the ACTION word at its id bits 9:0.
 FULL_LIMITS = {"trans_entries": tables.MEMORY_WORDS[tables.TRANS],
                "state_ids": tables.MEMORY_WORDS[tables.TRANS],
-               "action_ids": tables.MEMORY_WORDS[tables.ACTION],
-               "action_entries": tables.MEMORY_WORDS[tables.ACTION],
+               "action_ids": tables.ACTION_WORDS,
                "root_rows": tables.SLOTS, "class_maps": tables.MAPS,
                "aux_words": tables.MEMORY_WORDS[tables.AUX],
                "action_lists": tables.MEMORY_WORDS[tables.AUX] - 1}
@@ -410,12 +405,12 @@ FULL_LIMITS = {"trans_entries": tables.MEMORY_WORDS[tables.TRANS],
 def _snapshot(home):
     return (list(home.trans), list(home.ids), dict(home.maps), set(home.map_ids), dict(home.aux),
             set(home.aux_used), dict(home.lists), home.next_aux, list(home.groups),
-            dict(home.entries), dict(home.action))
+            dict(home.entries), dict(home.action), list(home.action_taken))
 
 
 def _restore(home, saved):
     (home.trans, home.ids, home.maps, home.map_ids, home.aux, home.aux_used, home.lists,
-     home.next_aux, home.groups, home.entries, home.action) = saved
+     home.next_aux, home.groups, home.entries, home.action, home.action_taken) = saved
 
 
 def write_atomic(path, text):

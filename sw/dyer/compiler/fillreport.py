@@ -5,7 +5,7 @@
 from .compile import FULL_LIMITS as LIMITS
 
 NEEDS = (("trans_entries", "TRANS entries"), ("state_ids", "state ids"),
-         ("action_ids", "ids with actions"), ("action_entries", "entries with actions"),
+         ("action_ids", "ids with actions"),
          ("root_rows", "ROOT rows"), ("class_maps", "class maps"), ("aux_words", "AUX words"),
          ("action_lists", "action lists"))
 
@@ -29,11 +29,10 @@ def fill_text(fill, seconds):
     lines.append("per lane-pair set     " + "".join(f"{name:>14}" for name in names)
                  + "     limit")
     for key, label in (("trans_entries", "TRANS entries/lane"), ("state_ids", "state ids"),
-                       ("action_block_ids", "ids in action blocks"),
-                       ("action_states", "action states"), ("root_rows", "ROOT rows"),
+                       ("action_words", "ACTION words"), ("root_rows", "ROOT rows"),
                        ("class_maps", "class maps"), ("aux_words", "AUX words"),
                        ("action_lists", "action lists")):
-        limit = LIMITS.get("action_ids" if key == "action_block_ids" else key, "")
+        limit = LIMITS.get("action_ids" if key == "action_words" else key, "")
         lines.append(f"{label:<22}" + "".join(f"{b[key]:>14}" for b in fill["bins"])
                      + f"{limit:>10}")
     lines.append("")
@@ -56,11 +55,11 @@ def fill_text(fill, seconds):
         lines.append(f"{label:<22}{need:>10}{limit:>10}{over:>10}")
     lines.append("")
 
-    lines.append("group  states  row 1  entries  one row  classes  maps  actions  depth  "
+    lines.append("group  states  merged  row 1  entries  one row  classes  maps  actions  depth  "
                  "longest  noskip  lanes  rules  selected by")
     for g in fill["group_detail"]:
-        lines.append(f"{g['group']:>5}  {g['states']:>6}  {g['row1_states']:>5}  "
-                     f"{g['entries']:>7}  {g['entries_one_row']:>7}  "
+        lines.append(f"{g['group']:>5}  {g['states']:>6}  {g['merged']:>6}  "
+                     f"{g['row1_states']:>5}  {g['entries']:>7}  {g['entries_one_row']:>7}  "
                      f"{g['byte_classes']:>7}  {g['maps']:>4}  {g['action_states']:>7}  "
                      f"{g['depth']:>5}  {g['longest']:>7}  {g['noskip']:>6}  "
                      f"{g['lanes']:>#5x}  {g['rules']:>5}  {'; '.join(g['where'])}")

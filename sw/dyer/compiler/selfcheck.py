@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# selfcheck.py : image walk against the unpacked DFA
+# selfcheck.py : image walk against the explored DFA
 # ---------------------------------------------------------------------------
 
 import random
@@ -7,12 +7,15 @@ import random
 from .automaton import BT_FALSE, BT_TRUE, EXP0, SEG
 from .normal import PosContent
 from .parse import ByteTest, CompileError
-from .tables import ACTION, AUX, CMAP, MAPSEL, MEMORY_WORDS, ROOT, TRANS
+from .tables import ACTION, AUX, CMAP, MAPSEL, MEMORY_WORDS, ROOT, TRANS, list_address
 
 HISTORY = 15
 AUX_WORDS = MEMORY_WORDS[AUX]
-ACTION_WORDS = MEMORY_WORDS[ACTION]
 SEGMENTS = 3
+
+
+class RuledOut(Exception):
+    """A symbol reached an explored state in which the construction said it cannot occur."""
 
 
 class Walker:
@@ -143,20 +146,25 @@ class ImageLane:
             return cmap.get((number << 8) | value, 0)
 
         def actions(state):
-            address = action.get(state, 0) if state < ACTION_WORDS else 0
+            address = list_address(action, state)
             return decode_list(aux, address) if address else []
 
         return delta, class_of, actions
 
 
-def dfa_view(automaton, tests):
-    rows = automaton.rows
+def explored_view(automaton, tests):
+    """The DFA as explored, before minimization and state merging, in its own class numbers."""
+    rows = automaton.raw_rows
+    states = automaton.raw_states
 
     def delta(state, x):
-        return rows[state][x]
+        target = rows[state].get(x)
+        if target is None:
+            raise RuledOut(state, x)
+        return target
 
     def actions(state):
-        reports, loads, test_key = automaton.actions[state]
+        reports, loads, test_key = states[state][1]
         out = [("report", rule) for rule in sorted(reports)]
         out += [("counter", k, value) for k, value in loads]
         if test_key is not None:
@@ -165,7 +173,7 @@ def dfa_view(automaton, tests):
                                          -test.size, True, test.little)))
         return out
 
-    return delta, automaton.plan.class_of, actions
+    return delta, automaton.plan.explored_class_of, actions
 
 
 def sample_payloads(group, generator, count):
@@ -215,15 +223,21 @@ def check_image(compilation, image, count=40, seed=1):
         if lane not in lanes:
             lanes[lane] = ImageLane(image, lane)
         hardware = Walker(*lanes[lane].view(descriptor))
-        reference = Walker(*dfa_view(group.automaton, compilation.tests))
-        ids = placed.ids
+        reference = Walker(*explored_view(group.automaton, compilation.tests))
+        ids = [placed.ids[state] for state in group.automaton.final_of]
         for segments in sample_payloads(group, generator, count):
             hw_state, hw_counters = descriptor["start"], (0, 0)
-            ref_state, ref_counters = group.automaton.start, (0, 0)
+            ref_state, ref_counters = group.automaton.explored_start, (0, 0)
             for number, payload in enumerate(segments):
                 hw_state, hw_counters, hw_reports = hardware.walk(payload, hw_state, hw_counters)
-                ref_state, ref_counters, ref_reports = reference.walk(payload, ref_state,
-                                                                      ref_counters)
+                try:
+                    ref_state, ref_counters, ref_reports = reference.walk(payload, ref_state,
+                                                                          ref_counters)
+                except RuledOut as error:
+                    raise CompileError(
+                        f"self-check: group {placed.number} segment {number} of payload "
+                        f"{payload.hex()}: class {error.args[1]} reaches explored state "
+                        f"{error.args[0]}, in which the DFA construction ruled it out")
                 if (hw_state != ids[ref_state] or hw_counters != ref_counters
                         or hw_reports != ref_reports):
                     raise CompileError(

@@ -10,7 +10,9 @@ MEMORY_WORDS = {TRANS: 8192, ROOT: 4096, CMAP: 16384, MAPSEL: 2048, ACTION: 1024
 BLOCKS = 256
 OFFSETS = 32
 PARITY = (0x55555555, 0xAAAAAAAA)
-ACTION_BLOCKS = MEMORY_WORDS[ACTION] // OFFSETS
+ACTION_WORDS = MEMORY_WORDS[ACTION]
+ACTION_BLOCKS = ACTION_WORDS // OFFSETS
+TAG_SHIFT = 10
 SLOTS = 64
 MAPS = 64
 PAIRS = 4
@@ -86,6 +88,8 @@ class Bin:
         self.entries = {}
         self.reserved = set()
         self.action = {}
+        self.action_taken = [0] * ACTION_BLOCKS
+        self.reserved_action = set()
 
     def reserve(self, used):
         """Block what a running image uses, and offer its maps and lists for sharing."""
@@ -94,6 +98,9 @@ class Bin:
             self.reserved.add(address)
         for state in used.ids:
             self.ids[state >> 5] |= 1 << (state & 31)
+        for index in used.action:
+            self.action_taken[index >> 5] |= 1 << (index & 31)
+            self.reserved_action.add(index)
         self.map_ids |= set(used.maps.values())
         self.shared_maps.update(used.maps)
         self.aux_used |= set(used.aux)
@@ -134,14 +141,19 @@ class Bin:
             self.next_aux = address + len(words)
         return address
 
-    def place_state(self, mask, low, row):
+    def place_state(self, mask, with_actions, row):
         count = bin(mask).count("1")
         masks = self._masks.get(mask)
         if masks is None:
             masks = self._masks[mask] = _xor_masks(mask)
-        blocks = range(ACTION_BLOCKS) if low else range(BLOCKS - 1, -1, -1)
+
+        # States with actions fill from block 0 and the others from the top. A state with
+        # actions also needs ACTION word id[9:0] to itself, and blocks 32 apart share these.
+        blocks = range(BLOCKS) if with_actions else range(BLOCKS - 1, -1, -1)
         for block in blocks:
             free_ids = ~self.ids[block] & PARITY[row]
+            if with_actions:
+                free_ids &= ~self.action_taken[block % ACTION_BLOCKS]
             if not free_ids:
                 continue
             used = self.trans[block]
@@ -153,8 +165,13 @@ class Bin:
                 if masks[offset] & used == 0:
                     self.ids[block] |= 1 << offset
                     self.trans[block] |= masks[offset]
+                    if with_actions:
+                        self.action_taken[block % ACTION_BLOCKS] |= 1 << offset
                     return block * OFFSETS + offset
         return None
+
+    def action_words_free(self):
+        return ACTION_WORDS - sum(bin(word).count("1") for word in self.action_taken)
 
     _masks = {}
 
@@ -184,11 +201,12 @@ def place_group(placed, tests):
         mask = 0
         for x in entries[state]:
             mask |= 1 << x
-        low = actions[state] != NO_ACTIONS
-        number = home.place_state(mask, low, automaton.row_of[state])
+        with_actions = actions[state] != NO_ACTIONS
+        number = home.place_state(mask, with_actions, automaton.row_of[state])
         if number is None:
-            what = (f"action states (ids below {MEMORY_WORDS[ACTION]:,})" if low
-                    else "TRANS entries")
+            what = "TRANS entries"
+            if with_actions and not home.action_words_free():
+                what = f"ACTION words ({ACTION_WORDS:,} states with actions)"
             raise PlacementError(f"out of {what} on pairs {home.pairs}")
         ids[state] = number
     placed.ids = ids
@@ -200,16 +218,27 @@ def place_group(placed, tests):
         offset = ids[state] & (OFFSETS - 1)
         for x in entries[state]:
             home.entries[base | (offset ^ x)] = ids[row[x]] | (x << 13) | (1 << 18)
-        if ids[state] < MEMORY_WORDS[ACTION]:
-            address = 0
-            if actions[state] != NO_ACTIONS:
-                address = home.list_address(action_words(actions[state], tests))
-            home.action[ids[state]] = address
+        if actions[state] != NO_ACTIONS:
+            address = home.list_address(action_words(actions[state], tests))
+            home.action[ids[state] % ACTION_WORDS] = action_word(ids[state], address)
 
     maps = group_maps(group)
     placed.mapsel = [home.map_id(table) for table in maps[:POSITIONS]]
     placed.tail_map = home.map_id(maps[POSITIONS])
     home.groups.append(placed)
+
+
+def list_address(action, state):
+    """AUX address of a state's action list from the ACTION memory {index: word}, or 0."""
+    word = action.get(state % ACTION_WORDS, 0)
+    if word >> TAG_SHIFT != state >> TAG_SHIFT:
+        return 0
+    return word & (ACTION_WORDS - 1)
+
+
+def action_word(state, address):
+    """ACTION word {tag, list} that gives state the list at AUX address."""
+    return (state >> TAG_SHIFT) << TAG_SHIFT | address
 
 
 def group_maps(group):
@@ -260,7 +289,7 @@ def descriptor(placed):
     }
 
 
-def memory_writes(bins, placed_groups, clear_trans=True):
+def memory_writes(bins, placed_groups, clear=True):
     writes = []
     for home in bins:
         for table, number in sorted(home.maps.items(), key=lambda item: item[1]):
@@ -275,10 +304,12 @@ def memory_writes(bins, placed_groups, clear_trans=True):
     for home in bins:
         for address in sorted(home.aux):
             writes.append([AUX, home.lanes, address, home.aux[address]])
-        for state in sorted(home.action):
-            writes.append([ACTION, home.lanes, state, home.action[state]])
+        for index in range(ACTION_WORDS):
+            data = home.action.get(index)
+            if data is not None or (clear and index not in home.reserved_action):
+                writes.append([ACTION, home.lanes, index, data or 0])
         for address in range(MEMORY_WORDS[TRANS]):
             data = home.entries.get(address)
-            if data is not None or (clear_trans and address not in home.reserved):
+            if data is not None or (clear and address not in home.reserved):
                 writes.append([TRANS, home.lanes, address, data or 0])
     return writes

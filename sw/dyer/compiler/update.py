@@ -9,7 +9,8 @@ from collections import deque
 from .automaton import CLASSES, FIRST_CLASS, NO_ACTIONS
 from .parse import CompileError
 from .selfcheck import decode_list
-from .tables import ACTION, AUX, CMAP, MAPSEL, MEMORY_WORDS, ROOT, TRANS, lane_mask
+from .tables import (ACTION, ACTION_WORDS, AUX, CMAP, MAPSEL, ROOT, TRANS, action_word,
+                     lane_mask, list_address)
 
 FORMAT = "dyer-ips-table/1"
 
@@ -20,6 +21,7 @@ class Used:
     def __init__(self):
         self.trans = set()
         self.ids = set()
+        self.action = set()
         self.maps = {}
         self.aux = {}
         self.lists = {}
@@ -120,9 +122,10 @@ class BaseImage:
                 if target not in seen:
                     seen[target] = None
                     queue.append(target)
-            address = action.get(state, 0) if state < MEMORY_WORDS[ACTION] else 0
+            address = list_address(action, state)
             words = ()
             if address:
+                used.action.add(state % ACTION_WORDS)
                 length = 0
                 for kind in decode_list(aux, address):
                     length += 4 if kind[0] == "test" else 1
@@ -198,9 +201,8 @@ class BaseImage:
                 entry = memory[TRANS].get(address, 0)
                 if entry >> 18 & 1 and (entry >> 13 & 31) == x:
                     kept.entries[address] = entry
-            if old < MEMORY_WORDS[ACTION]:
-                kept.action[old] = seen[old][1]
-                if seen[old][1]:
-                    kept.lists[seen[old][2]] = seen[old][1]
+            if seen[old][1]:
+                kept.action[old % ACTION_WORDS] = action_word(old, seen[old][1])
+                kept.lists[seen[old][2]] = seen[old][1]
         kept.maps = {tables[m]: m for m in set(maps)}
         return kept

@@ -51,7 +51,7 @@ MEMORY_BITS = {
     MEM_ROOT:    13,
     MEM_CMAP:    5,
     MEM_MAPSEL:  6,
-    MEM_ACTION:  10,
+    MEM_ACTION:  13,
     MEM_AUX:     18,
     MEM_RULEACT: 1,
 }

@@ -203,14 +203,16 @@ class GroupView:
 
     def actions(self, state):
         """Decoded action list of a state, or an empty list."""
-        if state >= len(self.action):
-            return ()
         if state not in self._actions:
             self._actions[state] = self._decode(state)
         return self._actions[state]
 
     def _decode(self, state):
-        address = self.action[state]
+        # ACTION is indexed by state bits 9:0 and names its owner by the tag in bits 12:10.
+        word = self.action[state & 0x3FF]
+        if word >> 10 != state >> 10:
+            return ()
+        address = word & 0x3FF
         if address == 0:
             return ()
         result = []
