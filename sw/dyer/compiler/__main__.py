@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import os
 import sys
 
 from .compile import Compilation, image_text, write_atomic
@@ -22,7 +23,10 @@ def main(argv=None):
                         help="walk sample payloads through the image and the DFA")
     args = parser.parse_args(argv)
 
-    command = "python3 -m dyer.compiler " + " ".join(argv if argv is not None else sys.argv[1:])
+    words = argv if argv is not None else sys.argv[1:]
+    # absolute paths are recorded relative to the working folder, so images do not name a machine
+    words = [os.path.relpath(word) if os.path.isabs(word) else word for word in words]
+    command = "python3 -m dyer.compiler " + " ".join(words)
     try:
         base = BaseImage(args.base) if args.base else None
         compilation = Compilation(args.rules, base=base, command=command)
