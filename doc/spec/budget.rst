@@ -59,29 +59,30 @@ the Interface and the Architecture.
 
 .. table:: Block RAM count
 
-   ============================  =================  =======  ========  =======
-   Memory                        Words x bits       Mode        Count    Total
-   ============================  =================  =======  ========  =======
-   TRANS, per lane               8,192 x 20         8Kx2       10 x 8       80
-   CMAP, per pair                16,384 x 5         16Kx1       5 x 4       20
-   ROOT, per pair                4,096 x 13         2Kx9        3 x 4       12
-   MAPSEL, per pair              2,048 x 6          2Kx9        1 x 4        4
-   ACTION, per pair              1,024 x 13         1Kx18        1 x 4        4
-   AUX, per pair                 1,024 x 18         1Kx18       1 x 4        4
-   Frame store, per port         1,024 x 72         1Kx18       4 x 4       16
-   Prefilter table, per port     4,096 x 14         4Kx4        4 x 4       16
-   Flow table                    1,024 x 288        1Kx18          16       16
-   Receive and transmit FIFOs    1,024 x 18 each    1Kx18       1 x 8        8
-   Record FIFO to the host       1,024 x 18         1Kx18           1        1
-   HyperRAM and capture DMA      \-                 \-              4        4
-   Total                                                                   185
-   ============================  =================  =======  ========  =======
+   =================================  =================  ========  ========  =======
+   Memory                             Words x bits       Mode         Count    Total
+   =================================  =================  ========  ========  =======
+   TRANS, per lane                    8,192 x 20         8Kx2        10 x 8       80
+   CMAP, per pair                     16,384 x 5         16Kx1        5 x 4       20
+   ROOT, per pair                     4,096 x 13         2Kx9         3 x 4       12
+   MAPSEL, per pair                   2,048 x 6          2Kx9         1 x 4        4
+   ACTION, per pair                   1,024 x 13         1Kx18        1 x 4        4
+   AUX, per pair                      1,024 x 18         1Kx18        1 x 4        4
+   Frame store, per port              1,024 x 72         1Kx18        4 x 4       16
+   Prefilter table, per port          4,096 x 14         4Kx4         4 x 4       16
+   Flow table, queues, descriptors    \-                 \-              22       22
+   Release queue, per port            \-                 \-           1 x 4        4
+   Alert and record FIFOs             512 x 33           512x36           2        2
+   Receive and transmit FIFOs         1,024 x 18 each    1Kx18        1 x 8        8
+   HyperRAM and capture DMA           \-                 \-               4        4
+   Total                                                                         196
+   =================================  =================  ========  ========  =======
 
-The 185 block RAMs are 89% of the device, against 174 in the Architecture's estimate. The
-difference is the per-lane transition tables (80 against 72) and the per-pair maps and action
-tables, which replace
-four shared copies of 16,384 dense transitions. The counts of the built design are those of the
-synthesis run that the README names.
+The 196 block RAMs are 94% of the device, against 174 in the Architecture's estimate. The
+per-lane transition tables (80 against 72), the per-pair maps and action tables and the flow
+unit's job queues and descriptor banks make the difference. The HyperRAM row is the
+Architecture's estimate, since that unit is not built. The counts of the built design are those
+of the synthesis run that the README names.
 
 8.6 Transition capacity
 ~~~~~~~~~~~~~~~~~~~~~~~
