@@ -1,0 +1,618 @@
+// ---------------------------------------------------------------------------
+// lane.v : DFA verifier lane
+// ---------------------------------------------------------------------------
+
+module lane #(
+    parameter LANE = 0
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    // Jobs
+    input  wire         job_valid,
+    output wire         job_ready,
+    input  wire [1:0]   job_port,
+    input  wire [15:0]  job_frame_no,
+    input  wire [9:0]   job_start,
+    input  wire [10:0]  job_payload_off,
+    input  wire [10:0]  job_payload_len,
+    // The group number, the skip fields and job_last are not needed by a lane
+    // that walks every byte, but are kept for the job stream.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [5:0]   job_group,
+    input  wire [12:0]  job_idle,
+    input  wire [5:0]   job_longest,
+    input  wire [10:0]  job_depth,
+    input  wire         job_noskip,
+    input  wire         job_last,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [5:0]   job_slot,
+    input  wire [12:0]  job_start_state,
+    input  wire [12:0]  job_resume,
+    input  wire [5:0]   job_tail_map,
+    input  wire [10:0]  job_flow,
+    input  wire         job_dir,
+    input  wire         job_gslot,
+    input  wire [31:0]  job_ts,
+
+    // Flow state read
+    output reg          fr_req,
+    output wire [10:0]  fr_flow,
+    output wire         fr_dir,
+    output wire         fr_gslot,
+    input  wire         fr_ack,
+    input  wire         fr_valid,
+    input  wire [5:0]   fr_slot,
+    input  wire [12:0]  fr_state,
+    input  wire [13:0]  fr_c0,
+    input  wire [13:0]  fr_c1,
+
+    // Flow state write
+    output reg          fw_req,
+    output wire [10:0]  fw_flow,
+    output wire         fw_dir,
+    output wire         fw_gslot,
+    output wire [5:0]   fw_slot,
+    output wire [12:0]  fw_state,
+    output wire [13:0]  fw_c0,
+    output wire [13:0]  fw_c1,
+    output wire         fw_block,
+    output wire         fw_abort,
+    input  wire         fw_ack,
+
+    // Frame stores, one request per port
+    output wire [3:0]   rd_req,
+    output wire [9:0]   rd_addr,
+    input  wire [3:0]   rd_gnt,
+    input  wire [3:0]   rd_dv,
+    input  wire [63:0]  rd_data,
+    input  wire         rd_turn,
+    output wire [1:0]   rd_port,
+    input  wire [1:0]   progress_port,
+    input  wire [15:0]  progress_frame,
+    input  wire [10:0]  progress_bytes,
+    input  wire [15:0]  progress_ends,
+
+    // Frame ends
+    output reg          fq_req,
+    output wire [1:0]   fq_port,
+    output wire [15:0]  fq_frame,
+    input  wire         fq_ack,
+    input  wire [10:0]  fq_len,
+    input  wire         fq_err,
+
+    // Results and alerts
+    output reg          res_valid,
+    output wire [1:0]   res_port,
+    output wire [15:0]  res_frame_no,
+    output reg          res_drop,
+    output wire         res_cut,
+    output wire [2:0]   res_lane,
+    output wire         al_valid,
+    input  wire         al_ready,
+    output wire [1:0]   al_port,
+    output wire [15:0]  al_frame_no,
+    output wire [8:0]   al_rule,
+    output wire [10:0]  al_pos,
+    output wire         al_drop,
+    output wire [31:0]  al_ts,
+    output reg          al_unsent,
+
+    // Tables
+    input  wire         steal_trans,
+    input  wire         steal_shared,
+    output wire         trans_en,
+    output wire [12:0]  trans_a_addr,
+    output wire [12:0]  trans_a_addr_copy,
+    // Bit 19 of a TRANS entry is zero and not used
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [19:0]  trans_a_q,
+    output wire [12:0]  trans_b_addr,
+    input  wire [19:0]  trans_b_q,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire         root_en,
+    output wire [10:0]  root_addr,
+    input  wire [25:0]  root_q,
+    output wire         cmap_en,
+    output wire [13:0]  cmap_addr,
+    input  wire [4:0]   cmap_q,
+    output wire         mapsel_en,
+    output wire [10:0]  mapsel_addr,
+    input  wire [5:0]   mapsel_q,
+    output wire         action_en,
+    output wire [9:0]   action_addr,
+    input  wire [12:0]  action_q,
+    output wire         aux_en,
+    output wire [9:0]   aux_addr,
+    input  wire [17:0]  aux_q,
+    output wire         rule_en,
+    output wire [8:0]   rule_addr,
+    input  wire         rule_q
+);
+
+    localparam J_IDLE = 3'd0, J_READ = 3'd1, J_WALK = 3'd2, J_WRITE = 3'd3,
+               J_ALERT = 3'd4, J_RESULT = 3'd5;
+
+    // -----------------------------------------------------------------------
+    // Job
+    // -----------------------------------------------------------------------
+
+    reg  [2:0]  job;
+    reg  [1:0]  port;
+    reg  [15:0] frame_no;
+    reg  [9:0]  start_word;
+    reg  [10:0] payload_off;
+    reg  [10:0] payload_len;
+    reg  [5:0]  tail_map;
+    reg  [5:0]  slot;
+    reg  [12:0] start_state;
+    reg  [12:0] resume_state;
+    reg  [10:0] flow;
+    reg         direction;
+    reg         group_slot;
+    reg  [31:0] timestamp;
+
+    wire        fetch_busy;
+    wire        walk_done;
+    reg         fetch_start;
+    wire        accept = job_valid & job_ready;
+
+    assign job_ready = (job == J_IDLE) & ~fetch_busy & ~fetch_start & ~rst;
+
+    always @(posedge clk) begin
+        if (rst)
+            port <= 2'd0;
+        else if (accept)
+            port <= job_port;
+        if (accept) begin
+            frame_no     <= job_frame_no;
+            start_word   <= job_start;
+            payload_off  <= job_payload_off;
+            payload_len  <= job_payload_len;
+            tail_map     <= job_tail_map;
+            slot         <= job_slot;
+            start_state  <= job_start_state;
+            resume_state <= job_resume;
+            flow         <= job_flow;
+            direction    <= job_dir;
+            group_slot   <= job_gslot;
+            timestamp    <= job_ts;
+        end
+    end
+
+    assign fr_flow  = flow;
+    assign fr_dir   = direction;
+    assign fr_gslot = group_slot;
+
+    // -----------------------------------------------------------------------
+    // Frame end
+    // -----------------------------------------------------------------------
+
+    reg         ended;
+    reg  [10:0] end_len;
+    reg         end_err;
+    reg  [15:0] ends_seen;
+    reg  [15:0] ends_past;
+    reg  [2:0]  settle;
+    reg  [15:0] written_frame;
+    reg  [10:0] written_bytes;
+
+    // The store progress and frame-end count of the four ports come round
+    // one port per cycle. A job uses them once a sample of its own port has
+    // arrived and passed the compare stage.
+    wire        sample = (progress_port == port);
+
+    always @(posedge clk) begin
+        if (sample) begin
+            written_frame <= progress_frame;
+            written_bytes <= progress_bytes;
+            ends_seen     <= progress_ends;
+        end
+        ends_past <= ends_seen - frame_no;
+        if (rst | accept)
+            settle <= 3'd0;
+        else
+            settle <= {settle[1:0], settle[0] | sample};
+    end
+
+    // A frame more than 256 frames behind the last frame end has left the
+    // frame-end table; the store never holds that many frames of one port.
+    wire        end_recent = settle[2] & (ends_past != 16'd0) & (ends_past <= 16'd256);
+    wire        end_lost   = settle[2] & ~ends_past[15] & (ends_past > 16'd256);
+
+    assign fq_port  = port;
+    assign fq_frame = frame_no;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ended  <= 1'b0;
+            fq_req <= 1'b0;
+        end else if (accept) begin
+            ended  <= 1'b0;
+            fq_req <= 1'b0;
+        end else if (~ended & (job != J_IDLE)) begin
+            if (fq_req) begin
+                if (fq_ack) begin
+                    fq_req  <= 1'b0;
+                    ended   <= 1'b1;
+                    end_len <= fq_len;
+                    end_err <= fq_err;
+                end
+            end else if (end_recent)
+                fq_req <= 1'b1;
+            else if (end_lost) begin
+                ended   <= 1'b1;
+                end_len <= 11'd0;
+                end_err <= 1'b1;
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Pipeline
+    // -----------------------------------------------------------------------
+
+    wire        rollback;
+    wire        retired;
+    wire        retire_idle;
+    wire        hold;
+    wire [12:0] arch_state;
+    wire [11:0] arch_count;
+    wire [2:0]  arch_phase;
+    wire        arch_fail;
+    wire        arch_c0_active;
+    wire [14:0] arch_c0_deadline;
+    wire        arch_c1_active;
+    wire [14:0] arch_c1_deadline;
+    wire        arch_bt_active;
+    wire [11:0] arch_bt_end;
+    wire [13:0] save_c0;
+    wire [13:0] save_c1;
+    wire        bt_ready;
+    wire        bt_result;
+
+    wire [5:0]  fill;
+    wire        fill_step;
+    wire        end_known;
+    wire [11:0] end_count;
+    wire [4:0]  buffer_pos;
+    wire [4:0]  buffer_class;
+    wire [7:0]  buffer_byte;
+
+    wire        sym_valid;
+    wire [4:0]  sym_class;
+    wire [10:0] sym_tag;
+    wire        sym_ready;
+    wire        drain;
+    wire        resync;
+    wire        issue_done;
+
+    wire        loop_valid;
+    wire        loop_busy;
+    wire [12:0] loop_state;
+    wire [10:0] loop_tag;
+
+    reg         init;
+    reg  [12:0] init_state;
+    reg  [13:0] init_c0;
+    reg  [13:0] init_c1;
+    reg         flush_pending;
+    reg  [5:0]  in_flight;
+
+    wire        rep_valid;
+    wire [8:0]  rep_rule;
+    wire [10:0] rep_pos;
+    wire        rep_ready;
+
+    // The fetch starts a cycle after the job is taken, from the job registers
+    always @(posedge clk)
+        fetch_start <= accept;
+
+    wire        fetch_rd_req;
+    wire        walking     = (job == J_WALK);
+    wire        flush       = walking & (steal_trans | flush_pending);
+
+    always @(posedge clk) begin
+        if (rst | rollback)
+            flush_pending <= 1'b0;
+        else if (walking & steal_trans)
+            flush_pending <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst | rollback)
+            in_flight <= 6'd0;
+        else
+            in_flight <= in_flight + {5'd0, sym_valid & sym_ready} - {5'd0, retired};
+    end
+
+    lane_fetch fetch (
+        .clk           (clk),
+        .rst           (rst),
+        .start         (fetch_start),
+        .stop          (job == J_WRITE),
+        .job_frame_no  (frame_no),
+        .job_start_word(start_word),
+        .job_payload_off(payload_off),
+        .job_payload_len(payload_len),
+        .job_slot      (slot),
+        .job_tail_map  (tail_map),
+        .ended         (ended),
+        .frame_len     (end_len),
+        .written_valid (settle[0]),
+        .written_frame (written_frame),
+        .written_bytes (written_bytes),
+        .rd_req        (fetch_rd_req),
+        .rd_addr       (rd_addr),
+        .rd_gnt        (rd_gnt[port]),
+        .rd_dv         (rd_dv[port]),
+        .rd_data       (rd_data),
+        .rd_turn       (rd_turn),
+        .steal         (steal_shared),
+        .mapsel_en     (mapsel_en),
+        .mapsel_addr   (mapsel_addr),
+        .mapsel_q      (mapsel_q),
+        .cmap_en       (cmap_en),
+        .cmap_addr     (cmap_addr),
+        .cmap_q        (cmap_q),
+        .retired_count (arch_count),
+        .retired_valid (walking & ~init),
+        .buffer_pos    (buffer_pos),
+        .buffer_class  (buffer_class),
+        .buffer_byte   (buffer_byte),
+        .fill_low      (fill),
+        .fill_step     (fill_step),
+        .end_known     (end_known),
+        .end_count     (end_count),
+        .busy          (fetch_busy)
+    );
+
+    assign rd_req  = {3'd0, fetch_rd_req} << port;
+    assign rd_port = port;
+
+    lane_issue issue (
+        .clk              (clk),
+        .rst              (rst),
+        .reload           (rollback),
+        .arch_count       (arch_count),
+        .arch_phase       (arch_phase),
+        .arch_fail        (arch_fail),
+        .arch_c0_active   (arch_c0_active),
+        .arch_c0_deadline (arch_c0_deadline),
+        .arch_c1_active   (arch_c1_active),
+        .arch_c1_deadline (arch_c1_deadline),
+        .arch_bt_active   (arch_bt_active),
+        .arch_bt_end      (arch_bt_end),
+        .fill             (fill),
+        .fill_step        (fill_step),
+        .end_known        (end_known),
+        .end_count        (end_count),
+        .buffer_pos       (buffer_pos),
+        .buffer_class     (buffer_class),
+        .buffer_byte      (buffer_byte),
+        .bt_ready         (bt_ready),
+        .bt_result        (bt_result),
+        .idle_pipe        (retire_idle & (in_flight == 6'd0) & ~sym_valid & ~loop_busy),
+        .sym_valid        (sym_valid),
+        .sym_class        (sym_class),
+        .sym_tag          (sym_tag),
+        .sym_ready        (sym_ready),
+        .drain            (drain),
+        .resync           (resync),
+        .done             (issue_done)
+    );
+
+    lane_loop #(.TAG_BITS(11)) loop (
+        .clk           (clk),
+        .rst           (rst),
+        .sym_valid     (sym_valid),
+        .sym_class     (sym_class),
+        .sym_tag       (sym_tag),
+        .sym_ready     (sym_ready),
+        .drain         (drain),
+        .hold          (hold),
+        .restart       (rollback),
+        .restart_state (arch_state),
+        .slot          (slot),
+        .root_steal    (steal_shared),
+        .trans_en      (trans_en),
+        .trans_a_addr  (trans_a_addr),
+        .trans_a_addr_copy (trans_a_addr_copy),
+        .trans_a_q     (trans_a_q[18:0]),
+        .trans_b_addr  (trans_b_addr),
+        .trans_b_q     (trans_b_q[18:0]),
+        .root_en       (root_en),
+        .root_addr     (root_addr),
+        .root_q        (root_q),
+        .res_valid     (loop_valid),
+        .res_state     (loop_state),
+        .res_tag       (loop_tag),
+        .busy          (loop_busy)
+    );
+
+    lane_retire retire (
+        .clk              (clk),
+        .rst              (rst),
+        .init             (init),
+        .init_state       (init_state),
+        .init_c0          (init_c0),
+        .init_c1          (init_c1),
+        .res_valid        (loop_valid),
+        .res_state        (loop_state),
+        .res_tag          (loop_tag),
+        .hold             (hold),
+        .flush            (flush),
+        .resync           (resync),
+        .rollback         (rollback),
+        .retired          (retired),
+        .idle             (retire_idle),
+        .arch_state       (arch_state),
+        .arch_count       (arch_count),
+        .arch_phase       (arch_phase),
+        .arch_fail        (arch_fail),
+        .arch_c0_active   (arch_c0_active),
+        .arch_c0_deadline (arch_c0_deadline),
+        .arch_c1_active   (arch_c1_active),
+        .arch_c1_deadline (arch_c1_deadline),
+        .arch_bt_active   (arch_bt_active),
+        .arch_bt_end      (arch_bt_end),
+        .save_c0          (save_c0),
+        .save_c1          (save_c1),
+        .bt_ready         (bt_ready),
+        .bt_result        (bt_result),
+        .rep_valid        (rep_valid),
+        .rep_rule         (rep_rule),
+        .rep_pos          (rep_pos),
+        .rep_ready        (rep_ready),
+        .steal            (steal_shared),
+        .action_en        (action_en),
+        .action_addr      (action_addr),
+        .action_q         (action_q),
+        .aux_en           (aux_en),
+        .aux_addr         (aux_addr),
+        .aux_q            (aux_q)
+    );
+
+    // -----------------------------------------------------------------------
+    // Reports: rule action lookup and the first eight distinct rules
+    // -----------------------------------------------------------------------
+
+    reg         rule_wait;
+    reg  [8:0]  rule_index;
+    reg  [10:0] rule_pos;
+    reg  [3:0]  stored;
+    reg  [8:0]  stored_rule [0:7];
+    reg  [20:0] alert_list [0:7];
+    reg  [2:0]  sending;
+
+    assign rep_ready = ~rule_wait & ~steal_shared;
+    assign rule_en   = rep_valid & rep_ready;
+    assign rule_addr = rep_rule;
+
+    reg  [7:0]  known;
+    integer k;
+    always @(*) begin
+        for (k = 0; k < 8; k = k + 1)
+            known[k] = (k < stored) & (stored_rule[k] == rule_index);
+    end
+
+    always @(posedge clk) begin
+        al_unsent <= 1'b0;
+        if (rst | init) begin
+            rule_wait <= 1'b0;
+            stored    <= 4'd0;
+            res_drop  <= 1'b0;
+        end else begin
+            if (rule_en) begin
+                rule_wait  <= 1'b1;
+                rule_index <= rep_rule;
+                rule_pos   <= rep_pos;
+            end
+            if (rule_wait) begin
+                rule_wait <= 1'b0;
+                if (rule_q)
+                    res_drop <= 1'b1;
+                if (known == 8'd0) begin
+                    if (stored == 4'd8)
+                        al_unsent <= 1'b1;
+                    else begin
+                        stored_rule[stored[2:0]] <= rule_index;
+                        alert_list[stored[2:0]]  <= {rule_q, rule_pos, rule_index};
+                        stored <= stored + 4'd1;
+                    end
+                end
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Job sequence
+    // -----------------------------------------------------------------------
+
+    assign walk_done = walking & ~init & ~rollback & ~flush & issue_done & retire_idle &
+                     (in_flight == 6'd0) & ended & ~fetch_busy & ~rep_valid & ~rule_wait;
+
+    always @(posedge clk) begin
+        init      <= 1'b0;
+        res_valid <= 1'b0;
+        if (rst) begin
+            job    <= J_IDLE;
+            fr_req <= 1'b0;
+            fw_req <= 1'b0;
+        end else begin
+            case (job)
+                J_IDLE:
+                    if (accept) begin
+                        job    <= J_READ;
+                        fr_req <= 1'b1;
+                    end
+                J_READ:
+                    if (fr_ack) begin
+                        fr_req <= 1'b0;
+                        init   <= 1'b1;
+                        job    <= J_WALK;
+                        if (~fr_valid) begin
+                            init_state <= start_state;
+                            init_c0    <= 14'd0;
+                            init_c1    <= 14'd0;
+                        end else if (fr_slot != slot) begin
+                            init_state <= resume_state;
+                            init_c0    <= 14'd0;
+                            init_c1    <= 14'd0;
+                        end else begin
+                            init_state <= fr_state;
+                            init_c0    <= fr_c0;
+                            init_c1    <= fr_c1;
+                        end
+                    end
+                J_WALK:
+                    if (walk_done) begin
+                        fw_req <= 1'b1;
+                        job    <= J_WRITE;
+                    end
+                J_WRITE:
+                    if (fw_ack) begin
+                        fw_req  <= 1'b0;
+                        sending <= 3'd0;
+                        job     <= (end_err | (stored == 4'd0)) ? J_RESULT : J_ALERT;
+                    end
+                J_ALERT:
+                    if (al_ready) begin
+                        sending <= sending + 3'd1;
+                        if ({1'b0, sending} + 4'd1 == stored)
+                            job <= J_RESULT;
+                    end
+                default: begin
+                    res_valid <= 1'b1;
+                    job       <= J_IDLE;
+                end
+            endcase
+        end
+    end
+
+    assign fw_flow  = flow;
+    assign fw_dir   = direction;
+    assign fw_gslot = group_slot;
+    assign fw_slot  = slot;
+    assign fw_state = arch_state;
+    assign fw_c0    = save_c0;
+    assign fw_c1    = save_c1;
+    assign fw_block = res_drop;
+    assign fw_abort = end_err;
+
+    assign al_valid    = (job == J_ALERT);
+    assign al_port     = port;
+    assign al_frame_no = frame_no;
+    wire [20:0] alert_entry = alert_list[sending];
+
+    assign al_rule     = alert_entry[8:0];
+    assign al_pos      = alert_entry[19:9];
+    assign al_drop     = alert_entry[20];
+    assign al_ts       = timestamp;
+
+    assign res_port     = port;
+    assign res_frame_no = frame_no;
+    assign res_cut      = end_err;
+    assign res_lane     = LANE[2:0];
+
+endmodule

@@ -1,0 +1,668 @@
+// ---------------------------------------------------------------------------
+// tb_lane.v : lane pair testbench, jobs from a table image
+// ---------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module tb_lane;
+
+    localparam MAX_WRITES = 16384;
+    localparam MAX_FRAMES = 64;
+    localparam MAX_JOBS   = 1024;
+    localparam MAX_LIVE   = 4096;
+    localparam TIMEOUT    = 400000;
+
+    reg clk = 1'b0;
+    reg rst = 1'b1;
+    always #5 clk = ~clk;
+
+    // A core reset in mid-traffic (+reset_at=N cycles after traffic starts)
+    // restarts the traffic from its beginning, with the tables kept.
+    reg      again = 1'b0;
+    wire     core_rst = rst | again;
+    integer  reset_at;
+    integer  again_left;
+    reg      again_done;
+
+    reg [31:0] seed;
+    integer    log;
+
+    // -----------------------------------------------------------------------
+    // Stimulus
+    // -----------------------------------------------------------------------
+
+    reg [2:0]  load_mem   [0:MAX_WRITES-1];
+    reg [7:0]  load_lanes [0:MAX_WRITES-1];
+    reg [13:0] load_addr  [0:MAX_WRITES-1];
+    reg [19:0] load_data  [0:MAX_WRITES-1];
+    integer    loads;
+
+    reg [31:0] live_time  [0:MAX_LIVE-1];
+    reg [2:0]  live_mem   [0:MAX_LIVE-1];
+    reg [7:0]  live_lanes [0:MAX_LIVE-1];
+    reg [13:0] live_addr  [0:MAX_LIVE-1];
+    reg [19:0] live_data  [0:MAX_LIVE-1];
+    integer    lives;
+
+    reg [9:0]  frame_word  [0:4*MAX_FRAMES-1];
+    reg [10:0] frame_len   [0:4*MAX_FRAMES-1];
+    reg        frame_err   [0:4*MAX_FRAMES-1];
+    reg [31:0] frame_time  [0:4*MAX_FRAMES-1];
+    integer    frames [0:3];
+
+    reg [71:0] store   [0:4095];
+    reg [71:0] content [0:4095];
+    reg        written [0:4095];
+
+    reg [31:0] job_field [0:MAX_JOBS-1][0:14];
+    integer    jobs;
+
+    integer fd, code, kind, i, p, n;
+    reg [127:0] f [0:15];
+    reg [8*256-1:0] stim_name;
+
+    initial begin
+        if (!$value$plusargs("stim=%s", stim_name)) begin
+            $display("FAIL: no +stim= file");
+            $finish;
+        end
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("reset_at=%d", reset_at))
+            reset_at = 0;
+        log = $fopen("lane.log", "w");
+        fd = $fopen(stim_name, "r");
+        if (fd == 0) begin
+            $display("FAIL: cannot open %0s", stim_name);
+            $finish;
+        end
+        loads = 0; lives = 0; jobs = 0;
+        for (p = 0; p < 4; p = p + 1) frames[p] = 0;
+        for (i = 0; i < 4096; i = i + 1) begin
+            written[i] = 1'b0;
+            content[i] = 72'd0;
+            store[i]   = {9{8'hEE}};
+        end
+        kind = 1;
+        while (kind != 0) begin
+            code = $fscanf(fd, "%h", kind);
+            if (code != 1) begin
+                $display("FAIL: stimulus ends without its end mark");
+                $finish;
+            end
+            n = (kind == 1) ? 4 : (kind == 2) ? 6 : (kind == 3) ? 3 : (kind == 4) ? 15 :
+                (kind == 5) ? 5 : 0;
+            for (i = 0; i < n; i = i + 1)
+                code = $fscanf(fd, "%h", f[i]);
+            case (kind)
+                1: begin
+                    load_mem[loads] = f[0]; load_lanes[loads] = f[1];
+                    load_addr[loads] = f[2]; load_data[loads] = f[3];
+                    loads = loads + 1;
+                end
+                2: begin
+                    p = f[0];
+                    frame_word[p*MAX_FRAMES + f[1]] = f[2];
+                    frame_len[p*MAX_FRAMES + f[1]]  = f[3];
+                    frame_err[p*MAX_FRAMES + f[1]]  = f[4];
+                    frame_time[p*MAX_FRAMES + f[1]] = f[5];
+                    frames[p] = frames[p] + 1;
+                end
+                3: content[f[0]*1024 + f[1]] = f[2];
+                4: begin
+                    for (i = 0; i < 15; i = i + 1)
+                        job_field[jobs][i] = f[i];
+                    jobs = jobs + 1;
+                end
+                5: begin
+                    live_time[lives] = f[0]; live_mem[lives] = f[1];
+                    live_lanes[lives] = f[2]; live_addr[lives] = f[3];
+                    live_data[lives] = f[4];
+                    lives = lives + 1;
+                end
+                default: ;
+            endcase
+        end
+        $fclose(fd);
+    end
+
+    // -----------------------------------------------------------------------
+    // Device under test
+    // -----------------------------------------------------------------------
+
+    reg         tw_valid;
+    reg  [2:0]  tw_mem;
+    reg  [7:0]  tw_lanes;
+    reg  [13:0] tw_addr;
+    reg  [19:0] tw_data;
+
+    reg  [1:0]   job_valid;
+    wire [1:0]   job_ready;
+    reg  [3:0]   job_port;
+    reg  [31:0]  job_frame_no;
+    reg  [19:0]  job_start;
+    reg  [21:0]  job_payload_off;
+    reg  [21:0]  job_payload_len;
+    reg  [11:0]  job_slot;
+    reg  [25:0]  job_start_state;
+    reg  [25:0]  job_resume;
+    reg  [11:0]  job_tail_map;
+    reg  [21:0]  job_flow;
+    reg  [1:0]   job_dir;
+    reg  [1:0]   job_gslot;
+    reg  [63:0]  job_ts;
+
+    wire [1:0]   fr_req;
+    wire [21:0]  fr_flow;
+    wire [1:0]   fr_dir;
+    wire [1:0]   fr_gslot;
+    reg  [1:0]   fr_ack;
+    reg  [1:0]   fr_valid;
+    reg  [11:0]  fr_slot;
+    reg  [25:0]  fr_state;
+    reg  [27:0]  fr_c0;
+    reg  [27:0]  fr_c1;
+
+    wire [1:0]   fw_req;
+    wire [21:0]  fw_flow;
+    wire [1:0]   fw_dir;
+    wire [1:0]   fw_gslot;
+    wire [11:0]  fw_slot;
+    wire [25:0]  fw_state;
+    wire [27:0]  fw_c0;
+    wire [27:0]  fw_c1;
+    wire [1:0]   fw_block;
+    wire [1:0]   fw_abort;
+    reg  [1:0]   fw_ack;
+
+    wire [7:0]   rd_req;
+    wire [19:0]  rd_addr;
+    reg  [7:0]   rd_gnt;
+    reg  [7:0]   rd_dv;
+    reg  [287:0] rd_data;
+    reg  [63:0]  wc_frame;
+    reg  [43:0]  wc_bytes;
+
+    reg  [3:0]   fe_valid;
+    reg  [63:0]  fe_frame_no;
+    reg  [43:0]  fe_len;
+    reg  [3:0]   fe_err;
+    wire [63:0]  fe_count;
+    wire [1:0]   fq_req;
+    wire [3:0]   fq_port;
+    wire [31:0]  fq_frame;
+    wire [1:0]   fq_ack;
+    wire [10:0]  fq_len;
+    wire         fq_err;
+
+    wire [1:0]   res_valid;
+    wire [3:0]   res_port;
+    wire [31:0]  res_frame_no;
+    wire [1:0]   res_drop;
+    wire [1:0]   res_cut;
+    wire [5:0]   res_lane;
+    wire [1:0]   al_valid;
+    reg  [1:0]   al_ready;
+    wire [3:0]   al_port;
+    wire [31:0]  al_frame_no;
+    wire [17:0]  al_rule;
+    wire [21:0]  al_pos;
+    wire [1:0]   al_drop;
+    wire [63:0]  al_ts;
+    wire [1:0]   al_unsent;
+
+    lane_pair #(.PAIR(0)) dut (
+        .clk (clk), .rst (core_rst),
+        .tw_valid (tw_valid), .tw_mem (tw_mem), .tw_lanes (tw_lanes), .tw_addr (tw_addr),
+        .tw_data (tw_data),
+        .job_valid (job_valid), .job_ready (job_ready), .job_port (job_port),
+        .job_frame_no (job_frame_no), .job_start (job_start),
+        .job_payload_off (job_payload_off), .job_payload_len (job_payload_len),
+        .job_group (12'd0), .job_slot (job_slot), .job_idle (26'd0),
+        .job_start_state (job_start_state), .job_resume (job_resume),
+        .job_tail_map (job_tail_map), .job_longest (12'd0), .job_depth (22'd0),
+        .job_noskip (2'b11), .job_flow (job_flow), .job_dir (job_dir),
+        .job_gslot (job_gslot), .job_ts (job_ts), .job_last (2'b11),
+        .fr_req (fr_req), .fr_flow (fr_flow), .fr_dir (fr_dir), .fr_gslot (fr_gslot),
+        .fr_ack (fr_ack), .fr_valid (fr_valid), .fr_slot (fr_slot), .fr_state (fr_state),
+        .fr_c0 (fr_c0), .fr_c1 (fr_c1),
+        .fw_req (fw_req), .fw_flow (fw_flow), .fw_dir (fw_dir), .fw_gslot (fw_gslot),
+        .fw_slot (fw_slot), .fw_state (fw_state), .fw_c0 (fw_c0), .fw_c1 (fw_c1),
+        .fw_block (fw_block), .fw_abort (fw_abort), .fw_ack (fw_ack),
+        .rd_req (rd_req), .rd_addr (rd_addr), .rd_gnt (rd_gnt), .rd_dv (rd_dv),
+        .rd_data (rd_data), .wc_frame (wc_frame), .wc_bytes (wc_bytes),
+        .fe_count (fe_count), .fq_req (fq_req), .fq_port (fq_port), .fq_frame (fq_frame),
+        .fq_ack (fq_ack), .fq_len (fq_len), .fq_err (fq_err),
+        .res_valid (res_valid), .res_port (res_port), .res_frame_no (res_frame_no),
+        .res_drop (res_drop), .res_cut (res_cut), .res_lane (res_lane),
+        .al_valid (al_valid), .al_ready (al_ready), .al_port (al_port),
+        .al_frame_no (al_frame_no), .al_rule (al_rule), .al_pos (al_pos),
+        .al_drop (al_drop), .al_ts (al_ts), .al_unsent (al_unsent)
+    );
+
+    wire [7:0] fq_ack_all;
+
+    lane_frame_end frame_end (
+        .clk (clk), .rst (core_rst),
+        .fe_valid (fe_valid), .fe_frame_no (fe_frame_no), .fe_len (fe_len),
+        .fe_err (fe_err), .fe_count (fe_count),
+        .fq_req ({6'd0, fq_req}), .fq_port ({12'd0, fq_port}), .fq_frame ({96'd0, fq_frame}),
+        .fq_ack (fq_ack_all), .fq_len (fq_len), .fq_err (fq_err)
+    );
+
+    assign fq_ack = fq_ack_all[1:0];
+
+    // -----------------------------------------------------------------------
+    // Table writes: the image first, then rewrites while jobs run
+    // -----------------------------------------------------------------------
+
+    integer cycle;
+    integer traffic_start;
+    integer load_index;
+    integer live_index;
+    reg     loaded;
+
+    always @(posedge clk) begin
+        tw_valid <= 1'b0;
+        if (rst) begin
+            cycle      <= 0;
+            load_index <= 0;
+            live_index <= 0;
+            loaded     <= 1'b0;
+            again      <= 1'b0;
+            again_done <= 1'b0;
+            again_left = 0;
+        end else begin
+            cycle <= cycle + 1;
+            if (reset_at != 0 && !again_done && running && now == reset_at) begin
+                again      <= 1'b1;
+                again_done <= 1'b1;
+                again_left = 5;
+                $fdisplay(log, "RESET");
+            end else if (again) begin
+                again_left = again_left - 1;
+                if (again_left == 0) begin
+                    again         <= 1'b0;
+                    traffic_start <= cycle + 1;
+                    live_index    <= 0;
+                end
+            end else if (!loaded) begin
+                if (load_index == loads) begin
+                    loaded        <= 1'b1;
+                    traffic_start <= cycle + 20;
+                end else if (cycle % 3 == 0) begin
+                    tw_valid   <= 1'b1;
+                    tw_mem     <= load_mem[load_index];
+                    tw_lanes   <= load_lanes[load_index];
+                    tw_addr    <= load_addr[load_index];
+                    tw_data    <= load_data[load_index];
+                    load_index <= load_index + 1;
+                end
+            end else if (live_index < lives &&
+                         cycle >= traffic_start + live_time[live_index]) begin
+                tw_valid   <= 1'b1;
+                tw_mem     <= live_mem[live_index];
+                tw_lanes   <= live_lanes[live_index];
+                tw_addr    <= live_addr[live_index];
+                tw_data    <= live_data[live_index];
+                live_index <= live_index + 1;
+            end
+        end
+    end
+
+    wire [31:0] now = loaded ? cycle - traffic_start : 0;
+    wire        running = loaded && cycle >= traffic_start;
+
+    // -----------------------------------------------------------------------
+    // Frame arrival, one store word of eight bytes per four cycles
+    // -----------------------------------------------------------------------
+
+    integer port_frame [0:3];
+    integer port_word  [0:3];
+    integer port_wait  [0:3];
+    integer q;
+    reg [31:0] base;
+
+    always @(posedge clk) begin
+        fe_valid <= 4'd0;
+        if (core_rst) begin
+            for (q = 0; q < 4; q = q + 1) begin
+                port_frame[q] = 0;
+                port_word[q]  = 0;
+                port_wait[q]  = 0;
+            end
+            if (again) begin
+                for (n = 0; n < 4096; n = n + 1) begin
+                    written[n] = 1'b0;
+                    store[n]   = {9{8'hEE}};
+                end
+            end
+            wc_frame <= {4{16'hFFFF}};
+            wc_bytes <= 44'd0;
+        end else if (running) begin
+            for (q = 0; q < 4; q = q + 1) begin
+                base = q * MAX_FRAMES + port_frame[q];
+                if (port_frame[q] < frames[q] && now >= frame_time[base]) begin
+                    if (port_wait[q] != 0)
+                        port_wait[q] = port_wait[q] - 1;
+                    else begin
+                        n = q * 1024 + ((frame_word[base] + port_word[q]) % 1024);
+                        store[n]   = content[n];
+                        written[n] = 1'b1;
+                        port_word[q] = port_word[q] + 1;
+                        port_wait[q] = 3;
+                        wc_frame[16*q +: 16] <= port_frame[q];
+                        wc_bytes[11*q +: 11] <= (8 * port_word[q] > frame_len[base]) ?
+                                                frame_len[base] : 8 * port_word[q];
+                        if (8 * port_word[q] >= frame_len[base]) begin
+                            fe_valid[q]             <= 1'b1;
+                            fe_frame_no[16*q +: 16] <= port_frame[q];
+                            fe_len[11*q +: 11]      <= frame_len[base];
+                            fe_err[q]               <= frame_err[base];
+                            port_frame[q] = port_frame[q] + 1;
+                            port_word[q]  = 0;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Store read ports: round robin, random refusals, data two cycles later
+    // -----------------------------------------------------------------------
+
+    reg [1:0]  last_lane [0:3];
+    reg [7:0]  grant_d1, grant_d2;
+    reg [9:0]  addr_d1 [0:3];
+    reg [9:0]  addr_d2 [0:3];
+    reg [7:0]  grant;
+    integer    l;
+
+    always @(*) begin
+        grant = 8'd0;
+        for (q = 0; q < 4; q = q + 1) begin
+            if (rd_req[q] && rd_req[4+q])
+                grant[4*(last_lane[q] == 0 ? 1 : 0) + q] = 1'b1;
+            else if (rd_req[q])
+                grant[q] = 1'b1;
+            else if (rd_req[4+q])
+                grant[4+q] = 1'b1;
+        end
+    end
+
+    reg [7:0] refuse;
+    always @(posedge clk) refuse <= $random(seed);
+
+    always @(*) rd_gnt = grant & ~(refuse & {8{refuse[7] & refuse[3]}});
+
+    always @(posedge clk) begin
+        if (core_rst) begin
+            grant_d1 <= 8'd0;
+            grant_d2 <= 8'd0;
+            for (q = 0; q < 4; q = q + 1) last_lane[q] <= 2'd0;
+        end else begin
+            grant_d1 <= rd_gnt;
+            grant_d2 <= grant_d1;
+            for (q = 0; q < 4; q = q + 1) begin
+                if (rd_gnt[q]) begin
+                    last_lane[q] <= 2'd0;
+                    addr_d1[q]   <= rd_addr[9:0];
+                end
+                if (rd_gnt[4+q]) begin
+                    last_lane[q] <= 2'd1;
+                    addr_d1[q]   <= rd_addr[19:10];
+                end
+                addr_d2[q] <= addr_d1[q];
+            end
+        end
+    end
+
+    always @(*) begin
+        rd_dv = grant_d2;
+        for (q = 0; q < 4; q = q + 1)
+            rd_data[72*q +: 72] = store[q * 1024 + addr_d2[q]];
+    end
+
+    // A read of a word that the port has not written yet is a fault
+    always @(posedge clk) begin
+        for (q = 0; q < 4; q = q + 1) begin
+            for (l = 0; l < 2; l = l + 1) begin
+                if (rd_gnt[4*l+q] && !written[q*1024 + rd_addr[10*l +: 10]]) begin
+                    $display("FAIL: lane %0d reads unwritten word %0d of port %0d", l,
+                             rd_addr[10*l +: 10], q);
+                    $fdisplay(log, "FAIL unwritten read");
+                end
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Jobs, flow entries, alerts
+    // -----------------------------------------------------------------------
+
+    integer job_next [0:1];
+    integer done_jobs [0:1];
+    integer lane_jobs [0:1];
+    integer unsent [0:1];
+    integer delay_fr [0:1];
+    integer delay_fw [0:1];
+    integer j, lane_index;
+
+    reg        flow_valid [0:255];
+    reg [5:0]  flow_slot  [0:255];
+    reg [12:0] flow_state [0:255];
+    reg [13:0] flow_c0    [0:255];
+    reg [13:0] flow_c1    [0:255];
+    reg [7:0]  key;
+
+    initial begin
+        for (i = 0; i < 256; i = i + 1) flow_valid[i] = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (core_rst) begin
+            // The first job waits at the port through a reset, to be taken in
+            // the first cycle after it
+            job_valid <= again ? 2'b01 : 2'b00;
+            fr_ack    <= 2'b00;
+            fw_ack    <= 2'b00;
+            al_ready  <= 2'b00;
+            for (i = 0; i < 256; i = i + 1) flow_valid[i] = 1'b0;
+            for (l = 0; l < 2; l = l + 1) begin
+                job_next[l]  = 0;
+                done_jobs[l] = 0;
+                unsent[l]    = 0;
+                delay_fr[l]  = 0;
+                delay_fw[l]  = 0;
+                lane_jobs[l] = 0;
+            end
+            for (j = 0; j < jobs; j = j + 1)
+                lane_jobs[job_field[j][0]] = lane_jobs[job_field[j][0]] + 1;
+        end else begin
+            fr_ack   <= 2'b00;
+            fw_ack   <= 2'b00;
+            al_ready <= $random(seed);
+            for (l = 0; l < 2; l = l + 1) begin
+                // Job issue in stimulus order
+                if (job_valid[l] && job_ready[l]) begin
+                    job_valid[l] <= 1'b0;
+                    job_next[l] = job_next[l] + 1;
+                end
+                while (job_next[l] < jobs && job_field[job_next[l]][0] != l)
+                    job_next[l] = job_next[l] + 1;
+                if (running && job_next[l] < jobs && !(job_valid[l] && !job_ready[l]) &&
+                        now >= job_field[job_next[l]][14]) begin
+                    j = job_next[l];
+                    job_valid[l]                <= 1'b1;
+                    job_port[2*l +: 2]          <= job_field[j][1];
+                    job_frame_no[16*l +: 16]    <= job_field[j][2];
+                    job_start[10*l +: 10]       <= job_field[j][3];
+                    job_payload_off[11*l +: 11] <= job_field[j][4];
+                    job_payload_len[11*l +: 11] <= job_field[j][5];
+                    job_slot[6*l +: 6]          <= job_field[j][6];
+                    job_start_state[13*l +: 13] <= job_field[j][7];
+                    job_resume[13*l +: 13]      <= job_field[j][8];
+                    job_tail_map[6*l +: 6]      <= job_field[j][9];
+                    job_flow[11*l +: 11]        <= job_field[j][10];
+                    job_dir[l]                  <= job_field[j][11];
+                    job_gslot[l]                <= job_field[j][12];
+                    job_ts[32*l +: 32]          <= job_field[j][13];
+                end
+
+                // Flow entry read
+                if (fr_req[l] && !fr_ack[l]) begin
+                    if (delay_fr[l] == 0)
+                        delay_fr[l] = 1 + ($random(seed) & ((($random(seed) & 3) == 0) ? 63 : 7));
+                    delay_fr[l] = delay_fr[l] - 1;
+                    if (delay_fr[l] == 0) begin
+                        key = {fr_flow[11*l +: 6], fr_dir[l], fr_gslot[l]};
+                        fr_ack[l]           <= 1'b1;
+                        fr_valid[l]         <= flow_valid[key];
+                        fr_slot[6*l +: 6]   <= flow_slot[key];
+                        fr_state[13*l +: 13] <= flow_state[key];
+                        fr_c0[14*l +: 14]   <= flow_c0[key];
+                        fr_c1[14*l +: 14]   <= flow_c1[key];
+                    end
+                end
+
+                // Flow entry write
+                if (fw_req[l] && !fw_ack[l]) begin
+                    if (delay_fw[l] == 0)
+                        delay_fw[l] = 1 + ($random(seed) & 3);
+                    delay_fw[l] = delay_fw[l] - 1;
+                    if (delay_fw[l] == 0) begin
+                        fw_ack[l] <= 1'b1;
+                        key = {fw_flow[11*l +: 6], fw_dir[l], fw_gslot[l]};
+                        if (fw_abort[l])
+                            $fdisplay(log, "FW %0d %0d %0d %0d abort", l, fw_flow[11*l +: 11],
+                                      fw_dir[l], fw_gslot[l]);
+                        else begin
+                            flow_valid[key] = 1'b1;
+                            flow_slot[key]  = fw_slot[6*l +: 6];
+                            flow_state[key] = fw_state[13*l +: 13];
+                            flow_c0[key]    = fw_c0[14*l +: 14];
+                            flow_c1[key]    = fw_c1[14*l +: 14];
+                            $fdisplay(log, "FW %0d %0d %0d %0d %0d %0d %0d %0d %0d", l,
+                                      fw_flow[11*l +: 11], fw_dir[l], fw_gslot[l],
+                                      fw_slot[6*l +: 6], fw_state[13*l +: 13],
+                                      fw_c0[14*l +: 14], fw_c1[14*l +: 14], fw_block[l]);
+                        end
+                    end
+                end
+
+                if (al_valid[l] && al_ready[l])
+                    $fdisplay(log, "ALERT %0d %0d %0d %0d %0d %0d %0d", l, al_port[2*l +: 2],
+                              al_frame_no[16*l +: 16], al_rule[9*l +: 9], al_pos[11*l +: 11],
+                              al_drop[l], al_ts[32*l +: 32]);
+                if (al_unsent[l])
+                    unsent[l] = unsent[l] + 1;
+                if (res_valid[l]) begin
+                    $fdisplay(log, "RES %0d %0d %0d %0d %0d %0d", l, res_port[2*l +: 2],
+                              res_frame_no[16*l +: 16], res_drop[l], res_cut[l], unsent[l]);
+                    if (res_lane[3*l +: 3] != l)
+                        $fdisplay(log, "FAIL res_lane %0d on lane %0d", res_lane[3*l +: 3], l);
+                    unsent[l] = 0;
+                    done_jobs[l] = done_jobs[l] + 1;
+                end
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Coverage of the restart paths
+    // -----------------------------------------------------------------------
+
+    integer seen_kind [0:7];
+    integer seen_rollback;
+    integer seen_flush;
+    integer seen_steal;
+    integer seen_unsent;
+    integer seen_lookup;
+    integer accept_at [0:1];
+    integer accept_ended [0:1];
+    integer accept_len [0:1];
+    integer shortest;
+    integer walk_cycles;
+    integer walk_bytes;
+
+    initial begin
+        for (i = 0; i < 8; i = i + 1) seen_kind[i] = 0;
+        seen_rollback = 0; seen_flush = 0; seen_steal = 0; seen_unsent = 0; seen_lookup = 0;
+        shortest = 1000000; walk_cycles = 0; walk_bytes = 0;
+    end
+
+    reg trace;
+    initial trace = $test$plusargs("trace");
+
+    always @(posedge clk) begin
+        if (trace) begin
+            if (dut.lanes[0].lane.retire.pick)
+                $fdisplay(log, "TRACE 0 %0d %0d %0d %0d", cycle, dut.lanes[0].lane.retire.head_tag[10:8],
+                          dut.lanes[0].lane.retire.head_tag[7:0], dut.lanes[0].lane.retire.head_state);
+            if (dut.lanes[1].lane.retire.pick)
+                $fdisplay(log, "TRACE 1 %0d %0d %0d", dut.lanes[1].lane.retire.head_tag[10:8],
+                          dut.lanes[1].lane.retire.head_tag[7:0], dut.lanes[1].lane.retire.head_state);
+            if (dut.lanes[0].lane.rollback) $fdisplay(log, "TRACE 0 rollback %0d", cycle);
+            if (dut.lanes[1].lane.rollback) $fdisplay(log, "TRACE 1 rollback");
+        end
+        if (dut.lanes[0].lane.retire.pick)
+            seen_kind[dut.lanes[0].lane.retire.head_tag[10:8]] = seen_kind[dut.lanes[0].lane.retire.head_tag[10:8]] + 1;
+        if (dut.lanes[1].lane.retire.pick)
+            seen_kind[dut.lanes[1].lane.retire.head_tag[10:8]] = seen_kind[dut.lanes[1].lane.retire.head_tag[10:8]] + 1;
+        if (dut.lanes[0].lane.rollback) seen_rollback = seen_rollback + 1;
+        if (dut.lanes[1].lane.rollback) seen_rollback = seen_rollback + 1;
+        if (dut.lanes[0].lane.flush && dut.lanes[0].lane.rollback) seen_flush = seen_flush + 1;
+        if (dut.lanes[1].lane.flush && dut.lanes[1].lane.rollback) seen_flush = seen_flush + 1;
+        if (dut.tables.steal_shared && dut.lanes[1].lane.walking) seen_steal = seen_steal + 1;
+        if (al_unsent != 2'b00) seen_unsent = seen_unsent + 1;
+
+        // Job time from acceptance to result, for jobs whose frame had ended
+        for (l = 0; l < 2; l = l + 1) begin
+            if (res_valid[l] && accept_ended[l]) begin
+                if (accept_len[l] == 0 && cycle - accept_at[l] < shortest)
+                    shortest = cycle - accept_at[l];
+                if (accept_len[l] >= 100) begin
+                    walk_cycles = walk_cycles + cycle - accept_at[l];
+                    walk_bytes  = walk_bytes + accept_len[l];
+                end
+            end
+            if (job_valid[l] && job_ready[l]) begin
+                accept_at[l]    = cycle;
+                accept_len[l]   = job_payload_len[11*l +: 11];
+                accept_ended[l] = (job_frame_no[16*l +: 16] <
+                                   (port_frame[job_port[2*l +: 2]] - 1));
+            end
+        end
+        if (fq_ack != 2'b00) seen_lookup = seen_lookup + 1;
+    end
+
+    // -----------------------------------------------------------------------
+    // End
+    // -----------------------------------------------------------------------
+
+    initial begin
+        repeat (5) @(posedge clk);
+        rst <= 1'b0;
+        while (cycle < TIMEOUT && !(loaded && done_jobs[0] == lane_jobs[0] &&
+                                    done_jobs[1] == lane_jobs[1]))
+            @(posedge clk);
+        repeat (50) @(posedge clk);
+        if (cycle >= TIMEOUT) begin
+            $display("FAIL: time-out, lane 0 %0d of %0d jobs, lane 1 %0d of %0d", done_jobs[0],
+                     lane_jobs[0], done_jobs[1], lane_jobs[1]);
+            $fdisplay(log, "FAIL time-out");
+        end
+        $display("tb_lane: %0d jobs in %0d cycles", jobs, cycle);
+        $display("retired SEG %0d BYTE %0d EXP0 %0d EXP1 %0d BT %0d BTFAIL %0d BTEND %0d",
+                 seen_kind[0], seen_kind[1], seen_kind[2], seen_kind[3], seen_kind[4],
+                 seen_kind[5], seen_kind[6]);
+        $display("rollbacks %0d flushes %0d shared steals %0d unsent %0d frame-end lookups %0d",
+                 seen_rollback, seen_flush, seen_steal, seen_unsent, seen_lookup);
+        $display("shortest empty job %0d cycles, %0d cycles for %0d bytes of long jobs",
+                 shortest, walk_cycles, walk_bytes);
+        $fclose(log);
+        $finish;
+    end
+
+endmodule
