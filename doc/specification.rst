@@ -58,7 +58,12 @@ payload byte of each frame. Signals are active high unless their name ends in ``
 
 .. include:: spec/model.rst
 
-10. Known issues
+10. Verifier lane
+-----------------
+
+.. include:: spec/lane.rst
+
+11. Known issues
 ----------------
 
 .. include:: spec/known_issues.rst

@@ -18,12 +18,12 @@ the stream should contain (a counter or a byte_test action), everything behind t
 entered the state is discarded and the stream is issued again from the retired state. Reports,
 which are the common action, never cause this.
 
-11.1 Memories
+10.1 Memories
 ~~~~~~~~~~~~~
 
 The table below gives the memories of one lane pair. Every memory is a DP16KD configuration that
 needs no read multiplexer. A lane uses port A of the shared memories if it is the even lane of the
-pair and port B if it is the odd lane. Table writes use port B (section 11.7).
+pair and port B if it is the odd lane. Table writes use port B (section 10.7).
 
 .. table:: Memories of a lane pair
 
@@ -42,10 +42,10 @@ pair and port B if it is the odd lane. Table writes use port B (section 11.7).
    ============  ==============  =======  ==============================================================
 
 A pair therefore takes 33 DP16KD, and the eight lanes take 4 x 33 + 1 = 133 with the frame-end
-table of section 11.6. ROOT could fit in three blocks, but a write to one row would then have to
+table of section 10.6. ROOT could fit in three blocks, but a write to one row would then have to
 read and merge the block that both rows share.
 
-11.2 Transition loop
+10.2 Transition loop
 ~~~~~~~~~~~~~~~~~~~~
 
 For the symbols x(0), x(1), ... of a walk from state s(0), the transition function of Interface
@@ -88,10 +88,10 @@ without a successor. Both TRANS ports and the loop registers share one enable, s
 the read data in the blocks. After a drain the loop must be restarted before the next symbol. The
 result of step t, ``s(t+1)``, leaves the loop two cycles after the step with the symbol's tag.
 
-The schedule is checked against the plain definition in two ways (section 11.11). Results reach
+The schedule is checked against the plain definition in two ways (section 10.11). Results reach
 the retire stage through a 16-entry queue, and the loop stops when the queue holds eight or more.
 
-11.3 Symbol stream
+10.3 Symbol stream
 ~~~~~~~~~~~~~~~~~~
 
 The issue stage produces the stream of section 4.1 from a speculative copy of the retired walk
@@ -138,7 +138,7 @@ history as soon as its operand is retired, one byte per cycle, and the BT symbol
 result. Every operand byte is in the history at that moment, because an operand that starts more
 than 15 bytes before the count fails at once.
 
-11.4 Actions
+10.4 Actions
 ~~~~~~~~~~~~
 
 The ACTION memory is read at bits 9:0 of every loop result as the result enters the queue, and the
@@ -167,7 +167,7 @@ The byte_test result is ``less``, ``greater`` (neither less nor equal), ``equal`
 or ``XOR non-zero`` (not equal) of the operand against the value, inverted by negate. Size code 2
 reads three bytes, and operators 5 to 7 give false before negate.
 
-11.5 Payload fetch and byte classes
+10.5 Payload fetch and byte classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fetch starts one cycle after the job is taken, while the flow entry is read. A store word
@@ -176,7 +176,7 @@ payload word and byte. The fetch reads store words in order into a two-word buff
 requested only when its eight bytes are counted in ``fs_wcount_bytes`` of the job's frame, or,
 after the frame end, when it starts before the stored length. The request is a register raised
 in every second cycle only, in the lane's own turn, so that the two lanes of a pair never receive
-store data in the same cycle and the pair selects one store's data for both (section 11.6).
+store data in the same cycle and the pair selects one store's data for both (section 10.6).
 
 One byte per cycle is taken from the word buffer into a byte register, and its class is read from
 CMAP with the map that MAPSEL gives for positions 0 to 31, read ahead into a two-entry buffer, or
@@ -188,7 +188,7 @@ The payload length is the descriptor's, clipped to the stored bytes once the fra
 stored length comes from the frame-end table: when the frame-end count of the job's port passes the
 job's frame, the lane looks the frame up and learns its stored length and error flag.
 
-11.6 Pair and frame-end table
+10.6 Pair and frame-end table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``lane_pair`` adds three things to its two lanes and their tables. The store progress
@@ -224,7 +224,7 @@ with the additions below.
    ``al_unsent``          out    2           One pulse per report that sends no alert
    =====================  =====  ==========  =========================================================
 
-11.7 Table writes
+10.7 Table writes
 ~~~~~~~~~~~~~~~~~
 
 A table write is registered in ``lane_tables`` and written on port B of its memory at the next
@@ -239,7 +239,7 @@ the lane's loop holds on port B, so the lane flushes: it restarts from the retir
 current action list is done and discards the symbols in flight. Writes of the register block
 come at most once per 90 cycles.
 
-11.8 Job sequence
+10.8 Job sequence
 ~~~~~~~~~~~~~~~~~
 
 A lane takes a job when it is idle and its fetch has no read in flight. It reads the flow entry,
@@ -252,7 +252,7 @@ alert per stored rule, in report order, only when the frame has no error, and en
 one-cycle ``res_valid``. ``res_drop`` is the drop flag, which is meaningful only with ``res_cut``
 clear.
 
-11.9 Decisions
+10.9 Decisions
 ~~~~~~~~~~~~~~
 
 Where the specification is silent the lane does what the reference model does. The cases are
@@ -278,7 +278,7 @@ listed below.
 The rule for lost alerts counts every report of a rule that is not stored, where the
 specification speaks of "further reports", and is to be aligned with the model's alert counter.
 
-11.10 Timing and resources
+10.10 Timing and resources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One lane pair was placed and routed out of context at 120 MHz (``tb/unit/lane/ooc.sh``, Yosys
@@ -318,7 +318,7 @@ of 100 bytes or more took 1.16 cycles per byte, overhead included. After a list 
 byte_test action the next symbol retires at least 12 cycles after the state whose list caused the
 restart, and a byte_test whose operand ends ahead costs a drain as well.
 
-11.11 Verification
+10.11 Verification
 ~~~~~~~~~~~~~~~~~~
 
 ``tb/unit/lane/run.sh`` runs the checks below and ends with a count of passes and failures. It
@@ -352,7 +352,7 @@ cleared at a restart (both ``tb_loop`` seeds and 6 of the 11 lane runs failed).
 ``loop_scheme.py`` failed at its first table when a copy of it read the miss path with the
 current class instead of the next one.
 
-11.12 Known issues
+10.12 Known issues
 ~~~~~~~~~~~~~~~~~~
 
 * Skipping (section 4.4) is not built. Every payload byte is walked, and ``job_idle``,
