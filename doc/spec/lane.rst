@@ -255,8 +255,8 @@ clear.
 10.9 Decisions
 ~~~~~~~~~~~~~~
 
-Where the specification is silent the lane does what the reference model does. The cases are
-listed below.
+Where the specification is silent the lane does what the reference model does, and where the model
+stops with an error the lane goes on. The cases are listed below.
 
 .. table:: Cases decided for the lane
 
@@ -275,8 +275,8 @@ listed below.
    Frame more than 256 frames behind the last end    Treated as cut
    ================================================  ==============================================
 
-The rule for lost alerts counts every report of a rule that is not stored, where the
-specification speaks of "further reports", and is to be aligned with the model's alert counter.
+The rule for lost alerts counts every report of a rule that is not stored, repeats included, as
+the model's count of alerts not sent does.
 
 10.10 Timing and resources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,6 +311,23 @@ Per lane that is 2,475 LUT sites and 16.5 block RAMs. The Architecture's budget 
 ports, so TRANS is held once per lane, not once per pair, and ROOT holds both default rows side by
 side.
 
+The table below shares the lane's logic out by block, as LUT4 plus two per CCU2C after synthesis
+(2,175 in all per lane, before placement adds the sites of the 41 TRELLIS_DPR16X4).
+
+.. table:: Logic per lane by block
+
+   ==============================================  =======
+   Block                                           LUT4
+   ==============================================  =======
+   Retire: queue, action lists, byte_test          676
+   Fetch and class lookup                          401
+   Issue                                           381
+   Job control, frame end and reports              254
+   Transition loop                                 206
+   Half of the pair's store and progress selects   195
+   Half of the table write logic                   62
+   ==============================================  =======
+
 The walk costs one cycle per symbol. In the unit testbench, with flow responses after 1 to 64
 cycles, the shortest job with an empty payload on a frame that had ended took 19 to 28 cycles
 from acceptance to its result in 20 runs. In one run with tables that have no action lists, jobs
@@ -329,7 +346,7 @@ returns non-zero on any failure, a missing tool or a missing result.
    ===================  ===========================================================================
    Test                 Content
    ===================  ===========================================================================
-   ``loop_scheme.py``   The two-port schedule of 11.2, with both default rows, against the plain
+   ``loop_scheme.py``   The two-port schedule of 10.2, with both default rows, against the plain
                         delta on 300 random tables of 10% to 100% density (55,137 steps)
    ``tb_loop.v``        ``lane_loop`` with its tables against delta computed in the testbench,
                         200,000 steps per seed with random symbol gaps, output stalls, ROOT port
@@ -340,15 +357,19 @@ returns non-zero on any failure, a missing tool or a missing result.
                         during and after the frame, random grant refusals and flow response
                         delays, and rewrites of loaded table words while jobs run. Every flow
                         write, alert and result is compared with ``ref.py``, a reference of
-                        section 4.1 written for this test
+                        section 4.1 written for this test. Four runs reset the core in
+                        mid-traffic with a job waiting at lane 0, which must be taken in the first
+                        cycle after the reset, and then replay the traffic, whose results must
+                        match again. No job may be taken in reset, and no control output may be
+                        unknown after it
    ===================  ===========================================================================
 
 The random tables are dense in actions, so a run retires every kind of symbol, restarts a few
 hundred times, flushes on TRANS writes and loses cycles to writes on the shared port; the
-testbench prints these counts. It fails on a read of a store word that is not yet written. The
-tests were seen to fail on two planted faults in copies of the RTL: a counter deadline one byte
-late (10 of the 14 lane runs failed, on the counter of a flow write) and a loop select not
-cleared at a restart (both ``tb_loop`` seeds and 6 of the 11 lane runs failed).
+testbench prints these counts. It fails on a read of a store word that is not yet written and on
+an overflow of a result queue. The tests were seen to fail on two planted faults in copies of the
+RTL: a counter deadline one byte late (13 of 18 lane runs failed, on the counter of a flow write)
+and a loop select not cleared at a restart (both ``tb_loop`` seeds and 8 of 15 lane runs failed).
 ``loop_scheme.py`` failed at its first table when a copy of it read the miss path with the
 current class instead of the next one.
 
@@ -361,9 +382,7 @@ current class instead of the next one.
 * With free placement the worst of eight placer seeds has 121.2 MHz out of context, 1% above the
   target, because the placer may put a lane's TRANS blocks in two EBR rows.
 * The unit testbench runs one pair. Four pairs together are not simulated by it.
-* The model still reads ACTION without the tag. The lane follows the Interface, which gives the
-  same result for every image whose actions are on states below 1,024.
-* Rates were not measured at full load. The figures of 11.10 come from the unit testbench.
+* Rates were not measured at full load. The figures of 10.10 come from the unit testbench.
 * Hold time and the input and output paths of the pair were not timed out of context. The store
   grant comes back in the cycle of the request and is timed only in the full design.
 * A read on one port of a shared memory of the word written on the other in the same cycle returns

@@ -26,6 +26,11 @@ def main():
     failures = [line.strip() for line in got if line.startswith("FAIL")]
     got = [line for line in got if not line.startswith("FAIL")]
 
+    # A core reset in mid-traffic restarts the traffic: only what follows counts
+    resets = [index for index, line in enumerate(got) if line.strip() == "RESET"]
+    if resets:
+        got = got[resets[-1] + 1:]
+
     want_lanes = by_lane(expect)
     got_lanes = by_lane(got)
     for lane in sorted(set(want_lanes) | set(got_lanes)):

@@ -66,6 +66,9 @@ done
 for seed in 101 102 103 104; do
     cases="$cases long:$seed"
 done
+for seed in 301 302 303 304; do
+    cases="$cases reset:$seed"
+done
 if [ -f "$image" ]; then
     for seed in 201 202 203 204; do
         cases="$cases image:$seed"
@@ -79,9 +82,11 @@ run_case() {
     seed=${1##*:}
     dir=$work/$kind-$seed
     mkdir -p "$dir"
+    plus=""
     case $kind in
         long)  extra="--long --frames 12" ;;
         image) extra="--image $image" ;;
+        reset) extra=""; plus="+reset_at=$((150 + seed * 37 % 900))" ;;
         *)     extra="" ;;
     esac
     if ! python3 "$here/gen_case.py" --seed "$seed" --out "$dir/case" $extra \
@@ -89,7 +94,7 @@ run_case() {
         echo "FAIL $kind $seed: case generation (see $dir/gen.log)" > "$dir/result"
         return
     fi
-    (cd "$dir" && timeout 600 vvp -n "$work/tb_lane.vvp" +stim=case.stim +seed="$seed" \
+    (cd "$dir" && timeout 600 vvp -n "$work/tb_lane.vvp" +stim=case.stim +seed="$seed" $plus \
         > sim.log 2>&1)
     if python3 "$here/check.py" "$dir/case.expect" "$dir/lane.log" > "$dir/check.log" 2>&1; then
         echo "pass $kind $seed: $(tail -1 "$dir/check.log"), $(grep "^tb_lane" "$dir/sim.log")" \

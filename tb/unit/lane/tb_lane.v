@@ -262,6 +262,9 @@ module tb_lane;
     integer live_index;
     reg     loaded;
 
+    wire [31:0] now = loaded ? cycle - traffic_start : 0;
+    wire        running = loaded && cycle >= traffic_start;
+
     always @(posedge clk) begin
         tw_valid <= 1'b0;
         if (rst) begin
@@ -310,8 +313,6 @@ module tb_lane;
         end
     end
 
-    wire [31:0] now = loaded ? cycle - traffic_start : 0;
-    wire        running = loaded && cycle >= traffic_start;
 
     // -----------------------------------------------------------------------
     // Frame arrival, one store word of eight bytes per four cycles
@@ -378,6 +379,8 @@ module tb_lane;
     reg [9:0]  addr_d2 [0:3];
     reg [7:0]  grant;
     integer    l;
+    integer    lc;
+    integer    lu;
 
     always @(*) begin
         grant = 8'd0;
@@ -424,13 +427,48 @@ module tb_lane;
             rd_data[72*q +: 72] = store[q * 1024 + addr_d2[q]];
     end
 
+    // The result queue of a lane never overflows
+    always @(posedge clk) begin
+        if ((dut.lanes[0].lane.retire.level == 5'd16 && dut.lanes[0].lane.retire.push &&
+             !dut.lanes[0].lane.retire.pop) ||
+            (dut.lanes[1].lane.retire.level == 5'd16 && dut.lanes[1].lane.retire.push &&
+             !dut.lanes[1].lane.retire.pop)) begin
+            $display("FAIL: result queue overflow at cycle %0d", cycle);
+            $fdisplay(log, "FAIL result queue overflow");
+        end
+    end
+
+    // No port takes a transfer in reset, and no control output is unknown.
+    // After a reset in mid-traffic, lane 0 takes its waiting job at once.
+    reg again_was;
+    always @(posedge clk) begin
+        again_was <= again;
+        if (again_was && !again) begin
+            if (job_valid[0] && job_ready[0])
+                $display("reset: job taken in the first cycle after the reset");
+            else begin
+                $display("FAIL: job not taken in the first cycle after the reset");
+                $fdisplay(log, "FAIL job not taken after reset");
+            end
+        end
+        if (core_rst && job_ready != 2'b00) begin
+            $display("FAIL: job_ready in reset");
+            $fdisplay(log, "FAIL job_ready in reset");
+        end
+        if (!core_rst && loaded &&
+                ^{job_ready, fr_req, fw_req, rd_req, fq_req, res_valid, al_valid, al_unsent} === 1'bx) begin
+            $display("FAIL: unknown control output at cycle %0d", cycle);
+            $fdisplay(log, "FAIL unknown control output");
+        end
+    end
+
     // A read of a word that the port has not written yet is a fault
     always @(posedge clk) begin
         for (q = 0; q < 4; q = q + 1) begin
-            for (l = 0; l < 2; l = l + 1) begin
-                if (rd_gnt[4*l+q] && !written[q*1024 + rd_addr[10*l +: 10]]) begin
-                    $display("FAIL: lane %0d reads unwritten word %0d of port %0d", l,
-                             rd_addr[10*l +: 10], q);
+            for (lu = 0; lu < 2; lu = lu + 1) begin
+                if (rd_gnt[4*lu+q] && !written[q*1024 + rd_addr[10*lu +: 10]]) begin
+                    $display("FAIL: lane %0d reads unwritten word %0d of port %0d", lu,
+                             rd_addr[10*lu +: 10], q);
                     $fdisplay(log, "FAIL unwritten read");
                 end
             end
@@ -460,11 +498,30 @@ module tb_lane;
         for (i = 0; i < 256; i = i + 1) flow_valid[i] = 1'b0;
     end
 
+    task present;
+        input integer lane_number;
+        input integer index;
+        begin
+            job_valid[lane_number]                        <= 1'b1;
+            job_port[2*lane_number +: 2]                  <= job_field[index][1];
+            job_frame_no[16*lane_number +: 16]            <= job_field[index][2];
+            job_start[10*lane_number +: 10]               <= job_field[index][3];
+            job_payload_off[11*lane_number +: 11]         <= job_field[index][4];
+            job_payload_len[11*lane_number +: 11]         <= job_field[index][5];
+            job_slot[6*lane_number +: 6]                  <= job_field[index][6];
+            job_start_state[13*lane_number +: 13]         <= job_field[index][7];
+            job_resume[13*lane_number +: 13]              <= job_field[index][8];
+            job_tail_map[6*lane_number +: 6]              <= job_field[index][9];
+            job_flow[11*lane_number +: 11]                <= job_field[index][10];
+            job_dir[lane_number]                          <= job_field[index][11];
+            job_gslot[lane_number]                        <= job_field[index][12];
+            job_ts[32*lane_number +: 32]                  <= job_field[index][13];
+        end
+    endtask
+
     always @(posedge clk) begin
         if (core_rst) begin
-            // The first job waits at the port through a reset, to be taken in
-            // the first cycle after it
-            job_valid <= again ? 2'b01 : 2'b00;
+            job_valid <= 2'b00;
             fr_ack    <= 2'b00;
             fw_ack    <= 2'b00;
             al_ready  <= 2'b00;
@@ -479,6 +536,15 @@ module tb_lane;
             end
             for (j = 0; j < jobs; j = j + 1)
                 lane_jobs[job_field[j][0]] = lane_jobs[job_field[j][0]] + 1;
+
+            // The first job of lane 0 waits at the port through a reset in
+            // mid-traffic, to be taken in the first cycle after it
+            if (again) begin
+                while (job_next[0] < jobs && job_field[job_next[0]][0] != 0)
+                    job_next[0] = job_next[0] + 1;
+                if (job_next[0] < jobs)
+                    present(0, job_next[0]);
+            end
         end else begin
             fr_ack   <= 2'b00;
             fw_ack   <= 2'b00;
@@ -493,21 +559,7 @@ module tb_lane;
                     job_next[l] = job_next[l] + 1;
                 if (running && job_next[l] < jobs && !(job_valid[l] && !job_ready[l]) &&
                         now >= job_field[job_next[l]][14]) begin
-                    j = job_next[l];
-                    job_valid[l]                <= 1'b1;
-                    job_port[2*l +: 2]          <= job_field[j][1];
-                    job_frame_no[16*l +: 16]    <= job_field[j][2];
-                    job_start[10*l +: 10]       <= job_field[j][3];
-                    job_payload_off[11*l +: 11] <= job_field[j][4];
-                    job_payload_len[11*l +: 11] <= job_field[j][5];
-                    job_slot[6*l +: 6]          <= job_field[j][6];
-                    job_start_state[13*l +: 13] <= job_field[j][7];
-                    job_resume[13*l +: 13]      <= job_field[j][8];
-                    job_tail_map[6*l +: 6]      <= job_field[j][9];
-                    job_flow[11*l +: 11]        <= job_field[j][10];
-                    job_dir[l]                  <= job_field[j][11];
-                    job_gslot[l]                <= job_field[j][12];
-                    job_ts[32*l +: 32]          <= job_field[j][13];
+                    present(l, job_next[l]);
                 end
 
                 // Flow entry read
@@ -618,20 +670,20 @@ module tb_lane;
         if (al_unsent != 2'b00) seen_unsent = seen_unsent + 1;
 
         // Job time from acceptance to result, for jobs whose frame had ended
-        for (l = 0; l < 2; l = l + 1) begin
-            if (res_valid[l] && accept_ended[l]) begin
-                if (accept_len[l] == 0 && cycle - accept_at[l] < shortest)
-                    shortest = cycle - accept_at[l];
-                if (accept_len[l] >= 100) begin
-                    walk_cycles = walk_cycles + cycle - accept_at[l];
-                    walk_bytes  = walk_bytes + accept_len[l];
+        for (lc = 0; lc < 2; lc = lc + 1) begin
+            if (res_valid[lc] && accept_ended[lc]) begin
+                if (accept_len[lc] == 0 && cycle - accept_at[lc] < shortest)
+                    shortest = cycle - accept_at[lc];
+                if (accept_len[lc] >= 100) begin
+                    walk_cycles = walk_cycles + cycle - accept_at[lc];
+                    walk_bytes  = walk_bytes + accept_len[lc];
                 end
             end
-            if (job_valid[l] && job_ready[l]) begin
-                accept_at[l]    = cycle;
-                accept_len[l]   = job_payload_len[11*l +: 11];
-                accept_ended[l] = (job_frame_no[16*l +: 16] <
-                                   (port_frame[job_port[2*l +: 2]] - 1));
+            if (job_valid[lc] && job_ready[lc]) begin
+                accept_at[lc]    = cycle;
+                accept_len[lc]   = job_payload_len[11*lc +: 11];
+                accept_ended[lc] = (job_frame_no[16*lc +: 16] <
+                                   (port_frame[job_port[2*lc +: 2]] - 1));
             end
         end
         if (fq_ack != 2'b00) seen_lookup = seen_lookup + 1;
