@@ -1,6 +1,6 @@
 This section gives the outcome wherever two requests can meet on one address or resource inside
-the variant region, or states that their order is free. Entries marked *to be confirmed* describe
-behaviour that the RTL does not show yet, and state what the other units assume.
+the variant region, or states that their order is free. An entry marked *not built* gives the
+specified outcome and what the RTL does instead (Specification, section 11).
 
 8.1 Frame store
 ~~~~~~~~~~~~~~~
@@ -84,10 +84,10 @@ one read-modify-write engine.
                                    order, until the old lane has ended the bucket's last job
    Two jobs of one connection      Cannot meet. Every job of a connection runs on one lane, in
                                    dispatch order
-   ``ab_valid`` and a job of the   *To be confirmed.* The lanes and the dispatcher have no input
-   abandoned frame                 for it yet, so the job runs to its end and writes back. The
-                                   intended outcome is an end without write-back and a direction
-                                   marked for resynchronization
+   ``ab_valid`` and a job of the   *Not built.* The specified outcome is an end without
+   abandoned frame                 write-back and a direction marked for resynchronization. The
+                                   lanes and the dispatcher have no input for it, so the job runs
+                                   to its end and writes back (K6)
    ==============================  =================================================================
 
 8.4 Tables and swap

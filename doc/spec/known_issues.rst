@@ -6,9 +6,13 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K1    The top-level testbench does not yet match the reference    The units pass their own testbenches, but the assembled
-         model on any traffic case                                   design differs from the model in alerts, verdicts and
-                                                                     counters. The cases stay in CI as listed misses
+   K1    Three top-level traffic cases differ from the reference     ``rx_stop``: its 5 us clock stop is shorter than the
+         model                                                       5.12 us of the clock monitor, so the hardware counts
+                                                                     an FCS error and the model a cut (listed CI miss).
+                                                                     ``migration``: abandoned frames still alert and write
+                                                                     back (K6). ``min_size_long``: the shell's receive
+                                                                     FIFOs overflow (414 rx_errors on port 0) while the
+                                                                     release queue holds at most four frames
    K2    The core clock misses 90 MHz in the full device             The flow table's victim logic and the release pick are
                                                                      too deep (run record of the full-device runs). The
                                                                      transition loop is not the critical path

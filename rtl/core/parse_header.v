@@ -88,7 +88,8 @@ module parse_header (
     wire is_vlan  = (field == 16'h8100) || (field == 16'h88A8);
     wire is_ip4   = (field == 16'h0800);
     wire is_ip6   = (field == 16'h86DD);
-    wire ip4_end  = st_ip4 && (lw == ip4_last);
+    // ip4_last is loaded from the first IPv4 word, so it is stale at word 0
+    wire ip4_end  = st_ip4 && (lw != 5'd0) && (lw == ip4_last);
     wire ip6_end  = st_ip6 && (lw == 5'd19);
     wire l4_end   = st_l4 && (udp ? (lw == 5'd3) : (lw == tcp_last));
     wire proto_ok = (w_data[15:8] == 8'd6) || (w_data[15:8] == 8'd17);

@@ -433,7 +433,8 @@ module release_queue #(
                     st_new[S_DJ]        = 1'b1;
                     st_new[S_JOBS +: 2] = dj_jobs;
                     st_new[S_BLOCKED]   = pick_data[1];
-                    st_new[S_UNINSP]    = pick_data[0];
+                    // an inspected frame that no group selects is uninspected too
+                    st_new[S_UNINSP]    = pick_data[0] || (dj_jobs == 2'd0 && !pick_data[1]);
                     st_new[S_WALKED]    = !old[S_INSPECT] || (old_res == dj_jobs);
                 end
                 K_MARK: begin
