@@ -6,13 +6,13 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K1    Three top-level traffic cases differ from the reference     ``rx_stop``: its 5 us clock stop is shorter than the
-         model                                                       5.12 us of the clock monitor, so the hardware counts
-                                                                     an FCS error and the model a cut (listed CI miss).
-                                                                     ``migration``: abandoned frames still alert and write
-                                                                     back (K6). ``min_size_long``: the shell's receive
-                                                                     FIFOs overflow (414 rx_errors on port 0) while the
-                                                                     release queue holds at most four frames
+   K1    Two top-level traffic cases differ from the reference       ``migration`` (a listed CI miss): abandoned frames
+         model                                                       still alert and write back (K6). ``min_size_long``
+                                                                     (not in CI, 6,000 frames): the shell's receive FIFOs
+                                                                     overflow (414 rx_errors on port 0) while the release
+                                                                     queue holds at most four frames; the front end is
+                                                                     suspected to hold rx_ready low at each frame end
+                                                                     until the dispatcher takes its descriptor
    K2    The core clock misses 90 MHz in the full device             The flow table's victim logic and the release pick are
                                                                      too deep (run record of the full-device runs). The
                                                                      transition loop is not the critical path
@@ -41,5 +41,9 @@ sections above give the details, and each figure names the run or test that made
    K13   Some compiler refusals name no rule                         More than 512 rules, 15 classes or 32 port entries
    K14   The model swaps 11 ns before the documented swap time       Rounding of the host write time (strict expected
                                                                      failure)
-   K15   No flow-table ageing, HyperRAM or MDIO in the reset tests   Only the receive domains are compared in reset cases
+   K15   Only receive-domain resets are compared at the top level    The model accepts reset lines for rx0 to rx3 only
+   K16   A receive clock stop shorter than the monitor's limit       A stop under 5.12 us is seen as a frame error, not as
+         is not a cut                                                a cut; a frame sent within about 30 us after the
+                                                                     clock returns can be lost while the port repeats its
+                                                                     reset sequence. The model assumes neither
    ====  ==========================================================  ========================================================

@@ -689,8 +689,11 @@ alert tcp any any -> any 502 (msg:"stop literal"; content:"STOPMARK77"; sid:1400
         connection.open()
         connection.send(0, self.fill(20) + b"STOPMA")
         number, start, end = connection.send(0, b"RK77" + self.fill(600), advance=False)
-        traffic.stop((start + end) // 2, 2, 5000)
-        traffic.idle(2, end + 6000)
+        # longer than the clock monitor's 10 us detection limit, so the port is reset, and the
+        # next frame 30 us after the clock returns, when the port is out of its reset sequence
+        stop_at = (start + end) // 2
+        traffic.stop(stop_at, 2, 20000)
+        traffic.idle(2, stop_at + 50000)
         connection.send(0, b"RK77" + self.fill(20))
         connection.send(0, self.fill(10) + b"STOPMARK77")
         connection.close()
