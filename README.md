@@ -48,7 +48,7 @@ section 11, list every open item with its reason.
 | Port front end out of context | 124.0 to 136.4 MHz on four seeds | `doc/spec/datapath.rst`, commit 053b638 |
 | Both images placed, routed and packed | inline 56,058 LUTs (67%), 184 block RAMs (88.5%); sensor 53,401 LUTs, 181 block RAMs; no hold violation | `runs/2026-12-20-pnr-full-both-images.md`, commit 3a925e4 |
 | Shell clocks in the full device | rx 159.8 to 170.7 MHz, tx 172.2 MHz, host 144.6 MHz in the inline image (targets 125, 125, 60) | same run |
-| Top-level testbench against the model | fifteen cases match the model in CI, among them R2, R5, R7, R8, S1 and S5, short frames, bad FCS, runts, stalls, a stopped receive clock and VLAN, IPv6 and non-IP frames | `tb/top/ci_cases.txt`, commit of this landing |
+| Top-level testbench against the model | fifteen cases match the model in CI, among them R2, R5, R7, R8, S1 and S5, short frames, bad FCS, runts, stalls, a stopped receive clock and VLAN, IPv6 and non-IP frames | `tb/top/ci_cases.txt`, commit 38ea460 |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 
 ### Open
