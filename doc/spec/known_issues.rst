@@ -8,11 +8,12 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    K1    Two top-level traffic cases differ from the reference       ``migration`` (a listed CI miss): abandoned frames
          model                                                       still alert and write back (K6). ``min_size_long``
-                                                                     (not in CI, 6,000 frames): the shell's receive FIFOs
-                                                                     overflow (414 rx_errors on port 0) while the release
-                                                                     queue holds at most four frames; the front end is
-                                                                     suspected to hold rx_ready low at each frame end
-                                                                     until the dispatcher takes its descriptor
+                                                                     (not in CI, 6,000 frames): about 350 frames per port
+                                                                     are lost in the receive FIFOs, because the dispatcher
+                                                                     takes descriptors more slowly than four ports of
+                                                                     minimum-size frames bring them (it must average 15.1
+                                                                     cycles per frame or less; a four-entry descriptor
+                                                                     queue in the front end was tried and did not help)
    K2    The core clock misses 90 MHz in the full device             The flow table's victim logic and the release pick are
                                                                      too deep (run record of the full-device runs). The
                                                                      transition loop is not the critical path
