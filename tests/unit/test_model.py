@@ -23,7 +23,7 @@ from dyer.traffic.writer import Traffic, connection_hash, find_client_port, with
 
 
 # ---------------------------------------------------------------------------
-# Helpers
+# Support functions
 # ---------------------------------------------------------------------------
 
 def literal_image(literals, noskip=1, fragments=(), longest=None, port=502, slot=0):
