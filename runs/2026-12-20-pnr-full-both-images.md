@@ -53,4 +53,4 @@ transmit MACs yellow, the rest of the shell light grey:
 
 Fix that follows: pipeline the abandonment pick (one port's candidate per cycle, registered) and
 cut the victim search of the flow table into registered stages, then place the lane pairs in
-windows beside their block RAM rows. Not run in this session.
+windows beside their block RAM rows. Not yet run.
