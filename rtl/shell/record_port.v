@@ -11,7 +11,7 @@ module record_port (
     input      [31:0] up_data,
     input             up_valid,
     input             up_last,
-    output reg        up_ready,
+    output            up_ready,
 
     // host domain
     input             host_clk,
@@ -49,22 +49,54 @@ module record_port (
         .q   ({peer_clear, peer_down})
     );
 
-    wire [7:0] length = in_record ? expected : up_data[23:16];
+    // input register slice, two words, so the core's record logic and this
+    // port meet only at flip-flops
+    reg        slice_full;
+    reg        spare_full;
+    reg [32:0] slice_word;
+    reg [32:0] spare_word;
+    reg        in_ready;
+
+    wire        in_valid = slice_full;
+    wire [31:0] in_data  = slice_word[31:0];
+    wire        in_last  = slice_word[32];
+    wire        push     = up_valid && up_ready;
+    wire        pop      = in_valid && in_ready;
+
+    assign up_ready = !spare_full && !down;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            slice_full <= 1'b0;
+            spare_full <= 1'b0;
+        end else begin
+            if (pop || !slice_full) begin
+                slice_full <= spare_full || push;
+                slice_word <= spare_full ? spare_word : {up_last, up_data};
+                spare_full <= 1'b0;
+            end else if (push) begin
+                spare_full <= 1'b1;
+                spare_word <= {up_last, up_data};
+            end
+        end
+    end
+
+    wire [7:0] length = in_record ? expected : in_data[23:16];
     wire [8:0] index  = in_record ? {1'b0, count} + 1'b1 : 9'd1;
     wire       bad    = (length == 8'd0) || (index > {1'b0, length}) ||
-                        (up_last && index != {1'b0, length});
+                        (in_last && index != {1'b0, length});
 
     always @(*) begin
-        up_ready    = 1'b0;
+        in_ready    = 1'b0;
         write_valid = 1'b0;
         write_abort = 1'b0;
-        // up_ready does not depend on the word, a bad word is taken and the
+        // in_ready does not depend on the word, a bad word is taken and the
         // record is rewound
         if (!down) begin
-            up_ready = discard || write_ready;
+            in_ready = discard || write_ready;
             if (!discard) begin
-                write_valid = up_valid && !bad;
-                write_abort = up_valid && bad && write_ready;
+                write_valid = in_valid && !bad;
+                write_abort = in_valid && bad && write_ready;
             end
         end
     end
@@ -84,12 +116,12 @@ module record_port (
                 // the rest of a cut record is dropped when the host returns
                 discard   <= discard || in_record;
                 in_record <= 1'b0;
-            end else if (up_valid && up_ready) begin
+            end else if (pop) begin
                 if (discard || bad) begin
                     in_record <= 1'b0;
-                    discard   <= !up_last;
+                    discard   <= !in_last;
                 end else begin
-                    in_record <= !up_last;
+                    in_record <= !in_last;
                     expected  <= length;
                     count     <= index[7:0];
                 end
@@ -113,8 +145,8 @@ module record_port (
         .write_rst    (core_rst),
         .write_flush  (peer_clear),
         .write_valid  (write_valid),
-        .write_data   ({up_last, up_data}),
-        .write_commit (up_last),
+        .write_data   ({in_last, in_data}),
+        .write_commit (in_last),
         .write_abort  (write_abort),
         .write_ready  (write_ready),
         .write_room   (),
