@@ -39,7 +39,6 @@ sections above give the details, and each figure names the run or test that made
    K12   The compiler refuses large offsets                          An offset or depth near 2,047 unrolls into more
                                                                      positions than a lane holds; the refusal is a strict
                                                                      expected failure of the specification tests
-   K13   Some compiler refusals name no rule                         More than 512 rules, 15 classes or 32 port entries
    K14   The model swaps 11 ns before the documented swap time       Rounding of the host write time (strict expected
                                                                      failure)
    K15   Only receive-domain resets are compared at the top level    The model accepts reset lines for rx0 to rx3 only

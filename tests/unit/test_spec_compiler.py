@@ -433,8 +433,6 @@ def test_513_rules_are_refused(tmp_path):
     assert "rules.rules" in result.stderr and "512" in result.stderr
 
 
-@pytest.mark.xfail(strict=True, reason="the refusal of a 513th rule names the file but neither "
-                   "the line nor the sid of a rule, unlike every other refusal of 5.1")
 def test_513_rules_refusal_names_the_rule(tmp_path):
     result = compile_rules(str(tmp_path), positional_set(513))
     assert_refused(result, os.path.join(str(tmp_path), "rules.rules"), 513, 513)
@@ -514,8 +512,6 @@ def test_16_connection_classes_are_refused(tmp_path):
     assert "15" in result.stderr
 
 
-@pytest.mark.xfail(strict=True, reason="the refusal of a 16th connection class names no file, "
-                   "line or sid (Specification 5.1 asks for all three)")
 def test_16_connection_classes_refusal_names_the_rule(tmp_path):
     result = compile_rules(str(tmp_path), class_rules(16))
     assert_refused(result, os.path.join(str(tmp_path), "rules.rules"), 16, 16)
@@ -540,8 +536,6 @@ def test_33_class_entries_are_refused(tmp_path):
     assert "32" in result.stderr
 
 
-@pytest.mark.xfail(strict=True, reason="the refusal of a 33rd connection-class entry names no "
-                   "file, line or sid (Specification 5.1 asks for all three)")
 def test_33_class_entries_refusal_names_the_rule(tmp_path):
     result = compile_rules(str(tmp_path), port_list_rule(33))
     assert_refused(result, os.path.join(str(tmp_path), "rules.rules"), 1, 1)

@@ -43,7 +43,7 @@ class Compilation:
         self.rules = parse_file(rules_path)
         if len(self.rules) > MAX_RULES:
             raise CompileError(f"{len(self.rules)} rules, more than {MAX_RULES}",
-                               path=rules_path)
+                               self.rules[MAX_RULES])
         if base is not None:
             self._keep_indexes()
         self.models = [normalize(rule) for rule in self.rules]

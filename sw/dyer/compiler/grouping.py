@@ -28,9 +28,12 @@ class ConnectionClasses:
             else:
                 wildcard[rule.proto].append(rule.index)
 
+        rule_of = {model.rule.index: model.rule for model in models}
         if len(entries) > MAX_PORT_ENTRIES:
+            toward, away = list(entries.values())[MAX_PORT_ENTRIES]
             raise CompileError(f"rules name {len(entries)} (protocol, port) pairs, more than "
-                               f"{MAX_PORT_ENTRIES} connection-class entries")
+                               f"{MAX_PORT_ENTRIES} connection-class entries",
+                               rule_of[min(toward + away)])
         signatures = {}
         self.ports = []
         for (proto, port), (toward, away) in sorted(entries.items(), key=lambda e: (e[0][1],
@@ -38,10 +41,12 @@ class ConnectionClasses:
             key = (proto, tuple(sorted(toward)), tuple(sorted(away)))
             if key not in signatures:
                 signatures[key] = len(signatures) + 1
+                if signatures[key] == MAX_CLASSES + 1:
+                    first_over = rule_of[min(toward + away)]
             self.ports.append((proto, port, signatures[key]))
         if len(signatures) > MAX_CLASSES:
             raise CompileError(f"rules need {len(signatures)} connection classes, more than "
-                               f"{MAX_CLASSES}")
+                               f"{MAX_CLASSES}", first_over)
 
         self.rule_lists = {}
         for (proto, toward, away), number in signatures.items():
