@@ -14,6 +14,12 @@ module parse_class (
     output reg            dst_matched
 );
 
+    // local copy of the active entries, one cycle behind the dispatcher's,
+    // so the long route from the dispatcher ends at a flip-flop
+    reg  [703:0] entries;
+    always @(posedge clk)
+        entries <= pc_table;
+
     reg  [31:0] match_now;
     reg  [31:0] src_first;
     reg  [31:0] dst_first;
@@ -22,8 +28,8 @@ module parse_class (
     integer e;
     always @* begin
         for (e = 0; e < 32; e = e + 1)
-            match_now[e] = pc_table[22*e+21] && (pc_table[22*e+20] == udp) &&
-                           (pc_table[22*e +: 16] == port);
+            match_now[e] = entries[22*e+21] && (entries[22*e+20] == udp) &&
+                           (entries[22*e +: 16] == port);
     end
 
     // lowest matching entry, isolated in the compare cycle
@@ -43,8 +49,8 @@ module parse_class (
         dst_class = 4'd0;
         src_class = 4'd0;
         for (e = 0; e < 32; e = e + 1) begin
-            dst_class = dst_class | ({4{dst_first[e]}} & pc_table[22*e+16 +: 4]);
-            src_class = src_class | ({4{src_first[e]}} & pc_table[22*e+16 +: 4]);
+            dst_class = dst_class | ({4{dst_first[e]}} & entries[22*e+16 +: 4]);
+            src_class = src_class | ({4{src_first[e]}} & entries[22*e+16 +: 4]);
         end
     end
 
