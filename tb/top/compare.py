@@ -13,6 +13,7 @@ SW = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "sw")
 sys.path.insert(0, SW)
 
 from dyer.host import messages                       # noqa: E402
+from dyer.model import frames                        # noqa: E402
 
 # Counters that depend on the lane count or on timing the model does not see
 HARDWARE_ONLY = ("global.alerts_lost", "global.migrations", "global.victim_stalls")
@@ -408,6 +409,45 @@ def compare(hardware, model, manifest, limit=20):
     return differences
 
 
+def alert_summary(hardware_alerts, model_alerts, manifest):
+    """Alert counts of hardware and model per connection class and direction, for the
+    classes where they differ."""
+    with open(manifest["image"]) as handle:
+        entries = json.load(handle)["ports"]
+    classes = {(entry["proto"], entry["port"]): entry["class"] for entry in entries}
+    names = {entry["class"]: f"{'tcp' if entry['proto'] == 6 else 'udp'}/{entry['port']}"
+             for entry in entries}
+
+    where = {}
+    for port in range(4):
+        for frame in manifest["frames"][port]:
+            headers = frames.parse(bytes.fromhex(frame["data"]))
+            key = (0, 0)
+            if headers is not None:
+                for service_port, direction in ((headers.dst_port, 0), (headers.src_port, 1)):
+                    if (headers.proto, service_port) in classes:
+                        key = (classes[(headers.proto, service_port)], direction)
+                        break
+            where[(port, frame["frame"])] = key
+
+    counts = {}
+    for index, alerts in enumerate((set(hardware_alerts), set(model_alerts))):
+        for port, frame, _ in alerts:
+            key = where.get((port, frame), (-1, 0))
+            counts.setdefault(key, [0, 0, 0, 0])[index] += 1
+    for port, frame, rule in set(model_alerts) ^ set(hardware_alerts):
+        missing = (port, frame, rule) in set(model_alerts)
+        counts[where.get((port, frame), (-1, 0))][2 if missing else 3] += 1
+
+    lines = []
+    for (number, direction), (ours, theirs, missing, extra) in sorted(counts.items()):
+        if missing or extra:
+            lines.append(f"class {number} ({names.get(number, 'default')}) direction "
+                         f"{direction}: hardware {ours}, model {theirs}, missing {missing}, "
+                         f"extra {extra}")
+    return lines
+
+
 def describe(item):
     if item is None:
         return "nothing"
@@ -466,6 +506,12 @@ def main(argv=None):
     for note in hardware.notes + timing_notes(hardware, manifest):
         print(f"compare: note: {note}")
     differences = compare(hardware, model, manifest)
+    if set(hardware.alerts) != set(model[0]):
+        try:
+            for line in alert_summary(hardware.alerts, model[0], manifest):
+                print(f"compare: alerts by class: {line}")
+        except (OSError, ValueError, KeyError) as error:
+            print(f"compare: alerts by class: not available ({error})")
     problems = hardware.problems
     for problem in problems[:50]:
         print(f"compare: testbench: {problem}")
@@ -475,8 +521,8 @@ def main(argv=None):
         print(f"compare: differs: {difference}")
     alerts = len(hardware.alerts)
     released = sum(len(frames) for frames in hardware.egress_numbered)
-    print(f"compare: {alerts} alerts, {released} released frames, {len(hardware.counters)} "
-          f"counters, {len(hardware.events)} frame events")
+    print(f"compare: {alerts} alerts ({len(model[0])} from the model), {released} released "
+          f"frames, {len(hardware.counters)} counters, {len(hardware.events)} frame events")
     if problems or differences:
         print(f"compare: FAIL, {len(problems)} testbench problems, {len(differences)} "
               "differences")

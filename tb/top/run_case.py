@@ -14,6 +14,7 @@ import random
 import shutil
 import subprocess
 import sys
+import tempfile
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -25,6 +26,8 @@ import tbevents     # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "tb")
 CASES = os.path.join(ROOT, "tests", "cases", "traffic")
+SW = os.path.join(ROOT, "sw")
+COMPILER = os.path.join(SW, "dyer", "compiler")
 
 # Short cases that CI runs side by side on one build: label, case, options
 CI_LIST = os.path.join(os.path.dirname(os.path.abspath(__file__)), "ci_cases.txt")
@@ -88,11 +91,11 @@ def library_flags(design_dirs, option):
     return flags
 
 
-def build(simulator, inline, design_dirs, threads):
+def build(simulator, inline, design_dirs, threads, build_root=BUILD):
     tb_files = [os.path.join(HERE, name) for name in TB_FILES]
     mode = "inline" if inline else "sensor"
     if simulator == "verilator":
-        target = os.path.join(BUILD, f"verilator_{mode}")
+        target = os.path.join(build_root, f"verilator_{mode}")
         binary = os.path.join(target, "Vtb_top")
         command = (["verilator"] + VERILATOR_FLAGS
                    + ["--top-module", "tb_top", f"-GINLINE={1 if inline else 0}",
@@ -102,7 +105,7 @@ def build(simulator, inline, design_dirs, threads):
                    + library_flags(design_dirs, "-y")
                    + tb_files)
     else:
-        target = os.path.join(BUILD, f"icarus_{mode}")
+        target = os.path.join(build_root, f"icarus_{mode}")
         binary = os.path.join(target, "tb_top.vvp")
         command = (["iverilog", "-g2005", "-s", "tb_top", "-P",
                     f"tb_top.INLINE={1 if inline else 0}", "-I", HERE, "-Y", ".v",
@@ -136,6 +139,76 @@ def build(simulator, inline, design_dirs, threads):
 
 
 # ===========================================================================
+# Images compiled on demand
+# ===========================================================================
+
+def compiler_sources():
+    return sorted(glob.glob(os.path.join(COMPILER, "*.py")))
+
+
+def image_key(rules_path, sources):
+    """Digest of a rule file and of the compiler sources that turn it into an image."""
+    digest = hashlib.sha256()
+    for path in [rules_path] + list(sources):
+        with open(path, "rb") as handle:
+            content = handle.read()
+        digest.update(os.path.basename(path).encode() + b"\0")
+        digest.update(len(content).to_bytes(8, "big") + content)
+    return digest.hexdigest()[:16]
+
+
+def compiled_image(rules_path, cache, sources=None, compiler=None):
+    """Image of a rule file from the cache, compiled first if the cache has none for this
+    rule file and compiler.
+
+    The compiler writes under a temporary name in the cache folder, which is then renamed,
+    so a run that finds the image always finds it whole. Two runs that miss at once both
+    compile, and the later rename replaces an equal file.
+    """
+    given = sources
+    sources = compiler_sources() if given is None else given
+    if not sources:
+        raise RuntimeError(f"no compiler sources in {COMPILER}")
+    stem = os.path.basename(rules_path)
+    if stem.endswith(".rules"):
+        stem = stem[:-len(".rules")]
+    key = image_key(rules_path, sources)
+    image = os.path.join(cache, f"{stem}-{key}.tbl.json")
+    if os.path.exists(image):
+        return image
+
+    os.makedirs(cache, exist_ok=True)
+    handle, partial = tempfile.mkstemp(prefix=f".{stem}-{key}.", suffix=".tbl.json", dir=cache)
+    os.close(handle)
+    fill = partial[:-len(".tbl.json")] + ".fill.txt"
+    command = (compiler or [sys.executable, "-m", "dyer.compiler"]) + [
+        os.path.abspath(rules_path), "-o", partial, "--fill", fill]
+    environment = dict(os.environ)
+    environment["PYTHONPATH"] = SW + os.pathsep + environment.get("PYTHONPATH", "")
+    print(f"run_case: compiling {os.path.relpath(rules_path, ROOT)} into {image}")
+    started = time.time()
+    try:
+        completed = subprocess.run(command, env=environment, capture_output=True, text=True)
+        if completed.returncode != 0 or os.path.getsize(partial) == 0:
+            raise RuntimeError(f"compiling {rules_path} failed (exit {completed.returncode}): "
+                               f"{completed.stderr.strip()[-500:]}")
+
+        # A source edited during the compile would leave an image under the wrong key.
+        if image_key(rules_path, compiler_sources() if given is None else given) != key:
+            raise RuntimeError(f"{rules_path} or the compiler changed while compiling, "
+                               "run again")
+        if os.path.exists(fill):
+            os.replace(fill, image[:-len(".tbl.json")] + ".fill.txt")
+        os.replace(partial, image)
+    finally:
+        for path in (partial, fill):
+            if os.path.exists(path):
+                os.remove(path)
+    print(f"run_case: compiled in {time.time() - started:.0f} s")
+    return image
+
+
+# ===========================================================================
 # Case
 # ===========================================================================
 
@@ -159,7 +232,9 @@ def long_traffic(case):
     raise FileNotFoundError(f"{case} has no long variant")
 
 
-def find_image(case, traffic, given):
+def find_image(case, traffic, given, cache=os.path.join(BUILD, "images")):
+    """Initial image: the one given, the one that the case names, or the image of the rule
+    file that the case names, compiled into the cache."""
     if given:
         return os.path.abspath(given)
     with open(traffic) as handle:
@@ -169,11 +244,16 @@ def find_image(case, traffic, given):
             fields = line.split()
             if len(fields) == 3 and fields[1] == "image":
                 return os.path.normpath(os.path.join(case, fields[2]))
+            if len(fields) == 3 and fields[1] == "rules":
+                rules = os.path.normpath(os.path.join(case, fields[2]))
+                if not os.path.isfile(rules):
+                    raise FileNotFoundError(f"{traffic}: rule file {rules} is missing")
+                return compiled_image(rules, cache)
     images = sorted(glob.glob(os.path.join(case, "*.tbl.json")))
     if len(images) == 1:
         return images[0]
-    raise FileNotFoundError(f"{traffic}: no '# image <path>' line and not exactly one "
-                            "*.tbl.json in the case folder")
+    raise FileNotFoundError(f"{traffic}: no '# image <path>' or '# rules <path>' line and not "
+                            "exactly one *.tbl.json in the case folder")
 
 
 def plusargs(seed, manifest, options):
@@ -200,15 +280,17 @@ def plusargs(seed, manifest, options):
 
 def run(options, built=None):
     case = find_case(options.case)
-    name = (os.path.basename(case) + ("_long" if options.long else "")
-            + ("_sensor" if options.image_mode == "sensor" else ""))
+    name = os.path.basename(case) + ("_long" if options.long else "")
+    if options.image_mode == "sensor" and not name.endswith("_sensor"):
+        name += "_sensor"
     traffic = os.path.join(case, "traffic.txt")
     if options.long:
         traffic = long_traffic(case)
         case = os.path.dirname(traffic)
-    image = find_image(case, traffic, options.image)
+    image = find_image(case, traffic, options.image, os.path.join(options.build_dir, "images"))
     label = getattr(options, "label", None) or name
-    folder = options.output or os.path.join(BUILD, "runs", f"{name}_{options.simulator}")
+    folder = options.output or os.path.join(options.build_dir, "runs",
+                                            f"{name}_{options.simulator}")
     if os.path.isdir(folder):
         shutil.rmtree(folder)
     os.makedirs(folder)
@@ -217,7 +299,7 @@ def run(options, built=None):
                                 options.origin_margin_us * 1000,
                                 options.full_boot or options.random_init)
     binary = built or build(options.simulator, options.image_mode == "inline", options.design,
-                            options.threads)
+                            options.threads, options.build_dir)
 
     seed = options.seed if options.seed is not None else sum(name.encode())
     arguments = plusargs(seed, manifest, options)
@@ -305,6 +387,8 @@ def make_parser():
     parser.add_argument("--wall-limit", type=int, default=3600, help="seconds")
     parser.add_argument("--model", help="model command line")
     parser.add_argument("--output", help="run folder")
+    parser.add_argument("--build-dir", default=BUILD, type=os.path.abspath,
+                        help="folder of the simulator builds, compiled images and run folders")
     return parser
 
 
@@ -337,11 +421,11 @@ def run_ci(argv):
             options = case_parse([name] + extra + argv)
             options.label = label
             if options.output is None:
-                options.output = os.path.join(BUILD, "runs", f"ci_{label}")
+                options.output = os.path.join(options.build_dir, "runs", f"ci_{label}")
             mode = options.image_mode
             if mode not in binaries:
                 binaries[mode] = build(options.simulator, mode == "inline", options.design,
-                                       options.threads)
+                                       options.threads, options.build_dir)
             jobs.append((label, options, binaries[mode]))
         except (OSError, ValueError, RuntimeError) as error:
             print(f"run_case: {label}: FAIL: {error}")

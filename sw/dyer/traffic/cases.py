@@ -2,10 +2,14 @@
 # cases.py : traffic cases for the testbench and the model
 # ---------------------------------------------------------------------------
 
+import os
 import random
 
 from dyer.host import image as host_image
 from dyer.host import registers as reg
+from dyer.model.files import TrafficEvent
+from dyer.oracle import load_rules, run as oracle_run
+from dyer.oracle.rules import ByteTest
 
 from . import packets
 from .packets import TCP_ACK, TCP_FIN, TCP_PSH, TCP_RST, TCP_SYN
@@ -795,3 +799,464 @@ CASES = {case.name: case for case in (
     CrossSegment, Migration, MinSize, MinSizeLong, Swap, SwapRenumber, RxErrors, Vlan, Ipv6,
     NonIp, BlockedRetransmit, ByteTestTail, PositionalSecond, WithinGap, RxStop, FlowSet,
     TinyRules)}
+
+
+# ---------------------------------------------------------------------------
+# Cases on a committed rule set compiled on demand
+# ---------------------------------------------------------------------------
+
+RULE_SET_FOLDER = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                "..", "..", "..", "tests", "cases", "rules"))
+
+# Services that no rule of the set names, so their frames fall in class 0
+CLASS0_SERVICES = ((6, 8080), (17, 161))
+
+# Connections per flow-table set stay below the four ways, so that no entry is evicted
+FLOWS_PER_SET = 3
+FRAMES_PER_DIRECTION = 4
+ATTEMPTS = 12
+
+
+def rule_set_path(name):
+    return os.path.join(RULE_SET_FOLDER, name + ".rules")
+
+
+def rule_kinds(rule):
+    """Kinds of the items of a rule: unanchored, distance (or within), byte_test, positional."""
+    kinds = set()
+    for number, item in enumerate(rule.items):
+        if isinstance(item, ByteTest):
+            kinds.add("byte_test")
+        elif item.offset is not None or item.depth is not None:
+            kinds.add("positional")
+        elif item.relative or number > 0:
+            kinds.add("distance")
+        else:
+            kinds.add("unanchored")
+    return tuple(sorted(kinds))
+
+
+def rule_service(rule):
+    """(proto, port, direction) of the class and direction that hold the rule."""
+    if rule.dst_ports:
+        return rule.proto, min(rule.dst_ports), 0
+    if rule.src_ports:
+        return rule.proto, min(rule.src_ports), 1
+    return rule.proto, None, 0
+
+
+def _operand(test, miss):
+    """Operand for which the byte_test holds, or with miss fails, nearest its value."""
+    top = (1 << (8 * test.size)) - 1
+    order = "little" if test.little else "big"
+    value = test.value
+    for candidate in (value, value - 1, value + 1, value ^ 1, value & top, 0, top):
+        if 0 <= candidate <= top:
+            if test.holds(candidate.to_bytes(test.size, order)) != miss:
+                return candidate.to_bytes(test.size, order)
+    return None
+
+
+def rule_payload(rule, draw, fill, miss=None, flip=0x20, zero_head=False):
+    """One segment's payload that completes every item of the rule.
+
+    miss makes the last item fail by one step: 'shift' places a content one byte past its
+    window, 'flip' changes its last byte by XOR with flip, 'bound' gives a byte_test the
+    operand at the edge of its comparison. None is returned when the rule allows no such
+    placement. zero_head fills the free bytes of the first 32 positions with zero instead of
+    text, which keeps length fields of binary protocols small.
+    """
+    placed = {}
+
+    def put(start, data):
+        if start < 0:
+            return False
+        for index, value in enumerate(data):
+            if placed.setdefault(start + index, value) != value:
+                return False
+        return True
+
+    anchor = 0
+    last = len(rule.items) - 1
+    for number, item in enumerate(rule.items):
+        failing = miss if number == last else None
+        if isinstance(item, ByteTest):
+            operand = _operand(item, failing == "bound")
+            if failing not in (None, "bound") or operand is None:
+                return None
+            if not put(item.offset + (anchor if item.relative else 0), operand):
+                return None
+            continue
+
+        if failing == "bound":
+            return None
+        pattern = item.pattern
+        length = len(pattern)
+        if item.offset is not None or item.depth is not None:
+            low = item.offset or 0
+            high = None if item.depth is None else low + item.depth - length
+        elif number == 0 and not item.relative:
+            low = draw.randint(0, 24)
+            high = low if failing != "shift" else None
+        else:
+            low = anchor + (item.distance or 0)
+            high = None if item.within is None else low + item.within - length
+
+        if failing == "shift":
+            if high is None:
+                return None
+            start = high + 1
+        else:
+            start = draw.randint(low, low + 6 if high is None else high)
+        if failing == "flip":
+            pattern = pattern[:-1] + bytes([pattern[-1] ^ flip])
+        if not put(start, pattern):
+            return None
+        anchor = start + length
+
+    length = max(placed) + 1 + draw.randint(0, 12)
+    payload = bytearray(fill(length))
+    if zero_head:
+        payload[:32] = bytes(min(length, 32))
+    for position, value in placed.items():
+        payload[position] = value
+    return bytes(payload)
+
+
+class RuleSetFlow:
+    """A TCP or UDP connection of a rule-set case, with its frames so far for the oracle.
+
+    client_side 0 puts the client on the even port of the segment and 1 on the odd one.
+    """
+
+    def __init__(self, traffic, proto, segment, client_side, ends):
+        self.traffic = traffic
+        self.proto = proto
+        self.ports = (2 * segment + client_side, 2 * segment + 1 - client_side)
+        self.ends = ends
+        self.tcp = packets.TcpConnection(*ends) if proto == 6 else None
+        self.history = []
+        self.sent = [0, 0]
+        self.ended = [False, False]
+
+    def frame(self, direction, payload, advance=False):
+        if self.tcp is not None:
+            return self.tcp.frame(direction, payload, advance=advance)
+        client, server, client_port, server_port = self.ends
+        if direction == 0:
+            return packets.udp4(client, server, client_port, server_port, payload)
+        return packets.udp4(server, client, server_port, client_port, payload)
+
+    def _event(self, direction, data):
+        return TrafficEvent("F", 0, 0, port=self.ports[direction], data=data,
+                            frame=len(self.history))
+
+    def judge(self, rules, direction, payload, inline):
+        """Sids that the oracle alerts for the payload sent next, and its verdict."""
+        event = self._event(direction, self.frame(direction, payload))
+        result = oracle_run(rules, self.history + [event], inline=inline)
+        key = (event.port, event.frame)
+        sids = {sid for port, frame, sid in result.alerts if (port, frame) == key}
+        return sids, result.verdicts[key]
+
+    def send(self, direction, payload, advance=True, at=None):
+        data = self.frame(direction, payload, advance=advance)
+        self.history.append(self._event(direction, data))
+        self.sent[direction] += 1
+        return self.traffic.frame(self.ports[direction], data, at=at)
+
+
+class RuleSetMix(Case):
+    """Hits and near misses for every rule kind of every class and direction of a rule set.
+
+    A serial part sends, per class and direction, a benign frame and a near miss and a hit
+    for up to two rules of every kind combination, one alert and one drop rule where the set
+    has both. A burst part then loads the lanes with frames of every class on four ports at
+    once. Frames are checked against the rule oracle as they are made, and targets.txt lists
+    the purpose of each.
+    """
+
+    name = "ics512_mix"
+    title = "Hits, near misses and benign frames of every class of the 512-rule set"
+    seed = 5120
+    rule_set = "ics512"
+    mode = "inline"
+    rules_per_kind = 2
+    burst_rounds = 15
+    burst_period_ns = 8000
+    burst_stagger_ns = 2000
+    burst_payload = (200, 400)
+    retransmit_services = ((6, 80), (6, 502))
+
+    def build(self):
+        self.inline = self.mode == "inline"
+        self.rules = load_rules(rule_set_path(self.rule_set))
+        self.class_ports = {(rule.proto, port) for rule in self.rules
+                            for port in (rule.dst_ports or set()) | (rule.src_ports or set())}
+        self.services = sorted(self.class_ports | set(CLASS0_SERVICES))
+        self.set_counts = {}
+        self.flow_counts = {}
+        self.current = {}
+        self.targets = []
+        self.skipped = []
+        self.retransmit = set(self.retransmit_services) if self.inline else set()
+
+        by_service = {}
+        for rule in self.rules:
+            proto, port, direction = rule_service(rule)
+            by_service.setdefault((proto, port, direction), []).append(rule)
+        self.by_service = by_service
+
+        # Serial part
+        queues = []
+        for proto, port in self.services:
+            for direction in (0, 1):
+                queue = self.plan(proto, port, direction)
+                if queue:
+                    queues.append(queue)
+        self.random.shuffle(queues)
+        while any(queues):
+            for queue in queues:
+                if queue:
+                    self.realize(*queue.pop(0))
+
+        # Burst part
+        self.traffic.wait(SETTLE_NS)
+        self.traffic.serial_gap = None
+        self.burst()
+
+        hits = {sid for role, _, _, sid, _, _, _ in self.targets if role == "hit"}
+        self.traffic.note(f"Rule set {self.rule_set}, {self.mode} image: {len(hits)} rules "
+                          f"targeted, {len(self.targets)} frames listed in targets.txt.")
+        self.traffic.note("The burst part sends frames of different ports at once. No entry is "
+                          "evicted and no table is swapped, so their order across ports is free.")
+        missed = sorted(f"{role} {sid}" for role, sid in self.skipped if role != "burst_hit")
+        if missed:
+            self.traffic.note(f"No frame was found for: {', '.join(missed)}.")
+
+    # -----------------------------------------------------------------------
+    # Planning
+    # -----------------------------------------------------------------------
+
+    def plan(self, proto, port, direction):
+        """Intents (proto, port, direction, role, rule) of one class and direction."""
+        service = (proto, port)
+        if service in CLASS0_SERVICES:
+            donors = [rule for rule in self.rules if rule.proto == proto]
+            return [(proto, port, direction, "class0", self.random.choice(donors))
+                    for _ in range(4)]
+        members = self.by_service.get((proto, port, direction), [])
+        if not members:
+            donors = self.by_service.get((proto, port, 1 - direction), [])
+            return [(proto, port, direction, "uninspected", self.random.choice(donors))
+                    for _ in range(2)]
+
+        kinds = {}
+        for rule in members:
+            kinds.setdefault(rule_kinds(rule), []).append(rule)
+        alerting, dropping = [], []
+        for kind in sorted(kinds):
+            rules = kinds[kind]
+            alerts = [rule for rule in rules if rule.action == "alert"]
+            drops = [rule for rule in rules if rule.action == "drop"]
+            picks = self.random.sample(alerts, min(1, len(alerts)))
+            picks += self.random.sample(drops, min(self.rules_per_kind - len(picks), len(drops)))
+            if len(picks) < self.rules_per_kind:
+                rest = [rule for rule in alerts if rule not in picks]
+                picks += rest[:self.rules_per_kind - len(picks)]
+            for rule in picks:
+                (alerting if rule.action == "alert" else dropping).append(rule)
+
+        intents = [(proto, port, direction, "benign", None)]
+        for rule in alerting + dropping:
+            intents.append((proto, port, direction, "near", rule))
+            intents.append((proto, port, direction, "hit", rule))
+        return intents
+
+    # -----------------------------------------------------------------------
+    # Flows
+    # -----------------------------------------------------------------------
+
+    def new_flow(self, proto, port, segment=None, client_side=None):
+        service = self.services.index((proto, port))
+        count = self.flow_counts.get((proto, port), 0)
+        self.flow_counts[(proto, port)] = count + 1
+        total = sum(self.flow_counts.values())
+        if segment is None:
+            segment, client_side = total % 2, (total // 2) % 2
+        client = f"10.10.{service}.{count % 250 + 1}"
+        server = f"10.20.{service}.1"
+        bucket = self.bucket_residue(proto, port, count + service)
+
+        def wanted(flow_hash):
+            return (flow_hash.bucket % 8 == bucket
+                    and self.set_counts.get(flow_hash.set_index, 0) < FLOWS_PER_SET)
+
+        client_port = find_client_port(client, server, port, wanted, proto=proto,
+                                       start=50000 + 97 * (count % 100))
+        set_index = connection_hash(client, server, client_port, port, proto).set_index
+        self.set_counts[set_index] = self.set_counts.get(set_index, 0) + 1
+        return RuleSetFlow(self.traffic, proto, segment, client_side,
+                           (client, server, client_port, port))
+
+    def bucket_residue(self, proto, port, number):
+        """Bucket mod 8 of the number-th flow of a class. Buckets cycle through every lane of
+        a bucket map of bucket mod 8 or mod 4."""
+        return number % 8
+
+    def flow_for(self, proto, port, direction):
+        """The open flow of a class for a direction, shared by both directions while it lasts."""
+        for key in ((proto, port, direction), (proto, port, 1 - direction)):
+            flow = self.current.get(key)
+            if (flow is not None and not flow.ended[direction]
+                    and flow.sent[direction] < FRAMES_PER_DIRECTION):
+                self.current[(proto, port, direction)] = flow
+                return flow
+        flow = self.new_flow(proto, port)
+        self.current[(proto, port, direction)] = flow
+        return flow
+
+    # -----------------------------------------------------------------------
+    # Frames
+    # -----------------------------------------------------------------------
+
+    def candidate(self, role, rule, attempt, length=None):
+        if role == "benign" or rule is None:
+            return self.fill(length or self.random.randint(16, 300))
+        zero_head = attempt % 4 >= 2
+        if role == "near":
+            last = rule.items[-1]
+            if isinstance(last, ByteTest):
+                miss = "bound"
+            else:
+                miss = "shift" if attempt % 2 == 0 else "flip"
+            flip = (0x20, 0x01, 0x02, 0x40, 0x08, 0x10)[attempt % 6]
+            payload = rule_payload(rule, self.random, self.fill, miss=miss, flip=flip,
+                                   zero_head=zero_head)
+        else:
+            payload = rule_payload(rule, self.random, self.fill, zero_head=zero_head)
+        if payload is not None and length is not None and len(payload) < length:
+            payload += self.fill(length - len(payload))
+        return payload
+
+    def accepted(self, role, rule, sids, verdict, attempt):
+        if role == "hit":
+            return rule.sid in sids
+        if role == "burst_hit":
+            return rule.sid in sids and verdict == "pass"
+        if role == "near" and attempt >= ATTEMPTS // 2:
+            # Rules that share the target's prefix may still fire, as long as it stays silent.
+            return rule.sid not in sids
+        return not sids
+
+    def realize(self, proto, port, direction, role, rule, at=None, flow=None, length=None):
+        flow = flow or self.flow_for(proto, port, direction)
+        choice = None
+        for attempt in range(ATTEMPTS):
+            payload = self.candidate(role, rule, attempt, length)
+            if payload is None:
+                continue
+            sids, verdict = flow.judge(self.rules, direction, payload, self.inline)
+            if self.accepted(role, rule, sids, verdict, attempt):
+                choice = payload
+                break
+        if choice is None:
+            self.skipped.append((role, rule.sid if rule else 0))
+            return None
+
+        retransmit = (role == "hit" and verdict == "drop"
+                      and (proto, port) in self.retransmit)
+        number, _, _ = flow.send(direction, choice, advance=not retransmit, at=at)
+        self.record(role, flow, direction, number, rule, proto, port, sids)
+        if verdict == "drop":
+            flow.ended[direction] = True
+        if retransmit:
+            # The retransmission waits for the verdict and block mark of the original.
+            self.retransmit.discard((proto, port))
+            self.traffic.wait(SETTLE_NS)
+            _, verdict = flow.judge(self.rules, direction, choice, self.inline)
+            if verdict != "blocked":
+                raise ValueError(f"retransmission of sid {rule.sid} is not blocked")
+            number, _, _ = flow.send(direction, choice)
+            self.record("blocked", flow, direction, number, rule, proto, port, set())
+        return number
+
+    def record(self, role, flow, direction, number, rule, proto, port, sids):
+        targeted = rule is not None and role not in ("class0", "uninspected")
+        self.targets.append((role, flow.ports[direction], number,
+                             rule.sid if targeted else 0,
+                             ",".join(rule_kinds(rule)) if targeted else "-",
+                             f"{'tcp' if proto == 6 else 'udp'}/{port}/{direction}",
+                             ",".join(str(sid) for sid in sorted(sids)) or "-"))
+
+    # -----------------------------------------------------------------------
+    # Burst on four ports
+    # -----------------------------------------------------------------------
+
+    def burst(self):
+        """Frames of every class on all four ports at once, each port every burst period."""
+        start = self.traffic.now() + SETTLE_NS
+        flows = {}
+        services = [service for service in self.services if service not in CLASS0_SERVICES]
+        for round_number in range(self.burst_rounds):
+            for port in range(4):
+                at = start + round_number * self.burst_period_ns + port * self.burst_stagger_ns
+                proto, server_port = services[(round_number * 4 + port) % len(services)]
+                directions = [direction for direction in (0, 1)
+                              if (proto, server_port, direction) in self.by_service]
+                direction = directions[round_number % len(directions)]
+                key = (proto, server_port, port, direction)
+                flow = flows.get(key)
+                if flow is None or flow.ended[direction]:
+                    client_side = port % 2 if direction == 0 else 1 - port % 2
+                    flow = self.new_flow(proto, server_port, port // 2, client_side)
+                    flows[key] = flow
+                length = self.random.randint(*self.burst_payload)
+                role, rule = "burst", None
+                alerts = [rule for rule in self.by_service[(proto, server_port, direction)]
+                          if rule.action == "alert"]
+                if alerts and round_number % 3 == 1:
+                    role, rule = "burst_hit", self.random.choice(alerts)
+                if self.realize(proto, server_port, direction, role, rule, at=at, flow=flow,
+                                length=length) is None and role == "burst_hit":
+                    self.realize(proto, server_port, direction, "burst", None, at=at,
+                                 flow=flow, length=length)
+
+
+class RuleSetSensor(RuleSetMix):
+    name = "ics512_sensor"
+    title = "Hits, near misses and benign frames of the 512-rule set in the sensor image"
+    seed = 5121
+    mode = "sensor"
+
+
+RULE_SET_CASES = {case.name: case for case in (RuleSetMix, RuleSetSensor)}
+
+
+def targets_text(case, generator):
+    lines = [f"# Generated by {generator}, do not edit.",
+             "# role port frame sid kinds class/direction oracle-alerts"]
+    lines += [" ".join(str(field) for field in target) for target in case.targets]
+    return "\n".join(lines) + "\n"
+
+
+def generate_rule_set_case(name, folder, generator=None):
+    """Write a case on a committed rule set: traffic.txt names the rule file, which the
+    testbench compiles on demand, and targets.txt gives the purpose of each frame."""
+    from . import Context
+
+    if name not in RULE_SET_CASES:
+        raise ValueError(f"unknown rule-set case {name!r}")
+    generator = generator or f"tests/cases/traffic/make_cases.py ({name})"
+    case_class = RULE_SET_CASES[name]
+    os.makedirs(folder, exist_ok=True)
+    context = Context(case_class, folder, generator)
+    case = case_class(context)
+    case.build()
+    rules = os.path.relpath(rule_set_path(case_class.rule_set), os.path.abspath(folder))
+    text = context.current.text([f"rules {rules}", f"mode {case_class.mode}"])
+    with open(os.path.join(folder, "traffic.txt"), "w") as handle:
+        handle.write(text)
+    with open(os.path.join(folder, "targets.txt"), "w") as handle:
+        handle.write(targets_text(case, generator))
+    return text

@@ -10,15 +10,17 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "sw"))
 
 from dyer.traffic import CASES, GeneratorError, generate
+from dyer.traffic.cases import RULE_SET_CASES, generate_rule_set_case
 
 
 def main():
-    names = sys.argv[1:] or sorted(CASES)
+    names = sys.argv[1:] or sorted(CASES) + sorted(RULE_SET_CASES)
     for name in names:
         folder = os.path.join(HERE, name)
+        # Cases on a rule set name the rule file, which the testbench compiles on demand.
+        write = generate_rule_set_case if name in RULE_SET_CASES else generate
         try:
-            text = generate(name, folder,
-                            generator=f"tests/cases/traffic/make_cases.py ({name})")
+            text = write(name, folder, generator=f"tests/cases/traffic/make_cases.py ({name})")
         except (GeneratorError, ValueError) as error:
             print(f"{name}: {error}", file=sys.stderr)
             return 1
