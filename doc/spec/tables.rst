@@ -126,22 +126,58 @@ second group as 64 entries because it costs a second job per frame.
    Positional and chains, plain    As above, where the chains are cheaper beside the positions
    Balanced by literal bytes       Literal sets above the class budget
    Balanced by byte classes        Bit tests and positional bytes above the class budget
+   Spread by counters              Counted steps and zones that need more than two counters
    ==============================  ==============================================================
 
 Identical rule lists of different classes or directions share their groups. A group is invalid
-when it needs more than 27 byte classes, more than two rules with counted steps, more than 20,000
-DFA states, or when two different byte_tests complete on one byte.
+when it needs more than 27 byte classes, more than two rules with counted steps, a third counter
+for its zones (5.4), more than 20,000 DFA states, or when two different byte_tests complete on one
+byte.
 
 5.4 DFA construction
 ~~~~~~~~~~~~~~~~~~~~
 
-The group DFA is built by exploring the joint match state of its rules. A state is the position in
-the segment (exact below the group's anchored depth D, the end of its last bounded positional
-window), each rule's positional progress, its chain threads and its counted step, together with
-the actions taken on entering it. The input is the symbol stream of Specification 4.1. Symbols
-that cannot occur in a state (events without a running counter or pending byte_test, and byte
-classes of other positions) take the transition of the state's default row (5.5), so they cost no
-entry. The result is minimized with the actions as the initial partition.
+The group DFA is built by exploring the joint match state of its rules. A state is the position
+unit in the segment (described below), each rule's positional progress, its chain threads and its
+counted step, together with the actions taken on entering it. The input is the symbol stream of
+Specification 4.1. Symbols that cannot occur in a state (events without a running counter or
+pending byte_test, and byte classes of other positions) take the transition of the state's default
+row (5.5), so they cost no entry. The result is minimized with the actions as the initial
+partition.
+
+Payload positions are tracked in units, so that an offset or depth costs states per unit and not
+per byte. A content window is wide when it has no depth or 16 or more start positions. Its bytes
+are matched in the unanchored classes, and only its first start and the position after its last
+start bound a unit. Every other window and every absolute byte_test is exact, and each position
+that its bytes can occupy is a unit of its own. The positions between these form runs. A run of
+16 bytes or more is a counted zone, and each position of a shorter run is a unit of its own. The
+open end starts after the last exact position or window bound, and nothing there depends on the
+position. A group without positional items has the open end alone.
+
+.. table:: Position units
+
+   ===========  ================================================  ==========================
+   Unit         Left on                                           Counter action on entry
+   ===========  ================================================  ==========================
+   Position     Every byte                                        None
+   Zone         EXP of the zone counter after its last byte       Load the zone length
+   Open end     Never (SEG starts the next segment at unit 0)     None
+   ===========  ================================================  ==========================
+
+The zone counter is the counter that no counted step of the group uses. The state entered by the
+byte before a zone, by SEG when the zone starts at position 0, or by the EXP that ends the zone
+before it, loads the counter with the zone length. EXP therefore follows the last byte of the zone,
+counted from the segment start as Specification 4 requires. A state that leaves a zone before
+that EXP, because no positional progress is left or because SEG starts a new segment, loads 0,
+which clears the counter. The counter runs only in zone states, so a count saved at the end of a
+segment never reaches the next one. A group with zones can hold only one rule with a counted
+step. When the open end starts at byte 64 or below, the group is also built with every position
+as a unit of its own, which needs no counter, and the DFA with fewer TRANS entries is kept.
+
+Within a zone a state does not know its position. A rule whose positional set is followed by a
+chain therefore keeps the completions of its anchor that came before the set was whole as ages in
+bytes. Ages that the first chain step can no longer use are dropped, ages that it treats alike are
+merged, and a counted step keeps only the one anchor that 5.2 names.
 
 States are then merged further where they differ only on symbols that cannot occur in one of
 them. Two states may share an id when they have the same actions and go to the same state, or to
@@ -157,15 +193,16 @@ same actions and the same symbols other than EXP0 and EXP1 and that lead to such
 them. This keeps the merge below 0.3 s for the largest group that the 512-rule set tries (4,368
 states). Byte classes whose columns are equal in every state are merged afterwards.
 
-The byte classes are planned before the exploration. Bytes of stream literals form the
-unanchored classes, one per byte value plus one for all other bytes, and these keep their numbers
-at every position. At a position below D the bytes are further split by the positional tests
-there (equality with a content byte, the three-way comparison for ``< > = !``, AND with the mask
-for ``&``). The extra classes of a position take numbers that belong to one unanchored class, so a
-state that is used at every position (the idle state and every state after D) treats them like
-that class and one row serves every position. Positions share one class map when their merged
-split adds at most one class and the group stays within 27 byte classes. Positions from D on use
-the map of the unanchored classes, which is also the tail map unless D exceeds 32.
+The byte classes are planned before the exploration. Bytes of stream literals and of wide windows
+form the unanchored classes, one per byte value plus one for all other bytes, and these keep their
+numbers at every position. At an exact position the bytes are further split by the positional
+tests there (equality with a content byte, the three-way comparison for ``< > = !``, AND with the
+mask for ``&``). The extra classes of a position take numbers that belong to one unanchored class,
+so a state that is used at more than one position (the idle state, zone states and states of the
+open end) treats them like that class and one row serves every position. Positions share one class
+map when their merged split adds at most one class and the group stays within 27 byte classes.
+Positions from the open end on use the map of the unanchored classes, which is also the tail map
+unless an exact window or byte_test reaches position 32.
 
 Absolute byte_tests are compiled into the DFA as comparisons of the operand bytes. A relative
 byte_test is issued by the state that the operand's last byte enters, with operand offset -size,
@@ -186,9 +223,11 @@ The descriptor fields are filled as the table below gives.
                  row 0
    ``start``     The idle state
    ``resume``    The idle state, which is the state of a fresh direction
-   ``tail_map``  Unanchored class map, or the map of positions 32 and above when D > 32
+   ``tail_map``  Unanchored class map, or the map of positions 32 and above when an exact
+                 window or byte_test reaches position 32
    ``longest``   Longest unanchored first content of the group, at least 1
-   ``depth``     D
+   ``depth``     D, the end of the last positional window (its start when it has no depth)
+                 or absolute byte_test operand
    ``noskip``    Set when an unanchored first content is shorter than 4 bytes
    ``lanes``     Lanes of the pair set that holds the group (5.6)
    ============  ========================================================================
@@ -256,8 +295,8 @@ The fill member of the image records the layout, the layouts refused and why, th
 class, and the TRANS entries and state ids of every lane. Its ``full_replication`` member gives
 what all groups together need in one pair set against the limits above, so that a rule set that
 falls back to a smaller layout shows by how much it misses full replication. For each group the
-report also gives the states that the merge of 5.4 removed, its states on row 1 and the entries it
-would need with row 0 alone.
+report also gives the states that the merge of 5.4 removed, its states on row 1, the entries it
+would need with row 0 alone, and its counted zones.
 
 5.7 Live update
 ~~~~~~~~~~~~~~~
@@ -299,9 +338,39 @@ and row 1 serves only one of them. The merge of 5.4 removes the copies that only
 distance of a window, which differ from the copy without it on EXP alone. Windowed chains are
 still best kept in a group of their own.
 
+An offset or depth costs states per position unit (5.4). A zone costs one or two states for each
+combination of progress that crosses it, whatever its length, and each state that enters a zone
+or leaves it early owns an ACTION word for its counter action. Exact positions cost one state
+each, which is why the exact construction of a large offset does not fit. The table below gives
+the figures of single rules with content ``ABC``, with the exact construction for comparison.
+
+.. table:: Cost of a positional content (``ABC``) in a group of its own
+
+   ==========================================================  ======  =======  ==============
+   Options                                                     States  Entries  Exact, entries
+   ==========================================================  ======  =======  ==============
+   ``offset:15``                                               20      68       68
+   ``offset:16``                                               6       2        72
+   ``offset:700`` to ``offset:2047``                           6       2        2,808 to 8,196
+   ``depth:17``                                                46      156      156
+   ``depth:18``                                                9       6        168
+   ``depth:700``                                               9       6        8,352
+   ``depth:2047``                                              9       6        \-
+   ``offset:700; depth:3``                                     6       2        2,703
+   ``offset:2000; depth:47``                                   10      6        8,519
+   ``depth:700``, then ``DEF`` with ``distance:20``            17      71       \-
+   ``offset:2000; depth:47``, then ``DEF`` with ``within:10``  138     995      \-
+   ==========================================================  ======  =======  ==============
+
+The exact construction of ``offset:2047`` and ``depth:700`` also takes 21 s and 7 s, against a few
+milliseconds with zones. A wide window followed by an uncounted chain window is the expensive
+positional case, because every completion of the anchor inside the zone opens its own window.
+
 The figures of the 512-rule set of ``tests/cases/rules`` are recorded in ``runs/fill-ics512.md``.
-The set compiles in about 17 s to 8,535 entries in two pair sets, and every class gets 4 lanes.
-All groups in one pair set would need 8,535 entries against 8,192 and 84 class maps against 64.
+The set compiles in 11 to 22 s on a shared machine to 8,388 entries in two pair sets, and every
+class gets 4 lanes.
+All groups in one pair set would need 8,388 entries against 8,192 and 84 class maps against 64.
+One group of the set (tcp/44818 direction 0) has a zone, positions 12 to 39.
 
 5.9 Self-check
 ~~~~~~~~~~~~~~
@@ -318,7 +387,7 @@ member.
 5.10 Known issues
 ~~~~~~~~~~~~~~~~~
 
-* No full replication for the 512-rule set. It needs 8,535 TRANS entries, 343 more than the
+* No full replication for the 512-rule set. It needs 8,388 TRANS entries, 196 more than the
   8,192 of one lane, and 84 class maps, 20 more than one pair set holds. It runs as {0,1} {2,3}
   with 4 lanes per class.
 * The state merge is greedy, so it need not reach the fewest states. It starts trials only between
@@ -328,6 +397,17 @@ member.
 * A group has 27 byte classes. Text literals of one class and direction that shares it with
   positional rules must use at most 26 distinct byte values.
 * Bit tests (``&``) of k different masks on one byte need up to 2^k classes at that position.
+* The bytes of a wide window take unanchored classes, so they count against the 27 byte classes
+  like those of stream literals.
+* A group whose open end starts beyond byte 64 takes a counter for its zones, so it holds at most
+  one rule with a counted step. A class and direction with more such rules than two groups can
+  hold is refused with an error that names one of them.
+* An exact window of up to 15 start positions followed by an uncounted chain window is unrolled
+  with the chain's threads at every position (3,431 entries for ``ABC`` at ``offset:17; depth:16``
+  then ``DEF`` within 10).
+* A counted step after a positional set is refused when another item of the set can complete so
+  long after the anchor that less than 16 bytes of the gap remain, because a counter is never
+  loaded with less. Every such set with an item without depth is refused.
 * A windowed stream chain copies its group's literal automaton (5.8).
 * Relative items after a content at a fixed position are matched in the same segment only.
 * Relative items after a positional set match only after the whole set has matched.

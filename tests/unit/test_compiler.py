@@ -5,8 +5,11 @@
 import importlib.util
 import json
 import os
+import random
+import re
 import subprocess
 import sys
+import time
 
 import pytest
 
@@ -576,3 +579,241 @@ def test_ics512_fill_figures(ics512):
     assert full["needs"]["trans_entries"] == sum(g["entries"] for g in groups)
     assert sum(g["entries"] for g in groups) < 0.9 * sum(g["entries_one_row"] for g in groups)
     assert full["fits"] == (fill["layout"] == [[0, 1, 2, 3]])
+
+
+# Offset and depth up to byte 2,047
+ANCHORS = (0, 15, 16, 17, 700, 2000, 2047)
+FOLLOWING = ('content:"DEF"; distance:0; within:10;', 'content:"DEF"; distance:20;',
+             'content:"DEF"; distance:2; within:40;')
+COMPILE_SECONDS = 20
+
+
+def _window_options():
+    options = [f"offset:{offset};" for offset in ANCHORS]
+    options += [f"depth:{depth};" for depth in ANCHORS if depth >= 3]
+    options += [f"offset:{offset}; depth:{depth};" for offset in ANCHORS for depth in ANCHORS
+                if depth >= 3 and offset + depth <= 2047]
+    return options
+
+
+def _chain_options():
+    anchors = [f"offset:{offset}; depth:3;" for offset in ANCHORS if offset + 3 <= 2047]
+    anchors += ["offset:17; depth:16;", "depth:700;", "offset:16; depth:700;",
+                "offset:2000; depth:47;", "depth:2047;"]
+    return [f"{anchor} {following}" for anchor in anchors for following in FOLLOWING]
+
+
+def _numbers(options):
+    values = {}
+    for part in options.split(";"):
+        name, _, number = part.partition(":")
+        if number.strip().isdigit():
+            values.setdefault(name.strip(), int(number))
+    return values
+
+
+def _window_payloads(options, generator):
+    """Segments with ABC at each end of its window and one byte outside, and DEF at each end of
+    the following window."""
+    first, _, rest = options.partition("content:")
+    numbers = _numbers(first)
+    low = numbers.get("offset", 0)
+    high = low + numbers["depth"] - 3 if "depth" in numbers else low + 300
+    follow = _numbers(rest)
+    out = []
+    for start in sorted({max(low - 1, 0), low, low + 1, high - 1, high, high + 1}):
+        finishes = [None]
+        if rest:
+            distance = follow.get("distance", 0)
+            finishes = [distance - 1, distance, distance + 1]
+            if "within" in follow:
+                finishes += [distance + follow["within"] - 3, distance + follow["within"] - 2]
+        for finish in finishes:
+            body = bytearray(generator.choice(b"xyz") for _ in range(start))
+            body += b"ABC"
+            if finish is not None and finish >= 0:
+                body += bytes(generator.choice(b"xyz") for _ in range(finish)) + b"DEF"
+            body += bytes(generator.choice(b"xyz") for _ in range(generator.choice((0, 1, 20))))
+            out.append(bytes(body))
+    return out
+
+
+def _random_segment(generator):
+    size = generator.choice((0, 10, 40, 700, 2060))
+    body = bytearray(generator.choice(b"ABCDEFx") for _ in range(size))
+    for _ in range(generator.randint(0, 6)):
+        start = max(0, generator.choice(ANCHORS) + generator.randint(-3, 3))
+        word = generator.choice((b"ABC", b"DEF", b"AB", b"C"))
+        if start + len(word) <= size:
+            body[start:start + len(word)] = word
+    return bytes(body)
+
+
+class _ModelWalk:
+    """Every group of an image walked by the reference model's job steps."""
+
+    def __init__(self, image):
+        from dyer.host.image import Image
+        from dyer.model import Device
+
+        device = Device()
+        device.load_image(Image(image))
+        self.sids = {rule["index"]: rule["sid"] for rule in image["rules"]}
+        self.views = []
+        for group in image["groups"]:
+            descriptor = device.tables.active.descriptors[group["group"]]
+            self.views.append((descriptor, device.tables.view(descriptor)))
+
+    def __call__(self, segments):
+        from dyer.model import lane as model_lane
+
+        found = [set() for _ in segments]
+        for descriptor, view in self.views:
+            saved = (descriptor.start, (0, 0))
+            for number, payload in enumerate(segments):
+                result = model_lane.walk(view, payload, saved)
+                saved = (result.state, result.counters)
+                found[number] |= {self.sids[rule] for rule, _ in result.reports}
+        return found
+
+
+def _oracle_sids(text, segments):
+    from dyer.oracle import Stream, parse_rules, reports_in_last_segment
+
+    rules = parse_rules(text)
+    stream = Stream()
+    found = []
+    for payload in segments:
+        stream.append(payload)
+        found.append({rule.sid for rule in rules if reports_in_last_segment(rule, stream)})
+    return found
+
+
+def _compile_timed(tmp_path, lines):
+    path = write_rules(tmp_path, "window.rules", lines)
+    started = time.time()
+    compilation = Compilation(path)
+    image = compilation.image()
+    check_image(compilation, image)
+    return image, time.time() - started
+
+
+def _compare(text, image, streams):
+    model = _ModelWalk(image)
+    reports = 0
+    for segments in streams:
+        expected = _oracle_sids(text, segments)
+        assert model(segments) == expected, (text, [len(s) for s in segments])
+        reports += sum(map(len, expected))
+    return reports
+
+
+@pytest.mark.parametrize("options", _window_options() + _chain_options())
+def test_offset_and_depth_match_the_oracle(tmp_path, options):
+    text = f'alert tcp any any -> any 80 (msg:"w"; content:"ABC"; {options} sid:1;)'
+    image, seconds = _compile_timed(tmp_path, [text])
+    assert seconds < COMPILE_SECONDS
+    assert image["fill"]["trans_entries_total"] <= 8192
+
+    # Each crafted segment alone, after a long segment without a match, and cut in two
+    generator = random.Random(options)
+    crafted = _window_payloads(options, generator)
+    streams = [[payload] for payload in crafted]
+    streams += [[b"xABCx" * 450, payload] for payload in crafted[::2]]
+    for payload in crafted[1::2]:
+        cut = generator.randint(0, len(payload))
+        streams.append([payload[:cut], payload[cut:]])
+    streams += [[_random_segment(generator) for _ in range(generator.randint(1, 3))]
+                for _ in range(12)]
+    assert _compare(text, image, streams) > 0
+
+
+@pytest.mark.parametrize("options, entries", [("offset:2047;", 8), ("depth:700;", 8),
+                                              ("offset:2000; depth:47;", 8),
+                                              ("offset:700; depth:3;", 8)])
+def test_large_windows_are_counted_in_few_entries(tmp_path, options, entries):
+    text = f'alert tcp any any -> any 80 (msg:"w"; content:"ABC"; {options} sid:1;)'
+    image, _ = _compile_timed(tmp_path, [text])
+    detail = image["fill"]["group_detail"][0]
+    assert detail["entries"] <= entries and detail["states"] <= 12
+    assert detail["depth"] == sum(_numbers(options).values())
+    loads = [data & 0x3FFF for memory, _, _, data in image["writes"]
+             if memory == AUX and data >> 15 & 3 == 1]
+    assert loads and all(value >= 16 or value == 0 for value in loads)
+
+
+def test_offset_counts_from_each_segment_start(tmp_path):
+    text = 'alert tcp any any -> any 80 (msg:"w"; content:"ABC"; offset:2000; depth:5; sid:1;)'
+    image, _ = _compile_timed(tmp_path, [text])
+    filler = b"x" * 2000
+    segments = [filler[:1990], filler[:10] + b"ABC", filler + b"ABC", filler[:1999] + b"ABC",
+                filler + b"xxABC", filler + b"xxxABC"]
+    assert _ModelWalk(image)(segments) == [set(), set(), {1}, set(), {1}, set()]
+    assert _oracle_sids(text, segments) == [set(), set(), {1}, set(), {1}, set()]
+
+
+def test_zone_counter_takes_a_group_of_its_own(tmp_path):
+    lines = ['alert tcp any any -> any 80 (msg:"a"; content:"ABC"; depth:700; content:"DEF"; '
+             'distance:20; sid:1;)',
+             'alert tcp any any -> any 80 (msg:"b"; content:"GHIJ"; content:"KLM"; '
+             'distance:30; sid:2;)',
+             'alert tcp any any -> any 80 (msg:"c"; content:"NOPQ"; content:"RST"; '
+             'distance:0; within:100; sid:3;)']
+    image, _ = _compile_timed(tmp_path, lines)
+    assert len(image["groups"]) == 2
+    assert group_of(image, 2) == group_of(image, 3) != group_of(image, 1)
+    streams = [[b"x" * 600 + b"ABC" + b"x" * 30 + b"DEF"], [b"GHIJ" + b"x" * 40, b"KLM"],
+               [b"NOPQ" + b"x" * 90 + b"RST", b"x" * 695 + b"ABC", b"x" * 20 + b"DEF"]]
+    assert _compare("\n".join(lines), image, streams) == 4
+
+
+def test_zone_counter_shortage_names_a_rule(tmp_path, capsys):
+    lines = [f'alert tcp any any -> any 80 (msg:"a"; content:"A{k}C"; depth:700; '
+             f'content:"D{k}F"; distance:20; sid:{k + 1};)' for k in range(3)]
+    path = write_rules(tmp_path, "counters.rules", lines)
+    assert main([path, "-o", os.path.join(str(tmp_path), "counters.tbl.json")]) == 1
+    error = capsys.readouterr().err
+    assert "gap of 16 bytes or more" in error and re.search(r"counters\.rules:\d: sid \d", error)
+
+
+@pytest.mark.parametrize("options", ['content:"XY"; depth:700; content:"ABC"; depth:20; '
+                                     'content:"DEF"; distance:0; within:10;',
+                                     'content:"XY"; depth:60; content:"ABC"; depth:20; '
+                                     'content:"DEF"; distance:3;'])
+def test_anchor_age_is_kept_across_a_zone(tmp_path, options):
+    text = f'alert tcp any any -> any 80 (msg:"w"; {options} sid:1;)'
+    image, _ = _compile_timed(tmp_path, [text])
+    assert image["fill"]["group_detail"][0]["zones"]
+
+    # ABC anchors the chain, and XY completes the set before or after it
+    generator = random.Random(options)
+    streams = []
+    for anchor in (0, 5, 17):
+        for late in (-4, 2, 8, 40, 55, 300):
+            for gap in (0, 1, 2, 3, 8, 20, 90):
+                body = bytearray(b"." * (anchor + 3 + max(late, gap) + 10))
+                body[anchor:anchor + 3] = b"ABC"
+                start = anchor + late if late < 0 else anchor + 3 + late
+                if start >= 0:
+                    body[start:start + 2] = b"XY"
+                finish = max(anchor + 3 + gap, start + 2)
+                body[finish:finish + 3] = b"DEF"
+                streams.append([bytes(body)])
+    streams += [[_random_segment(generator) for _ in range(2)] for _ in range(10)]
+    assert _compare(text, image, streams) > 10
+
+
+@pytest.mark.parametrize("options, filler", [
+    ('content:"CD"; depth:10; content:"AC"; offset:2; depth:8; byte_test:1,>,66,0,relative;', 2),
+    ('content:"CD"; depth:700; content:"AC"; offset:17; depth:700; '
+     'byte_test:1,>,66,0,relative;', 20)])
+def test_chain_byte_test_reads_after_the_set(tmp_path, options, filler):
+    # In the first two payloads the operand right after AC is the byte that completes the set.
+    text = f'alert tcp any any -> any 80 (msg:"w"; {options} sid:1;)'
+    image, _ = _compile_timed(tmp_path, [text])
+    model = _ModelWalk(image)
+    for tail, expected in ((b"ACDC", set()), (b"ACCxACDC", set()), (b"CDACCx", {1}),
+                           (b"CDACBx", set()), (b"ACxCDx", set())):
+        segments = [b"x" * filler + tail]
+        assert _oracle_sids(text, segments) == [expected]
+        assert model(segments) == [expected], tail

@@ -95,11 +95,6 @@ def test_comment_blank_and_continuation_lines_count_for_line_numbers(tmp_path):
 ONE_RULE_SECONDS = 20
 
 
-@pytest.mark.xfail(strict=True, reason="Specification 5.1 accepts offset and depth up to "
-                   "2,047, but one rule with content \"ABC\" and offset 2047 or depth 700 does "
-                   "not compile: it is refused as needing 8,196 or 8,352 TRANS entries, more "
-                   "than the 8,192 of a lane, or is not done within 20 s, and 5.8 gives no such "
-                   "limit")
 @pytest.mark.parametrize("options", ['offset:2047;', 'depth:700;'])
 def test_offset_and_depth_in_range_compile(tmp_path, options):
     rule = f'{HEADER} (msg:"x"; content:"ABC"; {options} sid:1;)\n'

@@ -4,7 +4,7 @@
 
 from collections import deque
 
-from .normal import PosContent
+from .normal import UNROLL, PosContent
 from .parse import CompileError
 
 SEG, EXP0, EXP1, BT_TRUE, BT_FALSE = range(5)
@@ -15,6 +15,7 @@ BUCKETS = 32
 MAP_SLACK = 1
 ROW_ROUNDS = 12
 TAIL = 32
+EXACT_DEPTH = 64
 EMPTY = frozenset()
 NO_ACTIONS = (EMPTY, (), None)
 
@@ -37,14 +38,14 @@ class ClassPlan:
                 if step.kind == "c":
                     self.literal_bytes.update(step.data)
             for item in model.pos:
-                if isinstance(item, PosContent) and item.high is None:
+                if isinstance(item, PosContent) and item.wide():
                     self.literal_bytes.update(item.data)
 
         predicates = {}
         for model in models:
             for item in model.pos:
                 if isinstance(item, PosContent):
-                    if item.high is None:
+                    if item.wide():
                         continue
                     for start in range(item.low, item.high + 1):
                         for k, value in enumerate(item.data):
@@ -198,6 +199,80 @@ def _column(kind, operand):
     return column
 
 
+# Positions
+class Timeline:
+    """Payload positions of a segment as units: single positions, counted zones, open end.
+
+    A zone is a run of 16 or more positions in which no positional item changes, so a state
+    need not know where in the run it is. The zone counter is loaded with the run's length
+    when the walk enters it, and its EXP moves the walk to the next unit.
+    """
+
+    def __init__(self, models, counted=True):
+        exact = set()
+        marks = set()
+        for model in models:
+            for item in model.pos:
+                if isinstance(item, PosContent):
+                    if item.wide():
+                        marks.add(item.low)
+                        if item.high is not None:
+                            marks.add(item.high + 1)
+                    else:
+                        exact.update(range(item.low, item.high + len(item.data)))
+                else:
+                    exact.update(range(item.test.offset, item.test.offset + item.test.size))
+        self.end = max([position + 1 for position in exact] + list(marks) + [0])
+
+        self.units = []
+        position = 0
+        while position < self.end:
+            stop = position + 1
+            if position not in exact:
+                while stop < self.end and stop not in exact and stop not in marks:
+                    stop += 1
+            if counted and stop - position >= UNROLL:
+                self.units.append((position, stop))
+            else:
+                self.units.extend((p, p + 1) for p in range(position, stop))
+            position = stop
+        self.units.append((self.end, None))
+        self.last = len(self.units) - 1
+        self.zones = sum(1 for unit in range(self.last) if self.counted(unit))
+
+    def exact(self, unit):
+        low, high = self.units[unit]
+        return low if high == low + 1 else None
+
+    def counted(self, unit):
+        low, high = self.units[unit]
+        return high is not None and high - low > 1
+
+    def length(self, unit):
+        low, high = self.units[unit]
+        return high - low
+
+    def after_byte(self, unit):
+        return unit + 1 if self.exact(unit) is not None else unit
+
+    # A window's ends are unit boundaries, so a unit lies wholly inside or outside it.
+    def startable(self, item, unit):
+        low, high = self.units[unit]
+        return item.low <= low and (item.high is None
+                                    or (high is not None and item.high >= high - 1))
+
+    def later(self, item, unit):
+        """The item can start after the current byte of the unit."""
+        if item.high is None:
+            return True
+        low, high = self.units[unit]
+        return item.high > low if high == low + 1 else item.high >= low
+
+    def reaches(self, item, unit):
+        """The item can start at the first position of the unit or after it."""
+        return item.high is None or item.high >= self.units[unit][0]
+
+
 def class_count(models):
     depth = max([model.depth() for model in models] + [0])
     return ClassPlan(models, depth, strict=False).count
@@ -269,7 +344,7 @@ class GroupAutomaton:
 
     LIMIT = 20000
 
-    def __init__(self, models):
+    def __init__(self, models, zones=True):
         self.models = models
         self.depth = max([model.depth() for model in models] + [0])
         counter = 0
@@ -281,7 +356,19 @@ class GroupAutomaton:
                                      "more", model.rule)
                 model.counter = counter
                 counter += 1
-        self.plan = ClassPlan(models, self.depth)
+        self.timeline = Timeline(models, zones)
+        self.zone_counter = None
+        if self.timeline.zones:
+            if counter == 2:
+                if self.timeline.end <= EXACT_DEPTH:
+                    self.timeline = Timeline(models, False)
+                else:
+                    rule = max(models, key=lambda model: model.depth()).rule
+                    raise GroupError("group has two rules with a gap of 16 bytes or more, and "
+                                     "its positions need a third counter", rule)
+            else:
+                self.zone_counter = counter
+        self.plan = ClassPlan(models, self.timeline.end)
         self.pos_rules = [number for number, model in enumerate(models) if model.pos]
         self.first_byte = {}
         for number, model in enumerate(models):
@@ -292,7 +379,7 @@ class GroupAutomaton:
 
     # Configuration stepping
     def seg(self, config):
-        position, states = config
+        unit, states = config
         out = {}
         # A relative byte_test reads its operand in the segment of its content.
         for number, (phase, k0, threads, counter_thread) in states:
@@ -307,29 +394,29 @@ class GroupAutomaton:
             old = out.get(number, (None, EMPTY, EMPTY, None))
             out[number] = (phase,) + old[1:]
         effects = Effects()
-        return self._pack(0, out, effects), effects
+        return self._pack(0, out, effects, True, self.timeline.counted(unit)), effects
 
     def byte(self, config, value):
-        position, states = config
+        unit, states = config
         effects = Effects()
         out = {}
         present = set()
         for number, state in states:
             present.add(number)
-            new = self._rule_byte(number, state, position, value, effects)
+            new = self._rule_byte(number, state, unit, value, effects)
             if new is not None:
                 out[number] = new
         for number in self.first_byte.get(value, ()):
             if number not in present:
-                new = self._rule_byte(number, (None, EMPTY, EMPTY, None), position, value,
-                                      effects)
+                new = self._rule_byte(number, (None, EMPTY, EMPTY, None), unit, value, effects)
                 if new is not None:
                     out[number] = new
-        next_position = min(position + 1, self.depth)
-        return self._pack(next_position, out, effects), effects
+        following = self.timeline.after_byte(unit)
+        return self._pack(following, out, effects, following != unit,
+                          self.timeline.counted(unit)), effects
 
     def event(self, config, symbol):
-        position, states = config
+        unit, states = config
         pending = {}
         for number, state in states:
             model = self.models[number]
@@ -340,18 +427,23 @@ class GroupAutomaton:
                 pending[model.steps[model.counter_step()].test.key()] = model
         effects = Effects()
         out = {}
+        zone = self.zone_counter is not None and symbol == EXP0 + self.zone_counter
         for number, state in states:
             new = self._rule_event(number, state, symbol, effects)
-            if new is not None:
-                out[number] = new
+            if zone and new[0] is not None:
+                new = (self._phase_enter(self.models[number], new[0], unit + 1),) + new[1:]
+            out[number] = new
         for key, (model, _) in effects.tests.items():
             for other_key, other in pending.items():
                 if other_key != key:
                     raise GroupError(f"byte_tests of sid {other.rule.sid} and sid "
                                      f"{model.rule.sid} are pending together", model.rule)
-        return self._pack(position, out, effects), effects
+        if zone:
+            return self._pack(unit + 1, out, effects, True, False), effects
+        return self._pack(unit, out, effects, False, self.timeline.counted(unit)), effects
 
-    def _pack(self, position, out, effects):
+    def _pack(self, unit, out, effects, entered, running):
+        # running: the zone counter still holds the count of the unit left behind
         items = []
         positional = False
         for number in sorted(out):
@@ -361,8 +453,15 @@ class GroupAutomaton:
             positional |= state[0] is not None
             items.append((number, state))
         if not positional:
-            position = self.depth
-        return (position, tuple(items))
+            unit = self.timeline.last
+
+        # A count that no state waits for is cleared, or its EXP would reach a state without it.
+        if self.timeline.counted(unit):
+            if entered:
+                effects.loads[self.zone_counter] = self.timeline.length(unit)
+        elif running:
+            effects.loads[self.zone_counter] = 0
+        return (unit, tuple(items))
 
     def possible(self, config):
         pending = False
@@ -377,15 +476,17 @@ class GroupAutomaton:
                     pending = True
                 if counter_thread[0] in ("x", "d", "w", "T", "Z"):
                     counters.add(self.models[number].counter)
+        if self.timeline.counted(config[0]):
+            counters.add(self.zone_counter)
         return pending, counters
 
     # One rule, one byte
-    def _rule_byte(self, number, state, position, value, effects):
-        key = (number, state, position if state[0] is not None else -1, value)
+    def _rule_byte(self, number, state, unit, value, effects):
+        key = (number, state, unit if state[0] is not None else -1, value)
         done = self._memo.get(key)
         if done is None:
             local = Effects()
-            new = self._rule_step(number, state, position, value, local)
+            new = self._rule_step(number, state, unit, value, local)
             done = (new, tuple(local.reports), tuple(local.loads.items()),
                     tuple(test for _, test in local.tests.values()))
             self._memo[key] = done
@@ -396,13 +497,13 @@ class GroupAutomaton:
             effects.issue(self.models[number], test)
         return new
 
-    def _rule_step(self, number, state, position, value, effects):
+    def _rule_step(self, number, state, unit, value, effects):
         model = self.models[number]
         phase, k0, threads, counter_thread = state
         spawned = []
 
         if phase is not None:
-            phase = self._phase_byte(model, phase, position, value, spawned, effects)
+            phase = self._phase_byte(model, phase, unit, value, spawned, effects)
 
         if model.stream:
             k0, done = self._search(model.steps[0].data, k0, value)
@@ -430,8 +531,12 @@ class GroupAutomaton:
                                               effects)
         return (phase, k0, threads, counter_thread)
 
-    def _phase_byte(self, model, phase, position, value, spawned, effects):
+    def _phase_byte(self, model, phase, unit, value, spawned, effects):
+        # ends holds the age in bytes of each completion of the anchor before the set was whole
         statuses, ends, complete = phase
+        if ends:
+            ends = self._age(model, ends)
+        position = self.timeline.exact(unit)
         alive = True
         again = False
         tracking = False
@@ -443,8 +548,7 @@ class GroupAutomaton:
                 if done and not anchor:
                     new.append((True, EMPTY))
                     continue
-                startable = position >= item.low and (item.high is None
-                                                      or position <= item.high)
+                startable = self.timeline.startable(item, unit)
                 progress, finished = self._search(item.data, part, value, startable)
                 if finished:
                     done = True
@@ -452,8 +556,8 @@ class GroupAutomaton:
                         if complete:
                             again = True
                         else:
-                            ends = ends | {position}
-                can_start = item.high is None or position < item.high
+                            ends = self._latest(model, ends | {0})
+                can_start = self.timeline.later(item, unit)
                 if not done and not progress and not can_start:
                     alive = False
                 if anchor and (progress or can_start):
@@ -461,7 +565,7 @@ class GroupAutomaton:
                 new.append((done, progress))
             else:
                 test = item.test
-                m = position - test.offset
+                m = -1 if position is None else position - test.offset
                 if not done and 0 <= m < test.size:
                     part = _test_byte(test, part, m, value)
                     if m == test.size - 1:
@@ -475,20 +579,82 @@ class GroupAutomaton:
             return None
         statuses = tuple(new)
         if all(done for done, _ in statuses):
+            # Chain items match after the byte that completes the set, so a byte_test whose
+            # operand ends on that byte is not issued.
+            first = model.steps[0] if model.steps else None
+            late = first is not None and first.kind == "t"
             if not complete:
                 if model.steps:
-                    for end in sorted(ends):
-                        spawned.append((0, position - end))
+                    for age in sorted(ends, reverse=True):
+                        if not (late and age == first.gap):
+                            spawned.append((0, age))
                 else:
                     effects.reports.add(model.index)
                     return None
                 complete = True
                 ends = EMPTY
-            elif again:
+            elif again and not (late and first.gap == 0):
                 spawned.append((0, 0))
             if not tracking:
                 return None
         return (statuses, ends, complete)
+
+    def _phase_enter(self, model, phase, unit):
+        """Positional progress on the zone counter's EXP, which starts the next unit."""
+        statuses, ends, complete = phase
+        tracking = False
+        for i, item in enumerate(model.pos):
+            done, part = statuses[i]
+            if isinstance(item, PosContent) and (not done or i == model.anchor):
+                reaches = self.timeline.reaches(item, unit)
+                if not done and not part and not reaches:
+                    return None
+                if i == model.anchor and (part or reaches):
+                    tracking = True
+        if complete and not tracking:
+            return None
+        return phase
+
+    @staticmethod
+    def _age(model, ends):
+        """Ends one byte older. Ages that no window can use are dropped, and ages at which the
+        first chain step behaves alike are clamped, so a zone keeps the set finite."""
+        step = model.steps[0]
+        clamp = True
+        if step.counter:
+            if step.kind == "t":
+                bound = step.gap
+            elif step.within is None or step.distance >= UNROLL:
+                bound = step.distance
+            else:
+                bound = step.distance + step.within
+            # any of these ages fails the counter load with a gap under 16
+            bound -= UNROLL - 1
+        elif step.kind == "t":
+            bound, clamp = step.gap, False
+        elif step.within is None:
+            bound = step.distance + 1
+        else:
+            bound, clamp = step.distance + step.within, False
+        out = set()
+        for age in ends:
+            age += 1
+            if age > bound:
+                if not clamp:
+                    continue
+                age = bound
+            out.add(age)
+        return frozenset(out)
+
+    @staticmethod
+    def _latest(model, ends):
+        # A counted step keeps one anchor (5.2), the first one when it has no within.
+        step = model.steps[0]
+        if not step.counter or len(ends) < 2:
+            return ends
+        if step.kind == "c" and step.within is None:
+            return frozenset({max(ends)})
+        return frozenset({min(ends)})
 
     def _content_thread(self, model, thread, value, new_threads, spawned):
         _, j, t, part = thread
@@ -678,7 +844,7 @@ class GroupAutomaton:
 
     # Exploration
     def build(self):
-        idle_config = (self.depth, ())
+        idle_config = (self.timeline.last, ())
         index = {}
         states = []
         rows = []
@@ -715,10 +881,13 @@ class GroupAutomaton:
                 if not pending:
                     target, effects = self.seg(config)
                     row[SEG] = (target, record(effects))
-                    for cls, value in self.plan.symbols_at(config[0]):
+                    position = self.timeline.exact(config[0])
+                    symbols = (self.plan.free_symbols if position is None
+                               else self.plan.symbols_at(position))
+                    for cls, value in symbols:
                         target, effects = self.byte(config, value)
                         row[cls] = (target, record(effects))
-                    if config[0] == self.depth:
+                    if position is None:
                         for cls, base in self.plan.aliases:
                             row[cls] = row[base]
                 for k in sorted(counters):

@@ -323,6 +323,7 @@ class Compilation:
                 "maps": len(set(placed.mapsel) | {placed.tail_map}),
                 "action_states": sum(1 for a in automaton.actions if a != NO_ACTIONS),
                 "depth": group.depth,
+                "zones": automaton.timeline.zones,
                 "longest": group.longest,
                 "noskip": int(group.noskip),
                 "literals": len(group.literals),

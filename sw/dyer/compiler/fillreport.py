@@ -56,12 +56,12 @@ def fill_text(fill, seconds):
     lines.append("")
 
     lines.append("group  states  merged  row 1  entries  one row  classes  maps  actions  depth  "
-                 "longest  noskip  lanes  rules  selected by")
+                 "zones  longest  noskip  lanes  rules  selected by")
     for g in fill["group_detail"]:
         lines.append(f"{g['group']:>5}  {g['states']:>6}  {g['merged']:>6}  "
                      f"{g['row1_states']:>5}  {g['entries']:>7}  {g['entries_one_row']:>7}  "
                      f"{g['byte_classes']:>7}  {g['maps']:>4}  {g['action_states']:>7}  "
-                     f"{g['depth']:>5}  {g['longest']:>7}  {g['noskip']:>6}  "
+                     f"{g['depth']:>5}  {g['zones']:>5}  {g['longest']:>7}  {g['noskip']:>6}  "
                      f"{g['lanes']:>#5x}  {g['rules']:>5}  {'; '.join(g['where'])}")
     lines.append("")
 

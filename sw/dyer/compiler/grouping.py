@@ -4,7 +4,7 @@
 
 import copy
 
-from .automaton import GroupAutomaton, GroupError, class_count
+from .automaton import EXACT_DEPTH, GroupAutomaton, GroupError, Timeline, class_count
 from .parse import CompileError
 
 MAX_CLASSES = 15
@@ -82,9 +82,26 @@ class Group:
 
 
 def build_group(models):
+    # Below EXACT_DEPTH every position may also be tracked exactly, and the cheaper DFA is kept.
     local = [copy.copy(model) for model in models]
-    automaton = GroupAutomaton(local).build()
-    return Group(automaton, local)
+    try:
+        group = Group(GroupAutomaton(local).build(), local)
+    except GroupError:
+        if Timeline(models).end > EXACT_DEPTH:
+            raise
+        group = None
+    if group is None or (group.automaton.timeline.zones
+                         and group.automaton.timeline.end <= EXACT_DEPTH):
+        local = [copy.copy(model) for model in models]
+        try:
+            exact = Group(GroupAutomaton(local, zones=False).build(), local)
+        except GroupError:
+            if group is None:
+                raise
+        else:
+            if group is None or exact.entry_count <= group.entry_count:
+                group = exact
+    return group
 
 
 def _try(parts):
@@ -158,6 +175,39 @@ def _split_by_classes(models):
     return [half for half in halves if half]
 
 
+def _split_by_counters(models):
+    """Counted gaps and zoned positions spread so that each group needs two counters at most."""
+    chains = [0, 0]
+    zoned = [False, False]
+    side = {}
+
+    def needs(model):
+        return (int(model.counter_step() is not None), bool(Timeline([model]).zones))
+
+    order = sorted(models, key=lambda model: (-sum(needs(model)), model.index))
+    for model in order:
+        chain, zone = needs(model)
+        best = None
+        for pick in (0, 1):
+            count = chains[pick] + chain + int(zoned[pick] or zone)
+            members = sum(1 for other in side.values() if other == pick)
+            if count <= 2 and (best is None or (count, members) < best[0]):
+                best = ((count, members), pick)
+        if best is None:
+            return []
+        pick = best[1]
+        side[model.index] = pick
+        chains[pick] += chain
+        zoned[pick] = zoned[pick] or zone
+    halves = [[m for m in models if side[m.index] == h] for h in (0, 1)]
+    return [half for half in halves if half]
+
+
+def _counters(models):
+    chains = sum(1 for model in models if model.counter_step() is not None)
+    return chains + int(any(Timeline([model]).zones for model in models))
+
+
 def make_groups(models, where):
     """Split the rules of one class and direction into at most two groups."""
     if not models:
@@ -176,6 +226,8 @@ def make_groups(models, where):
         candidates.append(_split_by_bytes(models))
         if class_count(models) > 27:
             candidates.append(_split_by_classes(models))
+        if _counters(models) > 2:
+            candidates.append(_split_by_counters(models))
 
     best = None
     errors = []
@@ -194,8 +246,9 @@ def make_groups(models, where):
     if best is None:
         error = errors[-1]
         rule = error.rule
+        text = f"{where}: the rules do not fit in two groups ({error.message})"
         if rule is None:
             rule = max(models, key=lambda model: class_count([model])).rule
-        raise CompileError(f"{where}: the rules do not fit in two groups ({error.message}); "
-                           f"this rule needs the most byte classes", rule)
+            text += "; this rule needs the most byte classes"
+        raise CompileError(text, rule)
     return best[1]

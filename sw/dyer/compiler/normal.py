@@ -16,6 +16,10 @@ class PosContent:
     low: int
     high: int = None
 
+    def wide(self):
+        """Open window, or one of 16 or more start positions, matched without position maps."""
+        return self.high is None or self.high - self.low + 1 >= UNROLL
+
 
 @dataclass
 class PosTest:

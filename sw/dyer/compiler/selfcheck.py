@@ -182,7 +182,13 @@ def sample_payloads(group, generator, count):
     for model in group.models:
         for item in model.pos:
             if isinstance(item, PosContent):
-                placed.append((item.low, item.data))
+                if item.wide():
+                    # both ends of a counted window, and a start just outside each
+                    high = item.low + 20 if item.high is None else item.high
+                    for low in {max(item.low - 1, 0), item.low, high, high + 1}:
+                        placed.append((low, item.data))
+                else:
+                    placed.append((item.low, item.data))
             else:
                 test = item.test
                 placed.append((test.offset, generator.randbytes(test.size)))
@@ -190,11 +196,14 @@ def sample_payloads(group, generator, count):
             if step.kind == "c":
                 literals.append(step.data)
     alphabet = bytes(sorted(set(b"".join(literals + [data for _, data in placed])))) or b"\0"
+    sizes = (0, 3, 12, 40, 90)
+    if group.depth > 80:
+        sizes += (group.depth - 1, group.depth + 2, group.depth + 40)
     payloads = []
     for _ in range(count):
         segments = []
         for _ in range(SEGMENTS):
-            size = generator.choice((0, 3, 12, 40, 90))
+            size = generator.choice(sizes)
             body = bytearray(generator.choice(alphabet) for _ in range(size))
             for _ in range(generator.randint(0, 3)):
                 if placed and generator.random() < 0.7:

@@ -248,7 +248,7 @@ def group_maps(group):
     for position in range(POSITIONS):
         bucket = plan.bucket_map(position)
         out.append(plan.maps[bucket] if bucket is not None else plan.free_map)
-    tail = plan.bucket_map(POSITIONS) if group.depth > POSITIONS else None
+    tail = plan.bucket_map(POSITIONS)
     out.append(plan.maps[tail] if tail is not None else plan.free_map)
     return out
 

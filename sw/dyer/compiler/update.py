@@ -156,7 +156,7 @@ class BaseImage:
             table = plan.maps[key] if key is not None else plan.free_map
             if tables[maps[position]] != table:
                 return None
-        tail_key = plan.bucket_map(32) if group.depth > 32 else None
+        tail_key = plan.bucket_map(32)
         if tables[maps[32]] != (plan.maps[tail_key] if tail_key is not None else plan.free_map):
             return None
         if (descriptor["depth"] != group.depth or descriptor["noskip"] != int(group.noskip)

@@ -8,8 +8,41 @@ Command, from the repository root, with OUT a folder under `build/`:
 The set is written by `tests/cases/rules/make_ics512.py` (seed 512): 512 rules on ten
 connection classes, 119 unanchored contents of 6 to 16 bytes (23 %), 189 rules with distance or
 within (37 %), 66 with byte_test (13 %), the rest positional, 102 alert and 410 drop. Grouping,
-DFA construction and placement took 17.7 s (`compile time` of the fill report), and the whole
-command with the self-check 18.9 s wall clock, 217 MB at most (`/usr/bin/time -v`).
+DFA construction and placement took 21.9 s (`compile time` of the fill report), and the whole
+command with the self-check 23.4 s wall clock, 205 MB at most (`/usr/bin/time -v`). The machine
+was shared with other jobs (load average 9 to 13 on 15 threads). In the same conditions the
+compiler without zones took 25.4 and 26.0 s of user time for the compile alone, and the present
+one 22.9 and 24.0 s, so the zones cost no compile time. The earlier figure of 17.7 s was taken on
+an idle machine.
+
+## Counted zones
+
+The DFA construction tracked every payload position below the group's depth as a state of its
+own. One rule with content `ABC` at offset 2047 then needed 2,052 states and 8,196 TRANS entries,
+more than a lane holds, and took 21 s to build. Positions are now tracked in units (Specification
+5.4): a run of 16 or more positions in which no positional item changes is a counted zone, walked
+with a counter that the group's counted steps leave free and that is loaded from the segment
+start. A window without depth or with 16 or more start positions is matched in the unanchored
+classes, so its bytes need no position. The same rule now takes 6 states and 2 entries. Below
+byte 64 the compiler also builds the group with exact positions and keeps the cheaper DFA.
+
+In this set only group 24 (tcp/44818 direction 0) has a zone. Its exact positions are 0 to 11 and
+40 to 43, and positions 12 to 39 became one zone.
+
+| Figure                                  | Exact positions | With zones |
+|-----------------------------------------|----------------:|-----------:|
+| TRANS entries, all groups               |           8,535 |      8,388 |
+| Group 24 states                         |             118 |         93 |
+| Group 24 entries                        |             483 |        336 |
+| Group 24 states with actions            |              38 |         40 |
+| States with actions, all groups         |             781 |        783 |
+| Class maps (distinct)                   |              84 |         84 |
+| Entries per lane, {0,1} and {2,3}       |   4,435 / 4,100 | 4,166 / 4,222 |
+| Groups per pair set, {0,1} and {2,3}    |         15 / 13 |    12 / 16 |
+| Table writes                            |          43,519 |     43,521 |
+
+The classes move between the pair sets because the placement assigns them largest first. Full
+replication is still missed by 196 entries.
 
 ## Result
 
@@ -19,7 +52,7 @@ take any id as long as no other state with actions of its pair set has the same 
 The states with actions are no longer confined to TRANS blocks 0 to 31, which had refused
 {0,1} + {2,3} with 1,670 of their entries against 1,024 addresses. The DFA construction also
 merges states that differ only on symbols that cannot occur in one of them, which takes the set
-from 9,236 to 8,535 TRANS entries.
+from 9,236 to 8,535 TRANS entries. The counted zones then take it to 8,388.
 
     pair layout          {0,1} + {2,3}
       refused            0123: out of TRANS entries on pairs (0, 1, 2, 3)
@@ -27,16 +60,17 @@ from 9,236 to 8,535 TRANS entries.
     full replication           no
       refused            out of TRANS entries on pairs (0, 1, 2, 3)
     all groups on one pair     needs     limit      over
-    TRANS entries               8535      8192       343
-    state ids                   2819      8192
-    ids with actions             781      1024
+    TRANS entries               8388      8192       196
+    state ids                   2794      8192
+    ids with actions             783      1024
     ROOT rows                     28        64
     class maps                    84        64        20
-    AUX words                    640      1024
-    action lists                 536      1023
+    AUX words                    642      1024
+    action lists                 538      1023
 
-Full replication is still not reached. All groups in one pair set would need 343 more TRANS
-entries than one lane holds, and 20 more class maps than one pair set holds.
+Full replication is still not reached. All groups in one pair set would need 196 more TRANS
+entries than one lane holds, and 20 more class maps than one pair set holds. The table below
+was measured before the zones, whose effect is given above.
 
 The table below compares the committed compiler with each change alone and with both. The two
 middle columns were measured with scratch scripts that switch one change off. The first five
@@ -75,8 +109,9 @@ window only on the EXP event of its counter. With the merge in place the groupin
 split of class 2 direction 0. The split balanced by byte classes puts one counted chain in each
 group (315 and 614 entries, 929 in all). The committed split, 13 literals in one group and both
 chains in the other, costs 239 and 929 entries with the merge (239 and 1,391 without). Each group
-of the new split has one window family, which its row 1 serves. The 28 groups hold 2,819 states,
-of 2,914 explored, after the merge removed 65 of them. The committed compiler gave 2,731.
+of the new split has one window family, which its row 1 serves. The 28 groups held 2,819 states,
+of 2,914 explored, after the merge removed 65 of them. The committed compiler gave 2,731. With
+the zones they hold 2,794 of 2,889.
 
 The merge took 1.2 s in all over the 70 automata that the grouping builds for this set, 0.26 s
 for the largest (4,368 states). A first version that tried every pair of states with equal
@@ -86,15 +121,16 @@ such states on them.
 
 ## Where the entries go
 
-Row 1 takes 364 of the 2,819 states. The table below groups the entries by the kind of group.
+Row 1 takes 365 of the 2,794 states. The table below groups the entries by the kind of group. The
+merge column is the compiler with the merge and without zones.
 
-| Groups                                          | Entries, one row | Committed | Now   |
-|-------------------------------------------------|-----------------:|----------:|------:|
-| 3: FTP `150 Opening` then `.bak` within 14      |            1,429 |     1,229 | 1,229 |
-| 4 and 5: Telnet, two counted windows            |            5,415 |     1,630 |   929 |
-| 13 positional groups (depth above 0)            |            4,828 |     4,031 | 4,031 |
-| 12 literal groups                               |            2,736 |     2,346 | 2,346 |
-| All                                             |           14,408 |     9,236 | 8,535 |
+| Groups                                          | Entries, one row | Committed | Merge | Now   |
+|-------------------------------------------------|-----------------:|----------:|------:|------:|
+| 3: FTP `150 Opening` then `.bak` within 14      |            1,429 |     1,229 | 1,229 | 1,229 |
+| 4 and 5: Telnet, two counted windows            |            5,415 |     1,630 |   929 |   929 |
+| 13 positional groups (depth above 0)            |            4,704 |     4,031 | 4,031 | 3,884 |
+| 12 literal groups                               |            2,736 |     2,346 | 2,346 | 2,346 |
+| All                                             |           14,284 |     9,236 | 8,535 | 8,388 |
 
 The one-row column is for the present grouping. Group 3 is an uncounted window (gap 14, below
 the 16 that a counter needs), which is unrolled into one copy of its automaton per window
@@ -112,6 +148,7 @@ them is part of the compiler or the rule set. The merge row is what the compiler
 |---------------------------------------------------------|--------:|-----:|
 | Without the merge                                       |   9,236 |   84 |
 | Merge (now in the compiler)                             |   8,535 |   84 |
+| Merge and zones (now in the compiler)                   |   8,388 |   84 |
 | Window of sid 2000489 widened from 14 to 16 bytes       |   8,063 |   84 |
 | Both of the above                                       |   7,362 |   84 |
 | Both, positions sharing a map when 2 classes wider      |   8,581 |   67 |
@@ -153,17 +190,17 @@ The table below lists every group of the set with the figures of the fill report
 |    21 | 8 tcp/20000, 0           |     8 |     83 |      0 |     2 |     172 |     167 |      23 |    1 |             8 |     0 |
 |    22 | 8 tcp/20000, 1           |     9 |     36 |      0 |     8 |      97 |      41 |       8 |    5 |            17 |    16 |
 |    23 | 8 tcp/20000, 1           |     5 |     26 |      0 |     1 |      41 |      36 |       5 |    4 |             7 |    16 |
-|    24 | 9 tcp/44818, 0           |    38 |    118 |      0 |     1 |     502 |     483 |      19 |    5 |            38 |    44 |
+|    24 | 9 tcp/44818, 0           |    38 |     93 |      0 |     2 |     378 |     336 |      19 |    5 |            40 |    44 |
 |    25 | 9 tcp/44818, 0           |    16 |    262 |      0 |     2 |     699 |     676 |      21 |    1 |           158 |     0 |
 |    26 | 10 udp/47808, 0          |    42 |    144 |      0 |     9 |     844 |     755 |      25 |    7 |            58 |    15 |
 |    27 | 10 udp/47808, 0          |     6 |     79 |      0 |     2 |     153 |     149 |      24 |    1 |             6 |     0 |
 
-Pairs {0,1} hold 15 groups in 4,435 entries per lane, 49 class maps and 265 ACTION words, and
-pairs {2,3} hold 13 groups in 4,100 entries, 36 maps and 516 ACTION words. A dense table with
-rows aligned to each group's class count would need 88,336 entries, 10.3 times the sparse 8,535.
+Pairs {0,1} hold 12 groups in 4,166 entries per lane, 44 class maps and 226 ACTION words, and
+pairs {2,3} hold 16 groups in 4,222 entries, 41 maps and 557 ACTION words. A dense table with
+rows aligned to each group's class count would need 87,536 entries, 10.4 times the sparse 8,388.
 The prefilter table holds 114 fragments in 105 of its 4,096 words. No word holds two groups and
 none needed the all-groups entry 63. No group has `noskip` set. The self-check walked 1,120
-three-segment payloads (99,305 symbols, 1,322 reports) through the image and the explored DFA
+three-segment payloads (99,320 symbols, 1,322 reports) through the image and the explored DFA
 with no difference.
 
 ## Runs that decided the set
@@ -205,6 +242,7 @@ and the state merge took off another 701 entries.
 | ACTION of 1,024 words                   |  9,236 |   86 | {0,1} + {2} + {3} | 4 or 2          |
 | ACTION tagged with id bits 12:10        |  9,236 |   85 | {0,1} + {2,3}     | 4               |
 | States merged where symbols cannot occur | 8,535 |   85 | {0,1} + {2,3}     | 4               |
+| Positions counted in zones              |  8,388 |   85 | {0,1} + {2,3}     | 4               |
 
 The maps column counts the maps of every pair set, 84 of which are distinct.
 
@@ -235,5 +273,34 @@ poorly. With the merge made unsound on
 purpose (EXP taken as impossible in every state) the same run on 20 sets of four rules reported
 9 self-check failures.
 
+The zones were checked the same way. `tests/unit/test_compiler.py` compares the reference model
+on the compiled image with the oracle for content `ABC` at every offset and depth of 0, 15, 16,
+17, 700, 2000 and 2047 alone and together, with a following `DEF` in three forms, on crafted
+segments at each window end, after a long segment and cut in two, and on random segments. A
+scratch run compared the image, walked by the self-check's job steps, with the oracle on random
+rule sets over a four-letter alphabet with offsets up to 2000, wide and exact windows, positional
+sets, chains and byte_tests, 40 streams of one to three segments of up to 2,060 bytes per set.
+
+| Rules per set | Sets compiled | Sets refused | Mismatches |
+|--------------:|--------------:|-------------:|-----------:|
+|             1 |           545 |           55 |          0 |
+|             2 |           292 |          108 |          0 |
+|             3 |           303 |          197 |          0 |
+
+An earlier round found one mismatch, which the compiler had before the zones too: a relative
+byte_test right after the anchor of a positional set was issued when its operand was the byte that
+completes the set, whereas chain items must follow that byte (Specification 5.2). It is fixed
+and has a unit test. Of the refusals, 176 are a counted step after a positional set that can
+complete long after its anchor, which the compiler refuses as a listed issue. The committed
+compiler without zones accepted two of the 55 single rules refused, both of this kind, and then
+measured the chain from the wrong anchor once the set completed beyond its last exact position.
+The rest are unsupported rule forms, tables that a four-letter alphabet fills, and the 20,000
+state limit.
+
+Planted faults were caught by the new tests: a zone length one too long, a zone count that is
+never cleared, the last start position of a window refused, and the anchor age taken as zero at
+the set's completion (the last only by the test written for it).
+
 Lane load balance and walking cost were not evaluated here. The regenerated images were not run
-on the lane RTL or its testbench.
+on the lane RTL or its testbench. Zone states load a counter on SEG and clear it with N = 0, which
+the compiler did not emit before.
