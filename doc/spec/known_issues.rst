@@ -17,7 +17,7 @@ sections above give the details, and each figure names the run or test that made
    K2    The core clock misses 90 MHz in the full device             The flow table's victim logic and the release pick are
                                                                      too deep (run record of the full-device runs). The
                                                                      transition loop is not the critical path
-   K3    No full replication of the 512-rule set                     8,535 transition entries against 8,192 per lane and 84
+   K3    No full replication of the 512-rule set                     8,388 transition entries against 8,192 per lane and 84
                                                                      class maps against 64 per pair; every connection class
                                                                      is held by four lanes, so wire rate holds only when
                                                                      traffic spreads over classes held by both lane halves

@@ -39,10 +39,10 @@ section 11, list every open item with its reason.
 
 | Item | Figure | Source |
 |---|---|---|
-| Rule compiler, 512-rule set | 512 rules on ten connection classes: 23% unanchored contents of 6 to 16 bytes, 37% distance and within, 13% byte_test, the rest positional; compiled in about 19 s | `runs/fill-ics512.md`, commit 9b0bfe6 |
-| Compiled fill | 8,535 sparse transition entries (85,520 dense), 84 class maps; placed on lanes {0,1,2,3} and {4,5,6,7}, both directions of every class on the same four lanes | `runs/fill-ics512.md`, commit 9b0bfe6 |
+| Rule compiler, 512-rule set | 512 rules on ten connection classes: 23% unanchored contents of 6 to 16 bytes, 37% distance and within, 13% byte_test, the rest positional; compiled in about 22 s on a loaded machine | `runs/fill-ics512.md`, commit 8b51f99 |
+| Compiled fill | 8,388 sparse transition entries (87,536 dense), 84 class maps; placed on lanes {0,1,2,3} and {4,5,6,7}, both directions of every class on the same four lanes | `runs/fill-ics512.md`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set | `tests/unit`, commit 9b0bfe6 |
-| Specification tests | written from the documents; three strict expected failures record compiler and model bugs (Specification 11, K12 and K14) | `tests/unit/test_spec_*.py`, commit 1593bcb |
+| Specification tests | written from the documents; one strict expected failure records a model bug (Specification 11, K14) | `tests/unit/test_spec_*.py`, commit 8b51f99 |
 | Murphi models | migration (three lanes) and flow-table pipeline both pass, 315 s for `make model` from a clean clone (170 s and 135 s, each under the 300 s cut); ten planted protocol bugs caught by `make -C formal planted` | `make model`, commit 3a925e4 |
 | Transition loop out of context | 121.6 to 135.2 MHz on four seeds against 120 MHz | `runs/lane-ooc-2026-12-20.md`, commit 3a925e4 |
 | Port front end out of context | 124.0 to 136.4 MHz on four seeds | `doc/spec/datapath.rst`, commit 053b638 |
@@ -57,7 +57,7 @@ section 11, list every open item with its reason.
 |---|---|
 | Top-level cases that differ | `migration` (abandonment not wired, a listed CI miss) and `min_size_long` (receive FIFOs overflow at minimum-size line rate), K1 |
 | Core clock in the full device | 50.9 MHz (inline) and 53.1 MHz (sensor) against 90 MHz; the worst paths are the release logic's abandonment pick and the flow table's victim search, not the transition loop (K2) |
-| Full replication of the 512-rule set | 343 transition entries and 20 class maps short, so wire rate with all traffic in one class is not met (K3) |
+| Full replication of the 512-rule set | 196 transition entries and 20 class maps short, so wire rate with all traffic in one class is not met (K3) |
 | Skipping, abandonment wiring, partial replication in the dispatcher | Not built (K4 to K6) |
 | Sensor image capture path | The HyperRAM controller and the capture DMA are not built; the capture writer's words are dropped in the shell (K7) |
 | Release runs | `make release` (four seeds per image, timing enforced) has not been run to completion; CI places and routes both images with timing reported, not enforced |
