@@ -36,8 +36,6 @@ sections above give the details, and each figure names the run or test that made
    K10   The blocked mark is lost when an entry is evicted           A retransmission after the eviction is walked again
                                                                      (review finding A4)
    K11   Entries age out in the RTL but not in the model             No ageing time is specified yet
-   K14   The model swaps 11 ns before the documented swap time       Rounding of the host write time (strict expected
-                                                                     failure)
    K15   Only receive-domain resets are compared at the top level    The model accepts reset lines for rx0 to rx3 only
    K16   A receive clock stop shorter than the monitor's limit       A stop under 5.12 us is seen as a frame error, not as
          is not a cut                                                a cut; a frame sent within about 30 us after the

@@ -263,9 +263,6 @@ def test_r8_swap_takes_effect_near_the_nominal_load_time(tmp_path, swap_images):
     assert result.alerted(1, numbers[1]) == {new_rule}
 
 
-@pytest.mark.xfail(strict=True, reason="the model swaps at 116.67 ns per other write instead of "
-                   "the 116.7 ns of Specification 9.3, 11 ns early for this image, so a frame "
-                   "whose first byte arrives at the documented swap time gets the new bank")
 def test_r8_swap_at_the_documented_nominal_time(tmp_path, swap_images):
     folder, old, new = swap_images
     table, other = load_writes(str(tmp_path), new.output)

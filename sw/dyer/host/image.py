@@ -202,7 +202,9 @@ def register_writes(image, swap=True):
 
 THROTTLED = (reg.TBL_DATA, reg.PF_DATA)
 THROTTLE_NS = 1000
-BRIDGE_BYTE_NS = 1000.0 / 60
+
+# seven message bytes at 60 MHz, 116.7 ns as the specification states it
+OTHER_WRITE_TENTHS_NS = 1167
 
 
 def load_time_ns(writes):
@@ -214,4 +216,4 @@ def load_time_ns(writes):
     """
     throttled = sum(1 for address, _ in writes if address in THROTTLED)
     others = len(writes) - throttled
-    return int(throttled * THROTTLE_NS + others * 7 * BRIDGE_BYTE_NS)
+    return (throttled * THROTTLE_NS * 10 + others * OTHER_WRITE_TENTHS_NS) // 10
