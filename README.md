@@ -42,7 +42,7 @@ section 11, list every open item with its reason.
 | Rule compiler, 512-rule set | 512 rules on ten connection classes: 23% unanchored contents of 6 to 16 bytes, 37% distance and within, 13% byte_test, the rest positional; compiled in about 22 s on a loaded machine | `runs/fill-ics512.md`, commit 8b51f99 |
 | Compiled fill | 8,388 sparse transition entries (87,536 dense), 84 class maps; placed on lanes {0,1,2,3} and {4,5,6,7}, both directions of every class on the same four lanes | `runs/fill-ics512.md`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set | `tests/unit`, commit 9b0bfe6 |
-| Specification tests | written from the documents; one strict expected failure records a model bug (Specification 11, K14) | `tests/unit/test_spec_*.py`, commit 8b51f99 |
+| Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit db25491 |
 | Murphi models | migration (three lanes) and flow-table pipeline both pass, 315 s for `make model` from a clean clone (170 s and 135 s, each under the 300 s cut); ten planted protocol bugs caught by `make -C formal planted` | `make model`, commit 3a925e4 |
 | Transition loop out of context | 121.6 to 135.2 MHz on four seeds against 120 MHz | `runs/lane-ooc-2026-12-20.md`, commit 3a925e4 |
 | Port front end out of context | 124.0 to 136.4 MHz on four seeds | `doc/spec/datapath.rst`, commit 053b638 |
