@@ -80,6 +80,7 @@ module dispatcher #(
     input  wire [LANES*14-1:0] fw_c1,
     input  wire [LANES-1:0]    fw_block,
     input  wire [LANES-1:0]    fw_abort,
+    input  wire [LANES-1:0]    fw_clear,
     output wire [LANES-1:0]    fw_ack,
 
     // descriptor and class writes, swap
@@ -118,9 +119,8 @@ module dispatcher #(
     // job from its hand-off, including a redirect to the victim buffer
     wire unused_flow = ^{fr_flow, fw_flow};
 
-    // lane mask and reserved bits of the register words: every group is on
-    // every lane, so one bucket map serves all classes
-    wire unused_words = ^{dw_data[94:76], dw_data[63:58], dw_data[31], pc_data[24:20]};
+    // reserved bits of the register words
+    wire unused_words = ^{dw_data[94:84], dw_data[63:58], dw_data[31], pc_data[24:20]};
 
     // -----------------------------------------------------------------------
     // Queue pointers: eight lane queues and the side queue, 32 jobs each
@@ -139,25 +139,6 @@ module dispatcher #(
             assign q_fin_flat[gq*6 +: 6] = q_fin[gq];
         end
     endgenerate
-
-    function outstanding;
-        input [10:0] marker;
-        input [53:0] wr;
-        input [53:0] fin;
-        reg   [5:0]  w;
-        reg   [5:0]  e;
-        integer      q;
-        begin
-            w = 6'd0;
-            e = 6'd0;
-            for (q = 0; q < 9; q = q + 1)
-                if (marker[9:6] == q[3:0]) begin
-                    w = wr[q*6 +: 6];
-                    e = fin[q*6 +: 6];
-                end
-            outstanding = marker[10] && ((marker[5:0] - e) < (w - e));
-        end
-    endfunction
 
     // -----------------------------------------------------------------------
     // Memories: jobs, descriptors, bucket table, group selection
@@ -208,6 +189,12 @@ module dispatcher #(
         bk_rdata <= bkt_mem[bk_raddr];
     end
 
+    // lanes field of each descriptor, both banks
+    reg  [7:0]  lanes_mem [0:127];
+
+    always @(posedge clk)
+        if (dw_valid) lanes_mem[{!bank, dw_group}] <= dw_data[83:76];
+
     reg  [11:0] gsel_mem [0:63];
     reg  [63:0] gsel_ok0;
     reg  [63:0] gsel_ok1;
@@ -238,6 +225,17 @@ module dispatcher #(
     reg  [15:0] cur_frame;
     reg         cur_dir;
     reg         cur_fin;
+    reg  [7:0]  cur_hash;
+    reg  [7:0]  cur_bucket;
+    reg  [7:0]  cur_mask;
+    reg  [7:0]  cur_range;
+    reg         cur_select;
+    reg  [5:0]  cur_first;
+    reg         cur_side_ok;
+    reg  [5:0]  step;
+    reg         prep_held;
+    reg         room_early;
+    reg  [5:0]  fill_q;
 
     reg         ho_valid;
     reg  [2:0]  ho_lane;
@@ -254,6 +252,9 @@ module dispatcher #(
         .lk_sig      (cur_sig),
         .lk_dir      (cur_dir),
         .lk_finrst   (cur_fin),
+        .lk_bucket   (cur_bucket[2:0]),
+        .lk_select   (cur_select),
+        .lk_room     (room_early),
         .lk_done     (lk_done),
         .lk_retry    (lk_retry),
         .lk_index    (lk_index),
@@ -293,6 +294,7 @@ module dispatcher #(
         .fw_c1       (fw_c1),
         .fw_block    (fw_block),
         .fw_abort    (fw_abort),
+        .fw_clear    (fw_clear),
         .fw_ack      (fw_ack),
         .stat_stall  (stat_stall),
         .stat_evict  (stat_evict)
@@ -302,16 +304,14 @@ module dispatcher #(
     // State
     // -----------------------------------------------------------------------
 
-    localparam I_INIT = 4'd0;
-    localparam I_IDLE = 4'd1;
-    localparam I_PREP = 4'd2;
-    localparam I_LOOK = 4'd3;
-    localparam I_JOBS = 4'd4;
-    localparam I_MOVE = 4'd5;
-    localparam I_REQ  = 4'd6;
-    localparam I_DONE = 4'd7;
-    localparam I_ROOM = 4'd8;
-    localparam I_MOVE2 = 4'd9;
+    localparam I_INIT  = 3'd0;
+    localparam I_IDLE  = 3'd1;
+    localparam I_PREP  = 3'd2;
+    localparam I_LOOK  = 3'd3;
+    localparam I_JOBS  = 3'd4;
+    localparam I_MOVE  = 3'd5;
+    localparam I_ROOM  = 3'd6;
+    localparam I_MOVE2 = 3'd7;
 
     localparam H_IDLE = 3'd0;
     localparam H_READ = 3'd1;
@@ -323,17 +323,17 @@ module dispatcher #(
 
     reg  [3:0]  epoch_count;
     reg         swap_pending;
+    reg         swap_ready;
     reg  [10:0] old_count;
     reg  [10:0] total_out;
 
     reg  [21:0] pc_shadow [0:31];
     reg  [21:0] pc_active [0:31];
 
-    reg  [3:0]  intake;
+    reg  [2:0]  intake;
     reg         room_ok;
     reg  [1:0]  rr_port;
     reg  [8:0]  init_ptr;
-    reg  [7:0]  cur_bucket;
     reg  [9:0]  cur_start;
     reg  [10:0] cur_off;
     reg  [10:0] cur_len;
@@ -342,17 +342,22 @@ module dispatcher #(
     reg         cur_g0;
     reg  [3:0]  cur_class;
     reg  [1:0]  cur_gsel_ok;
+    reg         cur_g1;
     reg  [2:0]  cur_lane;
+    reg  [2:0]  map_lane;
     reg  [16:0] cur_load;
     reg  [1:0]  cur_njobs;
     reg  [1:0]  cur_made;
+    reg         cur_skip;
+    reg  [1:0]  jobs_left;
+    reg  [5:0]  wr_q;
     reg  [3:0]  job_queue;
     reg         cur_blocked;
     reg  [9:0]  cur_index;
     reg         cur_gen;
 
     reg  [2:0]  hand;
-    reg  [2:0]  h_rr;
+    reg  [LANES-1:0] h_above;
     reg  [3:0]  h_queue;
 
     reg  [LANES-1:0] inflight;
@@ -363,12 +368,21 @@ module dispatcher #(
     reg  [2:0]  end_slot;
     reg  [3:0]  end_queue;
     reg  [10:0] end_len;
-    reg         end_old;
+    reg         end_bank;
 
-    reg  [16:0] backlog [0:LANES-1];
+    reg  [16:0]      backlog    [0:LANES-1];
+    reg  [7:0]       lane_range [0:LANES-1];
+    reg  [LANES-1:0] job_lane_hot;
+    reg  [LANES-1:0] add_hot;
+    reg  [LANES-1:0] sub_hot;
+    reg  [10:0]      add_len;
+    reg  [10:0]      sub_len;
 
     reg         fence;
     reg  [10:0] fence_marker;
+    reg  [5:0]  fence_wr;
+    reg  [5:0]  fence_fin;
+    reg  [1:0]  fence_age;
     reg  [2:0]  side_lane;
     reg  [7:0]  side_bucket;
 
@@ -377,20 +391,33 @@ module dispatcher #(
     reg  [31:0] cool_until  [0:7];
     reg  [2:0]  cool_head;
     reg  [3:0]  cool_count;
+    reg         cool_due;
+    wire        cool_pop = cool_due && intake != I_MOVE2;
 
     reg         window;
     reg  [31:0] window_timer;
 
     reg  [2:0]  scan_lane;
+    reg  [2:0]  scan_idx;
+    reg  [16:0] scan_bl;
     reg  [16:0] scan_max;
     reg  [2:0]  scan_max_lane;
     reg  [16:0] scan_min;
     reg  [2:0]  scan_min_lane;
+    reg         scan_min_ok;
+    reg  [7:0]  pass_range;
+    reg  [2:0]  pass_src;
+    reg         min_found;
+    reg  [2:0]  min_src;
     reg  [16:0] max_bl;
     reg  [2:0]  max_lane;
     reg  [16:0] min_bl;
     reg  [2:0]  min_lane;
     reg         loads_ready;
+    reg         loads_fresh;
+    reg         load_high;
+    reg         load_low;
+    reg         hold_done;
 
     reg         watch_valid;
     reg  [2:0]  watch_lane;
@@ -401,6 +428,7 @@ module dispatcher #(
     reg  [2:0]  search_src;
     reg  [2:0]  search_dst;
     reg  [16:0] search_margin;
+    reg  [7:0]  search_range;
     reg         best_valid;
     reg  [7:0]  best_bucket;
     reg  [15:0] best_load;
@@ -411,6 +439,7 @@ module dispatcher #(
     reg  [7:0]  scan_bucket;
     reg  [2:0]  scan_lane_q;
     reg  [15:0] scan_load;
+    reg         scan_cool;
 
     reg         mv_pending;
     reg  [30:3] mv_entry;
@@ -432,6 +461,10 @@ module dispatcher #(
     // Intake: the next port with a descriptor
     // -----------------------------------------------------------------------
 
+    // A port whose fd_ready is high in this cycle hands over its descriptor
+    // now, so its fd_valid is not a new descriptor yet.
+    wire [3:0] fd_offered = fd_valid & ~fd_ready;
+
     reg       port_found;
     reg [1:0] port_next;
     reg [1:0] port_cand;
@@ -441,28 +474,12 @@ module dispatcher #(
         port_next  = 2'd0;
         for (n = 4; n >= 1; n = n - 1) begin
             port_cand = rr_port + n[1:0];
-            if (fd_valid[port_cand]) begin
+            if (fd_offered[port_cand]) begin
                 port_found = 1'b1;
                 port_next  = port_cand;
             end
         end
     end
-
-    // queue of the current bucket: the side queue while its move is on
-    wire       moving    = (fence || q_rd[SIDE] != q_wr[SIDE]) && side_bucket == cur_bucket;
-    wire [3:0] new_queue = moving ? SIDE : {1'b0, cur_lane};
-    wire [3:0] cur_queue = job_queue;
-    wire [5:0] cur_fill  = q_wr[cur_queue] - q_fin[cur_queue];
-    wire       cur_room  = ({1'b0, cur_fill} + {5'd0, cur_njobs}) <= 7'd32;
-
-    // the first job takes g0 when it is valid, the second always g1
-    wire       job_gslot_sel = cur_made[0] || !cur_g0;
-    wire [5:0] job_group_sel = job_gslot_sel ? cur_groups[11:6] : cur_groups[5:0];
-    wire       job_finish    = (cur_made == cur_njobs);
-    wire       job_write     = (intake == I_JOBS) && !job_finish && (cur_made != 2'd0 || room_ok);
-    wire [5:0] last_pos      = q_wr[cur_queue] + {4'd0, cur_njobs} - 6'd1;
-    wire [15:0] load_sum     = ((cur_load[16] == window) ? cur_load[15:0] : 16'd0) +
-                               ({5'd0, cur_len} << (cur_njobs == 2'd2));
 
     // group selection of the latched descriptor
     wire [5:0]  gsel_addr = {bank, cur_class, cur_dir};
@@ -472,45 +489,112 @@ module dispatcher #(
     wire        g0_ok = cur_gsel_ok[0] && desc_ok[bank][g0];
     wire        g1_ok = cur_gsel_ok[1] && desc_ok[bank][g1];
 
+    // lane range and effective bucket of the frame's lane mask
+    reg [7:0] mask_range;
+    reg [2:0] mask_low;
+    always @(*) begin
+        case (cur_mask)
+            8'h0f:   begin mask_range = 8'h0f; mask_low = {1'b0, cur_hash[1:0]};  end
+            8'hf0:   begin mask_range = 8'hf0; mask_low = {1'b1, cur_hash[1:0]};  end
+            8'h03:   begin mask_range = 8'h03; mask_low = {2'b00, cur_hash[0]};   end
+            8'h0c:   begin mask_range = 8'h0c; mask_low = {2'b01, cur_hash[0]};   end
+            8'h30:   begin mask_range = 8'h30; mask_low = {2'b10, cur_hash[0]};   end
+            8'hc0:   begin mask_range = 8'hc0; mask_low = {2'b11, cur_hash[0]};   end
+            default: begin mask_range = 8'hff; mask_low = cur_hash[2:0];          end
+        endcase
+    end
+
+    // queue of the current bucket: the side queue while its move is on
+    wire       moving    = (fence || q_rd[SIDE] != q_wr[SIDE]) && side_bucket == cur_bucket && cur_side_ok;
+    wire [3:0] new_queue = moving ? SIDE : {1'b0, cur_lane};
+    wire [3:0] cur_queue = job_queue;
+    wire       cur_room  = ({1'b0, fill_q} + {5'd0, cur_njobs}) <= 7'd32;
+    wire       room_two  = fill_q <= 6'd30;
+
+    // the first job takes g0 when it is valid, the second always g1
+    wire       job_gslot_sel = cur_made[0] || !cur_g0;
+    wire [5:0] job_group_sel = job_gslot_sel ? cur_groups[11:6] : cur_groups[5:0];
+    wire       job_finish    = (jobs_left == 2'd0);
+    wire       job_write     = (intake == I_JOBS) && !job_finish && (cur_made != 2'd0 || room_ok);
+    wire       job_last_one  = job_write && (jobs_left == 2'd1);
+    wire [5:0] last_pos      = wr_q + {4'd0, cur_njobs} - 6'd1;
+    wire [15:0] load_sum     = ((cur_load[16] == window) ? cur_load[15:0] : 16'd0) +
+                               ({5'd0, cur_len} << (cur_njobs == 2'd2));
+
     // -----------------------------------------------------------------------
     // Hand-off: the next idle lane with a job
     // -----------------------------------------------------------------------
 
     wire side_open = !fence && q_rd[SIDE] != q_wr[SIDE];
 
-    reg       lane_found;
-    reg [2:0] lane_next;
-    reg [3:0] lane_queue;
-    reg [2:0] lane_cand;
-    always @(*) begin
-        lane_found = 1'b0;
-        lane_next  = 3'd0;
-        lane_queue = 4'd0;
-        for (n = LANES; n >= 1; n = n - 1) begin
-            lane_cand = h_rr + n[2:0];
-            if (!inflight[lane_cand] && job_ready[lane_cand] &&
-                ((side_open && side_lane == lane_cand) ||
-                 q_rd[{1'b0, lane_cand}] != q_wr[{1'b0, lane_cand}])) begin
-                lane_found = 1'b1;
-                lane_next  = lane_cand;
-                lane_queue = (side_open && side_lane == lane_cand) ? SIDE : {1'b0, lane_cand};
+    // Lanes that are idle with a job waiting, registered, and the round
+    // robin pick from them, registered again. A lane's entry turns off only
+    // by a hand-off, which both registers see before the hand-off returns to
+    // H_IDLE; the testbench asserts that a committed job's queue is not empty
+    // and its lane idle.
+    reg [LANES-1:0] lane_work;
+    reg [LANES-1:0] lane_side;
+    integer w;
+    always @(posedge clk)
+        for (w = 0; w < LANES; w = w + 1) begin
+            lane_side[w] <= side_open && side_lane == w[2:0];
+            lane_work[w] <= !inflight[w] && job_ready[w] &&
+                            ((side_open && side_lane == w[2:0]) || q_rd[w] != q_wr[w]);
+        end
+
+    function [LANES-1:0] lowest;
+        input [LANES-1:0] bits;
+        integer b;
+        reg     seen;
+        begin
+            seen = 1'b0;
+            for (b = 0; b < LANES; b = b + 1) begin
+                lowest[b] = bits[b] && !seen;
+                seen      = seen || bits[b];
             end
         end
+    endfunction
+
+    // round robin over the lanes above the last hand-off, then from lane 0
+    wire [LANES-1:0] work_upper = lane_work & h_above;
+    wire [LANES-1:0] lane_pick  = (|work_upper) ? lowest(work_upper) : lowest(lane_work);
+
+    reg [2:0]       pick_lane;
+    reg [LANES-1:0] pick_above;
+    always @(*) begin
+        pick_lane  = 3'd0;
+        pick_above = {LANES{1'b0}};
+        for (n = 0; n < LANES; n = n + 1) begin
+            pick_lane = pick_lane | ({3{lane_pick[n]}} & n[2:0]);
+            if (n > 0) pick_above[n] = pick_above[n-1] || lane_pick[n-1];
+        end
+    end
+
+    reg             lane_found;
+    reg [2:0]       lane_next;
+    reg [3:0]       lane_queue;
+    reg [LANES-1:0] lane_above;
+    always @(posedge clk) begin
+        lane_found <= |lane_work;
+        lane_next  <= pick_lane;
+        lane_queue <= (|(lane_pick & lane_side)) ? SIDE : {1'b0, pick_lane};
+        lane_above <= pick_above;
     end
 
     // -----------------------------------------------------------------------
     // Memory read address and write arbitration
     // -----------------------------------------------------------------------
 
-    wire intake_read = (intake == I_IDLE) && port_found && fd_inspect[port_next] &&
-                       !(swap_pending && old_count == 11'd0) && !mv_pending;
+    // The intake reads its bucket in step 3 of the lookup, and an eviction
+    // marker is read in stage 6, so the two never meet.
+    wire intake_read = step[2];
     wire move_read   = (intake == I_IDLE) && mv_pending;
     wire scan_grant  = !ev_req && !intake_read && !move_read;
 
     always @(*) begin
         bk_raddr = scan_ptr;
         if (ev_req)           bk_raddr = ev_bucket;
-        else if (intake_read) bk_raddr = fd_hash[port_next*16 + 8 +: 8];
+        else if (intake_read) bk_raddr = {cur_hash[7:3], mask_low};
         else if (move_read)   bk_raddr = mv_bucket;
 
         jm_raddr = {h_queue, q_rd[h_queue][4:0]};
@@ -562,24 +646,85 @@ module dispatcher #(
             pc_shadow[pc_data[29:25]] <= {pc_data[31], pc_data[30], pc_data[19:16], pc_data[15:0]};
         if (swap_req) swap_pending <= 1'b1;
 
-        // job ends, one cycle late: the end count then trails the flow
-        // table, which only keeps markers outstanding a cycle longer
+        // a swap can take effect, registered; it goes false in the cycle in
+        // which the intake performs the swap
+        swap_ready <= swap_pending && old_count == 11'd0 && !(intake == I_IDLE && swap_ready);
+
+        // Job ends, one cycle late: the end count then trails the flow
+        // table, which only keeps markers outstanding a cycle longer. The
+        // bank is compared in the counting cycle, because a swap in the
+        // cycle of end_valid already counts the job among the old ones.
         end_seen  <= end_valid;
         end_slot  <= end_lane;
         end_queue <= inf_queue[end_lane];
         end_len   <= inf_len[end_lane];
-        end_old   <= inf_bank[end_lane] != bank;
+        end_bank  <= inf_bank[end_lane];
         if (end_seen) begin
             q_fin[end_queue]   <= q_fin[end_queue] + 6'd1;
             inflight[end_slot] <= 1'b0;
-            backlog[end_slot]  <= backlog[end_slot] - {6'd0, end_len};
-            if (end_old && old_count != 11'd0)
+            if (end_bank != bank && old_count != 11'd0)
                 old_count <= old_count - 11'd1;
         end
 
-        // fence opens when the old lane has ended the bucket's last job
-        if (fence && !outstanding(fence_marker, q_wr_flat, q_fin_flat))
+        // The fence opens when the old lane has ended the bucket's last job.
+        // The marker's queue pointers are registered before the compare,
+        // so the compare is valid from the second cycle after a move.
+        fence_wr  <= q_wr[fence_marker[9:6]];
+        fence_fin <= q_fin[fence_marker[9:6]];
+        fence_age <= {fence_age[0], 1'b1};
+        if (fence && fence_age[1] &&
+            !(fence_marker[10] && ((fence_marker[5:0] - fence_fin) < (fence_wr - fence_fin))))
             fence <= 1'b0;
+
+        // Group, lane mask, effective bucket, lane and queue of the frame, one
+        // step per cycle from the cycle in which the flow table takes the
+        // lookup. The flow table uses the bucket from stage 7 and the queue
+        // room from stage 9, the intake the queue at lk_done, which comes
+        // in stage 8 at the earliest; the testbench asserts all three.
+        step <= {step[4:0], lk_req && lk_ready};
+        if (intake == I_LOOK && lk_done && lk_retry) step <= 6'd0;
+
+        if (step[0]) begin
+            cur_g0     <= g0_ok;
+            cur_g1     <= g1_ok;
+            cur_select <= g0_ok || g1_ok;
+            cur_first  <= g0_ok ? g0 : g1;
+        end
+        if (step[1]) cur_mask <= cur_select ? lanes_mem[{bank, cur_first}] : 8'hff;
+        if (step[2]) begin
+            cur_range  <= mask_range;
+            cur_bucket <= {cur_hash[7:3], mask_low};
+        end
+        if (step[3]) begin
+            map_lane    <= bk_rdata[2:0];
+            cur_load    <= bk_rdata[30:14];
+            cur_side_ok <= cur_range[side_lane];
+        end
+        if (step[4])
+            cur_lane <= cur_range[map_lane] ? map_lane : cur_bucket[2:0];
+        if (step[5]) begin
+            job_queue    <= new_queue;
+            job_lane_hot <= 8'd1 << (moving ? side_lane : cur_lane);
+        end
+
+        // Backlog, a cycle after the job write or end: a job written and a
+        // job ended may meet on one lane in a cycle, so both go into one sum.
+        add_len <= cur_len;
+        sub_len <= end_len;
+        for (i = 0; i < LANES; i = i + 1) begin
+            add_hot[i] <= job_write && job_lane_hot[i];
+            sub_hot[i] <= end_seen && end_slot == i[2:0];
+            backlog[i] <= backlog[i] + (add_hot[i] ? {6'd0, add_len} : 17'd0)
+                                     - (sub_hot[i] ? {6'd0, sub_len} : 17'd0);
+        end
+
+        // The queue's fill is registered and only falls while the frame
+        // waits, because only the intake adds jobs, so a late value is safe.
+        // Its write pointer is registered too and follows the intake's own
+        // writes, so it is exact in I_JOBS, which the testbench asserts.
+        fill_q     <= q_wr[job_queue] - q_fin[job_queue];
+        wr_q       <= job_write ? wr_q + 6'd1 : q_wr[job_queue];
+        room_early <= room_two;
 
         // intake
         case (intake)
@@ -589,7 +734,7 @@ module dispatcher #(
             end
 
             I_IDLE: begin
-                if (swap_pending && old_count == 11'd0) begin
+                if (swap_ready) begin
                     bank         <= !bank;
                     epoch_count  <= epoch_count + 4'd1;
                     swap_pending <= 1'b0;
@@ -604,38 +749,28 @@ module dispatcher #(
                     cur_sig    <= fd_sig[port_next*64 +: 64];
                     cur_dir    <= fd_dir[port_next];
                     cur_fin    <= fd_finrst[port_next];
-                    cur_bucket <= fd_hash[port_next*16 + 8 +: 8];
+                    cur_hash   <= fd_hash[port_next*16 + 8 +: 8];
                     cur_start  <= fd_start[port_next*10 +: 10];
                     cur_off    <= fd_payload_off[port_next*11 +: 11];
                     cur_len    <= fd_payload_len[port_next*11 +: 11];
                     cur_ts     <= fd_ts[port_next*32 +: 32];
                     cur_class  <= fd_class[port_next*4 +: 4];
                     cur_made   <= 2'd0;
-                    if (fd_inspect[port_next]) begin
-                        intake <= I_PREP;
-                    end else begin
-                        rr_port                          <= port_next;
-                        fd_ready[port_next]              <= 1'b1;
-                        dj_valid[port_next]              <= 1'b1;
-                        dj_frame_no[port_next*16 +: 16]  <= fd_frame_no[port_next*16 +: 16];
-                        dj_njobs[port_next*2 +: 2]       <= 2'd0;
-                        dj_blocked[port_next]            <= 1'b0;
-                        dj_uninspected[port_next]        <= 1'b1;
-                        intake                           <= I_DONE;
-                    end
+                    prep_held  <= 1'b0;
+                    cur_skip   <= !fd_inspect[port_next];
+                    cur_njobs  <= 2'd0;
+                    jobs_left  <= 2'd0;
+                    cur_blocked <= 1'b0;
+                    intake     <= fd_inspect[port_next] ? I_PREP : I_JOBS;
                 end
             end
 
+            // group selection read while the lookup is requested
             I_PREP: begin
-                cur_lane    <= bk_rdata[2:0];
-                cur_load    <= bk_rdata[30:14];
                 cur_groups  <= gsel_word;
                 cur_gsel_ok <= {gsel_ok1[gsel_addr], gsel_ok0[gsel_addr]};
-                intake      <= I_REQ;
-            end
-
-            I_REQ: begin
-                if (lk_ready) intake <= I_LOOK;
+                prep_held   <= 1'b1;
+                if (lk_req && lk_ready) intake <= I_LOOK;
             end
 
             I_LOOK: begin
@@ -647,10 +782,10 @@ module dispatcher #(
                         cur_index   <= lk_index;
                         cur_gen     <= lk_gen;
                         cur_blocked <= lk_blocked;
-                        job_queue   <= new_queue;
-                        cur_g0      <= g0_ok;
-                        cur_njobs   <= lk_blocked ? 2'd0 : {1'b0, g0_ok} + {1'b0, g1_ok};
-                        intake <= I_ROOM;
+                        cur_njobs   <= lk_blocked ? 2'd0 : {1'b0, cur_g0} + {1'b0, cur_g1};
+                        jobs_left   <= lk_blocked ? 2'd0 : {1'b0, cur_g0} + {1'b0, cur_g1};
+                        room_ok     <= room_two;
+                        intake      <= I_JOBS;
                     end
                 end
             end
@@ -661,23 +796,29 @@ module dispatcher #(
                 intake  <= I_JOBS;
             end
 
+            // the last job and the dispatch record go out in one cycle
             I_JOBS: begin
                 if (!job_finish && cur_made == 2'd0 && !room_ok) begin
                     intake <= I_ROOM;
-                end else if (job_finish) begin
-                    rr_port                        <= cur_port;
-                    fd_ready[cur_port]             <= 1'b1;
-                    dj_valid[cur_port]             <= 1'b1;
+                end else begin
+                    if (job_write) begin
+                        q_wr[cur_queue]     <= q_wr[cur_queue] + 6'd1;
+                        cur_made            <= cur_made + 2'd1;
+                        jobs_left           <= jobs_left - 2'd1;
+                        for (i = 0; i < LANES; i = i + 1)
+                            if (job_lane_hot[i]) lane_range[i] <= cur_range;
+                    end
+                    // the record's fields are only read with dj_valid
                     dj_frame_no[cur_port*16 +: 16] <= cur_frame;
                     dj_njobs[cur_port*2 +: 2]      <= cur_njobs;
                     dj_blocked[cur_port]           <= cur_blocked;
-                    dj_uninspected[cur_port]       <= 1'b0;
-                    intake <= I_DONE;
-                end else if (job_write) begin
-                    q_wr[cur_queue] <= q_wr[cur_queue] + 6'd1;
-                    cur_made <= cur_made + 2'd1;
-                    backlog[cur_queue == SIDE ? side_lane : cur_queue[2:0]] <=
-                        backlog[cur_queue == SIDE ? side_lane : cur_queue[2:0]] + {6'd0, cur_len};
+                    dj_uninspected[cur_port]       <= cur_skip;
+                    if (job_finish || job_last_one) begin
+                        rr_port            <= cur_port;
+                        fd_ready[cur_port] <= 1'b1;
+                        dj_valid[cur_port] <= 1'b1;
+                        intake             <= I_IDLE;
+                    end
                 end
             end
 
@@ -687,11 +828,12 @@ module dispatcher #(
                 intake   <= I_MOVE2;
             end
 
+            // Every move is fenced on the bucket's marker. A marker that has
+            // already ended opens the fence two cycles later.
             I_MOVE2: begin
-                if (outstanding({mv_entry[3], mv_entry[7:4], mv_entry[13:8]}, q_wr_flat, q_fin_flat)) begin
-                    fence        <= 1'b1;
-                    fence_marker <= {mv_entry[3], mv_entry[7:4], mv_entry[13:8]};
-                end
+                fence        <= 1'b1;
+                fence_marker <= {mv_entry[3], mv_entry[7:4], mv_entry[13:8]};
+                fence_age    <= 2'b00;
                 side_lane   <= mv_target;
                 side_bucket <= mv_bucket;
                 cool[mv_bucket] <= 1'b1;
@@ -702,9 +844,6 @@ module dispatcher #(
                 stat_migrate <= 1'b1;
                 intake       <= I_IDLE;
             end
-
-            // the descriptor transfers in this cycle
-            I_DONE: intake <= I_IDLE;
 
             default: intake <= I_IDLE;
         endcase
@@ -722,7 +861,7 @@ module dispatcher #(
                 if (lane_found) begin
                     ho_lane <= lane_next;
                     h_queue <= lane_queue;
-                    h_rr    <= lane_next;
+                    h_above <= lane_above;
                     hand    <= H_ADDR;
                 end
             end
@@ -787,36 +926,53 @@ module dispatcher #(
             window_timer <= window_timer + 32'd1;
         end
 
-        // heaviest and lightest lane, one lane per cycle
+        // Heaviest lane, and the lightest other lane of the range that the
+        // heaviest lane of the pass before had, one lane per cycle from a
+        // registered backlog. A search starts only when the two passes agree
+        // on the heaviest lane.
         scan_lane <= scan_lane + 3'd1;
-        if (scan_lane == 3'd0 || backlog[scan_lane] > scan_max) begin
-            scan_max      <= backlog[scan_lane];
-            scan_max_lane <= scan_lane;
+        scan_idx  <= scan_lane;
+        scan_bl   <= backlog[scan_lane];
+        if (scan_idx == 3'd0 || scan_bl > scan_max) begin
+            scan_max      <= scan_bl;
+            scan_max_lane <= scan_idx;
         end
-        if (scan_lane == 3'd0 || backlog[scan_lane] < scan_min) begin
-            scan_min      <= backlog[scan_lane];
-            scan_min_lane <= scan_lane;
+        if (pass_range[scan_idx] && (scan_idx == 3'd0 || !scan_min_ok || scan_bl < scan_min)) begin
+            scan_min      <= scan_bl;
+            scan_min_lane <= scan_idx;
         end
-        if (scan_lane == 3'd7) begin
-            max_bl      <= (backlog[7] > scan_max) ? backlog[7] : scan_max;
-            max_lane    <= (backlog[7] > scan_max) ? 3'd7 : scan_max_lane;
-            min_bl      <= (backlog[7] < scan_min) ? backlog[7] : scan_min;
-            min_lane    <= (backlog[7] < scan_min) ? 3'd7 : scan_min_lane;
+        scan_min_ok <= (scan_idx != 3'd0 && scan_min_ok) || pass_range[scan_idx];
+        if (scan_idx == 3'd7) begin
+            max_bl      <= (scan_bl > scan_max) ? scan_bl : scan_max;
+            max_lane    <= (scan_bl > scan_max) ? 3'd7 : scan_max_lane;
+            min_bl      <= (pass_range[7] && (!scan_min_ok || scan_bl < scan_min)) ? scan_bl : scan_min;
+            min_lane    <= (pass_range[7] && (!scan_min_ok || scan_bl < scan_min)) ? 3'd7 : scan_min_lane;
+            min_found   <= scan_min_ok || pass_range[7];
+            min_src     <= pass_src;
+            pass_range  <= lane_range[max_lane] & ~(8'd1 << max_lane);
+            pass_src    <= max_lane;
             loads_ready <= 1'b1;
         end
 
-        // a lane above the threshold for the hold time starts a search
-        if (loads_ready && !search && !mv_pending) begin
+        // A lane above the threshold for the hold time starts a search. The
+        // compares are registered in the first cycle after a pass and used
+        // in the next one.
+        load_high   <= {15'd0, max_bl} > mig_high;
+        load_low    <= {15'd0, min_bl} < mig_high;
+        hold_done   <= now - watch_since >= mig_hold;
+        loads_fresh <= scan_idx == 3'd7;
+        if (loads_ready && !loads_fresh && !search && !mv_pending) begin
             loads_ready <= 1'b0;
-            if (mig_enable && {15'd0, max_bl} > mig_high) begin
+            if (mig_enable && load_high) begin
                 if (watch_valid && watch_lane == max_lane) begin
-                    if (now - watch_since >= mig_hold && !fence &&
+                    if (hold_done && !fence &&
                         q_rd[SIDE] == q_wr[SIDE] && q_fin[SIDE] == q_wr[SIDE] &&
-                        cool_count != 4'd8 && {15'd0, min_bl} < mig_high && min_lane != max_lane) begin
+                        cool_count != 4'd8 && min_found && min_src == max_lane && load_low) begin
                         search        <= 1'b1;
                         search_count  <= 9'd0;
                         search_src    <= max_lane;
                         search_dst    <= min_lane;
+                        search_range  <= lane_range[max_lane];
                         search_margin <= mig_high[16:0] - min_bl;
                         best_valid    <= 1'b0;
                         best_load     <= 16'd0;
@@ -837,11 +993,13 @@ module dispatcher #(
         if (scan_grant) scan_ptr <= scan_ptr + 8'd1;
         scan_valid  <= scan_rd;
         scan_bucket <= scan_at;
+        scan_cool   <= cool[scan_at];
         scan_lane_q <= bk_rdata[2:0];
         scan_load   <= (bk_rdata[30] == window) ? bk_rdata[29:14] : 16'd0;
         if (scan_valid && search) begin
             search_count <= search_count + 9'd1;
-            if (scan_lane_q == search_src && !cool[scan_bucket] && scan_load != 16'd0 &&
+            if (scan_lane_q == search_src && search_range[scan_bucket[2:0]] &&
+                !scan_cool && scan_load != 16'd0 &&
                 {1'b0, scan_load} < search_margin && scan_load > best_load) begin
                 best_valid  <= 1'b1;
                 best_bucket <= scan_bucket;
@@ -858,8 +1016,10 @@ module dispatcher #(
             end
         end
 
-        // cool-down ends in move order
-        if (cool_count != 4'd0 && intake != I_MOVE2 && $signed(now - cool_until[cool_head]) >= 0) begin
+        // Cool-down ends in move order. The end test is registered, and a
+        // cycle that ends one cool-down tests the next one a cycle later.
+        cool_due <= cool_count != 4'd0 && $signed(now - cool_until[cool_head]) >= 0 && !cool_pop;
+        if (cool_pop) begin
             cool[cool_bucket[cool_head]] <= 1'b0;
             cool_head  <= cool_head + 3'd1;
             cool_count <= cool_count - 4'd1;
@@ -869,25 +1029,29 @@ module dispatcher #(
             intake       <= I_INIT;
             init_ptr     <= 9'd0;
             hand         <= H_IDLE;
-            h_rr         <= 3'd0;
+            h_above      <= {{(LANES-1){1'b1}}, 1'b0};
             rr_port      <= 2'd0;
             bank         <= 1'b0;
             epoch_count  <= 4'd0;
             swap_pending <= 1'b0;
+            swap_ready   <= 1'b0;
             old_count    <= 11'd0;
             total_out    <= 11'd0;
             job_valid    <= {LANES{1'b0}};
             inflight     <= {LANES{1'b0}};
             end_seen     <= 1'b0;
             fence        <= 1'b0;
+            fence_age    <= 2'b00;
             side_lane    <= 3'd0;
             side_bucket  <= 8'd0;
             cool         <= 256'd0;
             cool_head    <= 3'd0;
             cool_count   <= 4'd0;
+            cool_due     <= 1'b0;
             window       <= 1'b0;
             window_timer <= 32'd0;
             scan_lane    <= 3'd0;
+            scan_idx     <= 3'd0;
             loads_ready  <= 1'b0;
             watch_valid  <= 1'b0;
             search       <= 1'b0;
@@ -904,8 +1068,16 @@ module dispatcher #(
                 q_rd[i]  <= 6'd0;
                 q_fin[i] <= 6'd0;
             end
-            for (i = 0; i < LANES; i = i + 1)
-                backlog[i] <= 17'd0;
+            for (i = 0; i < LANES; i = i + 1) begin
+                backlog[i]    <= 17'd0;
+                add_hot[i]    <= 1'b0;
+                sub_hot[i]    <= 1'b0;
+                lane_range[i] <= 8'hff;
+            end
+            pass_range   <= 8'hfe;
+            pass_src     <= 3'd0;
+            min_found    <= 1'b0;
+            step         <= 6'd0;
             for (i = 0; i < 32; i = i + 1) begin
                 pc_shadow[i] <= 22'd0;
                 pc_active[i] <= 22'd0;
@@ -918,12 +1090,14 @@ module dispatcher #(
 
     // job record written in the cycle its queue pointer advances
     assign jm_we    = job_write;
-    assign jm_waddr = {cur_queue, q_wr[cur_queue][4:0]};
+    assign jm_waddr = {cur_queue, wr_q[4:0]};
     assign jm_wdata = {cur_port, cur_frame, cur_start, cur_off, cur_len,
                        job_group_sel, job_gslot_sel, cur_index, cur_gen, cur_dir,
-                       cur_ts, cur_made + 2'd1 == cur_njobs, bank};
+                       cur_ts, jobs_left == 2'd1, bank};
 
     // the lookup request is held until the flow table takes it
-    assign lk_req = (intake == I_REQ);
+    // The lookup is requested from the second cycle of I_PREP, so that the
+    // flow table's set test can be registered from the new descriptor.
+    assign lk_req = (intake == I_PREP) && prep_held;
 
 endmodule

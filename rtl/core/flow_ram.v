@@ -82,6 +82,12 @@ module flow_ram (
     assign a_rdata = a_data;
     assign b_rdata = b_data;
 
+    // configuration clears the block, as the primitive's INITVAL does
+    integer word;
+    initial
+        for (word = 0; word < 1024; word = word + 1)
+            mem[word] = 18'd0;
+
     always @(posedge clk) begin
         if (a_we[0]) mem[a_addr][8:0]  <= a_wdata[8:0];
         if (a_we[1]) mem[a_addr][17:9] <= a_wdata[17:9];

@@ -17,6 +17,9 @@ module flow_table #(
     input  wire [63:0]         lk_sig,
     input  wire                lk_dir,
     input  wire                lk_finrst,
+    input  wire [2:0]          lk_bucket,
+    input  wire                lk_select,
+    input  wire                lk_room,
     output reg                 lk_done,
     output reg                 lk_retry,
     output reg  [9:0]          lk_index,
@@ -69,6 +72,7 @@ module flow_table #(
     input  wire [LANES*14-1:0] fw_c1,
     input  wire [LANES-1:0]    fw_block,
     input  wire [LANES-1:0]    fw_abort,
+    input  wire [LANES-1:0]    fw_clear,
     output reg  [LANES-1:0]    fw_ack,
 
     // event pulses for the counters
@@ -82,22 +86,27 @@ module flow_table #(
 
     // Slot k = {dir, gslot} holds bits 54k+53:54k, the header bits 287:216.
     // Header byte 0 is {age, gen, valid}. Signature bits 39:32 follow from the
-    // set index and bits 55:48, so they are not stored.
+    // set index and bits 55:48, so they are not stored. Byte lane 31 holds
+    // signature bits 63:62 and the low bits of the effective bucket.
     localparam HEAD      = 216;
     localparam HEAD_BYTE = 24;
+    localparam TOP       = 279;
+    localparam TOP_BYTE  = 31;
+    localparam EB        = 281;
 
     localparam V_FREE     = 2'd0;
     localparam V_ROLLBACK = 2'd1;
     localparam V_DRAIN    = 2'd2;
 
-    localparam E_INIT = 3'd0;
-    localparam E_IDLE = 3'd1;
-    localparam E_LOOK = 3'd2;
-    localparam E_REST = 3'd3;
-    localparam E_SWP1 = 3'd4;
-    localparam E_SWP2 = 3'd5;
-    localparam E_FE   = 3'd6;
-    localparam E_FE2  = 3'd7;
+    localparam E_INIT = 4'd0;
+    localparam E_IDLE = 4'd1;
+    localparam E_LOOK = 4'd2;
+    localparam E_REST = 4'd3;
+    localparam E_SWP1 = 4'd4;
+    localparam E_SWP2 = 4'd5;
+    localparam E_FE   = 4'd6;
+    localparam E_FE2  = 4'd7;
+    localparam E_SWP3 = 4'd8;
 
     function [53:0] slot_word;
         input        blocked;
@@ -115,23 +124,14 @@ module flow_table #(
         head_byte = {3'd0, age, gen, valid};
     endfunction
 
-    // queue position still outstanding: not yet passed by the end count
-    function outstanding;
-        input [10:0] marker;
-        input [53:0] wr;
-        input [53:0] fin;
-        reg   [5:0]  w;
-        reg   [5:0]  e;
+    function [5:0] queue_ptr;
+        input [3:0]  queue;
+        input [53:0] ptrs;
         integer      q;
         begin
-            w = 6'd0;
-            e = 6'd0;
+            queue_ptr = 6'd0;
             for (q = 0; q < 9; q = q + 1)
-                if (marker[9:6] == q[3:0]) begin
-                    w = wr[q*6 +: 6];
-                    e = fin[q*6 +: 6];
-                end
-            outstanding = marker[10] && ((marker[5:0] - e) < (w - e));
+                if (queue == q[3:0]) queue_ptr = ptrs[q*6 +: 6];
         end
     endfunction
 
@@ -223,6 +223,8 @@ module flow_table #(
 
     reg [1:0]  vic_state  [0:7];
     reg [7:0]  vic_pending;
+    reg [5:0]  vic_wr     [0:7];
+    reg [5:0]  vic_end    [0:7];
     reg [9:0]  vic_orig   [0:7];
     reg        vic_gen    [0:7];
     reg [10:0] vic_marker [0:7];
@@ -257,7 +259,7 @@ module flow_table #(
     // Lookup engine state
     // -----------------------------------------------------------------------
 
-    reg [2:0]   eng;
+    reg [3:0]   eng;
     reg [3:0]   stage;
     reg         lock;
     reg [7:0]   lock_set;
@@ -273,6 +275,8 @@ module flow_table #(
 
     reg [3:0]   way_valid;
     reg [3:0]   way_match;
+    reg [55:0]  head_q;
+    reg [3:0]   flags_q;
     reg [3:0]   way_gen;
     reg [3:0]   way_blocked;
     reg [1:0]   choice;
@@ -282,6 +286,16 @@ module flow_table #(
     reg         new_vic_ok;
     reg [1:0]   rest_port;
     reg [1:0]   fe_cur;
+    reg         fe_isbad;
+    reg         fe_insert;
+    reg         fe_hasvic;
+    reg [2:0]   fe_vic;
+    reg [1:0]   fe_way;
+    reg         fe_gen;
+    reg         fe_fin;
+    reg         sweep_free;
+    reg         sweep_gen;
+    reg [3:0]   sweep_age;
     reg [7:0]   fe_set;
     reg [7:0]   fe_ranks;
 
@@ -290,8 +304,11 @@ module flow_table #(
     // ageing needs the top of the time stamp only
     wire unused_now = ^now[27:0];
 
-    // way whose read data arrives in stages 2 to 5
-    wire [1:0] read_way = stage[1:0] - 2'd2;
+    // way whose read data arrives in stages 2 to 5, and whose signature is
+    // compared in stages 3 to 6
+    wire [1:0]  read_way = stage[1:0] - 2'd2;
+    wire [1:0]  part_way = stage[1:0] - 2'd3;
+    wire [55:0] head_sig = {a_rdata[HEAD+41 +: 24], a_rdata[HEAD+9 +: 32]};
 
     // set index = hash16[7:0] of the signature's upper half
     wire [7:0] lk_set = lk_sig[39:32] ^ lk_sig[55:48];
@@ -324,9 +341,19 @@ module flow_table #(
                 set_busy = 1'b1;
     end
 
+    // Registered, because the dispatcher requests a lookup from the second
+    // cycle of its descriptor and the pending frames change only at a frame
+    // end or in a lookup, which the gap cycle follows. The testbench
+    // asserts that the value is current when a lookup is taken.
+    reg busy_q;
+    always @(posedge clk)
+        busy_q <= set_busy || pend_busy[lk_port];
+
     // free victim and a live victim of the chosen way
     reg       free_ok;
     reg [2:0] free_vic;
+    reg       free_ok_q;
+    reg [2:0] free_vic_q;
     reg       way_has_vic;
     integer v;
     always @(*) begin
@@ -343,15 +370,18 @@ module flow_table #(
                 way_has_vic = 1'b1;
     end
 
-    // first invalid way, else the least recently used one
+    // First invalid way, else the least recently used one, found in stage 5
+    // with way 3's valid bit taken from the read data.
     reg [1:0] replace_way;
+    reg [1:0] replace_q;
     integer k;
     reg [7:0] look_ranks;
     always @(*) begin
         replace_way = 2'd0;
         for (k = 0; k < 4; k = k + 1)
             if (look_ranks[k*2 +: 2] == 2'd0) replace_way = k[1:0];
-        for (k = 3; k >= 0; k = k - 1)
+        if (!a_rdata[HEAD]) replace_way = 2'd3;
+        for (k = 2; k >= 0; k = k - 1)
             if (!way_valid[k]) replace_way = k[1:0];
     end
 
@@ -367,14 +397,32 @@ module flow_table #(
             end
     end
 
-    // bucket of the entry read back at stage 7
-    // bucket = hash16[15:8] = signature bits 47:40 ^ 63:56
-    assign ev_req    = (eng == E_LOOK) && (stage == 4'd7);
-    assign ev_bucket = a_rdata[HEAD+41 +: 8] ^ a_rdata[HEAD+57 +: 8];
+    // Effective bucket of each way as it is read: hash16[15:11] (signature
+    // bits 47:43 ^ 63:59) and the stored low bits. The replacement way's
+    // marker is requested in stage 6, before the hit is known.
+    reg  [7:0] way_bucket [0:3];
+    assign ev_req    = (eng == E_LOOK) && (stage == 4'd6);
+    assign ev_bucket = way_bucket[replace_q];
 
     reg  need_victim;
+    reg  look_retry;
+    reg  take_now;
+    reg  drain_now;
+    reg  rest_now;
+    reg  [LANES-1:0] redirect_hot;
+    reg  [LANES-1:0] restore_hot;
+    reg  [7:0]       fe_vic_hot;
     reg  way_vic_q;
     reg  [10:0] old_marker;
+    reg  [5:0]  old_wr;
+    reg  [5:0]  old_end;
+
+    // The marker comes in stage 7, its queue pointers are taken in stage 8
+    // and compared in stage 9. The end pointer can only advance meanwhile,
+    // so the test errs towards keeping a victim.
+    wire        need_now  = old_valid ||
+                            (old_marker[10] && ((old_marker[5:0] - old_end) < (old_wr - old_end)));
+    wire        retry_now = (need_now && !new_vic_ok) || way_vic_q || !lk_room;
 
     // -----------------------------------------------------------------------
     // Hand-off resolution
@@ -420,69 +468,113 @@ module flow_table #(
     reg [LANES-1:0] busy_fr;
     reg [LANES-1:0] busy_fw;
     reg [LANES-1:0] saved_blocked;
-    reg [2:0]       rr;
+    reg [LANES-1:0] saved_dir;
+    reg [LANES-1:0] rr_above;
 
-    wire vram_busy = ((eng == E_LOOK) && (stage == 4'd7)) || (eng == E_REST && stage == 4'd1);
+    // the engine uses the victim RAM in stage 7 of a lookup and stage 1 of a
+    // restore, registered from the cycle before
+    reg  vram_busy;
+    reg  copy_now;
 
     // Lock of the next cycle, so that each lane's lock flag is registered and
     // exact: a grant sees the lock of its own cycle and the access the lock of
     // the next one, in which it is cancelled if its set was locked meanwhile.
-    // a lookup that then retries without locking only costs a lane a cycle
+    // A lookup that then retries without locking only costs a lane a cycle.
+    // The set of each source is compared on its own, so that no select
+    // stands between the engine state and the compares.
     wire       lock_look = (eng == E_IDLE) && !gap && !fe_any && lk_req;
-    wire       lock_rest = (eng == E_FE2) && fe_bad[fe_cur] && pend_insert[fe_cur];
-    wire       lock_free = ((eng == E_LOOK) && (stage == 4'd11)) || ((eng == E_REST) && (stage == 4'd2));
-    wire       lock_next = lock_look || lock_rest || (lock && !lock_free);
-
-    wire [7:0] set_next  = lock_look ? lk_set : (lock_rest ? fe_set : lock_set);
+    wire       lock_rest = (eng == E_FE2) && fe_isbad && fe_insert;
+    wire       lock_free = ((eng == E_LOOK) && (stage == 4'd11)) || ((eng == E_LOOK) && (stage == 4'd7) && hit) ||
+                           ((eng == E_REST) && (stage == 4'd2));
 
     reg [LANES-1:0] set_locked;
+    reg [LANES-1:0] locked_next;
     reg [LANES-1:0] eligible;
     integer l;
     always @(*) begin
+        for (l = 0; l < LANES; l = l + 1)
+            locked_next[l] = (lock_look && inf_set[l] == lk_set) || (lock_rest && inf_set[l] == fe_set) ||
+                             (lock && !lock_free && inf_set[l] == lock_set);
         for (l = 0; l < LANES; l = l + 1)
             eligible[l] = ((fr_req[l] && !busy_fr[l]) || (fw_req[l] && !busy_fw[l])) &&
                           inf_valid[l] && !set_locked[l];
     end
 
-    // round robin: the lowest eligible lane above the last grant, else the
-    // lowest eligible lane
-    wire [7:0] after_rr = ~((8'd2 << rr) - 8'd1);
-    wire [7:0] upper    = eligible & after_rr;
-    wire [7:0] pick     = (|upper) ? (upper & (~upper + 8'd1)) : (eligible & (~eligible + 8'd1));
-    wire       grant    = |eligible;
-    reg  [2:0] grant_lane;
+    // lowest set bit
+    function [LANES-1:0] lowest;
+        input [LANES-1:0] bits;
+        integer b;
+        reg     seen;
+        begin
+            seen = 1'b0;
+            for (b = 0; b < LANES; b = b + 1) begin
+                lowest[b] = bits[b] && !seen;
+                seen      = seen || bits[b];
+            end
+        end
+    endfunction
+
+    // Round robin: the lowest eligible lane above the last grant, else the
+    // lowest eligible lane. The lanes above the last grant are a register,
+    // and the grant is one-hot, so no adder or encoder is in the way.
+    wire [LANES-1:0] upper = eligible & rr_above;
+    wire [LANES-1:0] pick  = (|upper) ? lowest(upper) : lowest(eligible);
+    wire             grant = |eligible;
+    wire [LANES-1:0] pick_read = pick & fr_req & ~busy_fr;
+
+    reg  [2:0]       grant_lane;
+    reg  [LANES-1:0] grant_above;
+    reg  [1:0]       grant_k;
+    reg              grant_vic;
+    reg  [9:0]       grant_ref;
     integer n;
     always @(*) begin
-        grant_lane = 3'd0;
-        for (n = 0; n < LANES; n = n + 1)
-            if (pick[n]) grant_lane = n[2:0];
+        grant_lane  = 3'd0;
+        grant_above = {LANES{1'b0}};
+        grant_k     = 2'd0;
+        grant_vic   = 1'b0;
+        grant_ref   = 10'd0;
+        for (n = 0; n < LANES; n = n + 1) begin
+            grant_lane  = grant_lane | ({3{pick[n]}} & n[2:0]);
+            grant_k     = grant_k | ({2{pick_read[n]}} & {fr_dir[n], fr_gslot[n]})
+                                  | ({2{pick[n] && !pick_read[n]}} & {fw_dir[n], fw_gslot[n]});
+            grant_vic   = grant_vic | (pick[n] && inf_isvic[n]);
+            grant_ref   = grant_ref | ({10{pick[n]}} & inf_ref[n]);
+            if (n > 0) grant_above[n] = grant_above[n-1] || pick[n-1];
+        end
     end
 
     // granted request, registered
-    reg       pg_valid;
-    reg [2:0] pg_lane;
-    reg       pg_read;
-    reg [1:0] pg_k;
-    reg       pg_vic;
-    reg [9:0] pg_ref;
+    reg             pg_valid;
+    reg [2:0]       pg_lane;
+    reg [LANES-1:0] pg_hot;
+    reg             pg_read;
+    reg [1:0]       pg_k;
+    reg             pg_vic;
+    reg [9:0]       pg_ref;
 
     // The set may have been locked in the cycle after the grant. The access is
     // then dropped and the request competes again, so a lane never touches a
     // locked set.
-    wire pg_cancel = set_locked[pg_lane] || (vram_busy && pg_vic);
+    reg  pg_locked;
+    wire pg_cancel = pg_locked || (vram_busy && pg_vic);
     wire go        = pg_valid && !pg_cancel;
 
+    // A clear write empties both slots of the direction and keeps the
+    // direction's blocked mark as read at the job's start.
+    // The lanes hold their write request until fw_ack, so its abort and
+    // clear flags are taken at the grant.
     reg [53:0] pg_word;
     reg        pg_abort;
+    reg        pg_clear;
     always @(*) begin
-        pg_word  = 54'd0;
-        pg_abort = 1'b0;
+        pg_word = 54'd0;
         for (l = 0; l < LANES; l = l + 1)
-            if (pg_lane == l[2:0]) begin
-                pg_word  = slot_word(saved_blocked[l] | fw_block[l], fw_slot[l*6 +: 6],
-                                     fw_state[l*13 +: 13], fw_c0[l*14 +: 14], fw_c1[l*14 +: 14]);
-                pg_abort = fw_abort[l];
-            end
+            pg_word = pg_word | ({54{pg_hot[l]}} &
+                                 slot_word(saved_blocked[l] | fw_block[l], fw_slot[l*6 +: 6],
+                                           fw_state[l*13 +: 13], fw_c0[l*14 +: 14], fw_c1[l*14 +: 14]));
+        if (pg_clear)
+            pg_word = {5'd0, |(pg_hot & saved_dir), 48'd0};
     end
 
     wire g_write = go && !pg_read && !pg_abort;
@@ -501,9 +593,27 @@ module flow_table #(
     reg         s1_valid;
     reg [2:0]   s1_lane;
     reg         s1_vic;
-    reg [1:0]   s1_k;
+    reg         s1_dirk;
     reg [53:0]  s1_vdata;
-    wire [53:0] s1_word   = s1_vic ? s1_vdata : slot_of(b_rdata[215:0], s1_k);
+    reg         s1_vdir;
+    reg         rd_valid;
+    reg [2:0]   rd_lane;
+    reg         rd_blocked;
+    reg         rd_dir;
+    reg  [4:0]  s1_sel;
+    wire [53:0] s1_word   = ({54{s1_sel[0]}} & b_rdata[53:0])    | ({54{s1_sel[1]}} & b_rdata[107:54]) |
+                            ({54{s1_sel[2]}} & b_rdata[161:108]) | ({54{s1_sel[3]}} & b_rdata[215:162]) |
+                            ({54{s1_sel[4]}} & s1_vdata);
+
+    // blocked mark of a direction: the flags of both its slots
+    function dir_flag;
+        input [3:0] flags;
+        input       dir;
+        dir_flag = dir ? (flags[2] | flags[3]) : (flags[0] | flags[1]);
+    endfunction
+
+    wire        s1_dir = s1_vic ? s1_vdir
+                                : dir_flag({b_rdata[3*54+48], b_rdata[2*54+48], b_rdata[54+48], b_rdata[48]}, s1_dirk);
 
     // port B never reads the header columns
     wire        unused_head = ^b_rdata[287:216];
@@ -532,10 +642,10 @@ module flow_table #(
             end
             E_FE: lru_raddr = fe_set;
             E_FE2: begin
-                if (!fe_bad[fe_cur] && pend_fin[fe_cur]) begin
-                    a_addr = {pend_set[fe_cur], pend_way[fe_cur]};
+                if (!fe_isbad && fe_fin) begin
+                    a_addr = {fe_set, fe_way};
                     a_be   = 32'd1 << HEAD_BYTE;
-                    a_wdata[HEAD +: 9] = head_byte(1'b0, pend_gen[fe_cur], 4'd0);
+                    a_wdata[HEAD +: 9] = head_byte(1'b0, fe_gen, 4'd0);
                 end
             end
             E_LOOK: begin
@@ -543,39 +653,39 @@ module flow_table #(
                     a_addr = {lock_set, stage[1:0] - 2'd1};
                     a_ren  = 16'hffff;
                 end
+                // the replacement way is read before the hit is known
                 if (stage == 4'd6) begin
+                    a_addr = {lock_set, replace_q};
+                    a_ren  = 16'hffff;
+                end
+                // the copy goes to a free victim only, a full buffer retries
+                if (stage == 4'd7) begin
                     if (hit) begin
                         a_addr = {lock_set, hit_way};
-                        a_be   = 32'd1 << HEAD_BYTE;
+                        a_be   = (32'd1 << HEAD_BYTE) | ({31'd0, lk_select} << TOP_BYTE);
                         a_wdata[HEAD +: 9] = head_byte(1'b1, way_gen[hit_way], age_now);
-                    end else begin
-                        a_addr = {lock_set, replace_way};
-                        a_ren  = 16'hffff;
+                        a_wdata[TOP +: 9]  = {4'd0, lk_bucket, req_sig[55:54]};
                     end
                 end
-                if (stage == 4'd7) begin
-                    vram_we_all = 1'b1;
-                    vram_waddr  = free_vic;
-                    vram_wdata  = a_rdata;
-                end
-                if (stage == 4'd10 && !((need_victim && !new_vic_ok) || way_vic_q)) begin
+                if (stage == 4'd10 && !look_retry) begin
                     a_addr = {lock_set, choice};
                     a_be   = 32'hffffffff;
                     a_wdata[HEAD +: 9]     = head_byte(1'b1, !old_gen, age_now);
                     a_wdata[HEAD+9 +: 32]  = req_sig[31:0];
                     a_wdata[HEAD+41 +: 24] = req_sig[55:32];
+                    a_wdata[EB +: 3]       = lk_bucket;
                 end
             end
             E_REST: begin
-                a_addr     = {lock_set, pend_way[rest_port]};
-                vram_raddr = pend_vic[rest_port];
+                a_addr     = {lock_set, fe_way};
+                vram_raddr = fe_vic;
                 if (stage == 4'd1) begin
-                    if (pend_hasvic[rest_port]) begin
+                    if (fe_hasvic) begin
                         a_be    = 32'hffffffff;
                         a_wdata = vram_rdata;
                     end else begin
                         a_be = 32'd1 << HEAD_BYTE;
-                        a_wdata[HEAD +: 9] = head_byte(1'b0, pend_gen[rest_port], 4'd0);
+                        a_wdata[HEAD +: 9] = head_byte(1'b0, fe_gen, 4'd0);
                     end
                 end
             end
@@ -583,37 +693,49 @@ module flow_table #(
                 a_addr = sweep_ptr;
                 a_ren  = 16'hf000;
             end
-            E_SWP2: begin
+            // the header is compared in E_SWP2 and freed in E_SWP3
+            E_SWP3: begin
                 a_addr = sweep_ptr;
-                if (a_rdata[HEAD] && (age_now - a_rdata[HEAD+2 +: 4]) >= 4'd8) begin
+                if (sweep_free) begin
                     a_be = 32'd1 << HEAD_BYTE;
-                    a_wdata[HEAD +: 9] = head_byte(1'b0, a_rdata[HEAD+1], a_rdata[HEAD+2 +: 4]);
+                    a_wdata[HEAD +: 9] = head_byte(1'b0, sweep_gen, sweep_age);
                 end
             end
             default: ;
         endcase
 
+        // the copy of a miss's replacement way, selected by a register
+        if (copy_now) begin
+            vram_we_all = free_ok_q && !hit;
+            vram_waddr  = free_vic_q;
+            vram_wdata  = a_rdata;
+        end
+
         // victim accesses are dropped while the engine uses the victim RAM
         if (g_write && pg_vic)
-            vram_we_slot = 4'd1 << pg_k;
+            vram_we_slot = pg_clear ? (pg_k[1] ? 4'b1100 : 4'b0011) : (4'd1 << pg_k);
 
         b_addr  = pg_ref;
         b_ren   = 16'd0;
         b_be    = 32'd0;
         b_wdata = {72'd0, {4{pg_word}}};
+        // a read takes the slot and the flag column of the other slot
         if (go && pg_read && !pg_vic)
             case (pg_k)
-                2'd0:    b_ren = 16'h0007;
-                2'd1:    b_ren = 16'h0038;
-                2'd2:    b_ren = 16'h01c0;
-                default: b_ren = 16'h0e00;
+                2'd0:    b_ren = 16'h0027;
+                2'd1:    b_ren = 16'h003c;
+                2'd2:    b_ren = 16'h09c0;
+                default: b_ren = 16'h0f00;
             endcase
         if (g_write && !pg_vic)
-            case (pg_k)
-                2'd0:    b_be = 32'h0000003f;
-                2'd1:    b_be = 32'h00000fc0;
-                2'd2:    b_be = 32'h0003f000;
-                default: b_be = 32'h00fc0000;
+            case ({pg_clear, pg_k})
+                3'd0:    b_be = 32'h0000003f;
+                3'd1:    b_be = 32'h00000fc0;
+                3'd2:    b_be = 32'h0003f000;
+                3'd3:    b_be = 32'h00fc0000;
+                3'd4:    b_be = 32'h00000fff;
+                3'd5:    b_be = 32'h00000fff;
+                default: b_be = 32'h00fff000;
             endcase
     end
 
@@ -640,11 +762,46 @@ module flow_table #(
                 fe_bad[i]  <= fe_err[i];
             end
 
-        // victims drain once their bucket has no job from before the eviction
+        // Victims drain once their bucket has no job from before the
+        // eviction. The marker's queue pointers are registered before the
+        // compare, so a new marker is compared with the pointers of the old
+        // one for a cycle. A victim is forced pending when it is taken and
+        // drains at least five cycles later (a frame end of its insert),
+        // which the testbench asserts.
         for (i = 0; i < 8; i = i + 1) begin
-            vic_pending[i] <= outstanding(vic_marker[i], q_wr, q_end);
+            vic_wr[i]      <= queue_ptr(vic_marker[i][9:6], q_wr);
+            vic_end[i]     <= queue_ptr(vic_marker[i][9:6], q_end);
+            vic_pending[i] <= vic_marker[i][10] &&
+                              ((vic_marker[i][5:0] - vic_end[i]) < (vic_wr[i] - vic_end[i]));
             if (vic_state[i] == V_DRAIN && !vic_pending[i])
                 vic_state[i] <= V_FREE;
+        end
+
+        // Victim states and lane records change on strobes registered a
+        // cycle ahead: a victim taken in stage 10, drained at a good frame
+        // end (E_FE2) or freed by a restore (E_REST stage 1).
+        take_now  <= 1'b0;
+        drain_now <= (eng == E_FE) && !fe_bad[fe_cur] && pend_hasvic[fe_cur];
+        rest_now  <= lock_rest && fe_hasvic;
+        for (i = 0; i < LANES; i = i + 1)
+            restore_hot[i] <= inf_valid[i] && inf_isvic[i] && inf_ref[i][2:0] == fe_vic;
+        for (i = 0; i < 8; i = i + 1) begin
+            if (take_now && new_vic == i[2:0]) begin
+                vic_state[i]   <= V_ROLLBACK;
+                vic_pending[i] <= 1'b1;
+            end
+            if (drain_now && fe_vic_hot[i]) vic_state[i] <= V_DRAIN;
+            if (rest_now && fe_vic_hot[i])  vic_state[i] <= V_FREE;
+        end
+        for (i = 0; i < LANES; i = i + 1) begin
+            if (take_now && redirect_hot[i]) begin
+                inf_isvic[i] <= 1'b1;
+                inf_ref[i]   <= {7'd0, new_vic};
+            end
+            if (rest_now && restore_hot[i] && inf_valid[i]) begin
+                inf_isvic[i] <= 1'b0;
+                inf_ref[i]   <= {lock_set, fe_way};
+            end
         end
 
         // hand-off records the entry of the job
@@ -661,21 +818,26 @@ module flow_table #(
             if (!fw_req[i]) busy_fw[i] <= 1'b0;
         end
         for (i = 0; i < LANES; i = i + 1)
-            set_locked[i] <= lock_next && inf_set[i] == set_next;
+            set_locked[i] <= locked_next[i];
+        pg_locked <= |(pick & locked_next);
 
         pg_valid <= grant;
         if (grant) begin
-            rr      <= grant_lane;
-            pg_lane <= grant_lane;
-            pg_read <= fr_req[grant_lane] && !busy_fr[grant_lane];
-            pg_k    <= (fr_req[grant_lane] && !busy_fr[grant_lane])
-                       ? {fr_dir[grant_lane], fr_gslot[grant_lane]}
-                       : {fw_dir[grant_lane], fw_gslot[grant_lane]};
-            pg_vic  <= inf_isvic[grant_lane];
-            pg_ref  <= inf_ref[grant_lane];
-            if (fr_req[grant_lane] && !busy_fr[grant_lane]) busy_fr[grant_lane] <= 1'b1;
-            else                                            busy_fw[grant_lane] <= 1'b1;
+            rr_above <= grant_above;
+            pg_lane  <= grant_lane;
+            pg_hot   <= pick;
+            pg_read  <= |pick_read;
+            pg_k     <= grant_k;
+            pg_vic   <= grant_vic;
+            pg_ref   <= grant_ref;
+            pg_abort <= |(pick & fw_abort);
+            pg_clear <= |(pick & fw_clear);
         end
+        vram_busy <= ((eng == E_LOOK) && (stage == 4'd6)) || lock_rest;
+        copy_now  <= (eng == E_LOOK) && (stage == 4'd6);
+        for (i = 0; i < LANES; i = i + 1)
+            if (pick_read[i])    busy_fr[i] <= 1'b1;
+            else if (pick[i])    busy_fw[i] <= 1'b1;
         s1_valid <= 1'b0;
         if (pg_valid && pg_cancel) begin
             if (pg_read) busy_fr[pg_lane] <= 1'b0;
@@ -686,8 +848,11 @@ module flow_table #(
                 s1_valid <= 1'b1;
                 s1_lane  <= pg_lane;
                 s1_vic   <= pg_vic;
-                s1_k     <= pg_k;
+                s1_dirk  <= pg_k[1];
+                s1_sel   <= pg_vic ? 5'b10000 : {1'b0, 4'd1 << pg_k};
                 s1_vdata <= slot_of(vram_rdata[215:0], pg_k);
+                s1_vdir  <= dir_flag({vram_rdata[3*54+48], vram_rdata[2*54+48], vram_rdata[54+48],
+                                      vram_rdata[48]}, pg_k[1]);
             end else begin
                 fw_ack[pg_lane]    <= 1'b1;
                 inf_valid[pg_lane] <= 1'b0;
@@ -702,7 +867,18 @@ module flow_table #(
             fr_state               <= s1_word[12:0];
             fr_c0                  <= s1_word[26:13];
             fr_c1                  <= s1_word[40:27];
-            saved_blocked[s1_lane] <= s1_word[47] & s1_word[48];
+        end
+
+        // The blocked flags read at a job's start are kept one cycle after
+        // fr_ack. A lane's write-back reaches the memory two cycles after
+        // fr_ack at the earliest, which the testbench asserts.
+        rd_valid   <= s1_valid;
+        rd_lane    <= s1_lane;
+        rd_blocked <= s1_word[48];
+        rd_dir     <= s1_dir;
+        if (rd_valid) begin
+            saved_blocked[rd_lane] <= rd_blocked;
+            saved_dir[rd_lane]     <= rd_dir;
         end
 
         if (sweep_timer != 12'hfff) sweep_timer <= sweep_timer + 12'd1;
@@ -718,28 +894,35 @@ module flow_table #(
             end
 
             // frame end of a pending frame: commit or roll back
+            // the pending frame's record is registered here for E_FE2 and a restore
             E_FE: begin
-                fe_ranks <= lru_ranks;
-                eng      <= E_FE2;
+                fe_ranks  <= lru_ranks;
+                fe_isbad  <= fe_bad[fe_cur];
+                fe_insert <= pend_insert[fe_cur];
+                fe_hasvic <= pend_hasvic[fe_cur];
+                fe_vic    <= pend_vic[fe_cur];
+                fe_vic_hot <= 8'd1 << pend_vic[fe_cur];
+                fe_way    <= pend_way[fe_cur];
+                fe_gen    <= pend_gen[fe_cur];
+                fe_fin    <= pend_fin[fe_cur];
+                eng       <= E_FE2;
             end
 
             E_FE2: begin
                 eng <= E_IDLE;
                 fe_flag[fe_cur] <= 1'b0;
-                if (!fe_bad[fe_cur]) begin
+                if (!fe_isbad) begin
                     lru_we    <= 1'b1;
                     lru_waddr <= fe_set;
-                    lru_wdata <= touch(fe_ranks, pend_way[fe_cur]);
-                    if (pend_hasvic[fe_cur]) begin
-                        stat_evict <= vic_live[pend_vic[fe_cur]];
-                        vic_state[pend_vic[fe_cur]] <= V_DRAIN;
-                    end
+                    lru_wdata <= touch(fe_ranks, fe_way);
+                    if (fe_hasvic)
+                        stat_evict <= vic_live[fe_vic];
                     pend_busy[fe_cur] <= 1'b0;
-                end else if (pend_insert[fe_cur]) begin
+                end else if (fe_insert) begin
                     eng       <= E_REST;
                     stage     <= 4'd1;
                     lock      <= 1'b1;
-                    lock_set  <= pend_set[fe_cur];
+                    lock_set  <= fe_set;
                     rest_port <= fe_cur;
                 end else begin
                     pend_busy[fe_cur] <= 1'b0;
@@ -754,7 +937,7 @@ module flow_table #(
                     fe_set <= pend_set[fe_port];
                     eng    <= E_FE;
                 end else if (lk_req) begin
-                    if (set_busy || pend_busy[lk_port]) begin
+                    if (busy_q) begin
                         lk_done  <= 1'b1;
                         lk_retry <= 1'b1;
                     end else begin
@@ -778,14 +961,29 @@ module flow_table #(
                 stage <= stage + 4'd1;
                 // ranks of the locked set, which no frame end can touch now
                 if (stage == 4'd2) look_ranks <= lru_ranks;
+                if (stage == 4'd5) replace_q  <= replace_way;
+                // The signature is registered and compared a stage later,
+                // because the block RAM's output delay leaves too little of
+                // the cycle for a 56-bit compare.
                 if (stage >= 4'd2 && stage <= 4'd5) begin
                     way_valid[read_way]   <= a_rdata[HEAD];
-                    way_match[read_way]   <= {a_rdata[HEAD+41 +: 24], a_rdata[HEAD+9 +: 32]} == req_sig;
+                    head_q                <= head_sig;
                     way_gen[read_way]     <= a_rdata[HEAD+1];
-                    way_blocked[read_way] <= req_dir ? (a_rdata[2*54+48] | a_rdata[3*54+48])
-                                                     : (a_rdata[48] | a_rdata[54+48]);
+                    way_bucket[read_way]  <= {a_rdata[HEAD+44 +: 5] ^ a_rdata[HEAD+60 +: 5], a_rdata[EB +: 3]};
+                    flags_q               <= {a_rdata[3*54+48], a_rdata[2*54+48], a_rdata[54+48], a_rdata[48]};
                 end
+                if (stage >= 4'd3 && stage <= 4'd6) begin
+                    way_match[part_way]   <= head_q == req_sig;
+                    way_blocked[part_way] <= req_dir ? (flags_q[3] | flags_q[2]) : (flags_q[1] | flags_q[0]);
+                end
+                // A free victim stays free until this lookup takes it, so the
+                // search for one is registered a stage ahead of the copy.
                 if (stage == 4'd6) begin
+                    choice     <= replace_q;
+                    free_vic_q <= free_vic;
+                    free_ok_q  <= free_ok;
+                end
+                if (stage == 4'd7) begin
                     if (hit) begin
                         lk_done     <= 1'b1;
                         lk_index    <= {lock_set, hit_way};
@@ -799,26 +997,39 @@ module flow_table #(
                         pend_fin[req_port]    <= req_fin;
                         pend_gen[req_port]    <= way_gen[hit_way];
                         pend_frame[req_port]  <= req_frame;
-                        stage <= 4'd11;
+                        lock  <= 1'b0;
+                        eng   <= E_IDLE;
+                        stage <= 4'd0;
                     end else begin
-                        choice <= replace_way;
+                        old_valid  <= a_rdata[HEAD];
+                        old_gen    <= a_rdata[HEAD+1];
+                        new_vic    <= free_vic_q;
+                        new_vic_ok <= free_ok_q;
                     end
                 end
-                if (stage == 4'd7) begin
-                    old_valid  <= a_rdata[HEAD];
-                    old_gen    <= a_rdata[HEAD+1];
-                    new_vic    <= free_vic;
-                    new_vic_ok <= free_ok;
-                end
+                if (stage == 4'd7)
+                    old_marker <= ev_marker;
                 // a victim of this way that drains meanwhile only costs a retry
                 if (stage == 4'd8) begin
-                    old_marker <= ev_marker;
+                    old_wr     <= queue_ptr(old_marker[9:6], q_wr);
+                    old_end    <= queue_ptr(old_marker[9:6], q_end);
                     way_vic_q  <= way_has_vic;
                 end
-                if (stage == 4'd9) need_victim <= old_valid || outstanding(old_marker, q_wr, q_end);
+                // An insert also waits for queue room, because its frame end,
+                // which settles the rollback copy, follows the frame's jobs.
+                // The victim and the lanes that hold jobs of the evicted
+                // entry are found in stage 9 and taken in stage 10. Under the
+                // set lock no job of the set starts or ends meanwhile.
+                if (stage == 4'd9) begin
+                    need_victim <= need_now;
+                    look_retry  <= retry_now;
+                    take_now    <= need_now && !retry_now;
+                    for (i = 0; i < LANES; i = i + 1)
+                        redirect_hot[i] <= inf_valid[i] && !inf_isvic[i] && inf_ref[i] == {lock_set, choice};
+                end
                 if (stage == 4'd10) begin
                     lk_done <= 1'b1;
-                    if ((need_victim && !new_vic_ok) || way_vic_q) begin
+                    if (look_retry) begin
                         lk_retry   <= 1'b1;
                         stat_stall <= need_victim && !new_vic_ok;
                     end else begin
@@ -835,17 +1046,10 @@ module flow_table #(
                         pend_gen[req_port]    <= !old_gen;
                         pend_frame[req_port]  <= req_frame;
                         if (need_victim) begin
-                            vic_state[new_vic]  <= V_ROLLBACK;
                             vic_orig[new_vic]   <= {lock_set, choice};
                             vic_gen[new_vic]    <= old_gen;
                             vic_marker[new_vic] <= old_marker;
-                            vic_pending[new_vic] <= 1'b1;
                             vic_live[new_vic]   <= old_valid;
-                            for (i = 0; i < LANES; i = i + 1)
-                                if (inf_valid[i] && !inf_isvic[i] && inf_ref[i] == {lock_set, choice}) begin
-                                    inf_isvic[i] <= 1'b1;
-                                    inf_ref[i]   <= {7'd0, new_vic};
-                                end
                         end
                     end
                 end
@@ -858,17 +1062,8 @@ module flow_table #(
 
             E_REST: begin
                 stage <= stage + 4'd1;
-                if (stage == 4'd1) begin
+                if (stage == 4'd1)
                     pend_busy[rest_port] <= 1'b0;
-                    if (pend_hasvic[rest_port]) begin
-                        vic_state[pend_vic[rest_port]] <= V_FREE;
-                        for (i = 0; i < LANES; i = i + 1)
-                            if (inf_isvic[i] && inf_ref[i][2:0] == pend_vic[rest_port]) begin
-                                inf_isvic[i] <= 1'b0;
-                                inf_ref[i]   <= {lock_set, pend_way[rest_port]};
-                            end
-                    end
-                end
                 if (stage == 4'd2) begin
                     lock  <= 1'b0;
                     eng   <= E_IDLE;
@@ -879,6 +1074,13 @@ module flow_table #(
             E_SWP1: eng <= E_SWP2;
 
             E_SWP2: begin
+                sweep_free <= a_rdata[HEAD] && (age_now - a_rdata[HEAD+2 +: 4]) >= 4'd8;
+                sweep_gen  <= a_rdata[HEAD+1];
+                sweep_age  <= a_rdata[HEAD+2 +: 4];
+                eng        <= E_SWP3;
+            end
+
+            E_SWP3: begin
                 sweep_ptr <= sweep_ptr + 10'd1;
                 eng       <= E_IDLE;
             end
@@ -902,10 +1104,13 @@ module flow_table #(
             inf_isvic   <= {LANES{1'b0}};
             busy_fr     <= {LANES{1'b0}};
             busy_fw     <= {LANES{1'b0}};
-            rr          <= 3'd0;
+            rr_above    <= {{(LANES-1){1'b1}}, 1'b0};
             pg_valid    <= 1'b0;
+            vram_busy   <= 1'b0;
+            copy_now    <= 1'b0;
             set_locked  <= {LANES{1'b0}};
             s1_valid    <= 1'b0;
+            rd_valid    <= 1'b0;
             lk_done     <= 1'b0;
             end_valid   <= 1'b0;
             fr_ack      <= {LANES{1'b0}};

@@ -16,6 +16,27 @@ def set_of(sig):
     return ((sig >> 32) & 0xff) ^ ((sig >> 48) & 0xff)
 
 
+def hash8_of(sig):
+    # hash16[15:8] of the signature
+    return ((sig >> 40) & 0xff) ^ ((sig >> 56) & 0xff)
+
+
+# aligned lane ranges (first lane, lanes) of the lane masks; any other mask
+# is handled as 0xff
+RANGES = {0x0f: (0, 4), 0xf0: (4, 4), 0x03: (0, 2), 0x0c: (2, 2), 0x30: (4, 2), 0xc0: (6, 2)}
+
+
+def lane_range(mask):
+    low, count = RANGES.get(mask, (0, 8))
+    return ((1 << count) - 1) << low
+
+
+def effective_bucket(mask, sig):
+    low, count = RANGES.get(mask, (0, 8))
+    hash8 = hash8_of(sig)
+    return (hash8 & 0xf8) | low | (hash8 & (count - 1))
+
+
 def read_stimulus(path):
     frames = {}
     writes = []
@@ -32,7 +53,8 @@ def read_stimulus(path):
                 frames[(port, counts[port])] = {
                     "sig": sig, "class": (word >> 4) & 15, "dir": (word >> 3) & 1,
                     "fin": (word >> 2) & 1, "inspect": (word >> 1) & 1, "err": err,
-                    "block": block, "index": port * 2048 + counts[port]}
+                    "block": block, "clear": word & 1 & (1 - err),
+                    "index": port * 2048 + counts[port]}
                 counts[port] += 1
             elif kind in (0, 1, 2):
                 writes.append((time, kind, values))
@@ -40,17 +62,23 @@ def read_stimulus(path):
 
 
 def read_log(path):
+    # events, and the lines whose numbers are unknown (x or z) in the simulation
     events = []
+    unknown = []
     with open(path) as src:
         for number, line in enumerate(src, 1):
             fields = line.split()
             if not fields:
                 continue
             if fields[0] not in ("SWAPREQ", "FE", "DJ", "JOB", "FR", "FW", "EPOCH", "MIGRATE",
-                                 "STALL", "EVICT", "MARK", "ERROR", "END", "TIMEOUT"):
+                                 "STALL", "EVICT", "EV", "LK", "MARK", "ERROR", "END", "TIMEOUT"):
                 raise Failure("log line %d not parsed: %s" % (number, line.strip()))
+            numbers = fields[1:2] if fields[0] in ("MARK", "ERROR") else fields[1:]
+            if not all(field.isdigit() for field in numbers):
+                unknown.append("log line %d has an unknown value: %s" % (number, line.strip()))
+                continue
             events.append(fields)
-    return events
+    return events, unknown
 
 
 def decode_desc(values):
@@ -58,7 +86,8 @@ def decode_desc(values):
     return {"idle": desc0 & 0x1fff, "slot": (desc0 >> 13) & 63, "tail": (desc0 >> 19) & 63,
             "longest": (desc0 >> 25) & 63, "start": desc1 & 0x1fff,
             "resume": (desc1 >> 13) & 0x1fff, "depth": desc2 & 0x7ff,
-            "noskip": (desc2 >> 11) & 1, "valid": (desc2 >> 31) & 1}
+            "noskip": (desc2 >> 11) & 1, "lanes": (desc2 >> 12) & 0xff,
+            "valid": (desc2 >> 31) & 1}
 
 
 class Banks:
@@ -101,7 +130,7 @@ class Reference:
     def ways(self, flow_set):
         if flow_set not in self.sets:
             self.sets[flow_set] = [{"valid": False, "sig": None, "rank": k,
-                                    "slots": [None] * 4, "blocked": [0, 0, 0, 0]}
+                                    "slots": [None] * 4, "blocked": [None] * 4}
                                    for k in range(4)]
         return self.sets[flow_set]
 
@@ -129,18 +158,21 @@ class Reference:
 
 def check(stim_path, log_path, expect_path):
     frames, writes = read_stimulus(stim_path)
-    events = read_log(log_path)
-    expect = json.load(open(expect_path))["expect"] if expect_path else []
+    events, unknown = read_log(log_path)
+    meta = json.load(open(expect_path)) if expect_path else {}
+    expect = meta.get("expect", [])
     problems = []
 
     def problem(text):
         problems.append(text)
         if len(problems) > 40:
-            raise Failure("too many differences")
+            raise Failure("too many differences, the first: " + " / ".join(problems[:3]))
 
     for ev in events:
         if ev[0] in ("ERROR", "TIMEOUT"):
             problem("testbench: " + " ".join(ev))
+    for text in unknown:
+        problem(text)
     ends = [ev for ev in events if ev[0] == "END"]
     if not ends:
         problem("no END line: the run did not finish")
@@ -179,20 +211,49 @@ def check(stim_path, log_path, expect_path):
                 continue
             current[lane]["end"] = int(ev[1])
             current[lane]["abort"] = int(ev[3])
+            current[lane]["clear"] = int(ev[4])
             del current[lane]
     for lane, job in current.items():
         problem("job of port %d frame %d never ended on lane %d" % (job["port"], job["frame"], lane))
+
+    lookups = {(int(ev[2]), int(ev[3])): int(ev[1]) for ev in events if ev[0] == "LK"}
 
     by_frame = {}
     for job in jobs:
         by_frame.setdefault((job["port"], job["frame"]), []).append(job)
 
-    # dispatch records in dispatch order against the reference
+    # dispatch records in dispatch order against the reference; the effective
+    # bucket that the hardware stores with each entry is followed through
+    # every lookup, good frame or not
     reference = Reference()
     dispatched = set()
     order = {}
     blocked_seen = False
+    stored_bucket = {}
+    marks_found = set()
     for ev in events:
+        if ev[0] == "EV":
+            t, flow_set, valid, sig_high, sig_low, bucket = map(int, ev[1:])
+            if valid:
+                sig = (sig_high << 40) | ((flow_set ^ ((sig_high >> 8) & 0xff)) << 32) | sig_low
+                if sig not in stored_bucket:
+                    problem("eviction at cycle %d of unknown connection %016x" % (t, sig))
+                elif bucket != stored_bucket[sig]:
+                    problem("eviction at cycle %d: marker of bucket %d, entry's bucket %d" %
+                            (t, bucket, stored_bucket[sig]))
+            continue
+        if ev[0] == "MIGRATE":
+            t, bucket, source, target = map(int, ev[1:])
+            desc, _ = banks.at(t)
+            ranges = {lane_range(d["lanes"]) for d in desc.values() if d["valid"]}
+            home = [r for r in ranges if r >> (bucket & 7) & 1] or [0xff]
+            if len(home) > 1:
+                problem("migration at cycle %d: bucket %d in several lane ranges" % (t, bucket))
+            if target == source or not (home[0] >> source & 1) or not (home[0] >> target & 1):
+                problem("migration at cycle %d: bucket %d from lane %d to %d, range %02x" %
+                        (t, bucket, source, target, home[0]))
+            marks_found.add("migrate_%02x" % home[0])
+            continue
         if ev[0] != "DJ":
             continue
         t, port, number, njobs, blocked, uninspected = map(int, ev[1:])
@@ -219,8 +280,15 @@ def check(stim_path, log_path, expect_path):
         entry = ways[way]
         good = not frame["err"]
         direction = frame["dir"]
-        expect_blocked = int(hit and bool(entry["blocked"][2 * direction] |
-                                          entry["blocked"][2 * direction + 1]))
+        # A drop verdict counts once its write-back is in the table. The set
+        # lock keeps lane writes out of a lookup, so a write before lk_done
+        # was seen by it.
+        looked = lookups.get(key)
+        if looked is None:
+            problem("frame %s: no lookup logged" % (key,))
+            looked = t
+        expect_blocked = int(hit and any(flag is not None and flag < looked
+                                         for flag in entry["blocked"][2 * direction:2 * direction + 2]))
         if blocked != expect_blocked:
             problem("frame %s: blocked %d, reference %d" % (key, blocked, expect_blocked))
         blocked_seen |= bool(blocked)
@@ -232,6 +300,13 @@ def check(stim_path, log_path, expect_path):
             planned.append((g0, 0))
         if g1v and desc.get(g1, {}).get("valid"):
             planned.append((g1, 1))
+        mask = desc[planned[0][0]]["lanes"] if planned else 0xff
+        bucket = effective_bucket(mask, frame["sig"])
+        if not hit or planned:
+            stored_bucket[frame["sig"]] = bucket
+        for job in frame_jobs:
+            if not lane_range(mask) >> job["lane"] & 1:
+                problem("frame %s: job on lane %d outside lane mask %02x" % (key, job["lane"], mask))
         if blocked:
             planned = []
         if njobs != len(planned):
@@ -239,7 +314,7 @@ def check(stim_path, log_path, expect_path):
 
         if not hit and good:
             entry.update({"valid": True, "sig": frame["sig"], "slots": [None] * 4,
-                          "blocked": [0, 0, 0, 0]})
+                          "blocked": [None] * 4})
         for n, job in enumerate(frame_jobs):
             if n < len(planned):
                 group, gslot = planned[n]
@@ -253,6 +328,8 @@ def check(stim_path, log_path, expect_path):
                         problem("frame %s job %d: %s %d, expected %d" % (key, n, name, job[name], value))
             if job.get("abort") != frame["err"]:
                 problem("frame %s job %d: abort %s with err %d" % (key, n, job.get("abort"), frame["err"]))
+            if job.get("clear") != frame["clear"]:
+                problem("frame %s job %d: clear %s, expected %d" % (key, n, job.get("clear"), frame["clear"]))
             if job["flow"] < 0x400 and good and job["flow"] != (set_of(frame["sig"]) << 2 | way):
                 problem("frame %s job %d: entry %d, reference %d" %
                         (key, n, job["flow"], set_of(frame["sig"]) << 2 | way))
@@ -268,10 +345,20 @@ def check(stim_path, log_path, expect_path):
                     problem("frame %s job %d: read a state %s from a fresh slot" % (key, n, read))
             elif read != (1,) + saved:
                 problem("frame %s job %d: read %s, reference %s" % (key, n, read, (1,) + saved))
+            if frame["clear"]:
+                # both slots of the direction, the direction's blocked mark kept
+                marks_found.add("clear")
+                flags = [f for f in entry["blocked"][2 * direction:2 * direction + 2] if f is not None]
+                mark = min(flags) if flags else None
+                for slot in (2 * direction, 2 * direction + 1):
+                    entry["slots"][slot] = None
+                    entry["blocked"][slot] = mark
+                continue
             index = frame["index"]
             entry["slots"][k] = (job["slot"], (index * 2 + job["gslot"]) & 0x1fff, index & 0x3fff,
                                  (job["gslot"] << 13) | (direction << 12) | (index >> 12))
-            entry["blocked"][k] |= frame["block"]
+            if frame["block"] and entry["blocked"][k] is None:
+                entry["blocked"][k] = job["end"]
         if good:
             Reference.touch(ways, way)
             if frame["fin"]:
@@ -298,17 +385,29 @@ def check(stim_path, log_path, expect_path):
             if rank_after < rank_before:
                 problem("connection %016x: jobs out of dispatch order at cycle %d" % (sig, after["t"]))
 
-    marks = {ev[2] for ev in events if ev[0] == "MARK"}
+    marks = {ev[2] for ev in events if ev[0] == "MARK"} | marks_found
     words = {" ".join(ev[:1]) for ev in events} | {"%s %s" % (ev[0], ev[2]) for ev in events
                                                    if ev[0] == "EPOCH"}
+    epoch_count = len([ev for ev in events if ev[0] == "EPOCH"])
     for name in expect:
         negate = name.startswith("!")
         name = name.lstrip("!")
-        present = name in marks or name in words or (name == "blocked" and blocked_seen)
+        present = name in marks or name in words or (name == "blocked" and blocked_seen) or \
+            (name.startswith("epochs=") and epoch_count == int(name[7:]))
         if present == negate:
             problem("scenario %s%s" % ("unexpected " if negate else "missing ", name))
 
-    return problems, len(jobs), len(dispatched), sorted(marks)
+    # intake rate: cycles per frame while every port has a descriptor waiting
+    rate = None
+    if meta.get("rate_from") is not None:
+        times = sorted(int(ev[1]) for ev in events if ev[0] == "DJ" and int(ev[1]) > meta["rate_from"])
+        if len(times) < 40:
+            problem("rate: only %d frames dispatched" % len(times))
+        else:
+            rate = (times[-5] - times[4]) / (len(times) - 10)
+            if rate > meta.get("rate_max", rate):
+                problem("rate: %.2f cycles per frame, limit %.2f" % (rate, meta["rate_max"]))
+    return problems, len(jobs), len(dispatched), sorted(marks), rate
 
 
 def main():
@@ -318,13 +417,14 @@ def main():
     parser.add_argument("--expect")
     args = parser.parse_args()
     try:
-        problems, njobs, nframes, marks = check(args.stimulus, args.log, args.expect)
+        problems, njobs, nframes, marks, rate = check(args.stimulus, args.log, args.expect)
     except (Failure, OSError, ValueError) as error:
         print("FAIL", error)
         return 1
     for text in problems:
         print("FAIL", text)
-    print("%d frames, %d jobs, scenarios: %s" % (nframes, njobs, " ".join(marks) or "none"))
+    print("%d frames, %d jobs, scenarios: %s%s" % (nframes, njobs, " ".join(marks) or "none",
+                                                ", %.2f cycles per frame" % rate if rate else ""))
     return 1 if problems else 0
 
 

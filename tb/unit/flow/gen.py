@@ -47,16 +47,18 @@ class Stimulus:
         self.frames = []
         self.expect = []
         self.port_time = [0, 0, 0, 0]
+        self.rate_from = None
+        self.rate_max = None
 
     def record(self, kind, time, *fields):
         values = list(fields) + [0] * (8 - len(fields))
         self.records.append((time, kind, values))
 
     def descriptor(self, time, group, idle, slot, tail, longest, start, resume, depth,
-                   noskip=0, valid=1):
+                   noskip=0, valid=1, lanes=0xff):
         desc0 = idle | (slot << 13) | (tail << 19) | (longest << 25)
         desc1 = start | (resume << 13)
-        desc2 = depth | (noskip << 11) | (0xff << 12) | (valid << 31)
+        desc2 = depth | (noskip << 11) | (lanes << 12) | (valid << 31)
         self.record(0, time, group, desc0, desc1, desc2)
 
     def groupsel(self, time, cls, direction, g0=None, g1=None):
@@ -77,10 +79,11 @@ class Stimulus:
         self.record(5, time, lane, factor)
 
     def frame(self, time, port, sig, cls=0, direction=0, fin=0, inspect=1, length=100,
-              delay=20, err=0, walk=4, block=0):
+              delay=20, err=0, walk=4, block=0, clear=0):
         time = max(time, self.port_time[port] + 1)
         self.port_time[port] = time
         word = (hash16_of(sig) << 8) | (cls << 4) | (direction << 3) | (fin << 2) | (inspect << 1)
+        word |= clear
         self.frames.append((time, port, [port, sig, word, length, delay, err, walk, block]))
         return time
 
@@ -91,7 +94,8 @@ class Stimulus:
             for time, port, values in sorted(self.frames, key=lambda f: (f[1], f[0])):
                 out.write("%d %d %s\n" % (3, time, " ".join("%x" % v for v in values)))
         with open(path + ".json", "w") as out:
-            json.dump({"expect": self.expect}, out)
+            json.dump({"expect": self.expect, "rate_from": self.rate_from,
+                       "rate_max": self.rate_max}, out)
 
 
 def base_tables(stim, time=0, offset=0):
@@ -108,6 +112,37 @@ def base_tables(stim, time=0, offset=0):
     stim.groupsel(time, 2, 1, g0=1)
     stim.groupsel(time, 3, 0, g0=3, g1=2)
     stim.groupsel(time, 3, 1, g0=2, g1=1)
+
+
+# Group lanes and class selections of partial placements. A class takes
+# (g0, g1) per direction. Group 5 is written invalid with lanes 0x03, so a
+# class that selects it takes the lanes of its second group.
+LAYOUTS = {
+    "two": ({0: 0x0f, 1: 0x0f, 2: 0xf0, 3: 0xf0},
+            {(0, 0): (0, None), (0, 1): (0, 1), (1, 0): (2, 3), (1, 1): (None, 3),
+             (2, 0): (None, None), (2, 1): (1, None), (3, 0): (5, 2), (3, 1): (2, None)}),
+    "three": ({0: 0x0f, 1: 0x0f, 2: 0x30, 3: 0xc0, 4: 0xc0},
+              {(0, 0): (0, None), (0, 1): (0, 1), (1, 0): (2, None), (1, 1): (2, None),
+               (2, 0): (None, None), (2, 1): (1, None), (3, 0): (5, 3), (3, 1): (3, 4)}),
+    "four": ({0: 0x03, 1: 0x03, 2: 0x30, 3: 0xc0, 4: 0xc0},
+             {(0, 0): (0, None), (0, 1): (0, 1), (1, 0): (2, None), (1, 1): (2, None),
+              (2, 0): (None, None), (2, 1): (1, None), (3, 0): (5, 3), (3, 1): (3, 4)}),
+    "odd": ({0: 0x3c, 1: 0x3c, 2: 0x3c, 3: 0x3c},
+            {(0, 0): (0, None), (0, 1): (0, 1), (1, 0): (2, 3), (1, 1): (None, 3),
+             (2, 0): (None, None), (2, 1): (1, None), (3, 0): (3, 2), (3, 1): (2, None)}),
+}
+
+
+def partial_tables(stim, time, layout, offset=0):
+    groups, classes = LAYOUTS[layout]
+    for group, lanes in sorted(groups.items()):
+        stim.descriptor(time, group, idle=100 + group + offset, slot=group + 8 * offset,
+                        tail=group + 1, longest=8, start=200 + group + offset,
+                        resume=300 + group + offset, depth=16 + group, lanes=lanes)
+    stim.descriptor(time, 5, idle=105, slot=5 + 8 * offset, tail=6, longest=8, start=205,
+                    resume=305, depth=21, valid=0, lanes=0x03)
+    for (cls, direction), (g0, g1) in sorted(classes.items()):
+        stim.groupsel(time, cls, direction, g0=g0, g1=g1)
 
 
 def case_random(seed, sets, per_set, count, err_rate=0.1, fin_rate=0.04, walk=40, gap=200):
@@ -261,6 +296,189 @@ def case_swap(seed):
     return stim
 
 
+def case_rate(seed, insert):
+    # four ports with a descriptor always waiting, one job per frame: hits
+    # on sixteen known connections, or a new connection in a fresh set
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    sets = rng.sample(range(256), 256)
+    known = [make_sig(rng, flow_set=sets[k]) for k in range(16)]
+    t = 2000
+    for k, sig in enumerate(known):
+        t = stim.frame(t + 60, k % 4, sig, delay=1, walk=0, length=0)
+    start = t + 400
+    for n in range(4 * 60):
+        port = n % 4
+        if insert:
+            sig = make_sig(rng, flow_set=sets[16 + n])
+        else:
+            sig = known[4 * rng.randrange(4) + port]
+        stim.frame(start, port, sig, delay=1, walk=0, length=0)
+    stim.rate_from = start
+    stim.rate_max = 16.5 if insert else 12.5
+    return stim
+
+
+def case_partial(seed):
+    # Layout {0,1}{2,3}, then {0,1}{2}{3}, then {0}{1}{2}{3}, where buckets
+    # moved inside lanes 0 to 3 fall back to their home lane, then a lane
+    # mask outside the list. Each phase loads one lane with busy buckets of
+    # its range, and the lanes drain before each swap.
+    rng = random.Random(seed)
+    stim = Stimulus()
+    stim.migration(1100, 1, 3000, 300, 4000, 8192)
+    set_pool = rng.sample(range(256), 8)
+    phases = [("two", 0, 0), ("three", 4, 1), ("four", None, 0), ("odd", None, 0)]
+    t = 1200
+    for number, (layout, slow_lane, busy_class) in enumerate(phases):
+        partial_tables(stim, t, layout, offset=number)
+        stim.swap(t + 100)
+        for lane in range(8):
+            stim.slow(t + 200, lane, 5 if lane == slow_lane else 1)
+        # busy buckets: hash16[10:8] = 0 puts them on the first lane of the
+        # busy class's range
+        busy = [(make_sig(rng, flow_set=rng.choice(set_pool), bucket=k << 3), busy_class)
+                for k in range(12)]
+        others = [(make_sig(rng, flow_set=rng.choice(set_pool)), rng.randrange(4)) for _ in range(24)]
+        start = t + 800
+        for port in range(4):
+            stim.port_time[port] = max(stim.port_time[port], start)
+        for n in range(500 if number < 2 else 200):
+            port = n % 4
+            sig, cls = rng.choice(busy) if rng.random() < 0.6 else rng.choice(others)
+            stim.frame(stim.port_time[port] + rng.randrange(30, 120), port, sig, cls=cls,
+                       direction=rng.randrange(2), fin=int(rng.random() < 0.02),
+                       length=rng.randrange(200, 900), delay=rng.randrange(1, 100),
+                       err=int(rng.random() < 0.05), walk=rng.randrange(4),
+                       block=int(rng.random() < 0.01), clear=int(rng.random() < 0.04))
+        # quiet until every job of the phase has ended, because a swap to
+        # another layout with jobs in flight may split a connection
+        t = max(stim.port_time) + 60000
+    stim.expect += ["MIGRATE", "fence", "side_handoff", "victim", "migrate_0f", "migrate_30",
+                    "EPOCH 4", "clear", "clear_at_read", "home_lane"]
+    return stim
+
+
+def case_clear(seed):
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    # both slots of a direction cleared: class 0 direction 1 selects g0, g1
+    k = make_sig(rng, flow_set=0x12)
+    stim.frame(2000, 0, k, cls=0, direction=1)
+    stim.frame(2200, 0, k, cls=0, direction=0)
+    stim.frame(5000, 0, k, cls=0, direction=1, clear=1)
+    stim.frame(8000, 0, k, cls=0, direction=1)
+    stim.frame(11000, 0, k, cls=0, direction=0)
+    # the blocked mark kept: class 1 direction 1 selects g3 in slot 1 only,
+    # and a clear dispatched before the drop verdict is written keeps it
+    m = make_sig(rng, flow_set=0x13)
+    stim.frame(14000, 1, m, cls=1, direction=1)
+    stim.frame(16000, 1, m, cls=1, direction=1, block=1, walk=300)
+    stim.frame(16100, 1, m, cls=1, direction=1, clear=1)
+    stim.frame(20000, 1, m, cls=1, direction=1)
+    stim.frame(22000, 1, m, cls=1, direction=0)
+    # a clear to the victim copy of an entry evicted by a bad frame, which
+    # the frame end restores: the next frame reads both slots fresh
+    slow_lane = 2
+    stim.slow(24000, slow_lane, 40)
+    target = 0x61
+    e = make_sig(rng, flow_set=target, bucket=lane_bucket(rng, slow_lane))
+    a, b, c, x = (make_sig(rng, flow_set=target, bucket=lane_bucket(rng, 5)) for _ in range(4))
+    stim.frame(25000, 0, e, cls=0, direction=1, walk=0, length=0)
+    stim.frame(30000, 0, e, cls=0, direction=1, walk=150, length=0, clear=1)
+    stim.frame(30400, 1, a, walk=0)
+    stim.frame(30800, 2, b, walk=0)
+    stim.frame(31200, 3, c, walk=0)
+    stim.frame(32000, 3, x, err=1, delay=16000, walk=0)
+    stim.frame(60000, 0, e, cls=0, direction=1, walk=0)
+    stim.expect += ["clear", "clear_victim", "restore", "blocked"]
+    return stim
+
+
+def case_room(seed):
+    # An insert whose queue is full while the queue's head job belongs to
+    # the entry it evicts: the head job would wait for the insert's frame
+    # end, which follows the insert's own jobs, so the insert must wait.
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    slow_lane = 2
+    stim.slow(1400, slow_lane, 40)
+    target = 0x2c
+    e = make_sig(rng, flow_set=target, bucket=lane_bucket(rng, slow_lane))
+    a, b, c = (make_sig(rng, flow_set=target, bucket=lane_bucket(rng, 5)) for _ in range(3))
+    f = make_sig(rng, flow_set=target, bucket=lane_bucket(rng, slow_lane))
+    d = make_sig(rng, flow_set=0x90, bucket=lane_bucket(rng, slow_lane))
+    fill = [make_sig(rng, flow_set=s, bucket=lane_bucket(rng, slow_lane))
+            for s in rng.sample([n for n in range(256) if n not in (target, 0x90)], 30)]
+    t = stim.frame(2000, 0, e, walk=0, length=0)
+    for sig in (a, b, c):
+        t = stim.frame(t + 200, 1, sig, walk=0, length=0)
+    # the lane walks a long job, the entry's job waits at the head, and 30
+    # more jobs fill the queue to 32
+    t = stim.frame(t + 400, 2, d, walk=300, length=0)
+    t = stim.frame(t + 200, 0, e, walk=0, length=0)
+    for sig in (a, b, c):
+        t = stim.frame(t + 200, 1, sig, walk=0, length=0)
+    for n, sig in enumerate(fill):
+        stim.frame(t + 100 + 60 * n, n % 2 * 2 + 1, sig, walk=0, length=0)
+    stim.frame(t + 100 + 60 * 32, 0, f, walk=0, length=0)
+    stim.expect += ["retry_room", "victim"]
+    return stim
+
+
+def case_swaps(seed):
+    # swaps one after another under traffic of short jobs, so that jobs end
+    # in the cycle of a swap
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    conns = [make_sig(rng, flow_set=rng.randrange(256)) for _ in range(32)]
+    for n in range(1200):
+        port = rng.randrange(4)
+        stim.frame(stim.port_time[port] + 1500 * (stim.port_time[port] == 0) + rng.randrange(20, 60),
+                   port, rng.choice(conns), cls=rng.randrange(4), direction=rng.randrange(2),
+                   length=rng.randrange(64), delay=rng.randrange(1, 20), walk=rng.randrange(3))
+    for k in range(24):
+        base_tables(stim, 2000 + 450 * k, offset=(k + 1) % 2)
+        stim.swap(2200 + 450 * k)
+    stim.expect += ["epochs=25"]
+    return stim
+
+
+def case_full(seed):
+    # Eight victims drain behind a long job, then a ninth eviction finds the
+    # buffer full and must copy nothing. A later job reads its entry's victim.
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    slow_lane = 2
+    stim.slow(1400, slow_lane, 40)
+    sets = [0x80 + k for k in range(9)]
+    owner = [make_sig(rng, flow_set=s, bucket=lane_bucket(rng, slow_lane)) for s in sets]
+    t = 2000
+    for k, sig in enumerate(owner):
+        t = stim.frame(t + 200, k % 4, sig, walk=0, length=0)
+    t = stim.frame(t + 400, 0, make_sig(rng, flow_set=0x20, bucket=lane_bucket(rng, slow_lane)),
+                   walk=300, length=0)
+    for k, sig in enumerate(owner):
+        t = stim.frame(t + 150, 1, sig, walk=0, length=0)
+        for _ in range(3):
+            t = stim.frame(t + 150, 2, make_sig(rng, flow_set=sets[k], bucket=lane_bucket(rng, 5)),
+                           walk=0, length=0)
+        t = stim.frame(t + 150, 3, make_sig(rng, flow_set=sets[k], bucket=lane_bucket(rng, 5)),
+                       walk=0, length=0)
+    stim.expect += ["retry_full", "victim", "handoff_victim"]
+    return stim
+
+
 def case_block(seed):
     rng = random.Random(seed)
     stim = Stimulus()
@@ -284,7 +502,14 @@ CASES = {
     "generation": case_generation,
     "migration": case_migration,
     "swap": case_swap,
+    "swaps": case_swaps,
     "block": case_block,
+    "partial": case_partial,
+    "clear": case_clear,
+    "room": case_room,
+    "full": case_full,
+    "rate_hit": lambda s: case_rate(s, insert=False),
+    "rate_insert": lambda s: case_rate(s, insert=True),
 }
 
 

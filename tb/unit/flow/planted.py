@@ -3,6 +3,7 @@
 # planted.py : runs the unit tests on copies of the RTL with planted faults
 # ---------------------------------------------------------------------------
 
+import concurrent.futures
 import os
 import shutil
 import subprocess
@@ -13,73 +14,137 @@ ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 BUILD = os.environ.get("BUILD", os.path.join(ROOT, "build", "flow", "planted"))
 
 # file, original text, faulty text, cases expected to catch it. A fault with
-# a list of edits applies all of them.
+# a list of edits applies all of them. A case may name its seeds
+# (case:seed,seed), as in run.sh.
 FAULTS = [
     # no wait for a rollback copy at the hand-off, no move back at a restore
     ("flow_table.v", ["res_hold  <= ho_rollback || ",
-                      "if (inf_isvic[i] && inf_ref[i][2:0] == pend_vic[rest_port]) begin"],
+                      "if (rest_now && restore_hot[i] && inf_valid[i]) begin"],
      ["res_hold  <= ", "if (1'b0) begin"], "rollback"),
     # a bad frame end leaves the tentative insert in place
-    ("flow_table.v", "                end else if (pend_insert[fe_cur]) begin",
-     "                end else if (1'b0) begin", "r7 random"),
+    ("flow_table.v", "end else if (fe_insert) begin", "end else if (1'b0) begin", "r7 random"),
     # an eviction does not move the lanes holding jobs of the entry
-    ("flow_table.v", "if (inf_valid[i] && !inf_isvic[i] && inf_ref[i] == {lock_set, choice}) begin",
-     "if (1'b0) begin", "r7 dense"),
+    ("flow_table.v", "if (take_now && redirect_hot[i]) begin", "if (1'b0) begin", "r7 dense"),
     # a restore does not move the lanes back to the table
-    ("flow_table.v", "if (inf_isvic[i] && inf_ref[i][2:0] == pend_vic[rest_port]) begin",
-     "if (1'b0) begin", "rollback random"),
+    ("flow_table.v", "if (rest_now && restore_hot[i] && inf_valid[i]) begin", "if (1'b0) begin",
+     "rollback random"),
     # an insert ignores an older incarnation of its way
-    ("flow_table.v", ["if ((need_victim && !new_vic_ok) || way_vic_q) begin",
-                      "if (stage == 4'd10 && !((need_victim && !new_vic_ok) || way_vic_q)) begin"],
-     ["if (need_victim && !new_vic_ok) begin",
-      "if (stage == 4'd10 && !(need_victim && !new_vic_ok)) begin"], "generation"),
+    ("flow_table.v", "wire        retry_now = (need_now && !new_vic_ok) || way_vic_q || !lk_room;",
+     "wire        retry_now = (need_now && !new_vic_ok) || !lk_room;", "generation"),
     # the lane service ignores the set lock
-    ("flow_table.v", ["wire pg_cancel = set_locked[pg_lane] || (vram_busy && pg_vic);",
-                      "inf_valid[l] && !set_locked[l];"],
+    ("flow_table.v", ["wire pg_cancel = pg_locked || (vram_busy && pg_vic);", "inf_valid[l] && !set_locked[l];"],
      ["wire pg_cancel = vram_busy && pg_vic;", "inf_valid[l];"], "dense random"),
     # new jobs of a moving bucket bypass the side queue
-    ("dispatcher.v", "wire       moving    = (fence || q_rd[SIDE] != q_wr[SIDE]) && side_bucket == cur_bucket;",
+    ("dispatcher.v",
+     "wire       moving    = (fence || q_rd[SIDE] != q_wr[SIDE]) && side_bucket == cur_bucket && cur_side_ok;",
      "wire       moving    = 1'b0;", "migration"),
     # a move starts while side-queue jobs are still running
     ("dispatcher.v", "q_rd[SIDE] == q_wr[SIDE] && q_fin[SIDE] == q_wr[SIDE] &&",
      "q_rd[SIDE] == q_wr[SIDE] &&", "migration"),
     # jobs of the old epoch are never counted down
-    ("dispatcher.v", "                old_count <= old_count - 11'd1;",
-     "                old_count <= old_count;", "swap"),
+    ("dispatcher.v", "old_count <= old_count - 11'd1;", "old_count <= old_count;", "swap"),
+    # a job that ends in the cycle of a swap is counted with the new epoch
+    ("dispatcher.v", ["end_bank  <= inf_bank[end_lane];", "if (end_bank != bank && old_count != 11'd0)"],
+     ["end_bank  <= inf_bank[end_lane] ^ bank;", "if (end_bank && old_count != 11'd0)"], "swaps"),
+    # the lanes field of the descriptors is ignored
+    ("dispatcher.v", "if (step[1]) cur_mask <= cur_select ? lanes_mem[{bank, cur_first}] : 8'hff;",
+     "if (step[1]) cur_mask <= 8'hff;", "partial:1"),
+    # the lane mask is taken from g0 even when its descriptor is not valid
+    ("dispatcher.v", "cur_first  <= g0_ok ? g0 : g1;", "cur_first  <= cur_gsel_ok[0] ? g0 : g1;", "partial:1"),
+    # the bucket map's lane is used when the mask does not hold it
+    ("dispatcher.v", "cur_lane <= cur_range[map_lane] ? map_lane : cur_bucket[2:0];",
+     "cur_lane <= map_lane;", "partial:1"),
+    # the marker of an eviction is taken from the signature's bucket
+    ("flow_table.v",
+     "way_bucket[read_way]  <= {a_rdata[HEAD+44 +: 5] ^ a_rdata[HEAD+60 +: 5], a_rdata[EB +: 3]};",
+     "way_bucket[read_way]  <= a_rdata[HEAD+41 +: 8] ^ a_rdata[HEAD+57 +: 8];", "partial:1"),
+    # a hit never rewrites the stored bucket bits
+    ("flow_table.v", "a_be   = (32'd1 << HEAD_BYTE) | ({31'd0, lk_select} << TOP_BYTE);",
+     "a_be   = 32'd1 << HEAD_BYTE;", "partial:1"),
+    # migration ignores the lane ranges
+    ("dispatcher.v", ["search_range  <= lane_range[max_lane];",
+                      "pass_range  <= lane_range[max_lane] & ~(8'd1 << max_lane);"],
+     ["search_range  <= 8'hff;", "pass_range  <= ~(8'd1 << max_lane);"], "partial:1"),
+    # a clear write empties only the job's own slot
+    ("flow_table.v", "case ({pg_clear, pg_k})", "case ({1'b0, pg_k})", "clear"),
+    # a clear write drops the blocked mark
+    ("flow_table.v", "pg_word = {5'd0, |(pg_hot & saved_dir), 48'd0};", "pg_word = 54'd0;", "clear"),
+    # a clear write of a job whose entry is in the victim buffer is lost
+    ("flow_table.v", "vram_we_slot = pg_clear ? (pg_k[1] ? 4'b1100 : 4'b0011) : (4'd1 << pg_k);",
+     "vram_we_slot = 4'd1 << pg_k;", "clear"),
+    # an insert does not wait for queue room
+    ("flow_table.v", "wire        retry_now = (need_now && !new_vic_ok) || way_vic_q || !lk_room;",
+     "wire        retry_now = (need_now && !new_vic_ok) || way_vic_q;", "partial:3,4"),
+    # a miss copies its replacement way into a victim that is in use
+    ("flow_table.v", "vram_we_all = free_ok_q && !hit;", "vram_we_all = !hit;", "full"),
+    # the intake's steps start five cycles late
+    ("dispatcher.v", ["reg  [5:0]  step;", "step <= {step[4:0], lk_req && lk_ready};"],
+     ["reg  [5:0]  step;\n    reg  [4:0]  step_late;",
+      "step_late <= {step_late[3:0], lk_req && lk_ready};\n        step <= {step[4:0], step_late[4]};"],
+     "r7"),
+    # the intake reads its bucket in the cycle of the marker read
+    ("dispatcher.v", "wire intake_read = step[2];", "wire intake_read = step[5];", "r7"),
+    # the lookup is requested in the first cycle of a descriptor
+    ("dispatcher.v", "assign lk_req = (intake == I_PREP) && prep_held;", "assign lk_req = (intake == I_PREP);",
+     "random dense"),
+    # the registered write pointer does not follow the intake's writes
+    ("dispatcher.v", "wr_q       <= job_write ? wr_q + 6'd1 : q_wr[job_queue];",
+     "wr_q       <= q_wr[job_queue];", "r7"),
+    # the free victim is not searched for
+    ("flow_table.v", "free_vic_q <= free_vic;", "free_vic_q <= 3'd0;", "r7 random"),
+    # the flags of a read stay in flight
+    ("flow_table.v", "rd_valid   <= s1_valid;", "rd_valid   <= s1_valid || rd_valid;", "dense"),
+    # the hand-off offers a job to a lane that holds one
+    ("dispatcher.v", "lane_work[w] <= !inflight[w] && job_ready[w] &&", "lane_work[w] <= job_ready[w] &&",
+     "dense"),
+    # a victim drains in the cycle after it is taken, before its pending flag is valid
+    ("flow_table.v", ["drain_now <= (eng == E_FE) && !fe_bad[fe_cur] && pend_hasvic[fe_cur];",
+                      "if (drain_now && fe_vic_hot[i]) vic_state[i] <= V_DRAIN;"],
+     ["drain_now <= take_now;", "if (drain_now && new_vic == i[2:0]) vic_state[i] <= V_DRAIN;"], "r7"),
+    # the pending frame's record keeps the victim of an earlier frame end
+    ("flow_table.v", "fe_vic    <= pend_vic[fe_cur];", "fe_vic    <= fe_vic;", "r7 rollback"),
+    # the hand-off ignores the set lock
+    ("flow_table.v", "res_hold  <= ho_rollback || (lock && ho_index[9:2] == lock_set) || (eng == E_INIT);",
+     "res_hold  <= ho_rollback || (eng == E_INIT);", "dense random"),
 ]
 
 
+def run_fault(number, name, good, bad, cases):
+    work = os.path.join(BUILD, "fault%d" % number)
+    rtl = os.path.join(work, "rtl", "core")
+    tb = os.path.join(work, "tb", "unit", "flow")
+    os.makedirs(rtl, exist_ok=True)
+    os.makedirs(tb, exist_ok=True)
+    for src in ("flow_ram.v", "flow_table.v", "dispatcher.v"):
+        shutil.copy(os.path.join(ROOT, "rtl", "core", src), rtl)
+    for src in ("tb_flow.v", "gen.py", "check.py", "run.sh"):
+        shutil.copy(os.path.join(HERE, src), tb)
+    path = os.path.join(rtl, name)
+    text = open(path).read()
+    edits = list(zip(good, bad)) if isinstance(good, list) else [(good, bad)]
+    if any(text.count(old) != 1 for old, _ in edits):
+        return False, "fault %d: line not found in %s" % (number, name)
+    for old, new in edits:
+        text = text.replace(old, new)
+    open(path, "w").write(text)
+    env = dict(os.environ, CASES=cases, SEEDS="1 2", BUILD=os.path.join(work, "out"))
+    run = subprocess.run(["sh", os.path.join(tb, "run.sh")], env=env,
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    summary = [line for line in run.stdout.splitlines() if line.startswith("FAIL")][:2]
+    if run.returncode != 0:
+        return True, "fault %d (%s): caught: %s" % (number, name, " | ".join(summary))
+    return False, "fault %d (%s): NOT caught by %s" % (number, name, cases)
+
+
 def main():
+    # faults side by side, JOBS at a time
+    jobs = int(os.environ.get("JOBS", "1"))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = list(pool.map(lambda item: run_fault(item[0], *item[1]), enumerate(FAULTS, 1)))
     failed = 0
-    for number, (name, good, bad, cases) in enumerate(FAULTS, 1):
-        work = os.path.join(BUILD, "fault%d" % number)
-        rtl = os.path.join(work, "rtl", "core")
-        tb = os.path.join(work, "tb", "unit", "flow")
-        os.makedirs(rtl, exist_ok=True)
-        os.makedirs(tb, exist_ok=True)
-        for src in ("flow_ram.v", "flow_table.v", "dispatcher.v"):
-            shutil.copy(os.path.join(ROOT, "rtl", "core", src), rtl)
-        for src in ("tb_flow.v", "gen.py", "check.py", "run.sh"):
-            shutil.copy(os.path.join(HERE, src), tb)
-        path = os.path.join(rtl, name)
-        text = open(path).read()
-        edits = list(zip(good, bad)) if isinstance(good, list) else [(good, bad)]
-        if any(text.count(old) != 1 for old, _ in edits):
-            print("fault %d: line not found in %s" % (number, name))
-            failed += 1
-            continue
-        for old, new in edits:
-            text = text.replace(old, new)
-        open(path, "w").write(text)
-        env = dict(os.environ, CASES=cases, SEEDS="1 2", BUILD=os.path.join(work, "out"))
-        run = subprocess.run(["sh", os.path.join(tb, "run.sh")], env=env,
-                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        summary = [line for line in run.stdout.splitlines() if line.startswith("FAIL")][:2]
-        if run.returncode != 0:
-            print("fault %d (%s): caught: %s" % (number, name, " | ".join(summary)))
-        else:
-            print("fault %d (%s): NOT caught by %s" % (number, name, cases))
-            failed += 1
+    for caught, text in results:
+        print(text)
+        failed += 0 if caught else 1
     print("%d faults, %d not caught" % (len(FAULTS), failed))
     return 1 if failed else 0
 

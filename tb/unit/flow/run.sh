@@ -7,7 +7,8 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/flow/tb}
-cases=${CASES:-"r7 rollback generation block swap random dense migration"}
+# a case may name its own seeds (case:seed,seed)
+cases=${CASES:-"r7 rollback generation block swap swaps random dense migration partial:1,3,4 clear room full rate_hit:1 rate_insert:1"}
 seeds=${SEEDS:-"1 2"}
 mkdir -p "$build"
 
@@ -19,27 +20,55 @@ iverilog -g2005 -o "$build/tb.vvp" -s tb_flow "$here/tb_flow.v" \
     "$root/rtl/core/dispatcher.v" "$root/rtl/core/flow_table.v" "$root/rtl/core/flow_ram.v" \
     2>"$build/iverilog.log" || { cat "$build/iverilog.log"; echo "FAIL compile"; exit 1; }
 
+# one case and seed, result line in $build/$name.result
+run_one() {
+    name=$1-$2
+    if ! python3 "$here/gen.py" "$1" --seed "$2" -o "$build/$name.stim"; then
+        echo "FAIL $name: no stimulus" > "$build/$name.result"
+        return
+    fi
+    vvp -n "$build/tb.vvp" +stim="$build/$name.stim" +log="$build/$name.log" +seed="$2" \
+        +timeout=400000 >"$build/$name.out" 2>&1
+    if grep -q "ERROR" "$build/$name.out"; then
+        { echo "FAIL $name"; grep -m5 "ERROR" "$build/$name.out"; } > "$build/$name.result"
+    elif python3 "$here/check.py" "$build/$name.stim" "$build/$name.log" \
+           --expect "$build/$name.stim.json" >"$build/$name.check"; then
+        echo "PASS $name: $(tail -1 "$build/$name.check")" > "$build/$name.result"
+    else
+        { echo "FAIL $name"; head -20 "$build/$name.check"; } > "$build/$name.result"
+    fi
+}
+
+seeds_of() {
+    case $1 in
+        *:*) echo "${1#*:}" | tr ',' ' ' ;;
+        *)   echo "$seeds" ;;
+    esac
+}
+
+# every case and seed side by side
+for item in $cases; do
+    case=${item%%:*}
+    for seed in $(seeds_of "$item"); do
+        rm -f "$build/$case-$seed.result"
+        run_one "$case" "$seed" &
+    done
+done
+wait
+
 passed=0
 failed=0
-for case in $cases; do
-    for seed in $seeds; do
-        name=$case-$seed
-        python3 "$here/gen.py" "$case" --seed "$seed" -o "$build/$name.stim" || { failed=$((failed + 1)); continue; }
-        vvp -n "$build/tb.vvp" +stim="$build/$name.stim" +log="$build/$name.log" +seed="$seed" \
-            +timeout=400000 >"$build/$name.out" 2>&1
-        if grep -q "ERROR" "$build/$name.out"; then
-            echo "FAIL $name"
-            grep -m5 "ERROR" "$build/$name.out"
-            failed=$((failed + 1))
-        elif python3 "$here/check.py" "$build/$name.stim" "$build/$name.log" \
-               --expect "$build/$name.stim.json" >"$build/$name.check"; then
-            echo "PASS $name: $(tail -1 "$build/$name.check")"
+for item in $cases; do
+    case=${item%%:*}
+    for seed in $(seeds_of "$item"); do
+        result="$build/$case-$seed.result"
+        if [ -f "$result" ] && head -1 "$result" | grep -q "^PASS"; then
             passed=$((passed + 1))
         else
-            echo "FAIL $name"
-            head -20 "$build/$name.check"
             failed=$((failed + 1))
+            [ -f "$result" ] || echo "FAIL $case-$seed: no result" > "$result"
         fi
+        cat "$result"
     done
 done
 

@@ -46,6 +46,7 @@ module tb_flow;
     reg        fr_err    [0:4*2048-1];
     reg [15:0] fr_walk   [0:4*2048-1];
     reg        fr_block  [0:4*2048-1];
+    reg        fr_clear  [0:4*2048-1];
     integer    fr_time   [0:4*2048-1];
     reg        fe_seen   [0:4*2048-1];
     integer    port_count [0:3];
@@ -84,13 +85,15 @@ module tb_flow;
             scan = $fscanf(fd_in, "%d %d %h %h %h %h %h %h %h %h\n", r, t, a0, a1, a2, a3, a4, a5, a6, a7);
             if (scan == 10) begin
                 if (r == 3) begin
-                    // frame: port, sig, {hash, class, dir, fin, inspect}, len, delay, err, walk, block
+                    // frame: port, sig, {hash, class, dir, fin, inspect, clear}, len, delay, err,
+                    // walk, block
                     fr_sig[a0*2048 + port_count[a0]]   = a1;
                     fr_hash[a0*2048 + port_count[a0]]  = a2[23:8];
                     fr_class[a0*2048 + port_count[a0]] = a2[7:4];
                     fr_dir_r[a0*2048 + port_count[a0]] = a2[3];
                     fr_fin[a0*2048 + port_count[a0]]   = a2[2];
                     fr_insp[a0*2048 + port_count[a0]]  = a2[1];
+                    fr_clear[a0*2048 + port_count[a0]] = a2[0];
                     fr_len[a0*2048 + port_count[a0]]   = a3[10:0];
                     fr_delay[a0*2048 + port_count[a0]] = a4[15:0];
                     fr_err[a0*2048 + port_count[a0]]   = a5[0];
@@ -185,6 +188,7 @@ module tb_flow;
     reg  [LANES*14-1:0] fw_c1;
     reg  [LANES-1:0]    fw_block;
     reg  [LANES-1:0]    fw_abort;
+    reg  [LANES-1:0]    fw_clear;
     wire [LANES-1:0]    fw_ack;
 
     reg          dw_valid;
@@ -229,7 +233,7 @@ module tb_flow;
         .fr_c0 (fr_c0), .fr_c1 (fr_c1),
         .fw_req (fw_req), .fw_flow (fw_flow), .fw_dir (fw_dir), .fw_gslot (fw_gslot),
         .fw_slot (fw_slot), .fw_state (fw_state), .fw_c0 (fw_c0), .fw_c1 (fw_c1),
-        .fw_block (fw_block), .fw_abort (fw_abort), .fw_ack (fw_ack),
+        .fw_block (fw_block), .fw_abort (fw_abort), .fw_clear (fw_clear), .fw_ack (fw_ack),
         .dw_valid (dw_valid), .dw_group (dw_group), .dw_data (dw_data),
         .pc_valid (pc_valid), .pc_data (pc_data), .gs_valid (gs_valid), .gs_data (gs_data),
         .swap_req (swap_req), .swap_busy (swap_busy), .epoch (epoch),
@@ -386,6 +390,7 @@ module tb_flow;
             job_ready <= {LANES{1'b0}};
             fr_req    <= {LANES{1'b0}};
             fw_req    <= {LANES{1'b0}};
+            fw_clear  <= {LANES{1'b0}};
             for (l = 0; l < LANES; l = l + 1) lstate[l] = L_IDLE;
         end else begin
             for (l = 0; l < LANES; l = l + 1) begin
@@ -428,6 +433,9 @@ module tb_flow;
                             lcount[l] = lcount[l] - 1;
                         end
                     end
+                    // An abandoned job without a walk asks for its clear write
+                    // in the cycle after fr_ack, as a lane does that finds the
+                    // abandonment at its hand-off. Others clear after the walk.
                     L_READ: begin
                         if (fr_ack[l]) begin
                             fr_req[l] <= 1'b0;
@@ -436,6 +444,15 @@ module tb_flow;
                             lcount[l] = (fr_walk[lidx[l]] + llen[l] / 16) * lane_slow[l] +
                                         $unsigned($random(seed)) % 4;
                             lstate[l] = L_WALK;
+                            if (fr_clear[lidx[l]] && !fr_err[lidx[l]] && fr_walk[lidx[l]] == 0) begin
+                                fw_req[l]   <= 1'b1;
+                                fw_dir[l]   <= ldir[l];
+                                fw_gslot[l] <= lgslot[l];
+                                fw_block[l] <= 1'b0;
+                                fw_abort[l] <= 1'b0;
+                                fw_clear[l] <= 1'b1;
+                                lstate[l] = L_WRIT;
+                            end
                         end
                     end
                     L_WALK: begin
@@ -454,13 +471,14 @@ module tb_flow;
                             fw_c1[l*14 +: 14]    <= {lgslot[l], ldir[l], 12'd0} | (lidx[l] >> 12);
                             fw_block[l]          <= fr_block[lidx[l]];
                             fw_abort[l]          <= fr_err[lidx[l]];
+                            fw_clear[l]          <= fr_clear[lidx[l]] && !fr_err[lidx[l]];
                             lstate[l] = L_WRIT;
                         end
                     end
                     L_WRIT: begin
                         if (fw_ack[l]) begin
                             fw_req[l] <= 1'b0;
-                            $fdisplay(log_fd, "FW %0d %0d %0d", now, l, fw_abort[l]);
+                            $fdisplay(log_fd, "FW %0d %0d %0d %0d", now, l, fw_abort[l], fw_clear[l]);
                             lstate[l] = L_IDLE;
                         end
                     end
@@ -483,12 +501,138 @@ module tb_flow;
             epoch_seen <= epoch;
             $fdisplay(log_fd, "EPOCH %0d %0d", now, epoch);
         end
-        if (!rst && stat_migrate) $fdisplay(log_fd, "MIGRATE %0d", now);
+        if (!rst && stat_migrate)
+            $fdisplay(log_fd, "MIGRATE %0d %0d %0d %0d", now, dut.side_bucket, dut.search_src, dut.side_lane);
         if (!rst && stat_stall)   $fdisplay(log_fd, "STALL %0d", now);
         if (!rst && stat_evict)   $fdisplay(log_fd, "EVICT %0d", now);
     end
 
+    // eviction markers: the bucket asked for in stage 6, and the header of
+    // the replacement way read back in stage 7 of a miss
+    reg [7:0] ev_asked;
+    always @(posedge clk)
+        if (!rst) begin
+            if (dut.ev_req) ev_asked <= dut.ev_bucket;
+            if (dut.table_unit.eng == 3'd2 && dut.table_unit.stage == 4'd7 && !dut.table_unit.hit)
+                $fdisplay(log_fd, "EV %0d %0d %0d %0d %0d %0d", now, dut.table_unit.lock_set,
+                          dut.table_unit.a_rdata[216], dut.table_unit.a_rdata[257 +: 24],
+                          dut.table_unit.a_rdata[225 +: 32], ev_asked);
+        end
+
+    // A victim's pending flag is valid two cycles after the victim is
+    // taken, so it must not drain earlier.
+    integer vic;
+    integer vic_taken [0:7];
+    reg [1:0] vic_was [0:7];
+    always @(posedge clk)
+        for (vic = 0; vic < 8; vic = vic + 1) begin
+            vic_was[vic] <= dut.table_unit.vic_state[vic];
+            if (!rst && dut.table_unit.vic_state[vic] == 2'd1 && vic_was[vic] == 2'd0)
+                vic_taken[vic] = now;
+            if (!rst && dut.table_unit.vic_state[vic] == 2'd2 && vic_was[vic] == 2'd1 &&
+                now - vic_taken[vic] < 3)
+                $fdisplay(log_fd, "ERROR %0d victim %0d drains %0d cycles after it was taken", now, vic,
+                          now - vic_taken[vic]);
+        end
+
+    // lookups as the intake takes their result
+    always @(posedge clk)
+        if (!rst && dut.intake == 3'd3 && dut.lk_done && !dut.lk_retry)
+            $fdisplay(log_fd, "LK %0d %0d %0d", now, dut.cur_port, dut.cur_frame);
+
+    // Multicycle assumptions of the intake: the flow table takes the
+    // effective bucket in stages 7 and 10 and the queue room in stage 9,
+    // the intake its queue at lk_done, and its bucket read never meets an
+    // eviction marker read. The hand-off picks its lane from a registered
+    // vector, so a committed job must come from a non-empty queue. The
+    // flags of a state read are kept a cycle after fr_ack.
+    reg bucket_known;
+    reg queue_known;
+    reg fill_known;
+    reg room_known;
+    always @(posedge clk)
+        if (rst || dut.intake == 3'd2) begin
+            bucket_known <= 1'b0;
+            queue_known  <= 1'b0;
+            fill_known   <= 1'b0;
+            room_known   <= 1'b0;
+        end else begin
+            if (dut.step[2]) bucket_known <= 1'b1;
+            if (dut.step[5]) queue_known  <= 1'b1;
+            fill_known <= queue_known;
+            room_known <= fill_known;
+        end
+
+    always @(posedge clk)
+        if (!rst) begin
+            if (dut.table_unit.eng == 3'd2 && (dut.table_unit.stage == 4'd7 ||
+                                               dut.table_unit.stage == 4'd10) && !bucket_known)
+                $fdisplay(log_fd, "ERROR %0d effective bucket used before it is known", now);
+            if (dut.table_unit.eng == 3'd2 && dut.table_unit.stage == 4'd9 && !room_known)
+                $fdisplay(log_fd, "ERROR %0d queue room used before it is known", now);
+            if (dut.intake == 3'd3 && dut.lk_done && !dut.lk_retry && !fill_known)
+                $fdisplay(log_fd, "ERROR %0d lookup done before the job queue is known", now);
+            if (dut.ev_req && dut.intake_read)
+                $fdisplay(log_fd, "ERROR %0d bucket read of the intake meets a marker read", now);
+            if (dut.hand == 3'd2 && !dut.ho_hold &&
+                (dut.q_rd[dut.h_queue] == dut.q_wr[dut.h_queue] || dut.inflight[dut.ho_lane]))
+                $fdisplay(log_fd, "ERROR %0d hand-off from an empty queue or to a busy lane", now);
+            if (dut.table_unit.go && !dut.table_unit.pg_read && dut.table_unit.rd_valid &&
+                dut.table_unit.rd_lane == dut.table_unit.pg_lane)
+                $fdisplay(log_fd, "ERROR %0d write-back before the flags of its read are kept", now);
+            if ((fw_req & fw_clear & fw_abort) != 0)
+                $fdisplay(log_fd, "ERROR %0d clear and abort together", now);
+        end
+
+    // The flow table registers a free victim in stage 6, the lanes that
+    // hold jobs of the evicted entry in stage 9, the lanes that use a
+    // restored victim and the pending frame's record at the frame end. Each
+    // must still hold when it is used.
+    integer lane_check;
+    always @(posedge clk)
+        if (!rst) begin
+            if (dut.table_unit.eng == 4'd2 && dut.table_unit.stage == 4'd7 && !dut.table_unit.hit &&
+                dut.table_unit.free_ok_q && dut.table_unit.vic_state[dut.table_unit.free_vic_q] != 2'd0)
+                $fdisplay(log_fd, "ERROR %0d victim %0d taken while in use", now, dut.table_unit.free_vic_q);
+            for (lane_check = 0; lane_check < LANES; lane_check = lane_check + 1) begin
+                if (dut.table_unit.take_now && dut.table_unit.redirect_hot[lane_check] !==
+                    (dut.table_unit.inf_valid[lane_check] && !dut.table_unit.inf_isvic[lane_check] &&
+                     dut.table_unit.inf_ref[lane_check] == {dut.table_unit.lock_set, dut.table_unit.choice}))
+                    $fdisplay(log_fd, "ERROR %0d lane %0d changed its entry during an eviction", now, lane_check);
+                if (dut.table_unit.rest_now && dut.table_unit.inf_valid[lane_check] &&
+                    dut.table_unit.restore_hot[lane_check] !==
+                    (dut.table_unit.inf_isvic[lane_check] &&
+                     dut.table_unit.inf_ref[lane_check][2:0] == dut.table_unit.fe_vic))
+                    $fdisplay(log_fd, "ERROR %0d lane %0d changed its entry during a restore", now, lane_check);
+            end
+            if ((dut.table_unit.eng == 4'd7 || dut.table_unit.eng == 4'd3) &&
+                (dut.table_unit.eng == 4'd3 || dut.table_unit.fe_flag[dut.table_unit.fe_cur]) &&
+                (dut.table_unit.fe_way !== dut.table_unit.pend_way[dut.table_unit.fe_cur] ||
+                 dut.table_unit.fe_hasvic !== dut.table_unit.pend_hasvic[dut.table_unit.fe_cur] ||
+                 dut.table_unit.fe_insert !== dut.table_unit.pend_insert[dut.table_unit.fe_cur] ||
+                 (dut.table_unit.fe_hasvic && dut.table_unit.fe_vic !== dut.table_unit.pend_vic[dut.table_unit.fe_cur])))
+                $fdisplay(log_fd, "ERROR %0d pending frame changed during its frame end", now);
+        end
+
+    // The registered set test of a lookup may only be late in freeing a
+    // set, and the intake's write pointer must be exact.
+    always @(posedge clk)
+        if (!rst) begin
+            if (dut.table_unit.eng == 4'd1 && !dut.table_unit.gap && !dut.table_unit.fe_any &&
+                dut.lk_req && !dut.table_unit.busy_q &&
+                (dut.table_unit.set_busy || dut.table_unit.pend_busy[dut.cur_port]))
+                $fdisplay(log_fd, "ERROR %0d lookup taken with a stale set test", now);
+            if (dut.intake == 3'd4 && dut.wr_q !== dut.q_wr[dut.cur_queue])
+                $fdisplay(log_fd, "ERROR %0d job written at a stale queue position", now);
+        end
+
     // scenario markers for the directed cases
+    integer read_at [0:LANES-1];
+    integer lane_ack;
+    always @(posedge clk)
+        for (lane_ack = 0; lane_ack < LANES; lane_ack = lane_ack + 1)
+            if (fr_ack[lane_ack]) read_at[lane_ack] = now;
+
     reg fence_seen;
     always @(posedge clk) begin
         if (rst) fence_seen <= 1'b0;
@@ -503,18 +647,27 @@ module tb_flow;
             if (dut.table_unit.eng == 3'd2 && dut.table_unit.stage == 4'd10) begin
                 if (dut.table_unit.way_vic_q)
                     $fdisplay(log_fd, "MARK %0d retry_way", now);
+                else if (dut.table_unit.look_retry && !(dut.table_unit.need_victim && !dut.table_unit.new_vic_ok))
+                    $fdisplay(log_fd, "MARK %0d retry_room", now);
                 else if (dut.table_unit.need_victim && !dut.table_unit.new_vic_ok)
                     $fdisplay(log_fd, "MARK %0d retry_full", now);
                 else if (dut.table_unit.need_victim)
                     $fdisplay(log_fd, "MARK %0d victim", now);
             end
             if (dut.table_unit.eng == 3'd3 && dut.table_unit.stage == 4'd1 &&
-                dut.table_unit.pend_hasvic[dut.table_unit.rest_port])
+                dut.table_unit.fe_hasvic)
                 $fdisplay(log_fd, "MARK %0d restore", now);
             if (dut.hand == 3'd2 && !dut.ho_hold && dut.h_queue == 4'd8)
                 $fdisplay(log_fd, "MARK %0d side_handoff", now);
             if (dut.table_unit.go && dut.table_unit.pg_vic)
                 $fdisplay(log_fd, "MARK %0d lane_uses_victim", now);
+            if (dut.step[4] && !dut.cur_range[dut.map_lane])
+                $fdisplay(log_fd, "MARK %0d home_lane", now);
+            if (dut.table_unit.g_write && dut.table_unit.pg_clear &&
+                now - read_at[dut.table_unit.pg_lane] <= 3)
+                $fdisplay(log_fd, "MARK %0d clear_at_read", now);
+            if (dut.table_unit.g_write && dut.table_unit.pg_vic && dut.table_unit.pg_clear)
+                $fdisplay(log_fd, "MARK %0d clear_victim", now);
         end
     end
 
