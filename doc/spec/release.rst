@@ -53,12 +53,15 @@ created by the frame descriptor (``fd``), and the events below fill it in.
 
 A frame is walked when it is not inspected, or when its dispatch count has been seen and its
 results equal its job count. The status words are kept in distributed RAM, with one copy for
-each reader, and are changed by an update engine in two steps. The first step picks one event per
-cycle, in the order dispatch count, alert mark, job result, deadline. The second checks that the
-frame is still held, reads its status word, changes it and writes it back. A descriptor takes the
-write port at once and holds the second step for that cycle. Dispatch counts and alert marks wait
-in two-entry buffers, and job results wait in the result merge, which holds two results per lane
-and delivers one per cycle. Events for a frame that has already been freed are ignored.
+each reader, and are changed by an update engine in three steps. The first step takes one event
+per cycle, in the order dispatch count, alert mark, job result, deadline. The second finds
+whether the frame is still held. The third reads its status word, changes it and writes it back,
+unless the frame has been freed since the second step. A descriptor takes the write port at once
+and holds the second and third steps for that cycle. An event therefore shows in the status word
+from the third cycle after it is taken. Dispatch counts and alert marks wait in two-entry
+buffers, and job results wait in the result merge, which holds two results per lane, chooses the
+lane one cycle ahead and delivers one result per cycle. Events for a frame that has been freed,
+including events taken in the two cycles before the free, are ignored.
 
 7.3 Verdicts
 ~~~~~~~~~~~~
@@ -80,20 +83,24 @@ matching row of the table below.
    Walked, otherwise           Released               Captured if alerted   \-
    ==========================  =====================  ====================  ============
 
-The late and rx_errors counters are incremented when the flag is set and at the frame end, not
-at the decision, and the drops counter is used by the inline image only. A frame is uninspected
-when its descriptor says so or when the dispatcher gave it no job. The blocked row emits frame
-event 3 when frame events are enabled.
+The decision is registered and takes effect in the next cycle, which makes no decision, so the
+queue decides at most one frame every two cycles. The late and rx_errors counters are incremented
+when the flag is set and at the frame end, not at the decision, and the drops counter is used by
+the inline image only. A frame is uninspected when its descriptor says so or when the dispatcher
+gave it no job. The blocked row emits frame event 3 when frame events are enabled.
 
 7.4 Deadline
 ~~~~~~~~~~~~
 
 A frame is late when it is not walked ``DEADLINE`` core cycles after its last byte (``fe_ts``).
 The reset value of 2,160 cycles is the specification's 24 us at 90 MHz. A scanner visits the
-frames in order, one per cycle, and waits at each frame until it is walked, decided, discarded
-or due (``now - fe_ts >= DEADLINE``, 32-bit unsigned). A due frame is handed to the update
-engine, which sets the late flag only if the frame is still not walked in that cycle. A frame
-therefore gets either its own verdict or the policy, never both.
+frames in order and waits at each frame until it is walked, decided, discarded or due
+(``now - fe_ts >= DEADLINE``, 32-bit unsigned). It passes a walked or decided frame in one cycle.
+The end time and the error flag are read from block RAM through two registers, so they are
+known three cycles after the scanner reaches a frame, and while the scanner waits at a frame the
+due test follows ``now`` by one cycle. A due frame is handed to the update engine, which sets the
+late flag only if the frame is still not walked when the event is applied. A frame therefore gets
+either its own verdict or the policy, never both.
 
 A late frame is counted once, emits frame event 2, and is decided by the policy of its segment
 (``CONTROL`` bit 2 for segment A and bit 3 for segment B, 1 = fail-closed). Its jobs continue,
@@ -119,30 +126,44 @@ frames decided for release are discarded. A frame in transmission at that moment
 7.6 Abandonment
 ~~~~~~~~~~~~~~~
 
-A frame is abandoned when all of the following hold in one cycle:
+A port requests the abandonment of its oldest frame when all of the following hold in one cycle
+(cycle t):
 
 - the first word of a frame waits at the receive stream of the port (``rx_valid`` and
   ``rx_sof``),
 - ``fs_room`` is below 192 words,
-- the oldest frame held is late and not walked,
+- the oldest frame held is late and not walked, and no alert record of it has been taken by the
+  alert collector (its alerted mark is clear),
 - in the inline image, the oldest frame has already been decided by the policy, and in the sensor
   image it is the head of the queue.
 
-At most one frame of the four ports is abandoned per cycle, chosen round robin. The frame is
-freed at once and counted, and frame event 1 is emitted. One cycle later ``ab_valid`` is asserted
-for one cycle with ``ab_port`` and ``ab_frame_no``. The lanes and the dispatcher then end the
-frame's jobs without write-back and without alert records, and the flow table marks the
-connection direction for resynchronization, so that its next frame starts from the group's
-``start`` state. A frame with an error is never abandoned, because its jobs end without
-write-back anyway.
+The request is registered in the queue (``ab_req``, asserted in cycle t+1), and ``variant_core``
+grants one of the four requests per cycle, round robin, through a register (``ab_gnt``, asserted
+in cycle t+2). No path therefore runs from the status of one port to the memories of another in
+one cycle. A grant in cycle t+2 frees the frame sampled in cycle t only if no frame of the port
+has been freed in cycles t and t+1, so that it is still the oldest frame held, and if it is still
+not walked and not alerted in cycle t+2. Otherwise the grant is void. A port keeps its request while the
+conditions hold, so a waiting port is granted within four cycles, and one port abandons at most
+one frame every three cycles. The frame is freed and counted in cycle t+2, and frame event 1 is
+emitted. In cycle t+3 ``ab_valid`` is asserted for one cycle with ``ab_port`` and
+``ab_frame_no``, the number of the freed frame, once for every abandoned frame. The lanes and the
+dispatcher then end the frame's jobs without write-back and without alert records, and the flow
+table marks the connection direction for resynchronization, so that its next frame starts from
+the group's ``start`` state. A frame with an error is never abandoned, because its jobs end
+without write-back anyway. A frame with an alert is never abandoned either, because an alert
+record cannot be taken back once it is queued for the host and the reference model reports none
+for an abandoned frame. Such a frame waits for its walk. Note that an alert taken by the
+collector reaches the alerted mark a few cycles later, so an abandonment in that window still
+leaves the alert with the host (Specification, known issues).
 
 7.7 Transmit backlog
 ~~~~~~~~~~~~~~~~~~~~
 
 ``tx_backlog`` of port q is asserted while the queue that feeds it (port q XOR 1) holds more than
 380 words from the first word of its oldest undecided frame to ``fs_wptr``. That is two frames of
-1,518 bytes (190 words each). The shell's transmit MAC shortens its interframe gap while the
-signal is asserted. The sensor image holds it at 0.
+1,518 bytes (190 words each). The test is registered twice, so the signal follows the queue by two
+cycles. The shell's transmit MAC shortens its interframe gap while the signal is asserted. The
+sensor image holds it at 0.
 
 7.8 Capture
 ~~~~~~~~~~~
@@ -245,32 +266,58 @@ wire rate such frames end 12.3 us apart. Back to back, the store therefore turns
 oldest frame ended 49 us ago, and abandonment starts when walks fall that far behind.
 
 The resources below were counted on each module alone with ``yosys synth_ecp5 -nowidelut``.
-The logic cells (COMB) and the clock rate come from ``nextpnr-ecp5 --out-of-context`` at
-90 MHz with seed 1 (the static placer, and the heap placer for the frame store).
+The logic cells (COMB) come from ``nextpnr-ecp5 --out-of-context`` with seed 1 (the static
+placer, and the heap placer for the frame store).
 
-.. table:: Resources and clock rate per module
+.. table:: Resources per module
 
-   ===================  =====  =====  =====  ====  =====  ======  =====  =======
-   Module               Count  LUT4   CCU2C  FF    DPR16  DP16KD  COMB   MHz
-   ===================  =====  =====  =====  ====  =====  ======  =====  =======
-   frame_store          4      172    16     175   0      4       218    100.7
-   release_queue        4      601    144    266   82     1       1,455  104.2
-   release_tx           4      191    23     169   0      0       259    229.8
-   capture_writer       1      632    17     227   0      0       684    125.3
-   release_results      1      552    0      345   0      0       553    103.0
-   alert_collector      1      750    25     138   0      1       822    116.7
-   regs                 1      371    17     616   0      0       419    245.6
-   counters             1      779    207    408   32     0       1,583  147.3
-   ===================  =====  =====  =====  ====  =====  ======  =====  =======
+   ===================  =====  =====  =====  ====  =====  ======  =====
+   Module               Count  LUT4   CCU2C  FF    DPR16  DP16KD  COMB
+   ===================  =====  =====  =====  ====  =====  ======  =====
+   frame_store          4      194    16     179   0      4       240
+   release_queue        4      545    142    362   82     1       1,407
+   release_tx           4      191    23     169   0      0       259
+   capture_writer       1      624    17     230   0      0       676
+   release_results      1      534    0      378   0      0       536
+   alert_collector      1      586    24     163   0      1       656
+   regs                 1      371    17     616   0      0       419
+   counters             1      779    207    408   32     0       1,583
+   ===================  =====  =====  =====  ====  =====  ======  =====
 
-The inline image therefore uses about 11,100 logic cells and 21 DP16KD for the frame stores,
+The inline image therefore uses about 10,800 logic cells and 21 DP16KD for the frame stores,
 release, alert collection, registers and counters. The release queue keeps the frame end times
-in one DP16KD, and in the sensor image the capture header times in a second one.
+in one DP16KD, and in the sensor image the capture header times in a second one. None of these
+units uses a multiplier.
+
+Every unit must reach 120 MHz out of context on at least two of three placer seeds, a third above
+the core clock, which the full device takes back. ``flow/ooc_units.sh`` synthesizes each unit in
+a harness of ``tb/unit/store`` whose inputs and outputs are registered, and places it with
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 120``
+on seeds 1, 2 and 3. The release unit is one release_queue with its frame_store and release_tx,
+the release_results merge and the abandonment block of ``variant_core`` over four ports. The
+harness holds a copy of that block, which the script compares with ``variant_core`` before each
+run. The table below gives the clock rates of the run recorded as release-ooc-2026-12-20.
+
+.. table:: Out-of-context clock rate per unit and seed
+
+   ===========================  ======  ======  ======  =====
+   Unit                         Seed 1  Seed 2  Seed 3  COMB
+   ===========================  ======  ======  ======  =====
+   Release, inline image        133.85  139.18  131.75  2,412
+   Release, sensor image        137.89  140.06  134.43  2,407
+   alert_collector, alert_fifo  174.43  171.53  174.95  629
+   regs                         182.15  180.15  188.96  383
+   counters                     134.55  143.86  145.82  1,631
+   capture_writer               184.54  171.53  179.24  681
+   ===========================  ======  ======  ======  =====
+
+The worst path of the release unit (7.59 ns, seed 3) runs from the free status of the oldest
+frame through the free decision to the offsets of the update engine, all within one queue.
 
 7.13 Known issues
 ~~~~~~~~~~~~~~~~~
 
-- The units of this section use about 11,100 logic cells in the inline image, three times the
+- The units of this section use about 10,800 logic cells in the inline image, three times the
   budget's 3,600 for the frame stores with release. The status copies of the release queue, its
   16-bit frame arithmetic and the pending counts of the counter block take most of them.
 - The release queues add four DP16KD to the budget's count, and the alert FIFO one more.
@@ -283,7 +330,14 @@ in one DP16KD, and in the sensor image the capture header times in a second one.
   it yet, so the job of an abandoned frame still runs to its end and writes back.
 - The prefilter hits of the front ends are not connected, because the lanes have no input for
   them yet.
-- The assembled ``variant_core`` is simulated only on its forwarding path, with empty tables
-  (``tb_core``). Verdicts, alerts and abandonment are tested on the release units alone.
-- The clock rates are out-of-context figures of single modules. The full design has not been
-  placed.
+- The assembled ``variant_core`` is simulated on its forwarding path with empty tables
+  (``tb_core``), and on abandonment over four ports with its dispatch counts held back
+  (``tb_abandon``). Verdicts and alerts are tested on the release units alone.
+- The clock rates of 7.12 are out-of-context figures of harnesses with registered inputs and
+  outputs. Paths between units are timed in none of them, in particular the late lookup from the
+  alert collector into the queues, the queues' hand-off to the capture writer and the lanes' port
+  B requests, whose grant and store address are combinational (7.1), so that a lane's request
+  register reaches the DP16KD address of every store in one cycle.
+- The inline image placed with these units reached 65.01 MHz on the core clock (seed 1, run
+  record release-ooc-2026-12-20), limited by the dispatcher. That run reports only the worst path
+  of the clock, so the margin of the release paths in the full device is not known.

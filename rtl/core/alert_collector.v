@@ -40,11 +40,7 @@ module alert_collector #(
     output reg                  lost_inc
 );
 
-    // request vector padded to a power of two, so the rotation wraps freely
     localparam SOURCES = LANES + 4;
-    localparam SEL_W   = $clog2(SOURCES);
-    localparam SLOTS   = 1 << SEL_W;
-    localparam LANE_W  = (LANES > 1) ? $clog2(LANES) : 1;
 
     localparam [1:0] S_PICK = 2'd0;
     localparam [1:0] S_W0   = 2'd1;
@@ -52,7 +48,6 @@ module alert_collector #(
     localparam [1:0] S_W2   = 2'd3;
 
     reg  [1:0]  state;
-    reg  [SEL_W-1:0] last;
 
     // latched record
     reg         is_alert;
@@ -65,56 +60,73 @@ module alert_collector #(
     reg  [2:0]  code;
 
     // ------------------------------------------------------------------
-    // round-robin over lanes, then event sources
+    // Round robin over lanes, then event sources, one-hot. The sources
+    // after the last one taken form the upper pool, so the choice is the
+    // lowest request of that pool or else the lowest of all.
     // ------------------------------------------------------------------
-    wire [SLOTS-1:0] request = {{(SLOTS - SOURCES){1'b0}}, ev_valid, al_valid};
+    wire [SOURCES-1:0] request = {ev_valid, al_valid};
 
-    reg  [SEL_W-1:0] pick;
-    reg              found;
-    reg  [SEL_W-1:0] index;
-    integer          i;
+    reg  [SOURCES-1:0] above;
+    wire [SOURCES-1:0] upper = request & above;
+    wire [SOURCES-1:0] pool  = (upper != {SOURCES{1'b0}}) ? upper : request;
+    wire               found = (request != {SOURCES{1'b0}});
+
+    reg  [SOURCES-1:0] prefix;
+    integer            i;
 
     always @(*) begin
-        pick  = last;
-        found = 1'b0;
-        for (i = 1; i <= SLOTS; i = i + 1) begin
-            index = last + i[SEL_W-1:0];
-            if (!found && request[index]) begin
-                found = 1'b1;
-                pick  = index;
-            end
-        end
+        prefix[0] = 1'b0;
+        for (i = 1; i < SOURCES; i = i + 1)
+            prefix[i] = prefix[i-1] | pool[i-1];
     end
 
     // The choice is registered. A source never drops its request before
     // it is taken, and a record takes at least three cycles, so the choice
     // is fresh when the collector returns to the pick state.
-    reg              chosen_ok;
-    reg  [SEL_W-1:0] chosen;
+    reg                chosen_ok;
+    reg  [SOURCES-1:0] chosen;
+    reg  [SOURCES-1:0] chosen_above;
 
     wire take = (state == S_PICK) && chosen_ok;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             chosen_ok <= 1'b0;
-        else
+            above     <= {SOURCES{1'b0}};
+        end else begin
             chosen_ok <= found && !take;
-        chosen <= pick;
+            if (take)
+                above <= chosen_above;
+        end
+        chosen       <= pool & ~prefix;
+        chosen_above <= prefix;
     end
 
-    wire pick_alert = (chosen < LANES[SEL_W-1:0]);
-    wire [LANE_W-1:0] lane     = chosen[LANE_W-1:0];
-    wire [1:0]        ev_index = chosen[1:0] - LANES[1:0];
+    wire [LANES-1:0] chosen_lane  = chosen[LANES-1:0];
+    wire [3:0]       chosen_event = chosen[LANES +: 4];
+    wire             pick_alert   = (chosen_lane != {LANES{1'b0}});
+    wire [1:0]       ev_index     = {chosen_event[3] | chosen_event[2],
+                                     chosen_event[3] | chosen_event[1]};
+
+    // chosen record, an AND-OR of the one-hot choice
+    reg  [70:0] alert_in;
+    reg  [18:0] event_in;
+    integer     k;
 
     always @(*) begin
-        al_ready = {LANES{1'b0}};
-        ev_ready = 4'd0;
-        if (take) begin
-            if (pick_alert)
-                al_ready[lane] = 1'b1;
-            else
-                ev_ready[ev_index] = 1'b1;
-        end
+        alert_in = 71'd0;
+        for (k = 0; k < LANES; k = k + 1)
+            alert_in = alert_in | ({al_port[2*k +: 2], al_frame_no[16*k +: 16], al_rule[9*k +: 9],
+                                    al_pos[11*k +: 11], al_drop[k], al_ts[32*k +: 32]} &
+                                   {71{chosen_lane[k]}});
+        event_in = 19'd0;
+        for (k = 0; k < 4; k = k + 1)
+            event_in = event_in | (ev_data[19*k +: 19] & {19{chosen_event[k]}});
+    end
+
+    always @(*) begin
+        al_ready = take ? chosen_lane : {LANES{1'b0}};
+        ev_ready = take ? chosen_event : 4'd0;
     end
 
     // ------------------------------------------------------------------
@@ -156,7 +168,6 @@ module alert_collector #(
     always @(posedge clk) begin
         if (rst) begin
             state      <= S_PICK;
-            last       <= SOURCES[SEL_W-1:0] - 1'b1;
             is_alert   <= 1'b0;
             port       <= 2'd0;
             frame_no   <= 16'd0;
@@ -176,21 +187,20 @@ module alert_collector #(
             case (state)
                 S_PICK: begin
                     if (take) begin
-                        last     <= chosen;
                         is_alert <= pick_alert;
                         if (pick_alert) begin
-                            port     <= al_port[2*lane +: 2];
-                            frame_no <= al_frame_no[16*lane +: 16];
-                            rule     <= al_rule[9*lane +: 9];
-                            pos      <= al_pos[11*lane +: 11];
-                            drop     <= (INLINE != 0) && al_drop[lane];
-                            stamp    <= al_ts[32*lane +: 32];
-                            mark_valid[al_port[2*lane +: 2]] <= 1'b1;
-                            alert_inc[al_port[2*lane +: 2]]  <= 1'b1;
+                            port     <= alert_in[70:69];
+                            frame_no <= alert_in[68:53];
+                            rule     <= alert_in[52:44];
+                            pos      <= alert_in[43:33];
+                            drop     <= (INLINE != 0) && alert_in[32];
+                            stamp    <= alert_in[31:0];
+                            mark_valid[alert_in[70:69]] <= 1'b1;
+                            alert_inc[alert_in[70:69]]  <= 1'b1;
                         end else begin
                             port     <= ev_index;
-                            frame_no <= ev_data[19*ev_index +: 16];
-                            code     <= ev_data[19*ev_index + 16 +: 3];
+                            frame_no <= event_in[15:0];
+                            code     <= event_in[18:16];
                         end
                         if (room)
                             state <= S_W0;
@@ -207,7 +217,7 @@ module alert_collector #(
 
     always @(posedge clk) begin
         if (take && pick_alert)
-            mark_frame_no <= al_frame_no[16*lane +: 16];
+            mark_frame_no <= alert_in[68:53];
     end
 
     // ------------------------------------------------------------------

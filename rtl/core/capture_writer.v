@@ -64,9 +64,22 @@ module capture_writer (
         end
     end
 
-    wire accept = (state == S_IDLE) && found;
+    // The choice is registered. A queue holds emit_valid until it is
+    // accepted, so the choice still stands in the next cycle.
+    reg        chosen_ok;
+    reg  [1:0] chosen;
 
-    assign emit_ready = accept ? (4'd1 << pick) : 4'd0;
+    wire accept = (state == S_IDLE) && chosen_ok;
+
+    always @(posedge clk) begin
+        if (rst)
+            chosen_ok <= 1'b0;
+        else
+            chosen_ok <= found && !accept;
+        chosen <= pick;
+    end
+
+    assign emit_ready = accept ? (4'd1 << chosen) : 4'd0;
 
     // ------------------------------------------------------------------
     // store reads of the chosen port
@@ -90,7 +103,7 @@ module capture_writer (
     wire out = cap_valid && cap_ready;
     wire pop = out && (state == S_DATA);
 
-    wire [10:0] len = emit_len[11*pick +: 11];
+    wire [10:0] len = emit_len[11*chosen +: 11];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -116,15 +129,15 @@ module capture_writer (
 
             case (state)
                 S_IDLE: begin
-                    if (found) begin
+                    if (accept) begin
                         state      <= S_HEADER;
-                        port       <= pick;
-                        last_port  <= pick;
-                        addr       <= emit_start[10*pick +: 10];
+                        port       <= chosen;
+                        last_port  <= chosen;
+                        addr       <= emit_start[10*chosen +: 10];
                         words_left <= len[10:3] + {7'd0, len[2:0] != 3'd0};
                         out_left   <= len[10:3] + {7'd0, len[2:0] != 3'd0};
-                        header     <= {pick, 3'd0, len, emit_frame_no[16*pick +: 16],
-                                       emit_ts[32*pick +: 32]};
+                        header     <= {chosen, 3'd0, len, emit_frame_no[16*chosen +: 16],
+                                       emit_ts[32*chosen +: 32]};
                     end
                 end
 

@@ -34,8 +34,6 @@ module frame_store #(
     output reg  [LANES-1:0]       rd_dv
 );
 
-    localparam SEL_W = (LANES > 1) ? $clog2(LANES) : 1;
-
     // ------------------------------------------------------------------
     // write pointer and room
     // ------------------------------------------------------------------
@@ -53,37 +51,56 @@ module frame_store #(
     assign fs_room = fs_full ? 11'd0 : (11'd1024 - {1'b0, used});
 
     // ------------------------------------------------------------------
-    // port B round-robin arbiter
+    // port B round-robin arbiter. The lanes after the last grant form the
+    // upper pool, so the grant is the lowest request of that pool or else
+    // the lowest of all.
     // ------------------------------------------------------------------
-    reg  [SEL_W-1:0] last;
-    reg  [SEL_W-1:0] pick;
-    reg              found;
-    reg  [SEL_W-1:0] index;
+    reg  [LANES-1:0] above;
+    wire [LANES-1:0] upper = rd_req & above;
+    wire [LANES-1:0] pool  = (upper != {LANES{1'b0}}) ? upper : rd_req;
+    wire             found = (rd_req != {LANES{1'b0}});
+
+    reg  [LANES-1:0] prefix;
     integer          i;
 
     always @(*) begin
-        pick  = last;
-        found = 1'b0;
-        for (i = 1; i <= LANES; i = i + 1) begin
-            index = last + i[SEL_W-1:0];
-            if (!found && rd_req[index]) begin
-                found = 1'b1;
-                pick  = index;
-            end
-        end
-        rd_gnt = {LANES{1'b0}};
-        if (found)
-            rd_gnt[pick] = 1'b1;
+        prefix[0] = 1'b0;
+        for (i = 1; i < LANES; i = i + 1)
+            prefix[i] = prefix[i-1] | pool[i-1];
+        rd_gnt = pool & ~prefix;
     end
+
+    // address of the lowest request, as a tree of two-way selects that
+    // does not wait for the grant (LANES a power of two)
+    function [9:0] lowest_addr;
+        input [LANES-1:0]    valid;
+        input [LANES*10-1:0] addr;
+        reg   [LANES-1:0]    v;
+        reg   [LANES*10-1:0] a;
+        integer              width;
+        integer              j;
+        begin
+            v = valid;
+            a = addr;
+            for (width = LANES; width > 1; width = width / 2) begin
+                for (j = 0; j < width / 2; j = j + 1) begin
+                    a[10*j +: 10] = v[2*j] ? a[20*j +: 10] : a[20*j + 10 +: 10];
+                    v[j]          = v[2*j] | v[2*j + 1];
+                end
+            end
+            lowest_addr = a[9:0];
+        end
+    endfunction
+
+    wire [9:0] b_addr = (upper != {LANES{1'b0}}) ? lowest_addr(upper, rd_addr)
+                                                 : lowest_addr(rd_req, rd_addr);
 
     always @(posedge clk) begin
         if (rst)
-            last <= {SEL_W{1'b1}};
+            above <= {LANES{1'b0}};
         else if (found)
-            last <= pick;
+            above <= prefix;
     end
-
-    wire [9:0] b_addr = rd_addr[pick*10 +: 10];
 
     // ------------------------------------------------------------------
     // port A: writes win, reads fill the idle cycles

@@ -46,7 +46,6 @@ module release_queue #(
 
     // store occupancy
     input  wire [9:0]  fs_wptr,
-    input  wire [10:0] fs_room,
     input  wire        arrive,
     output wire [9:0]  fs_tail,
     output wire        fs_held,
@@ -54,9 +53,10 @@ module release_queue #(
     output reg         backlog,
 
     // abandonment
-    output wire        ab_req,
-    output wire [15:0] ab_frame_no,
+    output reg         ab_req,
     input  wire        ab_gnt,
+    output reg         ab_done,
+    output reg  [15:0] ab_frame_no,
 
     // hand-off to the transmit or capture reader
     input  wire        out_down,
@@ -79,7 +79,7 @@ module release_queue #(
     output reg  [9:0]  count_inc
 );
 
-    localparam [10:0] MAX_FRAME_WORDS = 11'd192;
+    localparam [9:0]  SHORT_WORDS     = 10'd832;
     localparam [9:0]  BACKLOG_WORDS   = 10'd380;
 
     localparam [2:0] EV_ABANDON = 3'd1;
@@ -115,7 +115,9 @@ module release_queue #(
     localparam S_BITS    = 12;
 
     // ------------------------------------------------------------------
-    // frame numbers: free <= rel <= fe_no <= next, free <= dl <= fe_no
+    // frame numbers: free <= rel <= fe_no <= next, free <= dl <= fe_no.
+    // Each is also kept as an offset from free_no, so that the compares
+    // between them are seven bits wide and start at registers.
     // ------------------------------------------------------------------
     reg  [15:0] next_no;
     reg  [15:0] fe_no;
@@ -123,8 +125,12 @@ module release_queue #(
     reg  [15:0] rel_no;
     reg  [15:0] dl_no;
 
-    wire [15:0] held   = next_no - free_no;
-    wire        full   = (held == 16'd64);
+    reg  [6:0]  held;
+    reg  [6:0]  fe_off;
+    reg  [6:0]  rel_off;
+    reg  [6:0]  dl_off;
+
+    wire        full   = held[6];
     wire [5:0]  free_i = free_no[5:0];
     wire [5:0]  rel_i  = rel_no[5:0];
     wire [5:0]  dl_i   = dl_no[5:0];
@@ -135,6 +141,11 @@ module release_queue #(
     reg [9:0]  start_tail [0:63];
     reg [9:0]  start_head [0:63];
     reg [11:0] length     [0:63];
+
+    // The scanner reads the end time two cycles ahead of its use and
+    // discards every read made before the frame end was written, so a
+    // read and a write of one entry in the same cycle need no bypass.
+    (* no_rw_check *)
     reg [32:0] stamp      [0:63];
 
     wire fd_new = fd_take && !full;
@@ -153,22 +164,34 @@ module release_queue #(
     wire [9:0]  tail_start = start_tail[free_i];
     wire [9:0]  head_start = start_head[rel_i];
     wire [11:0] head_word  = length[rel_i];
-    wire [32:0] dl_word    = stamp[dl_i];
 
     wire [10:0] head_len = head_word[10:0];
     wire        head_err = head_word[11];
-    wire        dl_err   = dl_word[32];
+
+    reg  [32:0] dl_read;
+    reg  [32:0] dl_word;
+
+    always @(posedge clk) begin
+        dl_read <= stamp[dl_i];
+        dl_word <= dl_read;
+    end
 
     // capture header carries the end time as well
     generate
         if (INLINE) begin : no_head_stamp
             assign emit_ts = 32'd0;
         end else begin : head_stamp
+            // Read a cycle after rel_no moves, which is before the frame can
+            // be handed over. Reads of an entry being written are not used.
+            (* no_rw_check *)
             reg [31:0] stamp_head [0:63];
-            always @(posedge clk)
+            reg [31:0] head_ts;
+            always @(posedge clk) begin
                 if (fe_valid)
                     stamp_head[fe_frame_no[5:0]] <= fe_ts;
-            assign emit_ts = stamp_head[rel_i];
+                head_ts <= stamp_head[rel_i];
+            end
+            assign emit_ts = head_ts;
         end
     endgenerate
 
@@ -182,7 +205,7 @@ module release_queue #(
 
     reg [S_BITS-1:0] status_engine [0:63];
     reg [6:0]        status_head   [0:63];
-    reg [1:0]        status_free   [0:63];
+    reg [2:0]        status_free   [0:63];
     reg              status_dl     [0:63];
     reg              status_look   [0:63];
 
@@ -193,14 +216,14 @@ module release_queue #(
         if (st_we) begin
             status_engine[st_at] <= st_new;
             status_head[st_at]   <= head_view;
-            status_free[st_at]   <= {st_new[S_LATE], st_new[S_WALKED]};
+            status_free[st_at]   <= {st_new[S_ALERTED], st_new[S_LATE], st_new[S_WALKED]};
             status_dl[st_at]     <= st_new[S_WALKED];
             status_look[st_at]   <= st_new[S_LATE];
         end
     end
 
     wire [6:0] head_bits = status_head[rel_i];
-    wire [1:0] free_bits = status_free[free_i];
+    wire [2:0] free_bits = status_free[free_i];
 
     wire head_walked  = head_bits[0];
     wire head_drop    = head_bits[1];
@@ -211,6 +234,7 @@ module release_queue #(
     wire head_inspect = head_bits[6];
     wire free_walked  = free_bits[0];
     wire free_late    = free_bits[1];
+    wire free_alerted = free_bits[2];
     wire dl_walked    = status_dl[dl_i];
     wire look_bit     = status_look[look_frame_no[5:0]];
 
@@ -218,16 +242,20 @@ module release_queue #(
     // store occupancy
     // ------------------------------------------------------------------
     assign fs_tail = tail_start;
-    assign fs_held = (held != 16'd0);
+    assign fs_held = (held != 7'd0);
     assign fs_full = full;
 
-    wire [9:0] pending = fs_wptr - head_start;
+    // the backlog flag follows the queue two cycles later
+    reg  [9:0] pending;
+    reg        undecided;
 
     always @(posedge clk) begin
+        pending   <= fs_wptr - head_start;
+        undecided <= (rel_off != held);
         if (rst)
             backlog <= 1'b0;
         else
-            backlog <= (rel_no != next_no) && (pending > BACKLOG_WORDS);
+            backlog <= undecided && (pending > BACKLOG_WORDS);
     end
 
     // ------------------------------------------------------------------
@@ -251,7 +279,7 @@ module release_queue #(
         end
     end
 
-    wire fe_hit = fe_valid && (fe_frame_no == fe_no) && (fe_no != next_no);
+    wire fe_hit = fe_valid && (fe_frame_no == fe_no) && (fe_off != held);
     wire cut    = fe_valid && fe_err && (down_seen || rx_down);
 
     // ------------------------------------------------------------------
@@ -277,11 +305,16 @@ module release_queue #(
     end
 
     // ------------------------------------------------------------------
-    // head decision
+    // head decision, registered and applied in the next cycle, which takes
+    // no new decision
     // ------------------------------------------------------------------
     reg  [1:0] head_state;
+    reg        head_fire;
+    reg        fire_send;
+    reg        fire_event;
+    reg  [9:0] fire_inc;
 
-    wire head_has = (rel_no != fe_no);
+    wire head_has = (rel_off != fe_off);
 
     reg  head_go;
     reg  head_send;
@@ -293,7 +326,7 @@ module release_queue #(
         head_send  = 1'b0;
         head_event = 1'b0;
         head_inc   = 10'd0;
-        if (head_state == H_IDLE && head_has) begin
+        if (head_state == H_IDLE && head_has && !head_fire) begin
             if (head_err) begin
                 head_go = 1'b1;
             end else if (INLINE && head_late) begin
@@ -323,56 +356,93 @@ module release_queue #(
             head_send = 1'b0;
     end
 
+    always @(posedge clk) begin
+        if (rst)
+            head_fire <= 1'b0;
+        else
+            head_fire <= head_go;
+        fire_send  <= head_send;
+        fire_event <= head_event;
+        fire_inc   <= head_inc;
+    end
+
     // ------------------------------------------------------------------
     // abandonment of the oldest frame decided by policy but not walked;
     // the late flag is only ever set on a frame without an error
     // ------------------------------------------------------------------
-    wire ab_decided = INLINE ? (free_no != rel_no)
-                             : (free_no == rel_no && head_has && head_state == H_IDLE);
+    wire ab_decided = INLINE ? (rel_off != 7'd0)
+                             : (rel_off == 7'd0 && head_has && head_state == H_IDLE);
 
-    wire ab_want = arrive && (fs_room < MAX_FRAME_WORDS) && ab_decided &&
-                   free_late && !free_walked;
+    // fs_room below 192 words, taken from the pointers to save a subtraction
+    wire [9:0] used    = fs_wptr - tail_start;
+    wire       short   = full || (used > SHORT_WORDS);
+    // A frame with an alert already sent is never abandoned, because the
+    // reference model reports no alert for an abandoned frame.
+    wire       ab_want = arrive && short && ab_decided && free_late && !free_walked &&
+                         !free_alerted;
 
-    assign ab_req      = ab_want;
-    assign ab_frame_no = free_no;
+    // The request is registered here and the grant in variant_core, so a
+    // grant answers the conditions of two cycles before. It frees the frame
+    // only while no frame was freed since and the frame is still not walked.
+    reg  [1:0] freed_since;
 
-    wire ab_fire   = ab_req && ab_gnt;
-    wire head_fire = head_go;
+    wire ab_fire = ab_gnt && (freed_since == 2'b00) && !free_walked && !free_alerted;
+
+    // ------------------------------------------------------------------
+    // freeing in order
+    // ------------------------------------------------------------------
+    wire free_fire = (rel_off != 7'd0) && free_walked;
+    wire free_step = free_fire || ab_fire;
 
     // ------------------------------------------------------------------
     // deadline scanner: frames in order, each checked once
     // ------------------------------------------------------------------
-    wire dl_has     = (dl_no != fe_no);
-    wire dl_decided = ((dl_no - free_no) < (rel_no - free_no));
-    wire dl_skip    = dl_decided || dl_walked || dl_err;
+    wire dl_has     = (dl_off != fe_off);
+    wire dl_decided = (dl_off < rel_off);
 
-    // The due test is registered, so it applies to the frame at dl_no only
-    // when that frame had ended and the pointer stood still in the previous
-    // cycle. A frame is found late at most two cycles after its deadline.
-    reg  dl_due;
-    reg  dl_still;
+    // The end time of the frame at dl_no is read, registered and compared
+    // in three steps. dl_fresh follows a read made after the frame had
+    // ended, while dl_no stood still, so the due and error flags apply only
+    // with dl_fresh[2]: three cycles after the scanner reaches a frame, and
+    // one cycle after the deadline while it waits there.
+    reg  [2:0] dl_fresh;
+    reg        dl_due;
+    reg        dl_err;
 
-    wire dl_ask     = dl_has && !dl_skip && dl_due && dl_still;
+    wire dl_known = dl_fresh[2];
+    wire dl_skip  = dl_decided || dl_walked || (dl_known && dl_err);
+    wire dl_ask   = dl_has && !dl_skip && dl_known && dl_due;
 
     // ------------------------------------------------------------------
-    // update engine, two steps. The first picks one event per cycle
+    // update engine, three steps. The first takes one event per cycle
     // (dispatch counts, then marks, results, deadlines) into a register.
-    // The second checks that the frame is still held, reads its status
-    // word, changes it and writes it back. A descriptor takes the write
-    // port at once and holds the second step for that cycle.
+    // The second finds whether its frame is still held. The third reads
+    // the frame's status word, changes it and writes it back, unless the
+    // frame was freed meanwhile. A descriptor takes the write port at once
+    // and holds the steps for that cycle.
     // ------------------------------------------------------------------
     localparam [1:0] K_DJ   = 2'd0;
     localparam [1:0] K_MARK = 2'd1;
     localparam [1:0] K_RES  = 2'd2;
     localparam [1:0] K_LATE = 2'd3;
 
+    // first step
+    reg         event_full;
+    reg  [1:0]  event_kind;
+    reg  [15:0] event_no;
+    reg  [3:0]  event_data;
+
+    // second step
     reg         pick_full;
     reg  [1:0]  pick_kind;
     reg  [15:0] pick_no;
     reg  [3:0]  pick_data;
+    reg         pick_in;
+    reg  [7:0]  pick_off;
 
-    wire apply   = pick_full && !fd_new;
-    wire load    = !pick_full || apply;
+    wire apply = pick_full && !fd_new;
+    wire check = !pick_full || apply;
+    wire load  = !event_full || check;
 
     wire take_dj   = load && dj_has;
     wire take_mark = load && !dj_has && mark_has;
@@ -382,32 +452,50 @@ module release_queue #(
     assign res_ready = take_res;
 
     always @(posedge clk) begin
-        if (rst) begin
-            pick_full <= 1'b0;
-        end else if (load) begin
-            pick_full <= dj_has || mark_has || res_valid || dl_ask;
-        end
+        if (rst)
+            event_full <= 1'b0;
+        else if (load)
+            event_full <= dj_has || mark_has || res_valid || dl_ask;
         if (load) begin
             if (dj_has) begin
-                pick_kind <= K_DJ;
-                pick_no   <= dj_head[19:4];
-                pick_data <= dj_head[3:0];
+                event_kind <= K_DJ;
+                event_no   <= dj_head[19:4];
+                event_data <= dj_head[3:0];
             end else if (mark_has) begin
-                pick_kind <= K_MARK;
-                pick_no   <= mark_head;
+                event_kind <= K_MARK;
+                event_no   <= mark_head;
             end else if (res_valid) begin
-                pick_kind <= K_RES;
-                pick_no   <= res_frame_no;
-                pick_data <= {3'd0, res_drop};
+                event_kind <= K_RES;
+                event_no   <= res_frame_no;
+                event_data <= {3'd0, res_drop};
             end else begin
-                pick_kind <= K_LATE;
-                pick_no   <= dl_no;
+                event_kind <= K_LATE;
+                event_no   <= dl_no;
             end
         end
     end
 
-    wire [5:0]        pick_i     = pick_no[5:0];
-    wire              pick_hit   = ((pick_no - free_no) < held);
+    // pick_off follows the frames freed until the event is applied
+    wire [15:0] event_off = event_no - free_no;
+
+    always @(posedge clk) begin
+        if (rst)
+            pick_full <= 1'b0;
+        else if (check)
+            pick_full <= event_full;
+        if (check) begin
+            pick_kind <= event_kind;
+            pick_no   <= event_no;
+            pick_data <= event_data;
+            pick_in   <= (event_off < {9'd0, held});
+            pick_off  <= event_off[7:0] - {7'd0, free_step};
+        end else begin
+            pick_off  <= pick_off - {7'd0, free_step};
+        end
+    end
+
+    wire [5:0]        pick_i   = pick_no[5:0];
+    wire              pick_hit = pick_in && !pick_off[7];
     wire [S_BITS-1:0] old      = status_engine[pick_i];
     wire [1:0]        old_res  = old[S_RES +: 2];
     wire [1:0]        old_jobs = old[S_JOBS +: 2];
@@ -461,23 +549,36 @@ module release_queue #(
 
     wire dl_step = dl_has && (dl_skip || take_late);
 
-    // ------------------------------------------------------------------
-    // freeing in order
-    // ------------------------------------------------------------------
-    wire free_fire = (free_no != rel_no) && free_walked;
-    wire free_step = free_fire || ab_fire;
-    wire dl_move   = dl_step || (free_step && dl_no == free_no);
+    wire dl_move = dl_step || (free_step && dl_off == 7'd0);
 
     always @(posedge clk) begin
-        dl_due   <= ((now - dl_word[31:0]) >= deadline);
-        dl_still <= dl_has && !dl_move;
+        if (rst) begin
+            ab_req      <= 1'b0;
+            ab_done     <= 1'b0;
+            freed_since <= 2'b00;
+        end else begin
+            ab_req      <= ab_want;
+            ab_done     <= ab_fire;
+            freed_since <= {freed_since[0], free_step};
+        end
+        if (ab_fire)
+            ab_frame_no <= free_no;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            dl_fresh <= 3'd0;
+        else
+            dl_fresh <= dl_move ? 3'd0 : {dl_fresh[1:0], dl_has};
+        dl_due <= ((now - dl_word[31:0]) >= deadline);
+        dl_err <= dl_word[32];
     end
 
     // ------------------------------------------------------------------
     // pointers and head state
     // ------------------------------------------------------------------
     wire head_done = (head_state == H_BUSY) && emit_done;
-    wire rel_step  = (head_fire && !head_send) || head_done || (!INLINE && ab_fire);
+    wire rel_step  = (head_fire && !fire_send) || head_done || (!INLINE && ab_fire);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -486,6 +587,10 @@ module release_queue #(
             free_no    <= 16'd0;
             rel_no     <= 16'd0;
             dl_no      <= 16'd0;
+            held       <= 7'd0;
+            fe_off     <= 7'd0;
+            rel_off    <= 7'd0;
+            dl_off     <= 7'd0;
             head_state <= H_IDLE;
             dj_wr      <= 2'd0;
             dj_rd      <= 2'd0;
@@ -503,6 +608,11 @@ module release_queue #(
             if (dl_move)
                 dl_no <= dl_no + 16'd1;
 
+            held    <= held    + {6'd0, fd_new}   - {6'd0, free_step};
+            fe_off  <= fe_off  + {6'd0, fe_hit}   - {6'd0, free_step};
+            rel_off <= rel_off + {6'd0, rel_step} - {6'd0, free_step};
+            dl_off  <= dl_off  + {6'd0, dl_move}  - {6'd0, free_step};
+
             if (dj_valid && (dj_wr - dj_rd) != 2'd2)
                 dj_wr <= dj_wr + 2'd1;
             if (take_dj)
@@ -513,7 +623,7 @@ module release_queue #(
                 mark_rd <= mark_rd + 2'd1;
 
             case (head_state)
-                H_IDLE: if (head_fire && head_send) head_state <= H_EMIT;
+                H_IDLE: if (head_fire && fire_send) head_state <= H_EMIT;
                 H_EMIT: if (emit_ready)             head_state <= H_BUSY;
                 H_BUSY: if (emit_done)              head_state <= H_IDLE;
                 default:                            head_state <= H_IDLE;
@@ -533,7 +643,7 @@ module release_queue #(
     // ------------------------------------------------------------------
     // frame events: one pending event per kind, then a four-record FIFO
     // ------------------------------------------------------------------
-    wire [3:0] ev_new = events_on ? {late_set, head_fire && head_event, ab_fire, cut} : 4'd0;
+    wire [3:0] ev_new = events_on ? {late_set, head_fire && fire_event, ab_fire, cut} : 4'd0;
 
     reg  [3:0]  ev_pend;
     reg  [15:0] ev_pend_no [0:3];
@@ -596,7 +706,7 @@ module release_queue #(
         if (rst) begin
             count_inc <= 10'd0;
         end else begin
-            count_inc            <= head_fire ? head_inc : 10'd0;
+            count_inc            <= head_fire ? fire_inc : 10'd0;
             count_inc[C_RX]      <= fe_valid;
             count_inc[C_RXERR]   <= fe_valid && fe_err;
             count_inc[C_CUT]     <= cut;

@@ -22,12 +22,10 @@ module release_results #(
     output reg                  overflow
 );
 
-    localparam SEL_W = (LANES > 1) ? $clog2(LANES) : 1;
-
     // ------------------------------------------------------------------
     // Two results per lane. A job takes more than eight cycles from its
-    // start to its result, and every lane is served within eight cycles
-    // while the queues take results, so the second entry is only a margin.
+    // start to its result, and every lane is served within nine cycles
+    // while the queues take results, so the second entry is a margin.
     // ------------------------------------------------------------------
     reg [18:0]      first  [0:LANES-1];
     reg [18:0]      second [0:LANES-1];
@@ -35,44 +33,68 @@ module release_results #(
     reg [LANES-1:0] has_second;
 
     // ------------------------------------------------------------------
-    // round-robin drain
+    // output register and a spare behind it, so that a result is drained
+    // whenever the spare is empty, whatever the queues take in that cycle
     // ------------------------------------------------------------------
-    reg  [SEL_W-1:0] last;
-    reg  [SEL_W-1:0] pick;
-    reg              found;
-    reg  [SEL_W-1:0] index;
-    integer          i;
+    reg              spare_valid;
+    reg  [18:0]      spare;
+    reg              chosen_valid;
+    reg  [LANES-1:0] chosen;
+    reg  [LANES-1:0] above;
+
+    wire taken    = (out_valid & out_ready) != 4'd0;
+    wire out_free = (out_valid == 4'd0) || taken;
+    wire load     = chosen_valid && !spare_valid;
+
+    // ------------------------------------------------------------------
+    // Round-robin drain. The lane is chosen a cycle ahead, one-hot, from
+    // the lanes after the last one chosen or else from all, and the lane
+    // chosen last is left out, because it may give up its only result.
+    // ------------------------------------------------------------------
+    wire             choose = !chosen_valid || load;
+    wire [LANES-1:0] drain  = load ? chosen : {LANES{1'b0}};
+    wire [LANES-1:0] ready  = has_first & ~chosen;
+    wire [LANES-1:0] upper  = ready & above;
+    wire [LANES-1:0] pool   = (upper != {LANES{1'b0}}) ? upper : ready;
+
+    // lanes below the lowest one of the pool are clear in prefix
+    reg  [LANES-1:0] prefix;
+    integer          k;
 
     always @(*) begin
-        pick  = last;
-        found = 1'b0;
-        for (i = 1; i <= LANES; i = i + 1) begin
-            index = last + i[SEL_W-1:0];
-            if (!found && has_first[index]) begin
-                found = 1'b1;
-                pick  = index;
-            end
-        end
+        prefix[0] = 1'b0;
+        for (k = 1; k < LANES; k = k + 1)
+            prefix[k] = prefix[k-1] | pool[k-1];
     end
 
-    wire [18:0] head  = first[pick];
-    wire        taken = (out_valid & out_ready) != 4'd0;
-    wire        load  = found && (out_valid == 4'd0 || taken);
+    wire [LANES-1:0] pick = pool & ~prefix;
+
+    reg  [18:0] head;
+    integer     i;
+
+    always @(*) begin
+        head = 19'd0;
+        for (i = 0; i < LANES; i = i + 1)
+            head = head | (first[i] & {19{chosen[i]}});
+    end
 
     integer l;
     integer m;
 
     always @(posedge clk) begin
         if (rst) begin
-            has_first  <= {LANES{1'b0}};
-            has_second <= {LANES{1'b0}};
-            last       <= {SEL_W{1'b1}};
-            out_valid  <= 4'd0;
-            overflow   <= 1'b0;
+            has_first    <= {LANES{1'b0}};
+            has_second   <= {LANES{1'b0}};
+            chosen_valid <= 1'b0;
+            chosen       <= {LANES{1'b0}};
+            above        <= {LANES{1'b0}};
+            out_valid    <= 4'd0;
+            spare_valid  <= 1'b0;
+            overflow     <= 1'b0;
         end else begin
             overflow <= 1'b0;
             for (l = 0; l < LANES; l = l + 1) begin
-                if (load && pick == l[SEL_W-1:0]) begin
+                if (drain[l]) begin
                     has_first[l]  <= has_second[l] || res_valid[l];
                     has_second[l] <= has_second[l] && res_valid[l];
                 end else if (res_valid[l]) begin
@@ -82,18 +104,31 @@ module release_results #(
                         overflow <= 1'b1;
                 end
             end
-            if (load) begin
-                last      <= pick;
-                out_valid <= 4'd1 << head[18:17];
-            end else if (taken) begin
-                out_valid <= 4'd0;
+
+            if (choose) begin
+                chosen_valid <= (ready != {LANES{1'b0}});
+                chosen       <= pick;
+                if (ready != {LANES{1'b0}})
+                    above <= prefix;
+            end
+
+            if (out_free) begin
+                if (spare_valid)
+                    out_valid <= 4'd1 << spare[18:17];
+                else if (load)
+                    out_valid <= 4'd1 << head[18:17];
+                else
+                    out_valid <= 4'd0;
+                spare_valid <= 1'b0;
+            end else if (load) begin
+                spare_valid <= 1'b1;
             end
         end
     end
 
     always @(posedge clk) begin
         for (m = 0; m < LANES; m = m + 1) begin
-            if (load && pick == m[SEL_W-1:0]) begin
+            if (drain[m]) begin
                 first[m]  <= has_second[m] ? second[m]
                            : {res_port[2*m +: 2], res_frame_no[16*m +: 16], res_drop[m]};
                 second[m] <= {res_port[2*m +: 2], res_frame_no[16*m +: 16], res_drop[m]};
@@ -104,10 +139,12 @@ module release_results #(
                     second[m] <= {res_port[2*m +: 2], res_frame_no[16*m +: 16], res_drop[m]};
             end
         end
-        if (load) begin
-            out_frame_no <= head[16:1];
-            out_drop     <= head[0];
+        if (out_free) begin
+            out_frame_no <= spare_valid ? spare[16:1] : head[16:1];
+            out_drop     <= spare_valid ? spare[0] : head[0];
         end
+        if (load)
+            spare <= head;
     end
 
 endmodule

@@ -18,10 +18,18 @@ declare -A sources=(
     [tb_alert]="$core/alert_collector.v $core/alert_fifo.v"
     [tb_regs]="$core/regs.v $core/counters.v"
     [tb_core]="$(ls "$core"/*.v | tr '\n' ' ')"
+    [tb_abandon]="$(ls "$core"/*.v | tr '\n' ' ')"
 )
 
+benches=${*:-tb_frame_store tb_release tb_capture tb_alert tb_regs tb_core tb_abandon}
+
 status=0
-for bench in tb_frame_store tb_release tb_capture tb_alert tb_regs tb_core; do
+for bench in $benches; do
+    if [ -z "${sources[$bench]:-}" ]; then
+        echo "$bench: FAIL (no such testbench)"
+        status=1
+        continue
+    fi
     log="$out/$bench.log"
     # shellcheck disable=SC2086
     if ! iverilog -g2005 -Wno-timescale -o "$out/$bench" "tb/unit/store/$bench.v" ${sources[$bench]} > "$log" 2>&1; then

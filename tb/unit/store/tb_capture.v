@@ -75,7 +75,9 @@ module capture_port #(
     );
 
     wire        ab_req;
+    wire        ab_done;
     wire [15:0] ab_frame_no;
+    reg         ab_gnt = 1'b0;
     wire        ev_valid;
     wire [18:0] ev_data;
     wire        ev_lost;
@@ -96,9 +98,9 @@ module capture_port #(
         .res_drop (1'b0),
         .mark_valid (mark_valid), .mark_frame_no (mark_frame_no),
         .look_frame_no (16'd0), .look_late (look_late),
-        .fs_wptr (fs_wptr), .fs_room (fs_room), .arrive (arrive),
+        .fs_wptr (fs_wptr), .arrive (arrive),
         .fs_tail (fs_tail), .fs_held (fs_held), .fs_full (fs_full), .backlog (backlog),
-        .ab_req (ab_req), .ab_frame_no (ab_frame_no), .ab_gnt (ab_req),
+        .ab_req (ab_req), .ab_gnt (ab_gnt), .ab_done (ab_done), .ab_frame_no (ab_frame_no),
         .out_down (1'b0),
         .emit_valid (emit_valid), .emit_ready (emit_ready), .emit_start (emit_start),
         .emit_len (emit_len), .emit_frame_no (emit_frame_no), .emit_ts (emit_ts),
@@ -194,18 +196,28 @@ module capture_port #(
         finished = 1'b1;
     end
 
-    // abandonment only of late frames, only under pressure
+    // Abandonment only of late frames, only under pressure. The grant is
+    // registered, and ab_done follows the free by a cycle, so the
+    // conditions are those of three cycles before ab_done.
+    reg [2:0]  arrive_h = 3'd0;
+    reg [10:0] room_h [0:2];
+    reg [31:0] now_h  [0:2];
+
     always @(posedge clk) begin
-        if (ab_req) begin
+        ab_gnt <= !rst && ab_req;
+        if (ab_done) begin
             abandoned = abandoned + 1;
             if (!(PORT == 3 && ab_frame_no >= 20 && ab_frame_no < 32) ||
-                now - fe_time[ab_frame_no] < DEADLINE || !arrive || fs_room >= 11'd192) begin
+                now_h[2] - fe_time[ab_frame_no] < DEADLINE || !arrive_h[2] || room_h[2] >= 11'd192) begin
                 $display("FAIL %0t: port %0d abandoned frame %0d (room %0d)", $time, PORT,
-                         ab_frame_no, fs_room);
+                         ab_frame_no, room_h[2]);
                 finished = 1'b0;
                 tb_capture.errors = tb_capture.errors + 1;
             end
         end
+        arrive_h  = {arrive_h[1:0], arrive};
+        room_h[2] = room_h[1]; room_h[1] = room_h[0]; room_h[0] = fs_room;
+        now_h[2]  = now_h[1];  now_h[1]  = now_h[0];  now_h[0]  = now;
     end
 
     // ------------------------------------------------------------------

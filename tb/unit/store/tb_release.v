@@ -49,6 +49,7 @@ module tb_release;
     reg         tx_ready = 1'b1;
     reg         tx_down = 1'b0;
     reg         gnt_random = 1'b0;
+    reg         race_mode = 1'b0;
     reg         hold_results = 1'b0;
     reg         fast = 1'b0;
     reg         ready_random = 1'b0;
@@ -96,10 +97,14 @@ module tb_release;
         .overflow (m_overflow)
     );
 
+    // the grant is registered, as the four-port arbiter gives it, and is
+    // withheld at random while gnt_random is set
     wire        ab_req;
+    wire        ab_done;
     wire [15:0] ab_frame_no;
     reg         ab_gnt_random = 1'b1;
-    wire        ab_gnt = ab_req && (!gnt_random || ab_gnt_random);
+    reg         ab_gnt = 1'b0;
+    reg  [15:0] oldest_no = 16'd0;
     wire        emit_valid;
     wire        emit_ready;
     wire [9:0]  emit_start;
@@ -128,10 +133,10 @@ module tb_release;
         .res_valid (m_valid[0]), .res_ready (m_ready), .res_frame_no (m_frame_no),
         .res_drop (m_drop),
         .mark_valid (1'b0), .mark_frame_no (16'd0),
-        .look_frame_no (16'd0), .look_late (look_late),
-        .fs_wptr (fs_wptr), .fs_room (fs_room), .arrive (arrive),
+        .look_frame_no (oldest_no), .look_late (look_late),
+        .fs_wptr (fs_wptr), .arrive (arrive),
         .fs_tail (fs_tail), .fs_held (fs_held), .fs_full (fs_full), .backlog (backlog),
-        .ab_req (ab_req), .ab_frame_no (ab_frame_no), .ab_gnt (ab_gnt),
+        .ab_req (ab_req), .ab_gnt (ab_gnt), .ab_done (ab_done), .ab_frame_no (ab_frame_no),
         .out_down (tx_down),
         .emit_valid (emit_valid), .emit_ready (emit_ready), .emit_start (emit_start),
         .emit_len (emit_len), .emit_frame_no (emit_frame_no), .emit_ts (emit_ts),
@@ -164,7 +169,8 @@ module tb_release;
     assign ev_ready = (ticks % 4000) < 2000;
 
     always @(posedge clk) begin
-        ab_gnt_random <= ($random & 3) != 0;
+        ab_gnt_random <= race_mode ? (($random & 3) == 0) : (($random & 3) != 0);
+        ab_gnt        <= !rst && ab_req && (!gnt_random || ab_gnt_random);
         tx_ready_q    <= tx_ready && (!ready_random || (($random & 3) != 0));
     end
 
@@ -192,6 +198,9 @@ module tb_release;
     integer late     [0:NF-1];
     integer expect_tx[0:NF-1];
     integer abandoned[0:NF-1];
+    integer res_taken[0:NF-1];
+    integer walk_at  [0:NF-1];
+    integer race     [0:NF-1];
     integer late_ev  [0:NF-1];
     integer ab_ev    [0:NF-1];
     integer block_ev [0:NF-1];
@@ -215,7 +224,10 @@ module tb_release;
     // ------------------------------------------------------------------
     // front end model: two bytes a cycle, room check before each frame
     // ------------------------------------------------------------------
-    reg [9:0] wptr_tb = 10'd0;
+    reg [9:0]  wptr_tb = 10'd0;
+    reg [15:0] frame_at [0:1023];
+
+    always @(*) oldest_no = frame_at[fs_tail];
 
     task send_frame;
         input integer f;
@@ -231,6 +243,7 @@ module tb_release;
             arrive   <= 1'b0;
             rx_first <= 1'b1;
             start     = wptr_tb;
+            frame_at[start] = f[15:0];
             words     = (len[f] + 7) / 8;
             for (w = 0; w < words; w = w + 1) begin
                 fs_we    <= 1'b1;
@@ -329,6 +342,26 @@ module tb_release;
     end
 
     // ------------------------------------------------------------------
+    // race phase: the result of the oldest frame is released while its
+    // abandonment is requested, so that the walk and the grant meet
+    // ------------------------------------------------------------------
+    integer requested [0:NF-1];
+    integer n_walk_won = 0;
+    integer n_race_ab  = 0;
+
+    always @(posedge clk) begin
+        if (race_mode && ab_req && race[oldest_no] != 0) begin
+            requested[oldest_no] = 1;
+            if (due0[oldest_no] < 0 && ({$random} % 3) != 0) begin
+                due0[oldest_no]   = now + ({$random} % 6);
+                delay0[oldest_no] = 0;
+                if (low > oldest_no)
+                    low = oldest_no;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
     // transmit monitor
     // ------------------------------------------------------------------
     integer tx_expect = 0;
@@ -395,7 +428,16 @@ module tb_release;
     // ------------------------------------------------------------------
     integer count [0:9];
     integer n_ab = 0;
+    integer n_dropped = 0;
     integer last_ab = -1;
+    integer fd_at = -1;
+    reg [2:0]  held_h = 3'd0;
+    reg [2:0]  arrive_h = 3'd0;
+    reg [2:0]  late_h = 3'd0;
+    reg [2:0]  gnt_h = 3'd0;
+    reg [10:0] room_h [0:2];
+    reg [15:0] oldest_h [0:2];
+    reg [15:0] decided_h [0:2];
     integer n_ev = 0;
     integer n_ev_lost = 0;
     integer n_ev_expected = 0;
@@ -406,16 +448,41 @@ module tb_release;
         for (i = 0; i < 10; i = i + 1)
             if (count_inc[i]) count[i] = count[i] + 1;
 
-        if (ab_req && ab_gnt) begin
+        // The grant of cycle t answers the request registered in t-1, which
+        // holds the conditions of t-2. The freed frame shows on ab_done in
+        // t+1, so its conditions are those of three cycles earlier.
+        if (ab_done) begin
             n_ab = n_ab + 1;
             abandoned[ab_frame_no] = 1;
-            if (!arrive || fs_room >= 11'd192) begin
-                $display("FAIL %0t: frame %0d abandoned without need (room %0d)",
-                         $time, ab_frame_no, fs_room);
+            if (!held_h[2] || oldest_h[2] != ab_frame_no) begin
+                $display("FAIL %0t: frame %0d abandoned, oldest at the request was %0d",
+                         $time, ab_frame_no, oldest_h[2]);
                 errors = errors + 1;
             end
-            if (!late[ab_frame_no]) begin
+            if (!arrive_h[2] || room_h[2] >= 11'd192) begin
+                $display("FAIL %0t: frame %0d abandoned without need (room %0d)",
+                         $time, ab_frame_no, room_h[2]);
+                errors = errors + 1;
+            end
+            if (!late_h[2] || !late[ab_frame_no]) begin
                 $display("FAIL %0t: frame %0d abandoned but not late", $time, ab_frame_no);
+                errors = errors + 1;
+            end
+            if ($signed(decided_h[2] - ab_frame_no) <= 0) begin
+                $display("FAIL %0t: frame %0d abandoned before its policy decision",
+                         $time, ab_frame_no);
+                errors = errors + 1;
+            end
+            if (!gnt_h[0]) begin
+                $display("FAIL %0t: frame %0d abandoned without a grant", $time, ab_frame_no);
+                errors = errors + 1;
+            end
+            // a result taken in cycle r shows as walked from r+3 when no
+            // descriptor holds the update engine meanwhile
+            if (walk_at[ab_frame_no] >= 0 && ticks - 1 > walk_at[ab_frame_no] + 2 &&
+                fd_at < walk_at[ab_frame_no]) begin
+                $display("FAIL %0t: frame %0d abandoned %0d cycles after its last result",
+                         $time, ab_frame_no, ticks - 1 - walk_at[ab_frame_no]);
                 errors = errors + 1;
             end
             if ($signed({1'b0, ab_frame_no}) <= last_ab) begin
@@ -425,6 +492,32 @@ module tb_release;
             end
             last_ab = ab_frame_no;
         end
+        if (gnt_h[0] && !ab_done)
+            n_dropped = n_dropped + 1;
+
+        if (count_inc[7] != ab_done) begin
+            $display("FAIL %0t: abandoned count %0d against ab_done %0d", $time,
+                     count_inc[7], ab_done);
+            errors = errors + 1;
+        end
+
+        // result bookkeeping for the race check
+        if (m_valid[0] && m_ready) begin
+            res_taken[m_frame_no] = res_taken[m_frame_no] + 1;
+            if (res_taken[m_frame_no] == njobs[m_frame_no])
+                walk_at[m_frame_no] = ticks;
+        end
+        if (fd_take)
+            fd_at = ticks;
+
+        // histories, newest first
+        held_h    = {held_h[1:0], fs_held};
+        arrive_h  = {arrive_h[1:0], arrive};
+        late_h    = {late_h[1:0], look_late};
+        gnt_h     = {gnt_h[1:0], ab_gnt};
+        room_h[2] = room_h[1];     room_h[1] = room_h[0];     room_h[0] = fs_room;
+        oldest_h[2] = oldest_h[1]; oldest_h[1] = oldest_h[0]; oldest_h[0] = oldest_no;
+        decided_h[2] = decided_h[1]; decided_h[1] = decided_h[0]; decided_h[0] = emit_frame_no;
 
         if (ev_valid && ev_ready) begin
             n_ev = n_ev + 1;
@@ -550,6 +643,7 @@ module tb_release;
         for (i = 0; i < NF; i = i + 1) begin
             due0[i] = -1; due1[i] = -1; sent0[i] = 0; sent1[i] = 0; fe_time[i] = -1;
             abandoned[i] = 0; late_ev[i] = 0; ab_ev[i] = 0; block_ev[i] = 0;
+            res_taken[i] = 0; walk_at[i] = -1; race[i] = 0; requested[i] = 0;
             expect_tx[i] = 0; send_dj[i] = 0; late[i] = 0;
         end
         repeat (5) @(posedge clk);
@@ -613,8 +707,47 @@ module tb_release;
         end
         low = first + 5;
         repeat (50) @(posedge clk);
-        gnt_random = 1'b0;
         $display("phase 3 (abandonment): %0d frames abandoned", n_ab);
+
+        // phase 3b: results of late frames meet their abandonment, and
+        // faulty frames whose jobs run long must stay
+        race_mode = 1'b1;
+        first = frames;
+        for (f = first; f < first + 40; f = f + 1) begin
+            if ((f - first) % 8 == 5) begin
+                define_frame(f, 1000, 1, 1, 1, 0, 0, 5000, 0);
+            end else begin
+                define_frame(f, 1000, 1, 0, 1, 0, 0, NEVER, 0);
+                race[f] = 1;
+            end
+        end
+        expect_frames(first, first + 40);
+        frames = first + 40;
+        for (f = first; f < frames; f = f + 1)
+            send_frame(f);
+        repeat (DEADLINE + 100) @(posedge clk);
+        race_mode = 1'b0;
+        for (f = first; f < frames; f = f + 1) begin
+            if (due0[f] < 0) begin
+                due0[f]   = now;
+                delay0[f] = 0;
+            end
+        end
+        low = first;
+        wait_idle(40000);
+        for (f = first; f < frames; f = f + 1) begin
+            if (requested[f] != 0 && abandoned[f] == 0)
+                n_walk_won = n_walk_won + 1;
+            if (requested[f] != 0 && abandoned[f] != 0)
+                n_race_ab = n_race_ab + 1;
+        end
+        gnt_random = 1'b0;
+        $display("phase 3b (walk against grant): %0d walked first, %0d abandoned, %0d grants dropped",
+                 n_walk_won, n_race_ab, n_dropped);
+        if (n_walk_won == 0 || n_race_ab == 0 || n_dropped == 0) begin
+            $display("FAIL: the walk and the grant did not meet both ways");
+            errors = errors + 1;
+        end
 
         // phase 4: backlog while the transmitter is stopped
         ready_random = 1'b0;
