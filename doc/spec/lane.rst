@@ -11,7 +11,7 @@ up the byte classes ahead of the walk. The issue stage orders byte classes and e
 the symbol stream. The transition loop follows the stream through TRANS and ROOT at one symbol per
 cycle. The retire stage reads the action list of every new state, applies it and keeps the walk
 state that the specification defines (the retired state). The job control reads and writes the
-flow entry and sends the alerts and the result.
+flow entry, sends the alerts and the result, and ends the jobs of abandoned frames.
 
 The loop runs ahead of the actions on a speculative stream. Whenever an action list changes what
 the stream should contain (a counter or a byte_test action), everything behind the symbol that
@@ -88,7 +88,7 @@ without a successor. Both TRANS ports and the loop registers share one enable, s
 the read data in the blocks. After a drain the loop must be restarted before the next symbol. The
 result of step t, ``s(t+1)``, leaves the loop two cycles after the step with the symbol's tag.
 
-The schedule is checked against the plain definition in two ways (section 10.11). Results reach
+The schedule is checked against the plain definition in two ways (section 10.12). Results reach
 the retire stage through a 16-entry queue, and the loop stops when the queue holds eight or more.
 
 10.3 Symbol stream
@@ -129,13 +129,17 @@ stage reloads its copy from the retired state and continues after the symbol who
 applied. Because the issue stage derives every symbol from that copy alone, the restarted stream is
 the one that the specification gives after that symbol. Counters loaded again or cleared, EXP
 cancelled by a load in the same byte (section 4.1, "not loaded again") and byte_tests replaced in
-the same list all follow from this, with no case of their own.
+the same list all follow from this, with no case of their own. A reload takes two cycles: the
+walk state and its due flags are copied in the first, and the first symbol is chosen from the copy
+in the second. The compares of both deadlines and of the byte_test end with the count after the
+next byte are kept in registers and moved on with every byte, so that no compare lies between the
+count and the choice of the next symbol.
 
 A BT symbol is issued only when the loop is empty and the result is known. When a byte_test falls
 due, the issue stage stops and drains the loop, waits until every issued symbol is retired, and
 requests a restart that does nothing but reload. The retire stage evaluates the test from the
-history as soon as its operand is retired, one byte per cycle, and the BT symbol then carries the
-result. Every operand byte is in the history at that moment, because an operand that starts more
+history as soon as its operand is retired, one byte per cycle, and registers the compares before
+it takes the result in the next cycle. The BT symbol then carries the result. Every operand byte is in the history at that moment, because an operand that starts more
 than 15 bytes before the count fails at once.
 
 10.4 Actions
@@ -155,7 +159,8 @@ The actions do the following.
    Report      Rule index and position (the last byte presented, 0 before the first) go to the
                report unit. It reads the rule action bit, sets the job's drop flag on a drop rule,
                and keeps the rule if it is not among the job's stored rules and fewer than eight
-               are stored. Otherwise it pulses ``al_unsent``. Two cycles per report
+               are stored. Otherwise it pulses ``al_unsent``. The rule is compared with the
+               stored ones in the cycle of the read. Two cycles per report
    Counter     Deadline = count + N, N = 0 clears. Restart after the list
    byte_test   Operand start (count + offset when relative, offset when absolute) is checked
                against 0 and count - 15 as its four words are read. A failure sets the retired
@@ -174,9 +179,18 @@ The fetch starts one cycle after the job is taken, while the flow entry is read.
 holds eight frame bytes (section 3.2), so bits 10:3 and 2:0 of the payload offset give the first
 payload word and byte. The fetch reads store words in order into a two-word buffer. A word is
 requested only when its eight bytes are counted in ``fs_wcount_bytes`` of the job's frame, or,
-after the frame end, when it starts before the stored length. The request is a register raised
-in every second cycle only, in the lane's own turn, so that the two lanes of a pair never receive
-store data in the same cycle and the pair selects one store's data for both (section 10.6).
+after the frame end, when it starts before the stored length. Both conditions are kept in
+registers, computed for the word counters as they will be once a grant that is under way has been
+counted.
+
+The request (``rd_req``) is a register raised for one cycle, and only in the lane's own cycles,
+every second one, so that the two lanes of a pair never receive store data in the same cycle
+(section 10.6). The address (``rd_addr``) is a register as well and holds until the grant has been
+counted. The lane takes ``rd_gnt`` into a register, so the store may grant a request in the cycle
+of the request or in the next one, and the lane raises its next request only after the grant has
+been counted. A lane therefore asks at most once every four cycles, which is two bytes per cycle.
+The data comes with ``rd_dv`` a fixed number of cycles after the grant, and the pair adds one
+register.
 
 One byte per cycle is taken from the word buffer into a byte register, and its class is read from
 CMAP with the map that MAPSEL gives for positions 0 to 31, read ahead into a two-entry buffer, or
@@ -192,15 +206,21 @@ job's frame, the lane looks the frame up and learns its stored length and error 
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``lane_pair`` adds three things to its two lanes and their tables. The store progress
-(``fs_wcount``) and the frame-end counts of the four ports are passed to the lanes one port per
-cycle, so each lane samples its own port at most four cycles late and no lane has a 4-to-1
-multiplexer for them. The store data of the four ports is selected once for the lane whose turn it
-is. The turn toggles every cycle.
+(``fs_wcount``), the frame-end counts and the abandonment horizons (10.9) of the four ports are
+passed to the lanes one port per cycle, so each lane samples its own port at most four cycles late
+and no lane has a 4-to-1 multiplexer for them. The store data is taken into one register of the
+pair, from the port whose ``rd_dv`` is set, and handed to the lane whose ``rd_dv`` is set in the
+next cycle. The lanes request in alternate cycles and every store answers a fixed number of cycles
+after the request, so at most one store answers the pair in a cycle.
 
 ``lane_frame_end`` records the stored length and error flag of the last 256 frames of each port in
 one DP16KD (1K x 18, address {port, frame[7:0]}, with frame[13:8] as a tag) and counts the frames
-ended per port. A frame end is written within four cycles of its pulse, and the count moves with
-the write. Lookups from the eight lanes are served round robin, one every three cycles. The ports
+ended per port. A frame end is written within five cycles of its pulse. The write is registered
+and the count of its port moves at the same clock edge, so a lane that has seen the count always
+finds the entry written. Lookups from the eight lanes are picked round robin into a register, one
+per cycle, and a lane is not picked again before its acknowledge. The address of the lane picked
+is registered in the next cycle and read in the one after, so ``fq_ack`` comes at the earliest four
+cycles after ``fq_req`` is raised, and a lane waits behind at most seven others. The ports
 of ``lane_pair`` are those of the streams of the variant region (jobs, flow state, store reads,
 results and alerts, table writes) for its two lanes, packed with the even lane in the low field,
 with the additions below.
@@ -215,6 +235,9 @@ with the additions below.
    ``rd_data``            in     4 x 72      Store read data of the four ports
    ``rd_dv``              in     2 x 4       Read data for lane l from store p (bit 4l + p)
    ``fe_count``           in     4 x 16      Frames ended per port, from ``lane_frame_end``
+   ``ab_seen``            in     4           The port has a horizon, from ``abandon_horizon``
+   ``ab_last``            in     4 x 16      Newest abandoned frame of the port
+   ``fw_clear``           out    2           With ``fw_req``: clear write of an abandoned job
    ``fq_req``             out    2           Frame-end lookup, held until ``fq_ack``
    ``fq_port``            out    2 x 2       Port of the lookup
    ``fq_frame``           out    2 x 16      Frame of the lookup
@@ -242,18 +265,87 @@ come at most once per 90 cycles.
 10.8 Job sequence
 ~~~~~~~~~~~~~~~~~
 
-A lane takes a job when it is idle and its fetch has no read in flight. It reads the flow entry,
-and starts from ``start`` when the entry has no state for the slot, from ``resume`` with both
-counters clear when the saved slot differs from the job's, and from the saved state and counters
-otherwise. The walk ends when every symbol is retired and the frame has ended. The lane then
-writes the flow entry: the state, both counters as the bytes left to their deadlines, and the drop
-flag as ``fw_block``, or ``fw_abort`` when the frame has an error. After ``fw_ack`` it sends one
-alert per stored rule, in report order, only when the frame has no error, and ends with a
-one-cycle ``res_valid``. ``res_drop`` is the drop flag, which is meaningful only with ``res_cut``
-clear.
+A lane takes a job when it is idle, its fetch has no read in flight and no frame-end lookup is
+open. ``job_ready`` is a register: it is set in the last cycle of a job, when the fetch and the
+lookup are quiet, and during a reset, so that a job can be taken in the first cycle after it, and
+it is cleared by the cycle that takes a job. The lane reads the flow entry and, once the first
+progress sample of the job's port has arrived (10.9), starts from ``start`` when the entry has no
+state for the slot,
+from ``resume`` with both counters clear when the saved slot differs from the job's, and from the
+saved state and counters otherwise. The walk ends when every symbol is retired and the frame has
+ended. The lane then sends one alert per stored rule, in report order, only when the frame has no
+error. It writes the flow entry last: the state, both counters as the bytes left to their
+deadlines, and the drop flag as ``fw_block``, or ``fw_abort`` when the frame has an error. Every
+field of the write is a register, and the end of the walk is registered before the write is
+raised. After
+``fw_ack`` it ends with a one-cycle ``res_valid``. ``res_drop`` is the drop flag, which is
+meaningful only with ``res_cut`` clear.
 
-10.9 Decisions
-~~~~~~~~~~~~~~
+The write comes after the alerts so that an abandonment found while the alerts are sent can still
+turn it into a clear write (10.9). The flow table ends a job at its write, so no write can follow
+it.
+
+10.9 Abandonment
+~~~~~~~~~~~~~~~~
+
+When the release logic abandons a frame, the frame's jobs end without walking, without alerts and
+with a clear write (section 7.6). The lanes find these jobs by the abandonment horizon, which
+``abandon_horizon`` keeps in ``variant_core`` for each port: ``ab_seen`` and ``ab_last``, the
+frame number of the last ``ab_valid`` of the port. The core reset clears it. Nothing else in the
+core restarts the frame numbers of a port, because the front end and the release queue count
+them from the core reset only.
+
+The release logic always abandons the oldest frame that a port holds, and every older frame was
+freed after all its jobs had ended. A job of port p and frame f therefore belongs to an abandoned
+frame exactly when ``ab_seen[p]`` is set and (``ab_last[p]`` - f) mod 2^16 < 2^15. The test covers
+jobs that are running, queued in the dispatcher or handed off later alike.
+
+A horizon is dropped when its port ends frame ``ab_last`` + 16,384. A job waits behind at most 31
+jobs of its queue and, after a migration, 32 of the old lane. At about 2,000 cycles for the walk of
+a 1,536-byte frame that is 126,000 cycles (1.4 ms), in which a port ends fewer than 2,100 frames
+at 60 cycles per minimum frame. No job of an abandoned frame therefore outlives its horizon, and
+the compare never reaches the 2^15 frames at which it would wrap onto new frames.
+
+The lane pair passes the horizon of one port per cycle with the store progress. A lane compares its
+job with the horizon of the job's port whenever that port's sample arrives and keeps the result
+(``abandoned``) until it takes its next job. The flag is set 3 to 6 cycles after ``ab_valid``. The
+first sample after a hand-off arrives with the first store progress of the job, and neither the
+fetch nor the walk starts before it, so a job that is behind the horizon at its hand-off never
+reads the store and is never walked. The table below gives what an abandoned job does, by the
+phase in which the flag is set.
+
+.. table:: End of an abandoned job
+
+   ==============================  ================================================================
+   Flag set                        Behaviour
+   ==============================  ================================================================
+   At hand-off                     The flow entry is read, the store is not read and nothing is
+                                   walked. Clear write, then the result
+   During the flow read            The fetch stops at once and nothing is walked. Clear write,
+                                   then the result
+   During the walk                 The walk is left at once. The pipeline stays in flush until
+                                   the next job starts and its reports are dropped. Clear write,
+                                   then the result
+   During the alerts               The alert on offer is sent, because the collector never drops
+                                   a request that it has chosen. The others are dropped. Clear
+                                   write, then the result
+   After the write request         Too late. The write-back stands and the result follows
+   ==============================  ================================================================
+
+A clear write is ``fw_req`` with ``fw_clear`` set and ``fw_abort`` and ``fw_block`` clear. The
+flow table then writes both group slots of the job's direction invalid and keeps the direction's
+blocked mark, and it ends the job as a write-back does. The result is sent as usual with
+``res_drop`` and ``res_cut`` clear, and the release queue ignores it, because the frame was freed
+when it was abandoned. Reports that the lane takes after the flag is set neither store a rule nor
+pulse ``al_unsent``.
+
+An abandoned job takes at least 9 cycles from its hand-off to its result, because the flow table
+acknowledges a read 3 cycles and a write 2 cycles after the request. The result merge of section
+7.2 serves each lane within 8 cycles while the queues take results, so its two entries per lane
+still suffice.
+
+10.10 Decisions
+~~~~~~~~~~~~~~~
 
 Where the specification is silent the lane does what the reference model does, and where the model
 stops with an error the lane goes on. The cases are listed below.
@@ -278,7 +370,7 @@ stops with an error the lane goes on. The cases are listed below.
 The rule for lost alerts counts every report of a rule that is not stored, repeats included, as
 the model's count of alerts not sent does.
 
-10.10 Timing and resources
+10.11 Timing and resources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One lane pair was placed and routed out of context at 120 MHz (``tb/unit/lane/ooc.sh``, Yosys
@@ -303,16 +395,31 @@ with each lane's TRANS blocks pinned to ten adjacent EBR sites as a floorplan wo
 
 The loop path is a DP16KD read (4.26 ns), one LUT and two routes. With free placement the worst
 path is the loop, with 3.2 ns of route from the address LUT to a block that the placer put in
-another EBR row. With the TRANS blocks pinned every seed has 128 MHz or more. The pair places in
-4,949 LUT sites (3,157 LUT4, 482 CCU2C and 82 TRELLIS_DPR16X4), 2,651 flip-flops and 33 DP16KD.
-Per lane that is 2,475 LUT sites and 16.5 block RAMs. The Architecture's budget is 2,200 LUTs and
-12.5 block RAMs per lane, so the lane is 13% over in LUTs and 33% over in block RAMs (133 against
-100 for the verifier). The block RAMs follow from the loop: each lane needs its own two TRANS
+another EBR row. With the TRANS blocks pinned every seed has 128 MHz or more.
+
+The seeds above were placed before the abandonment logic of 10.9 was added. The table below
+compares seeds 1 to 3 with free placement before and after it. The loop is still the worst path.
+
+.. table:: Lane pair with and without the abandonment logic
+
+   ===================  =======  =======  =====  =====  =========  =========  =========
+   Pair                 LUT4     CCU2C    FF     Sites  Seed 1     Seed 2     Seed 3
+   ===================  =======  =======  =====  =====  =========  =========  =========
+   Without              3,157    482      2,651  4,949  130.9 MHz  123.9 MHz  123.8 MHz
+   With                 3,267    498      2,674  5,099  124.4 MHz  135.7 MHz  121.2 MHz
+   ===================  =======  =======  =====  =====  =========  =========  =========
+
+The sites are the LUT sites after placement, TRELLIS_DPR16X4 included. The abandonment logic
+therefore costs 55 LUT4, 8 CCU2C and 12 flip-flops per lane, or 75 LUT sites, about 3%. Per lane
+the pair now takes 2,550 LUT sites and 16.5 block RAMs. The Architecture's budget is 2,200 LUTs
+and 12.5 block RAMs per lane, so the lane is 16% over in LUTs and 33% over in block RAMs (133
+against 100 for the verifier). The block RAMs follow from the loop: each lane needs its own two TRANS
 ports, so TRANS is held once per lane, not once per pair, and ROOT holds both default rows side by
 side.
 
 The table below shares the lane's logic out by block, as LUT4 plus two per CCU2C after synthesis
-(2,175 in all per lane, before placement adds the sites of the 41 TRELLIS_DPR16X4).
+(2,175 in all per lane, before placement adds the sites of the 41 TRELLIS_DPR16X4). It was counted
+before the abandonment logic, which adds about 71 to job control.
 
 .. table:: Logic per lane by block
 
@@ -328,18 +435,49 @@ The table below shares the lane's logic out by block, as LUT4 plus two per CCU2C
    Half of the table write logic                   62
    ==============================================  =======
 
-The walk costs one cycle per symbol. In the unit testbench, with flow responses after 1 to 64
-cycles, the shortest job with an empty payload on a frame that had ended took 19 to 28 cycles
-from acceptance to its result in 20 runs. In one run with tables that have no action lists, jobs
-of 100 bytes or more took 1.16 cycles per byte, overhead included. After a list with a counter or
-byte_test action the next symbol retires at least 12 cycles after the state whose list caused the
-restart, and a byte_test whose operand ends ahead costs a drain as well.
+Every path that leaves the pair now starts at a flip-flop of a lane or of the pair, every path
+that enters it ends at one, and the frame-end table is pipelined (10.5, 10.6 and 10.8). In the
+logic-depth report of the synthesized inline image (``flow/depth.py``), no path that starts or
+ends in a lane, a pair or the frame-end table has more than 8 levels, against 10 to 10.2 before.
+The table below gives the pair before and after these changes, placed freely at 120 MHz out of
+context. The pair is timed alone (``lane_pair``) and with every port registered and the frame-end
+table beside it (``ooc_pair_io``), which times the paths between the pair's registers and its
+ports as well.
 
-10.11 Verification
+.. table:: Lane pair before and after the registered boundaries
+
+   ========================================  =======  =====  =====  =========  =========  =========
+   Pair                                      LUT4     CCU2C  FF     Seed 1     Seed 2     Seed 3
+   ========================================  =======  =====  =====  =========  =========  =========
+   Before, alone                             3,259    489    2,674  127.2 MHz  131.4 MHz  124.3 MHz
+   After, alone                              3,323    521    2,890  137.2 MHz  125.8 MHz  118.2 MHz
+   Before, ports registered                  -        -      -      122.2 MHz  117.7 MHz  117.6 MHz
+   After, ports registered                   -        -      -      120.9 MHz  125.8 MHz  128.3 MHz
+   After, ports registered, TRANS pinned     -        -      -      136.1 MHz  133.7 MHz  127.9 MHz
+   ========================================  =======  =====  =====  =========  =========  =========
+
+With registered ports, the worst path of every seed before the change was in the frame-end table,
+from a lane's lookup request or a waiting frame end through 8 to 11 LUT levels into the read
+address or the frame-end count. After it, the worst path of every run is the transition loop of
+10.2, one LUT with up to 3.1 ns of route to a TRANS block in another EBR row, or the ROOT read
+into the miss-path address. The pair alone times neither its ports nor the frame-end table, and
+its worst path is the loop before and after, so its seeds differ only by placement. The change
+costs 32 LUT4, 16 CCU2C and 108 flip-flops per lane, and 73 LUT sites after placement.
+
+The walk costs one cycle per symbol. In the unit testbench, with flow responses after 1 to 64
+cycles, the shortest job with an empty payload on a frame that had ended took 21 to 44 cycles
+from acceptance to its result in 28 runs (19 to 30 before the registered boundaries). In one run
+with tables that have no action lists, jobs of 100 bytes or more took 1.19 cycles per byte,
+overhead included (1.16 before). A job spends about four cycles more than before in its
+registered ready, fetch start, frame-end lookup and walk end. After a list with a counter or
+byte_test action the next symbol retires at least 13 cycles after the state whose list caused the
+restart (12 before), and a byte_test whose operand ends ahead costs a drain as well.
+
+10.12 Verification
 ~~~~~~~~~~~~~~~~~~
 
 ``tb/unit/lane/run.sh`` runs the checks below and ends with a count of passes and failures. It
-returns non-zero on any failure, a missing tool or a missing result.
+returns non-zero on any failure, a missing tool, a missing table image or a missing result.
 
 .. table:: Lane unit tests
 
@@ -362,6 +500,24 @@ returns non-zero on any failure, a missing tool or a missing result.
                         cycle after the reset, and then replay the traffic, whose results must
                         match again. No job may be taken in reset, and no control output may be
                         unknown after it
+   ``tb_lane.v``,       Six runs in which every port keeps to one lane in frame order and frames
+   abandonment          are abandoned before the hand-off of their job, in its flow read (held 16
+                        cycles), in its walk (at half the payload) and after its first alert (with
+                        the collector held 16 cycles). The reference expects a clear write, no
+                        alert (the first two in the alert case) and a result with ``res_drop`` and
+                        ``res_cut`` clear for every job of an abandoned frame, and the normal
+                        results for the other ports and for later frames of the same port, which
+                        run while the horizon is set. The testbench also fails when a job behind
+                        the horizon at its hand-off reads the store or walks, when a job abandoned
+                        in its flow read walks, when a clear write comes with ``fw_abort`` or
+                        ``fw_block``, when a rule is stored or ``al_unsent`` pulses outside a walk,
+                        and when ``abandon_horizon`` with a horizon of three frames differs from a
+                        mirror kept in the testbench
+   ``tb_lane.v``,       Four random runs, two abandonment runs and one reset run against a store
+   registered store     model whose grant is registered (``+store_reg``): the grant comes in the
+                        cycle after the request and the address is taken in the cycle of the
+                        grant. Every run, in both forms, also fails when two stores answer the
+                        pair in the same cycle
    ===================  ===========================================================================
 
 The random tables are dense in actions, so a run retires every kind of symbol, restarts a few
@@ -373,18 +529,71 @@ and a loop select not cleared at a restart (both ``tb_loop`` seeds and 8 of 15 l
 ``loop_scheme.py`` failed at its first table when a copy of it read the miss path with the
 current class instead of the next one.
 
-10.12 Known issues
+The abandonment checks were seen to fail on the planted faults below, each in a copy of the RTL
+and run with ``run.sh 1``. Every other run of those copies passed.
+
+.. table:: Planted faults of the abandonment logic
+
+   ===============================================  ===========  ==============================
+   Fault                                            Failed runs  Check that failed
+   ===============================================  ===========  ==============================
+   Flag ignored in the walk                         6 of 6       Time-out, trigger not reached
+   Fetch not held by the flag                       1 of 6       Store read behind the horizon
+   Flag ignored at the end of the flow read         6 of 6       Walk after abandonment
+   Flag ignored in the alerts                       6 of 6       Alert lines
+   Horizon compared without the port's sample       6 of 6       Flow writes of other ports
+   Compare the wrong way round (later frames)       6 of 6       Flow writes of later frames
+   No result after a clear write                    6 of 6       Result lines, time-out
+   Clear write sent without ``fw_clear``            6 of 6       Flow write lines
+   ``fw_block`` not cleared on a clear write        5 of 6       Clear with abort or block
+   Horizon kept one frame end too long              4 of 6       Horizon mirror
+   Neither flush hold nor report gate after a walk  2 of 6       Report outside a walk
+   ===============================================  ===========  ==============================
+
+The flush hold and the report gate of an abandoned walk each cover the other, so removing only
+one of them fails no run.
+
+The checks added with the registered boundaries were seen to fail on the planted faults below,
+each in a copy of the RTL and run with ``run.sh 2`` (30 runs).
+
+.. table:: Planted faults of the registered boundaries
+
+   ==================================================  ======================  =========================
+   Fault                                               Failed runs             Check that failed
+   ==================================================  ======================  =========================
+   Both lanes of the pair request in the same cycles   27 of 27                Two stores answer the
+                                                                               pair in one cycle
+   Grant taken only in the cycle of the request        7 of 7 with the         Time-out, flow write and
+                                                       registered store, 0 of  alert lines
+                                                       20 without
+   ==================================================  ======================  =========================
+
+A copy of the fetch that waits one cycle less after a request fails no run. It is equivalent,
+because a lane requests only in every second cycle, and the shorter wait is now the one built.
+
+At the top level the case ``migration`` abandons 47 frames of ports 0 and 2 on its own seed and
+matches the reference model (``tb/top/run.sh migration --drain-us 120``). It needs 120 us of drain
+instead of 60, because the overloaded lanes still walk late frames when the counters are read, and
+with 60 us the last alert of port 0 is counted after the read. In the sensor image (``--image-mode sensor``) the same
+case abandons 7 frames at the head of the queues and matches as well.
+
+10.13 Known issues
 ~~~~~~~~~~~~~~~~~~
 
 * Skipping (section 4.4) is not built. Every payload byte is walked, and ``job_idle``,
   ``job_longest``, ``job_depth``, ``job_noskip`` and the prefilter hits are not used.
-* A lane takes 2,475 LUT sites and 16.5 block RAMs against the Architecture's 2,200 and 12.5.
-* With free placement the worst of eight placer seeds has 121.2 MHz out of context, 1% above the
-  target, because the placer may put a lane's TRANS blocks in two EBR rows.
+* A lane takes 2,608 LUT sites and 16.5 block RAMs against the Architecture's 2,200 and 12.5.
+* With free placement the pair alone has 118.2 MHz on seed 3, below the 120 MHz target, and the
+  pair with registered ports 120.9 MHz on seed 1, because the placer may put a lane's TRANS blocks
+  in two EBR rows. With the blocks pinned every seed has 127.9 MHz or more.
 * The unit testbench runs one pair. Four pairs together are not simulated by it.
-* Rates were not measured at full load. The figures of 10.10 come from the unit testbench.
-* Hold time and the input and output paths of the pair were not timed out of context. The store
-  grant comes back in the cycle of the request and is timed only in the full design.
+* Rates were not measured at full load. The figures of 10.11 come from the unit testbench.
+* Hold time is not reported by the out-of-context runs.
+* A job takes about four cycles more than before its boundaries were registered, which costs 3% on
+  jobs of 100 bytes or more.
+* The flow-state service takes ``fr_req`` and ``fw_req`` from lane registers through 9 levels of
+  its own arbiter, and the dispatcher's lane pick takes 10 levels from its registered copy of
+  ``job_ready``. Both paths lie outside the lanes.
 * A read on one port of a shared memory of the word written on the other in the same cycle returns
   undefined data. The lane relies on the compiler writing only rows and maps that no job uses.
 * A loop of byte_tests that fail at once is not bounded in hardware. The model stops it with an
@@ -394,3 +603,16 @@ current class instead of the next one.
 * The table image cases of the unit testbench walk random payload bytes, which match few rules.
 * The testbench's table writes during jobs rewrite unchanged words. A swap to new rows while jobs
   run is not exercised.
+* An alert that was sent cannot be taken back. When a frame is abandoned after one of its jobs has
+  sent an alert, because its result had not yet reached the release queue or its other job was
+  still running, the alert stays while the reference model has none for the frame. The top-level
+  case ``migration`` shows this on 3 of 6 clock seeds (one or two extra alerts, seeds 3 to 5) and
+  matches on its own seed. A release queue that never abandons a frame with an alert mark would
+  close this race.
+* An abandonment found after the write request has been raised comes too late. The write-back
+  stands and the direction is cleared only by a later job of an abandoned frame. A second, clear
+  write after it is not possible, because the flow table ends the job at its write.
+* An abandoned job ends 9 or more cycles after its hand-off, against 19 or more for a job that
+  walks, so a run of them uses the second entry of the result merge more often.
+* A job abandoned in its flow read may already have read store words ahead, and the frame's words
+  may already have been overwritten. The data is dropped with the job.

@@ -54,24 +54,26 @@ module lane #(
     output wire         fw_gslot,
     output wire [5:0]   fw_slot,
     output wire [12:0]  fw_state,
-    output wire [13:0]  fw_c0,
-    output wire [13:0]  fw_c1,
-    output wire         fw_block,
-    output wire         fw_abort,
+    output reg  [13:0]  fw_c0,
+    output reg  [13:0]  fw_c1,
+    output reg          fw_block,
+    output reg          fw_abort,
+    output reg          fw_clear,
     input  wire         fw_ack,
 
     // Frame stores, one request per port
     output wire [3:0]   rd_req,
     output wire [9:0]   rd_addr,
     input  wire [3:0]   rd_gnt,
-    input  wire [3:0]   rd_dv,
+    input  wire         rd_dv,
     input  wire [63:0]  rd_data,
     input  wire         rd_turn,
-    output wire [1:0]   rd_port,
     input  wire [1:0]   progress_port,
     input  wire [15:0]  progress_frame,
     input  wire [10:0]  progress_bytes,
     input  wire [15:0]  progress_ends,
+    input  wire         progress_ab_seen,
+    input  wire [15:0]  progress_ab_last,
 
     // Frame ends
     output reg          fq_req,
@@ -85,10 +87,10 @@ module lane #(
     output reg          res_valid,
     output wire [1:0]   res_port,
     output wire [15:0]  res_frame_no,
-    output reg          res_drop,
+    output wire         res_drop,
     output wire         res_cut,
     output wire [2:0]   res_lane,
-    output wire         al_valid,
+    output reg          al_valid,
     input  wire         al_ready,
     output wire [1:0]   al_port,
     output wire [15:0]  al_frame_no,
@@ -154,10 +156,23 @@ module lane #(
 
     wire        fetch_busy;
     wire        walk_done;
+    reg         abandoned;
+    reg         halted;
+    reg         read_done;
     reg         fetch_start;
     wire        accept = job_valid & job_ready;
 
-    assign job_ready = (job == J_IDLE) & ~fetch_busy & ~fetch_start & ~rst;
+    // Ready is a register. It is set in the last cycle of a job, because the
+    // fetch and the frame-end lookup are quiet by then, and through the
+    // reset, so that a job can be taken in the first cycle after it. A
+    // frame-end lookup left open by an abandoned job is finished first.
+    reg         ready;
+
+    always @(posedge clk)
+        ready <= rst | (~accept & ((job == J_IDLE) | (job == J_RESULT)) & ~fetch_busy &
+                        ~fetch_start & ~fq_req);
+
+    assign job_ready = ready & ~rst;
 
     always @(posedge clk) begin
         if (rst)
@@ -194,7 +209,7 @@ module lane #(
     reg  [15:0] ends_seen;
     reg  [15:0] ends_past;
     reg  [2:0]  settle;
-    reg  [15:0] written_frame;
+    reg         written_match;
     reg  [10:0] written_bytes;
 
     // The store progress and frame-end count of the four ports come round
@@ -204,7 +219,7 @@ module lane #(
 
     always @(posedge clk) begin
         if (sample) begin
-            written_frame <= progress_frame;
+            written_match <= (progress_frame == frame_no);
             written_bytes <= progress_bytes;
             ends_seen     <= progress_ends;
         end
@@ -227,18 +242,17 @@ module lane #(
         if (rst) begin
             ended  <= 1'b0;
             fq_req <= 1'b0;
-        end else if (accept) begin
-            ended  <= 1'b0;
-            fq_req <= 1'b0;
-        end else if (~ended & (job != J_IDLE)) begin
-            if (fq_req) begin
-                if (fq_ack) begin
-                    fq_req  <= 1'b0;
-                    ended   <= 1'b1;
-                    end_len <= fq_len;
-                    end_err <= fq_err;
-                end
-            end else if (end_recent)
+        end else if (accept)
+            ended <= 1'b0;
+        else if (fq_req) begin
+            if (fq_ack) begin
+                fq_req  <= 1'b0;
+                ended   <= 1'b1;
+                end_len <= fq_len;
+                end_err <= fq_err;
+            end
+        end else if (~ended & (job != J_IDLE) & ~abandoned) begin
+            if (end_recent)
                 fq_req <= 1'b1;
             else if (end_lost) begin
                 ended   <= 1'b1;
@@ -246,6 +260,23 @@ module lane #(
                 end_err <= 1'b1;
             end
         end
+    end
+
+    // -----------------------------------------------------------------------
+    // Abandonment
+    // -----------------------------------------------------------------------
+
+    // The horizon of the job's port comes round with the store progress. Its
+    // first sample arrives with the first store progress of the job, so a job
+    // behind the horizon at hand-off never reads the store.
+    wire [15:0] ab_behind = progress_ab_last - frame_no;
+    wire        ab_covers = progress_ab_seen & (ab_behind < 16'h8000);
+
+    always @(posedge clk) begin
+        if (rst | accept)
+            abandoned <= 1'b0;
+        else if (sample & (job != J_IDLE) & ab_covers)
+            abandoned <= 1'b1;
     end
 
     // -----------------------------------------------------------------------
@@ -308,9 +339,12 @@ module lane #(
     always @(posedge clk)
         fetch_start <= accept;
 
-    wire        fetch_rd_req;
     wire        walking     = (job == J_WALK);
-    wire        flush       = walking & (steal_trans | flush_pending);
+    wire        fetch_stop  = abandoned | (job == J_ALERT) | (job == J_WRITE);
+
+    // An abandoned walk is left at once and the pipeline is held in flush
+    // until the next job starts, so that nothing behind it retires.
+    wire        flush       = (walking & (steal_trans | flush_pending)) | halted;
 
     always @(posedge clk) begin
         if (rst | rollback)
@@ -330,8 +364,8 @@ module lane #(
         .clk           (clk),
         .rst           (rst),
         .start         (fetch_start),
-        .stop          (job == J_WRITE),
-        .job_frame_no  (frame_no),
+        .stop          (fetch_stop),
+        .job_port      (port),
         .job_start_word(start_word),
         .job_payload_off(payload_off),
         .job_payload_len(payload_len),
@@ -340,12 +374,12 @@ module lane #(
         .ended         (ended),
         .frame_len     (end_len),
         .written_valid (settle[0]),
-        .written_frame (written_frame),
+        .written_match (written_match),
         .written_bytes (written_bytes),
-        .rd_req        (fetch_rd_req),
+        .rd_req        (rd_req),
         .rd_addr       (rd_addr),
-        .rd_gnt        (rd_gnt[port]),
-        .rd_dv         (rd_dv[port]),
+        .rd_gnt        (|rd_gnt),
+        .rd_dv         (rd_dv),
         .rd_data       (rd_data),
         .rd_turn       (rd_turn),
         .steal         (steal_shared),
@@ -366,9 +400,6 @@ module lane #(
         .end_count     (end_count),
         .busy          (fetch_busy)
     );
-
-    assign rd_req  = {3'd0, fetch_rd_req} << port;
-    assign rd_port = port;
 
     lane_issue issue (
         .clk              (clk),
@@ -481,76 +512,129 @@ module lane #(
     reg  [8:0]  rule_index;
     reg  [10:0] rule_pos;
     reg  [3:0]  stored;
+    reg  [7:0]  filled;
+    reg  [7:0]  known;
     reg  [8:0]  stored_rule [0:7];
     reg  [20:0] alert_list [0:7];
     reg  [2:0]  sending;
+    reg         drop_found;
 
     assign rep_ready = ~rule_wait & ~steal_shared;
     assign rule_en   = rep_valid & rep_ready;
     assign rule_addr = rep_rule;
 
-    reg  [7:0]  known;
+    // The rule is compared with the stored ones while its action bit is read.
+    // No report is taken in the cycle that stores the one before it, so the
+    // compare sees every rule stored so far.
+    wire        keep_rule = rule_wait & ~abandoned & ~halted & (known == 8'd0);
+
     integer k;
-    always @(*) begin
+    always @(posedge clk) begin
         for (k = 0; k < 8; k = k + 1)
-            known[k] = (k < stored) & (stored_rule[k] == rule_index);
+            known[k] <= filled[k] & (stored_rule[k] == rep_rule);
     end
 
+    // Reports of an abandoned job are taken and dropped
     always @(posedge clk) begin
         al_unsent <= 1'b0;
         if (rst | init) begin
-            rule_wait <= 1'b0;
-            stored    <= 4'd0;
-            res_drop  <= 1'b0;
+            rule_wait  <= 1'b0;
+            stored     <= 4'd0;
+            filled     <= 8'd0;
+            drop_found <= 1'b0;
         end else begin
             if (rule_en) begin
                 rule_wait  <= 1'b1;
                 rule_index <= rep_rule;
                 rule_pos   <= rep_pos;
             end
-            if (rule_wait) begin
-                rule_wait <= 1'b0;
-                if (rule_q)
-                    res_drop <= 1'b1;
-                if (known == 8'd0) begin
-                    if (stored == 4'd8)
-                        al_unsent <= 1'b1;
-                    else begin
-                        stored_rule[stored[2:0]] <= rule_index;
-                        alert_list[stored[2:0]]  <= {rule_q, rule_pos, rule_index};
-                        stored <= stored + 4'd1;
-                    end
-                end
+            if (rule_wait & ~abandoned & ~halted & rule_q)
+                drop_found <= 1'b1;
+            if (keep_rule & filled[7])
+                al_unsent <= 1'b1;
+            if (keep_rule & ~filled[7]) begin
+                stored <= stored + 4'd1;
+                filled <= {filled[6:0], 1'b1};
             end
+            if (rule_wait)
+                rule_wait <= 1'b0;
         end
+    end
+
+    integer n;
+    always @(posedge clk) begin
+        for (n = 0; n < 8; n = n + 1)
+            if (keep_rule & ~filled[n] & ((n == 0) | filled[(n + 7) % 8]))
+                stored_rule[n] <= rule_index;
+        if (keep_rule & ~filled[7])
+            alert_list[stored[2:0]] <= {rule_q, rule_pos, rule_index};
     end
 
     // -----------------------------------------------------------------------
     // Job sequence
     // -----------------------------------------------------------------------
 
-    assign walk_done = walking & ~init & ~rollback & ~flush & issue_done & retire_idle &
-                     (in_flight == 6'd0) & ended & ~fetch_busy & ~rep_valid & ~rule_wait;
+    // The end of the walk is registered. Nothing that it tests moves again
+    // once the walk is done, except a flush, which is tested again here.
+    reg         walked;
+
+    always @(posedge clk)
+        walked <= walking & ~init & ~rollback & ~flush & issue_done & retire_idle &
+                  (in_flight == 6'd0) & ended & ~fetch_busy & ~rep_valid & ~rule_wait;
+
+    assign walk_done = walked & walking & ~init & ~rollback & ~flush;
+
+    // The alerts go out before the write, so that an abandonment found while
+    // they are sent still turns the write into a clear. The alert on offer
+    // when it is found is sent, because the collector never drops a request
+    // that it has chosen.
+    wire last_alert = ({1'b0, sending} + 4'd1 == stored);
 
     always @(posedge clk) begin
         init      <= 1'b0;
         res_valid <= 1'b0;
         if (rst) begin
-            job    <= J_IDLE;
-            fr_req <= 1'b0;
-            fw_req <= 1'b0;
+            job       <= J_IDLE;
+            fr_req    <= 1'b0;
+            fw_req    <= 1'b0;
+            fw_clear  <= 1'b0;
+            fw_block  <= 1'b0;
+            fw_abort  <= 1'b0;
+            al_valid  <= 1'b0;
+            halted    <= 1'b0;
+            read_done <= 1'b0;
         end else begin
+            if (init)
+                halted <= 1'b0;
+
             case (job)
                 J_IDLE:
                     if (accept) begin
                         job    <= J_READ;
                         fr_req <= 1'b1;
                     end
-                J_READ:
+                J_READ: begin
+                    // The walk waits for the first horizon sample of the job's
+                    // port, so that a job behind the horizon at its hand-off
+                    // is never walked.
+                    if ((fr_ack | read_done) & settle[0]) begin
+                        read_done <= 1'b0;
+                        if (abandoned) begin
+                            fw_req   <= 1'b1;
+                            fw_clear <= 1'b1;
+                            fw_block <= 1'b0;
+                            fw_abort <= 1'b0;
+                            halted   <= 1'b1;
+                            job      <= J_WRITE;
+                        end else begin
+                            init <= 1'b1;
+                            job  <= J_WALK;
+                        end
+                    end else if (fr_ack)
+                        read_done <= 1'b1;
+
                     if (fr_ack) begin
                         fr_req <= 1'b0;
-                        init   <= 1'b1;
-                        job    <= J_WALK;
                         if (~fr_valid) begin
                             init_state <= start_state;
                             init_c0    <= 14'd0;
@@ -565,22 +649,40 @@ module lane #(
                             init_c1    <= fr_c1;
                         end
                     end
+                end
                 J_WALK:
-                    if (walk_done) begin
-                        fw_req <= 1'b1;
-                        job    <= J_WRITE;
-                    end
-                J_WRITE:
-                    if (fw_ack) begin
-                        fw_req  <= 1'b0;
-                        sending <= 3'd0;
-                        job     <= (end_err | (stored == 4'd0)) ? J_RESULT : J_ALERT;
+                    if (abandoned & ~init) begin
+                        fw_req   <= 1'b1;
+                        fw_clear <= 1'b1;
+                        fw_block <= 1'b0;
+                        fw_abort <= 1'b0;
+                        halted   <= 1'b1;
+                        job      <= J_WRITE;
+                    end else if (walk_done) begin
+                        sending  <= 3'd0;
+                        fw_req   <= end_err | ~filled[0];
+                        fw_clear <= 1'b0;
+                        fw_block <= drop_found;
+                        fw_abort <= end_err;
+                        al_valid <= ~end_err & filled[0];
+                        job      <= (end_err | ~filled[0]) ? J_WRITE : J_ALERT;
                     end
                 J_ALERT:
                     if (al_ready) begin
                         sending <= sending + 3'd1;
-                        if ({1'b0, sending} + 4'd1 == stored)
-                            job <= J_RESULT;
+                        if (last_alert | abandoned) begin
+                            fw_req   <= 1'b1;
+                            fw_clear <= abandoned;
+                            fw_block <= drop_found & ~abandoned;
+                            halted   <= abandoned;
+                            al_valid <= 1'b0;
+                            job      <= J_WRITE;
+                        end
+                    end
+                J_WRITE:
+                    if (fw_ack) begin
+                        fw_req <= 1'b0;
+                        job    <= J_RESULT;
                     end
                 default: begin
                     res_valid <= 1'b1;
@@ -595,12 +697,13 @@ module lane #(
     assign fw_gslot = group_slot;
     assign fw_slot  = slot;
     assign fw_state = arch_state;
-    assign fw_c0    = save_c0;
-    assign fw_c1    = save_c1;
-    assign fw_block = res_drop;
-    assign fw_abort = end_err;
 
-    assign al_valid    = (job == J_ALERT);
+    // The walk state is settled when the write is raised
+    always @(posedge clk) begin
+        fw_c0 <= save_c0;
+        fw_c1 <= save_c1;
+    end
+
     assign al_port     = port;
     assign al_frame_no = frame_no;
     wire [20:0] alert_entry = alert_list[sending];
@@ -612,7 +715,8 @@ module lane #(
 
     assign res_port     = port;
     assign res_frame_no = frame_no;
-    assign res_cut      = end_err;
+    assign res_drop     = drop_found & ~abandoned;
+    assign res_cut      = ended & end_err & ~abandoned;
     assign res_lane     = LANE[2:0];
 
 endmodule

@@ -9,7 +9,7 @@ module lane_fetch (
     // Job
     input  wire        start,
     input  wire        stop,
-    input  wire [15:0] job_frame_no,
+    input  wire [1:0]  job_port,
     input  wire [9:0]  job_start_word,
     input  wire [10:0] job_payload_off,
     input  wire [10:0] job_payload_len,
@@ -20,11 +20,11 @@ module lane_fetch (
 
     // Store progress and reads
     input  wire        written_valid,
-    input  wire [15:0] written_frame,
+    input  wire        written_match,
     input  wire [10:0] written_bytes,
     input  wire        rd_turn,
-    output reg         rd_req,
-    output wire [9:0]  rd_addr,
+    output reg  [3:0]  rd_req,
+    output reg  [9:0]  rd_addr,
     input  wire        rd_gnt,
     input  wire        rd_dv,
     input  wire [63:0] rd_data,
@@ -51,7 +51,7 @@ module lane_fetch (
     output wire        busy
 );
 
-    reg [15:0] frame_no;
+    reg [3:0]  port_hot;
     reg [9:0]  start_word;
     reg [10:0] payload_off;
     reg [10:0] payload_len;
@@ -60,7 +60,7 @@ module lane_fetch (
 
     always @(posedge clk) begin
         if (start) begin
-            frame_no    <= job_frame_no;
+            port_hot    <= 4'd1 << job_port;
             start_word  <= job_start_word;
             payload_off <= job_payload_off;
             payload_len <= job_payload_len;
@@ -75,34 +75,54 @@ module lane_fetch (
     // Word requests
     // -----------------------------------------------------------------------
 
-    reg [7:0]  word_index;
     reg        setup;
+    reg        settling;
+    reg [11:0] payload_end;
     reg [11:0] word_base;
+    reg [11:0] word_end;
+    reg [11:0] word_after;
     reg [1:0]  in_flight;
     reg [1:0]  words;
+    reg        asking;
+    reg        asked;
+    reg        granted;
+    reg        need;
+    reg        avail;
 
-    reg [11:0] word_end;
+    // A request is raised for one cycle, in the lane's own cycles only, so
+    // that the two lanes of a pair never receive store data in the same
+    // cycle. The store may grant it in the same cycle or in the next, and the
+    // grant is registered here. The lane's next cycle but one comes after the
+    // counters below have taken a grant of either kind, so at most one
+    // request is made every four cycles.
+    wire pending = asking | asked;
+    wire want    = active & ~stop & ~setup & ~settling & need & avail & ~pending &
+                   ({1'b0, in_flight} + {1'b0, words} < 3'd2) & ~rd_turn;
 
-    wire [11:0] payload_end = {1'b0, payload_off} + {1'b0, payload_len};
-    wire        word_needed = (word_base < payload_end);
-    wire        word_written = ended ? (word_base < {1'b0, frame_len}) :
-                               (written_valid & (written_frame == frame_no) &
-                                ({1'b0, written_bytes} >= word_end));
-    wire        want = active & ~setup & word_needed & word_written &
-                       ({1'b0, in_flight} + {1'b0, words} < 3'd2);
-    wire        granted = rd_req & rd_gnt;
-
-    // The request is a register and is raised only in the lane's own cycles,
-    // every second one, so that the two lanes of a pair never receive store
-    // data in the same cycle and it is always computed from settled counts.
     always @(posedge clk) begin
-        if (rst | start)
-            rd_req <= 1'b0;
-        else
-            rd_req <= want & ~granted & ~rd_turn;
+        if (rst | start) begin
+            rd_req  <= 4'd0;
+            asking  <= 1'b0;
+            asked   <= 1'b0;
+            granted <= 1'b0;
+        end else begin
+            rd_req  <= {4{want}} & port_hot;
+            asking  <= want;
+            asked   <= asking;
+            granted <= rd_gnt;
+        end
     end
 
-    assign rd_addr = start_word + {2'b00, word_index};
+    // Word needed and written, kept in registers for the counters as they
+    // will be after a grant that is being taken
+    wire [11:0] base_next = granted ? word_end : word_base;
+    wire [11:0] end_next  = granted ? word_after : word_end;
+
+    always @(posedge clk) begin
+        need  <= (base_next < payload_end);
+        avail <= ended ? (base_next < {1'b0, frame_len}) :
+                 (written_valid & written_match & ({1'b0, written_bytes} >= end_next));
+    end
 
     // -----------------------------------------------------------------------
     // Word buffer and byte extraction
@@ -170,7 +190,7 @@ module lane_fetch (
             room_limit <= retired_count + 12'd32;
     end
 
-    assign cmap_en   = byte_valid & map_ready & room & ~steal;
+    assign cmap_en   = active & byte_valid & map_ready & room & ~steal;
     assign cmap_addr = {head_map ? map_head : tail_map, byte_value};
 
     assign byte_pop = cmap_en;
@@ -200,7 +220,8 @@ module lane_fetch (
     always @(posedge clk)
         end_known <= ~start & (limit_known | (fill == {1'b0, payload_len}));
     assign end_count = limit;
-    assign busy      = setup | (in_flight != 2'd0) | map_reading | class_valid;
+    assign busy      = setup | settling | pending | granted | (in_flight != 2'd0) |
+                       map_reading | class_valid;
 
     // -----------------------------------------------------------------------
     // Sequencing
@@ -210,6 +231,7 @@ module lane_fetch (
         if (rst) begin
             active      <= 1'b0;
             setup       <= 1'b0;
+            settling    <= 1'b0;
             in_flight   <= 2'd0;
             words       <= 2'd0;
             maps        <= 2'd0;
@@ -219,6 +241,7 @@ module lane_fetch (
         end else if (start) begin
             active      <= 1'b1;
             setup       <= 1'b1;
+            settling    <= 1'b0;
             words       <= 2'd0;
             word_write  <= 1'b0;
             word_read   <= 1'b0;
@@ -229,20 +252,25 @@ module lane_fetch (
             fill        <= 12'd0;
             class_valid <= 1'b0;
         end else begin
-            // First payload word and byte, eight bytes a word
+            // First payload word and byte, eight bytes a word. The need and
+            // written flags follow a cycle later.
+            setup    <= 1'b0;
+            settling <= setup;
             if (setup) begin
-                setup      <= 1'b0;
-                word_index <= payload_off[10:3];
-                word_base  <= {1'b0, payload_off[10:3], 3'b000};
-                word_end   <= {1'b0, payload_off[10:3], 3'b000} + 12'd8;
-                byte_index <= payload_off[2:0];
+                payload_end <= {1'b0, payload_off} + {1'b0, payload_len};
+                word_base   <= {1'b0, payload_off[10:3], 3'b000};
+                word_end    <= {1'b0, payload_off[10:3], 3'b000} + 12'd8;
+                word_after  <= {1'b0, payload_off[10:3], 3'b000} + 12'd16;
+                rd_addr     <= start_word + {2'b00, payload_off[10:3]};
+                byte_index  <= payload_off[2:0];
             end
 
             // Store reads
             if (granted) begin
-                word_index <= word_index + 8'd1;
-                word_base  <= word_base + 12'd8;
-                word_end   <= word_end + 12'd8;
+                word_base  <= word_end;
+                word_end   <= word_after;
+                word_after <= word_after + 12'd8;
+                rd_addr    <= rd_addr + 10'd1;
             end
             in_flight <= in_flight + {1'b0, granted} - {1'b0, rd_dv};
 

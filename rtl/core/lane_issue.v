@@ -59,7 +59,9 @@ module lane_issue (
 
     reg [11:0] count;
     reg [11:0] count_next;
+    reg [11:0] count_after;
     reg [2:0]  phase;
+    reg        fail;
     reg        c0_active;
     reg [14:0] c0_deadline;
     reg        c1_active;
@@ -70,7 +72,14 @@ module lane_issue (
     reg        exp1_due;
     reg        bt_due;
     reg        fresh;
+    reg        loading;
     reg [6:0]  want;
+
+    // Counter and byte_test due at the count after the next byte, kept in
+    // registers and moved on with each byte
+    reg        exp0_soon;
+    reg        exp1_soon;
+    reg        bt_soon;
 
     assign buffer_pos = count[4:0];
 
@@ -110,6 +119,7 @@ module lane_issue (
     reg         end_ok;
     wire [5:0]  reload_ahead = fill + {5'd0, fill_step} - arch_count[5:0];
 
+    // want is one hot, so every branch below is its own term
     wire take_byte  = want[W_NEXT] & byte_ok;
     wire take_end   = want[W_NEXT] & ~byte_ok & end_ok;
     wire take_bt    = want[W_BT] & fresh & bt_ready;
@@ -122,34 +132,23 @@ module lane_issue (
     reg  [15:0] queue_tail;
     wire        space = ~queued[1];
     wire        pop   = sym_valid & sym_ready;
-    reg  [15:0] symbol_next;
+    wire        step  = space & emit;
+    wire        step_byte = space & take_byte;
 
-    always @(*) begin
-        if (want[W_FAIL])
-            symbol_next = {K_BTFAIL, 8'd0, C_BT_FALSE};
-        else if (want[W_SEG])
-            symbol_next = {K_SEG, 8'd0, C_SEG};
-        else if (want[W_EXP0])
-            symbol_next = {K_EXP0, 8'd0, C_EXP0};
-        else if (want[W_EXP1])
-            symbol_next = {K_EXP1, 8'd0, C_EXP1};
-        else if (want[W_BT])
-            symbol_next = {K_BT, 8'd0, bt_result ? C_BT_TRUE : C_BT_FALSE};
-        else if (byte_ok)
-            symbol_next = {K_BYTE, buffer_byte, buffer_class};
-        else
-            symbol_next = {K_BTEND, 8'd0, C_BT_FALSE};
-    end
+    wire [15:0] symbol_next =
+        ({16{want[W_FAIL]}} & {K_BTFAIL, 8'd0, C_BT_FALSE}) |
+        ({16{want[W_SEG]}}  & {K_SEG, 8'd0, C_SEG}) |
+        ({16{want[W_EXP0]}} & {K_EXP0, 8'd0, C_EXP0}) |
+        ({16{want[W_EXP1]}} & {K_EXP1, 8'd0, C_EXP1}) |
+        ({16{want[W_BT]}}   & {K_BT, 8'd0, bt_result ? C_BT_TRUE : C_BT_FALSE}) |
+        ({16{take_byte}}    & {K_BYTE, buffer_byte, buffer_class}) |
+        ({16{want[W_NEXT] & ~byte_ok}} & {K_BTEND, 8'd0, C_BT_FALSE});
 
     assign sym_valid = queued[0];
     assign sym_class = queue_head[4:0];
     assign sym_tag   = queue_head[15:5];
 
-    wire exp0_due_next = c0_active & (c0_deadline == {3'b000, count_next});
-    wire exp1_due_next = c1_active & (c1_deadline == {3'b000, count_next});
-    wire bt_due_next   = bt_active & (bt_end <= count_next);
-
-    wire [5:0]  ahead_next = ahead + {5'd0, fill_step} - {5'd0, space & take_byte};
+    wire [5:0]  ahead_next = ahead + {5'd0, fill_step} - {5'd0, step_byte};
 
     always @(posedge clk) begin
         if (reload) begin
@@ -159,8 +158,7 @@ module lane_issue (
         end else begin
             ahead   <= ahead_next;
             byte_ok <= (ahead_next != 6'd0);
-            end_ok  <= end_known & ((space & take_byte) ? (count_next >= end_count) :
-                                                          (count >= end_count));
+            end_ok  <= end_known & (step_byte ? (count_next >= end_count) : (count >= end_count));
         end
     end
 
@@ -172,7 +170,7 @@ module lane_issue (
         if (rst | reload)
             queued <= 2'b00;
         else begin
-            case ({space & emit, pop})
+            case ({step, pop})
                 2'b10: queued <= {queued[0], 1'b1};
                 2'b01: queued <= {1'b0, queued[1]};
                 default: ;
@@ -180,7 +178,7 @@ module lane_issue (
         end
         if (pop)
             queue_head <= queue_tail;
-        if (space & emit) begin
+        if (step) begin
             if (~queued[0] | (pop & ~queued[1]))
                 queue_head <= symbol_next;
             else
@@ -201,70 +199,102 @@ module lane_issue (
     // Sequencer
     // -----------------------------------------------------------------------
 
+    // A reload takes two cycles. The walk state and its due flags are taken
+    // first, and the first candidate is formed from them in the second.
+    wire [6:0] after_fail = candidate(phase, 1'b0, exp0_due, exp1_due, bt_due);
+    wire [6:0] after_exp0 = candidate(P_EXP0, 1'b0, 1'b0, exp1_due, bt_due);
+    wire [6:0] after_exp1 = candidate(P_EXP1, 1'b0, 1'b0, 1'b0, bt_due);
+    wire [6:0] after_byte = candidate(P_BYTE, 1'b0, exp0_soon, exp1_soon, bt_soon);
+    wire [6:0] after_load = candidate(phase, fail, exp0_due, exp1_due, bt_due);
+
+    // want is one hot, so at most one of the terms below is set
+    wire       to_done = space & want[W_NEXT] & ~byte_ok & end_ok;
+    wire       to_next = space & (want[W_SEG] | take_bt);
+    wire       held    = ~space | want[W_DONE] | bt_wait | (want[W_NEXT] & ~byte_ok & ~end_ok);
+    wire [6:0] want_next = ({7{space & want[W_FAIL]}} & after_fail) |
+                           ({7{space & want[W_EXP0]}} & after_exp0) |
+                           ({7{space & want[W_EXP1]}} & after_exp1) |
+                           ({7{step_byte}} & after_byte) |
+                           ({7{to_next}} & (7'd1 << W_NEXT)) |
+                           ({7{to_done}} & (7'd1 << W_DONE)) |
+                           ({7{held}} & want);
+
     always @(posedge clk) begin
         if (rst) begin
-            want      <= 7'd1 << W_DONE;
-            fresh     <= 1'b0;
+            want    <= 7'd1 << W_DONE;
+            fresh   <= 1'b0;
+            loading <= 1'b0;
         end else if (reload) begin
             count       <= arch_count;
             count_next  <= arch_count + 12'd1;
+            count_after <= arch_count + 12'd2;
             phase       <= arch_phase;
+            fail        <= arch_fail;
             c0_active   <= arch_c0_active;
             c0_deadline <= arch_c0_deadline;
             c1_active   <= arch_c1_active;
             c1_deadline <= arch_c1_deadline;
             bt_active   <= arch_bt_active;
             bt_end      <= arch_bt_end;
-            fresh       <= 1'b1;
             exp0_due    <= arch_c0_active & (arch_c0_deadline == {3'b000, arch_count});
             exp1_due    <= arch_c1_active & (arch_c1_deadline == {3'b000, arch_count});
             bt_due      <= arch_bt_active & (arch_bt_end <= arch_count);
-            want        <= candidate(arch_phase, arch_fail,
-                                     arch_c0_active & (arch_c0_deadline == {3'b000, arch_count}),
-                                     arch_c1_active & (arch_c1_deadline == {3'b000, arch_count}),
-                                     arch_bt_active & (arch_bt_end <= arch_count));
+            fresh       <= 1'b1;
+            loading     <= 1'b1;
+            want        <= 7'd0;
+        end else if (loading) begin
+            loading   <= 1'b0;
+            exp0_soon <= c0_active & (c0_deadline == {3'b000, count_next});
+            exp1_soon <= c1_active & (c1_deadline == {3'b000, count_next});
+            bt_soon   <= bt_active & (bt_end <= count_next);
+            want      <= after_load;
         end else begin
-            if (space & take_end & ~bt_active)
-                want <= 7'd1 << W_DONE;
+            want <= want_next;
+            if (step)
+                fresh <= 1'b0;
 
-            if (space & emit) begin
-                fresh     <= 1'b0;
+            if (space & want[W_SEG])
+                phase <= P_SEG;
 
-                if (want[W_FAIL]) begin
-                    want      <= candidate(phase, 1'b0, exp0_due, exp1_due, bt_due);
-                end else if (want[W_SEG]) begin
-                    phase     <= P_SEG;
-                    want      <= 7'd1 << W_NEXT;
-                end else if (want[W_EXP0]) begin
-                    phase     <= P_EXP0;
-                    c0_active <= 1'b0;
-                    exp0_due  <= 1'b0;
-                    want      <= candidate(P_EXP0, 1'b0, 1'b0, exp1_due, bt_due);
-                end else if (want[W_EXP1]) begin
-                    phase     <= P_EXP1;
-                    c1_active <= 1'b0;
-                    exp1_due  <= 1'b0;
-                    want      <= candidate(P_EXP1, 1'b0, 1'b0, 1'b0, bt_due);
-                end else if (want[W_BT]) begin
-                    phase     <= P_BT;
-                    bt_active <= 1'b0;
-                    bt_due    <= 1'b0;
-                    want      <= 7'd1 << W_NEXT;
-                end else if (take_byte) begin
-                    phase     <= P_BYTE;
-                    count      <= count_next;
-                    count_next <= count_next + 12'd1;
-                    exp0_due  <= exp0_due_next;
-                    exp1_due  <= exp1_due_next;
-                    bt_due    <= bt_due_next;
-                    want      <= candidate(P_BYTE, 1'b0, exp0_due_next, exp1_due_next,
-                                           bt_due_next);
-                end else begin
-                    phase     <= P_END;
-                    bt_active <= 1'b0;
-                    bt_due    <= 1'b0;
-                    want      <= 7'd1 << W_DONE;
-                end
+            if (space & want[W_EXP0]) begin
+                phase     <= P_EXP0;
+                c0_active <= 1'b0;
+                exp0_due  <= 1'b0;
+                exp0_soon <= 1'b0;
+            end
+
+            if (space & want[W_EXP1]) begin
+                phase     <= P_EXP1;
+                c1_active <= 1'b0;
+                exp1_due  <= 1'b0;
+                exp1_soon <= 1'b0;
+            end
+
+            if (space & take_bt) begin
+                phase     <= P_BT;
+                bt_active <= 1'b0;
+                bt_due    <= 1'b0;
+                bt_soon   <= 1'b0;
+            end
+
+            if (step_byte) begin
+                phase       <= P_BYTE;
+                count       <= count_next;
+                count_next  <= count_after;
+                count_after <= count_after + 12'd1;
+                exp0_due    <= exp0_soon;
+                exp1_due    <= exp1_soon;
+                bt_due      <= bt_soon;
+                exp0_soon   <= c0_active & (c0_deadline == {3'b000, count_after});
+                exp1_soon   <= c1_active & (c1_deadline == {3'b000, count_after});
+                bt_soon     <= bt_active & (bt_end <= count_after);
+            end
+
+            if (space & take_end & bt_active) begin
+                phase     <= P_END;
+                bt_active <= 1'b0;
+                bt_due    <= 1'b0;
+                bt_soon   <= 1'b0;
             end
         end
     end

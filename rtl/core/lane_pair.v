@@ -59,6 +59,7 @@ module lane_pair #(
     output wire [27:0]    fw_c1,
     output wire [1:0]     fw_block,
     output wire [1:0]     fw_abort,
+    output wire [1:0]     fw_clear,
     input  wire [1:0]     fw_ack,
 
     // Frame stores, shared progress and data
@@ -72,6 +73,10 @@ module lane_pair #(
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [63:0]    wc_frame,
     input  wire [43:0]    wc_bytes,
+
+    // Newest abandoned frame of each port
+    input  wire [3:0]     ab_seen,
+    input  wire [63:0]    ab_last,
 
     // Frame ends
     input  wire [63:0]    fe_count,
@@ -169,13 +174,15 @@ module lane_pair #(
     );
 
     // -----------------------------------------------------------------------
-    // Store progress and frame ends, one port per cycle
+    // Store progress, frame ends and horizons, one port per cycle
     // -----------------------------------------------------------------------
 
     reg  [1:0]  progress_port;
     reg  [15:0] progress_frame;
     reg  [10:0] progress_bytes;
     reg  [15:0] progress_ends;
+    reg         progress_ab_seen;
+    reg  [15:0] progress_ab_last;
     reg  [1:0]  rotation;
 
     always @(posedge clk) begin
@@ -183,28 +190,44 @@ module lane_pair #(
             rotation <= 2'd0;
         else
             rotation <= rotation + 2'd1;
-        progress_port  <= rotation;
-        progress_frame <= wc_frame[16*rotation +: 16];
-        progress_bytes <= wc_bytes[11*rotation +: 11];
-        progress_ends  <= fe_count[16*rotation +: 16];
+        progress_port    <= rotation;
+        progress_frame   <= wc_frame[16*rotation +: 16];
+        progress_bytes   <= wc_bytes[11*rotation +: 11];
+        progress_ends    <= fe_count[16*rotation +: 16];
+        progress_ab_seen <= ab_seen[rotation];
+        progress_ab_last <= ab_last[16*rotation +: 16];
     end
 
     // -----------------------------------------------------------------------
-    // Store data: the lanes take turns, so one port select serves both
+    // Store data: the lanes take turns, so one register serves both
     // -----------------------------------------------------------------------
 
     // A lane requests only in its own cycles (turn equal to its index), and
-    // its data comes back two cycles after the grant, again in its own cycle.
+    // every store answers a fixed number of cycles later, so at most one
+    // store delivers to the pair in a cycle. Its word and valid are taken
+    // into registers here, next to the lanes.
     reg         turn;
-    wire [3:0]  rd_port;
-    wire [1:0]  data_port = turn ? rd_port[3:2] : rd_port[1:0];
-    wire [63:0] rd_word   = rd_data[72*data_port +: 64];
+    reg  [1:0]  word_valid;
+    reg  [63:0] word;
+    reg  [63:0] word_in;
+    wire [3:0]  store_valid = rd_dv[3:0] | rd_dv[7:4];
+
+    integer p;
+    always @(*) begin
+        word_in = 64'd0;
+        for (p = 0; p < 4; p = p + 1)
+            word_in = word_in | (rd_data[72*p +: 64] & {64{store_valid[p]}});
+    end
 
     always @(posedge clk) begin
-        if (rst)
-            turn <= 1'b0;
-        else
-            turn <= ~turn;
+        if (rst) begin
+            turn       <= 1'b0;
+            word_valid <= 2'b00;
+        end else begin
+            turn       <= ~turn;
+            word_valid <= {|rd_dv[7:4], |rd_dv[3:0]};
+        end
+        word <= word_in;
     end
 
     // -----------------------------------------------------------------------
@@ -258,18 +281,20 @@ module lane_pair #(
                 .fw_c1        (fw_c1[14*l +: 14]),
                 .fw_block     (fw_block[l]),
                 .fw_abort     (fw_abort[l]),
+                .fw_clear     (fw_clear[l]),
                 .fw_ack       (fw_ack[l]),
                 .rd_req       (rd_req[4*l +: 4]),
                 .rd_addr      (rd_addr[10*l +: 10]),
                 .rd_gnt       (rd_gnt[4*l +: 4]),
-                .rd_dv        (rd_dv[4*l +: 4]),
-                .rd_data      (rd_word),
+                .rd_dv        (word_valid[l]),
+                .rd_data      (word),
                 .rd_turn      (turn ^ (l == 0)),
-                .rd_port      (rd_port[2*l +: 2]),
                 .progress_port  (progress_port),
                 .progress_frame (progress_frame),
                 .progress_bytes (progress_bytes),
                 .progress_ends  (progress_ends),
+                .progress_ab_seen (progress_ab_seen),
+                .progress_ab_last (progress_ab_last),
                 .fq_req       (fq_req[l]),
                 .fq_port      (fq_port[2*l +: 2]),
                 .fq_frame     (fq_frame[16*l +: 16]),

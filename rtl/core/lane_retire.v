@@ -168,6 +168,8 @@ module lane_retire (
     reg  [31:0] bt_value;
     reg  [3:0]  bt_start;
     reg  [2:0]  bt_index;
+    reg  [2:0]  bt_left;
+    reg         bt_taken;
     reg  [31:0] bt_operand;
     reg         bt_done;
 
@@ -216,9 +218,17 @@ module lane_retire (
     wire [7:0]  bt_byte  = history[bt_addr];
     wire        bt_eval  = arch_bt_active & ~bt_done & (arch_count >= arch_bt_end);
 
-    // One compare serves less and greater
-    wire        bt_less  = (bt_operand < bt_value);
-    wire        bt_equal = (bt_operand == bt_value);
+    // The compares are registered, and the result is taken a cycle after the
+    // last operand byte. One compare serves less and greater.
+    reg         bt_less;
+    reg         bt_equal;
+    reg         bt_any;
+
+    always @(posedge clk) begin
+        bt_less  <= (bt_operand < bt_value);
+        bt_equal <= (bt_operand == bt_value);
+        bt_any   <= |(bt_operand & bt_value);
+    end
 
     wire [31:0] operand_next = bt_little ? (bt_operand | ({24'd0, bt_byte} << {bt_index[1:0], 3'b000}))
                                          : {bt_operand[23:0], bt_byte};
@@ -281,16 +291,19 @@ module lane_retire (
 
             // byte_test evaluation, once every operand byte has retired
             if (bt_eval) begin
-                if (bt_index != bt_size) begin
+                if (bt_left != 3'd0) begin
                     bt_operand <= operand_next;
                     bt_index   <= bt_index + 3'd1;
-                end else begin
+                    bt_left    <= bt_left - 3'd1;
+                end else if (~bt_taken)
+                    bt_taken <= 1'b1;
+                else begin
                     bt_done <= 1'b1;
                     case (bt_op)
                         3'd0:    bt_result <= bt_less ^ bt_negate;
                         3'd1:    bt_result <= (~bt_less & ~bt_equal) ^ bt_negate;
                         3'd2:    bt_result <= bt_equal ^ bt_negate;
-                        3'd3:    bt_result <= (|(bt_operand & bt_value)) ^ bt_negate;
+                        3'd3:    bt_result <= bt_any ^ bt_negate;
                         3'd4:    bt_result <= ~bt_equal ^ bt_negate;
                         default: bt_result <= bt_negate;
                     endcase
@@ -370,6 +383,8 @@ module lane_retire (
                                     arch_bt_end    <= test_end12;
                                     bt_start       <= start_reg[3:0];
                                     bt_index       <= 3'd0;
+                                    bt_left        <= bt_size;
+                                    bt_taken       <= 1'b0;
                                     bt_operand     <= 32'd0;
                                     bt_done        <= 1'b0;
                                 end

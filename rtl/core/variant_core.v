@@ -351,6 +351,7 @@ module variant_core #(
     wire [14*LANES-1:0]  fw_c1;
     wire [LANES-1:0]     fw_block;
     wire [LANES-1:0]     fw_abort;
+    wire [LANES-1:0]     fw_clear;
     wire [LANES-1:0]     fw_ack;
 
     // the sensor image never blocks a connection direction
@@ -431,6 +432,7 @@ module variant_core #(
         .fw_c1           (fw_c1),
         .fw_block        (fw_block_kept),
         .fw_abort        (fw_abort),
+        .fw_clear        (fw_clear),
         .fw_ack          (fw_ack),
         .dw_valid        (dw_valid),
         .dw_group        (dw_group),
@@ -480,6 +482,22 @@ module variant_core #(
     wire [LANES-1:0]     al_drop;
     wire [32*LANES-1:0]  al_ts;
     wire [LANES-1:0]     al_unsent;
+
+    // Newest abandoned frame per port, against which the lanes end their jobs
+    wire [3:0]           horizon_seen;
+    wire [63:0]          horizon_last;
+
+    abandon_horizon horizon (
+        .clk         (clk),
+        .rst         (rst),
+        .ab_valid    (ab_valid),
+        .ab_port     (ab_port),
+        .ab_frame_no (ab_frame_no),
+        .fe_valid    (fe_valid),
+        .fe_frame_no (fe_frame_no),
+        .ab_seen     (horizon_seen),
+        .ab_last     (horizon_last)
+    );
 
     lane_frame_end frame_end (
         .clk         (clk),
@@ -549,6 +567,7 @@ module variant_core #(
                 .fw_c1           (fw_c1[28*q +: 28]),
                 .fw_block        (fw_block[2*q +: 2]),
                 .fw_abort        (fw_abort[2*q +: 2]),
+                .fw_clear        (fw_clear[2*q +: 2]),
                 .fw_ack          (fw_ack[2*q +: 2]),
                 .rd_req          (lane_rd_req[8*q +: 8]),
                 .rd_addr         (lane_rd_addr[20*q +: 20]),
@@ -557,6 +576,8 @@ module variant_core #(
                 .rd_data         (store_rd_data),
                 .wc_frame        (wc_frame),
                 .wc_bytes        (wc_bytes),
+                .ab_seen         (horizon_seen),
+                .ab_last         (horizon_last),
                 .fe_count        (fe_count),
                 .fq_req          (fq_req[2*q +: 2]),
                 .fq_port         (fq_port[4*q +: 4]),
@@ -650,8 +671,9 @@ module variant_core #(
     // Release queues
     // =======================================================================
     wire [3:0]   ab_req;
-    wire [63:0]  ab_no;
     wire [3:0]   ab_gnt;
+    wire [3:0]   ab_done;
+    wire [63:0]  ab_no;
     wire [3:0]   emit_valid;
     wire [3:0]   emit_ready;
     wire [39:0]  emit_start;
@@ -700,15 +722,15 @@ module variant_core #(
                 .look_frame_no  (look_frame_no),
                 .look_late      (look_late[p]),
                 .fs_wptr        (fs_wptr[10*p +: 10]),
-                .fs_room        (fs_room[11*p +: 11]),
                 .arrive         (rx_valid[p] & rx_sof[p]),
                 .fs_tail        (fs_tail[10*p +: 10]),
                 .fs_held        (fs_held[p]),
                 .fs_full        (fs_full[p]),
                 .backlog        (backlog[p]),
                 .ab_req         (ab_req[p]),
-                .ab_frame_no    (ab_no[16*p +: 16]),
                 .ab_gnt         (ab_gnt[p]),
+                .ab_done        (ab_done[p]),
+                .ab_frame_no    (ab_no[16*p +: 16]),
                 .out_down       (tx_down[p ^ 1] | segment_off[p]),
                 .emit_valid     (emit_valid[p]),
                 .emit_ready     (emit_ready[p]),
@@ -728,8 +750,9 @@ module variant_core #(
     endgenerate
 
     // =======================================================================
-    // Abandonment, one frame per cycle over the four ports
+    // Abandonment, registered requests and a registered round-robin grant
     // =======================================================================
+    reg  [3:0] ab_grant;
     reg  [1:0] ab_last;
     reg  [1:0] ab_pick;
     reg        ab_found;
@@ -748,28 +771,23 @@ module variant_core #(
         end
     end
 
-    assign ab_gnt = ab_found ? (4'd1 << ab_pick) : 4'd0;
-
-    reg        ab_valid_q;
-    reg [1:0]  ab_port_q;
-    reg [15:0] ab_frame_no_q;
-
     always @(posedge clk) begin
         if (rst) begin
-            ab_last    <= 2'd3;
-            ab_valid_q <= 1'b0;
+            ab_grant <= 4'd0;
+            ab_last  <= 2'd3;
         end else begin
-            ab_valid_q <= ab_found;
+            ab_grant <= ab_found ? (4'd1 << ab_pick) : 4'd0;
             if (ab_found)
                 ab_last <= ab_pick;
         end
-        ab_port_q     <= ab_pick;
-        ab_frame_no_q <= ab_no[16*ab_pick +: 16];
     end
 
-    assign ab_valid    = ab_valid_q;
-    assign ab_port     = ab_port_q;
-    assign ab_frame_no = ab_frame_no_q;
+    assign ab_gnt = ab_grant;
+
+    // one grant per cycle, so at most one queue reports a freed frame
+    assign ab_valid    = |ab_done;
+    assign ab_port     = {ab_done[3] | ab_done[2], ab_done[3] | ab_done[1]};
+    assign ab_frame_no = ab_no[16*ab_port +: 16];
 
     // =======================================================================
     // Transmit or capture
@@ -863,16 +881,16 @@ module variant_core #(
     // =======================================================================
     // Signals left unused: the other image's hand-off, the spare store byte,
     // alerts counted by the collector rather than the queue, lane and
-    // dispatcher diagnostics that no counter holds, and the abandonment and
-    // prefilter hits, which the lanes and the dispatcher do not take yet
+    // dispatcher diagnostics that no counter holds, and the prefilter hits,
+    // which the lanes and the dispatcher do not take yet
     // =======================================================================
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, cap_ready, emit_frame_no, emit_ts, tx_ready, emit_sent,
                     ra_data[287:280], ra_data[215:208], ra_data[143:136], ra_data[71:64],
                     queue_inc[33], queue_inc[23], queue_inc[13], queue_inc[3],
                     backlog, res_cut, res_lane, al_unsent, merged_overflow, old_epoch_jobs,
-                    ab_valid, ab_port, ab_frame_no, hit0_valid, hit0_group, hit0_pos,
-                    hit1_valid, hit1_group, hit1_pos, hit_frame_no};
+                    hit0_valid, hit0_group, hit0_pos, hit1_valid, hit1_group, hit1_pos,
+                    hit_frame_no};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -16,6 +16,12 @@ def by_lane(lines):
     return lanes
 
 
+def same(want, have):
+    """Lines are equal, where a '*' field of the expected line matches any field."""
+    a, b = want.split(), have.split()
+    return len(a) == len(b) and all(x == y or x == "*" for x, y in zip(a, b))
+
+
 def main():
     expect_path, log_path = sys.argv[1], sys.argv[2]
     with open(expect_path) as handle:
@@ -39,7 +45,7 @@ def main():
         for index in range(max(len(want), len(have))):
             a = want[index] if index < len(want) else "(nothing)"
             b = have[index] if index < len(have) else "(nothing)"
-            if a != b:
+            if not same(a, b):
                 failures.append(f"lane {lane} line {index}: expected '{a}', got '{b}'")
                 break
 

@@ -120,7 +120,7 @@ def random_image(rng, groups=3, rules=16, actions=True):
 # Traffic
 # ---------------------------------------------------------------------------
 
-def traffic(rng, image, frames_per_port=8, long_frames=False):
+def traffic(rng, image, frames_per_port=8, long_frames=False, abandon=False):
     groups = [g for g in image["groups"] if g]
     ports = []
     jobs = []
@@ -150,15 +150,21 @@ def traffic(rng, image, frames_per_port=8, long_frames=False):
             time += words * 4 + rng.choice([0, 2, 10, 40])
         ports.append(frames)
 
+    # With abandonment every port keeps to one lane and releases its jobs in
+    # frame order, as the release logic abandons only the oldest frame held
     for port in range(4):
+        last_release = 0
         for frame in ports[port]:
-            lane = rng.randrange(LANES)
+            lane = port >> 1 if abandon else rng.randrange(LANES)
             flow = rng.choice(flow_ids[lane])
             direction = rng.randrange(2)
             count = rng.choice([1, 1, 2])
             duration = len(frame["data"]) // 2 + 8
             release = frame["time"] + rng.choice([0, 5, rng.randint(0, duration),
                                                   duration + rng.randint(0, 300)])
+            if abandon:
+                release = max(release, last_release)
+                last_release = release
             for gslot in rng.sample([0, 1], count):
                 group = rng.choice(groups)
                 jobs.append({
@@ -177,14 +183,33 @@ def traffic(rng, image, frames_per_port=8, long_frames=False):
 # Expected results, job order per lane
 # ---------------------------------------------------------------------------
 
-def expected(image, ports, jobs):
+BEFORE, READ, WALK, ALERTS = range(4)
+
+
+def choose_mode(rng, walked, alerts, error, seen):
+    """Phase in which a job's frame is abandoned, or None."""
+    if error or rng.random() > 0.3:
+        return None
+    modes = [BEFORE, READ]
+    if walked >= 40:
+        modes.append(WALK)
+    if len(alerts) >= 3:
+        modes.append(ALERTS)
+    missing = [mode for mode in modes if mode not in seen]
+    return rng.choice(missing or modes)
+
+
+def expected(image, ports, jobs, rng=None):
+    """Expected lines per job, and the abandonments (job index, mode, retired count)."""
     tables = [ref.LaneTables(lane) for lane in range(LANES)]
     for memory, lanes, address, data in image["writes"]:
         for table in tables:
             table.write(memory, lanes, address, data)
     flows = {}
     lines = []
-    for job in jobs:
+    horizon = {}
+    targets = []
+    for index, job in enumerate(jobs):
         lane = job["lane"]
         frame = ports[job["port"]][job["frame"]]
         key = (job["flow"], job["dir"], job["gslot"])
@@ -193,19 +218,41 @@ def expected(image, ports, jobs):
             frame["error"])
         slot, state, c0, c1, block, abort = write
         head = f"{lane} {job['port']} {job['frame']}"
-        if abort:
-            lines.append(f"FW {lane} {job['flow']} {job['dir']} {job['gslot']} abort")
-        else:
-            flows[key] = (slot, state, (c0, c1))
-            lines.append(f"FW {lane} {job['flow']} {job['dir']} {job['gslot']} {slot} "
-                         f"{state} {c0} {c1} {block}")
+        end = f"FW {lane} {job['flow']} {job['dir']} {job['gslot']}"
+
+        # An abandoned job clears both slots of its direction and sends no alert,
+        # apart from the two that the alert case lets out
+        mode = None
+        if rng is not None and job["frame"] > horizon.get(job["port"], -1):
+            walked = max(0, min(job["payload_len"], frame["stored"] - job["payload_off"]))
+            mode = choose_mode(rng, walked, alerts, frame["error"],
+                               [target[1] for target in targets])
+            if mode is not None:
+                targets.append((index, mode, walked // 2))
+                horizon[job["port"]] = job["frame"]
+        if job["frame"] <= horizon.get(job["port"], -1):
+            if mode == ALERTS:
+                for rule, position, rule_drop in alerts[:2]:
+                    lines.append(f"ALERT {head} {rule} {position} {rule_drop} {job['ts']}")
+            lines.append(f"{end} clear")
+            lost = {WALK: "*", ALERTS: str(unsent)}.get(mode, "0")
+            lines.append(f"RES {head} 0 0 {lost}")
+            flows.pop((job["flow"], job["dir"], 0), None)
+            flows.pop((job["flow"], job["dir"], 1), None)
+            continue
+
         for rule, position, rule_drop in alerts:
             lines.append(f"ALERT {head} {rule} {position} {rule_drop} {job['ts']}")
+        if abort:
+            lines.append(f"{end} abort")
+        else:
+            flows[key] = (slot, state, (c0, c1))
+            lines.append(f"{end} {slot} {state} {c0} {c1} {block}")
         lines.append(f"RES {head} {int(drop)} {frame['error']} {unsent}")
-    return lines
+    return lines, targets
 
 
-def stimulus(image, ports, jobs, rng, live_writes):
+def stimulus(image, ports, jobs, rng, live_writes, targets=()):
     out = []
     for memory, lanes, address, data in image["writes"]:
         out.append(f"1 {memory:x} {lanes:x} {address:x} {data:x}")
@@ -237,6 +284,8 @@ def stimulus(image, ports, jobs, rng, live_writes):
             (memory, lanes, address), data = rng.choice(final)
             out.append(f"5 {time:x} {memory:x} {lanes:x} {address:x} {data:x}")
             time += rng.choice([2, 3, 5, 90, 90, 200])
+    for index, mode, count in targets:
+        out.append(f"6 {index:x} {mode:x} {count:x}")
     out.append("0")
     return out
 
@@ -249,6 +298,8 @@ def main():
     parser.add_argument("--long", action="store_true")
     parser.add_argument("--no-live-writes", action="store_true")
     parser.add_argument("--plain", action="store_true", help="no action lists")
+    parser.add_argument("--abandon", action="store_true",
+                        help="abandon frames before hand-off, in the flow read, walk and alerts")
     parser.add_argument("--out", required=True, help="output prefix")
     args = parser.parse_args()
 
@@ -261,9 +312,9 @@ def main():
                 image = json.load(handle)
         else:
             image = random_image(rng, actions=not args.plain)
-        ports, jobs = traffic(rng, image, args.frames, args.long)
+        ports, jobs = traffic(rng, image, args.frames, args.long, args.abandon)
         try:
-            lines = expected(image, ports, jobs)
+            lines, targets = expected(image, ports, jobs, rng if args.abandon else None)
             break
         except ref.WalkError:
             continue
@@ -274,7 +325,8 @@ def main():
     with open(args.out + ".tbl.json", "w") as handle:
         json.dump(image, handle)
     with open(args.out + ".stim", "w") as handle:
-        handle.write("\n".join(stimulus(image, ports, jobs, rng, not args.no_live_writes)) + "\n")
+        handle.write("\n".join(stimulus(image, ports, jobs, rng, not args.no_live_writes,
+                                          targets)) + "\n")
     with open(args.out + ".expect", "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return 0

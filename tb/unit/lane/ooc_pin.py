@@ -18,9 +18,15 @@ for bel in ctx.getBels():
 for row in sites:
     sites[row].sort()
 
+pinned = 0
 for name, cell in ctx.cells:
-    match = re.match(r"tables\.trans\[(\d)\]\.(low|high)\.mem\.0\.(\d)$", name)
+    match = re.match(r"(?:pair\.)?tables\.trans\[(\d)\]\.(low|high)\.mem\.0\.(\d)$", name)
     if match:
         lane = int(match.group(1))
         index = int(match.group(3)) + (5 if match.group(2) == "high" else 0)
         cell.setAttr("BEL", sites[46 if lane == 0 else 70][index][1])
+        pinned += 1
+
+# Every TRANS block of both lanes must be found, or the run is not pinned
+if pinned != 20:
+    raise RuntimeError(f"ooc_pin.py: pinned {pinned} TRANS blocks, expected 20")

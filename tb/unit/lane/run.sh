@@ -2,7 +2,8 @@
 # ---------------------------------------------------------------------------
 # run.sh : lane unit tests, self-checking
 # ---------------------------------------------------------------------------
-# Usage: run.sh [SEEDS]   environment: RTL (source folder), JOBS (parallel runs)
+# Usage: run.sh [SEEDS]   environment: RTL (source folder), JOBS (parallel runs), WORK
+# (run folder)
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -10,7 +11,7 @@ root=$(cd "$here/../../.." && pwd)
 rtl=${RTL:-$root/rtl/core}
 seeds=${1:-24}
 jobs=${JOBS:-8}
-work=$root/build/lane/unit
+work=${WORK:-$root/build/lane/unit}
 image=$root/tests/cases/rules/tiny.tbl.json
 
 for tool in iverilog vvp python3; do
@@ -53,7 +54,7 @@ fi
 
 # Lane pair jobs against the walk reference
 if ! iverilog -g2005 -o "$work/tb_lane.vvp" "$here/tb_lane.v" "$rtl"/lane*.v \
-        > "$work/lane_build.log" 2>&1; then
+        "$rtl/abandon_horizon.v" > "$work/lane_build.log" 2>&1; then
     note 1 "tb_lane build (see $work/lane_build.log)"
     echo "$passed passed, $failed failed"
     exit 1
@@ -69,12 +70,23 @@ done
 for seed in 301 302 303 304; do
     cases="$cases reset:$seed"
 done
+for seed in 401 402 403 404 405 406; do
+    cases="$cases abandon:$seed"
+done
+# The same lanes against a store whose grant is registered
+for seed in 501 502 503 504; do
+    cases="$cases regstore:$seed"
+done
+for seed in 511 512; do
+    cases="$cases regabandon:$seed"
+done
+cases="$cases regreset:521"
 if [ -f "$image" ]; then
     for seed in 201 202 203 204; do
         cases="$cases image:$seed"
     done
 else
-    echo "note: $image not present, random tables only"
+    note 1 "table image $image not present"
 fi
 
 run_case() {
@@ -87,6 +99,10 @@ run_case() {
         long)  extra="--long --frames 12" ;;
         image) extra="--image $image" ;;
         reset) extra=""; plus="+reset_at=$((150 + seed * 37 % 900))" ;;
+        abandon) extra="--abandon --frames 10" ;;
+        regstore) extra=""; plus="+store_reg" ;;
+        regabandon) extra="--abandon --frames 10"; plus="+store_reg" ;;
+        regreset) extra=""; plus="+store_reg +reset_at=$((150 + seed * 37 % 900))" ;;
         *)     extra="" ;;
     esac
     if ! python3 "$here/gen_case.py" --seed "$seed" --out "$dir/case" $extra \

@@ -26,6 +26,8 @@ module tb_lane;
 
     reg [31:0] seed;
     integer    log;
+    reg        trace;
+    initial trace = $test$plusargs("trace");
 
     // -----------------------------------------------------------------------
     // Stimulus
@@ -57,6 +59,13 @@ module tb_lane;
     reg [31:0] job_field [0:MAX_JOBS-1][0:14];
     integer    jobs;
 
+    // Abandonment of a job's frame: the phase of the job in which it comes
+    // (0 before hand-off, 1 flow read, 2 walk, 3 alerts), and for the walk the
+    // retired count that triggers it
+    integer    ab_mode [0:MAX_JOBS-1];
+    integer    ab_at   [0:MAX_JOBS-1];
+    integer    ab_targets;
+
     integer fd, code, kind, i, p, n;
     reg [127:0] f [0:15];
     reg [8*256-1:0] stim_name;
@@ -76,8 +85,10 @@ module tb_lane;
             $display("FAIL: cannot open %0s", stim_name);
             $finish;
         end
-        loads = 0; lives = 0; jobs = 0;
+        loads = 0; lives = 0; jobs = 0; ab_targets = 0;
         for (p = 0; p < 4; p = p + 1) frames[p] = 0;
+        for (i = 0; i < MAX_JOBS; i = i + 1)
+            ab_mode[i] = -1;
         for (i = 0; i < 4096; i = i + 1) begin
             written[i] = 1'b0;
             content[i] = 72'd0;
@@ -91,7 +102,7 @@ module tb_lane;
                 $finish;
             end
             n = (kind == 1) ? 4 : (kind == 2) ? 6 : (kind == 3) ? 3 : (kind == 4) ? 15 :
-                (kind == 5) ? 5 : 0;
+                (kind == 5) ? 5 : (kind == 6) ? 3 : 0;
             for (i = 0; i < n; i = i + 1)
                 code = $fscanf(fd, "%h", f[i]);
             case (kind)
@@ -119,6 +130,11 @@ module tb_lane;
                     live_lanes[lives] = f[2]; live_addr[lives] = f[3];
                     live_data[lives] = f[4];
                     lives = lives + 1;
+                end
+                6: begin
+                    ab_mode[f[0]] = f[1];
+                    ab_at[f[0]]   = f[2];
+                    ab_targets    = ab_targets + 1;
                 end
                 default: ;
             endcase
@@ -173,6 +189,7 @@ module tb_lane;
     wire [27:0]  fw_c1;
     wire [1:0]   fw_block;
     wire [1:0]   fw_abort;
+    wire [1:0]   fw_clear;
     reg  [1:0]   fw_ack;
 
     wire [7:0]   rd_req;
@@ -188,6 +205,11 @@ module tb_lane;
     reg  [43:0]  fe_len;
     reg  [3:0]   fe_err;
     wire [63:0]  fe_count;
+    reg          ab_valid;
+    reg  [1:0]   ab_port;
+    reg  [15:0]  ab_frame_no;
+    wire [3:0]   ab_seen;
+    wire [63:0]  ab_last;
     wire [1:0]   fq_req;
     wire [3:0]   fq_port;
     wire [31:0]  fq_frame;
@@ -228,9 +250,10 @@ module tb_lane;
         .fr_c0 (fr_c0), .fr_c1 (fr_c1),
         .fw_req (fw_req), .fw_flow (fw_flow), .fw_dir (fw_dir), .fw_gslot (fw_gslot),
         .fw_slot (fw_slot), .fw_state (fw_state), .fw_c0 (fw_c0), .fw_c1 (fw_c1),
-        .fw_block (fw_block), .fw_abort (fw_abort), .fw_ack (fw_ack),
+        .fw_block (fw_block), .fw_abort (fw_abort), .fw_clear (fw_clear), .fw_ack (fw_ack),
         .rd_req (rd_req), .rd_addr (rd_addr), .rd_gnt (rd_gnt), .rd_dv (rd_dv),
         .rd_data (rd_data), .wc_frame (wc_frame), .wc_bytes (wc_bytes),
+        .ab_seen (ab_seen), .ab_last (ab_last),
         .fe_count (fe_count), .fq_req (fq_req), .fq_port (fq_port), .fq_frame (fq_frame),
         .fq_ack (fq_ack), .fq_len (fq_len), .fq_err (fq_err),
         .res_valid (res_valid), .res_port (res_port), .res_frame_no (res_frame_no),
@@ -251,6 +274,61 @@ module tb_lane;
     );
 
     assign fq_ack = fq_ack_all[1:0];
+
+    abandon_horizon horizon (
+        .clk (clk), .rst (core_rst),
+        .ab_valid (ab_valid), .ab_port (ab_port), .ab_frame_no (ab_frame_no),
+        .fe_valid (fe_valid), .fe_frame_no (fe_frame_no),
+        .ab_seen (ab_seen), .ab_last (ab_last)
+    );
+
+    // A copy that keeps a horizon for three frame ends only, against a
+    // mirror kept here
+    wire [3:0]  short_seen;
+    wire [63:0] short_last;
+    reg  [3:0]  mirror_seen;
+    reg  [15:0] mirror_last [0:3];
+
+    abandon_horizon #(.KEEP(3)) short_horizon (
+        .clk (clk), .rst (core_rst),
+        .ab_valid (ab_valid), .ab_port (ab_port), .ab_frame_no (ab_frame_no),
+        .fe_valid (fe_valid), .fe_frame_no (fe_frame_no),
+        .ab_seen (short_seen), .ab_last (short_last)
+    );
+
+    integer seen_ageing;
+    integer hq;
+    initial seen_ageing = 0;
+
+    always @(posedge clk) begin
+        if (core_rst)
+            mirror_seen <= 4'd0;
+        else begin
+            for (hq = 0; hq < 4; hq = hq + 1) begin
+                if (mirror_seen[hq] && short_last[16*hq +: 16] != mirror_last[hq]) begin
+                    $display("FAIL: horizon of port %0d holds frame %0d, not %0d", hq,
+                             short_last[16*hq +: 16], mirror_last[hq]);
+                    $fdisplay(log, "FAIL horizon frame");
+                end
+                if (ab_valid && ab_port == hq) begin
+                    mirror_seen[hq] <= 1'b1;
+                    mirror_last[hq] <= ab_frame_no;
+                end else if (fe_valid[hq] && fe_frame_no[16*hq +: 16] == mirror_last[hq] + 16'd3) begin
+                    mirror_seen[hq] <= 1'b0;
+                    if (mirror_seen[hq])
+                        seen_ageing = seen_ageing + 1;
+                end
+            end
+            if (short_seen !== mirror_seen) begin
+                $display("FAIL: horizons seen %b, mirror %b", short_seen, mirror_seen);
+                $fdisplay(log, "FAIL horizon seen");
+            end
+            if (ab_seen !== (ab_seen | short_seen)) begin
+                $display("FAIL: full horizon dropped before the short one");
+                $fdisplay(log, "FAIL horizon kept");
+            end
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Table writes: the image first, then rewrites while jobs run
@@ -370,14 +448,22 @@ module tb_lane;
     end
 
     // -----------------------------------------------------------------------
-    // Store read ports: round robin, random refusals, data two cycles later
+    // Store read ports: round robin, random refusals, data two cycles after
+    // the grant. With +store_reg the grant is registered and comes in the
+    // cycle after the request, as from a store whose arbiter is registered,
+    // and the address is taken in the cycle of the grant.
     // -----------------------------------------------------------------------
+
+    reg        store_reg;
+    initial    store_reg = $test$plusargs("store_reg");
 
     reg [1:0]  last_lane [0:3];
     reg [7:0]  grant_d1, grant_d2;
+    reg [7:0]  pick_q;
     reg [9:0]  addr_d1 [0:3];
     reg [9:0]  addr_d2 [0:3];
     reg [7:0]  grant;
+    reg [7:0]  pick;
     integer    l;
     integer    lc;
     integer    lu;
@@ -397,25 +483,30 @@ module tb_lane;
     reg [7:0] refuse;
     always @(posedge clk) refuse <= $random(seed);
 
-    always @(*) rd_gnt = grant & ~(refuse & {8{refuse[7] & refuse[3]}});
+    always @(*) begin
+        pick   = grant & ~(refuse & {8{refuse[7] & refuse[3]}});
+        rd_gnt = store_reg ? pick_q : pick;
+    end
 
     always @(posedge clk) begin
         if (core_rst) begin
             grant_d1 <= 8'd0;
             grant_d2 <= 8'd0;
+            pick_q   <= 8'd0;
             for (q = 0; q < 4; q = q + 1) last_lane[q] <= 2'd0;
         end else begin
+            pick_q   <= pick;
             grant_d1 <= rd_gnt;
             grant_d2 <= grant_d1;
             for (q = 0; q < 4; q = q + 1) begin
-                if (rd_gnt[q]) begin
+                if (pick[q])
                     last_lane[q] <= 2'd0;
-                    addr_d1[q]   <= rd_addr[9:0];
-                end
-                if (rd_gnt[4+q]) begin
+                if (pick[4+q])
                     last_lane[q] <= 2'd1;
-                    addr_d1[q]   <= rd_addr[19:10];
-                end
+                if (rd_gnt[q])
+                    addr_d1[q] <= rd_addr[9:0];
+                else if (rd_gnt[4+q])
+                    addr_d1[q] <= rd_addr[19:10];
                 addr_d2[q] <= addr_d1[q];
             end
         end
@@ -425,6 +516,15 @@ module tb_lane;
         rd_dv = grant_d2;
         for (q = 0; q < 4; q = q + 1)
             rd_data[72*q +: 72] = store[q * 1024 + addr_d2[q]];
+    end
+
+    // The pair takes store data into one register, so no two stores may
+    // answer it in the same cycle
+    always @(posedge clk) begin
+        if (!core_rst && (rd_dv & (rd_dv - 8'd1)) != 8'd0) begin
+            $display("FAIL: store data for the pair from two ports at cycle %0d (%b)", cycle, rd_dv);
+            $fdisplay(log, "FAIL two stores answer");
+        end
     end
 
     // The result queue of a lane never overflows
@@ -462,6 +562,23 @@ module tb_lane;
         end
     end
 
+    // The report unit stores rules only during a walk, so nothing of an
+    // abandoned walk is stored after the lane has left it
+    reg [3:0] stored_was [0:1];
+    reg [2:0] job_was [0:1];
+    always @(posedge clk) begin
+        stored_was[0] <= dut.lanes[0].lane.stored;
+        stored_was[1] <= dut.lanes[1].lane.stored;
+        job_was[0]    <= dut.lanes[0].lane.job;
+        job_was[1]    <= dut.lanes[1].lane.job;
+        if ((dut.lanes[0].lane.stored > stored_was[0] && job_was[0] != 3'd2) ||
+            (dut.lanes[1].lane.stored > stored_was[1] && job_was[1] != 3'd2) ||
+            (al_unsent[0] && job_was[0] != 3'd2) || (al_unsent[1] && job_was[1] != 3'd2)) begin
+            $display("FAIL: report taken outside a walk at cycle %0d", cycle);
+            $fdisplay(log, "FAIL report outside a walk");
+        end
+    end
+
     // A read of a word that the port has not written yet is a fault
     always @(posedge clk) begin
         for (q = 0; q < 4; q = q + 1) begin
@@ -486,6 +603,50 @@ module tb_lane;
     integer delay_fr [0:1];
     integer delay_fw [0:1];
     integer j, lane_index;
+
+    // Abandonment triggers and the checks of abandoned jobs
+    integer cur_job [0:1];
+    integer hold_until [0:1];
+    integer al_hold [0:1];
+    reg     ab_done [0:MAX_JOBS-1];
+    reg     ab_pend [0:1];
+    reg [1:0]  ab_pend_port [0:1];
+    reg [15:0] ab_pend_frame [0:1];
+    reg     covered [0:1];
+    reg     read_cut [0:1];
+    reg     want_ab;
+    integer seen_ab [0:3];
+    integer seen_covered;
+    integer seen_later;
+    integer seen_beside;
+    integer shortest_ab;
+
+    wire       walking_0 = dut.lanes[0].lane.walking;
+    wire       walking_1 = dut.lanes[1].lane.walking;
+    wire [11:0] count_0  = dut.lanes[0].lane.arch_count;
+    wire [11:0] count_1  = dut.lanes[1].lane.arch_count;
+    wire [1:0] init_lane = {dut.lanes[1].lane.init, dut.lanes[0].lane.init};
+
+    task abandon;
+        input integer lane_number;
+        input integer index;
+        begin
+            ab_done[index]              = 1'b1;
+            ab_pend[lane_number]        = 1'b1;
+            ab_pend_port[lane_number]   = job_field[index][1];
+            ab_pend_frame[lane_number]  = job_field[index][2];
+            seen_ab[ab_mode[index]]     = seen_ab[ab_mode[index]] + 1;
+        end
+    endtask
+
+    initial begin
+        for (i = 0; i < 4; i = i + 1) seen_ab[i] = 0;
+        seen_covered = 0;
+        seen_later = 0;
+        seen_beside = 0;
+        shortest_ab = 1000000;
+        ab_valid = 1'b0;
+    end
 
     reg        flow_valid [0:255];
     reg [5:0]  flow_slot  [0:255];
@@ -526,7 +687,15 @@ module tb_lane;
             fw_ack    <= 2'b00;
             al_ready  <= 2'b00;
             for (i = 0; i < 256; i = i + 1) flow_valid[i] = 1'b0;
+            for (j = 0; j < MAX_JOBS; j = j + 1) ab_done[j] = 1'b0;
+            ab_valid <= 1'b0;
             for (l = 0; l < 2; l = l + 1) begin
+                cur_job[l]    = -1;
+                hold_until[l] = 0;
+                al_hold[l]    = 0;
+                ab_pend[l]    = 1'b0;
+                covered[l]    = 1'b0;
+                read_cut[l]   = 1'b0;
                 job_next[l]  = 0;
                 done_jobs[l] = 0;
                 unsent[l]    = 0;
@@ -550,22 +719,79 @@ module tb_lane;
             fw_ack   <= 2'b00;
             al_ready <= $random(seed);
             for (l = 0; l < 2; l = l + 1) begin
-                // Job issue in stimulus order
+                // Job issue in stimulus order. A job behind the horizon at
+                // hand-off (covered) must neither read the store nor walk.
                 if (job_valid[l] && job_ready[l]) begin
                     job_valid[l] <= 1'b0;
+                    cur_job[l] = job_next[l];
+                    covered[l] = ab_seen[job_port[2*l +: 2]] &&
+                                 ((ab_last[16*job_port[2*l +: 2] +: 16] -
+                                   job_frame_no[16*l +: 16]) < 16'h8000);
+                    read_cut[l] = 1'b0;
+                    if (covered[l])
+                        seen_covered = seen_covered + 1;
+                    else begin
+                        for (q = 0; q < 4; q = q + 1) begin
+                            if (ab_seen[q] && q == job_port[2*l +: 2])
+                                seen_later = seen_later + 1;
+                            else if (ab_seen[q] && ab_last[16*q +: 16] >= job_frame_no[16*l +: 16])
+                                seen_beside = seen_beside + 1;
+                        end
+                    end
                     job_next[l] = job_next[l] + 1;
                 end
                 while (job_next[l] < jobs && job_field[job_next[l]][0] != l)
                     job_next[l] = job_next[l] + 1;
                 if (running && job_next[l] < jobs && !(job_valid[l] && !job_ready[l]) &&
-                        now >= job_field[job_next[l]][14]) begin
-                    present(l, job_next[l]);
+                        now >= job_field[job_next[l]][14] && cycle >= hold_until[l]) begin
+                    // Before hand-off only on an idle lane, so that every older
+                    // frame of the port has ended
+                    if (ab_mode[job_next[l]] == 0 && !ab_done[job_next[l]]) begin
+                        if (job_ready[l] && !job_valid[l]) begin
+                            abandon(l, job_next[l]);
+                            hold_until[l] = cycle + 8;
+                        end
+                    end else
+                        present(l, job_next[l]);
                 end
 
-                // Flow entry read
+                // Abandonment in the walk and in the alerts
+                if (cur_job[l] >= 0 && ab_mode[cur_job[l]] == 2 && !ab_done[cur_job[l]] &&
+                        (l == 0 ? walking_0 && count_0 >= ab_at[cur_job[l]] :
+                                  walking_1 && count_1 >= ab_at[cur_job[l]]))
+                    abandon(l, cur_job[l]);
+                if (cur_job[l] >= 0 && ab_mode[cur_job[l]] == 3 && !ab_done[cur_job[l]] &&
+                        al_valid[l] && al_ready[l]) begin
+                    abandon(l, cur_job[l]);
+                    al_hold[l] = 16;
+                end
+                if (al_hold[l] != 0) begin
+                    al_hold[l] = al_hold[l] - 1;
+                    al_ready[l] <= 1'b0;
+                end
+
+                if (covered[l] && (rd_req[4*l +: 4] != 4'd0 || init_lane[l])) begin
+                    $display("FAIL: lane %0d job %0d behind the horizon at hand-off %0s", l,
+                             cur_job[l], init_lane[l] ? "walks" : "reads the store");
+                    $fdisplay(log, "FAIL abandoned job started");
+                    covered[l] = 1'b0;
+                end
+                if (read_cut[l] && init_lane[l]) begin
+                    $display("FAIL: lane %0d job %0d walks after abandonment in its flow read",
+                             l, cur_job[l]);
+                    $fdisplay(log, "FAIL abandoned job walks");
+                end
+
+                // Flow entry read, held for an abandonment in it
                 if (fr_req[l] && !fr_ack[l]) begin
-                    if (delay_fr[l] == 0)
+                    if (delay_fr[l] == 0) begin
                         delay_fr[l] = 1 + ($random(seed) & ((($random(seed) & 3) == 0) ? 63 : 7));
+                        if (cur_job[l] >= 0 && ab_mode[cur_job[l]] == 1 && !ab_done[cur_job[l]]) begin
+                            abandon(l, cur_job[l]);
+                            delay_fr[l] = 16;
+                            read_cut[l] = 1'b1;
+                        end
+                    end
                     delay_fr[l] = delay_fr[l] - 1;
                     if (delay_fr[l] == 0) begin
                         key = {fr_flow[11*l +: 6], fr_dir[l], fr_gslot[l]};
@@ -586,7 +812,16 @@ module tb_lane;
                     if (delay_fw[l] == 0) begin
                         fw_ack[l] <= 1'b1;
                         key = {fw_flow[11*l +: 6], fw_dir[l], fw_gslot[l]};
-                        if (fw_abort[l])
+                        if (fw_clear[l] && (fw_abort[l] || fw_block[l])) begin
+                            $display("FAIL: lane %0d clear write with abort or block", l);
+                            $fdisplay(log, "FAIL clear with abort");
+                        end
+                        if (fw_clear[l]) begin
+                            flow_valid[{key[7:1], 1'b0}] = 1'b0;
+                            flow_valid[{key[7:1], 1'b1}] = 1'b0;
+                            $fdisplay(log, "FW %0d %0d %0d %0d clear", l, fw_flow[11*l +: 11],
+                                      fw_dir[l], fw_gslot[l]);
+                        end else if (fw_abort[l])
                             $fdisplay(log, "FW %0d %0d %0d %0d abort", l, fw_flow[11*l +: 11],
                                       fw_dir[l], fw_gslot[l]);
                         else begin
@@ -616,8 +851,27 @@ module tb_lane;
                         $fdisplay(log, "FAIL res_lane %0d on lane %0d", res_lane[3*l +: 3], l);
                     unsent[l] = 0;
                     done_jobs[l] = done_jobs[l] + 1;
+                    covered[l] = 1'b0;
+                    read_cut[l] = 1'b0;
                 end
             end
+
+            // One abandonment per cycle
+            want_ab = 1'b0;
+            for (l = 0; l < 2; l = l + 1) begin
+                if (ab_pend[l] && !want_ab) begin
+                    want_ab       = 1'b1;
+                    ab_pend[l]    = 1'b0;
+                    ab_valid     <= 1'b1;
+                    ab_port      <= ab_pend_port[l];
+                    ab_frame_no  <= ab_pend_frame[l];
+                    if (trace)
+                        $display("abandon port %0d frame %0d at cycle %0d", ab_pend_port[l],
+                                 ab_pend_frame[l], cycle);
+                end
+            end
+            if (!want_ab)
+                ab_valid <= 1'b0;
         end
     end
 
@@ -644,9 +898,6 @@ module tb_lane;
         shortest = 1000000; walk_cycles = 0; walk_bytes = 0;
     end
 
-    reg trace;
-    initial trace = $test$plusargs("trace");
-
     always @(posedge clk) begin
         if (trace) begin
             if (dut.lanes[0].lane.retire.pick)
@@ -671,6 +922,10 @@ module tb_lane;
 
         // Job time from acceptance to result, for jobs whose frame had ended
         for (lc = 0; lc < 2; lc = lc + 1) begin
+            if (res_valid[lc] && (lc == 0 ? dut.lanes[0].lane.abandoned :
+                                                dut.lanes[1].lane.abandoned) &&
+                    cycle - accept_at[lc] < shortest_ab)
+                shortest_ab = cycle - accept_at[lc];
             if (res_valid[lc] && accept_ended[lc]) begin
                 if (accept_len[lc] == 0 && cycle - accept_at[lc] < shortest)
                     shortest = cycle - accept_at[lc];
@@ -713,6 +968,19 @@ module tb_lane;
                  seen_rollback, seen_flush, seen_steal, seen_unsent, seen_lookup);
         $display("shortest empty job %0d cycles, %0d cycles for %0d bytes of long jobs",
                  shortest, walk_cycles, walk_bytes);
+        if (ab_targets != 0) begin
+            $display("abandoned before hand-off %0d, in flow read %0d, in walk %0d, in alerts %0d",
+                     seen_ab[0], seen_ab[1], seen_ab[2], seen_ab[3]);
+            $display("jobs behind the horizon at hand-off %0d, past it %0d, beside another port's %0d",
+                     seen_covered, seen_later, seen_beside);
+            $display("horizons aged %0d, shortest abandoned job %0d cycles", seen_ageing,
+                     shortest_ab);
+            if (seen_ab[0] + seen_ab[1] + seen_ab[2] + seen_ab[3] != ab_targets) begin
+                $display("FAIL: %0d of %0d abandonments reached", seen_ab[0] + seen_ab[1] +
+                         seen_ab[2] + seen_ab[3], ab_targets);
+                $fdisplay(log, "FAIL abandonment not reached");
+            end
+        end
         $fclose(log);
         $finish;
     end
