@@ -45,7 +45,8 @@ descriptor, dispatch count, alert mark, job result, deadline. The outcomes follo
    several lanes, same cycle       cycle. The order among lanes is free, and results of one lane
                                    keep their order
    Abandonment and a job result    The frame is freed by the abandonment. A result that arrives
-   of the abandoned frame          in the same cycle or later is ignored
+   of the abandoned frame          in the same cycle or later is ignored, and so is one taken in
+                                   the two cycles before the free, between request and grant
    Abandonment and the head        Cannot meet. The head decides only walked or faulty frames,
    decision, same frame            and only late, unwalked frames without error are abandoned
    Abandonment requests of         One per cycle, round robin over the ports. The others keep
@@ -84,10 +85,11 @@ one read-modify-write engine.
                                    order, until the old lane has ended the bucket's last job
    Two jobs of one connection      Cannot meet. Every job of a connection runs on one lane, in
                                    dispatch order
-   ``ab_valid`` and a job of the   *Not built.* The specified outcome is an end without
-   abandoned frame                 write-back and a direction marked for resynchronization. The
-                                   lanes and the dispatcher have no input for it, so the job runs
-                                   to its end and writes back (K6)
+   ``ab_valid`` and a job of the   The job ends without walking further, sends no alert record
+   abandoned frame                 that it has not yet offered, and ends with a clear write of
+                                   both slots of its direction instead of its write-back. A job
+                                   already past its write request keeps its write-back
+                                   (Specification 10.9)
    ==============================  =================================================================
 
 8.4 Tables and swap

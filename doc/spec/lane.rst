@@ -603,12 +603,12 @@ case abandons 7 frames at the head of the queues and matches as well.
 * The table image cases of the unit testbench walk random payload bytes, which match few rules.
 * The testbench's table writes during jobs rewrite unchanged words. A swap to new rows while jobs
   run is not exercised.
-* An alert that was sent cannot be taken back. When a frame is abandoned after one of its jobs has
-  sent an alert, because its result had not yet reached the release queue or its other job was
-  still running, the alert stays while the reference model has none for the frame. The top-level
-  case ``migration`` shows this on 3 of 6 clock seeds (one or two extra alerts, seeds 3 to 5) and
-  matches on its own seed. A release queue that never abandons a frame with an alert mark would
-  close this race.
+* An alert that was sent cannot be taken back. The release queue never abandons a frame whose
+  alerted mark is set (section 7.6), but the mark follows the alert collector's pick of the record
+  by a few cycles, so an abandonment in that window still leaves the alert with the host while the
+  reference model has none for the frame. Before the queue checked the mark, the top-level case
+  ``migration`` showed one or two extra alerts on 3 of 6 clock seeds. With the check it matches on
+  seeds 2 to 7.
 * An abandonment found after the write request has been raised comes too late. The write-back
   stands and the direction is cleared only by a later job of an abandoned frame. A second, clear
   write after it is not possible, because the flow table ends the job at its write.
