@@ -248,8 +248,13 @@ The netlist is the same for every seed. It places in 1,978 LUT sites (1,594 LUT4
 3,700 LUTs and 6 block RAMs (1,200 LUTs for the parser and hash, 2,500 LUTs and 6 block RAMs for
 the prefilter), so the front end takes 53% of its LUTs and 4 of its 6 block RAMs.
 
-The critical path runs from the word register through the 32 PORTCLS port compares and the
-lowest-entry carry chain. Three measures keep the other paths short. The role of each word in the
+Out of context the critical path ran from the word register through the 32 PORTCLS port
+compares and the lowest-entry carry chain. In the full device the word register and the compare
+were placed far apart, so the class lookup now keeps a registered copy of the PORTCLS entries and
+registers the port and its load strobes before the compare. The class of a frame is then valid
+three cycles after its destination port word, which is exactly when the descriptor of a UDP frame
+whose header words arrive back to back is loaded. A TCP header gives four more words. Three further
+measures keep the other paths short. The role of each word in the
 CRC (source, destination, first) is decoded one word ahead, the header-end word indices and the
 length differences are registered before they are needed, and the descriptor is loaded a cycle
 after the deciding word. Without the collision declaration of 3.6 the table maps to eight DP16KD,

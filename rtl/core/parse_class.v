@@ -20,6 +20,19 @@ module parse_class (
     always @(posedge clk)
         entries <= pc_table;
 
+    // the port is registered beside the compare too, so the parser's word
+    // register and the compare meet only at flip-flops
+    reg  [15:0] port_held;
+    reg         udp_held;
+    reg         src_now;
+    reg         dst_now;
+    always @(posedge clk) begin
+        port_held <= port;
+        udp_held  <= udp;
+        src_now   <= load_src;
+        dst_now   <= load_dst;
+    end
+
     reg  [31:0] match_now;
     reg  [31:0] src_first;
     reg  [31:0] dst_first;
@@ -28,17 +41,17 @@ module parse_class (
     integer e;
     always @* begin
         for (e = 0; e < 32; e = e + 1)
-            match_now[e] = entries[22*e+21] && (entries[22*e+20] == udp) &&
-                           (entries[22*e +: 16] == port);
+            match_now[e] = entries[22*e+21] && (entries[22*e+20] == udp_held) &&
+                           (entries[22*e +: 16] == port_held);
     end
 
     // lowest matching entry, isolated in the compare cycle
     wire [31:0] first_now = match_now & (~match_now + 32'd1);
 
     always @(posedge clk) begin
-        if (load_src)
+        if (src_now)
             src_first <= first_now;
-        if (load_dst)
+        if (dst_now)
             dst_first <= first_now;
     end
 
