@@ -6,14 +6,12 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K1    Two top-level traffic cases differ from the reference       ``migration`` (a listed CI miss): abandoned frames
-         model                                                       still alert and write back (K6). ``min_size_long``
-                                                                     (not in CI, 6,000 frames): about 350 frames per port
-                                                                     are lost in the receive FIFOs, because the dispatcher
-                                                                     takes descriptors more slowly than four ports of
-                                                                     minimum-size frames bring them (it must average 15.1
-                                                                     cycles per frame or less; a four-entry descriptor
-                                                                     queue in the front end was tried and did not help)
+   K1    Minimum-size frames at line rate lose frames                ``min_size_long`` (not in CI, 6,000 frames): about 20
+                                                                     frames per port are lost in the receive FIFOs, because
+                                                                     the dispatcher takes descriptors more slowly than four
+                                                                     ports of minimum-size frames bring them (it must
+                                                                     average 15.1 cycles per frame or less; hits take 12.05
+                                                                     and inserts 16.07 in the flow unit test)
    K2    The core clock misses 90 MHz in the full device             The flow table's victim logic and the release pick are
                                                                      too deep (run record of the full-device runs). The
                                                                      transition loop is not the critical path
@@ -21,18 +19,14 @@ sections above give the details, and each figure names the run or test that made
                                                                      class maps against 64 per pair; every connection class
                                                                      is held by four lanes, so wire rate holds only when
                                                                      traffic spreads over classes held by both lane halves
-   K4    The dispatcher ignores the lanes a group is placed on       Partial replication (section 5) is not supported by the
-                                                                     RTL, so the 512-rule image cannot run in the device yet
    K5    Skipping is not built                                       Every payload byte is walked, so walked bytes exceed
                                                                      1.4 times the arriving bytes for frames with two groups
-   K6    Abandonment is not connected to the lanes and dispatcher    An abandoned frame's jobs still run and write back,
-                                                                     which differs from the model
    K7    The HyperRAM controller and the capture DMA are not built   The sensor image's capture path ends at the capture
                                                                      writer, whose words the shell accepts and drops
-   K8    Flow-table inserts run at 5.0 M frames/s                    Four ports of minimum-size new connections bring 5.95 M
-                                                                     frames/s; hits run at 6.4 M frames/s
-   K9    Resource use above the estimates                            The flow unit takes about 10,300 logic cells and 22
-                                                                     block RAMs, the release units about 11,100 cells
+   K8    Flow-table inserts run at 5.6 M frames/s                    Four ports of minimum-size new connections bring 5.95 M
+                                                                     frames/s; hits run at 7.5 M frames/s (flow unit test)
+   K9    Resource use above the estimates                            The flow unit takes about 10,200 logic cells and 22
+                                                                     block RAMs, the release units about 10,800 cells
    K10   The blocked mark is lost when an entry is evicted           A retransmission after the eviction is walked again
                                                                      (review finding A4)
    K11   Entries age out in the RTL but not in the model             No ageing time is specified yet
@@ -41,4 +35,11 @@ sections above give the details, and each figure names the run or test that made
          is not a cut                                                a cut; a frame sent within about 30 us after the
                                                                      clock returns can be lost while the port repeats its
                                                                      reset sequence. The model assumes neither
+   K17   A swap to an image of another pair layout can split a       Jobs made under the old layout still run on their lanes
+         connection                                                  while new frames of the connection go to the new
+                                                                     layout's lane. A live update keeps the layout, so only
+                                                                     a full reload meets this (section 6.12)
+   K18   An alert just before its frame's abandonment stays          The alerted mark follows the collector's pick by a few
+                                                                     cycles, and an abandonment found after a job's write
+                                                                     request leaves its write-back (section 10.13)
    ====  ==========================================================  ========================================================
