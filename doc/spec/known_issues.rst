@@ -12,11 +12,11 @@ sections above give the details, and each figure names the run or test that made
                                                                      ports of minimum-size frames bring them (it must
                                                                      average 15.1 cycles per frame or less; hits take 12.05
                                                                      and inserts 16.07 in the flow unit test)
-   K2    The core clock misses 90 MHz in the full device             81.5 MHz in the inline image at commit 9be578a (run
-                                                                     record of the 81.5 MHz run). Its worst path, the
-                                                                     connection-class lookup of a front end, is registered
-                                                                     since; lane and front-end logic of 10 levels remain.
-                                                                     The transition loop is not the critical path
+   K2    The core clock misses 90 MHz in the full device             85.6 MHz (inline) and 82.2 MHz (sensor) at commit
+                                                                     7e900e0 (run record of both images at that commit).
+                                                                     The worst paths are the flow table's lane-service
+                                                                     request pick and, in the sensor image, the transition
+                                                                     loop to TRANS blocks placed far apart
    K3    No full replication of the 512-rule set                     8,388 transition entries against 8,192 per lane and 84
                                                                      class maps against 64 per pair; every connection class
                                                                      is held by four lanes, so wire rate holds only when
