@@ -402,9 +402,10 @@ begin
   -- lookup engine on port A
   switch op
   case OP_IDLE:
-    -- the engine idles in the first cycle after an unlock, so a lane request
-    -- granted in that cycle reaches the memory before the next lock
-    if !gap_q | BUG = 7 then
+    -- The engine takes no lookup in the first cycle after an unlock, so a
+    -- lane request granted in that cycle reaches the memory before the next
+    -- lock. A frame end may be taken in that cycle. The model locks a set for
+    -- a restore at once, where the RTL locks it two cycles later.
     found := false;
     for q : port_t do
       if !found & fe_flag[q] != FE_NONE then
@@ -443,7 +444,7 @@ begin
         undefine pend[p];
         pend[p].busy := false;
       endif;
-    else
+    elsif !gap_q | BUG = 7 then
       for q : port_t do
         if !found & fd_wait[q] != 0 & !pend[q].busy then
           -- a set with a frame of another port between descriptor and
@@ -465,7 +466,6 @@ begin
           endif;
         endif;
       endfor;
-    endif;
     endif;
 
   case OP_LOOKUP:

@@ -62,8 +62,8 @@ effective bucket of lane mask 0xff. The bucket of an evicted or freed entry, whi
 uses, is {hash16[15:11] of the stored signature, bucket field}.
 
 A frame is pending from its lookup until its frame end (``fe``) is processed. A port has at most
-one pending frame, because a port's next descriptor arrives only after the previous frame ended.
-The following rules keep the table equal to the order of good frames:
+one pending frame, because the lookup of its next frame is retried while its previous frame is
+pending. The following rules keep the table equal to the order of good frames:
 
 * A descriptor whose set holds another port's pending frame is not looked up. The dispatcher
   retries it after serving the other ports.
@@ -131,11 +131,15 @@ entries, and no test runs long enough to reach the limit.
 6.5 Jobs and hand-off
 ~~~~~~~~~~~~~~~~~~~~~
 
-The intake serves the ports round robin. For an inspected frame it reads the class and direction's
-GROUPSEL word and the descriptor valid bits of the active bank. A frame gets a job for g0
-(``job_gslot`` 0) and one for g1 (``job_gslot`` 1) when the word selects the group and its
+The dispatcher takes a port's descriptor (``fd_ready``) in the cycle after it is offered, unless a
+frame of that port is still in the dispatcher, and holds it until the frame's dispatch record is
+sent. A port therefore has at most one frame in the dispatcher, and its dispatch records keep frame
+order. The intake takes the held frames round robin. For an inspected frame it reads the class and
+direction's GROUPSEL word and the descriptor valid bits of the active bank. A frame gets a job for
+g0 (``job_gslot`` 0) and one for g1 (``job_gslot`` 1) when the word selects the group and its
 descriptor is valid, and none when its direction is blocked. The dispatch record (``dj_valid``) is
-sent in the cycle after the last job is queued.
+sent in the cycle after the last job is queued. An uninspected frame gets its record two cycles
+after the intake takes it.
 
 The frame's lane mask is the ``lanes`` field of its first valid selected group (g0 if it is
 selected and valid, else g1) in the bank that the jobs are made from, and 0xff when the frame
@@ -159,13 +163,45 @@ map entry of eb gives a lane. The job's lane is that lane if the range holds it,
 otherwise, which only happens after a swap to an image with another layout. The intake writes the
 job's lane back into the entry.
 
-The intake prepares a frame in steps while the flow table looks it up, one step per cycle from the
-cycle in which the table takes the lookup: the valid groups, the lane mask, the effective bucket,
-the bucket map read, the lane, and the queue. The lookup is requested from the second cycle of a
-descriptor. Measured on four ports with a descriptor always waiting and one job per frame
-(``rate_hit`` and ``rate_insert`` of 6.11), the dispatcher takes 12.05 cycles per frame when the
-lookup hits and 16.07 when it inserts. Most of the gap between lookups is the frame end of the
-previous frame in the engine (6.9).
+The intake has two stages, so that the next frame is prepared while the flow table looks up the
+current one and its jobs are written. The table below gives their steps, one per cycle.
+
+.. table:: Intake stages
+
+   =====  =======  ==============================================================================
+   Stage  Step     Action
+   =====  =======  ==============================================================================
+   Prep   0        Held frame taken
+          1        GROUPSEL word and valid bits read
+          2        Valid groups and the first valid group registered
+          3        Lane mask read
+          4        Lane range and effective bucket registered, lookup requested from the next
+                   cycle
+   Back   take     Lookup taken by the flow table (lookup stage 0), frame moved from the prep
+                   stage
+          1 to 4   Bucket map entry read, its lane, the job's lane and the queue registered
+          5 to 6   Queue fill and write pointer, then room for two jobs, registered
+          lk_done  Result registered, jobs written one per cycle from the next cycle, the bucket
+                   map entry with the first job and the dispatch record with the last
+   =====  =======  ==============================================================================
+
+The lookup is requested only while the back stage is empty. The jobs of the frame before and its
+bucket map write are then complete before the next lookup reads a marker (stage 6) or the intake
+reads a bucket, so markers, loads, queue fills and write pointers need no bypass. A retried lookup
+returns the frame to its holding register, and the intake takes the other ports' frames first. A
+later frame of the same port cannot overtake it, because the port's next descriptor is not taken
+before its record. Swaps and migration moves take place only while both stages are empty and no
+lookup is in the engine, and no frame enters the prep stage while one of them waits.
+
+A frame end reaches the flow table only after the frame's dispatch record. The dispatcher holds an
+earlier frame end, one per port, because the flow table would lose the frame end of a frame that
+it has not looked up, and a FIN frame must free its entry only after its own jobs are queued.
+
+The lookup engine then sets the rate. A hit occupies it for 9 cycles (the take, stages 1 to 7 and
+the cycle after the unlock) and an insert for 12, and every frame end adds 3, the first of which
+can be the cycle after an unlock (6.9). A frame therefore takes 11 cycles when it hits and 14 when
+it inserts, against the 15.1 cycles in which four ports of minimum-size frames bring a frame.
+Section 6.12 gives the rates measured in the unit testbench.
 
 Jobs wait in nine queues of 32 jobs in three DP16KD: one per lane and the side queue of a bucket
 that is moving (section 6.8). Each queue has a write, a hand-off and an end pointer of 6 bits, and
@@ -178,8 +214,20 @@ A lane gets its next job only after the flow table has processed the write-back,
 its last one. The descriptor fields of a job are read from the bank that was active when the job
 was created. All lanes share one job bus. ``job_valid`` is raised for one lane at a time and only
 when that lane's ``job_ready`` was high, so a lane must keep ``job_ready`` high while it is idle.
-The hand-off picks the lane from a registered vector of idle lanes with a job waiting, registered
-again after the round robin, so it sees ``job_ready`` two cycles late.
+
+The hand-off takes one job at a time in five steps: the lane pick, the job record's address, its
+read, the resolution against the victim buffer (6.3), and the commit, which raises ``job_valid`` in
+the next cycle. It picks from a registered vector of lanes whose last job has ended and whose queue
+holds a job, registered again after the round robin, and the commit waits for the lane's
+``job_ready``, which a lane raises two cycles after ``fw_ack`` at the earliest. While no lane is
+free, the hand-off reads ahead the
+next job of a busy lane with a job waiting, a lane that asks for its write-back first, and commits
+it in the first cycle in which that lane is free. The job then reaches the lane in the cycle after
+the lane raises ``job_ready``, against six cycles later without the read-ahead. A job read ahead
+gives way to a free lane with a job waiting and to a lane that asks for its write-back, unless its
+own lane asks too. A lane's queue empties only by a commit to that lane, and the candidates for a
+read-ahead are three registers behind the lanes' state, so a read-ahead never finds its queue
+empty.
 
 6.6 Flow state service
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -286,33 +334,41 @@ cycle in which the engine takes the request and sets the lock of the set.
           into the free victim, marker registered
    8      Queue pointers of the marker's queue registered, live victim of the way registered
    9      Drain test and retry decision registered, lanes that hold jobs of the entry registered
-   10     Insert written and victim taken, or retry, result reported
-   11     Lock released
+   10     Insert written, victim taken and lock released, or retry, result reported
    =====  ========================================================================================
 
 A lane request is granted only while its set is unlocked and is dropped in its access cycle when
-the set was locked meanwhile, so the lane service never touches a locked set. After releasing a
-lock the engine idles for one cycle, so a lane granted in that cycle reaches the memory before the
-next lock. A good frame end takes three cycles (select, read the LRU ranks and register the pending
-frame's record, commit) and needs no lock, because freeing writes only the header byte. A bad
-frame end of an insert locks the set and restores the victim in the next cycle. The ageing sweep
-takes three cycles (read, compare, free).
+the set was locked meanwhile, so the lane service never touches a locked set. The victim and lane
+records that an insert changes in stage 10 are registered by the end of that stage, so a lane
+granted in the next cycle sees them. After releasing a lock the engine takes no lookup for one
+cycle, so a lane granted in that cycle reaches the memory before the next lock. A good frame end
+takes three cycles (select, read the LRU ranks and register the pending frame's record, commit)
+and needs no lock, because freeing writes only the header byte. Its select cycle may be the cycle
+after an unlock. A bad frame end of an insert locks the set in its third cycle and restores the
+victim in the next one. The ageing sweep takes three cycles (read, compare, free).
 
 Several decisions are registered one or more cycles before they are used, so that no path from a
 block RAM output or a wide compare reaches its registers in one cycle. Each rests on a condition
-that the unit testbench asserts in every cycle of every case. The table below lists them.
+that the unit testbench asserts in every cycle of every case. The table below lists them with the
+intake's ordering rules of 6.5, which are asserted in the same way.
 
-.. table:: Registered decisions and their assertions
+.. table:: Registered decisions, ordering rules and their assertions
 
    ==================================  ===============================================================
    Decision                            Condition asserted
    ==================================  ===============================================================
-   Effective bucket and queue room of  The bucket is known by stage 7, the room by stage 9 and the
-   the intake                          queue's fill at ``lk_done``
-   Intake's bucket read                Never in the cycle of an eviction marker read
-   Intake's queue write pointer        Equal to the queue's pointer in every cycle of I_JOBS
+   Effective bucket and queue room of  The back stage holds the frame of the lookup in every cycle of
+   the intake                          it, the room is known by stage 9 and the queue's fill at
+                                       ``lk_done``
+   Bucket and marker reads             Never in one cycle, and never while an earlier frame's bucket
+                                       map write is due (from its result to its first job)
+   Intake's queue write pointer        Equal to the queue's pointer in every cycle of B_JOBS
+   Swap and move                       No frame in the prep or back stage, no lookup in the engine
+   Frame end to the flow table         Only for the port's pending frame or a frame without lookup
    Set test of a lookup                Never shows a set free that is busy when the lookup is taken
    Hand-off from registered vectors    A committed job comes from a non-empty queue to an idle lane
+   Hand-off resolution                 A job is never committed from a resolution that saw its set
+                                       locked
    Free victim (stage 6)               Still free in stage 7
    Lanes that hold jobs of an evicted  Unchanged in stage 10, and those of a restored victim in the
    or restored entry                   restore cycle
@@ -351,9 +407,12 @@ same connection and entry incarnation in dispatch order, or a fresh slot after a
 110 M states in 334 s without its liveness check. It leaves out migration, which
 ``migration.m`` covers, ageing, which frees entries like FIN does, and the blocked flags. The
 migration model leaves out evictions, the victim buffer and frame timing, which ``flow_pipe.m``
-covers. From a clean build ``make -C formal model`` takes 4 min 38 s on the project's 15-core
-machine: ``migration.m`` explores 72 M states in 137 s and ``flow_pipe.m`` 2.9 M states in
-130 s, most of it in its liveness check.
+covers. ``flow_pipe.m`` takes a frame end in the cycle after an unlock, as the engine does, and
+locks the set for a restore in the same step, where the engine locks it two cycles later. A lane
+access between the select and the restore therefore appears in the model only for a lane granted
+before the select. From a clean build ``make -C formal model -j2`` takes 3 min 13 s on the
+project's 15-core machine at a load average of about 10: ``migration.m`` explores 72 M states in
+176 s and ``flow_pipe.m`` 2.8 M states in 186 s, most of it in its liveness check.
 
 The models forced the following decisions, each now covered by a directed test in
 ``tb/unit/flow/``:
@@ -379,19 +438,23 @@ The models forced the following decisions, each now covered by a directed test i
    the acknowledge to the lane                  write-back
    ===========================================  =========================================  ==========
 
-The idle cycle after an unlock has no unit test of its own, because the dispatcher's intake
-already leaves at least two free cycles between two lookups. The model also showed that the
-hand-off would not need the set lock, because no lane becomes idle while its set is locked. The
-check is kept because it is cheap.
+The idle cycle after an unlock has no unit test of its own. The intake requests lookups in that
+cycle, and ``flow_pipe.m`` catches a lookup that locks in it (planted bug 7). The model also showed
+that the hand-off would not need the set lock, because no lane becomes idle while its set is
+locked. The check is kept because it is cheap.
 
 The models describe the protocol at the level of ways, victims, queues and frame ends, not the
-stage numbers of the engine, and they were not changed for the lane masks, the clear write or the
-registered decisions of 6.9. They do not cover the following, which the unit testbench does:
+stage numbers of the engine, and they were not changed for the lane masks, the clear write, the
+registered decisions of 6.9, the intake stages or the hand-off's read-ahead. A frame's jobs are
+created with its lookup result in ``flow_pipe.m``. The intake stages keep that order against every
+other lookup and frame end, because the next lookup waits for the empty back stage and the frame
+end for the dispatch record. They do not cover the following, which the unit testbench does:
 lane ranges and effective buckets (every job of a connection still goes to one bucket and one
 queue), the clear write (an abandoned job writes fresh slots instead of its state), and queue
 capacity. The models' queues never fill, so they cannot show the deadlock of a full queue whose
 head job waits for the rollback copy of the insert that waits for room. The unit testbench found
-it (case ``partial`` with seeds 3 and 4 stops), and an insert now waits for room (6.2).
+it (case ``partial`` with seeds 3 and 4 stopped), an insert now waits for room (6.2), and case
+``room`` stops without that rule.
 
 6.11 Unit testbench
 ~~~~~~~~~~~~~~~~~~~
@@ -406,9 +469,10 @@ bucket of every eviction marker against the effective bucket of the evicted conn
 insert or hit with a group, the range of every move, the state after the last swap and the
 scenarios that each directed case must reach. A clear write empties both slots of the direction in
 the reference and keeps the direction's mark, and a drop verdict counts for a lookup only if its
-write-back came before the lookup's ``lk_done``. The simulation model of the entry memory reports
-any cycle in which one port writes a block at an address that the other port accesses, and the
-testbench asserts the conditions of 6.9.
+write-back came before the lookup's ``lk_done``. It also checks that the dispatch records and the
+lookups of every port come in frame order, and the intake rate where a case sets a limit. The
+simulation model of the entry memory reports any cycle in which one port writes a block at an
+address that the other port accesses, and the testbench asserts the conditions of 6.9.
 
 A lane model ends an abandoned job without a walk with its clear write in the cycle after
 ``fr_ack``, as a lane does that finds the abandonment at the hand-off, and any other abandoned job
@@ -436,51 +500,71 @@ after its walk.
                  written invalid takes the mask of g1. Seeds 1, 3 and 4
    clear         Both slots of a direction cleared, a mark kept by a clear dispatched before the
                  drop verdict, a clear to the victim copy of an entry that a bad frame end restores
-   room          An insert whose lane queue is full and holds a job of the entry it evicts
+   room          An insert of two jobs whose lane queue is full and holds a job of the entry it
+                 evicts at its head, and keeps 31 jobs after the lane's long job ends
    full          Eight victims that drain behind a long job, a ninth eviction that finds the buffer
                  full, then the jobs of the evicted entries on their victims
-   rate_hit      Four ports with a descriptor always waiting, hits, one job per frame: at most
-                 12.5 cycles per frame
-   rate_insert   The same with a new connection in a fresh set per frame: at most 16.5 cycles
+   rate_hit      Four ports with a descriptor always waiting, hits, one job per frame, frame end
+                 one cycle after the descriptor: at most 11.5 cycles per frame
+   rate_insert   The same with a new connection in a fresh set per frame: at most 14.5 cycles
+   line_hit      Minimum-size frames on four ports with a descriptor always waiting, 600 frames a
+                 port on 32 connections. Ports 0 and 2 carry two jobs a frame and their frame end
+                 8 cycles after the descriptor, ports 1 and 3 one job and 14 cycles, as the front
+                 ends bring TCP and UDP frames. At most 15.1 cycles per frame. Seeds 1 and 2
+   line_insert   The same with a new connection for every frame, so the table fills and evicts
    ============  ================================================================================
 
-``tb/unit/flow/planted.py`` runs cases on copies of the RTL with 31 planted faults, among them one
-for each check and assertion above. A move that starts while side-queue jobs still run is not
-caught, because load-driven migration never produces the three overlapping moves it needs, and
-only ``migration.m`` covers it.
-
-.. table:: Unit test cases
-
-   ==========  ==================================================================================
-   Case        Content
-   ==========  ==================================================================================
-   r7          Five connections in one set in turn, then a bad frame of a sixth connection into
-               the full set, which must evict nothing, then an eviction with a job still queued
-   rollback    Eviction of an entry with a queued job by a bad frame, so the job meets the
-               rollback copy, then a restore while a lane walks a job of the entry
-   generation  FIN, re-insert and insert into a way whose older incarnation still drains
-   block       Drop verdict, blocked direction, other direction, FIN and a fresh entry
-   swap        Swap with jobs in flight, then a second swap that must wait for the old epoch
-   random      48 connections in 6 sets, 800 frames, 10% bad frames, FIN, uninspected frames
-   dense       12 connections in 2 sets, 700 frames with short walks
-   migration   One slow lane with twelve busy buckets, migration enabled
-   ==========  ==================================================================================
+The rate is the time between the 5th and the 5th last dispatch record after the stimulus starts,
+divided by the records between them. ``tb/unit/flow/planted.py`` runs cases on copies of the RTL
+with 37 planted faults, among them one for each check and assertion above, and one that restores
+the engine schedule of the run before, which fails the rate of ``line_insert``. A move that starts
+while side-queue jobs still run is not caught, because load-driven migration never produces the
+three overlapping moves it needs, and only ``migration.m`` covers it.
 
 6.12 Known issues
 ~~~~~~~~~~~~~~~~~
 
-* The flow unit takes 8,136 LUT4, 433 carry cells, 152 distributed RAM blocks and 5,187 flip-flops
-  (10,212 logic cells placed) against the 3,000 LUTs of the budget, mostly in the victim buffer,
-  the PORTCLS banks, the per-lane records and the marker tests.
+* The flow unit takes 8,418 LUT4, 435 carry cells, 152 distributed RAM blocks and 6,133 flip-flops
+  (10,502 logic cells placed) against the 3,000 LUTs of the budget, mostly in the victim buffer,
+  the PORTCLS banks, the per-lane records, the marker tests and the intake's four descriptor
+  holding registers.
 * It takes 22 DP16KD against the 16 of the budget: the entry memory 16, the job queues 3, the
   descriptor banks 2 and the bucket map 1.
 * Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) it
-  reaches 136.9, 125.6 and 126.6 MHz on seeds 1 to 3 against the 120 MHz target, and 121 to
-  137 MHz on seeds 1 to 6 over the last runs. The full device has not been placed and routed with
-  this version (run record ``runs/flow-ooc-2026-12-20.md``).
-* An insert takes 16.07 cycles per frame, so four ports of minimum-size frames that all open new
-  connections (5.95 M frames/s) are dispatched at 5.6 M frames/s, and the stores absorb the rest.
-  Hits take 12.05 cycles (7.5 M frames/s).
+  reaches 125.1, 124.1 and 130.8 MHz on seeds 1 to 3 against the 120 MHz target. The worst paths
+  are the lane service's grant into the granted request (seeds 1 and 2) and the hand-off's
+  resolution against the victims (seed 3), 7.6 to 8.1 ns with three quarters of it route. The full
+  device has not been placed and routed with this version.
+* Hits take 11.05 cycles per frame and inserts 14.06 (8.1 and 6.4 M frames/s at 90 MHz), so four
+  ports of minimum-size frames (5.95 M frames/s, one every 15.1 cycles) are dispatched at line
+  rate whether they hit or open new connections. Hits leave 27% of that budget and inserts 7%.
+  The table below gives the rates of the unit testbench (6.11) before and after the intake was
+  split into two stages with the engine changes of 6.9.
+
+  .. table:: Intake rate in cycles per frame
+
+     ===============  ===============================================  ======  =====
+     Case             Frames                                           Before  After
+     ===============  ===============================================  ======  =====
+     ``rate_hit``     One job, frame end 1 cycle after the descriptor  12.05   11.05
+     ``rate_insert``  The same, a new connection per frame             16.07   14.06
+     ``line_hit``     Minimum size, seed 1                             13.76   11.02
+     ``line_hit``     Minimum size, seed 2                             13.81   11.07
+     ``line_insert``  Minimum size, new connections, seed 1            16.54   14.05
+     ``line_insert``  Minimum size, new connections, seed 2            16.55   14.05
+     ===============  ===============================================  ======  =====
+
+* ``min_size_long`` (6,000 minimum-size frames on four ports, not in CI) matches the model, with
+  all 1,500 frames of every port received and no receive error. Its 32 connections put 17% of the
+  jobs on lane 4 and 17% on lane 7 against 12.5% for an even spread, and at minimum size a lane
+  job takes about 53 cycles from its hand-off to its end, so these two lanes run close to full.
+  Before this change their queues filled, the intake waited for room in 7.7% of the cycles, and
+  each port received 1,475 to 1,478 of its frames with 37 to 42 receive errors. With the
+  read-ahead hand-off the two queues held 6 jobs at most, with four clock seeds. Migration does
+  not relieve such lanes, because a lane's backlog counts payload bytes and a minimum-size job
+  carries 6 or 18.
+* At that rate the hand-off is busy in about 87% of the cycles, a third of them waiting with a job
+  read ahead. It serves one job at a time, so it is the next shared limit on the job rate.
 * A swap to an image with a different layout, which a live update never makes, can leave jobs of
   one connection on two lanes for a moment: jobs made under the old layout still run on the old
   lane while new frames go to the lane of the new effective bucket.
@@ -496,4 +580,5 @@ only ``migration.m`` covers it.
 * Entries age out in the hardware and not in the reference model.
 * The unit testbench does not catch a move that starts while side-queue jobs still run. The
   migration model does.
-* The Murphi models do not cover lane ranges, the clear write or queue capacity (6.10).
+* The Murphi models do not cover lane ranges, the clear write, queue capacity, the intake stages
+  or the read-ahead (6.10).

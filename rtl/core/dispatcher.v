@@ -220,22 +220,56 @@ module dispatcher #(
     wire        end_valid;
     wire [2:0]  end_lane;
 
+    // prep stage: the frame whose lookup is requested next
+    reg         prep_busy;
+    reg         prep_ready;
+    reg  [3:0]  prep_step;
+    reg  [1:0]  prep_port;
+    reg  [15:0] prep_frame;
+    reg  [63:0] prep_sig;
+    reg         prep_dir;
+    reg         prep_fin;
+    reg  [7:0]  prep_hash;
+    reg  [3:0]  prep_class;
+    reg         prep_inspect;
+    reg  [9:0]  prep_start;
+    reg  [10:0] prep_off;
+    reg  [10:0] prep_len;
+    reg  [31:0] prep_ts;
+    reg  [11:0] prep_groups;
+    reg  [1:0]  prep_gsel_ok;
+    reg         prep_g0;
+    reg         prep_g1;
+    reg         prep_select;
+    reg  [5:0]  prep_first;
+    reg  [7:0]  prep_mask;
+    reg  [7:0]  prep_range;
+    reg  [7:0]  prep_bucket;
+
+    // back stage: the frame in the lookup engine, then its jobs
+    reg  [1:0]  back;
     reg  [1:0]  cur_port;
-    reg  [63:0] cur_sig;
     reg  [15:0] cur_frame;
     reg         cur_dir;
-    reg         cur_fin;
-    reg  [7:0]  cur_hash;
-    reg  [7:0]  cur_bucket;
-    reg  [7:0]  cur_mask;
-    reg  [7:0]  cur_range;
+    reg  [9:0]  cur_start;
+    reg  [10:0] cur_off;
+    reg  [10:0] cur_len;
+    reg  [31:0] cur_ts;
+    reg  [11:0] cur_groups;
+    reg         cur_g0;
+    reg         cur_g1;
     reg         cur_select;
-    reg  [5:0]  cur_first;
+    reg  [7:0]  cur_bucket;
+    reg  [7:0]  cur_range;
     reg         cur_side_ok;
-    reg  [5:0]  step;
-    reg         prep_held;
+    reg  [3:0]  step;
     reg         room_early;
     reg  [5:0]  fill_q;
+
+    // frame ends passed on to the flow table
+    reg  [3:0]  table_fe_valid;
+    reg  [63:0] table_fe_frame_no;
+    reg  [3:0]  table_fe_err;
 
     reg         ho_valid;
     reg  [2:0]  ho_lane;
@@ -247,11 +281,11 @@ module dispatcher #(
         .now         (now),
         .lk_ready    (lk_ready),
         .lk_req      (lk_req),
-        .lk_port     (cur_port),
-        .lk_frame_no (cur_frame),
-        .lk_sig      (cur_sig),
-        .lk_dir      (cur_dir),
-        .lk_finrst   (cur_fin),
+        .lk_port     (prep_port),
+        .lk_frame_no (prep_frame),
+        .lk_sig      (prep_sig),
+        .lk_dir      (prep_dir),
+        .lk_finrst   (prep_fin),
         .lk_bucket   (cur_bucket[2:0]),
         .lk_select   (cur_select),
         .lk_room     (room_early),
@@ -265,9 +299,9 @@ module dispatcher #(
         .ev_marker   ({bk_rdata[3], bk_rdata[7:4], bk_rdata[13:8]}),
         .q_wr        (q_wr_flat),
         .q_end       (q_fin_flat),
-        .fe_valid    (fe_valid),
-        .fe_frame_no (fe_frame_no),
-        .fe_err      (fe_err),
+        .fe_valid    (table_fe_valid),
+        .fe_frame_no (table_fe_frame_no),
+        .fe_err      (table_fe_err),
         .ho_valid    (ho_valid),
         .ho_lane     (ho_lane),
         .ho_index    (h_job[45:36]),
@@ -304,22 +338,22 @@ module dispatcher #(
     // State
     // -----------------------------------------------------------------------
 
-    localparam I_INIT  = 3'd0;
-    localparam I_IDLE  = 3'd1;
-    localparam I_PREP  = 3'd2;
-    localparam I_LOOK  = 3'd3;
-    localparam I_JOBS  = 3'd4;
-    localparam I_MOVE  = 3'd5;
-    localparam I_ROOM  = 3'd6;
-    localparam I_MOVE2 = 3'd7;
+    localparam I_INIT  = 2'd0;
+    localparam I_RUN   = 2'd1;
+    localparam I_MOVE  = 2'd2;
+    localparam I_MOVE2 = 2'd3;
+
+    localparam B_IDLE = 2'd0;
+    localparam B_LOOK = 2'd1;
+    localparam B_JOBS = 2'd2;
+    localparam B_ROOM = 2'd3;
 
     localparam H_IDLE = 3'd0;
-    localparam H_READ = 3'd1;
-    localparam H_ADDR = 3'd5;
-    localparam H_HOLD = 3'd6;
-    localparam H_RES  = 3'd2;
-    localparam H_DESC = 3'd3;
-    localparam H_WAIT = 3'd4;
+    localparam H_ADDR = 3'd1;
+    localparam H_READ = 3'd2;
+    localparam H_HOLD = 3'd3;
+    localparam H_RES  = 3'd4;
+    localparam H_WAIT = 3'd5;
 
     reg  [3:0]  epoch_count;
     reg         swap_pending;
@@ -330,25 +364,15 @@ module dispatcher #(
     reg  [21:0] pc_shadow [0:31];
     reg  [21:0] pc_active [0:31];
 
-    reg  [2:0]  intake;
+    reg  [1:0]  intake;
     reg         room_ok;
     reg  [1:0]  rr_port;
     reg  [8:0]  init_ptr;
-    reg  [9:0]  cur_start;
-    reg  [10:0] cur_off;
-    reg  [10:0] cur_len;
-    reg  [31:0] cur_ts;
-    reg  [11:0] cur_groups;
-    reg         cur_g0;
-    reg  [3:0]  cur_class;
-    reg  [1:0]  cur_gsel_ok;
-    reg         cur_g1;
     reg  [2:0]  cur_lane;
     reg  [2:0]  map_lane;
     reg  [16:0] cur_load;
     reg  [1:0]  cur_njobs;
     reg  [1:0]  cur_made;
-    reg         cur_skip;
     reg  [1:0]  jobs_left;
     reg  [5:0]  wr_q;
     reg  [3:0]  job_queue;
@@ -356,8 +380,28 @@ module dispatcher #(
     reg  [9:0]  cur_index;
     reg         cur_gen;
 
+    // descriptors taken from the ports, one frame per port
+    reg  [3:0]  hold;
+    reg  [3:0]  hold_wait;
+    reg  [15:0] hold_frame   [0:3];
+    reg  [9:0]  hold_start   [0:3];
+    reg  [10:0] hold_off     [0:3];
+    reg  [10:0] hold_len     [0:3];
+    reg  [63:0] hold_sig     [0:3];
+    reg  [7:0]  hold_hash    [0:3];
+    reg  [3:0]  hold_class   [0:3];
+    reg  [31:0] hold_ts      [0:3];
+    reg  [3:0]  hold_inspect;
+    reg  [3:0]  hold_dir;
+    reg  [3:0]  hold_fin;
+    reg  [3:0]  fe_held;
+    reg  [15:0] fe_held_no   [0:3];
+    reg  [3:0]  fe_held_err;
+
     reg  [2:0]  hand;
+    reg         h_prime;
     reg  [LANES-1:0] h_above;
+    reg  [LANES-1:0] h_hot;
     reg  [3:0]  h_queue;
 
     reg  [LANES-1:0] inflight;
@@ -458,13 +502,19 @@ module dispatcher #(
     endgenerate
 
     // -----------------------------------------------------------------------
-    // Intake: the next port with a descriptor
+    // Intake: holding, pick, prep, lookup, jobs
     // -----------------------------------------------------------------------
 
-    // A port whose fd_ready is high in this cycle hands over its descriptor
-    // now, so its fd_valid is not a new descriptor yet.
-    wire [3:0] fd_offered = fd_valid & ~fd_ready;
+    // A port's descriptor is taken as soon as the port has no frame in the
+    // dispatcher, so that its front end can end the frame and go on. The
+    // frame stays held until its dispatch record is sent, and a port has at
+    // most one frame here, so the records of a port keep frame order.
+    wire pipe_empty = !prep_busy && back == B_IDLE;
+    wire swap_now   = intake == I_RUN && swap_ready && pipe_empty;
+    wire move_now   = intake == I_RUN && !swap_ready && mv_pending && pipe_empty;
+    wire pick_open  = intake == I_RUN && !swap_ready && !mv_pending && !prep_busy;
 
+    // next held frame to pick, round robin from the port after the last pick
     reg       port_found;
     reg [1:0] port_next;
     reg [1:0] port_cand;
@@ -474,35 +524,42 @@ module dispatcher #(
         port_next  = 2'd0;
         for (n = 4; n >= 1; n = n - 1) begin
             port_cand = rr_port + n[1:0];
-            if (fd_offered[port_cand]) begin
+            if (hold_wait[port_cand]) begin
                 port_found = 1'b1;
                 port_next  = port_cand;
             end
         end
     end
+    wire pick = pick_open && port_found;
 
-    // group selection of the latched descriptor
-    wire [5:0]  gsel_addr = {bank, cur_class, cur_dir};
+    // group selection of the frame in prep
+    wire [5:0]  gsel_addr = {bank, prep_class, prep_dir};
     wire [11:0] gsel_word = gsel_mem[gsel_addr];
-    wire [5:0]  g0 = cur_groups[5:0];
-    wire [5:0]  g1 = cur_groups[11:6];
-    wire        g0_ok = cur_gsel_ok[0] && desc_ok[bank][g0];
-    wire        g1_ok = cur_gsel_ok[1] && desc_ok[bank][g1];
+    wire [5:0]  g0 = prep_groups[5:0];
+    wire [5:0]  g1 = prep_groups[11:6];
+    wire        g0_ok = prep_gsel_ok[0] && desc_ok[bank][g0];
+    wire        g1_ok = prep_gsel_ok[1] && desc_ok[bank][g1];
 
     // lane range and effective bucket of the frame's lane mask
     reg [7:0] mask_range;
     reg [2:0] mask_low;
     always @(*) begin
-        case (cur_mask)
-            8'h0f:   begin mask_range = 8'h0f; mask_low = {1'b0, cur_hash[1:0]};  end
-            8'hf0:   begin mask_range = 8'hf0; mask_low = {1'b1, cur_hash[1:0]};  end
-            8'h03:   begin mask_range = 8'h03; mask_low = {2'b00, cur_hash[0]};   end
-            8'h0c:   begin mask_range = 8'h0c; mask_low = {2'b01, cur_hash[0]};   end
-            8'h30:   begin mask_range = 8'h30; mask_low = {2'b10, cur_hash[0]};   end
-            8'hc0:   begin mask_range = 8'hc0; mask_low = {2'b11, cur_hash[0]};   end
-            default: begin mask_range = 8'hff; mask_low = cur_hash[2:0];          end
+        case (prep_mask)
+            8'h0f:   begin mask_range = 8'h0f; mask_low = {1'b0, prep_hash[1:0]};  end
+            8'hf0:   begin mask_range = 8'hf0; mask_low = {1'b1, prep_hash[1:0]};  end
+            8'h03:   begin mask_range = 8'h03; mask_low = {2'b00, prep_hash[0]};   end
+            8'h0c:   begin mask_range = 8'h0c; mask_low = {2'b01, prep_hash[0]};   end
+            8'h30:   begin mask_range = 8'h30; mask_low = {2'b10, prep_hash[0]};   end
+            8'hc0:   begin mask_range = 8'hc0; mask_low = {2'b11, prep_hash[0]};   end
+            default: begin mask_range = 8'hff; mask_low = prep_hash[2:0];          end
         endcase
     end
+
+    // The lookup is requested when the frame's bucket is known and the back
+    // stage is empty, so every job of the frame before is written and a
+    // later marker or bucket read sees it.
+    assign lk_req = prep_ready && back == B_IDLE;
+    wire   take   = lk_req && lk_ready;
 
     // queue of the current bucket: the side queue while its move is on
     wire       moving    = (fence || q_rd[SIDE] != q_wr[SIDE]) && side_bucket == cur_bucket && cur_side_ok;
@@ -515,8 +572,9 @@ module dispatcher #(
     wire       job_gslot_sel = cur_made[0] || !cur_g0;
     wire [5:0] job_group_sel = job_gslot_sel ? cur_groups[11:6] : cur_groups[5:0];
     wire       job_finish    = (jobs_left == 2'd0);
-    wire       job_write     = (intake == I_JOBS) && !job_finish && (cur_made != 2'd0 || room_ok);
+    wire       job_write     = (back == B_JOBS) && !job_finish && (cur_made != 2'd0 || room_ok);
     wire       job_last_one  = job_write && (jobs_left == 2'd1);
+    wire       back_done     = (back == B_JOBS) && (job_finish || job_last_one);
     wire [5:0] last_pos      = wr_q + {4'd0, cur_njobs} - 6'd1;
     wire [15:0] load_sum     = ((cur_load[16] == window) ? cur_load[15:0] : 16'd0) +
                                ({5'd0, cur_len} << (cur_njobs == 2'd2));
@@ -527,20 +585,36 @@ module dispatcher #(
 
     wire side_open = !fence && q_rd[SIDE] != q_wr[SIDE];
 
-    // Lanes that are idle with a job waiting, registered, and the round
-    // robin pick from them, registered again. A lane's entry turns off only
-    // by a hand-off, which both registers see before the hand-off returns to
-    // H_IDLE; the testbench asserts that a committed job's queue is not empty
-    // and its lane idle.
+    // a job committed to a lane in this cycle, its lane tested one-hot
+    wire [LANES-1:0] lane_idle = ~inflight & job_ready;
+    wire             lane_free = |(h_hot & lane_idle);
+    wire             ho_commit = (hand == H_RES) && lane_free && !ho_hold;
+
+    // Lanes that are free with a job waiting, registered, and the round
+    // robin pick from them, registered again. The lane of a commit is left
+    // out in the commit cycle, which the first register would not see yet,
+    // and the testbench asserts that a committed job's queue is not empty
+    // and its lane idle. A lane is free once the flow table has ended its
+    // job, and the commit waits for its job_ready. Busy lanes with a job
+    // waiting can have their next job read ahead.
     reg [LANES-1:0] lane_work;
     reg [LANES-1:0] lane_side;
+    reg [LANES-1:0] lane_soon;
+    reg [LANES-1:0] lane_near;
+    reg [LANES-1:0] lane_ahead;
     integer w;
-    always @(posedge clk)
+    always @(posedge clk) begin
         for (w = 0; w < LANES; w = w + 1) begin
             lane_side[w] <= side_open && side_lane == w[2:0];
-            lane_work[w] <= !inflight[w] && job_ready[w] &&
+            lane_work[w] <= !inflight[w] && !(ho_commit && h_hot[w]) &&
+                            ((side_open && side_lane == w[2:0]) || q_rd[w] != q_wr[w]);
+            lane_soon[w] <= inflight[w] &&
+                            ((side_open && side_lane == w[2:0]) || q_rd[w] != q_wr[w]);
+            lane_near[w] <= inflight[w] && fw_req[w] &&
                             ((side_open && side_lane == w[2:0]) || q_rd[w] != q_wr[w]);
         end
+        lane_ahead <= (|lane_near) ? lane_near : lane_soon;
+    end
 
     function [LANES-1:0] lowest;
         input [LANES-1:0] bits;
@@ -558,14 +632,19 @@ module dispatcher #(
     // round robin over the lanes above the last hand-off, then from lane 0
     wire [LANES-1:0] work_upper = lane_work & h_above;
     wire [LANES-1:0] lane_pick  = (|work_upper) ? lowest(work_upper) : lowest(lane_work);
+    wire [LANES-1:0] ahead_up   = lane_ahead & h_above;
+    wire [LANES-1:0] ahead_pick = (|ahead_up) ? lowest(ahead_up) : lowest(lane_ahead);
 
     reg [2:0]       pick_lane;
     reg [LANES-1:0] pick_above;
+    reg [2:0]       ahead_lane;
     always @(*) begin
         pick_lane  = 3'd0;
         pick_above = {LANES{1'b0}};
+        ahead_lane = 3'd0;
         for (n = 0; n < LANES; n = n + 1) begin
-            pick_lane = pick_lane | ({3{lane_pick[n]}} & n[2:0]);
+            pick_lane  = pick_lane | ({3{lane_pick[n]}} & n[2:0]);
+            ahead_lane = ahead_lane | ({3{ahead_pick[n]}} & n[2:0]);
             if (n > 0) pick_above[n] = pick_above[n-1] || lane_pick[n-1];
         end
     end
@@ -574,27 +653,41 @@ module dispatcher #(
     reg [2:0]       lane_next;
     reg [3:0]       lane_queue;
     reg [LANES-1:0] lane_above;
+    reg             ahead_found;
+    reg             ahead_near;
+    reg [2:0]       ahead_next;
+    reg [3:0]       ahead_queue;
     always @(posedge clk) begin
-        lane_found <= |lane_work;
-        lane_next  <= pick_lane;
-        lane_queue <= (|(lane_pick & lane_side)) ? SIDE : {1'b0, pick_lane};
-        lane_above <= pick_above;
+        lane_found  <= |lane_work;
+        lane_next   <= pick_lane;
+        lane_queue  <= (|(lane_pick & lane_side)) ? SIDE : {1'b0, pick_lane};
+        lane_above  <= pick_above;
+        ahead_found <= |lane_ahead;
+        ahead_near  <= |lane_near;
+        ahead_next  <= ahead_lane;
+        ahead_queue <= (|(ahead_pick & lane_side)) ? SIDE : {1'b0, ahead_lane};
     end
+
+    // A job read ahead waits in H_RES for its lane. Unless that lane asks for
+    // its write-back, it gives way to an idle lane with a job and to a lane
+    // that does ask.
+    wire ahead_own   = |(lane_near & h_hot);
+    wire ahead_yield = !ahead_own && (lane_found || ahead_near);
 
     // -----------------------------------------------------------------------
     // Memory read address and write arbitration
     // -----------------------------------------------------------------------
 
-    // The intake reads its bucket in step 3 of the lookup, and an eviction
-    // marker is read in stage 6, so the two never meet.
-    wire intake_read = step[2];
-    wire move_read   = (intake == I_IDLE) && mv_pending;
+    // The back stage reads its bucket in the first stage of its lookup, and
+    // an eviction marker is read in stage 6, so the two never meet.
+    wire intake_read = step[0];
+    wire move_read   = move_now;
     wire scan_grant  = !ev_req && !intake_read && !move_read;
 
     always @(*) begin
         bk_raddr = scan_ptr;
         if (ev_req)           bk_raddr = ev_bucket;
-        else if (intake_read) bk_raddr = {cur_hash[7:3], mask_low};
+        else if (intake_read) bk_raddr = cur_bucket;
         else if (move_read)   bk_raddr = mv_bucket;
 
         jm_raddr = {h_queue, q_rd[h_queue][4:0]};
@@ -606,24 +699,19 @@ module dispatcher #(
         bk_we    = 1'b0;
         bk_waddr = scan_at;
         bk_wdata = {window, 16'd0, bk_rdata[13:0]};
-        case (intake)
-            I_INIT: begin
-                bk_we    = 1'b1;
-                bk_waddr = init_ptr[7:0];
-                bk_wdata = {1'b0, 16'd0, 6'd0, 4'd0, 1'b0, init_ptr[2:0]};
-            end
-            I_JOBS: if (job_write && cur_made == 2'd0) begin
-                bk_we    = 1'b1;
-                bk_waddr = cur_bucket;
-                bk_wdata = {window, load_sum, last_pos, cur_queue, 1'b1, cur_lane};
-            end
-            I_MOVE2: begin
-                bk_we    = 1'b1;
-                bk_waddr = mv_bucket;
-                bk_wdata = {mv_entry[30:3], mv_target};
-            end
-            default: ;
-        endcase
+        if (intake == I_INIT) begin
+            bk_we    = 1'b1;
+            bk_waddr = init_ptr[7:0];
+            bk_wdata = {1'b0, 16'd0, 6'd0, 4'd0, 1'b0, init_ptr[2:0]};
+        end else if (intake == I_MOVE2) begin
+            bk_we    = 1'b1;
+            bk_waddr = mv_bucket;
+            bk_wdata = {mv_entry[30:3], mv_target};
+        end else if (job_write && cur_made == 2'd0) begin
+            bk_we    = 1'b1;
+            bk_waddr = cur_bucket;
+            bk_wdata = {window, load_sum, last_pos, cur_queue, 1'b1, cur_lane};
+        end
     end
 
     // -----------------------------------------------------------------------
@@ -648,20 +736,21 @@ module dispatcher #(
 
         // a swap can take effect, registered; it goes false in the cycle in
         // which the intake performs the swap
-        swap_ready <= swap_pending && old_count == 11'd0 && !(intake == I_IDLE && swap_ready);
+        swap_ready <= swap_pending && old_count == 11'd0 && !swap_now;
 
-        // Job ends, one cycle late: the end count then trails the flow
-        // table, which only keeps markers outstanding a cycle longer. The
+        // Job ends. A lane is free for its next job from the cycle after the
+        // flow table has ended its last one. The end count follows a cycle
+        // later, which only keeps markers outstanding a cycle longer. The
         // bank is compared in the counting cycle, because a swap in the
         // cycle of end_valid already counts the job among the old ones.
+        if (end_valid) inflight[end_lane] <= 1'b0;
         end_seen  <= end_valid;
         end_slot  <= end_lane;
         end_queue <= inf_queue[end_lane];
         end_len   <= inf_len[end_lane];
         end_bank  <= inf_bank[end_lane];
         if (end_seen) begin
-            q_fin[end_queue]   <= q_fin[end_queue] + 6'd1;
-            inflight[end_slot] <= 1'b0;
+            q_fin[end_queue] <= q_fin[end_queue] + 6'd1;
             if (end_bank != bank && old_count != 11'd0)
                 old_count <= old_count - 11'd1;
         end
@@ -676,33 +765,142 @@ module dispatcher #(
             !(fence_marker[10] && ((fence_marker[5:0] - fence_fin) < (fence_wr - fence_fin))))
             fence <= 1'b0;
 
-        // Group, lane mask, effective bucket, lane and queue of the frame, one
-        // step per cycle from the cycle in which the flow table takes the
-        // lookup. The flow table uses the bucket from stage 7 and the queue
-        // room from stage 9, the intake the queue at lk_done, which comes
-        // in stage 8 at the earliest; the testbench asserts all three.
-        step <= {step[4:0], lk_req && lk_ready};
-        if (intake == I_LOOK && lk_done && lk_retry) step <= 6'd0;
+        // -------------------------------------------------------------------
+        // Descriptors and frame ends
+        // -------------------------------------------------------------------
 
-        if (step[0]) begin
-            cur_g0     <= g0_ok;
-            cur_g1     <= g1_ok;
-            cur_select <= g0_ok || g1_ok;
-            cur_first  <= g0_ok ? g0 : g1;
+        for (i = 0; i < 4; i = i + 1) begin
+            fd_ready[i] <= fd_valid[i] && !fd_ready[i] && !hold[i];
+            if (fd_valid[i] && fd_ready[i]) begin
+                hold[i]         <= 1'b1;
+                hold_wait[i]    <= 1'b1;
+                hold_frame[i]   <= fd_frame_no[i*16 +: 16];
+                hold_start[i]   <= fd_start[i*10 +: 10];
+                hold_inspect[i] <= fd_inspect[i];
+                hold_off[i]     <= fd_payload_off[i*11 +: 11];
+                hold_len[i]     <= fd_payload_len[i*11 +: 11];
+                hold_sig[i]     <= fd_sig[i*64 +: 64];
+                hold_hash[i]    <= fd_hash[i*16 + 8 +: 8];
+                hold_class[i]   <= fd_class[i*4 +: 4];
+                hold_dir[i]     <= fd_dir[i];
+                hold_fin[i]     <= fd_finrst[i];
+                hold_ts[i]      <= fd_ts[i*32 +: 32];
+            end
         end
-        if (step[1]) cur_mask <= cur_select ? lanes_mem[{bank, cur_first}] : 8'hff;
-        if (step[2]) begin
-            cur_range  <= mask_range;
-            cur_bucket <= {cur_hash[7:3], mask_low};
+
+        // A port's frame end is held until its frame's dispatch record is
+        // sent, because the flow table drops the frame end of a frame that it
+        // has not looked up, and a FIN frame must free its entry only after
+        // its own jobs are queued.
+        for (i = 0; i < 4; i = i + 1) begin
+            table_fe_valid[i] <= 1'b0;
+            if (fe_valid[i] && hold[i]) begin
+                fe_held[i]     <= 1'b1;
+                fe_held_no[i]  <= fe_frame_no[i*16 +: 16];
+                fe_held_err[i] <= fe_err[i];
+            end else if (fe_valid[i]) begin
+                table_fe_valid[i]             <= 1'b1;
+                table_fe_frame_no[i*16 +: 16] <= fe_frame_no[i*16 +: 16];
+                table_fe_err[i]               <= fe_err[i];
+            end else if (fe_held[i] && !hold[i]) begin
+                fe_held[i]                    <= 1'b0;
+                table_fe_valid[i]             <= 1'b1;
+                table_fe_frame_no[i*16 +: 16] <= fe_held_no[i];
+                table_fe_err[i]               <= fe_held_err[i];
+            end
         end
-        if (step[3]) begin
+
+        // -------------------------------------------------------------------
+        // Prep: group selection, lane mask and effective bucket, one step a
+        // cycle. An uninspected frame gets its dispatch record at once.
+        // -------------------------------------------------------------------
+
+        prep_step <= {prep_step[2:0], pick};
+        if (pick) begin
+            rr_port                <= port_next;
+            hold_wait[port_next]   <= 1'b0;
+            prep_busy              <= 1'b1;
+            prep_port              <= port_next;
+            prep_frame             <= hold_frame[port_next];
+            prep_sig               <= hold_sig[port_next];
+            prep_dir               <= hold_dir[port_next];
+            prep_fin               <= hold_fin[port_next];
+            prep_hash              <= hold_hash[port_next];
+            prep_class             <= hold_class[port_next];
+            prep_inspect           <= hold_inspect[port_next];
+            prep_start             <= hold_start[port_next];
+            prep_off               <= hold_off[port_next];
+            prep_len               <= hold_len[port_next];
+            prep_ts                <= hold_ts[port_next];
+        end
+        if (prep_step[0]) begin
+            prep_groups  <= gsel_word;
+            prep_gsel_ok <= {gsel_ok1[gsel_addr], gsel_ok0[gsel_addr]};
+            if (!prep_inspect) begin
+                prep_busy                      <= 1'b0;
+                prep_step[1]                   <= 1'b0;
+                hold[prep_port]                <= 1'b0;
+                dj_valid[prep_port]            <= 1'b1;
+                dj_frame_no[prep_port*16 +: 16] <= prep_frame;
+                dj_njobs[prep_port*2 +: 2]     <= 2'd0;
+                dj_blocked[prep_port]          <= 1'b0;
+                dj_uninspected[prep_port]      <= 1'b1;
+            end
+        end
+        if (prep_step[1]) begin
+            prep_g0     <= g0_ok;
+            prep_g1     <= g1_ok;
+            prep_select <= g0_ok || g1_ok;
+            prep_first  <= g0_ok ? g0 : g1;
+        end
+        if (prep_step[2]) prep_mask <= prep_select ? lanes_mem[{bank, prep_first}] : 8'hff;
+        if (prep_step[3]) begin
+            prep_range  <= mask_range;
+            prep_bucket <= {prep_hash[7:3], mask_low};
+            prep_ready  <= 1'b1;
+        end
+
+        // -------------------------------------------------------------------
+        // Back stage: the lookup, then the jobs and the dispatch record
+        // -------------------------------------------------------------------
+
+        // Bucket map read, lane and queue of the frame, one step per cycle
+        // from the cycle after the take. The flow table uses the queue room
+        // from stage 9, the back stage the queue at lk_done, which comes in
+        // stage 8 at the earliest; the testbench asserts both.
+        step <= {step[2:0], take};
+        if (back == B_LOOK && lk_done && lk_retry) step <= 4'd0;
+
+        if (take) begin
+            prep_busy   <= 1'b0;
+            prep_ready  <= 1'b0;
+            back        <= B_LOOK;
+            cur_port    <= prep_port;
+            cur_frame   <= prep_frame;
+            cur_dir     <= prep_dir;
+            cur_start   <= prep_start;
+            cur_off     <= prep_off;
+            cur_len     <= prep_len;
+            cur_ts      <= prep_ts;
+            cur_groups  <= prep_groups;
+            cur_g0      <= prep_g0;
+            cur_g1      <= prep_g1;
+            cur_select  <= prep_select;
+            cur_bucket  <= prep_bucket;
+            cur_range   <= prep_range;
+            cur_made    <= 2'd0;
+            cur_njobs   <= 2'd0;
+            jobs_left   <= 2'd0;
+            cur_blocked <= 1'b0;
+        end
+        if (step[1]) begin
             map_lane    <= bk_rdata[2:0];
             cur_load    <= bk_rdata[30:14];
             cur_side_ok <= cur_range[side_lane];
         end
-        if (step[4])
+        if (step[2])
             cur_lane <= cur_range[map_lane] ? map_lane : cur_bucket[2:0];
-        if (step[5]) begin
+        if (step[3]) begin
             job_queue    <= new_queue;
             job_lane_hot <= 8'd1 << (moving ? side_lane : cur_lane);
         end
@@ -719,65 +917,20 @@ module dispatcher #(
         end
 
         // The queue's fill is registered and only falls while the frame
-        // waits, because only the intake adds jobs, so a late value is safe.
-        // Its write pointer is registered too and follows the intake's own
-        // writes, so it is exact in I_JOBS, which the testbench asserts.
+        // waits, because only the back stage adds jobs, so a late value is
+        // safe. Its write pointer is registered too and follows the back
+        // stage's own writes, so it is exact in B_JOBS, which the testbench
+        // asserts.
         fill_q     <= q_wr[job_queue] - q_fin[job_queue];
         wr_q       <= job_write ? wr_q + 6'd1 : q_wr[job_queue];
         room_early <= room_two;
 
-        // intake
-        case (intake)
-            I_INIT: begin
-                init_ptr <= init_ptr + 9'd1;
-                if (init_ptr == 9'd255) intake <= I_IDLE;
-            end
-
-            I_IDLE: begin
-                if (swap_ready) begin
-                    bank         <= !bank;
-                    epoch_count  <= epoch_count + 4'd1;
-                    swap_pending <= 1'b0;
-                    old_count    <= total_out - {10'd0, end_seen};
-                    for (i = 0; i < 32; i = i + 1)
-                        pc_active[i] <= pc_shadow[i];
-                end else if (mv_pending) begin
-                    intake <= I_MOVE;
-                end else if (port_found) begin
-                    cur_port   <= port_next;
-                    cur_frame  <= fd_frame_no[port_next*16 +: 16];
-                    cur_sig    <= fd_sig[port_next*64 +: 64];
-                    cur_dir    <= fd_dir[port_next];
-                    cur_fin    <= fd_finrst[port_next];
-                    cur_hash   <= fd_hash[port_next*16 + 8 +: 8];
-                    cur_start  <= fd_start[port_next*10 +: 10];
-                    cur_off    <= fd_payload_off[port_next*11 +: 11];
-                    cur_len    <= fd_payload_len[port_next*11 +: 11];
-                    cur_ts     <= fd_ts[port_next*32 +: 32];
-                    cur_class  <= fd_class[port_next*4 +: 4];
-                    cur_made   <= 2'd0;
-                    prep_held  <= 1'b0;
-                    cur_skip   <= !fd_inspect[port_next];
-                    cur_njobs  <= 2'd0;
-                    jobs_left  <= 2'd0;
-                    cur_blocked <= 1'b0;
-                    intake     <= fd_inspect[port_next] ? I_PREP : I_JOBS;
-                end
-            end
-
-            // group selection read while the lookup is requested
-            I_PREP: begin
-                cur_groups  <= gsel_word;
-                cur_gsel_ok <= {gsel_ok1[gsel_addr], gsel_ok0[gsel_addr]};
-                prep_held   <= 1'b1;
-                if (lk_req && lk_ready) intake <= I_LOOK;
-            end
-
-            I_LOOK: begin
+        case (back)
+            B_LOOK: begin
                 if (lk_done) begin
                     if (lk_retry) begin
-                        rr_port <= cur_port;
-                        intake  <= I_IDLE;
+                        hold_wait[cur_port] <= 1'b1;
+                        back                <= B_IDLE;
                     end else begin
                         cur_index   <= lk_index;
                         cur_gen     <= lk_gen;
@@ -785,44 +938,68 @@ module dispatcher #(
                         cur_njobs   <= lk_blocked ? 2'd0 : {1'b0, cur_g0} + {1'b0, cur_g1};
                         jobs_left   <= lk_blocked ? 2'd0 : {1'b0, cur_g0} + {1'b0, cur_g1};
                         room_ok     <= room_two;
-                        intake      <= I_JOBS;
+                        back        <= B_JOBS;
                     end
                 end
             end
 
             // queue room for every job of the frame, registered
-            I_ROOM: begin
+            B_ROOM: begin
                 room_ok <= cur_room;
-                intake  <= I_JOBS;
+                back    <= B_JOBS;
             end
 
             // the last job and the dispatch record go out in one cycle
-            I_JOBS: begin
+            B_JOBS: begin
                 if (!job_finish && cur_made == 2'd0 && !room_ok) begin
-                    intake <= I_ROOM;
+                    back <= B_ROOM;
                 end else begin
                     if (job_write) begin
-                        q_wr[cur_queue]     <= q_wr[cur_queue] + 6'd1;
-                        cur_made            <= cur_made + 2'd1;
-                        jobs_left           <= jobs_left - 2'd1;
+                        q_wr[cur_queue] <= q_wr[cur_queue] + 6'd1;
+                        cur_made        <= cur_made + 2'd1;
+                        jobs_left       <= jobs_left - 2'd1;
                         for (i = 0; i < LANES; i = i + 1)
                             if (job_lane_hot[i]) lane_range[i] <= cur_range;
                     end
-                    // the record's fields are only read with dj_valid
-                    dj_frame_no[cur_port*16 +: 16] <= cur_frame;
-                    dj_njobs[cur_port*2 +: 2]      <= cur_njobs;
-                    dj_blocked[cur_port]           <= cur_blocked;
-                    dj_uninspected[cur_port]       <= cur_skip;
-                    if (job_finish || job_last_one) begin
-                        rr_port            <= cur_port;
-                        fd_ready[cur_port] <= 1'b1;
-                        dj_valid[cur_port] <= 1'b1;
-                        intake             <= I_IDLE;
+                    if (back_done) begin
+                        hold[cur_port]                 <= 1'b0;
+                        dj_valid[cur_port]             <= 1'b1;
+                        dj_frame_no[cur_port*16 +: 16] <= cur_frame;
+                        dj_njobs[cur_port*2 +: 2]      <= cur_njobs;
+                        dj_blocked[cur_port]           <= cur_blocked;
+                        dj_uninspected[cur_port]       <= 1'b0;
+                        back                           <= B_IDLE;
                     end
                 end
             end
 
-            // the bucket entry was read in the idle cycle before
+            default: ;
+        endcase
+
+        // -------------------------------------------------------------------
+        // Bucket map init, swap and moves, with the pipeline empty
+        // -------------------------------------------------------------------
+
+        case (intake)
+            I_INIT: begin
+                init_ptr <= init_ptr + 9'd1;
+                if (init_ptr == 9'd255) intake <= I_RUN;
+            end
+
+            I_RUN: begin
+                if (swap_now) begin
+                    bank         <= !bank;
+                    epoch_count  <= epoch_count + 4'd1;
+                    swap_pending <= 1'b0;
+                    old_count    <= total_out - {10'd0, end_seen};
+                    for (i = 0; i < 32; i = i + 1)
+                        pc_active[i] <= pc_shadow[i];
+                end else if (move_now) begin
+                    intake <= I_MOVE;
+                end
+            end
+
+            // the bucket entry was read in the cycle before
             I_MOVE: begin
                 mv_entry <= bk_rdata[30:3];
                 intake   <= I_MOVE2;
@@ -842,10 +1019,10 @@ module dispatcher #(
                 cool_count   <= cool_count + 4'd1;
                 mv_pending   <= 1'b0;
                 stat_migrate <= 1'b1;
-                intake       <= I_IDLE;
+                intake       <= I_RUN;
             end
 
-            default: intake <= I_IDLE;
+            default: intake <= I_RUN;
         endcase
 
         // jobs outstanding in all, for the swap
@@ -855,13 +1032,24 @@ module dispatcher #(
             total_out <= total_out - 11'd1;
         end
 
-        // hand-off
+        // -------------------------------------------------------------------
+        // Hand-off
+        // -------------------------------------------------------------------
+
         case (hand)
             H_IDLE: begin
                 if (lane_found) begin
                     ho_lane <= lane_next;
+                    h_hot   <= 8'd1 << lane_next;
                     h_queue <= lane_queue;
                     h_above <= lane_above;
+                    h_prime <= 1'b0;
+                    hand    <= H_ADDR;
+                end else if (ahead_found) begin
+                    ho_lane <= ahead_next;
+                    h_hot   <= 8'd1 << ahead_next;
+                    h_queue <= ahead_queue;
+                    h_prime <= 1'b1;
                     hand    <= H_ADDR;
                 end
             end
@@ -872,38 +1060,36 @@ module dispatcher #(
             end
             H_HOLD: hand <= H_RES;
             H_RES: begin
-                hand     <= H_IDLE;
-                if (!ho_hold) begin
+                if (ho_hold || (h_prime && !lane_free && ahead_yield)) begin
+                    hand <= H_IDLE;
+                end else if (lane_free) begin
                     q_rd[h_queue]      <= q_rd[h_queue] + 6'd1;
                     inflight[ho_lane]  <= 1'b1;
                     inf_queue[ho_lane] <= h_queue;
                     inf_len[ho_lane]   <= h_job[63:53];
                     inf_bank[ho_lane]  <= h_job[0];
                     job_flow           <= ho_flow;
-                    hand               <= H_DESC;
+                    job_valid[ho_lane] <= 1'b1;
+                    job_port        <= h_job[102:101];
+                    job_frame_no    <= h_job[100:85];
+                    job_start       <= h_job[84:75];
+                    job_payload_off <= h_job[74:64];
+                    job_payload_len <= h_job[63:53];
+                    job_group       <= h_job[52:47];
+                    job_gslot       <= h_job[46];
+                    job_dir         <= h_job[34];
+                    job_ts          <= h_job[33:2];
+                    job_last        <= h_job[1];
+                    job_idle        <= dm_rdata[12:0];
+                    job_slot        <= dm_rdata[18:13];
+                    job_tail_map    <= dm_rdata[24:19];
+                    job_longest     <= dm_rdata[30:25];
+                    job_start_state <= dm_rdata[43:31];
+                    job_resume      <= dm_rdata[56:44];
+                    job_depth       <= dm_rdata[67:57];
+                    job_noskip      <= dm_rdata[68];
+                    hand            <= H_WAIT;
                 end
-            end
-            H_DESC: begin
-                job_valid[ho_lane] <= 1'b1;
-                job_port        <= h_job[102:101];
-                job_frame_no    <= h_job[100:85];
-                job_start       <= h_job[84:75];
-                job_payload_off <= h_job[74:64];
-                job_payload_len <= h_job[63:53];
-                job_group       <= h_job[52:47];
-                job_gslot       <= h_job[46];
-                job_dir         <= h_job[34];
-                job_ts          <= h_job[33:2];
-                job_last        <= h_job[1];
-                job_idle        <= dm_rdata[12:0];
-                job_slot        <= dm_rdata[18:13];
-                job_tail_map    <= dm_rdata[24:19];
-                job_longest     <= dm_rdata[30:25];
-                job_start_state <= dm_rdata[43:31];
-                job_resume      <= dm_rdata[56:44];
-                job_depth       <= dm_rdata[67:57];
-                job_noskip      <= dm_rdata[68];
-                hand            <= H_WAIT;
             end
             H_WAIT: begin
                 if (job_ready[ho_lane]) begin
@@ -1031,6 +1217,15 @@ module dispatcher #(
             hand         <= H_IDLE;
             h_above      <= {{(LANES-1){1'b1}}, 1'b0};
             rr_port      <= 2'd0;
+            hold         <= 4'd0;
+            hold_wait    <= 4'd0;
+            fe_held      <= 4'd0;
+            table_fe_valid <= 4'd0;
+            prep_busy    <= 1'b0;
+            prep_ready   <= 1'b0;
+            prep_step    <= 4'd0;
+            back         <= B_IDLE;
+            step         <= 4'd0;
             bank         <= 1'b0;
             epoch_count  <= 4'd0;
             swap_pending <= 1'b0;
@@ -1077,7 +1272,6 @@ module dispatcher #(
             pass_range   <= 8'hfe;
             pass_src     <= 3'd0;
             min_found    <= 1'b0;
-            step         <= 6'd0;
             for (i = 0; i < 32; i = i + 1) begin
                 pc_shadow[i] <= 22'd0;
                 pc_active[i] <= 22'd0;
@@ -1085,8 +1279,8 @@ module dispatcher #(
         end
     end
 
-    // the hand-off asks the flow table in the cycle the job record is read
-    always @(*) ho_valid = (hand == H_RES);
+    // the flow table records a job's entry in the cycle it is committed
+    always @(*) ho_valid = ho_commit;
 
     // job record written in the cycle its queue pointer advances
     assign jm_we    = job_write;
@@ -1094,10 +1288,5 @@ module dispatcher #(
     assign jm_wdata = {cur_port, cur_frame, cur_start, cur_off, cur_len,
                        job_group_sel, job_gslot_sel, cur_index, cur_gen, cur_dir,
                        cur_ts, jobs_left == 2'd1, bank};
-
-    // the lookup request is held until the flow table takes it
-    // The lookup is requested from the second cycle of I_PREP, so that the
-    // flow table's set test can be registered from the new descriptor.
-    assign lk_req = (intake == I_PREP) && prep_held;
 
 endmodule

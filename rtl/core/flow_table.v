@@ -327,8 +327,10 @@ module flow_table #(
             end
     end
 
-    // The engine idles in the first cycle after an unlock, so a lane request
-    // granted in that cycle reaches the memory before the next lock.
+    // The engine takes no lookup in the first cycle after an unlock, so a lane
+    // request granted in that cycle reaches the memory before the next lock.
+    // A frame end may start in that cycle, because it locks a set two cycles
+    // later at the earliest, for a restore.
     reg gap;
     assign lk_ready = (eng == E_IDLE) && !fe_any && !gap;
 
@@ -484,7 +486,7 @@ module flow_table #(
     // stands between the engine state and the compares.
     wire       lock_look = (eng == E_IDLE) && !gap && !fe_any && lk_req;
     wire       lock_rest = (eng == E_FE2) && fe_isbad && fe_insert;
-    wire       lock_free = ((eng == E_LOOK) && (stage == 4'd11)) || ((eng == E_LOOK) && (stage == 4'd7) && hit) ||
+    wire       lock_free = ((eng == E_LOOK) && (stage == 4'd10)) || ((eng == E_LOOK) && (stage == 4'd7) && hit) ||
                            ((eng == E_REST) && (stage == 4'd2));
 
     reg [LANES-1:0] set_locked;
@@ -930,12 +932,12 @@ module flow_table #(
             end
 
             E_IDLE: begin
-                if (gap) begin
-                    // first cycle after an unlock
-                end else if (fe_any) begin
+                if (fe_any) begin
                     fe_cur <= fe_port;
                     fe_set <= pend_set[fe_port];
                     eng    <= E_FE;
+                end else if (gap) begin
+                    // no lock in the first cycle after an unlock
                 end else if (lk_req) begin
                     if (busy_q) begin
                         lk_done  <= 1'b1;
@@ -1018,8 +1020,10 @@ module flow_table #(
                 // An insert also waits for queue room, because its frame end,
                 // which settles the rollback copy, follows the frame's jobs.
                 // The victim and the lanes that hold jobs of the evicted
-                // entry are found in stage 9 and taken in stage 10. Under the
-                // set lock no job of the set starts or ends meanwhile.
+                // entry are found in stage 9 and taken in stage 10, where the
+                // lock is released with the insert write. Under the set lock
+                // no job of the set starts or ends meanwhile, and a lane
+                // granted after the release sees the victim taken.
                 if (stage == 4'd9) begin
                     need_victim <= need_now;
                     look_retry  <= retry_now;
@@ -1029,6 +1033,9 @@ module flow_table #(
                 end
                 if (stage == 4'd10) begin
                     lk_done <= 1'b1;
+                    lock    <= 1'b0;
+                    eng     <= E_IDLE;
+                    stage   <= 4'd0;
                     if (look_retry) begin
                         lk_retry   <= 1'b1;
                         stat_stall <= need_victim && !new_vic_ok;
@@ -1052,11 +1059,6 @@ module flow_table #(
                             vic_live[new_vic]   <= old_valid;
                         end
                     end
-                end
-                if (stage == 4'd11) begin
-                    lock  <= 1'b0;
-                    eng   <= E_IDLE;
-                    stage <= 4'd0;
                 end
             end
 

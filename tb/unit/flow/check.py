@@ -368,6 +368,18 @@ def check(stim_path, log_path, expect_path):
         if key not in dispatched:
             problem("frame %s never dispatched" % (key,))
 
+    # dispatch records and lookups of a port in frame order
+    for kind in ("DJ", "LK"):
+        last = {}
+        for ev in events:
+            if ev[0] != kind:
+                continue
+            port, number = int(ev[2]), int(ev[3])
+            if number <= last.get(port, -1):
+                problem("%s of port %d frame %d at cycle %s after frame %d" %
+                        (kind, port, number, ev[1], last[port]))
+            last[port] = number
+
     # ownership and order per connection
     by_conn = {}
     for job in jobs:

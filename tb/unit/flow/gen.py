@@ -317,7 +317,34 @@ def case_rate(seed, insert):
             sig = known[4 * rng.randrange(4) + port]
         stim.frame(start, port, sig, delay=1, walk=0, length=0)
     stim.rate_from = start
-    stim.rate_max = 16.5 if insert else 12.5
+    stim.rate_max = 14.5 if insert else 11.5
+    return stim
+
+
+def case_line(seed, insert, count=600):
+    # Minimum-size frames on four ports with a descriptor always waiting, as
+    # the front ends bring them at line rate: TCP on ports 0 and 2 with two
+    # jobs and its frame end 8 cycles after the descriptor, UDP on ports 1
+    # and 3 with one job and its frame end 14 cycles after. Hits on 32 known
+    # connections, or a new connection for every frame.
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    known = [make_sig(rng) for _ in range(32)]
+    t = 2000
+    for k, sig in enumerate(known):
+        port = k % 4
+        t = stim.frame(t + 60, port, sig, cls=0, direction=1 - port % 2, delay=1, walk=0, length=0)
+    start = t + 400
+    for n in range(4 * count):
+        port = n % 4
+        sig = make_sig(rng) if insert else known[4 * rng.randrange(8) + port]
+        stim.frame(start, port, sig, cls=0, direction=1 - port % 2,
+                   length=6 if port % 2 == 0 else 18, delay=8 if port % 2 == 0 else 14,
+                   walk=rng.randrange(2))
+    stim.rate_from = start
+    stim.rate_max = 15.1
     return stim
 
 
@@ -400,9 +427,10 @@ def case_clear(seed):
 
 
 def case_room(seed):
-    # An insert whose queue is full while the queue's head job belongs to
-    # the entry it evicts: the head job would wait for the insert's frame
-    # end, which follows the insert's own jobs, so the insert must wait.
+    # An insert of two jobs whose queue is full while the queue's head job
+    # belongs to the entry it evicts: the head job would wait for the
+    # insert's frame end, which follows the insert's own jobs, and the
+    # queue keeps 31 jobs once the long job ends, so the insert must wait.
     rng = random.Random(seed)
     stim = Stimulus()
     base_tables(stim, 1200)
@@ -427,7 +455,7 @@ def case_room(seed):
         t = stim.frame(t + 200, 1, sig, walk=0, length=0)
     for n, sig in enumerate(fill):
         stim.frame(t + 100 + 60 * n, n % 2 * 2 + 1, sig, walk=0, length=0)
-    stim.frame(t + 100 + 60 * 32, 0, f, walk=0, length=0)
+    stim.frame(t + 100 + 60 * 32, 0, f, direction=1, walk=0, length=0)
     stim.expect += ["retry_room", "victim"]
     return stim
 
@@ -510,6 +538,8 @@ CASES = {
     "full": case_full,
     "rate_hit": lambda s: case_rate(s, insert=False),
     "rate_insert": lambda s: case_rate(s, insert=True),
+    "line_hit": lambda s: case_line(s, insert=False),
+    "line_insert": lambda s: case_line(s, insert=True),
 }
 
 

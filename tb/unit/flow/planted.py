@@ -47,10 +47,10 @@ FAULTS = [
     ("dispatcher.v", ["end_bank  <= inf_bank[end_lane];", "if (end_bank != bank && old_count != 11'd0)"],
      ["end_bank  <= inf_bank[end_lane] ^ bank;", "if (end_bank && old_count != 11'd0)"], "swaps"),
     # the lanes field of the descriptors is ignored
-    ("dispatcher.v", "if (step[1]) cur_mask <= cur_select ? lanes_mem[{bank, cur_first}] : 8'hff;",
-     "if (step[1]) cur_mask <= 8'hff;", "partial:1"),
+    ("dispatcher.v", "if (prep_step[2]) prep_mask <= prep_select ? lanes_mem[{bank, prep_first}] : 8'hff;",
+     "if (prep_step[2]) prep_mask <= 8'hff;", "partial:1"),
     # the lane mask is taken from g0 even when its descriptor is not valid
-    ("dispatcher.v", "cur_first  <= g0_ok ? g0 : g1;", "cur_first  <= cur_gsel_ok[0] ? g0 : g1;", "partial:1"),
+    ("dispatcher.v", "prep_first  <= g0_ok ? g0 : g1;", "prep_first  <= prep_gsel_ok[0] ? g0 : g1;", "partial:1"),
     # the bucket map's lane is used when the mask does not hold it
     ("dispatcher.v", "cur_lane <= cur_range[map_lane] ? map_lane : cur_bucket[2:0];",
      "cur_lane <= map_lane;", "partial:1"),
@@ -74,19 +74,19 @@ FAULTS = [
      "vram_we_slot = 4'd1 << pg_k;", "clear"),
     # an insert does not wait for queue room
     ("flow_table.v", "wire        retry_now = (need_now && !new_vic_ok) || way_vic_q || !lk_room;",
-     "wire        retry_now = (need_now && !new_vic_ok) || way_vic_q;", "partial:3,4"),
+     "wire        retry_now = (need_now && !new_vic_ok) || way_vic_q;", "room"),
     # a miss copies its replacement way into a victim that is in use
     ("flow_table.v", "vram_we_all = free_ok_q && !hit;", "vram_we_all = !hit;", "full"),
-    # the intake's steps start five cycles late
-    ("dispatcher.v", ["reg  [5:0]  step;", "step <= {step[4:0], lk_req && lk_ready};"],
-     ["reg  [5:0]  step;\n    reg  [4:0]  step_late;",
-      "step_late <= {step_late[3:0], lk_req && lk_ready};\n        step <= {step[4:0], step_late[4]};"],
+    # the back stage's steps start five cycles late
+    ("dispatcher.v", ["reg  [3:0]  step;", "step <= {step[2:0], take};"],
+     ["reg  [3:0]  step;\n    reg  [4:0]  step_late;",
+      "step_late <= {step_late[3:0], take};\n        step <= {step[2:0], step_late[4]};"],
      "r7"),
     # the intake reads its bucket in the cycle of the marker read
-    ("dispatcher.v", "wire intake_read = step[2];", "wire intake_read = step[5];", "r7"),
-    # the lookup is requested in the first cycle of a descriptor
-    ("dispatcher.v", "assign lk_req = (intake == I_PREP) && prep_held;", "assign lk_req = (intake == I_PREP);",
-     "random dense"),
+    ("dispatcher.v", "wire intake_read = step[0];", "wire intake_read = step[0] || ev_req;", "r7"),
+    # the lookup is requested in the first cycle of the prep, before the set test is registered
+    ("dispatcher.v", "assign lk_req = prep_ready && back == B_IDLE;",
+     "assign lk_req = (prep_ready || prep_step[0]) && back == B_IDLE;", "random dense"),
     # the registered write pointer does not follow the intake's writes
     ("dispatcher.v", "wr_q       <= job_write ? wr_q + 6'd1 : q_wr[job_queue];",
      "wr_q       <= q_wr[job_queue];", "r7"),
@@ -94,9 +94,36 @@ FAULTS = [
     ("flow_table.v", "free_vic_q <= free_vic;", "free_vic_q <= 3'd0;", "r7 random"),
     # the flags of a read stay in flight
     ("flow_table.v", "rd_valid   <= s1_valid;", "rd_valid   <= s1_valid || rd_valid;", "dense"),
-    # the hand-off offers a job to a lane that holds one
-    ("dispatcher.v", "lane_work[w] <= !inflight[w] && job_ready[w] &&", "lane_work[w] <= job_ready[w] &&",
+    # the hand-off commits a job, read ahead or not, to a lane that holds one
+    ("dispatcher.v", "wire             lane_free = |(h_hot & lane_idle);", "wire             lane_free = 1'b1;",
      "dense"),
+    # the back stage leaves the lookup before its result
+    ("dispatcher.v", "                if (lk_done) begin\n                    if (lk_retry) begin",
+     "                if (lk_done || step[3]) begin\n                    if (lk_retry) begin", "r7"),
+    # the bucket map is written with the second job, so a frame with one job never writes it
+    ("dispatcher.v", "end else if (job_write && cur_made == 2'd0) begin",
+     "end else if (job_write && cur_made == 2'd1) begin", "r7"),
+    # a swap does not wait for the frames in the prep and back stages
+    ("dispatcher.v", "wire swap_now   = intake == I_RUN && swap_ready && pipe_empty;",
+     "wire swap_now   = intake == I_RUN && swap_ready;", "swaps"),
+    # a frame end goes to the flow table before the frame's lookup
+    ("dispatcher.v", "if (fe_valid[i] && hold[i]) begin", "if (1'b0) begin", "rate_hit:1"),
+    # a picked frame stays in the pick pool, so its port's frame is dispatched twice
+    ("dispatcher.v", "hold_wait[port_next]   <= 1'b0;", "hold_wait[port_next]   <= 1'b1;", "r7"),
+    # the engine as before: no frame end in the first cycle after an unlock, insert lock
+    # released in stage 11, so inserts miss the line rate
+    ("flow_table.v", ["                if (fe_any) begin\n                    fe_cur <= fe_port;",
+                      "((eng == E_LOOK) && (stage == 4'd10)) ||",
+                      "                    lk_done <= 1'b1;\n                    lock    <= 1'b0;\n"
+                      "                    eng     <= E_IDLE;\n                    stage   <= 4'd0;",
+                      "vic_live[new_vic]   <= old_valid;\n                        end\n                    end\n                end\n"],
+     ["                if (fe_any && !gap) begin\n                    fe_cur <= fe_port;",
+      "((eng == E_LOOK) && (stage == 4'd11)) ||",
+      "                    lk_done <= 1'b1;",
+      "vic_live[new_vic]   <= old_valid;\n                        end\n                    end\n                end\n"
+      "                if (stage == 4'd11) begin\n                    lock  <= 1'b0;\n"
+      "                    eng   <= E_IDLE;\n                    stage <= 4'd0;\n                end\n"],
+     "line_insert:1"),
     # a victim drains in the cycle after it is taken, before its pending flag is valid
     ("flow_table.v", ["drain_now <= (eng == E_FE) && !fe_bad[fe_cur] && pend_hasvic[fe_cur];",
                       "if (drain_now && fe_vic_hot[i]) vic_state[i] <= V_DRAIN;"],

@@ -535,46 +535,60 @@ module tb_flow;
                           now - vic_taken[vic]);
         end
 
-    // lookups as the intake takes their result
+    // lookups as the back stage takes their result
     always @(posedge clk)
-        if (!rst && dut.intake == 3'd3 && dut.lk_done && !dut.lk_retry)
+        if (!rst && dut.back == 2'd1 && dut.lk_done && !dut.lk_retry)
             $fdisplay(log_fd, "LK %0d %0d %0d", now, dut.cur_port, dut.cur_frame);
 
     // Multicycle assumptions of the intake: the flow table takes the
-    // effective bucket in stages 7 and 10 and the queue room in stage 9,
-    // the intake its queue at lk_done, and its bucket read never meets an
-    // eviction marker read. The hand-off picks its lane from a registered
-    // vector, so a committed job must come from a non-empty queue. The
-    // flags of a state read are kept a cycle after fr_ack.
-    reg bucket_known;
+    // effective bucket in stages 7 and 10 and the queue room in stage 9 from
+    // the back stage, which must hold the frame of the lookup, and the back
+    // stage takes its queue at lk_done. A bucket read by the intake or for a
+    // marker must come after the bucket write of every earlier frame. The
+    // hand-off picks its lane from a registered vector, so a committed job
+    // must come from a non-empty queue to an idle lane. The flags of a state
+    // read are kept a cycle after fr_ack.
     reg queue_known;
     reg fill_known;
     reg room_known;
     always @(posedge clk)
-        if (rst || dut.intake == 3'd2) begin
-            bucket_known <= 1'b0;
+        if (rst || dut.take) begin
             queue_known  <= 1'b0;
             fill_known   <= 1'b0;
             room_known   <= 1'b0;
         end else begin
-            if (dut.step[2]) bucket_known <= 1'b1;
-            if (dut.step[5]) queue_known  <= 1'b1;
+            if (dut.step[3]) queue_known <= 1'b1;
             fill_known <= queue_known;
             room_known <= fill_known;
         end
 
+    // A frame's bucket write is due from its lookup result with jobs until
+    // the intake writes the bucket with its first job.
+    reg bucket_due;
+    always @(posedge clk)
+        if (rst)
+            bucket_due <= 1'b0;
+        else if (dut.back == 2'd1 && dut.lk_done && !dut.lk_retry && !dut.lk_blocked &&
+                 (dut.cur_g0 || dut.cur_g1))
+            bucket_due <= 1'b1;
+        else if (dut.bk_we && dut.intake == 2'd1)
+            bucket_due <= 1'b0;
+
     always @(posedge clk)
         if (!rst) begin
-            if (dut.table_unit.eng == 3'd2 && (dut.table_unit.stage == 4'd7 ||
-                                               dut.table_unit.stage == 4'd10) && !bucket_known)
-                $fdisplay(log_fd, "ERROR %0d effective bucket used before it is known", now);
-            if (dut.table_unit.eng == 3'd2 && dut.table_unit.stage == 4'd9 && !room_known)
+            if (dut.table_unit.eng == 4'd2 &&
+                (dut.back != 2'd1 || dut.cur_port !== dut.table_unit.req_port ||
+                 dut.cur_frame !== dut.table_unit.req_frame))
+                $fdisplay(log_fd, "ERROR %0d lookup of a frame that the back stage does not hold", now);
+            if (dut.table_unit.eng == 4'd2 && dut.table_unit.stage == 4'd9 && !room_known)
                 $fdisplay(log_fd, "ERROR %0d queue room used before it is known", now);
-            if (dut.intake == 3'd3 && dut.lk_done && !dut.lk_retry && !fill_known)
+            if (dut.back == 2'd1 && dut.lk_done && !dut.lk_retry && !fill_known)
                 $fdisplay(log_fd, "ERROR %0d lookup done before the job queue is known", now);
             if (dut.ev_req && dut.intake_read)
                 $fdisplay(log_fd, "ERROR %0d bucket read of the intake meets a marker read", now);
-            if (dut.hand == 3'd2 && !dut.ho_hold &&
+            if ((dut.ev_req || dut.intake_read) && bucket_due)
+                $fdisplay(log_fd, "ERROR %0d bucket read before an earlier frame's bucket write", now);
+            if (dut.ho_commit &&
                 (dut.q_rd[dut.h_queue] == dut.q_wr[dut.h_queue] || dut.inflight[dut.ho_lane]))
                 $fdisplay(log_fd, "ERROR %0d hand-off from an empty queue or to a busy lane", now);
             if (dut.table_unit.go && !dut.table_unit.pg_read && dut.table_unit.rd_valid &&
@@ -582,6 +596,33 @@ module tb_flow;
                 $fdisplay(log_fd, "ERROR %0d write-back before the flags of its read are kept", now);
             if ((fw_req & fw_clear & fw_abort) != 0)
                 $fdisplay(log_fd, "ERROR %0d clear and abort together", now);
+        end
+
+    // A hand-off is resolved in one cycle and committed in a later one, so
+    // the resolution must hold the job while its set is locked.
+    reg resolved_locked;
+    always @(posedge clk) begin
+        resolved_locked <= dut.table_unit.lock && dut.table_unit.lock_set == dut.h_job[45:38];
+        if (!rst && dut.ho_commit && resolved_locked)
+            $fdisplay(log_fd, "ERROR %0d job committed from a resolution that saw its set locked", now);
+    end
+
+    // Swaps and moves take place between descriptors, with no frame in the
+    // prep or back stage and no lookup in the engine. A frame end reaches
+    // the flow table only for the port's pending frame, or for a frame
+    // without a lookup.
+    integer fe_port;
+    always @(posedge clk)
+        if (!rst) begin
+            if ((dut.swap_now || dut.intake == 2'd2 || dut.intake == 2'd3) &&
+                (dut.prep_busy || dut.back != 2'd0 || dut.table_unit.eng == 4'd2))
+                $fdisplay(log_fd, "ERROR %0d swap or move with a frame in the intake", now);
+            for (fe_port = 0; fe_port < 4; fe_port = fe_port + 1)
+                if (dut.table_fe_valid[fe_port] &&
+                    fr_insp[fe_port * 2048 + dut.table_fe_frame_no[fe_port*16 +: 16]] &&
+                    !(dut.table_unit.pend_busy[fe_port] &&
+                      dut.table_unit.pend_frame[fe_port] == dut.table_fe_frame_no[fe_port*16 +: 16]))
+                    $fdisplay(log_fd, "ERROR %0d frame end of port %0d before its frame's lookup", now, fe_port);
         end
 
     // The flow table registers a free victim in stage 6, the lanes that
@@ -620,9 +661,9 @@ module tb_flow;
         if (!rst) begin
             if (dut.table_unit.eng == 4'd1 && !dut.table_unit.gap && !dut.table_unit.fe_any &&
                 dut.lk_req && !dut.table_unit.busy_q &&
-                (dut.table_unit.set_busy || dut.table_unit.pend_busy[dut.cur_port]))
+                (dut.table_unit.set_busy || dut.table_unit.pend_busy[dut.prep_port]))
                 $fdisplay(log_fd, "ERROR %0d lookup taken with a stale set test", now);
-            if (dut.intake == 3'd4 && dut.wr_q !== dut.q_wr[dut.cur_queue])
+            if (dut.back == 2'd2 && dut.wr_q !== dut.q_wr[dut.cur_queue])
                 $fdisplay(log_fd, "ERROR %0d job written at a stale queue position", now);
         end
 
@@ -640,7 +681,7 @@ module tb_flow;
             fence_seen <= dut.fence;
             if (dut.fence && !fence_seen)
                 $fdisplay(log_fd, "MARK %0d fence", now);
-            if (dut.hand == 3'd6 && dut.table_unit.ho_rollback)
+            if ((dut.hand == 3'd3 || dut.hand == 3'd4) && dut.table_unit.ho_rollback)
                 $fdisplay(log_fd, "MARK %0d hold_rollback", now);
             if (dut.table_unit.ho_valid && !dut.table_unit.ho_hold && dut.table_unit.res_match)
                 $fdisplay(log_fd, "MARK %0d handoff_victim", now);
@@ -657,12 +698,14 @@ module tb_flow;
             if (dut.table_unit.eng == 3'd3 && dut.table_unit.stage == 4'd1 &&
                 dut.table_unit.fe_hasvic)
                 $fdisplay(log_fd, "MARK %0d restore", now);
-            if (dut.hand == 3'd2 && !dut.ho_hold && dut.h_queue == 4'd8)
+            if (dut.ho_commit && dut.h_queue == 4'd8)
                 $fdisplay(log_fd, "MARK %0d side_handoff", now);
             if (dut.table_unit.go && dut.table_unit.pg_vic)
                 $fdisplay(log_fd, "MARK %0d lane_uses_victim", now);
-            if (dut.step[4] && !dut.cur_range[dut.map_lane])
+            if (dut.step[2] && !dut.cur_range[dut.map_lane])
                 $fdisplay(log_fd, "MARK %0d home_lane", now);
+            if (dut.ho_commit && dut.h_prime)
+                $fdisplay(log_fd, "MARK %0d ahead", now);
             if (dut.table_unit.g_write && dut.table_unit.pg_clear &&
                 now - read_at[dut.table_unit.pg_lane] <= 3)
                 $fdisplay(log_fd, "MARK %0d clear_at_read", now);
