@@ -6,12 +6,6 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K1    Minimum-size frames at line rate lose frames                ``min_size_long`` (not in CI, 6,000 frames): about 20
-                                                                     frames per port are lost in the receive FIFOs, because
-                                                                     the dispatcher takes descriptors more slowly than four
-                                                                     ports of minimum-size frames bring them (it must
-                                                                     average 15.1 cycles per frame or less; hits take 12.05
-                                                                     and inserts 16.07 in the flow unit test)
    K2    The core clock misses 90 MHz in the full device             85.6 MHz (inline) and 82.2 MHz (sensor) at commit
                                                                      7e900e0 (run record of both images at that commit).
                                                                      The worst paths are the flow table's lane-service
@@ -25,10 +19,9 @@ sections above give the details, and each figure names the run or test that made
                                                                      1.4 times the arriving bytes for frames with two groups
    K7    The HyperRAM controller and the capture DMA are not built   The sensor image's capture path ends at the capture
                                                                      writer, whose words the shell accepts and drops
-   K8    Flow-table inserts run at 5.6 M frames/s                    Four ports of minimum-size new connections bring 5.95 M
-                                                                     frames/s; hits run at 7.5 M frames/s (flow unit test)
-   K9    Resource use above the estimates                            The flow unit takes about 10,200 logic cells and 22
-                                                                     block RAMs, the release units about 10,800 cells
+   K9    Resource use above the estimates                            The flow unit takes 8,418 LUT4, 6,133 flip-flops and 22
+                                                                     block RAMs against 3,000 LUTs and 16, the release
+                                                                     units about 10,800 logic cells
    K10   The blocked mark is lost when an entry is evicted           A retransmission after the eviction is walked again
                                                                      (review finding A4)
    K11   Entries age out in the RTL but not in the model             No ageing time is specified yet
@@ -44,4 +37,9 @@ sections above give the details, and each figure names the run or test that made
    K18   An alert just before its frame's abandonment stays          The alerted mark follows the collector's pick by a few
                                                                      cycles, and an abandonment found after a job's write
                                                                      request leaves its write-back (section 10.13)
+   K19   Little margin for minimum-size frames at line rate          ``min_size_long`` matches the model, but the shared
+                                                                     hand-off is busy in about 87% of cycles, and lanes 4
+                                                                     and 7 take 17% of the jobs each, because the bucket
+                                                                     spread of the case is uneven and migration counts
+                                                                     payload bytes only
    ====  ==========================================================  ========================================================
