@@ -196,7 +196,10 @@ One byte per cycle is taken from the word buffer into a byte register, and its c
 CMAP with the map that MAPSEL gives for positions 0 to 31, read ahead into a two-entry buffer, or
 with the descriptor's tail map. The class and the byte are written into a 32-entry class buffer by
 position. The fetch runs at most 32 positions ahead of the retired count, because a restart may go
-back to it.
+back to it. Both compares of the byte position, with the payload length and with that window, are
+registered. The first is held false in the cycle after the length moves, at the start of a job
+and at the frame end, and the second can only be late, because the retired count only grows during
+a walk.
 
 The payload length is the descriptor's, clipped to the stored bytes once the frame has ended. The
 stored length comes from the frame-end table: when the frame-end count of the job's port passes the
@@ -275,11 +278,10 @@ from ``resume`` with both counters clear when the saved slot differs from the jo
 saved state and counters otherwise. The walk ends when every symbol is retired and the frame has
 ended. The lane then sends one alert per stored rule, in report order, only when the frame has no
 error. It writes the flow entry last: the state, both counters as the bytes left to their
-deadlines, and the drop flag as ``fw_block``, or ``fw_abort`` when the frame has an error. Every
-field of the write is a register, and the end of the walk is registered before the write is
-raised. After
+deadlines, and the drop flag as ``fw_block``, or ``fw_abort`` when the frame has an error. After
 ``fw_ack`` it ends with a one-cycle ``res_valid``. ``res_drop`` is the drop flag, which is
-meaningful only with ``res_cut`` clear.
+meaningful only with ``res_cut`` clear. Every field of the write, the result and the alert on
+offer is a register, and the end of the walk is registered before the write is raised.
 
 The write comes after the alerts so that an abandonment found while the alerts are sent can still
 turn it into a clear write (10.9). The flow table ends a job at its write, so no write can follow
@@ -436,13 +438,16 @@ before the abandonment logic, which adds about 71 to job control.
    ==============================================  =======
 
 Every path that leaves the pair now starts at a flip-flop of a lane or of the pair, every path
-that enters it ends at one, and the frame-end table is pipelined (10.5, 10.6 and 10.8). In the
-logic-depth report of the synthesized inline image (``flow/depth.py``), no path that starts or
-ends in a lane, a pair or the frame-end table has more than 8 levels, against 10 to 10.2 before.
-The table below gives the pair before and after these changes, placed freely at 120 MHz out of
-context. The pair is timed alone (``lane_pair``) and with every port registered and the frame-end
-table beside it (``ooc_pair_io``), which times the paths between the pair's registers and its
-ports as well.
+that enters it ends at one, and the frame-end table is pipelined (10.5, 10.6 and 10.8). Only
+``job_ready`` passes one LUT, its reset gate. In the logic-depth report of the synthesized inline
+image (``flow/depth.py``), the deepest path inside a lane, a pair or the frame-end table has 9
+levels (the job state into ``fw_req``, 8 when the pair is synthesized alone), and every other one
+8.3 or less (a carry chain adds 0.15 per cell), against 10 and 10.2 before. The paths across the
+boundaries that still have more than 8 levels have at most one of them in a lane and are listed
+in 10.13. The table below gives the pair before and after these changes, placed freely at 120 MHz
+out of context. The pair is timed alone (``lane_pair``) and with every port registered and the
+frame-end table beside it (``ooc_pair_io``), which times the paths between the pair's registers
+and its ports as well.
 
 .. table:: Lane pair before and after the registered boundaries
 
@@ -450,22 +455,25 @@ ports as well.
    Pair                                      LUT4     CCU2C  FF     Seed 1     Seed 2     Seed 3
    ========================================  =======  =====  =====  =========  =========  =========
    Before, alone                             3,259    489    2,674  127.2 MHz  131.4 MHz  124.3 MHz
-   After, alone                              3,323    521    2,890  137.2 MHz  125.8 MHz  118.2 MHz
+   After, alone                              3,379    547    2,956  141.0 MHz  124.5 MHz  120.2 MHz
    Before, ports registered                  -        -      -      122.2 MHz  117.7 MHz  117.6 MHz
-   After, ports registered                   -        -      -      120.9 MHz  125.8 MHz  128.3 MHz
-   After, ports registered, TRANS pinned     -        -      -      136.1 MHz  133.7 MHz  127.9 MHz
+   After, ports registered                   -        -      -      125.7 MHz  139.3 MHz  136.4 MHz
+   After, ports registered, TRANS pinned     -        -      -      138.1 MHz  127.7 MHz  134.8 MHz
    ========================================  =======  =====  =====  =========  =========  =========
 
 With registered ports, the worst path of every seed before the change was in the frame-end table,
 from a lane's lookup request or a waiting frame end through 8 to 11 LUT levels into the read
-address or the frame-end count. After it, the worst path of every run is the transition loop of
-10.2, one LUT with up to 3.1 ns of route to a TRANS block in another EBR row, or the ROOT read
-into the miss-path address. The pair alone times neither its ports nor the frame-end table, and
-its worst path is the loop before and after, so its seeds differ only by placement. The change
-costs 32 LUT4, 16 CCU2C and 108 flip-flops per lane, and 73 LUT sites after placement.
+address or the frame-end count. After it, the worst path of every free run is in the transition
+loop of 10.2: a TRANS read through one LUT to a TRANS block in another EBR row (up to 3.3 ns of
+route), the ROOT read into the miss-path address, or the match register to the far half of the
+TRANS blocks (up to 7.0 ns of route). With the TRANS blocks pinned, one seed ends on a 6.4 ns route
+across the pair from the job state to the retired count. The pair alone times neither its ports
+nor the frame-end table, and its worst path is the loop before and after, so its seeds differ by
+placement only. The change costs 60 LUT4, 29 CCU2C, 141 flip-flops and 6 TRELLIS_DPR16X4 per
+lane, and 173 LUT sites after placement.
 
 The walk costs one cycle per symbol. In the unit testbench, with flow responses after 1 to 64
-cycles, the shortest job with an empty payload on a frame that had ended took 21 to 44 cycles
+cycles, the shortest job with an empty payload on a frame that had ended took 22 to 37 cycles
 from acceptance to its result in 28 runs (19 to 30 before the registered boundaries). In one run
 with tables that have no action lists, jobs of 100 bytes or more took 1.19 cycles per byte,
 overhead included (1.16 before). A job spends about four cycles more than before in its
@@ -558,39 +566,51 @@ each in a copy of the RTL and run with ``run.sh 2`` (30 runs).
 
 .. table:: Planted faults of the registered boundaries
 
-   ==================================================  ======================  =========================
-   Fault                                               Failed runs             Check that failed
-   ==================================================  ======================  =========================
-   Both lanes of the pair request in the same cycles   27 of 27                Two stores answer the
-                                                                               pair in one cycle
-   Grant taken only in the cycle of the request        7 of 7 with the         Time-out, flow write and
-                                                       registered store, 0 of  alert lines
-                                                       20 without
-   ==================================================  ======================  =========================
+   ==================================================  =================  =========================
+   Fault                                               Failed runs        Check that failed
+   ==================================================  =================  =========================
+   Both lanes of the pair request in the same cycles   25 of 27           Two stores answer the
+                                                                          pair in one cycle
+   Grant taken only in the cycle of the request        7 of 7 with the    Time-out, flow write and
+                                                       registered store,  alert lines
+                                                       0 of 20 without
+   ==================================================  =================  =========================
 
 A copy of the fetch that waits one cycle less after a request fails no run. It is equivalent,
 because a lane requests only in every second cycle, and the shorter wait is now the one built.
 
+``run.sh`` fails when the table image is missing (seen with the suite copied to a folder without
+it). ``tb/unit/lane/ooc.sh`` fails a seed whose log holds no timing report, and ``ooc_pin.py``
+stops the placer unless it pins all 20 TRANS blocks, both seen with ``lane_frame_end`` as the top.
+
 At the top level the case ``migration`` abandons 47 frames of ports 0 and 2 on its own seed and
 matches the reference model (``tb/top/run.sh migration --drain-us 120``). It needs 120 us of drain
 instead of 60, because the overloaded lanes still walk late frames when the counters are read, and
-with 60 us the last alert of port 0 is counted after the read. In the sensor image (``--image-mode sensor``) the same
-case abandons 7 frames at the head of the queues and matches as well.
+with 60 us the last alert of port 0 is counted after the read. In the sensor image
+(``--image-mode sensor``) the same case abandons 7 frames at the head of the queues and matches as
+well.
 
 10.13 Known issues
 ~~~~~~~~~~~~~~~~~~
 
 * Skipping (section 4.4) is not built. Every payload byte is walked, and ``job_idle``,
   ``job_longest``, ``job_depth``, ``job_noskip`` and the prefilter hits are not used.
-* A lane takes 2,608 LUT sites and 16.5 block RAMs against the Architecture's 2,200 and 12.5.
-* With free placement the pair alone has 118.2 MHz on seed 3, below the 120 MHz target, and the
-  pair with registered ports 120.9 MHz on seed 1, because the placer may put a lane's TRANS blocks
-  in two EBR rows. With the blocks pinned every seed has 127.9 MHz or more.
+* A lane takes 2,708 LUT sites and 16.5 block RAMs against the Architecture's 2,200 and 12.5.
+* With free placement the worst seed has 120.2 MHz out of context (pair alone, seed 3), 0.2% above
+  the target, because the placer may put a lane's TRANS blocks in two EBR rows. The seeds move by
+  up to 10% with any change of the netlist. With the blocks pinned every seed has 127.7 MHz or
+  more.
+* In the synthesized inline image the job state reaches ``fw_req`` through 9 levels, one more than
+  when the pair is synthesized alone.
 * The unit testbench runs one pair. Four pairs together are not simulated by it.
 * Rates were not measured at full load. The figures of 10.11 come from the unit testbench.
 * Hold time is not reported by the out-of-context runs.
 * A job takes about four cycles more than before its boundaries were registered, which costs 3% on
   jobs of 100 bytes or more.
+* The frame store's arbiter still grants in the cycle of the request, so the path from a lane's
+  request through the arbiter into the lane's grant register has 10 levels. The lanes are tested
+  against a registered grant as well (10.12), so the arbiter can be registered without a change to
+  them.
 * The flow-state service takes ``fr_req`` and ``fw_req`` from lane registers through 9 levels of
   its own arbiter, and the dispatcher's lane pick takes 10 levels from its registered copy of
   ``job_ready``. Both paths lie outside the lanes.

@@ -58,7 +58,7 @@ module lane #(
     output reg  [13:0]  fw_c1,
     output reg          fw_block,
     output reg          fw_abort,
-    output reg          fw_clear,
+    output wire         fw_clear,
     input  wire         fw_ack,
 
     // Frame stores, one request per port
@@ -87,8 +87,8 @@ module lane #(
     output reg          res_valid,
     output wire [1:0]   res_port,
     output wire [15:0]  res_frame_no,
-    output wire         res_drop,
-    output wire         res_cut,
+    output reg          res_drop,
+    output reg          res_cut,
     output wire [2:0]   res_lane,
     output reg          al_valid,
     input  wire         al_ready,
@@ -238,27 +238,34 @@ module lane #(
     assign fq_port  = port;
     assign fq_frame = frame_no;
 
+    wire        end_open  = ~ended & (job != J_IDLE) & ~abandoned & ~fq_req;
+    wire        end_found = (fq_req & fq_ack) | (end_open & ~end_recent & end_lost);
+
     always @(posedge clk) begin
         if (rst) begin
             ended  <= 1'b0;
             fq_req <= 1'b0;
         end else if (accept)
             ended <= 1'b0;
-        else if (fq_req) begin
-            if (fq_ack) begin
-                fq_req  <= 1'b0;
-                ended   <= 1'b1;
-                end_len <= fq_len;
-                end_err <= fq_err;
-            end
-        end else if (~ended & (job != J_IDLE) & ~abandoned) begin
-            if (end_recent)
+        else begin
+            if (end_found)
+                ended <= 1'b1;
+            if (fq_ack)
+                fq_req <= 1'b0;
+            else if (end_open & end_recent)
                 fq_req <= 1'b1;
-            else if (end_lost) begin
-                ended   <= 1'b1;
-                end_len <= 11'd0;
-                end_err <= 1'b1;
-            end
+        end
+    end
+
+    // Length and error are meaningful only with ended, so they take no reset
+    // and no hand-off term, which keeps the reset out of their enables.
+    always @(posedge clk) begin
+        if (fq_req & fq_ack) begin
+            end_len <= fq_len;
+            end_err <= fq_err;
+        end else if (end_found) begin
+            end_len <= 11'd0;
+            end_err <= 1'b1;
         end
     end
 
@@ -588,7 +595,8 @@ module lane #(
     // they are sent still turns the write into a clear. The alert on offer
     // when it is found is sent, because the collector never drops a request
     // that it has chosen.
-    wire last_alert = ({1'b0, sending} + 4'd1 == stored);
+    reg  [6:0]  alerts_after;
+    wire        last_alert = ~alerts_after[0];
 
     always @(posedge clk) begin
         init      <= 1'b0;
@@ -597,10 +605,9 @@ module lane #(
             job       <= J_IDLE;
             fr_req    <= 1'b0;
             fw_req    <= 1'b0;
-            fw_clear  <= 1'b0;
-            fw_block  <= 1'b0;
-            fw_abort  <= 1'b0;
             al_valid  <= 1'b0;
+            res_drop  <= 1'b0;
+            res_cut   <= 1'b0;
             halted    <= 1'b0;
             read_done <= 1'b0;
         end else begin
@@ -620,12 +627,9 @@ module lane #(
                     if ((fr_ack | read_done) & settle[0]) begin
                         read_done <= 1'b0;
                         if (abandoned) begin
-                            fw_req   <= 1'b1;
-                            fw_clear <= 1'b1;
-                            fw_block <= 1'b0;
-                            fw_abort <= 1'b0;
-                            halted   <= 1'b1;
-                            job      <= J_WRITE;
+                            fw_req <= 1'b1;
+                            halted <= 1'b1;
+                            job    <= J_WRITE;
                         end else begin
                             init <= 1'b1;
                             job  <= J_WALK;
@@ -652,32 +656,20 @@ module lane #(
                 end
                 J_WALK:
                     if (abandoned & ~init) begin
-                        fw_req   <= 1'b1;
-                        fw_clear <= 1'b1;
-                        fw_block <= 1'b0;
-                        fw_abort <= 1'b0;
-                        halted   <= 1'b1;
-                        job      <= J_WRITE;
+                        fw_req <= 1'b1;
+                        halted <= 1'b1;
+                        job    <= J_WRITE;
                     end else if (walk_done) begin
-                        sending  <= 3'd0;
                         fw_req   <= end_err | ~filled[0];
-                        fw_clear <= 1'b0;
-                        fw_block <= drop_found;
-                        fw_abort <= end_err;
                         al_valid <= ~end_err & filled[0];
                         job      <= (end_err | ~filled[0]) ? J_WRITE : J_ALERT;
                     end
                 J_ALERT:
-                    if (al_ready) begin
-                        sending <= sending + 3'd1;
-                        if (last_alert | abandoned) begin
-                            fw_req   <= 1'b1;
-                            fw_clear <= abandoned;
-                            fw_block <= drop_found & ~abandoned;
-                            halted   <= abandoned;
-                            al_valid <= 1'b0;
-                            job      <= J_WRITE;
-                        end
+                    if (al_ready & (last_alert | abandoned)) begin
+                        fw_req   <= 1'b1;
+                        halted   <= abandoned;
+                        al_valid <= 1'b0;
+                        job      <= J_WRITE;
                     end
                 J_WRITE:
                     if (fw_ack) begin
@@ -686,6 +678,8 @@ module lane #(
                     end
                 default: begin
                     res_valid <= 1'b1;
+                    res_drop  <= drop_found & ~abandoned;
+                    res_cut   <= ended & end_err & ~abandoned;
                     job       <= J_IDLE;
                 end
             endcase
@@ -698,15 +692,39 @@ module lane #(
     assign fw_slot  = slot;
     assign fw_state = arch_state;
 
-    // The walk state is settled when the write is raised
+    // The write fields are registers that follow the job until the write is
+    // raised and hold while it is up. The walk state has settled by then, and
+    // a write is a clear exactly when the job was abandoned in the cycle that
+    // raised it, which is what halted keeps.
     always @(posedge clk) begin
-        fw_c0 <= save_c0;
-        fw_c1 <= save_c1;
+        if (~fw_req) begin
+            fw_c0    <= save_c0;
+            fw_c1    <= save_c1;
+            fw_block <= drop_found & ~abandoned;
+            fw_abort <= end_err & ~abandoned;
+        end
     end
+
+    assign fw_clear = halted;
 
     assign al_port     = port;
     assign al_frame_no = frame_no;
-    wire [20:0] alert_entry = alert_list[sending];
+
+    // The alert on offer is a register, loaded with the next entry as each
+    // one is taken
+    reg  [20:0] alert_entry;
+
+    always @(posedge clk) begin
+        if (walk_done) begin
+            sending      <= 3'd0;
+            alerts_after <= filled[7:1];
+            alert_entry  <= alert_list[3'd0];
+        end else if (al_valid & al_ready) begin
+            sending      <= sending + 3'd1;
+            alerts_after <= {1'b0, alerts_after[6:1]};
+            alert_entry  <= alert_list[sending + 3'd1];
+        end
+    end
 
     assign al_rule     = alert_entry[8:0];
     assign al_pos      = alert_entry[19:9];
@@ -715,8 +733,6 @@ module lane #(
 
     assign res_port     = port;
     assign res_frame_no = frame_no;
-    assign res_drop     = drop_found & ~abandoned;
-    assign res_cut      = ended & end_err & ~abandoned;
     assign res_lane     = LANE[2:0];
 
 endmodule

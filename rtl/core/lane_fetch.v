@@ -145,9 +145,16 @@ module lane_fetch (
         limit_known <= ended & ~start;
     end
 
+    // Position below the limit, registered for the position after this
+    // cycle. The limit moves only at the start of a job and once at the frame
+    // end, and the compare is held false in the cycle after either, so a
+    // stale limit never lets a byte past it.
+    reg         more;
+    wire        limit_moving = start | setup | (ended & ~limit_known);
+
     wire [63:0] word_head  = word_data[word_read];
     wire [7:0]  word_byte  = word_head[{byte_index, 3'b000} +: 8];
-    wire        word_ready = active & ~setup & (words != 2'd0) & (position < limit);
+    wire        word_ready = active & ~setup & (words != 2'd0) & more;
 
     // Byte stage: the byte for the next class lookup, taken from the word
     // buffer a cycle ahead
@@ -156,6 +163,9 @@ module lane_fetch (
     reg  [11:0] byte_pos;
     wire        byte_pop;
     wire        byte_take = word_ready & (~byte_valid | byte_pop);
+
+    always @(posedge clk)
+        more <= ~limit_moving & (byte_take ? (position + 12'd1 < limit) : (position < limit));
 
     // -----------------------------------------------------------------------
     // Class maps for positions 0 to 31, read ahead
@@ -180,14 +190,18 @@ module lane_fetch (
     wire map_ready = ~head_map | (maps != 2'd0);
     // The 32-entry buffer may run 32 positions ahead of the retired count,
     // which is taken one cycle late and only once the walk state is loaded.
+    // The room compare is registered for the byte after this cycle. Within a
+    // walk the window only moves forward, so the compare is late but never
+    // wrong.
     reg  [11:0] room_limit;
-    wire room      = (byte_pos < room_limit);
+    reg         room;
 
     always @(posedge clk) begin
         if (start | ~retired_valid)
             room_limit <= 12'd32;
         else
             room_limit <= retired_count + 12'd32;
+        room <= byte_take ? (position < room_limit) : (byte_pos < room_limit);
     end
 
     assign cmap_en   = active & byte_valid & map_ready & room & ~steal;

@@ -216,7 +216,17 @@ module lane_retire (
     // byte_test evaluation from the last 16 retired bytes
     wire [3:0]  bt_addr  = bt_start + {1'b0, bt_index};
     wire [7:0]  bt_byte  = history[bt_addr];
-    wire        bt_eval  = arch_bt_active & ~bt_done & (arch_count >= arch_bt_end);
+
+    // The end compare is registered. It is stale only in the cycle after a
+    // test is loaded, because the count never falls while a test is pending,
+    // so that cycle is skipped.
+    reg         bt_reached;
+    reg         bt_loaded;
+
+    always @(posedge clk)
+        bt_reached <= (arch_count >= arch_bt_end);
+
+    wire        bt_eval  = arch_bt_active & ~bt_done & bt_reached & ~bt_loaded;
 
     // The compares are registered, and the result is taken a cycle after the
     // last operand byte. One compare serves less and greater.
@@ -243,8 +253,9 @@ module lane_retire (
             retired   <= 1'b0;
             rep_valid <= 1'b0;
         end else begin
-            rollback <= 1'b0;
-            retired  <= 1'b0;
+            rollback  <= 1'b0;
+            retired   <= 1'b0;
+            bt_loaded <= 1'b0;
             if (rep_ready)
                 rep_valid <= 1'b0;
 
@@ -385,6 +396,7 @@ module lane_retire (
                                     bt_index       <= 3'd0;
                                     bt_left        <= bt_size;
                                     bt_taken       <= 1'b0;
+                                    bt_loaded      <= 1'b1;
                                     bt_operand     <= 32'd0;
                                     bt_done        <= 1'b0;
                                 end
