@@ -12,9 +12,11 @@ starts at a fresh word directly after the previous frame and wraps at the end of
 
 Port A serves the front end and the release or capture reader. A front-end write always wins, and
 the reader uses the other cycles. The front end writes at most one word every four cycles, so the
-reader gets at least three cycles in four. Port B serves the eight lanes through a round-robin
-arbiter that grants one request per cycle. A lane that holds its request is granted within eight
-cycles, and its data arrives with ``rd_dv`` exactly two cycles after the grant.
+reader gets at least three cycles in four. Port B serves the eight lanes through a registered round-robin
+arbiter: a request is granted in the next cycle at the earliest, one per cycle, and the granted
+lane's address, which it holds in that cycle, goes to the block RAM. A lane that holds its request
+is granted within nine cycles, and its data arrives with ``rd_dv`` exactly two cycles after the
+grant.
 
 The store reports its occupancy to the front end as follows.
 
@@ -336,8 +338,7 @@ frame through the free decision to the offsets of the update engine, all within 
 - The clock rates of 7.12 are out-of-context figures of harnesses with registered inputs and
   outputs. Paths between units are timed in none of them, in particular the late lookup from the
   alert collector into the queues, the queues' hand-off to the capture writer and the lanes' port
-  B requests, whose grant and store address are combinational (7.1), so that a lane's request
-  register reaches the DP16KD address of every store in one cycle.
+  B requests into the registered arbiter (7.1).
 - The inline image placed with these units reached 65.01 MHz on the core clock (seed 1, run
   record release-ooc-2026-12-20), limited by the dispatcher. That run reports only the worst path
   of the clock, so the margin of the release paths in the full device is not known.

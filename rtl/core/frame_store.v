@@ -51,55 +51,41 @@ module frame_store #(
     assign fs_room = fs_full ? 11'd0 : (11'd1024 - {1'b0, used});
 
     // ------------------------------------------------------------------
-    // port B round-robin arbiter. The lanes after the last grant form the
-    // upper pool, so the grant is the lowest request of that pool or else
-    // the lowest of all.
+    // port B round-robin arbiter, registered. The lanes after the last
+    // grant form the upper pool, so the grant is the lowest request of that
+    // pool or else the lowest of all. A request is granted in the next
+    // cycle, and the granted lane's address, which it holds in that cycle,
+    // goes to the block RAM. A lane granted in this cycle is not picked
+    // again, so a request held until its grant is taken once.
     // ------------------------------------------------------------------
+    wire [LANES-1:0] asking = rd_req & ~rd_gnt;
     reg  [LANES-1:0] above;
-    wire [LANES-1:0] upper = rd_req & above;
-    wire [LANES-1:0] pool  = (upper != {LANES{1'b0}}) ? upper : rd_req;
-    wire             found = (rd_req != {LANES{1'b0}});
+    wire [LANES-1:0] upper  = asking & above;
 
-    reg  [LANES-1:0] prefix;
-    integer          i;
-
-    always @(*) begin
-        prefix[0] = 1'b0;
-        for (i = 1; i < LANES; i = i + 1)
-            prefix[i] = prefix[i-1] | pool[i-1];
-        rd_gnt = pool & ~prefix;
-    end
-
-    // address of the lowest request, as a tree of two-way selects that
-    // does not wait for the grant (LANES a power of two)
-    function [9:0] lowest_addr;
-        input [LANES-1:0]    valid;
-        input [LANES*10-1:0] addr;
-        reg   [LANES-1:0]    v;
-        reg   [LANES*10-1:0] a;
-        integer              width;
-        integer              j;
-        begin
-            v = valid;
-            a = addr;
-            for (width = LANES; width > 1; width = width / 2) begin
-                for (j = 0; j < width / 2; j = j + 1) begin
-                    a[10*j +: 10] = v[2*j] ? a[20*j +: 10] : a[20*j + 10 +: 10];
-                    v[j]          = v[2*j] | v[2*j + 1];
-                end
-            end
-            lowest_addr = a[9:0];
-        end
-    endfunction
-
-    wire [9:0] b_addr = (upper != {LANES{1'b0}}) ? lowest_addr(upper, rd_addr)
-                                                 : lowest_addr(rd_req, rd_addr);
+    // x - 1 clears the lowest set bit of x and sets every bit below it
+    wire [LANES-1:0] upper_less  = upper - {{(LANES-1){1'b0}}, 1'b1};
+    wire [LANES-1:0] asking_less = asking - {{(LANES-1){1'b0}}, 1'b1};
+    wire             use_upper   = (upper != {LANES{1'b0}});
 
     always @(posedge clk) begin
-        if (rst)
-            above <= {LANES{1'b0}};
-        else if (found)
-            above <= prefix;
+        if (rst) begin
+            rd_gnt <= {LANES{1'b0}};
+            above  <= {LANES{1'b0}};
+        end else begin
+            rd_gnt <= use_upper ? (upper & ~upper_less) : (asking & ~asking_less);
+            if (asking != {LANES{1'b0}})
+                above <= use_upper ? ~(upper ^ upper_less) : ~(asking ^ asking_less);
+        end
+    end
+
+    reg [9:0] b_addr;
+    integer   i;
+
+    always @(*) begin
+        b_addr = 10'd0;
+        for (i = 0; i < LANES; i = i + 1)
+            if (rd_gnt[i])
+                b_addr = b_addr | rd_addr[10*i +: 10];
     end
 
     // ------------------------------------------------------------------

@@ -61,8 +61,12 @@ module tb_frame_store;
     endfunction
 
     // ------------------------------------------------------------------
-    // expected read data, two cycles after each grant
+    // expected read data, two cycles after each grant. The grant is
+    // registered and answers the requests of the cycle before.
     // ------------------------------------------------------------------
+    reg [LANES-1:0]    req_was;
+    reg [LANES-1:0]    gnt_was;
+    reg [LANES*10-1:0] addr_was;
     reg [71:0] want_b [0:2];
     reg [LANES-1:0] want_lane [0:2];
     reg [71:0] want_a [0:2];
@@ -89,12 +93,13 @@ module tb_frame_store;
 
     always @(posedge clk) begin
         if (!rst) begin
-            // one grant at most, only to a requester
+            // one grant at most, only to a request of the cycle before that
+            // was not being granted then
             n_one = 0;
             for (i = 0; i < LANES; i = i + 1) begin
                 if (rd_gnt[i]) n_one = n_one + 1;
-                if (rd_gnt[i] && !rd_req[i]) begin
-                    $display("FAIL %0t: grant to idle lane %0d", $time, i);
+                if (rd_gnt[i] && !(req_was[i] && !gnt_was[i])) begin
+                    $display("FAIL %0t: grant to lane %0d without a new request", $time, i);
                     errors = errors + 1;
                 end
             end
@@ -102,7 +107,7 @@ module tb_frame_store;
                 $display("FAIL %0t: %0d grants in one cycle", $time, n_one);
                 errors = errors + 1;
             end
-            if (rd_req != 0 && n_one == 0) begin
+            if ((req_was & ~gnt_was) != 0 && n_one == 0) begin
                 $display("FAIL %0t: requests without a grant", $time);
                 errors = errors + 1;
             end
@@ -137,7 +142,7 @@ module tb_frame_store;
             want_b[0]    = 72'bx;
             for (i = 0; i < LANES; i = i + 1)
                 if (rd_gnt[i]) begin
-                    want_b[0] = mirror[rd_addr[10*i +: 10]];
+                    want_b[0] = mirror[addr_was[10*i +: 10]];
                     grants[i] = grants[i] + 1;
                     reads_b = reads_b + 1;
                 end
@@ -147,12 +152,13 @@ module tb_frame_store;
             want_a[0]       = ra_gnt ? mirror[ra_addr] : 72'bx;
             if (ra_gnt) reads_a = reads_a + 1;
 
-            // waiting time of a held request
+            // waiting time of a held request: every other lane may be
+            // granted first, and the grant comes a cycle after the pick
             for (i = 0; i < LANES; i = i + 1) begin
                 if (rd_req[i] && !rd_gnt[i]) begin
                     wait_cycles[i] = wait_cycles[i] + 1;
                     if (wait_cycles[i] > max_wait) max_wait = wait_cycles[i];
-                    if (wait_cycles[i] > LANES - 1) begin
+                    if (wait_cycles[i] > LANES) begin
                         $display("FAIL %0t: lane %0d waited %0d cycles", $time, i, wait_cycles[i]);
                         errors = errors + 1;
                     end
@@ -164,6 +170,9 @@ module tb_frame_store;
             if (fs_we)
                 mirror[fs_waddr] = fs_wdata;
         end
+        req_was  <= rst ? {LANES{1'b0}} : rd_req;
+        gnt_was  <= rst ? {LANES{1'b0}} : rd_gnt;
+        addr_was <= rd_addr;
     end
 
     // ------------------------------------------------------------------
@@ -180,13 +189,21 @@ module tb_frame_store;
 
     reg lanes_on = 1'b0;
     reg a_on     = 1'b0;
+    reg pulsed   = 1'b0;
     reg [LANES-1:0] eager = {LANES{1'b1}};
     integer l;
 
+    // Held requests stay up until their grant. Pulsed requests last one
+    // cycle, even lanes in even cycles and odd lanes in odd ones, as the
+    // lanes of a pair raise them, and keep their address for one more.
     always @(posedge clk) begin
         for (l = 0; l < LANES; l = l + 1) begin
             if (!lanes_on) begin
                 rd_req[l] <= 1'b0;
+            end else if (pulsed) begin
+                rd_req[l] <= (cycle[0] != l[0]) && ($random & 1);
+                if (!rd_req[l])
+                    rd_addr[10*l +: 10] <= {1'b0, rand9(1'b0)};
             end else if (!rd_req[l] || rd_gnt[l]) begin
                 rd_req[l] <= eager[l] || (($random & 3) == 0);
                 rd_addr[10*l +: 10] <= {1'b0, rand9(1'b0)};
@@ -256,7 +273,11 @@ module tb_frame_store;
             end
             @(posedge clk);
         end
-        fs_we    <= 1'b0;
+        fs_we <= 1'b0;
+
+        // pulsed requests
+        pulsed <= 1'b1;
+        repeat (2000) @(posedge clk);
         lanes_on <= 1'b0;
         a_on     <= 1'b0;
         repeat (4) @(posedge clk);
