@@ -586,7 +586,15 @@ module dispatcher #(
     wire side_open = !fence && q_rd[SIDE] != q_wr[SIDE];
 
     // a job committed to a lane in this cycle, its lane tested one-hot
-    wire [LANES-1:0] lane_idle = ~inflight & job_ready;
+    // The commit uses job_ready a cycle late, so that the lanes' ready
+    // registers, spread over the device, end at this register. It cannot be
+    // stale high: job_ready falls only when the lane takes a job, and the
+    // lane is in flight from its commit on.
+    reg  [LANES-1:0] ready_seen;
+    always @(posedge clk)
+        ready_seen <= rst ? {LANES{1'b0}} : job_ready;
+
+    wire [LANES-1:0] lane_idle = ~inflight & ready_seen;
     wire             lane_free = |(h_hot & lane_idle);
     wire             ho_commit = (hand == H_RES) && lane_free && !ho_hold;
 
