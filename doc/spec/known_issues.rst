@@ -6,11 +6,13 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K2    The core clock misses 90 MHz in the full device             85.6 MHz (inline) and 82.2 MHz (sensor) at commit
-                                                                     7e900e0 (run record of both images at that commit).
-                                                                     The worst paths are the flow table's lane-service
-                                                                     request pick and, in the sensor image, the transition
-                                                                     loop to TRANS blocks placed far apart
+   K2    The core clock misses 90 MHz in the full device             73.2 MHz (inline) and 82.9 MHz (sensor) at commit
+                                                                     19fc298, 85.6 MHz inline at 7e900e0 (run records of
+                                                                     both). The worst path of 19fc298, the core reset
+                                                                     through job_ready into the hand-off commit, is
+                                                                     registered since. Next are the flow table's
+                                                                     lane-service request pick and the transition loop to
+                                                                     TRANS blocks placed far apart
    K3    No full replication of the 512-rule set                     8,388 transition entries against 8,192 per lane and 84
                                                                      class maps against 64 per pair; every connection class
                                                                      is held by four lanes, so wire rate holds only when

@@ -41,23 +41,25 @@ section 11, list every open item with its reason.
 |---|---|---|
 | Rule compiler, 512-rule set | 512 rules on ten connection classes: 23% unanchored contents of 6 to 16 bytes, 37% distance and within, 13% byte_test, the rest positional; compiled in about 22 s on a loaded machine | `runs/fill-ics512.md`, commit 8b51f99 |
 | Compiled fill | 8,388 sparse transition entries (87,536 dense), 84 class maps; placed on lanes {0,1,2,3} and {4,5,6,7}, both directions of every class on the same four lanes | `runs/fill-ics512.md`, commit 8b51f99 |
+| Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set | `tests/unit`, commit 9b0bfe6 |
 | Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit db25491 |
-| Murphi models | migration (three lanes) and flow-table pipeline both pass, 315 s for `make model` from a clean clone (170 s and 135 s, each under the 300 s cut); ten planted protocol bugs caught by `make -C formal planted` | `make model`, commit 3a925e4 |
-| Transition loop out of context | 121.6 to 135.2 MHz on four seeds against 120 MHz | `runs/lane-ooc-2026-12-20.md`, commit 3a925e4 |
-| Port front end out of context | 124.0 to 136.4 MHz on four seeds | `doc/spec/datapath.rst`, commit 053b638 |
-| Both images placed, routed and packed | inline 56,058 LUTs (67%), 184 block RAMs (88.5%); sensor 53,401 LUTs, 181 block RAMs; no hold violation | `runs/2026-12-20-pnr-full-both-images.md`, commit 3a925e4 |
-| Shell clocks in the full device | rx 159.8 to 170.7 MHz, tx 172.2 MHz, host 144.6 MHz in the inline image (targets 125, 125, 60) | same run |
-| Top-level testbench against the model | fifteen cases match the model in CI, among them R2, R5, R7, R8, S1 and S5, short frames, bad FCS, runts, stalls, a stopped receive clock and VLAN, IPv6 and non-IP frames | `tb/top/ci_cases.txt`, commit 38ea460 |
+| Murphi models | migration (three lanes) and flow-table pipeline both pass, each under the 300 s cut (176 s and 186 s at a load average of 10); ten planted protocol bugs caught by `make -C formal planted` | `make model`, commit 5fe96a5 |
+| Top-level testbench against the model | nineteen cases match the model in CI: the 512-rule set at full width in both images, minimum-size frames at line rate on four ports (6,000 frames), overload with migration and abandonment, R2, R5, R6, R7, R8, S1 and S5, short frames, bad FCS, runts, stalls and VLAN, IPv6 and non-IP frames | `tb/top/ci_cases.txt`, commit 1386620 |
+| Partial replication | every job on a lane that holds its group, migration inside the lane range | `tb/unit/flow`, `ics512_mix`, commit 634a9d2 |
+| Dispatcher rate | 11.02 cycles per frame on hits and 14.05 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` case `line_*`, commit 5fe96a5 |
+| Units out of context at 120 MHz | flow unit 124.1 to 130.8 MHz, release path 131.8 to 139.2, alert collector 171.5 to 175.0, capture writer 171.5 to 184.5, lane pair 121.2 to 135.7, front end 124.0 to 136.4 | `tb/unit/flow/ooc.sh` at commit 5fe96a5, `runs/release-ooc-2026-12-20.md` at 0fcf79a, `doc/spec/lane.rst` at 9be578a, `doc/spec/datapath.rst` at 053b638 |
+| Both images placed, routed and packed | inline 57,865 LUTs (69%), 185 block RAMs (89%); sensor 55,240 LUTs, 181 block RAMs; no hold violation; the whole CI run from a clean clone took 29 min 56 s | `runs/2026-12-20-pnr-both-19fc298.md`, commit 19fc298 |
+| Shell clocks in the full device | rx 153.9 to 178.1 MHz, tx 164.5 MHz, host 140.0 MHz in the inline image, rx 149.2 to 159.9, tx 154.8, host 139.2 in the sensor image (targets 125, 125, 60) | same run |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Top-level cases that differ | `migration` (abandonment not wired, a listed CI miss) and `min_size_long` (receive FIFOs overflow at minimum-size line rate), K1 |
-| Core clock in the full device | 50.9 MHz (inline) and 53.1 MHz (sensor) against 90 MHz; the worst paths are the release logic's abandonment pick and the flow table's victim search, not the transition loop (K2) |
+| Core clock in the full device | 73.2 MHz (inline) and 82.9 MHz (sensor) against 90 MHz at commit 19fc298; 85.6 MHz inline at commit 7e900e0 and 50.9 MHz at the start of this work. The worst path of 19fc298, the core reset through a lane's `job_ready` into the dispatcher's hand-off commit, is registered since and not placed again; the next known ones are the flow table's lane-service request pick and the transition loop to TRANS blocks placed far apart (K2) |
 | Full replication of the 512-rule set | 196 transition entries and 20 class maps short, so wire rate with all traffic in one class is not met (K3) |
-| Skipping, abandonment wiring, partial replication in the dispatcher | Not built (K4 to K6) |
+| Skipping | Not built, so walked bytes exceed 1.4 times the arriving bytes for frames with two groups (K5) |
 | Sensor image capture path | The HyperRAM controller and the capture DMA are not built; the capture writer's words are dropped in the shell (K7) |
-| Release runs | `make release` (four seeds per image, timing enforced) has not been run to completion; CI places and routes both images with timing reported, not enforced |
+| Release runs | `make release` (four seeds per image, timing enforced) has not been run; CI places and routes both images with timing reported, not enforced |
+| Release checks | Line coverage of the testbench, the smoke test on the synthesized netlist and a recorded four-state run are not yet part of any target |
