@@ -218,12 +218,14 @@ when that lane's ``job_ready`` was high, so a lane must keep ``job_ready`` high 
 The hand-off takes one job at a time in five steps: the lane pick, the job record's address, its
 read, the resolution against the victim buffer (6.3), and the commit, which raises ``job_valid`` in
 the next cycle. It picks from a registered vector of lanes whose last job has ended and whose queue
-holds a job, registered again after the round robin, and the commit waits for the lane's
-``job_ready``, which a lane raises two cycles after ``fw_ack`` at the earliest. While no lane is
+holds a job, registered again after the round robin, and the commit waits for a registered copy
+of the lane's ``job_ready``, which a lane raises two cycles after ``fw_ack`` at the earliest. The
+copy ends the route from the lanes at a flip-flop and cannot be stale high, because
+``job_ready`` falls only when the lane takes a job and the lane is in flight from its commit on. While no lane is
 free, the hand-off reads ahead the
 next job of a busy lane with a job waiting, a lane that asks for its write-back first, and commits
-it in the first cycle in which that lane is free. The job then reaches the lane in the cycle after
-the lane raises ``job_ready``, against six cycles later without the read-ahead. A job read ahead
+it in the first cycle in which that lane is free. The job then reaches the lane two cycles after
+the lane raises ``job_ready``, against seven cycles later without the read-ahead. A job read ahead
 gives way to a free lane with a job waiting and to a lane that asks for its write-back, unless its
 own lane asks too. A lane's queue empties only by a commit to that lane, and the candidates for a
 read-ahead are three registers behind the lanes' state, so a read-ahead never finds its queue
