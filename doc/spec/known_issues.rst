@@ -6,13 +6,10 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K2    The core clock misses 90 MHz in the full device             73.2 MHz (inline) and 82.9 MHz (sensor) at commit
-                                                                     19fc298, 85.6 MHz inline at 7e900e0 (run records of
-                                                                     both). The worst path of 19fc298, the core reset
-                                                                     through job_ready into the hand-off commit, is
-                                                                     registered since. Next are the flow table's
-                                                                     lane-service request pick and the transition loop to
-                                                                     TRANS blocks placed far apart
+   K2    The core clock misses 90 MHz in the inline image            84.9 MHz inline and 91.3 MHz sensor at commit 7556b6e,
+                                                                     seed 1 only (run record of commit 19fc298 and its
+                                                                     fix). The inline worst path is the alert collector's
+                                                                     late-bit lookup into a release queue's status memory
    K3    No full replication of the 512-rule set                     8,388 transition entries against 8,192 per lane and 84
                                                                      class maps against 64 per pair; every connection class
                                                                      is held by four lanes, so wire rate holds only when

@@ -49,15 +49,15 @@ section 11, list every open item with its reason.
 | Partial replication | every job on a lane that holds its group, migration inside the lane range | `tb/unit/flow`, `ics512_mix`, commit 634a9d2 |
 | Dispatcher rate | 11.02 cycles per frame on hits and 14.05 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` case `line_*`, commit 5fe96a5 |
 | Units out of context at 120 MHz | flow unit 124.1 to 130.8 MHz, release path 131.8 to 139.2, alert collector 171.5 to 175.0, capture writer 171.5 to 184.5, lane pair 121.2 to 135.7, front end 124.0 to 136.4 | `tb/unit/flow/ooc.sh` at commit 5fe96a5, `runs/release-ooc-2026-12-20.md` at 0fcf79a, `doc/spec/lane.rst` at 9be578a, `doc/spec/datapath.rst` at 053b638 |
-| Both images placed, routed and packed | inline 57,865 LUTs (69%), 185 block RAMs (89%); sensor 55,240 LUTs, 181 block RAMs; no hold violation; the whole CI run from a clean clone took 29 min 56 s | `runs/2026-12-20-pnr-both-19fc298.md`, commit 19fc298 |
-| Shell clocks in the full device | rx 153.9 to 178.1 MHz, tx 164.5 MHz, host 140.0 MHz in the inline image, rx 149.2 to 159.9, tx 154.8, host 139.2 in the sensor image (targets 125, 125, 60) | same run |
+| Both images placed, routed and packed | inline 57,874 LUTs (69%), 185 block RAMs (89%); sensor 55,162 LUTs, 181 block RAMs; no hold violation; the whole CI run from a clean clone took 26 min 26 s | `runs/2026-12-20-pnr-both-19fc298.md`, commit 7556b6e |
+| Shell clocks in the full device | rx 140.2 to 178.0 MHz, tx 163.3 MHz, host 156.5 MHz in the inline image, rx 139.7 to 170.3, tx 155.6, host 132.8 in the sensor image (targets 125, 125, 60) | same run |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Core clock in the full device | 73.2 MHz (inline) and 82.9 MHz (sensor) against 90 MHz at commit 19fc298; 85.6 MHz inline at commit 7e900e0 and 50.9 MHz at the start of this work. The worst path of 19fc298, the core reset through a lane's `job_ready` into the dispatcher's hand-off commit, is registered since and not placed again; the next known ones are the flow table's lane-service request pick and the transition loop to TRANS blocks placed far apart (K2) |
+| Core clock in the full device | inline 84.9 MHz against 90 at commit 7556b6e (seed 1), 50.9 MHz at the start of this work; worst path the alert collector's late-bit lookup into a release queue's status memory (K2). The sensor image reaches 91.3 MHz on seed 1, but no other seed was run |
 | Full replication of the 512-rule set | 196 transition entries and 20 class maps short, so wire rate with all traffic in one class is not met (K3) |
 | Skipping | Not built, so walked bytes exceed 1.4 times the arriving bytes for frames with two groups (K5) |
 | Sensor image capture path | The HyperRAM controller and the capture DMA are not built; the capture writer's words are dropped in the shell (K7) |

@@ -36,3 +36,24 @@ in flight from its commit on. It was not placed again in this record. The sensor
 worst path, the transition loop to scattered TRANS blocks, is now second to this one.
 
 ![inline](2026-12-20-19fc298-inline-placed.png)
+
+## After the fix: commit 7556b6e
+
+The CI run of commit 7556b6e (the fix above and documents), again from a clean clone with an
+empty HOME, passed every stage in 26 min 26 s (bitstreams 1,635,212 and 1,579,554 bytes).
+
+| Figure                      | Inline 7556b6e | Sensor 7556b6e |
+|-----------------------------|---------------:|---------------:|
+| Core clock, MHz (target 90) |          84.88 |          91.26 |
+| TRELLIS_COMB                |         57,874 |         55,162 |
+| TRELLIS_FF                  |         32,042 |         30,140 |
+| Hold violations             |              0 |              0 |
+
+The sensor image meets the core clock on seed 1; no other seed was run, so the release rule of
+one committed seed and one of three others is not yet checked. Every shell clock met in both
+images. The inline image's worst core path, 11.78 ns, is the alert collector's late-bit lookup:
+its registered frame number addresses the status memory of a release queue and the late test
+returns through a carry chain (`core.collector.frame_no -> core.collector.fifo.mem`). The sensor
+image's is the flow table's frame-end flag into the lane-service lock test, 10.96 ns.
+
+![inline](2026-12-20-1386620-inline-placed.png)
