@@ -431,7 +431,9 @@ def run_ci(argv):
             print(f"run_case: {label}: FAIL: {error}")
             failed += 1
 
-    with concurrent.futures.ProcessPoolExecutor(max_workers=max(len(jobs), 1)) as pool:
+    # DYER_JOBS caps the cases run side by side on a shared machine
+    workers = int(os.environ.get("DYER_JOBS", "0")) or len(jobs)
+    with concurrent.futures.ProcessPoolExecutor(max_workers=max(min(workers, len(jobs)), 1)) as pool:
         futures = [(label, pool.submit(run_quietly, options, binary))
                    for label, options, binary in jobs]
         for label, future in futures:
