@@ -22,14 +22,15 @@ The findings and their status are listed in the table below.
    R1    Tables too small            100 unanchored two-content text rules and     high      Position-selected class maps, sparse          Fill record of the 512-rule set: 8,535
                                      412 positional rules need about 71K dense               transitions with two default rows (S4), fill  entries, four lanes per class. Full
                                      transitions, 4.3 copies                                 measured before the RTL                       replication open (K3)
-   R2    Offset counted from the     Modbus content at offset 7, depth 3, in the   high      Offset and depth per segment through the SEG  Specification test R2; model case
-         stream start                second request of a long connection                     class                                         positional_second. Top level: listed miss
-                                                                                                                                           (K1)
+   R2    Offset counted from the     Modbus content at offset 7, depth 3, in the   high      Offset and depth per segment through the SEG  Specification test R2; top-level case
+         stream start                second request of a long connection                     class                                         r2_positional against the model
    R3    Prefilter reports only at   Two idle groups with hits walked from the     high      Hits stream as (group, position) while the    Front-end unit test (exact hit stream);
          the frame end               last byte take 32.4 us                                  frame arrives                                 model skip check. Lane skipping not built
                                                                                                                                            (K5)
    R4    One connection outruns its  One TCP transfer of 1,518-byte frames brings  high      Conflict recorded (Specification 8.3),        Release unit test (abandonment from a nearly
-         lane                        118.7 MB/s to one 90 MB/s lane                          abandonment, heavy buckets never move         full store). Lane side not connected (K6)
+         lane                        118.7 MB/s to one 90 MB/s lane                          abandonment, heavy buckets never move         full store); top-level case migration
+                                                                                                                                           (overload, migration and abandonment
+                                                                                                                                           against the model)
    R5    Gap counters not saved      Counter loaded in segment 1 of X,             high      Counters saved per group slot in the flow     Specification test R5; model case
                                      overwritten by Y's job, then X's segment 2              entry                                         within_gap
    R6    RX reset desynchronizes     RXC stops at byte 700; stale words are read   high      Paired reset with a four-step handshake; the  Shell unit tests tb_rx (stopped clock, first
