@@ -23,7 +23,10 @@ A traffic file (``traffic.txt``, kind ``traffic``) lists events in time order, o
                                                 case folder) and swap at the end of the load
    ``W <t_ns> <address> <value>``               Register write, both in hexadecimal
    ``S <t_ns> <port> <duration_ns>``            Stop the receive clock of the port
-   ``X <t_ns> <domain> <duration_ns>``          Hold the reset of a clock domain
+   ``X <t_ns> <domain> <duration_ns>``          Hold the reset of a clock domain (``rx0``
+                                                to ``rx3``, ``tx``, ``hram``, ``core``,
+                                                ``host``, ``ref``), or unlock ``pll_a`` or
+                                                ``pll_b``
    ===========================================  ============================================
 
 The frame number of a port counts ``F`` and ``R`` lines of that port from 0. Frames of one port

@@ -68,31 +68,91 @@ A domain is held in reset for the causes below. The hold inputs of the shell are
    hram      PLL A is unlocked, or hold 5
    core      PLL B is unlocked, the core clock is stopped, or hold 6
    host      CLKOUT of the bridge is stopped, or hold 7
+   ref       The first 15 reference cycles after configuration
    ========  ===================================================================================
 
-A reset of one domain alone has the effects below at the ports. No other domain is reset.
+A reset of one domain alone has the effects below on the frames in flight and at the ports. No
+other domain is reset, except by a reset of the reference domain, which restarts all of them.
+The peer side of each crossing of the domain acts as section 2.3 gives.
 
-.. table:: Effect of a reset of one domain
+.. table:: Effect of a reset of one domain on frames and ports
 
    ========  ===================================================================================
    Domain    Effect
    ========  ===================================================================================
    rx p      The frame in progress on port p is lost. The core side ends a frame that it has
-             started to deliver with a terminator word (``rx_eof`` and ``rx_err`` set, data zero)
-             and then raises ``rx_down[p]``. Other ports are not affected.
+             started to deliver with a terminator word (``rx_eof`` and ``rx_err`` set, data zero),
+             so the variant region counts it as cut, and then raises ``rx_down[p]``. Frames that
+             arrive while the domain is in reset are not received. Other ports are not affected.
    tx        ``tx_down`` rises on all four ports and ``tx_ready`` falls. A frame being sent is
              ended with TX_ER for one byte. Frames in the TX FIFOs and a frame that the core was
-             writing are dropped.
+             writing are dropped, and the release logic drops the frames that it releases while
+             ``tx_down`` is high, without counting them in ``tx_frames``. Receive, inspection,
+             alerts and block marks go on as before.
    hram      No effect at the ports while no controller is built.
-   core      The variant region is reset. Frames arriving on the RGMII ports are dropped and
-             counted in RX_OVERFLOW, and the TX MACs end any frame with TX_ER and empty their
-             FIFOs. Host accesses to variant registers are refused (section 2.8), and a record
-             that was being sent to the host is completed with zero bytes. The relays drop.
+   core      Every frame held in the variant region is lost, with its jobs and its release.
+             A frame that is arriving is cut, and frames that start while the core is down are
+             dropped whole by the RX FIFO write sides. Both count in RX_OVERFLOW. The TX MACs end
+             any frame with TX_ER and empty their FIFOs. Host accesses to variant registers are
+             refused (section 2.8), and a record that was being sent to the host is completed
+             with zero bytes. The relays drop.
    host      Bytes of a partly received command and the rest of a message being sent to the
              host are lost. The core side holds ``up_ready`` low and starts no register access
-             until the host domain returns. The shell registers return to their reset values,
-             and WDOG_TIMEOUT is sent to the reference domain again.
+             until the host domain returns, so records made meanwhile wait in the variant region
+             and are sent afterwards. No frame on the Ethernet ports is affected, and the relays
+             stay energized.
+   ref       Every other domain is reset with it, and its sequencers start in their clear step
+             without a notice, because every side of every pair is reset at once. The effects
+             are those of a core reset and a host reset together. The clock monitors report each
+             clock as running only after 64 edges of its divider bit, so the domains leave reset
+             about 20 us after the reference domain, the host domain last.
    ========  ===================================================================================
+
+The state that a reset of one domain keeps or clears is given below. Anything not named is kept.
+
+.. table:: State after a reset of one domain
+
+   ========  ===================================================================================
+   Domain    Cleared or restored
+   ========  ===================================================================================
+   rx p      The MAC of port p and both pointers of its RX FIFO. The cut frame changes no flow
+             entry and no table.
+   tx        The TX MACs and both pointers of the four TX FIFOs.
+   core      Every variant register returns to its reset value (CONTROL 0x23, DEADLINE, the
+             migration registers), bank 0 of the descriptors becomes active again, the bucket map
+             returns to its reset mapping, the flow table is emptied by its initial sweep, and
+             every counter of Interface section 3.1 is cleared. Frame numbers count from 0 again
+             on each port. The table memories and the prefilter keep their contents, because
+             block RAM is not cleared, so the host restores the image by writing CONTROL, every
+             descriptor, PORTCLS and GROUPSEL entry and SWAP again, without the table words.
+             Until that SWAP takes effect no descriptor and no port class is valid, so frames
+             are forwarded uninspected, and no frame event record is sent.
+   host      Every shell register and shell counter (HOST_ERRORS, RX_OVERFLOW, RX_RUNT,
+             RX_OVERSIZE, RX_BAD_FCS). WDOG_TIMEOUT returns to 25,000,000 and is sent to the
+             reference domain again, where it restarts the watchdog count (section 2.5). The
+             relays therefore stay energized for 1 s after the host domain returns, and drop
+             then unless the host kicks the watchdog.
+   ref       Everything that core and host resets clear, the watchdog (its kick is forgotten, so
+             the relays stay down until the host kicks it or writes WDOG_TIMEOUT), the clock
+             monitors, and the PHY reset timer, which holds ``phyP_rst_n`` low for 10.5 ms again.
+   ========  ===================================================================================
+
+A domain takes transfers again within the times below after its cause has ended. A reset by a
+stopped clock adds the monitor's running time of section 2.4. The relays are energized again
+within 40 us after these times once every condition of section 2.5 holds again. The top-level
+cases of the testbench place the first access after each reset at these times.
+
+.. table:: Recovery after a reset of one domain
+
+   ====================  ==========  ==============================================================
+   Cause                 Recovery    Made of
+   ====================  ==========  ==============================================================
+   Hold of rx p, tx,     2 us        The sequence of section 2.3 (at least 16 reference cycles
+   core or host                      and the synchronizers)
+   Lost lock of PLL A    15 us       Relock, then 64 edges of the tx divider bit (8.2 us)
+   Lost lock of PLL B    20 us       Relock, then 64 edges of the core divider bit (11.4 us)
+   Reset of ref          25 us       64 edges of the host divider bit (17 us), then the sequence
+   ====================  ==========  ==============================================================
 
 2.3 Paired reset of the clock crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,6 +233,12 @@ reaches WDOG_TIMEOUT. It is alive once it has been kicked and until it expires. 
 expiry makes it alive again. A WDOG_TIMEOUT of zero turns the watchdog off, and it is then always
 alive. The reset value of 25,000,000 gives 1 s.
 
+A new timeout that reaches the reference domain restarts the count as a kick does. A host reset
+restores the reset value, so a device whose watchdog was off, or had expired while it was off,
+would otherwise drop its relays the moment the host link was reset. With the restart the host
+has 1 s to kick the watchdog after its link returns, and a host that does not come back then
+puts the segments into bypass.
+
 Each segment has two relay drivers, driven alike. In the inline image they are energized when
 all of the following hold, and in the sensor image they are never energized.
 
@@ -184,6 +250,30 @@ all of the following hold, and in the sensor image they are never energized.
 The decision is registered in the reference domain, and the raw LOCK outputs of both PLLs gate
 the drivers after that register. A stopped oscillator freezes the reference domain, but it also
 unlocks both PLLs, so the relays still drop.
+
+The relays drop within 2 us of their cause and are energized again within the recovery times
+of section 2.2 plus 40 us after it has ended. The causes and what else they do are listed below.
+A reset of the tx, hram, rx or host domain alone leaves the relays energized.
+
+.. table:: Causes of a relay drop
+
+   ==================  ===========================================================================
+   Cause               Other effects
+   ==================  ===========================================================================
+   PLL A unlocked      The tx and hram clocks stop, so both domains are reset (tx as in section
+                       2.2). The relays drop at once through the raw LOCK gate
+   PLL B unlocked      The core clock stops, so the core domain is reset as in section 2.2
+   Core reset          As in section 2.2
+   Watchdog expired    None. The data path keeps receiving, inspecting and forwarding
+   ``seg_fault``       None beyond the segment's own relays
+   ==================  ===========================================================================
+
+The relay drivers do not act on the data path. In bypass the relays join the two link partners
+of a segment directly and disconnect its PHYs, so the PHYs receive nothing and whatever the
+device still forwards goes nowhere. Stopping the release logic as well would gain nothing, and
+it would lose the block marks and saved states of every connection. When the relays are
+energized again after a watchdog expiry, inspection therefore resumes with the flow table as it
+was. After a PLL loss or a core reset it resumes with the empty flow table of section 2.2.
 
 2.6 Clock crossings
 ~~~~~~~~~~~~~~~~~~~
@@ -324,7 +414,7 @@ this range read zero. The shell registers are reset with the host domain.
    0x0008          STATUS        RO    Status bits, table below
    0x000C          WDOG_KICK     WO    Any write kicks the watchdog
    0x0010          WDOG_TIMEOUT  RW    Timeout in reference cycles (40 ns), 0 turns the watchdog off.
-                                       Reset 25,000,000
+                                       A new value restarts the count. Reset 25,000,000
    0x0014          HOST_ERRORS   RO    15:0 unknown message type bytes, 31:16 variant accesses
                                        refused or ended without ``reg_ack``
    0x0020 + 0x10p  RX_OVERFLOW   RO    Port p: frames cut or dropped for a full FIFO or a core reset
@@ -387,6 +477,16 @@ so the margin rests on the structure below rather than on short routes.
   the flow yet, so those runs cannot be repeated from the repository alone.
 - An access that is on the core bus when the core side is told to stop may take effect although
   the host is told that it was refused.
+- The device-to-host stream has no resynchronization mark. A message cut by a host reset leaves
+  the host to discard what it has received of the stream before the reset, and the top-level
+  cases keep host messages out of the moment a host reset starts.
+- The hram domain has no pair side while no HyperRAM controller is built, so its reset is held
+  and released but has no effect to verify.
+- A reset of the reference domain happens only at configuration. The testbench repeats it by
+  holding the power-on counter, and its PHY models ignore the PHY reset outputs, which a real PHY
+  would follow for 10.5 ms and then train its link again.
+- The lock time after a lost lock is that of the PLL simulation model (32 reference periods).
+  The recovery times of section 2.2 leave 4.5 us (PLL A) and 6 us (PLL B) for the lock time.
 - A record being sent when the core enters reset is completed with zero bytes, so the host sees
   its announced length with zero words at the end.
 - The 16-cycle acknowledge settle time assumes side clocks of 25 MHz or more. An RXC between

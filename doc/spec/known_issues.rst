@@ -24,7 +24,12 @@ sections above give the details, and each figure names the run or test that made
    K10   The blocked mark is lost when an entry is evicted           A retransmission after the eviction is walked again
                                                                      (review finding A4)
    K11   Entries age out in the RTL but not in the model             No ageing time is specified yet
-   K15   Only receive-domain resets are compared at the top level    The model accepts reset lines for rx0 to rx3 only
+   K15   Domain resets are compared at the top level only with       A job in flight at the start of a transmit or core
+         quiet times around them, and not for hram                   reset, and a frame between the reset and the reload
+                                                                     of the variant registers, have outcomes that the
+                                                                     single-lane model does not time, so the cases keep
+                                                                     them out (section 9.4). No HyperRAM controller is
+                                                                     built, so a hram reset has nothing to compare
    K16   A receive clock stop shorter than the monitor's limit       A stop under 5.12 us is seen as a frame error, not as
          is not a cut                                                a cut; a frame sent within about 30 us after the
                                                                      clock returns can be lost while the port repeats its

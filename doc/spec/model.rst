@@ -80,8 +80,41 @@ stop of its port's receive clock (``S`` line, or an ``X`` line for domain ``rx0`
 Such a frame counts in ``rx_frames`` and ``rx_errors`` (a stopped clock also in ``cut``), gets the
 verdict ``cut``, and changes no flow entry. A frame that lies wholly inside a clock stop is an
 error of the traffic file, because the device never sees it and would number the frames of its
-port differently. An ``X`` line for ``tx0`` to ``tx3`` flushes the frames released to that port
-while it lasts. Every other domain is refused.
+port differently.
+
+An ``X`` line resets one domain as Specification 2.2 describes, and ``pll_a`` and ``pll_b``
+stand for a lost lock of that PLL for the line's duration. The model follows the data path only.
+The recovery R is the time of Specification 2.2 after the line ends, and the interval from the
+line's time t to its end plus R is the reset's window. Any other domain name is an error of the
+traffic file.
+
+.. table:: Domain resets in the model
+
+   ==========================  ===================================================================
+   Domain                      Model
+   ==========================  ===================================================================
+   ``rx0`` to ``rx3``          As a clock stop of the port for the line's duration
+   ``tx``, ``pll_a``           Frames whose last byte arrives within the window are inspected as
+                               usual but not released on any port. ``tx0`` to ``tx3`` do the
+                               same for one port, which the device does not support
+   ``core``, ``pll_b``,        At t every counter is cleared, the flow table is emptied and the
+   ``ref``                     registers and both banks return to their reset values. A frame that
+                               spans t gets the verdict ``cut`` and nothing else, and frames that
+                               start within the window are never received. At the end of the
+                               window plus 1 us, CONTROL gets its last value again and the initial
+                               image's register writes without table words are applied, with the
+                               SWAP at the time that a hint gives for it, else at the nominal time
+   ``host``, ``hram``          No effect
+   ==========================  ===================================================================
+
+The hardware result of a reset depends on lane timing near its edges, so the model refuses a
+traffic file in which a frame's last byte arrives less than 30 us before the line's time of a
+variant reset (``core``, ``pll_b``, ``ref``) without spanning it, or a frame starts after the
+window of a variant reset but before the nominal SWAP of its reload plus twice the reload's
+nominal load time plus 20 us. A frame released to a port of a ``tx``-type reset must not end
+less than 30 us before the line's time, nor between 30 us before the line's end and the end of
+the window. It also refuses a reload whose hinted SWAP falls outside that
+interval. The swaps of reloads are numbered with the ``T`` lines in the order of the file.
 
 The header parser and the connection hash follow the repository's shared definitions. A frame is
 inspected only when its Ethernet, IP and L4 headers lie wholly within the received bytes. The
@@ -171,6 +204,37 @@ frame received with an error. The ``blocked`` event carries no information that 
 and is accepted and ignored. Alerts, verdicts and released frames of all other frames must be
 equal.
 
+Around a reset the top-level comparison adds the rules below to those of the model's result.
+Times are those of section 9.4 and of Specification 2.2 and 2.5.
+
+.. table:: Comparison rules for resets and relays
+
+   ======================  ======================================================================
+   Item                    Rule
+   ======================  ======================================================================
+   Frame numbers           A record that arrives after the start of a variant reset numbers its
+                           frame from 0 again. The comparison adds the count of the port's
+                           frames that start before the end of the reset's window
+   Register probes         Reads of CONTROL queued every 250 ns from 1 us before the end of a
+                           variant reset to the end of its recovery return zero (refused) until
+                           one returns 0x23, and 0x23 from then on. The last one returns 0x23
+   First host access       A read of ``ID`` queued 1 us before the end of a host, core, ref or
+                           ``pll_b`` reset returns 0x44595231
+   Relays, inline image    Energized at traffic time zero and at the end. Each relay cause (an
+                           ``X`` line for ``core``, ``ref``, ``pll_a`` or ``pll_b``, and every
+                           expiry that the ``W`` lines to WDOG_KICK and WDOG_TIMEOUT give) drops
+                           them within 2 us of its start (10 us for an expiry, which the bridge
+                           delays). Every interval with a relay released lies within one cause,
+                           from its start to the end of its window plus 40 us (for an expiry, to
+                           the kick or timeout write that ends it plus 10 us)
+   Relays, sensor image    Never energized
+   Transmitted frames      A bad frame on a port is accepted only from 13 us before a ``tx``-type
+                           reset to 2 us after its window
+   ======================  ======================================================================
+
+The testbench itself fails a run in which any port takes a transfer while the logic behind it is
+in reset (Top-level testbench, section 4).
+
 9.7 Skip check
 ~~~~~~~~~~~~~~~
 
@@ -228,6 +292,15 @@ earlier one follows it by at least 30 us, more than the 24 us deadline.
    ``within_gap``          A 400-byte window across segments with jobs of two other
                            connections of the same bucket in between
    ``rx_stop``             Receive clock of port 2 stopped in mid-frame, the frame after
+   ``rx_hold``,            Reset of one domain (rx2, tx, host, core, ref) or lost lock of one
+   ``tx_reset``,           PLL while frames arrive on every port. A half literal is left
+   ``host_reset``,         pending on port 2 before it, a frame of another connection spans
+   ``core_reset``,         its start, three frames arrive while it lasts, and the frame that
+   ``ref_reset``,          completes the literal comes as soon as the recovery, or for a
+   ``pll_a_loss``,         variant reset the reload, allows
+   ``pll_b_loss``
+   ``watchdog_stall``      Watchdog armed for 20 us and not kicked while frames arrive, then
+                           kicked and turned off
    ``flow_set``            Seven connections of one flow-table set, a bad frame in a full set
    ``tiny_rules``          A hit and a near miss for every rule of the committed tiny rule set,
                            whose image it uses
@@ -318,7 +391,8 @@ and turns their replies into result-file names.
   is reused by another version after two swaps would resume a stale state.
 * The model releases no captured frames for the sensor image, because the result file has no line
   for them.
-* Resets of domains other than the receive and transmit sides of a port (``X`` lines) are refused.
+* Resets are modelled only where the traffic keeps the quiet times of section 9.4, so a job that
+  is in flight when a transmit or variant reset starts is never compared.
 * The nominal swap time neglects host bridge stalls, so traffic keeps a guard band around it
   unless the testbench passes the real swap time as a hint.
 * The committed compiler images write every TRANS, ACTION and prefilter word, so a load takes

@@ -29,13 +29,26 @@ module supervisor #(
     reg [31:0] count;
     reg        kicked;
     reg        expired;
+    reg [31:0] timeout_seen;
+
+    // A new timeout restarts the count as a kick does. A host reset sends the
+    // reset value of WDOG_TIMEOUT here, and the relays of a device whose host
+    // link comes back within that time must not drop.
+    wire rearm = (timeout != timeout_seen);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            timeout_seen <= 32'd25000000;
+        else
+            timeout_seen <= timeout;
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             count   <= 32'd0;
             kicked  <= 1'b0;
             expired <= 1'b0;
-        end else if (kick) begin
+        end else if (kick || rearm) begin
             count   <= 32'd0;
             kicked  <= 1'b1;
             expired <= 1'b0;

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import dataclasses
 import json
 import os
 import subprocess
@@ -13,7 +14,9 @@ SW = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "sw")
 sys.path.insert(0, SW)
 
 from dyer.host import messages                       # noqa: E402
+from dyer.host import registers as reg               # noqa: E402
 from dyer.model import frames                        # noqa: E402
+from dyer.model import resets                        # noqa: E402
 
 # Counters that depend on the lane count or on timing the model does not see
 HARDWARE_ONLY = ("global.alerts_lost", "global.migrations", "global.victim_stalls")
@@ -115,6 +118,21 @@ def read_swaps(run):
     return times
 
 
+def read_relays(run):
+    """(time_ps, four relay bits) at every change of the relay pins."""
+    path = os.path.join(run, "relays.txt")
+    changes = []
+    for number, text in data_lines(path, "relays"):
+        fields = text.split()
+        try:
+            if len(fields) != 2:
+                raise ValueError("two fields expected")
+            changes.append((int(fields[0]), int(fields[1])))
+        except ValueError as error:
+            raise RunError(f"{path}:{number}: cannot parse {text!r} ({error})") from None
+    return changes
+
+
 def read_ingress(run, port):
     path = os.path.join(run, f"ingress{port}.txt")
     frames = []
@@ -142,7 +160,7 @@ class Hardware:
         self.status = read_status(run)
         self.origin_ps = self.status["origin_ps"]
         self.check_status()
-        self.check_relays(manifest, inline)
+        self.check_relays(manifest, inline, read_relays(run))
 
         self.alerts = []
         self.alert_flags = {}
@@ -180,28 +198,91 @@ class Hardware:
                 elif value:
                     self.problems.append(f"port {port} {key.replace('_', ' ')}: {value}")
 
-    def check_relays(self, manifest, inline):
-        """Relays energized when traffic starts, dropped only by a reset that must drop them."""
+    def check_relays(self, manifest, inline, changes):
+        """Relays energized when traffic starts, dropped by every cause that must drop them
+        within its bound, up again within the bound after it ends, and never dropped
+        otherwise."""
         wanted = 15 if inline else 0
         at_origin = self.status.get("relays_at_origin")
-        drops = self.status.get("relay_drops")
-        if at_origin is None or drops is None:
+        if at_origin is None:
             self.problems.append("tb_status.txt has no relay lines")
             return
         if at_origin != wanted:
             self.problems.append(f"relays {at_origin:04b} when traffic starts, "
                                  f"expected {wanted:04b}")
-        # A host reset restores the watchdog's timeout, which drops the relays until the
-        # testbench turns the watchdog off again.
-        dropping = [reset["domain"] for reset in manifest["resets"]
-                    if reset["domain"] in ("core", "host")]
-        if drops and not dropping:
-            self.problems.append(f"relays dropped {drops} times without a core or host reset")
-        elif drops:
-            self.notes.append(f"relays dropped {drops} times, resets of {' '.join(dropping)}")
+        windows = relay_windows(manifest) if inline else []
+
+        # intervals after traffic time zero in which the relays were not as wanted
+        down = []
+        since = None
+        level = at_origin
+        for time_ps, value in changes:
+            if time_ps <= self.origin_ps:
+                continue
+            at = (time_ps - self.origin_ps) // 1000
+            if value != wanted and since is None:
+                since = at
+            elif value == wanted and since is not None:
+                down.append((since, at))
+                since = None
+            level = value
+        if since is not None:
+            down.append((since, None))
+        if level != wanted:
+            self.problems.append(f"relays {level:04b} at the end of the run, "
+                                 f"expected {wanted:04b}")
+
+        for low, high in down:
+            inside = [window for window in windows if window["from"] <= low and high is not None
+                      and high <= window["until"]]
+            if not inside:
+                self.problems.append(f"relays left {wanted:04b} from {low} ns to {high} ns "
+                                     "without a cause that allows it")
+        for window in windows:
+            if not any(window["from"] <= low <= window["drop_by"] for low, _ in down):
+                self.problems.append(f"relays did not drop for {window['cause']} between "
+                                     f"{window['from']} and {window['drop_by']} ns")
+        if down:
+            self.notes.append("relays down " + ", ".join(f"{low} to {high} ns"
+                                                          for low, high in down))
+
+    def renumber(self, manifest, port, frame, time_ps):
+        """Traffic frame number of a record's frame. The variant counts frames from 0 again
+        after its reset, and the frames that arrive while the ports are closed are never
+        counted."""
+        offset = 0
+        for reset in manifest["resets"]:
+            domain = resets.DOMAINS.get(reset["domain"])
+            if domain is None or domain.part != "variant":
+                continue
+            if time_ps - self.origin_ps < reset["time_ns"] * 1000:
+                continue
+            opened = reset["time_ns"] + reset["duration_ns"] + domain.recovery_ns
+            offset = sum(1 for item in manifest["frames"][port] if item["time_ns"] < opened)
+        return frame + offset
+
+    def check_probes(self, probes):
+        """CONTROL reads across a variant reset: refused (zero) until the core is up, then
+        its reset value, and the last one served."""
+        for name, values in probes.items():
+            served = [index for index, value in enumerate(values) if value != 0]
+            wrong = [value for value in values if value not in (0, reg.CONTROL_RESET)]
+            if wrong:
+                self.problems.append(f"CONTROL read across the {name} reset gave "
+                                     f"0x{wrong[0]:08x}")
+            if not served or values[-1] == 0:
+                self.problems.append(f"CONTROL reads across the {name} reset: the last of "
+                                     f"{len(values)} was refused")
+            elif any(value == 0 for value in values[served[0]:]):
+                self.problems.append(f"CONTROL reads across the {name} reset: refused after "
+                                     "one was served")
+            else:
+                self.notes.append(f"{name} reset: {served[0]} of {len(values)} CONTROL reads "
+                                  "refused before the core was up")
 
     def take_messages(self, manifest):
         reads = manifest["reads"]
+        probes = {}
         index = 0
         for time_ps, message in self.device:
             if isinstance(message, messages.ReadData):
@@ -222,20 +303,33 @@ class Hardware:
                                          f"0x{read['expect']:08x}")
                 if read["purpose"] == "counter":
                     self.counters[read["name"]] = message.value
+                elif read["purpose"] == "probe":
+                    probes.setdefault(read["name"], []).append(message.value)
             elif isinstance(message, messages.AlertRecord):
-                self.alerts.append((message.port, message.frame, message.rule))
-                self.alert_flags[(message.port, message.frame, message.rule)] = (
+                frame = self.renumber(manifest, message.port, message.frame, time_ps)
+                self.alerts.append((message.port, frame, message.rule))
+                self.alert_flags[(message.port, frame, message.rule)] = (
                     message.drop, message.late)
             elif isinstance(message, messages.EventRecord):
+                frame = self.renumber(manifest, message.port, message.frame, time_ps)
+                if frame != message.frame:
+                    message = dataclasses.replace(message, frame=frame)
                 self.events.append(message)
+        self.check_probes(probes)
         if index < len(reads):
             self.problems.append(f"{len(reads) - index} register reads were never answered")
 
     def judge_bad_frames(self, manifest):
         """Drop frames that a reset of the transmit side cut, report every other bad one."""
         for port in range(4):
-            windows = [(reset["time_ns"] * 1000, (reset["time_ns"] + reset["duration_ns"]) * 1000)
-                       for reset in manifest["resets"] if reset["domain"] in ("tx", f"tx{port}")]
+            windows = []
+            for reset in manifest["resets"]:
+                domain = resets.DOMAINS.get(reset["domain"])
+                if domain is None or domain.part != "tx" or \
+                        port not in resets.tx_ports(reset["domain"]):
+                    continue
+                end = reset["time_ns"] + reset["duration_ns"] + domain.recovery_ns
+                windows.append((reset["time_ns"] * 1000, end * 1000))
             kept = []
             for frame in self.egress[port]:
                 if frame["status"] == "ok":
@@ -301,6 +395,28 @@ class Hardware:
             handle.write("\n".join(lines) + "\n")
 
 
+def relay_windows(manifest):
+    """Causes that must drop the relays: the interval in which they may be down, and the
+    time by which the drop must have started. Times in ns from traffic time zero."""
+    windows = []
+    for reset in manifest["resets"]:
+        domain = resets.DOMAINS.get(reset["domain"])
+        if domain is None or not domain.relays:
+            continue
+        start = reset["time_ns"]
+        end = start + reset["duration_ns"]
+        windows.append({"cause": f"{reset['domain']} reset at {start} ns", "from": start,
+                        "drop_by": start + resets.RELAY_DROP_NS,
+                        "until": end + domain.recovery_ns + resets.RELAY_RISE_NS})
+    writes = [tuple(write) for write in manifest.get("shell_writes", [])]
+    for expiry, recovery in resets.watchdog_windows(writes, manifest["end_ns"]):
+        windows.append({"cause": f"watchdog expiry at {expiry} ns", "from": expiry,
+                        "drop_by": expiry + resets.RELAY_HOST_NS,
+                        "until": (manifest["end_ns"] if recovery is None
+                                  else recovery + resets.RELAY_HOST_NS)})
+    return windows
+
+
 # ===========================================================================
 # Model result
 # ===========================================================================
@@ -351,9 +467,13 @@ def compare(hardware, model, manifest, limit=20):
     model_alerts, model_verdicts, model_egress, model_counters = model
     differences = []
 
-    # Zero words skipped at boot never reach the table write counter.
+    # Zero words skipped at boot never reach the table write counter, which a variant reset
+    # clears anyway.
     model_counters = dict(model_counters)
-    if "global.table_writes" in model_counters:
+    variant_reset = any(resets.DOMAINS.get(reset["domain"]) is not None and
+                        resets.DOMAINS[reset["domain"]].part == "variant"
+                        for reset in manifest["resets"])
+    if "global.table_writes" in model_counters and not variant_reset:
         model_counters["global.table_writes"] -= manifest.get("boot_skipped", 0)
 
     # alerts

@@ -1,9 +1,12 @@
 // ---------------------------------------------------------------------------
-// tb_hooks.vh : domain reset hooks of the testbench
+// tb_hooks.vh : reset hooks and crossing assertions of the testbench
 // ---------------------------------------------------------------------------
-// Domains: 0 to 3 rx0 to rx3, 4 tx, 5 hram, 6 core, 7 host, 8 ref, 9 to 12 tx0 to tx3.
-// The shell's hold input asks its reset sequencer for a reset of domains 0 to 7, so a
-// hold goes through the same pair handshake as a stopped clock.
+// Hooks: 0 to 3 rx0 to rx3, 4 tx, 5 hram, 6 core, 7 host, 8 ref, 9 to 12 tx0 to tx3,
+// 13 lost lock of PLL A, 14 lost lock of PLL B.
+
+// ===========================================================================
+// Domain resets through the shell's hold input
+// ===========================================================================
 
 // The force is made again on every change, because Icarus evaluates its value only once.
 always @(hold)
@@ -30,13 +33,120 @@ always @(hold)
 `TB_HOLD(5)
 `TB_HOLD(6)
 `TB_HOLD(7)
-`TB_NO_HOLD(8)
 `TB_NO_HOLD(9)
 `TB_NO_HOLD(10)
 `TB_NO_HOLD(11)
 `TB_NO_HOLD(12)
 
+// ===========================================================================
+// Reference domain and PLL lock
+// ===========================================================================
+
+// The reference domain has no hold input. Its power-on counter is held at zero instead,
+// which repeats the reset that follows configuration.
+always @(posedge hold[8]) begin
+    force dut.shell.power_on = 4'd0;
+    #(hold_ps[8]);
+    release dut.shell.power_on;
+    hold[8] = 1'b0;
+end
+
+// The PLL model drops LOCK and its outputs while lost_lock is set, and locks again 32
+// reference periods after it is cleared. It is forced back to zero, because a released
+// variable keeps its forced value.
+always @(posedge hold[13]) begin
+    force dut.shell.clocks.pll_a.lost_lock = 1'b1;
+    #(hold_ps[13]);
+    force dut.shell.clocks.pll_a.lost_lock = 1'b0;
+    hold[13] = 1'b0;
+end
+
+always @(posedge hold[14]) begin
+    force dut.shell.clocks.pll_b.lost_lock = 1'b1;
+    #(hold_ps[14]);
+    force dut.shell.clocks.pll_b.lost_lock = 1'b0;
+    hold[14] = 1'b0;
+end
+
+// ===========================================================================
+// No transfer into logic in reset
+// ===========================================================================
+
+// Each check names one side of a crossing, its clock, the transfer it makes and the reset
+// of the logic behind it. A new crossing (the HyperRAM pair) adds one line per side.
+integer reset_violations;
+
+initial reset_violations = 0;
+
+`define TB_NO_TRANSFER(name, port, clock, transfer, in_reset) \
+    always @(posedge clock) begin \
+        if ((transfer) === 1'b1 && (in_reset) === 1'b1) begin \
+            if (reset_violations < 10) \
+                $display("%t tb_top: %0s %0d while the logic behind it is in reset", \
+                         $time, name, port); \
+            reset_violations = reset_violations + 1; \
+            errors = errors + 1; \
+        end \
+    end
+
+`define TB_PORT_CHECKS(p) \
+    `TB_NO_TRANSFER("rx FIFO write, port", p, dut.shell.phy_rxc[p], \
+                    dut.shell.rx[p].port.fifo.write_fire, dut.shell.rst_core[1 + p]) \
+    `TB_NO_TRANSFER("rx word to the core, port", p, dut.shell.core_clk, \
+                    dut.shell.rx_valid[p] && dut.shell.rx_ready[p], \
+                    dut.shell.rst_rx[p] || dut.shell.rst_core[1 + p]) \
+    `TB_NO_TRANSFER("tx word from the core, port", p, dut.shell.core_clk, \
+                    dut.shell.tx_valid[p] && dut.shell.tx_ready[p], \
+                    dut.shell.rst_tx_copy[p] || dut.shell.rst_core[5 + p]) \
+    `TB_NO_TRANSFER("tx crossing read, port", p, dut.shell.clk_tx, \
+                    dut.shell.tx[p].port.fifo_valid && dut.shell.tx[p].port.fifo_ready, \
+                    dut.shell.rst_core[5 + p] || dut.shell.rst_tx_copy[p]) \
+    `TB_NO_TRANSFER("TX_EN, port", p, dut.shell.clk_tx, \
+                    dut.shell.tx[p].port.phy_tx_ctl, dut.shell.rst_tx_copy[p])
+
+`TB_PORT_CHECKS(0)
+`TB_PORT_CHECKS(1)
+`TB_PORT_CHECKS(2)
+`TB_PORT_CHECKS(3)
+
+`TB_NO_TRANSFER("record word from the core", 0, dut.shell.core_clk,
+                dut.shell.up_valid && dut.shell.up_ready,
+                dut.shell.rst_host || dut.shell.rst_core[9])
+`TB_NO_TRANSFER("record FIFO read", 0, dut.shell.host_clk,
+                dut.shell.records.word_valid && dut.shell.records.word_ready,
+                dut.shell.rst_core[9] || dut.shell.rst_host)
+`TB_NO_TRANSFER("register strobe", 0, dut.shell.core_clk,
+                dut.shell.reg_write || dut.shell.reg_read,
+                dut.shell.rst_host || dut.shell.rst_core[10])
+`TB_NO_TRANSFER("register access answered", 0, dut.shell.host_clk,
+                dut.shell.remote_done && !dut.shell.remote_failed,
+                dut.shell.rst_core[10] || dut.shell.rst_host)
+`TB_NO_TRANSFER("host byte read", 0, dut.shell.host_clk,
+                !host_rd_n && !host_rxf_n, dut.shell.rst_host)
+`TB_NO_TRANSFER("host byte written", 0, dut.shell.host_clk,
+                !host_wr_n && !host_txe_n, dut.shell.rst_host)
+
+// ===========================================================================
+// Relay pins
+// ===========================================================================
+
+integer relay_file;
+
+initial begin
+    relay_file = $fopen("relays.txt", "w");
+    $fwrite(relay_file, "# dyer-ips relays 1\n");
+    $fwrite(relay_file, "# time_ps and relay_a, relay_b as four bits at every change\n");
+end
+
+always @(relay_a or relay_b) begin
+    $fwrite(relay_file, "%0d %0d\n", $time, {relay_a, relay_b});
+    $fflush(relay_file);
+end
+
+// ===========================================================================
 // SWAP writes on the core register bus, which give the model the real swap times
+// ===========================================================================
+
 integer swap_file;
 
 initial begin

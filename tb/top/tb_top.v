@@ -231,11 +231,11 @@ module tb_top #(
     // Domain resets
     // ========================================================================
 
-    reg  [12:0] hold;
-    reg  [63:0] hold_ps [0:12];
+    reg  [14:0] hold;
+    reg  [63:0] hold_ps [0:14];
     integer     errors;
 
-    initial hold = 13'd0;
+    initial hold = 15'd0;
 
 `include "tb_hooks.vh"
 
@@ -302,7 +302,7 @@ module tb_top #(
             end else if (kind == 2) begin
                 scanned = $fscanf(control, "%d %d %d", event_ps, domain, duration_ps);
                 wait_until_ps(base_ps + event_ps);
-                if (domain < 0 || domain > 12 || hold[domain]) begin
+                if (domain < 0 || domain > 14 || hold[domain]) begin
                     $display("%t tb_top: reset of domain %0d refused", $time, domain);
                     errors = errors + 1;
                 end else begin
@@ -390,7 +390,7 @@ module tb_top #(
     reg         timed_out;
 
     wire quiet = stimulus_done && queue_head == queue_tail && replies >= expected &&
-                 source_done == 4'hf && sink_busy == 4'h0 && hold == 13'd0;
+                 source_done == 4'hf && sink_busy == 4'h0 && hold == 15'd0;
 
     initial begin
         timed_out = 1'b0;
@@ -429,6 +429,7 @@ module tb_top #(
         $fwrite(status, "records %0d\n", records);
         $fwrite(status, "relays_at_origin %0d\n", relays_at_origin);
         $fwrite(status, "relay_drops %0d\n", relay_drops);
+        $fwrite(status, "reset_violations %0d\n", reset_violations);
         $fclose(status);
         $display("%t tb_top: %0s, %0d errors", $time, total == 0 ? "pass" : "FAIL", total);
         $finish;

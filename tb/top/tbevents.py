@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from dyer.host import image as host_image            # noqa: E402
 from dyer.host import messages                       # noqa: E402
 from dyer.host import registers as reg               # noqa: E402
+from dyer.model import resets                        # noqa: E402
 
 BYTE_NS = 8
 PREAMBLE_BYTES = 8
@@ -22,7 +23,7 @@ FCS_BYTES = 4
 # Hook index of every domain that an X line may name
 DOMAINS = {
     "rx0": 0, "rx1": 1, "rx2": 2, "rx3": 3, "tx": 4, "hram": 5, "core": 6, "host": 7, "ref": 8,
-    "tx0": 9, "tx1": 10, "tx2": 11, "tx3": 12,
+    "tx0": 9, "tx1": 10, "tx2": 11, "tx3": 12, "pll_a": 13, "pll_b": 14,
 }
 
 SHELL_ID = 0x0000
@@ -215,7 +216,8 @@ def convert(case_folder, traffic_path, image_path, output, drain_ns, origin_marg
     host = HostStream()
     boot = HostStream()
     manifest = {"traffic": os.path.abspath(traffic_path), "image": os.path.abspath(image_path),
-                "frames": [[] for _ in range(4)], "loads": [], "resets": [], "stops": []}
+                "frames": [[] for _ in range(4)], "loads": [], "resets": [], "stops": [],
+                "shell_writes": []}
 
     # Boot: watchdog off, event records on, the initial image loaded and its swap reached.
     # The relays stay energized only while the watchdog is alive, and a kick could wait
@@ -263,26 +265,44 @@ def convert(case_folder, traffic_path, image_path, output, drain_ns, origin_marg
             if event["address"] == reg.CONTROL:
                 value = control_value(value)
                 control = value
+            if event["address"] < 0x100:
+                manifest["shell_writes"].append([time, event["address"], value])
             host.writes(time, [(event["address"], value)])
         elif kind == "X":
-            index = DOMAINS[event["domain"]]
+            name = event["domain"]
+            index = DOMAINS[name]
             release = time + event["duration"]
-            manifest["resets"].append({"domain": event["domain"], "time_ns": time,
+            domain = resets.DOMAINS.get(name)
+            manifest["resets"].append({"domain": name, "time_ns": time,
                                        "duration_ns": event["duration"]})
-            # A read waits at the bridge as the host or core reset ends, so the first
-            # cycles after the reset see an access.
-            if event["domain"] in ("host", "core", "ref"):
+            # A read waits at the bridge as the reset ends, so the host domain sees an
+            # access in its first cycles after a reset of its own.
+            if name in ("host", "core", "ref", "pll_b"):
                 host.read(max(time, release - 1000), SHELL_ID, "reset",
-                          expect=SHELL_ID_VALUE, name=event["domain"])
+                          expect=SHELL_ID_VALUE, name=name)
 
-            # A host reset restores the shell registers and a core reset the variant's, so
-            # the watchdog is turned off and the event records are enabled again.
-            if event["domain"] == "host":
+            # Reads of CONTROL follow each other across the end of a variant reset, so that
+            # one reaches the core in its first cycles. The variant registers then return
+            # to the values of the boot load, and the reload's SWAP is read as a load's is.
+            if domain is not None and domain.part == "variant":
+                for probe in resets.probe_times(name, release):
+                    host.read(max(time, probe), reg.CONTROL, "probe", name=f"{name} {time}")
+                reload = resets.reload_start_ns(name, release)
+                writes = resets.reload_writes(host_image.Image.load(image_path))
+                host.writes(reload, [(reg.CONTROL, control)] + writes)
+                host.read(reload, reg.SWAP, "load", name=str(len(manifest["loads"])))
+                manifest["loads"].append({"time_ns": reload, "image": f"reload after {name}",
+                                          "writes": len(writes) + 1,
+                                          "nominal_ns": host_image.load_time_ns(writes)})
+                end_ns = max(end_ns, reload + host_image.load_time_ns(writes))
+
+            # A reference reset restores the watchdog's timeout and clears its kick, so the
+            # watchdog is turned off again. A host reset leaves the relays alone.
+            if name == "ref":
                 host.writes(release + 1000, [(SHELL_WDOG_TIMEOUT, 0)])
-            if event["domain"] == "core":
-                host.writes(release + 1000, [(reg.CONTROL, control)])
+                manifest["shell_writes"].append([release + 1000, SHELL_WDOG_TIMEOUT, 0])
             host.reset(time, index, event["duration"])
-            end_ns = max(end_ns, release)
+            end_ns = max(end_ns, release + (domain.recovery_ns if domain else 0))
 
     final_ns = end_ns + drain_ns
     for address, name in counter_reads():

@@ -2,6 +2,7 @@
 # test_compare.py : comparator against planted differences
 # ---------------------------------------------------------------------------
 
+import json
 import os
 import subprocess
 import sys
@@ -62,6 +63,8 @@ def fake_hardware(run, manifest, result):
 
     with open(os.path.join(run, "swaps.txt"), "w") as handle:
         handle.write("# dyer-ips swaps 1\n")
+    with open(os.path.join(run, "relays.txt"), "w") as handle:
+        handle.write("# dyer-ips relays 1\n0 15\n")
 
     up = []
     for port, frame, rule in alerts:
@@ -193,3 +196,40 @@ def test_testbench_error_fails(run):
     completed = run_compare(run)
     assert completed.returncode == 1
     assert "sink errors" in completed.stdout
+
+
+def test_relay_drop_without_cause_fails(run):
+    edit(os.path.join(run, "relays.txt"), lambda lines: lines + ["5000000 0", "6000000 15"])
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "without a cause" in completed.stdout
+
+
+def test_relays_kept_through_a_core_reset_fail(run):
+    path = os.path.join(run, "manifest.json")
+    with open(path) as handle:
+        manifest = json.load(handle)
+    manifest["resets"].append({"domain": "core", "time_ns": 100000, "duration_ns": 20000})
+    with open(path, "w") as handle:
+        json.dump(manifest, handle)
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "relays did not drop for core reset" in completed.stdout
+
+
+def test_register_refused_after_the_core_was_up_fails(run):
+    path = os.path.join(run, "manifest.json")
+    with open(path) as handle:
+        manifest = json.load(handle)
+    for _ in range(3):
+        manifest["reads"].append({"address": 0x0100, "purpose": "probe", "expect": None,
+                                  "name": "core 1000", "time_ns": 1000})
+    with open(path, "w") as handle:
+        json.dump(manifest, handle)
+    replies = [bytes([messages.MSG_READ_DATA]) + (0x0100).to_bytes(2, "big")
+               + value.to_bytes(4, "big") for value in (0x23, 0, 0x23)]
+    edit(os.path.join(run, "host_up.txt"),
+         lambda lines: lines + [f"0 {reply.hex()}" for reply in replies])
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "refused after one was served" in completed.stdout

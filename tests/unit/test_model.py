@@ -634,26 +634,36 @@ def test_port_resets(tmp_path):
     connection = session()
     traffic = serial()
     _, start, end = traffic.frame(0, connection.frame(0, b"mark" * 50))
+    traffic.wait(40000)
+    _, second, _ = traffic.frame(0, connection.frame(0, b"mark"))
+    traffic.wait(80000)
     traffic.frame(0, connection.frame(0, b"mark"))
-    traffic.frame(0, connection.frame(0, b"mark"))
-    lines = traffic.text().splitlines()
-    third = int(lines[-1].split()[1])
-    lines.insert(4, f"X {start + 100} rx0 200")
-    lines.insert(5, f"X {start + 200} tx1 {third - start}")
-    (tmp_path / "traffic.txt").write_text("\n".join(lines) + "\n")
+
+    def write(resets):
+        lines = traffic.text().splitlines()
+        header = [line for line in lines if line.startswith("#")]
+        events = [line for line in lines if not line.startswith("#")] + resets
+        events.sort(key=lambda line: int(line.split()[1]))
+        (tmp_path / "traffic.txt").write_text("\n".join(header + events) + "\n")
+
+    # the receive reset cuts frame 0, the transmit reset of port 1 flushes frame 1
+    write([f"X {start + 100} rx0 200", f"X {second - 5000} tx1 50000"])
     image = save(builder, str(tmp_path))
     device = run_case(image, str(tmp_path / "traffic.txt"))
     assert device.verdicts == {(0, 0): "cut", (0, 1): "pass", (0, 2): "pass"}
     assert [number for number, _ in device.egress[1]] == [2]
     assert device.counters[(0, "cut")] == 1 and device.counters[(0, "rx_errors")] == 1
 
-    lines[4] = f"X {start + 100} core 200"
-    (tmp_path / "traffic.txt").write_text("\n".join(lines) + "\n")
-    with pytest.raises(ModelError):
+    write([f"X {start + 100} dram 200"])
+    with pytest.raises(ModelError, match="unknown reset domain"):
         run_case(image, str(tmp_path / "traffic.txt"))
 
-    lines[4] = f"S {start} 0 {end - start + 20}"
-    (tmp_path / "traffic.txt").write_text("\n".join(lines) + "\n")
+    # frame 1 would be released just as the transmit side opens again
+    write([f"X {second - 45000} tx1 44000"])
+    with pytest.raises(ModelError, match="edge of the transmit reset"):
+        run_case(image, str(tmp_path / "traffic.txt"))
+
+    write([f"S {start} 0 {end - start + 20}"])
     with pytest.raises(ModelError):
         run_case(image, str(tmp_path / "traffic.txt"))
 

@@ -872,7 +872,7 @@ GOOD_FRAME = pad(tcp4("10.1.0.1", SERVER, 40000, WEB, b"NOTICE")).hex()
     ["Z 100 0 00"],
     [f"F 100 0 {GOOD_FRAME}0"],
     [f"F 100 7 {GOOD_FRAME}"],
-    ["X 100 core 1000"],
+    ["X 100 dram 1000"],
     ["S 100 0 100000", f"F 1000 0 {GOOD_FRAME}"],
     [f"F 100 0 {GOOD_FRAME} extra"],
     ["T 100 missing.tbl.json"],

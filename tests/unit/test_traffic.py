@@ -56,7 +56,8 @@ def test_case_is_a_valid_traffic_file(name, tmp_path):
     if name != "min_size_long":
         assert frame_count <= CI_FRAME_LIMIT
     device = run_case(os.path.join(str(tmp_path), "base.tbl.json"), path)
-    assert sum(1 for verdict in device.verdicts.values()) == frame_count
+    # frames that start while a variant reset holds the ports closed are never received
+    assert len(device.verdicts) + len(device.unseen) == frame_count
 
 
 @pytest.mark.parametrize("name", sorted(CASES))

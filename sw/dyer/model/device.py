@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 from dyer.host import image as host_image
 from dyer.host import registers as reg
 
-from . import frames, lane
+from . import frames, lane, resets
 from .tables import ModelError
 from .flow import FlowTable
 from .tables import Tables
@@ -64,6 +64,10 @@ class Device:
         self.bytes_total = 0
         self.stops = {port: [] for port in range(4)}
         self.tx_resets = {port: [] for port in range(4)}
+        self.variant_resets = []
+        self.unseen = []
+        self.tx_edges = {port: [] for port in range(4)}
+        self.initial_image = None
         self._queue = []
         self._sequence = 0
         self._lane_free = 0
@@ -73,6 +77,7 @@ class Device:
     # -----------------------------------------------------------------------
 
     def load_image(self, image):
+        self.initial_image = image
         for address, value in host_image.register_writes(image):
             self.tables.write(address, value)
 
@@ -96,7 +101,9 @@ class Device:
 
         swaps = 0
         for event in events:
-            if event.kind in ("F", "R"):
+            if event.kind == "X" and resets.domain(event.domain).part == "variant":
+                swaps = self._variant_reset(event, swaps)
+            elif event.kind in ("F", "R"):
                 self._push(event.first_byte_ns, DISPATCH, self._dispatch, event)
             elif event.kind == "T":
                 path = os.path.join(case_folder, event.path)
@@ -122,14 +129,67 @@ class Device:
 
     def _domain_reset(self, event):
         name = event.domain
+        domain = resets.domain(name, event.line)
         window = (event.time, event.time + event.duration)
-        if name.startswith("rx") and name[2:].isdigit() and int(name[2:]) < 4:
+        if domain.part == "rx":
             self.stops[int(name[2:])].append(window)
-        elif name.startswith("tx") and name[2:].isdigit() and int(name[2:]) < 4:
-            self.tx_resets[int(name[2:])].append(window)
-        else:
-            raise ModelError(f"line {event.line}: the model does not support a reset of "
-                             f"domain {name!r}")
+        elif domain.part == "tx":
+            for port in resets.tx_ports(name):
+                self.tx_resets[port].append((window[0], window[1] + domain.recovery_ns))
+                self.tx_edges[port].append((window[0], window[1],
+                                            window[1] + domain.recovery_ns, event.line))
+
+    def _variant_reset(self, event, swaps):
+        """Reset of the variant region at the line's time, then the reload of the initial
+        image's registers that the testbench makes once the reset ends. Returns the count of
+        swaps so far, the reload's included."""
+        if self.initial_image is None:
+            raise ModelError(f"line {event.line}: a variant reset needs the initial image")
+        domain = resets.domain(event.domain, event.line)
+        release = event.time + event.duration
+        writes = resets.reload_writes(self.initial_image)
+        nominal = resets.reload_swap_ns(event.domain, release, writes)
+        swap_time = self.swap_times.get(swaps, nominal)
+        quiet = resets.reload_quiet_ns(event.domain, release, writes)
+        if not release <= swap_time < quiet:
+            raise ModelError(f"line {event.line}: the reload after the reset swapped at "
+                             f"{swap_time} ns, outside {release} to {quiet} ns")
+        self.variant_resets.append((event.time, release + domain.recovery_ns, quiet,
+                                    event.line))
+        self._push(event.time, JOB, self._reset_variant)
+        reload = resets.reload_start_ns(event.domain, release)
+        self._push(reload, REGISTER, self._restore_control)
+        self._push(reload, REGISTER, self._load, writes[:-1])
+        self._push(swap_time, REGISTER, self._load, writes[-1:])
+        return swaps + 1
+
+    def _reset_variant(self):
+        self._control_before_reset = self.tables.control
+        self.tables.reset()
+        self.flows = FlowTable()
+        for key in self.counters:
+            self.counters[key] = 0
+
+    def _restore_control(self):
+        self.tables.write(reg.CONTROL, self._control_before_reset)
+
+    def _variant_outcome(self, event):
+        """None for a frame that no variant reset touches, 'cut' for one that a reset cuts
+        in mid-frame, 'unseen' for one that arrives while the ports are closed."""
+        for start, open_ns, quiet_ns, line in self.variant_resets:
+            if event.time < start < event.last_byte_ns:
+                return "cut"
+            if start - resets.SETTLE_NS < event.last_byte_ns <= start:
+                raise ModelError(f"line {event.line}: frame {event.frame} of port {event.port}"
+                                 f" ends less than {resets.SETTLE_NS} ns before the reset of "
+                                 f"line {line}, so whether it is released depends on timing")
+            if start <= event.time < open_ns:
+                return "unseen"
+            if open_ns <= event.time < quiet_ns:
+                raise ModelError(f"line {event.line}: frame {event.frame} of port {event.port}"
+                                 f" starts before the reload after the reset of line {line} "
+                                 "has taken effect")
+        return None
 
     def _receive_cut(self, event):
         for start, end in self.stops[event.port]:
@@ -145,8 +205,27 @@ class Device:
     # Dispatch, at the frame's first byte
     # -----------------------------------------------------------------------
 
+    def _check_tx_edges(self, event):
+        """A frame released to a port near the start or the end of a transmit reset may or may
+        not be sent, depending on lane timing."""
+        for start, end, opened, line in self.tx_edges[event.port ^ 1]:
+            if start - resets.SETTLE_NS <= event.last_byte_ns < start or \
+                    end - resets.SETTLE_NS <= event.last_byte_ns < opened:
+                raise ModelError(f"line {event.line}: frame {event.frame} of port {event.port}"
+                                 f" ends within {resets.SETTLE_NS} ns of an edge of the "
+                                 f"transmit reset of line {line}, so whether it is sent "
+                                 "depends on timing")
+
     def _dispatch(self, event):
         port = event.port
+        self._check_tx_edges(event)
+        outcome = self._variant_outcome(event)
+        if outcome == "unseen":
+            self.unseen.append((port, event.frame))
+            return
+        if outcome == "cut":
+            self.verdicts[(port, event.frame)] = "cut"
+            return
         data, error = frames.receive(event.kind, event.data, event.bad_fcs)
         hints = frozenset(self.hints.get((port, event.frame), ()))
         frame = Frame(port=port, number=event.frame, data=data,

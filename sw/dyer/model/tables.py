@@ -147,6 +147,22 @@ class Tables:
                 if lane_mask >> (2 * pair) & 1:
                     self.pair_memories[memory][pair][address] = data
 
+    def reset(self):
+        """Core reset: registers, both banks and the write counters return to their reset
+        values, and the table memories and the prefilter keep their contents."""
+        self.active = Bank()
+        self.shadow = Bank()
+        self.epoch = 0
+        self.swaps = 0
+        self.table_writes = 0
+        self.control = reg.CONTROL_RESET
+        self.deadline = reg.DEADLINE_RESET
+        self.tbl_sel = 0
+        self.tbl_addr = 0
+        self.pf_addr = 0
+        self.desc_sel = 0
+        self.desc_words = [0, 0]
+
     def swap(self):
         """Make the shadow bank active. The shadow keeps its contents."""
         self.active = self.shadow.copy()

@@ -7,6 +7,7 @@ import random
 
 from dyer.host import image as host_image
 from dyer.host import registers as reg
+from dyer.model import resets
 from dyer.model.files import TrafficEvent
 from dyer.oracle import load_rules, run as oracle_run
 from dyer.oracle.rules import ByteTest
@@ -795,10 +796,150 @@ class TinyRules(Case):
         outstation.send(0, b"\x05\x64\x0a\x44\x03\x00\x04\x00\x00\x00\x40\x00")
 
 
+# ---------------------------------------------------------------------------
+# Reset of one clock domain in mid-traffic, and the relay causes
+# ---------------------------------------------------------------------------
+
+class DomainReset(Case):
+    """One domain reset while frames arrive on every port.
+
+    A half literal is left pending on segment B before the reset, a long frame of another
+    connection on port 2 spans its start, and short frames arrive on the other ports while it lasts, one of them
+    completing a literal on segment A. The first frame after the reset completes the pending
+    literal on port 2, which alerts only where the reset keeps the flow table.
+    """
+    domain = ""
+    duration = 20000
+    title = ""
+    seed = 1700
+    rules = {"base": """\
+alert tcp any any -> any 502 (msg:"reset literal"; content:"RESETMARK5"; sid:17001;)
+"""}
+
+    def opening(self, start, release):
+        """Time from which frames may start again after the reset."""
+        domain = resets.DOMAINS[self.domain]
+        if domain.part == "variant":
+            writes = resets.reload_writes(self.context.image(self.initial))
+            return resets.reload_quiet_ns(self.domain, release, writes)
+        return release + domain.recovery_ns
+
+    def build(self):
+        traffic = self.traffic
+        segment_a = self.connection(0, 0, 502)
+        segment_b = self.connection(1, 1, 502)
+        spanning = self.connection(1, 2, 502)
+        segment_a.open()
+        segment_b.open()
+        spanning.open()
+        segment_a.send(0, self.fill(30) + b"RESETMARK5" + self.fill(10))
+        segment_b.send(0, self.fill(20) + b"RESETMA")
+        segment_a.send(1, self.fill(40))
+
+        # nothing ends within the settle time before the reset but the frame that spans it
+        traffic.wait(resets.SETTLE_NS)
+        start = traffic.hold + 6000
+        release = start + self.duration
+        spanning.send(0, self.fill(1000), at=start - 4000)
+        traffic.reset(start, self.domain, self.duration)
+
+        # frames while the reset lasts, all ended before the transmit side opens again
+        segment_a.send(0, self.fill(12) + b"RESETMARK5", at=start + 7000)
+        segment_a.send(1, self.fill(30), at=start + 10000)
+        segment_b.send(1, self.fill(30), at=start + 13000)
+
+        # first frame on port 2 as soon as the domain takes transfers again
+        after = self.opening(start, release)
+        segment_b.send(0, b"RK5" + self.fill(20), at=after)
+        segment_a.send(0, self.fill(25) + b"RESETMARK5")
+        segment_b.send(1, self.fill(16))
+        segment_a.close()
+        segment_b.close()
+        spanning.close()
+
+
+class RxHold(DomainReset):
+    name = "rx_hold"
+    title = "Reset of the rx2 domain by its hold in mid-frame"
+    domain = "rx2"
+
+
+class TxReset(DomainReset):
+    name = "tx_reset"
+    title = "Reset of the tx domain in mid-traffic"
+    domain = "tx"
+    duration = 60000
+
+
+class HostReset(DomainReset):
+    name = "host_reset"
+    title = "Reset of the host domain in mid-traffic"
+    domain = "host"
+
+
+class CoreReset(DomainReset):
+    name = "core_reset"
+    title = "Reset of the core domain in mid-traffic"
+    domain = "core"
+
+
+class RefReset(DomainReset):
+    name = "ref_reset"
+    title = "Reset of the reference domain in mid-traffic"
+    domain = "ref"
+
+
+class PllALoss(DomainReset):
+    name = "pll_a_loss"
+    title = "Lost lock of PLL A in mid-traffic"
+    domain = "pll_a"
+    duration = 50000
+
+
+class PllBLoss(DomainReset):
+    name = "pll_b_loss"
+    title = "Lost lock of PLL B in mid-traffic"
+    domain = "pll_b"
+
+
+class WatchdogStall(Case):
+    """The host arms the watchdog and stops kicking it while frames arrive, then kicks it
+    again and turns it off."""
+    name = "watchdog_stall"
+    title = "Watchdog expiry and recovery in mid-traffic"
+    seed = 1800
+    rules = DomainReset.rules
+
+    def build(self):
+        traffic = self.traffic
+        segment_a = self.connection(0, 0, 502)
+        segment_b = self.connection(1, 1, 502)
+        segment_a.open()
+        segment_b.open()
+        segment_a.send(0, self.fill(30) + b"RESETMARK5")
+
+        # 500 reference cycles (20 us) from the kick to the expiry
+        armed = traffic.now() + 2000
+        traffic.write(armed, resets.SHELL_WDOG_TIMEOUT, 500)
+        traffic.write(armed, resets.SHELL_WDOG_KICK, 0)
+        for step in range(10):
+            at = armed + 10000 + 8000 * step
+            connection = segment_a if step % 2 == 0 else segment_b
+            payload = self.fill(20) + (b"RESETMARK5" if step == 4 else b"")
+            connection.send(step % 2, payload, at=at)
+        kicked = armed + 100000
+        traffic.write(kicked, resets.SHELL_WDOG_KICK, 0)
+        traffic.write(kicked + 5000, resets.SHELL_WDOG_TIMEOUT, 0)
+        segment_b.send(0, self.fill(12) + b"RESETMARK5", at=kicked + 8000)
+        segment_a.close()
+        segment_b.close()
+
+
 CASES = {case.name: case for case in (
     CrossSegment, Migration, MinSize, MinSizeLong, Swap, SwapRenumber, RxErrors, Vlan, Ipv6,
     NonIp, BlockedRetransmit, ByteTestTail, PositionalSecond, WithinGap, RxStop, FlowSet,
-    TinyRules)}
+    TinyRules, RxHold, TxReset, HostReset, CoreReset, RefReset, PllALoss, PllBLoss,
+    WatchdogStall)}
 
 
 # ---------------------------------------------------------------------------

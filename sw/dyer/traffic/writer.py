@@ -84,6 +84,9 @@ class Traffic:
     def stop(self, at, port, duration):
         self._add(int(at), f"S {int(at)} {port} {int(duration)}")
 
+    def reset(self, at, domain, duration):
+        self._add(int(at), f"X {int(at)} {domain} {int(duration)}")
+
     def idle(self, port, until):
         self.port_free[port] = max(self.port_free[port], int(until))
 

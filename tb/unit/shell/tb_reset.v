@@ -85,6 +85,19 @@ module tb_reset;
         end
     end
 
+    // relay drops while the host reset check runs
+    integer relay_drops;
+    reg     relay_watch;
+
+    initial begin
+        relay_drops = 0;
+        relay_watch = 1'b0;
+    end
+
+    always @(negedge relay_a[0] or negedge relay_b[0])
+        if (relay_watch)
+            relay_drops = relay_drops + 1;
+
     // ------------------------------------------------------------------
     // background traffic
     // ------------------------------------------------------------------
@@ -306,6 +319,24 @@ module tb_reset;
         expect(relay_a == 2'b00 && relay_b == 2'b00, "lost lock drops the relays at once");
         dut.clocks.pll_b.lost_lock = 1'b0;
         #40000;
+        host_write(16'h0010, 32'd0);
+
+        // host reset of a healthy device with its watchdog off after an expiry
+        host_write(16'h0010, 32'd2500);
+        #150000;
+        expect(relay_a == 2'b00, "watchdog expired");
+        host_write(16'h0010, 32'd0);
+        #3000;
+        expect(relay_a == 2'b11 && relay_b == 2'b11, "watchdog off energizes again");
+        relay_watch = 1'b1;
+        hold[7] = 1'b1;
+        #8000;
+        hold[7] = 1'b0;
+        wait (dut.resets.up[7]);
+        #20000;
+        expect(relay_a == 2'b11 && relay_b == 2'b11 && relay_drops == 0,
+               "host reset keeps the relays");
+        expect(dut.timeout_ref == 32'd25000000, "host reset restores the timeout");
         host_write(16'h0010, 32'd0);
 
         traffic      = 1'b0;
