@@ -99,7 +99,7 @@ def build(simulator, inline, design_dirs, threads, build_root=BUILD):
         binary = os.path.join(target, "Vtb_top")
         command = (["verilator"] + VERILATOR_FLAGS
                    + ["--top-module", "tb_top", f"-GINLINE={1 if inline else 0}",
-                      "-I" + HERE, "--Mdir", target, "-j", "0",
+                      "-I" + HERE, "--Mdir", target, "-j", os.environ.get("DYER_JOBS", "0"),
                       "-o", "Vtb_top"]
                    + (["--threads", str(threads)] if threads > 1 else [])
                    + library_flags(design_dirs, "-y")
