@@ -10,10 +10,11 @@ sections above give the details, and each figure names the run or test that made
                                                                      seed 1 only (run record of commit 19fc298 and its
                                                                      fix). The inline worst path is the alert collector's
                                                                      late-bit lookup into a release queue's status memory
-   K3    No full replication of the 512-rule set                     8,388 transition entries against 8,192 per lane and 84
-                                                                     class maps against 64 per pair; every connection class
-                                                                     is held by four lanes, so wire rate holds only when
-                                                                     traffic spreads over classes held by both lane halves
+   K3    The fully replicated 512-rule set leaves little room for    7,559 of 8,192 transition entries and 64 of 64 class
+         a live update                                               maps per pair (runs/fill-ics512-replication.md). A
+                                                                     changed FTP literal group loads beside the running
+                                                                     set, a changed Modbus positional group of 440 entries
+                                                                     is refused and needs a full reload
    K5    Skipping is not built                                       Every payload byte is walked, so walked bytes exceed
                                                                      1.4 times the arriving bytes for frames with two groups
    K7    The HyperRAM controller and the capture DMA are not built   The sensor image's capture path ends at the capture

@@ -204,6 +204,25 @@ map when their merged split adds at most one class and the group stays within 27
 Positions from the open end on use the map of the unanchored classes, which is also the tail map
 unless an exact window or byte_test reaches position 32.
 
+The maps are then narrowed to what the minimized DFA needs. A job presents SEG before the first
+byte of a segment, so a walk of the DFA that starts every SEG at position 0 gives the states that
+can take the byte at each of positions 0 to 31 and at the positions of the tail map. The idle state
+is taken to be at every position, because a walk that skips bytes leaves it anywhere. At each
+position, bytes whose classes lead every state there to the same target become one class, which
+keeps the lowest of their numbers. Positions whose narrowed maps can keep the same numbers share
+one map. A class that no state of a position needs is not stored by those states, so the narrowing
+removes entries as well as classes, mostly those that a map shared between positions brings to
+positions that do not need them.
+
+A position is free when each of its states is used at no other position or does the same on every
+byte there. Any numbering of a free position's classes keeps the DFA, so its classes are numbered
+from 5 in the order of their lowest byte, and equal partitions of every group then share one map.
+While more than 64 maps remain, pairs of free maps are joined into their common refinement, the
+join that costs the fewest TRANS entries first, as long as it has at most 27 classes. The cost is
+estimated as one entry for each class of the joined map that leads a state elsewhere than the idle
+state's row. Joins are made only while the limit is exceeded, so below it the maps of a group
+depend on its own rules alone.
+
 Absolute byte_tests are compiled into the DFA as comparisons of the operand bytes. A relative
 byte_test is issued by the state that the operand's last byte enters, with operand offset -size,
 so the byte_test unit never holds a test across a byte and ``BT_TRUE`` or ``BT_FALSE`` follows in
@@ -223,8 +242,7 @@ The descriptor fields are filled as the table below gives.
                  row 0
    ``start``     The idle state
    ``resume``    The idle state, which is the state of a fresh direction
-   ``tail_map``  Unanchored class map, or the map of positions 32 and above when an exact
-                 window or byte_test reaches position 32
+   ``tail_map``  Class map of positions 32 and above, narrowed like the others
    ``longest``   Longest unanchored first content of the group, at least 1
    ``depth``     D, the end of the last positional window (its start when it has no depth)
                  or absolute byte_test operand
@@ -261,6 +279,15 @@ set and hold reports first, then counter loads, then the byte_test. They are pac
 word 1 without gaps, because ACTION holds the address of the first word and 0 means no list.
 Class maps are deduplicated per pair set.
 
+The parity of a state id is its row, so each parity has 512 ACTION words, and the entry of class x
+of state s is stored at an address of parity s[0] XOR x[0]. Two steps keep both parities usable
+before the placement. While one row holds more than 448 states with actions (seven eighths of a
+parity's words), states with actions move to the other row, those that cost no entry first and
+then the cheapest. Then, when the entries at even and at odd addresses differ by more than 64,
+byte classes are swapped inside groups, one pair of opposite parity at a time, until the
+difference is at most 1. Only classes that no map shared with another group contains are swapped,
+and a swap renumbers the group's maps, rows and ROOT rows alike, so the entry count is unchanged.
+
 Every image writes each TRANS address and each ACTION word of its lanes, the unused ones with
 zero, except those that a running base image still uses (5.7). A new state id therefore never
 finds a stale entry or a stale action list of an earlier owner. A state without actions never
@@ -294,7 +321,10 @@ sets of a layout largest first, each to the least used set that holds it.
 The fill member of the image records the layout, the layouts refused and why, the lanes of each
 class, and the TRANS entries and state ids of every lane. Its ``full_replication`` member gives
 what all groups together need in one pair set against the limits above, so that a rule set that
-falls back to a smaller layout shows by how much it misses full replication. For each group the
+falls back to a smaller layout shows by how much it misses full replication. The members
+``map_sharing``, ``action_rows`` and ``address_parity`` give the maps after sharing and the joins
+with their cost in entries, the states with actions per row before and after the moves of 5.5, and
+the even less odd entries before and after the swaps. For each group the
 report also gives the states that the merge of 5.4 removed, its states on row 1, the entries it
 would need with row 0 alone, and its counted zones.
 
@@ -366,11 +396,11 @@ The exact construction of ``offset:2047`` and ``depth:700`` also takes 21 s and 
 milliseconds with zones. A wide window followed by an uncounted chain window is the expensive
 positional case, because every completion of the anchor inside the zone opens its own window.
 
-The figures of the 512-rule set of ``tests/cases/rules`` are recorded in ``runs/fill-ics512.md``.
-The set compiles in 11 to 22 s on a shared machine to 8,388 entries in two pair sets, and every
-class gets 4 lanes.
-All groups in one pair set would need 8,388 entries against 8,192 and 84 class maps against 64.
-One group of the set (tcp/44818 direction 0) has a zone, positions 12 to 39.
+The figures of the 512-rule set of ``tests/cases/rules`` are recorded in
+``runs/fill-ics512-replication.md``. The set compiles in 20 to 28 s on a shared machine to 7,559
+entries and 64 class maps in one pair set, so every group is held by all eight lanes. Without the
+narrowing and sharing of 5.4 it needs 8,388 entries and 84 maps. One group of the set (tcp/44818
+direction 0) has a zone, positions 12 to 39.
 
 5.9 Self-check
 ~~~~~~~~~~~~~~
@@ -387,9 +417,13 @@ member.
 5.10 Known issues
 ~~~~~~~~~~~~~~~~~
 
-* No full replication for the 512-rule set. It needs 8,388 TRANS entries, 196 more than the
-  8,192 of one lane, and 84 class maps, 20 more than one pair set holds. It runs as {0,1} {2,3}
-  with 4 lanes per class.
+* The 512-rule set is fully replicated with 633 TRANS entries and no class map to spare, so a
+  live update beside it fits only changed groups that are small and whose maps equal maps in use.
+  A larger change needs a full reload.
+* Map joins and class swaps depend on the whole rule set. With ``--base`` a group whose rules are
+  unchanged is kept only when its maps, classes and rows come out as in the running image.
+* A state counts as present at a position when it can be there in any segment, so the classes of
+  a stream literal stay in the maps of every position.
 * The state merge is greedy, so it need not reach the fewest states. It starts trials only between
   states in which the same symbols apart from EXP0 and EXP1 can occur.
 * Row 1 serves one family of states per group. The unrolled window of an uncounted chain and the

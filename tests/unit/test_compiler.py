@@ -25,6 +25,7 @@ from dyer.compiler.parse import CompileError, Content, parse_file, parse_rule  #
 from dyer.compiler.selfcheck import ImageLane, Walker, check_image  # noqa: E402
 from dyer.compiler.tables import ACTION, AUX, CMAP, MAPSEL, ROOT as ROOT_MEMORY, TRANS  # noqa
 from dyer.compiler.tables import Bin  # noqa: E402
+from test_compiler_maps import transition_mismatches  # noqa: E402
 
 
 def compile_file(path, tmp_path, *extra):
@@ -413,9 +414,8 @@ def test_merge_keeps_the_idle_state_and_the_actions():
         assert final[automaton.explored_start] == automaton.idle == 0
         for state, (_, actions) in enumerate(explored):
             assert automaton.actions[final[state]] == actions
-            for symbol, target in automaton.raw_rows[state].items():
-                symbol = automaton.class_renumber.get(symbol, symbol)
-                assert automaton.rows[final[state]][symbol] == final[target]
+        # byte classes differ per position after the maps are narrowed and shared
+        assert transition_mismatches(automaton) == []
 
 
 def test_selfcheck_fails_on_an_unsound_merge(monkeypatch):

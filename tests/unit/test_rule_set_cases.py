@@ -160,8 +160,8 @@ def test_model_alerts_equal_the_oracle(name):
 
 @pytest.mark.parametrize("name", sorted(RULE_SET_CASES))
 def test_both_lane_ranges_get_every_bucket_residue(name):
-    """Connections of the classes placed on lanes 0 to 3 and of those on lanes 4 to 7 each
-    cover all eight bucket residues, and no flow-table set holds more than its four ways."""
+    """Connections of the classes of every lane range of the image each cover all eight
+    bucket residues, and no flow-table set holds more than its four ways."""
     _, traffic, _ = case_files(name)
     with open(ics512_image()) as handle:
         image = json.load(handle)
@@ -185,7 +185,7 @@ def test_both_lane_ranges_get_every_bucket_residue(name):
         if number in class_lanes:
             residues.setdefault(class_lanes[number], set()).add(flow.bucket % 8)
     assert max(len(connections) for connections in sets.values()) <= 4
-    assert set(residues) == {0x0F, 0xF0}
+    assert set(residues) == set(class_lanes.values())
     assert all(found == set(range(8)) for found in residues.values())
 
 

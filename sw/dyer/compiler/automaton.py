@@ -949,8 +949,13 @@ class GroupAutomaton:
         self.resume = 0
         self._merge_states()
         self._merge_classes()
+        self._narrow_maps()
         self._choose_rows()
         return self
+
+    def _narrow_maps(self):
+        from .classmaps import narrow
+        self.position_maps, self.narrowing = narrow(self)
 
     def _merge_states(self):
         # A symbol that cannot occur in a state never reaches it, so states with the same

@@ -9,8 +9,10 @@ import re
 import time
 
 from .automaton import FIRST_CLASS, NO_ACTIONS
+from .classmaps import share
 from .grouping import ConnectionClasses, make_groups
 from .normal import normalize
+from .parity import balance, spread_actions
 from .parse import CompileError, parse_file
 from .prefilter import Prefilter
 from . import tables
@@ -91,6 +93,7 @@ class Compilation:
                     group.where.append(_where(self.classes, klass, direction))
             self.selection[(klass, direction)] = [g.number for g in self.group_sets[rule_list]]
         self.by_number = {group.number: group for group in self.groups}
+        self._share_maps()
         if len(self.groups) > MAX_GROUPS:
             raise CompileError(f"{len(self.groups)} groups, more than {MAX_GROUPS} slots",
                                path=self.rules_path)
@@ -98,6 +101,14 @@ class Compilation:
         self.tests = {}
         for group in self.groups:
             self.tests.update(group.automaton.tests_by_key)
+
+    def _share_maps(self):
+        automata = [group.automaton for group in self.groups]
+        self.sharing = share(automata, tables.MAPS)
+        self.action_rows = spread_actions(automata, tables.ACTION_WORDS)
+        self.parity = balance(automata)
+        for group in self.groups:
+            group.entry_count = sum(len(row) for row in group.automaton.entries())
 
     def _number(self):
         self.slots = {}
@@ -319,7 +330,7 @@ class Compilation:
                 "entries": group.entry_count,
                 "entries_one_row": automaton.entries_one_row(),
                 "row1_states": sum(automaton.row_of),
-                "byte_classes": automaton.plan.count,
+                "byte_classes": len(set().union(*map(set, automaton.position_maps))),
                 "maps": len(set(placed.mapsel) | {placed.tail_map}),
                 "action_states": sum(1 for a in automaton.actions if a != NO_ACTIONS),
                 "depth": group.depth,
@@ -353,10 +364,14 @@ class Compilation:
             "full_replication": self._full_replication(),
             "group_detail": groups,
             "trans_entries_total": sum(g.entry_count for g in self.groups),
+            "map_sharing": self.sharing,
+            "action_rows": self.action_rows,
+            "address_parity": self.parity,
             "dense_entries_total": dense,
             "prefilter": self.prefilter.figures(),
             "base": None if self.base is None else {
-                "image": self.base.path,
+                # relative, so an image does not depend on where the checkout lies
+                "image": os.path.relpath(self.base.path),
                 "groups_kept": sorted(self.kept_numbers),
                 "groups_new": sorted(p.number for p in self.placed
                                      if p.number not in self.kept_numbers),

@@ -18,6 +18,16 @@ def fill_text(fill, seconds):
     lines.append(f"TRANS entries        {fill['trans_entries_total']:>8}")
     lines.append(f"dense equivalent     {fill['dense_entries_total']:>8}")
     lines.append(f"table writes         {fill['writes']:>8}")
+    sharing = fill["map_sharing"]
+    lines.append(f"class maps, all      {sharing['maps']:>8}")
+    lines.append(f"map joins            {sharing['joins']:>8}  estimated "
+                 f"{sharing['join_entries']} entries")
+    rows = fill["action_rows"]
+    lines.append(f"action states/row    {rows['after'][0]:>4} {rows['after'][1]:>3}  from "
+                 f"{rows['before'][0]} {rows['before'][1]}, costing {rows['entries']} entries")
+    parity = fill["address_parity"]
+    lines.append(f"even-odd entries     {parity['after']:>8}  from {parity['before']}, "
+                 f"{parity['swaps']} class swaps")
     lines.append(f"compile time (s)     {seconds:>8}")
     layout = " + ".join("{" + ",".join(map(str, pairs)) + "}" for pairs in fill["layout"])
     lines.append(f"pair layout          {layout}")

@@ -243,14 +243,7 @@ def action_word(state, address):
 
 def group_maps(group):
     """Class maps of positions 0 to 31, then the tail map."""
-    plan = group.automaton.plan
-    out = []
-    for position in range(POSITIONS):
-        bucket = plan.bucket_map(position)
-        out.append(plan.maps[bucket] if bucket is not None else plan.free_map)
-    tail = plan.bucket_map(POSITIONS)
-    out.append(plan.maps[tail] if tail is not None else plan.free_map)
-    return out
+    return group.automaton.position_maps
 
 
 def place_kept(placed, kept):

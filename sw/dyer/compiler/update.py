@@ -151,14 +151,9 @@ class BaseImage:
         descriptor = self.descriptors[number]
         automaton = group.automaton
         plan = automaton.plan
-        for position in range(32):
-            key = plan.bucket_map(position)
-            table = plan.maps[key] if key is not None else plan.free_map
+        for position, table in enumerate(automaton.position_maps):
             if tables[maps[position]] != table:
                 return None
-        tail_key = plan.bucket_map(32)
-        if tables[maps[32]] != (plan.maps[tail_key] if tail_key is not None else plan.free_map):
-            return None
         if (descriptor["depth"] != group.depth or descriptor["noskip"] != int(group.noskip)
                 or descriptor["longest"] != min(group.longest, 63)):
             return None

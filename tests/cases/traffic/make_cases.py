@@ -14,6 +14,8 @@ from dyer.traffic.cases import RULE_SET_CASES, generate_rule_set_case
 
 
 def main():
+    # generated images name their base image relative to the checkout
+    os.chdir(os.path.join(HERE, "..", "..", ".."))
     names = sys.argv[1:] or sorted(CASES) + sorted(RULE_SET_CASES)
     for name in names:
         folder = os.path.join(HERE, name)

@@ -304,3 +304,6 @@ the set's completion (the last only by the test written for it).
 Lane load balance and walking cost were not evaluated here. The regenerated images were not run
 on the lane RTL or its testbench. Zone states load a counter on SEG and clear it with N = 0, which
 the compiler did not emit before.
+
+Full replication was reached afterwards by narrowing and sharing the class maps, as recorded in
+`runs/fill-ics512-replication.md`.
