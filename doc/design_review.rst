@@ -19,9 +19,10 @@ The findings and their status are listed in the table below.
    ====  ==========================  ============================================  ========  ============================================  ============================================
    Id    Fault                       Failing case                                  Severity  Fix                                           Covered by
    ====  ==========================  ============================================  ========  ============================================  ============================================
-   R1    Tables too small            100 unanchored two-content text rules and     high      Position-selected class maps, sparse          Fill record of the 512-rule set: 8,535
-                                     412 positional rules need about 71K dense               transitions with two default rows (S4), fill  entries, four lanes per class. Full
-                                     transitions, 4.3 copies                                 measured before the RTL                       replication open (K3)
+   R1    Tables too small            100 unanchored two-content text rules and     high      Position-selected class maps, sparse          Fill record of the 512-rule set with full
+                                     412 positional rules need about 71K dense               transitions with two default rows (S4),       replication: 7,559 entries and 64 class
+                                     transitions, 4.3 copies                                 per-position maps shared and joined, fill     maps per pair set, eight lanes per class;
+                                                                                             measured before the RTL                       top-level cases ics512_mix, ics512_sensor
    R2    Offset counted from the     Modbus content at offset 7, depth 3, in the   high      Offset and depth per segment through the SEG  Specification test R2; top-level case
          stream start                second request of a long connection                     class                                         r2_positional against the model
    R3    Prefilter reports only at   Two idle groups with hits walked from the     high      Hits stream as (group, position) while the    Front-end unit test (exact hit stream);
@@ -53,8 +54,8 @@ The findings and their status are listed in the table below.
          lanes                       copies overwrite each other's state                     keeps both directions of a class on the same  directions per class)
                                                                                              lanes
    S4    Dense tables do not fit at  512 unanchored 8-byte contents need 65,536    high      Sparse transitions with an ownership check,   Lane unit test (loop against the plain
-         wire-rate replication       dense transitions                                       read on both ports of per-lane tables         definition); fill record. Full replication
-                                                                                                                                           open (K3)
+         wire-rate replication       dense transitions                                       read on both ports of per-lane tables         definition); fill record of the 512-rule
+                                                                                                                                           set, full replication
    S5    byte_test on the last       Operand in payload bytes 10 and 11 of 12      high      Events are inserted after the byte that       Specification test S5; model case
          bytes has no effect                                                                 completes them, BT_FALSE after the last byte  byte_test_tail; lane unit test
    S6    An inline port falls        Sender +100 ppm, transmitter -100 ppm: the    high      The TX MAC shortens the gap to 11 bytes       Shell unit test tb_tx
