@@ -12,7 +12,7 @@ RTL_CORE   := $(sort $(wildcard rtl/core/*.v))
 RTL_TOP    := rtl/top/dyer_top.v
 RTL        := $(RTL_TOP) $(RTL_SHELL) $(RTL_CORE)
 
-.PHONY: test lint pytest unit top synth pack faults model release clean
+.PHONY: test lint pytest unit top synth pack faults model rate release clean
 
 # ---------------------------------------------------------------------------
 # CI
@@ -61,6 +61,11 @@ faults:
 # ---------------------------------------------------------------------------
 model:
 	$(MAKE) -C formal model
+
+# RATE_ARGS passes run labels and options, e.g. RATE_ARGS="--duration-us 500 min_inline"
+RATE_ARGS  ?=
+rate:
+	$(PYTHON) tb/rate/rate_run.py --build-dir $(BUILD)/rate $(RATE_ARGS)
 
 release:
 	flow/release.sh

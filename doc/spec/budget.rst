@@ -95,3 +95,44 @@ of the Interface stores one entry for every transition that differs from the gro
 a literal trie that is about one entry per state plus the failure transitions into deeper
 states, so the same rules need about 5,000 entries, which fit every lane's 8,192 with full
 replication. The fill of the 512-rule set is given in its run record.
+
+8.7 Rates in full-length runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rate runs (``make rate``, outside CI) send 10 ms of traffic at line rate on all four ports
+into the whole inline and sensor images with the 512-rule set loaded. They compare the alerts with
+the single-lane model, count the bytes that every lane walks from the lanes' own retired byte
+counts, and put every lost, late or abandoned frame down to a cause. Walked bytes count every
+job, so a frame walked for two groups counts twice, and the walked ratio divides them by the
+arriving frame bytes with FCS.
+
+The demand of each case follows from its traffic. A minimum-size frame carries 6 payload bytes
+(TCP) or 18 (UDP), so that case loads the dispatcher and the job overhead more than the walk. A
+full-size frame of tcp/502 carries 1,460 payload bytes and selects two groups in either
+direction, so four ports ask for 4 x 81,274 x 2,920 = 949 MB/s of walking. The four lanes that
+hold the class walk 360 MB/s (K3), and all eight would walk 720 MB/s, so even full replication
+needs skipping to remove 1 - 720/949 = 24% of that walk (K5). The deadline case places both
+directions of one such connection on one lane, 2 x 237 = 475 MB/s against 90 MB/s, which is the
+conflict of section 8.3.
+
+The table below gives the figures of the run record of the rate runs on commit 61bf61a, seed 1.
+The sensor runs give the same lane figures as the inline runs and release nothing.
+
+.. table:: Rates in full-length runs, inline image
+
+   ============  ===========  =======  =============  ======  =========  ====  ==========  ===========
+   Run           Arriving     Walked   Busiest lane   Late    Abandoned  Lost  Migrations  Outcome
+   ============  ===========  =======  =============  ======  =========  ====  ==========  ===========
+   min_size      381.0 MB/s   0.159    72%            0       0          0     0           met
+   full_size     493.5 MB/s   0.680    99%            3,181   2,790      0     0           missed
+   overload      488.9 MB/s   0.771    81%            1,378   285        0     80          missed
+   deadline      493.5 MB/s   0.341    98%            3,250   3,230      0     0           counted
+   ============  ===========  =======  =============  ======  =========  ====  ==========  ===========
+
+Minimum-size frames at line rate meet every target. The full-size run misses by the arithmetic
+above. The overload run moves 77 buckets in mid-connection with the alerts unchanged, but a
+quarter of its verdicts are late at a walked ratio of 0.771, because section 8.4 holds for an
+idle lane and a job queued behind one or two full-size walks of 16.2 us passes the deadline
+(K20). In the deadline run every late verdict is counted, the fail-open policy releases every
+late frame and the fail-closed policy none, and the frames abandoned before their walk give no
+alert. No run lost a frame in the receive MACs.

@@ -47,4 +47,10 @@ sections above give the details, and each figure names the run or test that made
                                                                      and 7 take 17% of the jobs each, because the bucket
                                                                      spread of the case is uneven and migration counts
                                                                      payload bytes only
+   K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
+         lane load                                                   1,378 of 5,383 verdicts are late and 285 frames
+                                                                     abandoned at a walked ratio of 0.771, with lanes 40 to
+                                                                     81% busy. Section 8.4 holds for an idle lane, and a job
+                                                                     queued behind one or two full-size walks of 16.2 us
+                                                                     passes the 24 us deadline
    ====  ==========================================================  ========================================================
