@@ -12,7 +12,7 @@ RTL_CORE   := $(sort $(wildcard rtl/core/*.v))
 RTL_TOP    := rtl/top/dyer_top.v
 RTL        := $(RTL_TOP) $(RTL_SHELL) $(RTL_CORE)
 
-.PHONY: test lint pytest unit top synth pack faults model rate release clean
+.PHONY: test lint pytest unit top synth pack faults model rate release coverage fourstate clean
 
 # ---------------------------------------------------------------------------
 # CI
@@ -69,6 +69,12 @@ rate:
 
 release:
 	flow/release.sh
+
+coverage:
+	$(PYTHON) tb/top/coverage.py
+
+fourstate:
+	flow/fourstate.sh
 
 clean:
 	rm -rf $(BUILD)/ci $(BUILD)/release

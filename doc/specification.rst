@@ -67,3 +67,8 @@ payload byte of each frame. Signals are active high unless their name ends in ``
 ----------------
 
 .. include:: spec/known_issues.rst
+
+12. Verification
+----------------
+
+.. include:: spec/verification.rst

@@ -91,13 +91,15 @@ def library_flags(design_dirs, option):
     return flags
 
 
-def build(simulator, inline, design_dirs, threads, build_root=BUILD):
+def build(simulator, inline, design_dirs, threads, build_root=BUILD, coverage=False):
     tb_files = [os.path.join(HERE, name) for name in TB_FILES]
     mode = "inline" if inline else "sensor"
+    if coverage and simulator != "verilator":
+        raise RuntimeError("line coverage needs the Verilator build")
     if simulator == "verilator":
-        target = os.path.join(build_root, f"verilator_{mode}")
+        target = os.path.join(build_root, f"verilator_{mode}" + ("_coverage" if coverage else ""))
         binary = os.path.join(target, "Vtb_top")
-        command = (["verilator"] + VERILATOR_FLAGS
+        command = (["verilator"] + VERILATOR_FLAGS + (["--coverage-line"] if coverage else [])
                    + ["--top-module", "tb_top", f"-GINLINE={1 if inline else 0}",
                       "-I" + HERE, "--Mdir", target, "-j", os.environ.get("DYER_JOBS", "0"),
                       "-o", "Vtb_top"]
@@ -275,6 +277,8 @@ def plusargs(seed, manifest, options):
     arguments.append(f"+timeout_us={timeout_us}")
     if options.xcheck_us is not None:
         arguments.append(f"+xcheck_us={options.xcheck_us}")
+    if options.xcheck_reset:
+        arguments.append("+xcheck_reset")
     return arguments
 
 
@@ -299,7 +303,7 @@ def run(options, built=None):
                                 options.origin_margin_us * 1000,
                                 options.full_boot or options.random_init)
     binary = built or build(options.simulator, options.image_mode == "inline", options.design,
-                            options.threads, options.build_dir)
+                            options.threads, options.build_dir, options.coverage)
 
     seed = options.seed if options.seed is not None else sum(name.encode())
     arguments = plusargs(seed, manifest, options)
@@ -380,10 +384,14 @@ def make_parser():
     parser.add_argument("--drain-us", type=int, default=60)
     parser.add_argument("--origin-margin-us", type=int, default=2)
     parser.add_argument("--xcheck-us", type=int)
+    parser.add_argument("--xcheck-reset", action="store_true",
+                        help="check for unknown outputs from the end of the configuration reset")
     parser.add_argument("--full-boot", action="store_true",
                         help="load the zero words of the initial image too")
     parser.add_argument("--random-init", action="store_true",
                         help="start Verilator's variables random (implies --full-boot)")
+    parser.add_argument("--coverage", action="store_true",
+                        help="build with Verilator line coverage, each run writes coverage.dat")
     parser.add_argument("--wall-limit", type=int, default=3600, help="seconds")
     parser.add_argument("--model", help="model command line")
     parser.add_argument("--output", help="run folder")
@@ -425,7 +433,7 @@ def run_ci(argv):
             mode = options.image_mode
             if mode not in binaries:
                 binaries[mode] = build(options.simulator, mode == "inline", options.design,
-                                       options.threads, options.build_dir)
+                                       options.threads, options.build_dir, options.coverage)
             jobs.append((label, options, binaries[mode]))
         except (OSError, ValueError, RuntimeError) as error:
             print(f"run_case: {label}: FAIL: {error}")

@@ -337,6 +337,11 @@ module tb_top #(
     wire [31:0] control_outputs = {relay_a, relay_b, led, txc, tx_ctl, mdc, phy_rst_n,
                                    hram_ck, hram_ck_n, hram_cs_n, hram_rst_n,
                                    host_rd_n, host_wr_n, host_oe_n, host_siwu_n};
+
+    // data buses while enabled, pulled buses always
+    wire [36:0] enabled_data = {txd[15:12] & {4{tx_ctl[3]}}, txd[11:8] & {4{tx_ctl[2]}},
+                                txd[7:4] & {4{tx_ctl[1]}}, txd[3:0] & {4{tx_ctl[0]}},
+                                host_d & {8{~host_wr_n}}, mdio, hram_dq, hram_rwds};
     integer     unknown_outputs;
     integer     relay_drops;
     reg  [3:0]  relays;
@@ -349,10 +354,11 @@ module tb_top #(
         relays_at_origin = 4'd0;
     end
 
-    always @(control_outputs) begin
-        if ($time >= xcheck_ps && (^control_outputs === 1'bx)) begin
+    always @(control_outputs or enabled_data) begin
+        if ($time >= xcheck_ps && (^{control_outputs, enabled_data} === 1'bx)) begin
             if (unknown_outputs < 10)
-                $display("%t tb_top: unknown control output %b", $time, control_outputs);
+                $display("%t tb_top: unknown control output %b data %b", $time,
+                         control_outputs, enabled_data);
             unknown_outputs = unknown_outputs + 1;
         end
     end
@@ -361,10 +367,27 @@ module tb_top #(
         #2;
         while ($time < xcheck_ps)
             #(100000);
-        if (^control_outputs === 1'bx) begin
-            $display("%t tb_top: unknown control output %b", $time, control_outputs);
+        if (^{control_outputs, enabled_data} === 1'bx) begin
+            $display("%t tb_top: unknown control output %b data %b", $time,
+                     control_outputs, enabled_data);
             unknown_outputs = unknown_outputs + 1;
         end
+    end
+
+    // End of the configuration reset
+    wire        in_reset = |{dut.shell.rst_rx, dut.shell.rst_tx, dut.shell.rst_tx_copy,
+                             dut.shell.rst_hram, dut.shell.rst_core, dut.shell.rst_host};
+    reg  [63:0] reset_end_ps;
+
+    // +xcheck_reset starts the check for unknown outputs as soon as every domain is out of reset
+    initial begin
+        reset_end_ps = 0;
+        wait (in_reset === 1'b1);
+        wait (in_reset === 1'b0);
+        reset_end_ps = $time;
+        $display("%t tb_top: every domain out of reset", $time);
+        if ($test$plusargs("xcheck_reset") && xcheck_ps > $time)
+            xcheck_ps = $time;
     end
 
     always @(relay_a or relay_b) begin
@@ -418,6 +441,7 @@ module tb_top #(
         $fwrite(status, "control_errors %0d\n", errors);
         $fwrite(status, "bridge_errors %0d\n", bridge_errors);
         $fwrite(status, "unknown_outputs %0d\n", unknown_outputs);
+        $fwrite(status, "reset_end_ps %0d\n", reset_end_ps);
         for (i = 0; i < 4; i = i + 1) begin
             $fwrite(status, "source_errors %0d %0d\n", i, source_errors[i]);
             $fwrite(status, "sink_errors %0d %0d\n", i, sink_errors[i]);

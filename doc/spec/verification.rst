@@ -1,0 +1,81 @@
+Every block has its own unit testbench, the Murphi models check the migration protocol and the
+flow-table pipeline, and the top-level testbench runs traffic cases through both images and
+compares the results with the reference model. This section gives the two measures that the
+requirements set on the testbench as a whole. Their figures come from the run record of the
+coverage and four-state runs (``runs/2026-12-21-coverage-fourstate.md``).
+
+12.1 Line coverage
+~~~~~~~~~~~~~~~~~~
+
+The testbench must reach 90% of the lines of ``rtl/``. Lines are counted by Verilator's
+``--coverage-line``, which places its points in procedural blocks and functions. Continuous
+assignments and instances carry no point, so the files made of them alone (``dyer_top.v``,
+``shell_clocks.v``, ``reset_control.v``, ``rgmii_tx_io.v``, ``lane_step_bit.v``) are not
+counted. A line is reached when any instance reaches it in any run. Each image elaborates only
+its own side of ``INLINE``, so a line on one side counts once a run of that image reaches it.
+
+The data come from the 27 runs of the top-level CI set in both images and from the nine unit
+testbenches that pass under Verilator as they are. ``tb_host`` and ``tb_abandon`` fail under
+Verilator, and the front, lane and flow testbenches are driven by Python on Icarus, so none of
+these adds to the figure. ``make coverage`` fails when any run fails or leaves no
+data, and when the merged total is below 90%. The results are given below, both over the same
+lines.
+
+.. table:: Line coverage of rtl/
+
+   ==============================  ======  =======  ========
+   Data                            Lines   Reached  Coverage
+   ==============================  ======  =======  ========
+   Top-level CI runs alone         3,909   3,737    95.6%
+   With the unit testbenches       3,909   3,780    96.7%
+   ==============================  ======  =======  ========
+
+The files that stay below 90% with every run merged are listed below, with what their missing
+lines handle. No line is waived, and the files are listed as K21 in section 11.
+
+.. table:: Files below 90% of lines
+
+   ==========================  ========  =================================================
+   File                        Coverage  Lines not reached
+   ==========================  ========  =================================================
+   ``lane_issue.v``            86.2%     Several due events in one step (the second window
+                                         with a byte_test end), and a symbol stepped while
+                                         both queue slots are full
+   ``pf_scan.v``               85.0%     Two unfolded prefilter hits in one half of a word
+                                         pair
+   ``release_tx.v``            89.8%     A release cut by ``tx_down`` in mid-frame, and its
+                                         drain
+   ``domain_sequencer.v``      89.7%     A new reset request during the release step
+   ``record_port.v``           84.1%     The spare slot of the write side, a malformed
+                                         record, and a message to the host cut by a reset
+   ``shell_registers.v``       86.2%     Reads of IMAGE, STATUS and HOST_ERRORS, and a
+                                         message of unknown type
+   ==========================  ========  =================================================
+
+12.2 Four-state run after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No control output may be unknown once reset has ended. Verilator holds two states only, so this
+is checked on Icarus. ``make fourstate`` runs the case ``non_ip`` in both images with the check
+starting at the end of the configuration reset, which is the first time at which every domain
+reset of the shell has been released. From then on every change that leaves a control output, or
+a data bus while it is enabled, at X or Z fails the run. The pins and their enables are those of
+the checks of the top-level testbench. The same target runs a copy of the design in which the
+LED blink counter has lost its reset and fails unless that run fails. The results are given
+below.
+
+.. table:: Four-state runs
+
+   ================================  ========  ===========  ================  ==============
+   Run                               Image     Reset ends   Unknown outputs   Result
+   ================================  ========  ===========  ================  ==============
+   Design as committed               inline    17.788 us    0                 pass
+   Design as committed               sensor    17.789 us    0                 pass
+   Blink counter without reset       inline    17.788 us    133,597, first    fails, as it
+                                                            at 17.792 us      must
+   ================================  ========  ===========  ================  ==============
+
+Each run covers 539 us of simulated time, and its traffic starts at 441 us (440 us in the sensor
+image) after the boot load. Domain resets
+later in a run are seen four-state only in the Icarus runs of the reset cases, which are not part
+of this target.

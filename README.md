@@ -13,6 +13,8 @@ model are Python.
 | `make test` | The CI test: Verilator lint of both images, pytest, every unit testbench, the short top-level simulations against the model, the planted-fault check, synthesis, place and route and packing of both images |
 | `make model` | The Murphi models of the migration protocol and the flow-table pipeline (rumur), outside CI |
 | `make release` | Full-size runs from a clean checkout of HEAD: both images, the committed seed and three others |
+| `make coverage` | Line coverage of `rtl/` by the CI cases of both images and the unit testbenches that run on Verilator, against 90%, outside CI (about 20 min) |
+| `make fourstate` | Icarus runs of `non_ip` in both images, failing on any unknown control output after reset, and the same run on a planted X, outside CI (about 7 min) |
 | `PYTHONPATH=sw python3 -m dyer.compiler RULES -o IMAGE.tbl.json --fill FILL.txt` | Compile a rule file |
 | `PYTHONPATH=sw python3 -m dyer.model --traffic CASE/traffic.txt -o result.txt` | Run the reference model on a case |
 
@@ -24,7 +26,7 @@ those of the build machine.
 
 - `doc/specification.rst`: the datasheet (clocks and resets, data path, matching semantics,
   tables and swaps, flow table and migration, verdicts, budgets, the reference model, known
-  issues).
+  issues, verification).
 - `doc/interface.rst`: pins, variant ports, registers, host protocol, table image, records, files,
   and what happens where requests meet.
 - `doc/design_review.rst`: the review table of the plan and of the changes that its fixes made.
@@ -51,6 +53,8 @@ section 11, list every open item with its reason.
 | Units out of context at 120 MHz | flow unit 124.1 to 130.8 MHz, release path 131.8 to 139.2, alert collector 171.5 to 175.0, capture writer 171.5 to 184.5, lane pair 121.2 to 135.7, front end 124.0 to 136.4 | `tb/unit/flow/ooc.sh` at commit 5fe96a5, `runs/release-ooc-2026-12-20.md` at 0fcf79a, `doc/spec/lane.rst` at 9be578a, `doc/spec/datapath.rst` at 053b638 |
 | Both images placed, routed and packed | inline 57,874 LUTs (69%), 185 block RAMs (89%); sensor 55,162 LUTs, 181 block RAMs; no hold violation; the whole CI run from a clean clone took 26 min 26 s | `runs/2026-12-20-pnr-both-19fc298.md`, commit 7556b6e |
 | Shell clocks in the full device | rx 140.2 to 178.0 MHz, tx 163.3 MHz, host 156.5 MHz in the inline image, rx 139.7 to 170.3, tx 155.6, host 132.8 in the sensor image (targets 125, 125, 60) | same run |
+| Line coverage of the testbench | 96.7% of 3,909 RTL lines, 95.6% from the top-level cases alone; six files below 90% (K21) | `runs/2026-12-21-coverage-fourstate.md`, commit 65f1d0c |
+| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus); a planted X is caught | same run |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 
 ### Open
@@ -62,4 +66,4 @@ section 11, list every open item with its reason.
 | Skipping | Not built, so walked bytes exceed 1.4 times the arriving bytes for frames with two groups (K5) |
 | Sensor image capture path | The HyperRAM controller and the capture DMA are not built; the capture writer's words are dropped in the shell (K7) |
 | Release runs | `make release` (four seeds per image, timing enforced) has not been run; CI places and routes both images with timing reported, not enforced |
-| Release checks | Line coverage of the testbench, the smoke test on the synthesized netlist and a recorded four-state run are not yet part of any target |
+| Release checks | The smoke test on the synthesized netlist is not part of any target. Line coverage and the four-state run are targets of their own, outside CI |
