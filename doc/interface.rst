@@ -100,3 +100,8 @@ ignored, and reads of unused addresses return zero.
 ---------------------
 
 .. include:: if/conflicts.rst
+
+9. HyperRAM interface
+---------------------
+
+.. include:: if/hram.rst

@@ -48,6 +48,8 @@ payload byte of each frame. Signals are active high unless their name ends in ``
 
 .. include:: spec/release.rst
 
+.. include:: spec/capture.rst
+
 8. Rates and budgets
 --------------------
 

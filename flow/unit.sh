@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-expected="shell front lane flow store"
+expected="shell front lane flow store hram"
 passed=0
 failed=0
 failed_names=""

@@ -1,5 +1,5 @@
 This section gives the outcome wherever two requests can meet on one address or resource inside
-the variant region, or states that their order is free. An entry marked *not built* gives the
+the variant region or the capture path, or states that their order is free. An entry marked *not built* gives the
 specified outcome and what the RTL does instead (Specification, section 11).
 
 8.1 Frame store
@@ -141,4 +141,30 @@ The last table covers the register bus and the record stream.
    Alert records of several lanes  Round robin over the lanes and the four event buffers. The
                                    order among sources is free, and records of one source keep
                                    their order
+   ==============================  =================================================================
+
+8.6 Capture path
+~~~~~~~~~~~~~~~~
+
+The capture path lies in the shell. The table below covers the requests that meet on the ring,
+the HyperRAM and the host link.
+
+.. table:: Capture path conflicts
+
+   ==============================  =================================================================
+   Requests                        Outcome
+   ==============================  =================================================================
+   A store burst and a drain       They alternate, one burst each, when both wait. One burst runs
+   burst                           at a time, so a drain never reads a record that is not
+                                   complete, and a store never writes a word not yet read back
+   A frame and a full ring         The frame is dropped whole and counted. A drain burst that ends
+                                   in the same cycle as the size comparison frees its words for
+                                   the next frame only, because the free count is registered
+   A read reply, a record and a    The host bridge sends whole messages and serves the three
+   captured frame for the host     sources in turn. The order among them is free, and each source
+                                   keeps its own order
+   A captured frame and a reset    The frame waits, is cut and counted, is left out of the ring
+   of the hram, core or host       or is lost in the drain path as Specification, section 7.18,
+   domain                          gives, and the message in progress is completed with zero
+                                   bytes or cut
    ==============================  =================================================================

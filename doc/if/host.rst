@@ -19,7 +19,16 @@ message starts with a type byte, and multi-byte fields are sent most significant
    =====  ===================================  ==============================================
    0x72   address (2), data (4)                Read data, in the order of the reads
    0x55   n x 4                                One record of section 6, n from its first word
+   0x43   header (8), 8 x ceil(L / 8)          One captured frame of the sensor image, L
+                                               bytes, from header bits 58:48
    =====  ===================================  ==============================================
+
+The header of a 0x43 message is the capture header word of the Specification (section 7.8),
+sent most significant byte first. The frame bytes follow in their order on the wire, FCS
+excluded, padded with undefined bytes to a multiple of eight. A message that the device has
+started while the hram domain enters reset is completed with zero bytes, so a host that checks
+its frames finds the bytes after the cut wrong. Frames are sent in the order in which the
+capture writer handed them over, which is arrival order within each port.
 
 A message to the host is never interleaved with another. An unknown type byte from the host is
 dropped and counted in the shell's ``HOST_ERRORS`` register, and the bridge resynchronizes on the

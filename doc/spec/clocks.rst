@@ -15,7 +15,7 @@ The table below lists the domains, their sources and what each one contains.
    ========  ==========  ============================  ===============================================
    rx0-rx3   125 MHz     RXC of PHY 0 to 3, PCLK pin   IDDRX1F capture, RX MAC, RX FIFO write side
    tx        125 MHz     PLL A, CLKOP                  TX MACs, ODDRX1F, TXC, TX crossing read sides
-   hram      100 MHz     PLL A, CLKOS and CLKOS2       HyperRAM pins (controller not built)
+   hram      100 MHz     PLL A, CLKOS and CLKOS2       HyperRAM controller and pins, capture DMA
    core      90 MHz      PLL B, CLKOP                  Variant region, FIFO core sides, register bus
    host      60 MHz      Bridge CLKOUT, PCLKT1_0       Bridge pins, command parser, shell registers
    ref       25 MHz      Oscillator, URC_GPLL1T_IN     Reset sequencer, clock monitors, watchdog,
@@ -49,8 +49,8 @@ reset only for its first 15 cycles after configuration, which resets every other
 
 The synchronizer drives one reset register per unit of its domain, all asserted together and
 released on the same edge, one cycle after the synchronizer. The tx domain has five (four ports
-and the shell) and the core domain twelve (the variant region, the core side of every RX and TX
-port, the record port, the register crossing and the shell), because these units lie on both
+and the shell) and the core domain thirteen (the variant region, the core side of every RX and TX
+port, the record port, the register crossing, the capture crossing and the shell), because these units lie on both
 sides of the device. Reset registers and synchronizers carry the keep attribute, so that
 synthesis does not merge the identical ones of different units into one flip-flop routed across
 the device.
@@ -89,7 +89,9 @@ The peer side of each crossing of the domain acts as section 2.3 gives.
              writing are dropped, and the release logic drops the frames that it releases while
              ``tx_down`` is high, without counting them in ``tx_frames``. Receive, inspection,
              alerts and block marks go on as before.
-   hram      No effect at the ports while no controller is built.
+   hram      The capture ring is emptied and the HyperRAM is reset through RESET#. No
+             capture word is taken meanwhile, and a frame cut by the notice is dropped and
+             counted (section 7.18). Alerts and verdicts do not change.
    core      Every frame held in the variant region is lost, with its jobs and its release.
              A frame that is arriving is cut, and frames that start while the core is down are
              dropped whole by the RX FIFO write sides. Both count in RX_OVERFLOW. The TX MACs end
@@ -159,7 +161,8 @@ cases of the testbench place the first access after each reset at these times.
 
 Each clock crossing with pointers or toggles is reset as a pair of sides, one in each domain. The
 pairs are the four RX FIFOs (rx p and core), the four TX FIFOs (core and tx), the record FIFO (core
-and host) and the register crossing (host and core). For every domain d, the sequencer raises two
+and host), the register crossing (host and core), the capture crossing (core and hram) and the
+drain crossing (hram and host). The capture sides are given in section 7.18. For every domain d, the sequencer raises two
 flags towards the peer sides of d, down and clear, and steps through the sequence below.
 
 1. Notice. Down is raised. Every peer side stops accepting transfers, ends a partial frame with
@@ -308,6 +311,15 @@ one destination cycle of the others, and every held value has settled when it is
                                               direction held
    Register reply              core to host   Toggle, with read data and timeout   2 FF, held data
                                               flag held
+   Capture write pointer       core to hram   Committed write pointer, 10 bits     Toggle, 2 FF, held
+                                                                                   data
+   Capture read pointer        hram to core   10 bits                              2 FF, gray
+   Drain write pointer         hram to host   Committed write pointer, 11 bits     Toggle, 2 FF, held
+                                                                                   data
+   Drain read pointer          host to hram   11 bits                              2 FF, gray
+   Capture events              core, hram to  Frame taken, refused, dropped        Toggle, 3 FF
+                               host
+   Capture faults              hram to host   Read time-out, length error          2 FF each
    Transmit backlog            core to tx     ``tx_backlog``, 4 levels             2 FF each
    MAC events                  rx p to host   Overflow, runt, oversize, bad FCS    Toggle, 3 FF
    Watchdog kick               host to ref    One event                            Toggle, 3 FF
@@ -320,7 +332,7 @@ one destination cycle of the others, and every held value has settled when it is
    PHY interrupts              async to host  ``phyP_int_n``                       2 FF each
    Clock monitor ticks         each to ref    Divider bit of each watched clock    3 FF
    Down and clear flags        ref to sides   2 flags per side                     2 FF each
-   Quiet acknowledges          sides to ref   12 levels                            2 FF each
+   Quiet acknowledges          sides to ref   16 levels                            2 FF each
    Domain resets               ref to each    Reset, released by the domain, one   2 FF, async set
                                               register per unit
    Reset status                each to ref    Synchronized reset of each domain    2 FF each
@@ -421,6 +433,8 @@ this range read zero. The shell registers are reset with the host domain.
    0x0024 + 0x10p  RX_RUNT       RO    Port p: frames below 64 bytes
    0x0028 + 0x10p  RX_OVERSIZE   RO    Port p: frames above 1,522 bytes
    0x002C + 0x10p  RX_BAD_FCS    RO    Port p: frames with a wrong FCS or a PHY error
+   0x0060          CAP_FRAMES    RO    Capture counters and faults, section 7.15
+   to 0x006C
    ==============  ============  ====  ===============================================================
 
 Counters saturate at their maximum. STATUS holds the bits below, each synchronized on its own.
@@ -464,8 +478,11 @@ so the margin rests on the structure below rather than on short routes.
 2.11 Known issues
 ~~~~~~~~~~~~~~~~~
 
-- The HyperRAM controller and the capture DMA are not built. The HyperRAM pins are idle and
-  capture words are accepted and dropped.
+- The HyperRAM clock enable crosses from the falling edge of the hram clock to the 90-degree
+  clock, which leaves it 7.5 ns before and 2.5 ns after the edge that takes it. nextpnr reports
+  this path between the two PLL outputs but does not hold it to that window, so it rests on the
+  placement next to the CK pin. The testbench model would see a CK edge out of place as a broken
+  command-address.
 - MDIO management is not built, and only 1000 Mb/s is supported.
 - The gray pointer skew and the settling of held values are bounded by the largest routed delay
   between domains, read from the nextpnr reports of the builds named in section 2.6. No

@@ -17,8 +17,11 @@ sections above give the details, and each figure names the run or test that made
                                                                      is refused and needs a full reload
    K5    Skipping is not built                                       Every payload byte is walked, so walked bytes exceed
                                                                      1.4 times the arriving bytes for frames with two groups
-   K7    The HyperRAM controller and the capture DMA are not built   The sensor image's capture path ends at the capture
-                                                                     writer, whose words the shell accepts and drops
+   K7    The capture path misses two of its figures                  No fixed sampling phase closes the HyperRAM read
+                                                                     over the assumed tCKD range of 1.0 to 5.5 ns, and the
+                                                                     phase adjustment is not built. The 8 MB ring holds
+                                                                     200 ms of excess only for frames of about 480 B and
+                                                                     more, and 166 ms at 64 B (section 7.17)
    K9    Resource use above the estimates                            The flow unit takes 8,418 LUT4, 6,133 flip-flops and 22
                                                                      block RAMs against 3,000 LUTs and 16, the release
                                                                      units about 10,800 logic cells
@@ -26,11 +29,12 @@ sections above give the details, and each figure names the run or test that made
                                                                      (review finding A4)
    K11   Entries age out in the RTL but not in the model             No ageing time is specified yet
    K15   Domain resets are compared at the top level only with       A job in flight at the start of a transmit or core
-         quiet times around them, and not for hram                   reset, and a frame between the reset and the reload
+         quiet times around them                                     reset, and a frame between the reset and the reload
                                                                      of the variant registers, have outcomes that the
                                                                      single-lane model does not time, so the cases keep
-                                                                     them out (section 9.4). No HyperRAM controller is
-                                                                     built, so a hram reset has nothing to compare
+                                                                     them out (section 9.4). The frames that a hram reset
+                                                                     takes from the capture ring are taken from the
+                                                                     testbench's list and checked only for their count
    K16   A receive clock stop shorter than the monitor's limit       A stop under 5.12 us is seen as a frame error, not as
          is not a cut                                                a cut; a frame sent within about 30 us after the
                                                                      clock returns can be lost while the port repeats its

@@ -164,7 +164,8 @@ The verdict of a frame is chosen in this order.
    ``pass``          Otherwise, and every frame of the sensor image that is walked
    ================  ==================================================================
 
-A drop in the inline image marks the direction blocked. Released frames go to the other port of
+A drop in the inline image marks the direction blocked. The captured frames of the sensor image
+are given in 9.11. Released frames go to the other port of
 the segment (0 and 1, 2 and 3) when the inline image is modelled and the segment's inline bit in
 ``CONTROL`` is set at the job step. Frames with verdict ``pass`` or ``uninspected`` are released, in
 arrival order per port. The frame number of an ``E`` line is the number that the frame has on its
@@ -383,16 +384,42 @@ following.
 frame event records. The library also builds the reads of every counter that the model writes
 and turns their replies into result-file names.
 
-9.11 Known issues
+9.11 Captured frames
+~~~~~~~~~~~~~~~~~~~~
+
+In the sensor image the model captures every frame that is walked and has at least one alert
+record, late or not (Specification, section 7.3). It writes one line ``K <port> <frame> <data>``
+per captured frame, with the received bytes without the FCS. The model does not time the ring,
+its drain or the host link, so it cannot say which frames a full ring drops. The top-level
+comparison therefore judges the frames that the host receives by the rule below, with the list
+of dropped and cut frames that the testbench takes from the shell (``capture_drops.txt``).
+
+* The frames received from each port are in increasing frame order, and each one equals the
+  model's frame byte for byte. No frame is received twice, and none outside the capture set.
+  In a case that resets the hram, core or host domain, a frame whose bytes equal the model's up
+  to some byte and are zero after it was cut by the reset, and counts as lost.
+* A frame of the capture set that is not received is either listed as dropped at the ring or
+  cut at the core side by a reset, or the case resets the hram, core or host domain and the
+  frame's last byte came before that reset ended.
+* A listed frame is not received, and belongs to the capture set.
+* CAP_SENT equals the frames received whole, CAP_DROPPED the frames listed, and CAP_FRAMES
+  the size of the capture set unless the case resets the core domain. CAP_FAULTS is zero.
+* Without ``--capture-drops``, no frame may be listed. With ``--capture-drops some`` at least one
+  frame must be dropped at the ring, and with ``any`` the number is free.
+
+The testbench lowers the ring with ``--capture-ring-log2 N`` (2^N words of 8 bytes). An ``X``
+line for the hram domain is accepted and changes no alert or verdict.
+
+9.12 Known issues
 ~~~~~~~~~~~~~~~~~~
 
 * Idle entries do not age out in the model, because no ageing time is specified yet.
 * The saved slot number alone decides whether a state belongs to the running version. A slot that
   is reused by another version after two swaps would resume a stale state.
-* The model releases no captured frames for the sensor image, because the result file has no line
-  for them.
 * Resets are modelled only where the traffic keeps the quiet times of section 9.4, so a job that
   is in flight when a transmit or variant reset starts is never compared.
+* The model does not say which frames a full capture ring drops. The comparison takes them from
+  the testbench's list and checks only that they are counted.
 * The nominal swap time neglects host bridge stalls, so traffic keeps a guard band around it
   unless the testbench passes the real swap time as a hint.
 * The committed compiler images write every TRANS, ACTION and prefilter word, so a load takes

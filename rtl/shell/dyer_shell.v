@@ -123,7 +123,7 @@ module dyer_shell #(
     wire [4:0]  rst_tx_copy;
     wire        rst_tx;
     wire        rst_hram;
-    wire [11:0] rst_core;
+    wire [12:0] rst_core;
     wire        rst_core_shell;
     wire        rst_host;
 
@@ -155,8 +155,8 @@ module dyer_shell #(
     );
 
     // 0 variant region, 1 to 4 rx ports, 5 to 8 tx ports, 9 records,
-    // 10 register crossing, 11 shell
-    reset_sync #(.COPIES(12)) core_reset (
+    // 10 register crossing, 11 shell, 12 capture crossing
+    reset_sync #(.COPIES(13)) core_reset (
         .clk  (core_clk),
         .arst (domain_reset[6]),
         .rst  (rst_core)
@@ -189,6 +189,10 @@ module dyer_shell #(
     reg        core_host_quiet;
     wire       pll_a_seen;
     wire       pll_b_seen;
+    wire       capture_core_quiet;
+    wire       capture_host_quiet;
+    wire       hram_core_quiet;
+    wire       hram_host_quiet;
 
     generate
         for (p = 0; p < 4; p = p + 1) begin : rx_tick
@@ -251,6 +255,10 @@ module dyer_shell #(
         .core_rx_quiet     (core_rx_quiet),
         .core_tx_quiet     (core_tx_quiet),
         .core_host_quiet   (core_host_quiet),
+        .core_hram_quiet   (capture_core_quiet),
+        .host_hram_quiet   (capture_host_quiet),
+        .hram_core_quiet   (hram_core_quiet),
+        .hram_host_quiet   (hram_host_quiet),
         .domain_in_reset_raw ({rst_host, rst_core_shell, rst_hram, rst_tx, rst_rx}),
         .domain_reset        (domain_reset),
         .down                (down),
@@ -348,6 +356,10 @@ module dyer_shell #(
     wire [7:0]  record_byte;
     wire        record_last;
     wire        record_ready;
+    wire        capture_valid;
+    wire [7:0]  capture_byte;
+    wire        capture_last;
+    wire        capture_ready;
     wire [15:0] command_address;
     wire [31:0] command_data;
     wire        local_write;
@@ -395,6 +407,10 @@ module dyer_shell #(
         .record_byte   (record_byte),
         .record_last   (record_last),
         .record_ready  (record_ready),
+        .capture_valid (capture_valid),
+        .capture_byte  (capture_byte),
+        .capture_last  (capture_last),
+        .capture_ready (capture_ready),
         .address       (command_address),
         .write_data    (command_data),
         .local_write   (local_write),
@@ -459,6 +475,7 @@ module dyer_shell #(
     // shell registers and status
     // ------------------------------------------------------------------
     wire [15:0] port_events;
+    wire [5:0]  capture_events;
     wire [1:0]  relay_on;
     wire        watchdog_alive;
     wire        kick_host;
@@ -504,6 +521,7 @@ module dyer_shell #(
         .port_events    (port_events),
         .bad_type       (bad_type),
         .failed         (failed),
+        .capture_events (capture_events),
         .kick           (kick_host),
         .timeout        (timeout_host),
         .timeout_update (timeout_update)
@@ -555,36 +573,217 @@ module dyer_shell #(
     assign phy_rst_n = {4{phy_reset_n}};
 
     // ------------------------------------------------------------------
-    // HyperRAM, no controller yet: device held in reset, pins idle
+    // capture path: crossings, ring in HyperRAM, host messages
     // ------------------------------------------------------------------
+    // Ring size in 64-bit words, log2. The full 8 MB device is 2^20 words.
+    // Testbenches force a smaller ring here.
+    wire [4:0]  capture_ring_log2 = 5'd20;
 
-    ODDRX1F hram_clock (
-        .SCLK (clk_hram_90),
-        .RST  (1'b0),
-        .D0   (1'b0),
-        .D1   (1'b0),
-        .Q    (hram_ck)
+    wire        frame_taken;
+    wire        frame_refused;
+    wire        message_sent;
+    wire        stop_capture;
+    wire        stop_drain;
+    wire        frame_valid;
+    wire [63:0] frame_data;
+    wire        frame_last;
+    wire        frame_ready;
+    wire        drain_valid;
+    wire [15:0] drain_data;
+    wire        drain_commit;
+    wire        drain_ready;
+
+    capture_port capture (
+        .core_clk        (core_clk),
+        .core_rst        (rst_core[12]),
+        .hram_down       (down[5]),
+        .hram_clear      (clear[5]),
+        .core_quiet      (capture_core_quiet),
+        .cap_data        (cap_data),
+        .cap_valid       (cap_valid),
+        .cap_last        (cap_last),
+        .cap_ready       (cap_ready),
+        .frame_taken     (frame_taken),
+        .frame_refused   (frame_refused),
+        .hram_clk        (clk_hram),
+        .hram_rst        (rst_hram),
+        .core_down       (down[6]),
+        .core_clear      (clear[6]),
+        .host_down       (down[7]),
+        .host_clear      (clear[7]),
+        .hram_core_quiet (hram_core_quiet),
+        .hram_host_quiet (hram_host_quiet),
+        .stop_capture    (stop_capture),
+        .stop_drain      (stop_drain),
+        .frame_valid     (frame_valid),
+        .frame_data      (frame_data),
+        .frame_last      (frame_last),
+        .frame_ready     (frame_ready),
+        .drain_valid     (drain_valid),
+        .drain_data      (drain_data),
+        .drain_commit    (drain_commit),
+        .drain_ready     (drain_ready),
+        .host_clk        (host_clk),
+        .host_rst        (rst_host),
+        .host_quiet      (capture_host_quiet),
+        .capture_valid   (capture_valid),
+        .capture_byte    (capture_byte),
+        .capture_last    (capture_last),
+        .capture_ready   (capture_ready),
+        .message_sent    (message_sent)
     );
 
-    ODDRX1F hram_clock_n (
-        .SCLK (clk_hram_90),
-        .RST  (1'b0),
-        .D0   (1'b1),
-        .D1   (1'b1),
-        .Q    (hram_ck_n)
+    wire        hram_cmd_valid;
+    wire        hram_cmd_write;
+    wire [21:0] hram_cmd_address;
+    wire [7:0]  hram_cmd_count;
+    wire        hram_cmd_ready;
+    wire [15:0] hram_write_data;
+    wire        hram_write_take;
+    wire        hram_read_valid;
+    wire [15:0] hram_read_data;
+    wire        hram_done;
+    wire        hram_timed_out;
+    wire        ring_dropped;
+    wire [63:0] ring_dropped_header;
+    wire        ring_frame_error;
+
+    capture_dma dma (
+        .clk            (clk_hram),
+        .rst            (rst_hram),
+        .ring_log2      (capture_ring_log2),
+        .cap_valid      (frame_valid),
+        .cap_data       (frame_data),
+        .cap_last       (frame_last),
+        .cap_ready      (frame_ready),
+        .stop_capture   (stop_capture),
+        .drain_valid    (drain_valid),
+        .drain_data     (drain_data),
+        .drain_commit   (drain_commit),
+        .drain_ready    (drain_ready),
+        .stop_drain     (stop_drain),
+        .cmd_valid      (hram_cmd_valid),
+        .cmd_write      (hram_cmd_write),
+        .cmd_address    (hram_cmd_address),
+        .cmd_count      (hram_cmd_count),
+        .cmd_ready      (hram_cmd_ready),
+        .write_data     (hram_write_data),
+        .write_take     (hram_write_take),
+        .read_valid     (hram_read_valid),
+        .read_data      (hram_read_data),
+        .done           (hram_done),
+        .dropped        (ring_dropped),
+        .dropped_header (ring_dropped_header),
+        .frame_error    (ring_frame_error)
     );
 
-    assign hram_cs_n  = 1'b1;
-    assign hram_rst_n = 1'b0;
-    assign hram_rwds  = 1'bz;
-    assign hram_dq    = 8'hzz;
+    wire       pin_cs_n;
+    wire       pin_reset_n;
+    wire       pin_ck_enable;
+    wire       pin_dq_drive;
+    wire [7:0] pin_dq_rise;
+    wire [7:0] pin_dq_fall;
+    wire       pin_rwds_drive;
+    wire       pin_rwds_rise;
+    wire       pin_rwds_fall;
+    wire [7:0] pin_dq_in_rise;
+    wire [7:0] pin_dq_in_fall;
+    wire       pin_rwds_in_rise;
+    wire       pin_rwds_in_fall;
 
-    // capture words are taken and dropped until the capture DMA exists
-    assign cap_ready = 1'b1;
+    hram_controller hram (
+        .clk              (clk_hram),
+        .rst              (rst_hram),
+        .cmd_valid        (hram_cmd_valid),
+        .cmd_write        (hram_cmd_write),
+        .cmd_address      (hram_cmd_address),
+        .cmd_count        (hram_cmd_count),
+        .cmd_ready        (hram_cmd_ready),
+        .write_data       (hram_write_data),
+        .write_take       (hram_write_take),
+        .read_valid       (hram_read_valid),
+        .read_data        (hram_read_data),
+        .done             (hram_done),
+        .timed_out        (hram_timed_out),
+        .phy_cs_n         (pin_cs_n),
+        .phy_reset_n      (pin_reset_n),
+        .phy_ck_enable    (pin_ck_enable),
+        .phy_dq_drive     (pin_dq_drive),
+        .phy_dq_rise      (pin_dq_rise),
+        .phy_dq_fall      (pin_dq_fall),
+        .phy_rwds_drive   (pin_rwds_drive),
+        .phy_rwds_rise    (pin_rwds_rise),
+        .phy_rwds_fall    (pin_rwds_fall),
+        .phy_dq_in_rise   (pin_dq_in_rise),
+        .phy_dq_in_fall   (pin_dq_in_fall),
+        .phy_rwds_in_rise (pin_rwds_in_rise),
+        .phy_rwds_in_fall (pin_rwds_in_fall)
+    );
 
-    // the HyperRAM domain has no pair yet, and capture data is not stored
+    hram_phy hram_pins (
+        .clk          (clk_hram),
+        .clk_90       (clk_hram_90),
+        .rst          (rst_hram),
+        .cs_n         (pin_cs_n),
+        .reset_n      (pin_reset_n),
+        .ck_enable    (pin_ck_enable),
+        .dq_drive     (pin_dq_drive),
+        .dq_rise      (pin_dq_rise),
+        .dq_fall      (pin_dq_fall),
+        .rwds_drive   (pin_rwds_drive),
+        .rwds_rise    (pin_rwds_rise),
+        .rwds_fall    (pin_rwds_fall),
+        .dq_in_rise   (pin_dq_in_rise),
+        .dq_in_fall   (pin_dq_in_fall),
+        .rwds_in_rise (pin_rwds_in_rise),
+        .rwds_in_fall (pin_rwds_in_fall),
+        .hram_ck      (hram_ck),
+        .hram_ck_n    (hram_ck_n),
+        .hram_cs_n    (hram_cs_n),
+        .hram_rwds    (hram_rwds),
+        .hram_dq      (hram_dq),
+        .hram_rst_n   (hram_rst_n)
+    );
+
+    // capture counters: taken, refused in the core, dropped at the ring,
+    // sent to the host, and the ring faults (read time-out, length error)
+
+    event_sync taken_crossing (
+        .source_clk   (core_clk),
+        .source_event (frame_taken),
+        .dest_clk     (host_clk),
+        .dest_rst     (rst_host),
+        .dest_event   (capture_events[0])
+    );
+
+    event_sync refused_crossing (
+        .source_clk   (core_clk),
+        .source_event (frame_refused),
+        .dest_clk     (host_clk),
+        .dest_rst     (rst_host),
+        .dest_event   (capture_events[1])
+    );
+
+    event_sync dropped_crossing (
+        .source_clk   (clk_hram),
+        .source_event (ring_dropped),
+        .dest_clk     (host_clk),
+        .dest_rst     (rst_host),
+        .dest_event   (capture_events[2])
+    );
+
+    assign capture_events[3] = message_sent;
+
+    sync_level #(.WIDTH(2)) fault_sync (
+        .clk (host_clk),
+        .rst (rst_host),
+        .d   ({ring_frame_error, hram_timed_out}),
+        .q   (capture_events[5:4])
+    );
+
+    // the drop header is watched by testbenches only
     // verilator lint_off UNUSEDSIGNAL
-    wire unused = &{1'b0, down[5], clear[5], cap_data, cap_valid, cap_last};
+    wire unused = &{1'b0, ring_dropped_header};
     // verilator lint_on UNUSEDSIGNAL
 
 endmodule

@@ -18,6 +18,11 @@ module host_command (
     input             record_last,
     output            record_ready,
 
+    input             capture_valid,
+    input      [7:0]  capture_byte,
+    input             capture_last,
+    output            capture_ready,
+
     output reg [15:0] address,
     output reg [31:0] write_data,
     output            local_write,
@@ -189,36 +194,53 @@ module host_command (
     // ------------------------------------------------------------------
     // message arbiter, a message is never interleaved with another
     // ------------------------------------------------------------------
-    localparam [1:0] FREE   = 2'd0,
-                     REPLIES = 2'd1,
-                     RECORDS = 2'd2;
+    // Replies, records and captured frames take turns in that order when
+    // more than one waits.
+    localparam [1:0] FREE     = 2'd0,
+                     REPLIES  = 2'd1,
+                     RECORDS  = 2'd2,
+                     CAPTURES = 2'd3;
 
     reg [1:0] owner;
-    reg       last_was_reply;
+    reg [1:0] last_source;
 
     wire reply_valid = (reply_count != 3'd0) && !reply_load;
     wire reply_last  = (reply_count == 3'd1);
-    wire pick_reply  = reply_valid && (!record_valid || !last_was_reply);
-    wire use_reply   = (owner == REPLIES) || (owner == FREE && pick_reply);
-    wire use_record  = (owner == RECORDS) || (owner == FREE && !pick_reply && record_valid);
 
-    assign out_valid    = (use_reply && reply_valid) || (use_record && record_valid);
-    assign out_byte     = use_reply ? reply[55:48] : record_byte;
-    assign reply_take   = use_reply && reply_valid && out_ready;
-    assign record_ready = use_record && out_ready;
+    reg  [1:0] pick;
+
+    always @(*) begin
+        pick = FREE;
+        case (last_source)
+            REPLIES:  pick = record_valid ? RECORDS : capture_valid ? CAPTURES :
+                             reply_valid ? REPLIES : FREE;
+            RECORDS:  pick = capture_valid ? CAPTURES : reply_valid ? REPLIES :
+                             record_valid ? RECORDS : FREE;
+            default:  pick = reply_valid ? REPLIES : record_valid ? RECORDS :
+                             capture_valid ? CAPTURES : FREE;
+        endcase
+    end
+
+    wire [1:0] source      = (owner == FREE) ? pick : owner;
+    wire       use_reply   = (source == REPLIES);
+    wire       use_record  = (source == RECORDS);
+    wire       use_capture = (source == CAPTURES);
+    wire       source_last = use_reply ? reply_last : use_record ? record_last : capture_last;
+
+    assign out_valid     = (use_reply && reply_valid) || (use_record && record_valid) ||
+                           (use_capture && capture_valid);
+    assign out_byte      = use_reply ? reply[55:48] : use_record ? record_byte : capture_byte;
+    assign reply_take    = use_reply && reply_valid && out_ready;
+    assign record_ready  = use_record && out_ready;
+    assign capture_ready = use_capture && out_ready;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            owner          <= FREE;
-            last_was_reply <= 1'b0;
+            owner       <= FREE;
+            last_source <= CAPTURES;
         end else if (out_valid && out_ready) begin
-            if (use_reply) begin
-                owner          <= reply_last ? FREE : REPLIES;
-                last_was_reply <= 1'b1;
-            end else begin
-                owner          <= record_last ? FREE : RECORDS;
-                last_was_reply <= 1'b0;
-            end
+            owner       <= source_last ? FREE : source;
+            last_source <= source;
         end
     end
 

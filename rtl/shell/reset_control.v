@@ -18,6 +18,10 @@ module reset_control (
     input  [3:0] core_rx_quiet,
     input        core_tx_quiet,
     input        core_host_quiet,
+    input        core_hram_quiet,
+    input        host_hram_quiet,
+    input        hram_core_quiet,
+    input        hram_host_quiet,
 
     // reset of each domain as seen by its own synchronizer
     input  [7:0] domain_in_reset_raw,
@@ -56,7 +60,7 @@ module reset_control (
     // synchronizers into the reference domain
     // ------------------------------------------------------------------
     wire [1:0]  locks;
-    wire [11:0] acks;
+    wire [15:0] acks;
     wire [7:0]  domain_in_reset;
 
     sync_level #(.WIDTH(2)) lock_sync (
@@ -66,10 +70,11 @@ module reset_control (
         .q   (locks)
     );
 
-    sync_level #(.WIDTH(12), .RESET_VALUE(12'hFFF)) ack_sync (
+    sync_level #(.WIDTH(16), .RESET_VALUE(16'hFFFF)) ack_sync (
         .clk (clk),
         .rst (rst),
-        .d   ({core_host_quiet, core_tx_quiet, core_rx_quiet,
+        .d   ({hram_host_quiet, hram_core_quiet, host_hram_quiet, core_hram_quiet,
+               core_host_quiet, core_tx_quiet, core_rx_quiet,
                host_quiet, tx_quiet, rx_quiet}),
         .q   (acks)
     );
@@ -90,12 +95,17 @@ module reset_control (
     wire [3:0] ack_core_rx   = acks[9:6];
     wire       ack_core_tx   = acks[10];
     wire       ack_core_host = acks[11];
+    wire       ack_core_hram = acks[12];
+    wire       ack_host_hram = acks[13];
+    wire       ack_hram_core = acks[14];
+    wire       ack_hram_host = acks[15];
 
     // ------------------------------------------------------------------
     // requests and peer acknowledges
     // ------------------------------------------------------------------
     // A side whose clock is stopped cannot acknowledge. Its own sequencer
     // holds it in asynchronous reset, so the acknowledge is given for it.
+    // The hram clock has no monitor and stops only with the lock of PLL A.
     wire [7:0] request;
     wire [7:0] peers_quiet;
 
@@ -107,11 +117,14 @@ module reset_control (
 
     assign peers_quiet[3:0] = ack_core_rx | {4{core_stopped}};
     assign peers_quiet[4]   = ack_core_tx || core_stopped;
-    assign peers_quiet[5]   = 1'b1;
+    assign peers_quiet[5]   = (ack_core_hram || core_stopped) &&
+                              (ack_host_hram || host_stopped);
     assign peers_quiet[6]   = (&(ack_rx | rx_stopped)) &&
                               (ack_tx || tx_stopped) &&
-                              (ack_host || host_stopped);
-    assign peers_quiet[7]   = ack_core_host || core_stopped;
+                              (ack_host || host_stopped) &&
+                              (ack_hram_core || !locks[0]);
+    assign peers_quiet[7]   = (ack_core_host || core_stopped) &&
+                              (ack_hram_host || !locks[0]);
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : sequencer

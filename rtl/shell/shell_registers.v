@@ -15,6 +15,7 @@ module shell_registers #(
     input      [15:0] port_events,
     input             bad_type,
     input             failed,
+    input      [5:0]  capture_events,
 
     output            kick,
     output reg [31:0] timeout,
@@ -29,7 +30,11 @@ module shell_registers #(
                      ADDR_STATUS      = 8'h08,
                      ADDR_WDOG_KICK   = 8'h0C,
                      ADDR_WDOG_TIME   = 8'h10,
-                     ADDR_HOST_ERRORS = 8'h14;
+                     ADDR_HOST_ERRORS = 8'h14,
+                     ADDR_CAP_FRAMES  = 8'h60,
+                     ADDR_CAP_DROPPED = 8'h64,
+                     ADDR_CAP_SENT    = 8'h68,
+                     ADDR_CAP_FAULTS  = 8'h6C;
 
     wire [7:0] offset = address[7:0];
 
@@ -69,6 +74,32 @@ module shell_registers #(
     end
 
     // ------------------------------------------------------------------
+    // capture counters, saturating
+    // ------------------------------------------------------------------
+    // A refusal in the core and a ring drop can arrive in one cycle.
+    reg  [31:0] cap_frames;
+    reg  [31:0] cap_dropped;
+    reg  [31:0] cap_sent;
+    wire [1:0]  drops_now = {1'b0, capture_events[1]} + {1'b0, capture_events[2]};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cap_frames  <= 32'd0;
+            cap_dropped <= 32'd0;
+            cap_sent    <= 32'd0;
+        end else begin
+            if (capture_events[0] && cap_frames != 32'hFFFFFFFF)
+                cap_frames <= cap_frames + 1'b1;
+            if (cap_dropped < 32'hFFFFFFFE)
+                cap_dropped <= cap_dropped + {30'd0, drops_now};
+            else if (drops_now != 2'd0)
+                cap_dropped <= 32'hFFFFFFFF;
+            if (capture_events[3] && cap_sent != 32'hFFFFFFFF)
+                cap_sent <= cap_sent + 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // read
     // ------------------------------------------------------------------
     // port p counters at 0x20 + 0x10 p: overflow, runt, oversize, bad FCS
@@ -84,6 +115,10 @@ module shell_registers #(
                 ADDR_STATUS:      read_data = status;
                 ADDR_WDOG_TIME:   read_data = timeout;
                 ADDR_HOST_ERRORS: read_data = {failed_count, bad_type_count};
+                ADDR_CAP_FRAMES:  read_data = cap_frames;
+                ADDR_CAP_DROPPED: read_data = cap_dropped;
+                ADDR_CAP_SENT:    read_data = cap_sent;
+                ADDR_CAP_FAULTS:  read_data = {30'd0, capture_events[5:4]};
                 default:          read_data = in_counters ? counter[counter_index] : 32'h0;
             endcase
         end

@@ -107,6 +107,45 @@ def read_egress(run, port):
     return frames
 
 
+def read_capture_drops(run):
+    """{(port, frame): 'D' or 'R'} of the frames that the capture path did not store, and
+    the forced ring size (None for the full ring)."""
+    path = os.path.join(run, "capture_drops.txt")
+    drops = {}
+    ring = None
+    seen = None
+    if not os.path.exists(path):
+        raise RunError(f"{path} is missing")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].strip() != "# dyer-ips capture_drops 1":
+        raise RunError(f"{path}: first line is not '# dyer-ips capture_drops 1'")
+    for number, text in enumerate(lines[1:], 2):
+        fields = text.split()
+        try:
+            if len(fields) == 3 and fields[:2] == ["#", "ring_log2"]:
+                ring = int(fields[2])
+            elif len(fields) == 3 and fields[:2] == ["#", "ring_log2_seen"]:
+                seen = int(fields[2])
+            elif text.startswith("#") or not fields:
+                continue
+            elif len(fields) == 4 and fields[0] in ("D", "R"):
+                key = (int(fields[1]), int(fields[2]))
+                if key in drops:
+                    raise ValueError("frame listed twice")
+                drops[key] = fields[0]
+            else:
+                raise ValueError("unknown line")
+        except ValueError as error:
+            raise RunError(f"{path}:{number}: cannot parse {text[:60]!r} ({error})") from None
+    if seen is None:
+        raise RunError(f"{path}: no ring_log2_seen line")
+    if seen != (20 if ring is None else ring):
+        raise RunError(f"{path}: the DMA sees a ring of 2^{seen} words, "
+                       f"not 2^{20 if ring is None else ring}")
+    return drops, ring
+
+
 def read_swaps(run):
     path = os.path.join(run, "swaps.txt")
     times = []
@@ -164,6 +203,15 @@ class Hardware:
 
         self.alerts = []
         self.alert_flags = {}
+        self.captured = []
+        self.capture_registers = {}
+        self.capture_drops, self.capture_ring = read_capture_drops(run)
+        for key in ("captures", "hram_errors"):
+            if key not in self.status:
+                self.problems.append(f"tb_status.txt has no {key} line")
+        if self.status.get("hram_errors"):
+            self.problems.append(f"HyperRAM model reports {self.status['hram_errors']} "
+                                 "protocol errors")
         self.events = []
         self.counters = {}
         self.reply_times = []
@@ -305,6 +353,8 @@ class Hardware:
                     self.counters[read["name"]] = message.value
                 elif read["purpose"] == "probe":
                     probes.setdefault(read["name"], []).append(message.value)
+                elif read["purpose"] == "capture":
+                    self.capture_registers[read["name"]] = message.value
             elif isinstance(message, messages.AlertRecord):
                 frame = self.renumber(manifest, message.port, message.frame, time_ps)
                 self.alerts.append((message.port, frame, message.rule))
@@ -315,6 +365,8 @@ class Hardware:
                 if frame != message.frame:
                     message = dataclasses.replace(message, frame=frame)
                 self.events.append(message)
+            elif isinstance(message, messages.CapturedFrame):
+                self.captured.append(message)
         self.check_probes(probes)
         if index < len(reads):
             self.problems.append(f"{len(reads) - index} register reads were never answered")
@@ -434,11 +486,28 @@ def read_result(path):
                 egress[int(fields[1])].append((int(fields[2]), bytes.fromhex(fields[3])))
             elif fields[0] == "C" and len(fields) == 3:
                 counters[fields[1]] = int(fields[2])
+            elif fields[0] == "K" and len(fields) == 4:
+                bytes.fromhex(fields[3])
             else:
                 raise ValueError("unknown line")
         except (ValueError, IndexError) as error:
             raise RunError(f"{path}:{number}: cannot parse {text[:60]!r} ({error})") from None
     return alerts, verdicts, egress, counters
+
+
+def read_captures(path):
+    captures = []
+    for number, text in data_lines(path, "result"):
+        fields = text.split()
+        if fields[0] != "K":
+            continue
+        try:
+            if len(fields) != 4:
+                raise ValueError("four fields expected")
+            captures.append((int(fields[1]), int(fields[2]), bytes.fromhex(fields[3])))
+        except ValueError as error:
+            raise RunError(f"{path}:{number}: cannot parse {text[:60]!r} ({error})") from None
+    return captures
 
 
 def run_model(manifest, run, model_command, image_mode, hints_path):
@@ -529,6 +598,110 @@ def compare(hardware, model, manifest, limit=20):
     return differences
 
 
+CAPTURE_RESETS = ("hram", "core", "host")
+
+
+def cut_by_reset(data, expected):
+    """A message completed with zero bytes: the model's bytes up to a point, zero after it."""
+    if len(data) != len(expected):
+        return False
+    point = 0
+    while point < len(data) and data[point] == expected[point]:
+        point += 1
+    return not any(data[point:])
+
+
+def compare_captures(hardware, model_captures, manifest, drops="none", limit=20):
+    """Captured frames against the model's capture set, under the rule of the
+    specification: per port in order, equal bytes, and every missing frame either listed
+    as dropped or refused (and counted) or, in a case with a reset of the hram, core or
+    host domain, ended on the wire before that reset ended."""
+    differences = []
+    expected = {(port, frame): data for port, frame, data in model_captures}
+    ports = [[] for _ in range(4)]
+    for message in hardware.captured:
+        ports[message.port].append(message)
+
+    # frames that a reset may take from the ring or the drain path
+    windows = [(reset["time_ns"], reset["time_ns"] + reset["duration_ns"])
+               for reset in manifest["resets"] if reset["domain"] in CAPTURE_RESETS]
+
+    seen = set()
+    cut = 0
+    for port in range(4):
+        last = -1
+        for message in ports[port]:
+            key = (port, message.frame)
+            if message.frame <= last:
+                differences.append(f"capture port {port} frame {message.frame} after frame "
+                                   f"{last}")
+            last = message.frame
+            if key in seen:
+                differences.append(f"capture port {port} frame {message.frame} repeated")
+            seen.add(key)
+            if key not in expected:
+                differences.append(f"capture extra: port {port} frame {message.frame}")
+            elif message.data != expected[key]:
+                if windows and cut_by_reset(message.data, expected[key]):
+                    cut += 1
+                    continue
+                differences.append(f"capture port {port} frame {message.frame}: "
+                                   f"{len(message.data)} bytes differ from the model's "
+                                   f"{len(expected[key])}")
+            if key in hardware.capture_drops:
+                differences.append(f"capture port {port} frame {message.frame} received "
+                                   "and listed as dropped")
+
+    last_byte = {}
+    for port in range(4):
+        for frame in manifest["frames"][port]:
+            last_byte[(port, frame["frame"])] = frame["time_ns"] + 8 * (8 + frame["length"] + 4)
+
+    lost = 0
+    for key in sorted(set(expected) - seen):
+        if key in hardware.capture_drops:
+            continue
+        if any(last_byte.get(key, 0) <= end for _, end in windows):
+            lost += 1
+            continue
+        if len(differences) < limit:
+            differences.append(f"capture missing: port {key[0]} frame {key[1]}")
+    for key in sorted(set(hardware.capture_drops) - set(expected)):
+        differences.append(f"capture dropped frame port {key[0]} frame {key[1]} is not in "
+                           "the model's capture set")
+
+    dropped = sum(1 for kind in hardware.capture_drops.values() if kind == "D")
+    if drops == "none" and hardware.capture_drops:
+        differences.append(f"capture: {len(hardware.capture_drops)} frames dropped or "
+                           "refused, none expected")
+    if drops == "some" and dropped == 0:
+        differences.append("capture: the case must overflow the ring, but no frame was dropped")
+
+    # counters
+    registers = hardware.capture_registers
+    missing = [name for name in ("frames", "dropped", "sent", "faults") if name not in registers]
+    if missing:
+        differences.append(f"capture registers not read: {' '.join(missing)}")
+    else:
+        if registers["sent"] != len(hardware.captured) - cut:
+            differences.append(f"CAP_SENT {registers['sent']}, {len(hardware.captured) - cut} "
+                               "frames received whole")
+        if registers["dropped"] != len(hardware.capture_drops):
+            differences.append(f"CAP_DROPPED {registers['dropped']}, "
+                               f"{len(hardware.capture_drops)} frames listed")
+        if not any(reset["domain"] == "core" for reset in manifest["resets"]) and \
+                registers["frames"] != len(expected):
+            differences.append(f"CAP_FRAMES {registers['frames']}, model capture set "
+                               f"{len(expected)}")
+        if registers["faults"]:
+            differences.append(f"CAP_FAULTS 0x{registers['faults']:x}")
+    summary = (f"{len(hardware.captured) - cut} frames captured of {len(expected)}, "
+               f"{dropped} dropped at the ring, "
+               f"{len(hardware.capture_drops) - dropped} refused, {lost} lost to a reset, "
+               f"{cut} cut by a reset")
+    return differences, summary
+
+
 def alert_summary(hardware_alerts, model_alerts, manifest):
     """Alert counts of hardware and model per connection class and direction, for the
     classes where they differ."""
@@ -608,6 +781,8 @@ def main(argv=None):
     parser.add_argument("--image-mode", choices=("inline", "sensor"), default="inline")
     parser.add_argument("--model", default=f"{sys.executable} -m dyer.model",
                         help="model command line")
+    parser.add_argument("--capture-drops", choices=("none", "some", "any"), default="none",
+                        help="frames the capture ring must drop")
     args = parser.parse_args(argv)
 
     try:
@@ -619,6 +794,7 @@ def main(argv=None):
         with open(hints_path, "w") as handle:
             handle.write(hardware.hints_text())
         model = run_model(manifest, args.run, args.model.split(), args.image_mode, hints_path)
+        model_captures = read_captures(os.path.join(args.run, "model_result.txt"))
     except (OSError, ValueError, KeyError, RunError) as error:
         print(f"compare: FAIL: {error}")
         return 1
@@ -626,6 +802,9 @@ def main(argv=None):
     for note in hardware.notes + timing_notes(hardware, manifest):
         print(f"compare: note: {note}")
     differences = compare(hardware, model, manifest)
+    capture_differences, capture_summary = compare_captures(hardware, model_captures, manifest,
+                                                            args.capture_drops)
+    differences += capture_differences
     if set(hardware.alerts) != set(model[0]):
         try:
             for line in alert_summary(hardware.alerts, model[0], manifest):
@@ -643,6 +822,7 @@ def main(argv=None):
     released = sum(len(frames) for frames in hardware.egress_numbered)
     print(f"compare: {alerts} alerts ({len(model[0])} from the model), {released} released "
           f"frames, {len(hardware.counters)} counters, {len(hardware.events)} frame events")
+    print(f"compare: capture: {capture_summary}")
     if problems or differences:
         print(f"compare: FAIL, {len(problems)} testbench problems, {len(differences)} "
               "differences")

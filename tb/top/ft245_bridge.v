@@ -26,6 +26,7 @@ module ft245_bridge #(
     output reg  [31:0] queue_head,
     output reg  [31:0] replies,
     output reg  [31:0] records,
+    output reg  [31:0] captures,
     output reg  [31:0] errors
 );
 
@@ -54,7 +55,7 @@ module ft245_bridge #(
     integer      file;
     integer      needed;
     integer      taken;
-    reg   [7:0]  message [0:1023];
+    reg   [7:0]  message [0:2047];
     reg   [7:0]  head_byte;
 
     assign d = oe_n ? 8'hzz : head_byte;
@@ -76,6 +77,7 @@ module ft245_bridge #(
         queue_head = 0;
         replies = 0;
         records = 0;
+        captures = 0;
         errors = 0;
         rx_hold = 0;
         tx_hold = 0;
@@ -175,6 +177,8 @@ module ft245_bridge #(
                     needed = 7;
                 else if (value == 8'h55)
                     needed = 5;
+                else if (value == 8'h43)
+                    needed = 9;
                 else begin
                     $display("%t ft245_bridge: unknown message type %02x", $time, value);
                     errors = errors + 1;
@@ -190,6 +194,9 @@ module ft245_bridge #(
                     needed = 5;
                 end
             end
+            // A captured frame's length sits in bits 58:48 of its header.
+            if (taken == 3 && message[0] == 8'h43)
+                needed = 9 + 8 * (({message[1][2:0], value} + 7) / 8);
             if (taken == needed) begin
                 $fwrite(file, "%0d ", $time);
                 for (k = 0; k < taken; k = k + 1)
@@ -199,6 +206,8 @@ module ft245_bridge #(
                     replies = replies + 1;
                 if (message[0] == 8'h55)
                     records = records + 1;
+                if (message[0] == 8'h43)
+                    captures = captures + 1;
                 taken = 0;
                 needed = 0;
             end

@@ -52,7 +52,7 @@ def read_ci_cases(path=CI_LIST):
 
 
 DESIGN_DIRS = ["rtl/shell", "rtl/core", "rtl/top", "tb/models"]
-TB_FILES = ["tb_top.v", "rgmii_source.v", "rgmii_sink.v", "ft245_bridge.v"]
+TB_FILES = ["tb_top.v", "rgmii_source.v", "rgmii_sink.v", "ft245_bridge.v", "hyperram_model.v"]
 
 # Verilator warnings are the lint target's business, and the build must not stop on them.
 VERILATOR_FLAGS = ["--binary", "--timing", "-O3", "--default-language", "1364-2005",
@@ -279,6 +279,8 @@ def plusargs(seed, manifest, options):
         arguments.append(f"+xcheck_us={options.xcheck_us}")
     if options.xcheck_reset:
         arguments.append("+xcheck_reset")
+    if options.capture_ring_log2 is not None:
+        arguments.append(f"+capture_ring_log2={options.capture_ring_log2}")
     return arguments
 
 
@@ -335,13 +337,16 @@ def run(options, built=None):
         return 1
 
     result = compare.main([folder, "--image-mode", options.image_mode]
-                          + (["--model", options.model] if options.model else []))
+                          + (["--model", options.model] if options.model else [])
+                          + (["--capture-drops", options.capture_drops]
+                             if options.capture_drops else []))
     print(f"run_case: {label}: {'PASS' if result == 0 else 'FAIL'} ({folder})")
     return result
 
 
 CASE_OPTIONS = ("--image-mode", "--seed", "--ppm-limit", "--drift-ppb-us", "--stall",
-                "--drain-us", "--origin-margin-us", "--xcheck-us")
+                "--drain-us", "--origin-margin-us", "--xcheck-us", "--capture-ring-log2",
+                "--capture-drops")
 
 
 def case_options(parser, case, long):
@@ -386,6 +391,11 @@ def make_parser():
     parser.add_argument("--xcheck-us", type=int)
     parser.add_argument("--xcheck-reset", action="store_true",
                         help="check for unknown outputs from the end of the configuration reset")
+    parser.add_argument("--capture-ring-log2", type=int, choices=range(5, 21),
+                        help="capture ring of 2^N 64-bit words instead of 8 MB")
+    parser.add_argument("--capture-drops", choices=("none", "some", "any"), default=None,
+                        help="frames the ring must drop: none (default), some (at least one) "
+                             "or any")
     parser.add_argument("--full-boot", action="store_true",
                         help="load the zero words of the initial image too")
     parser.add_argument("--random-init", action="store_true",

@@ -161,3 +161,44 @@ always @(posedge dut.core.clk) begin
         $fflush(swap_file);
     end
 end
+
+// Capture ring: a smaller ring on request, and every frame that is not stored, by port and
+// frame number (D dropped at the ring, R cut at the core side by a reset of the hram domain)
+integer capture_file;
+integer capture_ring_log2;
+reg  [63:0] capture_start;
+
+initial begin
+    capture_start = 64'd0;
+    capture_file = $fopen("capture_drops.txt", "w");
+    $fwrite(capture_file, "# dyer-ips capture_drops 1\n");
+    $fwrite(capture_file, "# kind port frame time_ps\n");
+    if ($value$plusargs("capture_ring_log2=%d", capture_ring_log2)) begin
+        force dut.shell.capture_ring_log2 = capture_ring_log2[4:0];
+        $fwrite(capture_file, "# ring_log2 %0d\n", capture_ring_log2);
+    end
+    $fflush(capture_file);
+
+    // the size that the DMA sees, so that a force lost to optimization is caught
+    #1000000;
+    $fwrite(capture_file, "# ring_log2_seen %0d\n", dut.shell.dma.ring_log2);
+    $fflush(capture_file);
+end
+
+always @(posedge dut.shell.clk_hram) begin
+    if (dut.shell.ring_dropped) begin
+        $fwrite(capture_file, "D %0d %0d %0d\n", dut.shell.ring_dropped_header[63:62],
+                dut.shell.ring_dropped_header[47:32], $time);
+        $fflush(capture_file);
+    end
+end
+
+always @(posedge dut.core.clk) begin
+    if (dut.shell.capture.start)
+        capture_start = dut.shell.cap_data;
+    if (dut.shell.capture.frame_refused) begin
+        $fwrite(capture_file, "R %0d %0d %0d\n", capture_start[63:62], capture_start[47:32],
+                $time);
+        $fflush(capture_file);
+    end
+end

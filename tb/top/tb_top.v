@@ -200,6 +200,26 @@ module tb_top #(
     endgenerate
 
     // ========================================================================
+    // HyperRAM
+    // ========================================================================
+
+    wire [31:0] hram_errors;
+    wire [31:0] hram_writes;
+    wire [31:0] hram_reads;
+
+    hyperram_model hyperram (
+        .ck     (hram_ck),
+        .ck_n   (hram_ck_n),
+        .cs_n   (hram_cs_n),
+        .rwds   (hram_rwds),
+        .dq     (hram_dq),
+        .rst_n  (hram_rst_n),
+        .errors (hram_errors),
+        .writes (hram_writes),
+        .reads  (hram_reads)
+    );
+
+    // ========================================================================
     // Host bridge
     // ========================================================================
 
@@ -208,6 +228,7 @@ module tb_top #(
     wire [31:0] queue_head;
     wire [31:0] replies;
     wire [31:0] records;
+    wire [31:0] captures;
     wire [31:0] bridge_errors;
 
     ft245_bridge bridge (
@@ -224,6 +245,7 @@ module tb_top #(
         .queue_head (queue_head),
         .replies    (replies),
         .records    (records),
+        .captures   (captures),
         .errors     (bridge_errors)
     );
 
@@ -429,7 +451,7 @@ module tb_top #(
             timed_out = $time >= timeout_ps;
         end
 
-        total = errors + bridge_errors + unknown_outputs + timed_out;
+        total = errors + bridge_errors + unknown_outputs + timed_out + hram_errors;
         for (i = 0; i < 4; i = i + 1)
             total = total + source_errors[i] + sink_errors[i];
         status = $fopen("tb_status.txt", "w");
@@ -451,6 +473,9 @@ module tb_top #(
         $fwrite(status, "host_bytes %0d %0d\n", queue_head, queue_tail);
         $fwrite(status, "replies %0d %0d\n", replies, expected);
         $fwrite(status, "records %0d\n", records);
+        $fwrite(status, "captures %0d\n", captures);
+        $fwrite(status, "hram_errors %0d\n", hram_errors);
+        $fwrite(status, "hram_words %0d %0d\n", hram_writes, hram_reads);
         $fwrite(status, "relays_at_origin %0d\n", relays_at_origin);
         $fwrite(status, "relay_drops %0d\n", relay_drops);
         $fwrite(status, "reset_violations %0d\n", reset_violations);

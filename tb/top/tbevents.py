@@ -307,6 +307,8 @@ def convert(case_folder, traffic_path, image_path, output, drain_ns, origin_marg
     final_ns = end_ns + drain_ns
     for address, name in counter_reads():
         host.read(final_ns, address, "counter", name=name)
+    for name, address in reg.CAPTURE_REGISTERS.items():
+        host.read(final_ns, address, "capture", name=name)
 
     os.makedirs(output, exist_ok=True)
     for port in range(4):

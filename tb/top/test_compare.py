@@ -43,21 +43,22 @@ def write_traffic(folder):
         handle.write("\n".join(lines) + "\n")
 
 
-def model_result(run, manifest):
+def model_result(run, manifest, mode="inline"):
     hints = os.path.join(run, "hints.txt")
     with open(hints, "w") as handle:
         handle.write("# dyer-ips hints 1\n")
-    return compare.run_model(manifest, run, [sys.executable, "-m", "dyer.model"], "inline",
-                             hints)
+    return compare.run_model(manifest, run, [sys.executable, "-m", "dyer.model"], mode, hints)
 
 
-def fake_hardware(run, manifest, result):
+def fake_hardware(run, manifest, result, captures=()):
     """Testbench output files that a design agreeing with the model would leave."""
     alerts, _, egress, counters = result
+    relays = 0 if captures else 15
     with open(os.path.join(run, "tb_status.txt"), "w") as handle:
         handle.write("# dyer-ips tb_status 1\nresult pass\nsim_time_ps 1\norigin_ps 0\n"
                      "timeout 0\ncontrol_errors 0\nbridge_errors 0\nunknown_outputs 0\n"
-                     "relays_at_origin 15\nrelay_drops 0\n")
+                     f"relays_at_origin {relays}\nrelay_drops 0\ncaptures {len(captures)}\n"
+                     "hram_errors 0\n")
         for port in range(4):
             handle.write(f"source_errors {port} 0\nsink_errors {port} 0\n")
 
@@ -66,7 +67,14 @@ def fake_hardware(run, manifest, result):
     with open(os.path.join(run, "relays.txt"), "w") as handle:
         handle.write("# dyer-ips relays 1\n0 15\n")
 
+    with open(os.path.join(run, "capture_drops.txt"), "w") as handle:
+        handle.write("# dyer-ips capture_drops 1\n# kind port frame time_ps\n"
+                     "# ring_log2_seen 20\n")
+
     up = []
+    for port, frame, data in captures:
+        up.append(messages.capture_message(port, frame, 0, data))
+    capture_values = {"frames": len(captures), "dropped": 0, "sent": len(captures), "faults": 0}
     for port, frame, rule in alerts:
         record = messages.AlertRecord(port=port, drop=False, late=False, rule=rule,
                                       frame=frame, position=0, timestamp=0)
@@ -77,6 +85,8 @@ def fake_hardware(run, manifest, result):
             value = counters.get(read["name"], 0)
             if read["name"] == "global.table_writes":
                 value -= manifest["boot_skipped"]
+        elif read["purpose"] == "capture":
+            value = capture_values[read["name"]]
         up.append(bytes([messages.MSG_READ_DATA]) + read["address"].to_bytes(2, "big")
                   + value.to_bytes(4, "big"))
     with open(os.path.join(run, "host_up.txt"), "w") as handle:
@@ -111,9 +121,23 @@ def run(tmp_path):
     return folder
 
 
-def run_compare(folder):
-    return subprocess.run([sys.executable, os.path.join(HERE, "compare.py"), folder],
-                          capture_output=True, text=True)
+@pytest.fixture
+def sensor_run(tmp_path):
+    case = tmp_path / "case"
+    case.mkdir()
+    write_traffic(str(case))
+    folder = str(tmp_path / "run")
+    manifest = tbevents.convert(str(case), str(case / "traffic.txt"), IMAGE, folder, 60000, 2000)
+    result = model_result(folder, manifest, "sensor")
+    captures = compare.read_captures(os.path.join(folder, "model_result.txt"))
+    assert captures, "the traffic captures no frame, so capture checks would prove nothing"
+    fake_hardware(folder, manifest, result, captures)
+    return folder
+
+
+def run_compare(folder, *options):
+    return subprocess.run([sys.executable, os.path.join(HERE, "compare.py"), folder]
+                          + list(options), capture_output=True, text=True)
 
 
 def edit(path, change):
@@ -164,11 +188,13 @@ def test_changed_egress_byte_fails(run):
 
 
 def test_changed_counter_fails(run):
+    # the capture registers are read after the counters
     def bump(lines):
-        last = lines[-1].split()
+        index = len(lines) - 1 - len(compare.reg.CAPTURE_REGISTERS)
+        last = lines[index].split()
         message = bytearray.fromhex(last[1])
         message[-1] ^= 0x01
-        lines[-1] = f"{last[0]} {message.hex()}"
+        lines[index] = f"{last[0]} {message.hex()}"
         return lines
     edit(os.path.join(run, "host_up.txt"), bump)
     completed = run_compare(run)
@@ -233,3 +259,69 @@ def test_register_refused_after_the_core_was_up_fails(run):
     completed = run_compare(run)
     assert completed.returncode == 1
     assert "refused after one was served" in completed.stdout
+
+
+# ===========================================================================
+# Captured frames of the sensor image
+# ===========================================================================
+
+def capture_lines(lines):
+    return [number for number, line in enumerate(lines)
+            if not line.startswith("#") and line.split()[1].startswith("43")]
+
+
+def test_agreeing_capture_passes(sensor_run):
+    completed = run_compare(sensor_run, "--image-mode", "sensor")
+    assert completed.returncode == 0, completed.stdout
+    assert "compare: PASS" in completed.stdout
+
+
+def test_missing_capture_fails(sensor_run):
+    def drop_first(lines):
+        index = capture_lines(lines)[0]
+        return lines[:index] + lines[index + 1:]
+    edit(os.path.join(sensor_run, "host_up.txt"), drop_first)
+    completed = run_compare(sensor_run, "--image-mode", "sensor")
+    assert completed.returncode == 1
+    assert "capture missing" in completed.stdout
+    assert "CAP_SENT" in completed.stdout
+
+
+def test_changed_capture_byte_fails(sensor_run):
+    def flip(lines):
+        index = capture_lines(lines)[0]
+        time, text = lines[index].split()
+        data = bytearray.fromhex(text)
+        data[30] ^= 0x01
+        lines[index] = f"{time} {data.hex()}"
+        return lines
+    edit(os.path.join(sensor_run, "host_up.txt"), flip)
+    completed = run_compare(sensor_run, "--image-mode", "sensor")
+    assert completed.returncode == 1
+    assert "differ from the model" in completed.stdout
+
+
+def test_listed_drop_needs_its_count(sensor_run):
+    """A frame listed as dropped may be missing, but only with the drop allowed and counted."""
+    path = os.path.join(sensor_run, "host_up.txt")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    index = capture_lines(lines)[0]
+    frame = messages.parse_device_stream(bytes.fromhex(lines[index].split()[1]))[0]
+    edit(path, lambda lines: lines[:index] + lines[index + 1:])
+    edit(os.path.join(sensor_run, "capture_drops.txt"),
+         lambda lines: lines + [f"D {frame.port} {frame.frame} 0"])
+    completed = run_compare(sensor_run, "--image-mode", "sensor", "--capture-drops", "some")
+    assert completed.returncode == 1
+    assert "CAP_DROPPED 0, 1 frames listed" in completed.stdout
+    assert "capture missing" not in completed.stdout
+    completed = run_compare(sensor_run, "--image-mode", "sensor")
+    assert "none expected" in completed.stdout
+
+
+def test_ring_size_not_seen_fails(sensor_run):
+    edit(os.path.join(sensor_run, "capture_drops.txt"),
+         lambda lines: [line.replace("ring_log2_seen 20", "ring_log2_seen 19") for line in lines])
+    completed = run_compare(sensor_run, "--image-mode", "sensor")
+    assert completed.returncode == 1
+    assert "the DMA sees a ring of 2^19 words" in completed.stdout

@@ -185,3 +185,29 @@ def test_counter_readout():
     assert values["port0.rx_frames"] == 0 and values["global.evictions"] == 42
     with pytest.raises(StreamError):
         counters_from_replies(replies[:-1])
+
+
+def test_captured_frames_parse_between_other_messages():
+    frame = bytes(range(61))
+    stream = (messages.capture_message(3, 513, 0xDEADBEEF, frame)
+              + messages.record_message(messages.event_words(EventRecord(1, 2, 7)))
+              + messages.capture_message(0, 1, 5, frame[:64 - 4]))
+    parsed = messages.parse_device_stream(stream)
+    assert [type(message).__name__ for message in parsed] == [
+        "CapturedFrame", "EventRecord", "CapturedFrame"]
+    first = parsed[0]
+    assert (first.port, first.frame, first.timestamp, first.length) == (3, 513, 0xDEADBEEF, 61)
+    assert first.data == frame
+    # 8 header bytes and the frame padded to whole words of 8
+    assert len(messages.capture_message(0, 0, 0, frame)) == 1 + 8 + 64
+
+
+def test_cut_captured_frame_is_an_error():
+    stream = messages.capture_message(1, 2, 3, bytes(100))
+    with pytest.raises(StreamError):
+        messages.parse_device_stream(stream[:-1])
+
+
+def test_capture_registers_are_shell_addresses():
+    assert all(address < 0x0100 for address in reg.CAPTURE_REGISTERS.values())
+    assert len(messages.capture_read_messages()) == 3 * len(reg.CAPTURE_REGISTERS)

@@ -360,6 +360,18 @@ def test_sensor_image_passes_and_releases_nothing(tmp_path, literals):
     assert result.verdict(0, again) == "pass" and result.alerted(0, again) == {0, 1}
     assert result.egress == []
     assert result.counter("port0.drops") == 0 and result.counter("port0.blocked") == 0
+    # Specification 7.3: the sensor captures every alerted frame that is walked
+    assert [(port, frame) for port, frame, _ in result.captures] == [(0, first), (0, again)]
+
+
+def test_sensor_image_captures_only_alerted_frames(tmp_path, literals):
+    traffic = TrafficFile()
+    web = Connection("10.1.0.1", SERVER, 40000, WEB)
+    quiet = traffic.frame(0, web.frame(0, b"nothing here"))
+    loud = traffic.frame(0, web.frame(0, b"an ATTACK here"))
+    result = run(tmp_path, literals, traffic, mode="sensor")
+    assert not result.alerted(0, quiet) and result.alerted(0, loud)
+    assert [(port, frame) for port, frame, _ in result.captures] == [(0, loud)]
 
 
 def test_inline_bit_clear_stops_release_of_its_segment(tmp_path, literals):

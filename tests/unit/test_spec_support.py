@@ -746,6 +746,7 @@ class Result:
         self.verdicts = {}
         self.egress = []
         self.counters = {}
+        self.captures = []
         for line in self.lines:
             if line.startswith("#") or not line.strip():
                 continue
@@ -758,6 +759,8 @@ class Result:
                 self.egress.append((int(fields[1]), int(fields[2]), fields[3]))
             elif fields[0] == "C":
                 self.counters[fields[1]] = int(fields[2])
+            elif fields[0] == "K":
+                self.captures.append((int(fields[1]), int(fields[2]), fields[3]))
             else:
                 raise AssertionError(f"unparsed result line: {line}")
 

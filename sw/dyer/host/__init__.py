@@ -3,13 +3,14 @@
 # ---------------------------------------------------------------------------
 
 from .image import Image, ImageError, load_time_ns, register_writes
-from .messages import (AlertRecord, EventRecord, ReadData, StreamError, counter_read_messages,
+from .messages import (AlertRecord, CapturedFrame, EventRecord, ReadData, StreamError,
+                       capture_message, capture_read_messages, counter_read_messages,
                        counters_from_replies, decode_host_stream, encode_writes, hints_text,
                        parse_device_stream, read_message, write_message)
 
 __all__ = [
-    "AlertRecord", "EventRecord", "Image", "ImageError", "ReadData", "StreamError",
-    "counter_read_messages", "counters_from_replies", "decode_host_stream", "encode_writes", "hints_text", "load_stream", "load_time_ns",
+    "AlertRecord", "CapturedFrame", "EventRecord", "Image", "ImageError", "ReadData", "StreamError",
+    "capture_message", "capture_read_messages", "counter_read_messages", "counters_from_replies", "decode_host_stream", "encode_writes", "hints_text", "load_stream", "load_time_ns",
     "parse_device_stream", "read_message", "register_writes", "write_message",
 ]
 

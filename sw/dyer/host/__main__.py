@@ -7,7 +7,8 @@ import sys
 
 from . import registers as reg
 from .image import Image, ImageError, load_time_ns, register_writes
-from .messages import (AlertRecord, EventRecord, ReadData, StreamError, encode_writes,
+from .messages import (AlertRecord, CapturedFrame, EventRecord, ReadData, StreamError,
+                       encode_writes,
                        hints_text, parse_device_stream, read_message)
 
 
@@ -37,6 +38,8 @@ def _decode(args):
                   f"drop={int(message.drop)} late={int(message.late)} ts={message.timestamp}")
         elif isinstance(message, EventRecord):
             print(f"H {message.port} {message.frame} {message.name}")
+        elif isinstance(message, CapturedFrame):
+            print(f"K {message.port} {message.frame} ts={message.timestamp} {message.data.hex()}")
 
 
 def main(argv=None):

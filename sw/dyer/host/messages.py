@@ -11,6 +11,7 @@ MSG_READ = 0x52
 MSG_BURST = 0x42
 MSG_READ_DATA = 0x72
 MSG_RECORD = 0x55
+MSG_CAPTURE = 0x43
 
 RECORD_ALERT = 0x41
 RECORD_EVENT = 0x46
@@ -130,8 +131,18 @@ class EventRecord:
         return EVENT_NAMES.get(self.event, f"event{self.event}")
 
 
+@dataclass
+class CapturedFrame:
+    port: int
+    length: int
+    frame: int
+    timestamp: int
+    data: bytes
+
+
 def parse_device_stream(data):
-    """Messages of a device-to-host byte stream: ReadData, AlertRecord, EventRecord."""
+    """Messages of a device-to-host byte stream: ReadData, AlertRecord, EventRecord,
+    CapturedFrame."""
     messages = []
     index = 0
     while index < len(data):
@@ -152,6 +163,17 @@ def parse_device_stream(data):
                      for k in range(count)]
             messages.append(parse_record(words))
             index += 1 + 4 * count
+        elif kind == MSG_CAPTURE:
+            _need(data, index, 9)
+            header = int.from_bytes(data[index + 1:index + 9], "big")
+            length = (header >> 48) & 0x7FF
+            size = 9 + 8 * ((length + 7) // 8)
+            _need(data, index, size)
+            messages.append(CapturedFrame(port=header >> 62, length=length,
+                                          frame=(header >> 32) & 0xFFFF,
+                                          timestamp=header & 0xFFFFFFFF,
+                                          data=bytes(data[index + 9:index + 9 + length])))
+            index += size
         else:
             raise StreamError(f"unknown message type 0x{kind:02x} at byte {index}")
     return messages
@@ -189,6 +211,19 @@ def alert_words(record):
 def event_words(record):
     word0 = (RECORD_EVENT << 24) | (2 << 16) | ((record.port & 3) << 14) | (record.event & 0xF)
     return [word0, (record.frame & 0xFFFF) << 16]
+
+
+def capture_message(port, frame, timestamp, data):
+    """0x43 message of one captured frame, as the device sends it."""
+    header = (((port & 3) << 62) | ((len(data) & 0x7FF) << 48) | ((frame & 0xFFFF) << 32)
+              | (timestamp & 0xFFFFFFFF))
+    padding = bytes(-len(data) % 8)
+    return bytes([MSG_CAPTURE]) + header.to_bytes(8, "big") + bytes(data) + padding
+
+
+def capture_read_messages():
+    """Reads of the capture counters, for a check of the frames a host has taken."""
+    return b"".join(read_message(address) for address in reg.CAPTURE_REGISTERS.values())
 
 
 def record_message(words):

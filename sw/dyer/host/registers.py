@@ -27,6 +27,19 @@ COUNTERS    = 0x0200
 CONTROL_RESET  = 0x23
 DEADLINE_RESET = 2160
 
+# Shell capture registers, answered in the host domain
+CAP_FRAMES  = 0x0060
+CAP_DROPPED = 0x0064
+CAP_SENT    = 0x0068
+CAP_FAULTS  = 0x006C
+
+CAPTURE_REGISTERS = {
+    "frames":  CAP_FRAMES,
+    "dropped": CAP_DROPPED,
+    "sent":    CAP_SENT,
+    "faults":  CAP_FAULTS,
+}
+
 # Table memories
 MEM_TRANS   = 0
 MEM_ROOT    = 1

@@ -3,10 +3,10 @@
 # ---------------------------------------------------------------------------
 
 from .device import Device
-from .files import read_hints, read_result, read_traffic, write_result
+from .files import read_captures, read_hints, read_result, read_traffic, write_result
 from .tables import ModelError
 
-__all__ = ["Device", "ModelError", "read_hints", "read_result", "read_traffic",
+__all__ = ["Device", "ModelError", "read_captures", "read_hints", "read_result", "read_traffic",
            "write_result", "run_case"]
 
 

@@ -40,7 +40,7 @@ def main(argv=None):
 
     comments = [f"image {args.image}, traffic {args.traffic}, {args.image_mode} image"]
     write_result(args.output, device.alerts, device.verdicts, device.egress,
-                 device.counter_values(), comments=comments)
+                 device.counter_values(), comments=comments, captures=device.captures)
 
     if args.check_skip:
         total = device.bytes_total

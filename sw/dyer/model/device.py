@@ -35,6 +35,7 @@ class Frame:
     jobs: list = field(default_factory=list)
     blocked: bool = False
     hints: frozenset = frozenset()
+    alerted: bool = False
 
 
 @dataclass
@@ -59,6 +60,8 @@ class Device:
         self.alerts_not_sent = 0
         self.verdicts = {}
         self.egress = [[] for _ in range(4)]
+        self.captures = []
+        self.hram_resets = []
         self.skip_mismatches = []
         self.bytes_walked = 0
         self.bytes_total = 0
@@ -138,6 +141,10 @@ class Device:
                 self.tx_resets[port].append((window[0], window[1] + domain.recovery_ns))
                 self.tx_edges[port].append((window[0], window[1],
                                             window[1] + domain.recovery_ns, event.line))
+        if name in ("hram", "pll_a"):
+            # Alerts and verdicts do not depend on the hram domain. The frames that its
+            # reset takes from the capture ring are judged by the comparison.
+            self.hram_resets.append(window)
 
     def _variant_reset(self, event, swaps):
         """Reset of the variant region at the line's time, then the reload of the initial
@@ -280,6 +287,9 @@ class Device:
             verdict = None
         else:
             verdict = self._walk(frame)
+            # The sensor captures every walked frame with an alert, late or not.
+            if not self.inline and frame.alerted:
+                self.captures.append((port, frame.number, frame.data))
 
         # Late policy
         if verdict is None or (verdict in ("pass", "drop") and "late" in frame.hints):
@@ -347,6 +357,7 @@ class Device:
                     self.alerts_not_sent += 1
             for rule in sent:
                 self.alerts.append((port, frame.number, rule))
+            frame.alerted = frame.alerted or bool(sent)
             self.count(port, "alerts", len(sent))
 
         if drop and self.inline:

@@ -180,7 +180,7 @@ def read_hints(path):
     return hints
 
 
-def write_result(path, alerts, verdicts, egress, counters, comments=()):
+def write_result(path, alerts, verdicts, egress, counters, comments=(), captures=()):
     lines = ["# dyer-ips result 1"]
     lines += [f"# {comment}" for comment in comments]
     for port, frame, rule in sorted(alerts):
@@ -192,12 +192,15 @@ def write_result(path, alerts, verdicts, egress, counters, comments=()):
             lines.append(f"E {port} {frame} {data.hex()}")
     for name in sorted(counters):
         lines.append(f"C {name} {counters[name]}")
+    for port, frame, data in sorted(captures):
+        lines.append(f"K {port} {frame} {data.hex()}")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
 def read_result(path):
-    """(alerts, verdicts, egress, counters) of a result file, for comparisons."""
+    """(alerts, verdicts, egress, counters) of a result file, for comparisons. Captured
+    frames (K lines) are read by read_captures."""
     with open(path) as handle:
         lines = handle.read().splitlines()
     _header(lines, "result", path)
@@ -216,6 +219,24 @@ def read_result(path):
                 (_int(fields[2], path, number), _hex(fields[3], path, number)))
         elif fields[0] == "C" and len(fields) == 3:
             counters[fields[1]] = _int(fields[2], path, number)
+        elif fields[0] == "K" and len(fields) == 4:
+            _hex(fields[3], path, number)
         else:
             raise ModelError(f"{path}:{number}: cannot parse {text!r}")
     return alerts, verdicts, egress, counters
+
+
+def read_captures(path):
+    """(port, frame, data) of every captured frame of a result file."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    _header(lines, "result", path)
+    captures = []
+    for number, text in enumerate(lines, 1):
+        fields = text.split()
+        if fields and fields[0] == "K":
+            if len(fields) != 4:
+                raise ModelError(f"{path}:{number}: cannot parse {text!r}")
+            captures.append((_int(fields[1], path, number), _int(fields[2], path, number),
+                             _hex(fields[3], path, number)))
+    return captures

@@ -51,6 +51,7 @@ section 11, list every open item with its reason.
 | Partial replication | every job on a lane that holds its group, migration inside the lane range | `tb/unit/flow`, `ics512_mix`, commit 634a9d2 |
 | Dispatcher rate | 11.02 cycles per frame on hits and 14.05 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` case `line_*`, commit 5fe96a5 |
 | Units out of context at 120 MHz | flow unit 124.1 to 130.8 MHz, release path 131.8 to 139.2, alert collector 171.5 to 175.0, capture writer 171.5 to 184.5, lane pair 121.2 to 135.7, front end 124.0 to 136.4 | `tb/unit/flow/ooc.sh` at commit 5fe96a5, `runs/release-ooc-2026-12-20.md` at 0fcf79a, `doc/spec/lane.rst` at 9be578a, `doc/spec/datapath.rst` at 053b638 |
+| Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; out of context at 133 MHz the hram clock reaches 142.1 to 153.9 MHz | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md` |
 | Both images placed, routed and packed | inline 57,874 LUTs (69%), 185 block RAMs (89%); sensor 55,162 LUTs, 181 block RAMs; no hold violation; the whole CI run from a clean clone took 26 min 26 s | `runs/2026-12-20-pnr-both-19fc298.md`, commit 7556b6e |
 | Shell clocks in the full device | rx 140.2 to 178.0 MHz, tx 163.3 MHz, host 156.5 MHz in the inline image, rx 139.7 to 170.3, tx 155.6, host 132.8 in the sensor image (targets 125, 125, 60) | same run |
 | Line coverage of the testbench | 96.7% of 3,909 RTL lines, 95.6% from the top-level cases alone; six files below 90% (K21) | `runs/2026-12-21-coverage-fourstate.md`, commit 65f1d0c |
@@ -64,6 +65,6 @@ section 11, list every open item with its reason.
 | Core clock in the full device | inline 84.9 MHz against 90 at commit 7556b6e (seed 1), 50.9 MHz at the start of this work; worst path the alert collector's late-bit lookup into a release queue's status memory (K2). The sensor image reaches 91.3 MHz on seed 1, but no other seed was run |
 | Full replication of the 512-rule set | 196 transition entries and 20 class maps short, so wire rate with all traffic in one class is not met (K3) |
 | Skipping | Not built, so walked bytes exceed 1.4 times the arriving bytes for frames with two groups (K5) |
-| Sensor image capture path | The HyperRAM controller and the capture DMA are not built; the capture writer's words are dropped in the shell (K7) |
+| Sensor image capture path | Built: capture crossing, 8 MB ring in HyperRAM, drain to the host as 0x43 messages, compared with the model's capture set in `ics512_sensor`, `capture_overflow` and `capture_hram_reset`. Open: the HyperRAM read sampling phase is fixed and has no margin over the assumed tCKD range, the ring holds 200 ms of excess only for frames of about 480 B and more (K7, Specification 7.17 and Interface 9.3) |
 | Release runs | `make release` (four seeds per image, timing enforced) has not been run; CI places and routes both images with timing reported, not enforced |
 | Release checks | The smoke test on the synthesized netlist is not part of any target. Line coverage and the four-state run are targets of their own, outside CI |
