@@ -31,6 +31,10 @@ writes go to the shadow bank, which a swap makes active.
    0x0184   MIG_HOLD         RW    Hold time in core cycles
    0x0188   MIG_COOL         RW    Bucket cool-down in core cycles
    0x018C   MIG_WINDOW       RW    Bucket load window in core cycles
+   0x0190   FLOW_AGE         RW    4:0 ageing unit u (2^u core cycles, 10 to 31), 14:8 limit
+                                   n in units (1 to 64). Writes outside the ranges take the
+                                   nearest limit. Reset 0x4019 (u = 25, n = 64), which frees
+                                   entries idle for 23.5 to 23.9 s at 90 MHz
    0x0200   COUNTERS         RO    Counter block (section 3.1)
    =======  ===============  ====  =========================================================
 

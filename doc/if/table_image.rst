@@ -157,3 +157,25 @@ The index of fragment bytes b0 b1 b2 b3 (b0 first in the payload) is::
    index = h[11:0]
 
 A hit is reported with the payload position of b3.
+
+5.6 Versions beside a running image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An image compiled with ``--base`` (Specification 5.7) holds the new versions of changed groups
+beside the running ones. A new version has its own slot, ROOT rows and MAPSEL row, and it may read
+class maps, states (with their TRANS entries and ACTION words) and action lists that a running
+version wrote. These words are never written with other data while any version reads them. The
+format has no reference count: a word is in use while a valid descriptor of the image reaches it,
+through MAPSEL and ``tail_map`` for class maps, and from ``idle``, ``start`` and ``resume`` through
+TRANS entries, the slot's ROOT rows and ACTION words for states and action lists. A word that only
+a replaced version reaches is free for the image after next, which is compiled against this one.
+
+The host library checks this order. ``python3 -m dyer.host load NEW.tbl.json --running
+OLD.tbl.json`` (and ``register_writes`` with ``running``) refuses an image with a write that would
+change a word that OLD reaches, and names the first one. The host must not start the next load
+before ``SWAP`` reads 0, because until then jobs of the previous epoch may still read the words of
+the replaced versions.
+
+The fill member of such an image gives, per group, ``kept`` and ``shared_states`` (states that the
+new version reads from its predecessor) and ``new_entries`` (TRANS entries that it writes), and in
+``map_sharing`` the running maps that changed groups read (``loaded_maps``).

@@ -33,8 +33,7 @@ apart from a full insert or restore, so the two ports never write the same block
    54k+53:49  \-          Zero
    216        valid       Entry in use
    217        gen         Generation, inverted by every insert into the way
-   221:218    age         Time stamp bits 31:28 of the last lookup
-   224:222    \-          Zero
+   224:218    age         Time stamp of the last good frame end (6.4)
    256:225    sig 31:0    Key signature, low half
    280:257    sig 63:40   Key signature, bits 63:40
    283:281    bucket      Effective bucket bits 2:0 of the entry's jobs (6.5)
@@ -47,19 +46,23 @@ byte lane, so freeing an entry writes that byte alone. Byte lane 31 holds signat
 the bucket field. The blocked flag of a direction is the OR of the flags of its two slots. The lane
 service writes a slot's flag as the value it read at the job's start ORed with ``fw_block``, and a
 clear write (6.6) writes both flags of the direction with their OR, so the mark stays set until the
-entry is freed or replaced. A slot may therefore hold a blocked flag with its valid bit clear.
+entry is freed or ages out. An entry with a blocked flag is replaced only when every way of its set
+holds one, and its marks then move to the set's spill word (6.4). A slot may therefore hold a
+blocked flag with its valid bit clear.
 
 6.2 Lookup and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The set index is hash16[7:0] of the descriptor's signature. The lookup engine locks the set, reads
-the four ways and compares the valid ways' signatures. On a hit the header's age is refreshed, and
-the bucket field is written with the frame's effective bucket (6.5) when the frame selects a valid
-group. On a miss the replacement way is the lowest invalid way, or else the way of LRU rank 0, and
-the new entry is written with all slots invalid, the blocked flags clear, the generation of the
-previous occupant inverted and the frame's effective bucket. A frame that selects no group has the
-effective bucket of lane mask 0xff. The bucket of an evicted or freed entry, which the victim drain
-uses, is {hash16[15:11] of the stored signature, bucket field}.
+the four ways and compares the signatures of the valid ways that are not stale (6.4). On a hit the
+bucket field is written with the frame's effective bucket (6.5) when the frame selects a valid
+group. On a miss the replacement way is the lowest free way, that is a way that is invalid or stale.
+Otherwise it is the way of lowest LRU rank among the ways without a blocked flag, and the way of LRU
+rank 0 when all four hold one. The new entry is written with all slots invalid, the generation of
+the previous occupant inverted and the frame's effective bucket. Its blocked flags are those of the
+set's spill word when the word holds the connection's key (6.4), and clear otherwise. A frame that
+selects no group has the effective bucket of lane mask 0xff. The bucket of an evicted or freed
+entry, which the victim drain uses, is {hash16[15:11] of the stored signature, bucket field}.
 
 A frame is pending from its lookup until its frame end (``fe``) is processed. A port has at most
 one pending frame, because the lookup of its next frame is retried while its previous frame is
@@ -77,7 +80,8 @@ pending. The following rules keep the table equal to the order of good frames:
   end, which moves the frame's way to rank 3.
 
 Because of the first rule, the frames that touch one set are dispatched and committed in the same
-order. A frame whose lookup found its direction blocked gets no job (``dj_blocked``), but it is
+order. A frame whose lookup found its direction blocked, in the entry or in the spill word of an
+insert, gets no job (``dj_blocked``), but it is
 still a pending frame and touches the LRU ranks when good. The blocked test uses the flag as it
 stands at the lookup. A frame dispatched before an earlier frame's drop verdict was written is
 walked, so which frames are dropped as blocked depends on lane timing, and the frame event records
@@ -116,17 +120,59 @@ An eviction moves the lanes that hold a job of the evicted entry to its victim, 
 moves the lanes that use the restored victim back to the table. The lane service uses this
 record, so ``fr_flow`` and ``fw_flow`` are not needed.
 
-6.4 Freeing and ageing
-~~~~~~~~~~~~~~~~~~~~~~
+6.4 Freeing, ageing and blocked keys
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A good frame with ``fd_finrst`` set frees its entry when its frame end is processed, after its
 own jobs were created. The slot columns stay untouched for the jobs still running. The next
 frame of the connection misses and starts fresh.
 
-An ageing sweep reads one entry header every 4,096 cycles, so the whole table every 4.2 M cycles
-(47 ms). It frees a valid entry whose age field is at least 8 units of 2^28 cycles behind the
-current time stamp, which frees entries idle for 21 to 24 s. The reference model does not age
-entries, and no test runs long enough to reach the limit.
+Every other good frame end writes the current time stamp into the entry's age field. The stamp
+counts units of 2^u core cycles in seven bits, and the FLOW_AGE register sets the unit exponent u
+and the limit n (Interface, section 3). A lookup treats an entry whose stamp lies n units or more
+behind the current stamp as stale, that is as free, so an entry idle for n units or more since its
+last good frame is always dropped and one idle for less than n - 1 units is always kept. A frame
+with a bad FCS leaves the stamp, and a stale entry keeps its slot columns for the jobs still
+running, as a freed one does. The table below gives the settings.
+
+.. table:: Ageing settings
+
+   =========  ==============  ========  ==========  ====================================
+   Setting    Field           Range     Reset       At reset and 90 MHz
+   =========  ==============  ========  ==========  ====================================
+   Unit u     FLOW_AGE 4:0    10 to 31  25          2^25 cycles, 373 ms
+   Limit n    FLOW_AGE 14:8   1 to 64   64          Idle entries freed after 23.5 to 23.9 s
+   =========  ==============  ========  ==========  ====================================
+
+The ageing sweep reads one entry header every 2^(u-5) cycles while the engine is otherwise idle and
+frees a stale entry, so it visits the whole table within 32 units. A stamp therefore never falls
+128 units behind and wraps back into the window of fresh stamps, which is why n is at most 64. The
+lookup needs the sweep for no other purpose, because it tests the stamps itself.
+
+A blocked connection keeps its mark while its set has a way without a blocked flag, because the
+replacement avoids blocked ways (6.2). When all four ways are blocked, a new connection evicts the
+least recently used one, and its marks go to the set's spill word. The 256 spill words, one per
+set, are held in one DP16KD. A word holds the two direction marks and signature bits 31:0 and
+41:40 of the last blocked connection evicted from the set, and both marks clear mean empty. The
+words are written as follows:
+
+* The good frame end of an insert writes the marks and key of the evicted entry, taken from its
+  victim copy, when the entry was valid and a flag is set.
+* A drop verdict that sets a new mark in a victim in the drain state writes the victim's marks and
+  key, because the connection left the table before its verdict.
+* The good frame end of an insert that took the word's marks clears it, unless it writes a new
+  key.
+
+An insert whose signature bits match the word of its set takes the marks into the flags of slots
+{0, 0} and {1, 0}, and its direction's mark blocks the frame. Ageing and a FIN or RST drop a
+connection's mark with its entry. A set keeps the marks of five blocked connections, four in its
+ways and one in its spill word, and the next new connection of the set then evicts the oldest
+mark. With B blocked connections spread over the sets by the hash, a set holds five of them with
+the Poisson probability of mean B / 256, so 128 blocked connections at once leave 0.04 sets
+expected at five, and 256 leave 0.9. A source that aims connections at one set can push marks out,
+and a set with three blocked ways leaves one way to all other connections of the set. The spill
+word compares 34 signature bits, so a connection of the same set takes another connection's mark
+with a probability of 2^-34 per insert while the word is set.
 
 6.5 Jobs and hand-off
 ~~~~~~~~~~~~~~~~~~~~~
@@ -218,18 +264,19 @@ when that lane's ``job_ready`` was high, so a lane must keep ``job_ready`` high 
 The hand-off takes one job at a time in five steps: the lane pick, the job record's address, its
 read, the resolution against the victim buffer (6.3), and the commit, which raises ``job_valid`` in
 the next cycle. It picks from a registered vector of lanes whose last job has ended and whose queue
-holds a job, registered again after the round robin, and the commit waits for a registered copy
-of the lane's ``job_ready``, which a lane raises two cycles after ``fw_ack`` at the earliest. The
-copy ends the route from the lanes at a flip-flop and cannot be stale high, because
-``job_ready`` falls only when the lane takes a job and the lane is in flight from its commit on. While no lane is
-free, the hand-off reads ahead the
-next job of a busy lane with a job waiting, a lane that asks for its write-back first, and commits
-it in the first cycle in which that lane is free. The job then reaches the lane two cycles after
-the lane raises ``job_ready``, against seven cycles later without the read-ahead. A job read ahead
-gives way to a free lane with a job waiting and to a lane that asks for its write-back, unless its
-own lane asks too. A lane's queue empties only by a commit to that lane, and the candidates for a
-read-ahead are three registers behind the lanes' state, so a read-ahead never finds its queue
-empty.
+holds a job, registered again after the round robin, and the commit waits for a registered copy of
+the lane's ``job_ready``, which a lane raises two cycles after ``fw_ack`` at the earliest. The lane
+stays fixed from the job record's address to the commit, so the copy and the lane's flight flag are
+registered for that lane alone, the flag from its next value. The copy ends the route from the lanes
+at a flip-flop after the lane select and cannot be stale high, because ``job_ready`` falls only when
+the lane takes a job and the lane is in flight from its commit on. While no lane is free, the
+hand-off reads ahead the next job of a busy lane with a job waiting, a lane that asks for its
+write-back first, and commits it in the first cycle in which that lane is free. The job then reaches
+the lane two cycles after the lane raises ``job_ready``, against seven cycles later without the
+read-ahead. A job read ahead gives way to a free lane with a job waiting and to a lane that asks for
+its write-back, unless its own lane asks too. A lane's queue empties only by a commit to that lane,
+and the candidates for a read-ahead are three registers behind the lanes' state, so a read-ahead
+never finds its queue empty.
 
 6.6 Flow state service
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -328,15 +375,22 @@ cycle in which the engine takes the request and sets the lock of the set.
    =====  ========================================================================================
    0      Request taken, set locked (the lock is seen from cycle 1)
    1-4    Ways 0 to 3 read on port A
-   2-5    Valid bit, generation, signature, blocked flags and bucket of each way registered
-   3-6    Signature compare and blocked mark of each way registered
-   5      Replacement way chosen (way 3's valid bit from the read data)
+   2      Spill word of the set read
+   2-5    Valid bit, stamp, generation, signature, blocked flags and bucket of each way
+          registered
+   3-6    Signature compare, stamp test and blocked mark of each way registered
+   4      Spill word compared with the signature
+   5      Replacement way chosen from the valid bits, blocked flags and LRU ranks (way 3's valid
+          bit and flags from the read data)
    6      Replacement way read, its bucket's marker requested, a free victim registered
-   7      Hit: header written, result reported, lock released. Miss: previous occupant copied
-          into the free victim, marker registered
-   8      Queue pointers of the marker's queue registered, live victim of the way registered
+   7      Hit: bucket field written, result reported, lock released. Miss: previous occupant
+          copied into the free victim, marker registered, replacement way chosen again with the
+          stamps
+   8      Queue pointers of the marker's queue registered, live victim of the way registered,
+          the two choices compared
    9      Drain test and retry decision registered, lanes that hold jobs of the entry registered
-   10     Insert written, victim taken and lock released, or retry, result reported
+   10     Insert written, victim taken and lock released, or retry, result reported. A retry
+          after differing choices frees the stale way of stage 7
    =====  ========================================================================================
 
 A lane request is granted only while its set is unlocked and is dropped in its access cycle when
@@ -345,9 +399,22 @@ records that an insert changes in stage 10 are registered by the end of that sta
 granted in the next cycle sees them. After releasing a lock the engine takes no lookup for one
 cycle, so a lane granted in that cycle reaches the memory before the next lock. A good frame end
 takes three cycles (select, read the LRU ranks and register the pending frame's record, commit)
-and needs no lock, because freeing writes only the header byte. Its select cycle may be the cycle
-after an unlock. A bad frame end of an insert locks the set in its third cycle and restores the
-victim in the next one. The ageing sweep takes three cycles (read, compare, free).
+and needs no lock, because its commit writes only the header byte (stamp or free) and the spill
+word. Lane accesses to the victim buffer are dropped in a commit that reads a victim copy or
+clears a spill word. Its select cycle may be the cycle after an unlock. A bad frame end of an
+insert locks the set in its third cycle and restores the victim in the next one. The ageing sweep
+takes three cycles (read, compare, free).
+
+The grant computes the lock test of its access in two parts, the pick's match with the locks that
+the engine holds or that a restore takes and the pick's match with the set of the lookup request,
+and registers their combination with the take of the lookup. Both parts are kept as separate nets
+in synthesis, so the frame-end flags, which decide whether the engine takes the lookup, meet the
+lane requests, which decide the pick, only in the last gate before the register.
+
+The stamps are tested a stage after their read, like the signatures, so stage 5 treats a stale
+way as valid. The two choices differ only when the way of stage 7 is stale, and then the lookup
+frees that way and retries, and the next attempt finds it invalid. Since a stale way stays stale,
+the retry changes no result, and it is rare, because the sweep frees stale entries.
 
 Several decisions are registered one or more cycles before they are used, so that no path from a
 block RAM output or a wide compare reaches its registers in one cycle. Each rests on a condition
@@ -405,16 +472,24 @@ where a lane holds a job from its hand-off until the flow table has applied the 
 or abort. Data requires that every read returns the state written by the last good job of the
 same connection and entry incarnation in dispatch order, or a fresh slot after an insert.
 
-``flow_pipe.m`` is cut to two ways, two victims and three frames. With four frames it explores
-110 M states in 334 s without its liveness check. It leaves out migration, which
-``migration.m`` covers, ageing, which frees entries like FIN does, and the blocked flags. The
-migration model leaves out evictions, the victim buffer and frame timing, which ``flow_pipe.m``
-covers. ``flow_pipe.m`` takes a frame end in the cycle after an unlock, as the engine does, and
-locks the set for a restore in the same step, where the engine locks it two cycles later. A lane
-access between the select and the restore therefore appears in the model only for a lane granted
-before the select. From a clean build ``make -C formal model -j2`` takes 3 min 13 s on the
-project's 15-core machine at a load average of about 10: ``migration.m`` explores 72 M states in
-176 s and ``flow_pipe.m`` 2.8 M states in 186 s, most of it in its liveness check.
+``flow_pipe.m`` is cut to two ways, two victims and three frames. With four frames it explores 110 M
+states in 334 s without its liveness check. It leaves out migration, which ``migration.m`` covers,
+ageing, which frees entries like FIN does, and the blocked flags with the spill words. It always
+replaces the least recently used valid way, where the hardware may pass over a blocked way, and the
+stale test, the stamp write at a good frame end and the spill word write are header-only writes or
+engine-local choices of the kind it already has. The model was therefore not changed for them, and
+the unit case ``spill`` covers the replacement and the spill word instead. The lock test of a
+granted access is now computed in two parts with the same value, so the model's grant and access
+steps are unchanged. The migration model leaves out evictions, the victim buffer and frame timing,
+which ``flow_pipe.m`` covers. ``flow_pipe.m`` takes a frame end in the cycle after an unlock, as the
+engine does, and locks the set for a restore in the same step, where the engine locks it two cycles
+later. A lane access between the select and the restore therefore appears in the model only for a
+lane granted before the select. From a clean build ``make -C formal model -j2`` takes 3 min 13 s on
+the project's 15-core machine at a load average of about 10: ``migration.m`` explores 72 M states in
+176 s and ``flow_pipe.m`` 2.8 M states in 186 s, most of it in its liveness check. On the version
+with ageing and spill words the same command ran out of its 300 s limit on both models twice, at
+load averages of 11 to 38, so it did not pass. With ``LIMIT=900`` both finished without error,
+``migration.m`` with 72.2 M states in 315 s and ``flow_pipe.m`` with 2.80 M states in 318 s.
 
 The models forced the following decisions, each now covered by a directed test in
 ``tb/unit/flow/``:
@@ -461,20 +536,23 @@ it (case ``partial`` with seeds 3 and 4 stopped), an insert now waits for room (
 6.11 Unit testbench
 ~~~~~~~~~~~~~~~~~~~
 
-``tb/unit/flow/run.sh`` runs the cases below in Icarus Verilog, side by side, with seeds 1 and 2
-unless the case names its own. ``gen.py`` writes the stimulus, ``tb_flow.v`` drives four
-descriptor and frame-end streams and eight lane models, and ``check.py`` replays the log against a
-reference table that applies good frames in dispatch order. It checks every read against the
-reference, the job count, group, descriptor fields and entry of each frame, the lane of every job
-against the frame's lane mask, ownership and order per connection, the end of every job, the
-bucket of every eviction marker against the effective bucket of the evicted connection's last
-insert or hit with a group, the range of every move, the state after the last swap and the
-scenarios that each directed case must reach. A clear write empties both slots of the direction in
-the reference and keeps the direction's mark, and a drop verdict counts for a lookup only if its
-write-back came before the lookup's ``lk_done``. It also checks that the dispatch records and the
-lookups of every port come in frame order, and the intake rate where a case sets a limit. The
-simulation model of the entry memory reports any cycle in which one port writes a block at an
-address that the other port accesses, and the testbench asserts the conditions of 6.9.
+``tb/unit/flow/run.sh`` runs the cases below in Icarus Verilog, side by side (at most ``DYER_JOBS``
+at once when it is set), with seeds 1 and 2 unless the case names its own. ``gen.py`` writes the
+stimulus, ``tb_flow.v`` drives four descriptor and frame-end streams and eight lane models, and
+``check.py`` replays the log against a reference table that applies good frames in dispatch order.
+It checks every read against the reference, the job count, group, descriptor fields and entry of
+each frame, the lane of every job against the frame's lane mask, ownership and order per connection,
+the end of every job, the bucket of every eviction marker against the effective bucket of the
+evicted connection's last insert or hit with a group, the range of every move, the state after the
+last swap and the scenarios that each directed case must reach. A clear write empties both slots of
+the direction in the reference and keeps the direction's mark, and a drop verdict counts for a
+lookup only if its write-back came before the lookup's ``lk_done``. The reference replaces a way as
+6.2 gives and keeps a spill word per set. An evicted connection with a mark goes to it whenever the
+mark was written, and an insert takes only the marks written before its lookup. The testbench holds
+FLOW_AGE at its reset value, so no entry ages out in the unit cases. It also checks that the
+dispatch records and the lookups of every port come in frame order, and the intake rate where a case
+sets a limit. The simulation model of the entry memory reports any cycle in which one port writes a
+block at an address that the other port accesses, and the testbench asserts the conditions of 6.9.
 
 A lane model ends an abandoned job without a walk with its clear write in the cycle after
 ``fr_ack``, as a lane does that finds the abandonment at the hand-off, and any other abandoned job
@@ -491,6 +569,9 @@ after its walk.
                  rollback copy, then a restore while a lane walks a job of the entry
    generation    FIN, re-insert and insert into a way whose older incarnation still drains
    block         Drop verdict, blocked direction, other direction, FIN and a fresh entry
+   spill         A blocked entry kept while the set churns, a set of four blocked entries whose
+                 oldest goes to the spill word and comes back blocked, and a drop verdict that
+                 reaches a drained victim and then blocks the connection's next insert
    swap          Swap with jobs in flight, then a second swap that must wait for the old epoch
    swaps         24 swaps under traffic of short jobs, so that jobs end in the cycle of a swap
    random        48 connections in 6 sets, 800 frames, 10% bad frames, FIN, uninspected frames
@@ -518,7 +599,7 @@ after its walk.
 
 The rate is the time between the 5th and the 5th last dispatch record after the stimulus starts,
 divided by the records between them. ``tb/unit/flow/planted.py`` runs cases on copies of the RTL
-with 37 planted faults, among them one for each check and assertion above, and one that restores
+with 41 planted faults, among them one for each check and assertion above, and one that restores
 the engine schedule of the run before, which fails the rate of ``line_insert``. A move that starts
 while side-queue jobs still run is not caught, because load-driven migration never produces the
 three overlapping moves it needs, and only ``migration.m`` covers it.
@@ -526,17 +607,37 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
 6.12 Known issues
 ~~~~~~~~~~~~~~~~~
 
-* The flow unit takes 8,418 LUT4, 435 carry cells, 152 distributed RAM blocks and 6,133 flip-flops
-  (10,502 logic cells placed) against the 3,000 LUTs of the budget, mostly in the victim buffer,
+* The flow unit takes 8,938 LUT4, 466 carry cells, 151 distributed RAM blocks and 6,312 flip-flops
+  (11,106 logic cells placed) against the 3,000 LUTs of the budget, mostly in the victim buffer,
   the PORTCLS banks, the per-lane records, the marker tests and the intake's four descriptor
-  holding registers.
-* It takes 22 DP16KD against the 16 of the budget: the entry memory 16, the job queues 3, the
-  descriptor banks 2 and the bucket map 1.
+  holding registers. Against the figures of commit 5fe96a5, the ageing, the spill words, the
+  blocked preference and the shortened paths added 520 LUT4 and 179 flip-flops.
+* It takes 23 DP16KD against the 16 of the budget: the entry memory 16, the job queues 3, the
+  descriptor banks 2, the bucket map 1 and the spill words 1.
 * Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) it
-  reaches 125.1, 124.1 and 130.8 MHz on seeds 1 to 3 against the 120 MHz target. The worst paths
-  are the lane service's grant into the granted request (seeds 1 and 2) and the hand-off's
-  resolution against the victims (seed 3), 7.6 to 8.1 ns with three quarters of it route. The full
-  device has not been placed and routed with this version.
+  reaches 121.2, 125.5 and 120.1 MHz on seeds 1 to 3 against the 120 MHz target. The table below
+  gives the worst path of each seed. Two of them start at the entry memory, whose output takes
+  4.1 ns of the 8.3 ns, and the third is the lane service's grant. The full device has not been
+  placed and routed with this version.
+
+  .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh`` on this version
+
+     ====  =========  ========================================================================
+     Seed  Fmax MHz   Worst path
+     ====  =========  ========================================================================
+     1     121.24     Way 3's flags (stage 5) into the replacement way, 8.25 ns
+     2     125.52     A lane's busy flag through the round robin into ``pg_ref``, 7.97 ns
+     3     120.12     Way 2's flags (stage 4) into a replacement candidate, 8.32 ns
+     ====  =========  ========================================================================
+
+  The two long paths of the full-device run at commit 7556b6e were shortened as follows. The lock
+  test of a granted access is split (6.9), so the frame-end flags reach ``pg_locked`` through
+  three gates instead of through the round robin, where that run measured 10.96 ns. The grant's
+  ``pg_ref`` path keeps its depth, because moving its one-hot select into the access cycle
+  lengthened the access paths into the entry memory by as much. The intermediate runs of this
+  change showed four further paths, all removed: the stamp test on the read data (95 to 99 MHz),
+  the spill word write from the victim RAM (103 to 111 MHz), the hand-off's test of its lane's
+  flight flag (116 MHz) and the victim RAM address of a restore (117 MHz).
 * Hits take 11.05 cycles per frame and inserts 14.06 (8.1 and 6.4 M frames/s at 90 MHz), so four
   ports of minimum-size frames (5.95 M frames/s, one every 15.1 cycles) are dispatched at line
   rate whether they hit or open new connections. Hits leave 27% of that budget and inserts 7%.
@@ -555,6 +656,10 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
      ``line_insert``  Minimum size, new connections, seed 1            16.54   14.05
      ``line_insert``  Minimum size, new connections, seed 2            16.55   14.05
      ===============  ===============================================  ======  =====
+
+  The version with ageing, spill words and the shortened paths gives 11.05, 14.06, 11.02, 11.07,
+  14.04 and 14.05 cycles in the same cases (``tb/unit/flow/run.sh``), because none of them adds
+  a cycle to the lookup or to a frame end.
 
 * ``min_size_long`` (6,000 minimum-size frames on four ports, not in CI) matches the model, with
   all 1,500 frames of every port received and no receive error. Its 32 connections put 17% of the
@@ -579,7 +684,14 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   entry before it clears it. The lanes always do (Specification 10).
 * A bucket's load carries a one-bit window tag, so a bucket without jobs for an even number of
   windows shows its old load until it gets a job. A move of such a bucket is harmless but wasted.
-* Entries age out in the hardware and not in the reference model.
+* The unit testbench holds FLOW_AGE at its reset value, so the stamp test, the retry that frees a
+  stale way and the sweep are checked only by the top-level case ``flow_ageing`` against the
+  model.
+* A drop verdict of a job dispatched before its entry's eviction that is written after the
+  connection was inserted again goes to the spill word, not to the new entry, so the connection
+  is blocked only after its next eviction. A set keeps at most five marks (6.4).
+* A connection whose frames all end with a bad FCS ages out, because only a good frame end writes
+  the stamp. The model does the same.
 * The unit testbench does not catch a move that starts while side-queue jobs still run. The
   migration model does.
 * The Murphi models do not cover lane ranges, the clear write, queue capacity, the intake stages

@@ -10,11 +10,14 @@ sections above give the details, and each figure names the run or test that made
                                                                      seed 1 only (run record of commit 19fc298 and its
                                                                      fix). The inline worst path is the alert collector's
                                                                      late-bit lookup into a release queue's status memory
-   K3    The fully replicated 512-rule set leaves little room for    7,559 of 8,192 transition entries and 64 of 64 class
-         a live update                                               maps per pair (runs/fill-ics512-replication.md). A
-                                                                     changed FTP literal group loads beside the running
-                                                                     set, a changed Modbus positional group of 440 entries
-                                                                     is refused and needs a full reload
+   K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
+         a live update                                               maps per pair, three maps kept free for updates
+                                                                     (runs/fill-ics512-live-update.md). New versions share
+                                                                     states and maps of the running ones, so 14 of 28
+                                                                     changed literals and 2 of 16 changed offsets load
+                                                                     beside the set. The others find no TRANS room for
+                                                                     their new states and need a full reload, and no rule
+                                                                     can be added live to a set of 512 rules
    K5    Skipping is not built                                       Every payload byte is walked, so walked bytes exceed
                                                                      1.4 times the arriving bytes for frames with two groups
    K7    The capture path misses two of its figures                  No fixed sampling phase closes the HyperRAM read
@@ -22,12 +25,18 @@ sections above give the details, and each figure names the run or test that made
                                                                      phase adjustment is not built. The 8 MB ring holds
                                                                      200 ms of excess only for frames of about 480 B and
                                                                      more, and 166 ms at 64 B (section 7.17)
-   K9    Resource use above the estimates                            The flow unit takes 8,418 LUT4, 6,133 flip-flops and 22
+   K9    Resource use above the estimates                            The flow unit takes 8,938 LUT4, 6,312 flip-flops and 23
                                                                      block RAMs against 3,000 LUTs and 16, the release
                                                                      units about 10,800 logic cells
-   K10   The blocked mark is lost when an entry is evicted           A retransmission after the eviction is walked again
-                                                                     (review finding A4)
-   K11   Entries age out in the RTL but not in the model             No ageing time is specified yet
+   K10   A blocked mark can still be lost in two narrow cases        A set keeps five marks (four ways and its spill word),
+                                                                     so traffic aimed at one set pushes the oldest out. A
+                                                                     drop verdict of a job dispatched before its entry's
+                                                                     eviction, written after the connection was inserted
+                                                                     again, goes to the spill word and not to the new
+                                                                     entry (section 6.4, review finding A4)
+   K11   Ageing in the model is decided in nanoseconds               The model assumes a 90 MHz core clock and stops on an
+                                                                     idle time within one ageing unit of the limit, which
+                                                                     the hardware rounds to its stamp units (section 9.4)
    K15   Domain resets are compared at the top level only with       A job in flight at the start of a transmit or core
          quiet times around them                                     reset, and a frame between the reset and the reload
                                                                      of the variant registers, have outcomes that the

@@ -76,9 +76,8 @@ with an error produces no alert and changes no flow entry.
 
 A drop verdict also marks its connection direction as blocked in the flow entry. Every later frame
 of a blocked direction, a retransmission included, is dropped without a walk and counted, until
-the entry is freed by a TCP FIN or RST seen in either direction, by ageing or by eviction. A
-blocked frame produces no alert. Note that an evicted entry loses the mark, which is listed as a
-known weakness.
+the entry is freed by a TCP FIN or RST seen in either direction or by ageing. An eviction keeps
+the mark in the set's spill word (section 6.4). A blocked frame produces no alert.
 
 4.4 Skipping
 ~~~~~~~~~~~~

@@ -121,12 +121,18 @@ inspected only when its Ethernet, IP and L4 headers lie wholly within the receiv
 payload is bounded by the IP length and then by the received bytes.
 
 Every good frame that parses as TCP or UDP accesses the flow table at dispatch, whether it is
-blocked, carries FIN or RST, or has no group. A hit makes its way the most recently used one. A
-miss takes the lowest invalid way of the set, else the least recently used way, and counts an
-eviction. A TCP frame with FIN or RST frees its entry after its own jobs. Jobs that were
-dispatched to an entry keep their own copy of it when the entry is evicted or freed, as the
-victim buffer provides, and their write-backs go to that copy. Idle entries do not age out in the
-model.
+blocked, carries FIN or RST, or has no group. The access first drops every entry of the set that
+has been idle for the ageing time of FLOW_AGE, counted from the last byte of the entry's last
+good frame to the first byte of this one at a 90 MHz core clock (Specification 6.4). An idle time
+within one ageing unit, plus 2 us, of that limit is not decided, and the model stops with an
+error. A hit makes its way the most recently used one. A miss takes the lowest free way of the
+set, else the least recently used way without a blocked direction, else the least recently used
+way, and counts an eviction. An evicted entry with a blocked direction leaves its key and marks in
+the set's spill word, and a new entry whose key matches that word takes the marks and clears it.
+A TCP frame with FIN or RST frees its entry after its own jobs. Jobs that were dispatched to an
+entry keep their own copy of it when the entry is evicted or freed, as the victim buffer
+provides, and their write-backs go to that copy. A drop verdict that marks such an evicted copy
+writes the spill word again.
 
 9.5 Jobs, verdicts and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,9 +355,9 @@ more keep one anchor: a window belongs to the latest completion of the previous 
 the match ends, and a byte_test is dropped when the previous content completes again within its
 gap.
 
-The oracle takes one rule set and no resets, and assumes that no entry is evicted, so its results
-are compared with the model's only on traffic without ``T`` and ``X`` lines and with no
-evictions. Random traffic built to meet or just miss the rules of the tiny and the 512-rule set
+The oracle takes one rule set and no resets, and assumes that no entry is evicted or ages out, so
+its results are compared with the model's only on traffic without ``T`` and ``X`` lines and with
+no evictions or aged entries. Random traffic built to meet or just miss the rules of the tiny and the 512-rule set
 gives equal alerts from the oracle and from the model on the compiled images. Frames for a rule
 that names its sport are sent by the server, so both directions of every class are walked.
 
@@ -413,7 +419,8 @@ line for the hram domain is accepted and changes no alert or verdict.
 9.12 Known issues
 ~~~~~~~~~~~~~~~~~~
 
-* Idle entries do not age out in the model, because no ageing time is specified yet.
+* Ageing counts nanoseconds at a 90 MHz core clock, so a case that ages entries must keep idle
+  times clear of the limit by one unit, which the model enforces.
 * The saved slot number alone decides whether a state belongs to the running version. A slot that
   is reused by another version after two swaps would resume a stale state.
 * Resets are modelled only where the traffic keeps the quiet times of section 9.4, so a job that

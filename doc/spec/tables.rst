@@ -322,36 +322,105 @@ The fill member of the image records the layout, the layouts refused and why, th
 class, and the TRANS entries and state ids of every lane. Its ``full_replication`` member gives
 what all groups together need in one pair set against the limits above, so that a rule set that
 falls back to a smaller layout shows by how much it misses full replication. The members
-``map_sharing``, ``action_rows`` and ``address_parity`` give the maps after sharing and the joins
-with their cost in entries, the states with actions per row before and after the moves of 5.5, and
-the even less odd entries before and after the swaps. For each group the
-report also gives the states that the merge of 5.4 removed, its states on row 1, the entries it
-would need with row 0 alone, and its counted zones.
+``map_sharing``, ``action_rows`` and ``address_parity`` give the maps after sharing, the joins
+with their cost in entries and the maps left free (5.7), the states with actions per row before
+and after the moves of 5.5, and the even less odd entries before and after the swaps. For each
+group the report also gives the states that the merge of 5.4 removed, its states on row 1, the
+entries it would need with row 0 alone, and its counted zones.
 
 5.7 Live update
 ~~~~~~~~~~~~~~~
 
 With ``--base OLD.tbl.json`` the compiler reads the running image back. It walks every group of
 it from its idle state through its TRANS and ROOT words and collects the state ids, TRANS
-addresses, ACTION words, class maps, AUX lists and slots in use. The new rule set is then compiled under these
-rules:
+addresses, ACTION words, class maps, AUX lists and slots in use. A word is in use while any valid
+group of the running image reaches it, whichever version wrote it. The new rule set is then
+compiled under these rules:
 
 * A sid keeps its rule index, and a new sid takes an index that the running image does not use.
-* A group whose rules (index and text) are unchanged keeps its number, slot, states, maps and
-  both ROOT rows. It is kept only when its rebuilt DFA, maps and descriptor fields match the
-  running tables state by state.
-* A changed group keeps the group number of its class and direction where it can, takes a slot
-  that the running image leaves free, and is packed into state ids, TRANS addresses, ACTION words,
-  class maps and AUX words that the running image leaves free. Identical class maps and action
-  lists of the running image are shared.
+* A group whose rules (index and text) are unchanged takes the class maps of its running version
+  before maps are shared, so that joins act on the changed groups alone. It keeps its number,
+  slot, states, maps and both ROOT rows when its rebuilt DFA and descriptor fields match the
+  running tables state by state, on every symbol that can occur in each state.
+* A changed group replaces its predecessor, the running group of the same class and direction
+  with which it has the most rules in common. It takes the predecessor's group number and a slot
+  that the running image leaves free. At positions that are not free (5.4) its labels take the
+  numbers that the predecessor gives the same bytes.
+* The free positions of changed groups share maps as in 5.4, and the maps of the running image
+  are offered to them read-only. A running map serves a position when its partition refines the
+  position's. It is taken at once when it costs no entry, the predecessor's map first, and
+  otherwise in the cheapest-first order of the joins while the new maps exceed the free map
+  slots. Identical maps and action lists of the running image are shared.
+* A state of a changed group is shared with the predecessor when a running id has the same
+  action list and does the same on every symbol that can occur in the state, read with the new
+  slot's ROOT rows. Each TRANS entry of the id must lead to the id of the new target, and every
+  other symbol must lead where the new default row of the id's parity does. The compiler takes the
+  greatest such relation and then one id per state. A shared state writes nothing.
+* The other states are packed into state ids, TRANS addresses and ACTION words that the running
+  image leaves free. A state that finds no room on its own row is tried on the other row, with
+  its entries against that row. When the placement with shared states fails, the version is
+  placed again without them. States with actions move between rows so that neither row fills
+  more than seven eighths of the free ACTION words of its parity, and no class swaps are made.
 * The pair layout of the running image is kept, and a class stays on its lanes.
 * The prefilter table is the union of the running one and the new fragments.
 * Writes never change a word that the running image uses, so the new image can be loaded while the
   old one runs. If a slot, state id, entry, ACTION word, map or AUX word is missing, the compile
   fails with an error that names the resource and writes nothing.
 
-The image lists every write of the new version, kept groups included, so it also loads into
-cleared memories. Its fill member lists the kept and new groups and the new slots.
+The image lists every write of the new version, kept groups and shared states included, so it
+also loads into cleared memories. Its fill member lists the kept and new groups, the new slots,
+and for each new version the states it shares and the entries it writes.
+
+Words are freed by reference. A map, state or action list that a new version reads stays in use
+as long as any group of the running image reaches it, and becomes free for the update after the
+one that drops its last reader. Each update must therefore be compiled against the image that is
+running, and the next load must wait until ``SWAP`` reads 0, so that no job of the replaced
+versions remains. The host library can refuse an image that breaks this order (Interface 5.6).
+
+A compile without ``--base`` joins class maps down to 61 instead of 64, so that three map slots
+stay free for the new versions of live updates. A new version needs a map of its own for each
+position whose partition no running map refines. A group of stream literals reads one map at
+every position, and a changed literal with a byte that the group did not use before needs one
+new map. A changed positional rule needs a map for each position whose partition it changes. The
+new versions of the 512-rule set that fit took up to three new maps, and with two slots free two
+of them would be refused. The table below gives the cost of the reserve for that set, from
+compiles of one session. Full replication comes first, so a rule set that does not fit one pair
+set with the reserve is grouped again without it, and the fill report names the refusal.
+
+.. table:: Class map reserve and the 512-rule set
+
+   =======  ===========  ==========  ==================
+   Maps     Class maps   TRANS       Pair layout
+   free     in use       entries
+   =======  ===========  ==========  ==================
+   0        64           7,559       {0,1,2,3}
+   2        62           7,611       {0,1,2,3}
+   3        61           7,638       {0,1,2,3}
+   4        60           7,699       {0,1} {2,3}
+   =======  ===========  ==========  ==================
+
+No TRANS entries or blocks are reserved. With the three maps free, leaving two blocks of 32
+addresses empty from block 0, or four from block 40, moved the set off one pair set, and so did
+moving states with actions until each row held at most four fifths of its parity's words. Four
+empty blocks from block 112 did so even without the map reserve.
+
+The table below counts the one-rule changes of the 512-rule set that load beside its full image,
+one change of each kind per group, made by ``tests/cases/rules/live_updates.py``. Before is the
+compiler of commit cfc1c3c, without sharing and reserve, with 7,559 entries and 64 maps in use
+(``runs/fill-ics512-live-update.md``). The changes that fit write 0 to 131 TRANS entries, and
+the others are refused for TRANS room. A changed offset applies to the 16 groups that have an
+offset or distance, and no rule can be added to a set of 512 rules, because a new sid needs a
+rule index that the running image does not use.
+
+.. table:: One-rule changes of the 512-rule set compiled with ``--base``
+
+   =====================  =======  ==========  ==========
+   Change                 Groups   Fit before  Fit now
+   =====================  =======  ==========  ==========
+   Literal                28       1           14
+   Offset or distance     16       0           2
+   Added rule             28       0           0
+   =====================  =======  ==========  ==========
 
 5.8 Costs and limits
 ~~~~~~~~~~~~~~~~~~~~
@@ -397,10 +466,11 @@ milliseconds with zones. A wide window followed by an uncounted chain window is 
 positional case, because every completion of the anchor inside the zone opens its own window.
 
 The figures of the 512-rule set of ``tests/cases/rules`` are recorded in
-``runs/fill-ics512-replication.md``. The set compiles in 20 to 28 s on a shared machine to 7,559
-entries and 64 class maps in one pair set, so every group is held by all eight lanes. Without the
-narrowing and sharing of 5.4 it needs 8,388 entries and 84 maps. One group of the set (tcp/44818
-direction 0) has a zone, positions 12 to 39.
+``runs/fill-ics512-replication.md`` and ``runs/fill-ics512-live-update.md``. The set compiles in
+20 to 31 s on a shared machine to 7,638 entries and 61 class maps in one pair set, so every group
+is held by all eight lanes and three map slots stay free (5.7). Without the reserve it needs
+7,559 entries and 64 maps, and without the narrowing and sharing of 5.4 it needs 8,388 entries
+and 84 maps. One group of the set (tcp/44818 direction 0) has a zone, positions 12 to 39.
 
 5.9 Self-check
 ~~~~~~~~~~~~~~
@@ -417,11 +487,17 @@ member.
 5.10 Known issues
 ~~~~~~~~~~~~~~~~~
 
-* The 512-rule set is fully replicated with 633 TRANS entries and no class map to spare, so a
-  live update beside it fits only changed groups that are small and whose maps equal maps in use.
-  A larger change needs a full reload.
-* Map joins and class swaps depend on the whole rule set. With ``--base`` a group whose rules are
-  unchanged is kept only when its maps, classes and rows come out as in the running image.
+* The 512-rule set is fully replicated with 554 TRANS entries and three class maps to spare. A
+  live update beside it is refused when the states of the new version that it cannot share find
+  no room in the scattered free TRANS addresses, mostly states with actions, whose id is tied to
+  a free ACTION word, and states with ten or more entries (``runs/fill-ics512-live-update.md``).
+  Such a change needs a full reload.
+* A new rule needs a rule index that the running image does not use, so no rule can be added
+  live to a set of 512 rules.
+* A changed rule can move other rules between the two groups of its class and direction, and
+  then both groups get new versions.
+* Class swaps depend on the whole rule set and are made only without ``--base``, so the new
+  versions of an update may use even and odd TRANS addresses unevenly.
 * A state counts as present at a position when it can be there in any segment, so the classes of
   a stream literal stay in the maps of every position.
 * The state merge is greedy, so it need not reach the fewest states. It starts trials only between

@@ -104,6 +104,10 @@ module dispatcher #(
     input  wire [31:0]         mig_cool,
     input  wire [31:0]         mig_window,
 
+    // ageing settings
+    input  wire [4:0]          age_unit,
+    input  wire [6:0]          age_limit,
+
     // event pulses for the counters
     output wire                stat_stall,
     output wire                stat_evict,
@@ -273,12 +277,15 @@ module dispatcher #(
 
     reg         ho_valid;
     reg  [2:0]  ho_lane;
+    reg  [LANES-1:0] h_hot;
     reg  [102:0] h_job;
 
     flow_table #(.LANES(LANES)) table_unit (
         .clk         (clk),
         .rst         (rst),
         .now         (now),
+        .age_unit    (age_unit),
+        .age_limit   (age_limit),
         .lk_ready    (lk_ready),
         .lk_req      (lk_req),
         .lk_port     (prep_port),
@@ -303,7 +310,7 @@ module dispatcher #(
         .fe_frame_no (table_fe_frame_no),
         .fe_err      (table_fe_err),
         .ho_valid    (ho_valid),
-        .ho_lane     (ho_lane),
+        .ho_hot      (h_hot),
         .ho_index    (h_job[45:36]),
         .ho_gen      (h_job[35]),
         .ho_hold     (ho_hold),
@@ -401,7 +408,6 @@ module dispatcher #(
     reg  [2:0]  hand;
     reg         h_prime;
     reg  [LANES-1:0] h_above;
-    reg  [LANES-1:0] h_hot;
     reg  [3:0]  h_queue;
 
     reg  [LANES-1:0] inflight;
@@ -585,17 +591,21 @@ module dispatcher #(
 
     wire side_open = !fence && q_rd[SIDE] != q_wr[SIDE];
 
-    // a job committed to a lane in this cycle, its lane tested one-hot
-    // The commit uses job_ready a cycle late, so that the lanes' ready
-    // registers, spread over the device, end at this register. It cannot be
-    // stale high: job_ready falls only when the lane takes a job, and the
-    // lane is in flight from its commit on.
-    reg  [LANES-1:0] ready_seen;
-    always @(posedge clk)
-        ready_seen <= rst ? {LANES{1'b0}} : job_ready;
-
-    wire [LANES-1:0] lane_idle = ~inflight & ready_seen;
-    wire             lane_free = |(h_hot & lane_idle);
+    // A job is committed to a lane in this cycle. The commit tests its own
+    // lane only, and h_hot holds from H_ADDR to H_RES, so the lane's flight
+    // flag and its job_ready are registered for it. The flight flag is taken
+    // from its next value, since a flight only ends meanwhile. job_ready is
+    // used a cycle late, so that the lanes' ready registers, spread over the
+    // device, end at this register after the lane select. It cannot be stale
+    // high: job_ready falls only when the lane takes a job, and the lane is
+    // in flight from its commit on.
+    reg hot_busy;
+    reg hot_ready;
+    always @(posedge clk) begin
+        hot_busy  <= |(h_hot & inflight) && !(end_valid && h_hot[end_lane]);
+        hot_ready <= !rst && |(h_hot & job_ready);
+    end
+    wire             lane_free = !hot_busy && hot_ready;
     wire             ho_commit = (hand == H_RES) && lane_free && !ho_hold;
 
     // Lanes that are free with a job waiting, registered, and the round

@@ -9,6 +9,10 @@ module flow_table #(
     input  wire                rst,
     input  wire [31:0]         now,
 
+    // ageing: unit of 2^age_unit cycles, limit in units
+    input  wire [4:0]          age_unit,
+    input  wire [6:0]          age_limit,
+
     // lookup from the dispatcher
     output wire                lk_ready,
     input  wire                lk_req,
@@ -42,7 +46,7 @@ module flow_table #(
 
     // hand-off resolution
     input  wire                ho_valid,
-    input  wire [2:0]          ho_lane,
+    input  wire [LANES-1:0]    ho_hot,
     input  wire [9:0]          ho_index,
     input  wire                ho_gen,
     output wire                ho_hold,
@@ -120,8 +124,8 @@ module flow_table #(
     function [8:0] head_byte;
         input       valid;
         input       gen;
-        input [3:0] age;
-        head_byte = {3'd0, age, gen, valid};
+        input [6:0] age;
+        head_byte = {age, gen, valid};
     endfunction
 
     function [5:0] queue_ptr;
@@ -265,7 +269,6 @@ module flow_table #(
     reg [7:0]   lock_set;
     reg [10:0]  init_ptr;
     reg [9:0]   sweep_ptr;
-    reg [11:0]  sweep_timer;
 
     reg [1:0]   req_port;
     reg [15:0]  req_frame;
@@ -274,6 +277,12 @@ module flow_table #(
     reg         req_fin;
 
     reg [3:0]   way_valid;
+    reg [3:0]   way_fresh;
+    reg [3:0]   way_held;
+    reg [6:0]   stamp_q;
+    reg [1:0]   correct_q;
+    reg         fix_q;
+    reg         fix_free;
     reg [3:0]   way_match;
     reg [55:0]  head_q;
     reg [3:0]   flags_q;
@@ -293,16 +302,74 @@ module flow_table #(
     reg [1:0]   fe_way;
     reg         fe_gen;
     reg         fe_fin;
-    reg         sweep_free;
+    reg         sweep_valid;
     reg         sweep_gen;
-    reg [3:0]   sweep_age;
+    reg [6:0]   sweep_age;
     reg [7:0]   fe_set;
     reg [7:0]   fe_ranks;
+    reg         fe_spill;
 
-    wire [3:0] age_now = now[31:28];
+    // -----------------------------------------------------------------------
+    // Ageing: stamps in units of 2^age_unit cycles
+    // -----------------------------------------------------------------------
 
-    // ageing needs the top of the time stamp only
-    wire unused_now = ^now[27:0];
+    // An entry is fresh while its stamp lies in the window age_lo to age_hi,
+    // the last age_limit units. The sweep frees stale entries and visits every
+    // entry within 32 units, so no stamp falls 128 units behind and wraps
+    // back into the window.
+    reg  [6:0]  age_hi;
+    reg  [6:0]  age_lo;
+    reg         age_wrap;
+    reg  [31:0] sweep_mask;
+    reg         sweep_tick;
+    reg         sweep_due;
+    wire [31:0] now_units = now >> age_unit;
+    wire [6:0]  age_next  = age_hi - age_limit + 7'd1;
+
+    wire unused_age = ^now_units[31:7];
+
+    always @(posedge clk) begin
+        age_hi     <= now_units[6:0];
+        age_lo     <= age_next;
+        age_wrap   <= age_next > age_hi;
+        sweep_mask <= (32'd1 << (age_unit - 5'd5)) - 32'd1;
+        sweep_tick <= (now & sweep_mask) == 32'd0;
+    end
+
+    function fresh;
+        input [6:0] stamp;
+        fresh = age_wrap ? (stamp >= age_lo || stamp <= age_hi)
+                         : (stamp >= age_lo && stamp <= age_hi);
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Blocked keys: one evicted blocked connection per set
+    // -----------------------------------------------------------------------
+
+    // Word {mark1, mark0, sig[41:40], sig[31:0]}, empty when both marks are
+    // clear. Read in stage 2 of a lookup, written one cycle after its source.
+    (* no_rw_check *)
+    reg  [35:0] spill_mem [0:255];
+    reg  [35:0] spill_rdata;
+    reg  [35:0] spill_q;
+    reg         spill_hit;
+    reg  [1:0]  spill_marks;
+    wire        spill_we;
+    wire [7:0]  spill_waddr;
+    wire [35:0] spill_wdata;
+    reg  [3:0]  pend_spill;
+
+`ifndef SYNTHESIS
+    integer spill_word;
+    initial
+        for (spill_word = 0; spill_word < 256; spill_word = spill_word + 1)
+            spill_mem[spill_word] = 36'd0;
+`endif
+
+    always @(posedge clk) begin
+        if (spill_we) spill_mem[spill_waddr] <= spill_wdata;
+        spill_rdata <= spill_mem[lock_set];
+    end
 
     // way whose read data arrives in stages 2 to 5, and whose signature is
     // compared in stages 3 to 6
@@ -372,19 +439,58 @@ module flow_table #(
                 way_has_vic = 1'b1;
     end
 
-    // First invalid way, else the least recently used one, found in stage 5
-    // with way 3's valid bit taken from the read data.
+    // least recently used way among those in the mask, else rank 0
+    function [1:0] oldest;
+        input [7:0] ranks;
+        input [3:0] among;
+        integer w;
+        integer j;
+        reg     lowest;
+        begin
+            oldest = 2'd0;
+            for (w = 0; w < 4; w = w + 1)
+                if (ranks[w*2 +: 2] == 2'd0) oldest = w[1:0];
+            for (w = 0; w < 4; w = w + 1) begin
+                lowest = among[w];
+                for (j = 0; j < 4; j = j + 1)
+                    if (j != w && among[j] && ranks[j*2 +: 2] < ranks[w*2 +: 2]) lowest = 1'b0;
+                if (lowest) oldest = w[1:0];
+            end
+        end
+    endfunction
+
+    // The replacement way is the first free way (invalid or stale), else the
+    // least recently used way without a blocked flag, else the least
+    // recently used way. Stage 5 chooses it from the valid bits and flags.
+    // So that the read data of ways 2 and 3 meet only the last two levels,
+    // stage 4 registers the candidates for either value of way 3's flags with
+    // way 2's taken from the read data, and stage 5 selects with way 3's.
+    // The stamps are tested a stage after their read, so stage 7 chooses
+    // again with them. When the two differ the correct way is stale, and the
+    // lookup frees it and retries.
     reg [1:0] replace_way;
     reg [1:0] replace_q;
+    reg [1:0] correct_way;
     integer k;
     reg [7:0] look_ranks;
+    wire       held_read = a_rdata[48] | a_rdata[54+48] | a_rdata[2*54+48] | a_rdata[3*54+48];
+    wire [3:0] way_free  = ~(way_valid & way_fresh);
+    (* keep *) wire [1:0] cand_both = oldest(look_ranks, {1'b1, 1'b1, ~way_held[1:0]});
+    (* keep *) wire [1:0] cand_way3 = oldest(look_ranks, {1'b1, 1'b0, ~way_held[1:0]});
+    (* keep *) wire [1:0] cand_way2 = oldest(look_ranks, {1'b0, 1'b1, ~way_held[1:0]});
+    (* keep *) wire [1:0] cand_none = oldest(look_ranks, {1'b0, 1'b0, ~way_held[1:0]});
+    (* keep *) wire       invalid_01 = !way_valid[0] || !way_valid[1];
+    (* keep *) wire [1:0] low_invalid = !way_valid[0] ? 2'd0 : !way_valid[1] ? 2'd1 : 2'd2;
+    wire                  any_invalid = invalid_01 || !a_rdata[HEAD];
+    reg  [1:0] pick_free_q;
+    reg  [1:0] pick_open_q;
+    reg  [1:0] pick_held_q;
     always @(*) begin
-        replace_way = 2'd0;
-        for (k = 0; k < 4; k = k + 1)
-            if (look_ranks[k*2 +: 2] == 2'd0) replace_way = k[1:0];
-        if (!a_rdata[HEAD]) replace_way = 2'd3;
-        for (k = 2; k >= 0; k = k - 1)
-            if (!way_valid[k]) replace_way = k[1:0];
+        replace_way = !a_rdata[HEAD] ? pick_free_q : held_read ? pick_held_q : pick_open_q;
+
+        correct_way = oldest(look_ranks, ~way_held);
+        for (k = 3; k >= 0; k = k - 1)
+            if (way_free[k]) correct_way = k[1:0];
     end
 
     reg       hit;
@@ -393,7 +499,7 @@ module flow_table #(
         hit     = 1'b0;
         hit_way = 2'd0;
         for (k = 0; k < 4; k = k + 1)
-            if (way_valid[k] && way_match[k]) begin
+            if (way_valid[k] && way_fresh[k] && way_match[k]) begin
                 hit     = 1'b1;
                 hit_way = k[1:0];
             end
@@ -491,12 +597,18 @@ module flow_table #(
 
     reg [LANES-1:0] set_locked;
     reg [LANES-1:0] locked_next;
+    reg [LANES-1:0] look_same;
+    reg [LANES-1:0] other_next;
+    (* keep *) wire pick_other;
+    (* keep *) wire pick_same;
     reg [LANES-1:0] eligible;
     integer l;
     always @(*) begin
-        for (l = 0; l < LANES; l = l + 1)
-            locked_next[l] = (lock_look && inf_set[l] == lk_set) || (lock_rest && inf_set[l] == fe_set) ||
-                             (lock && !lock_free && inf_set[l] == lock_set);
+        for (l = 0; l < LANES; l = l + 1) begin
+            look_same[l]   = inf_set[l] == lk_set;
+            other_next[l]  = (lock_rest && inf_set[l] == fe_set) || (lock && !lock_free && inf_set[l] == lock_set);
+            locked_next[l] = (lock_look && look_same[l]) || other_next[l];
+        end
         for (l = 0; l < LANES; l = l + 1)
             eligible[l] = ((fr_req[l] && !busy_fr[l]) || (fw_req[l] && !busy_fw[l])) &&
                           inf_valid[l] && !set_locked[l];
@@ -523,6 +635,9 @@ module flow_table #(
     wire [LANES-1:0] pick  = (|upper) ? lowest(upper) : lowest(eligible);
     wire             grant = |eligible;
     wire [LANES-1:0] pick_read = pick & fr_req & ~busy_fr;
+
+    assign pick_other = |(pick & other_next);
+    assign pick_same  = |(pick & look_same);
 
     reg  [2:0]       grant_lane;
     reg  [LANES-1:0] grant_above;
@@ -557,7 +672,10 @@ module flow_table #(
 
     // The set may have been locked in the cycle after the grant. The access is
     // then dropped and the request competes again, so a lane never touches a
-    // locked set.
+    // locked set. The test is split into the pick's match with the locks the
+    // engine holds or a restore takes and its match with the set of the
+    // lookup request, kept apart so that the frame-end flags, which decide
+    // whether the lookup is taken, meet the pick only in the last gate.
     reg  pg_locked;
     wire pg_cancel = pg_locked || (vram_busy && pg_vic);
     wire go        = pg_valid && !pg_cancel;
@@ -580,6 +698,37 @@ module flow_table #(
     end
 
     wire g_write = go && !pg_read && !pg_abort;
+
+    // Direction marks of the victim that the access or the frame end's
+    // commit reads. A drop verdict that a drained victim takes after its
+    // eviction is pushed to the spill memory, as the frame end does for the
+    // marks that the copy holds at the commit.
+    wire [1:0] vic_marks     = {vram_rdata[2*54+48] | vram_rdata[3*54+48], vram_rdata[48] | vram_rdata[54+48]};
+    wire [1:0] vic_marks_new = vic_marks | ({pg_k[1], !pg_k[1]} & {2{pg_word[48]}});
+    wire       vic_drained   = g_write && pg_vic && vic_state[pg_ref[2:0]] == V_DRAIN &&
+                               vic_live[pg_ref[2:0]];
+    wire       commit_now    = (eng == E_FE2) && vram_busy;
+
+    // Spill word writes, one cycle after their source: cleared during the
+    // initialization, a blocked key pushed or taken at the good frame end of
+    // an insert, or a drained victim's new mark. Lane accesses to victims are
+    // dropped in a commit that reads the victim RAM, so the sources never
+    // meet. The candidates are registered first and tested in the write
+    // cycle, so no path runs from the victim RAM into the block RAM.
+    reg        sp_init;
+    reg        sp_commit;
+    reg        sp_live;
+    reg        sp_take;
+    reg        sp_lane;
+    reg [1:0]  sp_old;
+    reg [1:0]  sp_new;
+    reg [33:0] sp_key;
+    reg [7:0]  sp_addr;
+    wire       sp_push = (sp_commit && sp_live && (|sp_new)) || (sp_lane && sp_new != sp_old);
+
+    assign spill_we    = sp_init || sp_push || (sp_commit && sp_take);
+    assign spill_waddr = sp_addr;
+    assign spill_wdata = sp_push ? {sp_new, sp_key} : 36'd0;
 
     function [53:0] slot_of;
         input [215:0] slots;
@@ -625,13 +774,18 @@ module flow_table #(
     // Memory port and victim RAM controls
     // -----------------------------------------------------------------------
 
+    // The victim RAM is read for the lane service, and for the engine in a
+    // frame end's commit and a restore, while vram_busy drops lane accesses.
+    reg vram_engine;
+    always @(*)
+        vram_raddr = vram_engine ? fe_vic : pg_ref[2:0];
+
     always @(*) begin
         a_addr      = {lock_set, 2'd0};
         a_ren       = 16'd0;
         a_be        = 32'd0;
         a_wdata     = 288'd0;
         lru_raddr   = lock_set;
-        vram_raddr  = pg_ref[2:0];
         vram_we_all = 1'b0;
         vram_waddr  = pg_ref[2:0];
         vram_wdata  = {72'd0, {4{pg_word}}};
@@ -644,10 +798,11 @@ module flow_table #(
             end
             E_FE: lru_raddr = fe_set;
             E_FE2: begin
-                if (!fe_isbad && fe_fin) begin
+                // a good frame frees its entry or stamps it with the time of its end
+                if (!fe_isbad) begin
                     a_addr = {fe_set, fe_way};
                     a_be   = 32'd1 << HEAD_BYTE;
-                    a_wdata[HEAD +: 9] = head_byte(1'b0, fe_gen, 4'd0);
+                    a_wdata[HEAD +: 9] = head_byte(!fe_fin, fe_gen, fe_fin ? 7'd0 : age_hi);
                 end
             end
             E_LOOK: begin
@@ -664,30 +819,37 @@ module flow_table #(
                 if (stage == 4'd7) begin
                     if (hit) begin
                         a_addr = {lock_set, hit_way};
-                        a_be   = (32'd1 << HEAD_BYTE) | ({31'd0, lk_select} << TOP_BYTE);
-                        a_wdata[HEAD +: 9] = head_byte(1'b1, way_gen[hit_way], age_now);
+                        a_be   = {31'd0, lk_select} << TOP_BYTE;
                         a_wdata[TOP +: 9]  = {4'd0, lk_bucket, req_sig[55:54]};
                     end
                 end
                 if (stage == 4'd10 && !look_retry) begin
                     a_addr = {lock_set, choice};
                     a_be   = 32'hffffffff;
-                    a_wdata[HEAD +: 9]     = head_byte(1'b1, !old_gen, age_now);
+                    a_wdata[HEAD +: 9]     = head_byte(1'b1, !old_gen, age_hi);
                     a_wdata[HEAD+9 +: 32]  = req_sig[31:0];
                     a_wdata[HEAD+41 +: 24] = req_sig[55:32];
                     a_wdata[EB +: 3]       = lk_bucket;
+                    // marks of a blocked key taken from the spill memory
+                    a_wdata[48]            = spill_hit & spill_marks[0];
+                    a_wdata[2*54+48]       = spill_hit & spill_marks[1];
+                end
+                // a stale way that stage 5 passed over is freed for the retry
+                if (stage == 4'd10 && fix_free) begin
+                    a_addr = {lock_set, correct_q};
+                    a_be   = 32'd1 << HEAD_BYTE;
+                    a_wdata[HEAD +: 9] = head_byte(1'b0, way_gen[correct_q], 7'd0);
                 end
             end
             E_REST: begin
-                a_addr     = {lock_set, fe_way};
-                vram_raddr = fe_vic;
+                a_addr = {lock_set, fe_way};
                 if (stage == 4'd1) begin
                     if (fe_hasvic) begin
                         a_be    = 32'hffffffff;
                         a_wdata = vram_rdata;
                     end else begin
                         a_be = 32'd1 << HEAD_BYTE;
-                        a_wdata[HEAD +: 9] = head_byte(1'b0, fe_gen, 4'd0);
+                        a_wdata[HEAD +: 9] = head_byte(1'b0, fe_gen, 7'd0);
                     end
                 end
             end
@@ -695,10 +857,10 @@ module flow_table #(
                 a_addr = sweep_ptr;
                 a_ren  = 16'hf000;
             end
-            // the header is compared in E_SWP2 and freed in E_SWP3
+            // the header is registered in E_SWP2, tested and freed in E_SWP3
             E_SWP3: begin
                 a_addr = sweep_ptr;
-                if (sweep_free) begin
+                if (sweep_valid && !fresh(sweep_age)) begin
                     a_be = 32'd1 << HEAD_BYTE;
                     a_wdata[HEAD +: 9] = head_byte(1'b0, sweep_gen, sweep_age);
                 end
@@ -807,12 +969,13 @@ module flow_table #(
         end
 
         // hand-off records the entry of the job
-        if (ho_valid && !ho_hold) begin
-            inf_valid[ho_lane] <= 1'b1;
-            inf_isvic[ho_lane] <= res_match;
-            inf_ref[ho_lane]   <= res_match ? {7'd0, res_vic} : res_index;
-            inf_set[ho_lane]   <= res_index[9:2];
-        end
+        for (i = 0; i < LANES; i = i + 1)
+            if (ho_valid && !ho_hold && ho_hot[i]) begin
+                inf_valid[i] <= 1'b1;
+                inf_isvic[i] <= res_match;
+                inf_ref[i]   <= res_match ? {7'd0, res_vic} : res_index;
+                inf_set[i]   <= res_index[9:2];
+            end
 
         // lane service
         for (i = 0; i < LANES; i = i + 1) begin
@@ -821,7 +984,7 @@ module flow_table #(
         end
         for (i = 0; i < LANES; i = i + 1)
             set_locked[i] <= locked_next[i];
-        pg_locked <= |(pick & locked_next);
+        pg_locked <= pick_other || (pick_same && lock_look);
 
         pg_valid <= grant;
         if (grant) begin
@@ -835,7 +998,9 @@ module flow_table #(
             pg_abort <= |(pick & fw_abort);
             pg_clear <= |(pick & fw_clear);
         end
-        vram_busy <= ((eng == E_LOOK) && (stage == 4'd6)) || lock_rest;
+        vram_busy <= ((eng == E_LOOK) && (stage == 4'd6)) || lock_rest ||
+                     ((eng == E_FE) && (pend_hasvic[fe_cur] || pend_spill[fe_cur]));
+        vram_engine <= lock_rest || ((eng == E_FE) && (pend_hasvic[fe_cur] || pend_spill[fe_cur]));
         copy_now  <= (eng == E_LOOK) && (stage == 4'd6);
         for (i = 0; i < LANES; i = i + 1)
             if (pick_read[i])    busy_fr[i] <= 1'b1;
@@ -883,8 +1048,22 @@ module flow_table #(
             saved_dir[rd_lane]     <= rd_dir;
         end
 
-        if (sweep_timer != 12'hfff) sweep_timer <= sweep_timer + 12'd1;
+        if (sweep_tick) sweep_due <= 1'b1;
         gap <= lock_free;
+
+        // taken in every cycle and used in stage 6 only, so it needs no enable
+        replace_q <= replace_way;
+
+        // spill word candidates
+        sp_init   <= eng == E_INIT;
+        sp_commit <= commit_now && !fe_isbad;
+        sp_live   <= fe_hasvic && vic_live[fe_vic];
+        sp_take   <= fe_spill;
+        sp_lane   <= vic_drained;
+        sp_old    <= commit_now ? 2'b00 : vic_marks;
+        sp_new    <= commit_now ? vic_marks : vic_marks_new;
+        sp_key    <= {vram_rdata[HEAD+41 +: 2], vram_rdata[HEAD+9 +: 32]};
+        sp_addr   <= (eng == E_INIT) ? init_ptr[7:0] : commit_now ? fe_set : inf_set[pg_lane];
 
         case (eng)
             E_INIT: begin
@@ -907,6 +1086,7 @@ module flow_table #(
                 fe_way    <= pend_way[fe_cur];
                 fe_gen    <= pend_gen[fe_cur];
                 fe_fin    <= pend_fin[fe_cur];
+                fe_spill  <= pend_insert[fe_cur] && pend_spill[fe_cur];
                 eng       <= E_FE2;
             end
 
@@ -953,9 +1133,9 @@ module flow_table #(
                         req_dir   <= lk_dir;
                         req_fin   <= lk_finrst;
                     end
-                end else if (sweep_timer == 12'hfff) begin
-                    eng         <= E_SWP1;
-                    sweep_timer <= 12'd0;
+                end else if (sweep_due) begin
+                    eng       <= E_SWP1;
+                    sweep_due <= 1'b0;
                 end
             end
 
@@ -963,12 +1143,18 @@ module flow_table #(
                 stage <= stage + 4'd1;
                 // ranks of the locked set, which no frame end can touch now
                 if (stage == 4'd2) look_ranks <= lru_ranks;
-                if (stage == 4'd5) replace_q  <= replace_way;
+                if (stage == 4'd4) begin
+                    pick_free_q <= any_invalid ? low_invalid : 2'd3;
+                    pick_open_q <= any_invalid ? low_invalid : held_read ? cand_way3 : cand_both;
+                    pick_held_q <= any_invalid ? low_invalid : held_read ? cand_none : cand_way2;
+                end
                 // The signature is registered and compared a stage later,
                 // because the block RAM's output delay leaves too little of
                 // the cycle for a 56-bit compare.
                 if (stage >= 4'd2 && stage <= 4'd5) begin
                     way_valid[read_way]   <= a_rdata[HEAD];
+                    stamp_q               <= a_rdata[HEAD+2 +: 7];
+                    way_held[read_way]    <= a_rdata[48] | a_rdata[54+48] | a_rdata[2*54+48] | a_rdata[3*54+48];
                     head_q                <= head_sig;
                     way_gen[read_way]     <= a_rdata[HEAD+1];
                     way_bucket[read_way]  <= {a_rdata[HEAD+44 +: 5] ^ a_rdata[HEAD+60 +: 5], a_rdata[EB +: 3]};
@@ -977,6 +1163,14 @@ module flow_table #(
                 if (stage >= 4'd3 && stage <= 4'd6) begin
                     way_match[part_way]   <= head_q == req_sig;
                     way_blocked[part_way] <= req_dir ? (flags_q[3] | flags_q[2]) : (flags_q[1] | flags_q[0]);
+                    way_fresh[part_way]   <= fresh(stamp_q);
+                end
+                // the set's blocked key, read in stage 2, compared a stage later
+                if (stage == 4'd3)
+                    spill_q <= spill_rdata;
+                if (stage == 4'd4) begin
+                    spill_hit   <= spill_q[33:0] == req_sig[33:0] && (|spill_q[35:34]);
+                    spill_marks <= spill_q[35:34];
                 end
                 // A free victim stays free until this lookup takes it, so the
                 // search for one is registered a stage ahead of the copy.
@@ -1003,7 +1197,8 @@ module flow_table #(
                         eng   <= E_IDLE;
                         stage <= 4'd0;
                     end else begin
-                        old_valid  <= a_rdata[HEAD];
+                        old_valid  <= way_valid[choice] && way_fresh[choice];
+                        correct_q  <= correct_way;
                         old_gen    <= a_rdata[HEAD+1];
                         new_vic    <= free_vic_q;
                         new_vic_ok <= free_ok_q;
@@ -1013,6 +1208,7 @@ module flow_table #(
                     old_marker <= ev_marker;
                 // a victim of this way that drains meanwhile only costs a retry
                 if (stage == 4'd8) begin
+                    fix_q      <= correct_q != choice;
                     old_wr     <= queue_ptr(old_marker[9:6], q_wr);
                     old_end    <= queue_ptr(old_marker[9:6], q_end);
                     way_vic_q  <= way_has_vic;
@@ -1026,8 +1222,9 @@ module flow_table #(
                 // granted after the release sees the victim taken.
                 if (stage == 4'd9) begin
                     need_victim <= need_now;
-                    look_retry  <= retry_now;
-                    take_now    <= need_now && !retry_now;
+                    look_retry  <= retry_now || fix_q;
+                    fix_free    <= fix_q;
+                    take_now    <= need_now && !retry_now && !fix_q;
                     for (i = 0; i < LANES; i = i + 1)
                         redirect_hot[i] <= inf_valid[i] && !inf_isvic[i] && inf_ref[i] == {lock_set, choice};
                 end
@@ -1038,11 +1235,12 @@ module flow_table #(
                     stage   <= 4'd0;
                     if (look_retry) begin
                         lk_retry   <= 1'b1;
-                        stat_stall <= need_victim && !new_vic_ok;
+                        stat_stall <= need_victim && !new_vic_ok && !fix_free;
                     end else begin
                         lk_index   <= {lock_set, choice};
                         lk_gen     <= !old_gen;
-                        lk_blocked <= 1'b0;
+                        lk_blocked <= spill_hit && (req_dir ? spill_marks[1] : spill_marks[0]);
+                        pend_spill[req_port]  <= spill_hit;
                         pend_busy[req_port]   <= 1'b1;
                         pend_set[req_port]    <= lock_set;
                         pend_way[req_port]    <= choice;
@@ -1076,9 +1274,9 @@ module flow_table #(
             E_SWP1: eng <= E_SWP2;
 
             E_SWP2: begin
-                sweep_free <= a_rdata[HEAD] && (age_now - a_rdata[HEAD+2 +: 4]) >= 4'd8;
-                sweep_gen  <= a_rdata[HEAD+1];
-                sweep_age  <= a_rdata[HEAD+2 +: 4];
+                sweep_valid <= a_rdata[HEAD];
+                sweep_gen   <= a_rdata[HEAD+1];
+                sweep_age   <= a_rdata[HEAD+2 +: 7];
                 eng        <= E_SWP3;
             end
 
@@ -1098,7 +1296,10 @@ module flow_table #(
             lock_set    <= 8'd0;
             init_ptr    <= 11'd0;
             sweep_ptr   <= 10'd0;
-            sweep_timer <= 12'd0;
+            sweep_due   <= 1'b0;
+            sp_init     <= 1'b0;
+            sp_commit   <= 1'b0;
+            sp_lane     <= 1'b0;
             pend_busy   <= 4'd0;
             fe_flag     <= 4'd0;
             fe_bad      <= 4'd0;

@@ -22,6 +22,8 @@ module regs #(
     output reg  [31:0] mig_hold,
     output reg  [31:0] mig_cool,
     output reg  [31:0] mig_window,
+    output reg  [4:0]  age_unit,
+    output reg  [6:0]  age_limit,
 
     // table writes to the lanes
     output reg         tw_valid,
@@ -77,6 +79,7 @@ module regs #(
     localparam [15:0] A_MIG_HOLD   = 16'h0184;
     localparam [15:0] A_MIG_COOL   = 16'h0188;
     localparam [15:0] A_MIG_WINDOW = 16'h018C;
+    localparam [15:0] A_FLOW_AGE   = 16'h0190;
 
     localparam [5:0]  CONTROL_RESET  = 6'h23;
     localparam [31:0] DEADLINE_RESET = 32'd2160;
@@ -90,6 +93,13 @@ module regs #(
     localparam [31:0] MIG_HOLD_RESET   = 32'd900;
     localparam [31:0] MIG_COOL_RESET   = 32'd90000;
     localparam [31:0] MIG_WINDOW_RESET = 32'd9000;
+
+    // ------------------------------------------------------------------
+    // Default ageing: 64 units of 2^25 cycles, 23.9 s at 90 MHz. Writes
+    // clamp the unit to 10 to 31 and the limit to 1 to 64.
+    // ------------------------------------------------------------------
+    localparam [4:0]  AGE_UNIT_RESET  = 5'd25;
+    localparam [6:0]  AGE_LIMIT_RESET = 7'd64;
 
     wire variant = (reg_addr[15:8] != 8'h00);
     wire write   = reg_write && variant;
@@ -127,6 +137,8 @@ module regs #(
             mig_hold        <= MIG_HOLD_RESET;
             mig_cool        <= MIG_COOL_RESET;
             mig_window      <= MIG_WINDOW_RESET;
+            age_unit        <= AGE_UNIT_RESET;
+            age_limit       <= AGE_LIMIT_RESET;
             tbl_lanes       <= 8'd0;
             tbl_mem         <= 3'd0;
             tbl_addr        <= 14'd0;
@@ -196,6 +208,11 @@ module regs #(
                     A_MIG_HOLD:   mig_hold   <= reg_wdata;
                     A_MIG_COOL:   mig_cool   <= reg_wdata;
                     A_MIG_WINDOW: mig_window <= reg_wdata;
+                    A_FLOW_AGE: begin
+                        age_unit  <= (reg_wdata[4:0] < 5'd10) ? 5'd10 : reg_wdata[4:0];
+                        age_limit <= (reg_wdata[14:8] == 7'd0) ? 7'd1 :
+                                     (reg_wdata[14:8] > 7'd64) ? 7'd64 : reg_wdata[14:8];
+                    end
                     default: ;
                 endcase
             end
@@ -276,6 +293,7 @@ module regs #(
                     A_MIG_HOLD:   plain_q <= mig_hold;
                     A_MIG_COOL:   plain_q <= mig_cool;
                     A_MIG_WINDOW: plain_q <= mig_window;
+                    A_FLOW_AGE:   plain_q <= {17'd0, age_limit, 3'd0, age_unit};
                     default:      plain_q <= 32'd0;
                 endcase
             end

@@ -73,6 +73,8 @@ module variant_core #(
     wire [31:0] mig_hold;
     wire [31:0] mig_cool;
     wire [31:0] mig_window;
+    wire [4:0]  age_unit;
+    wire [6:0]  age_limit;
     wire        tw_valid;
     wire [2:0]  tw_mem;
     wire [7:0]  tw_lanes;
@@ -113,6 +115,8 @@ module variant_core #(
         .mig_hold        (mig_hold),
         .mig_cool        (mig_cool),
         .mig_window      (mig_window),
+        .age_unit        (age_unit),
+        .age_limit       (age_limit),
         .tw_valid        (tw_valid),
         .tw_mem          (tw_mem),
         .tw_lanes        (tw_lanes),
@@ -451,6 +455,8 @@ module variant_core #(
         .mig_hold        (mig_hold),
         .mig_cool        (mig_cool),
         .mig_window      (mig_window),
+        .age_unit        (age_unit),
+        .age_limit       (age_limit),
         .stat_stall      (victim_stall_inc),
         .stat_evict      (eviction_inc),
         .stat_migrate    (migration_inc)

@@ -64,8 +64,8 @@ def effective_bucket(bank, headers):
 
 def read_monitor(path):
     """Job hand-offs, job results, migrations, stalls and losses of rate_monitor.txt."""
-    monitor = {"D": [], "J": [], "E": [], "M": [], "B": [], "O": []}
-    widths = {"D": 4, "J": 8, "E": 8, "M": 4, "B": 7, "O": 8}
+    monitor = {"D": [], "J": [], "E": [], "M": [], "B": [], "O": [], "L": [], "S": []}
+    widths = {"D": 4, "J": 8, "E": 8, "M": 4, "B": 7, "O": 8, "L": 9, "S": 5}
     for number, text in compare.data_lines(path, "rate_monitor"):
         fields = text.split()
         kind = fields[0]
@@ -232,6 +232,11 @@ class Run:
         figures["alerts_equal"] = set(self.hardware[0]) == set(self.model[0])
 
         figures["stalls"] = self.stall_cycles()
+        figures["lookups"] = self.lookups()
+        if figures["lookups"]["victim_full"] != figures["victim_stalls"]:
+            self.problems.append(f"{figures['lookups']['victim_full']} lookups retried for want "
+                                 f"of a victim in the monitor, {figures['victim_stalls']} "
+                                 "victim-buffer stalls counted")
         figures["migration_list"] = self.migrations()
         figures["causes"] = self.causes()
         figures["lost"] = sum(1 for item in figures["causes"] if item["kind"] == "lost")
@@ -245,6 +250,36 @@ class Run:
             for index, value in enumerate((store, dispatch, table, other)):
                 totals[port][index] += value
         return totals
+
+    def lookups(self):
+        """Lookups that took a victim or were retried, by the state of the replaced way."""
+        counts = {"taken_live": 0, "taken_free": 0, "victim_full": 0, "victim_full_free": 0,
+                  "way_victim": 0, "room": 0, "retry_ports": [0, 0, 0, 0], "free_buckets": {}}
+        for _, port, bucket, live, need, free, way, room in self.monitor["L"]:
+            if need and not free:
+                counts["victim_full"] += 1
+                if not live:
+                    counts["victim_full_free"] += 1
+                    buckets = counts["free_buckets"]
+                    buckets[bucket] = buckets.get(bucket, 0) + 1
+            elif way:
+                counts["way_victim"] += 1
+            elif not room:
+                counts["room"] += 1
+            else:
+                counts["taken_live" if live else "taken_free"] += 1
+                continue
+            counts["retry_ports"][port] += 1
+        counts["pending_own"] = [0, 0, 0, 0]
+        counts["pending_other"] = [0, 0, 0, 0]
+        # The retry test is registered, so a pending frame that ended a cycle before leaves
+        # no holder and counts with neither.
+        for _, port, _, holders in self.monitor["S"]:
+            if holders & ~(1 << port):
+                counts["pending_other"][port] += 1
+            elif holders:
+                counts["pending_own"][port] += 1
+        return counts
 
     def job_index(self):
         index = {}
@@ -265,12 +300,15 @@ class Run:
         taken = {}
         for time, port, frame in self.monitor["D"]:
             taken.setdefault(self.effective[port].get(frame), []).append(time)
+        # A bucket's lane is its home lane until its first move (Specification 6.8).
+        mapped = {}
         for time, bucket, lane in self.monitor["M"]:
-            before = [job for job in by_bucket.get(bucket, []) if job[0] < time]
             after = [job for job in by_bucket.get(bucket, []) if job[0] > time]
             names = sorted(flows.get(bucket, ()))
+            source = mapped.get(bucket, bucket % LANES)
+            mapped[bucket] = lane
             moves.append({"time_us": (time - self.origin) / 1e6, "bucket": bucket, "to": lane,
-                          "from": before[-1][1] if before else None,
+                          "from": source,
                           "frames_before": sum(1 for item in taken.get(bucket, [])
                                                if item < time),
                           "jobs_after": len(after),

@@ -275,7 +275,8 @@ def run_table(result):
         ("Drops and blocked, ports 0 to 3", per_port(
             [drop + blocked for drop, blocked in zip(figures["drops"], figures["blocked"])])),
         ("Migrations", str(figures["migrations"])),
-        ("Victim-buffer stalls", str(figures["victim_stalls"])),
+        ("Victim-buffer stalls", f"{figures['victim_stalls']} "
+                                 f"({figures['lookups']['victim_full_free']} for a free way)"),
         ("Alerts, hardware and model", f"{figures['alerts_hardware']} and "
                                        f"{figures['alerts_model']}, "
                                        f"{'equal' if figures['alerts_equal'] else 'DIFFERENT'}"),
@@ -302,6 +303,19 @@ def run_table(result):
         lines += ["", "Receive stalls of 64 cycles or more, in core cycles (store full, "
                       "dispatcher, prefilter write, other), ports 0 to 3: "
                   + "; ".join(per_port(port, "{:,}") for port in stalls) + "."]
+    lookups = figures["lookups"]
+    lines += ["", f"Victims taken for a live way {lookups['taken_live']:,}, for a free way "
+                  f"{lookups['taken_free']:,}. Lookups retried for a full victim buffer "
+                  f"{lookups['victim_full']:,}, a victim of the way {lookups['way_victim']:,}, "
+                  f"queue room {lookups['room']:,}, ports 0 to 3: "
+                  f"{per_port(lookups['retry_ports'])}."]
+    lines += ["", "Lookups retried while another port's frame in the same set was pending, ports 0 "
+                  f"to 3: {per_port(lookups['pending_other'])}, while the port's own frame was "
+                  f"pending: {per_port(lookups['pending_own'])}."]
+    if lookups["free_buckets"]:
+        common = sorted(lookups["free_buckets"].items(), key=lambda item: -item[1])[:8]
+        lines += ["", "Stored buckets of the free ways in victim-buffer stalls (stalls): "
+                  + ", ".join(f"{bucket} ({count})" for bucket, count in common) + "."]
     if figures["migration_list"]:
         lines += ["", "Frames before a move are those of the bucket that the dispatcher took "
                       "before it, jobs after are those handed to a lane after it.",

@@ -19,6 +19,9 @@ module rate_top #(
     //   J time lane port frame group payload_length backlog   job handed to a lane
     //   E time lane port frame walked busy_cycles walked_total  job result
     //   M time bucket lane                                     bucket moved
+    //   L time port bucket live victim free_victim way_victim room
+    //                                                          lookup needing a victim or retried
+    //   S time port set holders                                lookup retried on a pending frame
     //   B time port store dispatch table other                 receive stall, cycles
     //   O time port reason store dispatch table other          frame lost in the MAC
     integer log;
@@ -109,6 +112,53 @@ module rate_top #(
         if (tb.dut.core.dispatch.stat_migrate)
             $fwrite(log, "M %0d %0d %0d\n", $time, tb.dut.core.dispatch.side_bucket,
                     tb.dut.core.dispatch.side_lane);
+    end
+
+    // ========================================================================
+    // Flow-table victims and lookup retries
+    // ========================================================================
+
+    // Stage 9 of a lookup (engine state 2) decides whether the replaced way
+    // needs a victim and whether the lookup is retried. The replaced way's
+    // bucket is the effective bucket stored in the way, also when it is free.
+    wire look9 = tb.dut.core.dispatch.table_unit.eng == 4'd2 &&
+                 tb.dut.core.dispatch.table_unit.stage == 4'd9;
+
+    always @(posedge clk) begin
+        if (look9 && (tb.dut.core.dispatch.table_unit.need_now ||
+                      tb.dut.core.dispatch.table_unit.retry_now))
+            $fwrite(log, "L %0d %0d %0d %0d %0d %0d %0d %0d\n", $time,
+                    tb.dut.core.dispatch.table_unit.req_port,
+                    tb.dut.core.dispatch.table_unit.ev_bucket,
+                    tb.dut.core.dispatch.table_unit.old_valid,
+                    tb.dut.core.dispatch.table_unit.need_now,
+                    tb.dut.core.dispatch.table_unit.new_vic_ok,
+                    tb.dut.core.dispatch.table_unit.way_vic_q,
+                    tb.dut.core.dispatch.table_unit.lk_room);
+    end
+
+    // A lookup that finds its set or its own port with a frame still pending
+    // is retried from the idle engine (state 1) without reading the set. The
+    // line gives the ports whose pending frame holds the set, and the own
+    // port when its frame is pending in any set. The retry test is registered,
+    // so a frame that ended a cycle before leaves no port.
+    wire look_busy = tb.dut.core.dispatch.table_unit.eng == 4'd1 &&
+                     !tb.dut.core.dispatch.table_unit.gap &&
+                     !tb.dut.core.dispatch.table_unit.fe_any &&
+                     tb.dut.core.dispatch.table_unit.lk_req &&
+                     tb.dut.core.dispatch.table_unit.busy_q;
+    reg [3:0] set_holders;
+    integer   holder;
+
+    always @(posedge clk) begin
+        for (holder = 0; holder < 4; holder = holder + 1)
+            set_holders[holder] = tb.dut.core.dispatch.table_unit.pend_busy[holder] &&
+                (tb.dut.core.dispatch.table_unit.pend_set[holder] ==
+                 tb.dut.core.dispatch.table_unit.lk_set ||
+                 tb.dut.core.dispatch.table_unit.lk_port == holder[1:0]);
+        if (look_busy)
+            $fwrite(log, "S %0d %0d %0d %0d\n", $time, tb.dut.core.dispatch.table_unit.lk_port,
+                    tb.dut.core.dispatch.table_unit.lk_set, set_holders);
     end
 
     // ========================================================================

@@ -532,7 +532,7 @@ def run_model(manifest, run, model_command, image_mode, hints_path):
 # Comparison
 # ===========================================================================
 
-def compare(hardware, model, manifest, limit=20):
+def compare(hardware, model, manifest, floors=(), limit=20):
     model_alerts, model_verdicts, model_egress, model_counters = model
     differences = []
 
@@ -595,6 +595,10 @@ def compare(hardware, model, manifest, limit=20):
     for name in sorted(hardware.counters):
         if name not in model_counters and name not in HARDWARE_ONLY:
             differences.append(f"counter {name}: the model has no such counter")
+    for name, floor in floors:
+        if hardware.counters.get(name, 0) < floor:
+            differences.append(f"counter {name}: hardware {hardware.counters.get(name)}, the "
+                               f"case needs at least {floor}")
     return differences
 
 
@@ -702,6 +706,21 @@ def compare_captures(hardware, model_captures, manifest, drops="none", limit=20)
     return differences, summary
 
 
+def counter_floors(manifest):
+    """Hardware counters that the case needs at least at a value ('# least NAME VALUE')."""
+    floors = []
+    with open(manifest["traffic"]) as handle:
+        for line in handle:
+            if not line.startswith("#"):
+                break
+            fields = line[1:].split()
+            if fields[:1] == ["least"]:
+                if len(fields) != 3 or not fields[2].isdigit():
+                    raise ValueError(f"{manifest['traffic']}: cannot parse {line.strip()!r}")
+                floors.append((fields[1], int(fields[2])))
+    return floors
+
+
 def alert_summary(hardware_alerts, model_alerts, manifest):
     """Alert counts of hardware and model per connection class and direction, for the
     classes where they differ."""
@@ -795,13 +814,14 @@ def main(argv=None):
             handle.write(hardware.hints_text())
         model = run_model(manifest, args.run, args.model.split(), args.image_mode, hints_path)
         model_captures = read_captures(os.path.join(args.run, "model_result.txt"))
+        floors = counter_floors(manifest)
     except (OSError, ValueError, KeyError, RunError) as error:
         print(f"compare: FAIL: {error}")
         return 1
 
     for note in hardware.notes + timing_notes(hardware, manifest):
         print(f"compare: note: {note}")
-    differences = compare(hardware, model, manifest)
+    differences = compare(hardware, model, manifest, floors)
     capture_differences, capture_summary = compare_captures(hardware, model_captures, manifest,
                                                             args.capture_drops)
     differences += capture_differences

@@ -55,6 +55,8 @@ def test_case_alerts_equal_rule_oracle(name):
     device = run_case(image, traffic)
     if device.flows.evictions:
         pytest.skip("evictions lose connection state, which the oracle does not model")
+    if device.flows.aged:
+        pytest.skip("ageing loses connection state, which the oracle does not model")
 
     sids = rule_sids(image)
     model_alerts = {(port, frame, sids[rule]) for port, frame, rule in device.alerts}

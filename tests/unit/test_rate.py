@@ -213,6 +213,30 @@ def test_unreleased_frame_without_cause(tmp_path):
     assert "no cause seen" in figures["causes"][0]["cause"]
 
 
+def test_lookup_lines_are_counted_and_checked(tmp_path):
+    run, case = write_run(tmp_path)
+    with open(os.path.join(run, "rate_monitor.txt"), "a") as handle:
+        handle.write(f"L {ORIGIN + 600000} 0 0 0 1 1 0 1\n")
+        handle.write(f"L {ORIGIN + 650000} 2 8 1 1 1 0 1\n")
+        handle.write(f"L {ORIGIN + 660000} 1 0 0 0 1 0 0\n")
+        handle.write(f"S {ORIGIN + 680000} 2 17 1\n")
+        handle.write(f"S {ORIGIN + 690000} 0 17 1\n")
+    figures = rate_figures.analyse(run, case, "inline")
+    lookups = figures["lookups"]
+    assert (lookups["taken_free"], lookups["taken_live"], lookups["room"]) == (1, 1, 1)
+    assert lookups["retry_ports"] == [0, 1, 0, 0]
+    assert lookups["pending_other"] == [0, 0, 1, 0]
+    assert lookups["pending_own"] == [1, 0, 0, 0]
+    assert figures["problems"] == []
+
+    # a retry for want of a victim that the stall counter does not show
+    with open(os.path.join(run, "rate_monitor.txt"), "a") as handle:
+        handle.write(f"L {ORIGIN + 670000} 3 0 0 1 0 0 1\n")
+    figures = rate_figures.analyse(run, case, "inline")
+    assert figures["lookups"]["free_buckets"] == {0: 1}
+    assert any("victim-buffer stalls counted" in problem for problem in figures["problems"])
+
+
 def judged(figures, case="min_size", options=None, duration_us=0.5):
     settings = type("Settings", (), {"duration_us": duration_us})()
     run = {"case": case, "options": options or {}}

@@ -71,9 +71,8 @@ def oracle_result(traffic, rules):
     return oracle_run(load_rules(rules), read_traffic(traffic), inline=inline), inline
 
 
-def ics512_image():
-    return run_case.compiled_image(os.path.join(ROOT, "tests", "cases", "rules", "ics512.rules"),
-                                   IMAGE_CACHE)
+def rule_set_image(rules):
+    return run_case.compiled_image(rules, IMAGE_CACHE)
 
 
 # ---------------------------------------------------------------------------
@@ -146,7 +145,7 @@ def test_every_rule_kind_of_every_class_is_hit(name):
 @pytest.mark.parametrize("name", sorted(RULE_SET_CASES))
 def test_model_alerts_equal_the_oracle(name):
     _, traffic, rules = case_files(name)
-    image = ics512_image()
+    image = rule_set_image(rules)
     with open(image) as handle:
         sids = {rule["index"]: rule["sid"] for rule in json.load(handle)["rules"]}
     result, inline = oracle_result(traffic, rules)
@@ -162,8 +161,8 @@ def test_model_alerts_equal_the_oracle(name):
 def test_both_lane_ranges_get_every_bucket_residue(name):
     """Connections of the classes of every lane range of the image each cover all eight
     bucket residues, and no flow-table set holds more than its four ways."""
-    _, traffic, _ = case_files(name)
-    with open(ics512_image()) as handle:
+    _, traffic, rules = case_files(name)
+    with open(rule_set_image(rules)) as handle:
         image = json.load(handle)
     lanes = {group["group"]: group["lanes"] for group in image["groups"] if group["valid"]}
     class_lanes = {}
@@ -175,6 +174,8 @@ def test_both_lane_ranges_get_every_bucket_residue(name):
     residues = {}
     sets = {}
     for event in read_traffic(traffic):
+        if event.kind != "F":
+            continue
         headers = frames.parse(event.data)
         flow = frames.flow_hash(headers)
         connection = (headers.proto,) + tuple(sorted(((headers.src_addr, headers.src_port),

@@ -819,8 +819,14 @@ def test_update_places_changed_group_in_a_free_slot(update):
     for desc in base["groups"]:
         if desc["valid"]:
             base_states |= reachable(GroupTables(memories, desc))
-    new_states = reachable(GroupTables(Memories(base, new), changed))
-    assert not new_states & base_states
+    loaded = Memories(base, new)
+    new_states = reachable(GroupTables(loaded, changed))
+    # States shared with a running version are read, never written (Specification 5.7).
+    before, after = GroupTables(memories, changed), GroupTables(loaded, changed)
+    for state in new_states & base_states:
+        assert [before.entry(state, cls) for cls in range(32)] == \
+            [after.entry(state, cls) for cls in range(32)]
+        assert before.action_list(state) == after.action_list(state)
 
 
 def test_update_keeps_unchanged_group(update):

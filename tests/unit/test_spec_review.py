@@ -139,7 +139,9 @@ def test_r8_update_renumbers_classes(swap_images):
     both = Memories(old.image, new.image)
     old_tables = GroupTables(both, old_group)
     new_tables = GroupTables(both, new_group)
-    moved = [value for value in b"KEEPER" if old_tables.byte_class(40, value)
+    # The new version keeps the old numbers for the bytes it still tells apart (Specification
+    # 5.7), so the classes move for the bytes of the changed literals.
+    moved = [value for value in b"KEEPER OLDWORD NEWTEXT" if old_tables.byte_class(40, value)
              != new_tables.byte_class(40, value)]
     assert moved, "the new version keeps every byte class, so the case shows nothing"
 

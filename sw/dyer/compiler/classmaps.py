@@ -189,8 +189,11 @@ class _Cluster:
         self.items = items
         self.weights = weights
         self.cost = _cost(blocks, weights)
+        self.loaded = None
 
     def table(self):
+        if self.loaded is not None:
+            return self.loaded.table
         order = sorted(self.blocks, key=lambda mask: mask & -mask)
         out = [0] * 256
         for number, mask in enumerate(order):
@@ -210,6 +213,38 @@ def _join(first, second):
     return [a & b for a in first for b in second if a & b]
 
 
+class _Loaded:
+    """A class map of the running image, which new versions may read but never change."""
+
+    def __init__(self, table):
+        self.table = table
+        masks = {}
+        for value, label in enumerate(table):
+            masks[label] = masks.get(label, 0) | 1 << value
+        self.blocks = list(masks.values())
+
+    def refines(self, blocks):
+        for mask in self.blocks:
+            low = mask & -mask
+            if not any(block & low and mask & ~block == 0 for block in blocks):
+                return False
+        return True
+
+
+def _cheapest_loaded(cluster, loaded, preferred):
+    """The loaded map that refines the cluster's partition at the lowest cost, or None. Among
+    equal costs the map that a bucket's running predecessor reads comes first."""
+    best = None
+    for candidate in loaded:
+        if len(candidate.blocks) < len(cluster.blocks) or not candidate.refines(cluster.blocks):
+            continue
+        extra = _cost(candidate.blocks, cluster.weights) - cluster.cost
+        key = (extra, candidate.table not in preferred, len(candidate.blocks), candidate.table)
+        if best is None or key < best[0]:
+            best = (key, candidate)
+    return None if best is None else (best[0][0], best[1])
+
+
 def _weights(narrowing, rows, idle, bucket):
     # A label costs a TRANS entry in every state whose target on it is not the idle row's.
     default = next(rows[idle][x] for x in range(FIRST_CLASS, CLASSES))
@@ -224,14 +259,20 @@ def _weights(narrowing, rows, idle, bucket):
     return weights
 
 
-def share(automata, limit):
+def share(automata, limit, loaded=(), prefer=None):
     """Give the free buckets of all groups common maps, at most limit maps in all.
 
     Buckets whose partitions are equal always share, with labels numbered by their lowest byte,
     so a group's maps do not depend on the other groups. Only while more than limit maps remain
     are further pairs joined, the cheapest in TRANS entries first, as long as the join has no
     more labels than a group can use. Returns the joins made and the TRANS entries they cost.
+
+    Next to a running image, loaded holds its maps. They do not count against limit, and a
+    free bucket takes one of them, read-only, when its partition refines the bucket's: at once
+    when that costs no entry, and otherwise as a step of the same cheapest-first search as the
+    joins. prefer gives, by (group, bucket), the map that the bucket's predecessor reads.
     """
+    prefer = prefer or {}
     fixed = set()
     clusters = {}
     for number, automaton in enumerate(automata):
@@ -256,11 +297,15 @@ def share(automata, limit):
                     cluster.weights[mask] = cluster.weights.get(mask, 0) + weight
                 cluster.cost = _cost(cluster.blocks, cluster.weights)
     live = list(clusters.values())
+    running = set(loaded)
+    loaded = [_Loaded(table) for table in sorted(running)]
 
     def count():
-        return len(fixed | {cluster.table() for cluster in live})
+        return len((fixed | {cluster.table() for cluster in live}) - running)
 
     def joined(first, second):
+        if first.loaded is not None or second.loaded is not None:
+            return None
         blocks = _join(first.blocks, second.blocks)
         if len(blocks) > CLASSES - FIRST_CLASS:
             return None
@@ -270,8 +315,23 @@ def share(automata, limit):
         merged = _Cluster(blocks, first.items + second.items, weights)
         return merged.cost - first.cost - second.cost, merged
 
+    # Loaded maps that cost nothing are taken whatever the count.
+    options = {}
+
+    def consider(cluster):
+        preferred = {prefer[item] for item in cluster.items if item in prefer}
+        option = _cheapest_loaded(cluster, loaded, preferred) if loaded else None
+        if option is not None and option[0] <= 0:
+            cluster.loaded = option[1]
+        elif option is not None:
+            options[id(cluster)] = (option[0], cluster, option[1])
+
+    for cluster in live:
+        consider(cluster)
+
     extra = 0
     joins = 0
+    reads = 0
     total = count()
     pairs = {}
     if total > limit:
@@ -280,20 +340,36 @@ def share(automata, limit):
                 result = joined(first, second)
                 if result is not None:
                     pairs[(id(first), id(second))] = (result[0], first, second, result[1])
-    while pairs and total > limit:
-        best = min(pairs.values(), key=lambda entry: (entry[0], len(entry[3].blocks)))
-        _, first, second, merged = best
+    while (pairs or options) and total > limit:
+        best_join = min(pairs.values(), key=lambda entry: (entry[0], len(entry[3].blocks)),
+                        default=None)
+        best_read = min(options.values(), key=lambda entry: (entry[0], entry[2].table),
+                        default=None)
+        if best_read is not None and (best_join is None or best_read[0] <= best_join[0]):
+            cost, cluster, chosen = best_read
+            cluster.loaded = chosen
+            del options[id(cluster)]
+            pairs = {key: entry for key, entry in pairs.items()
+                     if entry[1] is not cluster and entry[2] is not cluster}
+            reads += 1
+            extra += cost
+            total = count()
+            continue
+        _, first, second, merged = best_join
         live = [cluster for cluster in live if cluster is not first and cluster is not second]
         pairs = {key: entry for key, entry in pairs.items()
                  if entry[1] is not first and entry[1] is not second
                  and entry[2] is not first and entry[2] is not second}
+        options.pop(id(first), None)
+        options.pop(id(second), None)
         for other in live:
             result = joined(other, merged)
             if result is not None:
                 pairs[(id(other), id(merged))] = (result[0], other, merged, result[1])
         live.append(merged)
+        consider(merged)
         joins += 1
-        extra += best[0]
+        extra += best_join[0]
         total = count()
 
     tables = {}
@@ -308,4 +384,6 @@ def share(automata, limit):
             new[bucket] = table
         apply_maps(automaton, automaton.narrowing, new)
         automaton._choose_rows()
-    return {"maps": total, "joins": joins, "join_entries": extra}
+    used = sum(1 for cluster in live if cluster.loaded is not None)
+    return {"maps": total, "joins": joins, "join_entries": extra, "loaded_maps": used,
+            "loaded_reads": reads}

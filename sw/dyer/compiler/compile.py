@@ -9,18 +9,23 @@ import re
 import time
 
 from .automaton import FIRST_CLASS, NO_ACTIONS
-from .classmaps import share
+from .classmaps import apply_maps, share
 from .grouping import ConnectionClasses, make_groups
 from .normal import normalize
 from .parity import balance, spread_actions
 from .parse import CompileError, parse_file
 from .prefilter import Prefilter
+from .reuse import Predecessor, follow_labels, new_entries, place_beside, shared_states
 from . import tables
-from .tables import Bin, LAYOUTS, PlacedGroup, PlacementError, action_words, place_kept
+from .tables import (Bin, LAYOUTS, PlacedGroup, PlacementError, TRANS, action_words,
+                     place_kept)
 
 FORMAT = "dyer-ips-table/1"
 MAX_RULES = 512
 MAX_GROUPS = 64
+
+# Class maps that a compile without a base leaves free for the new versions of live updates
+MAP_RESERVE = 3
 
 
 def _where(classes, klass, direction):
@@ -39,6 +44,7 @@ def _without_class(where):
 class Compilation:
     def __init__(self, rules_path, base=None, command=""):
         self.started = time.time()
+        self.reserve_refused = None
         self.rules_path = rules_path
         self.command = command
         self.base = base
@@ -51,8 +57,17 @@ class Compilation:
         self.models = [normalize(rule) for rule in self.rules]
         self.model_of = {model.index: model for model in self.models}
         self.classes = ConnectionClasses(self.models)
+        self.reserve = MAP_RESERVE if base is None else 0
         self._group()
         self._place()
+        if self.reserve and list(self.layout) != LAYOUTS[0]:
+            # Full replication comes before the reserve, so the groups are built again
+            # without it.
+            refused = self.layout_failures
+            self.reserve = 0
+            self._group()
+            self._place()
+            self.reserve_refused = refused
         self.seconds = time.time() - self.started
 
     def _keep_indexes(self):
@@ -103,12 +118,82 @@ class Compilation:
             self.tests.update(group.automaton.tests_by_key)
 
     def _share_maps(self):
-        automata = [group.automaton for group in self.groups]
-        self.sharing = share(automata, tables.MAPS)
-        self.action_rows = spread_actions(automata, tables.ACTION_WORDS)
-        self.parity = balance(automata)
+        for group in self.groups:
+            group.pinned = False
+            group.predecessor = None
+            group.shared_states = 0
+            group.new_entries = None
+        if self.base is None:
+            automata = [group.automaton for group in self.groups]
+            self.sharing = share(automata, tables.MAPS - self.reserve)
+            self.sharing["reserve"] = self.reserve
+            self.action_rows = spread_actions(automata, tables.ACTION_WORDS)
+            self.parity = balance(automata)
+        else:
+            self._share_beside_base()
         for group in self.groups:
             group.entry_count = sum(len(row) for row in group.automaton.entries())
+
+    def _share_beside_base(self):
+        # Unchanged groups take their running maps, so joins only touch the new versions, which
+        # fit into what the running image leaves free.
+        for group in self.groups:
+            self._pin(group)
+        fresh = [group for group in self.groups if not group.pinned]
+        kept = {self.base.keys[group.digest] for group in self.groups if group.pinned}
+        labels = 0
+        prefer = {}
+        for number, group in enumerate(fresh):
+            group.predecessor = self._predecessor(group, kept)
+            if group.predecessor is not None:
+                kept.add(group.predecessor.number)
+                labels += follow_labels(group.automaton, group.predecessor.tables)
+                for bucket, table in enumerate(group.predecessor.tables):
+                    prefer[(number, bucket)] = table
+        automata = [group.automaton for group in fresh]
+        room = self.base.room()
+        loaded = self.base.loaded_maps()
+        self.sharing = share(automata, room["class_maps"], loaded, prefer)
+        self.action_rows = spread_actions(automata, tables.ACTION_WORDS,
+                                          free=room["action_words"])
+        # Class swaps would renumber the labels that new versions share with running ones, so
+        # the parity figures are only reported.
+        self.parity = balance(automata, slack=tables.MEMORY_WORDS[TRANS])
+        self.sharing["pinned_groups"] = len(self.groups) - len(fresh)
+        self.sharing["labels_followed"] = labels
+
+    def _predecessor(self, group, taken):
+        """The running group of the same class and direction with the most rules in common."""
+        best = None
+        for where in group.where:
+            for number in self.base.where.get(_without_class(where), []):
+                if number in taken or number not in self.base.descriptors:
+                    continue
+                common = len(self.base.members.get(number, set()) & set(group.rules))
+                if best is None or (common, -number) > best[0]:
+                    best = ((common, -number), number)
+        return None if best is None else Predecessor(self.base, best[1])
+
+    def _pin(self, group):
+        old = self.base.keys.get(group.digest)
+        if old is None or old not in self.base.descriptors:
+            return
+        automaton = group.automaton
+        running = self.base.position_tables(old)
+        narrowing = automaton.narrowing
+        if narrowing is None:
+            if list(automaton.position_maps) != running:
+                return
+        else:
+            for bucket, table in enumerate(running):
+                block = narrowing.block_of(bucket)
+                labels = {}
+                for value in range(256):
+                    if labels.setdefault(table[value], block[value]) != block[value]:
+                        return
+            apply_maps(automaton, narrowing, running)
+            automaton._choose_rows()
+        group.pinned = True
 
     def _number(self):
         self.slots = {}
@@ -124,6 +209,11 @@ class Compilation:
             if old is not None and old not in numbers.values():
                 numbers[group] = old
                 group.kept = old
+        for group in self.groups:
+            if group in numbers or group.predecessor is None:
+                continue
+            if group.predecessor.number not in numbers.values():
+                numbers[group] = group.predecessor.number
         for group in self.groups:
             if group in numbers:
                 continue
@@ -253,7 +343,27 @@ class Compilation:
                 self.placed[group.number] = placed
                 self.kept_numbers.add(group.number)
                 return
-        tables.place_group(placed, self.tests)
+        predecessor = group.predecessor
+        refused = None
+        if predecessor is not None and predecessor.pairs == home.pairs:
+            chosen = shared_states(group.automaton, predecessor, self.tests)
+            if chosen:
+                saved = _snapshot(home)
+                try:
+                    group.new_entries = place_beside(placed, self.tests, predecessor, chosen,
+                                                     new_entries(group.automaton, chosen))
+                    group.shared_states = len(chosen)
+                    self.placed[group.number] = placed
+                    return
+                except PlacementError as error:
+                    _restore(home, saved)
+                    refused = error
+        try:
+            tables.place_group(placed, self.tests)
+        except PlacementError:
+            if refused is not None:
+                raise refused
+            raise
         self.placed[group.number] = placed
 
     # Image
@@ -322,6 +432,8 @@ class Compilation:
                 "group": placed.number,
                 "key": group.digest,
                 "kept": placed.number in self.kept_numbers,
+                "shared_states": group.shared_states,
+                "new_entries": group.new_entries,
                 "where": group.where,
                 "rules": len(group.rules),
                 "states": automaton.state_count,
@@ -358,6 +470,7 @@ class Compilation:
             "connection_classes": self.classes.count,
             "layout": [list(pairs) for pairs in self.layout],
             "layouts_refused": self.layout_failures,
+            "reserve_refused": self.reserve_refused,
             "replication_lanes": replication,
             "bins": bins,
             "lanes": lanes,

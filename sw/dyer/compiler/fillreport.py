@@ -22,6 +22,13 @@ def fill_text(fill, seconds):
     lines.append(f"class maps, all      {sharing['maps']:>8}")
     lines.append(f"map joins            {sharing['joins']:>8}  estimated "
                  f"{sharing['join_entries']} entries")
+    if "reserve" in sharing:
+        lines.append(f"maps left free       {sharing['reserve']:>8}  for live updates")
+    if fill.get("reserve_refused"):
+        lines.append(f"  reserve refused    {'; '.join(fill['reserve_refused'])}")
+    if "pinned_groups" in sharing:
+        lines.append(f"running maps read    {sharing['loaded_maps']:>8}  "
+                     f"{sharing['loaded_reads']} of them finer than needed")
     rows = fill["action_rows"]
     lines.append(f"action states/row    {rows['after'][0]:>4} {rows['after'][1]:>3}  from "
                  f"{rows['before'][0]} {rows['before'][1]}, costing {rows['entries']} entries")

@@ -20,12 +20,14 @@ def set_row(automaton, state, side):
             row[x] = default[x]
 
 
-def spread_actions(automata, words):
+def spread_actions(automata, words, free=None):
     """Move states with actions to the other row, cheapest first, while one row has too many.
 
     Each parity has half of the ACTION words, so a rule set whose states with actions sit
     mostly on row 0 runs out of even words while odd ones stay free. States move while one row
     holds more than SPREAD_LIMIT of a parity's words, those that cost no TRANS entry first.
+    Next to a running image, free gives the even and odd words that it leaves, and a row may
+    fill SPREAD_LIMIT of those.
     """
     count = [0, 0]
     moves = []
@@ -41,11 +43,13 @@ def spread_actions(automata, words):
             cost = _distance(row, rows[1 - side], mask) - _distance(row, rows[side], mask)
             moves.append((cost, number, state, side))
     moves.sort()
-    limit = int(words // 2 * SPREAD_LIMIT)
+    if free is None:
+        free = (words // 2, words // 2)
+    limits = [int(words_free * SPREAD_LIMIT) for words_free in free]
     before = list(count)
     extra = 0
     for cost, number, state, side in moves:
-        if count[side] <= limit or count[1 - side] >= limit:
+        if count[side] <= limits[side] or count[1 - side] >= limits[1 - side]:
             continue
         set_row(automata[number], state, 1 - side)
         count[side] -= 1
@@ -84,12 +88,12 @@ def swap_labels(automaton, first, second):
     automaton.plan.count = max(max(table) for table in automaton.position_maps) + 1 - FIRST_CLASS
 
 
-def balance(automata):
+def balance(automata, slack=BALANCE_SLACK):
     """Swap byte labels inside groups until even and odd TRANS addresses are used alike.
 
     Only labels that no class map shared with another group contains may move, and nothing
-    moves while the excess of one parity is BALANCE_SLACK entries or less. Returns the even
-    less odd entries before and after, and the swaps made.
+    moves while the excess of one parity is slack entries or less. Returns the even less odd
+    entries before and after, and the swaps made.
     """
     owners = {}
     for number, automaton in enumerate(automata):
@@ -108,7 +112,7 @@ def balance(automata):
         demand[number] = _demand(automaton, labels)
     excess += sum(sum(d.values()) for d in demand.values())
     before = excess
-    if abs(excess) <= BALANCE_SLACK:
+    if abs(excess) <= slack:
         return {"before": before, "after": excess, "swaps": 0}
     swaps = 0
 

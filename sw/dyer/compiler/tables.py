@@ -101,7 +101,7 @@ class Bin:
         for index in used.action:
             self.action_taken[index >> 5] |= 1 << (index & 31)
             self.reserved_action.add(index)
-        self.map_ids |= set(used.maps.values())
+        self.map_ids |= used.map_numbers
         self.shared_maps.update(used.maps)
         self.aux_used |= set(used.aux)
         self.shared_lists.update(used.lists)

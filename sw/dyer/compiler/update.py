@@ -6,10 +6,10 @@ import json
 import re
 from collections import deque
 
-from .automaton import CLASSES, FIRST_CLASS, NO_ACTIONS
+from .automaton import CLASSES, NO_ACTIONS
 from .parse import CompileError
 from .selfcheck import decode_list
-from .tables import (ACTION, ACTION_WORDS, AUX, CMAP, MAPSEL, ROOT, TRANS, action_word,
+from .tables import (ACTION, ACTION_WORDS, AUX, CMAP, MAPS, MAPSEL, ROOT, TRANS, action_word,
                      lane_mask, list_address)
 
 FORMAT = "dyer-ips-table/1"
@@ -23,6 +23,7 @@ class Used:
         self.ids = set()
         self.action = set()
         self.maps = {}
+        self.map_numbers = set()
         self.aux = {}
         self.lists = {}
 
@@ -52,6 +53,11 @@ class BaseImage:
         self.data = data
         self.prefilter = data.get("prefilter", [])
         self.rule_index = {rule["sid"]: rule["index"] for rule in data.get("rules", [])}
+        self.members = {}
+        for rule in data.get("rules", []):
+            numbers = rule.get("group")
+            for number in numbers if isinstance(numbers, list) else [numbers]:
+                self.members.setdefault(number, set()).add(rule["index"])
         self.descriptors = {g["group"]: g for g in data.get("groups", []) if g.get("valid", 1)}
         self.slots = {g["slot"] for g in self.descriptors.values()}
         keys = data.get("fill", {}).get("group_detail", [])
@@ -138,11 +144,39 @@ class BaseImage:
         maps = [memory[MAPSEL].get((slot << 5) | p, 0) for p in range(32)]
         maps.append(descriptor["tail_map"])
         tables = {}
+        # A map stays reserved while any group of the image names it, so a map that a new
+        # version shares with a running one is freed only when neither remains.
         for number_of_map in set(maps):
             table = tuple(memory[CMAP].get((number_of_map << 8) | v, 0) for v in range(256))
-            used.maps[table] = number_of_map
+            used.maps.setdefault(table, number_of_map)
+            used.map_numbers.add(number_of_map)
             tables[number_of_map] = table
         self.states[number] = (seen, maps, tables)
+
+    def room(self):
+        """Class maps and (even, odd) ACTION words left free, in the fullest pair set."""
+        maps = []
+        action = []
+        for pairs in self.layout:
+            used = self.used[pairs]
+            maps.append(MAPS - len(used.map_numbers))
+            even = sum(1 for index in used.action if index % 2 == 0)
+            action.append((ACTION_WORDS // 2 - even, ACTION_WORDS // 2 - len(used.action) + even))
+        return {"class_maps": min(maps, default=MAPS),
+                "action_words": min(action, key=sum, default=(ACTION_WORDS // 2,) * 2)}
+
+    def loaded_maps(self):
+        """Class maps that every pair set of the running image holds."""
+        tables = None
+        for pairs in self.layout:
+            held = set(self.used[pairs].maps)
+            tables = held if tables is None else tables & held
+        return tables or set()
+
+    def position_tables(self, number):
+        """Class maps of positions 0 to 31 and the tail map of a running group."""
+        _, maps, tables = self.states[number]
+        return [tables[m] for m in maps]
 
     # Matching a rebuilt group against the running one
     def match(self, number, group, tests, action_words):
@@ -150,7 +184,6 @@ class BaseImage:
         seen, maps, tables = self.states[number]
         descriptor = self.descriptors[number]
         automaton = group.automaton
-        plan = automaton.plan
         for position, table in enumerate(automaton.position_maps):
             if tables[maps[position]] != table:
                 return None
@@ -172,8 +205,11 @@ class BaseImage:
                 return None
             if address and action_words(expected, tests) != words:
                 return None
+            # Symbols that cannot occur in a state never reach it, and their targets follow the
+            # default rows, which the row moves of Specification 5.5 may have changed.
+            occurs = automaton.occurs[state]
             for x, target in enumerate(automaton.rows[state]):
-                if x >= FIRST_CLASS + plan.count and target == automaton.rows[automaton.idle][x]:
+                if not occurs >> x & 1:
                     continue
                 if ids[target] is None:
                     ids[target] = row[x]

@@ -14,7 +14,8 @@ from .messages import (AlertRecord, CapturedFrame, EventRecord, ReadData, Stream
 
 def _load(args):
     image = Image.load(args.image)
-    writes = register_writes(image, swap=not args.no_swap)
+    running = Image.load(args.running) if args.running else None
+    writes = register_writes(image, swap=not args.no_swap, running=running)
     stream = encode_writes(writes)
     if args.poll:
         stream += read_message(reg.SWAP)
@@ -50,6 +51,8 @@ def main(argv=None):
     load.add_argument("image")
     load.add_argument("-o", "--output", required=True)
     load.add_argument("--no-swap", action="store_true")
+    load.add_argument("--running", help="image in use while this one loads; writes that "
+                      "change a word it reads are refused")
     load.add_argument("--poll", action="store_true", help="read SWAP after the swap write")
     load.set_defaults(handler=_load)
 

@@ -143,15 +143,140 @@ def _groups(items):
 
 
 # ---------------------------------------------------------------------------
+# Words in use by a running image
+# ---------------------------------------------------------------------------
+
+PAIR_MEMORIES = (reg.MEM_ROOT, reg.MEM_CMAP, reg.MEM_MAPSEL, reg.MEM_ACTION, reg.MEM_AUX)
+
+
+def _contents(image):
+    """Memory words as the image leaves them, by (memory, copy, address).
+
+    The copy is the lane for TRANS and the lane pair for the other memories.
+    """
+    words = {}
+    for memory, mask, address, data in image.writes:
+        if memory == reg.MEM_TRANS:
+            copies = [lane for lane in range(8) if mask >> lane & 1]
+        elif memory in PAIR_MEMORIES:
+            copies = [pair for pair in range(4) if mask >> (2 * pair) & 1]
+        else:
+            continue
+        for copy in copies:
+            words[(memory, copy, address)] = data
+    return words
+
+
+def _list_words(words, pair, address):
+    out = []
+    while 0 < address < reg.MEMORY_WORDS[reg.MEM_AUX]:
+        word = words.get((reg.MEM_AUX, pair, address), 0)
+        length = 4 if word >> 15 & 3 == 2 else 1
+        out += [address + k for k in range(length)]
+        if word >> 17 & 1:
+            break
+        address += length
+    return out
+
+
+def live_words(image, words=None):
+    """Table words that the valid groups of an image read, as a set of (memory, copy, address).
+
+    A state, class map or action list is live while any valid group reaches it, whichever
+    version wrote it, so a word shared between versions is freed only when neither remains.
+    """
+    return _reach(image, _contents(image) if words is None else words)[0]
+
+
+def _reach(image, words):
+    # A state without actions reads the ACTION word of its id bits 9:0 too, but only a word
+    # that carries its own tag would change it, so those tags are returned beside the words.
+    live = set()
+    tags = {}
+    for descriptor in image.groups:
+        if descriptor is None:
+            continue
+        slot = descriptor["slot"]
+        for lane in range(8):
+            if not descriptor["lanes"] >> lane & 1:
+                continue
+            pair = lane >> 1
+            for position in range(32):
+                live.add((reg.MEM_MAPSEL, pair, (slot << 5) | position))
+            maps = {words.get((reg.MEM_MAPSEL, pair, (slot << 5) | p), 0) for p in range(32)}
+            for number in maps | {descriptor["tail_map"]}:
+                live.update((reg.MEM_CMAP, pair, (number << 8) | value) for value in range(256))
+            states = {descriptor["idle"], descriptor["start"], descriptor["resume"]}
+            work = list(states)
+            while work:
+                state = work.pop()
+                for x in range(32):
+                    address = (state & ~31) | ((state & 31) ^ x)
+                    entry = words.get((reg.MEM_TRANS, lane, address), 0)
+                    if entry >> 18 & 1 and (entry >> 13 & 31) == x:
+                        live.add((reg.MEM_TRANS, lane, address))
+                        target = entry & 0x1FFF
+                    else:
+                        index = (slot << 6) | ((state & 1) << 5) | x
+                        live.add((reg.MEM_ROOT, pair, index))
+                        target = words.get((reg.MEM_ROOT, pair, index), 0)
+                    if target not in states:
+                        states.add(target)
+                        work.append(target)
+                index = state % reg.MEMORY_WORDS[reg.MEM_ACTION]
+                action = words.get((reg.MEM_ACTION, pair, index), 0)
+                if action >> 10 == state >> 10 and action & 0x3FF:
+                    live.add((reg.MEM_ACTION, pair, index))
+                    live.update((reg.MEM_AUX, pair, address)
+                                for address in _list_words(words, pair, action & 0x3FF))
+                else:
+                    tags.setdefault((pair, index), set()).add(state >> 10)
+    return live, tags
+
+
+def overwrites(running, image):
+    """Writes of image that would change a word that the running image reads."""
+    words = _contents(running)
+    live, tags = _reach(running, words)
+    out = []
+    for write in image.writes:
+        memory, mask, address, data = write
+        if memory == reg.MEM_TRANS:
+            copies = [lane for lane in range(8) if mask >> lane & 1]
+        elif memory in PAIR_MEMORIES:
+            copies = [pair for pair in range(4) if mask >> (2 * pair) & 1]
+        else:
+            continue
+        for copy in copies:
+            key = (memory, copy, address)
+            if key in live and words.get(key, 0) != data:
+                out.append(write)
+                break
+            if (memory == reg.MEM_ACTION and data & 0x3FF
+                    and data >> 10 in tags.get((copy, address), ())):
+                out.append(write)
+                break
+    return out
+
+
+# ---------------------------------------------------------------------------
 # Register write sequence
 # ---------------------------------------------------------------------------
 
-def register_writes(image, swap=True):
+def register_writes(image, swap=True, running=None):
     """Register writes (address, value) that load an image and swap to it.
 
     Every descriptor, port class entry and group selection is written, valid or not, so the
-    result never depends on what the shadow bank held before.
+    result never depends on what the shadow bank held before. With running, the image that
+    traffic uses while this one loads, a write that would change a word it reads is refused.
     """
+    if running is not None:
+        changed = overwrites(running, image)
+        if changed:
+            memory, mask, address, data = changed[0]
+            raise ImageError(f"{image.path}: {len(changed)} writes change words that the running "
+                             f"image {running.path} reads, the first to memory {memory} "
+                             f"address {address} (lanes {mask:#04x})")
     writes = []
 
     # Table memories, one TBL_SEL and TBL_ADDR per run of consecutive addresses

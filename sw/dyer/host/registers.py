@@ -22,10 +22,12 @@ MIG_HIGH    = 0x0180
 MIG_HOLD    = 0x0184
 MIG_COOL    = 0x0188
 MIG_WINDOW  = 0x018C
+FLOW_AGE    = 0x0190
 COUNTERS    = 0x0200
 
 CONTROL_RESET  = 0x23
 DEADLINE_RESET = 2160
+FLOW_AGE_RESET = (64 << 8) | 25
 
 # Shell capture registers, answered in the host domain
 CAP_FRAMES  = 0x0060

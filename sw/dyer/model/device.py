@@ -257,7 +257,8 @@ class Device:
                 if group is not None and bank.descriptors[group] is not None:
                     frame.jobs.append((gslot, bank.descriptors[group]))
 
-            frame.entry, _ = self.flows.access(frames.flow_hash(frame.headers))
+            frame.entry, _ = self.flows.access(frames.flow_hash(frame.headers), frame.first_ns,
+                                               frame.last_ns, self.tables.flow_age)
             frame.blocked = frame.entry.directions[frame.direction].blocked
 
         job_time = max(frame.last_ns, self._lane_free)
@@ -361,7 +362,7 @@ class Device:
             self.count(port, "alerts", len(sent))
 
         if drop and self.inline:
-            direction.blocked = True
+            self.flows.block(frame.entry, frame.direction)
             return "drop"
         return "pass"
 

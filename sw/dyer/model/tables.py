@@ -71,6 +71,7 @@ class Tables:
 
         self.control = reg.CONTROL_RESET
         self.deadline = reg.DEADLINE_RESET
+        self.flow_age = reg.FLOW_AGE_RESET
         self.other_registers = {}
         self.tbl_sel = 0
         self.tbl_addr = 0
@@ -88,6 +89,8 @@ class Tables:
             self.control = value & 0x3F
         elif address == reg.DEADLINE:
             self.deadline = value
+        elif address == reg.FLOW_AGE:
+            self.flow_age = value & 0x7F1F
         elif address == reg.TBL_SEL:
             self.tbl_sel = value & 0xFF07
         elif address == reg.TBL_ADDR:

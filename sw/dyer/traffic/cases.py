@@ -935,11 +935,120 @@ class WatchdogStall(Case):
         segment_b.close()
 
 
+# ---------------------------------------------------------------------------
+# Blocked connections under a flood of new connections in their set
+# ---------------------------------------------------------------------------
+
+class BlockedFlood(Case):
+    name = "blocked_flood"
+    title = "Blocked connections, a flood of new connections in their set, retransmissions"
+    seed = 1717
+    rules = {"base": """\
+drop tcp any any -> any 23 (msg:"blocked command"; content:"DROPMENOW"; sid:17001;)
+alert tcp any any -> any 23 (msg:"plain alert"; content:"LOGINMARK"; sid:17002;)
+"""}
+
+    def build(self):
+        target = connection_hash(f"{CLIENT_NET}1", f"{SERVER_NET}1", 40000, 23).set_index
+        in_set = lambda flow_hash: flow_hash.set_index == target
+        blocked = [self.connection(0, index, 23, predicate=in_set) for index in range(4)]
+        flood = [self.connection(1, 4 + index, 23, predicate=in_set) for index in range(6)]
+        late = self.connection(0, 10, 23, predicate=in_set)
+        self.traffic.note(f"All connections use flow-table set {target}.")
+
+        for connection in blocked:
+            connection.open()
+
+        # The first connection's literal is split, so its retransmission alone matches nothing
+        first = self.fill(12) + b"DROPM"
+        second = b"ENOW" + self.fill(12)
+        blocked[0].send(0, first)
+        blocked[0].send(0, second, advance=False, settle=True)
+        for connection in blocked[1:]:
+            connection.send(0, self.fill(8) + b"DROPMENOW" + self.fill(8), advance=False,
+                            settle=True)
+
+        # Every way holds a blocked connection, so the first flood connection evicts the
+        # least recently used one into the spill word, and the others replace each other
+        for connection in flood:
+            connection.send(0, flags=TCP_SYN)
+
+        blocked[0].send(0, second, advance=False)
+        blocked[0].send(0, b"LOGINMARK" + self.fill(10))
+        blocked[0].send(1, b"LOGINMARK" + self.fill(10))
+        for connection in blocked[1:]:
+            connection.send(0, self.fill(8) + b"DROPMENOW" + self.fill(8))
+
+        late.open()
+        late.send(0, b"LOGINMARK" + self.fill(10))
+        late.close()
+
+
+# ---------------------------------------------------------------------------
+# Flow-table ageing with a short ageing time
+# ---------------------------------------------------------------------------
+
+class FlowAgeing(Case):
+    name = "flow_ageing"
+    title = "An idle connection ages out and starts fresh, an active one keeps its state"
+    seed = 1818
+    rules = {"base": """\
+alert tcp any any -> any 502 (msg:"age literal"; content:"AGEMARK77"; sid:18001;)
+drop tcp any any -> any 502 (msg:"age drop"; content:"AGEDROP5"; sid:18002;)
+"""}
+
+    # Units of 2^10 core cycles (11.4 us at 90 MHz), stale after 5 units (56.9 us). An entry
+    # idle for less than 4 units (45.5 us) is always kept.
+    AGE_WORD = (5 << 8) | 10
+    IDLE_NS = 100000
+    ACTIVE_GAP_NS = 10000
+
+    def build(self):
+        traffic = self.traffic
+        traffic.write(0, reg.FLOW_AGE, self.AGE_WORD)
+        traffic.idle_all(2000)
+
+        sets = set()
+
+        def own_set(flow_hash):
+            return flow_hash.set_index not in sets
+
+        connections = []
+        for index in range(3):
+            connection = self.connection(0, index, 502, predicate=own_set)
+            sets.add(connection_hash(connection.tcp.client, connection.tcp.server,
+                                     connection.tcp.client_port, 502).set_index)
+            connections.append(connection)
+        idle, active, blocked = connections
+        traffic.note("Each connection has a flow-table set of its own.")
+
+        # Each connection is opened just before its first data, so that no entry waits
+        # near the ageing time
+        blocked.open()
+        blocked.send(0, self.fill(10) + b"AGEDROP5" + self.fill(10), advance=False, settle=True)
+        blocked.send(0, self.fill(10) + b"AGEDROP5" + self.fill(10), advance=False)
+        idle.open()
+        idle.send(0, self.fill(20) + b"AGEMA")
+        active.open()
+        active.send(0, self.fill(20) + b"AGEMA")
+
+        # The active connection's server answers every 10 us, which keeps the entry while
+        # the client's half literal waits. The others stay idle.
+        start = traffic.now()
+        while traffic.now() < start + self.IDLE_NS:
+            active.send(1, self.fill(6), at=traffic.now() + self.ACTIVE_GAP_NS)
+
+        idle.send(0, b"RK77" + self.fill(20))
+        active.send(0, b"RK77" + self.fill(20))
+        blocked.send(0, self.fill(10) + b"AGEDROP5" + self.fill(10), advance=False, settle=True)
+        blocked.send(0, self.fill(20))
+
+
 CASES = {case.name: case for case in (
     CrossSegment, Migration, MinSize, MinSizeLong, Swap, SwapRenumber, RxErrors, Vlan, Ipv6,
     NonIp, BlockedRetransmit, ByteTestTail, PositionalSecond, WithinGap, RxStop, FlowSet,
     TinyRules, RxHold, TxReset, HostReset, CoreReset, RefReset, PllALoss, PllBLoss,
-    WatchdogStall)}
+    WatchdogStall, BlockedFlood, FlowAgeing)}
 
 
 # ---------------------------------------------------------------------------
@@ -1128,6 +1237,9 @@ class RuleSetMix(Case):
     burst_stagger_ns = 2000
     burst_payload = (200, 400)
     retransmit_services = ((6, 80), (6, 502))
+    # hardware counters that the run must reach, checked by the comparison
+    counter_floors = ()
+    testbench_options = ()
 
     def build(self):
         self.inline = self.mode == "inline"
@@ -1371,7 +1483,79 @@ class RuleSetSensor(RuleSetMix):
     mode = "sensor"
 
 
-RULE_SET_CASES = {case.name: case for case in (RuleSetMix, RuleSetSensor)}
+class RuleSetPartial(RuleSetMix):
+    """The mix on a rule set that each class holds on half the lanes, then an overload of the
+    first lane of both halves.
+
+    The set's compiled layout is {0,1} + {2,3}, with tcp/2404 on lanes 0 to 3 and tcp/502 on
+    lanes 4 to 7. Heavy connections of both take buckets whose home lane is the first of their
+    range, so the dispatcher must move buckets and keep each move inside the range.
+    """
+
+    name = "ics512_partial"
+    title = "Hits, near misses and lane overload on a rule set held by half the lanes"
+    seed = 5122
+    rule_set = "ics512_partial"
+    rules_per_kind = 1
+    burst_rounds = 12
+    overload_services = ((6, 2404), (6, 502))
+    overload_flows = 4
+    overload_rounds = 4
+    overload_payload = 600
+    counter_floors = (("global.migrations", 2),)
+    # The overload leaves up to 20 kB queued on lane 4, about 220 us of walking.
+    testbench_options = ("--drain-us 300",)
+
+    # A frame of two groups loads its bucket with twice its payload, and a bucket is moved
+    # only below the margin, so the threshold sits well above 1,200 bytes.
+    migration_settings = ((reg.MIG_HIGH, 4096), (reg.MIG_HOLD, 90), (reg.MIG_COOL, 4500),
+                          (reg.MIG_WINDOW, 900))
+
+    def build(self):
+        self.overloading = False
+        for register, value in self.migration_settings:
+            self.traffic.write(0, register, value)
+        self.traffic.idle_all(2000)
+        super().build()
+        self.traffic.note("The overload part sends tcp/2404 (lanes 0 to 3) and tcp/502 (lanes 4 "
+                          "to 7) on buckets whose home lane is lane 0 or lane 4.")
+
+    def bucket_residue(self, proto, port, number):
+        # Buckets 0 and 4 mod 8 have home lane 0 in range 0 to 3 and lane 4 in range 4 to 7
+        if self.overloading:
+            return 4 * (number % 2)
+        return super().bucket_residue(proto, port, number)
+
+    def burst(self):
+        super().burst()
+        self.overload()
+
+    def overload(self):
+        """Full lanes 0 and 4: every port sends both services' heavy flows back to back."""
+        self.overloading = True
+        flows = []
+        for proto, server_port in self.overload_services:
+            for index in range(self.overload_flows):
+                flow = self.new_flow(proto, server_port, index % 2, (index // 2) % 2)
+                flows.append((proto, server_port, flow))
+        self.overloading = False
+
+        self.traffic.wait(SETTLE_NS)
+        for round_number in range(self.overload_rounds):
+            for proto, server_port, flow in flows:
+                role, rule = "burst", None
+                alerts = [rule for rule in self.by_service[(proto, server_port, 0)]
+                          if rule.action == "alert"]
+                # hits in the last rounds land after the moves
+                if alerts and round_number >= self.overload_rounds - 2:
+                    role, rule = "burst_hit", self.random.choice(alerts)
+                if self.realize(proto, server_port, 0, role, rule, flow=flow,
+                                length=self.overload_payload) is None and role == "burst_hit":
+                    self.realize(proto, server_port, 0, "burst", None, flow=flow,
+                                 length=self.overload_payload)
+
+
+RULE_SET_CASES = {case.name: case for case in (RuleSetMix, RuleSetSensor, RuleSetPartial)}
 
 
 def targets_text(case, generator):
@@ -1395,7 +1579,10 @@ def generate_rule_set_case(name, folder, generator=None):
     case = case_class(context)
     case.build()
     rules = os.path.relpath(rule_set_path(case_class.rule_set), os.path.abspath(folder))
-    text = context.current.text([f"rules {rules}", f"mode {case_class.mode}"])
+    header = [f"rules {rules}", f"mode {case_class.mode}"]
+    header += [f"tb {option}" for option in case_class.testbench_options]
+    header += [f"least {name} {value}" for name, value in case_class.counter_floors]
+    text = context.current.text(header)
     with open(os.path.join(folder, "traffic.txt"), "w") as handle:
         handle.write(text)
     with open(os.path.join(folder, "targets.txt"), "w") as handle:

@@ -126,6 +126,7 @@ class Reference:
 
     def __init__(self):
         self.sets = {}
+        self.spill = {}
 
     def ways(self, flow_set):
         if flow_set not in self.sets:
@@ -142,7 +143,9 @@ class Reference:
                 entry["rank"] -= 1
         ways[way]["rank"] = 3
 
-    def lookup(self, sig):
+    def lookup(self, sig, looked):
+        """Hit, else the first invalid way, else the least recently used way without a
+        blocked flag at the lookup, else the least recently used way."""
         ways = self.ways(set_of(sig))
         for k, entry in enumerate(ways):
             if entry["valid"] and entry["sig"] == sig:
@@ -150,10 +153,21 @@ class Reference:
         for k, entry in enumerate(ways):
             if not entry["valid"]:
                 return ways, k, False
-        for k, entry in enumerate(ways):
-            if entry["rank"] == 0:
-                return ways, k, False
-        raise Failure("LRU ranks broken")
+        if sorted(entry["rank"] for entry in ways) != [0, 1, 2, 3]:
+            raise Failure("LRU ranks broken")
+        open_ways = [k for k, entry in enumerate(ways)
+                     if not any(flag is not None and flag < looked for flag in entry["blocked"])]
+        return ways, min(open_ways or range(4), key=lambda k: ways[k]["rank"]), False
+
+    @staticmethod
+    def spill_key(sig):
+        return (sig & 0xffffffff) | (((sig >> 40) & 3) << 32)
+
+    @staticmethod
+    def marks(entry):
+        """Time from which each direction is blocked, or None."""
+        return [min([f for f in entry["blocked"][2 * d:2 * d + 2] if f is not None], default=None)
+                for d in (0, 1)]
 
 
 def check(stim_path, log_path, expect_path):
@@ -276,8 +290,6 @@ def check(stim_path, log_path, expect_path):
                 problem("uninspected frame %s got jobs" % (key,))
             continue
 
-        ways, way, hit = reference.lookup(frame["sig"])
-        entry = ways[way]
         good = not frame["err"]
         direction = frame["dir"]
         # A drop verdict counts once its write-back is in the table. The set
@@ -287,8 +299,20 @@ def check(stim_path, log_path, expect_path):
         if looked is None:
             problem("frame %s: no lookup logged" % (key,))
             looked = t
-        expect_blocked = int(hit and any(flag is not None and flag < looked
-                                         for flag in entry["blocked"][2 * direction:2 * direction + 2]))
+        ways, way, hit = reference.lookup(frame["sig"], looked)
+        entry = ways[way]
+        # an insert takes the marks of its key from the set's spill word
+        flow_set = set_of(frame["sig"])
+        spilled = reference.spill.get(flow_set)
+        taken = None
+        if not hit and spilled is not None and spilled[0] == Reference.spill_key(frame["sig"]):
+            taken = spilled[1]
+        if hit:
+            expect_blocked = int(any(flag is not None and flag < looked
+                                     for flag in entry["blocked"][2 * direction:2 * direction + 2]))
+        else:
+            expect_blocked = int(taken is not None and taken[direction] is not None and
+                                 taken[direction] < looked)
         if blocked != expect_blocked:
             problem("frame %s: blocked %d, reference %d" % (key, blocked, expect_blocked))
         blocked_seen |= bool(blocked)
@@ -313,8 +337,26 @@ def check(stim_path, log_path, expect_path):
             problem("frame %s: njobs %d, expected %d" % (key, njobs, len(planned)))
 
         if not hit and good:
+            # an evicted connection with a blocked direction goes to the spill
+            # word, whenever its mark was written
+            evicted = Reference.marks(entry) if entry["valid"] else [None, None]
+            if taken is not None:
+                # A mark written to the victim after this insert reaches the spill word
+                # only then, so it stays there and the new entry starts without it.
+                later = [m if m is not None and m >= looked else None for m in taken]
+                taken = [m if m is not None and m < looked else None for m in taken]
+                if later == [None, None]:
+                    del reference.spill[flow_set]
+                if taken != [None, None]:
+                    marks_found.add("spill_taken")
+                else:
+                    taken = None
+            if evicted != [None, None]:
+                reference.spill[flow_set] = (Reference.spill_key(entry["sig"]), evicted)
+                marks_found.add("spill_pushed")
+            fresh_marks = taken or [None, None]
             entry.update({"valid": True, "sig": frame["sig"], "slots": [None] * 4,
-                          "blocked": [None] * 4})
+                          "blocked": [fresh_marks[0], None, fresh_marks[1], None]})
         for n, job in enumerate(frame_jobs):
             if n < len(planned):
                 group, gslot = planned[n]

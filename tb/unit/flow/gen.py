@@ -522,7 +522,42 @@ def case_block(seed):
     return stim
 
 
+def case_spill(seed):
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    a, b, c, d, e = (make_sig(rng, flow_set=0x33) for _ in range(5))
+    # a blocked entry stays while an unblocked way can be replaced
+    t = stim.frame(2000, 0, a, direction=0, block=1)
+    for sig in (b, c, d, e):
+        t = stim.frame(t + 600, 0, sig, direction=0)
+    # with every way blocked the oldest goes to the spill word, and its next
+    # frame takes the mark back
+    for sig in (c, d, e):
+        t = stim.frame(t + 600, 1, sig, direction=1, block=1)
+    t = stim.frame(t + 600, 2, b, direction=0)
+    t = stim.frame(t + 600, 2, a, direction=0)
+    t = stim.frame(t + 600, 3, a, direction=1)
+    t = stim.frame(t + 600, 3, a, direction=0)
+
+    # a verdict written to a drained victim after the eviction
+    f, g, h, i, j = (make_sig(rng, flow_set=0x44) for _ in range(5))
+    for sig in (f, g, h, i):
+        t = stim.frame(t + 600, 0, sig, direction=0)
+    stim.slow(t, lane=bucket_of(f) & 7, factor=30)
+    t = stim.frame(t + 600, 1, f, direction=0, block=1, walk=200)
+    for sig in (g, h, i):
+        t = stim.frame(t + 150, 0, sig, direction=0)
+    t = stim.frame(t + 150, 2, j, direction=0)
+    t = stim.frame(t + 20000, 3, f, direction=0)
+    t = stim.frame(t + 600, 3, f, direction=1)
+    stim.expect += ["blocked", "spill_pushed", "spill_taken", "victim"]
+    return stim
+
+
 CASES = {
+    "spill": case_spill,
     "random": lambda s: case_random(s, sets=6, per_set=8, count=800),
     "dense": lambda s: case_random(s, sets=2, per_set=6, count=700, walk=6, gap=60),
     "r7": case_r7,

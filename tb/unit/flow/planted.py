@@ -59,8 +59,7 @@ FAULTS = [
      "way_bucket[read_way]  <= {a_rdata[HEAD+44 +: 5] ^ a_rdata[HEAD+60 +: 5], a_rdata[EB +: 3]};",
      "way_bucket[read_way]  <= a_rdata[HEAD+41 +: 8] ^ a_rdata[HEAD+57 +: 8];", "partial:1"),
     # a hit never rewrites the stored bucket bits
-    ("flow_table.v", "a_be   = (32'd1 << HEAD_BYTE) | ({31'd0, lk_select} << TOP_BYTE);",
-     "a_be   = 32'd1 << HEAD_BYTE;", "partial:1"),
+    ("flow_table.v", "a_be   = {31'd0, lk_select} << TOP_BYTE;", "a_be   = 32'd0;", "partial:1"),
     # migration ignores the lane ranges
     ("dispatcher.v", ["search_range  <= lane_range[max_lane];",
                       "pass_range  <= lane_range[max_lane] & ~(8'd1 << max_lane);"],
@@ -95,7 +94,7 @@ FAULTS = [
     # the flags of a read stay in flight
     ("flow_table.v", "rd_valid   <= s1_valid;", "rd_valid   <= s1_valid || rd_valid;", "dense"),
     # the hand-off commits a job, read ahead or not, to a lane that holds one
-    ("dispatcher.v", "wire             lane_free = |(h_hot & lane_idle);", "wire             lane_free = 1'b1;",
+    ("dispatcher.v", "wire             lane_free = !hot_busy && hot_ready;", "wire             lane_free = 1'b1;",
      "dense"),
     # the back stage leaves the lookup before its result
     ("dispatcher.v", "                if (lk_done) begin\n                    if (lk_retry) begin",
@@ -133,6 +132,17 @@ FAULTS = [
     # the hand-off ignores the set lock
     ("flow_table.v", "res_hold  <= ho_rollback || (lock && ho_index[9:2] == lock_set) || (eng == E_INIT);",
      "res_hold  <= ho_rollback || (eng == E_INIT);", "dense random"),
+    # the access ignores a lock taken in the cycle of its grant
+    ("flow_table.v", "pg_locked <= pick_other || (pick_same && lock_look);", "pg_locked <= pick_other;",
+     "dense random"),
+    # the replacement ignores the blocked flags
+    ("flow_table.v", "lowest = among[w];", "lowest = 1'b1;", "spill"),
+    # an insert never takes the marks of its spill word
+    ("flow_table.v", "spill_hit   <= spill_q[33:0] == req_sig[33:0] && (|spill_q[35:34]);",
+     "spill_hit   <= 1'b0;", "spill"),
+    # a verdict written to a drained victim is lost
+    ("flow_table.v", "wire       sp_push = (sp_commit && sp_live && (|sp_new)) || (sp_lane && sp_new != sp_old);",
+     "wire       sp_push = sp_commit && sp_live && (|sp_new);", "spill"),
 ]
 
 

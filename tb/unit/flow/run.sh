@@ -8,7 +8,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/flow/tb}
 # a case may name its own seeds (case:seed,seed)
-cases=${CASES:-"r7 rollback generation block swap swaps random dense migration partial:1,3,4 clear room full rate_hit:1 rate_insert:1 line_hit:1,2 line_insert:1,2"}
+cases=${CASES:-"r7 rollback generation block spill swap swaps random dense migration partial:1,3,4 clear room full rate_hit:1 rate_insert:1 line_hit:1,2 line_insert:1,2"}
 seeds=${SEEDS:-"1 2"}
 mkdir -p "$build"
 
@@ -46,12 +46,19 @@ seeds_of() {
     esac
 }
 
-# every case and seed side by side
+# cases side by side, at most DYER_JOBS at once when it is set
+jobs=${DYER_JOBS:-0}
+running=0
 for item in $cases; do
     case=${item%%:*}
     for seed in $(seeds_of "$item"); do
         rm -f "$build/$case-$seed.result"
+        if [ "$jobs" -gt 0 ] && [ "$running" -ge "$jobs" ]; then
+            wait
+            running=0
+        fi
         run_one "$case" "$seed" &
+        running=$((running + 1))
     done
 done
 wait

@@ -240,6 +240,7 @@ module tb_flow;
         .old_epoch_jobs (old_epoch_jobs), .pc_table (pc_table),
         .mig_enable (mig_enable), .mig_high (mig_high), .mig_hold (mig_hold),
         .mig_cool (mig_cool), .mig_window (mig_window),
+        .age_unit (5'd25), .age_limit (7'd64),
         .stat_stall (stat_stall), .stat_evict (stat_evict), .stat_migrate (stat_migrate)
     );
 
