@@ -250,14 +250,17 @@ the prefilter), so the front end takes 53% of its LUTs and 4 of its 6 block RAMs
 
 Out of context the critical path ran from the word register through the 32 PORTCLS port
 compares and the lowest-entry carry chain. In the full device the word register and the compare
-were placed far apart, so the class lookup now keeps a registered copy of the PORTCLS entries and
-registers the port and its load strobes before the compare. The class of a frame is then valid
-three cycles after its destination port word, which is exactly when the descriptor of a UDP frame
-whose header words arrive back to back is loaded. A TCP header gives four more words. Three further
-measures keep the other paths short. The role of each word in the
-CRC (source, destination, first) is decoded one word ahead, the header-end word indices and the
-length differences are registered before they are needed, and the descriptor is loaded a cycle
-after the deciding word. Without the collision declaration of 3.6 the table maps to eight DP16KD,
+were placed far apart, so the class lookup now keeps a registered copy of the PORTCLS entries.
+It compares the port with every entry as the port word arrives and registers the 32 match bits
+with the load strobes, so the lowest-entry carry chain starts at flip-flops in the next cycle
+(run record 2026-12-21-pnr-inline-late-lookup). The class of a frame is then valid three cycles
+after its destination port word, which is exactly when the descriptor of a UDP frame whose
+header words arrive back to back is loaded. A TCP header gives four more words. With that
+change ``tb/unit/front/ooc.sh`` reached 142.4, 143.6 and 150.9 MHz on seeds 1 to 3, in 2,036
+logic cells on seed 3. Three further measures keep the other paths short. The role of each
+word in the CRC (source, destination, first) is decoded one word ahead, the header-end word
+indices and the length differences are registered before they are needed, and the descriptor is
+loaded a cycle after the deciding word. Without the collision declaration of 3.6 the table maps to eight DP16KD,
 with the second read port on a duplicate set.
 
 3.9 Verification

@@ -6,10 +6,12 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K2    The core clock misses 90 MHz in the inline image            84.9 MHz inline and 91.3 MHz sensor at commit 7556b6e,
-                                                                     seed 1 only (run record of commit 19fc298 and its
-                                                                     fix). The inline worst path is the alert collector's
-                                                                     late-bit lookup into a release queue's status memory
+   K2    The core clock misses 90 MHz in the inline image            81.1 MHz on seed 1 and 93.0 MHz on seed 2 after the late
+                                                                     lookup and class lookup were cut (run record
+                                                                     2026-12-21-pnr-inline-late-lookup), limited by the
+                                                                     lanes' paths. Seed 2 of that run missed the port 0
+                                                                     receive clock (106.4 MHz against 125). The sensor image
+                                                                     reached 91.3 MHz at commit 7556b6e, seed 1 only
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share
@@ -71,4 +73,10 @@ sections above give the details, and each figure names the run or test that made
                                                                      the traffic file has no register read, and no case
                                                                      aims at coinciding lane events or paired prefilter
                                                                      hits
+   K22   The smoke test fails on the synthesized core netlist        ``flow/netlist_smoke.sh``: ``tiny_rules`` with the core
+                                                                     as a ``synth_ecp5`` netlist and the ECP5 cell models
+                                                                     gave no alert against 8 from the model and 42 released
+                                                                     frames against 37. The cause (netlist, cell models or
+                                                                     start-up of the testbench) is not yet found. The run
+                                                                     takes about 26 minutes, 19 of them in the C++ compile
    ====  ==========================================================  ========================================================

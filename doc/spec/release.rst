@@ -202,9 +202,16 @@ The same counter counts frame events that a queue loses. A queue holds one pendi
 is lost when the FIFO is full and an event of its kind is already pending.
 
 The drop bit of an alert record is the rule's action bit in the inline image and 0 in the sensor
-image. The late bit is the frame's late flag when the record is written, and word 2 is the
-receive time of the frame's first word (``fd_ts``, carried by the job). Frame events are produced
-only while ``CONTROL`` bit 4 is set.
+image. The late bit is the frame's late flag in the cycle after the record is taken, and word 2
+is the receive time of the frame's first word (``fd_ts``, carried by the job). Frame events are
+produced only while ``CONTROL`` bit 4 is set.
+
+The late lookup runs across the device in two registered steps. The collector presents the
+record's frame number in the cycle after the take, and each queue answers with a registered
+``look_late``. Every record word passes a stage register before the FIFO, and the late bit is set
+in word 0 as it leaves the stage, so a record reaches the FIFO one cycle after its words are
+formed. The room test counts the words put and not yet read by the host, which includes the
+staged word. Each queue registers its ``ev_valid`` from the next state of its event FIFO.
 
 7.10 Registers
 ~~~~~~~~~~~~~~
@@ -298,23 +305,29 @@ a harness of ``tb/unit/store`` whose inputs and outputs are registered, and plac
 on seeds 1, 2 and 3. The release unit is one release_queue with its frame_store and release_tx,
 the release_results merge and the abandonment block of ``variant_core`` over four ports. The
 harness holds a copy of that block, which the script compares with ``variant_core`` before each
-run. The table below gives the clock rates of the run recorded as release-ooc-2026-12-20.
+run. The table below gives the clock rates of the run recorded as release-ooc-2026-12-20, and
+for the units changed by the late lookup of 7.9 (release and alert) those of
+``flow/ooc_units.sh release sensor alert`` on the tree of the run record
+2026-12-21-pnr-inline-late-lookup.
 
 .. table:: Out-of-context clock rate per unit and seed
 
    ===========================  ======  ======  ======  =====
    Unit                         Seed 1  Seed 2  Seed 3  COMB
    ===========================  ======  ======  ======  =====
-   Release, inline image        133.85  139.18  131.75  2,412
-   Release, sensor image        137.89  140.06  134.43  2,407
-   alert_collector, alert_fifo  174.43  171.53  174.95  629
+   Release, inline image        120.80  135.21  128.14  2,385
+   Release, sensor image        126.71  131.91  134.37  2,378
+   alert_collector, alert_fifo  169.92  171.88  170.30  638
    regs                         182.15  180.15  188.96  383
    counters                     134.55  143.86  145.82  1,631
    capture_writer               184.54  171.53  179.24  681
    ===========================  ======  ======  ======  =====
 
-The worst path of the release unit (7.59 ns, seed 3) runs from the free status of the oldest
-frame through the free decision to the offsets of the update engine, all within one queue.
+The worst path of the release unit (8.28 ns, seed 1) runs from the free status of the oldest
+frame through the free decision to the deadline scanner's offset, all within one queue. The
+changes of 7.9 left the logic of that path as it was, and a path from the same free status
+limited seed 3 of the earlier run at 7.59 ns. The alert unit is limited by its round robin
+(5.89 ns).
 
 7.13 Known issues
 ~~~~~~~~~~~~~~~~~
@@ -336,9 +349,14 @@ frame through the free decision to the offsets of the update engine, all within 
   (``tb_core``), and on abandonment over four ports with its dispatch counts held back
   (``tb_abandon``). Verdicts and alerts are tested on the release units alone.
 - The clock rates of 7.12 are out-of-context figures of harnesses with registered inputs and
-  outputs. Paths between units are timed in none of them, in particular the late lookup from the
-  alert collector into the queues, the queues' hand-off to the capture writer and the lanes' port
-  B requests into the registered arbiter (7.1).
-- The inline image placed with these units reached 65.01 MHz on the core clock (seed 1, run
-  record release-ooc-2026-12-20), limited by the dispatcher. That run reports only the worst path
-  of the clock, so the margin of the release paths in the full device is not known.
+  outputs. Paths between units are timed in none of them, in particular the two halves of the
+  late lookup (7.9), the queues' hand-off to the capture writer and the lanes' port B requests
+  into the registered arbiter (7.1).
+- The inline image placed with these units reached 81.05 and 93.02 MHz on the core clock (seeds 1
+  and 2, run record 2026-12-21-pnr-inline-late-lookup), limited by the lanes. Those runs report
+  only the worst path of the clock, so the margin of the release paths in the full device is not
+  known.
+- The release unit met 120 MHz on seed 1 by 0.8 MHz only. Its worst path is the free decision
+  into the offset counters, which all take ``free_step`` at the end of a carry chain.
+- The resource table of 7.12 was counted before the late lookup was split. The collector has
+  since gained about 45 flip-flops for the stage register and its word count.

@@ -132,15 +132,16 @@ module alert_collector #(
     // ------------------------------------------------------------------
     // FIFO room decides between writing and losing the record
     // ------------------------------------------------------------------
-    wire [9:0] level;
-    wire       room = pick_alert ? (level <= 10'd509) : (level <= 10'd510);
+    // Words held, counted from the put and not from the FIFO's level, so
+    // that a word in the stage register below counts as written and the
+    // test starts at a register.
+    reg  [9:0] held;
+    wire       room = pick_alert ? (held <= 10'd509) : (held <= 10'd510);
 
     reg        put;
     reg [32:0] put_data;
 
     assign look_frame_no = frame_no;
-
-    wire late = look_late[port];
 
     always @(*) begin
         put      = 1'b0;
@@ -149,7 +150,7 @@ module alert_collector #(
             S_W0: begin
                 put = 1'b1;
                 if (is_alert)
-                    put_data = {1'b0, 8'h41, 8'd3, port, drop, late, 3'd0, rule};
+                    put_data = {1'b0, 8'h41, 8'd3, port, drop, 1'b0, 3'd0, rule};
                 else
                     put_data = {1'b0, 8'h46, 8'd2, port, 10'd0, 1'b0, code};
             end
@@ -221,6 +222,30 @@ module alert_collector #(
     end
 
     // ------------------------------------------------------------------
+    // Every word passes a stage register on its way to the FIFO. The
+    // queues register the late bit of the frame looked up in S_W0, so it
+    // is set in word 0 as that word leaves the stage in S_W1.
+    // ------------------------------------------------------------------
+    reg        stage_put;
+    reg [32:0] stage_data;
+    reg        stage_first;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stage_put <= 1'b0;
+            held      <= 10'd0;
+        end else begin
+            stage_put <= put;
+            held      <= held + {9'd0, put} - {9'd0, up_valid && up_ready};
+        end
+        stage_data  <= put_data;
+        stage_first <= (state == S_W0) && is_alert;
+    end
+
+    wire        late      = stage_first && look_late[port];
+    wire [32:0] fifo_data = {stage_data[32:13], stage_data[12] | late, stage_data[11:0]};
+
+    // ------------------------------------------------------------------
     // record FIFO
     // ------------------------------------------------------------------
     wire [32:0] out_data;
@@ -228,9 +253,8 @@ module alert_collector #(
     alert_fifo fifo (
         .clk       (clk),
         .rst       (rst),
-        .put       (put),
-        .put_data  (put_data),
-        .level     (level),
+        .put       (stage_put),
+        .put_data  (fifo_data),
         .out_data  (out_data),
         .out_valid (up_valid),
         .out_ready (up_ready)

@@ -7,7 +7,6 @@ module alert_fifo (
 
     input  wire        put,
     input  wire [32:0] put_data,
-    output wire [9:0]  level,
 
     output reg  [32:0] out_data,
     output reg         out_valid,
@@ -23,8 +22,6 @@ module alert_fifo (
 
     wire pop   = out_valid && out_ready;
     wire fetch = (stored != 10'd0) && (!out_valid || pop);
-
-    assign level = stored + {9'd0, out_valid};
 
     always @(posedge clk) begin
         if (put)

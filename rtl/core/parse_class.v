@@ -20,33 +20,29 @@ module parse_class (
     always @(posedge clk)
         entries <= pc_table;
 
-    // the port is registered beside the compare too, so the parser's word
-    // register and the compare meet only at flip-flops
-    reg  [15:0] port_held;
-    reg         udp_held;
+    // The port is compared with every entry as its word arrives, and the
+    // match is registered with the load strobes. The lowest-entry carry
+    // chain then starts at flip-flops in the next cycle, which keeps the
+    // class three cycles after the port word. The entries therefore apply
+    // one cycle earlier than if the port itself were registered.
+    reg  [31:0] matched;
     reg         src_now;
     reg         dst_now;
-    always @(posedge clk) begin
-        port_held <= port;
-        udp_held  <= udp;
-        src_now   <= load_src;
-        dst_now   <= load_dst;
-    end
-
-    reg  [31:0] match_now;
     reg  [31:0] src_first;
     reg  [31:0] dst_first;
 
-    // entry e: {valid, udp, class[3:0], port[15:0]} at bits 22e+21:22e
-    integer e;
-    always @* begin
-        for (e = 0; e < 32; e = e + 1)
-            match_now[e] = entries[22*e+21] && (entries[22*e+20] == udp_held) &&
-                           (entries[22*e +: 16] == port_held);
+    // entry k: {valid, udp, class[3:0], port[15:0]} at bits 22k+21:22k
+    integer k;
+    always @(posedge clk) begin
+        for (k = 0; k < 32; k = k + 1)
+            matched[k] <= entries[22*k+21] && (entries[22*k+20] == udp) &&
+                          (entries[22*k +: 16] == port);
+        src_now <= load_src;
+        dst_now <= load_dst;
     end
 
-    // lowest matching entry, isolated in the compare cycle
-    wire [31:0] first_now = match_now & (~match_now + 32'd1);
+    // lowest matching entry
+    wire [31:0] first_now = matched & (~matched + 32'd1);
 
     always @(posedge clk) begin
         if (src_now)
@@ -57,6 +53,7 @@ module parse_class (
 
     reg  [3:0]  dst_class;
     reg  [3:0]  src_class;
+    integer     e;
 
     always @* begin
         dst_class = 4'd0;

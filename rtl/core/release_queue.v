@@ -42,7 +42,7 @@ module release_queue #(
     input  wire        mark_valid,
     input  wire [15:0] mark_frame_no,
     input  wire [15:0] look_frame_no,
-    output wire        look_late,
+    output reg         look_late,
 
     // store occupancy
     input  wire [9:0]  fs_wptr,
@@ -636,9 +636,13 @@ module release_queue #(
     assign emit_len      = head_len;
     assign emit_frame_no = rel_no;
 
-    // late bit for alert records, kept until the entry is reused
+    // Late bit for alert records, kept until the entry is reused. It is
+    // registered here and joins the record a cycle later in the collector,
+    // because the lookup crosses the device twice.
     wire [15:0] look_age = next_no - look_frame_no;
-    assign look_late = look_bit && (look_age != 16'd0) && (look_age <= 16'd64);
+
+    always @(posedge clk)
+        look_late <= look_bit && (look_age != 16'd0) && (look_age <= 16'd64);
 
     // ------------------------------------------------------------------
     // frame events: one pending event per kind, then a four-record FIFO
@@ -651,14 +655,20 @@ module release_queue #(
     reg  [2:0]  ev_wr;
     reg  [2:0]  ev_rd;
 
-    wire ev_empty = (ev_wr == ev_rd);
-    wire ev_fill  = (ev_wr - ev_rd) == 3'd4;
-    wire ev_pop   = !ev_empty && ev_ready;
+    // The collector's round robin takes ev_valid across the device, so the
+    // FIFO's state is registered from the next pointers.
+    reg  ev_any;
+
+    wire ev_fill = (ev_wr - ev_rd) == 3'd4;
+    wire ev_pop  = ev_any && ev_ready;
 
     // cut, then abandonment, blocked and late
     wire [1:0] ev_kind = ev_pend[0] ? 2'd0 : ev_pend[1] ? 2'd1 : ev_pend[2] ? 2'd2 : 2'd3;
     wire       ev_put  = (ev_pend != 4'd0) && !ev_fill;
     wire [3:0] ev_done = ev_put ? (4'd1 << ev_kind) : 4'd0;
+
+    wire [2:0] ev_wr_next = ev_wr + {2'd0, ev_put};
+    wire [2:0] ev_rd_next = ev_rd + {2'd0, ev_pop};
 
     reg  [2:0] ev_code;
 
@@ -685,18 +695,18 @@ module release_queue #(
             ev_pend <= 4'd0;
             ev_wr   <= 3'd0;
             ev_rd   <= 3'd0;
+            ev_any  <= 1'b0;
             ev_lost <= 1'b0;
         end else begin
             ev_pend <= (ev_pend & ~ev_done) | ev_new;
-            if (ev_put)
-                ev_wr <= ev_wr + 3'd1;
-            if (ev_pop)
-                ev_rd <= ev_rd + 3'd1;
+            ev_wr   <= ev_wr_next;
+            ev_rd   <= ev_rd_next;
+            ev_any  <= (ev_wr_next != ev_rd_next);
             ev_lost <= (ev_new & ev_pend & ~ev_done) != 4'd0;
         end
     end
 
-    assign ev_valid = !ev_empty;
+    assign ev_valid = ev_any;
     assign ev_data  = ev_mem[ev_rd[1:0]];
 
     // ------------------------------------------------------------------

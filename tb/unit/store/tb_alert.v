@@ -25,7 +25,7 @@ module tb_alert;
     wire [3:0]          ev_ready;
     reg  [75:0]         ev_data = 76'd0;
     wire [15:0]         look_frame_no;
-    wire [3:0]          look_late;
+    reg  [3:0]          look_late = 4'd0;
     wire [3:0]          mark_valid;
     wire [15:0]         mark_frame_no;
     wire [31:0]         up_data;
@@ -35,8 +35,10 @@ module tb_alert;
     wire [3:0]          alert_inc;
     wire                lost_inc;
 
-    // late for odd frame numbers of even ports and even frame numbers of odd ports
-    assign look_late = {4{look_frame_no[0]}} ^ 4'b1010;
+    // Late for odd frame numbers of even ports and even frame numbers of odd
+    // ports, registered as the release queues answer the lookup.
+    always @(posedge clk)
+        look_late <= {4{look_frame_no[0]}} ^ 4'b1010;
 
     alert_collector #(.INLINE (1), .LANES (LANES)) dut (
         .clk (clk), .rst (rst),
@@ -158,6 +160,20 @@ module tb_alert;
 
     integer phase;
 
+    // FIFO fill, which must reach the last record's room and never pass 512
+    integer fill;
+    integer fill_max = 0;
+
+    always @(posedge clk) begin
+        fill = dut.fifo.stored + dut.fifo.out_valid;
+        if (fill > fill_max)
+            fill_max = fill;
+        if (fill > 512) begin
+            $display("FAIL %0t: FIFO holds %0d words", $time, fill);
+            errors = errors + 1;
+        end
+    end
+
     initial begin
         repeat (4) @(posedge clk);
         rst <= 1'b0;
@@ -186,6 +202,10 @@ module tb_alert;
             $display("FAIL: %0d records missing, %0d counted lost", lost_records, lost_seen);
             errors = errors + 1;
         end
+        if (fill_max < 510) begin
+            $display("FAIL: the stall filled the FIFO to %0d words only", fill_max);
+            errors = errors + 1;
+        end
         if (lost_seen == 0) begin
             $display("FAIL: the stall lost no record");
             errors = errors + 1;
@@ -197,7 +217,7 @@ module tb_alert;
                 errors = errors + 1;
             end
 
-        $display("records %0d, lost %0d", records, lost_seen);
+        $display("records %0d, lost %0d, FIFO filled to %0d", records, lost_seen, fill_max);
         if (errors == 0)
             $display("PASS tb_alert");
         else

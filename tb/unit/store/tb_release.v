@@ -464,7 +464,8 @@ module tb_release;
                          $time, ab_frame_no, room_h[2]);
                 errors = errors + 1;
             end
-            if (!late_h[2] || !late[ab_frame_no]) begin
+            // look_late is registered, so the lookup of t-2 shows in t-1
+            if (!late_h[1] || !late[ab_frame_no]) begin
                 $display("FAIL %0t: frame %0d abandoned but not late", $time, ab_frame_no);
                 errors = errors + 1;
             end
