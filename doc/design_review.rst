@@ -5,9 +5,10 @@ The plan was read against the requirements by working concrete cases through it:
 depths, clock crossings, resources and pins. Each row below gives a fault that such a case shows,
 its severity, the fix and the test or run that covers it. Rows R1 to R10 come from the first
 reading of the plan, rows S1 to S6 from a second reading, and rows A1 to A5 from the same kind of
-reading of the changes that those fixes made. Where a cover is missing the row says so and names
-the known issue (Specification, section 11). A specification test named R2 is the test of that
-finding in tests/unit/test_spec_review.py.
+reading of the changes that those fixes made. Rows B1 to B7 come from the reading of the capture
+path, the domain resets, full replication, skipping and the rate runs. Where a cover is missing the
+row says so and names the known issue (Specification, section 11). A specification test named R2 is
+the test of that finding in tests/unit/test_spec_review.py.
 
 1. Findings
 -----------
@@ -25,9 +26,11 @@ The findings and their status are listed in the table below.
                                                                                              measured before the RTL                       top-level cases ics512_mix, ics512_sensor
    R2    Offset counted from the     Modbus content at offset 7, depth 3, in the   high      Offset and depth per segment through the SEG  Specification test R2; top-level case
          stream start                second request of a long connection                     class                                         r2_positional against the model
-   R3    Prefilter reports only at   Two idle groups with hits walked from the     high      Hits stream as (group, position) while the    Front-end unit test (exact hit stream);
-         the frame end               last byte take 32.4 us                                  frame arrives                                 model skip check. Lane skipping not built
-                                                                                                                                           (K5)
+   R3    Prefilter reports only at   Two idle groups with hits walked from the     high      Hits stream as (group, position) into per-    Front-end unit test (exact hit stream), hit-
+         the frame end               last byte take 32.4 us                                  frame hit records; lanes skip between hits    record test, lane skipping unit tests;
+                                                                                             after the frame end                           walked bytes per job equal to the model in
+                                                                                                                                           every top-level case. Walking ahead at
+                                                                                                                                           streamed hits not built (K5)
    R4    One connection outruns its  One TCP transfer of 1,518-byte frames brings  high      Conflict recorded (Specification 8.3),        Release unit test (abandonment from a nearly
          lane                        118.7 MB/s to one 90 MB/s lane                          abandonment, heavy buckets never move         full store); top-level case migration
                                                                                                                                            (overload, migration and abandonment
@@ -38,8 +41,9 @@ The findings and their status are listed in the table below.
          the CDC FIFO                after the clock returns                                 cut frame ends with an error                  frame after) and tb_reset
    R7    A busy set stalls every     Evicting a way with 81 us of work behind it;  high      Victim buffer of eight, tentative insertion   Flow unit test case r7; Murphi model of the
          port                        a bad-FCS frame evicting a live entry                   with rollback                                 pipeline
-   R8    Class map overwritten by a  An old-epoch job reads the new version's      high      Every version has its own slot, maps and      Specification test R8; flow unit test
-         swap                        class map                                               states                                        case swap
+   R8    Class map overwritten by a  An old-epoch job reads the new version's      high      Every version has its own slot; maps and      Specification test R8; flow unit test case
+         swap                        class map                                               states are shared read-only and freed after   swap; compiler update tests
+                                                                                             their last reader
    R9    Block RAM count short,      A 36-bit true dual port does not exist        medium    Recount (Specification 8.5); store of four    Synthesis report of the images
          illegal store mode                                                                  1Kx18 blocks side by side
    R10   Aggregate margin needs      Nine equal connections put 154 MB/s on one    medium    Balance arithmetic (Specification 8.2);       Specification 8.2; register unit test of the
@@ -67,8 +71,34 @@ The findings and their status are listed in the table below.
          one table                   1,024 left 32 blocks for 1,670 entries                  state id: any state can carry actions
    A3    At most eight alerts per    A frame matching nine distinct rules of one   low       The ninth and later are counted; a drop       Specification tests of report dedup
          job                         group                                                   among them still drops the frame
-   A4    Blocked mark lost on        A flood of new connections evicts a blocked   medium    None yet                                      Listed (K10)
-         eviction                    entry, then the retransmission passes
+   A4    Blocked mark lost on        A flood of new connections evicts a blocked   medium    A blocked way is replaced only when every     Top-level case k10_blocked_flood; flow unit
+         eviction                    entry, then the retransmission passes                   way of its set is blocked; the evicted marks  test case spill. Two narrow cases left (K10)
+                                                                                             go to a spill word per set
    A5    Group slots for a swap      A reload of 40 groups needs 80 slots, but 64  medium    The compiler places a new version only in     Compiler test of --base
                                      exist                                                   free slots; larger reloads go in steps
+   B1    Host reset drops the        Watchdog turned off after an expiry; a host   high      A change of the timeout restarts the count,   Shell unit test tb_reset; top-level case
+         relays                      reset sends the reset timeout to the                    as a kick does                                host_reset
+                                     reference domain, whose count is already
+                                     past it, so the relays of a healthy device
+                                     drop
+   B2    No class map free for a     A changed Modbus positional rule (group of    high      New versions reuse running maps and states    Compiler update tests; live-update record:
+         live update                 440 entries) beside the fully replicated                read-only; the full set keeps three maps      14 of 28 changed literals load. The rest
+                                     512-rule set needs new maps, and all 64 are             free                                          need a reload (K3)
+                                     in use
+   B3    Capture ring overhead at    80 MB/s of 64-byte frames against a 40 MB/s   medium    None; the 200 ms holds for frames of about    Specification 7.17; listed (K7)
+         minimum size                drain: header word and padding per frame                480 bytes and more
+                                     leave 8 MB for 166 ms, not 200
+   B4    Fixed read sampling phase   HyperRAM clock-to-data of 1.0 to 5.5 ns: no   high      None yet; the phase adjustment is not built   HyperRAM unit test at three device timings;
+                                     fixed phase of the read capture samples both                                                          listed (K7)
+                                     ends of the range
+   B5    Never-used way counted as   A way that never held an entry reads bucket   low       None yet                                      Rate monitor of the overload mix run; listed
+         busy                        0 from cleared memory; with bucket 0 heavy,                                                           (K26)
+                                     inserts into such ways take victims, 121
+                                     stalls from 6 frames in 2 ms
+   B6    Verdicts late behind full-  A frame queued behind two full-size walks on  high      Skipping shortens walks; no other fix         Rate run of the overload mix; listed (K20)
+         size walks                  its lane (2 x 16.2 us) passes the 24 us
+                                     deadline at 40% lane load
+   B7    Hit records cut at 16 per   A long frame with hits for two groups beyond  medium    None; within the 1.4 of the specification     Top-level case ics512_two_groups; listed
+         frame                       its 16th record walks every later byte, 1.30                                                          (K5)
+                                     times the frame bytes
    ====  ==========================  ============================================  ========  ============================================  ============================================

@@ -28,6 +28,11 @@ only when buckets balance. With N equal connections the busiest lane carries cei
 load, which stays within 90/691 = 0.130 only for N of 169 or more. At minimum-size frames the
 lanes have 720 M / 5.95 M = 121 lane cycles per frame for job set-up and walking.
 
+Skipping keeps the walked bytes within the 1.4. In the top-level cases on the 512-rule set the
+lanes walk 0.36 times the frame bytes with mixed traffic and 1.30 times with long payloads of two
+groups each, against 1.11 and 1.73 without skipping (Specification, section 10.10). A skip
+decision costs a lane 5 to 6 cycles and a skip 20 to 25 more, which these ratios do not count.
+
 A table write takes one cycle from every lane that holds the group. At the throttled rate of one
 million writes per second this costs 1.1% of each lane's cycles.
 
@@ -49,7 +54,9 @@ An inline verdict is due 24 us after the frame's last byte (2,160 core cycles, t
 DEADLINE). A 1,460-byte payload arrives in 11.7 us. Walked once from the segment start on an idle
 lane, behind the arriving data, it is finished 16.2 us after the first payload byte, 4.5 us after
 the last byte. A second group walked in full adds 16.2 us, 20.7 us in all. A frame can never meet
-the deadline when it needs more than (11.7 + 24) us x 90 MB/s = 3.2 KB of walking.
+the deadline when it needs more than (11.7 + 24) us x 90 MB/s = 3.2 KB of walking. A lane decides
+its first skip only after the frame has ended, so the bytes that it walks after a skip all come
+after the last byte.
 
 8.5 Block RAM
 ~~~~~~~~~~~~~
@@ -70,17 +77,21 @@ the Interface and the Architecture.
    AUX, per pair                      1,024 x 18         1Kx18        1 x 4        4
    Frame store, per port              1,024 x 72         1Kx18        4 x 4       16
    Prefilter table, per port          4,096 x 14         4Kx4         4 x 4       16
+   Hit records, per port              512 x 36           512x36       1 x 4        4
    Flow table, queues, descriptors    \-                 \-              22       22
    Release queue, per port            \-                 \-           1 x 4        4
    Alert and record FIFOs             512 x 33           512x36           2        2
    Receive and transmit FIFOs         1,024 x 18 each    1Kx18        1 x 8        8
    HyperRAM and capture DMA           \-                 \-               4        4
-   Total                                                                         196
+   Total                                                                         200
    =================================  =================  ========  ========  =======
 
-The 196 block RAMs are 94% of the device, against 174 in the Architecture's estimate. The
-per-lane transition tables (80 against 72), the per-pair maps and action tables and the flow
-unit's job queues and descriptor banks make the difference. The HyperRAM row is the
+The 200 block RAMs are 96% of the device, against 174 in the Architecture's estimate. The
+per-lane transition tables (80 against 72), the per-pair maps and action tables, the flow
+unit's job queues and descriptor banks and the hit records make the difference. The hit records
+fit in the Architecture's 24 block RAMs of the prefilter (16 for the tables and 4 for the
+records). Note that synthesis removed the prefilter tables while no unit used their hits, so
+the built images counted 16 block RAMs fewer than this table before the lanes took the hits. The HyperRAM row is the
 Architecture's estimate, since that unit is not built. The counts of the built design are those
 of the synthesis run that the README names.
 

@@ -20,8 +20,12 @@ sections above give the details, and each figure names the run or test that made
                                                                      beside the set. The others find no TRANS room for
                                                                      their new states and need a full reload, and no rule
                                                                      can be added live to a set of 512 rules
-   K5    Skipping is not built                                       Every payload byte is walked, so walked bytes exceed
-                                                                     1.4 times the arriving bytes for frames with two groups
+   K5    Skipping keeps only 15 hits a frame and starts after the    Walked bytes are 1.30 times the frame bytes in
+         frame end                                                   ``ics512_two_groups`` (1.73 without skipping), within
+                                                                     the 1.4 of the specification but with little margin,
+                                                                     because every byte behind a frame's 16th hit is walked
+                                                                     (section 10.10). A lane resumes at a hit only after
+                                                                     the frame has ended
    K7    The capture path misses two of its figures                  No fixed sampling phase closes the HyperRAM read
                                                                      over the assumed tCKD range of 1.0 to 5.5 ns, and the
                                                                      phase adjustment is not built. The 8 MB ring holds
@@ -56,7 +60,7 @@ sections above give the details, and each figure names the run or test that made
                                                                      a full reload meets this (section 6.12)
    K18   An alert just before its frame's abandonment stays          The alerted mark follows the collector's pick by a few
                                                                      cycles, and an abandonment found after a job's write
-                                                                     request leaves its write-back (section 10.13)
+                                                                     request leaves its write-back (section 10.14)
    K19   Little margin for minimum-size frames at line rate          ``min_size_long`` matches the model, but the shared
                                                                      hand-off is busy in about 87% of cycles, and lanes 4
                                                                      and 7 take 17% of the jobs each, because the bucket
@@ -79,4 +83,9 @@ sections above give the details, and each figure names the run or test that made
                                                                      frames against 37. The cause (netlist, cell models or
                                                                      start-up of the testbench) is not yet found. The run
                                                                      takes about 26 minutes, 19 of them in the C++ compile
+   K27   A flow-table way that never held an entry is taken as busy  Cleared memory gives such a way bucket 0, so while
+                                                                     bucket 0 has jobs in flight an insert into it takes a
+                                                                     victim. The rate monitor found 121 victim stalls from 6
+                                                                     frames in 2 ms of the overload mix, with no eviction;
+                                                                     alerts are unchanged
    ====  ==========================================================  ========================================================

@@ -2,9 +2,9 @@ A verifier lane walks one group over one segment at a time and turns the symbol 
 section 4.1 into states, reports and saved counters. Two lanes form a pair (``lane_pair``) and
 share the pair's ROOT, CMAP, MAPSEL, ACTION, AUX and rule action memories through the two ports of
 their block RAMs, while each lane holds its own TRANS copy and reads it on both ports every cycle.
-The variant region holds four pairs and one frame-end table (``lane_frame_end``). The lane walks
-every payload byte. Skipping (section 4.4) is not built, so its result is the walk of every byte by
-construction.
+The variant region holds four pairs, one frame-end table (``lane_frame_end``) and the hit
+records of the four ports (``pf_hits``). A lane skips the payload bytes that section 4.4 lets it
+skip (10.10).
 
 A lane is a pipeline of five parts. The fetch reads the payload from the frame store and looks
 up the byte classes ahead of the walk. The issue stage orders byte classes and event symbols into
@@ -88,7 +88,7 @@ without a successor. Both TRANS ports and the loop registers share one enable, s
 the read data in the blocks. After a drain the loop must be restarted before the next symbol. The
 result of step t, ``s(t+1)``, leaves the loop two cycles after the step with the symbol's tag.
 
-The schedule is checked against the plain definition in two ways (section 10.12). Results reach
+The schedule is checked against the plain definition in two ways (section 10.13). Results reach
 the retire stage through a 16-entry queue, and the loop stops when the queue holds eight or more.
 
 10.3 Symbol stream
@@ -248,6 +248,11 @@ with the additions below.
    ``fq_len``             in     11          Stored bytes, with ``fq_ack``
    ``fq_err``             in     1           Frame error or entry reused, with ``fq_ack``
    ``al_unsent``          out    2           One pulse per report that sends no alert
+   ``hq_addr``            out    2 x 10      Hit record address {frame[6:0], pair of records}
+   ``hq_port``            out    2 x 2       Port of the hit records
+   ``hq_take``            in     2           Records for lane l on ``hq_data``, one cycle
+   ``hq_data``            in     36          Records 2k (bits 17:0) and 2k + 1 (bits 35:18)
+   ``walk_byte``          out    2           One pulse per payload byte walked
    =====================  =====  ==========  =========================================================
 
 10.7 Table writes
@@ -346,7 +351,106 @@ acknowledges a read 3 cycles and a write 2 cycles after the request. The result 
 7.2 serves each lane within 8 cycles while the queues take results, so its two entries per lane
 still suffice.
 
-10.10 Decisions
+10.10 Skipping
+~~~~~~~~~~~~~~
+
+A lane skips by the rule of section 4.4. The decision sits behind the retire stage and acts
+through the restart that the action lists already use, so the transition loop and its timing are
+unchanged.
+
+``pf_hits`` keeps the hit records of every port. A port holds 16 records for each of its last 64
+frames, two a word at ``{frame[5:0], index[3:1]}`` in one DP16KD (512 x 36), so the four ports
+take 4 DP16KD. A record at an even index waits in a register for its partner or for the frame
+end, so that one write a cycle carries whole words even when two hits come in one cycle. The
+frame end writes an end mark behind the last record. The record format is given below.
+
+.. table:: Hit record
+
+   =======  ==============================================================================
+   Bits     Field
+   =======  ==============================================================================
+   10:0     Position. For a mark, 2,047 is the end mark and any other value the overflow
+            mark at the position of the 16th hit
+   16:11    Group, 63 for a mark
+   17       Mark
+   =======  ==============================================================================
+
+The eight lanes read the records in turn. In every eighth cycle a lane's ``hq_addr`` and
+``hq_port`` are taken, and three cycles later ``hq_take`` brings the two records of that address.
+A lane uses read data only when its address has been held for three cycles, and it sorts the two
+records into registers before it takes them in the next cycle.
+
+Each lane has a skip unit (``lane_skip``). Once the frame has ended, it reads the frame's records
+in order and keeps up to four positions of hits of its group (or of group 63) in a queue. It stops
+at the end mark, at the overflow mark or after 16 records. A frame's records are complete before
+its frame end, and a lane learns of the frame end at least nine cycles after it, so the reads
+never meet a write of the same frame.
+
+The queue entries of the retire stage carry two flags, formed before the queue: the state is the
+descriptor's ``idle``, and the state has no action list. When the retire stage takes a symbol
+whose state is ``idle`` and has no list, and no counter, byte_test or failed test remains behind
+it, it asks for a decision if the next position is at or beyond ``check_from``. ``check_from`` is
+the descriptor's ``depth`` at the start of a job and never with ``noskip``. Its compares with the
+retired count, the count plus one and the count plus two are registered, and the one that
+applies is picked by whether the count moved in the cycle before. The candidate is registered as
+well, and the retire stage takes no symbol in the cycle after it, so no test lies between the
+queue and the pick. A symbol whose list pointer was not read ahead (10.7) is checked after its
+late lookup.
+
+While it waits for a decision the retire stage takes no symbol. The descriptor's payload length
+bounds the real one, so a count less than 32 bytes before the tail that this length gives is
+decided at once: no skip, and ``check_from`` moves to never. A job whose payload is too short for
+any skip beyond ``depth`` starts with ``check_from`` at never, so short frames never wait. Any
+other decision drops the hits before the count, one a cycle, and waits for the frame end and for
+the next record. The walk must cover the positions from the window start, L - 1 bytes before the
+next hit of the group, and the tail, from L - 1 bytes before the end or before the overflow mark.
+The lane skips when the nearer of the two lies 32 bytes or more beyond the count, and the target
+is that position. Otherwise the stretch up to it is walked. ``check_from`` then moves to one past
+the hit, or to never when the tail is the nearer, so that no decision is asked for before the
+window's end. A decision follows the rule of section 4.4 for the count at which it is asked, so a
+decision asked for where the model would not look (a stale ``check_from`` compare, for example)
+walks on and changes nothing.
+
+A skip stops the fetch and waits until its store reads are in. The fetch then starts again at
+the target, in the same cycle as the retire stage sets the count to the target and restarts the
+walk from the retired state, which is ``idle``. The issue stage reloads from that count, and the
+fetch reads the class maps from the target's position when it lies below 32. The history of the
+last 16 bytes keeps stale bytes of the skipped stretch, which no byte_test reads (section 4.4).
+
+In the long runs of the unit testbench, whose store refuses grants at random, a decision takes 5
+to 6 cycles and a skip 20 to 25 more until the first byte after it is retired: the fetch waits for
+its reads, starts again, reads a word and classifies the byte, and the byte passes the loop and
+the retire stage. The 32-byte minimum keeps a skip from costing more cycles than it saves.
+
+A job that sees its port more than 48 frame ends ahead of its frame stops reading records and
+walks every remaining byte, because the records of its frame are overwritten 64 frames later.
+
+The top-level testbench counts the bytes that each job walks from ``walk_byte`` and compares them
+with the model's count for the same job, and the model compares every job with a walk of every
+byte (``--check-skip``). The table below gives the three cases on the 512-rule set
+(``tb/top/run.sh CASE``). All three match the model in alerts, verdicts, counters and the walked
+bytes of every job. Frame bytes include the FCS. The last column is the model's walk of every
+byte (``--no-skip``), whose alerts, verdicts and counters are the same.
+
+.. table:: Walked bytes on the 512-rule set
+
+   ======================  ===========  =============  ===========  ==========  ===============
+   Case                    Frame bytes  Payload bytes  Walked       Walked per  Without
+                                        of the jobs    bytes        frame byte  skipping
+   ======================  ===========  =============  ===========  ==========  ===============
+   ``ics512_mix``          40,251       44,926         14,426       0.358       1.116
+   ``ics512_sensor``       39,194       43,405         13,829       0.353       1.107
+   ``ics512_two_groups``   38,367       66,379         49,962       1.302       1.730
+   ======================  ===========  =============  ===========  ==========  ===============
+
+``ics512_two_groups`` sends 32 frames of 900 to 1,400 payload bytes on four ports at once, 26 of
+them in classes with two groups (58 jobs). Its payloads give 40 to 89 hits each (60 on average),
+so every frame reaches an overflow mark and is walked from its 16th hit on. Lanes 0 to 7 walk
+4,646, 3,359, 6,874, 7,401, 10,604, 7,488, 3,385 and 6,205 bytes of it. With the same rule
+set the model walks 0.871 of the frame bytes when a frame keeps 32 records, 0.170 with 64 and
+0.078 with no limit.
+
+10.11 Decisions
 ~~~~~~~~~~~~~~~
 
 Where the specification is silent the lane does what the reference model does, and where the model
@@ -372,7 +476,7 @@ stops with an error the lane goes on. The cases are listed below.
 The rule for lost alerts counts every report of a rule that is not stored, repeats included, as
 the model's count of alerts not sent does.
 
-10.11 Timing and resources
+10.12 Timing and resources
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One lane pair was placed and routed out of context at 120 MHz (``tb/unit/lane/ooc.sh``, Yosys
@@ -444,7 +548,7 @@ image (``flow/depth.py``), the deepest path inside a lane, a pair or the frame-e
 levels (the job state into ``fw_req``, 8 when the pair is synthesized alone), and every other one
 8.3 or less (a carry chain adds 0.15 per cell), against 10 and 10.2 before. The paths across the
 boundaries that still have more than 8 levels have at most one of them in a lane and are listed
-in 10.13. The table below gives the pair before and after these changes, placed freely at 120 MHz
+in 10.14. The table below gives the pair before and after these changes, placed freely at 120 MHz
 out of context. The pair is timed alone (``lane_pair``) and with every port registered and the
 frame-end table beside it (``ooc_pair_io``), which times the paths between the pair's registers
 and its ports as well.
@@ -481,7 +585,44 @@ registered ready, fetch start, frame-end lookup and walk end. After a list with 
 byte_test action the next symbol retires at least 13 cycles after the state whose list caused the
 restart (12 before), and a byte_test whose operand ends ahead costs a drain as well.
 
-10.12 Verification
+Skipping (10.10) adds the skip unit, the candidate flags of the retire stage and the fetch's start
+position. The table below gives ``ooc_pair_io`` synthesized from the sources before and after it
+and placed at 120 MHz (``tb/unit/lane/ooc.sh ooc_pair_io "1 2 3" [pin]``). The figures before are
+those of the table above.
+
+.. table:: Lane pair with skipping
+
+   ========================================  =======  =====  =====  =========  =========  =========
+   Pair                                      LUT4     CCU2C  FF     Seed 1     Seed 2     Seed 3
+   ========================================  =======  =====  =====  =========  =========  =========
+   Before, ports registered                  3,716    579    4,714  125.7 MHz  139.3 MHz  136.4 MHz
+   With skipping, ports registered           4,560    834    5,318  121.2 MHz  120.0 MHz  128.0 MHz
+   With skipping, TRANS pinned               -        -      -      131.4 MHz  125.7 MHz  131.8 MHz
+   ========================================  =======  =====  =====  =========  =========  =========
+
+Skipping costs about 420 LUT4, 130 CCU2C and 300 flip-flops a lane, most of it in the 12-bit
+compares and differences of the skip unit and the four-entry hit queue. The transition loop is
+unchanged. Free seed 2 misses 120 MHz by 0.02% (119.98 MHz) on the loop, a TRANS read through one
+LUT to a TRANS address with 3.7 ns of route to a block that the placer put far away, the
+weakness of free placement listed in 10.14. With the TRANS blocks pinned every seed has 125.7 MHz
+or more, and the worst path of seeds 1 and 2 lies in the skip unit, from L - 1 through the window
+start of a decision. Three paths of the first versions were
+registered after they failed: the restart of the fetch decided in the cycle that the fetch was
+seen quiet (10 LUT levels from the fetch's request state to the retire stage's mode, pinned seed
+1 at 118.0 MHz), the hit records taken straight from ``hq_data`` into the queue (9 levels, free
+seed 1 at 119.95 MHz), and the skip candidate formed from the queue head into the mode (10 levels,
+pinned seed 2 at 117.5 MHz).
+
+``pf_hits`` was placed alone at 120 MHz out of context (``tb/unit/front/ooc.sh SEED pf_hits``):
+622 LUT4, 12 CCU2C, 348 flip-flops and 4 DP16KD, 145.3, 142.0 and 143.2 MHz with seeds 1 to 3.
+
+The synthesized inline image (``flow/synth.sh inline``) takes 43,300 LUT4, 34,805 flip-flops and
+205 of the 208 DP16KD, against 39,068, 32,042 and 185 before skipping. The difference includes
+the prefilter tables and scanners (16 DP16KD), which synthesis removed while no unit used their
+hits. A first version of ``pf_hits`` with two 1,024 x 18 blocks a port made the image 209 DP16KD,
+which does not fit, and was replaced by the single 512 x 36 block a port.
+
+10.13 Verification
 ~~~~~~~~~~~~~~~~~~
 
 ``tb/unit/lane/run.sh`` runs the checks below and ends with a count of passes and failures. It
@@ -526,6 +667,13 @@ returns non-zero on any failure, a missing tool, a missing table image or a miss
                         cycle after the request and the address is taken in the cycle of the
                         grant. Every run, in both forms, also fails when two stores answer the
                         pair in the same cycle
+   ``tb_lane.v``,       Sixteen random runs and two long runs (``--skip``) with groups that skip:
+   skipping             random ``depth`` and ``longest``, an idle state without a list, byte_tests
+                        that read only bytes at or after their action, and up to 20 hits a frame
+                        of the job's groups, of others and of group 63, kept as a port keeps them.
+                        The testbench serves the records as ``pf_hits`` does, and ``ref.py`` walks
+                        with the rule of section 4.4. Besides every flow write, alert and result,
+                        the bytes walked by each job must equal the reference's
    ===================  ===========================================================================
 
 The random tables are dense in actions, so a run retires every kind of symbol, restarts a few
@@ -579,6 +727,32 @@ each in a copy of the RTL and run with ``run.sh 2`` (30 runs).
 A copy of the fetch that waits one cycle less after a request fails no run. It is equivalent,
 because a lane requests only in every second cycle, and the shorter wait is now the one built.
 
+The skipping runs were seen to fail on the planted faults below, each in a copy of the final RTL
+and run on the 18 skipping cases. The first fault is a bug that the top-level comparison of walked bytes
+found in ``ics512_mix`` (lanes walking 16 bytes where the model walked 119) before it was fixed.
+
+.. table:: Planted faults of skipping
+
+   ==================================================  ===========  ==============================
+   Fault                                               Failed runs  Check that failed
+   ==================================================  ===========  ==============================
+   Decision before the tail has taken the last record  1 of 18      Walked bytes
+   Skip after a byte while a counter runs              14 of 18     Walked bytes, flow writes
+   Count set one byte past the target                  12 of 18     Walked bytes, flow writes
+   Decision without waiting for the next record        4 of 18      Walked bytes
+   Skips shorter than 32 bytes                         11 of 18     Walked bytes
+   Fetch started again before its reads are in         7 of 18      Time-out, alert lines
+   Early decision 8 bytes before the bound's tail      1 of 18      Alert lines
+   ==================================================  ===========  ==============================
+
+A copy that leaves out the check after a late ACTION lookup (10.10) fails no run, because the
+idle state never met a late lookup at a skip candidate in these runs. ``pf_hits_test.py``
+(``tb/unit/front/run.sh``) compares every record of 240 frames a seed with the model's records
+and failed on both of its planted faults: the overflow mark written at index 16 instead of 15, and
+the wrong record kept waiting when two hits complete a word (3 of 3 seeds each). At the top level,
+``test_compare.py`` fails a run whose walked bytes differ for one job or whose ``walked.txt`` is
+missing.
+
 ``run.sh`` fails when the table image is missing (seen with the suite copied to a folder without
 it). ``tb/unit/lane/ooc.sh`` fails a seed whose log holds no timing report, and ``ooc_pin.py``
 stops the placer unless it pins all 20 TRANS blocks, both seen with ``lane_frame_end`` as the top.
@@ -590,26 +764,37 @@ with 60 us the last alert of port 0 is counted after the read. In the sensor ima
 (``--image-mode sensor``) the same case abandons 7 frames at the head of the queues and matches as
 well.
 
-10.13 Known issues
+10.14 Known issues
 ~~~~~~~~~~~~~~~~~~
 
-* Skipping (section 4.4) is not built. Every payload byte is walked, and ``job_idle``,
-  ``job_longest``, ``job_depth``, ``job_noskip`` and the prefilter hits are not used.
-* A lane takes 2,708 LUT sites and 16.5 block RAMs against the Architecture's 2,200 and 12.5.
-* With free placement the worst seed has 120.2 MHz out of context (pair alone, seed 3), 0.2% above
-  the target, because the placer may put a lane's TRANS blocks in two EBR rows. The seeds move by
-  up to 10% with any change of the netlist. With the blocks pinned every seed has 127.7 MHz or
-  more.
+* A lane asks for its first skip decision only after the frame has ended, and its retire stage
+  waits until then. The walk starts at the segment start while the frame arrives, but a walk that
+  could skip ahead does not resume at a streamed hit before the frame end, as the Architecture,
+  section 9, plans. A frame whose hits overflow is then walked from its 16th hit after its last
+  byte, so two groups on a long payload with dense hits can still take about 2 x 16 us after the
+  last byte, the case of review finding R3. No top-level case measures this latency.
+* A frame keeps 15 hits. Behind the 16th hit every byte is walked, so long payloads with many hits
+  gain little (10.10).
+* A job more than 48 frame ends behind its port walks every remaining byte, and its walked bytes
+  then differ from the model's. The top-level cases do not reach this.
+* No register counts the walked bytes. The top-level testbench counts them from ``walk_byte``.
+* A lane takes 2,708 LUT sites and 16.5 block RAMs against the Architecture's 2,200 and 12.5,
+  before skipping added about 420 LUT4 and 130 CCU2C a lane (10.12). The hit records take 4 more
+  block RAMs in ``pf_hits``.
+* With free placement the worst seed has 119.98 MHz out of context with skipping (``ooc_pair_io``,
+  seed 2), 0.02% below the target, because the placer may put a lane's TRANS blocks far from
+  their address LUTs. The seeds move by up to 10% with any change of the netlist. With the blocks
+  pinned every seed has 125.7 MHz or more (10.12).
 * In the synthesized inline image the job state reaches ``fw_req`` through 9 levels, one more than
   when the pair is synthesized alone.
 * The unit testbench runs one pair. Four pairs together are not simulated by it.
-* Rates were not measured at full load. The figures of 10.11 come from the unit testbench.
+* Rates were not measured at full load. The figures of 10.12 come from the unit testbench.
 * Hold time is not reported by the out-of-context runs.
 * A job takes about four cycles more than before its boundaries were registered, which costs 3% on
   jobs of 100 bytes or more.
 * The frame store's arbiter still grants in the cycle of the request, so the path from a lane's
   request through the arbiter into the lane's grant register has 10 levels. The lanes are tested
-  against a registered grant as well (10.12), so the arbiter can be registered without a change to
+  against a registered grant as well (10.13), so the arbiter can be registered without a change to
   them.
 * The flow-state service takes ``fr_req`` and ``fw_req`` from lane registers through 9 levels of
   its own arbiter, and the dispatcher's lane pick takes 10 levels from its registered copy of

@@ -82,11 +82,47 @@ the mark in the set's spill word (section 6.4). A blocked frame produces no aler
 4.4 Skipping
 ~~~~~~~~~~~~
 
-Skipping changes only the walk's timing and never its result. A lane may skip payload bytes of a
-group whose descriptor has ``noskip`` clear, while the state is ``idle``, both counters are clear,
-no byte_test is pending and the position is at or beyond ``depth``. It must walk again from
-position p - (L - 1) for every prefilter hit of the group (or of group 63) at position p, and it
-always walks the last L - 1 bytes of the payload. The compiler guarantees that the idle state
-returns to itself on every byte class that cannot start a literal, so the walk with skips ends in
-the same state with the same reports as a walk of every byte. The reference model walks every byte
-and checks this property separately.
+A lane walks only the bytes that can change a group's result and skips the others. Skipping
+applies to a group whose descriptor has ``noskip`` clear. Before payload byte i, the lane may
+skip when all of the following hold:
+
+* the state is ``idle``, both counters are clear and no byte_test is pending or failed,
+* i is at or beyond ``depth``,
+* i is not marked by the frame's hit records.
+
+It then skips to the next marked position, or to the end of the payload, when that lies at least
+32 bytes ahead. A shorter stretch is walked up to that position whatever the state, because a
+skip costs the lane about as many cycles as it saves (section 10.10).
+
+A hit record of the group (or of group 63) at position p marks positions p - (L - 1) to p, where
+L is the descriptor's ``longest``. An overflow mark at position p marks every position from
+p - (L - 1) to the end, and the last L - 1 positions of the payload are always marked. The
+payload ends at the stored bytes, as for the walk itself. A skipped byte presents no symbol and
+changes neither the state nor the counters. The reference model skips by the same rule, so the
+walked bytes of every job are equal in both.
+
+The records of a frame are taken from its prefilter hits in stream order (section 3.6). A port
+keeps at most 16 records a frame: the first 15 hits, then an overflow mark at the position of the
+16th hit if there is one. The overflow mark therefore stands for every hit that was not kept.
+
+Skipping never changes a result, for the reasons below.
+
+* Beyond ``depth`` no anchored item can match, and the compiler maps the bytes at those positions
+  with the tail map's classes, so the walk from ``idle`` depends only on the bytes since it was
+  last in ``idle``.
+* Beyond ``depth``, and with no literal completed, the state is a partial match of at most
+  L - 1 bytes. Every literal that a rule of a skippable group starts with is at least 4 bytes
+  long and holds a prefilter fragment, whose window the prefilter reports at the fragment's last
+  byte. The walk resumes from ``idle`` L - 1 bytes before that byte, which covers the literal's
+  start, so it reaches the same state as the walk of every byte by the fragment's end. It then
+  goes on while the state is not ``idle``, so the literal and any chain behind it are walked.
+* A literal split across two segments starts in the last L - 1 bytes of the first segment, which
+  are always walked. The walk then ends outside ``idle``, and the next segment is walked from its
+  start until the group is ``idle`` again.
+* Counters and byte_tests block skipping while they are active. A relative byte_test that the
+  compiler accepts ends at or after the end of the content before it, so its operand lies in
+  walked bytes.
+* The compiler never gives the idle state an action list.
+
+The reference model checks the property on every job when it is run with ``--check-skip``: it
+walks every byte as well and reports every job whose state, counters or reports differ.

@@ -2,8 +2,9 @@ The reference model (``python3 -m dyer.model``, with ``PYTHONPATH=sw``) is a sin
 event-driven Python model of the variant region. It reads the same table image and traffic file
 as the testbench and writes the result file of Interface section 7.2. The table image reaches the
 model through the register writes that the host library makes of it, so tables, descriptors and
-connection classes pass through the same register map as in the device. The model walks every
-payload byte of every job. Skipping is checked separately (9.7).
+connection classes pass through the same register map as in the device. The model skips payload
+bytes as the lanes do (Specification 4.4), so that its walked bytes equal theirs job by job, and
+can check every job against a walk of every byte (9.7).
 
 9.1 Command line
 ~~~~~~~~~~~~~~~~~
@@ -21,7 +22,9 @@ that does not load), and with 1 when the skip check finds a difference.
                               names in a ``# image`` comment, relative to the case folder
    ``--image-mode MODE``      ``inline`` or ``sensor``. By default the ``# mode`` comment, else inline
    ``--hints FILE``           Frame events and swap times of a hardware run (9.6)
-   ``--check-skip``           Walk every job again with skipping and compare (9.7)
+   ``--check-skip``           Walk every job again over every byte and compare (9.7)
+   ``--no-skip``              Walk every payload byte of every job
+   ``--walked FILE``          Write the walked bytes of every job (port, frame, group slot)
    =========================  =====================================================================
 
 The initial image is loaded and swapped in before time 0. A traffic file therefore starts at the
@@ -245,15 +248,13 @@ in reset (Top-level testbench, section 4).
 9.7 Skip check
 ~~~~~~~~~~~~~~~
 
-With ``--check-skip`` every job is walked a second time from the same saved state with the most
-aggressive skipping that Specification 4.4 allows. The prefilter hits are computed from the
-prefilter table loaded from the image and the hash of Interface section 5.5. A byte at position i
-is skipped when the group's ``noskip`` bit is clear, i is at or beyond ``depth``, the state is
-``idle`` with both counters clear and no byte_test pending, i lies in no window from p - (L - 1)
-to p of a hit at p for the group or for group 63, and i is before the last L - 1 bytes of the
-payload. The check fails when the final state, the counters or the list of reports (rule and
-position) of any job differs from the full walk. It prints the share of payload bytes that the
-skipping walk visited.
+The model forms a frame's hit records as a port keeps them: the prefilter hits, computed from the
+prefilter table loaded from the image and the hash of Interface section 5.5, in the order and
+with the group 63 folding of the front end's hit stream (Specification 3.6), cut to 15 hits and an
+overflow mark. Each job then skips by the rule of Specification 4.4. With ``--check-skip`` every
+job is walked a second time from the same saved state over every byte. The check fails when the
+final state, the counters or the list of reports (rule and position) of any job differs between
+the two walks, and it prints the share of payload bytes that the skipping walk visited.
 
 9.8 Traffic cases
 ~~~~~~~~~~~~~~~~~~

@@ -166,6 +166,7 @@ module dispatcher #(
 
     // descriptor: 68 noskip, 67:57 depth, 56:44 resume, 43:31 start,
     //   30:25 longest, 24:19 tail map, 18:13 slot, 12:0 idle
+    (* ram_style = "distributed" *)
     reg  [68:0] desc_mem [0:127];
     reg  [6:0]  dm_raddr;
     reg  [68:0] dm_rdata;

@@ -16,14 +16,13 @@ module lane #(
     input  wire [9:0]   job_start,
     input  wire [10:0]  job_payload_off,
     input  wire [10:0]  job_payload_len,
-    // The group number, the skip fields and job_last are not needed by a lane
-    // that walks every byte, but are kept for the job stream.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [5:0]   job_group,
     input  wire [12:0]  job_idle,
     input  wire [5:0]   job_longest,
     input  wire [10:0]  job_depth,
     input  wire         job_noskip,
+    // job_last is kept for the job stream
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         job_last,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [5:0]   job_slot,
@@ -74,6 +73,13 @@ module lane #(
     input  wire [15:0]  progress_ends,
     input  wire         progress_ab_seen,
     input  wire [15:0]  progress_ab_last,
+
+    // Hit records
+    output wire [9:0]   hq_addr,
+    output wire [1:0]   hq_port,
+    input  wire         hq_take,
+    input  wire [35:0]  hq_data,
+    output wire         walk_byte,
 
     // Frame ends
     output reg          fq_req,
@@ -147,6 +153,7 @@ module lane #(
     reg  [10:0] payload_len;
     reg  [5:0]  tail_map;
     reg  [5:0]  slot;
+    reg  [12:0] idle_state;
     reg  [12:0] start_state;
     reg  [12:0] resume_state;
     reg  [10:0] flow;
@@ -186,6 +193,7 @@ module lane #(
             payload_len  <= job_payload_len;
             tail_map     <= job_tail_map;
             slot         <= job_slot;
+            idle_state   <= job_idle;
             start_state  <= job_start_state;
             resume_state <= job_resume;
             flow         <= job_flow;
@@ -347,7 +355,23 @@ module lane #(
         fetch_start <= accept;
 
     wire        walking     = (job == J_WALK);
-    wire        fetch_stop  = abandoned | (job == J_ALERT) | (job == J_WRITE);
+    wire        skip_check;
+    wire        skip_wait;
+    wire        skip_done;
+    wire        skip_take;
+    wire [11:0] skip_target;
+    wire [11:0] check_from;
+    wire        fetch_stop  = abandoned | (job == J_ALERT) | (job == J_WRITE) | skip_wait;
+
+    // A skip stops the fetch, waits until its reads are in, and starts it
+    // again at the target in the cycle that the retire stage restarts the
+    // walk from there. The stopped fetch cannot turn busy again, so the
+    // start can be registered.
+    reg         skip_go;
+
+    always @(posedge clk)
+        skip_go <= ~rst & walking & ~abandoned & skip_wait & ~fetch_busy & ~fetch_start &
+                   ~skip_go;
 
     // An abandoned walk is left at once and the pipeline is held in flush
     // until the next job starts, so that nothing behind it retires.
@@ -370,7 +394,8 @@ module lane #(
     lane_fetch fetch (
         .clk           (clk),
         .rst           (rst),
-        .start         (fetch_start),
+        .start         (fetch_start | skip_go),
+        .start_pos     (skip_go ? skip_target : 12'd0),
         .stop          (fetch_stop),
         .job_port      (port),
         .job_start_word(start_word),
@@ -479,6 +504,15 @@ module lane #(
         .res_state        (loop_state),
         .res_tag          (loop_tag),
         .hold             (hold),
+        .idle_state       (idle_state),
+        .check_from       (check_from),
+        .checking         (skip_check),
+        .skipping         (skip_wait),
+        .check_done       (skip_done),
+        .check_skip       (skip_take),
+        .skip_go          (skip_go),
+        .skip_target      (skip_target),
+        .walk_byte        (walk_byte),
         .flush            (flush),
         .resync           (resync),
         .rollback         (rollback),
@@ -509,6 +543,34 @@ module lane #(
         .aux_en           (aux_en),
         .aux_addr         (aux_addr),
         .aux_q            (aux_q)
+    );
+
+    lane_skip skipper (
+        .clk          (clk),
+        .rst          (rst),
+        .start        (accept),
+        .job_port     (job_port),
+        .job_frame_no (job_frame_no),
+        .job_group    (job_group),
+        .job_longest  (job_longest),
+        .job_depth    (job_depth),
+        .job_noskip   (job_noskip),
+        .payload_off  (payload_off),
+        .payload_len  (payload_len),
+        .ended        (ended),
+        .end_len      (end_len),
+        .ends_valid   (settle[2]),
+        .ends_past    (ends_past),
+        .hq_addr      (hq_addr),
+        .hq_port      (hq_port),
+        .hq_take      (hq_take),
+        .hq_data      (hq_data),
+        .query        (skip_check & walking & ~init),
+        .count        (arch_count),
+        .done         (skip_done),
+        .skip         (skip_take),
+        .target       (skip_target),
+        .check_from   (check_from)
     );
 
     // -----------------------------------------------------------------------

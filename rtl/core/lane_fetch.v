@@ -8,6 +8,7 @@ module lane_fetch (
 
     // Job
     input  wire        start,
+    input  wire [11:0] start_pos,
     input  wire        stop,
     input  wire [1:0]  job_port,
     input  wire [9:0]  job_start_word,
@@ -57,9 +58,11 @@ module lane_fetch (
     reg [10:0] payload_len;
     reg [5:0]  slot;
     reg [5:0]  tail_map;
+    reg [11:0] first_pos;
 
     always @(posedge clk) begin
         if (start) begin
+            first_pos   <= start_pos;
             port_hot    <= 4'd1 << job_port;
             start_word  <= job_start_word;
             payload_off <= job_payload_off;
@@ -70,6 +73,7 @@ module lane_fetch (
     end
 
     reg        active;
+    wire [11:0] first_byte = {1'b0, payload_off} + first_pos;
 
     // -----------------------------------------------------------------------
     // Word requests
@@ -253,6 +257,7 @@ module lane_fetch (
             byte_valid  <= 1'b0;
             class_valid <= 1'b0;
         end else if (start) begin
+            // A skip starts the fetch again at the position it resumes from
             active      <= 1'b1;
             setup       <= 1'b1;
             settling    <= 1'b0;
@@ -260,10 +265,10 @@ module lane_fetch (
             word_write  <= 1'b0;
             word_read   <= 1'b0;
             maps        <= 2'd0;
-            map_pos     <= 6'd0;
-            position    <= 12'd0;
+            map_pos     <= (start_pos[11:5] != 7'd0) ? 6'd32 : start_pos[5:0];
+            position    <= start_pos;
             byte_valid  <= 1'b0;
-            fill        <= 12'd0;
+            fill        <= start_pos;
             class_valid <= 1'b0;
         end else begin
             // First payload word and byte, eight bytes a word. The need and
@@ -272,11 +277,11 @@ module lane_fetch (
             settling <= setup;
             if (setup) begin
                 payload_end <= {1'b0, payload_off} + {1'b0, payload_len};
-                word_base   <= {1'b0, payload_off[10:3], 3'b000};
-                word_end    <= {1'b0, payload_off[10:3], 3'b000} + 12'd8;
-                word_after  <= {1'b0, payload_off[10:3], 3'b000} + 12'd16;
-                rd_addr     <= start_word + {2'b00, payload_off[10:3]};
-                byte_index  <= payload_off[2:0];
+                word_base   <= {first_byte[11:3], 3'b000};
+                word_end    <= {first_byte[11:3], 3'b000} + 12'd8;
+                word_after  <= {first_byte[11:3], 3'b000} + 12'd16;
+                rd_addr     <= start_word + {1'b0, first_byte[11:3]};
+                byte_index  <= first_byte[2:0];
             end
 
             // Store reads

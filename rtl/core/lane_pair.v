@@ -78,6 +78,13 @@ module lane_pair #(
     input  wire [3:0]     ab_seen,
     input  wire [63:0]    ab_last,
 
+    // Hit records, read in turn by the eight lanes
+    output wire [19:0]    hq_addr,
+    output wire [3:0]     hq_port,
+    input  wire [1:0]     hq_take,
+    input  wire [35:0]    hq_data,
+    output wire [1:0]     walk_byte,
+
     // Frame ends
     input  wire [63:0]    fe_count,
     output wire [1:0]     fq_req,
@@ -295,6 +302,11 @@ module lane_pair #(
                 .progress_ends  (progress_ends),
                 .progress_ab_seen (progress_ab_seen),
                 .progress_ab_last (progress_ab_last),
+                .hq_addr      (hq_addr[10*l +: 10]),
+                .hq_port      (hq_port[2*l +: 2]),
+                .hq_take      (hq_take[l]),
+                .hq_data      (hq_data),
+                .walk_byte    (walk_byte[l]),
                 .fq_req       (fq_req[l]),
                 .fq_port      (fq_port[2*l +: 2]),
                 .fq_frame     (fq_frame[16*l +: 16]),

@@ -18,6 +18,17 @@ module lane_retire (
     input  wire [10:0] res_tag,
     output reg         hold,
 
+    // Skipping
+    input  wire [12:0] idle_state,
+    input  wire [11:0] check_from,
+    output wire        checking,
+    output wire        skipping,
+    input  wire        check_done,
+    input  wire        check_skip,
+    input  wire        skip_go,
+    input  wire [11:0] skip_target,
+    output reg         walk_byte,
+
     // Restart requests
     input  wire        flush,
     input  wire        resync,
@@ -64,7 +75,11 @@ module lane_retire (
     localparam K_SEG = 3'd0, K_BYTE = 3'd1, K_EXP0 = 3'd2, K_EXP1 = 3'd3,
                K_BT = 3'd4, K_BTFAIL = 3'd5;
     localparam H_IDLE = 3'd0, H_AREAD = 3'd1, H_ACAP = 3'd2, H_ACHECK = 3'd3,
-               H_WREAD = 3'd4, H_WCAP = 3'd5, H_WPROC = 3'd6;
+               H_WREAD = 3'd4, H_WCAP = 3'd5, H_WPROC = 3'd6, H_CHECK = 3'd7;
+
+    // H_CHECK waits for the skip decision, and a skip waits there for the
+    // fetch to start again at the target
+    reg         skip_wait;
 
     // -----------------------------------------------------------------------
     // Action pointer lookup behind the loop
@@ -76,6 +91,7 @@ module lane_retire (
     reg  [10:0] stage_tag;
     reg         found_valid;
     reg         found_read;
+    reg         found_idle;
     reg  [12:0] found_state;
     reg  [10:0] found_tag;
     reg  [12:0] found_word;
@@ -94,6 +110,7 @@ module lane_retire (
         stage_state <= res_state;
         stage_tag   <= res_tag;
         found_read   <= stage_read;
+        found_idle   <= (stage_state == idle_state);
         found_state  <= stage_state;
         found_tag    <= stage_tag;
         found_word   <= action_q;
@@ -103,8 +120,8 @@ module lane_retire (
     // Result queue
     // -----------------------------------------------------------------------
 
-    // Entry: state, tag, action list address, address known
-    reg  [34:0] queue [0:15];
+    // Entry: no list, idle, state, tag, action list address, address known
+    reg  [36:0] queue [0:15];
     reg  [3:0]  write_ptr;
     reg  [3:0]  read_ptr;
     reg  [4:0]  level;
@@ -118,15 +135,18 @@ module lane_retire (
 
     always @(posedge clk) begin
         if (push)
-            queue[write_ptr] <= {found_read, found_pointer, found_tag, found_state};
+            queue[write_ptr] <= {found_read & (found_pointer == 10'd0), found_idle, found_read,
+                                 found_pointer, found_tag, found_state};
     end
 
-    wire [34:0] head       = queue[read_ptr];
+    wire [36:0] head       = queue[read_ptr];
     wire        head_valid = (level != 5'd0);
     wire [12:0] head_state = head[12:0];
     wire [10:0] head_tag   = head[23:13];
     wire [9:0]  head_ptr   = head[33:24];
     wire        head_known = head[34];
+    wire        head_idle  = head[35];
+    wire        head_none  = head[36];
 
     always @(posedge clk) begin
         if (rst | rollback) begin
@@ -175,8 +195,10 @@ module lane_retire (
 
     reg  [7:0]  history [0:15];
 
-    wire        pick     = (mode == H_IDLE) & head_valid & ~rollback & ~flush;
-    wire        fast     = pick & head_known & (head_ptr == 10'd0);
+    // A skip candidate is registered, and the cycle after it takes no symbol
+    reg         check_next;
+    wire        pick     = (mode == H_IDLE) & head_valid & ~rollback & ~flush & ~check_next;
+    wire        fast     = pick & head_none;
     wire [1:0]  word_type = word[16:15];
 
     assign pop = pick;
@@ -244,7 +266,54 @@ module lane_retire (
                                          : {bt_operand[23:0], bt_byte};
 
     assign idle = (mode == H_IDLE) & ~head_valid & ~stage_valid & ~found_valid & ~res_valid &
-                  ~rollback;
+                  ~rollback & ~check_next;
+
+    // -----------------------------------------------------------------------
+    // Skip candidates
+    // -----------------------------------------------------------------------
+
+    // A symbol whose new state is the idle state, with no counter, byte_test
+    // or failed test left behind it, may be followed by a skip when the next
+    // position is at or past check_from. The compares with check_from are
+    // registered for the count, the count plus one and plus two, and picked
+    // by whether the count moved in the cycle before. check_from only grows
+    // during a walk, so a stale compare can only ask for a check too many.
+    reg         from_now;
+    reg         from_next;
+    reg         from_after;
+    reg         moved;
+
+    always @(posedge clk) begin
+        from_now   <= (arch_count >= check_from);
+        from_next  <= (arch_count + 12'd1 >= check_from);
+        from_after <= (arch_count + 12'd2 >= check_from);
+        moved      <= pick & (head_tag[10:8] == K_BYTE);
+    end
+
+    wire        past_now  = moved ? from_next : from_now;
+    wire        past_next = moved ? from_after : from_next;
+    wire        counters_clear = ~arch_c0_active & ~arch_c1_active;
+    reg         candidate;
+
+    always @(*) begin
+        case (head_tag[10:8])
+            K_SEG:    candidate = counters_clear & ~arch_bt_active & ~arch_fail & past_now;
+            K_BYTE:   candidate = counters_clear & ~arch_bt_active & ~arch_fail & past_next;
+            K_EXP0:   candidate = ~arch_c1_active & ~arch_bt_active & ~arch_fail & past_now;
+            K_EXP1:   candidate = ~arch_c0_active & ~arch_bt_active & ~arch_fail & past_now;
+            K_BT:     candidate = counters_clear & ~arch_fail & past_now;
+            K_BTFAIL: candidate = counters_clear & ~arch_bt_active & past_now;
+            default:  candidate = 1'b0;
+        endcase
+    end
+
+    // A state without a known list pointer is checked once its lookup is done
+    reg         held_idle;
+    wire        late_candidate = held_idle & counters_clear & ~arch_bt_active & ~arch_fail &
+                                 past_now;
+
+    assign checking = (mode == H_CHECK) & ~skip_wait;
+    assign skipping = (mode == H_CHECK) & skip_wait;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -252,10 +321,17 @@ module lane_retire (
             rollback  <= 1'b0;
             retired   <= 1'b0;
             rep_valid <= 1'b0;
+            walk_byte <= 1'b0;
+            skip_wait <= 1'b0;
+            check_next <= 1'b0;
         end else begin
             rollback  <= 1'b0;
             retired   <= 1'b0;
             bt_loaded <= 1'b0;
+            walk_byte <= pick & (head_tag[10:8] == K_BYTE);
+            check_next <= fast & head_idle & candidate;
+            if (check_next)
+                mode <= H_CHECK;
             if (rep_ready)
                 rep_valid <= 1'b0;
 
@@ -291,6 +367,7 @@ module lane_retire (
                     retired <= 1'b1;
                 else begin
                     held_state   <= head_state;
+                    held_idle    <= head_idle;
                     list_restart <= 1'b0;
                     list_test    <= 1'b0;
                     list_fail    <= 1'b0;
@@ -332,7 +409,7 @@ module lane_retire (
                 H_ACHECK:
                     if (late_ptr == 10'd0) begin
                         retired <= 1'b1;
-                        mode    <= H_IDLE;
+                        mode    <= late_candidate ? H_CHECK : H_IDLE;
                     end else begin
                         aux_ptr <= late_ptr;
                         mode    <= H_WREAD;
@@ -340,6 +417,19 @@ module lane_retire (
                 H_WREAD:
                     if (~steal)
                         mode <= H_WCAP;
+                H_CHECK:
+                    if (skip_wait) begin
+                        if (skip_go) begin
+                            skip_wait  <= 1'b0;
+                            arch_count <= skip_target;
+                            rollback   <= 1'b1;
+                            mode       <= H_IDLE;
+                        end
+                    end else if (check_done) begin
+                        skip_wait <= check_skip;
+                        if (~check_skip)
+                            mode <= H_IDLE;
+                    end
                 H_WCAP: begin
                     word <= aux_q;
                     mode <= H_WPROC;
@@ -431,6 +521,8 @@ module lane_retire (
 
             if (init) begin
                 mode             <= H_IDLE;
+                skip_wait        <= 1'b0;
+                check_next       <= 1'b0;
                 rollback         <= 1'b1;
                 rep_valid        <= 1'b0;
                 arch_state       <= init_state;

@@ -145,7 +145,8 @@ module release_queue #(
     // The scanner reads the end time two cycles ahead of its use and
     // discards every read made before the frame end was written, so a
     // read and a write of one entry in the same cycle need no bypass.
-    (* no_rw_check *)
+    // Distributed RAM, because the block RAMs are all taken by the tables.
+    (* no_rw_check, ram_style = "distributed" *)
     reg [32:0] stamp      [0:63];
 
     wire fd_new = fd_take && !full;
@@ -183,7 +184,7 @@ module release_queue #(
         end else begin : head_stamp
             // Read a cycle after rel_no moves, which is before the frame can
             // be handed over. Reads of an entry being written are not used.
-            (* no_rw_check *)
+            (* no_rw_check, ram_style = "distributed" *)
             reg [31:0] stamp_head [0:63];
             reg [31:0] head_ts;
             always @(posedge clk) begin

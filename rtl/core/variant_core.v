@@ -505,6 +505,31 @@ module variant_core #(
         .ab_last     (horizon_last)
     );
 
+    // Hit records of every port, read by the lanes in turn
+    wire [10*LANES-1:0] hq_addr;
+    wire [2*LANES-1:0]  hq_port;
+    wire [LANES-1:0]    hq_take;
+    wire [35:0]         hq_data;
+    wire [LANES-1:0]    walk_byte;
+
+    pf_hits #(.LANES (LANES)) hits (
+        .clk          (clk),
+        .rst          (rst),
+        .hit0_valid   (hit0_valid),
+        .hit0_group   (hit0_group),
+        .hit0_pos     (hit0_pos),
+        .hit1_valid   (hit1_valid),
+        .hit1_group   (hit1_group),
+        .hit1_pos     (hit1_pos),
+        .hit_frame_no (hit_frame_no),
+        .fe_valid     (fe_valid),
+        .fe_frame_no  (fe_frame_no),
+        .hq_addr      (hq_addr),
+        .hq_port      (hq_port),
+        .hq_take      (hq_take),
+        .hq_data      (hq_data)
+    );
+
     lane_frame_end frame_end (
         .clk         (clk),
         .rst         (rst),
@@ -584,6 +609,11 @@ module variant_core #(
                 .wc_bytes        (wc_bytes),
                 .ab_seen         (horizon_seen),
                 .ab_last         (horizon_last),
+                .hq_addr         (hq_addr[20*q +: 20]),
+                .hq_port         (hq_port[4*q +: 4]),
+                .hq_take         (hq_take[2*q +: 2]),
+                .hq_data         (hq_data),
+                .walk_byte       (walk_byte[2*q +: 2]),
                 .fe_count        (fe_count),
                 .fq_req          (fq_req[2*q +: 2]),
                 .fq_port         (fq_port[4*q +: 4]),
@@ -886,17 +916,16 @@ module variant_core #(
 
     // =======================================================================
     // Signals left unused: the other image's hand-off, the spare store byte,
-    // alerts counted by the collector rather than the queue, lane and
-    // dispatcher diagnostics that no counter holds, and the prefilter hits,
-    // which the lanes and the dispatcher do not take yet
+    // alerts counted by the collector rather than the queue, and lane and
+    // dispatcher diagnostics that no counter holds (the walked bytes are
+    // counted by the testbench)
     // =======================================================================
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, cap_ready, emit_frame_no, emit_ts, tx_ready, emit_sent,
                     ra_data[287:280], ra_data[215:208], ra_data[143:136], ra_data[71:64],
                     queue_inc[33], queue_inc[23], queue_inc[13], queue_inc[3],
                     backlog, res_cut, res_lane, al_unsent, merged_overflow, old_epoch_jobs,
-                    hit0_valid, hit0_group, hit0_pos, hit1_valid, hit1_group, hit1_pos,
-                    hit_frame_no};
+                    walk_byte};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -514,9 +514,11 @@ def run_model(manifest, run, model_command, image_mode, hints_path):
     output = os.path.join(run, "model_result.txt")
     if os.path.exists(output):
         os.remove(output)
+    # The model skips as the lanes do and checks every job against a walk of every byte
     command = list(model_command) + ["--image", manifest["image"], "--traffic",
                                      manifest["traffic"], "-o", output, "--hints", hints_path,
-                                     "--image-mode", image_mode]
+                                     "--image-mode", image_mode, "--check-skip",
+                                     "--walked", os.path.join(run, "model_walked.txt")]
     environment = dict(os.environ)
     environment["PYTHONPATH"] = SW + os.pathsep + environment.get("PYTHONPATH", "")
     completed = subprocess.run(command, env=environment, capture_output=True, text=True)
@@ -531,6 +533,64 @@ def run_model(manifest, run, model_command, image_mode, hints_path):
 # ===========================================================================
 # Comparison
 # ===========================================================================
+
+def read_walked(path, renumber=None):
+    """Walked bytes by (port, frame, group slot), the jobs that stopped skipping because their
+    records could be overwritten, and the comment lines."""
+    walked, behind, comments = {}, set(), []
+    lanes = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#"):
+                comments.append(line[1:].strip())
+                continue
+            fields = line.split()
+            if fields:
+                frame = int(fields[1])
+                # the variant counts frames from 0 again after its reset
+                if renumber is not None and len(fields) > 6:
+                    frame = renumber(int(fields[0]), frame, int(fields[6]))
+                key = (int(fields[0]), frame, int(fields[2]))
+                walked[key] = int(fields[3])
+                if len(fields) > 4 and fields[4] == "1":
+                    behind.add(key)
+                if len(fields) > 5:
+                    lanes[int(fields[5])] = lanes.get(int(fields[5]), 0) + int(fields[3])
+    return walked, behind, comments, lanes
+
+
+def compare_walked(run, renumber=None):
+    """Per job walked bytes of the lanes against the model, and a summary line."""
+    ours_path = os.path.join(run, "walked.txt")
+    if not os.path.exists(ours_path):
+        return ["walked bytes: the testbench wrote no walked.txt"], None
+    ours, behind, _, lanes = read_walked(ours_path, renumber)
+    theirs, _, comments, _ = read_walked(os.path.join(run, "model_walked.txt"))
+    differences = []
+    for key in sorted(theirs):
+        if key not in ours:
+            differences.append(f"walked bytes: port {key[0]} frame {key[1]} slot {key[2]}: "
+                               f"no job result from the lanes")
+        elif key in behind and ours[key] >= theirs[key]:
+            continue
+        elif ours[key] != theirs[key]:
+            differences.append(f"walked bytes: port {key[0]} frame {key[1]} slot {key[2]}: "
+                               f"lanes {ours[key]}, model {theirs[key]}")
+    arriving = [c for c in comments if c.startswith("frame bytes")]
+    total = sum(ours[key] for key in theirs if key in ours)
+    late = sum(1 for key in theirs if key in behind)
+    summary = (f"walked bytes {total} in {len(theirs)} jobs of the model ({late} too far "
+               f"behind their port to skip), "
+               f"{arriving[0] if arriving else 'frame bytes unknown'}")
+    if arriving:
+        frame_bytes = int(arriving[0].split()[2])
+        if frame_bytes:
+            summary += f", ratio {total / frame_bytes:.3f}"
+    if lanes:
+        summary += (", every job result by lane " +
+                    " ".join(str(lanes.get(lane, 0)) for lane in range(8)))
+    return differences, summary
+
 
 def compare(hardware, model, manifest, floors=(), limit=20):
     model_alerts, model_verdicts, model_egress, model_counters = model
@@ -825,6 +885,11 @@ def main(argv=None):
     capture_differences, capture_summary = compare_captures(hardware, model_captures, manifest,
                                                             args.capture_drops)
     differences += capture_differences
+    walked_differences, walked_summary = compare_walked(
+        args.run, lambda port, frame, time_ps: hardware.renumber(manifest, port, frame, time_ps))
+    differences += walked_differences[:20]
+    if walked_summary:
+        print(f"compare: {walked_summary}")
     if set(hardware.alerts) != set(model[0]):
         try:
             for line in alert_summary(hardware.alerts, model[0], manifest):

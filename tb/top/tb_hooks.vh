@@ -202,3 +202,39 @@ always @(posedge dut.core.clk) begin
         $fflush(capture_file);
     end
 end
+
+// Walked bytes of every job, for the comparison with the model's skipping. A job
+// too far behind its port to use its hit records ("behind") walks every byte from
+// then on.
+integer walk_file;
+integer walk_count [0:7];
+
+initial begin
+    walk_file = $fopen("walked.txt", "w");
+    $fwrite(walk_file, "# dyer-ips walked 1\n");
+    $fwrite(walk_file, "# port frame group_slot walked_bytes behind lane time, of every job result\n");
+end
+
+`define TB_WALKED(q, l) \
+    initial walk_count[2*q + l] = 0; \
+    always @(posedge dut.core.clk) begin \
+        if (dut.core.res_valid[2*q + l]) begin \
+            $fwrite(walk_file, "%0d %0d %0d %0d %0d %0d %0d\n", dut.core.res_port[2*(2*q + l) +: 2], \
+                    dut.core.res_frame_no[16*(2*q + l) +: 16], \
+                    dut.core.pair[q].lanes.lanes[l].lane.group_slot, \
+                    walk_count[2*q + l] + dut.core.walk_byte[2*q + l], \
+                    dut.core.pair[q].lanes.lanes[l].lane.skipper.behind, 2*q + l, $time); \
+            $fflush(walk_file); \
+            walk_count[2*q + l] = 0; \
+        end else if (dut.core.walk_byte[2*q + l]) \
+            walk_count[2*q + l] = walk_count[2*q + l] + 1; \
+    end
+
+`TB_WALKED(0, 0)
+`TB_WALKED(0, 1)
+`TB_WALKED(1, 0)
+`TB_WALKED(1, 1)
+`TB_WALKED(2, 0)
+`TB_WALKED(2, 1)
+`TB_WALKED(3, 0)
+`TB_WALKED(3, 1)

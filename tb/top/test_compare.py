@@ -4,6 +4,7 @@
 
 import json
 import os
+import shutil
 import subprocess
 import sys
 
@@ -118,6 +119,7 @@ def run(tmp_path):
     assert result[0], "the traffic raises no alert, so alert checks would prove nothing"
     assert any(result[2]), "the traffic releases no frame"
     fake_hardware(folder, manifest, result)
+    shutil.copy(os.path.join(folder, "model_walked.txt"), os.path.join(folder, "walked.txt"))
     return folder
 
 
@@ -132,6 +134,7 @@ def sensor_run(tmp_path):
     captures = compare.read_captures(os.path.join(folder, "model_result.txt"))
     assert captures, "the traffic captures no frame, so capture checks would prove nothing"
     fake_hardware(folder, manifest, result, captures)
+    shutil.copy(os.path.join(folder, "model_walked.txt"), os.path.join(folder, "walked.txt"))
     return folder
 
 
@@ -261,7 +264,9 @@ def test_register_refused_after_the_core_was_up_fails(run):
     assert "refused after one was served" in completed.stdout
 
 
-# ===========================================================================
+# ====================================================================
+
+
 # Captured frames of the sensor image
 # ===========================================================================
 
@@ -325,3 +330,18 @@ def test_ring_size_not_seen_fails(sensor_run):
     completed = run_compare(sensor_run, "--image-mode", "sensor")
     assert completed.returncode == 1
     assert "the DMA sees a ring of 2^19 words" in completed.stdout
+
+
+def test_walked_bytes_differ(run):
+    edit(os.path.join(run, "walked.txt"),
+         lambda lines: lines[:-1] + [" ".join(lines[-1].split()[:3] + ["9999"])])
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "walked bytes: port" in completed.stdout
+
+
+def test_walked_bytes_missing(run):
+    os.remove(os.path.join(run, "walked.txt"))
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "no walked.txt" in completed.stdout

@@ -21,7 +21,10 @@ def main(argv=None):
     parser.add_argument("--hints", help="frame events of a hardware run")
     parser.add_argument("--image-mode", choices=("inline", "sensor"))
     parser.add_argument("--check-skip", action="store_true",
-                        help="walk every job again with skipping and compare")
+                        help="walk every job again without skipping and compare")
+    parser.add_argument("--no-skip", action="store_true",
+                        help="walk every payload byte, as a lane without skipping would")
+    parser.add_argument("--walked", help="file of the walked bytes of every job")
     args = parser.parse_args(argv)
 
     try:
@@ -33,7 +36,8 @@ def main(argv=None):
         if args.image_mode is None:
             args.image_mode = settings.get("mode", "inline")
         device = run_case(args.image, args.traffic, inline=args.image_mode == "inline",
-                          hints_path=args.hints, check_skip=args.check_skip)
+                          hints_path=args.hints, check_skip=args.check_skip,
+                          skip=not args.no_skip)
     except (ModelError, ImageError, OSError) as error:
         print(f"dyer.model: error: {error}", file=sys.stderr)
         return 2
@@ -41,6 +45,15 @@ def main(argv=None):
     comments = [f"image {args.image}, traffic {args.traffic}, {args.image_mode} image"]
     write_result(args.output, device.alerts, device.verdicts, device.egress,
                  device.counter_values(), comments=comments, captures=device.captures)
+
+    if args.walked:
+        with open(args.walked, "w") as handle:
+            handle.write("# dyer-ips walked 1\n")
+            handle.write(f"# frame bytes {device.bytes_arriving} (FCS included), payload bytes "
+                         f"of the jobs {device.bytes_total}\n")
+            handle.write("# port frame group_slot walked_bytes\n")
+            for port, frame, gslot, walked in device.walked_jobs:
+                handle.write(f"{port} {frame} {gslot} {walked}\n")
 
     if args.check_skip:
         total = device.bytes_total

@@ -48,8 +48,9 @@ class SkipMismatch:
 
 
 class Device:
-    def __init__(self, inline=True, hints=None, check_skip=False):
+    def __init__(self, inline=True, hints=None, check_skip=False, skip=True):
         self.inline = inline
+        self.skip = skip
         self.hints = hints.frames if hints else {}
         self.swap_times = hints.swaps if hints else {}
         self.check_skip = check_skip
@@ -65,6 +66,8 @@ class Device:
         self.skip_mismatches = []
         self.bytes_walked = 0
         self.bytes_total = 0
+        self.walked_jobs = []
+        self.bytes_arriving = 0
         self.stops = {port: [] for port in range(4)}
         self.tx_resets = {port: [] for port in range(4)}
         self.variant_resets = []
@@ -241,6 +244,7 @@ class Device:
         frame.cut = self._receive_cut(event) or "cut" in hints
 
         self.count(port, "rx_frames")
+        self.bytes_arriving += len(data) + 4
         if frame.error or frame.cut:
             self.count(port, "rx_errors")
             if frame.cut:
@@ -314,9 +318,7 @@ class Device:
         direction = frame.entry.directions[frame.direction]
         headers = frame.headers
         payload = frame.data[headers.payload_offset:headers.payload_offset + headers.payload_length]
-        hits = None
-        if self.check_skip:
-            hits = lane.prefilter_hits(self.tables.prefilter, payload)
+        records = lane.hit_records(lane.hit_stream(self.tables.prefilter, payload))
 
         drop = False
         for gslot, descriptor in frame.jobs:
@@ -328,19 +330,25 @@ class Device:
             else:
                 start = (saved.state, saved.counters)
 
+            # The lanes skip, so the result is that of the walk with skips. The check walks
+            # every byte as well and compares.
             view = self.tables.view(descriptor)
-            result = lane.walk(view, payload, start)
+            must_walk = None
+            if self.skip:
+                must_walk = lane.must_walk_map(records, descriptor.group, descriptor.longest,
+                                               len(payload))
+            result = lane.walk(view, payload, start, must_walk=must_walk)
             self.bytes_total += len(payload)
+            self.bytes_walked += result.walked
+            self.walked_jobs.append((port, frame.number, gslot, result.walked))
 
             if self.check_skip:
-                skipping = lane.walk(view, payload, start,
-                                     skip_hits=lane.hits_for_group(hits, descriptor.group))
-                self.bytes_walked += skipping.walked
-                full = (result.state, result.counters, result.reports)
-                other = (skipping.state, skipping.counters, skipping.reports)
-                if full != other:
+                full = lane.walk(view, payload, start)
+                expected = (full.state, full.counters, full.reports)
+                other = (result.state, result.counters, result.reports)
+                if expected != other:
                     self.skip_mismatches.append(
-                        SkipMismatch(port, frame.number, descriptor.group, full, other))
+                        SkipMismatch(port, frame.number, descriptor.group, expected, other))
 
             direction.slots[gslot] = lane.SavedState(descriptor.slot, result.state,
                                                      result.counters)

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# lane.py : job walk over one segment, with optional skipping
+# lane.py : job walk over one segment, with skipping
 # ---------------------------------------------------------------------------
 
 from dataclasses import dataclass, field
@@ -17,6 +17,8 @@ HISTORY = 15
 REPORTED_RULES = 8
 EVENT_DEPTH = 64
 PREFILTER_ALL = 63
+HIT_RECORDS = 16
+SKIP_MIN = 32
 
 
 @dataclass
@@ -113,34 +115,44 @@ class _Walk:
                 and self.pending is None)
 
 
-def walk(view, payload, saved, skip_hits=None):
+def walk(view, payload, saved, must_walk=None, skip_hits=None):
     """Walk one group over one segment's payload from a saved (state, counters).
 
-    skip_hits, when given, is the set of positions of prefilter hits for the group, and the
-    walk then skips every byte that Specification 4.4 allows it to skip.
+    must_walk, when given, marks the positions that the lane walks whatever its state (a
+    bytearray of the payload's length, see must_walk_map). The walk then skips, as the lanes do,
+    from a position at or beyond the group's depth where the group is idle to the next marked
+    position, when that is at least SKIP_MIN bytes ahead, and otherwise walks on to it. skip_hits
+    is the older form: a set of hit positions of the group.
     """
     run = _Walk(view, payload, saved[0], saved[1])
     run.present(SEG)
 
     descriptor = view.descriptor
     length = len(payload)
-    must_walk = None
-    if skip_hits is not None and not descriptor.noskip:
-        reach = max(descriptor.longest, 1) - 1
-        must_walk = bytearray(length)
-        for hit in skip_hits:
-            for position in range(max(hit - reach, 0), min(hit + 1, length)):
-                must_walk[position] = 1
-        for position in range(max(length - reach, 0), length):
-            must_walk[position] = 1
+    if descriptor.noskip:
+        must_walk = None
+    elif must_walk is None and skip_hits is not None:
+        must_walk = must_walk_map([("hit", PREFILTER_ALL, hit) for hit in skip_hits],
+                                  descriptor.group, descriptor.longest, length)
+
+    marked = [length] * (length + 1)
+    if must_walk is not None:
+        for position in range(length - 1, -1, -1):
+            marked[position] = position if must_walk[position] else marked[position + 1]
 
     walked = 0
-    for position in range(length):
-        if (must_walk is not None and not must_walk[position]
+    position = 0
+    walk_to = 0
+    while position < length:
+        if (must_walk is not None and position >= walk_to and not must_walk[position]
                 and position >= descriptor.depth and run.idle()):
-            continue
+            if marked[position] - position >= SKIP_MIN:
+                position = marked[position]
+                continue
+            walk_to = marked[position]
         run.byte(position, payload[position])
         walked += 1
+        position += 1
 
     if run.pending is not None:
         run.pending = None
@@ -150,19 +162,80 @@ def walk(view, payload, saved, skip_hits=None):
                      symbols=run.symbols, walked=walked)
 
 
+# ---------------------------------------------------------------------------
+# Prefilter hits and the records that the lanes read
+# ---------------------------------------------------------------------------
+
+def _window_entries(table, payload, position):
+    b0, b1, b2, b3 = payload[position - 3:position + 1]
+    rotated = ((b3 << 4) | (b3 >> 4)) & 0xFF
+    index = ((b0 << 4) ^ (b1 << 2) ^ b2 ^ (rotated << 3)) & 0xFFF
+    word = table[index]
+    return [(word >> (7 * entry)) & 0x3F for entry in range(2) if (word >> (7 * entry)) & 0x40]
+
+
 def prefilter_hits(table, payload):
-    """(group, position) pairs that the prefilter reports for one payload."""
+    """(group, position) pairs of every valid prefilter entry of every window."""
     hits = []
     for position in range(3, len(payload)):
-        b0, b1, b2, b3 = payload[position - 3:position + 1]
-        rotated = ((b3 << 4) | (b3 >> 4)) & 0xFF
-        index = ((b0 << 4) ^ (b1 << 2) ^ b2 ^ (rotated << 3)) & 0xFFF
-        word = table[index]
-        for entry in range(2):
-            fields = word >> (7 * entry)
-            if fields & 0x40:
-                hits.append((fields & 0x3F, position))
+        for group in _window_entries(table, payload, position):
+            hits.append((group, position))
     return hits
+
+
+def hit_stream(table, payload):
+    """(group, position) hits in the order and form of the front end's hit stream.
+
+    A word carries payload positions 2k and 2k + 1. Equal groups of one window count once, a
+    pair with group 63 becomes group 63, and a pair that does not fit the two slots of its
+    cycle becomes group 63 (Specification 3.6)."""
+    stream = []
+    length = len(payload)
+    for word in range((length + 1) // 2):
+        first, second = 2 * word, 2 * word + 1
+        a = _window_entries(table, payload, first) if 3 <= first < length else []
+        b = _window_entries(table, payload, second) if 3 <= second < length else []
+        a_fold = len(a) == 2 and (a[0] == a[1] or PREFILTER_ALL in a or len(b) > 0)
+        b_fold = len(b) == 2 and (b[0] == b[1] or PREFILTER_ALL in b or len(a) > 0)
+        if len(a) == 2 and not a_fold:
+            stream += [(a[0], first), (a[1], first)]
+        elif len(b) == 2 and not b_fold:
+            stream += [(b[0], second), (b[1], second)]
+        else:
+            if a:
+                stream.append((a[0] if len(a) == 1 or a[0] == a[1] else PREFILTER_ALL, first))
+            if b:
+                stream.append((b[0] if len(b) == 1 or b[0] == b[1] else PREFILTER_ALL, second))
+    return stream
+
+
+def hit_records(stream):
+    """Records that a port keeps for one frame: the first HIT_RECORDS - 1 hits, then an
+    overflow mark at the position of the next hit, if there is one."""
+    records = [("hit", group, position) for group, position in stream[:HIT_RECORDS - 1]]
+    if len(stream) >= HIT_RECORDS:
+        records.append(("overflow", PREFILTER_ALL, stream[HIT_RECORDS - 1][1]))
+    return records
+
+
+def must_walk_map(records, group, longest, length):
+    """Positions walked whatever the state: L - 1 bytes before and up to every hit of the
+    group (or of group 63), everything from L - 1 bytes before an overflow mark, and the last
+    L - 1 bytes of the payload."""
+    reach = max(longest, 1) - 1
+    marks = bytearray(length)
+    for kind, hit_group, position in records:
+        if kind == "overflow":
+            last = length - 1
+        elif hit_group == group or hit_group == PREFILTER_ALL:
+            last = min(position, length - 1)
+        else:
+            continue
+        for walked in range(max(position - reach, 0), last + 1):
+            marks[walked] = 1
+    for position in range(max(length - reach, 0), length):
+        marks[position] = 1
+    return marks
 
 
 def hits_for_group(hits, group):

@@ -1555,7 +1555,49 @@ class RuleSetPartial(RuleSetMix):
                                  length=self.overload_payload)
 
 
+class RuleSetTwoGroups(RuleSetMix):
+    """Long payloads on every port at once, most of them in classes that select two groups,
+    so that walked bytes show what skipping saves."""
+    name = "ics512_two_groups"
+    title = "Long payloads of the 512-rule set on four ports, walked by two groups"
+    seed = 5122
+    burst_rounds = 8
+    burst_period_ns = 14000
+    burst_stagger_ns = 1000
+    burst_payload = (900, 1400)
+
+    def build(self):
+        self.inline = True
+        self.rules = load_rules(rule_set_path(self.rule_set))
+        self.class_ports = {(rule.proto, port) for rule in self.rules
+                            for port in (rule.dst_ports or set()) | (rule.src_ports or set())}
+        self.services = sorted(self.class_ports | set(CLASS0_SERVICES))
+        self.set_counts = {}
+        self.flow_counts = {}
+        self.current = {}
+        self.targets = []
+        self.skipped = []
+        self.retransmit = set()
+        by_service = {}
+        for rule in self.rules:
+            proto, port, direction = rule_service(rule)
+            by_service.setdefault((proto, port, direction), []).append(rule)
+        self.by_service = by_service
+
+        self.traffic.wait(SETTLE_NS)
+        self.traffic.serial_gap = None
+        self.burst()
+        self.traffic.note(f"Rule set {self.rule_set}: {len(self.targets)} frames of "
+                          f"{self.burst_payload[0]} to {self.burst_payload[1]} payload bytes, "
+                          "listed in targets.txt.")
+        self.traffic.note("Frames of different ports overlap. No entry is evicted and no table "
+                          "is swapped, so their order across ports is free.")
+
+
 RULE_SET_CASES = {case.name: case for case in (RuleSetMix, RuleSetSensor, RuleSetPartial)}
+
+# Cases on the rule set that serve one measurement and do not target every rule
+RULE_SET_MEASUREMENTS = {case.name: case for case in (RuleSetTwoGroups,)}
 
 
 def targets_text(case, generator):
@@ -1570,10 +1612,11 @@ def generate_rule_set_case(name, folder, generator=None):
     testbench compiles on demand, and targets.txt gives the purpose of each frame."""
     from . import Context
 
-    if name not in RULE_SET_CASES:
+    known = dict(RULE_SET_CASES, **RULE_SET_MEASUREMENTS)
+    if name not in known:
         raise ValueError(f"unknown rule-set case {name!r}")
     generator = generator or f"tests/cases/traffic/make_cases.py ({name})"
-    case_class = RULE_SET_CASES[name]
+    case_class = known[name]
     os.makedirs(folder, exist_ok=True)
     context = Context(case_class, folder, generator)
     case = case_class(context)

@@ -2,24 +2,28 @@
 # ---------------------------------------------------------------------------
 # ooc.sh : port_front out-of-context synthesis and timing
 # ---------------------------------------------------------------------------
+# Usage: ooc.sh [SEED] [TOP]   (TOP is port_front or pf_hits)
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-out=${FRONT_OOC:-build/front/ooc}
 seed=${1:-1}
+top=${2:-port_front}
+out=${FRONT_OOC:-build/front/ooc}
+[ "$top" = port_front ] || out=$out-$top
 mkdir -p "$out"
 
 sources="rtl/core/port_front.v rtl/core/parse_header.v rtl/core/parse_class.v"
 sources="$sources rtl/core/crc32_step16.v rtl/core/pf_scan.v rtl/core/pf_table.v"
+sources="$sources rtl/core/pf_hits.v"
 
 yosys -q -l "$out/synth.log" -p "
     read_verilog -DSYNTHESIS $sources
-    synth_ecp5 -nowidelut -top port_front -json $out/port_front.json
+    synth_ecp5 -nowidelut -top $top -json $out/$top.json
     tee -o $out/stat.txt stat
 "
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-    --json "$out/port_front.json" --placer static --seed "$seed" --freq 120 \
+    --json "$out/$top.json" --placer static --seed "$seed" --freq 120 \
     --report "$out/report-s$seed.json" > "$out/pnr-s$seed.log" 2>&1 || {
         tail -n 30 "$out/pnr-s$seed.log"
         echo "ooc: nextpnr failed"

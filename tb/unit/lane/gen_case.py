@@ -17,7 +17,7 @@ LANES = 2
 # Random table image
 # ---------------------------------------------------------------------------
 
-def random_image(rng, groups=3, rules=16, actions=True):
+def random_image(rng, groups=3, rules=16, actions=True, skip=False):
     writes = []
     trans = {}
     descriptors = []
@@ -57,8 +57,10 @@ def random_image(rng, groups=3, rules=16, actions=True):
                 trans[address] = entry
 
         # Action lists, tagged with the state's high id bits
+        # With skipping the idle state has no list and every byte_test reads
+        # bytes at or after its action, as the compiler guarantees
         for state in states:
-            if not actions or rng.random() < 0.45:
+            if not actions or rng.random() < 0.45 or (skip and state == states[0]):
                 continue
             if aux_next + 12 >= 1024:
                 break
@@ -79,6 +81,9 @@ def random_image(rng, groups=3, rules=16, actions=True):
                     fields = (rng.randrange(5) | rng.randrange(4) << 3 | rng.randrange(2) << 5 |
                               (rng.random() < 0.8) << 6 | rng.randrange(2) << 7)
                     offset = rng.choice([rng.randint(-18, 12), rng.randint(-40, 60)])
+                    if skip:
+                        fields |= 1 << 6
+                        offset = rng.randint(0, 12)
                     value = rng.choice([rng.randrange(256), rng.randrange(1 << 16),
                                         rng.randrange(1 << 32)])
                     put(ref.MEM_AUX, address, last | 2 << 15 | fields)
@@ -96,8 +101,10 @@ def random_image(rng, groups=3, rules=16, actions=True):
 
         descriptors.append({
             "group": group, "slot": slot, "idle": states[0], "start": rng.choice(states),
-            "resume": rng.choice(states), "tail_map": tail_map, "longest": 4, "depth": 0,
-            "noskip": 1, "lanes": 0xFF, "valid": 1,
+            "resume": rng.choice(states), "tail_map": tail_map,
+            "longest": rng.choice([1, 4, 9, 16]) if skip else 4,
+            "depth": rng.choice([0, 0, 3, 20, 45]) if skip else 0,
+            "noskip": 0 if skip else 1, "lanes": 0xFF, "valid": 1,
         })
 
     # Junk entries elsewhere in TRANS
@@ -120,7 +127,20 @@ def random_image(rng, groups=3, rules=16, actions=True):
 # Traffic
 # ---------------------------------------------------------------------------
 
-def traffic(rng, image, frames_per_port=8, long_frames=False, abandon=False):
+def hit_records(rng, length):
+    """Records of one frame as a port keeps them: up to 15 hits in position order, then an
+    overflow mark at the 16th hit or an end mark."""
+    count = rng.choice([0, 1, 2, 4, 18, rng.randint(0, 20)]) if length >= 4 else 0
+    hits = sorted((rng.randrange(3, length), rng.choice([0, 1, 2, 5, 63])) for _ in range(count))
+    records = [(group << 11) | position for position, group in hits[:15]]
+    if len(hits) >= 16:
+        records.append((1 << 17) | (63 << 11) | hits[15][0])
+    else:
+        records.append((1 << 17) | (63 << 11) | 0x7FF)
+    return records
+
+
+def traffic(rng, image, frames_per_port=8, long_frames=False, abandon=False, skip=False):
     groups = [g for g in image["groups"] if g]
     ports = []
     jobs = []
@@ -143,9 +163,11 @@ def traffic(rng, image, frames_per_port=8, long_frames=False, abandon=False):
             error = int(rng.random() < 0.1)
             data = (header + payload + bytes(64))[:stored]
             words = (stored + 7) // 8
+            records = hit_records(rng, min(length, max(stored - offset, 0))) if skip else []
             frames.append({"number": number, "start_word": word, "stored": stored,
                            "error": error, "time": time, "data": data,
-                           "offset": offset, "length": length, "payload": payload})
+                           "offset": offset, "length": length, "payload": payload,
+                           "records": records})
             word = (word + words) % 1024
             time += words * 4 + rng.choice([0, 2, 10, 40])
         ports.append(frames)
@@ -174,6 +196,10 @@ def traffic(rng, image, frames_per_port=8, long_frames=False, abandon=False):
                     "start_state": group["start"], "resume": group["resume"],
                     "tail_map": group["tail_map"], "flow": flow, "dir": direction,
                     "gslot": gslot, "ts": rng.randrange(1 << 32), "release": release,
+                    "group": group.get("group", image["groups"].index(group)),
+                    "idle": group["idle"],
+                    "longest": group["longest"], "depth": group["depth"],
+                    "noskip": group["noskip"],
                 })
     jobs.sort(key=lambda job: (job["release"], job["port"], job["frame"]))
     return ports, jobs
@@ -199,7 +225,7 @@ def choose_mode(rng, walked, alerts, error, seen):
     return rng.choice(missing or modes)
 
 
-def expected(image, ports, jobs, rng=None):
+def expected(image, ports, jobs, rng=None, walk_lines=False):
     """Expected lines per job, and the abandonments (job index, mode, retired count)."""
     tables = [ref.LaneTables(lane) for lane in range(LANES)]
     for memory, lanes, address, data in image["writes"]:
@@ -215,7 +241,7 @@ def expected(image, ports, jobs, rng=None):
         key = (job["flow"], job["dir"], job["gslot"])
         walk, alerts, unsent, drop, write = ref.job_result(
             tables[lane], job, flows.get(key), frame["payload"], frame["stored"],
-            frame["error"])
+            frame["error"], frame["records"])
         slot, state, c0, c1, block, abort = write
         head = f"{lane} {job['port']} {job['frame']}"
         end = f"FW {lane} {job['flow']} {job['dir']} {job['gslot']}"
@@ -248,6 +274,8 @@ def expected(image, ports, jobs, rng=None):
         else:
             flows[key] = (slot, state, (c0, c1))
             lines.append(f"{end} {slot} {state} {c0} {c1} {block}")
+        if walk_lines:
+            lines.append(f"WALK {head} {'*' if frame['error'] else walk.walked}")
         lines.append(f"RES {head} {int(drop)} {frame['error']} {unsent}")
     return lines, targets
 
@@ -266,10 +294,13 @@ def stimulus(image, ports, jobs, rng, live_writes, targets=()):
                 chunk = data[8 * index:8 * index + 8]
                 value = int.from_bytes(chunk, "little")
                 out.append(f"3 {port:x} {(frame['start_word'] + index) % 1024:x} {value:x}")
+            for index, record in enumerate(frame["records"]):
+                out.append(f"7 {port:x} {frame['number'] % 64:x} {index:x} {record:x}")
     for job in jobs:
         out.append("4 " + " ".join(f"{job[k]:x}" for k in (
             "lane", "port", "frame", "start_word", "payload_off", "payload_len", "slot",
-            "start_state", "resume", "tail_map", "flow", "dir", "gslot", "ts", "release")))
+            "start_state", "resume", "tail_map", "flow", "dir", "gslot", "ts", "release",
+            "group", "idle", "longest", "depth", "noskip")))
 
     # Rewrites of loaded words while jobs run: the data does not change, so the
     # results do not either, but every write takes its cycle from a lane.
@@ -300,6 +331,8 @@ def main():
     parser.add_argument("--plain", action="store_true", help="no action lists")
     parser.add_argument("--abandon", action="store_true",
                         help="abandon frames before hand-off, in the flow read, walk and alerts")
+    parser.add_argument("--skip", action="store_true",
+                        help="groups that skip, with random hit records per frame")
     parser.add_argument("--out", required=True, help="output prefix")
     args = parser.parse_args()
 
@@ -311,10 +344,11 @@ def main():
             with open(args.image) as handle:
                 image = json.load(handle)
         else:
-            image = random_image(rng, actions=not args.plain)
-        ports, jobs = traffic(rng, image, args.frames, args.long, args.abandon)
+            image = random_image(rng, actions=not args.plain, skip=args.skip)
+        ports, jobs = traffic(rng, image, args.frames, args.long, args.abandon, args.skip)
         try:
-            lines, targets = expected(image, ports, jobs, rng if args.abandon else None)
+            lines, targets = expected(image, ports, jobs, rng if args.abandon else None,
+                                      args.skip)
             break
         except ref.WalkError:
             continue

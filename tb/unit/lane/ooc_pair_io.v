@@ -56,6 +56,11 @@ module ooc_pair_io (
     input  wire [5:0]     fq_req_other,
     input  wire [11:0]    fq_port_other,
     input  wire [95:0]    fq_frame_other,
+    input  wire [1:0]     hq_take,
+    input  wire [35:0]    hq_data,
+    output reg  [19:0]    hq_addr,
+    output reg  [3:0]     hq_port,
+    output reg  [1:0]     walk_byte,
     output reg  [1:0]     job_ready,
     output reg  [1:0]     fr_req,
     output reg  [21:0]    fr_flow,
@@ -143,6 +148,8 @@ module ooc_pair_io (
     reg  [5:0]      in_fq_req_other;
     reg  [11:0]     in_fq_port_other;
     reg  [95:0]     in_fq_frame_other;
+    reg  [1:0]      in_hq_take;
+    reg  [35:0]     in_hq_data;
 
     always @(posedge clk) begin
         rst_q              <= rst;
@@ -193,6 +200,8 @@ module ooc_pair_io (
         in_fq_req_other    <= fq_req_other;
         in_fq_port_other   <= fq_port_other;
         in_fq_frame_other  <= fq_frame_other;
+        in_hq_take         <= hq_take;
+        in_hq_data         <= hq_data;
     end
 
     // Outputs
@@ -231,6 +240,9 @@ module ooc_pair_io (
     wire [1:0]      pair_al_drop;
     wire [63:0]     pair_al_ts;
     wire [1:0]      pair_al_unsent;
+    wire [19:0]     pair_hq_addr;
+    wire [3:0]      pair_hq_port;
+    wire [1:0]      pair_walk_byte;
     wire [7:0]      fq_ack;
 
     always @(posedge clk) begin
@@ -255,6 +267,9 @@ module ooc_pair_io (
         fq_req       <= pair_fq_req;
         fq_port      <= pair_fq_port;
         fq_frame     <= pair_fq_frame;
+        hq_addr      <= pair_hq_addr;
+        hq_port      <= pair_hq_port;
+        walk_byte    <= pair_walk_byte;
         res_valid    <= pair_res_valid;
         res_port     <= pair_res_port;
         res_frame_no <= pair_res_frame_no;
@@ -354,6 +369,11 @@ module ooc_pair_io (
         .wc_bytes        (in_wc_bytes),
         .ab_seen         (in_ab_seen),
         .ab_last         (in_ab_last),
+        .hq_addr         (pair_hq_addr),
+        .hq_port         (pair_hq_port),
+        .hq_take         (in_hq_take),
+        .hq_data         (in_hq_data),
+        .walk_byte       (pair_walk_byte),
         .fe_count        (fe_count),
         .fq_req          (pair_fq_req),
         .fq_port         (pair_fq_port),

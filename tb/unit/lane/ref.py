@@ -12,6 +12,7 @@ BITS = {MEM_TRANS: 20, MEM_ROOT: 13, MEM_CMAP: 5, MEM_MAPSEL: 6, MEM_ACTION: 13,
 
 HISTORY = 15
 DISTINCT = 8
+SKIP_MIN = 32
 FAIL_DEPTH = 64
 
 
@@ -175,17 +176,61 @@ class Walk:
             result = test_result(fields, value, self.payload[start:last + 1])
             self.present(BT_TRUE if result else BT_FALSE)
 
-    def run(self):
+    def run(self, skip=None):
+        """Walk the payload. skip, when given, is (must_walk, depth, idle). At a position that
+        is not marked and lies at or past depth, with the walk in idle, both counters clear and
+        no byte_test pending, the walk jumps to the next marked position if that is at least
+        SKIP_MIN bytes ahead and walks on to it otherwise (Specification 4.4)."""
+        self.walked = 0
         self.present(SEG)
-        for position in range(len(self.payload)):
+        length = len(self.payload)
+        position = 0
+        walk_to = 0
+        while position < length:
+            if skip is not None and position >= walk_to:
+                must_walk, depth, idle = skip
+                if (not must_walk[position] and position >= depth and self.state == idle
+                        and self.counters == [0, 0] and self.pending is None):
+                    target = position
+                    while target < length and not must_walk[target]:
+                        target += 1
+                    if target - position >= SKIP_MIN:
+                        position = target
+                        continue
+                    walk_to = target
             self.byte(position)
+            self.walked += 1
+            position += 1
         if self.pending is not None:
             self.pending = None
             self.present(BT_FALSE)
         return self
 
 
-def job_result(tables, job, saved, payload, frame_len, frame_err):
+def must_walk(records, group, longest, length):
+    """Positions that a skipping lane walks whatever its state, from a frame's records."""
+    reach = max(longest, 1) - 1
+    marks = [False] * length
+    for record in records:
+        marker, hit_group, position = record >> 17 & 1, record >> 11 & 0x3F, record & 0x7FF
+        if marker and position == 0x7FF:
+            break
+        if marker:
+            last = length - 1
+        elif hit_group in (group, 63):
+            last = min(position, length - 1)
+        else:
+            continue
+        for walked in range(max(position - reach, 0), last + 1):
+            marks[walked] = True
+        if marker:
+            break
+    for position in range(max(length - reach, 0), length):
+        marks[position] = True
+    return marks
+
+
+def job_result(tables, job, saved, payload, frame_len, frame_err, records=None):
     """Result of one job: (saved entry after, reports, write, result)."""
     if saved is None:
         state, counters = job["start_state"], (0, 0)
@@ -195,7 +240,12 @@ def job_result(tables, job, saved, payload, frame_len, frame_err):
         state, counters = saved[1], saved[2]
 
     stored = max(0, min(job["payload_len"], frame_len - job["payload_off"]))
-    walk = Walk(tables, job["slot"], job["tail_map"], payload[:stored], state, counters).run()
+    skip = None
+    if not job.get("noskip", 1):
+        skip = (must_walk(records or [], job["group"], job["longest"], stored), job["depth"],
+                job["idle"])
+    walk = Walk(tables, job["slot"], job["tail_map"], payload[:stored], state,
+                counters).run(skip)
 
     drop = any(tables.mem[MEM_RULE][rule] for rule, _ in walk.reports)
     # Every report of a rule outside the first eight distinct ones is a lost alert

@@ -81,6 +81,13 @@ for seed in 511 512; do
     cases="$cases regabandon:$seed"
 done
 cases="$cases regreset:521"
+# Groups that skip, against hit records served as the variant core does
+for seed in $(seq 601 616); do
+    cases="$cases skip:$seed"
+done
+for seed in 611 612; do
+    cases="$cases skiplong:$seed"
+done
 if [ -f "$image" ]; then
     for seed in 201 202 203 204; do
         cases="$cases image:$seed"
@@ -103,6 +110,8 @@ run_case() {
         regstore) extra=""; plus="+store_reg" ;;
         regabandon) extra="--abandon --frames 10"; plus="+store_reg" ;;
         regreset) extra=""; plus="+store_reg +reset_at=$((150 + seed * 37 % 900))" ;;
+        skip)  extra="--skip"; plus="+walk_log" ;;
+        skiplong) extra="--skip --long --frames 12"; plus="+walk_log +store_reg" ;;
         *)     extra="" ;;
     esac
     if ! python3 "$here/gen_case.py" --seed "$seed" --out "$dir/case" $extra \

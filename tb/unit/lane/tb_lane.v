@@ -56,7 +56,7 @@ module tb_lane;
     reg [71:0] content [0:4095];
     reg        written [0:4095];
 
-    reg [31:0] job_field [0:MAX_JOBS-1][0:14];
+    reg [31:0] job_field [0:MAX_JOBS-1][0:19];
     integer    jobs;
 
     // Abandonment of a job's frame: the phase of the job in which it comes
@@ -67,7 +67,10 @@ module tb_lane;
     integer    ab_targets;
 
     integer fd, code, kind, i, p, n;
-    reg [127:0] f [0:15];
+
+    // Hit records by {port, frame[6:0], index}, end marks where none is given
+    reg [17:0] records [0:8191];
+    reg [127:0] f [0:19];
     reg [8*256-1:0] stim_name;
 
     initial begin
@@ -89,6 +92,8 @@ module tb_lane;
         for (p = 0; p < 4; p = p + 1) frames[p] = 0;
         for (i = 0; i < MAX_JOBS; i = i + 1)
             ab_mode[i] = -1;
+        for (i = 0; i < 8192; i = i + 1)
+            records[i] = {1'b1, 6'd63, 11'h7FF};
         for (i = 0; i < 4096; i = i + 1) begin
             written[i] = 1'b0;
             content[i] = 72'd0;
@@ -101,8 +106,8 @@ module tb_lane;
                 $display("FAIL: stimulus ends without its end mark");
                 $finish;
             end
-            n = (kind == 1) ? 4 : (kind == 2) ? 6 : (kind == 3) ? 3 : (kind == 4) ? 15 :
-                (kind == 5) ? 5 : (kind == 6) ? 3 : 0;
+            n = (kind == 1) ? 4 : (kind == 2) ? 6 : (kind == 3) ? 3 : (kind == 4) ? 20 :
+                (kind == 5) ? 5 : (kind == 6) ? 3 : (kind == 7) ? 4 : 0;
             for (i = 0; i < n; i = i + 1)
                 code = $fscanf(fd, "%h", f[i]);
             case (kind)
@@ -121,7 +126,7 @@ module tb_lane;
                 end
                 3: content[f[0]*1024 + f[1]] = f[2];
                 4: begin
-                    for (i = 0; i < 15; i = i + 1)
+                    for (i = 0; i < 20; i = i + 1)
                         job_field[jobs][i] = f[i];
                     jobs = jobs + 1;
                 end
@@ -131,6 +136,7 @@ module tb_lane;
                     live_data[lives] = f[4];
                     lives = lives + 1;
                 end
+                7: records[f[0]*2048 + f[1]*16 + f[2]] = f[3];
                 6: begin
                     ab_mode[f[0]] = f[1];
                     ab_at[f[0]]   = f[2];
@@ -167,6 +173,17 @@ module tb_lane;
     reg  [1:0]   job_dir;
     reg  [1:0]   job_gslot;
     reg  [63:0]  job_ts;
+    reg  [11:0]  job_group;
+    reg  [25:0]  job_idle;
+    reg  [11:0]  job_longest;
+    reg  [21:0]  job_depth;
+    reg  [1:0]   job_noskip;
+
+    wire [19:0]  hq_addr;
+    wire [3:0]   hq_port;
+    reg  [1:0]   hq_take;
+    reg  [35:0]  hq_data;
+    wire [1:0]   walk_byte;
 
     wire [1:0]   fr_req;
     wire [21:0]  fr_flow;
@@ -240,10 +257,10 @@ module tb_lane;
         .job_valid (job_valid), .job_ready (job_ready), .job_port (job_port),
         .job_frame_no (job_frame_no), .job_start (job_start),
         .job_payload_off (job_payload_off), .job_payload_len (job_payload_len),
-        .job_group (12'd0), .job_slot (job_slot), .job_idle (26'd0),
+        .job_group (job_group), .job_slot (job_slot), .job_idle (job_idle),
         .job_start_state (job_start_state), .job_resume (job_resume),
-        .job_tail_map (job_tail_map), .job_longest (12'd0), .job_depth (22'd0),
-        .job_noskip (2'b11), .job_flow (job_flow), .job_dir (job_dir),
+        .job_tail_map (job_tail_map), .job_longest (job_longest), .job_depth (job_depth),
+        .job_noskip (job_noskip), .job_flow (job_flow), .job_dir (job_dir),
         .job_gslot (job_gslot), .job_ts (job_ts), .job_last (2'b11),
         .fr_req (fr_req), .fr_flow (fr_flow), .fr_dir (fr_dir), .fr_gslot (fr_gslot),
         .fr_ack (fr_ack), .fr_valid (fr_valid), .fr_slot (fr_slot), .fr_state (fr_state),
@@ -254,6 +271,8 @@ module tb_lane;
         .rd_req (rd_req), .rd_addr (rd_addr), .rd_gnt (rd_gnt), .rd_dv (rd_dv),
         .rd_data (rd_data), .wc_frame (wc_frame), .wc_bytes (wc_bytes),
         .ab_seen (ab_seen), .ab_last (ab_last),
+        .hq_addr (hq_addr), .hq_port (hq_port), .hq_take (hq_take), .hq_data (hq_data),
+        .walk_byte (walk_byte),
         .fe_count (fe_count), .fq_req (fq_req), .fq_port (fq_port), .fq_frame (fq_frame),
         .fq_ack (fq_ack), .fq_len (fq_len), .fq_err (fq_err),
         .res_valid (res_valid), .res_port (res_port), .res_frame_no (res_frame_no),
@@ -600,6 +619,38 @@ module tb_lane;
     integer done_jobs [0:1];
     integer lane_jobs [0:1];
     integer unsent [0:1];
+    integer walked [0:1];
+    reg     walk_log;
+
+    initial begin
+        walk_log = $test$plusargs("walk_log");
+        walked[0] = 0;
+        walked[1] = 0;
+    end
+
+    // Hit records served as the variant core does: lanes 0 and 1 of eight
+    // take turns, and data comes three cycles after the address is taken
+    reg [2:0]  hq_slot;
+    reg [12:0] hq_at [0:1];
+    reg [2:0]  hq_lane [0:1];
+
+    always @(posedge clk) begin
+        if (core_rst) begin
+            hq_slot    <= 3'd0;
+            hq_take    <= 2'b00;
+            hq_lane[0] <= 3'd7;
+            hq_lane[1] <= 3'd7;
+        end else begin
+            hq_slot    <= hq_slot + 3'd1;
+            hq_lane[0] <= hq_slot;
+            hq_lane[1] <= hq_lane[0];
+            hq_take    <= (hq_lane[1] < 3'd2) ? (2'b01 << hq_lane[1]) : 2'b00;
+        end
+        hq_at[0] <= (hq_slot < 3'd2) ? {hq_port[2*hq_slot +: 2], hq_addr[10*hq_slot +: 10], 1'b0}
+                                     : 13'd0;
+        hq_at[1] <= hq_at[0];
+        hq_data  <= {records[hq_at[1] + 13'd1], records[hq_at[1]]};
+    end
     integer delay_fr [0:1];
     integer delay_fw [0:1];
     integer j, lane_index;
@@ -677,6 +728,11 @@ module tb_lane;
             job_dir[lane_number]                          <= job_field[index][11];
             job_gslot[lane_number]                        <= job_field[index][12];
             job_ts[32*lane_number +: 32]                  <= job_field[index][13];
+            job_group[6*lane_number +: 6]                 <= job_field[index][15];
+            job_idle[13*lane_number +: 13]                <= job_field[index][16];
+            job_longest[6*lane_number +: 6]               <= job_field[index][17];
+            job_depth[11*lane_number +: 11]               <= job_field[index][18];
+            job_noskip[lane_number]                       <= job_field[index][19];
         end
     endtask
 
@@ -844,7 +900,13 @@ module tb_lane;
                               al_drop[l], al_ts[32*l +: 32]);
                 if (al_unsent[l])
                     unsent[l] = unsent[l] + 1;
+                if (walk_byte[l])
+                    walked[l] = walked[l] + 1;
                 if (res_valid[l]) begin
+                    if (walk_log)
+                        $fdisplay(log, "WALK %0d %0d %0d %0d", l, res_port[2*l +: 2],
+                                  res_frame_no[16*l +: 16], walked[l]);
+                    walked[l] = 0;
                     $fdisplay(log, "RES %0d %0d %0d %0d %0d %0d", l, res_port[2*l +: 2],
                               res_frame_no[16*l +: 16], res_drop[l], res_cut[l], unsent[l]);
                     if (res_lane[3*l +: 3] != l)
