@@ -12,7 +12,7 @@ RTL_CORE   := $(sort $(wildcard rtl/core/*.v))
 RTL_TOP    := rtl/top/dyer_top.v
 RTL        := $(RTL_TOP) $(RTL_SHELL) $(RTL_CORE)
 
-.PHONY: test lint pytest unit top synth pack faults model rate release coverage fourstate clean
+.PHONY: test lint pytest unit top synth pack faults model rate smoke release coverage fourstate clean
 
 # ---------------------------------------------------------------------------
 # CI
@@ -66,6 +66,11 @@ model:
 RATE_ARGS  ?=
 rate:
 	$(PYTHON) tb/rate/rate_run.py --build-dir $(BUILD)/rate $(RATE_ARGS)
+
+# tiny_rules on the synthesized core of each image, about half an hour on three cores
+smoke:
+	DYER_JOBS=3 flow/netlist_smoke.sh tiny_rules inline
+	DYER_JOBS=3 flow/netlist_smoke.sh tiny_rules sensor
 
 release:
 	flow/release.sh

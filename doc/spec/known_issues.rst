@@ -77,12 +77,6 @@ sections above give the details, and each figure names the run or test that made
                                                                      the traffic file has no register read, and no case
                                                                      aims at coinciding lane events or paired prefilter
                                                                      hits
-   K22   The smoke test fails on the synthesized core netlist        ``flow/netlist_smoke.sh``: ``tiny_rules`` with the core
-                                                                     as a ``synth_ecp5`` netlist and the ECP5 cell models
-                                                                     gave no alert against 8 from the model and 42 released
-                                                                     frames against 37. The cause (netlist, cell models or
-                                                                     start-up of the testbench) is not yet found. The run
-                                                                     takes about 26 minutes, 19 of them in the C++ compile
    K27   A flow-table way that never held an entry is taken as busy  Cleared memory gives such a way bucket 0, so while
                                                                      bucket 0 has jobs in flight an insert into it takes a
                                                                      victim. The rate monitor found 121 victim stalls from 6

@@ -1,8 +1,8 @@
 Every block has its own unit testbench, the Murphi models check the migration protocol and the
 flow-table pipeline, and the top-level testbench runs traffic cases through both images and
-compares the results with the reference model. This section gives the two measures that the
-requirements set on the testbench as a whole. Their figures come from the run record of the
-coverage and four-state runs (``runs/2026-12-21-coverage-fourstate.md``).
+compares the results with the reference model. This section gives the three measures that the
+requirements set on the testbench as a whole. The figures of the first two come from the run
+record of the coverage and four-state runs (``runs/2026-12-21-coverage-fourstate.md``).
 
 12.1 Line coverage
 ~~~~~~~~~~~~~~~~~~
@@ -79,3 +79,44 @@ Each run covers 539 us of simulated time, and its traffic starts at 441 us (440 
 image) after the boot load. Domain resets
 later in a run are seen four-state only in the Icarus runs of the reset cases, which are not part
 of this target.
+
+12.3 Smoke test on the synthesized netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The smoke test is the case ``tiny_rules`` with the core replaced by its gate-level netlist.
+``make smoke`` synthesizes ``variant_core`` for each image with ``synth_ecp5``, as the image
+build does, and the top-level testbench then runs it in place of ``rtl/core``, with the shell and
+the top as RTL. The sensor image runs the same traffic with its own reference model, in which
+nothing is blocked or released. The results are compared with the reference model exactly as in the RTL runs.
+The netlist is simulated with the ECP5 cell models of Yosys for the LUTs, carry chains,
+flip-flops and distributed RAM. Yosys has the block RAM (DP16KD) as an empty black box only, so
+the testbench's own model ``tb/models/DP16KD.v`` takes its place. That model implements the forms
+that synthesis writes (no output register, chip selects unused, widths 1 to 18 per port and the
+36-bit pseudo dual port), and it stops the simulation on any other form.
+
+Before the long build, ``tb/netlist/run.sh`` checks the block RAM model against RTL. It
+synthesizes a module holding the core's block RAM forms, which are the simple dual ports of 1, 2,
+9 and 18 bits, the 36-bit FIFO with byte enables, the frame store's shared port and the flow
+table's true dual port with byte writes. The netlist and the RTL of that module are then compared
+for 40,000 random cycles on Icarus. A read and a write of one word on both ports in the same
+cycle are left out, because the DP16KD does not define their result. The model returns the old
+word there and does not flag the event. With the Yosys black box in place of the model
+(``run.sh --black-box``) the check fails.
+
+The results of the smoke test before and after the model was added are given below, from the
+run record 2026-12-21-netlist-smoke.
+
+.. table:: Smoke test on the core netlist
+
+   ======  ======================  ==========  ===============  ===========  ======
+   Image   Block RAM model         Alerts      Released frames  Differences  Result
+   ======  ======================  ==========  ===============  ===========  ======
+   inline  Yosys black box         0 of 8      42 against 37    64           fails
+   inline  ``tb/models/DP16KD.v``  8 of 8      37 against 37    0            passes
+   sensor  ``tb/models/DP16KD.v``  9 of 9      0 against 0      0            passes
+   ======  ======================  ==========  ===============  ===========  ======
+
+Each image takes about 14 minutes on three cores from an empty build folder, of which about 3.5
+are synthesis, 7 the Verilator build at ``-O1`` and 3.5 the simulation. The synthesis and the
+build are kept while their sources are unchanged. The netlist has no delays, so the test checks
+function only.

@@ -104,6 +104,8 @@ def build(simulator, inline, design_dirs, threads, build_root=BUILD, coverage=Fa
                       "-I" + HERE, "--Mdir", target, "-j", os.environ.get("DYER_JOBS", "0"),
                       "-o", "Vtb_top"]
                    + (["--threads", str(threads)] if threads > 1 else [])
+                   # build options of a special run, such as the netlist smoke test
+                   + os.environ.get("DYER_VERILATOR_FLAGS", "").split()
                    + library_flags(design_dirs, "-y")
                    + tb_files)
     else:
