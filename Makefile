@@ -12,7 +12,7 @@ RTL_CORE   := $(sort $(wildcard rtl/core/*.v))
 RTL_TOP    := rtl/top/dyer_top.v
 RTL        := $(RTL_TOP) $(RTL_SHELL) $(RTL_CORE)
 
-.PHONY: test lint pytest unit top synth pack faults model rate smoke release coverage fourstate clean
+.PHONY: test lint pytest unit top synth pack faults model rate smoke release coverage fourstate lock clean
 
 # ---------------------------------------------------------------------------
 # CI
@@ -47,6 +47,7 @@ top:
 	tb/top/run.sh --ci
 
 synth:
+	flow/synth.sh shell
 	flow/synth.sh inline
 	flow/synth.sh sensor
 
@@ -81,5 +82,9 @@ coverage:
 fourstate:
 	flow/fourstate.sh
 
+# rebuilds constraints/shell_lock.txt whenever the shell changes
+lock:
+	flow/lock.sh
+
 clean:
-	rm -rf $(BUILD)/ci $(BUILD)/release
+	rm -rf $(BUILD)/ci $(BUILD)/release $(BUILD)/lock

@@ -74,3 +74,8 @@ payload byte of each frame. Signals are active high unless their name ends in ``
 ----------------
 
 .. include:: spec/verification.rst
+
+13. Floorplan and build
+-----------------------
+
+.. include:: spec/floorplan.rst

@@ -8,6 +8,10 @@ cd "$(dirname "$0")/.."
 out=build/ci/images
 mkdir -p "$out"
 seed=$(cat flow/seed)
+start=$(date +%s)
+
+flow/synth.sh shell "$out" > "$out/shell-synth.out" 2>&1 || { echo "synthesis shell: FAIL"; tail -n 30 "$out/shell-synth.out"; exit 1; }
+cat "$out/shell-synth.out"
 
 flow/synth.sh inline "$out" > "$out/inline-synth.out" 2>&1 &
 synth_inline=$!
@@ -18,10 +22,15 @@ wait $synth_inline || { echo "synthesis inline: FAIL"; tail -n 30 "$out/inline-s
 wait $synth_sensor || { echo "synthesis sensor: FAIL"; tail -n 30 "$out/sensor-synth.out"; status=1; }
 [ $status -eq 0 ] || exit 1
 cat "$out/inline-synth.out" "$out/sensor-synth.out"
+python3 flow/netlist.py shell-identity "$out/shell.json" "$out/inline.json" "$out/sensor.json"
+echo "synthesis: $(( $(date +%s) - start )) s"
 
-flow/pnr.sh inline "$out" "$out" "$seed" ci > "$out/inline-pnr.out" 2>&1 &
+# The locked flow does not route the sensor image yet and takes about 27
+# minutes per image, so CI places both images freely and make release runs
+# the floorplan.
+flow/pnr.sh inline "$out" "$out" "$seed" free > "$out/inline-pnr.out" 2>&1 &
 pnr_inline=$!
-flow/pnr.sh sensor "$out" "$out" "$seed" ci > "$out/sensor-pnr.out" 2>&1 &
+flow/pnr.sh sensor "$out" "$out" "$seed" free > "$out/sensor-pnr.out" 2>&1 &
 pnr_sensor=$!
 wait $pnr_inline || { echo "pnr inline: FAIL"; status=1; }
 wait $pnr_sensor || { echo "pnr sensor: FAIL"; status=1; }
@@ -32,3 +41,4 @@ for image in inline sensor; do
     [ -s "$out/$image-s$seed.bit" ] || { echo "no bitstream for $image"; exit 1; }
     echo "bitstream $image: $(stat -c %s "$out/$image-s$seed.bit") bytes"
 done
+echo "image build: $(( $(date +%s) - start )) s"

@@ -2,48 +2,83 @@
 # ---------------------------------------------------------------------------
 # release.sh : full-size runs from a clean checkout, four seeds per image
 # ---------------------------------------------------------------------------
+# usage: release.sh [--worktree]
+# --worktree copies the checked-out files instead of HEAD, for trying
+# uncommitted flow changes. Its result is not a release result.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 commit=$(git rev-parse HEAD)
-[ -z "$(git status --porcelain --untracked-files=no)" ] || echo "note: work tree differs from $commit; the release run uses $commit"
-root=build/release/$commit
-rm -rf "$root"
-mkdir -p "$root"
-git archive "$commit" | tar -x -C "$root"
+if [ "${1:-}" = --worktree ]; then
+    root=build/release/worktree
+    rm -rf "$root"
+    mkdir -p "$root"
+    git ls-files --cached --others --exclude-standard | while read -r file; do
+        [ -e "$file" ] && printf '%s\0' "$file"
+    done | tar --null -T - -cf - | tar -x -C "$root"
+    source_text="work tree on $commit (not a release result)"
+else
+    [ -z "$(git status --porcelain --untracked-files=no)" ] || echo "note: work tree differs from $commit; the release run uses $commit"
+    root=build/release/$commit
+    rm -rf "$root"
+    mkdir -p "$root"
+    git archive "$commit" | tar -x -C "$root"
+    source_text="clean checkout of $commit"
+fi
 mkdir -p "$root/build"
 cd "$root"
+start=$(date +%s)
 
 seed=$(cat flow/seed)
 seeds="$seed $((seed + 1)) $((seed + 2)) $((seed + 3))"
+jobs=${DYER_JOBS:-3}
+out=build/images
 
-flow/synth.sh inline build/images > build/inline-synth.out 2>&1 &
+# ===========================================================================
+# Hold analysis probe
+# ===========================================================================
+flow/hold_probe.sh build/hold_probe
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+flow/synth.sh shell $out > build/shell-synth.out 2>&1 || { echo "shell synthesis failed"; tail -n 20 build/shell-synth.out; exit 1; }
+flow/synth.sh inline $out > build/inline-synth.out 2>&1 &
 first=$!
-flow/synth.sh sensor build/images > build/sensor-synth.out 2>&1 &
+flow/synth.sh sensor $out > build/sensor-synth.out 2>&1 &
 second=$!
 wait $first && wait $second || { echo "synthesis failed"; tail -n 20 build/*-synth.out; exit 1; }
+python3 flow/netlist.py shell-identity $out/shell.json $out/inline.json $out/sensor.json
 
-pids=""
-for image in inline sensor; do
-    for s in $seeds; do
-        flow/pnr.sh $image build/images build/images $s > build/$image-s$s.out 2>&1 &
-        pids="$pids $!"
+# ===========================================================================
+# Place and route, at most $jobs at a time
+# ===========================================================================
+running=0
+for s in $seeds; do
+    for image in inline sensor; do
+        if [ $running -ge "$jobs" ]; then
+            wait -n || true
+            running=$((running - 1))
+        fi
+        flow/pnr.sh $image $out $out $s release > build/$image-s$s.out 2>&1 &
+        running=$((running + 1))
     done
 done
-failed=0
-for pid in $pids; do wait $pid || failed=$((failed + 1)); done
+wait || true
 
+# ===========================================================================
+# Report
+# ===========================================================================
+# The placement written before routing stands in for a run that failed timing.
+status=0
 for image in inline sensor; do
-    for s in $seeds; do
-        echo "=== $image seed $s"
-        cat build/$image-s$s.out | tail -n 40
-    done
-done > build/release-summary.txt
-cat build/release-summary.txt
-echo "release runs failing: $failed of 8 (commit $commit, results in $root/build)"
-
-met_committed=1
-for image in inline sensor; do
-    grep -q "Clocks failing: 0" build/images/$image-s$seed-summary.txt 2>/dev/null || met_committed=0
+    placed=$out/$image-s$seed-routed.json
+    [ -s "$placed" ] || placed=$out/$image-s$seed-placement.txt
+    eval "placed_$image=$placed"
 done
-[ $met_committed -eq 1 ] || { echo "committed seed does not meet timing"; exit 1; }
+python3 flow/placement.py compare "$placed_inline" "$placed_sensor" constraints/floorplan.txt $out/shell.json \
+    > build/shell-compare.txt 2>&1 || status=1
+python3 flow/release_report.py $out "$seed" $seeds > build/release-summary.txt 2>&1 || status=1
+cat build/shell-compare.txt build/release-summary.txt
+echo "release run: $source_text, $(( $(date +%s) - start )) s, results in $root/build"
+exit $status

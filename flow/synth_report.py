@@ -8,12 +8,12 @@ import sys
 DEVICE = {"LUT4": 83640, "TRELLIS_FF": 83640, "DP16KD": 208, "EHXPLLL": 4}
 
 
-def main(path):
+def main(path, top_name="dyer_top"):
     counts = {}
     text = open(path).read()
-    top = text.split("=== dyer_top ===")
+    top = text.split(f"=== {top_name} ===")
     if len(top) < 2:
-        sys.exit(f"{path}: no dyer_top section")
+        sys.exit(f"{path}: no {top_name} section")
     for line in top[-1].splitlines():
         match = re.match(r"\s+(\d+)\s+(\S+)$", line) or re.match(r"\s+(\S+)\s+(\d+)$", line)
         if not match:
@@ -32,4 +32,4 @@ def main(path):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1])
+    main(*sys.argv[1:3])

@@ -77,6 +77,43 @@ sections above give the details, and each figure names the run or test that made
                                                                      the traffic file has no register read, and no case
                                                                      aims at coinciding lane events or paired prefilter
                                                                      hits
+   K22   Not every shell cell is locked                              135 boundary and 140 port cells next to the variant
+                                                                     share a slice with a variant cell in one image and
+                                                                     not in the other, so each image places them (section
+                                                                     13.2). Counted from the shell netlist, registering its
+                                                                     outputs would free the cells behind its 90 logic-
+                                                                     driven output bits (rx words and
+                                                                     ready signals) at one cycle of latency, and the
+                                                                     variant must register its own outputs to free those
+                                                                     behind the 172 shell input registers
+   K23   The heap placer cannot place the shell areas                With the first areas of section 13.2 it stopped in
+                                                                     legalisation at its 27th iteration on a flip-flop of
+                                                                     the six-column ``shell_left`` area, so the flow uses
+                                                                     the static placer. Heap was not tried again
+   K24   The static placer can stop when the shell is locked         nextpnr-ecp5 stopped at the start of refinement with
+                                                                     ``Assertion failure: slot == nullptr`` in
+                                                                     ``ecp5/arch.h`` on the inline image, seed 2, with the
+                                                                     first areas and lock. Seed 2 was not run with the
+                                                                     present ones (section 13.6)
+   K25   The floorplanned design misses the core clock               69.26 MHz against 90 in the inline image, seed 1
+                                                                     (section 13.7). The worst path crosses the
+                                                                     rectangle's border twice through the shell's
+                                                                     combinational ``tx_ready``. The sensor image stopped
+                                                                     in routing on one arc of the locked transmit FIFO of
+                                                                     port 1 on both tries, cause not known, so it has no
+                                                                     clock figure with the floorplan
+   K26   Two clocks are left off the global networks                 nextpnr-ecp5 0.11.1 routes at most eight clocks that
+                                                                     reach a non-clock pin (block RAM clocks count as
+                                                                     such), and the two clocks that reach only clock pins
+                                                                     can take two of those eight. Ten clocks are promoted,
+                                                                     eight reach block RAMs or a PLL, so two clocks are
+                                                                     routed through the fabric. Which two depends on the
+                                                                     netlist (the core clock and port 1's receive clock
+                                                                     in the sensor image, seed 1).
+                                                                     Eight promoted clocks or fewer would avoid it in any
+                                                                     order, which needs two clocks fewer (the HyperRAM
+                                                                     clock's 90 degree copy could become an output delay
+                                                                     of its pin) (section 13.6)
    K27   A flow-table way that never held an entry is taken as busy  Cleared memory gives such a way bucket 0, so while
                                                                      bucket 0 has jobs in flight an insert into it takes a
                                                                      victim. The rate monitor found 121 victim stalls from 6

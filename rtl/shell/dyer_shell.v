@@ -2,9 +2,9 @@
 // dyer_shell.v : shell, I/O, clocks, resets, MACs and host bridge
 // ---------------------------------------------------------------------------
 module dyer_shell #(
-    parameter INLINE         = 1,
     parameter PHY_RESET_BITS = 18
 ) (
+    input         inline_image,
     input         clk_25m,
 
     input  [3:0]  phy_rxc,
@@ -510,7 +510,8 @@ module dyer_shell #(
 
     wire [31:0] status = {4'd0, status_seen};
 
-    shell_registers #(.INLINE(INLINE)) shell_regs (
+    shell_registers shell_regs (
+        .inline_image   (inline_image),
         .clk            (host_clk),
         .rst            (rst_host),
         .address        (command_address),
@@ -549,9 +550,9 @@ module dyer_shell #(
     );
 
     supervisor #(
-        .INLINE         (INLINE),
         .PHY_RESET_BITS (PHY_RESET_BITS)
     ) supervision (
+        .inline_image   (inline_image),
         .clk            (clk_ref),
         .rst            (rst_ref),
         .pll_a_locked   (pll_a_locked),

@@ -1,9 +1,8 @@
 // ---------------------------------------------------------------------------
 // shell_registers.v : shell register block, host domain
 // ---------------------------------------------------------------------------
-module shell_registers #(
-    parameter INLINE = 1
-) (
+module shell_registers (
+    input             inline_image,
     input             clk,
     input             rst,
     input      [15:0] address,
@@ -111,7 +110,7 @@ module shell_registers #(
         if (address[15:8] == 8'h00) begin
             case (offset)
                 ADDR_ID:          read_data = ID_VALUE;
-                ADDR_IMAGE:       read_data = {31'd0, INLINE != 0};
+                ADDR_IMAGE:       read_data = {31'd0, inline_image};
                 ADDR_STATUS:      read_data = status;
                 ADDR_WDOG_TIME:   read_data = timeout;
                 ADDR_HOST_ERRORS: read_data = {failed_count, bad_type_count};

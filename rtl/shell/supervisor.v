@@ -2,9 +2,9 @@
 // supervisor.v : watchdog, relay drivers, LEDs and PHY reset
 // ---------------------------------------------------------------------------
 module supervisor #(
-    parameter INLINE         = 1,
     parameter PHY_RESET_BITS = 18
 ) (
+    input             inline_image,
     input             clk,
     input             rst,
     input             pll_a_locked,
@@ -79,7 +79,7 @@ module supervisor #(
     always @(posedge clk or posedge rst) begin
         if (rst)
             relay <= 2'b00;
-        else if (INLINE != 0)
+        else if (inline_image)
             relay <= {2{pll_a_seen && pll_b_seen && core_up && watchdog_alive}} & ~fault;
         else
             relay <= 2'b00;

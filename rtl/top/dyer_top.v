@@ -108,7 +108,9 @@ module dyer_top #(
     // reset hold per domain, for testbenches only
     wire [7:0]  shell_hold = 8'h00;
 
-    dyer_shell #(.INLINE(INLINE)) shell (
+    // one shell netlist for both images, the image is a tied input
+    dyer_shell shell (
+        .inline_image(INLINE != 0),
         .clk_25m     (clk_25m),
         .phy_rxc     ({phy3_rxc, phy2_rxc, phy1_rxc, phy0_rxc}),
         .phy_rxd     ({phy3_rxd, phy2_rxd, phy1_rxd, phy0_rxd}),

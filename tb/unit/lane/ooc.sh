@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------------------
 # ooc.sh : out-of-context timing of a lane pair
 # ---------------------------------------------------------------------------
-# Usage: ooc.sh TOP [SEEDS] [pin]  (TOP is ooc_loop_pair, lane_pair or ooc_pair_io),
+# Usage: ooc.sh TOP [SEEDS] [pin|window]  (TOP is ooc_loop_pair, lane_pair or ooc_pair_io),
 # environment: WORK (run folder), RTL (source folder), NEED (seeds that must pass, all
 # by default)
 set -e
@@ -17,6 +17,11 @@ mkdir -p "$work"
 place=""
 if [ "${3:-}" = "pin" ]; then
     place="--pre-place $here/ooc_pin.py"
+elif [ "${3:-}" = "window" ]; then
+    place="--pre-place $here/ooc_window.py"
+    export DYER_ROOT="$root"
+    work=$work-window
+    mkdir -p "$work"
 fi
 
 for tool in yosys nextpnr-ecp5; do

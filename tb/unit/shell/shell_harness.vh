@@ -132,7 +132,8 @@
 
     assign phy_mdio = 4'bzzzz;
 
-    dyer_shell #(.INLINE(1), .PHY_RESET_BITS(4)) dut (
+    dyer_shell #(.PHY_RESET_BITS(4)) dut (
+        .inline_image(1'b1),
         .clk_25m     (clk_25m),
         .phy_rxc     (phy_rxc),
         .phy_rxd     (phy_rxd),

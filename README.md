@@ -12,7 +12,8 @@ model are Python.
 |---|---|
 | `make test` | The CI test: Verilator lint of both images, pytest, every unit testbench, the short top-level simulations against the model, the planted-fault check, synthesis, place and route and packing of both images |
 | `make model` | The Murphi models of the migration protocol and the flow-table pipeline (rumur), outside CI |
-| `make release` | Full-size runs from a clean checkout of HEAD: both images, the committed seed and three others |
+| `make release` | Full-size runs from a clean checkout of HEAD: both images, the committed seed and three others, timing enforced, with a per-seed clock table and a placement picture per image |
+| `make lock` | Rebuilds `constraints/shell_lock.txt`, the locked shell placement, from committed files (about 17 min, the same file on every run); needed whenever the shell changes |
 | `make coverage` | Line coverage of `rtl/` by the CI cases of both images and the unit testbenches that run on Verilator, against 90%, outside CI (about 20 min) |
 | `make fourstate` | Icarus runs of `non_ip` in both images, failing on any unknown control output after reset, and the same run on a planted X, outside CI (about 7 min) |
 | `PYTHONPATH=sw python3 -m dyer.compiler RULES -o IMAGE.tbl.json --fill FILL.txt` | Compile a rule file |
@@ -56,6 +57,7 @@ section 11, list every open item with its reason.
 | Shell clocks in the full device | rx 140.2 to 178.0 MHz, tx 163.3 MHz, host 156.5 MHz in the inline image, rx 139.7 to 170.3, tx 155.6, host 132.8 in the sensor image (targets 125, 125, 60) | same run |
 | Line coverage of the testbench | 96.7% of 3,909 RTL lines, 95.6% from the top-level cases alone; six files below 90% (K21) | `runs/2026-12-21-coverage-fourstate.md`, commit 65f1d0c |
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus); a planted X is caught | same run |
+| Lane pair in its floorplan window | 132.84 to 136.44 MHz out of context on seeds 1 to 3 (125.74 to 139.33 with free placement), against 120, with the first, narrower window; not repeated with the present one | `tb/unit/lane/ooc.sh ooc_pair_io "1 2 3" window`, Specification section 13.4 |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 
 ### Open
@@ -66,5 +68,6 @@ section 11, list every open item with its reason.
 | Full replication of the 512-rule set | 196 transition entries and 20 class maps short, so wire rate with all traffic in one class is not met (K3) |
 | Skipping | Not built, so walked bytes exceed 1.4 times the arriving bytes for frames with two groups (K5) |
 | Sensor image capture path | Built: capture crossing, 8 MB ring in HyperRAM, drain to the host as 0x43 messages, compared with the model's capture set in `ics512_sensor`, `capture_overflow` and `capture_hram_reset`. Open: the HyperRAM read sampling phase is fixed and has no margin over the assumed tCKD range, the ring holds 200 ms of excess only for frames of about 480 B and more (K7, Specification 7.17 and Interface 9.3) |
-| Release runs | `make release` (four seeds per image, timing enforced) has not been run; CI places and routes both images with timing reported, not enforced |
+| Release runs | `make release` (hold probe, then four seeds per image with the locked shell, timing and hold enforced) has not been run; CI places and routes both images freely with timing reported, not enforced, because the locked flow takes too long for CI (Specification section 13.6) |
+| Locked shell | The shell is one netlist for both images (the image is a tied input) and 16,823 of its cells are locked for both (`constraints/shell_lock.txt`, rebuilt by `make lock`); 135 boundary and 140 port cells next to the variant are placed per image (K22, Specification section 13). The inline image routes with the lock on seed 1 (core clock 69.26 MHz against 90, every other clock met, no hold violation, K25); the sensor image stops in routing on one arc (K25), and two of the ten clocks stay off the global networks in either image (K26); `runs/2026-12-21-floorplan-routed.md` |
 | Release checks | The smoke test on the synthesized netlist is not part of any target. Line coverage and the four-state run are targets of their own, outside CI |
