@@ -6,12 +6,14 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K2    The core clock misses 90 MHz in the inline image            81.1 MHz on seed 1 and 93.0 MHz on seed 2 after the late
-                                                                     lookup and class lookup were cut (run record
-                                                                     2026-12-21-pnr-inline-late-lookup), limited by the
-                                                                     lanes' paths. Seed 2 of that run missed the port 0
-                                                                     receive clock (106.4 MHz against 125). The sensor image
-                                                                     reached 91.3 MHz at commit 7556b6e, seed 1 only
+   K2    The core clock misses 90 MHz in the inline image            Before skipping, 81.1 MHz on seed 1 and 93.0 MHz on seed
+                                                                     2 (run record 2026-12-21-pnr-inline-late-lookup; seed 2
+                                                                     missed the port 0 receive clock). With skipping the
+                                                                     inline image has no figure, because its route ran past
+                                                                     44 minutes; the sensor image of commit 2509082 meets
+                                                                     every clock on seed 1 (91.66 MHz) without the floorplan.
+                                                                     The worst paths are the lanes' requests into the flow
+                                                                     table, and one seed was run
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share

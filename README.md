@@ -16,18 +16,23 @@ model are Python.
 | `make lock` | Rebuilds `constraints/shell_lock.txt`, the locked shell placement, from committed files (about 17 min, the same file on every run); needed whenever the shell changes |
 | `make coverage` | Line coverage of `rtl/` by the CI cases of both images and the unit testbenches that run on Verilator, against 90%, outside CI (about 20 min) |
 | `make fourstate` | Icarus runs of `non_ip` in both images, failing on any unknown control output after reset, and the same run on a planted X, outside CI (about 7 min) |
+| `make smoke` | `tiny_rules` on the synthesized core netlist of each image, against the model, outside CI (about 30 min from an empty build folder) |
+| `make rate` | 10 ms Verilator runs of both images at line rate on four ports, against the model, with the rate figures of each run, outside CI (about 22 min on four cores) |
 | `PYTHONPATH=sw python3 -m dyer.compiler RULES -o IMAGE.tbl.json --fill FILL.txt` | Compile a rule file |
 | `PYTHONPATH=sw python3 -m dyer.model --traffic CASE/traffic.txt -o result.txt` | Run the reference model on a case |
 
 `.ci/run` installs the Python packages it uses (pytest, numpy) and runs `make test`. The tools
 (Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11) are
-those of the build machine.
+those of the build machine. CI takes longer than its aim of 20 minutes: place and route of the two
+images, side by side and beside the simulations, took 36 minutes for the sensor image and more
+than 44 for the inline image at commit 2509082, because skipping raised the logic cells to about
+84% of the device (`runs/2026-12-21-pnr-sensor-2509082.md`).
 
 ## Documents
 
 - `doc/specification.rst`: the datasheet (clocks and resets, data path, matching semantics,
   tables and swaps, flow table and migration, verdicts, budgets, the reference model, known
-  issues, verification).
+  issues, verification, floorplan and build).
 - `doc/interface.rst`: pins, variant ports, registers, host protocol, table image, records, files,
   and what happens where requests meet.
 - `doc/design_review.rst`: the review table of the plan and of the changes that its fixes made.
@@ -42,32 +47,37 @@ section 11, list every open item with its reason.
 
 | Item | Figure | Source |
 |---|---|---|
-| Rule compiler, 512-rule set | 512 rules on ten connection classes: 23% unanchored contents of 6 to 16 bytes, 37% distance and within, 13% byte_test, the rest positional; compiled in about 22 s on a loaded machine | `runs/fill-ics512.md`, commit 8b51f99 |
-| Compiled fill | 8,388 sparse transition entries (87,536 dense), 84 class maps; placed on lanes {0,1,2,3} and {4,5,6,7}, both directions of every class on the same four lanes | `runs/fill-ics512.md`, commit 8b51f99 |
+| Rule compiler, 512-rule set | 512 rules on ten connection classes: 23% unanchored contents of 6 to 16 bytes, 37% distance and within, 13% byte_test, the rest positional; compiled in 20 to 28 s on a loaded machine | `runs/fill-ics512.md`, `runs/fill-ics512-replication.md`, commit cfc1c3c |
+| Full replication of the 512-rule set | 7,638 of 8,192 transition entries per lane and 61 of 64 class maps per pair; every group in all four table copies, so every connection class is held by all eight lanes (8,388 entries and 84 maps, four lanes per class, before) | `runs/fill-ics512-replication.md`, `runs/fill-ics512-live-update.md`, commit 012182a |
 | Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
-| Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set | `tests/unit`, commit 9b0bfe6 |
-| Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit db25491 |
-| Murphi models | migration (three lanes) and flow-table pipeline both pass, each under the 300 s cut (176 s and 186 s at a load average of 10); ten planted protocol bugs caught by `make -C formal planted` | `make model`, commit 5fe96a5 |
-| Top-level testbench against the model | nineteen cases match the model in CI: the 512-rule set at full width in both images, minimum-size frames at line rate on four ports (6,000 frames), overload with migration and abandonment, R2, R5, R6, R7, R8, S1 and S5, short frames, bad FCS, runts, stalls and VLAN, IPv6 and non-IP frames | `tb/top/ci_cases.txt`, commit 1386620 |
-| Partial replication | every job on a lane that holds its group, migration inside the lane range | `tb/unit/flow`, `ics512_mix`, commit 634a9d2 |
-| Dispatcher rate | 11.02 cycles per frame on hits and 14.05 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` case `line_*`, commit 5fe96a5 |
-| Units out of context at 120 MHz | flow unit 124.1 to 130.8 MHz, release path 131.8 to 139.2, alert collector 171.5 to 175.0, capture writer 171.5 to 184.5, lane pair 121.2 to 135.7, front end 124.0 to 136.4 | `tb/unit/flow/ooc.sh` at commit 5fe96a5, `runs/release-ooc-2026-12-20.md` at 0fcf79a, `doc/spec/lane.rst` at 9be578a, `doc/spec/datapath.rst` at 053b638 |
-| Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; out of context at 133 MHz the hram clock reaches 142.1 to 153.9 MHz | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md` |
-| Both images placed, routed and packed | inline 57,874 LUTs (69%), 185 block RAMs (89%); sensor 55,162 LUTs, 181 block RAMs; no hold violation; the whole CI run from a clean clone took 26 min 26 s | `runs/2026-12-20-pnr-both-19fc298.md`, commit 7556b6e |
-| Shell clocks in the full device | rx 140.2 to 178.0 MHz, tx 163.3 MHz, host 156.5 MHz in the inline image, rx 139.7 to 170.3, tx 155.6, host 132.8 in the sensor image (targets 125, 125, 60) | same run |
+| Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set; the model skips, ages entries and keeps blocked marks exactly as the lanes and the flow table do | `tests/unit`, commit d31e13f |
+| Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit d31e13f |
+| Top-level testbench against the model | Thirty-three cases match the model in CI: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames | `tb/top/ci_cases.txt`, commit d31e13f |
+| Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
+| Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
+| Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796 |
+| Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
+| Dispatcher rate | 11.02 cycles per frame on hits and 14.06 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` case `line_*`, commit 012182a |
+| Units out of context at 120 MHz | flow unit 120.1 to 125.5 MHz; release path 120.8 to 135.2 MHz; alert collector 169.9 to 171.9; front end 142.4 to 150.9; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/flow-ooc-2026-12-21.md`, `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
+| Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss, and the 24 us deadline under both policies, every late frame counted; alerts equal to the single-lane model in all eight runs | `runs/rate-2026-12-21-61bf61a.md`, commit 61bf61a |
 | Line coverage of the testbench | 96.7% of 3,909 RTL lines, 95.6% from the top-level cases alone; six files below 90% (K21) | `runs/2026-12-21-coverage-fourstate.md`, commit 65f1d0c |
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus); a planted X is caught | same run |
-| Lane pair in its floorplan window | 132.84 to 136.44 MHz out of context on seeds 1 to 3 (125.74 to 139.33 with free placement), against 120, with the first, narrower window; not repeated with the present one | `tb/unit/lane/ooc.sh ooc_pair_io "1 2 3" window`, Specification section 13.4 |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
+| Sensor image placed, routed and packed with skipping and the capture path | every clock met on seed 1 without the floorplan: core 91.66 MHz, hram 126.9, tx 166.4, rx 155.1 to 178.4, host 121.2; no hold violation; 69,981 logic cells (84%), 200 block RAMs | `runs/2026-12-21-pnr-sensor-2509082.md`, commit 2509082 |
+| Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, commit d31e13f |
+| Hold analysis | nextpnr-ecp5 reports hold violations when they exist: `flow/hold_probe.sh` builds a design with one and fails if it is not reported | `flow/hold_probe.sh`, commit d31e13f |
+| Netlist smoke test | `tiny_rules` on the synthesized core: 8 of 8 alerts (inline) and 9 of 9 (sensor), no difference to the model (`make smoke`) | `runs/2026-12-21-netlist-smoke.md`, commit 82e757f |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Core clock in the full device | inline 84.9 MHz against 90 at commit 7556b6e (seed 1), 50.9 MHz at the start of this work; worst path the alert collector's late-bit lookup into a release queue's status memory (K2). The sensor image reaches 91.3 MHz on seed 1, but no other seed was run |
-| Full replication of the 512-rule set | 196 transition entries and 20 class maps short, so wire rate with all traffic in one class is not met (K3) |
-| Skipping | Not built, so walked bytes exceed 1.4 times the arriving bytes for frames with two groups (K5) |
-| Sensor image capture path | Built: capture crossing, 8 MB ring in HyperRAM, drain to the host as 0x43 messages, compared with the model's capture set in `ics512_sensor`, `capture_overflow` and `capture_hram_reset`. Open: the HyperRAM read sampling phase is fixed and has no margin over the assumed tCKD range, the ring holds 200 ms of excess only for frames of about 480 B and more (K7, Specification 7.17 and Interface 9.3) |
-| Release runs | `make release` (hold probe, then four seeds per image with the locked shell, timing and hold enforced) has not been run; CI places and routes both images freely with timing reported, not enforced, because the locked flow takes too long for CI (Specification section 13.6) |
-| Locked shell | The shell is one netlist for both images (the image is a tied input) and 16,823 of its cells are locked for both (`constraints/shell_lock.txt`, rebuilt by `make lock`); 135 boundary and 140 port cells next to the variant are placed per image (K22, Specification section 13). The inline image routes with the lock on seed 1 (core clock 69.26 MHz against 90, every other clock met, no hold violation, K25); the sensor image stops in routing on one arc (K25), and two of the ten clocks stay off the global networks in either image (K26); `runs/2026-12-21-floorplan-routed.md` |
-| Release checks | The smoke test on the synthesized netlist is not part of any target. Line coverage and the four-state run are targets of their own, outside CI |
+| Core clock in the full device | the sensor image meets 90 MHz on seed 1 without the floorplan (91.66 MHz, commit 2509082); the inline image reached 81.1 MHz on seed 1 and 93.0 on seed 2 before skipping was added (`runs/2026-12-21-pnr-inline-late-lookup.md`), and with skipping it has no figure yet, because its route took more than 44 minutes; worst paths are the lanes' requests into the flow table (K2) |
+| Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25); two of ten clocks can leave the global networks (K26); CI places both images without the lock (`runs/2026-12-21-floorplan-routed.md`) |
+| Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
+| Rate runs | at commit 61bf61a, before full replication and skipping, full-size frames in one class and the overload mix were listed misses (K3, K5, K20); not yet repeated on the current design |
+| Skipping margin | only 15 hits per frame are kept and walking starts after the frame end, so long two-group frames reach 1.30 of 1.4 (K5) |
+| Capture path | the HyperRAM read sampling phase is fixed and has no margin over the assumed clock-to-data range, and the ring holds 200 ms of excess only for frames of about 480 B and more (K7) |
+| Murphi models | both pass with `LIMIT=900` (315 s and 318 s) but ran past the 300 s cut at load averages of 11 to 38 after the flow-table changes; at a load of 10 they took 176 s and 186 s (commit 5fe96a5) |
+| Netlist smoke test | `flow/netlist_smoke.sh` runs `tiny_rules` on the synthesized core and fails: no alert against 8 from the model (K22) |
+| Release runs | `make release` (hold probe, four seeds per image with the lock, timing enforced) has not passed: the locked sensor image does not route (K25). CI places, routes and packs both images without the lock, timing reported, not enforced |
