@@ -22,12 +22,15 @@ sections above give the details, and each figure names the run or test that made
                                                                      beside the set. The others find no TRANS room for
                                                                      their new states and need a full reload, and no rule
                                                                      can be added live to a set of 512 rules
-   K5    Skipping keeps only 15 hits a frame and starts after the    Walked bytes are 1.30 times the frame bytes in
-         frame end                                                   ``ics512_two_groups`` (1.73 without skipping), within
-                                                                     the 1.4 of the specification but with little margin,
-                                                                     because every byte behind a frame's 16th hit is walked
-                                                                     (section 10.10). A lane resumes at a hit only after
-                                                                     the frame has ended
+   K5    Walked bytes exceed 1.4 times the arriving bytes on full-   In the full-size rate run of commit 82e757f (the Modbus
+         size frames of one class                                    class on four ports at line rate) the lanes walk 1.92
+                                                                     times the arriving bytes and 420 verdicts are late;
+                                                                     skipping saves nothing on those payloads, cause not
+                                                                     found. Elsewhere skipping holds: 1.30 in
+                                                                     ics512_two_groups, where every byte behind a frame's
+                                                                     16th hit is walked, and 0.36 in ics512_mix (section
+                                                                     10.10). A lane resumes at a hit only after the frame has
+                                                                     ended
    K7    The capture path misses two of its figures                  No fixed sampling phase closes the HyperRAM read
                                                                      over the assumed tCKD range of 1.0 to 5.5 ns, and the
                                                                      phase adjustment is not built. The 8 MB ring holds

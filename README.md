@@ -75,8 +75,8 @@ section 11, list every open item with its reason.
 | Core clock in the full device | the sensor image meets 90 MHz on seed 1 without the floorplan (91.66 MHz, commit 2509082); the inline image reached 81.1 MHz on seed 1 and 93.0 on seed 2 before skipping was added (`runs/2026-12-21-pnr-inline-late-lookup.md`), and with skipping it has no figure yet, because its route took more than 44 minutes; worst paths are the lanes' requests into the flow table (K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25); two of ten clocks can leave the global networks (K26); CI places both images without the lock (`runs/2026-12-21-floorplan-routed.md`) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
-| Rate runs | at commit 61bf61a, before full replication and skipping, full-size frames in one class and the overload mix were listed misses (K3, K5, K20); not yet repeated on the current design |
-| Skipping margin | only 15 hits per frame are kept and walking starts after the frame end, so long two-group frames reach 1.30 of 1.4 (K5) |
+| Rate runs | at commit 82e757f full-size frames of one class spread over all eight lanes (420 late verdicts and 2 abandoned frames, against 3,181 and 2,790 at commit 61bf61a) but are walked 1.92 times, and the overload mix has 8 late verdicts (1,378 before); both stay listed misses (K5, K20), and the other six runs were not repeated (`runs/rate-2026-12-21-82e757f.md`) |
+| Skipping | walked bytes reach 1.92 times the arriving bytes on full-size frames of one class in the rate run, cause not found; only 15 hits per frame are kept, and walking starts after the frame end (K5) |
 | Capture path | the HyperRAM read sampling phase is fixed and has no margin over the assumed clock-to-data range, and the ring holds 200 ms of excess only for frames of about 480 B and more (K7) |
 | Murphi models | both pass with `LIMIT=900` (315 s and 318 s) but ran past the 300 s cut at load averages of 11 to 38 after the flow-table changes; at a load of 10 they took 176 s and 186 s (commit 5fe96a5) |
 | Netlist smoke test | `flow/netlist_smoke.sh` runs `tiny_rules` on the synthesized core and fails: no alert against 8 from the model (K22) |
