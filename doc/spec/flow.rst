@@ -352,7 +352,10 @@ the range, that is not cooling down and whose load is above zero and below the t
 (``MIG_HIGH`` minus the target's backlog). A bucket at or above the margin is never moved. The move
 takes place between two descriptors, and the bucket then cools down for ``MIG_COOL`` cycles. Eight
 buckets can be in cool-down at once, and a ninth move waits. A new move starts only when the
-previous one is complete: its fence is open and every job of the side queue has ended.
+previous one is complete: its fence is open and every job of the side queue has ended. The search
+tests this when it starts, and the move tests it again when it takes place with the intake empty,
+because a frame chooses its queue before its lookup and can write its jobs to the side queue after
+a long lookup retry, when the search has already begun.
 
 The move is fenced. The bucket's marker becomes the fence, and new jobs of the bucket go to the
 side queue. A marker whose job has already ended opens the fence two cycles later. The side queue
@@ -615,7 +618,15 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
 * It takes 23 DP16KD against the 16 of the budget: the entry memory 16, the job queues 3, the
   descriptor banks 2, the bucket map 1 and the spill words 1.
 * Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) it
-  reaches 121.2, 125.5 and 120.1 MHz on seeds 1 to 3 against the 120 MHz target. The table below
+  reached 121.2, 125.5 and 120.1 MHz on seeds 1 to 3 against the 120 MHz target, with the unit's
+  ports untimed. The script now places the unit in ``tb/unit/flow/ooc_flow_io.v``, which drives
+  every input from a register and ends every output at one, so the lanes' request lines are timed
+  through the round robin. With it the unit reaches 124.88, 121.51 and 124.53 MHz on seeds 1 to 3
+  (``tb/unit/flow/ooc.sh``, 8,872 LUT4 and 8,842 flip-flops with the harness registers), because
+  the harness does not model the distance from the lanes. The full-device run of the inline image at 90 MHz shows that path from
+  a lane's ``fw_req`` into ``pg_vic`` (12.40 ns) and ``pg_ref`` (11.31 ns), and the grant's one-hot
+  lane into the victim RAM's slot words (12.19 ns). Registering the request lines at the boundary
+  removes them, but costs a cycle per access, and ``min_size_long`` then loses frames. The table below
   gives the worst path of each seed. Two of them start at the entry memory, whose output takes
   4.1 ns of the 8.3 ns, and the third is the lane service's grant. The full device has not been
   placed and routed with this version.
@@ -693,6 +704,11 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
 * A connection whose frames all end with a bad FCS ages out, because only a good frame end writes
   the stamp. The model does the same.
 * The unit testbench does not catch a move that starts while side-queue jobs still run. The
-  migration model does.
+  migration model does. The move's own test of the side queue (6.8) was missing until a trial
+  with the lane requests registered at the flow table's boundary changed the timing of ``partial``
+  seed 4, which then ran a side job of one connection after a later frame's job on another lane.
+  With the present lane service no unit case reaches that order, so the test is not checked by a
+  planted fault, and the migration model creates a frame's jobs in one step, so it does not cover
+  it either.
 * The Murphi models do not cover lane ranges, the clear write, queue capacity, the intake stages
   or the read-ahead (6.10).

@@ -518,7 +518,12 @@ module dispatcher #(
     // most one frame here, so the records of a port keep frame order.
     wire pipe_empty = !prep_busy && back == B_IDLE;
     wire swap_now   = intake == I_RUN && swap_ready && pipe_empty;
-    wire move_now   = intake == I_RUN && !swap_ready && mv_pending && pipe_empty;
+    // A frame can choose the side queue before its lookup and write its jobs
+    // there after a long retry, when the search has already seen the queue
+    // empty. The move therefore tests the side queue again, with the pipeline
+    // empty, and waits until the queue's jobs have ended.
+    wire side_clear = !fence && q_rd[SIDE] == q_wr[SIDE] && q_fin[SIDE] == q_wr[SIDE];
+    wire move_now   = intake == I_RUN && !swap_ready && mv_pending && pipe_empty && side_clear;
     wire pick_open  = intake == I_RUN && !swap_ready && !mv_pending && !prep_busy;
 
     // next held frame to pick, round robin from the port after the last pick

@@ -17,8 +17,8 @@ for tool in yosys nextpnr-ecp5; do
 done
 
 yosys -q -l "$work/synth.log" -p "
-    read_verilog -DSYNTHESIS $rtl/dispatcher.v $rtl/flow_table.v $rtl/flow_ram.v
-    synth_ecp5 -nowidelut -top dispatcher -json $work/dispatcher.json
+    read_verilog -DSYNTHESIS $rtl/dispatcher.v $rtl/flow_table.v $rtl/flow_ram.v $here/ooc_flow_io.v
+    synth_ecp5 -nowidelut -top ooc_flow_io -json $work/ooc_flow_io.json
     tee -o $work/stat.txt stat
 " > /dev/null
 python3 "$root/flow/synth_log_check.py" "$work/synth.log" || exit 1
@@ -30,7 +30,7 @@ fi
 # seeds side by side, one process each
 for seed in $seeds; do
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-        --freq 120 --seed "$seed" --json "$work/dispatcher.json" \
+        --freq 120 --seed "$seed" --json "$work/ooc_flow_io.json" \
         --report "$work/report-$seed.json" > "$work/pnr-$seed.log" 2>&1 &
 done
 wait
