@@ -58,7 +58,7 @@ section 11, list every open item with its reason.
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796 |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
 | Dispatcher rate | 11.02 cycles per frame on hits and 14.06 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` case `line_*`, commit 012182a |
-| Units out of context at 120 MHz | flow unit 121.5 to 124.9 MHz with every port launched and captured by a register; release path 120.8 to 135.2 MHz; alert collector 169.9 to 171.9; front end 142.4 to 150.9; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/flow-ooc-2026-12-21.md` (commit of this change), `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
+| Units out of context at 120 MHz | flow unit 121.5 to 124.9 MHz with every port launched and captured by a register; release path 120.8 to 135.2 MHz; alert collector 169.9 to 171.9; front end 142.4 to 150.9; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/flow-ooc-2026-12-21.md` at be3d294, `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
 | Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss, and the 24 us deadline under both policies, every late frame counted; alerts equal to the single-lane model in all eight runs | `runs/rate-2026-12-21-61bf61a.md`, commit 61bf61a |
 | Line coverage of the testbench | 96.7% of 3,909 RTL lines, 95.6% from the top-level cases alone; six files below 90% (K21) | `runs/2026-12-21-coverage-fourstate.md`, commit 65f1d0c |
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus); a planted X is caught | same run |
