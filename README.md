@@ -23,10 +23,13 @@ model are Python.
 
 `.ci/run` installs the Python packages it uses (pytest, numpy) and runs `make test`. The tools
 (Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11) are
-those of the build machine. CI takes longer than its aim of 20 minutes: place and route of the two
-images, side by side and beside the simulations, took 36 minutes for the sensor image and more
-than 44 for the inline image at commit 2509082, because skipping raised the logic cells to about
-84% of the device (`runs/2026-12-21-pnr-sensor-2509082.md`).
+those of the build machine. CI takes far longer than its aim of 20 minutes: place and route of the two
+images, side by side and beside the simulations, took 36 minutes for the sensor image at commit
+2509082, and the inline image's route of that commit still had 37,000 arcs left after 73
+minutes, because skipping raised the logic cells to about 84% of the device
+(`runs/2026-12-21-pnr-sensor-2509082.md`). A whole CI run is expected to take about two hours
+until the inline route is made lighter; the simulations, lint, tests and planted faults of commit
+d31e13f passed in a clean clone with an empty HOME in about 35 minutes beside the routing.
 
 ## Documents
 
