@@ -9,11 +9,12 @@ sections above give the details, and each figure names the run or test that made
    K2    The core clock misses 90 MHz in the inline image            Before skipping, 81.1 MHz on seed 1 and 93.0 MHz on seed
                                                                      2 (run record 2026-12-21-pnr-inline-late-lookup; seed 2
                                                                      missed the port 0 receive clock). With skipping the
-                                                                     inline image has no figure, because its route ran past
-                                                                     44 minutes; the sensor image of commit 2509082 meets
-                                                                     every clock on seed 1 (91.66 MHz) without the floorplan.
-                                                                     The worst paths are the lanes' requests into the flow
-                                                                     table, and one seed was run
+                                                                     inline image has no figure: its route of commit 2509082
+                                                                     was unfinished after 77 minutes of routing. The sensor
+                                                                     image of commit 2509082 meets every clock on seed 1
+                                                                     (91.66 MHz) without the floorplan. The worst paths are
+                                                                     the lanes' requests into the flow table, and one seed
+                                                                     was run
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share
@@ -124,4 +125,10 @@ sections above give the details, and each figure names the run or test that made
                                                                      victim. The rate monitor found 121 victim stalls from 6
                                                                      frames in 2 ms of the overload mix, with no eviction;
                                                                      alerts are unchanged
+   K28   The lane pair with skipping misses 120 MHz out of context   Placed freely it reaches 121.2, 119.98 and 128.0 MHz on
+         on one seed                                                 seeds 1 to 3 (section 10), seed 2 on the unchanged loop
+                                                                     through a distant TRANS block; with the TRANS blocks
+                                                                     pinned 125.7 MHz or more. The floorplan window was timed
+                                                                     only before skipping, with its first width (section
+                                                                     13.4)
    ====  ==========================================================  ========================================================

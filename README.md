@@ -22,14 +22,15 @@ model are Python.
 | `PYTHONPATH=sw python3 -m dyer.model --traffic CASE/traffic.txt -o result.txt` | Run the reference model on a case |
 
 `.ci/run` installs the Python packages it uses (pytest, numpy) and runs `make test`. The tools
-(Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11) are
-those of the build machine. CI takes far longer than its aim of 20 minutes: place and route of the two
-images, side by side and beside the simulations, took 36 minutes for the sensor image at commit
-2509082, and the inline image's route of that commit still had 37,000 arcs left after 73
-minutes, because skipping raised the logic cells to about 84% of the device
-(`runs/2026-12-21-pnr-sensor-2509082.md`). A whole CI run is expected to take about two hours
-until the inline route is made lighter; the simulations, lint, tests and planted faults of commit
-d31e13f passed in a clean clone with an empty HOME in about 35 minutes beside the routing.
+(Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11) are those
+of the build machine. CI takes far longer than its aim of 20 minutes, because skipping raised the
+logic cells to about 84% of the device and the routes became slow. At commit 2509082 place and
+route took 36 minutes for the sensor image, and the inline image's route still had 35,000 arcs left
+after 77 minutes of routing, unfinished when this work stopped
+(`runs/2026-12-21-pnr-sensor-2509082.md`). A clean clone of commit d31e13f with an empty HOME
+passed lint, pytest, the unit testbenches, the 34 top-level runs and the planted faults in about 35
+minutes, beside place and route, which was unfinished after 40 minutes of routing when this work
+stopped. A whole CI run is expected to take about two hours until the inline route is made lighter.
 
 ## Documents
 
@@ -58,7 +59,7 @@ section 11, list every open item with its reason.
 | Top-level testbench against the model | Thirty-three cases match the model in CI: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames | `tb/top/ci_cases.txt`, commit d31e13f |
 | Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
-| Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796 |
+| Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
 | Dispatcher rate | 11.02 cycles per frame on hits and 14.06 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` case `line_*`, commit 012182a |
 | Units out of context at 120 MHz | flow unit 121.5 to 124.9 MHz with every port launched and captured by a register; release path 120.8 to 135.2 MHz; alert collector 169.9 to 171.9; front end 142.4 to 150.9; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/flow-ooc-2026-12-21.md` at be3d294, `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
@@ -67,16 +68,17 @@ section 11, list every open item with its reason.
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus); a planted X is caught | same run |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 | Sensor image placed, routed and packed with skipping and the capture path | every clock met on seed 1 without the floorplan: core 91.66 MHz, hram 126.9, tx 166.4, rx 155.1 to 178.4, host 121.2; no hold violation; 69,981 logic cells (84%), 200 block RAMs | `runs/2026-12-21-pnr-sensor-2509082.md`, commit 2509082 |
-| Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, commit d31e13f |
-| Hold analysis | nextpnr-ecp5 reports hold violations when they exist: `flow/hold_probe.sh` builds a design with one and fails if it is not reported | `flow/hold_probe.sh`, commit d31e13f |
-| Netlist smoke test | `tiny_rules` on the synthesized core: 8 of 8 alerts (inline) and 9 of 9 (sensor), no difference to the model (`make smoke`) | `runs/2026-12-21-netlist-smoke.md`, commit 82e757f |
+| Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
+| Hold analysis | nextpnr-ecp5 reports hold violations when they exist: `flow/hold_probe.sh` builds a design with one and fails if it is not reported | `flow/hold_probe.sh`, `runs/2026-12-21-floorplan-routed.md`, commit d31e13f |
+| Netlist smoke test | `tiny_rules` on the synthesized core: 8 of 8 alerts (inline) and 9 of 9 (sensor), no difference to the model (`make smoke`) | `runs/2026-12-21-netlist-smoke.md`, on the RTL of commit 61bf61a with the pipelining of commit 85c1a46; not run again on the RTL with skipping, the capture path and the flow-table changes |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Core clock in the full device | the sensor image meets 90 MHz on seed 1 without the floorplan (91.66 MHz, commit 2509082); the inline image reached 81.1 MHz on seed 1 and 93.0 on seed 2 before skipping was added (`runs/2026-12-21-pnr-inline-late-lookup.md`), and with skipping it has no figure yet, because its route took more than 44 minutes; worst paths are the lanes' requests into the flow table (K2) |
-| Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25); two of ten clocks can leave the global networks (K26); CI places both images without the lock (`runs/2026-12-21-floorplan-routed.md`) |
+| Core clock in the full device | the sensor image meets 90 MHz on seed 1 without the floorplan (91.66 MHz, commit 2509082); the inline image reached 81.1 MHz on seed 1 and 93.0 on seed 2 before skipping was added (`runs/2026-12-21-pnr-inline-late-lookup.md`). With skipping the inline image has no figure: its route of commit 2509082 was unfinished after 77 minutes of routing (35,000 arcs left), and the CI-style run of commit d31e13f from a clean clone was unfinished after 40 minutes of routing (61,000 arcs left inline, 56,000 sensor) when this work stopped. Worst paths are the lanes' requests into the flow table (K2) |
+| Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; two of ten clocks can leave the global networks (K26); CI places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
+| Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
 | Rate runs | at commit 82e757f full-size frames of one class spread over all eight lanes (420 late verdicts and 2 abandoned frames, against 3,181 and 2,790 at commit 61bf61a) but are walked 1.92 times, and the overload mix has 8 late verdicts (1,378 before); both stay listed misses (K5, K20), and the other six runs were not repeated (`runs/rate-2026-12-21-82e757f.md`) |
 | Skipping | walked bytes reach 1.92 times the arriving bytes on full-size frames of one class in the rate run, cause not found; only 15 hits per frame are kept, and walking starts after the frame end (K5) |

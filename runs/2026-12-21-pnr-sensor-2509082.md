@@ -32,6 +32,6 @@ The report counts two clocks, the core clock among them, as leaving the global n
 of their route (known issue K26), so the figure holds for this placement only. Logic cells rose
 from 55,162 (commit 7556b6e) to 69,981, mostly from skipping (about 420 LUT4 and 130 carry cells
 per lane), the prefilter tables that synthesis now keeps, and the memories moved to distributed
-RAM. The inline image of the same commit, placed and routed beside it, still had 37,000 arcs left
-after 73 minutes of routing, and had not finished when this record was written, so it has no
+RAM. The inline image of the same commit, placed and routed beside it, still had 35,000 arcs left
+after 77 minutes of routing, and had not finished when this work stopped, so it has no
 figure here. Other seeds were not run.
