@@ -8,13 +8,13 @@ minimum-size and deadline runs were not repeated.
 
 | Figure                     | full_inline 61bf61a | full_inline 82e757f | mix_inline 61bf61a | mix_inline 82e757f |
 |----------------------------|--------------------:|--------------------:|-------------------:|-------------------:|
-| Arriving bytes, MB/s       |               493.5 |               493.5 |                    |              488.9 |
+| Arriving bytes, MB/s       |               493.5 |               493.5 |              488.9 |              488.9 |
 | Walked ratio               |               0.680 |               1.924 |              0.771 |              0.816 |
 | Late verdicts              |               3,181 |                 420 |              1,378 |                  8 |
 | Abandoned frames           |               2,790 |                   2 |                285 |                  0 |
 | Frames lost                |                   0 |                   0 |                  0 |                  0 |
-| Lanes holding the class    |                   4 |                   8 |                    |                  8 |
-| Migrations                 |                     |                   0 |                 80 |                 80 |
+| Lanes holding each class   |                   4 |                   8 |                  4 |                  8 |
+| Migrations                 |                   0 |                   0 |                 80 |                 80 |
 | Alerts, hardware and model |               equal |     70 and 70, equal |              equal |   32 and 32, equal |
 
 Full-size frames in one class now spread over all eight lanes (116.5 to 120.0 MB/s walked per
