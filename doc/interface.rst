@@ -71,8 +71,9 @@ of that port in progress as cut.
 
 The host reaches the registers through the host FIFO bridge (section 4). The shell turns each
 register command into one strobe on the core-domain register bus of section 2 and returns
-``reg_rdata`` on a read. Every register is 32 bits wide. Writes to read-only registers are
-ignored, and reads of unused addresses return zero.
+``reg_rdata`` on a read. Every register is 32 bits wide, and bits beyond a register's fields
+read as zero. Writes to read-only registers are ignored. Write-only registers and unused
+addresses read zero.
 
 .. include:: if/registers.rst
 

@@ -37,7 +37,10 @@ read is still driven when it is sampled.
 
 Bursts hold at most 32 words of 64 bits (256 B, 128 CK data cycles) and never cross a 256-byte
 boundary, so they never cross a 1 KB row and CS# is low for at most 1.43 us. After reset the
-controller holds RESET# low for 20 cycles and waits 40 cycles more before the first CS#.
+controller holds RESET# low for 20 cycles and waits 40 cycles more before the first CS#. While
+the oscillator is stopped the HyperRAM pins keep their state, CS# included, so a burst in progress
+can hold CS# low beyond tCSM. The device is then reset through RESET# when the oscillator
+returns, because PLL A has lost its lock (Specification, section 2.2).
 
 9.2 Device timing
 ~~~~~~~~~~~~~~~~~

@@ -139,8 +139,8 @@ Every top-level port is listed below. Directions are seen from the FPGA.
    relay_b[1]   C16   1     LVCMOS33  out    Segment B relay 1
    led[0]       D16   1     LVCMOS33  out    LED 0, heartbeat at 1.5 Hz
    led[1]       B17   1     LVCMOS33  out    LED 1, both PLLs locked
-   led[2]       C17   1     LVCMOS33  out    LED 2, segment A inline
-   led[3]       A17   1     LVCMOS33  out    LED 3, segment B inline
+   led[2]       C17   1     LVCMOS33  out    LED 2, relays of segment A energized
+   led[3]       A17   1     LVCMOS33  out    LED 3, relays of segment B energized
    ===========  ====  ====  ========  =====  =======================
 
 The relay drivers have the LPF pull-down, and the board must hold them low with its own pull-down
@@ -151,8 +151,10 @@ The shell drives no management traffic. MDC is held low and MDIO is not driven, 
 from their strap settings, which must select 1000BASE-T with the 2 ns RX and TX clock delays of
 RGMII-ID. The PHY resets are held low for 2^18 reference cycles (10.5 ms) after configuration.
 
-No HyperRAM controller is built yet. The shell holds HyperRAM RESET# low and CS# high, drives CK low
-and CK# high, and leaves DQ and RWDS undriven with their pull-downs. SIWU# is held high.
+The HyperRAM controller is in the shell and is built in both images. In the sensor image it
+drives the HyperRAM pins as section 9 gives. In the inline image no frame is captured, so after
+the RESET# sequence of section 9.1 the controller holds CS# high, CK low and CK# high, and leaves
+DQ and RWDS undriven with their pull-downs. SIWU# is held high.
 
 1.3 Timing budgets
 ~~~~~~~~~~~~~~~~~~
@@ -227,5 +229,5 @@ edge.
 - The nextpnr figures of the host bridge budget come from builds without a floorplan and must be
   read again from the release build.
 - MDIO is not driven, so the PHYs cannot be configured or read from the FPGA.
-- Only 1000 Mb/s is supported. A PHY that links at 10 or 100 Mb/s delivers a clock that the MAC
-  cannot use, see the Specification, section 2.
+- Only 1000 Mb/s is supported. A PHY that links at 10 Mb/s keeps its port in reset, and the
+  frames of one that links at 100 Mb/s are dropped without a count (Specification, section 2.1).

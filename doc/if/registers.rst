@@ -12,7 +12,7 @@ writes go to the shadow bank, which a swap makes active.
                                    fail-closed, 3: segment B fail-closed, 4: frame event
                                    records, 5: migration enabled. Reset value 0x23
    0x0104   STATUS           RO    0: swap pending, 7:4 epoch, 8: image is inline
-   0x0108   DEADLINE         RW    Late-verdict deadline in core cycles, reset 2,160
+   0x0108   DEADLINE         RW    31:0 late-verdict deadline in core cycles, reset 2,160
    0x0110   TBL_SEL          RW    2:0 memory id, 15:8 lane mask
    0x0114   TBL_ADDR         RW    13:0 word address, incremented by every TBL_DATA write
    0x0118   TBL_DATA         WO    19:0 data, written to the selected memory
@@ -26,11 +26,13 @@ writes go to the shadow bank, which a swap makes active.
    0x0140   PORTCLS          WO    31 valid, 30 UDP, 29:25 entry (0 to 31), 19:16 class,
                                    15:0 port
    0x0144   GROUPSEL         WO    Groups of one class and direction, layout below
-   0x0160   SWAP             RW    Write 1: swap at the next dispatch. Reads 1 while pending
-   0x0180   MIG_HIGH         RW    Lane backlog high threshold in bytes
-   0x0184   MIG_HOLD         RW    Hold time in core cycles
-   0x0188   MIG_COOL         RW    Bucket cool-down in core cycles
-   0x018C   MIG_WINDOW       RW    Bucket load window in core cycles
+   0x0160   SWAP             RW    Write 1: swap at the next dispatch. Reads 1 until the
+                                   last job of the old epoch has ended, and a write
+                                   meanwhile is ignored
+   0x0180   MIG_HIGH         RW    31:0 lane backlog high threshold in bytes
+   0x0184   MIG_HOLD         RW    31:0 hold time in core cycles
+   0x0188   MIG_COOL         RW    31:0 bucket cool-down in core cycles
+   0x018C   MIG_WINDOW       RW    31:0 bucket load window in core cycles
    0x0190   FLOW_AGE         RW    4:0 ageing unit u (2^u core cycles, 10 to 31), 14:8 limit
                                    n in units (1 to 64). Writes outside the ranges take the
                                    nearest limit. Reset 0x4019 (u = 25, n = 64), which frees

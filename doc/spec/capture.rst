@@ -55,8 +55,9 @@ reset with the host domain.
                                 hram domain is reset
    ========  ===========  ====  =================================================================
 
-Once the path is empty, CAP_FRAMES minus CAP_DROPPED minus CAP_SENT is the number of frames
-that resets took from the ring or the drain path (7.18). Each of these counters saturates.
+Over an interval that begins and ends with the path empty and contains no host reset, the
+increase of CAP_FRAMES minus those of CAP_DROPPED and CAP_SENT is the number of frames that
+resets took from the ring or the drain path (7.18). Each of these counters saturates.
 
 7.16 Drain
 ~~~~~~~~~~
@@ -92,7 +93,9 @@ record ended, so the store rate depends on the frame size as follows.
 
 The device time used is 80 MB/s over the store rate plus 40 MB/s over the drain rate, with the
 record overhead neglected, so both directions fit at every frame size. The architecture's 70%
-efficiency holds from about 150 B per frame.
+efficiency holds from about 150 B per frame. When alerted frames ask for more than the store
+rate, the sensor image holds its release queues behind the capture writer, so the frame stores
+fill and the receive FIFOs drop frames, counted in RX_OVERFLOW.
 
 The ring absorbs the difference between capture and drain. At 80 MB/s in and 40 MB/s out,
 8,388,608 B fill in 8,388,608 / (40 x 10^6) s = 210 ms for frame bytes alone. The record header

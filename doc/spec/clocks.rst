@@ -36,8 +36,9 @@ set 1.25 VCO periods (2.5 ns) behind CLKOS.
    =====  ========  =========  ======  =========================================================
 
 The RX MAC supports 1000 Mb/s only. Any RXC slower than 3.2 MHz is reported as stopped (section
-2.4), so a PHY linked at 10 Mb/s keeps its port in reset, while one linked at 100 Mb/s delivers
-frames that fail their FCS.
+2.4), so a PHY linked at 10 Mb/s keeps its port in reset. A PHY linked at 100 Mb/s holds each
+nibble for a whole RXC period, so the MAC sees 0xDD where the SFD is due and drops every frame
+without a count (section 2.7).
 
 2.2 Domain resets
 ~~~~~~~~~~~~~~~~~
@@ -422,7 +423,7 @@ this range read zero. The shell registers are reset with the host domain.
    Address         Name          Mode  Content
    ==============  ============  ====  ===============================================================
    0x0000          ID            RO    0x44595231
-   0x0004          IMAGE         RO    0: image is inline
+   0x0004          IMAGE         RO    Bit 0: 1 in the inline image, 0 in the sensor image
    0x0008          STATUS        RO    Status bits, table below
    0x000C          WDOG_KICK     WO    Any write kicks the watchdog
    0x0010          WDOG_TIMEOUT  RW    Timeout in reference cycles (40 ns), 0 turns the watchdog off.
@@ -457,6 +458,10 @@ Counters saturate at their maximum. STATUS holds the bits below, each synchroniz
    27:24  PHY 0 to 3 interrupt asserted
    =====  ===================================================================
 
+LED 1 and STATUS bits 6:0, 12 to 14 and 23:16 are taken in the reference domain, so they keep
+their last value while the oscillator is stopped, although bits 8 and 9 then show both PLLs
+unlocked and the relay pins are low.
+
 2.10 Timing structure
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -487,9 +492,9 @@ so the margin rests on the structure below rather than on short routes.
 - The gray pointer skew and the settling of held values are bounded by the largest routed delay
   between domains, read from the nextpnr reports of the builds named in section 2.6. No
   constraint holds it, because nextpnr has none for it.
-- The shell's block RAMs are placed freely, because no floorplan is applied yet. With the present
-  variant region the smallest shell margin is 20.7% (tx, seeds 1 and 2) against at least 28.7%
-  with the stand-in variant region.
+- The shell's block RAMs are placed freely in the builds that CI makes, which use no floorplan.
+  With the present variant region the smallest shell margin is 20.7% (tx, seeds 1 and 2) against
+  at least 28.7% with the stand-in variant region.
 - The stand-in variant region and the commands of the margin runs of section 2.10 are not part of
   the flow yet, so those runs cannot be repeated from the repository alone.
 - An access that is on the core bus when the core side is told to stop may take effect although
@@ -497,8 +502,6 @@ so the margin rests on the structure below rather than on short routes.
 - The device-to-host stream has no resynchronization mark. A message cut by a host reset leaves
   the host to discard what it has received of the stream before the reset, and the top-level
   cases keep host messages out of the moment a host reset starts.
-- The hram domain has no pair side while no HyperRAM controller is built, so its reset is held
-  and released but has no effect to verify.
 - A reset of the reference domain happens only at configuration. The testbench repeats it by
   holding the power-on counter, and its PHY models ignore the PHY reset outputs, which a real PHY
   would follow for 10.5 ms and then train its link again.

@@ -183,7 +183,8 @@ sent. A port therefore has at most one frame in the dispatcher, and its dispatch
 order. The intake takes the held frames round robin. For an inspected frame it reads the class and
 direction's GROUPSEL word and the descriptor valid bits of the active bank. A frame gets a job for
 g0 (``job_gslot`` 0) and one for g1 (``job_gslot`` 1) when the word selects the group and its
-descriptor is valid, and none when its direction is blocked. The dispatch record (``dj_valid``) is
+descriptor is valid, and none when its direction is blocked. The g0 job is queued first, so its
+alert records come before those of the g1 job. The dispatch record (``dj_valid``) is
 sent in the cycle after the last job is queued. An uninspected frame gets its record two cycles
 after the intake takes it.
 
@@ -321,10 +322,11 @@ group's ``start`` state, unless the mark blocks it.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Descriptors (two DP16KD), GROUPSEL words (distributed RAM) and PORTCLS entries (registers) are
-written to the shadow bank. ``swap_req`` makes the swap pending, and it takes effect between two
-descriptors once no job of the previous epoch remains: the banks change roles, the epoch counter
-advances and the shadow PORTCLS entries are copied to the active ones. ``swap_busy`` is high while
-a swap is pending or jobs of the previous epoch remain (``old_epoch_jobs``). A job that ends in the
+written to the shadow bank. ``swap_req`` makes the swap pending, and it takes effect at the next
+dispatch position: the banks change roles, the epoch counter advances and the shadow PORTCLS
+entries are copied to the active ones. ``swap_busy`` is high while a swap is pending or jobs of
+the previous epoch remain (``old_epoch_jobs``), so SWAP and STATUS bit 0 read 1 until the last
+job of the old epoch has ended, and a SWAP written meanwhile is ignored. A job that ends in the
 cycle of the swap is counted among the previous epoch's jobs and counted down when it ends. The
 host must write the shadow bank only while ``swap_busy`` is low, and must write every descriptor,
 GROUPSEL word and PORTCLS entry of the new image, because after a swap the shadow descriptors and

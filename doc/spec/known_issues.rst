@@ -114,8 +114,9 @@ sections above give the details, and each figure names the run or test that made
                                                                      can take two of those eight. Ten clocks are promoted,
                                                                      eight reach block RAMs or a PLL, so two clocks are
                                                                      routed through the fabric. Which two depends on the
-                                                                     netlist (the core clock and port 1's receive clock
-                                                                     in the sensor image, seed 1).
+                                                                     netlist (the core clock and the host clock in the
+                                                                     sensor run of commit 2509082, seed 1, run record
+                                                                     2026-12-21-pnr-sensor-2509082).
                                                                      Eight promoted clocks or fewer would avoid it in any
                                                                      order, which needs two clocks fewer (the HyperRAM
                                                                      clock's 90 degree copy could become an output delay

@@ -60,7 +60,10 @@ time, unless a hint gives the real one. The nominal swap time is the line's time
    ``load = 1,000 ns x (TBL_DATA and PF_DATA writes) + 116.7 ns x (other writes)``
 
 which assumes the throttle of one table write per microsecond and seven message bytes at 60 MHz
-for every other write, truncated to whole nanoseconds. A swap makes the shadow bank active and leaves the shadow bank as it was.
+for every other write, truncated to whole nanoseconds. A swap makes the shadow bank active and
+leaves the shadow bank as it was. The model applies every SWAP write, while the device ignores one
+written before the last job of the previous epoch has ended (6.7). The testbench marks such a
+write, and the comparison fails the run, so no case may write SWAP while SWAP reads 1.
 The host library writes every entry of the shadow bank before each swap, so the result never
 depends on what the shadow bank held.
 

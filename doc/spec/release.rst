@@ -336,18 +336,12 @@ limited seed 3 of the earlier run at 7.59 ns. The alert unit is limited by its r
   budget's 3,600 for the frame stores with release. The status copies of the release queue, its
   16-bit frame arithmetic and the pending counts of the counter block take most of them.
 - The release queues add four DP16KD to the budget's count, and the alert FIFO one more.
-- Frames flushed by ``tx_down`` or by a segment that is not inline are counted by no counter.
+- Frames flushed by ``tx_down`` or by a segment that is not inline are not counted in
+  ``tx_frames``.
 - Records lost in the same cycle by the collector and by one or more queues are counted once.
 - A lane that ends three jobs before the result merge serves it loses the third result. The
   frame then waits for the deadline and for abandonment. The merge flags this on ``overflow``,
   which no counter holds.
-- ``ab_valid`` is not connected, because neither the lanes nor the dispatcher have an input for
-  it yet, so the job of an abandoned frame still runs to its end and writes back.
-- The prefilter hits of the front ends are not connected, because the lanes have no input for
-  them yet.
-- The assembled ``variant_core`` is simulated on its forwarding path with empty tables
-  (``tb_core``), and on abandonment over four ports with its dispatch counts held back
-  (``tb_abandon``). Verdicts and alerts are tested on the release units alone.
 - The clock rates of 7.12 are out-of-context figures of harnesses with registered inputs and
   outputs. Paths between units are timed in none of them, in particular the two halves of the
   late lookup (7.9), the queues' hand-off to the capture writer and the lanes' port B requests

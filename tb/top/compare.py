@@ -150,6 +150,10 @@ def read_swaps(run):
     path = os.path.join(run, "swaps.txt")
     times = []
     for number, text in data_lines(path, "swaps"):
+        words = text.split()
+        if len(words) == 2 and words[1] == "ignored":
+            raise RunError(f"{path}:{number}: SWAP written while a swap was pending, which the "
+                           "device ignores and the model cannot follow")
         try:
             times.append(int(text))
         except ValueError:

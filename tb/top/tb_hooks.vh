@@ -152,12 +152,17 @@ integer swap_file;
 initial begin
     swap_file = $fopen("swaps.txt", "w");
     $fwrite(swap_file, "# dyer-ips swaps 1\n");
-    $fwrite(swap_file, "# time_ps of every SWAP register write\n");
+    $fwrite(swap_file, "# time_ps of every SWAP register write, marked when a pending swap ignores it\n");
 end
 
+// A SWAP written while one is pending is ignored by the device, and the model has no
+// way to tell the two apart, so the line is marked and the comparison refuses the run.
 always @(posedge dut.core.clk) begin
     if (dut.core.reg_write && dut.core.reg_addr == 16'h0160 && dut.core.reg_wdata[0]) begin
-        $fwrite(swap_file, "%0d\n", $time);
+        if (dut.core.registers.swap_pending)
+            $fwrite(swap_file, "%0d ignored\n", $time);
+        else
+            $fwrite(swap_file, "%0d\n", $time);
         $fflush(swap_file);
     end
 end

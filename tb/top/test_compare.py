@@ -227,6 +227,13 @@ def test_testbench_error_fails(run):
     assert "sink errors" in completed.stdout
 
 
+def test_ignored_swap_fails(run):
+    edit(os.path.join(run, "swaps.txt"), lambda lines: lines + ["900000000 ignored"])
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "while a swap was pending" in completed.stdout
+
+
 def test_relay_drop_without_cause_fails(run):
     edit(os.path.join(run, "relays.txt"), lambda lines: lines + ["5000000 0", "6000000 15"])
     completed = run_compare(run)

@@ -69,14 +69,14 @@ IMAGE`) ended with these lines. The inline synthesis figure includes the block R
 about 16 s, which the script now counts apart.
 
 ```
-run_case: built /work/wt/timing/build/netlist/tb/verilator_inline/Vtb_top in 409 s
+run_case: built build/netlist/tb/verilator_inline/Vtb_top in 409 s
 run_case: tiny_rules: 4069.0 us simulated in 221.6 s (18.36 us/s)
 compare: 8 alerts (8 from the model), 37 released frames, 46 counters, 3 frame events
 compare: PASS
 netlist smoke: synthesis 214 s, build and run 631 s
 netlist smoke: pass (tiny_rules on the synthesized core)
 
-run_case: built /work/wt/timing/build/netlist-sensor/tb/verilator_sensor/Vtb_top in 408 s
+run_case: built build/netlist-sensor/tb/verilator_sensor/Vtb_top in 408 s
 run_case: tiny_rules_sensor: 4068.4 us simulated in 216.9 s (18.76 us/s)
 compare: 9 alerts (9 from the model), 0 released frames, 46 counters, 0 frame events
 compare: PASS
