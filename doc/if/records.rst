@@ -19,8 +19,10 @@ holds the record type in bits 31:24 and the word count in bits 23:16.
    ======  ========  =================================================================
 
 The drop and late bits are those known when the record is sent, so the late bit can only be set
-when the deadline has passed before the alert was found. An alert record is lost only when the
-record FIFO is full, and the loss is counted.
+when the deadline has passed before the alert was found. Apart from resets, an alert record is
+lost only when the record FIFO is full, and the loss is counted. A core reset loses the records
+not yet sent. A host reset loses only a record whose last bytes were leaving the bridge, and a
+record whose message it cut is sent again whole (Specification, section 2.3).
 
 .. table:: Frame event record (type 0x46, two words)
 

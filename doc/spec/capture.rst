@@ -57,7 +57,8 @@ reset with the host domain.
 
 Over an interval that begins and ends with the path empty and contains no host reset, the
 increase of CAP_FRAMES minus those of CAP_DROPPED and CAP_SENT is the number of frames that
-resets took from the ring or the drain path (7.18). Each of these counters saturates.
+resets took from the capture crossing, the ring or the drain path (7.18). Each of these counters
+saturates.
 
 7.16 Drain
 ~~~~~~~~~~
@@ -140,12 +141,12 @@ path.
    ========  ===========================================================================
    Domain    Effect
    ========  ===========================================================================
-   hram      The ring is emptied, so the frames stored and not yet read back are lost.
-             A frame cut by the notice is dropped and counted, and the capture words
-             wait until the domain returns. The device is reset through RESET#, and the
-             word waiting is taken in the first core cycle after the port opens and
-             stored once the device has woken (60 hram cycles). Alerts and verdicts do
-             not change
+   hram      The ring is emptied, so the frames stored and not yet read back are lost,
+             and so are the whole frames waiting in the capture crossing. A frame cut by
+             the notice is dropped and counted, and the capture words wait until the
+             domain returns. The device is reset through RESET#, and the word waiting
+             is taken in the first core cycle after the port opens and stored once the
+             device has woken (60 hram cycles). Alerts and verdicts do not change
    core      A frame that the DMA is storing is left out of the ring and counted in
              CAP_DROPPED. A frame still being handed over is lost with the crossing,
              and so are the frames in the variant region. The ring and the drain continue

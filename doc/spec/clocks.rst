@@ -100,10 +100,11 @@ The peer side of each crossing of the domain acts as section 2.3 gives.
              refused (section 2.8), and a record that was being sent to the host is completed
              with zero bytes. The relays drop.
    host      Bytes of a partly received command and the rest of a message being sent to the
-             host are lost. The core side holds ``up_ready`` low and starts no register access
-             until the host domain returns, so records made meanwhile wait in the variant region
-             and are sent afterwards. No frame on the Ethernet ports is affected, and the relays
-             stay energized.
+             host are lost. The records in the record FIFO wait and are sent afterwards, the
+             one whose message was cut again whole (section 2.3). The core side holds
+             ``up_ready`` low and starts no register access until the host domain returns, so
+             records made meanwhile wait in the variant region. No frame on the Ethernet ports
+             is affected, and the relays stay energized.
    ref       Every other domain is reset with it, and its sequencers start in their clear step
              without a notice, because every side of every pair is reset at once. The effects
              are those of a core reset and a host reset together. The clock monitors report each
@@ -124,17 +125,18 @@ The state that a reset of one domain keeps or clears is given below. Anything no
    core      Every variant register returns to its reset value (CONTROL 0x23, DEADLINE, the
              migration registers), bank 0 of the descriptors becomes active again, the bucket map
              returns to its reset mapping, the flow table is emptied by its initial sweep, and
-             every counter of Interface section 3.1 is cleared. Frame numbers count from 0 again
-             on each port. The table memories and the prefilter keep their contents, because
-             block RAM is not cleared, so the host restores the image by writing CONTROL, every
-             descriptor, PORTCLS and GROUPSEL entry and SWAP again, without the table words.
+             every counter of Interface section 3.1 is cleared. The record FIFO is emptied.
+             Frame numbers count from 0 again on each port. The table memories and the
+             prefilter keep their contents, because block RAM is not cleared, so the host
+             restores the image by writing CONTROL, every descriptor, PORTCLS and GROUPSEL
+             entry and SWAP again, without the table words.
              Until that SWAP takes effect no descriptor and no port class is valid, so frames
              are forwarded uninspected, and no frame event record is sent.
    host      Every shell register and shell counter (HOST_ERRORS, RX_OVERFLOW, RX_RUNT,
              RX_OVERSIZE, RX_BAD_FCS). WDOG_TIMEOUT returns to 25,000,000 and is sent to the
-             reference domain again, where it restarts the watchdog count (section 2.5). The
-             relays therefore stay energized for 1 s after the host domain returns, and drop
-             then unless the host kicks the watchdog.
+             reference domain again, where it restarts the count of a live watchdog (section
+             2.5). The relays therefore stay energized for 1 s after the host domain returns,
+             and drop then unless the host kicks the watchdog.
    ref       Everything that core and host resets clear, the watchdog (its kick is forgotten, so
              the relays stay down until the host kicks it or writes WDOG_TIMEOUT), the clock
              monitors, and the PHY reset timer, which holds ``phyP_rst_n`` low for 10.5 ms again.
@@ -180,6 +182,16 @@ Both pointers of a pair are therefore zero before either side transfers again. A
 cleared its pointer while the other side was still reading would show that side a jump of the
 write pointer, and stale words would be read.
 
+The record FIFO is the exception, because its records are kept through a host reset. Its write
+side ignores the clear of the host domain. Its read side is cleared with the write side, by the
+clear of the core domain, which is asserted asynchronously and released on CLKOUT, so it takes
+effect while CLKOUT is stopped. The host reset clears only the message formatter. A word is
+released to the write side once the last word of its record has been read. The notice of the
+host domain stops the formatter and rewinds the read side to the first word of the record in
+progress, so a record whose message was cut is sent again whole. A record whose last word had
+been read is not sent again, so one whose last bytes were still in the bridge's output
+registers is lost.
+
 Every flag is synchronized into the side's own domain by two registers, and every acknowledge
 into the reference domain by two registers. With any side clock of 25 MHz or more, the round trip
 from a flag to its acknowledge takes fewer than 8 reference cycles, so an acknowledge seen 16
@@ -199,10 +211,11 @@ does.
    TX FIFO write      core    Lowers ``tx_ready``, raises ``tx_down``,        Both RAM pointers,
                               forgets a partial frame                         crossing write pointer
    TX FIFO read       tx      Ends a frame with TX_ER, starts no frame        Crossing read pointer
-   Record FIFO write  core    Lowers ``up_ready``, drops the rest of a        Write pointer
-                              record cut by the notice
-   Record FIFO read   host    Completes a message in progress with zero       Read pointer
-                              bytes, reads no further records
+   Record FIFO write  core    Lowers ``up_ready``, takes back the words of a  Nothing
+                              record cut by the notice and drops its rest
+   Record FIFO read   host    Completes a message in progress with zero       Read pointer, also
+                              bytes, reads no further records                 while CLKOUT is
+                                                                              stopped
    Register, host     host    Refuses new accesses, ends a pending one as     Request toggle
                               refused
    Register, core     core    Finishes an access already on the bus, starts   Acknowledge toggle
@@ -225,9 +238,9 @@ above 3.2 MHz is seen as running and a 125 MHz bit is sampled more than twice pe
 A stopped clock is a reset cause of its own domain (section 2.2). A side whose clock has stopped
 cannot acknowledge, so the sequencer acknowledges for it. That side is frozen and is then held
 in asynchronous reset by the sequencer of its own domain. When the clock returns, its domain goes
-through the sequence of section 2.3 again and the pair is cleared before it is used. A stopped
-RXC therefore affects only its own port, and a missing CLKOUT of the host bridge never holds the
-core in reset.
+through the sequence of section 2.3 again, and its pairs are cleared before they are used, except
+the record FIFO, which keeps its records. A stopped RXC therefore affects only its own port, and
+a missing CLKOUT of the host bridge never holds the core in reset.
 
 2.5 Watchdog and relays
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,11 +250,12 @@ reaches WDOG_TIMEOUT. It is alive once it has been kicked and until it expires. 
 expiry makes it alive again. A WDOG_TIMEOUT of zero turns the watchdog off, and it is then always
 alive. The reset value of 25,000,000 gives 1 s.
 
-A new timeout that reaches the reference domain restarts the count as a kick does. A host reset
-restores the reset value, so a device whose watchdog was off, or had expired while it was off,
-would otherwise drop its relays the moment the host link was reset. With the restart the host
-has 1 s to kick the watchdog after its link returns, and a host that does not come back then
-puts the segments into bypass.
+A write of WDOG_TIMEOUT restarts the count as a kick does once it reaches the reference domain,
+whether or not the value changed. A host reset sends the reset value there as well. It restarts
+the count of a live watchdog, and it leaves a watchdog that has expired, or that has been neither
+kicked nor written since the reference domain was reset, as it is. The host therefore has 1 s
+to kick the watchdog after its link returns, and a host that does not come back then puts the
+segments into bypass.
 
 Each segment has two relay drivers, driven alike. In the inline image they are energized when
 all of the following hold, and in the sensor image they are never energized.
@@ -324,7 +338,7 @@ one destination cycle of the others, and every held value has settled when it is
    Transmit backlog            core to tx     ``tx_backlog``, 4 levels             2 FF each
    MAC events                  rx p to host   Overflow, runt, oversize, bad FCS    Toggle, 3 FF
    Watchdog kick               host to ref    One event                            Toggle, 3 FF
-   WDOG_TIMEOUT                host to ref    32 bits                              4-phase, held data
+   WDOG_TIMEOUT                host to ref    32 bits and a write flag             4-phase, held data
    Status                      ref to host    Monitors, locks, relays, watchdog,   2 FF each
                                               domains up (28 levels)
    Segment faults              core to ref    ``seg_fault``, 2 levels              2 FF each
@@ -333,6 +347,7 @@ one destination cycle of the others, and every held value has settled when it is
    PHY interrupts              async to host  ``phyP_int_n``                       2 FF each
    Clock monitor ticks         each to ref    Divider bit of each watched clock    3 FF
    Down and clear flags        ref to sides   2 flags per side                     2 FF each
+   Record FIFO read clear      ref to host    Clear flag of the core domain        2 FF, async set
    Quiet acknowledges          sides to ref   16 levels                            2 FF each
    Domain resets               ref to each    Reset, released by the domain, one   2 FF, async set
                                               register per unit
@@ -427,7 +442,7 @@ this range read zero. The shell registers are reset with the host domain.
    0x0008          STATUS        RO    Status bits, table below
    0x000C          WDOG_KICK     WO    Any write kicks the watchdog
    0x0010          WDOG_TIMEOUT  RW    Timeout in reference cycles (40 ns), 0 turns the watchdog off.
-                                       A new value restarts the count. Reset 25,000,000
+                                       A write restarts the count. Reset 25,000,000
    0x0014          HOST_ERRORS   RO    15:0 unknown message type bytes, 31:16 variant accesses
                                        refused or ended without ``reg_ack``
    0x0020 + 0x10p  RX_OVERFLOW   RO    Port p: frames cut or dropped for a full FIFO or a core reset
@@ -509,5 +524,7 @@ so the margin rests on the structure below rather than on short routes.
   The recovery times of section 2.2 leave 4.5 us (PLL A) and 6 us (PLL B) for the lock time.
 - A record being sent when the core enters reset is completed with zero bytes, so the host sees
   its announced length with zero words at the end.
+- A record whose last bytes are still in the bridge's output registers when the host domain is
+  reset is lost and not counted, because its last word has already left the record FIFO.
 - The 16-cycle acknowledge settle time assumes side clocks of 25 MHz or more. An RXC between
   3.2 and 25 MHz, which no RGMII PHY delivers, is seen as running without meeting it.

@@ -127,7 +127,9 @@ module capture_port (
         .read_flush   (core_flush_seen),
         .read_valid   (frame_valid),
         .read_data    ({frame_last, frame_data}),
-        .read_ready   (frame_ready)
+        .read_ready   (frame_ready),
+        .read_commit  (1'b1),
+        .read_rewind  (1'b0)
     );
     // verilator lint_on PINCONNECTEMPTY
 
@@ -182,7 +184,9 @@ module capture_port (
         .read_flush   (hold_clear),
         .read_valid   (word_valid),
         .read_data    (word),
-        .read_ready   (word_ready)
+        .read_ready   (word_ready),
+        .read_commit  (1'b1),
+        .read_rewind  (1'b0)
     );
     // verilator lint_on PINCONNECTEMPTY
 

@@ -454,7 +454,6 @@ module dyer_shell #(
         .core_clk     (core_clk),
         .core_rst     (rst_core[9]),
         .host_down    (down[7]),
-        .host_clear   (clear[7]),
         .core_quiet   (record_core_quiet),
         .up_data      (up_data),
         .up_valid     (up_valid),
@@ -483,6 +482,8 @@ module dyer_shell #(
     wire [31:0] timeout_host;
     wire        timeout_update;
     wire [31:0] timeout_ref;
+    wire        timeout_loaded;
+    wire        timeout_updated;
     wire [27:0] status_seen;
     wire        phy_reset_n;
 
@@ -546,29 +547,33 @@ module dyer_shell #(
         .source_update (timeout_update),
         .dest_clk      (clk_ref),
         .dest_rst      (rst_ref),
-        .dest_value    (timeout_ref)
+        .dest_value    (timeout_ref),
+        .dest_loaded   (timeout_loaded),
+        .dest_updated  (timeout_updated)
     );
 
     supervisor #(
         .PHY_RESET_BITS (PHY_RESET_BITS)
     ) supervision (
-        .inline_image   (inline_image),
-        .clk            (clk_ref),
-        .rst            (rst_ref),
-        .pll_a_locked   (pll_a_locked),
-        .pll_b_locked   (pll_b_locked),
-        .pll_a_seen     (pll_a_seen),
-        .pll_b_seen     (pll_b_seen),
-        .core_up        (up[6]),
-        .seg_fault      (seg_fault),
-        .kick           (kick_ref),
-        .timeout        (timeout_ref),
-        .watchdog_alive (watchdog_alive),
-        .relay_on       (relay_on),
-        .relay_a        (relay_a),
-        .relay_b        (relay_b),
-        .led            (led),
-        .phy_rst_n      (phy_reset_n)
+        .inline_image    (inline_image),
+        .clk             (clk_ref),
+        .rst             (rst_ref),
+        .pll_a_locked    (pll_a_locked),
+        .pll_b_locked    (pll_b_locked),
+        .pll_a_seen      (pll_a_seen),
+        .pll_b_seen      (pll_b_seen),
+        .core_up         (up[6]),
+        .seg_fault       (seg_fault),
+        .kick            (kick_ref),
+        .timeout         (timeout_ref),
+        .timeout_loaded  (timeout_loaded),
+        .timeout_updated (timeout_updated),
+        .watchdog_alive  (watchdog_alive),
+        .relay_on        (relay_on),
+        .relay_a         (relay_a),
+        .relay_b         (relay_b),
+        .led             (led),
+        .phy_rst_n       (phy_reset_n)
     );
 
     assign phy_rst_n = {4{phy_reset_n}};

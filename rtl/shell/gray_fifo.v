@@ -2,8 +2,9 @@
 // gray_fifo.v : dual-clock FIFO with gray pointers and commit
 // ---------------------------------------------------------------------------
 module gray_fifo #(
-    parameter WIDTH = 18,
-    parameter ABITS = 10
+    parameter WIDTH  = 18,
+    parameter ABITS  = 10,
+    parameter REPLAY = 0
 ) (
     input              write_clk,
     input              write_rst,
@@ -20,7 +21,9 @@ module gray_fifo #(
     input              read_flush,
     output reg         read_valid,
     output [WIDTH-1:0] read_data,
-    input              read_ready
+    input              read_ready,
+    input              read_commit,
+    input              read_rewind
 );
 
     localparam DEPTH = 1 << ABITS;
@@ -147,7 +150,15 @@ module gray_fifo #(
     // ------------------------------------------------------------------
     // read side
     // ------------------------------------------------------------------
+    // With REPLAY set, a word is released to the write side only once a
+    // word popped with read_commit has passed it, and read_rewind goes back
+    // to the word after the last such pop. read_rewind is a level, held
+    // while the reader is stopped. Otherwise both inputs are ignored and a
+    // word is released when it is fetched.
     reg  [ABITS:0]   read_ptr;
+    reg  [ABITS:0]   popped_ptr;
+    reg  [ABITS:0]   committed_ptr;
+    reg  [ABITS:0]   release_ptr;
     reg  [ABITS:0]   write_seen;
     (* async_reg = "true" *) reg [1:0] publish_stage;
     reg              has_word;
@@ -165,8 +176,9 @@ module gray_fifo #(
     reg  [QBITS:0]   queued;
 
     wire [ABITS:0] stored = write_seen - read_ptr;
-    wire           fetch  = has_word && credit_free && !read_flush;
-    wire           pop    = read_valid && read_ready;
+    wire           rewind = (REPLAY != 0) && read_rewind;
+    wire           fetch  = has_word && credit_free && !read_flush && !rewind;
+    wire           pop    = read_valid && read_ready && !rewind;
 
     wire [QBITS:0] credits_next = credits_used + {{QBITS{1'b0}}, fetch} - {{QBITS{1'b0}}, pop};
     wire [QBITS:0] queued_next  = queued + {{QBITS{1'b0}}, landing_valid} - {{QBITS{1'b0}}, pop};
@@ -187,6 +199,9 @@ module gray_fifo #(
     always @(posedge read_clk or posedge read_rst) begin
         if (read_rst) begin
             read_ptr      <= {(ABITS+1){1'b0}};
+            popped_ptr    <= {(ABITS+1){1'b0}};
+            committed_ptr <= {(ABITS+1){1'b0}};
+            release_ptr   <= {(ABITS+1){1'b0}};
             read_gray     <= {(ABITS+1){1'b0}};
             write_seen    <= {(ABITS+1){1'b0}};
             publish_stage <= 2'b00;
@@ -203,6 +218,9 @@ module gray_fifo #(
             read_valid    <= 1'b0;
         end else if (read_flush) begin
             read_ptr      <= {(ABITS+1){1'b0}};
+            popped_ptr    <= {(ABITS+1){1'b0}};
+            committed_ptr <= {(ABITS+1){1'b0}};
+            release_ptr   <= {(ABITS+1){1'b0}};
             read_gray     <= {(ABITS+1){1'b0}};
             write_seen    <= {(ABITS+1){1'b0}};
             publish_stage <= 2'b00;
@@ -225,24 +243,49 @@ module gray_fifo #(
                 taken_toggle <= publish_stage[1];
             end
 
-            // fetch, worked out one cycle ahead
-            if (fetch)
-                read_ptr <= read_ptr + 1'b1;
-            read_gray    <= to_gray(read_ptr);
-            has_word     <= fetch ? (stored > 1) : (stored != 0);
-            credits_used <= credits_next;
-            credit_free  <= (credits_next < QDEPTH);
+            // released pointer, stepping by one so that it crosses in gray
+            if (pop) begin
+                popped_ptr <= popped_ptr + 1'b1;
+                if (read_commit)
+                    committed_ptr <= popped_ptr + 1'b1;
+            end
+            if (release_ptr != committed_ptr)
+                release_ptr <= release_ptr + 1'b1;
+            read_gray <= (REPLAY != 0) ? to_gray(release_ptr) : to_gray(read_ptr);
 
-            // RAM, landing register and queue
-            fetched       <= fetch;
-            ram_valid     <= fetched;
-            landing_valid <= ram_valid;
-            if (landing_valid)
-                queue_in <= queue_in + 1'b1;
-            if (pop)
-                queue_out <= queue_out + 1'b1;
-            queued     <= queued_next;
-            read_valid <= (queued_next != 0);
+            if (rewind) begin
+                // words fetched ahead are dropped and fetched again
+                read_ptr      <= committed_ptr;
+                popped_ptr    <= committed_ptr;
+                has_word      <= 1'b0;
+                credits_used  <= {(QBITS+1){1'b0}};
+                credit_free   <= 1'b0;
+                fetched       <= 1'b0;
+                ram_valid     <= 1'b0;
+                landing_valid <= 1'b0;
+                queue_in      <= {QBITS{1'b0}};
+                queue_out     <= {QBITS{1'b0}};
+                queued        <= {(QBITS+1){1'b0}};
+                read_valid    <= 1'b0;
+            end else begin
+                // fetch, worked out one cycle ahead
+                if (fetch)
+                    read_ptr <= read_ptr + 1'b1;
+                has_word     <= fetch ? (stored > 1) : (stored != 0);
+                credits_used <= credits_next;
+                credit_free  <= (credits_next < QDEPTH);
+
+                // RAM, landing register and queue
+                fetched       <= fetch;
+                ram_valid     <= fetched;
+                landing_valid <= ram_valid;
+                if (landing_valid)
+                    queue_in <= queue_in + 1'b1;
+                if (pop)
+                    queue_out <= queue_out + 1'b1;
+                queued     <= queued_next;
+                read_valid <= (queued_next != 0);
+            end
         end
     end
 

@@ -31,6 +31,7 @@ module host_pins (
 
     reg  [2:0] state;
     reg  [5:0] burst;
+    reg        read_turn;
 
     // ------------------------------------------------------------------
     // receive capture, a byte moves on an edge with RD# and RXF# low
@@ -129,25 +130,33 @@ module host_pins (
     // ------------------------------------------------------------------
     // bus direction
     // ------------------------------------------------------------------
+    // Writes go first, except after a write burst that ended at 64 bytes
+    // for a waiting read. A read burst that ends for a waiting write needs
+    // no such turn.
+    wire read_first = read_turn && !rxf_sample && room;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            state   <= IDLE;
-            burst   <= 6'd0;
-            d_drive <= 1'b0;
-            rd_n    <= 1'b1;
-            wr_n    <= 1'b1;
-            oe_n    <= 1'b1;
+            state     <= IDLE;
+            burst     <= 6'd0;
+            read_turn <= 1'b0;
+            d_drive   <= 1'b0;
+            rd_n      <= 1'b1;
+            wr_n      <= 1'b1;
+            oe_n      <= 1'b1;
         end else begin
             case (state)
                 IDLE: begin
                     burst <= 6'd0;
-                    if (hold0_valid && !txe_sample) begin
-                        state   <= WRITE;
-                        d_drive <= 1'b1;
-                        wr_n    <= 1'b0;
+                    if (hold0_valid && !txe_sample && !read_first) begin
+                        state     <= WRITE;
+                        read_turn <= 1'b0;
+                        d_drive   <= 1'b1;
+                        wr_n      <= 1'b0;
                     end else if (!rxf_sample && room) begin
-                        state <= OPEN;
-                        oe_n  <= 1'b0;
+                        state     <= OPEN;
+                        read_turn <= 1'b0;
+                        oe_n      <= 1'b0;
                     end
                 end
 
@@ -155,9 +164,10 @@ module host_pins (
                     if (sent)
                         burst <= burst + 1'b1;
                     if (!more || (!rxf_sample && room && burst == 6'd63)) begin
-                        state   <= IDLE;
-                        d_drive <= 1'b0;
-                        wr_n    <= 1'b1;
+                        state     <= IDLE;
+                        read_turn <= more;
+                        d_drive   <= 1'b0;
+                        wr_n      <= 1'b1;
                     end else begin
                         wr_n <= 1'b0;
                     end

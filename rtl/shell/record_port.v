@@ -6,7 +6,6 @@ module record_port (
     input             core_clk,
     input             core_rst,
     input             host_down,
-    input             host_clear,
     output reg        core_quiet,
     input      [31:0] up_data,
     input             up_valid,
@@ -40,13 +39,12 @@ module record_port (
     reg        write_abort;
     wire       write_ready;
     wire       peer_down;
-    wire       peer_clear;
 
-    sync_level #(.WIDTH(2), .RESET_VALUE(2'b11)) host_down_sync (
+    sync_level #(.RESET_VALUE(1'b1)) host_down_sync (
         .clk (core_clk),
         .rst (core_rst),
-        .d   ({host_clear, host_down}),
-        .q   ({peer_clear, peer_down})
+        .d   (host_down),
+        .q   (peer_down)
     );
 
     // input register slice, two words, so the core's record logic and this
@@ -98,6 +96,10 @@ module record_port (
                 write_valid = in_valid && !bad;
                 write_abort = in_valid && bad && write_ready;
             end
+        end else begin
+            // the words of a record cut by the notice are taken back, because
+            // the FIFO keeps its contents through the host reset
+            write_abort = in_record;
         end
     end
 
@@ -133,17 +135,29 @@ module record_port (
     // FIFO, 512 x 33 in one block RAM
     // ------------------------------------------------------------------
     wire        hold;
-    wire        hold_clear;
+    wire        stopping;
+    wire        read_clear;
     wire        word_valid;
     wire [32:0] word;
     reg         word_ready;
 
+    // Committed records wait through a host reset. The read side is
+    // therefore cleared by the core's clear and not by the host reset, and
+    // the clear is asserted asynchronously because CLKOUT may be stopped.
+    // A record whose message the host reset cut is read again from its
+    // first word.
+    reset_sync read_clear_sync (
+        .clk  (host_clk),
+        .arst (core_clear),
+        .rst  (read_clear)
+    );
+
     // a word is written in the cycle it is offered, no room ahead is needed
     // verilator lint_off PINCONNECTEMPTY
-    gray_fifo #(.WIDTH(33), .ABITS(9)) fifo (
+    gray_fifo #(.WIDTH(33), .ABITS(9), .REPLAY(1)) fifo (
         .write_clk    (core_clk),
         .write_rst    (core_rst),
-        .write_flush  (peer_clear),
+        .write_flush  (1'b0),
         .write_valid  (write_valid),
         .write_data   ({in_last, in_data}),
         .write_commit (in_last),
@@ -151,11 +165,13 @@ module record_port (
         .write_ready  (write_ready),
         .write_room   (),
         .read_clk     (host_clk),
-        .read_rst     (host_rst),
-        .read_flush   (hold_clear),
+        .read_rst     (read_clear),
+        .read_flush   (1'b0),
         .read_valid   (word_valid),
         .read_data    (word),
-        .read_ready   (word_ready)
+        .read_ready   (word_ready),
+        .read_commit  (word[32]),
+        .read_rewind  (stopping)
     );
     // verilator lint_on PINCONNECTEMPTY
 
@@ -171,19 +187,21 @@ module record_port (
     reg  [7:0] words_left;
     reg  [9:0] pad_left;
 
-    sync_level #(.WIDTH(2), .RESET_VALUE(2'b11)) core_down_sync (
+    // The host domain's own notice stops the stream and rewinds the FIFO,
+    // so that no word is taken while its reset is asserted.
+    sync_level #(.WIDTH(2), .RESET_VALUE(2'b11)) down_sync (
         .clk (host_clk),
         .rst (host_rst),
-        .d   ({core_clear, core_down}),
-        .q   ({hold_clear, hold})
+        .d   ({host_down, core_down}),
+        .q   ({stopping, hold})
     );
 
     wire word_last = word[32];
     wire sending   = record_valid && record_ready;
 
-    assign record_valid = ((state == IDLE) && word_valid && !hold) ||
-                          ((state == BYTES) && word_valid && !hold) ||
-                          (state == PAD);
+    assign record_valid = !stopping && (((state == IDLE) && word_valid && !hold) ||
+                                        ((state == BYTES) && word_valid && !hold) ||
+                                        (state == PAD));
     assign record_last  = ((state == BYTES) && byte_index == 2'd0 && word_last) ||
                           ((state == PAD) && pad_left == 10'd1);
 

@@ -123,7 +123,9 @@ module rx_port (
         .read_flush   (peer_clear),
         .read_valid   (fifo_valid),
         .read_data    (fifo_word),
-        .read_ready   (fifo_ready)
+        .read_ready   (fifo_ready),
+        .read_commit  (1'b1),
+        .read_rewind  (1'b0)
     );
     // verilator lint_on PINCONNECTEMPTY
 

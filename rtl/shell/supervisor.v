@@ -15,6 +15,8 @@ module supervisor #(
     input      [1:0]  seg_fault,
     input             kick,
     input      [31:0] timeout,
+    input             timeout_loaded,
+    input             timeout_updated,
     output            watchdog_alive,
     output     [1:0]  relay_on,
     output     [1:0]  relay_a,
@@ -29,19 +31,11 @@ module supervisor #(
     reg [31:0] count;
     reg        kicked;
     reg        expired;
-    reg [31:0] timeout_seen;
 
-    // A new timeout restarts the count as a kick does. A host reset sends the
-    // reset value of WDOG_TIMEOUT here, and the relays of a device whose host
-    // link comes back within that time must not drop.
-    wire rearm = (timeout != timeout_seen);
-
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            timeout_seen <= 32'd25000000;
-        else
-            timeout_seen <= timeout;
-    end
+    // A written timeout restarts the count as a kick does. The reset value
+    // that a host reset sends restarts only a live watchdog, so that one not
+    // kicked since a reference reset stays down.
+    wire rearm = timeout_loaded && (timeout_updated || (kicked && !expired));
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin

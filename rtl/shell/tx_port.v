@@ -141,7 +141,9 @@ module tx_port (
         .read_flush   (peer_clear),
         .read_valid   (stored_valid),
         .read_data    (stored_word),
-        .read_ready   (stored_ready)
+        .read_ready   (stored_ready),
+        .read_commit  (1'b1),
+        .read_rewind  (1'b0)
     );
     // verilator lint_on PINCONNECTEMPTY
 

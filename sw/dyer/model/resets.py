@@ -116,7 +116,7 @@ def watchdog_windows(writes, end_ns):
     recovery None when it lasts to end_ns.
 
     writes holds (t_ns, address, value) of every shell write in time order. A kick, or a
-    change of the timeout, starts the count again, and a timeout of zero turns the watchdog
+    write of the timeout, starts the count again, and a timeout of zero turns the watchdog
     off. The watchdog starts turned off, as the testbench leaves it after its boot load.
     """
     windows = []
@@ -133,9 +133,8 @@ def watchdog_windows(writes, end_ns):
             armed_at = time
             alive_again = True
         elif address == SHELL_WDOG_TIMEOUT:
-            if value != timeout:
-                armed_at = time
-                alive_again = True
+            armed_at = time
+            alive_again = True
             timeout = value
         if expired_at is not None and (alive_again or timeout == 0):
             windows.append((expired_at, time))
