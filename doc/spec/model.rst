@@ -315,6 +315,17 @@ earlier one follows it by at least 30 us, more than the 24 us deadline.
    ``flow_set``            Seven connections of one flow-table set, a bad frame in a full set
    ``tiny_rules``          A hit and a near miss for every rule of the committed tiny rule set,
                            whose image it uses
+   ``host_reset_records``  Two alerting frames on each port while the host holds TXE# high,
+                           a host reset 20 us later, TXE# low again as the host domain returns
+   ``shared_set_stream``   20 frames of 1,454 bytes back to back on port 0 and, from the same
+                           moment, 60 frames of 114 bytes of the other direction of the same
+                           connection on port 1, each followed by 200 idle bytes
+   ``release_queue_full``  Port 0's first frame walked behind three full-size frames of
+                           ports 1 to 3 on lane 0, then 90 frames of 62 bytes with two VLAN
+                           tags on other lanes while ports 1 to 3 send 60-byte frames of new
+                           connections, verdicts never late, two frames 200 us later
+   ``bridge_turn``         Eight frames with eight alerting literals on each port at line
+                           rate, a read of ``ID`` 5 us in, no bridge stalls
    ======================  ===================================================================
 
 9.9 Rule oracle

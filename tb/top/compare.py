@@ -18,8 +18,18 @@ from dyer.host import registers as reg               # noqa: E402
 from dyer.model import frames                        # noqa: E402
 from dyer.model import resets                        # noqa: E402
 
-# Counters that depend on the lane count or on timing the model does not see
+# Counters that depend on the lane count or on timing the model does not see, and the
+# shell's own counters, which the model does not keep
 HARDWARE_ONLY = ("global.alerts_lost", "global.migrations", "global.victim_stalls")
+SHELL_COUNTERS = "shell."
+
+# A read that the case places in a stream of records is answered within 150 host cycles:
+# the 64 bytes written before the bus turns, the 3-byte read, the 13-byte record then in
+# progress and the 7-byte reply make 87 bytes, with 63 cycles left for the turnarounds,
+# the input sampling and the command parser (Specification, section 2.8). The sensor image
+# can send a captured frame of up to 1,529 bytes first, so the bound holds for the inline
+# image only.
+CASE_READ_REPLY_PS = 150 * 16667
 
 # A transmit reset cuts the frame on the wire: the longest frame before it, a margin after.
 MAX_FRAME_PS = 13000000
@@ -201,6 +211,7 @@ class Hardware:
         self.problems = []
         self.notes = []
         self.status = read_status(run)
+        self.inline = inline
         self.origin_ps = self.status["origin_ps"]
         self.check_status()
         self.check_relays(manifest, inline, read_relays(run))
@@ -219,6 +230,7 @@ class Hardware:
         self.events = []
         self.counters = {}
         self.reply_times = []
+        self.case_reads = []
         self.device, unparsed = read_device_messages(run)
         self.problems += unparsed
         self.take_messages(manifest)
@@ -359,6 +371,8 @@ class Hardware:
                     probes.setdefault(read["name"], []).append(message.value)
                 elif read["purpose"] == "capture":
                     self.capture_registers[read["name"]] = message.value
+                elif read["purpose"] == "case":
+                    self.case_reads.append((read["name"], read["time_ns"], time_ps))
             elif isinstance(message, messages.AlertRecord):
                 frame = self.renumber(manifest, message.port, message.frame, time_ps)
                 self.alerts.append((message.port, frame, message.rule))
@@ -372,8 +386,21 @@ class Hardware:
             elif isinstance(message, messages.CapturedFrame):
                 self.captured.append(message)
         self.check_probes(probes)
+        self.check_case_reads()
         if index < len(reads):
             self.problems.append(f"{len(reads) - index} register reads were never answered")
+
+    def check_case_reads(self):
+        """Every read that the case places is answered within its bound."""
+        for name, time_ns, reply_ps in self.case_reads:
+            waited = reply_ps - self.origin_ps - time_ns * 1000
+            if not self.inline:
+                self.problems.append(f"read of {name}: no reply bound in the sensor image")
+            elif waited > CASE_READ_REPLY_PS:
+                self.problems.append(f"read of {name} answered after {waited // 1000} ns, "
+                                     f"bound {CASE_READ_REPLY_PS // 1000} ns")
+            else:
+                self.notes.append(f"read of {name} answered after {waited // 1000} ns")
 
     def judge_bad_frames(self, manifest):
         """Drop frames that a reset of the transmit side cut, report every other bad one."""
@@ -596,7 +623,7 @@ def compare_walked(run, renumber=None):
     return differences, summary
 
 
-def compare(hardware, model, manifest, floors=(), limit=20):
+def compare(hardware, model, manifest, floors=(), ceilings=(), limit=20):
     model_alerts, model_verdicts, model_egress, model_counters = model
     differences = []
 
@@ -657,12 +684,19 @@ def compare(hardware, model, manifest, floors=(), limit=20):
             differences.append(f"counter {name}: hardware {hardware.counters[name]}, "
                                f"model {model_counters[name]}")
     for name in sorted(hardware.counters):
-        if name not in model_counters and name not in HARDWARE_ONLY:
+        if name not in model_counters and name not in HARDWARE_ONLY and \
+                not name.startswith(SHELL_COUNTERS):
             differences.append(f"counter {name}: the model has no such counter")
     for name, floor in floors:
         if hardware.counters.get(name, 0) < floor:
             differences.append(f"counter {name}: hardware {hardware.counters.get(name)}, the "
                                f"case needs at least {floor}")
+    for name, ceiling in ceilings:
+        if name not in hardware.counters:
+            differences.append(f"counter {name}: not read from the hardware")
+        elif hardware.counters[name] > ceiling:
+            differences.append(f"counter {name}: hardware {hardware.counters[name]}, the "
+                               f"case allows at most {ceiling}")
     return differences
 
 
@@ -770,15 +804,16 @@ def compare_captures(hardware, model_captures, manifest, drops="none", limit=20)
     return differences, summary
 
 
-def counter_floors(manifest):
-    """Hardware counters that the case needs at least at a value ('# least NAME VALUE')."""
+def counter_floors(manifest, keyword="least"):
+    """Hardware counters that the case needs at least at a value ('# least NAME VALUE'), or
+    with keyword 'most' at most at a value."""
     floors = []
     with open(manifest["traffic"]) as handle:
         for line in handle:
             if not line.startswith("#"):
                 break
             fields = line[1:].split()
-            if fields[:1] == ["least"]:
+            if fields[:1] == [keyword]:
                 if len(fields) != 3 or not fields[2].isdigit():
                     raise ValueError(f"{manifest['traffic']}: cannot parse {line.strip()!r}")
                 floors.append((fields[1], int(fields[2])))
@@ -879,13 +914,17 @@ def main(argv=None):
         model = run_model(manifest, args.run, args.model.split(), args.image_mode, hints_path)
         model_captures = read_captures(os.path.join(args.run, "model_result.txt"))
         floors = counter_floors(manifest)
+        ceilings = counter_floors(manifest, "most")
     except (OSError, ValueError, KeyError, RunError) as error:
         print(f"compare: FAIL: {error}")
         return 1
 
     for note in hardware.notes + timing_notes(hardware, manifest):
         print(f"compare: note: {note}")
-    differences = compare(hardware, model, manifest, floors)
+    if hardware.status.get("host_write_run") is not None:
+        print(f"compare: longest write to the host while a read waited: "
+              f"{hardware.status['host_write_run']} bytes")
+    differences = compare(hardware, model, manifest, floors, ceilings)
     capture_differences, capture_summary = compare_captures(hardware, model_captures, manifest,
                                                             args.capture_drops)
     differences += capture_differences

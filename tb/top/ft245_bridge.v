@@ -11,6 +11,8 @@ module ft245_bridge #(
     parameter DEPTH_LOG2 = 22
 ) (
     input  wire        run,
+    input  wire        busy,
+    input  wire        room,
     output reg         clk,
     inout  wire [7:0]  d,
     output reg         rxf_n,
@@ -27,11 +29,15 @@ module ft245_bridge #(
     output reg  [31:0] replies,
     output reg  [31:0] records,
     output reg  [31:0] captures,
+    output reg  [31:0] write_run,
     output reg  [31:0] errors
 );
 
     // Outputs change 3 ns after the rising edge, as from the bridge's own flops.
     localparam OUTPUT_PS = 3000;
+
+    // The design switches to reading after 64 bytes written, and sees RXF# one cycle late.
+    localparam TURN_BYTES = 65;
     localparam [63:0] HALF_AS = 64'd8333333333;
 
     reg [7:0] queue [0:(1 << DEPTH_LOG2) - 1];
@@ -50,6 +56,9 @@ module ft245_bridge #(
     integer      rx_hold;
     integer      tx_hold;
     reg          rx_empty;
+
+    // bytes written while a read waits
+    integer      waiting_run;
 
     // message decoder
     integer      file;
@@ -78,6 +87,8 @@ module ft245_bridge #(
         replies = 0;
         records = 0;
         captures = 0;
+        write_run = 0;
+        waiting_run = 0;
         errors = 0;
         rx_hold = 0;
         tx_hold = 0;
@@ -163,7 +174,24 @@ module ft245_bridge #(
             end
             take_byte(d);
         end
-        txe_n <= #(OUTPUT_PS) tx_hold > 0;
+        txe_n <= #(OUTPUT_PS) tx_hold > 0 || busy;
+    end
+
+    // Bus turn: bytes written in one stretch of cycles with RXF# low and room in the
+    // design's receive queue, ended by a byte read
+    always @(posedge clk) begin
+        if (rxf_n !== 1'b0 || room !== 1'b1 || rd_n === 1'b0)
+            waiting_run = 0;
+        else if (wr_n === 1'b0 && txe_n === 1'b0) begin
+            waiting_run = waiting_run + 1;
+            if (waiting_run > write_run)
+                write_run = waiting_run;
+            if (waiting_run == TURN_BYTES + 1) begin
+                $display("%t ft245_bridge: more than %0d bytes written while a read waits",
+                         $time, TURN_BYTES);
+                errors = errors + 1;
+            end
+        end
     end
 
     task take_byte;

@@ -224,15 +224,20 @@ module tb_top #(
     // ========================================================================
 
     reg         host_run;
+    reg         host_busy;
+    reg  [63:0] host_busy_ps;
     reg  [31:0] queue_tail;
     wire [31:0] queue_head;
     wire [31:0] replies;
     wire [31:0] records;
     wire [31:0] captures;
     wire [31:0] bridge_errors;
+    wire [31:0] write_run;
 
     ft245_bridge bridge (
         .run        (host_run),
+        .busy       (host_busy),
+        .room       (dut.shell.pins.room),
         .clk        (host_clk),
         .d          (host_d),
         .rxf_n      (host_rxf_n),
@@ -246,8 +251,17 @@ module tb_top #(
         .replies    (replies),
         .records    (records),
         .captures   (captures),
+        .write_run  (write_run),
         .errors     (bridge_errors)
     );
+
+    // the host takes no byte while busy
+    initial host_busy = 1'b0;
+
+    always @(posedge host_busy) begin
+        #(host_busy_ps);
+        host_busy = 1'b0;
+    end
 
     // ========================================================================
     // Domain resets
@@ -330,6 +344,16 @@ module tb_top #(
                 end else begin
                     hold_ps[domain] = duration_ps;
                     hold[domain] = 1'b1;
+                end
+            end else if (kind == 5) begin
+                scanned = $fscanf(control, "%d %d", event_ps, duration_ps);
+                wait_until_ps(base_ps + event_ps);
+                if (host_busy) begin
+                    $display("%t tb_top: host busy while busy", $time);
+                    errors = errors + 1;
+                end else begin
+                    host_busy_ps = duration_ps;
+                    host_busy = 1'b1;
                 end
             end else if (kind == 3) begin
                 scanned = $fscanf(control, "%d %d", event_ps, expected);
@@ -435,7 +459,7 @@ module tb_top #(
     reg         timed_out;
 
     wire quiet = stimulus_done && queue_head == queue_tail && replies >= expected &&
-                 source_done == 4'hf && sink_busy == 4'h0 && hold == 15'd0;
+                 source_done == 4'hf && sink_busy == 4'h0 && hold == 15'd0 && !host_busy;
 
     initial begin
         timed_out = 1'b0;
@@ -473,6 +497,7 @@ module tb_top #(
         $fwrite(status, "host_bytes %0d %0d\n", queue_head, queue_tail);
         $fwrite(status, "replies %0d %0d\n", replies, expected);
         $fwrite(status, "records %0d\n", records);
+        $fwrite(status, "host_write_run %0d\n", write_run);
         $fwrite(status, "captures %0d\n", captures);
         $fwrite(status, "hram_errors %0d\n", hram_errors);
         $fwrite(status, "hram_words %0d %0d\n", hram_writes, hram_reads);

@@ -29,6 +29,7 @@ DOMAINS = {
 SHELL_ID = 0x0000
 SHELL_ID_VALUE = 0x44595231
 SHELL_WDOG_TIMEOUT = 0x0010
+SHELL_RX_OVERFLOW = 0x0020
 CONTROL_EVENTS = 1 << 4
 
 # Bridge time per message byte at 60 MHz, rounded up
@@ -101,6 +102,29 @@ def parse_line(fields):
     raise ValueError("unknown line type or field count")
 
 
+def host_directives(path):
+    """Host actions that a case gives on '# host' comment lines of its traffic file:
+    ('busy', t_ns, duration_ns) holds TXE# high, ('read', t_ns, address) reads a register."""
+    directives = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.startswith("#"):
+                break
+            fields = line[1:].split()
+            if fields[:1] != ["host"]:
+                continue
+            try:
+                if len(fields) != 4 or fields[1] not in ("busy", "read"):
+                    raise ValueError("expected 'host busy T_NS DURATION_NS' or "
+                                     "'host read T_NS ADDRESS'")
+                value = int(fields[3], 16 if fields[1] == "read" else 10)
+                directives.append((fields[1], int(fields[2]), value))
+            except ValueError as error:
+                raise TrafficError(f"{path}:{number}: cannot parse {line.strip()!r} "
+                                   f"({error})") from None
+    return directives
+
+
 def wire_bytes(event):
     """Bytes after the preamble and SFD, FCS included for an F line."""
     data = event["data"]
@@ -143,6 +167,9 @@ class HostStream:
 
     def reset(self, time_ns, index, duration_ns):
         self.items.append((time_ns, len(self.items), (index, duration_ns), None))
+
+    def busy(self, time_ns, duration_ns):
+        self.items.append((time_ns, len(self.items), ("busy", duration_ns), None))
 
     def ordered(self):
         """Items in the order the bridge sees them: by time, then as written."""
@@ -197,7 +224,8 @@ def skip_zero_writes(writes):
 
 
 def counter_reads():
-    names = []
+    names = [(SHELL_RX_OVERFLOW + 0x10 * port, f"shell.port{port}.rx_overflow")
+             for port in range(4)]
     for port in range(4):
         for name in reg.PORT_COUNTERS:
             names.append((reg.port_counter_address(port, name), f"port{port}.{name}"))
@@ -304,6 +332,16 @@ def convert(case_folder, traffic_path, image_path, output, drain_ns, origin_marg
             host.reset(time, index, event["duration"])
             end_ns = max(end_ns, release + (domain.recovery_ns if domain else 0))
 
+    # Host actions of the case: a read checked for its reply time, TXE# held high
+    for kind, time, value in host_directives(traffic_path):
+        if kind == "read":
+            host.read(time, value, "case", expect=SHELL_ID_VALUE if value == SHELL_ID else None,
+                      name=f"0x{value:04x} at {time} ns")
+            end_ns = max(end_ns, time)
+        else:
+            host.busy(time, value)
+            end_ns = max(end_ns, time + value)
+
     final_ns = end_ns + drain_ns
     for address, name in counter_reads():
         host.read(final_ns, address, "counter", name=name)
@@ -329,7 +367,9 @@ def convert(case_folder, traffic_path, image_path, output, drain_ns, origin_marg
             handle.write(hex_lines(data))
         handle.write(f"4 {len(boot.reads())} {origin_margin_ns * 1000}\n")
         for time_ns, _, data, _ in host.ordered():
-            if isinstance(data, tuple):
+            if isinstance(data, tuple) and data[0] == "busy":
+                handle.write(f"5 {time_ns * 1000} {data[1] * 1000}\n")
+            elif isinstance(data, tuple):
                 handle.write(f"2 {time_ns * 1000} {data[0]} {data[1] * 1000}\n")
             else:
                 handle.write(f"1 {time_ns * 1000} {len(data)}\n")

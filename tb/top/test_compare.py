@@ -27,10 +27,10 @@ IMAGE = os.path.join(ROOT, "tests", "cases", "rules", "tiny.tbl.json")
 # A run that matches the model exactly
 # ===========================================================================
 
-def write_traffic(folder):
+def write_traffic(folder, header=()):
     """A few frames on segment A, some of which the tiny rule set alerts on."""
     connection = packets.TcpConnection("10.0.0.1", "10.0.0.2", 40000, 80)
-    lines = ["# dyer-ips traffic 1"]
+    lines = ["# dyer-ips traffic 1"] + [f"# {line}" for line in header]
     time = 1000
     frames = [(0, connection.frame(0, b"GET /cgi-bin/sh HTTP/1.0")),
               (1, connection.frame(1, b"HTTP/1.0 200 ok")),
@@ -119,6 +119,20 @@ def run(tmp_path):
     assert result[0], "the traffic raises no alert, so alert checks would prove nothing"
     assert any(result[2]), "the traffic releases no frame"
     fake_hardware(folder, manifest, result)
+    shutil.copy(os.path.join(folder, "model_walked.txt"), os.path.join(folder, "walked.txt"))
+    return folder
+
+
+@pytest.fixture
+def bounded_run(tmp_path):
+    """An agreeing run of a case that reads ID at 1 us and bounds a shell counter."""
+    case = tmp_path / "case"
+    case.mkdir()
+    write_traffic(str(case), ["host read 1000 0000", "most shell.port1.rx_overflow 0"])
+    folder = str(tmp_path / "run")
+    manifest = tbevents.convert(str(case), str(case / "traffic.txt"), IMAGE, folder, 60000, 2000)
+    assert [read["purpose"] for read in manifest["reads"]].count("case") == 1
+    fake_hardware(folder, manifest, model_result(folder, manifest))
     shutil.copy(os.path.join(folder, "model_walked.txt"), os.path.join(folder, "walked.txt"))
     return folder
 
@@ -271,9 +285,61 @@ def test_register_refused_after_the_core_was_up_fails(run):
     assert "refused after one was served" in completed.stdout
 
 
-# ====================================================================
+def reply_lines(lines):
+    return [number for number, line in enumerate(lines)
+            if not line.startswith("#") and line.split()[1].startswith("72")]
 
 
+def test_bounded_run_passes(bounded_run):
+    completed = run_compare(bounded_run)
+    assert completed.returncode == 0, completed.stdout
+    assert "read of 0x0000 at 1000 ns answered" in completed.stdout
+
+
+def test_late_case_read_fails(bounded_run):
+    # replies follow the alert records in the order of the reads: boot SWAP, boot ID, case
+    def delay(lines):
+        index = reply_lines(lines)[2]
+        lines[index] = f"4000000 {lines[index].split()[1]}"
+        return lines
+    edit(os.path.join(bounded_run, "host_up.txt"), delay)
+    completed = run_compare(bounded_run)
+    assert completed.returncode == 1
+    assert "answered after 3000 ns, bound 2500 ns" in completed.stdout
+
+
+def test_case_read_in_the_sensor_image_fails(bounded_run):
+    completed = run_compare(bounded_run, "--image-mode", "sensor")
+    assert completed.returncode == 1
+    assert "no reply bound in the sensor image" in completed.stdout
+
+
+def test_counter_above_its_ceiling_fails(bounded_run):
+    # shell counters are read first of the counters, port 1 second
+    def bump(lines):
+        index = reply_lines(lines)[4]
+        message = bytearray.fromhex(lines[index].split()[1])
+        assert message[1:3] == (0x0030).to_bytes(2, "big")
+        message[-1] = 2
+        lines[index] = f"0 {message.hex()}"
+        return lines
+    edit(os.path.join(bounded_run, "host_up.txt"), bump)
+    completed = run_compare(bounded_run)
+    assert completed.returncode == 1
+    assert "shell.port1.rx_overflow: hardware 2, the case allows at most 0" in completed.stdout
+
+
+def test_long_write_while_a_read_waits_fails(run):
+    edit(os.path.join(run, "tb_status.txt"),
+         lambda lines: [line.replace("bridge_errors 0", "bridge_errors 1") for line in lines]
+         + ["host_write_run 66"])
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "bridge errors: 1" in completed.stdout
+    assert "while a read waited: 66 bytes" in completed.stdout
+
+
+# ===========================================================================
 # Captured frames of the sensor image
 # ===========================================================================
 

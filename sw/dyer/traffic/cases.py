@@ -1044,11 +1044,198 @@ drop tcp any any -> any 502 (msg:"age drop"; content:"AGEDROP5"; sid:18002;)
         blocked.send(0, self.fill(20))
 
 
+# ---------------------------------------------------------------------------
+# Records kept across a host domain reset
+# ---------------------------------------------------------------------------
+
+class HostResetRecords(Case):
+    """Eight alert records wait in the record FIFO while the host takes no byte, and the
+    host domain is reset before they are sent."""
+    name = "host_reset_records"
+    title = "Alert records waiting in the record FIFO across a host domain reset"
+    seed = 1900
+    rules = {"base": """\
+alert tcp any any -> any 502 (msg:"record literal to the server"; content:"RECORDMARK"; sid:19001;)
+alert tcp any 502 -> any any (msg:"record literal to the client"; content:"RECORDMARK"; sid:19002;)
+"""}
+
+    def build(self):
+        traffic = self.traffic
+        segment_a = self.connection(0, 0, 502)
+        segment_b = self.connection(1, 1, 502)
+        segment_a.open()
+        segment_b.open()
+
+        # TXE# high from before the first alerting frame until the host domain returns
+        busy_from = traffic.now() + 2000
+        traffic.idle_all(busy_from + 2000)
+        for step in range(2):
+            for connection in (segment_a, segment_b):
+                for direction in (0, 1):
+                    connection.send(direction, self.fill(30) + b"RECORDMARK" + self.fill(6))
+
+        reset_at = traffic.now() + 20000
+        duration = 20000
+        release = reset_at + duration
+        traffic.reset(reset_at, "host", duration)
+        traffic.header += [f"host busy {busy_from} {release - busy_from}",
+                           "most global.alerts_lost 0"]
+        traffic.note("The host holds TXE# high from the first alerting frame until the host")
+        traffic.note("domain returns, so every record of the eight frames waits in the record FIFO.")
+
+        traffic.idle_all(release + resets.DOMAINS["host"].recovery_ns + 2000)
+        segment_a.send(0, self.fill(12) + b"RECORDMARK")
+        segment_b.send(1, self.fill(12) + b"RECORDMARK")
+        segment_a.close()
+        segment_b.close()
+
+
+# ---------------------------------------------------------------------------
+# A stream of small frames sharing a flow-table set with a full-size stream
+# ---------------------------------------------------------------------------
+
+class SharedSetStream(Case):
+    """Port 0 receives full-size frames of one connection back to back, and port 1 the
+    other direction of the same connection in small frames. Both directions use one
+    flow-table set, which a full-size frame holds from its lookup to its end."""
+    name = "shared_set_stream"
+    title = "Small frames of port 1 in the flow-table set of a full-size stream on port 0"
+    seed = 2000
+    serial = False
+    full_size_frames = 20
+    small_frames = 60
+    rules = {"base": """\
+alert tcp any any -> any any (msg:"literal in either direction"; content:"STREAMMARK"; sid:20001;)
+"""}
+
+    def build(self):
+        traffic = self.traffic
+        connection = self.connection(0, 0, 502)
+        connection.open()
+        traffic.wait(SERIAL_GAP_NS)
+        traffic.idle_all(traffic.hold)
+        start = traffic.now()
+
+        # Port 0: 1,454-byte frames back to back. Port 1: 114-byte frames, each followed
+        # by 200 idle bytes, from the same moment.
+        for index in range(self.full_size_frames):
+            mark = b"STREAMMARK" if index % 4 == 1 else b""
+            connection.send(0, self.fill(1400 - len(mark)) + mark)
+        for index in range(self.small_frames):
+            mark = b"STREAMMARK" if index % 6 == 2 else b""
+            at = start + index * (114 + 24 + 200) * 8
+            connection.send(1, self.fill(60 - len(mark)) + mark, at=at)
+
+        traffic.header += [f"most shell.port{port}.rx_overflow 0" for port in range(2)]
+        traffic.note("Both directions of the connection use one flow-table set.")
+        traffic.idle_all(traffic.now() + SERIAL_GAP_NS)
+        connection.close()
+
+
+# ---------------------------------------------------------------------------
+# Release queue filled behind a slow walk, and frames after it
+# ---------------------------------------------------------------------------
+
+def _other_lane_bucket(flow_hash):
+    return flow_hash.bucket % 8 != 0
+
+
+class ReleaseQueueFull(Case):
+    """Ports 1 to 3 start a full-size frame each on lane 0, and port 0's own full-size
+    frame is walked behind them. Port 0 then receives 62-byte frames with two VLAN tags
+    back to back on other lanes, while ports 1 to 3 load the dispatcher with 60-byte frames
+    of new connections. Port 0's frames are released only after its first frame, so its
+    release queue fills and the frames after the 64th wait in its receive FIFO. Their
+    headers end with the frame, so each descriptor is taken at the frame end. Two frames
+    follow on port 0 once the flood has passed."""
+    name = "release_queue_full"
+    title = "Release queue of port 0 filled behind a slow walk, and frames after it"
+    seed = 2100
+    serial = False
+    short_frames = 90
+    rules = {"base": """\
+alert tcp any any -> any any (msg:"deep positional content, never sent"; content:"DEEPMARK"; offset:1400; depth:8; sid:21001;)
+alert tcp any any -> any any (msg:"frame after the flood"; content:"AFTERMARK"; sid:21002;)
+"""}
+
+    def frame(self, port, predicate, payload, vlans=()):
+        client = f"{CLIENT_NET}{port + 1}"
+        server = f"{SERVER_NET}{port + 1}"
+        self.client_port = find_client_port(client, server, 8000, predicate,
+                                            start=self.client_port + 1)
+        return packets.tcp4(client, server, self.client_port, 8000, payload, vlans=vlans)
+
+    def build(self):
+        traffic = self.traffic
+        traffic.write(0, reg.DEADLINE, 0xFFFFFFFF)
+        traffic.write(0, reg.MIG_HIGH, 0xFFFFFFFF)
+        traffic.note("No verdict is late and no bucket moves, so every frame waits for its walk.")
+        traffic.note("The deep positional rule makes every full-size frame walked to byte 1,408.")
+        self.client_port = 30000
+
+        # Lane 0 walks three full-size frames before port 0's first frame
+        start = 4000
+        for port in (1, 2, 3):
+            traffic.frame(port, self.frame(port, _lane0_bucket, self.fill(1464)), at=start)
+        traffic.frame(0, self.frame(0, _lane0_bucket, self.fill(1464)), at=start + 1000)
+
+        # Port 0's release queue fills, ports 1 to 3 keep the dispatcher busy
+        tags = ((0x88A8, 100), (0x8100, 10))
+        for index in range(self.short_frames):
+            traffic.frame(0, self.frame(0, _other_lane_bucket, b"", vlans=tags))
+        end = traffic.now(0)
+        for port in (1, 2, 3):
+            while traffic.now(port) < end - 1000:
+                traffic.frame(port, self.frame(port, _other_lane_bucket, self.fill(6)))
+
+        traffic.idle_all(traffic.now() + 200000)
+        for index in range(2):
+            frame = packets.tcp4(f"{CLIENT_NET}250", f"{SERVER_NET}250", 31000 + index, 8000,
+                                 self.fill(20) + b"AFTERMARK" + self.fill(8))
+            traffic.frame(0, frame)
+
+
+# ---------------------------------------------------------------------------
+# Host read while alert records stream to the host
+# ---------------------------------------------------------------------------
+
+FLOOD_RULES = "".join(
+    f'alert tcp any any -> any any (msg:"flood literal {letter * 4}"; content:"{letter * 4}"; '
+    f"sid:{22001 + index};)\n" for index, letter in enumerate("abcdefgh"))
+FLOOD_PAYLOAD = b"".join(letter.encode() * 4 for letter in "abcdefgh")
+
+
+class BridgeTurn(Case):
+    """Records are made faster than the host link carries them, and the host reads ID
+    while they stream. The host never stalls the bridge."""
+    name = "bridge_turn"
+    title = "Host read answered while alert records stream to the host"
+    seed = 2200
+    serial = False
+    frames_per_port = 8
+    rules = {"base": FLOOD_RULES}
+
+    def build(self):
+        traffic = self.traffic
+        traffic.idle_all(2000)
+        for index in range(self.frames_per_port):
+            for port in range(4):
+                number = 4 * index + port
+                frame = packets.tcp4(f"{CLIENT_NET}{number + 1}", f"{SERVER_NET}{port + 1}",
+                                     30000 + number, 8000, FLOOD_PAYLOAD)
+                traffic.frame(port, frame)
+        read_at = 2000 + 5000
+        traffic.header += ["tb --stall 0", f"host read {read_at} 0000"]
+        traffic.note(f"{32 * self.frames_per_port} alert records of 13 bytes, the read of ID at "
+                     f"{read_at} ns.")
+
+
 CASES = {case.name: case for case in (
     CrossSegment, Migration, MinSize, MinSizeLong, Swap, SwapRenumber, RxErrors, Vlan, Ipv6,
     NonIp, BlockedRetransmit, ByteTestTail, PositionalSecond, WithinGap, RxStop, FlowSet,
     TinyRules, RxHold, TxReset, HostReset, CoreReset, RefReset, PllALoss, PllBLoss,
-    WatchdogStall, BlockedFlood, FlowAgeing)}
+    WatchdogStall, BlockedFlood, FlowAgeing, HostResetRecords, SharedSetStream,
+    ReleaseQueueFull, BridgeTurn)}
 
 
 # ---------------------------------------------------------------------------
