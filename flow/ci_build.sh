@@ -37,6 +37,15 @@ wait $pnr_sensor || { echo "pnr sensor: FAIL"; status=1; }
 cat "$out/inline-pnr.out" "$out/sensor-pnr.out"
 [ $status -eq 0 ] || exit 1
 
+# Input hold of the host bridge rests on the delay lines and the global
+# clock, not on placement, so CI fails on it. Its setup margins depend on
+# placement and are reported, like the clocks.
+for image in inline sensor; do
+    python3 flow/host_timing.py "$out/$image-s$seed" --hold-only > "$out/$image-host-timing.txt" 2>&1 || status=1
+    cat "$out/$image-host-timing.txt"
+done
+[ $status -eq 0 ] || exit 1
+
 for image in inline sensor; do
     [ -s "$out/$image-s$seed.bit" ] || { echo "no bitstream for $image"; exit 1; }
     echo "bitstream $image: $(stat -c %s "$out/$image-s$seed.bit") bytes"

@@ -77,6 +77,8 @@ def main(report_path, log_path):
     if not routed_globals:
         sys.exit(f"{log_path}: global routing not reached, clock networks not counted")
     print(f"Clocks on general routing: {len(left)} of {len(promoted)}{' (' + ' '.join(left) + ')' if left else ''}")
+    print("Global networks: " + " ".join(f"{name} {index}" for name, index in
+                                         sorted(routed_globals, key=lambda item: int(item[1]))))
 
     # nextpnr prints the hold count only when it is above zero, see flow/hold_probe.sh
     if not re.search(r"^Info: Router\d time", log, re.M):

@@ -35,9 +35,10 @@ jobs=${DYER_JOBS:-3}
 out=build/images
 
 # ===========================================================================
-# Hold analysis probe
+# Hold analysis and global clock probes
 # ===========================================================================
 flow/hold_probe.sh build/hold_probe
+flow/globals_probe.sh build/globals_probe
 
 # ===========================================================================
 # Synthesis
@@ -67,6 +68,17 @@ done
 wait || true
 
 # ===========================================================================
+# Host bridge I/O budget
+# ===========================================================================
+for s in $seeds; do
+    for image in inline sensor; do
+        run=$out/$image-s$s
+        [ -s "$run-routed.json" ] || continue
+        python3 flow/host_timing.py "$run" > "$run-host-timing.txt" 2>&1 || true
+    done
+done
+
+# ===========================================================================
 # Report
 # ===========================================================================
 # The placement written before routing stands in for a run that failed timing.
@@ -79,6 +91,13 @@ done
 python3 flow/placement.py compare "$placed_inline" "$placed_sensor" constraints/floorplan.txt $out/shell.json \
     > build/shell-compare.txt 2>&1 || status=1
 python3 flow/release_report.py $out "$seed" $seeds > build/release-summary.txt 2>&1 || status=1
-cat build/shell-compare.txt build/release-summary.txt
+: > build/host-timing.txt
+for image in inline sensor; do
+    result=$out/$image-s$seed-host-timing.txt
+    [ -f "$result" ] || echo "Host bridge timing: FAIL ($image seed $seed has no routed design)" > "$result"
+    cat "$result" >> build/host-timing.txt
+    grep -q "^Host bridge timing: PASS" "$result" || status=1
+done
+cat build/shell-compare.txt build/release-summary.txt build/host-timing.txt
 echo "release run: $source_text, $(( $(date +%s) - start )) s, results in $root/build"
 exit $status

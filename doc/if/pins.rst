@@ -161,10 +161,8 @@ DQ and RWDS undriven with their pull-downs. SIWU# is held high.
 
 The budgets below close each external interface at the FPGA balls. Figures marked (a) are
 assumed from typical device data sheets and the board layout, and must be confirmed against the
-parts that are fitted. nextpnr does not time paths through I/O cells, so the FPGA figures that are
-not assumed come from its detailed report (pin to first register, or register to pin). They are
-the worse of two full-device builds, one with a stand-in variant region and one with the present
-variant region.
+parts that are fitted. Figures marked (d) are cell delays of the Trellis timing database for speed
+grade 8, the data that nextpnr times with, and figures marked (r) are read from the routed image.
 
 RGMII receive data is captured by IDDRX1F registers clocked by RXC through the primary clock
 network. The PHY centers RXC in the data eye with its internal delay.
@@ -196,28 +194,102 @@ together at the FPGA balls and the PHY adds 2 ns to TXC.
    ======================================================  ========  ========
 
 The host bridge clocks both directions with its 60 MHz CLKOUT (16.67 ns). The bridge changes its
-outputs 1 to 7.15 ns after the rising edge and needs its inputs 7.5 ns before the next one (a).
-TXE# reaches the transmit holding registers through logic within the same cycle, because the
-byte that follows must be chosen on the edge at which the bridge takes the present one.
+outputs 1 to 7.15 ns after the rising edge, needs its inputs 7.5 ns before the next one and needs
+no hold time (a). CLKOUT enters on PCLKT1_0 and reaches every host register through a global clock
+network, whose insertion delay is assumed, because nextpnr gives the global network almost no
+delay (0.25 ns to the clock buffer and 0.13 ns beyond it in the routed images). D[7:0] and RXF#
+are sampled by fabric flip-flops. TXE# also reaches the transmit holding registers through logic
+within the same cycle, because the byte that follows must be chosen on the edge at which the
+bridge takes the present one.
 
-.. table:: Host bridge budget, one CLKOUT period 16.67 ns
+An input can change at the ball 1.5 ns after a CLKOUT edge, while that edge reaches the sampling
+registers 3.0 ns after it. Each of the ten inputs therefore passes the delay line of its own I/O
+cell (``DELAYG`` in ``host_pads``, 59 taps), so that hold is met wherever the registers are
+placed. The delay comes off the input setup margin.
+
+``flow/host_timing.py`` reads the FPGA figures from a routed image. It loads the routed design into
+nextpnr, sums the fast and the slow delays of the pips of every arc from each input ball to the
+registers it reaches and from each output register to its ball, adds the cell delays (d), and
+takes the taps of each delay line from the written configuration. It fails when an input has no
+delay line or zero taps, when the input buffer and the delay line alone do not meet hold, when
+CLKOUT uses general routing, or when a path meets a register of another clock or a cell that it
+cannot time. It also fails on a negative setup margin, except in CI, where the setup margins are
+reported like the clock frequencies. CI runs it on both images and ``make release`` on every
+routed seed. The figures below are the worse of the two images of one run, both placed without the
+floorplan on seed 1 (run record 2026-12-21-host-bridge-io).
+
+The hold budget below gives the smallest delay from ball to register that the inputs need and the
+smallest that the build gives them.
+
+.. table:: Host bridge input hold, one CLKOUT edge
 
    ======================================================  ========
    Item                                                    Value
    ======================================================  ========
-   Bridge CLKOUT to RXF#, TXE# and data (a)                7.15 ns
-   Board delay, each way (a)                               0.50 ns
-   Ball to register, worst input (nextpnr)                 4.22 ns
-   Input margin, before the clock insertion delay          4.80 ns
+   Bridge CLKOUT to RXF#, TXE# and data, minimum (a)       1.00 ns
+   Board delay of the inputs (a)                           0.50 ns
+   Board delay of CLKOUT (a)                               0.50 ns
    CLKOUT ball to FPGA registers, clock insertion (a)      2.50 ns
-   Register to ball, worst output (nextpnr)                2.67 ns
-   Bridge input setup (a)                                  7.50 ns
-   Output margin                                           3.50 ns
+   Flip-flop hold time (d)                                 0.23 ns
+   Minimum delay from ball to register, required           1.73 ns
+   Input buffer, fast (d)                                  0.92 ns
+   Delay line, 59 taps of 25 ps (a)                        1.48 ns
+   Routing to the nearest register, fast (r)               0.68 ns
+   Minimum delay from ball to register, built              3.07 ns
+   Hold margin                                             1.34 ns
    ======================================================  ========
 
-The input margin grows by the clock insertion delay, which delays the capturing edge. The bridge
-needs no hold time, and every FPGA output changes at least the clock insertion delay after the
-edge.
+The required delay is 0.50 + 2.50 + 0.23 - 1.00 - 0.50 = 1.73 ns. The input buffer and the delay
+line alone give 2.40 ns, a margin of 0.67 ns before any routing. The worst input is RXF# in the
+inline image, and the sensor image keeps 2.15 ns.
+
+Input setup is taken over one period from the launching edge at the bridge, before the board
+delay of CLKOUT and the insertion delay, which both move the capturing edge later.
+
+.. table:: Host bridge input setup, one CLKOUT period 16.67 ns
+
+   ======================================================  ========
+   Item                                                    Value
+   ======================================================  ========
+   Bridge CLKOUT to RXF#, TXE# and data, maximum (a)       7.15 ns
+   Board delay of the inputs (a)                           0.50 ns
+   Input buffer, slow (d)                                  0.97 ns
+   Delay line, 59 taps of 25 ps (a)                        1.48 ns
+   Routing, logic and setup to the latest register (r)     3.81 ns
+   Ball to register, worst input                           6.25 ns
+   Input margin, before the clock delays                   2.77 ns
+   ======================================================  ========
+
+The worst input is TXE# into ``d_drive`` of ``host_pins`` in the sensor image (3.24 ns of margin
+in the inline image).
+
+The outputs are launched by the host registers on the delayed edge and must meet the bridge's
+setup at the next edge. The enable of D[7:0] is switched on one cycle before WR# falls, so it has
+two periods to reach the balls, and the top-level testbench fails a run in which WR# is low
+without the enable in the cycle before.
+
+.. table:: Host bridge output setup, one CLKOUT period 16.67 ns
+
+   ======================================================  ========
+   Item                                                    Value
+   ======================================================  ========
+   Board delay of CLKOUT (a)                               0.50 ns
+   CLKOUT ball to FPGA registers, clock insertion (a)      2.50 ns
+   Register clock to output (d)                            0.40 ns
+   Routing and logic to the output buffer (r)              2.76 ns
+   Output buffer, data to ball (d)                         2.19 ns
+   Register to ball, worst output                          5.35 ns
+   Board delay of the outputs (a)                          0.50 ns
+   Bridge input setup (a)                                  7.50 ns
+   Output margin                                           0.82 ns
+   ======================================================  ========
+
+The output margin is 16.67 - 0.50 - 2.50 - 5.35 - 0.50 - 7.50 = 0.82 ns. The worst output is
+D[7:0] from the transmit holding register, and RD#, WR# and OE# keep 1.26 ns. The enable of
+D[7:0] from ``d_drive`` takes 6.27 ns in the sensor image and keeps 16.06 ns over its two
+periods. These figures come from the images of run record 2026-12-21-host-bridge-io, which were
+built with the enable switched on together with WR#. Every output changes at the bridge at least
+3.69 ns after the edge even without clock insertion delay, so the bridge's hold is met.
 
 1.4 Known issues
 ~~~~~~~~~~~~~~~~
@@ -225,9 +297,11 @@ edge.
 - The RGMII budgets rest on assumed PHY, board and IDDRX1F figures, and the RXC clock insertion
   delay is not modelled by nextpnr, so no input delay element is set. A board measurement or the
   vendor timing model is needed before release.
-- The host bridge budget uses an assumed clock insertion delay of 2.5 ns for CLKOUT.
-- The nextpnr figures of the host bridge budget come from builds without a floorplan and must be
-  read again from the release build.
+- The host bridge budget uses an assumed clock insertion delay of 2.5 ns for CLKOUT and an assumed
+  delay line step of 25 ps, because nextpnr models neither. Without routing the inputs keep hold
+  with a step down to 14 ps or an insertion delay up to 3.17 ns.
+- The host bridge figures come from images placed without the floorplan and must be read again
+  from the release build.
 - MDIO is not driven, so the PHYs cannot be configured or read from the FPGA.
 - Only 1000 Mb/s is supported. A PHY that links at 10 Mb/s keeps its port in reset, and the
   frames of one that links at 100 Mb/s are dropped without a count (Specification, section 2.1).

@@ -235,7 +235,7 @@ image (60,013 of 83,640).
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make release`` (``flow/release.sh``) extracts HEAD into ``build/release/COMMIT``, runs the hold
-probe below, synthesizes the shell and both images, checks the shell netlists (13.1), and places,
+and global clock probes below, synthesizes the shell and both images, checks the shell netlists (13.1), and places,
 routes and packs each image on the committed seed (``flow/seed``) and the three seeds after it, at
 most three runs at a time (``DYER_JOBS``). nextpnr-ecp5 runs without ``--timing-allow-fail`` and
 without any option that allows unconstrained clocks, so a run whose clock misses its target ends
@@ -244,7 +244,9 @@ floorplan check. ``flow/release_report.py`` prints the maximum frequency of ever
 the utilization, the worst paths, the hold violations, the clocks left on general routing and the
 check of each run, and compares the shell placement of the two images on the committed seed. The
 release fails when, in either image, the committed seed or all three others miss a clock, show a
-hold violation, leave a clock on general routing, or fail a floorplan check. ``flow/release.sh
+hold violation, leave a clock on general routing, or fail a floorplan check. It also fails when
+the committed seed of either image misses the host bridge budget of Interface, section 1.3, which
+``flow/host_timing.py`` checks on every routed seed. ``flow/release.sh
 --worktree`` runs the same steps on the files of the work tree. Its result is not a release
 result.
 
@@ -256,16 +258,21 @@ unless nextpnr reports a violation (it reports one, 0.28 ns). ``flow/pnr_report.
 violations printed after routing, so a zero is known to come from a working analysis.
 
 nextpnr-ecp5 0.11.1 gives only its globals 0 to 7 to a clock that reaches a non-clock pin, and a
-block RAM clock pin counts as one. Eight of the ten clocks reach block RAMs or a PLL input, and
-the global router hands out the lowest free global to each buffer in turn, so the two clocks that
-reach only clock pins (``shell.clk_tx`` and ``shell.clk_hram_90``) can take two of those eight.
-The router then leaves the last clocks on general routing without an error. In the first runs of
-this floorplan these were the core clock and the host clock, whose 31,630 clock pins were routed
-through the fabric. ``flow/globals.py``, a ``--pre-pack`` hook, creates the clock buffers ahead of
-nextpnr's promotion in an order meant to keep the core clock on a global. It did so in the inline
-image and not in the sensor image, because the order after packing is not the one it creates
-(K26). ``flow/pnr_report.py`` prints the clocks left on general routing, and the release counts
-any as a failure.
+block RAM clock pin counts as one, although the block RAM clock multiplexers of the Trellis
+database take all sixteen globals. Eight of the ten clocks reach block RAMs or a PLL input, and
+two (``shell.clk_tx`` and ``shell.clk_hram_90``) reach only clock pins. At the start of routing
+nextpnr walks its cell table from the newest cell back and hands each clock buffer the lowest free
+global. A clock-pin-only clock walked early therefore takes one of the eight, and the last clock
+that needs one is left on general routing without an error. ``flow/globals.py``, a ``--pre-pack``
+hook, creates empty buffers for the clock-pin-only clocks only. Packing leaves them in older slots
+of the table and the promotion fills them in place, while it appends the buffers of the other
+clocks at the end of packing, so those are walked first and take globals 0 to 7. In the sensor
+image the previous hook, which created every buffer, left the core clock and port 1's receive
+clock on general routing, and the present one puts all ten clocks on globals (run record
+2026-12-21-host-bridge-io). ``flow/globals_probe.sh`` builds ten clocks in the same mix and fails
+unless all ten are routed on globals (release runs start with it). ``flow/pnr_report.py`` prints
+the global of every clock and the clocks left on general routing, and the release counts any as a
+failure (K26).
 
 CI (``flow/ci_build.sh``, part of ``make test``) synthesizes the shell once and both images,
 checks the shell netlists, and places, routes and packs both images on the committed seed,

@@ -108,19 +108,17 @@ sections above give the details, and each figure names the run or test that made
                                                                      in routing on one arc of the locked transmit FIFO of
                                                                      port 1 on both tries, cause not known, so it has no
                                                                      clock figure with the floorplan
-   K26   Two clocks are left off the global networks                 nextpnr-ecp5 0.11.1 routes at most eight clocks that
-                                                                     reach a non-clock pin (block RAM clocks count as
-                                                                     such), and the two clocks that reach only clock pins
-                                                                     can take two of those eight. Ten clocks are promoted,
-                                                                     eight reach block RAMs or a PLL, so two clocks are
-                                                                     routed through the fabric. Which two depends on the
-                                                                     netlist (the core clock and the host clock in the
-                                                                     sensor run of commit 2509082, seed 1, run record
-                                                                     2026-12-21-pnr-sensor-2509082).
-                                                                     Eight promoted clocks or fewer would avoid it in any
-                                                                     order, which needs two clocks fewer (the HyperRAM
-                                                                     clock's 90 degree copy could become an output delay
-                                                                     of its pin) (section 13.6)
+   K26   The order of the global clocks rests on nextpnr's cell      nextpnr-ecp5 0.11.1 hands globals 0 to 7 only to
+         table                                                       clocks that reach a non-clock pin, block RAM clocks
+                                                                     included, in the order of its cell table.
+                                                                     ``flow/globals.py`` puts the eight such clocks of the
+                                                                     images first (section 13.6), and all ten clocks took a
+                                                                     global in the sensor image of run record
+                                                                     2026-12-21-host-bridge-io. A ninth such clock, or a
+                                                                     nextpnr that orders its table otherwise, would leave a
+                                                                     clock on general routing. ``flow/globals_probe.sh``,
+                                                                     ``flow/pnr_report.py`` and, for CLKOUT,
+                                                                     ``flow/host_timing.py`` fail on it
    K27   A flow-table way that never held an entry is taken as busy  Cleared memory gives such a way bucket 0, so while
                                                                      bucket 0 has jobs in flight an insert into it takes a
                                                                      victim. The rate monitor found 121 victim stalls from 6

@@ -344,8 +344,11 @@ module dyer_shell #(
     // ------------------------------------------------------------------
     // host bridge
     // ------------------------------------------------------------------
+    wire [7:0]  host_d_in;
     wire [7:0]  host_d_out;
     wire        host_d_drive;
+    wire        host_rxf_in;
+    wire        host_txe_in;
     wire        in_valid;
     wire [7:0]  in_byte;
     wire        in_ready;
@@ -372,17 +375,27 @@ module dyer_shell #(
     wire        bad_type;
     wire        failed;
 
-    assign host_d      = host_d_drive ? host_d_out : 8'hzz;
     assign host_siwu_n = 1'b1;
+
+    host_pads pads (
+        .host_d     (host_d),
+        .host_rxf_n (host_rxf_n),
+        .host_txe_n (host_txe_n),
+        .d_out      (host_d_out),
+        .d_drive    (host_d_drive),
+        .d_in       (host_d_in),
+        .rxf_n      (host_rxf_in),
+        .txe_n      (host_txe_in)
+    );
 
     host_pins pins (
         .clk       (host_clk),
         .rst       (rst_host),
-        .d_in      (host_d),
+        .d_in      (host_d_in),
         .d_out     (host_d_out),
         .d_drive   (host_d_drive),
-        .rxf_n     (host_rxf_n),
-        .txe_n     (host_txe_n),
+        .rxf_n     (host_rxf_in),
+        .txe_n     (host_txe_in),
         .rd_n      (host_rd_n),
         .wr_n      (host_wr_n),
         .oe_n      (host_oe_n),

@@ -27,7 +27,8 @@ module host_pins (
                      WRITE = 3'd1,
                      OPEN  = 3'd2,
                      READ  = 3'd3,
-                     CLOSE = 3'd4;
+                     CLOSE = 3'd4,
+                     DRIVE = 3'd5;
 
     reg  [2:0] state;
     reg  [5:0] burst;
@@ -149,10 +150,9 @@ module host_pins (
                 IDLE: begin
                     burst <= 6'd0;
                     if (hold0_valid && !txe_sample && !read_first) begin
-                        state     <= WRITE;
+                        state     <= DRIVE;
                         read_turn <= 1'b0;
                         d_drive   <= 1'b1;
-                        wr_n      <= 1'b0;
                     end else if (!rxf_sample && room) begin
                         state     <= OPEN;
                         read_turn <= 1'b0;
@@ -171,6 +171,14 @@ module host_pins (
                     end else begin
                         wr_n <= 1'b0;
                     end
+                end
+
+                // The data bus is driven one cycle before the first WR#, so the
+                // output enable, which fans out to eight pads, has two periods
+                // to reach them. The testbench asserts the order.
+                DRIVE: begin
+                    state <= WRITE;
+                    wr_n  <= 1'b0;
                 end
 
                 OPEN: begin

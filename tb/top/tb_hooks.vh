@@ -243,3 +243,21 @@ end
 `TB_WALKED(2, 1)
 `TB_WALKED(3, 0)
 `TB_WALKED(3, 1)
+
+// ===========================================================================
+// Host bridge output enable, switched on a cycle before WR# falls
+// ===========================================================================
+
+// The output budget gives the enable of D[7:0] two CLKOUT periods, so WR# must
+// never be low in a cycle whose enable was off in the cycle before.
+reg host_drive_before;
+
+initial host_drive_before = 1'b0;
+
+always @(posedge host_clk) begin
+    if (!host_wr_n && !host_drive_before) begin
+        $display("%t tb_top: WR# low without D[7:0] driven in the cycle before", $time);
+        errors = errors + 1;
+    end
+    host_drive_before <= dut.shell.host_d_drive;
+end

@@ -25,7 +25,7 @@ if [ ! -f "$misses" ]; then
     exit 1
 fi
 
-models="$root/tb/models/EHXPLLL.v $root/tb/models/IDDRX1F.v $root/tb/models/ODDRX1F.v"
+models="$root/tb/models/DELAYG.v $root/tb/models/EHXPLLL.v $root/tb/models/IDDRX1F.v $root/tb/models/ODDRX1F.v"
 benches="$here/rgmii_source.v $here/rgmii_sink.v $here/ft_bridge_model.v $here/rx_checker.v
          $here/reg_responder.v $here/record_source.v $here/tx_driver.v"
 
