@@ -147,3 +147,53 @@ idle lane and a job queued behind one or two full-size walks of 16.2 us passes t
 (K20). In the deadline run every late verdict is counted, the fail-open policy releases every
 late frame and the fail-closed policy none, and the frames abandoned before their walk give no
 alert. No run lost a frame in the receive MACs.
+
+8.8 Frames waiting for a flow-table set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frames of one set take the flow table one after another, each after the frame end of the one
+before (6.2). A frame is pending from its lookup, just after its L4 header, to its frame end, so
+a full-size TCP frame holds its set for the 1,460 bytes after its headers, 11.7 us or 1,051 core
+cycles. A port whose frames share the set completes descriptors meanwhile, and they wait in its
+descriptor queue (6.5) while the port goes on receiving. The table below derives the worst case,
+one port sending back-to-back full-size frames of the set and another port minimum-size frames
+of the same set at line rate.
+
+.. table:: Worst case of one set at line rate
+
+   ==============================================  ==========================================
+   Figure                                          Value
+   ==============================================  ==========================================
+   Period of a full-size frame                     1,538 byte times, 12.3 us, 1,107 cycles
+   Its next descriptor after its frame end         74 byte times (gap, preamble, headers),
+                                                   53 cycles
+   Minimum-size frames of the other port           one per 60.5 cycles, 18.3 per period
+   Frames completing after the next descriptor     (1,107 - 53) / 60.5 = 17.4, at most 18
+   Descriptor queue per port                       16 frames
+   Cycles per waiting frame                        23 for a hit, 26 for an insert
+   Frames of the set served per second             3.9 M
+   ==============================================  ==========================================
+
+The cycles per waiting frame run from the flow table's end of the frame before to its own: the
+served ticket advances and the head is picked within three cycles, and the prep stage,
+the lookup, the jobs, the dispatch record and the frame end follow (6.5). They were measured in
+the unit case ``order_min`` and, for inserts, in the same case with a new connection in every
+frame of the other port.
+
+A frame's next descriptor is younger than every frame of the set that completed before it, so it
+waits until they have ended. In each period the other port's frames that completed while the
+full-size frame was pending therefore drain first, 18 x 23 = 414 cycles, and the next full-size
+frame is then looked up and pends for the rest of the period, about 640 cycles. The other port
+completes at most 18 frames in that time, so the queue does not grow from period to period and
+the port keeps up. Sixteen of the 18 frames wait in the queue. The others wait at their frame
+ends for a free entry, so their descriptors complete later and can fall behind the next
+full-size frame's, and their bytes collect in the 2 KB receive FIFO meanwhile. In ``order_min``
+the longest wait for a take was 131 cycles (1.5 us, 180 B in the receive FIFO), and the full-size
+frames were looked up at most 403 cycles after their descriptors. The other direction of
+the connection at 114 bytes every 2.7 us, as the acknowledgements of a TCP download, leaves at
+most 5 frames waiting (unit case ``order``).
+
+One set serves 3.9 M frames/s, so it takes two ports of minimum-size frames (2 x 1.49 M frames/s)
+and a third port of full-size frames at line rate, but not three ports of minimum-size frames
+(4.46 M frames/s). Beyond that the queues fill, the front ends wait at their frame ends and the
+receive FIFOs drop frames, counted in RX_OVERFLOW.

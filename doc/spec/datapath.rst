@@ -11,8 +11,11 @@ Prefilter hits stream out between the two while the payload arrives.
 A word with ``rx_sof`` starts a frame, and the word with ``rx_eof`` ends it. ``rx_ready`` comes
 from a register and is asserted throughout a frame. Between frames it is asserted only after the
 previous frame's end has been sent and while the frame store reported at least 192 free words in
-the previous cycle, which is room for a maximum frame. Words that arrive between frames without
-``rx_sof`` are accepted and discarded. The table below lists every cause of a stall.
+the previous cycle, which is room for a maximum frame, and no descriptor was taken in that cycle.
+The release queue counts a descriptor in the cycle after its take and ``fs_room`` shows it a
+cycle later, so a frame never starts on a room that leaves out the frame before it, and in
+particular never while the release queue holds 64 frames. Words that arrive between frames
+without ``rx_sof`` are accepted and discarded. The table below lists every cause of a stall.
 
 .. table:: Receive stalls
 
@@ -22,7 +25,8 @@ the previous cycle, which is room for a maximum frame. Words that arrive between
    Frame end                                   5 cycles after the last word of every frame
    Prefilter table write                       2 cycles per write
    Frame store below 192 free words            Until room is reported, at a frame start only
-   Descriptor not yet taken at the frame end   Until ``fd_ready``
+   Descriptor not yet taken at the frame end   Until ``fd_ready``, 1 to 4 cycles unless the
+                                               port's descriptor queue is full (6.5)
    Core reset or ``rx_down``                   While asserted (``rx_ready`` is gated at once)
    ==========================================  ==============================================
 
@@ -283,6 +287,9 @@ the parser, hash and class of the reference model on every frame. The runs are l
    Minimum frames        300       60-byte UDP frames back to back, table writes every 90 cycles
    Reset                 200       Core reset in mid-frame, next frame offered in the first cycle
                                    after the reset
+   Release queue         300       ``fs_room`` zero from the cycle after a take while three
+                                   descriptors are held, as a release queue of three frames gives
+                                   it, descriptors taken late. A take into the full queue fails
    ====================  ========  ===============================================================
 
 The checks are every descriptor field and its cycle, the frame end, the stored bytes of every
@@ -291,7 +298,8 @@ stream and, independently of the slot rule, the guarantee of 3.6. The testbench 
 on 15 planted faults, each in a copy of the RTL. Among them were the class priority, the IPv4 CRC
 start value, a window byte order, a payload bound off by one, the hit folding, a table write
 during a lookup, the room check, an early byte count, the runt limit, an early frame end and a
-receive ready that ignores the reset.
+receive ready that ignores the reset. The release queue run fails on a room check that leaves out
+the descriptor taken in the cycle before, nine times in its 300 frames.
 
 3.10 Known issues
 ~~~~~~~~~~~~~~~~~

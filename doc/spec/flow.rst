@@ -8,8 +8,8 @@ saved state when a job starts and write it back when the job ends on a good fram
 
 Every inspected frame (``fd_inspect`` = 1) is looked up and, on a miss, inserted, whether or not
 its class selects a group. Uninspected frames never touch the table. The table contents therefore
-depend only on the order of good inspected frames, which is the order that the reference model
-uses.
+depend only on the order of good inspected frames within each set, which is the order that the
+reference model uses (9.2).
 
 6.1 Flow entry
 ~~~~~~~~~~~~~~
@@ -65,11 +65,16 @@ selects no group has the effective bucket of lane mask 0xff. The bucket of an ev
 entry, which the victim drain uses, is {hash16[15:11] of the stored signature, bucket field}.
 
 A frame is pending from its lookup until its frame end (``fe``) is processed. A port has at most
-one pending frame, because the lookup of its next frame is retried while its previous frame is
-pending. The following rules keep the table equal to the order of good frames:
+one pending frame, because the dispatcher does not pick a port's next frame while its previous
+frame is pending. The following rules keep the table equal to the order of good frames:
 
-* A descriptor whose set holds another port's pending frame is not looked up. The dispatcher
-  retries it after serving the other ports.
+* Frames of one set take the table one after another, in the order in which the dispatcher took
+  their descriptors, and each frame's lookup waits until the frame end of the one before it has
+  been processed. The dispatcher takes at most one descriptor a cycle, the lowest port first, and
+  gives each inspected frame the next ticket of its set. It picks a frame only when the set
+  serves that ticket, that is when every earlier frame of the set has ended (6.5). The flow table
+  still retries a lookup whose set holds another port's pending frame, which this order never
+  lets happen.
 * An insertion is tentative. The previous occupant is copied to the victim buffer first
   (section 6.3), and a bad frame end writes it back, or frees the way when it was free before.
 * An insertion waits, by a retry, until the lane queue of the frame has room for two jobs. Its
@@ -79,13 +84,14 @@ pending. The following rules keep the table equal to the order of good frames:
 * The LRU ranks (2 bits per way, 256 x 8 bits in distributed RAM) change only at a good frame
   end, which moves the frame's way to rank 3.
 
-Because of the first rule, the frames that touch one set are dispatched and committed in the same
-order. A frame whose lookup found its direction blocked, in the entry or in the spill word of an
-insert, gets no job (``dj_blocked``), but it is
-still a pending frame and touches the LRU ranks when good. The blocked test uses the flag as it
-stands at the lookup. A frame dispatched before an earlier frame's drop verdict was written is
-walked, so which frames are dropped as blocked depends on lane timing, and the frame event records
-report it.
+Because of the first rule, the frames that touch one set are dispatched and committed in the
+order in which their descriptors were taken. A frame whose descriptor completes while an earlier
+frame of its set is pending waits in its port's queue, and the port goes on receiving meanwhile.
+A frame whose lookup found its direction blocked, in the entry or in the spill word of an insert,
+gets no job (``dj_blocked``), but it is still a pending frame and touches the LRU ranks when good.
+The blocked test uses the flag as it stands at the lookup. A frame dispatched before an earlier
+frame's drop verdict was written is walked, so which frames are dropped as blocked depends on lane
+timing, and the frame event records report it.
 
 6.3 Victim buffer
 ~~~~~~~~~~~~~~~~~
@@ -177,10 +183,37 @@ with a probability of 2^-34 per insert while the word is set.
 6.5 Jobs and hand-off
 ~~~~~~~~~~~~~~~~~~~~~
 
-The dispatcher takes a port's descriptor (``fd_ready``) in the cycle after it is offered, unless a
-frame of that port is still in the dispatcher, and holds it until the frame's dispatch record is
-sent. A port therefore has at most one frame in the dispatcher, and its dispatch records keep frame
-order. The intake takes the held frames round robin. For an inspected frame it reads the class and
+The dispatcher takes a port's descriptor (``fd_ready``) into the port's queue of 16 frames, one
+descriptor a cycle over all ports and the lowest port first, so a descriptor offered alone is
+taken in the cycle after it is offered. While the queue is full the descriptor waits, and so does
+the front end at the frame end (3.1). A frame leaves its queue with its dispatch record, and only
+the head of a queue is picked, so the dispatch records of a port keep frame order. The queue
+entry holds the descriptor without its frame number, which the queue counts, and without the
+hash, which follows from the signature.
+
+An inspected frame draws the next ticket of its set from a table of 256 counters when it is
+taken. A second table holds the ticket that each set serves, and advances it when the flow table
+drops the set's pending record. A head is ready when it is uninspected, or when its set serves
+its ticket and its port has no frame pending. The served ticket is compared with the heads when
+it advances, and a probe that visits one port a cycle compares it with a head that came up
+later. Both tables hold 8-bit tickets in distributed RAM, more than the 68 frames that can be
+queued or pending at once. Section 8.8 derives the queue depth. The table below gives the sizes.
+
+.. table:: Descriptor queues and set order
+
+   ==========================  ================  ==========================================
+   Memory                      Words x bits      Content
+   ==========================  ================  ==========================================
+   Descriptor queue, per port  16 x 135          Start, inspect, offset, length, signature,
+                                                 class, direction, FIN or RST, time stamp
+   Queued tickets, per port    16 x 8            Written a cycle after the take
+   Next ticket                 256 x 8           Per set, read at a take, advanced a cycle
+                                                 later
+   Served ticket               256 x 8           Per set, advanced at a pending frame's end
+   Frame end error bits        4 x 16 x 1        Frame ends held until their records
+   ==========================  ================  ==========================================
+
+The intake takes the ready heads round robin. For an inspected frame it reads the class and
 direction's GROUPSEL word and the descriptor valid bits of the active bank. A frame gets a job for
 g0 (``job_gslot`` 0) and one for g1 (``job_gslot`` 1) when the word selects the group and its
 descriptor is valid, and none when its direction is blocked. The g0 job is queued first, so its
@@ -218,7 +251,7 @@ current one and its jobs are written. The table below gives their steps, one per
    =====  =======  ==============================================================================
    Stage  Step     Action
    =====  =======  ==============================================================================
-   Prep   0        Held frame taken
+   Prep   0        Ready head picked
           1        GROUPSEL word and valid bits read
           2        Valid groups and the first valid group registered
           3        Lane mask read
@@ -235,14 +268,15 @@ current one and its jobs are written. The table below gives their steps, one per
 The lookup is requested only while the back stage is empty. The jobs of the frame before and its
 bucket map write are then complete before the next lookup reads a marker (stage 6) or the intake
 reads a bucket, so markers, loads, queue fills and write pointers need no bypass. A retried lookup
-returns the frame to its holding register, and the intake takes the other ports' frames first. A
-later frame of the same port cannot overtake it, because the port's next descriptor is not taken
-before its record. Swaps and migration moves take place only while both stages are empty and no
-lookup is in the engine, and no frame enters the prep stage while one of them waits.
+returns the frame to the head of its queue, and the intake takes the other ports' frames first. A
+later frame of the same port cannot overtake it, because only the head of a queue is picked.
+Swaps and migration moves take place only while both stages are empty and no lookup is in the
+engine, and no frame enters the prep stage while one of them waits.
 
-A frame end reaches the flow table only after the frame's dispatch record. The dispatcher holds an
-earlier frame end, one per port, because the flow table would lose the frame end of a frame that
-it has not looked up, and a FIN frame must free its entry only after its own jobs are queued.
+A frame end reaches the flow table only after the frame's dispatch record. The dispatcher holds the
+frame ends that come earlier, up to 16 per port, because the flow table would lose the frame end
+of a frame that it has not looked up, and a FIN frame must free its entry only after its own jobs
+are queued. A port's frame ends come in frame order, so only their error bits are kept.
 
 The lookup engine then sets the rate. A hit occupies it for 9 cycles (the take, stages 1 to 7 and
 the cycle after the unlock) and an insert for 12, and every frame end adds 3, the first of which
@@ -439,6 +473,11 @@ intake's ordering rules of 6.5, which are asserted in the same way.
    Intake's queue write pointer        Equal to the queue's pointer in every cycle of B_JOBS
    Swap and move                       No frame in the prep or back stage, no lookup in the engine
    Frame end to the flow table         Only for the port's pending frame or a frame without lookup
+   Set order of a pick                 No lookup is asked while its set or its port has a pending
+                                       frame, and frames of a set are looked up in the order of
+                                       their takes, each after the end of the one before
+   Descriptor queues                   No take into a full queue, no dispatch record before the last
+                                       one's frame end, at most one pending frame ending a cycle
    Set test of a lookup                Never shows a set free that is busy when the lookup is taken
    Hand-off from registered vectors    A committed job comes from a non-empty queue to an idle lane
    Hand-off resolution                 A job is never committed from a resolution that saw its set
@@ -520,6 +559,10 @@ The models forced the following decisions, each now covered by a directed test i
    the acknowledge to the lane                  write-back
    ===========================================  =========================================  ==========
 
+``flow_pipe.m`` lets the ports look a set up in any order, each lookup waiting while another
+port's frame of the set is pending. The ticket order of 6.5 is one of these orders, so the model
+was not changed for it, and the unit cases ``order`` and ``order_min`` check the order itself.
+
 The idle cycle after an unlock has no unit test of its own. The intake requests lookups in that
 cycle, and ``flow_pipe.m`` catches a lookup that locks in it (planted bug 7). The model also showed
 that the hand-off would not need the set lock, because no lane becomes idle while its set is
@@ -552,11 +595,14 @@ evicted connection's last insert or hit with a group, the range of every move, t
 last swap and the scenarios that each directed case must reach. A clear write empties both slots of
 the direction in the reference and keeps the direction's mark, and a drop verdict counts for a
 lookup only if its write-back came before the lookup's ``lk_done``. The reference replaces a way as
-6.2 gives and keeps a spill word per set. An evicted connection with a mark goes to it whenever the
-mark was written, and an insert takes only the marks written before its lookup. The testbench holds
+6.2 gives and keeps a spill word per set. An evicted connection's marks written before the
+evicting lookup go to it with the insert, each later one when it is written, and an insert takes
+the word as it stands at its lookup. The testbench holds
 FLOW_AGE at its reset value, so no entry ages out in the unit cases. It also checks that the
-dispatch records and the lookups of every port come in frame order, and the intake rate where a case
-sets a limit. The simulation model of the entry memory reports any cycle in which one port writes a
+dispatch records and the lookups of every port come in frame order, that the frames of each set are
+looked up in the order of their descriptors' takes, each after the frame end of the one before, the
+intake rate where a case sets a limit, and the cycles a front end waits for a take where a case
+sets one. The simulation model of the entry memory reports any cycle in which one port writes a
 block at an address that the other port accesses, and the testbench asserts the conditions of 6.9.
 
 A lane model ends an abandoned job without a walk with its clear write in the cycle after
@@ -600,11 +646,20 @@ after its walk.
                  8 cycles after the descriptor, ports 1 and 3 one job and 14 cycles, as the front
                  ends bring TCP and UDP frames. At most 15.1 cycles per frame. Seeds 1 and 2
    line_insert   The same with a new connection for every frame, so the table fills and evicts
+   order         One connection's 1,454-byte frames back to back on port 0 (a frame end 1,008
+                 cycles after the descriptor, one frame per 1,061 cycles) and its other direction
+                 on port 1, a 114-byte frame every 243 cycles, with other sets on ports 2 and 3.
+                 Every descriptor is taken within 4 cycles of its offer
+   order_min     The same with minimum-size frames on port 1, one per 60.5 cycles, so up to 18
+                 frames of port 1 wait at once and its queue fills. Every descriptor is taken
+                 within 180 cycles, three frame times
+   queue_full    Frames of port 0 pending for 6,000 cycles and minimum-size frames of port 1 in
+                 the same set, so port 1's queue stays full and its descriptors wait
    ============  ================================================================================
 
 The rate is the time between the 5th and the 5th last dispatch record after the stimulus starts,
 divided by the records between them. ``tb/unit/flow/planted.py`` runs cases on copies of the RTL
-with 41 planted faults, among them one for each check and assertion above, and one that restores
+with 47 planted faults, among them one for each check and assertion above, and one that restores
 the engine schedule of the run before, which fails the rate of ``line_insert``. A move that starts
 while side-queue jobs still run is not caught, because load-driven migration never produces the
 three overlapping moves it needs, and only ``migration.m`` covers it.
@@ -612,35 +667,36 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
 6.12 Known issues
 ~~~~~~~~~~~~~~~~~
 
-* The flow unit takes 8,938 LUT4, 466 carry cells, 151 distributed RAM blocks and 6,312 flip-flops
-  (11,106 logic cells placed) against the 3,000 LUTs of the budget, mostly in the victim buffer,
-  the PORTCLS banks, the per-lane records, the marker tests and the intake's four descriptor
-  holding registers. Against the figures of commit 5fe96a5, the ageing, the spill words, the
-  blocked preference and the shortened paths added 520 LUT4 and 179 flip-flops.
+* The flow unit takes 10,370 LUT4, 574 carry cells, 503 TRELLIS_DPR16X4 and 8,444 flip-flops with
+  the registers of its out-of-context harness, against the 3,000 LUTs of the budget, mostly in the
+  victim buffer, the PORTCLS banks, the per-lane records, the marker tests and the descriptor
+  queues. The queues and the set order of 6.5 added 1,148 LUT4, 106 carry cells and 208
+  TRELLIS_DPR16X4, and removed 320 flip-flops with the four descriptor holding registers.
 * It takes 23 DP16KD against the 16 of the budget: the entry memory 16, the job queues 3, the
   descriptor banks 2, the bucket map 1 and the spill words 1.
-* Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) it
-  reached 121.2, 125.5 and 120.1 MHz on seeds 1 to 3 against the 120 MHz target, with the unit's
-  ports untimed. The script now places the unit in ``tb/unit/flow/ooc_flow_io.v``, which drives
-  every input from a register and ends every output at one, so the lanes' request lines are timed
-  through the round robin. With it the unit reaches 124.88, 121.51 and 124.53 MHz on seeds 1 to 3
-  (``tb/unit/flow/ooc.sh``, 8,872 LUT4 and 8,842 flip-flops with the harness registers), because
-  the harness does not model the distance from the lanes. The full-device run of the inline image at 90 MHz shows that path from
-  a lane's ``fw_req`` into ``pg_vic`` (12.40 ns) and ``pg_ref`` (11.31 ns), and the grant's one-hot
-  lane into the victim RAM's slot words (12.19 ns). Registering the request lines at the boundary
-  removes them, but costs a cycle per access, and ``min_size_long`` then loses frames. The table below
-  gives the worst path of each seed. Two of them start at the entry memory, whose output takes
-  4.1 ns of the 8.3 ns, and the third is the lane service's grant. The full device has not been
-  placed and routed with this version.
+* Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) the
+  unit is placed in ``tb/unit/flow/ooc_flow_io.v``, which drives every input from a register and
+  ends every output at one, so the lanes' request lines are timed through the round robin. It
+  reaches 113.29, 119.59 and 127.89 MHz on seeds 1 to 3 against the 120 MHz target, and 104.98,
+  114.96 and 123.70 MHz without the queues on the same machine (run record
+  2026-12-21-set-order-ooc), because the harness does not model the distance from the lanes. The
+  full-device run of the inline image at 90 MHz shows that path from a lane's ``fw_req`` into
+  ``pg_vic`` (12.40 ns) and ``pg_ref`` (11.31 ns), and the grant's one-hot lane into the victim
+  RAM's slot words (12.19 ns). Registering the request lines at the boundary removes them, but
+  costs a cycle per access, and ``min_size_long`` then loses frames. The table below gives the
+  worst path of each seed. None of them runs through the descriptor queues, whose paths were
+  registered where the first runs found them. The full device has not been placed and routed with
+  this version.
 
   .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh`` on this version
 
      ====  =========  ========================================================================
      Seed  Fmax MHz   Worst path
      ====  =========  ========================================================================
-     1     121.24     Way 3's flags (stage 5) into the replacement way, 8.25 ns
-     2     125.52     A lane's busy flag through the round robin into ``pg_ref``, 7.97 ns
-     3     120.12     Way 2's flags (stage 4) into a replacement candidate, 8.32 ns
+     1     113.29     The hand-off's one-hot lane through the commit into ``lane_work``, 8.83 ns
+     2     119.59     A lane's write busy flag through the grant into ``pg_clear``, 8.36 ns
+     3     127.89     A lane's registered write request through the grant into ``pg_clear``,
+                      7.82 ns
      ====  =========  ========================================================================
 
   The two long paths of the full-device run at commit 7556b6e were shortened as follows. The lock
@@ -685,6 +741,11 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   carries 6 or 18.
 * At that rate the hand-off is busy in about 87% of the cycles, a third of them waiting with a job
   read ahead. It serves one job at a time, so it is the next shared limit on the job rate.
+* A port's descriptor queue holds 16 frames, two fewer than the worst case of 8.8, in which a
+  port's minimum-size frames share a set with another port's back-to-back full-size frames. The
+  others wait at their frame ends, up to 131 cycles in ``order_min``, so their descriptors
+  complete later than their bytes arrive, and the reference model's order (9.2) may differ for
+  them. A queue of 32 would hold them all, for about 140 more TRELLIS_DPR16X4.
 * A swap to an image with a different layout, which a live update never makes, can leave jobs of
   one connection on two lanes for a moment: jobs made under the old layout still run on the old
   lane while new frames go to the lane of the new effective bucket.

@@ -130,12 +130,4 @@ sections above give the details, and each figure names the run or test that made
                                                                      pinned 125.7 MHz or more. The floorplan window was timed
                                                                      only before skipping, with its first width (section
                                                                      13.4)
-   K30   A port whose frames share a flow-table set with another     A frame of the other port is pending for a whole
-         port's full-size stream loses frames                        full-size frame, so the port gets one lookup per such
-                                                                     frame and its receive FIFO overflows. Top-level case
-                                                                     shared_set_stream is a listed miss
-   K31   A full release queue can drop a descriptor and stop its     A frame starts on the room of the cycle in which the
-         port                                                        descriptor before it was taken, the queue drops its
-                                                                     descriptor, and no later frame of the port is released.
-                                                                     Top-level case release_queue_full is a listed miss
    ====  ==========================================================  ========================================================

@@ -123,6 +123,10 @@ module dispatcher #(
     // job from its hand-off, including a redirect to the victim buffer
     wire unused_flow = ^{fr_flow, fw_flow};
 
+    // The queues count the frame numbers, which the ports give one after
+    // another from the reset, and take the hash from the signature.
+    wire unused_queued = ^{fd_frame_no, fd_hash};
+
     // reserved bits of the register words
     wire unused_words = ^{dw_data[94:84], dw_data[63:58], dw_data[31], pc_data[24:20]};
 
@@ -224,6 +228,7 @@ module dispatcher #(
     wire [10:0] ho_flow;
     wire        end_valid;
     wire [2:0]  end_lane;
+    wire [3:0]  pend_open;
 
     // prep stage: the frame whose lookup is requested next
     reg         prep_busy;
@@ -241,6 +246,7 @@ module dispatcher #(
     reg  [10:0] prep_off;
     reg  [10:0] prep_len;
     reg  [31:0] prep_ts;
+    reg  [7:0]  prep_ticket;
     reg  [11:0] prep_groups;
     reg  [1:0]  prep_gsel_ok;
     reg         prep_g0;
@@ -266,6 +272,8 @@ module dispatcher #(
     reg         cur_select;
     reg  [7:0]  cur_bucket;
     reg  [7:0]  cur_range;
+    reg  [7:0]  cur_set;
+    reg  [7:0]  cur_ticket;
     reg         cur_side_ok;
     reg  [3:0]  step;
     reg         room_early;
@@ -318,6 +326,7 @@ module dispatcher #(
         .ho_flow     (ho_flow),
         .end_valid   (end_valid),
         .end_lane    (end_lane),
+        .pend_open   (pend_open),
         .fr_req      (fr_req),
         .fr_dir      (fr_dir),
         .fr_gslot    (fr_gslot),
@@ -388,23 +397,54 @@ module dispatcher #(
     reg  [9:0]  cur_index;
     reg         cur_gen;
 
-    // descriptors taken from the ports, one frame per port
-    reg  [3:0]  hold;
-    reg  [3:0]  hold_wait;
-    reg  [15:0] hold_frame   [0:3];
-    reg  [9:0]  hold_start   [0:3];
-    reg  [10:0] hold_off     [0:3];
-    reg  [10:0] hold_len     [0:3];
-    reg  [63:0] hold_sig     [0:3];
-    reg  [7:0]  hold_hash    [0:3];
-    reg  [3:0]  hold_class   [0:3];
-    reg  [31:0] hold_ts      [0:3];
-    reg  [3:0]  hold_inspect;
-    reg  [3:0]  hold_dir;
-    reg  [3:0]  hold_fin;
-    reg  [3:0]  fe_held;
-    reg  [15:0] fe_held_no   [0:3];
-    reg  [3:0]  fe_held_err;
+    // descriptor queues, 16 frames a port
+    localparam QB = 4;
+    localparam QW = 135;
+
+    reg  [QB:0]   dq_wr    [0:3];
+    reg  [QB:0]   dq_rd    [0:3];
+    reg  [QB:0]   dq_held  [0:3];
+    reg  [3:0]    dq_any;
+    reg  [3:0]    dq_room;
+    reg  [15:0]   dq_frame [0:3];
+    reg  [3:0]    dq_busy;
+    wire [4*QW-1:0] dq_rdata;
+
+    // set order: tickets per set, and the ticket of each port's head
+    reg  [7:0]  take_set;
+    reg         take_inspect;
+    reg  [3:0]  head_known;
+    reg  [3:0]  head_inspect;
+    reg  [7:0]  head_set    [0:3];
+    reg  [7:0]  head_ticket [0:3];
+    reg  [3:0]  head_ok;
+    reg  [3:0]  pend_q;
+    reg  [7:0]  pend_set    [0:3];
+    reg  [7:0]  pend_ticket [0:3];
+    reg  [15:0] serve_match;
+    reg         serve_we;
+    reg  [7:0]  serve_set;
+    reg  [7:0]  serve_ticket;
+    reg  [1:0]  probe_port;
+    reg         probe_go;
+    reg  [1:0]  probe_at;
+    reg  [7:0]  probe_set;
+    reg  [7:0]  probe_ticket;
+    reg         probe_found;
+    reg         probe_hit;
+    reg  [1:0]  probe_for;
+    reg         tk_valid;
+    reg         tk_inspect;
+    reg  [1:0]  tk_port;
+    reg  [QB-1:0] tk_slot;
+    reg  [7:0]  tk_set;
+    reg  [7:0]  tk_ticket;
+    wire [4*8-1:0] tk_rdata;
+
+    // frame ends waiting for their dispatch records
+    reg  [QB:0]          fe_wait [0:3];
+    reg  [4*(1<<QB)-1:0] fe_bad;
+    reg  [3:0]           dj_ahead;
 
     reg  [2:0]  hand;
     reg         h_prime;
@@ -509,13 +549,81 @@ module dispatcher #(
     endgenerate
 
     // -----------------------------------------------------------------------
-    // Intake: holding, pick, prep, lookup, jobs
+    // Intake: descriptor queues, pick, prep, lookup, jobs
     // -----------------------------------------------------------------------
 
-    // A port's descriptor is taken as soon as the port has no frame in the
-    // dispatcher, so that its front end can end the frame and go on. The
-    // frame stays held until its dispatch record is sent, and a port has at
-    // most one frame here, so the records of a port keep frame order.
+    // Descriptors are taken into a queue of 16 per port, one a cycle and the
+    // lowest port first, so that a front end ends its frame and goes on while
+    // earlier frames wait. A port's frames leave its queue in frame order at
+    // their dispatch records, and their numbers are counted, because a port
+    // numbers its frames one after another from the reset.
+    //
+    // Entry: 134:125 start, 124 inspect, 123:113 offset, 112:102 length,
+    //   101:38 signature, 37:34 class, 33 dir, 32 FIN or RST, 31:0 time stamp.
+    //   The ticket is kept beside it and written a cycle after the take.
+    wire [3:0] taking = fd_valid & fd_ready;
+    wire [3:0] offer  = fd_valid & ~fd_ready & dq_room & {4{intake != I_INIT}};
+    wire [3:0] grant  = offer & ~{|offer[2:0], |offer[1:0], offer[0], 1'b0};
+
+    // An inspected frame draws the next ticket of its flow-table set when it
+    // is taken, and is picked only once the set serves that ticket, that is
+    // once every frame of the set taken before it has ended.
+    (* ram_style = "distributed" *)
+    reg  [7:0] tail_mem [0:255];
+    (* ram_style = "distributed" *)
+    reg  [7:0] head_mem [0:255];
+
+    // A take reads its ticket into a register and the counter is advanced a
+    // cycle later, so a take of the same set in the next cycle reads the
+    // register instead.
+    wire       tail_fresh = tk_valid && tk_inspect && tk_set == take_set;
+    wire [7:0] ticket     = tail_fresh ? tk_ticket + 8'd1 : tail_mem[take_set];
+
+    // A set's earlier frame has ended when the flow table drops its pending
+    // record, one port at a time. The served ticket is written a cycle later.
+    wire [3:0] pend_fall = pend_q & ~pend_open;
+    wire [1:0] fall_port = {pend_fall[3] | pend_fall[2], pend_fall[3] | pend_fall[1]};
+
+    always @(posedge clk) begin
+        if (intake == I_INIT) begin
+            tail_mem[init_ptr[7:0]] <= 8'd0;
+            head_mem[init_ptr[7:0]] <= 8'd0;
+        end else begin
+            if (tk_valid && tk_inspect)
+                tail_mem[tk_set] <= tk_ticket + 8'd1;
+            if (serve_we)
+                head_mem[serve_set] <= serve_ticket;
+        end
+    end
+
+    genvar gd;
+    generate
+        for (gd = 0; gd < 4; gd = gd + 1) begin : queue
+            (* ram_style = "distributed" *)
+            reg  [QW-1:0] mem [0:(1<<QB)-1];
+
+            (* ram_style = "distributed" *)
+            reg  [7:0]    tickets [0:(1<<QB)-1];
+
+            always @(posedge clk) begin
+                if (taking[gd])
+                    mem[dq_wr[gd][QB-1:0]] <= {fd_start[gd*10 +: 10], fd_inspect[gd],
+                                               fd_payload_off[gd*11 +: 11], fd_payload_len[gd*11 +: 11],
+                                               fd_sig[gd*64 +: 64], fd_class[gd*4 +: 4], fd_dir[gd],
+                                               fd_finrst[gd], fd_ts[gd*32 +: 32]};
+                if (tk_valid && tk_port == gd)
+                    tickets[tk_slot] <= tk_ticket;
+            end
+
+            assign dq_rdata[gd*QW +: QW] = mem[dq_rd[gd][QB-1:0]];
+            assign tk_rdata[gd*8 +: 8]    = tickets[dq_rd[gd][QB-1:0]];
+        end
+    endgenerate
+
+    // A head may be picked once its entry is loaded and, when inspected, its
+    // ticket is served and its port has no frame pending in the flow table.
+    wire [3:0] ready_port = dq_any & ~dq_busy & head_known & (~head_inspect | (head_ok & ~pend_q));
+
     wire pipe_empty = !prep_busy && back == B_IDLE;
     wire swap_now   = intake == I_RUN && swap_ready && pipe_empty;
     // A frame can choose the side queue before its lookup and write its jobs
@@ -526,7 +634,9 @@ module dispatcher #(
     wire move_now   = intake == I_RUN && !swap_ready && mv_pending && pipe_empty && side_clear;
     wire pick_open  = intake == I_RUN && !swap_ready && !mv_pending && !prep_busy;
 
-    // next held frame to pick, round robin from the port after the last pick
+    // Next ready head, round robin from the port after the last pick. The
+    // choice is registered and tested again when it is picked, so that the
+    // round robin does not meet the prep registers in one cycle.
     reg       port_found;
     reg [1:0] port_next;
     reg [1:0] port_cand;
@@ -536,13 +646,21 @@ module dispatcher #(
         port_next  = 2'd0;
         for (n = 4; n >= 1; n = n - 1) begin
             port_cand = rr_port + n[1:0];
-            if (hold_wait[port_cand]) begin
+            if (ready_port[port_cand]) begin
                 port_found = 1'b1;
                 port_next  = port_cand;
             end
         end
     end
-    wire pick = pick_open && port_found;
+    reg       cand_found;
+    reg [1:0] cand_port;
+    always @(posedge clk) begin
+        cand_found <= !rst && port_found;
+        cand_port  <= port_next;
+    end
+
+    wire          pick       = pick_open && cand_found && ready_port[cand_port];
+    wire [QW-1:0] pick_entry = dq_rdata[cand_port*QW +: QW];
 
     // group selection of the frame in prep
     wire [5:0]  gsel_addr = {bank, prep_class, prep_dir};
@@ -587,6 +705,35 @@ module dispatcher #(
     wire       job_write     = (back == B_JOBS) && !job_finish && (cur_made != 2'd0 || room_ok);
     wire       job_last_one  = job_write && (jobs_left == 2'd1);
     wire       back_done     = (back == B_JOBS) && (job_finish || job_last_one);
+
+    // frames leaving their queues: an uninspected one from prep, others in
+    // the cycle of their registered dispatch records
+    wire       leave_prep    = prep_step[0] && !prep_inspect;
+    wire [3:0] leave;
+    genvar     gl;
+    generate
+        for (gl = 0; gl < 4; gl = gl + 1) begin : leaving
+            assign leave[gl] = (leave_prep && prep_port == gl) || (dj_valid[gl] && !dj_uninspected[gl]);
+        end
+    endgenerate
+
+    reg  [QB:0] held_next [0:3];
+    integer     h;
+    always @(*)
+        for (h = 0; h < 4; h = h + 1)
+            held_next[h] = dq_held[h] + {{QB{1'b0}}, tk_valid && tk_port == h[1:0]} -
+                           {{QB{1'b0}}, leave[h]};
+
+    // A dispatch record takes its frame's stored end, or the end arriving
+    // with it or after it.
+    reg  [3:0] fe_stored;
+    reg  [3:0] fe_arriving;
+    integer    e;
+    always @(*)
+        for (e = 0; e < 4; e = e + 1) begin
+            fe_stored[e]   = dj_valid[e] && fe_wait[e] != {(QB+1){1'b0}};
+            fe_arriving[e] = fe_valid[e] && (dj_valid[e] ? fe_wait[e] == {(QB+1){1'b0}} : dj_ahead[e]);
+        end
     wire [5:0] last_pos      = wr_q + {4'd0, cur_njobs} - 6'd1;
     wire [15:0] load_sum     = ((cur_load[16] == window) ? cur_load[15:0] : 16'd0) +
                                ({5'd0, cur_len} << (cur_njobs == 2'd2));
@@ -744,7 +891,6 @@ module dispatcher #(
 
     integer i;
     always @(posedge clk) begin
-        fd_ready     <= 4'd0;
         dj_valid     <= 4'd0;
         stat_migrate <= 1'b0;
 
@@ -790,48 +936,96 @@ module dispatcher #(
             fence <= 1'b0;
 
         // -------------------------------------------------------------------
-        // Descriptors and frame ends
+        // Descriptor queues and set order
         // -------------------------------------------------------------------
 
+        fd_ready     <= grant;
+        take_set     <= ({8{grant[0]}} & (fd_sig[39:32]  ^ fd_sig[55:48]))  |
+                        ({8{grant[1]}} & (fd_sig[103:96] ^ fd_sig[119:112])) |
+                        ({8{grant[2]}} & (fd_sig[167:160] ^ fd_sig[183:176])) |
+                        ({8{grant[3]}} & (fd_sig[231:224] ^ fd_sig[247:240]));
+        take_inspect <= |(grant & fd_inspect);
+
+        tk_valid   <= |taking;
+        tk_inspect <= take_inspect;
+        tk_port    <= {taking[3] | taking[2], taking[3] | taking[1]};
+        tk_slot    <= dq_wr[{taking[3] | taking[2], taking[3] | taking[1]}][QB-1:0];
+        tk_set     <= take_set;
+        tk_ticket  <= ticket;
+
+        pend_q       <= pend_open;
+        serve_we     <= |pend_fall;
+        serve_set    <= pend_set[fall_port];
+        serve_ticket <= pend_ticket[fall_port] + 8'd1;
+
+        // Heads that a pending frame's end would serve, registered, so that
+        // the end sets head_ok through one gate. A head loaded in the cycle
+        // before an end is found by the probe instead.
+        for (i = 0; i < 16; i = i + 1)
+            serve_match[i] <= head_known[i/4] && head_inspect[i/4] &&
+                              head_set[i/4] == pend_set[i%4] &&
+                              head_ticket[i/4] == pend_ticket[i%4] + 8'd1;
+
+        // One head a cycle is compared with its set's served ticket. A head
+        // whose ticket comes up when an earlier frame ends is found at once.
+        probe_port   <= probe_port + 2'd1;
+        probe_go     <= head_known[probe_port] && head_inspect[probe_port] &&
+                        !head_ok[probe_port] && !leave[probe_port];
+        probe_at     <= probe_port;
+        probe_set    <= head_set[probe_port];
+        probe_ticket <= head_ticket[probe_port];
+        probe_found  <= probe_go && !leave[probe_at];
+        probe_hit    <= head_mem[probe_set] == probe_ticket;
+        probe_for    <= probe_at;
+
+        // queue fill, and its flags registered from the next fill
         for (i = 0; i < 4; i = i + 1) begin
-            fd_ready[i] <= fd_valid[i] && !fd_ready[i] && !hold[i];
-            if (fd_valid[i] && fd_ready[i]) begin
-                hold[i]         <= 1'b1;
-                hold_wait[i]    <= 1'b1;
-                hold_frame[i]   <= fd_frame_no[i*16 +: 16];
-                hold_start[i]   <= fd_start[i*10 +: 10];
-                hold_inspect[i] <= fd_inspect[i];
-                hold_off[i]     <= fd_payload_off[i*11 +: 11];
-                hold_len[i]     <= fd_payload_len[i*11 +: 11];
-                hold_sig[i]     <= fd_sig[i*64 +: 64];
-                hold_hash[i]    <= fd_hash[i*16 + 8 +: 8];
-                hold_class[i]   <= fd_class[i*4 +: 4];
-                hold_dir[i]     <= fd_dir[i];
-                hold_fin[i]     <= fd_finrst[i];
-                hold_ts[i]      <= fd_ts[i*32 +: 32];
+            dq_held[i] <= held_next[i];
+            dq_any[i]  <= held_next[i] != {(QB+1){1'b0}};
+            dq_room[i] <= !held_next[i][QB];
+        end
+
+        for (i = 0; i < 4; i = i + 1) begin
+            if (taking[i])
+                dq_wr[i] <= dq_wr[i] + 1'b1;
+            if (leave[i]) begin
+                dq_rd[i]      <= dq_rd[i] + 1'b1;
+                dq_frame[i]   <= dq_frame[i] + 16'd1;
+                dq_busy[i]    <= 1'b0;
+                head_known[i] <= 1'b0;
+                head_ok[i]    <= 1'b0;
+            end else begin
+                if (!head_known[i] && dq_any[i]) begin
+                    head_known[i]   <= 1'b1;
+                    head_inspect[i] <= dq_rdata[i*QW + 124];
+                    head_set[i]     <= dq_rdata[i*QW + 70 +: 8] ^ dq_rdata[i*QW + 86 +: 8];
+                    head_ticket[i]  <= tk_rdata[i*8 +: 8];
+                end
+                if (head_known[i] && (|(serve_match[4*i +: 4] & pend_fall)))
+                    head_ok[i] <= 1'b1;
+                if (head_known[i] && probe_found && probe_hit && probe_for == i[1:0])
+                    head_ok[i] <= 1'b1;
             end
         end
 
-        // A port's frame end is held until its frame's dispatch record is
-        // sent, because the flow table drops the frame end of a frame that it
-        // has not looked up, and a FIN frame must free its entry only after
-        // its own jobs are queued.
+        // -------------------------------------------------------------------
+        // Frame ends, passed on to the flow table a cycle after the frame's
+        // dispatch record, because the flow table drops the frame end of a
+        // frame that it has not looked up, and a FIN frame must free its
+        // entry only after its own jobs are queued. A port's frame ends come
+        // in frame order, so only their error bits are kept.
+        // -------------------------------------------------------------------
+
         for (i = 0; i < 4; i = i + 1) begin
-            table_fe_valid[i] <= 1'b0;
-            if (fe_valid[i] && hold[i]) begin
-                fe_held[i]     <= 1'b1;
-                fe_held_no[i]  <= fe_frame_no[i*16 +: 16];
-                fe_held_err[i] <= fe_err[i];
-            end else if (fe_valid[i]) begin
-                table_fe_valid[i]             <= 1'b1;
-                table_fe_frame_no[i*16 +: 16] <= fe_frame_no[i*16 +: 16];
-                table_fe_err[i]               <= fe_err[i];
-            end else if (fe_held[i] && !hold[i]) begin
-                fe_held[i]                    <= 1'b0;
-                table_fe_valid[i]             <= 1'b1;
-                table_fe_frame_no[i*16 +: 16] <= fe_held_no[i];
-                table_fe_err[i]               <= fe_held_err[i];
-            end
+            table_fe_valid[i] <= fe_stored[i] || fe_arriving[i];
+            table_fe_frame_no[i*16 +: 16] <= fe_stored[i] ? dj_frame_no[i*16 +: 16] : fe_frame_no[i*16 +: 16];
+            table_fe_err[i]   <= fe_stored[i] ? fe_bad[{i[1:0], dj_frame_no[i*16 +: QB]}] : fe_err[i];
+            if (fe_valid[i] && !fe_arriving[i])
+                fe_bad[{i[1:0], fe_frame_no[i*16 +: QB]}] <= fe_err[i];
+            fe_wait[i]  <= fe_wait[i] + {{QB{1'b0}}, fe_valid[i] && !fe_arriving[i]}
+                                      - {{QB{1'b0}}, fe_stored[i]};
+            dj_ahead[i] <= (dj_ahead[i] && !fe_valid[i]) ||
+                           (dj_valid[i] && fe_wait[i] == {(QB+1){1'b0}} && !fe_valid[i]);
         end
 
         // -------------------------------------------------------------------
@@ -841,21 +1035,22 @@ module dispatcher #(
 
         prep_step <= {prep_step[2:0], pick};
         if (pick) begin
-            rr_port                <= port_next;
-            hold_wait[port_next]   <= 1'b0;
-            prep_busy              <= 1'b1;
-            prep_port              <= port_next;
-            prep_frame             <= hold_frame[port_next];
-            prep_sig               <= hold_sig[port_next];
-            prep_dir               <= hold_dir[port_next];
-            prep_fin               <= hold_fin[port_next];
-            prep_hash              <= hold_hash[port_next];
-            prep_class             <= hold_class[port_next];
-            prep_inspect           <= hold_inspect[port_next];
-            prep_start             <= hold_start[port_next];
-            prep_off               <= hold_off[port_next];
-            prep_len               <= hold_len[port_next];
-            prep_ts                <= hold_ts[port_next];
+            rr_port             <= cand_port;
+            dq_busy[cand_port]  <= 1'b1;
+            prep_busy           <= 1'b1;
+            prep_port           <= cand_port;
+            prep_ticket         <= head_ticket[cand_port];
+            prep_frame          <= dq_frame[cand_port];
+            prep_start          <= pick_entry[134:125];
+            prep_inspect        <= pick_entry[124];
+            prep_off            <= pick_entry[123:113];
+            prep_len            <= pick_entry[112:102];
+            prep_sig            <= pick_entry[101:38];
+            prep_hash           <= pick_entry[85:78] ^ pick_entry[101:94];
+            prep_class          <= pick_entry[37:34];
+            prep_dir            <= pick_entry[33];
+            prep_fin            <= pick_entry[32];
+            prep_ts             <= pick_entry[31:0];
         end
         if (prep_step[0]) begin
             prep_groups  <= gsel_word;
@@ -863,7 +1058,6 @@ module dispatcher #(
             if (!prep_inspect) begin
                 prep_busy                      <= 1'b0;
                 prep_step[1]                   <= 1'b0;
-                hold[prep_port]                <= 1'b0;
                 dj_valid[prep_port]            <= 1'b1;
                 dj_frame_no[prep_port*16 +: 16] <= prep_frame;
                 dj_njobs[prep_port*2 +: 2]     <= 2'd0;
@@ -912,6 +1106,8 @@ module dispatcher #(
             cur_select  <= prep_select;
             cur_bucket  <= prep_bucket;
             cur_range   <= prep_range;
+            cur_set     <= prep_sig[39:32] ^ prep_sig[55:48];
+            cur_ticket  <= prep_ticket;
             cur_made    <= 2'd0;
             cur_njobs   <= 2'd0;
             jobs_left   <= 2'd0;
@@ -953,9 +1149,11 @@ module dispatcher #(
             B_LOOK: begin
                 if (lk_done) begin
                     if (lk_retry) begin
-                        hold_wait[cur_port] <= 1'b1;
-                        back                <= B_IDLE;
+                        dq_busy[cur_port] <= 1'b0;
+                        back              <= B_IDLE;
                     end else begin
+                        pend_set[cur_port]    <= cur_set;
+                        pend_ticket[cur_port] <= cur_ticket;
                         cur_index   <= lk_index;
                         cur_gen     <= lk_gen;
                         cur_blocked <= lk_blocked;
@@ -986,7 +1184,6 @@ module dispatcher #(
                             if (job_lane_hot[i]) lane_range[i] <= cur_range;
                     end
                     if (back_done) begin
-                        hold[cur_port]                 <= 1'b0;
                         dj_valid[cur_port]             <= 1'b1;
                         dj_frame_no[cur_port*16 +: 16] <= cur_frame;
                         dj_njobs[cur_port*2 +: 2]      <= cur_njobs;
@@ -1241,9 +1438,19 @@ module dispatcher #(
             hand         <= H_IDLE;
             h_above      <= {{(LANES-1){1'b1}}, 1'b0};
             rr_port      <= 2'd0;
-            hold         <= 4'd0;
-            hold_wait    <= 4'd0;
-            fe_held      <= 4'd0;
+            fd_ready     <= 4'd0;
+            dq_busy      <= 4'd0;
+            head_known   <= 4'd0;
+            head_ok      <= 4'd0;
+            dj_ahead     <= 4'd0;
+            dq_any       <= 4'd0;
+            dq_room      <= 4'd0;
+            pend_q       <= 4'd0;
+            serve_we     <= 1'b0;
+            probe_go     <= 1'b0;
+            probe_found  <= 1'b0;
+            probe_port   <= 2'd0;
+            tk_valid     <= 1'b0;
             table_fe_valid <= 4'd0;
             prep_busy    <= 1'b0;
             prep_ready   <= 1'b0;
@@ -1282,6 +1489,13 @@ module dispatcher #(
             desc_ok[1]   <= 64'd0;
             gsel_ok0     <= 64'd0;
             gsel_ok1     <= 64'd0;
+            for (i = 0; i < 4; i = i + 1) begin
+                dq_wr[i]    <= {(QB+1){1'b0}};
+                dq_rd[i]    <= {(QB+1){1'b0}};
+                dq_held[i]  <= {(QB+1){1'b0}};
+                dq_frame[i] <= 16'd0;
+                fe_wait[i]  <= {(QB+1){1'b0}};
+            end
             for (i = 0; i < 9; i = i + 1) begin
                 q_wr[i]  <= 6'd0;
                 q_rd[i]  <= 6'd0;

@@ -56,6 +56,9 @@ module flow_table #(
     output reg                 end_valid,
     output reg  [2:0]          end_lane,
 
+    // ports with a frame between its lookup and its frame end
+    output wire [3:0]          pend_open,
+
     // flow state service
     input  wire [LANES-1:0]    fr_req,
     input  wire [LANES-1:0]    fr_dir,
@@ -250,6 +253,8 @@ module flow_table #(
     reg [3:0]  fe_flag;
     reg [3:0]  fe_bad;
 
+    assign pend_open = pend_busy;
+
     // -----------------------------------------------------------------------
     // Jobs held by lanes: the entry each one uses
     // -----------------------------------------------------------------------
@@ -401,7 +406,9 @@ module flow_table #(
     reg gap;
     assign lk_ready = (eng == E_IDLE) && !fe_any && !gap;
 
-    // another port has a frame pending in the requested set
+    // Another port has a frame pending in the requested set. The dispatcher
+    // asks for a frame only after the earlier frames of its set and of its
+    // port have ended, so this retry only guards the order.
     reg set_busy;
     always @(*) begin
         set_busy = 1'b0;

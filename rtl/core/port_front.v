@@ -85,7 +85,9 @@ module port_front #(
     reg  [31:0] ts_last;
     wire        pw_pending;
 
-    // input acceptance
+    // Input acceptance. The release queue counts a descriptor a cycle after
+    // its take and fs_room shows it a cycle later, so room_ok is cleared in
+    // the take cycle to keep the next frame from starting on a stale room.
     assign rx_ready = ready_q && !rx_down && !rst;
 
     wire accept    = rx_valid && rx_ready;
@@ -106,7 +108,7 @@ module port_front #(
             in_frame <= 1'b0;
         end else begin
             ready_q  <= !pw_pending && (frame_next || (!ending_next && room_ok));
-            room_ok  <= (fs_room >= ROOM_MIN);
+            room_ok  <= (fs_room >= ROOM_MIN) && !(fd_valid && fd_ready);
             in_frame <= frame_next;
         end
         if (start_now)

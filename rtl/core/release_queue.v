@@ -149,7 +149,10 @@ module release_queue #(
     (* no_rw_check, ram_style = "distributed" *)
     reg [32:0] stamp      [0:63];
 
-    wire fd_new = fd_take && !full;
+    // The front end starts a frame only while fs_room, which is zero with 64
+    // frames held, shows room after its last take, so no descriptor comes
+    // while the queue is full. The testbenches assert it.
+    wire fd_new = fd_take;
 
     always @(posedge clk) begin
         if (fd_new) begin

@@ -4,19 +4,26 @@
 
 import heapq
 import os
+from collections import deque
 from dataclasses import dataclass, field
 
 from dyer.host import image as host_image
 from dyer.host import registers as reg
 
-from . import frames, lane, resets
+from . import files, frames, lane, resets
 from .tables import ModelError
 from .flow import FlowTable
 from .tables import Tables
 
-# Event priorities at equal times: a job ends before a frame is dispatched, and a frame whose
-# first byte arrives exactly at the swap time still sees the old bank.
-JOB, DISPATCH, REGISTER = 0, 1, 2
+# Event priorities at equal times: a frame's end before the jobs, the jobs before a first byte
+# and a descriptor, and a frame whose first byte arrives exactly at the swap time still sees the
+# old bank.
+END, JOB, ARRIVAL, DESCRIPTOR, REGISTER = 0, 1, 2, 3, 4
+
+# Two descriptors of one set on two ports that complete closer than this, plus the clock
+# tolerance of the two ports since time 0, may take the flow table in either order.
+TIE_NS = 80
+TIE_PPM = 200
 
 
 @dataclass
@@ -34,8 +41,12 @@ class Frame:
     entry: object = None
     jobs: list = field(default_factory=list)
     blocked: bool = False
+    evicting: bool = False
     hints: frozenset = frozenset()
     alerted: bool = False
+    descriptor_ns: int = 0
+    flow_set: object = None
+    flow: object = None
 
 
 @dataclass
@@ -77,6 +88,10 @@ class Device:
         self._queue = []
         self._sequence = 0
         self._lane_free = 0
+        self._waiting = [deque() for _ in range(4)]
+        self._set_waiting = {}
+        self._set_open = {}
+        self._set_recent = {}
 
     # -----------------------------------------------------------------------
     # Loading
@@ -90,8 +105,8 @@ class Device:
     def count(self, port, name, amount=1):
         self.counters[(port, name)] = min(self.counters[(port, name)] + amount, 0xFFFFFFFF)
 
-    def _push(self, time, priority, action, *args):
-        heapq.heappush(self._queue, (time, priority, self._sequence, action, args))
+    def _push(self, time, priority, action, *args, key=0):
+        heapq.heappush(self._queue, (time, priority, key, self._sequence, action, args))
         self._sequence += 1
 
     # -----------------------------------------------------------------------
@@ -110,7 +125,7 @@ class Device:
             if event.kind == "X" and resets.domain(event.domain).part == "variant":
                 swaps = self._variant_reset(event, swaps)
             elif event.kind in ("F", "R"):
-                self._push(event.first_byte_ns, DISPATCH, self._dispatch, event)
+                self._push(event.first_byte_ns, ARRIVAL, self._arrive, event)
             elif event.kind == "T":
                 path = os.path.join(case_folder, event.path)
                 image = host_image.Image.load(path)
@@ -126,7 +141,7 @@ class Device:
                 self._push(event.time, REGISTER, self._load, [(event.address, event.value)])
 
         while self._queue:
-            _, _, _, action, args = heapq.heappop(self._queue)
+            _, _, _, _, action, args = heapq.heappop(self._queue)
             action(*args)
 
     def _load(self, writes):
@@ -166,7 +181,7 @@ class Device:
                              f"{swap_time} ns, outside {release} to {quiet} ns")
         self.variant_resets.append((event.time, release + domain.recovery_ns, quiet,
                                     event.line))
-        self._push(event.time, JOB, self._reset_variant)
+        self._push(event.time, END, self._reset_variant)
         reload = resets.reload_start_ns(event.domain, release)
         self._push(reload, REGISTER, self._restore_control)
         self._push(reload, REGISTER, self._load, writes[:-1])
@@ -177,6 +192,8 @@ class Device:
         self._control_before_reset = self.tables.control
         self.tables.reset()
         self.flows = FlowTable()
+        self._set_open.clear()
+        self._set_recent.clear()
         for key in self.counters:
             self.counters[key] = 0
 
@@ -212,7 +229,7 @@ class Device:
         return False
 
     # -----------------------------------------------------------------------
-    # Dispatch, at the frame's first byte
+    # Arrival, port queues and dispatch in the order of each set
     # -----------------------------------------------------------------------
 
     def _check_tx_edges(self, event):
@@ -226,7 +243,7 @@ class Device:
                                  f"transmit reset of line {line}, so whether it is sent "
                                  "depends on timing")
 
-    def _dispatch(self, event):
+    def _arrive(self, event):
         port = event.port
         self._check_tx_edges(event)
         outcome = self._variant_outcome(event)
@@ -250,24 +267,107 @@ class Device:
             if frame.cut:
                 self.count(port, "cut")
             self.verdicts[(port, frame.number)] = "cut"
-            return
 
+        # The descriptor completes with the last byte of the L4 header.
         frame.headers = frames.parse(data)
+        frame.descriptor_ns = frame.first_ns
         if frame.headers is not None:
-            bank = self.tables.active
-            frame.klass, frame.direction = frames.classify(frame.headers, bank.port_classes)
-            selected = bank.group_select[frame.klass][frame.direction]
-            for gslot, group in enumerate(selected):
-                if group is not None and bank.descriptors[group] is not None:
-                    frame.jobs.append((gslot, bank.descriptors[group]))
+            frame.flow = frames.flow_hash(frame.headers)
+            frame.flow_set = frame.flow.set_index
+            frame.descriptor_ns += files.BYTE_NS * frame.headers.payload_offset
+            if not (frame.error or frame.cut):
+                bank = self.tables.active
+                frame.klass, frame.direction = frames.classify(frame.headers, bank.port_classes)
+                selected = bank.group_select[frame.klass][frame.direction]
+                for gslot, group in enumerate(selected):
+                    if group is not None and bank.descriptors[group] is not None:
+                        frame.jobs.append((gslot, bank.descriptors[group]))
+        self._push(frame.descriptor_ns, DESCRIPTOR, self._descriptor, frame, key=port)
 
-            frame.entry, _ = self.flows.access(frames.flow_hash(frame.headers), frame.first_ns,
-                                               frame.last_ns, self.tables.flow_age)
-            frame.blocked = frame.entry.directions[frame.direction].blocked
+    def _descriptor(self, frame):
+        self._waiting[frame.port].append(frame)
+        if frame.flow_set is not None:
+            self._set_waiting.setdefault(frame.flow_set, deque()).append(frame)
+        self._serve(frame.descriptor_ns)
 
-        job_time = max(frame.last_ns, self._lane_free)
-        self._lane_free = job_time
-        self._push(job_time, JOB, self._finish, frame)
+    def _serve(self, now):
+        """Frames leave their port's queue in frame order. A frame with a connection is
+        dispatched only after every frame of its set whose descriptor completed before its own
+        has ended, the lower port first when two complete at the same time."""
+        progress = True
+        while progress:
+            progress = False
+            for waiting in self._waiting:
+                if not waiting:
+                    continue
+                frame = waiting[0]
+                if frame.flow_set is not None:
+                    queue = self._set_waiting[frame.flow_set]
+                    if queue[0] is not frame or frame.flow_set in self._set_open:
+                        continue
+                    queue.popleft()
+                waiting.popleft()
+                self._dispatch(frame, now)
+                progress = True
+
+    def _dispatch(self, frame, now):
+        if frame.flow_set is not None:
+            self._set_open[frame.flow_set] = frame
+        if not (frame.error or frame.cut):
+            if frame.headers is not None:
+                tied = self._tied(frame)
+                frame.entry, _ = self.flows.access(frame.flow, frame.first_ns, frame.last_ns,
+                                                   self.tables.flow_age,
+                                                   tied=[other.entry for other in tied])
+                frame.evicting = self.flows.evicted_last
+                for other in tied:
+                    if frame.evicting or other.evicting:
+                        self._tie_error(other, frame, "an eviction")
+                frame.blocked = frame.entry.directions[frame.direction].blocked
+
+            job_time = max(frame.last_ns, self._lane_free, now)
+            self._lane_free = job_time
+            self._push(job_time, JOB, self._finish, frame)
+
+        if frame.flow_set is not None:
+            if frame.last_ns <= now:
+                self._close(frame)
+            else:
+                self._push(frame.last_ns, END, self._end, frame)
+
+    def _tied(self, frame):
+        """Good frames of the set on other ports whose descriptors completed within the margin
+        before this one's, which the device may serve in either order with it."""
+        margin = TIE_NS + frame.descriptor_ns * TIE_PPM // 1_000_000
+        recent = self._set_recent.setdefault(frame.flow_set, [])
+        recent[:] = [other for other in recent if frame.descriptor_ns - other.descriptor_ns < margin]
+        tied = [other for other in recent if other.port != frame.port]
+        for other in tied:
+            if frame.headers.fin_or_rst or other.headers.fin_or_rst:
+                self._tie_error(other, frame, "a FIN or RST")
+            if other.flow.sig64 == frame.flow.sig64 and other.direction == frame.direction:
+                self._tie_error(other, frame, "one connection direction")
+        recent.append(frame)
+        return tied
+
+    @staticmethod
+    def _tie_error(first, second, what):
+        raise ModelError(f"frame {first.number} of port {first.port} and frame {second.number} "
+                         f"of port {second.port} complete their descriptors "
+                         f"{second.descriptor_ns - first.descriptor_ns} ns apart at "
+                         f"{second.descriptor_ns} ns in one flow-table set, within the margin, and "
+                         f"their order changes {what}")
+
+    def _end(self, frame):
+        self._close(frame)
+        self._serve(frame.last_ns)
+
+    def _close(self, frame):
+        """A good frame with FIN or RST frees its entry at its end, after its jobs were made."""
+        if self._set_open.get(frame.flow_set) is frame:
+            del self._set_open[frame.flow_set]
+        if frame.entry is not None and frame.headers.fin_or_rst:
+            self.flows.free(frame.entry)
 
     # -----------------------------------------------------------------------
     # Jobs and verdict, once the last byte has arrived
@@ -309,9 +409,6 @@ class Device:
             if not any(start <= frame.last_ns < end for start, end in self.tx_resets[egress]):
                 self.egress[egress].append((frame.number, frame.data))
                 self.count(egress, "tx_frames")
-
-        if frame.headers is not None and frame.headers.fin_or_rst:
-            self.flows.free(frame.entry)
 
     def _walk(self, frame):
         port = frame.port

@@ -64,6 +64,10 @@ class FlowTable:
         self.evictions = 0
         self.inserts = 0
         self.aged = 0
+        # entry pairs of a set whose LRU order depends on which of two accesses the device
+        # makes first, and whether the last access evicted an entry
+        self.undecided = [set() for _ in range(SETS)]
+        self.evicted_last = False
 
     def _expire(self, set_index, now_ns, age_word):
         unit, limit = age_setting(age_word)
@@ -80,18 +84,21 @@ class FlowTable:
                 self.used[set_index][way] = 0
                 self.aged += 1
 
-    def access(self, flow_hash, now_ns=0, end_ns=0, age_word=reg.FLOW_AGE_RESET):
-        """Entry of the connection at a good frame's first byte, inserted when missing, and
-        stamped with the frame's end. Returns (entry, inserted)."""
+    def access(self, flow_hash, now_ns=0, end_ns=0, age_word=reg.FLOW_AGE_RESET, tied=()):
+        """Entry of a good frame's connection, inserted when missing, and stamped with the
+        frame's end. tied holds the entries of accesses that the device may make in either
+        order with this one. Returns (entry, inserted)."""
         set_index = flow_hash.set_index
         self._expire(set_index, now_ns, age_word)
         ways = self.ways[set_index]
         self.clock += 1
+        self.evicted_last = False
 
         for way, entry in enumerate(ways):
             if entry is not None and entry.sig == flow_hash.sig64:
                 self.used[set_index][way] = self.clock
                 entry.last_ns = max(entry.last_ns, end_ns)
+                self._rank(set_index, entry, tied)
                 return entry, False
 
         # Replacement: the lowest free way, else the least recently used way without a
@@ -102,10 +109,16 @@ class FlowTable:
             way = free[0]
         else:
             open_ways = [k for k in range(WAYS) if not any(ways[k].marks())]
-            way = min(open_ways or range(WAYS), key=lambda k: self.used[set_index][k])
+            candidates = open_ways or range(WAYS)
+            way = min(candidates, key=lambda k: self.used[set_index][k])
+            for other in candidates:
+                if frozenset((ways[way], ways[other])) in self.undecided[set_index]:
+                    raise ModelError(f"eviction in set {set_index} depends on the order of two "
+                                     "frames whose descriptors complete within the margin")
             evicted = ways[way]
             evicted.evicted = True
             self.evictions += 1
+            self.evicted_last = True
 
         entry = Entry(flow_hash.sig64, (set_index << 2) | way, end_ns)
         spilled = self.spill[set_index]
@@ -119,7 +132,15 @@ class FlowTable:
         ways[way] = entry
         self.used[set_index][way] = self.clock
         self.inserts += 1
+        self._rank(set_index, entry, tied)
         return entry, True
+
+    def _rank(self, set_index, entry, tied):
+        """An access makes its entry the most recent one. Against the entries of tied
+        accesses its rank stays open, against all others it is now known."""
+        pairs = self.undecided[set_index]
+        pairs -= {pair for pair in pairs if entry in pair}
+        pairs |= {frozenset((entry, other)) for other in tied if other is not entry}
 
     def block(self, entry, direction):
         """Drop verdict: mark the direction, and keep the key of an evicted entry."""

@@ -70,7 +70,7 @@ def read_log(path):
             fields = line.split()
             if not fields:
                 continue
-            if fields[0] not in ("SWAPREQ", "FE", "DJ", "JOB", "FR", "FW", "EPOCH", "MIGRATE",
+            if fields[0] not in ("SWAPREQ", "FD", "FE", "DJ", "JOB", "FR", "FW", "EPOCH", "MIGRATE",
                                  "STALL", "EVICT", "EV", "LK", "MARK", "ERROR", "END", "TIMEOUT"):
                 raise Failure("log line %d not parsed: %s" % (number, line.strip()))
             numbers = fields[1:2] if fields[0] in ("MARK", "ERROR") else fields[1:]
@@ -127,6 +127,20 @@ class Reference:
     def __init__(self):
         self.sets = {}
         self.spill = {}
+
+    def spill_write(self, flow_set, time, key, marks):
+        """A spill word write at a time: a key with its marks, or key None to clear."""
+        events = self.spill.setdefault(flow_set, [])
+        events.append((time, len(events), key, marks))
+
+    def spill_at(self, flow_set, time):
+        """(key, marks) that the set's spill word holds just before a time, or None."""
+        word = None
+        for when, _, key, marks in sorted(self.spill.get(flow_set, [])):
+            if when >= time:
+                break
+            word = None if key is None else (key, marks)
+        return word
 
     def ways(self, flow_set):
         if flow_set not in self.sets:
@@ -303,7 +317,7 @@ def check(stim_path, log_path, expect_path):
         entry = ways[way]
         # an insert takes the marks of its key from the set's spill word
         flow_set = set_of(frame["sig"])
-        spilled = reference.spill.get(flow_set)
+        spilled = reference.spill_at(flow_set, looked)
         taken = None
         if not hit and spilled is not None and spilled[0] == Reference.spill_key(frame["sig"]):
             taken = spilled[1]
@@ -337,22 +351,24 @@ def check(stim_path, log_path, expect_path):
             problem("frame %s: njobs %d, expected %d" % (key, njobs, len(planned)))
 
         if not hit and good:
-            # an evicted connection with a blocked direction goes to the spill
-            # word, whenever its mark was written
+            # An evicted connection's marks go to the spill word at the insert when they
+            # were written before it, and each later one when its drop verdict reaches
+            # the victim. An insert that takes the word's marks clears it first.
             evicted = Reference.marks(entry) if entry["valid"] else [None, None]
             if taken is not None:
-                # A mark written to the victim after this insert reaches the spill word
-                # only then, so it stays there and the new entry starts without it.
-                later = [m if m is not None and m >= looked else None for m in taken]
-                taken = [m if m is not None and m < looked else None for m in taken]
-                if later == [None, None]:
-                    del reference.spill[flow_set]
                 if taken != [None, None]:
                     marks_found.add("spill_taken")
+                    reference.spill_write(flow_set, looked, None, None)
                 else:
                     taken = None
-            if evicted != [None, None]:
-                reference.spill[flow_set] = (Reference.spill_key(entry["sig"]), evicted)
+            evicted_key = Reference.spill_key(entry["sig"]) if entry["valid"] else None
+            present = [m if m is not None and m < looked else None for m in evicted]
+            if present != [None, None]:
+                reference.spill_write(flow_set, looked, evicted_key, present)
+                marks_found.add("spill_pushed")
+            for later in sorted({m for m in evicted if m is not None and m >= looked}):
+                reference.spill_write(flow_set, later, evicted_key,
+                                      [m if m is not None and m <= later else None for m in evicted])
                 marks_found.add("spill_pushed")
             fresh_marks = taken or [None, None]
             entry.update({"valid": True, "sig": frame["sig"], "slots": [None] * 4,
@@ -409,6 +425,32 @@ def check(stim_path, log_path, expect_path):
     for key in frames:
         if key not in dispatched:
             problem("frame %s never dispatched" % (key,))
+
+    # Frames of one set are looked up in the order in which their descriptors
+    # were taken, the lowest port first in one cycle, and each after the frame
+    # end of the one before
+    taken = {(int(ev[2]), int(ev[3])): (int(ev[1]), int(ev[2])) for ev in events if ev[0] == "FD"}
+    ended = {(int(ev[2]), int(ev[3])): int(ev[1]) for ev in events if ev[0] == "FE"}
+    by_set = {}
+    for key, frame in frames.items():
+        if frame["inspect"] and key in taken:
+            by_set.setdefault(set_of(frame["sig"]), []).append(key)
+    for flow_set, keys in sorted(by_set.items()):
+        keys.sort(key=lambda k: taken[k])
+        for before, after in zip(keys, keys[1:]):
+            if before not in lookups or after not in lookups:
+                continue
+            if lookups[after] < lookups[before]:
+                problem("set %d: frame %s looked up at cycle %d before frame %s (cycle %d), "
+                        "taken earlier" % (flow_set, after, lookups[after], before, lookups[before]))
+            elif before in ended and lookups[after] <= ended[before]:
+                problem("set %d: frame %s looked up at cycle %d, before the end of frame %s "
+                        "(cycle %d)" % (flow_set, after, lookups[after], before, ended[before]))
+
+    # a front end waits at most take_max cycles for its descriptor to be taken
+    waits = [int(ev[4]) for ev in events if ev[0] == "FD"]
+    if meta.get("take_max") is not None and waits and max(waits) > meta["take_max"]:
+        problem("a descriptor waited %d cycles to be taken, limit %d" % (max(waits), meta["take_max"]))
 
     # dispatch records and lookups of a port in frame order
     for kind in ("DJ", "LK"):

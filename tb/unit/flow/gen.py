@@ -49,6 +49,7 @@ class Stimulus:
         self.port_time = [0, 0, 0, 0]
         self.rate_from = None
         self.rate_max = None
+        self.take_max = None
 
     def record(self, kind, time, *fields):
         values = list(fields) + [0] * (8 - len(fields))
@@ -95,7 +96,7 @@ class Stimulus:
                 out.write("%d %d %s\n" % (3, time, " ".join("%x" % v for v in values)))
         with open(path + ".json", "w") as out:
             json.dump({"expect": self.expect, "rate_from": self.rate_from,
-                       "rate_max": self.rate_max}, out)
+                       "rate_max": self.rate_max, "take_max": self.take_max}, out)
 
 
 def base_tables(stim, time=0, offset=0):
@@ -556,7 +557,51 @@ def case_spill(seed):
     return stim
 
 
+def case_order(seed, short_period, short_delay, short_count, take_max):
+    # A connection's full-size frames back to back on port 0 and its other
+    # direction on port 1, so every frame of port 1 completes while a frame
+    # of port 0 is pending in the set. Frame times in core cycles: 1,454-byte
+    # frames take 1,061 cycles with their gap and end 1,008 cycles after
+    # their descriptor. Ports 2 and 3 carry connections of other sets.
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    target = 0x6c
+    flow = make_sig(rng, flow_set=target)
+    others = [make_sig(rng, flow_set=(target + 1 + k) & 0xff) for k in range(8)]
+    start = 3000
+    for k in range(30):
+        stim.frame(start + 1061 * k, 0, flow, direction=0, length=1400, delay=1008, walk=2)
+    for k in range(short_count):
+        stim.frame(start + 20 + (short_period * k) // 2, 1, flow, direction=1, length=6,
+                   delay=short_delay, walk=1)
+    for port in (2, 3):
+        for k in range(60):
+            stim.frame(start + 500 * k + rng.randrange(100), port, rng.choice(others),
+                       direction=rng.randrange(2), length=rng.randrange(200), delay=rng.randrange(10, 200),
+                       walk=2)
+    stim.take_max = take_max
+    return stim
+
+
+def case_queue_full(seed):
+    # frames of port 0 pending for 6,000 cycles, so 100 minimum-size frames of
+    # port 1 in the same set fill its queue and wait at their frame ends
+    stim = case_order(seed, short_period=121, short_delay=9, short_count=200, take_max=None)
+    stim.frames = [f for f in stim.frames if f[1] != 0]
+    stim.port_time[0] = 0
+    flow = [f for f in stim.frames if f[1] == 1][0][2][1]
+    for k in range(3):
+        stim.frame(3000 + 6100 * k, 0, flow, direction=0, length=1400, delay=6000, walk=2)
+    stim.expect += ["queue_full"]
+    return stim
+
+
 CASES = {
+    "queue_full": case_queue_full,
+    "order": lambda s: case_order(s, short_period=486, short_delay=43, short_count=90, take_max=4),
+    "order_min": lambda s: case_order(s, short_period=121, short_delay=9, short_count=500, take_max=180),
     "spill": case_spill,
     "random": lambda s: case_random(s, sets=6, per_set=8, count=800),
     "dense": lambda s: case_random(s, sets=2, per_set=6, count=700, walk=6, gap=60),

@@ -106,9 +106,25 @@ FAULTS = [
     ("dispatcher.v", "wire swap_now   = intake == I_RUN && swap_ready && pipe_empty;",
      "wire swap_now   = intake == I_RUN && swap_ready;", "swaps"),
     # a frame end goes to the flow table before the frame's lookup
-    ("dispatcher.v", "if (fe_valid[i] && hold[i]) begin", "if (1'b0) begin", "rate_hit:1"),
+    ("dispatcher.v", "table_fe_valid[i] <= fe_stored[i] || fe_arriving[i];",
+     "table_fe_valid[i] <= fe_valid[i] || fe_stored[i];", "rate_hit:1"),
     # a picked frame stays in the pick pool, so its port's frame is dispatched twice
-    ("dispatcher.v", "hold_wait[port_next]   <= 1'b0;", "hold_wait[port_next]   <= 1'b1;", "r7"),
+    ("dispatcher.v", "dq_busy[cand_port]  <= 1'b1;", "dq_busy[cand_port]  <= 1'b0;", "r7"),
+    # a head is picked without waiting for the earlier frames of its set
+    ("dispatcher.v", "(~head_inspect | (head_ok & ~pend_q))", "(~head_inspect | ~pend_q)", "order:1"),
+    # a head is picked while its port has a frame pending
+    ("dispatcher.v", "(~head_inspect | (head_ok & ~pend_q))", "(~head_inspect | head_ok)", "line_hit:1"),
+    # a head whose ticket came up before it became the head is never found
+    ("dispatcher.v", "if (head_known[i] && probe_found && probe_hit && probe_for == i[1:0])",
+     "if (1'b0)", "random"),
+    # two frames of a set taken in one cycle draw the same ticket
+    ("dispatcher.v", "wire [3:0] grant  = offer & ~{|offer[2:0], |offer[1:0], offer[0], 1'b0};",
+     "wire [3:0] grant  = offer;", "order:1 random"),
+    # a full queue still takes descriptors
+    ("dispatcher.v", "dq_room[i] <= !held_next[i][QB];", "dq_room[i] <= 1'b1;", "queue_full:1"),
+    # frame ends held for their records are passed on with the arriving frame's error bit
+    ("dispatcher.v", "table_fe_err[i]   <= fe_stored[i] ? fe_bad[{i[1:0], dj_frame_no[i*16 +: QB]}] : fe_err[i];",
+     "table_fe_err[i]   <= fe_err[i];", "random dense"),
     # the engine as before: no frame end in the first cycle after an unlock, insert lock
     # released in stage 11, so inserts miss the line rate
     ("flow_table.v", ["                if (fe_any) begin\n                    fe_cur <= fe_port;",

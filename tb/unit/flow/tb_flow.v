@@ -306,6 +306,7 @@ module tb_flow;
     integer sent [0:3];
     integer fe_wait [0:3];
     reg     waiting_fe [0:3];
+    integer raised [0:3];
     integer p;
     integer idx;
 
@@ -321,6 +322,7 @@ module tb_flow;
             for (p = 0; p < 4; p = p + 1) begin
                 idx = p * 2048 + sent[p];
                 if (fd_valid[p] && fd_ready[p]) begin
+                    $fdisplay(log_fd, "FD %0d %0d %0d %0d", now, p, sent[p], now - raised[p]);
                     fd_valid[p]   <= 1'b0;
                     waiting_fe[p] = 1'b1;
                     fe_wait[p]    = fr_delay[idx];
@@ -337,6 +339,7 @@ module tb_flow;
                         fe_wait[p] = fe_wait[p] - 1;
                     end
                 end else if (!fd_valid[p] && sent[p] < port_count[p] && now >= fr_time[idx]) begin
+                    raised[p] = now + 1;
                     fd_valid[p]                  <= 1'b1;
                     fd_frame_no[p*16 +: 16]      <= sent[p];
                     fd_start[p*10 +: 10]         <= sent[p] * 8;
@@ -668,6 +671,32 @@ module tb_flow;
                 $fdisplay(log_fd, "ERROR %0d job written at a stale queue position", now);
         end
 
+    // The dispatcher picks a frame only after the earlier frames of its set
+    // and of its port have ended, so the flow table never retries a lookup
+    // for a pending frame. At most one pending frame ends a cycle, a queue
+    // never takes a descriptor when full, and a port's frame end waits for
+    // its dispatch record only while no later record exists.
+    integer queue_port;
+    always @(posedge clk)
+        if (!rst) begin
+            if (dut.table_unit.eng == 4'd1 && !dut.table_unit.gap && !dut.table_unit.fe_any &&
+                dut.lk_req && dut.table_unit.busy_q)
+                $fdisplay(log_fd, "ERROR %0d lookup of port %0d asked while its set or port has a pending frame",
+                          now, dut.prep_port);
+            if ((dut.pend_fall & (dut.pend_fall - 4'd1)) != 4'd0)
+                $fdisplay(log_fd, "ERROR %0d two pending frames end in one cycle", now);
+            for (queue_port = 0; queue_port < 4; queue_port = queue_port + 1) begin
+                if (dut.taking[queue_port] && !dut.dq_room[queue_port])
+                    $fdisplay(log_fd, "ERROR %0d descriptor of port %0d taken into a full queue", now, queue_port);
+                if (dut.dj_ahead[queue_port] && dj_valid[queue_port])
+                    $fdisplay(log_fd, "ERROR %0d dispatch record of port %0d before the last one's frame end",
+                              now, queue_port);
+                if (dut.fe_wait[queue_port] > 5'd16)
+                    $fdisplay(log_fd, "ERROR %0d port %0d holds %0d frame ends", now, queue_port,
+                              dut.fe_wait[queue_port]);
+            end
+        end
+
     // scenario markers for the directed cases
     integer read_at [0:LANES-1];
     integer lane_ack;
@@ -707,6 +736,8 @@ module tb_flow;
                 $fdisplay(log_fd, "MARK %0d home_lane", now);
             if (dut.ho_commit && dut.h_prime)
                 $fdisplay(log_fd, "MARK %0d ahead", now);
+            if ((fd_valid & ~dut.dq_room) != 4'd0)
+                $fdisplay(log_fd, "MARK %0d queue_full", now);
             if (dut.table_unit.g_write && dut.table_unit.pg_clear &&
                 now - read_at[dut.table_unit.pg_lane] <= 3)
                 $fdisplay(log_fd, "MARK %0d clear_at_read", now);

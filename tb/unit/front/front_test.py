@@ -388,9 +388,10 @@ def random_classes(rng):
 # ---------------------------------------------------------------------------
 
 class Run:
-    def __init__(self, seed, frames, folder, minimum=False, reset=False):
+    def __init__(self, seed, frames, folder, minimum=False, reset=False, queue=0):
         self.rng = random.Random(seed)
         self.reset_frame = None
+        self.queue = queue
         self.seed = seed
         self.folder = folder
         self.minimum = minimum
@@ -465,7 +466,7 @@ def simulate(run, binary, ready, free, pw_gap):
     ended = len(run.frames) - int(run.reset_frame is not None)
     arguments = ["vvp", "-n", binary, "+words=%d" % len(run.words),
                  "+frames=%d" % ended, "+seed=%d" % run.seed, "+ready=%d" % ready,
-                 "+free=%d" % free, "+pwgap=%d" % pw_gap]
+                 "+free=%d" % free, "+pwgap=%d" % pw_gap, "+queue=%d" % run.queue]
     if run.reset_frame is not None:
         arguments += ["+reset_word=%d" % run.reset_word, "+resume_word=%d" % run.resume_word]
     result = subprocess.run(arguments, cwd=run.folder, capture_output=True, text=True,
@@ -534,6 +535,8 @@ def check(run):
         for needed in ("hits_63", "hit_pairs", "class", "inspected"):
             if coverage[needed] == 0:
                 faults.append("stimulus never exercised %s" % needed)
+    if run.queue:
+        needed_stats += ("queue_full",)
     for needed in needed_stats:
         if stats.get(needed, 0) == 0:
             faults.append("stimulus never exercised %s" % needed)
@@ -698,6 +701,8 @@ def main():
     parser.add_argument("--frames", type=int, default=400)
     parser.add_argument("--rate", type=int, default=1, help="add the minimum frame run")
     parser.add_argument("--reset", type=int, default=1, help="add the mid-frame reset run")
+    parser.add_argument("--queue", type=int, default=1,
+                        help="add the run against a release queue of three frames")
     arguments = parser.parse_args()
 
     missing = [tool for tool in ("iverilog", "vvp") if shutil.which(tool) is None]
@@ -729,6 +734,9 @@ def main():
     if arguments.reset:
         folder = os.path.join(arguments.out, "reset")
         runs.append((Run(200, 200, folder, reset=True), (80, 20000, 0)))
+    if arguments.queue:
+        folder = os.path.join(arguments.out, "queue")
+        runs.append((Run(300, 300, folder, queue=3), (40, 20000, 0)))
 
     failed = 0
     for run, (ready, free, pw_gap) in runs:
@@ -743,6 +751,8 @@ def main():
         name = "minimum frames" if run.minimum else "seed %d" % run.seed
         if run.reset_frame is not None:
             name = "reset in frame %d" % run.reset_frame
+        if run.queue:
+            name = "release queue of %d frames" % run.queue
         print("%s: %d frames, %d inspected, %d with a class, %d hits (%d of group 63), "
               "%d cycles, room stalls %d, table writes in frames %d"
               % (name, len(run.frames), cover["inspected"], cover["class"], cover["hits"],

@@ -24,6 +24,7 @@ module tb_port_front;
     integer     ready_pct;
     integer     free_max;
     integer     pw_gap;
+    integer     queue_limit;
     integer     reset_word;
     integer     resume_word;
     integer     out;
@@ -38,6 +39,7 @@ module tb_port_front;
         if (!$value$plusargs("ready=%d", ready_pct)) ready_pct = 75;
         if (!$value$plusargs("free=%d", free_max)) free_max = 3000;
         if (!$value$plusargs("pwgap=%d", pw_gap)) pw_gap = 0;
+        if (!$value$plusargs("queue=%d", queue_limit)) queue_limit = 0;
         if (!$value$plusargs("reset_word=%d", reset_word)) reset_word = -1;
         if (!$value$plusargs("resume_word=%d", resume_word)) resume_word = 0;
         $readmemh("rx.hex", stim);
@@ -146,6 +148,9 @@ module tb_port_front;
     integer frames_freed;
     integer free_at [0:65535];
     integer a;
+    integer queued;
+    integer queue_full_seen;
+    reg     freed_now;
 
     initial begin
         for (a = 0; a < 1024; a = a + 1)
@@ -153,6 +158,8 @@ module tb_port_front;
         free_words   = 1024;
         frames_ended = 0;
         frames_freed = 0;
+        queued       = 0;
+        queue_full_seen = 0;
         fs_room      = 11'd1024;
         room_lag     = 11'd1024;
     end
@@ -294,7 +301,9 @@ module tb_port_front;
             free_at[frames_ended] = now + (($random(seed) & 32'h7fffffff) % (free_max + 1));
             frames_ended = frames_ended + 1;
         end
+        freed_now = 1'b0;
         if (frames_freed < frames_ended && now >= free_at[frames_freed]) begin
+            freed_now = 1'b1;
             for (a = 0; a < 1024; a = a + 1)
                 if (owner[a] == frames_freed) begin
                     owner[a] = -1;
@@ -305,6 +314,23 @@ module tb_port_front;
         room_lag <= free_words[10:0];
         fs_room  <= room_lag;
 
+        // Release queue of queue_limit frames: a taken descriptor is counted in
+        // the next cycle and fs_room is zero from then while the queue is
+        // full, as the release queue and the store give it. A take into a full
+        // queue would lose the descriptor.
+        if (queue_limit != 0) begin
+            if (fd_valid && fd_ready && queued >= queue_limit) begin
+                $fdisplay(out, "X descriptor of frame %0d taken at %0d with the release queue full",
+                          fd_frame_no, now);
+                errors = errors + 1;
+            end
+            if (queued >= queue_limit)
+                queue_full_seen = queue_full_seen + 1;
+            queued = queued + (fd_valid && fd_ready) - freed_now;
+            if (queued >= queue_limit)
+                fs_room <= 11'd0;
+        end
+
         // core reset in mid-frame: the store model and frame count start again
         if (reset_count > 0) begin
             rst <= 1'b1;
@@ -314,6 +340,7 @@ module tb_port_front;
             free_words   = 1024;
             frames_ended = 0;
             frames_freed = 0;
+            queued       = 0;
         end else if (!loading && streaming) begin
             rst <= 1'b0;
         end
@@ -341,6 +368,8 @@ module tb_port_front;
             $fdisplay(out, "S pw_busy %0d", pw_busy);
             $fdisplay(out, "S cycles %0d", cycles);
             $fdisplay(out, "S errors %0d", errors);
+            if (queue_limit != 0)
+                $fdisplay(out, "S queue_full %0d", queue_full_seen);
             $fdisplay(out, "F done");
             $fclose(out);
             $finish;

@@ -252,6 +252,11 @@ module capture_port #(
             low = low + 1;
     end
 
+    // no descriptor reaches a full release queue
+    always @(posedge clk)
+        if (!rst && fd_take && queue.full)
+            $display("FAIL %0t: descriptor taken into a full release queue", $time);
+
 endmodule
 
 module tb_capture;

@@ -247,4 +247,16 @@ module tb_core;
         $finish;
     end
 
+    // no descriptor reaches a full release queue
+    genvar full_port;
+    generate
+        for (full_port = 0; full_port < 4; full_port = full_port + 1) begin : full_check
+            always @(posedge clk)
+                if (!rst && dut.fd_valid[full_port] && dut.fd_ready[full_port] &&
+                    dut.queue[full_port].frames.full)
+                    $display("FAIL %0t: descriptor of port %0d taken into a full release queue",
+                             $time, full_port);
+        end
+    endgenerate
+
 endmodule

@@ -887,4 +887,9 @@ module tb_release;
         $finish;
     end
 
+    // no descriptor reaches a full release queue
+    always @(posedge clk)
+        if (!rst && fd_take && queue.full)
+            $display("FAIL %0t: descriptor taken into a full release queue", $time);
+
 endmodule
