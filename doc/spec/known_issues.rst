@@ -73,11 +73,12 @@ sections above give the details, and each figure names the run or test that made
                                                                      spread of the case is uneven and migration counts
                                                                      payload bytes only
    K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
-         lane load                                                   1,378 of 5,383 verdicts are late and 285 frames
-                                                                     abandoned at a walked ratio of 0.771, with lanes 40 to
-                                                                     81% busy. Section 8.4 holds for an idle lane, and a job
-                                                                     queued behind one or two full-size walks of 16.2 us
-                                                                     passes the 24 us deadline
+         lane load                                                   14 of 5,383 verdicts are late in each image, none
+                                                                     abandoned, at a walked ratio of 0.816 (run record
+                                                                     rate-2026-12-21-81b8476; 8 at commit 82e757f). Section
+                                                                     8.4 holds for an idle lane, and a job queued behind
+                                                                     one or two full-size walks of 16.2 us passes the
+                                                                     24 us deadline
    K21   Six RTL files stay below 90% line coverage                  The total is 96.7% (section 12.1). Cuts by a domain
                                                                      reset in mid-transfer are kept out of the cases (K15),
                                                                      the traffic file has no register read, and no case

@@ -23,14 +23,12 @@ model are Python.
 
 `.ci/run` installs the Python packages it uses (pytest, numpy) and runs `make test`. The tools
 (Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11) are those
-of the build machine. CI takes far longer than its aim of 20 minutes, because skipping raised the
-logic cells to about 84% of the device and the routes became slow. At commit 2509082 place and
-route took 36 minutes for the sensor image, and the inline image's route still had 35,000 arcs left
-after 77 minutes of routing, unfinished when this work stopped
-(`runs/2026-12-21-pnr-sensor-2509082.md`). A clean clone of commit d31e13f with an empty HOME
-passed lint, pytest, the unit testbenches, the 34 top-level runs and the planted faults in about 35
-minutes, beside place and route, which was unfinished after 40 minutes of routing when this work
-stopped. A whole CI run is expected to take about two hours until the inline route is made lighter.
+of the build machine. CI takes far longer than its aim of 20 minutes, because the
+logic cells fill about 84% of the device and the routes are slow: the CI run of commit 9fcabe1
+passed in 4,544 s. Place and route of both images, side by side on a machine loaded by other
+work, took 7,781 s (sensor) and 8,686 s (inline) at commit 9fcabe1
+(`runs/2026-12-21-pnr-both-9fcabe1.md`). The image stage also reads the host bridge budget of
+both routed images (`flow/host_timing.py`).
 
 ## Documents
 
@@ -56,16 +54,20 @@ section 11, list every open item with its reason.
 | Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set; the model skips, ages entries and keeps blocked marks exactly as the lanes and the flow table do | `tests/unit`, commit d31e13f |
 | Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit d31e13f |
-| Top-level testbench against the model | Thirty-three cases match the model in CI: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames | `tb/top/ci_cases.txt`, commit d31e13f |
+| Top-level testbench against the model | Thirty-eight runs match the model in CI: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `make top`: 38 passed, 0 listed misses | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, on the tree of commit 81b8476 |
 | Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
+| Host-domain reset, bridge turn and watchdog | eight records waiting in the record FIFO all arrive after a host reset (none before); a read among streaming records is answered in 0.94 us, the bus turning after at most 64 bytes; a host reset with WDOG_TIMEOUT at its reset value restarts the watchdog count (`tb_watchdog`) | `runs/2026-12-21-fault-cases.md`, commit fd6ce78 |
+| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3) | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines |
+| Global clocks | all ten clocks on global networks in both images, where two were on general routing before; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
 | Dispatcher rate | 11.02 cycles per frame on hits and 14.06 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` case `line_*`, commit 012182a |
 | Units out of context at 120 MHz | flow unit 121.5 to 124.9 MHz with every port launched and captured by a register; release path 120.8 to 135.2 MHz; alert collector 169.9 to 171.9; front end 142.4 to 150.9; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/flow-ooc-2026-12-21.md` at be3d294, `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
-| Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss, and the 24 us deadline under both policies, every late frame counted; alerts equal to the single-lane model in all eight runs | `runs/rate-2026-12-21-61bf61a.md`, commit 61bf61a |
-| Line coverage of the testbench | 96.7% of 3,909 RTL lines, 95.6% from the top-level cases alone; six files below 90% (K21) | `runs/2026-12-21-coverage-fourstate.md`, commit 65f1d0c |
-| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus); a planted X is caught | same run |
+| Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss, and the 24 us deadline under both policies, every late frame counted; alerts equal to the single-lane model in every run | `runs/rate-2026-12-21-81b8476.md`, on the tree of commit 81b8476 |
+| Line coverage of the testbench | 96.7% of 3,909 RTL lines, 95.6% from the top-level cases alone; six files below 90% (K21); not run again after the host-reset, bridge and descriptor-queue changes | `runs/2026-12-21-coverage-fourstate.md`, commit 65f1d0c |
+| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the tree of commit 81b8476 (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
+| Murphi models | `make model`: the migration protocol (72,186,834 states, 296 s) and the flow-table pipeline (2,804,779 states, 171 s) report no error within the 300 s limit | `make model` at commit 9484e55 |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 | Sensor image placed, routed and packed with skipping and the capture path | every clock met on seed 1 without the floorplan: core 91.66 MHz, hram 126.9, tx 166.4, rx 155.1 to 178.4, host 121.2; no hold violation; 69,981 logic cells (84%), 200 block RAMs | `runs/2026-12-21-pnr-sensor-2509082.md`, commit 2509082 |
 | Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
@@ -80,8 +82,7 @@ section 11, list every open item with its reason.
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; two of ten clocks can leave the global networks (K26); CI places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
-| Rate runs | at commit 82e757f full-size frames of one class spread over all eight lanes (420 late verdicts and 2 abandoned frames, against 3,181 and 2,790 at commit 61bf61a) but are walked 1.92 times, and the overload mix has 8 late verdicts (1,378 before); both stay listed misses (K5, K20), and the other six runs were not repeated (`runs/rate-2026-12-21-82e757f.md`) |
+| Rate runs | on the tree of commit 81b8476 full-size frames of one class are walked 1.92 times with 416 late verdicts and 2 abandoned frames, and the overload mix has 14 late verdicts in each image, against 8 at commit 82e757f, so that figure is worse after the descriptor queues; both stay listed misses (K5, K20) (`runs/rate-2026-12-21-81b8476.md`) |
 | Skipping | walked bytes reach 1.92 times the arriving bytes on full-size frames of one class in the rate run, cause not found; only 15 hits per frame are kept, and walking starts after the frame end (K5) |
 | Capture path | the HyperRAM read sampling phase is fixed and has no margin over the assumed clock-to-data range, and the ring holds 200 ms of excess only for frames of about 480 B and more (K7) |
-| Murphi models | both pass with `LIMIT=900` (315 s and 318 s) but ran past the 300 s cut at load averages of 11 to 38 after the flow-table changes; at a load of 10 they took 176 s and 186 s (commit 5fe96a5) |
 | Release runs | `make release` (hold probe, four seeds per image with the lock, timing enforced) has not passed: the locked sensor image does not route (K25). CI places, routes and packs both images without the lock, timing reported, not enforced |
