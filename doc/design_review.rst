@@ -92,7 +92,7 @@ The findings and their status are listed in the table below.
                                      fixed phase of the read capture samples both                                                          listed (K7)
                                      ends of the range
    B5    Never-used way counted as   A way that never held an entry reads bucket   low       None yet                                      Rate monitor of the overload mix run; listed
-         busy                        0 from cleared memory; with bucket 0 heavy,                                                           (K26)
+         busy                        0 from cleared memory; with bucket 0 heavy,                                                           (K27)
                                      inserts into such ways take victims, 121
                                      stalls from 6 frames in 2 ms
    B6    Verdicts late behind full-  A frame queued behind two full-size walks on  high      Skipping shortens walks; no other fix         Rate run of the overload mix; listed (K20)
@@ -101,4 +101,24 @@ The findings and their status are listed in the table below.
    B7    Hit records cut at 16 per   A long frame with hits for two groups beyond  medium    None; within the 1.4 of the specification     Top-level case ics512_two_groups; listed
          frame                       its 16th record walks every later byte, 1.30                                                          (K5)
                                      times the frame bytes
+   B8    Records lost at a host      The host domain's clear flushed the record    high      The FIFO keeps its records through a host     Top-level case host_reset_records; a record
+         reset                       FIFO's write side, so records waiting for               reset and sends a cut record again whole      whose last bytes are in the bridge's output
+                                     the host were lost and not counted                                                                    registers is still lost (Specification 2.11)
+   B9    Port starved by a set lock  A port whose frames share a set with another  high      Descriptor queues of 16 per port and a        Top-level case shared_set_stream; flow unit
+                                     port's full-size stream got one lookup per              ticket per set, the frames of one set served  cases
+                                     frame of that port, and its receive FIFO                in the order of their takes
+                                     overflowed
+   B10   Port stuck after its        A frame started on the room of the cycle      high      The room flag is cleared in the cycle of a    Top-level case release_queue_full; testbench
+         release queue filled        before a take, and the queue dropped its                take, and the queue never drops a descriptor  assertions
+                                     descriptor and never released again
+   B11   Bridge never turned round   After a 64-byte write burst the bridge wrote  high      A waiting read gets the bus after a full      Top-level case bridge_turn and its bus-turn
+                                     again while records waited, so a read was               write burst                                   check
+                                     never answered
+   B12   Watchdog not restarted by   A re-sent unchanged WDOG_TIMEOUT did not      medium    Every timeout transfer restarts the count of  Shell testbench tb_watchdog
+         a host reset                restart the count, so the relays could drop             a live watchdog
+                                     less than 1 s after the host returned
+   B13   No input hold budget at     Bridge inputs change 1.5 ns after CLKOUT at   high      A delay line in each input's I/O cell, the    flow/host_timing.py, seen to fail without
+         the bridge                  the ball, before the edge reaches the                   bus driven a cycle before WR#, the budget     the delay lines; Interface 1.3
+                                     registers, and no constraint or report held             read from the routed image
+                                     hold
    ====  ==========================  ============================================  ========  ============================================  ============================================
