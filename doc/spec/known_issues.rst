@@ -6,15 +6,15 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K2    The core clock misses 90 MHz in the inline image            Before skipping, 81.1 MHz on seed 1 and 93.0 MHz on seed
-                                                                     2 (run record 2026-12-21-pnr-inline-late-lookup; seed 2
-                                                                     missed the port 0 receive clock). With skipping the
-                                                                     inline image has no figure: its route of commit 2509082
-                                                                     was unfinished after 77 minutes of routing. The sensor
-                                                                     image of commit 2509082 meets every clock on seed 1
-                                                                     (91.66 MHz) without the floorplan. The worst paths are
-                                                                     the lanes' requests into the flow table, and one seed
-                                                                     was run
+   K2    The core clock misses 90 MHz in both images                 Seed 1 without the floorplan: inline 82.26 MHz at
+                                                                     commit 9fcabe1 (run record 2026-12-21-pnr-both-9fcabe1),
+                                                                     sensor 84.98 MHz with the descriptor queues (run record
+                                                                     2026-12-21-pnr-81b8476), where commit 9fcabe1 met every
+                                                                     clock at 91.14 MHz. The queues raise the logic cells to
+                                                                     87.9%. The worst paths are the lanes' requests into the
+                                                                     flow table and a transmit port's down flag into the
+                                                                     inline transmit buffer. The inline image of the
+                                                                     descriptor queues and the second seeds have no figure
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share

@@ -69,7 +69,6 @@ section 11, list every open item with its reason.
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the tree of commit 81b8476 (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
 | Murphi models | `make model`: the migration protocol (72,186,834 states, 296 s) and the flow-table pipeline (2,804,779 states, 171 s) report no error within the 300 s limit | `make model` at commit 9484e55 |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
-| Sensor image placed, routed and packed with skipping and the capture path | every clock met on seed 1 without the floorplan: core 91.66 MHz, hram 126.9, tx 166.4, rx 155.1 to 178.4, host 121.2; no hold violation; 69,981 logic cells (84%), 200 block RAMs | `runs/2026-12-21-pnr-sensor-2509082.md`, commit 2509082 |
 | Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
 | Hold analysis | nextpnr-ecp5 reports hold violations when they exist: `flow/hold_probe.sh` builds a design with one and fails if it is not reported | `flow/hold_probe.sh`, `runs/2026-12-21-floorplan-routed.md`, commit d31e13f |
 | Netlist smoke test | `tiny_rules` on the synthesized core: 8 of 8 alerts (inline) and 9 of 9 (sensor), no difference to the model (`make smoke`); not run again on the RTL with skipping, the capture path and the flow-table changes | `runs/2026-12-21-netlist-smoke.md`, recorded at commit 82e757f, on the RTL of commit 61bf61a with the pipelining of commit 85c1a46 |
@@ -78,7 +77,7 @@ section 11, list every open item with its reason.
 
 | Item | State |
 |---|---|
-| Core clock in the full device | the sensor image meets 90 MHz on seed 1 without the floorplan (91.66 MHz, commit 2509082); the inline image reached 81.1 MHz on seed 1 and 93.0 on seed 2 before skipping was added (`runs/2026-12-21-pnr-inline-late-lookup.md`). With skipping the inline image has no figure: its route of commit 2509082 was unfinished after 77 minutes of routing (35,000 arcs left), and the CI-style run of commit d31e13f from a clean clone was unfinished after 40 minutes of routing (61,000 arcs left inline, 56,000 sensor) when this work stopped. Worst paths are the lanes' requests into the flow table (K2) |
+| Core clock in the full device | misses 90 MHz in both images. On the tree of commit 81b8476 the sensor image reaches 84.98 MHz on seed 1 without the floorplan, every other clock met, no hold violation, all ten clocks on globals, 73,547 logic cells (87.9%), worst path a lane's flow-state request into the flow table (`runs/2026-12-21-pnr-81b8476.md`); before the descriptor queues it met every clock at 91.14 MHz (commit 9fcabe1) and 91.66 MHz (commit 2509082), so that figure is now worse. The inline image reached 82.26 MHz at commit 9fcabe1 (`runs/2026-12-21-pnr-both-9fcabe1.md`); its route on the tree of commit 81b8476 and the second seed of both images were unfinished when this work stopped (K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; two of ten clocks can leave the global networks (K26); CI places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
