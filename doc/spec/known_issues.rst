@@ -71,7 +71,8 @@ sections above give the details, and each figure names the run or test that made
                                                                      hand-off is busy in about 87% of cycles, and lanes 4
                                                                      and 7 take 17% of the jobs each, because the bucket
                                                                      spread of the case is uneven and migration counts
-                                                                     payload bytes only
+                                                                     payload bytes only. With the descriptor queues its
+                                                                     late verdicts rose from 106 to 525, cause not found
    K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
          lane load                                                   14 of 5,383 verdicts are late in each image, none
                                                                      abandoned, at a walked ratio of 0.816 (run record
