@@ -175,8 +175,8 @@ of the same set at line rate.
    ==============================================  ==========================================
 
 The cycles per waiting frame run from the flow table's end of the frame before to its own: the
-served ticket advances and the head is picked within three cycles, and the prep stage,
-the lookup, the jobs, the dispatch record and the frame end follow (6.5). They were measured in
+served ticket advances and the head is picked within three cycles, and the prep stage, the
+lookup, the jobs, the dispatch record and the frame end follow (6.5). They were measured in
 the unit case ``order_min`` and, for inserts, in the same case with a new connection in every
 frame of the other port.
 
@@ -187,13 +187,14 @@ frame is then looked up and pends for the rest of the period, about 640 cycles. 
 completes at most 18 frames in that time, so the queue does not grow from period to period and
 the port keeps up. Sixteen of the 18 frames wait in the queue. The others wait at their frame
 ends for a free entry, so their descriptors complete later and can fall behind the next
-full-size frame's, and their bytes collect in the 2 KB receive FIFO meanwhile. In ``order_min``
-the longest wait for a take was 131 cycles (1.5 us, 180 B in the receive FIFO), and the full-size
-frames were looked up at most 403 cycles after their descriptors. The other direction of
-the connection at 114 bytes every 2.7 us, as the acknowledgements of a TCP download, leaves at
-most 5 frames waiting (unit case ``order``).
+full-size frame's, and their bytes collect in the 2 KB receive FIFO meanwhile. In ``order_min``,
+whose long frames are of 1,454 bytes, the longest wait for a take was 131 cycles (1.5 us, 180 B
+in the receive FIFO), and the long frames were looked up at most 403 cycles after their
+descriptors. The other direction of the connection at 114 bytes every 2.7 us, as the
+acknowledgements of a TCP download, leaves at most 5 frames waiting (unit case ``order``).
 
-One set serves 3.9 M frames/s, so it takes two ports of minimum-size frames (2 x 1.49 M frames/s)
-and a third port of full-size frames at line rate, but not three ports of minimum-size frames
-(4.46 M frames/s). Beyond that the queues fill, the front ends wait at their frame ends and the
-receive FIFOs drop frames, counted in RX_OVERFLOW.
+One set serves 3.9 M frames/s, so by the same arithmetic it takes two ports of minimum-size
+frames (2 x 1.49 M frames/s) and a third port of full-size frames at line rate, but not three
+ports of minimum-size frames (4.46 M frames/s), which no unit case runs. Beyond that the queues
+fill, the front ends wait at their frame ends and the receive FIFOs drop frames, counted in
+RX_OVERFLOW.

@@ -260,8 +260,8 @@ with the load strobes, so the lowest-entry carry chain starts at flip-flops in t
 (run record 2026-12-21-pnr-inline-late-lookup). The class of a frame is then valid three cycles
 after its destination port word, which is exactly when the descriptor of a UDP frame whose
 header words arrive back to back is loaded. A TCP header gives four more words. With that
-change ``tb/unit/front/ooc.sh`` reached 142.4, 143.6 and 150.9 MHz on seeds 1 to 3, in 2,036
-logic cells on seed 3. Three further measures keep the other paths short. The role of each
+change ``tb/unit/front/ooc.sh`` reached 140.9, 143.8 and 154.0 MHz on seeds 1 to 3 with the room
+check of 3.1, in 1,638 LUT4, 137 carry cells and 1,775 flip-flops. Three further measures keep the other paths short. The role of each
 word in the CRC (source, destination, first) is decoded one word ahead, the header-end word
 indices and the length differences are registered before they are needed, and the descriptor is
 loaded a cycle after the deciding word. Without the collision declaration of 3.6 the table maps to eight DP16KD,

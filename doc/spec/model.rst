@@ -39,30 +39,30 @@ t + 8 (8 + n + 4) ns at 8 ns per byte. Its first byte (the destination address) 
 t + 64 ns. An ``R`` line counts its raw bytes instead of n + 4.
 
 When a frame's first byte arrives, the model counts it, parses its headers and looks up its
-connection class and groups in the active bank. Its descriptor completes when the last byte of
-its L4 header has arrived, or at its first byte when it has none, and the frame then waits in its
-port's queue in frame order. A frame with an L4 header is dispatched in the order of
-Specification 6.2: after every frame of its flow-table set whose descriptor completed earlier, the
-lower port first at equal times, has ended with its last byte. A frame without one is dispatched
-as soon as it is first in its queue. The dispatch step accesses the flow table and queues the
-frame's jobs. The job step runs when the last byte has arrived, or later when the previous
-frame's jobs end, because the single lane serves jobs in dispatch order. It walks the groups, writes the states back, sets the verdict
-and releases the frame. A job takes no time in the model. A good frame with FIN or RST frees its
-entry at its last byte. A frame therefore sees the freed entries of every earlier frame of its
-set, and the block marks of those whose jobs ran before its dispatch.
+connection class and groups in the active bank. Its descriptor completes when the last byte of its
+L4 header has arrived, or at its first byte when it has none, and the frame then waits in its
+port's queue in frame order. A frame with an L4 header is dispatched in the order of Specification
+6.2: after every frame of its flow-table set whose descriptor completed earlier, the lower port
+first at equal times, has ended with its last byte. A frame without one is dispatched as soon as it
+is first in its queue. The dispatch step accesses the flow table and queues the frame's jobs. The
+job step runs when the last byte has arrived, or later when the previous frame's jobs end, because
+the single lane serves jobs in dispatch order. It walks the groups, writes the states back, sets
+the verdict and releases the frame. A job takes no time in the model. A good frame with FIN or RST
+frees its entry at its last byte. A frame therefore sees the freed entries of every earlier frame
+of its set, and the block marks of those whose jobs ran before its dispatch.
 
-Events at the same time are handled in this order: frame ends, job steps, first bytes,
-descriptors (the lower port first), register writes. A frame whose first byte arrives exactly at
-the swap time still uses the old bank.
+Events at the same time are handled in this order: frame ends, job steps, first bytes, descriptors
+(the lower port first), register writes. A frame whose first byte arrives exactly at the swap time
+still uses the old bank.
 
-The device completes a descriptor a few core cycles after the model's time, and the receive clock
-of each port may be 100 ppm off. Two descriptors of one set on two ports that complete less than
-80 ns plus 200 ppm of their time apart may therefore be dispatched in either order. The model
-accepts such a pair when the order changes nothing, and stops with an error when either frame
-carries FIN or RST, when both belong to one connection direction, when either dispatch evicts an
-entry, or when a later eviction chooses between the two frames' entries by their LRU rank. The
-committed cases keep every such pair outside the margin. The closest, in ``capture_burst``, are
-200 ns apart at 505 us, against a margin of 181 ns.
+The device completes a descriptor a few core cycles after the model's time, takes one descriptor a
+cycle, and the receive clock of each port may be 100 ppm off. Two descriptors of one set on two
+ports that complete less than 80 ns plus 200 ppm of their time apart may therefore be dispatched in
+either order. The model accepts such a pair when the order changes nothing, and stops with an error
+when either frame carries FIN or RST, when both belong to one connection direction, when either
+dispatch evicts an entry, or when a later eviction chooses between the two frames' entries by their
+LRU rank. The committed cases keep every such pair outside the margin. The closest, in
+``capture_burst``, are 200 ns apart at 505 us, against a margin of 181 ns.
 
 9.3 Register writes and table swaps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

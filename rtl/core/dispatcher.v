@@ -446,6 +446,11 @@ module dispatcher #(
     reg  [4*(1<<QB)-1:0] fe_bad;
     reg  [3:0]           dj_ahead;
 
+    // dispatch records as sent, kept apart from the output ports
+    reg  [3:0]  rec_valid;
+    reg  [3:0]  rec_inspected;
+    reg  [63:0] rec_frame;
+
     reg  [2:0]  hand;
     reg         h_prime;
     reg  [LANES-1:0] h_above;
@@ -713,7 +718,7 @@ module dispatcher #(
     genvar     gl;
     generate
         for (gl = 0; gl < 4; gl = gl + 1) begin : leaving
-            assign leave[gl] = (leave_prep && prep_port == gl) || (dj_valid[gl] && !dj_uninspected[gl]);
+            assign leave[gl] = (leave_prep && prep_port == gl) || (rec_valid[gl] && rec_inspected[gl]);
         end
     endgenerate
 
@@ -731,8 +736,8 @@ module dispatcher #(
     integer    e;
     always @(*)
         for (e = 0; e < 4; e = e + 1) begin
-            fe_stored[e]   = dj_valid[e] && fe_wait[e] != {(QB+1){1'b0}};
-            fe_arriving[e] = fe_valid[e] && (dj_valid[e] ? fe_wait[e] == {(QB+1){1'b0}} : dj_ahead[e]);
+            fe_stored[e]   = rec_valid[e] && fe_wait[e] != {(QB+1){1'b0}};
+            fe_arriving[e] = fe_valid[e] && (rec_valid[e] ? fe_wait[e] == {(QB+1){1'b0}} : dj_ahead[e]);
         end
     wire [5:0] last_pos      = wr_q + {4'd0, cur_njobs} - 6'd1;
     wire [15:0] load_sum     = ((cur_load[16] == window) ? cur_load[15:0] : 16'd0) +
@@ -892,6 +897,7 @@ module dispatcher #(
     integer i;
     always @(posedge clk) begin
         dj_valid     <= 4'd0;
+        rec_valid    <= 4'd0;
         stat_migrate <= 1'b0;
 
         // shadow bank writes
@@ -1018,14 +1024,14 @@ module dispatcher #(
 
         for (i = 0; i < 4; i = i + 1) begin
             table_fe_valid[i] <= fe_stored[i] || fe_arriving[i];
-            table_fe_frame_no[i*16 +: 16] <= fe_stored[i] ? dj_frame_no[i*16 +: 16] : fe_frame_no[i*16 +: 16];
-            table_fe_err[i]   <= fe_stored[i] ? fe_bad[{i[1:0], dj_frame_no[i*16 +: QB]}] : fe_err[i];
+            table_fe_frame_no[i*16 +: 16] <= fe_stored[i] ? rec_frame[i*16 +: 16] : fe_frame_no[i*16 +: 16];
+            table_fe_err[i]   <= fe_stored[i] ? fe_bad[{i[1:0], rec_frame[i*16 +: QB]}] : fe_err[i];
             if (fe_valid[i] && !fe_arriving[i])
                 fe_bad[{i[1:0], fe_frame_no[i*16 +: QB]}] <= fe_err[i];
             fe_wait[i]  <= fe_wait[i] + {{QB{1'b0}}, fe_valid[i] && !fe_arriving[i]}
                                       - {{QB{1'b0}}, fe_stored[i]};
             dj_ahead[i] <= (dj_ahead[i] && !fe_valid[i]) ||
-                           (dj_valid[i] && fe_wait[i] == {(QB+1){1'b0}} && !fe_valid[i]);
+                           (rec_valid[i] && fe_wait[i] == {(QB+1){1'b0}} && !fe_valid[i]);
         end
 
         // -------------------------------------------------------------------
@@ -1060,6 +1066,9 @@ module dispatcher #(
                 prep_step[1]                   <= 1'b0;
                 dj_valid[prep_port]            <= 1'b1;
                 dj_frame_no[prep_port*16 +: 16] <= prep_frame;
+                rec_valid[prep_port]           <= 1'b1;
+                rec_inspected[prep_port]       <= 1'b0;
+                rec_frame[prep_port*16 +: 16]  <= prep_frame;
                 dj_njobs[prep_port*2 +: 2]     <= 2'd0;
                 dj_blocked[prep_port]          <= 1'b0;
                 dj_uninspected[prep_port]      <= 1'b1;
@@ -1186,6 +1195,9 @@ module dispatcher #(
                     if (back_done) begin
                         dj_valid[cur_port]             <= 1'b1;
                         dj_frame_no[cur_port*16 +: 16] <= cur_frame;
+                        rec_valid[cur_port]            <= 1'b1;
+                        rec_inspected[cur_port]        <= 1'b1;
+                        rec_frame[cur_port*16 +: 16]   <= cur_frame;
                         dj_njobs[cur_port*2 +: 2]      <= cur_njobs;
                         dj_blocked[cur_port]           <= cur_blocked;
                         dj_uninspected[cur_port]       <= 1'b0;
@@ -1443,6 +1455,7 @@ module dispatcher #(
             head_known   <= 4'd0;
             head_ok      <= 4'd0;
             dj_ahead     <= 4'd0;
+            rec_valid    <= 4'd0;
             dq_any       <= 4'd0;
             dq_room      <= 4'd0;
             pend_q       <= 4'd0;

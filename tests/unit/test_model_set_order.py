@@ -12,6 +12,17 @@ from test_spec_support import (TCP_ACK, TCP_FIN, TCP_PSH, Connection, TrafficFil
                                wire_ns)
 
 
+def run_refused(tmp_path, hand, traffic):
+    """The model's process on a traffic file that it may refuse."""
+    folder = str(tmp_path)
+    image = hand.save(os.path.join(folder, "hand.tbl.json"))
+    path = os.path.join(folder, "traffic.txt")
+    with open(path, "w") as handle:
+        handle.write(traffic.text(os.path.relpath(image, folder)))
+    return run_tool(["dyer.model", "--image", image, "--traffic", path,
+                     "-o", os.path.join(folder, "result.txt")])
+
+
 def test_frame_completed_during_a_pending_frame_of_its_set_sees_its_fin(tmp_path, literals):
     web = Connection("10.1.0.1", SERVER, 40000, WEB)
     traffic = TrafficFile()
@@ -41,13 +52,7 @@ def test_frames_of_one_set_tied_with_a_fin_stop_the_model(tmp_path, literals):
     traffic = TrafficFile()
     traffic.frame(0, c1.frame(0, b"hello", flags=TCP_ACK | TCP_FIN), at=100_000)
     traffic.frame(1, c2.frame(0, b"hello"), at=100_040)
-    folder = str(tmp_path)
-    image = literals.save(os.path.join(folder, "hand.tbl.json"))
-    path = os.path.join(folder, "traffic.txt")
-    with open(path, "w") as handle:
-        handle.write(traffic.text(os.path.relpath(image, folder)))
-    process = run_tool(["dyer.model", "--image", image, "--traffic", path,
-                        "-o", os.path.join(folder, "result.txt")])
+    process = run_refused(tmp_path, literals, traffic)
     assert process.returncode == 2
     assert "within the margin" in process.stderr
 
@@ -59,3 +64,19 @@ def test_frames_of_one_set_far_apart_with_a_fin_are_ordered(tmp_path, literals):
     second = traffic.frame(1, c2.frame(0, b"hello"), at=100_400)
     result = run(tmp_path, literals, traffic)
     assert result.verdict(1, second) == "pass"
+
+
+def test_eviction_between_tied_frames_stops_the_model(tmp_path, literals):
+    c1, c2, c3, c4, c5, c6, c7 = same_set_clients(7)
+    traffic = TrafficFile()
+    for connection in (c1, c2, c3, c4):
+        traffic.frame(0, connection.frame(0, b"hello"))
+    start = traffic.time
+    traffic.frame(1, c1.frame(0, b"hello"), at=start)
+    traffic.frame(2, c2.frame(0, b"hello"), at=start + 40)
+    traffic.time = start + 40_000
+    for connection in (c5, c6, c7):
+        traffic.frame(0, connection.frame(0, b"hello"))
+    process = run_refused(tmp_path, literals, traffic)
+    assert process.returncode == 2
+    assert "depends on the order" in process.stderr

@@ -123,7 +123,7 @@ FAULTS = [
     # a full queue still takes descriptors
     ("dispatcher.v", "dq_room[i] <= !held_next[i][QB];", "dq_room[i] <= 1'b1;", "queue_full:1"),
     # frame ends held for their records are passed on with the arriving frame's error bit
-    ("dispatcher.v", "table_fe_err[i]   <= fe_stored[i] ? fe_bad[{i[1:0], dj_frame_no[i*16 +: QB]}] : fe_err[i];",
+    ("dispatcher.v", "table_fe_err[i]   <= fe_stored[i] ? fe_bad[{i[1:0], rec_frame[i*16 +: QB]}] : fe_err[i];",
      "table_fe_err[i]   <= fe_err[i];", "random dense"),
     # the engine as before: no frame end in the first cycle after an unlock, insert lock
     # released in stage 11, so inserts miss the line rate
