@@ -677,18 +677,20 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
 * Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) the
   unit is placed in ``tb/unit/flow/ooc_flow_io.v``, which drives every input from a register and
   ends every output at one, so the lanes' request lines are timed through the round robin. It
-  reaches 113.29, 119.59 and 127.89 MHz on seeds 1 to 3 against the 120 MHz target, and 104.98,
-  114.96 and 123.70 MHz without the queues on the same machine (run record
-  2026-12-21-set-order-ooc), because the harness does not model the distance from the lanes. The
+  reaches 120.60, 121.76 and 115.11 MHz on seeds 1 to 3 against the 120 MHz target, 113.29,
+  119.59 and 127.89 MHz before the dispatcher kept its own copy of the dispatch records, and
+  104.98, 114.96 and 123.70 MHz without the queues on the same machine (run record
+  2026-12-21-set-order-ooc). The harness does not model the distance from the lanes. The
   full-device run of the inline image at 90 MHz shows that path from a lane's ``fw_req`` into
   ``pg_vic`` (12.40 ns) and ``pg_ref`` (11.31 ns), and the grant's one-hot lane into the victim
   RAM's slot words (12.19 ns). Registering the request lines at the boundary removes them, but
   costs a cycle per access, and ``min_size_long`` then loses frames. The table below gives the
   worst path of each seed. None of them runs through the descriptor queues, whose paths were
-  registered where the first runs found them. The full device has not been placed and routed with
-  this version.
+  registered where the first runs found them. The sensor image was placed and routed with the
+  version before the copy of the dispatch records (run record 2026-12-21-pnr-81b8476), and the
+  paths of the final version were not read.
 
-  .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh`` on this version
+  .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh``, version before the copy
 
      ====  =========  ========================================================================
      Seed  Fmax MHz   Worst path
@@ -738,7 +740,11 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   each port received 1,475 to 1,478 of its frames with 37 to 42 receive errors. With the
   read-ahead hand-off the two queues held 6 jobs at most, with four clock seeds. Migration does
   not relieve such lanes, because a lane's backlog counts payload bytes and a minimum-size job
-  carries 6 or 18.
+  carries 6 or 18. With the descriptor queues of 6.5 and the same clock seeds every frame is still
+  received without error, but lane 4 ends its jobs 62.3 cycles apart on average against 61.9
+  before, the same pace as lane 7, and 525 verdicts are late against 106, each counted and
+  released by the fail-open policy. The lanes do the same jobs, which reach lane 4 from three ports
+  in another order, and the cause of its slower pace was not isolated.
 * At that rate the hand-off is busy in about 87% of the cycles, a third of them waiting with a job
   read ahead. It serves one job at a time, so it is the next shared limit on the job rate.
 * A port's descriptor queue holds 16 frames, two fewer than the worst case of 8.8, in which a

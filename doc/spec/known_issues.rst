@@ -23,11 +23,12 @@ sections above give the details, and each figure names the run or test that made
                                                                      beside the set. The others find no TRANS room for
                                                                      their new states and need a full reload, and no rule
                                                                      can be added live to a set of 512 rules
-   K5    Walked bytes exceed 1.4 times the arriving bytes on full-   In the full-size rate run of commit 82e757f (the Modbus
-         size frames of one class                                    class on four ports at line rate) the lanes walk 1.92
-                                                                     times the arriving bytes and 420 verdicts are late;
-                                                                     skipping saves nothing on those payloads, cause not
-                                                                     found. Elsewhere skipping holds: 1.30 in
+   K5    Walked bytes exceed 1.4 times the arriving bytes on full-   In the full-size rate run of the tree of commit 81b8476
+         size frames of one class                                    (the Modbus class on four ports at line rate, run record
+                                                                     rate-2026-12-21-81b8476) the lanes walk 1.92 times the
+                                                                     arriving bytes and 416 verdicts are late, as at commit
+                                                                     82e757f; skipping saves nothing on those payloads, cause
+                                                                     not found. Elsewhere skipping holds: 1.30 in
                                                                      ics512_two_groups, where every byte behind a frame's
                                                                      16th hit is walked, and 0.36 in ics512_mix (section
                                                                      10.10). A lane resumes at a hit only after the frame has

@@ -24,10 +24,12 @@ model are Python.
 `.ci/run` installs the Python packages it uses (pytest, numpy) and runs `make test`. The tools
 (Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11) are those
 of the build machine. CI takes far longer than its aim of 20 minutes, because the
-logic cells fill about 84% of the device and the routes are slow: the CI run of commit 9fcabe1
+logic cells fill 84 to 88% of the device and the routes are slow: the CI run of commit 9fcabe1
 passed in 4,544 s. Place and route of both images, side by side on a machine loaded by other
 work, took 7,781 s (sensor) and 8,686 s (inline) at commit 9fcabe1
-(`runs/2026-12-21-pnr-both-9fcabe1.md`). The image stage also reads the host bridge budget of
+(`runs/2026-12-21-pnr-both-9fcabe1.md`). On the tree of commit 81b8476 the sensor image took
+6,922 s, and the inline image still had 26,807 arcs to route after 5,496 s of routing when this
+work stopped (`runs/2026-12-21-pnr-81b8476.md`). The image stage also reads the host bridge budget of
 both routed images (`flow/host_timing.py`).
 
 ## Documents
@@ -54,16 +56,16 @@ section 11, list every open item with its reason.
 | Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set; the model skips, ages entries and keeps blocked marks exactly as the lanes and the flow table do | `tests/unit`, commit d31e13f |
 | Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit d31e13f |
-| Top-level testbench against the model | Thirty-eight runs match the model in CI: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `make top`: 38 passed, 0 listed misses | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, on the tree of commit 81b8476 |
+| Top-level testbench against the model | Thirty-eight runs match the model in CI: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `make top`: 38 passed, 0 listed misses | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, commit 6089fc9 (also at 81b8476) |
 | Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
 | Host-domain reset, bridge turn and watchdog | eight records waiting in the record FIFO all arrive after a host reset (none before); a read among streaming records is answered in 0.94 us, the bus turning after at most 64 bytes; a host reset with WDOG_TIMEOUT at its reset value restarts the watchdog count (`tb_watchdog`) | `runs/2026-12-21-fault-cases.md`, commit fd6ce78 |
-| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3) | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines |
-| Global clocks | all ten clocks on global networks in both images, where two were on general routing before; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md` |
+| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). The sensor image of the tree of commit 81b8476 passes every check of the script: hold 1.46 ns, input setup 2.42 ns, output 1.23 ns | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-21-pnr-81b8476.md` |
+| Global clocks | all ten clocks on global networks in both images of commit 9fcabe1 with the new order and in the sensor image of the tree of commit 81b8476, where two were on general routing before; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
-| Dispatcher rate | 11.02 cycles per frame on hits and 14.06 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` case `line_*`, commit 012182a |
-| Units out of context at 120 MHz | flow unit 121.5 to 124.9 MHz with every port launched and captured by a register; release path 120.8 to 135.2 MHz; alert collector 169.9 to 171.9; front end 142.4 to 150.9; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/flow-ooc-2026-12-21.md` at be3d294, `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
+| Dispatcher rate | 11.05 and 11.02 cycles per frame on hits and 14.01 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` cases `line_*`, commit 6089fc9 |
+| Units out of context at 120 MHz | release path 124.6 to 139.7 MHz; alert collector 169.9 to 171.9; front end 140.9 to 154.0; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/2026-12-21-set-order-ooc.md` (release path and front end, RTL of this change), `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
 | Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss, and the 24 us deadline under both policies, every late frame counted; alerts equal to the single-lane model in every run | `runs/rate-2026-12-21-81b8476.md`, on the tree of commit 81b8476 |
 | Line coverage of the testbench | 96.7% of 3,909 RTL lines, 95.6% from the top-level cases alone; six files below 90% (K21); not run again after the host-reset, bridge and descriptor-queue changes | `runs/2026-12-21-coverage-fourstate.md`, commit 65f1d0c |
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the tree of commit 81b8476 (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
@@ -77,8 +79,9 @@ section 11, list every open item with its reason.
 
 | Item | State |
 |---|---|
-| Core clock in the full device | misses 90 MHz in both images. On the tree of commit 81b8476 the sensor image reaches 84.98 MHz on seed 1 without the floorplan, every other clock met, no hold violation, all ten clocks on globals, 73,547 logic cells (87.9%), worst path a lane's flow-state request into the flow table (`runs/2026-12-21-pnr-81b8476.md`); before the descriptor queues it met every clock at 91.14 MHz (commit 9fcabe1) and 91.66 MHz (commit 2509082), so that figure is now worse. The inline image reached 82.26 MHz at commit 9fcabe1 (`runs/2026-12-21-pnr-both-9fcabe1.md`); its route on the tree of commit 81b8476 and the second seed of both images were unfinished when this work stopped (K2) |
-| Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; two of ten clocks can leave the global networks (K26); CI places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
+| Core clock in the full device | misses 90 MHz in both images. On the tree of commit 81b8476 the sensor image reaches 84.98 MHz on seed 1 without the floorplan, every other clock met, no hold violation, all ten clocks on globals, 73,547 logic cells (87.9%), worst path a lane's flow-state request into the flow table (`runs/2026-12-21-pnr-81b8476.md`); the dispatcher of commit 6089fc9 keeps its own copy of the dispatch records, which adds 193 LUT4 and 72 flip-flops and was not laid out; before the descriptor queues it met every clock at 91.14 MHz (commit 9fcabe1) and 91.66 MHz (commit 2509082), so that figure is now worse. The inline image reached 82.26 MHz at commit 9fcabe1 (`runs/2026-12-21-pnr-both-9fcabe1.md`); its route on the tree of commit 81b8476 and the second seed of both images were unfinished when this work stopped (K2) |
+| Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; CI places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
+| Flow unit out of context | with the descriptor queues 120.60, 121.76 and 115.11 MHz on seeds 1 to 3, every port launched and captured by a register, so seed 3 misses 120 MHz on the lane-service and hand-off paths (`runs/2026-12-21-set-order-ooc.md`, RTL of this change; 104.98 to 123.70 at commit 9fcabe1) |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
 | Rate runs | on the tree of commit 81b8476 full-size frames of one class are walked 1.92 times with 416 late verdicts and 2 abandoned frames, and the overload mix has 14 late verdicts in each image, against 8 at commit 82e757f, so that figure is worse after the descriptor queues; both stay listed misses (K5, K20) (`runs/rate-2026-12-21-81b8476.md`) |

@@ -69,3 +69,9 @@ With the record FIFO, bridge and watchdog mends of the shell (commit ef360e5) me
 `tb/top/run.sh host_reset_records` and `tb/top/run.sh bridge_turn` pass against the model, and
 `tb/unit/shell/run.sh tb_watchdog` passes (count 492 before the host reset, 46 and 45 two
 microseconds after it). The three are listed as passing from here on.
+
+## After the core mends
+
+With the descriptor queues, the set tickets and the room change (commit 81b8476),
+`shared_set_stream` and `release_queue_full` pass as well, and `make top` gave `top: 38 passed,
+0 failed, 0 listed misses`, on that tree and again at commit 6089fc9.

@@ -43,3 +43,10 @@ Host bridge timing: PASS
 
 Not done: the inline image, any second seed, the floorplanned release run (the shell lock is
 stale after the host pads), the netlist smoke test and line coverage on this RTL.
+
+The dispatcher was changed after this run (commit 6089fc9): it keeps its own copy of the
+dispatch records instead of reading its output ports, because the store unit testbench
+`tb_abandon` holds those ports at zero and the queues then never emptied (the testbench ran into
+its 300 s limit; 51 s after the change). Synthesized alone, the sensor image of the changed RTL has
+47,119 LUT4 and 35,718 flip-flops against 46,926 and 35,646 for the tree laid out here, so the
+figures above are of the RTL before that change, and the changed RTL was not placed and routed.

@@ -36,9 +36,11 @@ The table below gives the flow unit's maximum frequency in MHz per seed at each 
 | Queue flags registered from the next fill                 | 112.85 | 111.54 | 104.11 |
 | Pick choice registered, frame-end matches registered      | 117.44 | 111.71 | 114.43 |
 | Ticket read registered, probe in three steps              | 119.67 | 112.13 | 114.05 |
-| Queue left with the registered dispatch record (final)    | 113.29 | 119.59 | 127.89 |
+| Queue left with the registered dispatch record (81b8476)  | 113.29 | 119.59 | 127.89 |
+| Dispatch records kept apart from the output ports (final) | 120.60 | 121.76 | 115.11 |
 
-The final worst paths are the hand-off's one-hot lane into `lane_work` (seed 1, 8.83 ns) and the
+The final version keeps its own copy of the dispatch records, because a store testbench holds
+the output ports at zero; seed 3 misses 120 MHz. The worst paths of the 81b8476 version are the hand-off's one-hot lane into `lane_work` (seed 1, 8.83 ns) and the
 lane service's grant into `pg_clear` (seeds 2 and 3, 8.36 and 7.82 ns), as before the change. The
 seed 3 path of the fourth version was the probe's read of the served tickets:
 
@@ -62,12 +64,14 @@ The front end and the release units, before and after, are listed below in MHz f
 
 | Unit                  | Before                  | After                   |
 |-----------------------|-------------------------|-------------------------|
-| `port_front`          | 142.4, 143.6, 150.9     | AFTER_FRONT             |
-| release, inline       | 137.59, 134.44, 133.67  | AFTER_RELEASE           |
-| release, sensor       | 140.69, 128.53, 132.77  | AFTER_SENSOR            |
-| capture writer        | 184.54, 171.53, 179.24  | AFTER_CAPTURE           |
+| `port_front`          | 142.4, 143.6, 150.9     | 140.9, 143.8, 154.0     |
+| release, inline       | 137.59, 134.44, 133.67  | 128.24, 131.06, 134.61  |
+| release, sensor       | 140.69, 128.53, 132.77  | 139.68, 137.59, 124.64  |
+| capture writer        | 184.54, 171.53, 179.24  | 184.54, 171.53, 179.24  |
 
-The capture writer did not change and was timed again only to compare like with like.
+The capture writer did not change and gives the same figures. The release units meet 120 MHz on
+every seed, with seed 1 of the inline version 9 MHz lower on the same worst path from the status
+words into the deadline pointer.
 
 ## 4. Not checked
 
