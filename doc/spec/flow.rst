@@ -686,7 +686,7 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   RAM's slot words (12.19 ns). Registering the request lines at the boundary removes them, but
   costs a cycle per access, and ``min_size_long`` then loses frames. The table below gives the
   worst path of each seed. None of them runs through the descriptor queues, whose paths were
-  registered where the first runs found them. The sensor image was placed and routed with the
+  registered where the first runs found them. Both images were placed and routed with the
   version before the copy of the dispatch records (run record 2026-12-21-pnr-81b8476), and the
   paths of the final version were not read.
 

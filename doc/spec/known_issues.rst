@@ -6,15 +6,15 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K2    The core clock misses 90 MHz in both images                 Seed 1 without the floorplan: inline 82.26 MHz at
-                                                                     commit 9fcabe1 (run record 2026-12-21-pnr-both-9fcabe1),
-                                                                     sensor 84.98 MHz with the descriptor queues (run record
-                                                                     2026-12-21-pnr-81b8476), where commit 9fcabe1 met every
-                                                                     clock at 91.14 MHz. The queues raise the logic cells to
-                                                                     87.9%. The worst paths are the lanes' requests into the
-                                                                     flow table and a transmit port's down flag into the
-                                                                     inline transmit buffer. The inline image of the
-                                                                     descriptor queues and the second seeds have no figure
+   K2    The core clock misses 90 MHz in both images                 Seed 1 without the floorplan on the tree of commit
+                                                                     81b8476 (run record 2026-12-21-pnr-81b8476): sensor
+                                                                     84.98 MHz and inline 79.21 MHz, against 91.14 and 82.26
+                                                                     MHz at commit 9fcabe1 (run record 2026-12-21-pnr-
+                                                                     both-9fcabe1). The descriptor queues raise the logic
+                                                                     cells to about 88%. The worst paths are a lane's request
+                                                                     into the flow table and the dispatcher's intake state
+                                                                     into its old-epoch count. The second seeds and the
+                                                                     dispatcher of commit 6089fc9 were not laid out
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share

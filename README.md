@@ -27,9 +27,8 @@ of the build machine. CI takes far longer than its aim of 20 minutes, because th
 logic cells fill 84 to 88% of the device and the routes are slow: the CI run of commit 9fcabe1
 passed in 4,544 s. Place and route of both images, side by side on a machine loaded by other
 work, took 7,781 s (sensor) and 8,686 s (inline) at commit 9fcabe1
-(`runs/2026-12-21-pnr-both-9fcabe1.md`). On the tree of commit 81b8476 the sensor image took
-6,922 s, and the inline image still had 26,807 arcs to route after 5,496 s of routing when this
-work stopped (`runs/2026-12-21-pnr-81b8476.md`). The image stage also reads the host bridge budget of
+(`runs/2026-12-21-pnr-both-9fcabe1.md`). On the tree of commit 81b8476 they took 6,922 s (sensor)
+and 11,330 s (inline) (`runs/2026-12-21-pnr-81b8476.md`). The image stage also reads the host bridge budget of
 both routed images (`flow/host_timing.py`).
 
 ## Documents
@@ -61,8 +60,8 @@ section 11, list every open item with its reason.
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
 | Host-domain reset, bridge turn and watchdog | eight records waiting in the record FIFO all arrive after a host reset (none before); a read among streaming records is answered in 0.94 us, the bus turning after at most 64 bytes; a host reset with WDOG_TIMEOUT at its reset value restarts the watchdog count (`tb_watchdog`) | `runs/2026-12-21-fault-cases.md`, commit fd6ce78 |
-| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). The sensor image of the tree of commit 81b8476 passes every check of the script: hold 1.46 ns, input setup 2.42 ns, output 1.23 ns | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-21-pnr-81b8476.md` |
-| Global clocks | all ten clocks on global networks in both images of commit 9fcabe1 with the new order and in the sensor image of the tree of commit 81b8476, where two were on general routing before; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md` |
+| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the tree of commit 81b8476 both images pass: hold 1.46 and 1.67 ns, input setup 2.42 and 2.30 ns, output 1.23 and 1.22 ns (sensor and inline) | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-21-pnr-81b8476.md` |
+| Global clocks | all ten clocks on global networks in both images of commit 9fcabe1 with the new order and in both images of the tree of commit 81b8476, where two were on general routing before; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
 | Dispatcher rate | 11.05 and 11.02 cycles per frame on hits and 14.01 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` cases `line_*`, commit 6089fc9 |
 | Units out of context at 120 MHz | release path 124.6 to 139.7 MHz; alert collector 169.9 to 171.9; front end 140.9 to 154.0; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/2026-12-21-set-order-ooc.md` (release path and front end, RTL of this change), `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
@@ -79,7 +78,7 @@ section 11, list every open item with its reason.
 
 | Item | State |
 |---|---|
-| Core clock in the full device | misses 90 MHz in both images. On the tree of commit 81b8476 the sensor image reaches 84.98 MHz on seed 1 without the floorplan, every other clock met, no hold violation, all ten clocks on globals, 73,547 logic cells (87.9%), worst path a lane's flow-state request into the flow table (`runs/2026-12-21-pnr-81b8476.md`); the dispatcher of commit 6089fc9 keeps its own copy of the dispatch records, which adds 193 LUT4 and 72 flip-flops and was not laid out; before the descriptor queues it met every clock at 91.14 MHz (commit 9fcabe1) and 91.66 MHz (commit 2509082), so that figure is now worse. The inline image reached 82.26 MHz at commit 9fcabe1 (`runs/2026-12-21-pnr-both-9fcabe1.md`); its route on the tree of commit 81b8476 and the second seed of both images were unfinished when this work stopped (K2) |
+| Core clock in the full device | misses 90 MHz in both images. On the tree of commit 81b8476, seed 1 without the floorplan, the sensor image reaches 84.98 MHz and the inline image 79.21 MHz; every other clock met, no hold violation, all ten clocks on globals, 73,547 and 73,194 logic cells (about 88%); worst paths a lane's flow-state request into the flow table (sensor) and the dispatcher's intake state into its old-epoch count (inline) (`runs/2026-12-21-pnr-81b8476.md`). Before the descriptor queues the sensor image met every clock at 91.14 MHz (commit 9fcabe1) and 91.66 MHz (commit 2509082), and the inline image reached 82.26 MHz (commit 9fcabe1, `runs/2026-12-21-pnr-both-9fcabe1.md`), so both figures are now worse. The dispatcher of commit 6089fc9 keeps its own copy of the dispatch records, which adds 193 LUT4 and 72 flip-flops and was not laid out; the second seed of both images was unfinished when this work stopped (K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; CI places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Flow unit out of context | with the descriptor queues 120.60, 121.76 and 115.11 MHz on seeds 1 to 3, every port launched and captured by a register, so seed 3 misses 120 MHz on the lane-service and hand-off paths (`runs/2026-12-21-set-order-ooc.md`, RTL of this change; 104.98 to 123.70 at commit 9fcabe1) |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
