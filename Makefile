@@ -12,25 +12,29 @@ RTL_CORE   := $(sort $(wildcard rtl/core/*.v))
 RTL_TOP    := rtl/top/dyer_top.v
 RTL        := $(RTL_TOP) $(RTL_SHELL) $(RTL_CORE)
 
-.PHONY: test lint pytest unit top synth pack faults model rate smoke release coverage fourstate lock clean
+.PHONY: test lint pytest unit top synth pack faults model rate smoke layout release coverage fourstate lock clean
 
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
-# The image build runs beside the simulations, because place and route takes one core.
+# Every stage runs side by side, each into its own log, printed in order.
+CI_STAGES  := images lint pytest unit top faults
 test:
-	@mkdir -p $(BUILD)/ci
-	@flow/ci_build.sh > $(BUILD)/ci/build.log 2>&1 & echo $$! > $(BUILD)/ci/build.pid
-	@status=0; \
-	for stage in lint pytest unit top faults; do \
+	@rm -rf $(BUILD)/ci/stages; mkdir -p $(BUILD)/ci/stages
+	@for stage in $(CI_STAGES); do \
+	    ( start=$$(date +%s); \
+	      if [ $$stage = images ]; then flow/ci_build.sh; else $(MAKE) --no-print-directory $$stage; fi \
+	          > $(BUILD)/ci/stages/$$stage.log 2>&1; \
+	      echo "$$? $$(( $$(date +%s) - start ))" > $(BUILD)/ci/stages/$$stage.status ) & \
+	done; wait; \
+	status=0; \
+	for stage in $(CI_STAGES); do \
 	    echo "=== $$stage"; \
-	    $(MAKE) --no-print-directory $$stage || status=1; \
+	    cat $(BUILD)/ci/stages/$$stage.log; \
+	    read code seconds < $(BUILD)/ci/stages/$$stage.status || { code=1; seconds=0; }; \
+	    if [ "$$code" = 0 ]; then echo "=== $$stage: pass, $$seconds s"; \
+	    else echo "=== $$stage: FAIL, $$seconds s"; status=1; fi; \
 	done; \
-	echo "=== images"; \
-	wait_for=$$(cat $(BUILD)/ci/build.pid); \
-	while kill -0 $$wait_for 2>/dev/null; do sleep 5; done; \
-	cat $(BUILD)/ci/build.log; \
-	grep -q "^bitstream sensor" $(BUILD)/ci/build.log || status=1; \
 	if [ $$status -eq 0 ]; then echo "make test: all stages passed"; else echo "make test: FAILED"; fi; \
 	exit $$status
 
@@ -38,7 +42,7 @@ lint:
 	flow/lint.sh
 
 pytest:
-	$(PYTHON) -m pytest -q tests/unit
+	$(PYTHON) -m pytest -q -n 4 tests/unit
 
 unit:
 	flow/unit.sh
@@ -72,6 +76,11 @@ rate:
 smoke:
 	DYER_JOBS=3 flow/netlist_smoke.sh tiny_rules inline
 	DYER_JOBS=3 flow/netlist_smoke.sh tiny_rules sensor
+
+# both images placed and routed freely on SEED, with bitstreams and the host bridge budget
+SEED       ?= $(shell cat flow/seed)
+layout:
+	flow/layout.sh $(BUILD)/layout $(SEED)
 
 release:
 	flow/release.sh

@@ -1,15 +1,18 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# ci_build.sh : synthesize, place, route and pack both images
+# ci_build.sh : synthesize both images and pack them for the device
 # ---------------------------------------------------------------------------
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci/images
+rm -rf "$out"
 mkdir -p "$out"
-seed=$(cat flow/seed)
 start=$(date +%s)
 
+# ===========================================================================
+# Synthesis
+# ===========================================================================
 flow/synth.sh shell "$out" > "$out/shell-synth.out" 2>&1 || { echo "synthesis shell: FAIL"; tail -n 30 "$out/shell-synth.out"; exit 1; }
 cat "$out/shell-synth.out"
 
@@ -23,31 +26,28 @@ wait $synth_sensor || { echo "synthesis sensor: FAIL"; tail -n 30 "$out/sensor-s
 [ $status -eq 0 ] || exit 1
 cat "$out/inline-synth.out" "$out/sensor-synth.out"
 python3 flow/netlist.py shell-identity "$out/shell.json" "$out/inline.json" "$out/sensor.json"
+python3 flow/netlist.py host-delays "$out/inline.json" "$out/sensor.json"
 echo "synthesis: $(( $(date +%s) - start )) s"
 
-# The locked flow does not route the sensor image yet and takes about 27
-# minutes per image, so CI places both images freely and make release runs
-# the floorplan.
-flow/pnr.sh inline "$out" "$out" "$seed" free > "$out/inline-pnr.out" 2>&1 &
-pnr_inline=$!
-flow/pnr.sh sensor "$out" "$out" "$seed" free > "$out/sensor-pnr.out" 2>&1 &
-pnr_sensor=$!
-wait $pnr_inline || { echo "pnr inline: FAIL"; status=1; }
-wait $pnr_sensor || { echo "pnr sensor: FAIL"; status=1; }
-cat "$out/inline-pnr.out" "$out/sensor-pnr.out"
-[ $status -eq 0 ] || exit 1
-
-# Input hold of the host bridge rests on the delay lines and the global
-# clock, not on placement, so CI fails on it. Its setup margins depend on
-# placement and are reported, like the clocks.
+# ===========================================================================
+# Packing for the device
+# ===========================================================================
+# Placement and routing take hours at this fill, so they are full-size runs
+# (make layout, make release). CI packs both images with the global clock
+# order of the layout runs and checks that the packed cells fit the device.
 for image in inline sensor; do
-    python3 flow/host_timing.py "$out/$image-s$seed" --hold-only > "$out/$image-host-timing.txt" 2>&1 || status=1
-    cat "$out/$image-host-timing.txt"
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+        --json "$out/$image.json" --lpf constraints/dyer.lpf \
+        --pre-pack flow/globals.py --pack-only \
+        --write "$out/$image-packed.json" \
+        > "$out/$image-pack.log" 2>&1 &
+    eval "pack_$image=\$!"
+done
+wait $pack_inline || { echo "pack inline: nextpnr failed"; grep -E "^ERROR" "$out/inline-pack.log" | head -n 5; status=1; }
+wait $pack_sensor || { echo "pack sensor: nextpnr failed"; grep -E "^ERROR" "$out/sensor-pack.log" | head -n 5; status=1; }
+[ $status -eq 0 ] || exit 1
+for image in inline sensor; do
+    python3 flow/pack_report.py "$out/$image-pack.log" "$image" || status=1
 done
 [ $status -eq 0 ] || exit 1
-
-for image in inline sensor; do
-    [ -s "$out/$image-s$seed.bit" ] || { echo "no bitstream for $image"; exit 1; }
-    echo "bitstream $image: $(stat -c %s "$out/$image-s$seed.bit") bytes"
-done
 echo "image build: $(( $(date +%s) - start )) s"

@@ -115,9 +115,63 @@ def shell_identity(shell_path, *image_paths):
         sys.exit(1)
 
 
+# ===========================================================================
+# host bridge inputs through their I/O cell delay lines
+# ===========================================================================
+HOST_INPUTS = [("host_d", bit) for bit in range(8)] + [("host_rxf_n", 0), ("host_txe_n", 0)]
+HOST_TAPS = 59
+
+
+def host_delays(*image_paths):
+    failed = False
+    for image_path in image_paths:
+        top = module(load(image_path), "dyer_top", image_path)
+        cells = top["cells"]
+        drivers, sinks = {}, {}
+        for name, cell in cells.items():
+            directions = cell.get("port_directions", {})
+            for port, bits in cell["connections"].items():
+                for bit in bits:
+                    if isinstance(bit, str):
+                        continue
+                    if directions.get(port) == "output":
+                        drivers.setdefault(bit, []).append((name, port))
+                    else:
+                        sinks.setdefault(bit, []).append((name, port))
+        problems = []
+        for port_name, index in HOST_INPUTS:
+            label = f"{port_name}[{index}]" if port_name == "host_d" else port_name
+            if port_name not in top["ports"]:
+                problems.append(f"{label}: no such top-level port")
+                continue
+            ball = top["ports"][port_name]["bits"][index]
+            users = sinks.get(ball, [])
+            lines = [name for name, pin in users if cells[name]["type"] == "DELAYG" and pin == "A"]
+            bypass = [name for name, pin in users if name not in lines]
+            if len(lines) != 1 or bypass:
+                problems.append(f"{label}: {len(lines)} delay lines on the ball and "
+                                f"{len(bypass)} other users, expected one delay line alone")
+                continue
+            line = cells[lines[0]]
+            taps = parameter_value(line["parameters"].get("DEL_VALUE", "0"))
+            mode = line["parameters"].get("DEL_MODE", "")
+            if taps != HOST_TAPS or mode != "USER_DEFINED":
+                problems.append(f"{label}: delay line {mode} {taps} taps, expected USER_DEFINED {HOST_TAPS}")
+        for line in problems:
+            print(line)
+        if problems:
+            print(f"{image_path}: host bridge inputs: FAIL in {len(problems)} places")
+            failed = True
+        else:
+            print(f"{image_path}: host bridge inputs: all {len(HOST_INPUTS)} reach the fabric only "
+                  f"through a {HOST_TAPS}-tap delay line")
+    if failed:
+        sys.exit(1)
+
+
 def main(argv):
     if len(argv) < 2:
-        sys.exit("usage: netlist.py instance|parameters|parameter-names|shell-identity SHELL IMAGE...")
+        sys.exit("usage: netlist.py instance|parameters|parameter-names|shell-identity|host-delays ...")
     command, arguments = argv[1], argv[2:]
     if command == "instance":
         instance(*arguments)
@@ -127,6 +181,8 @@ def main(argv):
         parameter_names(*arguments)
     elif command == "shell-identity":
         shell_identity(*arguments)
+    elif command == "host-delays":
+        host_delays(*arguments)
     else:
         sys.exit(f"unknown command {command}")
 

@@ -6,26 +6,31 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 expected="shell front lane flow store hram"
-passed=0
-failed=0
-failed_names=""
+mkdir -p build/ci
 
+# units side by side
+declare -A pids
 for unit in $expected; do
     script="tb/unit/$unit/run.sh"
-    if [ ! -x "$script" ]; then
-        echo "unit $unit: FAIL (no $script)"
-        failed=$((failed + 1)); failed_names="$failed_names $unit"
-        continue
-    fi
+    [ -x "$script" ] || continue
+    "$script" > "build/ci/unit-$unit.log" 2>&1 &
+    pids[$unit]=$!
+done
+
+passed=0
+failed=0
+for unit in $expected; do
     log="build/ci/unit-$unit.log"
-    mkdir -p build/ci
-    if "$script" > "$log" 2>&1; then
+    if [ -z "${pids[$unit]:-}" ]; then
+        echo "unit $unit: FAIL (no tb/unit/$unit/run.sh)"
+        failed=$((failed + 1))
+    elif wait "${pids[$unit]}"; then
         echo "unit $unit: pass"
         passed=$((passed + 1))
     else
         echo "unit $unit: FAIL (log $log, last lines follow)"
         tail -n 20 "$log"
-        failed=$((failed + 1)); failed_names="$failed_names $unit"
+        failed=$((failed + 1))
     fi
 done
 

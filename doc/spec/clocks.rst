@@ -507,7 +507,7 @@ so the margin rests on the structure below rather than on short routes.
 - The gray pointer skew and the settling of held values are bounded by the largest routed delay
   between domains, read from the nextpnr reports of the builds named in section 2.6. No
   constraint holds it, because nextpnr has none for it.
-- The shell's block RAMs are placed freely in the builds that CI makes, which use no floorplan.
+- The shell's block RAMs are placed freely in the layout runs without the floorplan.
   With the present variant region the smallest shell margin is 20.7% (tx, seeds 1 and 2) against
   at least 28.7% with the stand-in variant region.
 - The stand-in variant region and the commands of the margin runs of section 2.10 are not part of

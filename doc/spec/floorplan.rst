@@ -275,13 +275,15 @@ the global of every clock and the clocks left on general routing, and the releas
 failure (K26).
 
 CI (``flow/ci_build.sh``, part of ``make test``) synthesizes the shell once and both images,
-checks the shell netlists, and places, routes and packs both images on the committed seed,
-timing reported and not enforced. It places both images freely (``flow/pnr.sh IMAGE ... free``,
-no lock and no areas, still with ``flow/globals.py``), because the locked flow neither packs the
-sensor image (13.7) nor fits the time of a CI run: the inline image took 27 minutes of place and
-route with the lock and 30 minutes without it, each beside two other runs, against about 25
-minutes for the whole image build. The free run met every clock but the core clock (71.05 MHz)
-and showed no hold violation. ``make release`` uses the locked flow.
+checks that the shell is the same netlist in both and that every host bridge input reaches the
+fabric only through its 59-tap delay line, and packs both images for the device
+(``nextpnr-ecp5 --pack-only`` with ``flow/globals.py``). ``flow/pack_report.py`` fails the stage
+unless every resource fits the device. CI places and routes neither image, because at about 88%
+of the logic cells one place-and-route run takes two to three hours. Placement, routing, the
+timing figures, the host bridge budget of the routed images and the bitstreams come from the
+full-size runs: ``make layout`` (``flow/layout.sh``, both images placed freely on one seed with
+``flow/pnr.sh IMAGE ... free``, no lock and no areas, timing reported) and ``make release``
+(the locked flow, four seeds, timing enforced).
 
 13.7 Routed runs
 ~~~~~~~~~~~~~~~~

@@ -10,8 +10,9 @@ model are Python.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: Verilator lint of both images, pytest, every unit testbench, the short top-level simulations against the model, the planted-fault check, synthesis, place and route and packing of both images |
+| `make test` | The CI test, its stages side by side: Verilator lint of both images, pytest, every unit testbench, the short top-level simulations against the model, the planted-fault check, synthesis of both images with the shell and host-input checks, and packing of both images for the device |
 | `make model` | The Murphi models of the migration protocol and the flow-table pipeline (rumur), outside CI |
+| `make layout` | Both images synthesized, placed freely, routed and packed on one seed (`SEED=N`, default the committed seed), timing reported, with the host bridge budget of each routed image, outside CI (two to three hours) |
 | `make release` | Full-size runs from a clean checkout of HEAD: both images, the committed seed and three others, timing enforced, with a per-seed clock table and a placement picture per image |
 | `make lock` | Rebuilds `constraints/shell_lock.txt`, the locked shell placement, from committed files (about 17 min, the same file on every run); needed whenever the shell changes |
 | `make coverage` | Line coverage of `rtl/` by the CI cases of both images and the unit testbenches that run on Verilator, against 90%, outside CI (about 20 min) |
