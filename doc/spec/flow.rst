@@ -743,8 +743,12 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   carries 6 or 18. With the descriptor queues of 6.5 and the same clock seeds every frame is still
   received without error, but lane 4 ends its jobs 62.3 cycles apart on average against 61.9
   before, the same pace as lane 7, and 525 verdicts are late against 106, each counted and
-  released by the fail-open policy. The lanes do the same jobs, which reach lane 4 from three ports
-  in another order, and the cause of its slower pace was not isolated.
+  released by the fail-open policy (302 against 83 with the default clock seed). The walks end at
+  nearly the same cycles as before. The dispatcher without queues held the front ends at their
+  frame ends while it waited for room on lanes 4 and 7, so the next frames were time-stamped later,
+  up to 814 cycles, and the wait did not count against the deadline. Counted from the frame ends of
+  the unheld run, that dispatcher gives 408 late verdicts against 302 (run record
+  2026-12-22-late-verdicts-queues).
 * At that rate the hand-off is busy in about 87% of the cycles, a third of them waiting with a job
   read ahead. It serves one job at a time, so it is the next shared limit on the job rate.
 * A port's descriptor queue holds 16 frames, two fewer than the worst case of 8.8, in which a

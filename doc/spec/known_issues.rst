@@ -72,12 +72,20 @@ sections above give the details, and each figure names the run or test that made
                                                                      hand-off is busy in about 87% of cycles, and lanes 4
                                                                      and 7 take 17% of the jobs each, because the bucket
                                                                      spread of the case is uneven and migration counts
-                                                                     payload bytes only. With the descriptor queues its
-                                                                     late verdicts rose from 106 to 525, cause not found
+                                                                     payload bytes only. Its late verdicts rose from 83 to
+                                                                     302 with the descriptor queues (run record
+                                                                     2026-12-22-late-verdicts-queues), because the front
+                                                                     ends are no longer held at a frame end, so the wait
+                                                                     for lanes 4 and 7 now counts against the deadline.
+                                                                     The walks end no later than before
+
    K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
          lane load                                                   14 of 5,383 verdicts are late in each image, none
                                                                      abandoned, at a walked ratio of 0.816 (run record
-                                                                     rate-2026-12-21-81b8476; 8 at commit 82e757f). Section
+                                                                     rate-2026-12-21-81b8476; 8 at commit 82e757f, 12 at
+                                                                     9484e55). The queues move migration decisions and
+                                                                     one frame waits behind a full-size frame of its set
+                                                                     (run record 2026-12-22-late-verdicts-queues). Section
                                                                      8.4 holds for an idle lane, and a job queued behind
                                                                      one or two full-size walks of 16.2 us passes the
                                                                      24 us deadline
