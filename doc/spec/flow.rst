@@ -317,7 +317,13 @@ never finds its queue empty.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``fr_req`` and ``fw_req`` are levels that a lane holds until the acknowledge, a one-cycle pulse,
-and drops afterwards. The read data (``fr_valid``, ``fr_slot``, ``fr_state``, ``fr_c0``,
+and drops afterwards. The dispatcher keeps its own copy of every request, so that the arbiter
+starts from registers next to it and not from the lanes. A read request rises in the cycle after
+the lane takes its job (``fr_rise``, that is ``job_valid`` and ``job_ready``), a write request in
+the cycle after the lane's raise term (``fw_rise``, made of the three raise outputs of 10.6 and
+the lane's ``fr_ack`` and ``al_ready``), and both fall in the cycle after the acknowledge. In
+simulation the dispatcher stops the run in any cycle in which a copy differs from the lane's
+request. The read data (``fr_valid``, ``fr_slot``, ``fr_state``, ``fr_c0``,
 ``fr_c1``) is shared by the lanes and is valid with the lane's ``fr_ack``. The service takes one
 request per cycle, round robin. A request is granted in one cycle and accesses the memory in the
 next, two cycles before ``fr_ack`` for a read and one cycle before ``fw_ack`` for a write. A

@@ -241,6 +241,9 @@ with the additions below.
    ``ab_seen``            in     4           The port has a horizon, from ``abandon_horizon``
    ``ab_last``            in     4 x 16      Newest abandoned frame of the port
    ``fw_clear``           out    2           With ``fw_req``: clear write of an abandoned job
+   ``fw_rise_now``        out    2           ``fw_req`` rises in the next cycle
+   ``fw_rise_read``       out    2           ``fw_req`` rises in the next cycle if ``fr_ack`` is set
+   ``fw_rise_alert``      out    2           ``fw_req`` rises in the next cycle if ``al_ready`` is set
    ``fq_req``             out    2           Frame-end lookup, held until ``fq_ack``
    ``fq_port``            out    2 x 2       Port of the lookup
    ``fq_frame``           out    2 x 16      Frame of the lookup
@@ -796,9 +799,10 @@ well.
   request through the arbiter into the lane's grant register has 10 levels. The lanes are tested
   against a registered grant as well (10.13), so the arbiter can be registered without a change to
   them.
-* The flow-state service takes ``fr_req`` and ``fw_req`` from lane registers through 9 levels of
-  its own arbiter, and the dispatcher's lane pick takes 10 levels from its registered copy of
-  ``job_ready``. Both paths lie outside the lanes.
+* The flow-state service arbitrates from the dispatcher's copies of ``fr_req`` and ``fw_req``
+  (6.6), so only the raise terms cross from the lanes into registers there. The
+  dispatcher's lane pick takes 10 levels from its registered copy of ``job_ready``. Both paths
+  lie outside the lanes.
 * A read on one port of a shared memory of the word written on the other in the same cycle returns
   undefined data. The lane relies on the compiler writing only rows and maps that no job uses.
 * A loop of byte_tests that fail at once is not bounded in hardware. The model stops it with an

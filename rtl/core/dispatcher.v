@@ -61,6 +61,7 @@ module dispatcher #(
 
     // flow state service
     input  wire [LANES-1:0]    fr_req,
+    input  wire [LANES-1:0]    fr_rise,
     input  wire [LANES*11-1:0] fr_flow,
     input  wire [LANES-1:0]    fr_dir,
     input  wire [LANES-1:0]    fr_gslot,
@@ -71,6 +72,7 @@ module dispatcher #(
     output wire [13:0]         fr_c0,
     output wire [13:0]         fr_c1,
     input  wire [LANES-1:0]    fw_req,
+    input  wire [LANES-1:0]    fw_rise,
     input  wire [LANES*11-1:0] fw_flow,
     input  wire [LANES-1:0]    fw_dir,
     input  wire [LANES-1:0]    fw_gslot,
@@ -289,6 +291,32 @@ module dispatcher #(
     reg  [LANES-1:0] h_hot;
     reg  [102:0] h_job;
 
+    // Copies of the lanes' flow requests. A request rises in the cycle after
+    // its raise term and falls in the cycle after its acknowledge, so the
+    // flow table's arbiter works from registers here instead of from the
+    // lanes across the device.
+    reg [LANES-1:0] fr_seen;
+    reg [LANES-1:0] fw_seen;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fr_seen <= {LANES{1'b0}};
+            fw_seen <= {LANES{1'b0}};
+        end else begin
+            fr_seen <= (fr_seen & ~fr_ack) | fr_rise;
+            fw_seen <= (fw_seen & ~fw_ack) | fw_rise;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && (fr_seen != fr_req || fw_seen != fw_req)) begin
+            $display("ERROR %m: request copies %b %b differ from the requests %b %b",
+                     fr_seen, fw_seen, fr_req, fw_req);
+            $stop;
+        end
+`endif
+
     flow_table #(.LANES(LANES)) table_unit (
         .clk         (clk),
         .rst         (rst),
@@ -327,7 +355,7 @@ module dispatcher #(
         .end_valid   (end_valid),
         .end_lane    (end_lane),
         .pend_open   (pend_open),
-        .fr_req      (fr_req),
+        .fr_req      (fr_seen),
         .fr_dir      (fr_dir),
         .fr_gslot    (fr_gslot),
         .fr_ack      (fr_ack),
@@ -336,7 +364,7 @@ module dispatcher #(
         .fr_state    (fr_state),
         .fr_c0       (fr_c0),
         .fr_c1       (fr_c1),
-        .fw_req      (fw_req),
+        .fw_req      (fw_seen),
         .fw_dir      (fw_dir),
         .fw_gslot    (fw_gslot),
         .fw_slot     (fw_slot),
@@ -380,6 +408,7 @@ module dispatcher #(
 
     reg  [21:0] pc_shadow [0:31];
     reg  [21:0] pc_active [0:31];
+    reg         swap_copy;
 
     reg  [1:0]  intake;
     reg         room_ok;
@@ -786,7 +815,7 @@ module dispatcher #(
                             ((side_open && side_lane == w[2:0]) || q_rd[w] != q_wr[w]);
             lane_soon[w] <= inflight[w] &&
                             ((side_open && side_lane == w[2:0]) || q_rd[w] != q_wr[w]);
-            lane_near[w] <= inflight[w] && fw_req[w] &&
+            lane_near[w] <= inflight[w] && fw_seen[w] &&
                             ((side_open && side_lane == w[2:0]) || q_rd[w] != q_wr[w]);
         end
         lane_ahead <= (|lane_near) ? lane_near : lane_soon;
@@ -913,6 +942,14 @@ module dispatcher #(
         // a swap can take effect, registered; it goes false in the cycle in
         // which the intake performs the swap
         swap_ready <= swap_pending && old_count == 11'd0 && !swap_now;
+
+        // The port classes follow a swap a cycle later, from a register, so
+        // that the swap decision does not drive their 704 enables. No class
+        // write can come meanwhile, since SWAP still reads 1.
+        swap_copy <= swap_now;
+        if (swap_copy)
+            for (i = 0; i < 32; i = i + 1)
+                pc_active[i] <= pc_shadow[i];
 
         // Job ends. A lane is free for its next job from the cycle after the
         // flow table has ended its last one. The end count follows a cycle
@@ -1225,8 +1262,6 @@ module dispatcher #(
                     epoch_count  <= epoch_count + 4'd1;
                     swap_pending <= 1'b0;
                     old_count    <= total_out - {10'd0, end_seen};
-                    for (i = 0; i < 32; i = i + 1)
-                        pc_active[i] <= pc_shadow[i];
                 end else if (move_now) begin
                     intake <= I_MOVE;
                 end
@@ -1474,6 +1509,7 @@ module dispatcher #(
             epoch_count  <= 4'd0;
             swap_pending <= 1'b0;
             swap_ready   <= 1'b0;
+            swap_copy    <= 1'b0;
             old_count    <= 11'd0;
             total_out    <= 11'd0;
             job_valid    <= {LANES{1'b0}};

@@ -48,6 +48,9 @@ module lane #(
 
     // Flow state write
     output reg          fw_req,
+    output wire         fw_rise_now,
+    output wire         fw_rise_read,
+    output wire         fw_rise_alert,
     output wire [10:0]  fw_flow,
     output wire         fw_dir,
     output wire         fw_gslot,
@@ -747,6 +750,14 @@ module lane #(
             endcase
         end
     end
+
+    // Raise terms of the write request, split from the acknowledges that
+    // complete them, so that the flow table keeps its own copy of the
+    // request without a path from here into its arbiter.
+    assign fw_rise_read  = (job == J_READ) & settle[0] & abandoned;
+    assign fw_rise_now   = (fw_rise_read & read_done) |
+                           ((job == J_WALK) & ((abandoned & ~init) | (walk_done & (end_err | ~filled[0]))));
+    assign fw_rise_alert = (job == J_ALERT) & (last_alert | abandoned);
 
     assign fw_flow  = flow;
     assign fw_dir   = direction;

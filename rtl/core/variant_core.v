@@ -346,6 +346,10 @@ module variant_core #(
     wire [13:0]          fr_c0;
     wire [13:0]          fr_c1;
     wire [LANES-1:0]     fw_req;
+    wire [LANES-1:0]     fw_rise_now;
+    wire [LANES-1:0]     fw_rise_read;
+    wire [LANES-1:0]     fw_rise_alert;
+    wire [LANES-1:0]     fw_rise;
     wire [11*LANES-1:0]  fw_flow;
     wire [LANES-1:0]     fw_dir;
     wire [LANES-1:0]     fw_gslot;
@@ -417,6 +421,7 @@ module variant_core #(
         .job_ts          (job_ts),
         .job_last        (job_last),
         .fr_req          (fr_req),
+        .fr_rise         (job_valid & job_ready),
         .fr_flow         (fr_flow),
         .fr_dir          (fr_dir),
         .fr_gslot        (fr_gslot),
@@ -427,6 +432,7 @@ module variant_core #(
         .fr_c0           (fr_c0),
         .fr_c1           (fr_c1),
         .fw_req          (fw_req),
+        .fw_rise         (fw_rise),
         .fw_flow         (fw_flow),
         .fw_dir          (fw_dir),
         .fw_gslot        (fw_gslot),
@@ -488,6 +494,9 @@ module variant_core #(
     wire [LANES-1:0]     al_drop;
     wire [32*LANES-1:0]  al_ts;
     wire [LANES-1:0]     al_unsent;
+
+    // a lane's write request rises in the cycle after its raise term
+    assign fw_rise = fw_rise_now | (fw_rise_read & fr_ack) | (fw_rise_alert & al_ready);
 
     // Newest abandoned frame per port, against which the lanes end their jobs
     wire [3:0]           horizon_seen;
@@ -589,6 +598,9 @@ module variant_core #(
                 .fr_c0           ({2{fr_c0}}),
                 .fr_c1           ({2{fr_c1}}),
                 .fw_req          (fw_req[2*q +: 2]),
+                .fw_rise_now     (fw_rise_now[2*q +: 2]),
+                .fw_rise_read    (fw_rise_read[2*q +: 2]),
+                .fw_rise_alert   (fw_rise_alert[2*q +: 2]),
                 .fw_flow         (fw_flow[22*q +: 22]),
                 .fw_dir          (fw_dir[2*q +: 2]),
                 .fw_gslot        (fw_gslot[2*q +: 2]),

@@ -169,6 +169,7 @@ module tb_flow;
     wire         job_last;
 
     reg  [LANES-1:0]    fr_req;
+    reg  [LANES-1:0]    fr_up;
     reg  [LANES*11-1:0] fr_flow;
     reg  [LANES-1:0]    fr_dir;
     reg  [LANES-1:0]    fr_gslot;
@@ -179,6 +180,7 @@ module tb_flow;
     wire [13:0]         fr_c0;
     wire [13:0]         fr_c1;
     reg  [LANES-1:0]    fw_req;
+    reg  [LANES-1:0]    fw_up;
     reg  [LANES*11-1:0] fw_flow;
     reg  [LANES-1:0]    fw_dir;
     reg  [LANES-1:0]    fw_gslot;
@@ -228,10 +230,10 @@ module tb_flow;
         .job_tail_map (job_tail_map), .job_longest (job_longest), .job_depth (job_depth),
         .job_noskip (job_noskip), .job_flow (job_flow), .job_dir (job_dir),
         .job_gslot (job_gslot), .job_ts (job_ts), .job_last (job_last),
-        .fr_req (fr_req), .fr_flow (fr_flow), .fr_dir (fr_dir), .fr_gslot (fr_gslot),
+        .fr_req (fr_req), .fr_rise (fr_up), .fr_flow (fr_flow), .fr_dir (fr_dir), .fr_gslot (fr_gslot),
         .fr_ack (fr_ack), .fr_valid (fr_valid), .fr_slot (fr_slot), .fr_state (fr_state),
         .fr_c0 (fr_c0), .fr_c1 (fr_c1),
-        .fw_req (fw_req), .fw_flow (fw_flow), .fw_dir (fw_dir), .fw_gslot (fw_gslot),
+        .fw_req (fw_req), .fw_rise (fw_up), .fw_flow (fw_flow), .fw_dir (fw_dir), .fw_gslot (fw_gslot),
         .fw_slot (fw_slot), .fw_state (fw_state), .fw_c0 (fw_c0), .fw_c1 (fw_c1),
         .fw_block (fw_block), .fw_abort (fw_abort), .fw_clear (fw_clear), .fw_ack (fw_ack),
         .dw_valid (dw_valid), .dw_group (dw_group), .dw_data (dw_data),
@@ -394,9 +396,16 @@ module tb_flow;
             job_ready <= {LANES{1'b0}};
             fr_req    <= {LANES{1'b0}};
             fw_req    <= {LANES{1'b0}};
+            fr_up     <= {LANES{1'b0}};
+            fw_up     <= {LANES{1'b0}};
             fw_clear  <= {LANES{1'b0}};
             for (l = 0; l < LANES; l = l + 1) lstate[l] = L_IDLE;
         end else begin
+            // A request is announced a cycle ahead, as the lanes do.
+            fr_up <= {LANES{1'b0}};
+            fw_up <= {LANES{1'b0}};
+            fr_req <= fr_req | fr_up;
+            fw_req <= fw_req | fw_up;
             for (l = 0; l < LANES; l = l + 1) begin
                 if (fr_ack[l] && lstate[l] != L_READ)
                     $fdisplay(log_fd, "ERROR %0d read acknowledge to lane %0d not expected", now, l);
@@ -428,7 +437,7 @@ module tb_flow;
                     end
                     L_PRE: begin
                         if (lcount[l] == 0) begin
-                            fr_req[l]             <= 1'b1;
+                            fr_up[l]              <= 1'b1;
                             fr_flow[l*11 +: 11]   <= lflow[l];
                             fr_dir[l]             <= ldir[l];
                             fr_gslot[l]           <= lgslot[l];
@@ -438,8 +447,8 @@ module tb_flow;
                         end
                     end
                     // An abandoned job without a walk asks for its clear write
-                    // in the cycle after fr_ack, as a lane does that finds the
-                    // abandonment at its hand-off. Others clear after the walk.
+                    // at fr_ack, as a lane does that finds the abandonment at
+                    // its hand-off. Others clear after the walk.
                     L_READ: begin
                         if (fr_ack[l]) begin
                             fr_req[l] <= 1'b0;
@@ -449,7 +458,7 @@ module tb_flow;
                                         $unsigned($random(seed)) % 4;
                             lstate[l] = L_WALK;
                             if (fr_clear[lidx[l]] && !fr_err[lidx[l]] && fr_walk[lidx[l]] == 0) begin
-                                fw_req[l]   <= 1'b1;
+                                fw_up[l]    <= 1'b1;
                                 fw_dir[l]   <= ldir[l];
                                 fw_gslot[l] <= lgslot[l];
                                 fw_block[l] <= 1'b0;
@@ -465,7 +474,7 @@ module tb_flow;
                     end
                     L_WAIT: begin
                         if (fe_seen[lidx[l]]) begin
-                            fw_req[l]            <= 1'b1;
+                            fw_up[l]             <= 1'b1;
                             fw_flow[l*11 +: 11]  <= lflow[l];
                             fw_dir[l]            <= ldir[l];
                             fw_gslot[l]          <= lgslot[l];
