@@ -91,7 +91,7 @@ fi
 # The netlist build compiles about 30 MB of C++. At -O1 on DYER_JOBS jobs it takes about a
 # third of the time of -Os, and the simulation runs about 1.6 times slower.
 status=0
-DYER_VERILATOR_FLAGS="--build-jobs $jobs --verilate-jobs $jobs -MAKEFLAGS OPT_FAST=-O1" \
+DYER_VERILATOR_FLAGS="-DTB_NETLIST --build-jobs $jobs --verilate-jobs $jobs -MAKEFLAGS OPT_FAST=-O1" \
     python3 tb/top/run_case.py "$case_name" --image-mode "$image" \
     --design "$design" rtl/shell rtl/top tb/models \
     --build-dir "$out/tb" --output "$out/run" > "$out/run.log" 2>&1 || status=1

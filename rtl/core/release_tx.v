@@ -70,7 +70,8 @@ module release_tx (
     assign tx_odd   = last_beat && odd;
 
     wire beat_out = tx_valid && tx_ready;
-    wire pop      = beat_out && (beat == 2'd3 || last_beat);
+    wire pop_if   = tx_valid && (beat == 2'd3 || last_beat);
+    wire pop      = pop_if && tx_ready;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -143,17 +144,16 @@ module release_tx (
     end
 
     // buffer data
+    // Both next values of each buffer are formed ahead of tx_ready, which the
+    // shell answers from tx_valid, so that the answer meets only the last mux.
+    wire [63:0] popped0 = (held == 2'd2) ? buffer1 : ra_data;
+    wire [63:0] kept0   = (ra_dv && held == 2'd0) ? ra_data : buffer0;
+    wire [63:0] popped1 = (held == 2'd2) ? ra_data : buffer1;
+    wire [63:0] kept1   = (ra_dv && held != 2'd0) ? ra_data : buffer1;
+
     always @(posedge clk) begin
-        if (pop) begin
-            buffer0 <= (held == 2'd2) ? buffer1 : ra_data;
-            if (held == 2'd2)
-                buffer1 <= ra_data;
-        end else if (ra_dv) begin
-            if (held == 2'd0)
-                buffer0 <= ra_data;
-            else
-                buffer1 <= ra_data;
-        end
+        buffer0 <= pop ? popped0 : kept0;
+        buffer1 <= pop ? popped1 : kept1;
     end
 
 endmodule

@@ -595,7 +595,11 @@ def compare_walked(run, renumber=None):
     ours_path = os.path.join(run, "walked.txt")
     if not os.path.exists(ours_path):
         return ["walked bytes: the testbench wrote no walked.txt"], None
-    ours, behind, _, lanes = read_walked(ours_path, renumber)
+    ours, behind, ours_comments, lanes = read_walked(ours_path, renumber)
+    if any(line.startswith("netlist:") for line in ours_comments):
+        if ours:
+            return ["walked bytes: a netlist run wrote job lines"], None
+        return [], "walked bytes: not compared, the core is a netlist without its walk counters"
     theirs, _, comments, _ = read_walked(os.path.join(run, "model_walked.txt"))
     differences = []
     for key in sorted(theirs):

@@ -157,11 +157,14 @@ end
 
 // A SWAP written while one is pending is ignored by the device, and the model has no
 // way to tell the two apart, so the line is marked and the comparison refuses the run.
+// A netlist of the core has no swap_pending to read, so the smoke test marks nothing.
 always @(posedge dut.core.clk) begin
     if (dut.core.reg_write && dut.core.reg_addr == 16'h0160 && dut.core.reg_wdata[0]) begin
+`ifndef TB_NETLIST
         if (dut.core.registers.swap_pending)
             $fwrite(swap_file, "%0d ignored\n", $time);
         else
+`endif
             $fwrite(swap_file, "%0d\n", $time);
         $fflush(swap_file);
     end
@@ -217,7 +220,11 @@ integer walk_count [0:7];
 initial begin
     walk_file = $fopen("walked.txt", "w");
     $fwrite(walk_file, "# dyer-ips walked 1\n");
+`ifdef TB_NETLIST
+    $fwrite(walk_file, "# netlist: the core's walk counters are not visible\n");
+`else
     $fwrite(walk_file, "# port frame group_slot walked_bytes behind lane time, of every job result\n");
+`endif
 end
 
 `define TB_WALKED(q, l) \
@@ -235,6 +242,7 @@ end
             walk_count[2*q + l] = walk_count[2*q + l] + 1; \
     end
 
+`ifndef TB_NETLIST
 `TB_WALKED(0, 0)
 `TB_WALKED(0, 1)
 `TB_WALKED(1, 0)
@@ -243,6 +251,7 @@ end
 `TB_WALKED(2, 1)
 `TB_WALKED(3, 0)
 `TB_WALKED(3, 1)
+`endif
 
 // ===========================================================================
 // Host bridge output enable, switched on a cycle before WR# falls

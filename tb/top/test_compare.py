@@ -418,3 +418,21 @@ def test_walked_bytes_missing(run):
     completed = run_compare(run)
     assert completed.returncode == 1
     assert "no walked.txt" in completed.stdout
+
+
+def test_walked_bytes_of_a_netlist_run(run):
+    path = os.path.join(run, "walked.txt")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    header = [line for line in lines if line.startswith("#")][:1]
+    marked = header + ["# netlist: the core's walk counters are not visible"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(marked) + "\n")
+    completed = run_compare(run)
+    assert completed.returncode == 0
+    assert "walked bytes: not compared" in completed.stdout
+    with open(path, "w") as handle:
+        handle.write("\n".join(marked + [line for line in lines if not line.startswith("#")]) + "\n")
+    completed = run_compare(run)
+    assert completed.returncode == 1
+    assert "a netlist run wrote job lines" in completed.stdout
