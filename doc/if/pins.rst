@@ -213,9 +213,9 @@ registers it reaches and from each output register to its ball, adds the cell de
 takes the taps of each delay line from the written configuration. It fails when an input has no
 delay line or zero taps, when the input buffer and the delay line alone do not meet hold, when
 CLKOUT uses general routing, or when a path meets a register of another clock or a cell that it
-cannot time. It also fails on a negative setup margin, except in CI, where the setup margins are
-reported like the clock frequencies. CI runs it on both images and ``make release`` on every
-routed seed. The figures below are the worse of the two images of one run, both placed without the
+cannot time. It also fails on a negative setup margin, except in ``make layout``, where the setup
+margins are reported like the clock frequencies. ``make layout`` runs it on both images and
+``make release`` on every routed seed. The figures below are the worse of the two images of one run, both placed without the
 floorplan on seed 1 (run record 2026-12-21-host-bridge-io).
 
 The hold budget below gives the smallest delay from ball to register that the inputs need and the

@@ -89,11 +89,12 @@ sections above give the details, and each figure names the run or test that made
                                                                      8.4 holds for an idle lane, and a job queued behind
                                                                      one or two full-size walks of 16.2 us passes the
                                                                      24 us deadline
-   K21   Six RTL files stay below 90% line coverage                  The total is 96.7% (section 12.1). Cuts by a domain
+   K21   Eight RTL files stay below 90% line coverage                The total is 96.6% (section 12.1). Cuts by a domain
                                                                      reset in mid-transfer are kept out of the cases (K15),
-                                                                     the traffic file has no register read, and no case
-                                                                     aims at coinciding lane events or paired prefilter
-                                                                     hits
+                                                                     the traffic file has no register read, no case aims at
+                                                                     coinciding lane events or paired prefilter hits, and
+                                                                     no rule of the cases loads counter 1 or uses the
+                                                                     byte_test operators <, & and !=
    K22   Not every shell cell is locked                              135 boundary and 140 port cells next to the variant
                                                                      share a slice with a variant cell in one image and
                                                                      not in the other, so each image places them (section

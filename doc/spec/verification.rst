@@ -1,8 +1,8 @@
 Every block has its own unit testbench, the Murphi models check the migration protocol and the
 flow-table pipeline, and the top-level testbench runs traffic cases through both images and
 compares the results with the reference model. This section gives the three measures that the
-requirements set on the testbench as a whole. The figures of the first two come from the run
-record of the coverage and four-state runs (``runs/2026-12-21-coverage-fourstate.md``).
+requirements set on the testbench as a whole. The method of the first two is in the run record
+of the coverage and four-state runs (``runs/2026-12-21-coverage-fourstate.md``).
 
 12.1 Line coverage
 ~~~~~~~~~~~~~~~~~~
@@ -14,20 +14,20 @@ assignments and instances carry no point, so the files made of them alone (``dye
 counted. A line is reached when any instance reaches it in any run. Each image elaborates only
 its own side of ``INLINE``, so a line on one side counts once a run of that image reaches it.
 
-The data come from the 27 runs of the top-level CI set in both images and from the nine unit
+The data come from the 37 runs of the top-level CI set in both images and from the nine unit
 testbenches that pass under Verilator as they are. ``tb_host`` and ``tb_abandon`` fail under
 Verilator, and the front, lane and flow testbenches are driven by Python on Icarus, so none of
 these adds to the figure. ``make coverage`` fails when any run fails or leaves no
 data, and when the merged total is below 90%. The results are given below, both over the same
-lines.
+lines (run record 2026-12-22-layout-request-copies, RTL of commit 264d139).
 
 .. table:: Line coverage of rtl/
 
    ==============================  ======  =======  ========
    Data                            Lines   Reached  Coverage
    ==============================  ======  =======  ========
-   Top-level CI runs alone         3,909   3,737    95.6%
-   With the unit testbenches       3,909   3,780    96.7%
+   Top-level CI runs alone         4,705   4,506    95.8%
+   With the unit testbenches       4,705   4,546    96.6%
    ==============================  ======  =======  ========
 
 The files that stay below 90% with every run merged are listed below, with what their missing
@@ -38,17 +38,22 @@ lines handle. No line is waived, and the files are listed as K21 in section 11.
    ==========================  ========  =================================================
    File                        Coverage  Lines not reached
    ==========================  ========  =================================================
-   ``lane_issue.v``            86.2%     Several due events in one step (the second window
+   ``lane_issue.v``            87.2%     Several due events in one step (the second window
                                          with a byte_test end), and a symbol stepped while
                                          both queue slots are full
+   ``lane_retire.v``           87.1%     Counter 1 loaded, its expiry and the byte_test
+                                         events in the retire order, the late action
+                                         lookup, and the byte_test operators <, & and !=
    ``pf_scan.v``               85.0%     Two unfolded prefilter hits in one half of a word
                                          pair
    ``release_tx.v``            89.8%     A release cut by ``tx_down`` in mid-frame, and its
                                          drain
+   ``capture_dma.v``           89.6%     A capture record of the wrong length, and the
+                                         core side stopping in mid-capture or mid-drain
    ``domain_sequencer.v``      89.7%     A new reset request during the release step
-   ``record_port.v``           84.1%     The spare slot of the write side, a malformed
+   ``record_port.v``           87.8%     The spare slot of the write side, a malformed
                                          record, and a message to the host cut by a reset
-   ``shell_registers.v``       86.2%     Reads of IMAGE, STATUS and HOST_ERRORS, and a
+   ``shell_registers.v``       87.2%     Reads of IMAGE, STATUS and HOST_ERRORS, and a
                                          message of unknown type
    ==========================  ========  =================================================
 

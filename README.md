@@ -22,15 +22,12 @@ model are Python.
 | `PYTHONPATH=sw python3 -m dyer.compiler RULES -o IMAGE.tbl.json --fill FILL.txt` | Compile a rule file |
 | `PYTHONPATH=sw python3 -m dyer.model --traffic CASE/traffic.txt -o result.txt` | Run the reference model on a case |
 
-`.ci/run` installs the Python packages it uses (pytest, numpy) and runs `make test`. The tools
-(Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11) are those
-of the build machine. CI takes far longer than its aim of 20 minutes, because the
-logic cells fill 84 to 88% of the device and the routes are slow: the CI run of commit 9fcabe1
-passed in 4,544 s. Place and route of both images, side by side on a machine loaded by other
-work, took 7,781 s (sensor) and 8,686 s (inline) at commit 9fcabe1
-(`runs/2026-12-21-pnr-both-9fcabe1.md`). On the tree of commit 81b8476 they took 6,922 s (sensor)
-and 11,330 s (inline) (`runs/2026-12-21-pnr-81b8476.md`). The image stage also reads the host bridge budget of
-both routed images (`flow/host_timing.py`).
+`.ci/run` installs the Python packages it uses (pytest, pytest-xdist, numpy) and runs `make test`.
+The tools (Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11)
+are those of the build machine. CI synthesizes and packs both images and checks the shell identity
+and the host bridge's delay lines, but places and routes neither. The CI run of commit 264d139
+passed in 1,351 s. Placement, routing and timing come from `make layout` and `make release`, and
+`make layout` reads the host bridge budget of both routed images (`flow/host_timing.py`).
 
 ## Documents
 
@@ -67,8 +64,8 @@ section 11, list every open item with its reason.
 | Dispatcher rate | 11.05 and 11.02 cycles per frame on hits and 14.01 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` cases `line_*`, commit 6089fc9 |
 | Units out of context at 120 MHz | release path 124.6 to 139.7 MHz; alert collector 169.9 to 171.9; front end 140.9 to 154.0; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/2026-12-21-set-order-ooc.md` (release path and front end, RTL of this change), `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
 | Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss, and the 24 us deadline under both policies, every late frame counted; alerts equal to the single-lane model in every run | `runs/rate-2026-12-21-81b8476.md`, on the tree of commit 81b8476 |
-| Line coverage of the testbench | 96.7% of 3,909 RTL lines, 95.6% from the top-level cases alone; six files below 90% (K21); not run again after the host-reset, bridge and descriptor-queue changes | `runs/2026-12-21-coverage-fourstate.md`, commit 65f1d0c |
-| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the tree of commit 81b8476 (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
+| Line coverage of the testbench | 96.6% of 4,705 RTL lines, 95.8% from the top-level cases alone; eight files below 90% (K21) | `make coverage` at commit 264d139, `runs/2026-12-22-signoff-264d139.md` |
+| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus); a planted X is caught (134,204 unknown outputs) | `make fourstate` at commit 264d139, `runs/2026-12-22-signoff-264d139.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
 | Murphi models | `make model`: the migration protocol (72,186,834 states, 296 s) and the flow-table pipeline (2,804,779 states, 171 s) report no error within the 300 s limit | `make model` at commit 9484e55 |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 | Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
@@ -80,11 +77,11 @@ section 11, list every open item with its reason.
 | Item | State |
 |---|---|
 | Core clock in the full device | misses 90 MHz in both images. On the tree of commit 81b8476, seed 1 without the floorplan, the sensor image reaches 84.98 MHz and the inline image 79.21 MHz; every other clock met, no hold violation, all ten clocks on globals, 73,547 and 73,194 logic cells (about 88%); worst paths a lane's flow-state request into the flow table (sensor) and the dispatcher's intake state into its old-epoch count (inline) (`runs/2026-12-21-pnr-81b8476.md`). Before the descriptor queues the sensor image met every clock at 91.14 MHz (commit 9fcabe1) and 91.66 MHz (commit 2509082), and the inline image reached 82.26 MHz (commit 9fcabe1, `runs/2026-12-21-pnr-both-9fcabe1.md`), so both figures are now worse. The dispatcher of commit 6089fc9 keeps its own copy of the dispatch records, which adds 193 LUT4 and 72 flip-flops and was not laid out; the second seed of both images was unfinished when this work stopped (K2) |
-| Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; CI places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
+| Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Flow unit out of context | with the descriptor queues 120.60, 121.76 and 115.11 MHz on seeds 1 to 3, every port launched and captured by a register, so seed 3 misses 120 MHz on the lane-service and hand-off paths (`runs/2026-12-21-set-order-ooc.md`, RTL of this change; 104.98 to 123.70 at commit 9fcabe1) |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
 | Rate runs | on the tree of commit 81b8476 full-size frames of one class are walked 1.92 times with 416 late verdicts and 2 abandoned frames, and the overload mix has 14 late verdicts in each image, against 8 at commit 82e757f, so that figure is worse after the descriptor queues; both stay listed misses (K5, K20) (`runs/rate-2026-12-21-81b8476.md`) |
 | Skipping | walked bytes reach 1.92 times the arriving bytes on full-size frames of one class in the rate run, cause not found; only 15 hits per frame are kept, and walking starts after the frame end (K5) |
 | Capture path | the HyperRAM read sampling phase is fixed and has no margin over the assumed clock-to-data range, and the ring holds 200 ms of excess only for frames of about 480 B and more (K7) |
-| Release runs | `make release` (hold probe, four seeds per image with the lock, timing enforced) has not passed: the locked sensor image does not route (K25). CI places, routes and packs both images without the lock, timing reported, not enforced |
+| Release runs | `make release` (hold probe, four seeds per image with the lock, timing enforced) has not passed: the locked sensor image does not route (K25). CI synthesizes and packs both images; `make layout` places and routes them without the lock, timing reported, not enforced |
