@@ -265,6 +265,9 @@ A table write is registered in ``lane_tables`` and written on port B of its memo
 clock edge. TRANS writes go to the lane that ``tw_lanes`` selects, the shared
 memories to the pairs whose even lane bit is set, and the rule action memory to every pair. The
 cycle before the write, ``steal_trans`` or ``steal_shared`` tells the lane that owns the port.
+``lane_tables`` gives the TRANS steal as the input of its write register (``steal_trans_next``),
+and each lane registers its own copy next to its retire stage, because the path from the shared
+write register to the flush crossed the device in the routed sensor image (12.20 ns).
 
 The shared memories' port B belongs to the odd lane. Its fetch, report unit and action reads issue
 no read in that cycle and read data is always captured in the cycle after its read, so they only

@@ -110,7 +110,7 @@ module lane #(
     output reg          al_unsent,
 
     // Tables
-    input  wire         steal_trans,
+    input  wire         steal_trans_next,
     input  wire         steal_shared,
     output wire         trans_en,
     output wire [12:0]  trans_a_addr,
@@ -375,6 +375,15 @@ module lane #(
     always @(posedge clk)
         skip_go <= ~rst & walking & ~abandoned & skip_wait & ~fetch_busy & ~fetch_start &
                    ~skip_go;
+
+    // The lane keeps its own copy of the table's port B steal, so that the
+    // flush starts from a register beside the retire stage and not from the
+    // table's write register. It has no reset because it only acts while
+    // the lane walks, which it never does in the cycle after a reset.
+    reg         steal_trans;
+
+    always @(posedge clk)
+        steal_trans <= steal_trans_next;
 
     // An abandoned walk is left at once and the pipeline is held in flush
     // until the next job starts, so that nothing behind it retires.

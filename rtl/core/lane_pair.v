@@ -143,7 +143,7 @@ module lane_pair #(
     wire [1:0]  rule_en;
     wire [17:0] rule_addr;
     wire [1:0]  rule_q;
-    wire [1:0]  steal_trans;
+    wire [1:0]  steal_trans_next;
     wire        steal_shared;
 
     lane_tables #(.PAIR(PAIR)) tables (
@@ -154,7 +154,7 @@ module lane_pair #(
         .tw_lanes     (tw_lanes),
         .tw_addr      (tw_addr),
         .tw_data      (tw_data),
-        .steal_trans  (steal_trans),
+        .steal_trans_next (steal_trans_next),
         .steal_shared (steal_shared),
         .trans_a_en   (trans_en),
         .trans_a_addr (trans_a_addr),
@@ -334,7 +334,7 @@ module lane_pair #(
                 .al_drop      (al_drop[l]),
                 .al_ts        (al_ts[32*l +: 32]),
                 .al_unsent    (al_unsent[l]),
-                .steal_trans  (steal_trans[l]),
+                .steal_trans_next (steal_trans_next[l]),
                 .steal_shared (steal_shared & (l == 1)),
                 .trans_en     (trans_en[l]),
                 .trans_a_addr (trans_a_addr[13*l +: 13]),

@@ -14,7 +14,7 @@ module lane_tables #(
     input  wire [7:0]  tw_lanes,
     input  wire [13:0] tw_addr,
     input  wire [19:0] tw_data,
-    output wire [1:0]  steal_trans,
+    output wire [1:0]  steal_trans_next,
     output wire        steal_shared,
 
     // Transition tables, hit path (A) and miss path (B), per lane
@@ -73,7 +73,7 @@ module lane_tables #(
             write       <= tw_valid & ((tw_mem == MEM_RULE) |
                                        ((tw_mem != MEM_TRANS) & tw_lanes[2*PAIR]) |
                                        ((tw_mem == MEM_TRANS) & |tw_lanes[2*PAIR+1:2*PAIR]));
-            write_trans <= {2{tw_valid & (tw_mem == MEM_TRANS)}} & tw_lanes[2*PAIR+1:2*PAIR];
+            write_trans <= steal_trans_next;
         end
         write_mem  <= tw_mem;
         write_addr <= tw_addr;
@@ -84,8 +84,8 @@ module lane_tables #(
     // memories through lane 1's port.
     wire shared_write = write & (write_mem != MEM_TRANS);
 
-    assign steal_trans  = write_trans;
-    assign steal_shared = shared_write;
+    assign steal_trans_next = {2{tw_valid & (tw_mem == MEM_TRANS)}} & tw_lanes[2*PAIR+1:2*PAIR];
+    assign steal_shared     = shared_write;
 
     // -----------------------------------------------------------------------
     // Transition tables

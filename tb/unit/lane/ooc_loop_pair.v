@@ -32,7 +32,8 @@ module ooc_loop_pair (
     wire [1:0] trans_en, root_en;
     wire [25:0] ta, tc, tb; wire [39:0] qa, qb; wire [21:0] ra; wire [51:0] rq;
     wire [9:0] cq; wire [11:0] mq; wire [25:0] aq; wire [35:0] xq; wire [1:0] uq;
-    wire [1:0] rv; wire [25:0] rs; wire [1:0] steal;
+    wire [1:0] rv; wire [25:0] rs; wire [1:0] steal_next; reg [1:0] steal;
+    always @(posedge clk) steal <= rst ? 2'b00 : steal_next;
     genvar l;
     generate for (l = 0; l < 2; l = l + 1) begin : lane
         lane_loop #(.TAG_BITS(4)) loop (
@@ -47,7 +48,7 @@ module ooc_loop_pair (
     end endgenerate
     lane_tables #(.PAIR(0)) tables (
         .clk(clk), .rst(rst), .tw_valid(tw_valid), .tw_mem(tw_mem), .tw_lanes(tw_lanes),
-        .tw_addr(tw_addr), .tw_data(tw_data), .steal_trans(steal), .steal_shared(),
+        .tw_addr(tw_addr), .tw_data(tw_data), .steal_trans_next(steal_next), .steal_shared(),
         .trans_a_en(trans_en), .trans_a_addr(ta), .trans_a_addr_copy(tc), .trans_a_q(qa),
         .trans_b_en(trans_en), .trans_b_addr(tb), .trans_b_q(qb),
         .root_en(root_en), .root_addr(ra), .root_q(rq),
