@@ -51,7 +51,7 @@ def read_stimulus(path):
             if kind == 3:
                 port, sig, word, length, delay, err, walk, block = values
                 frames[(port, counts[port])] = {
-                    "sig": sig, "class": (word >> 4) & 15, "dir": (word >> 3) & 1,
+                    "time": time, "delay": delay, "sig": sig, "class": (word >> 4) & 15, "dir": (word >> 3) & 1,
                     "fin": (word >> 2) & 1, "inspect": (word >> 1) & 1, "err": err,
                     "block": block, "clear": word & 1 & (1 - err),
                     "index": port * 2048 + counts[port]}
@@ -446,6 +446,32 @@ def check(stim_path, log_path, expect_path):
             elif before in ended and lookups[after] <= ended[before]:
                 problem("set %d: frame %s looked up at cycle %d, before the end of frame %s "
                         "(cycle %d)" % (flow_set, after, lookups[after], before, ended[before]))
+
+    # Frames of one set are looked up in the order of the wire: the cycle in
+    # which a port that never waits for a take would offer each descriptor,
+    # the lower port first. Frames closer than the margin may go either way.
+    margin = meta.get("wire_margin")
+    if margin is not None:
+        offered = {}
+        for port in range(4):
+            number, ready = 0, None
+            while (port, number) in frames:
+                frame = frames[(port, number)]
+                offered[(port, number)] = frame["time"] if ready is None else max(frame["time"], ready)
+                ready = offered[(port, number)] + frame["delay"] + 4
+                number += 1
+        for flow_set, keys in sorted(by_set.items()):
+            keys = sorted((k for k in keys if k in lookups), key=lambda k: (offered[k], k[0]))
+            latest, first = None, 0
+            for key in keys:
+                while offered[keys[first]] < offered[key] - margin:
+                    if latest is None or lookups[keys[first]] > lookups[latest]:
+                        latest = keys[first]
+                    first += 1
+                if latest is not None and lookups[latest] > lookups[key]:
+                    problem("set %d: frame %s offered at cycle %d looked up at cycle %d, before "
+                            "frame %s offered at cycle %d" % (flow_set, key, offered[key], lookups[key],
+                                                               latest, offered[latest]))
 
     # a front end waits at most take_max cycles for its descriptor to be taken
     waits = [int(ev[4]) for ev in events if ev[0] == "FD"]

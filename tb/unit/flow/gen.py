@@ -50,6 +50,7 @@ class Stimulus:
         self.rate_from = None
         self.rate_max = None
         self.take_max = None
+        self.wire_margin = None
 
     def record(self, kind, time, *fields):
         values = list(fields) + [0] * (8 - len(fields))
@@ -96,7 +97,8 @@ class Stimulus:
                 out.write("%d %d %s\n" % (3, time, " ".join("%x" % v for v in values)))
         with open(path + ".json", "w") as out:
             json.dump({"expect": self.expect, "rate_from": self.rate_from,
-                       "rate_max": self.rate_max, "take_max": self.take_max}, out)
+                       "rate_max": self.rate_max, "take_max": self.take_max,
+                       "wire_margin": self.wire_margin}, out)
 
 
 def base_tables(stim, time=0, offset=0):
@@ -598,7 +600,82 @@ def case_queue_full(seed):
     return stim
 
 
+def case_set_line(seed, ports, insert, count=300):
+    # Minimum-size TCP frames at line rate, one per 60.5 cycles a port, on
+    # three or four ports whose connections share one flow-table set: one
+    # connection a port on its own lane, or a new connection for every
+    # frame. No descriptor may wait for a take, and the set's lookups follow
+    # the order of the wire.
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    target = rng.randrange(256)
+    known = [make_sig(rng, flow_set=target, bucket=lane_bucket(rng, 2 * port)) for port in range(ports)]
+    start = 3000
+    for port in range(ports):
+        phase = rng.randrange(61)
+        for k in range(count):
+            sig = make_sig(rng, flow_set=target) if insert else known[port]
+            stim.frame(start + phase + (121 * k) // 2, port, sig, cls=0, direction=1 - port % 2,
+                       length=6, delay=8, walk=rng.randrange(2))
+    stim.take_max = 4
+    stim.wire_margin = 8
+    return stim
+
+
+def case_set_rate(seed, insert, count=150):
+    # Four ports with a descriptor always waiting, every frame in one set:
+    # hits on one connection a port, or a new connection for every frame
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    target = rng.randrange(256)
+    known = [make_sig(rng, flow_set=target, bucket=lane_bucket(rng, 2 * port)) for port in range(4)]
+    t = 2000
+    for port, sig in enumerate(known):
+        t = stim.frame(t + 60, port, sig, cls=0, direction=1 - port % 2, delay=1, walk=0, length=0)
+    start = t + 400
+    for n in range(4 * count):
+        port = n % 4
+        sig = make_sig(rng, flow_set=target) if insert else known[port]
+        stim.frame(start, port, sig, cls=0, direction=1 - port % 2,
+                   length=6 if port % 2 == 0 else 18, delay=8 if port % 2 == 0 else 14,
+                   walk=rng.randrange(2))
+    stim.rate_from = start
+    stim.rate_max = 17.5 if insert else 15.1
+    return stim
+
+
+def case_wire_order(seed):
+    # 1,518-byte frames of a connection back to back on port 0, each pending
+    # for 1,054 cycles and the next descriptor 53 cycles after its frame end,
+    # and the other direction's minimum-size frames on port 1 at line rate:
+    # 18 complete while the first long frame is pending, and the 19th, with
+    # RST, 13 cycles before the second long frame's descriptor, so it must be
+    # looked up first and free the entry.
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    flow = make_sig(rng, flow_set=0x6c)
+    start = 3000
+    for k in range(3):
+        stim.frame(start + 1107 * k, 0, flow, direction=0, length=1400, delay=1054, walk=2)
+    for k in range(19):
+        stim.frame(start + 5 + (121 * k) // 2, 1, flow, direction=1, length=6, delay=9, walk=1,
+                   fin=int(k == 18))
+    stim.wire_margin = 8
+    return stim
+
+
 CASES = {
+    "set_line": lambda s: case_set_line(s, ports=4, insert=False),
+    "set_line3_insert": lambda s: case_set_line(s, ports=3, insert=True),
+    "set_rate_hit": lambda s: case_set_rate(s, insert=False),
+    "set_rate_insert": lambda s: case_set_rate(s, insert=True),
+    "wire_order": case_wire_order,
     "queue_full": case_queue_full,
     "order": lambda s: case_order(s, short_period=486, short_delay=43, short_count=90, take_max=4),
     "order_min": lambda s: case_order(s, short_period=121, short_delay=9, short_count=500, take_max=180),
