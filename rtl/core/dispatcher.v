@@ -249,6 +249,7 @@ module dispatcher #(
     reg  [10:0] prep_len;
     reg  [31:0] prep_ts;
     reg  [7:0]  prep_ticket;
+    reg         prep_go;
     reg  [11:0] prep_groups;
     reg  [1:0]  prep_gsel_ok;
     reg         prep_g0;
@@ -426,8 +427,8 @@ module dispatcher #(
     reg  [9:0]  cur_index;
     reg         cur_gen;
 
-    // descriptor queues, 16 frames a port
-    localparam QB = 4;
+    // descriptor queues, 32 frames a port
+    localparam QB = 5;
     localparam QW = 135;
 
     reg  [QB:0]   dq_wr    [0:3];
@@ -451,6 +452,7 @@ module dispatcher #(
     reg  [7:0]  pend_set    [0:3];
     reg  [7:0]  pend_ticket [0:3];
     reg  [15:0] serve_match;
+    reg  [3:0]  next_match;
     reg         serve_we;
     reg  [7:0]  serve_set;
     reg  [7:0]  serve_ticket;
@@ -470,15 +472,14 @@ module dispatcher #(
     reg  [7:0]  tk_ticket;
     wire [4*8-1:0] tk_rdata;
 
-    // frame ends waiting for their dispatch records
+    // frame ends waiting for their lookups
     reg  [QB:0]          fe_wait [0:3];
     reg  [4*(1<<QB)-1:0] fe_bad;
-    reg  [3:0]           dj_ahead;
+    reg  [3:0]           rel_ahead;
 
     // dispatch records as sent, kept apart from the output ports
     reg  [3:0]  rec_valid;
     reg  [3:0]  rec_inspected;
-    reg  [63:0] rec_frame;
 
     reg  [2:0]  hand;
     reg         h_prime;
@@ -586,7 +587,7 @@ module dispatcher #(
     // Intake: descriptor queues, pick, prep, lookup, jobs
     // -----------------------------------------------------------------------
 
-    // Descriptors are taken into a queue of 16 per port, one a cycle and the
+    // Descriptors are taken into a queue of 32 per port, one a cycle and the
     // lowest port first, so that a front end ends its frame and goes on while
     // earlier frames wait. A port's frames leave its queue in frame order at
     // their dispatch records, and their numbers are counted, because a port
@@ -656,7 +657,11 @@ module dispatcher #(
 
     // A head may be picked once its entry is loaded and, when inspected, its
     // ticket is served and its port has no frame pending in the flow table.
-    wire [3:0] ready_port = dq_any & ~dq_busy & head_known & (~head_inspect | (head_ok & ~pend_q));
+    // The set's next frame may also be picked while the frame before it is
+    // in the back stage with its frame end in, and then waits in prep for
+    // its ticket, so that only its lookup follows that frame end.
+    wire [3:0] ready_port = dq_any & ~dq_busy & head_known &
+                            (~head_inspect | (head_ok & ~pend_q) | next_match);
 
     wire pipe_empty = !prep_busy && back == B_IDLE;
     wire swap_now   = intake == I_RUN && swap_ready && pipe_empty;
@@ -722,8 +727,24 @@ module dispatcher #(
     // The lookup is requested when the frame's bucket is known and the back
     // stage is empty, so every job of the frame before is written and a
     // later marker or bucket read sees it.
-    assign lk_req = prep_ready && back == B_IDLE;
+    assign lk_req = prep_ready && prep_go && back == B_IDLE;
     wire   take   = lk_req && lk_ready;
+
+    // A lookup that retries keeps its set's ticket, so a next frame of the
+    // set picked early goes back to its queue, also when picked in the
+    // retry cycle.
+    wire look_done  = back == B_LOOK && lk_done && !lk_retry;
+    wire prep_flush = back == B_LOOK && lk_done && lk_retry;
+    wire flush_prep = prep_flush && prep_busy && prep_inspect && !head_ok[prep_port];
+    wire flush_pick = prep_flush && pick && head_inspect[cand_port] && !head_ok[cand_port];
+
+    // heads whose ticket is served and whose port is free, from the next cycle
+    reg [3:0] served_next;
+    integer s;
+    always @(*)
+        for (s = 0; s < 4; s = s + 1)
+            served_next[s] = (head_ok[s] || (|(serve_match[4*s +: 4] & pend_fall))) && !pend_q[s];
+
 
     // queue of the current bucket: the side queue while its move is on
     wire       moving    = (fence || q_rd[SIDE] != q_wr[SIDE]) && side_bucket == cur_bucket && cur_side_ok;
@@ -758,15 +779,18 @@ module dispatcher #(
             held_next[h] = dq_held[h] + {{QB{1'b0}}, tk_valid && tk_port == h[1:0]} -
                            {{QB{1'b0}}, leave[h]};
 
-    // A dispatch record takes its frame's stored end, or the end arriving
-    // with it or after it.
+    // A frame is released to its frame end at its lookup result, or in prep
+    // when uninspected, and takes its stored end or the end arriving with it
+    // or after it. The released frame is its port's queue head.
+    reg  [3:0] releasing;
     reg  [3:0] fe_stored;
     reg  [3:0] fe_arriving;
     integer    e;
     always @(*)
         for (e = 0; e < 4; e = e + 1) begin
-            fe_stored[e]   = rec_valid[e] && fe_wait[e] != {(QB+1){1'b0}};
-            fe_arriving[e] = fe_valid[e] && (rec_valid[e] ? fe_wait[e] == {(QB+1){1'b0}} : dj_ahead[e]);
+            releasing[e]   = (look_done && cur_port == e[1:0]) || (leave_prep && prep_port == e[1:0]);
+            fe_stored[e]   = releasing[e] && fe_wait[e] != {(QB+1){1'b0}};
+            fe_arriving[e] = fe_valid[e] && (releasing[e] ? fe_wait[e] == {(QB+1){1'b0}} : rel_ahead[e]);
         end
     wire [5:0] last_pos      = wr_q + {4'd0, cur_njobs} - 6'd1;
     wire [15:0] load_sum     = ((cur_load[16] == window) ? cur_load[15:0] : 16'd0) +
@@ -1009,6 +1033,14 @@ module dispatcher #(
                               head_set[i/4] == pend_set[i%4] &&
                               head_ticket[i/4] == pend_ticket[i%4] + 8'd1;
 
+        // Heads next in their set after the frame in the back stage, once
+        // that frame's end is in, registered. A retry clears them.
+        for (i = 0; i < 4; i = i + 1)
+            next_match[i] <= head_known[i] && head_inspect[i] && !pend_q[i] && !leave[i] &&
+                             head_set[i] == cur_set && head_ticket[i] == cur_ticket + 8'd1 &&
+                             ((back == B_LOOK && !prep_flush && fe_wait[cur_port] != {(QB+1){1'b0}}) ||
+                              ((back == B_JOBS || back == B_ROOM) && !rel_ahead[cur_port]));
+
         // One head a cycle is compared with its set's served ticket. A head
         // whose ticket comes up when an earlier frame ends is found at once.
         probe_port   <= probe_port + 2'd1;
@@ -1053,22 +1085,23 @@ module dispatcher #(
 
         // -------------------------------------------------------------------
         // Frame ends, passed on to the flow table a cycle after the frame's
-        // dispatch record, because the flow table drops the frame end of a
-        // frame that it has not looked up, and a FIN frame must free its
-        // entry only after its own jobs are queued. A port's frame ends come
-        // in frame order, so only their error bits are kept.
+        // lookup result, because the flow table drops the frame end of a
+        // frame that it has not looked up. A FIN frame may then free its
+        // entry before its jobs are queued, which no lookup sees, because
+        // the next lookup waits for the empty back stage. A port's frame
+        // ends come in frame order, so only their error bits are kept.
         // -------------------------------------------------------------------
 
         for (i = 0; i < 4; i = i + 1) begin
             table_fe_valid[i] <= fe_stored[i] || fe_arriving[i];
-            table_fe_frame_no[i*16 +: 16] <= fe_stored[i] ? rec_frame[i*16 +: 16] : fe_frame_no[i*16 +: 16];
-            table_fe_err[i]   <= fe_stored[i] ? fe_bad[{i[1:0], rec_frame[i*16 +: QB]}] : fe_err[i];
+            table_fe_frame_no[i*16 +: 16] <= fe_stored[i] ? dq_frame[i] : fe_frame_no[i*16 +: 16];
+            table_fe_err[i]   <= fe_stored[i] ? fe_bad[{i[1:0], dq_frame[i][QB-1:0]}] : fe_err[i];
             if (fe_valid[i] && !fe_arriving[i])
                 fe_bad[{i[1:0], fe_frame_no[i*16 +: QB]}] <= fe_err[i];
             fe_wait[i]  <= fe_wait[i] + {{QB{1'b0}}, fe_valid[i] && !fe_arriving[i]}
                                       - {{QB{1'b0}}, fe_stored[i]};
-            dj_ahead[i] <= (dj_ahead[i] && !fe_valid[i]) ||
-                           (rec_valid[i] && fe_wait[i] == {(QB+1){1'b0}} && !fe_valid[i]);
+            rel_ahead[i] <= (rel_ahead[i] && !fe_valid[i]) ||
+                            (releasing[i] && fe_wait[i] == {(QB+1){1'b0}} && !fe_valid[i]);
         end
 
         // -------------------------------------------------------------------
@@ -1077,6 +1110,7 @@ module dispatcher #(
         // -------------------------------------------------------------------
 
         prep_step <= {prep_step[2:0], pick};
+        prep_go   <= served_next[prep_port];
         if (pick) begin
             rr_port             <= cand_port;
             dq_busy[cand_port]  <= 1'b1;
@@ -1105,7 +1139,6 @@ module dispatcher #(
                 dj_frame_no[prep_port*16 +: 16] <= prep_frame;
                 rec_valid[prep_port]           <= 1'b1;
                 rec_inspected[prep_port]       <= 1'b0;
-                rec_frame[prep_port*16 +: 16]  <= prep_frame;
                 dj_njobs[prep_port*2 +: 2]     <= 2'd0;
                 dj_blocked[prep_port]          <= 1'b0;
                 dj_uninspected[prep_port]      <= 1'b1;
@@ -1158,6 +1191,17 @@ module dispatcher #(
             cur_njobs   <= 2'd0;
             jobs_left   <= 2'd0;
             cur_blocked <= 1'b0;
+        end
+        if (flush_prep) begin
+            prep_busy          <= 1'b0;
+            prep_ready         <= 1'b0;
+            prep_step          <= 4'd0;
+            dq_busy[prep_port] <= 1'b0;
+        end
+        if (flush_pick) begin
+            prep_busy          <= 1'b0;
+            prep_step          <= 4'd0;
+            dq_busy[cand_port] <= 1'b0;
         end
         if (step[1]) begin
             map_lane    <= bk_rdata[2:0];
@@ -1234,7 +1278,6 @@ module dispatcher #(
                         dj_frame_no[cur_port*16 +: 16] <= cur_frame;
                         rec_valid[cur_port]            <= 1'b1;
                         rec_inspected[cur_port]        <= 1'b1;
-                        rec_frame[cur_port*16 +: 16]   <= cur_frame;
                         dj_njobs[cur_port*2 +: 2]      <= cur_njobs;
                         dj_blocked[cur_port]           <= cur_blocked;
                         dj_uninspected[cur_port]       <= 1'b0;
@@ -1489,7 +1532,7 @@ module dispatcher #(
             dq_busy      <= 4'd0;
             head_known   <= 4'd0;
             head_ok      <= 4'd0;
-            dj_ahead     <= 4'd0;
+            rel_ahead    <= 4'd0;
             rec_valid    <= 4'd0;
             dq_any       <= 4'd0;
             dq_room      <= 4'd0;
@@ -1502,6 +1545,7 @@ module dispatcher #(
             table_fe_valid <= 4'd0;
             prep_busy    <= 1'b0;
             prep_ready   <= 1'b0;
+            prep_go      <= 1'b0;
             prep_step    <= 4'd0;
             back         <= B_IDLE;
             step         <= 4'd0;

@@ -404,7 +404,6 @@ module flow_table #(
     // A frame end may start in that cycle, because it locks a set two cycles
     // later at the earliest, for a restore.
     reg gap;
-    assign lk_ready = (eng == E_IDLE) && !fe_any && !gap;
 
     // Another port has a frame pending in the requested set. The dispatcher
     // asks for a frame only after the earlier frames of its set and of its
@@ -424,6 +423,11 @@ module flow_table #(
     reg busy_q;
     always @(posedge clk)
         busy_q <= set_busy || pend_busy[lk_port];
+
+    // A lookup goes ahead of the frame ends, which then start in the cycle
+    // after its unlock, so that a frame end does not delay the lookup of
+    // another set. A lookup that would retry waits for them instead.
+    assign lk_ready = (eng == E_IDLE) && !gap && !(fe_any && busy_q);
 
     // free victim and a live victim of the chosen way
     reg       free_ok;
@@ -597,7 +601,7 @@ module flow_table #(
     // A lookup that then retries without locking only costs a lane a cycle.
     // The set of each source is compared on its own, so that no select
     // stands between the engine state and the compares.
-    wire       lock_look = (eng == E_IDLE) && !gap && !fe_any && lk_req;
+    wire       lock_look = lk_ready && lk_req;
     wire       lock_rest = (eng == E_FE2) && fe_isbad && fe_insert;
     wire       lock_free = ((eng == E_LOOK) && (stage == 4'd10)) || ((eng == E_LOOK) && (stage == 4'd7) && hit) ||
                            ((eng == E_REST) && (stage == 4'd2));
@@ -1119,13 +1123,7 @@ module flow_table #(
             end
 
             E_IDLE: begin
-                if (fe_any) begin
-                    fe_cur <= fe_port;
-                    fe_set <= pend_set[fe_port];
-                    eng    <= E_FE;
-                end else if (gap) begin
-                    // no lock in the first cycle after an unlock
-                end else if (lk_req) begin
+                if (lk_ready && lk_req) begin
                     if (busy_q) begin
                         lk_done  <= 1'b1;
                         lk_retry <= 1'b1;
@@ -1140,6 +1138,12 @@ module flow_table #(
                         req_dir   <= lk_dir;
                         req_fin   <= lk_finrst;
                     end
+                end else if (fe_any) begin
+                    fe_cur <= fe_port;
+                    fe_set <= pend_set[fe_port];
+                    eng    <= E_FE;
+                end else if (gap) begin
+                    // no lock in the first cycle after an unlock
                 end else if (sweep_due) begin
                     eng       <= E_SWP1;
                     sweep_due <= 1'b0;

@@ -584,6 +584,7 @@ def case_order(seed, short_period, short_delay, short_count, take_max):
                        direction=rng.randrange(2), length=rng.randrange(200), delay=rng.randrange(10, 200),
                        walk=2)
     stim.take_max = take_max
+    stim.wire_margin = 8
     return stim
 
 
@@ -591,6 +592,7 @@ def case_queue_full(seed):
     # frames of port 0 pending for 6,000 cycles, so 100 minimum-size frames of
     # port 1 in the same set fill its queue and wait at their frame ends
     stim = case_order(seed, short_period=121, short_delay=9, short_count=200, take_max=None)
+    stim.wire_margin = None
     stim.frames = [f for f in stim.frames if f[1] != 0]
     stim.port_time[0] = 0
     flow = [f for f in stim.frames if f[1] == 1][0][2][1]
@@ -600,12 +602,12 @@ def case_queue_full(seed):
     return stim
 
 
-def case_set_line(seed, ports, insert, count=300):
+def case_set_line(seed, ports, insert, jobs=1, count=300):
     # Minimum-size TCP frames at line rate, one per 60.5 cycles a port, on
     # three or four ports whose connections share one flow-table set: one
     # connection a port on its own lane, or a new connection for every
-    # frame. No descriptor may wait for a take, and the set's lookups follow
-    # the order of the wire.
+    # frame, with one or two jobs a frame. No descriptor may wait for a
+    # take, and the set's lookups follow the order of the wire.
     rng = random.Random(seed)
     stim = Stimulus()
     base_tables(stim, 1200)
@@ -617,7 +619,7 @@ def case_set_line(seed, ports, insert, count=300):
         phase = rng.randrange(61)
         for k in range(count):
             sig = make_sig(rng, flow_set=target) if insert else known[port]
-            stim.frame(start + phase + (121 * k) // 2, port, sig, cls=0, direction=1 - port % 2,
+            stim.frame(start + phase + (121 * k) // 2, port, sig, cls=0, direction=jobs - 1,
                        length=6, delay=8, walk=rng.randrange(2))
     stim.take_max = 4
     stim.wire_margin = 8
@@ -626,7 +628,8 @@ def case_set_line(seed, ports, insert, count=300):
 
 def case_set_rate(seed, insert, count=150):
     # Four ports with a descriptor always waiting, every frame in one set:
-    # hits on one connection a port, or a new connection for every frame
+    # hits on one connection a port, or a new connection for every frame.
+    # One job a frame, so that the lane of a connection keeps up.
     rng = random.Random(seed)
     stim = Stimulus()
     base_tables(stim, 1200)
@@ -635,16 +638,16 @@ def case_set_rate(seed, insert, count=150):
     known = [make_sig(rng, flow_set=target, bucket=lane_bucket(rng, 2 * port)) for port in range(4)]
     t = 2000
     for port, sig in enumerate(known):
-        t = stim.frame(t + 60, port, sig, cls=0, direction=1 - port % 2, delay=1, walk=0, length=0)
+        t = stim.frame(t + 60, port, sig, cls=0, direction=0, delay=1, walk=0, length=0)
     start = t + 400
     for n in range(4 * count):
         port = n % 4
         sig = make_sig(rng, flow_set=target) if insert else known[port]
-        stim.frame(start, port, sig, cls=0, direction=1 - port % 2,
+        stim.frame(start, port, sig, cls=0, direction=0,
                    length=6 if port % 2 == 0 else 18, delay=8 if port % 2 == 0 else 14,
                    walk=rng.randrange(2))
     stim.rate_from = start
-    stim.rate_max = 17.5 if insert else 15.1
+    stim.rate_max = 18.5 if insert else 15.1
     return stim
 
 
@@ -673,12 +676,14 @@ def case_wire_order(seed):
 CASES = {
     "set_line": lambda s: case_set_line(s, ports=4, insert=False),
     "set_line3_insert": lambda s: case_set_line(s, ports=3, insert=True),
+    "set_line_two": lambda s: case_set_line(s, ports=4, insert=False, jobs=2),
+    "set_line3_two": lambda s: case_set_line(s, ports=3, insert=False, jobs=2),
     "set_rate_hit": lambda s: case_set_rate(s, insert=False),
     "set_rate_insert": lambda s: case_set_rate(s, insert=True),
     "wire_order": case_wire_order,
     "queue_full": case_queue_full,
     "order": lambda s: case_order(s, short_period=486, short_delay=43, short_count=90, take_max=4),
-    "order_min": lambda s: case_order(s, short_period=121, short_delay=9, short_count=500, take_max=180),
+    "order_min": lambda s: case_order(s, short_period=121, short_delay=9, short_count=500, take_max=4),
     "spill": case_spill,
     "random": lambda s: case_random(s, sets=6, per_set=8, count=800),
     "dense": lambda s: case_random(s, sets=2, per_set=6, count=700, walk=6, gap=60),

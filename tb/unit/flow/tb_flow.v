@@ -672,8 +672,7 @@ module tb_flow;
     // set, and the intake's write pointer must be exact.
     always @(posedge clk)
         if (!rst) begin
-            if (dut.table_unit.eng == 4'd1 && !dut.table_unit.gap && !dut.table_unit.fe_any &&
-                dut.lk_req && !dut.table_unit.busy_q &&
+            if (dut.lk_ready && dut.lk_req && !dut.table_unit.busy_q &&
                 (dut.table_unit.set_busy || dut.table_unit.pend_busy[dut.prep_port]))
                 $fdisplay(log_fd, "ERROR %0d lookup taken with a stale set test", now);
             if (dut.back == 2'd2 && dut.wr_q !== dut.q_wr[dut.cur_queue])
@@ -684,12 +683,11 @@ module tb_flow;
     // and of its port have ended, so the flow table never retries a lookup
     // for a pending frame. At most one pending frame ends a cycle, a queue
     // never takes a descriptor when full, and a port's frame end waits for
-    // its dispatch record only while no later record exists.
+    // its release only while no later release exists.
     integer queue_port;
     always @(posedge clk)
         if (!rst) begin
-            if (dut.table_unit.eng == 4'd1 && !dut.table_unit.gap && !dut.table_unit.fe_any &&
-                dut.lk_req && dut.table_unit.busy_q)
+            if (dut.lk_ready && dut.lk_req && dut.table_unit.busy_q)
                 $fdisplay(log_fd, "ERROR %0d lookup of port %0d asked while its set or port has a pending frame",
                           now, dut.prep_port);
             if ((dut.pend_fall & (dut.pend_fall - 4'd1)) != 4'd0)
@@ -697,10 +695,10 @@ module tb_flow;
             for (queue_port = 0; queue_port < 4; queue_port = queue_port + 1) begin
                 if (dut.taking[queue_port] && !dut.dq_room[queue_port])
                     $fdisplay(log_fd, "ERROR %0d descriptor of port %0d taken into a full queue", now, queue_port);
-                if (dut.dj_ahead[queue_port] && dj_valid[queue_port])
-                    $fdisplay(log_fd, "ERROR %0d dispatch record of port %0d before the last one's frame end",
+                if (dut.rel_ahead[queue_port] && dut.releasing[queue_port])
+                    $fdisplay(log_fd, "ERROR %0d frame of port %0d released before the last one's frame end",
                               now, queue_port);
-                if (dut.fe_wait[queue_port] > 5'd16)
+                if (dut.fe_wait[queue_port] > 6'd32)
                     $fdisplay(log_fd, "ERROR %0d port %0d holds %0d frame ends", now, queue_port,
                               dut.fe_wait[queue_port]);
             end
