@@ -104,7 +104,7 @@ The findings and their status are listed in the table below.
    B8    Records lost at a host      The host domain's clear flushed the record    high      The FIFO keeps its records through a host     Top-level case host_reset_records; a record
          reset                       FIFO's write side, so records waiting for               reset and sends a cut record again whole      whose last bytes are in the bridge's output
                                      the host were lost and not counted                                                                    registers is still lost (Specification 2.11)
-   B9    Port starved by a set lock  A port whose frames share a set with another  high      Descriptor queues of 16 per port and a        Top-level case shared_set_stream; flow unit
+   B9    Port starved by a set lock  A port whose frames share a set with another  high      Descriptor queues of 32 per port and a        Top-level case shared_set_stream; flow unit
                                      port's full-size stream got one lookup per              ticket per set, the frames of one set served  cases
                                      frame of that port, and its receive FIFO                in the order of their takes
                                      overflowed

@@ -169,32 +169,41 @@ of the same set at line rate.
                                                    53 cycles
    Minimum-size frames of the other port           one per 60.5 cycles, 18.3 per period
    Frames completing after the next descriptor     (1,107 - 53) / 60.5 = 17.4, at most 18
-   Descriptor queue per port                       16 frames
-   Cycles per waiting frame                        23 for a hit, 26 for an insert
-   Frames of the set served per second             3.9 M
+   Descriptor queue per port                       32 frames
+   Cycles per waiting frame                        14 for a hit, 17 for an insert
+   Frames of the set served per second             6.4 M for hits, 5.0 M for inserts
    ==============================================  ==========================================
 
-The cycles per waiting frame run from the flow table's end of the frame before to its own: the
-served ticket advances and the head is picked within three cycles, and the prep stage, the
-lookup, the jobs, the dispatch record and the frame end follow (6.5). They were measured in
-the unit case ``order_min`` and, for inserts, in the same case with a new connection in every
-frame of the other port.
+The cycles per waiting frame run from one lookup of the set to the next (6.5). The next frame of
+the set runs its prep steps during the lookup of the frame before, and its lookup follows that
+frame's end by four cycles. They were measured in the unit cases ``set_rate_hit`` (14.02) and
+``set_rate_insert`` (18.04, where some inserts retry while the victim of their way drains).
 
 A frame's next descriptor is younger than every frame of the set that completed before it, so it
 waits until they have ended. In each period the other port's frames that completed while the
-full-size frame was pending therefore drain first, 18 x 23 = 414 cycles, and the next full-size
-frame is then looked up and pends for the rest of the period, about 640 cycles. The other port
+full-size frame was pending therefore drain first, 18 x 14 = 252 cycles, and the next full-size
+frame is then looked up and pends for the rest of its frame, at least 640 cycles. The other port
 completes at most 18 frames in that time, so the queue does not grow from period to period and
-the port keeps up. Sixteen of the 18 frames wait in the queue. The others wait at their frame
-ends for a free entry, so their descriptors complete later and can fall behind the next
-full-size frame's, and their bytes collect in the 2 KB receive FIFO meanwhile. In ``order_min``,
-whose long frames are of 1,454 bytes, the longest wait for a take was 131 cycles (1.5 us, 180 B
-in the receive FIFO), and the long frames were looked up at most 403 cycles after their
-descriptors. The other direction of the connection at 114 bytes every 2.7 us, as the
-acknowledgements of a TCP download, leaves at most 5 frames waiting (unit case ``order``).
+the port keeps up. All 18 wait in the queue of 32, and every descriptor is taken within 4 cycles
+of its offer. In ``order_min``, whose long frames are of 1,454 bytes, the long frames were looked
+up at most 409 cycles after their descriptors. The other direction of the connection at 114
+bytes every 2.7 us, as the acknowledgements of a TCP download, leaves at most 5 frames waiting
+(unit case ``order``).
 
-One set serves 3.9 M frames/s, so by the same arithmetic it takes two ports of minimum-size
-frames (2 x 1.49 M frames/s) and a third port of full-size frames at line rate, but not three
-ports of minimum-size frames (4.46 M frames/s), which no unit case runs. Beyond that the queues
-fill, the front ends wait at their frame ends and the receive FIFOs drop frames, counted in
-RX_OVERFLOW.
+One set serves 6.4 M frames/s when its frames hit, so four ports of minimum-size frames in one set
+(5.95 M frames/s) are dispatched at line rate (unit case ``set_line``). When every frame opens a
+new connection it serves 5.0 M frames/s, enough for three such ports (4.46 M frames/s, unit case
+``set_line3_insert``) but not for four. The lanes of a busy set can fall behind first, because
+they reach its entries only while it is unlocked (6.12).
+
+A front end waits at a frame end until its descriptor has been taken (3.1). A descriptor is taken
+within 4 cycles of its offer while its port's queue holds fewer than 32 frames, so the front end
+of a short frame can wait 1 to 4 cycles, which moves its later descriptors by less than the margin
+of 9.2. It waits longer only while its port's queue is full. That needs one set to hold 32
+frames of the port behind it, for example a set kept pending for 32 minimum-size frame times
+(19.4 us), or the frames of one set arriving faster than it serves them for long enough. The
+front end's later descriptors then complete after their bytes arrive, and their tickets follow
+the takes, so the order of that set can differ from the reference model's (9.2) for frames of
+other ports that complete meanwhile. Beyond that the receive FIFOs drop frames, counted in
+RX_OVERFLOW. A front end also waits at a frame start while its frame store has too little room
+(3.1), which the dispatcher does not cause.

@@ -71,10 +71,10 @@ frame is pending. The following rules keep the table equal to the order of good 
 * Frames of one set take the table one after another, in the order in which the dispatcher took
   their descriptors, and each frame's lookup waits until the frame end of the one before it has
   been processed. The dispatcher takes at most one descriptor a cycle, the lowest port first, and
-  gives each inspected frame the next ticket of its set. It picks a frame only when the set
-  serves that ticket, that is when every earlier frame of the set has ended (6.5). The flow table
-  still retries a lookup whose set holds another port's pending frame, which this order never
-  lets happen.
+  gives each inspected frame the next ticket of its set. It requests a frame's lookup only when
+  the set serves that ticket, that is when every earlier frame of the set has ended (6.5). The
+  flow table still retries a lookup whose set holds another port's pending frame, which this
+  order never lets happen.
 * An insertion is tentative. The previous occupant is copied to the victim buffer first
   (section 6.3), and a bad frame end writes it back, or frees the way when it was free before.
 * An insertion waits, by a retry, until the lane queue of the frame has room for two jobs. Its
@@ -183,10 +183,11 @@ with a probability of 2^-34 per insert while the word is set.
 6.5 Jobs and hand-off
 ~~~~~~~~~~~~~~~~~~~~~
 
-The dispatcher takes a port's descriptor (``fd_ready``) into the port's queue of 16 frames, one
+The dispatcher takes a port's descriptor (``fd_ready``) into the port's queue of 32 frames, one
 descriptor a cycle over all ports and the lowest port first, so a descriptor offered alone is
-taken in the cycle after it is offered. While the queue is full the descriptor waits, and so does
-the front end at the frame end (3.1). A frame leaves its queue with its dispatch record, and only
+taken in the cycle after it is offered and any descriptor within 4 cycles. While the queue is full
+the descriptor waits, and so does the front end at the frame end (3.1). Section 8.8 gives when
+that can happen. A frame leaves its queue with its dispatch record, and only
 the head of a queue is picked, so the dispatch records of a port keep frame order. The queue
 entry holds the descriptor without its frame number, which the queue counts, and without the
 hash, which follows from the signature.
@@ -196,7 +197,7 @@ taken. A second table holds the ticket that each set serves, and advances it whe
 drops the set's pending record. A head is ready when it is uninspected, or when its set serves
 its ticket and its port has no frame pending. The served ticket is compared with the heads when
 it advances, and a probe that visits one port a cycle compares it with a head that came up
-later. Both tables hold 8-bit tickets in distributed RAM, more than the 68 frames that can be
+later. Both tables hold 8-bit tickets in distributed RAM, more than the 132 frames that can be
 queued or pending at once. Section 8.8 derives the queue depth. The table below gives the sizes.
 
 .. table:: Descriptor queues and set order
@@ -204,15 +205,29 @@ queued or pending at once. Section 8.8 derives the queue depth. The table below 
    ==========================  ================  ==========================================
    Memory                      Words x bits      Content
    ==========================  ================  ==========================================
-   Descriptor queue, per port  16 x 135          Start, inspect, offset, length, signature,
+   Descriptor queue, per port  32 x 135          Start, inspect, offset, length, signature,
                                                  class, direction, FIN or RST, time stamp
-   Queued tickets, per port    16 x 8            Written a cycle after the take
+   Queued tickets, per port    32 x 8            Written a cycle after the take
    Next ticket                 256 x 8           Per set, read at a take, advanced a cycle
                                                  later
    Served ticket               256 x 8           Per set, advanced at a pending frame's end
-   Frame end error bits        4 x 16 x 1        Frame ends held until their records
+   Frame end error bits        4 x 32 x 1        Frame ends held until their lookup results
    ==========================  ================  ==========================================
 
+The queues and queued tickets take 288 TRELLIS_DPR16X4 and 572 LUT4 that select between the two
+halves of each 32-word queue. Four DP16KD of 512 x 36 written at the take could hold the four
+queues instead, but their registered read would add a prep step, and the set, inspect and ticket
+fields of the heads would still need distributed copies.
+
+The head of a queue may also be picked early, while it is not ready, when the frame before it in
+its set is in the back stage, did not retry and has its frame end in (``next_match``,
+registered). Its prep steps then run while that frame's lookup and frame end finish, and its
+lookup is requested once its set serves its ticket and its port has no frame pending
+(``prep_go``, registered from the same terms as the head's ready flag). The prep steps read no
+table state that the frame before changes. When the frame before retries, it keeps the ticket,
+so the early frame goes back to its queue, also when it is picked in the retry cycle. A frame
+whose earlier frame of the set is pending without its frame end is not picked early, so a long
+pending frame never holds the prep stage.
 The intake takes the ready heads round robin. For an inspected frame it reads the class and
 direction's GROUPSEL word and the descriptor valid bits of the active bank. A frame gets a job for
 g0 (``job_gslot`` 0) and one for g1 (``job_gslot`` 1) when the word selects the group and its
@@ -251,12 +266,12 @@ current one and its jobs are written. The table below gives their steps, one per
    =====  =======  ==============================================================================
    Stage  Step     Action
    =====  =======  ==============================================================================
-   Prep   0        Ready head picked
+   Prep   0        Ready head picked, or the set's next head picked early
           1        GROUPSEL word and valid bits read
           2        Valid groups and the first valid group registered
           3        Lane mask read
           4        Lane range and effective bucket registered, lookup requested from the next
-                   cycle
+                   cycle once the set serves the frame's ticket
    Back   take     Lookup taken by the flow table (lookup stage 0), frame moved from the prep
                    stage
           1 to 4   Bucket map entry read, its lane, the job's lane and the queue registered
@@ -273,15 +288,35 @@ later frame of the same port cannot overtake it, because only the head of a queu
 Swaps and migration moves take place only while both stages are empty and no lookup is in the
 engine, and no frame enters the prep stage while one of them waits.
 
-A frame end reaches the flow table only after the frame's dispatch record. The dispatcher holds the
-frame ends that come earlier, up to 16 per port, because the flow table would lose the frame end
-of a frame that it has not looked up, and a FIN frame must free its entry only after its own jobs
-are queued. A port's frame ends come in frame order, so only their error bits are kept.
+A frame end reaches the flow table in the cycle after the frame's lookup result (``lk_done``), and
+for an uninspected frame in the cycle after its prep step 1. The dispatcher holds the frame ends
+that come earlier, up to 32 per port, because the flow table would lose the frame end of a frame
+that it has not looked up. A FIN frame can therefore free its entry before its jobs are queued.
+No lookup sees the difference, because the next lookup waits for the empty back stage, and a job
+refers to its entry by index and generation. A port's frame ends come in frame order, so only
+their error bits are kept.
 
 The lookup engine then sets the rate. A hit occupies it for 9 cycles (the take, stages 1 to 7 and
 the cycle after the unlock) and an insert for 12, and every frame end adds 3, the first of which
 can be the cycle after an unlock (6.9). A frame therefore takes 11 cycles when it hits and 14 when
 it inserts, against the 15.1 cycles in which four ports of minimum-size frames bring a frame.
+
+Frames of one set also wait for the frame end of the frame before. The table below gives the
+cycles from one lookup of a set to the next when the frame ends are already in and the next frame
+waits early in prep. A hit therefore takes 14 cycles and an insert 17, or more when it retries
+(6.3).
+
+.. table:: Cycles between two lookups of one set
+
+   ================================================================  =====  ======
+   Step                                                              Hit    Insert
+   ================================================================  =====  ======
+   Take and lookup stages                                            8      11
+   Result registered by the back stage, frame end to the flow table  2      2
+   Frame end flag, then select, read and commit (6.9)                3      3
+   Served ticket and ``prep_go``, set test registered (``busy_q``)   1      1
+   ================================================================  =====  ======
+
 Section 6.12 gives the rates measured in the unit testbench.
 
 Jobs wait in nine queues of 32 jobs in three DP16KD: one per lane and the side queue of a bucket
@@ -446,7 +481,10 @@ cycle, so a lane granted in that cycle reaches the memory before the next lock. 
 takes three cycles (select, read the LRU ranks and register the pending frame's record, commit)
 and needs no lock, because its commit writes only the header byte (stamp or free) and the spill
 word. Lane accesses to the victim buffer are dropped in a commit that reads a victim copy or
-clears a spill word. Its select cycle may be the cycle after an unlock. A bad frame end of an
+clears a spill word. Its select cycle may be the cycle after an unlock. A lookup request goes
+ahead of the frame ends that wait, which then start in the cycle after its unlock, so a frame end
+never delays the lookup of another set. When the set test shows the requested set or port busy,
+the frame ends go first, and the lookup retries only when none waits. A bad frame end of an
 insert locks the set in its third cycle and restores the victim in the next one. The ageing sweep
 takes three cycles (read, compare, free).
 
@@ -479,11 +517,12 @@ intake's ordering rules of 6.5, which are asserted in the same way.
    Intake's queue write pointer        Equal to the queue's pointer in every cycle of B_JOBS
    Swap and move                       No frame in the prep or back stage, no lookup in the engine
    Frame end to the flow table         Only for the port's pending frame or a frame without lookup
-   Set order of a pick                 No lookup is asked while its set or its port has a pending
+   Set order of a lookup               No lookup is asked while its set or its port has a pending
                                        frame, and frames of a set are looked up in the order of
                                        their takes, each after the end of the one before
-   Descriptor queues                   No take into a full queue, no dispatch record before the last
-                                       one's frame end, at most one pending frame ending a cycle
+   Descriptor queues                   No take into a full queue, no frame released to its frame end
+                                       before the last released one's end, at most one pending frame
+                                       ending a cycle
    Set test of a lookup                Never shows a set free that is busy when the lookup is taken
    Hand-off from registered vectors    A committed job comes from a non-empty queue to an idle lane
    Hand-off resolution                 A job is never committed from a resolution that saw its set
@@ -576,10 +615,14 @@ locked. The check is kept because it is cheap.
 
 The models describe the protocol at the level of ways, victims, queues and frame ends, not the
 stage numbers of the engine, and they were not changed for the lane masks, the clear write, the
-registered decisions of 6.9, the intake stages or the hand-off's read-ahead. A frame's jobs are
-created with its lookup result in ``flow_pipe.m``. The intake stages keep that order against every
-other lookup and frame end, because the next lookup waits for the empty back stage and the frame
-end for the dispatch record. They do not cover the following, which the unit testbench does:
+registered decisions of 6.9, the intake stages, the early pick of 6.5, the lookup's priority over
+frame ends or the hand-off's read-ahead. A frame's jobs are created with its lookup result in
+``flow_pipe.m``. The intake stages keep that order against every other lookup, because the next
+lookup waits for the empty back stage. The frame's own end can be processed before its jobs are
+queued. A job of a bad insert that was restored meanwhile then resolves to the restored entry and
+ends without a write-back, as it does when the restore comes after the job is queued, and a FIN
+frame's freed entry is seen by no lookup before the jobs are queued. They do not cover the
+following, which the unit testbench does:
 lane ranges and effective buckets (every job of a connection still goes to one bucket and one
 queue), the clear write (an abandoned job writes fresh slots instead of its state), and queue
 capacity. The models' queues never fill, so they cannot show the deadlock of a full queue whose
@@ -608,8 +651,12 @@ FLOW_AGE at its reset value, so no entry ages out in the unit cases. It also che
 dispatch records and the lookups of every port come in frame order, that the frames of each set are
 looked up in the order of their descriptors' takes, each after the frame end of the one before, the
 intake rate where a case sets a limit, and the cycles a front end waits for a take where a case
-sets one. The simulation model of the entry memory reports any cycle in which one port writes a
-block at an address that the other port accesses, and the testbench asserts the conditions of 6.9.
+sets one. Where a case sets a margin, it also checks that the frames of each set are looked up in
+the order of the wire, that is in the order of the cycles in which a port that never waits for a
+take would offer their descriptors, the lower port first. Frames offered within 8 cycles of each
+other may be looked up in either order, as in the reference model (9.2). The simulation model of
+the entry memory reports any cycle in which one port writes a block at an address that the other
+port accesses, and the testbench asserts the conditions of 6.9.
 
 A lane model ends an abandoned job without a walk with its clear write in the cycle after
 ``fr_ack``, as a lane does that finds the abandonment at the hand-off, and any other abandoned job
@@ -617,55 +664,67 @@ after its walk.
 
 .. table:: Unit test cases
 
-   ============  ================================================================================
-   Case          Content
-   ============  ================================================================================
-   r7            Five connections in one set in turn, then a bad frame of a sixth connection into
-                 the full set, which must evict nothing, then an eviction with a job still queued
-   rollback      Eviction of an entry with a queued job by a bad frame, so the job meets the
-                 rollback copy, then a restore while a lane walks a job of the entry
-   generation    FIN, re-insert and insert into a way whose older incarnation still drains
-   block         Drop verdict, blocked direction, other direction, FIN and a fresh entry
-   spill         A blocked entry kept while the set churns, a set of four blocked entries whose
-                 oldest goes to the spill word and comes back blocked, and a drop verdict that
-                 reaches a drained victim and then blocks the connection's next insert
-   swap          Swap with jobs in flight, then a second swap that must wait for the old epoch
-   swaps         24 swaps under traffic of short jobs, so that jobs end in the cycle of a swap
-   random        48 connections in 6 sets, 800 frames, 10% bad frames, FIN, uninspected frames
-   dense         12 connections in 2 sets, 700 frames with short walks
-   migration     One slow lane with twelve busy buckets, migration enabled
-   partial       Layouts {0,1}{2,3}, {0,1}{2}{3}, {0}{1}{2}{3} and an unlisted mask in turn, 36
-                 connections per layout in 8 sets, a slow lane with twelve busy buckets of its
-                 range, bad frames, FIN, drop verdicts and abandoned jobs. A class whose g0 is
-                 written invalid takes the mask of g1. Seeds 1, 3 and 4
-   clear         Both slots of a direction cleared, a mark kept by a clear dispatched before the
-                 drop verdict, a clear to the victim copy of an entry that a bad frame end restores
-   room          An insert of two jobs whose lane queue is full and holds a job of the entry it
-                 evicts at its head, and keeps 31 jobs after the lane's long job ends
-   full          Eight victims that drain behind a long job, a ninth eviction that finds the buffer
-                 full, then the jobs of the evicted entries on their victims
-   rate_hit      Four ports with a descriptor always waiting, hits, one job per frame, frame end
-                 one cycle after the descriptor: at most 11.5 cycles per frame
-   rate_insert   The same with a new connection in a fresh set per frame: at most 14.5 cycles
-   line_hit      Minimum-size frames on four ports with a descriptor always waiting, 600 frames a
-                 port on 32 connections. Ports 0 and 2 carry two jobs a frame and their frame end
-                 8 cycles after the descriptor, ports 1 and 3 one job and 14 cycles, as the front
-                 ends bring TCP and UDP frames. At most 15.1 cycles per frame. Seeds 1 and 2
-   line_insert   The same with a new connection for every frame, so the table fills and evicts
-   order         One connection's 1,454-byte frames back to back on port 0 (a frame end 1,008
-                 cycles after the descriptor, one frame per 1,061 cycles) and its other direction
-                 on port 1, a 114-byte frame every 243 cycles, with other sets on ports 2 and 3.
-                 Every descriptor is taken within 4 cycles of its offer
-   order_min     The same with minimum-size frames on port 1, one per 60.5 cycles, so up to 18
-                 frames of port 1 wait at once and its queue fills. Every descriptor is taken
-                 within 180 cycles, three frame times
-   queue_full    Frames of port 0 pending for 6,000 cycles and minimum-size frames of port 1 in
-                 the same set, so port 1's queue stays full and its descriptors wait
-   ============  ================================================================================
+   ================  ================================================================================
+   Case              Content
+   ================  ================================================================================
+   r7                Five connections in one set in turn, then a bad frame of a sixth connection into
+                     the full set, which must evict nothing, then an eviction with a job still queued
+   rollback          Eviction of an entry with a queued job by a bad frame, so the job meets the
+                     rollback copy, then a restore while a lane walks a job of the entry
+   generation        FIN, re-insert and insert into a way whose older incarnation still drains
+   block             Drop verdict, blocked direction, other direction, FIN and a fresh entry
+   spill             A blocked entry kept while the set churns, a set of four blocked entries whose
+                     oldest goes to the spill word and comes back blocked, and a drop verdict that
+                     reaches a drained victim and then blocks the connection's next insert
+   swap              Swap with jobs in flight, then a second swap that must wait for the old epoch
+   swaps             24 swaps under traffic of short jobs, so that jobs end in the cycle of a swap
+   random            48 connections in 6 sets, 800 frames, 10% bad frames, FIN, uninspected frames
+   dense             12 connections in 2 sets, 700 frames with short walks
+   migration         One slow lane with twelve busy buckets, migration enabled
+   partial           Layouts {0,1}{2,3}, {0,1}{2}{3}, {0}{1}{2}{3} and an unlisted mask in turn, 36
+                     connections per layout in 8 sets, a slow lane with twelve busy buckets of its
+                     range, bad frames, FIN, drop verdicts and abandoned jobs. A class whose g0 is
+                     written invalid takes the mask of g1. Seeds 1, 3 and 4
+   clear             Both slots of a direction cleared, a mark kept by a clear dispatched before the
+                     drop verdict, a clear to the victim copy of an entry that a bad frame end restores
+   room              An insert of two jobs whose lane queue is full and holds a job of the entry it
+                     evicts at its head, and keeps 31 jobs after the lane's long job ends
+   full              Eight victims that drain behind a long job, a ninth eviction that finds the buffer
+                     full, then the jobs of the evicted entries on their victims
+   rate_hit          Four ports with a descriptor always waiting, hits, one job per frame, frame end
+                     one cycle after the descriptor: at most 11.5 cycles per frame
+   rate_insert       The same with a new connection in a fresh set per frame: at most 14.5 cycles
+   line_hit          Minimum-size frames on four ports with a descriptor always waiting, 600 frames a
+                     port on 32 connections. Ports 0 and 2 carry two jobs a frame and their frame end
+                     8 cycles after the descriptor, ports 1 and 3 one job and 14 cycles, as the front
+                     ends bring TCP and UDP frames. At most 15.1 cycles per frame. Seeds 1 and 2
+   line_insert       The same with a new connection for every frame, so the table fills and evicts
+   order             One connection's 1,454-byte frames back to back on port 0 (a frame end 1,008
+                     cycles after the descriptor, one frame per 1,061 cycles) and its other direction
+                     on port 1, a 114-byte frame every 243 cycles, with other sets on ports 2 and 3.
+                     Every descriptor is taken within 4 cycles of its offer
+   order_min         The same with minimum-size frames on port 1, one per 60.5 cycles, so up to 18
+                     frames of port 1 wait at once in its queue. Every descriptor is taken within 4
+                     cycles, and the set follows the order of the wire
+   queue_full        Frames of port 0 pending for 6,000 cycles and minimum-size frames of port 1 in
+                     the same set, so port 1's queue stays full and its descriptors wait
+   set_line          Minimum-size frames at line rate on four ports, one connection a port, all in one
+                     set, one job a frame. Every descriptor is taken within 4 cycles, and the set
+                     follows the order of the wire. Seeds 1 and 2
+   set_line3_insert  The same on three ports with a new connection for every frame
+   set_line3_two     The same on three ports with hits and two jobs a frame
+   set_rate_hit      Four ports with a descriptor always waiting, one connection a port in one set,
+                     one job a frame: at most 15.1 cycles per frame
+   set_rate_insert   The same with a new connection for every frame: at most 18.5 cycles
+   wire_order        Full-size frames of a connection back to back on port 0 and 18 minimum-size
+                     frames of its other direction on port 1 that complete while the first is pending,
+                     then an RST frame on port 1 that completes 13 cycles before port 0's next
+                     descriptor and must be looked up first. Every descriptor is taken within 4 cycles
+   ================  ================================================================================
 
 The rate is the time between the 5th and the 5th last dispatch record after the stimulus starts,
 divided by the records between them. ``tb/unit/flow/planted.py`` runs cases on copies of the RTL
-with 47 planted faults, among them one for each check and assertion above, and one that restores
+with 53 planted faults, among them one for each check and assertion above, and one that restores
 the engine schedule of the run before, which fails the rate of ``line_insert``. A move that starts
 while side-queue jobs still run is not caught, because load-driven migration never produces the
 three overlapping moves it needs, and only ``migration.m`` covers it.
@@ -673,21 +732,41 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
 6.12 Known issues
 ~~~~~~~~~~~~~~~~~
 
-* The flow unit takes 10,370 LUT4, 574 carry cells, 503 TRELLIS_DPR16X4 and 8,444 flip-flops with
+* The flow unit takes 11,092 LUT4, 588 carry cells, 647 TRELLIS_DPR16X4 and 8,559 flip-flops with
   the registers of its out-of-context harness, against the 3,000 LUTs of the budget, mostly in the
   victim buffer, the PORTCLS banks, the per-lane records, the marker tests and the descriptor
-  queues. The queues and the set order of 6.5 added 1,148 LUT4, 106 carry cells and 208
-  TRELLIS_DPR16X4, and removed 320 flip-flops with the four descriptor holding registers.
+  queues. The same synthesis of the queues of 16 frames without the early pick of 6.5 gives
+  10,519 LUT4, 576 carry cells, 503 TRELLIS_DPR16X4 and 8,525 flip-flops, so the queues of 32
+  and the early pick take 573 LUT4, 12 carry cells, 144 TRELLIS_DPR16X4 and 34 flip-flops.
 * It takes 23 DP16KD against the 16 of the budget: the entry memory 16, the job queues 3, the
   descriptor banks 2, the bucket map 1 and the spill words 1.
 * Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) the
   unit is placed in ``tb/unit/flow/ooc_flow_io.v``, which drives every input from a register and
-  ends every output at one, so the lanes' request lines are timed through the round robin. It
-  reaches 120.60, 121.76 and 115.11 MHz on seeds 1 to 3 against the 120 MHz target, 113.29,
-  119.59 and 127.89 MHz before the dispatcher kept its own copy of the dispatch records, and
-  104.98, 114.96 and 123.70 MHz without the queues on the same machine (run record
-  2026-12-21-set-order-ooc). The harness does not model the distance from the lanes. The
-  full-device run of the inline image at 90 MHz shows that path from a lane's ``fw_req`` into
+  ends every output at one, so the lanes' request lines are timed through the round robin. With
+  the queues of 32 and the early pick of 6.5 it reaches 129.30, 119.77 and 115.49 MHz on seeds 1
+  to 3 against the 120 MHz target, and the queues of 16 without the early pick 121.94, 109.95 and
+  117.59 MHz, both versions run on the same machine. The table below gives the worst paths. None
+  of them runs through the descriptor queues, the pick or the prep stage.
+
+  .. table:: Worst paths out of context, queues of 32 against queues of 16
+
+     ====  ========================================================  ========================================
+     Seed  Queues of 32, early pick                                  Queues of 16
+     ====  ========================================================  ========================================
+     1     A lane's copied write request through the grant into      A way's stamp test through the hit into
+           ``pg_ref``, 7.73 ns                                       the entry memory's address, 8.20 ns
+     2     A way's blocked flag from the entry memory into           The hand-off's registered ``job_ready``
+           ``replace_q``, 8.35 ns, 4.10 ns of it the block RAM's     into the lane records' enables, 9.10 ns
+           output
+     3     A lane's job record through the round robin into          The side queue's write pointer through
+           ``grant_ref``, 8.66 ns                                    the move test into the bucket map's
+                                                                     address, 8.50 ns
+     ====  ========================================================  ========================================
+
+  Earlier versions reached 120.60, 121.76 and 115.11 MHz with the copy of the dispatch records,
+  113.29, 119.59 and 127.89 MHz before it, and 104.98, 114.96 and 123.70 MHz without the queues
+  (run record 2026-12-21-set-order-ooc). The harness does not model the distance from the lanes.
+  The full-device run of the inline image at 90 MHz shows that path from a lane's ``fw_req`` into
   ``pg_vic`` (12.40 ns) and ``pg_ref`` (11.31 ns), and the grant's one-hot lane into the victim
   RAM's slot words (12.19 ns). Registering the request lines at the boundary removes them, but
   costs a cycle per access, and ``min_size_long`` then loses frames. The table below gives the
@@ -718,6 +797,11 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
 * Hits take 11.05 cycles per frame and inserts 14.06 (8.1 and 6.4 M frames/s at 90 MHz), so four
   ports of minimum-size frames (5.95 M frames/s, one every 15.1 cycles) are dispatched at line
   rate whether they hit or open new connections. Hits leave 27% of that budget and inserts 7%.
+  Frames of one set take 14.02 cycles when they hit and 18.04 when they insert (``set_rate_hit``
+  and ``set_rate_insert``, 6.4 and 5.0 M frames/s), so one set keeps up with four ports of
+  minimum-size frames that hit and with three that all open new connections (one frame every 20.2
+  cycles), but not with four. Some of those inserts retry while the victim of their way still
+  drains (6.3).
   The table below gives the rates of the unit testbench (6.11) before and after the intake was
   split into two stages with the engine changes of 6.9.
 
@@ -757,11 +841,17 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   2026-12-22-late-verdicts-queues).
 * At that rate the hand-off is busy in about 87% of the cycles, a third of them waiting with a job
   read ahead. It serves one job at a time, so it is the next shared limit on the job rate.
-* A port's descriptor queue holds 16 frames, two fewer than the worst case of 8.8, in which a
-  port's minimum-size frames share a set with another port's back-to-back full-size frames. The
-  others wait at their frame ends, up to 131 cycles in ``order_min``, so their descriptors
-  complete later than their bytes arrive, and the reference model's order (9.2) may differ for
-  them. A queue of 32 would hold them all, for about 140 more TRELLIS_DPR16X4.
+* A front end still waits at its frame end when its queue holds 32 frames, which the traffic of
+  8.8 does not reach, and the order of its set then follows the takes instead of the wire (8.8).
+* Lanes read and write the entries of a set only while it is unlocked, and a set that looks up a
+  frame every 14 cycles is locked for 8 of them. With two jobs a frame on connections of one such
+  set, a lane in ``set_line3_two`` takes 32.4 cycles a job (9.9 to its read, 10.5 from the read to
+  its write-back and 12.0 to its next job) against the 30.25 that two jobs a frame at line rate
+  allow. The lanes fall behind by about 7%, and by the 300th frame of each port lookups come up to
+  781 cycles after their descriptors. The case passes because it ends there, and a longer run
+  fills the queues. With four such ports (case ``set_line_two``, not in ``run.sh`` because it
+  fails) descriptors wait up to 80 cycles for a take. One job a frame keeps up on four ports
+  (``set_line``).
 * A swap to an image with a different layout, which a live update never makes, can leave jobs of
   one connection on two lanes for a moment: jobs made under the old layout still run on the old
   lane while new frames go to the lane of the new effective bucket.

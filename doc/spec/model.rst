@@ -56,7 +56,8 @@ Events at the same time are handled in this order: frame ends, job steps, first 
 still uses the old bank.
 
 The device completes a descriptor a few core cycles after the model's time, takes one descriptor a
-cycle, and the receive clock of each port may be 100 ppm off. Two descriptors of one set on two
+cycle while the port's descriptor queue has room (8.8), and the receive clock of each port may be
+100 ppm off. Two descriptors of one set on two
 ports that complete less than 80 ns plus 200 ppm of their time apart may therefore be dispatched in
 either order. The model accepts such a pair when the order changes nothing, and stops with an error
 when either frame carries FIN or RST, when both belong to one connection direction, when either

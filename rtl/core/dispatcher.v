@@ -724,19 +724,19 @@ module dispatcher #(
         endcase
     end
 
-    // The lookup is requested when the frame's bucket is known and the back
-    // stage is empty, so every job of the frame before is written and a
-    // later marker or bucket read sees it.
+    // The lookup is requested when the frame's bucket is known, its set
+    // serves its ticket and the back stage is empty, so every job of the
+    // frame before is written and a later marker or bucket read sees it.
     assign lk_req = prep_ready && prep_go && back == B_IDLE;
     wire   take   = lk_req && lk_ready;
 
     // A lookup that retries keeps its set's ticket, so a next frame of the
     // set picked early goes back to its queue, also when picked in the
     // retry cycle.
-    wire look_done  = back == B_LOOK && lk_done && !lk_retry;
-    wire prep_flush = back == B_LOOK && lk_done && lk_retry;
-    wire flush_prep = prep_flush && prep_busy && prep_inspect && !head_ok[prep_port];
-    wire flush_pick = prep_flush && pick && head_inspect[cand_port] && !head_ok[cand_port];
+    wire look_done    = back == B_LOOK && lk_done && !lk_retry;
+    wire look_retried = back == B_LOOK && lk_done && lk_retry;
+    wire flush_prep   = look_retried && prep_busy && prep_inspect && !head_ok[prep_port];
+    wire flush_pick   = look_retried && pick && head_inspect[cand_port] && !head_ok[cand_port];
 
     // heads whose ticket is served and whose port is free, from the next cycle
     reg [3:0] served_next;
@@ -744,7 +744,6 @@ module dispatcher #(
     always @(*)
         for (s = 0; s < 4; s = s + 1)
             served_next[s] = (head_ok[s] || (|(serve_match[4*s +: 4] & pend_fall))) && !pend_q[s];
-
 
     // queue of the current bucket: the side queue while its move is on
     wire       moving    = (fence || q_rd[SIDE] != q_wr[SIDE]) && side_bucket == cur_bucket && cur_side_ok;
@@ -1038,7 +1037,7 @@ module dispatcher #(
         for (i = 0; i < 4; i = i + 1)
             next_match[i] <= head_known[i] && head_inspect[i] && !pend_q[i] && !leave[i] &&
                              head_set[i] == cur_set && head_ticket[i] == cur_ticket + 8'd1 &&
-                             ((back == B_LOOK && !prep_flush && fe_wait[cur_port] != {(QB+1){1'b0}}) ||
+                             ((back == B_LOOK && !look_retried && fe_wait[cur_port] != {(QB+1){1'b0}}) ||
                               ((back == B_JOBS || back == B_ROOM) && !rel_ahead[cur_port]));
 
         // One head a cycle is compared with its set's served ticket. A head

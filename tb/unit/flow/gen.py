@@ -669,6 +669,7 @@ def case_wire_order(seed):
     for k in range(19):
         stim.frame(start + 5 + (121 * k) // 2, 1, flow, direction=1, length=6, delay=9, walk=1,
                    fin=int(k == 18))
+    stim.take_max = 4
     stim.wire_margin = 8
     return stim
 

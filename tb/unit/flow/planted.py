@@ -84,8 +84,8 @@ FAULTS = [
     # the intake reads its bucket in the cycle of the marker read
     ("dispatcher.v", "wire intake_read = step[0];", "wire intake_read = step[0] || ev_req;", "r7"),
     # the lookup is requested in the first cycle of the prep, before the set test is registered
-    ("dispatcher.v", "assign lk_req = prep_ready && back == B_IDLE;",
-     "assign lk_req = (prep_ready || prep_step[0]) && back == B_IDLE;", "random dense"),
+    ("dispatcher.v", "assign lk_req = prep_ready && prep_go && back == B_IDLE;",
+     "assign lk_req = (prep_ready || prep_step[0]) && prep_go && back == B_IDLE;", "random dense"),
     # the registered write pointer does not follow the intake's writes
     ("dispatcher.v", "wr_q       <= job_write ? wr_q + 6'd1 : q_wr[job_queue];",
      "wr_q       <= q_wr[job_queue];", "r7"),
@@ -111,9 +111,11 @@ FAULTS = [
     # a picked frame stays in the pick pool, so its port's frame is dispatched twice
     ("dispatcher.v", "dq_busy[cand_port]  <= 1'b1;", "dq_busy[cand_port]  <= 1'b0;", "r7"),
     # a head is picked without waiting for the earlier frames of its set
-    ("dispatcher.v", "(~head_inspect | (head_ok & ~pend_q))", "(~head_inspect | ~pend_q)", "order:1"),
-    # a head is picked while its port has a frame pending
-    ("dispatcher.v", "(~head_inspect | (head_ok & ~pend_q))", "(~head_inspect | head_ok)", "line_hit:1"),
+    ("dispatcher.v", "(~head_inspect | (head_ok & ~pend_q) | next_match)", "(~head_inspect | ~pend_q | next_match)",
+     "order:1"),
+    # a head is picked, and looked up, while its port has a frame pending
+    ("dispatcher.v", ["(~head_inspect | (head_ok & ~pend_q) | next_match)", "(|(serve_match[4*s +: 4] & pend_fall))) && !pend_q[s];"],
+     ["(~head_inspect | head_ok | next_match)", "(|(serve_match[4*s +: 4] & pend_fall)));"], "partial:1"),
     # a head whose ticket came up before it became the head is never found
     ("dispatcher.v", "if (head_known[i] && probe_found && probe_hit && probe_for == i[1:0])",
      "if (1'b0)", "random"),
@@ -123,22 +125,41 @@ FAULTS = [
     # a full queue still takes descriptors
     ("dispatcher.v", "dq_room[i] <= !held_next[i][QB];", "dq_room[i] <= 1'b1;", "queue_full:1"),
     # frame ends held for their records are passed on with the arriving frame's error bit
-    ("dispatcher.v", "table_fe_err[i]   <= fe_stored[i] ? fe_bad[{i[1:0], rec_frame[i*16 +: QB]}] : fe_err[i];",
+    ("dispatcher.v", "table_fe_err[i]   <= fe_stored[i] ? fe_bad[{i[1:0], dq_frame[i][QB-1:0]}] : fe_err[i];",
      "table_fe_err[i]   <= fe_err[i];", "random dense"),
     # the engine as before: no frame end in the first cycle after an unlock, insert lock
     # released in stage 11, so inserts miss the line rate
-    ("flow_table.v", ["                if (fe_any) begin\n                    fe_cur <= fe_port;",
+    ("flow_table.v", ["                end else if (fe_any) begin\n                    fe_cur <= fe_port;",
                       "((eng == E_LOOK) && (stage == 4'd10)) ||",
                       "                    lk_done <= 1'b1;\n                    lock    <= 1'b0;\n"
                       "                    eng     <= E_IDLE;\n                    stage   <= 4'd0;",
                       "vic_live[new_vic]   <= old_valid;\n                        end\n                    end\n                end\n"],
-     ["                if (fe_any && !gap) begin\n                    fe_cur <= fe_port;",
+     ["                end else if (fe_any && !gap) begin\n                    fe_cur <= fe_port;",
       "((eng == E_LOOK) && (stage == 4'd11)) ||",
       "                    lk_done <= 1'b1;",
       "vic_live[new_vic]   <= old_valid;\n                        end\n                    end\n                end\n"
       "                if (stage == 4'd11) begin\n                    lock  <= 1'b0;\n"
       "                    eng   <= E_IDLE;\n                    stage <= 4'd0;\n                end\n"],
      "line_insert:1"),
+    # a set's next frame is not picked before the frame ahead of it has ended
+    ("dispatcher.v", "(~head_inspect | (head_ok & ~pend_q) | next_match)", "(~head_inspect | (head_ok & ~pend_q))",
+     "set_rate_hit:1"),
+    # a next frame picked early is looked up without waiting for its ticket
+    ("dispatcher.v", "assign lk_req = prep_ready && prep_go && back == B_IDLE;",
+     "assign lk_req = prep_ready && back == B_IDLE;", "set_line:1"),
+    # a next frame picked early stays in prep when the frame ahead of it retries
+    ("dispatcher.v", ["wire flush_prep   = look_retried && prep_busy && prep_inspect && !head_ok[prep_port];",
+                      "wire flush_pick   = look_retried && pick && head_inspect[cand_port] && !head_ok[cand_port];"],
+     ["wire flush_prep   = 1'b0;", "wire flush_pick   = 1'b0;"], "set_line3_insert:1 set_rate_insert:1"),
+    # a frame end goes to the flow table only after the frame's dispatch record
+    ("dispatcher.v", "releasing[e]   = (look_done && cur_port == e[1:0]) || (leave_prep && prep_port == e[1:0]);",
+     "releasing[e]   = (rec_valid[e] && rec_inspected[e]) || (leave_prep && prep_port == e[1:0]);",
+     "set_rate_hit:1"),
+    # the frame ends go ahead of a lookup of another set
+    ("flow_table.v", "assign lk_ready = (eng == E_IDLE) && !gap && !(fe_any && busy_q);",
+     "assign lk_ready = (eng == E_IDLE) && !gap && !fe_any;", "rate_hit:1"),
+    # descriptor queues of 16 frames
+    ("dispatcher.v", "localparam QB = 5;", "localparam QB = 4;", "wire_order:1"),
     # a victim drains in the cycle after it is taken, before its pending flag is valid
     ("flow_table.v", ["drain_now <= (eng == E_FE) && !fe_bad[fe_cur] && pend_hasvic[fe_cur];",
                       "if (drain_now && fe_vic_hot[i]) vic_state[i] <= V_DRAIN;"],
