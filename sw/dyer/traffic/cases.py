@@ -1230,12 +1230,154 @@ class BridgeTurn(Case):
                      f"{read_at} ns.")
 
 
+
+# ---------------------------------------------------------------------------
+# Receive paths held behind the dispatcher
+# ---------------------------------------------------------------------------
+
+def _home_lane(flow_hash):
+    return flow_hash.bucket & 7
+
+
+class LaneShared(Case):
+    """Ports 0 to 3 receive 60-byte frames of one connection each, back to back from the
+    same moment. The connections of ports 0 and 1 share a home lane, those of ports 2 and 3
+    have a home lane each. Every register keeps its reset value, so migration is enabled."""
+    name = "lane_shared"
+    title = "Minimum-size frames of two ports on one home lane, two ports on lanes of their own"
+    seed = 2300
+    serial = False
+    frames_per_port = 300
+    rules = {"base": """\
+alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"LANEMARK"; sid:23001;)
+"""}
+
+    def pick(self, port, predicate):
+        client = f"{CLIENT_NET}{port + 1}"
+        server = f"{SERVER_NET}1"
+        client_port = find_client_port(client, server, 80, predicate, start=40000 + 17 * port)
+        flow_hash = connection_hash(client, server, client_port, 80)
+        return packets.TcpConnection(client, server, client_port, 80), flow_hash
+
+    def connections(self):
+        first, first_hash = self.pick(0, lambda flow_hash: True)
+        lane = _home_lane(first_hash)
+
+        def same_lane(flow_hash):
+            return (_home_lane(flow_hash) == lane and flow_hash.bucket != first_hash.bucket
+                    and flow_hash.set_index != first_hash.set_index)
+        second, second_hash = self.pick(1, same_lane)
+
+        chosen = [first_hash, second_hash]
+        result = [first, second]
+        for port in (2, 3):
+            def own_lane(flow_hash):
+                return (_home_lane(flow_hash) not in {_home_lane(h) for h in chosen}
+                        and flow_hash.set_index not in {h.set_index for h in chosen})
+            connection, flow_hash = self.pick(port, own_lane)
+            chosen.append(flow_hash)
+            result.append(connection)
+        return result, chosen
+
+    def build(self):
+        traffic = self.traffic
+        connections, hashes = self.connections()
+        for port, flow_hash in enumerate(hashes):
+            traffic.note(f"Port {port}: set {flow_hash.set_index}, bucket {flow_hash.bucket}, "
+                         f"home lane {_home_lane(flow_hash)}.")
+
+        # 6 payload bytes fill a 60-byte frame, and the literal is split over two frames
+        for step in range(self.frames_per_port):
+            for port, connection in enumerate(connections):
+                payload = self.fill(6)
+                if step % 20 == 4 + port:
+                    payload = self.fill(2) + b"LANE"
+                elif step % 20 == 5 + port:
+                    payload = b"MARK" + self.fill(2)
+                traffic.frame(port, connection.frame(0, payload))
+
+        traffic.header += ["tb --drain-us 200"]
+        traffic.header += [f"most shell.port{port}.rx_overflow 0" for port in range(4)]
+
+
+class SetThreePorts(LaneShared):
+    """Ports 0, 1 and 2 receive 60-byte frames of one connection each, back to back from the
+    same moment. The three connections lie in one flow-table set and on three home lanes."""
+    name = "set_three_ports"
+    title = "Minimum-size frames of three ports in one flow-table set"
+    seed = 2400
+    frames_per_port = 1000
+    rules = {"base": """\
+alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"SETMARK7"; sid:24001;)
+"""}
+
+    def connections(self):
+        first, first_hash = self.pick(0, lambda flow_hash: True)
+        chosen = [first_hash]
+        result = [first]
+        for port in (1, 2):
+            def same_set(flow_hash):
+                return (flow_hash.set_index == first_hash.set_index
+                        and _home_lane(flow_hash) not in {_home_lane(h) for h in chosen})
+            connection, flow_hash = self.pick(port, same_set)
+            chosen.append(flow_hash)
+            result.append(connection)
+        return result, chosen
+
+    def build(self):
+        traffic = self.traffic
+        connections, hashes = self.connections()
+        for port, flow_hash in enumerate(hashes):
+            traffic.note(f"Port {port}: set {flow_hash.set_index}, bucket {flow_hash.bucket}, "
+                         f"home lane {_home_lane(flow_hash)}.")
+
+        for step in range(self.frames_per_port):
+            for port, connection in enumerate(connections):
+                payload = self.fill(6)
+                if step % 20 == 4 + port:
+                    payload = self.fill(2) + b"SETM"
+                elif step % 20 == 5 + port:
+                    payload = b"ARK7" + self.fill(2)
+                traffic.frame(port, connection.frame(0, payload))
+
+        traffic.header += [f"most shell.port{port}.rx_overflow 0" for port in range(3)]
+
+
+class RstOrder(Case):
+    """Port 0 receives two full-size frames A and B of a connection, a literal split between
+    them. Port 1 receives 17 minimum-size frames of the other direction from A's first byte
+    on, then a RST. The RST's TCP header arrives 0.4 us before B's, so the RST frees the
+    entry first and B starts a new one without the alert."""
+    name = "rst_order"
+    title = "RST of the other direction behind a full descriptor queue, ahead of B on the wire"
+    seed = 2500
+    serial = False
+    small_frames = 17
+    rules = {"base": """\
+alert tcp any any -> any any (msg:"literal split across segments"; content:"split-literal"; sid:25001;)
+"""}
+
+    def build(self):
+        traffic = self.traffic
+        connection = self.connection(0, 0, 502)
+
+        # A and B: 1,454 bytes each, back to back
+        connection.send(0, self.fill(1394) + b"split-")
+        connection.send(0, b"literal" + self.fill(1393))
+
+        # Port 1: 60-byte frames of the other direction, then RST and ACK
+        for index in range(self.small_frames):
+            connection.send(1, self.fill(6))
+        _, rst_start, _ = connection.send(1, self.fill(6), flags=TCP_RST | TCP_ACK)
+        traffic.note(f"A starts at 0 ns, B at 11824 ns and the RST at {rst_start} ns.")
+
+
 CASES = {case.name: case for case in (
     CrossSegment, Migration, MinSize, MinSizeLong, Swap, SwapRenumber, RxErrors, Vlan, Ipv6,
     NonIp, BlockedRetransmit, ByteTestTail, PositionalSecond, WithinGap, RxStop, FlowSet,
     TinyRules, RxHold, TxReset, HostReset, CoreReset, RefReset, PllALoss, PllBLoss,
     WatchdogStall, BlockedFlood, FlowAgeing, HostResetRecords, SharedSetStream,
-    ReleaseQueueFull, BridgeTurn)}
+    ReleaseQueueFull, BridgeTurn, LaneShared, SetThreePorts, RstOrder)}
 
 
 # ---------------------------------------------------------------------------
