@@ -20,6 +20,7 @@ from dyer.oracle import parse_rules
 from dyer.traffic import CASES, Context, cases
 
 CI_FRAME_LIMIT = 400
+RATE_CASES = {"min_size_long", "lane_shared", "set_three_ports"}
 
 
 class StubContext(Context):
@@ -53,7 +54,7 @@ def test_case_is_a_valid_traffic_file(name, tmp_path):
     events, path = build(name, tmp_path)
     frame_count = sum(1 for event in events if event.kind in ("F", "R"))
     assert frame_count > 0
-    if name != "min_size_long":
+    if name not in RATE_CASES:
         assert frame_count <= CI_FRAME_LIMIT
     device = run_case(os.path.join(str(tmp_path), "base.tbl.json"), path)
     # frames that start while a variant reset holds the ports closed are never received
@@ -156,3 +157,65 @@ def test_rx_stop_cuts_one_frame(tmp_path):
     device = run_case(os.path.join(str(tmp_path), "base.tbl.json"), path)
     assert sum(1 for verdict in device.verdicts.values() if verdict == "cut") == 1
     assert device.counters[(2, "cut")] == 1
+
+
+def _connections(events):
+    """Per port: the flow hashes of its frames and the frames' start times."""
+    hashes = {}
+    times = {}
+    for event, data, error, headers in _frames(events):
+        assert not error and headers is not None
+        hashes.setdefault(event.port, set()).add(frames.flow_hash(headers).hash16)
+        times.setdefault(event.port, []).append(event.time)
+    return hashes, times
+
+
+def _back_to_back(times):
+    return times[0] == 0 and all(later - earlier == 84 * 8
+                                 for earlier, later in zip(times, times[1:]))
+
+
+def test_lane_shared_connections(tmp_path):
+    events, _ = build("lane_shared", tmp_path)
+    hashes, times = _connections(events)
+    assert sorted(hashes) == [0, 1, 2, 3]
+    flows = [frames.FlowHash(0, hashes[port].pop()) for port in range(4) if len(hashes[port]) == 1]
+    assert len(flows) == 4
+    lanes = [flow.bucket & 7 for flow in flows]
+    assert lanes[0] == lanes[1] and len(set(lanes)) == 3
+    assert flows[0].bucket != flows[1].bucket
+    assert len({flow.set_index for flow in flows}) == 4
+    assert all(_back_to_back(times[port]) for port in range(4))
+
+
+def test_set_three_ports_connections(tmp_path):
+    events, _ = build("set_three_ports", tmp_path)
+    hashes, times = _connections(events)
+    assert sorted(hashes) == [0, 1, 2]
+    flows = [frames.FlowHash(0, hashes[port].pop()) for port in range(3) if len(hashes[port]) == 1]
+    assert len(flows) == 3
+    assert len({flow.set_index for flow in flows}) == 1
+    assert len({flow.bucket & 7 for flow in flows}) == 3
+    assert all(_back_to_back(times[port]) for port in range(3))
+
+
+def test_rst_order_headers_in_wire_order(tmp_path):
+    events, _ = build("rst_order", tmp_path)
+    by_port = {0: [], 1: []}
+    for event, data, error, headers in _frames(events):
+        by_port[event.port].append((event, data, headers))
+    assert [len(data) for _, data, _ in by_port[0]] == [1454, 1454]
+    assert len(by_port[1]) == 18
+    assert all(len(data) == 60 for _, data, _ in by_port[1])
+    assert len({frames.flow_hash(headers).hash16 for port in (0, 1)
+                for _, _, headers in by_port[port]}) == 1
+
+    # The RST's TCP header ends 0.4 us before B's, on the wire
+    second, second_data, second_headers = by_port[0][1]
+    rst, rst_data, rst_headers = by_port[1][-1]
+    assert rst_headers.tcp_flags & (cases.TCP_RST | cases.TCP_ACK) == cases.TCP_RST | cases.TCP_ACK
+    assert not any(headers.tcp_flags & cases.TCP_RST for _, _, headers in by_port[1][:-1])
+    assert second_data[second_headers.payload_offset:].startswith(b"literal")
+    assert by_port[0][0][1].endswith(b"split-")
+    header_in = lambda event, headers: event.time + 8 * (8 + headers.payload_offset)
+    assert 300 <= header_in(second, second_headers) - header_in(rst, rst_headers) <= 500

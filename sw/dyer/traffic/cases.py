@@ -1247,7 +1247,7 @@ class LaneShared(Case):
     title = "Minimum-size frames of two ports on one home lane, two ports on lanes of their own"
     seed = 2300
     serial = False
-    frames_per_port = 300
+    frames_per_port = 200
     rules = {"base": """\
 alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"LANEMARK"; sid:23001;)
 """}
@@ -1282,6 +1282,8 @@ alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"LAN
     def build(self):
         traffic = self.traffic
         connections, hashes = self.connections()
+        traffic.note("Ports 0 and 1 share a home lane in two sets and buckets, ports 2 and 3 "
+                     "have a lane each.")
         for port, flow_hash in enumerate(hashes):
             traffic.note(f"Port {port}: set {flow_hash.set_index}, bucket {flow_hash.bucket}, "
                          f"home lane {_home_lane(flow_hash)}.")
@@ -1306,7 +1308,7 @@ class SetThreePorts(LaneShared):
     name = "set_three_ports"
     title = "Minimum-size frames of three ports in one flow-table set"
     seed = 2400
-    frames_per_port = 1000
+    frames_per_port = 650
     rules = {"base": """\
 alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"SETMARK7"; sid:24001;)
 """}
@@ -1327,6 +1329,7 @@ alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"SET
     def build(self):
         traffic = self.traffic
         connections, hashes = self.connections()
+        traffic.note("The three connections share one set and have a home lane each.")
         for port, flow_hash in enumerate(hashes):
             traffic.note(f"Port {port}: set {flow_hash.set_index}, bucket {flow_hash.bucket}, "
                          f"home lane {_home_lane(flow_hash)}.")
@@ -1369,6 +1372,11 @@ alert tcp any any -> any any (msg:"literal split across segments"; content:"spli
         for index in range(self.small_frames):
             connection.send(1, self.fill(6))
         _, rst_start, _ = connection.send(1, self.fill(6), flags=TCP_RST | TCP_ACK)
+        flow_hash = connection_hash(connection.tcp.client, connection.tcp.server,
+                                    connection.tcp.client_port, 502)
+        traffic.note(f"Both directions use set {flow_hash.set_index}, home lane "
+                     f"{_home_lane(flow_hash)}. The 17th frame of port 1 finds its descriptor")
+        traffic.note("queue full, so the RST waits in the receive FIFO while B is taken.")
         traffic.note(f"A starts at 0 ns, B at 11824 ns and the RST at {rst_start} ns.")
 
 
