@@ -341,6 +341,18 @@ earlier one follows it by at least 30 us, more than the 24 us deadline.
                            connections, verdicts never late, two frames 200 us later
    ``bridge_turn``         Eight frames with eight alerting literals on each port at line
                            rate, a read of ``ID`` 5 us in, no bridge stalls
+   ``lane_shared``         200 frames of 60 bytes back to back on each of ports 0 to 3 from
+                           the same moment, one connection a port. Ports 0 and 1 share a home
+                           lane in two sets and buckets, ports 2 and 3 have a lane each.
+                           Every register at its reset value, no ``RX_OVERFLOW`` allowed
+   ``set_three_ports``     650 frames of 60 bytes back to back on each of ports 0 to 2 from
+                           the same moment, three connections in one flow-table set on three
+                           home lanes, no ``RX_OVERFLOW`` allowed
+   ``rst_order``           Frames A and B of 1,454 bytes back to back on port 0, a literal
+                           split between them, and from A's first byte 17 frames of 60 bytes
+                           of the other direction on port 1 and a RST. The RST's TCP header
+                           arrives 0.4 us before B's, so B starts a new entry and gives no
+                           alert
    ======================  ===================================================================
 
 9.9 Rule oracle
