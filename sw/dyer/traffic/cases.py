@@ -1230,7 +1230,6 @@ class BridgeTurn(Case):
                      f"{read_at} ns.")
 
 
-
 # ---------------------------------------------------------------------------
 # Receive paths held behind the dispatcher
 # ---------------------------------------------------------------------------
@@ -1248,6 +1247,9 @@ class LaneShared(Case):
     seed = 2300
     serial = False
     frames_per_port = 200
+    marker = b"LANEMARK"
+    aim = "Ports 0 and 1 share a home lane in two sets and buckets, ports 2 and 3 have a lane each."
+    drain_us = 200
     rules = {"base": """\
 alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"LANEMARK"; sid:23001;)
 """}
@@ -1282,24 +1284,26 @@ alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"LAN
     def build(self):
         traffic = self.traffic
         connections, hashes = self.connections()
-        traffic.note("Ports 0 and 1 share a home lane in two sets and buckets, ports 2 and 3 "
-                     "have a lane each.")
+        traffic.note(self.aim)
         for port, flow_hash in enumerate(hashes):
             traffic.note(f"Port {port}: set {flow_hash.set_index}, bucket {flow_hash.bucket}, "
                          f"home lane {_home_lane(flow_hash)}.")
 
         # 6 payload bytes fill a 60-byte frame, and the literal is split over two frames
+        head, tail = self.marker[:4], self.marker[4:]
         for step in range(self.frames_per_port):
             for port, connection in enumerate(connections):
                 payload = self.fill(6)
                 if step % 20 == 4 + port:
-                    payload = self.fill(2) + b"LANE"
+                    payload = self.fill(2) + head
                 elif step % 20 == 5 + port:
-                    payload = b"MARK" + self.fill(2)
+                    payload = tail + self.fill(2)
                 traffic.frame(port, connection.frame(0, payload))
 
-        traffic.header += ["tb --drain-us 200"]
-        traffic.header += [f"most shell.port{port}.rx_overflow 0" for port in range(4)]
+        if self.drain_us:
+            traffic.header += [f"tb --drain-us {self.drain_us}"]
+        traffic.header += [f"most shell.port{port}.rx_overflow 0"
+                           for port in range(len(connections))]
 
 
 class SetThreePorts(LaneShared):
@@ -1309,6 +1313,9 @@ class SetThreePorts(LaneShared):
     title = "Minimum-size frames of three ports in one flow-table set"
     seed = 2400
     frames_per_port = 650
+    marker = b"SETMARK7"
+    aim = "The three connections share one set and have a home lane each."
+    drain_us = None
     rules = {"base": """\
 alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"SETMARK7"; sid:24001;)
 """}
@@ -1325,25 +1332,6 @@ alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"SET
             chosen.append(flow_hash)
             result.append(connection)
         return result, chosen
-
-    def build(self):
-        traffic = self.traffic
-        connections, hashes = self.connections()
-        traffic.note("The three connections share one set and have a home lane each.")
-        for port, flow_hash in enumerate(hashes):
-            traffic.note(f"Port {port}: set {flow_hash.set_index}, bucket {flow_hash.bucket}, "
-                         f"home lane {_home_lane(flow_hash)}.")
-
-        for step in range(self.frames_per_port):
-            for port, connection in enumerate(connections):
-                payload = self.fill(6)
-                if step % 20 == 4 + port:
-                    payload = self.fill(2) + b"SETM"
-                elif step % 20 == 5 + port:
-                    payload = b"ARK7" + self.fill(2)
-                traffic.frame(port, connection.frame(0, payload))
-
-        traffic.header += [f"most shell.port{port}.rx_overflow 0" for port in range(3)]
 
 
 class RstOrder(Case):
@@ -1365,19 +1353,22 @@ alert tcp any any -> any any (msg:"literal split across segments"; content:"spli
         connection = self.connection(0, 0, 502)
 
         # A and B: 1,454 bytes each, back to back
-        connection.send(0, self.fill(1394) + b"split-")
-        connection.send(0, b"literal" + self.fill(1393))
+        _, first_start, _ = connection.send(0, self.fill(1394) + b"split-")
+        _, second_start, _ = connection.send(0, b"literal" + self.fill(1393))
 
         # Port 1: 60-byte frames of the other direction, then RST and ACK
         for index in range(self.small_frames):
             connection.send(1, self.fill(6))
         _, rst_start, _ = connection.send(1, self.fill(6), flags=TCP_RST | TCP_ACK)
+
         flow_hash = connection_hash(connection.tcp.client, connection.tcp.server,
                                     connection.tcp.client_port, 502)
         traffic.note(f"Both directions use set {flow_hash.set_index}, home lane "
-                     f"{_home_lane(flow_hash)}. The 17th frame of port 1 finds its descriptor")
-        traffic.note("queue full, so the RST waits in the receive FIFO while B is taken.")
-        traffic.note(f"A starts at 0 ns, B at 11824 ns and the RST at {rst_start} ns.")
+                     f"{_home_lane(flow_hash)}. While A holds the set, port 1 ends")
+        traffic.note(f"{self.small_frames} frames of it, one more than its descriptor queue "
+                     "holds.")
+        traffic.note(f"A starts at {first_start} ns, B at {second_start} ns and the RST at "
+                     f"{rst_start} ns.")
 
 
 CASES = {case.name: case for case in (
