@@ -352,7 +352,7 @@ earlier one follows it by at least 30 us, more than the 24 us deadline.
                            split between them, and from A's first byte 17 frames of 60 bytes
                            of the other direction on port 1 and a RST. The RST's TCP header
                            arrives 0.4 us before B's, so B starts a new entry and gives no
-                           alert
+                           alert. The whole literal in another connection 30 us later
    ======================  ===================================================================
 
 9.9 Rule oracle

@@ -204,11 +204,15 @@ def test_rst_order_headers_in_wire_order(tmp_path):
     by_port = {0: [], 1: []}
     for event, data, error, headers in _frames(events):
         by_port[event.port].append((event, data, headers))
-    assert [len(data) for _, data, _ in by_port[0]] == [1454, 1454]
+    assert [len(data) for _, data, _ in by_port[0][:2]] == [1454, 1454]
     assert len(by_port[1]) == 18
     assert all(len(data) == 60 for _, data, _ in by_port[1])
-    assert len({frames.flow_hash(headers).hash16 for port in (0, 1)
-                for _, _, headers in by_port[port]}) == 1
+    assert len({frames.flow_hash(headers).hash16
+                for _, _, headers in by_port[0][:2] + by_port[1]}) == 1
+
+    # The frame after it, of another connection, comes once the RST has settled
+    assert len(by_port[0]) == 3
+    assert by_port[0][2][0].time >= by_port[1][-1][0].last_byte_ns + cases.SETTLE_NS
 
     # The RST's TCP header ends 0.4 us before B's, on the wire
     second, second_data, second_headers = by_port[0][1]

@@ -1361,6 +1361,9 @@ alert tcp any any -> any any (msg:"literal split across segments"; content:"spli
             connection.send(1, self.fill(6))
         _, rst_start, _ = connection.send(1, self.fill(6), flags=TCP_RST | TCP_ACK)
 
+        # Whole literal in another connection once the RST has settled
+        self.connection(0, 1, 502).send(0, self.fill(20) + b"split-literal" + self.fill(20))
+
         flow_hash = connection_hash(connection.tcp.client, connection.tcp.server,
                                     connection.tcp.client_port, 502)
         traffic.note(f"Both directions use set {flow_hash.set_index}, home lane "

@@ -11,7 +11,7 @@ and every traffic file names the sets, buckets and home lanes it aims at.
 |---|---|---|
 | `lane_shared` | 200 frames of 60 bytes back to back on ports 0 to 3, ports 0 and 1 on home lane 3 (sets 4 and 176, buckets 227 and 147), ports 2 and 3 on lanes 0 and 1, registers at reset | every frame received and forwarded, `RX_OVERFLOW` 0 on every port, alerts as the model |
 | `set_three_ports` | 650 frames of 60 bytes back to back on ports 0 to 2, all in set 4, home lanes 3, 7 and 6 | every frame received and forwarded, `RX_OVERFLOW` 0 |
-| `rst_order` | A and B of 1,454 bytes on port 0, "split-" and "literal" on their boundary, 17 frames of 60 bytes and a RST+ACK of the other direction on port 1 from A's first byte (set 54, lane 2) | no alert for B, as the model gives |
+| `rst_order` | A and B of 1,454 bytes on port 0, "split-" and "literal" on their boundary, 17 frames of 60 bytes and a RST+ACK of the other direction on port 1 from A's first byte (set 54, lane 2), the whole literal in another connection 30 us later | no alert for B, as the model gives |
 
 ## Results on this tree
 
@@ -21,10 +21,12 @@ and every traffic file names the sets, buckets and home lanes it aims at.
 | `lane_shared` | sensor | 789.5 us | 7.7 s | `port0.rx_frames: hardware 181, model 200` |
 | `set_three_ports` | inline | 952.7 us | 8.8 to 10.3 s | `port0.rx_frames: hardware 646, model 650`, `shell.port2.rx_overflow: hardware 24` |
 | `set_three_ports` | sensor | 952.7 us | 9.0 s | `port1.rx_frames: hardware 645, model 650` |
-| `rst_order` | inline | 550.2 us | 5.2 to 5.6 s | `alert extra: port 0 frame 1 rule 0` |
-| `rst_order` | sensor | 549.9 us | 5.2 to 7.9 s | `alert extra: port 0 frame 1 rule 0`, `capture extra: port 0 frame 1` |
+| `rst_order` | inline | 580.2 us | 5.3 to 5.4 s | `alert extra: port 0 frame 1 rule 0` |
+| `rst_order` | sensor | 580.6 us | 5.4 s | `alert extra: port 0 frame 1 rule 0`, `capture extra: port 0 frame 1` |
 
-Each inline case fails in the same way with clock seeds 1 and 2 (and 3 for `rst_order`). About
+Each inline case fails in the same way with clock seeds 1 and 2. `rst_order` without its last
+frame failed in the same way with seeds 1 to 3 in both images. The last frame was added because
+the model's unit tests ask every case for at least one alert. About
 0.5 ms of each simulated time is the boot load. Every port loses frames in `lane_shared`, not
 only the two on the shared lane, because the back stage holds the descriptors of every port.
 
