@@ -29,7 +29,7 @@ writes go to the shadow bank, which a swap makes active.
    0x0160   SWAP             RW    Write 1: swap at the next dispatch. Reads 1 until the
                                    last job of the old epoch has ended, and a write
                                    meanwhile is ignored
-   0x0180   MIG_HIGH         RW    31:0 lane backlog high threshold in bytes
+   0x0180   MIG_HIGH         RW    31:0 lane backlog high threshold in lane cycles
    0x0184   MIG_HOLD         RW    31:0 hold time in core cycles
    0x0188   MIG_COOL         RW    31:0 bucket cool-down in core cycles
    0x018C   MIG_WINDOW       RW    31:0 bucket load window in core cycles

@@ -47,6 +47,13 @@ payload (more with two groups). The external figure (wire rate on every port) st
 point the connection's verdicts become late, the late-verdict policy applies and is counted, and
 when the store needs room the oldest frames released by policy are abandoned and counted.
 
+Minimum-size frames load a lane by their number rather than their bytes. A lane ends such a job
+every 53 to 62 cycles, and a port brings one such frame every 60.5 cycles, so two connections of
+minimum-size frames on one lane are beyond its rate, and migration moves one of them (section
+6.8). Where no move can help, the frames wait in their ports' descriptor queues without jobs,
+so their verdicts do not go late, and once those queues are full the receive FIFOs drop frames
+(section 6.12).
+
 8.4 Verdict latency
 ~~~~~~~~~~~~~~~~~~~
 

@@ -77,10 +77,11 @@ frame is pending. The following rules keep the table equal to the order of good 
   lets happen.
 * An insertion is tentative. The previous occupant is copied to the victim buffer first
   (section 6.3), and a bad frame end writes it back, or frees the way when it was free before.
-* An insertion waits, by a retry, until the lane queue of the frame has room for two jobs. Its
-  frame end, which settles the rollback copy, comes only after its jobs are queued, and the head
-  job of a full queue can be a job of the evicted entry that waits for that copy, so a queue
-  that is full after the insert would never drain. A hit may wait for room without a retry.
+* A lookup, hit or miss, is retried when the lane queue of the frame lacks room for all of the
+  frame's jobs (6.5), so the jobs follow the lookup at once. An insert must never wait for room
+  after its lookup, because its frame end, which settles the rollback copy, comes only after its
+  jobs are queued, and the head job of a full queue can be a job of the evicted entry that waits
+  for that copy.
 * The LRU ranks (2 bits per way, 256 x 8 bits in distributed RAM) change only at a good frame
   end, which moves the frame's way to rank 3.
 
@@ -260,7 +261,7 @@ current one and its jobs are written. The table below gives their steps, one per
    Back   take     Lookup taken by the flow table (lookup stage 0), frame moved from the prep
                    stage
           1 to 4   Bucket map entry read, its lane, the job's lane and the queue registered
-          5 to 6   Queue fill and write pointer, then room for two jobs, registered
+          5 to 6   Queue fill and write pointer, then room for the frame's jobs, registered
           lk_done  Result registered, jobs written one per cycle from the next cycle, the bucket
                    map entry with the first job and the dispatch record with the last
    =====  =======  ==============================================================================
@@ -272,6 +273,45 @@ returns the frame to the head of its queue, and the intake takes the other ports
 later frame of the same port cannot overtake it, because only the head of a queue is picked.
 Swaps and migration moves take place only while both stages are empty and no lookup is in the
 engine, and no frame enters the prep stage while one of them waits.
+
+The flow table retries a lookup in stage 7 when the queue of the frame lacks room for the
+frame's jobs (``lk_room``), so the back stage never waits for a lane, and frames whose lanes have
+room are dispatched while another lane's queue stays full. The room is taken from registers, and
+the test is safe for the following reasons:
+
+* The fill is read from the queue pointers in stage 5 and the room is registered in stage 6.
+  Only the back stage adds jobs to a queue, and it holds the frame from the take to its last
+  job, so the fill can only fall between the reading and the job writes.
+* The queue is chosen in stage 4. A move or a swap takes place only with both stages empty, so
+  the bucket map and the bucket of the side queue stay unchanged until the jobs are written. A
+  fence that opens meanwhile leaves the frame on the side queue whose room was tested, which is
+  the order that 6.8 gives.
+* A retried frame keeps its ticket, and its set serves no later ticket until the frame has
+  ended, so no frame of its set overtakes it. The next attempt reads the bucket map, the queue
+  and the room again, so a move or a swap that takes place between two attempts is followed,
+  and after a move of its bucket the frame goes to the side queue.
+
+In simulation the dispatcher stops the run when a job is written into a full queue.
+
+A retry for room occupies the engine for 9 cycles, the take, stages 1 to 7 and the cycle after
+the unlock. A retried frame returns to the head of its queue and is ready again at once, and the
+intake takes the ready heads round robin, so every port's head is looked up once in every round
+of the four ports. The table below gives the longest round while the lanes of one, two or three
+ports' heads stay full, with inserts (14 cycles a frame) on the other ports.
+
+.. table:: Longest round of the four ports with full lane queues
+
+   ===========  =================  ==============  =========================================
+   Full heads   Retries            Frames          Cycles a round
+   ===========  =================  ==============  =========================================
+   1            1 x 9              3 x 14          51
+   2            2 x 9              2 x 14          46
+   3            3 x 9              1 x 14          41
+   ===========  =================  ==============  =========================================
+
+Each round stays within the 60.5 cycles in which a port brings a minimum-size frame (4 x 15.1),
+so a full lane queue holds up only the ports whose head frame waits for it. Their frames wait
+in their descriptor queues until the lane has room or a move takes their bucket (6.8).
 
 A frame end reaches the flow table only after the frame's dispatch record. The dispatcher holds the
 frame ends that come earlier, up to 16 per port, because the flow table would lose the frame end
@@ -381,10 +421,11 @@ class with the new descriptors.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bucket map holds one lane for each of the 256 effective buckets. After reset bucket b maps to
-its home lane, b mod 8. A lane's backlog is the payload bytes of its jobs that are queued or
-running. A bucket's load is the payload bytes of the jobs created for it in the current window of
-``MIG_WINDOW`` cycles. Each lane also keeps the lane range of the last job queued on it (0xff after
-reset).
+its home lane, b mod 8. A job costs its payload bytes plus 48 (``JOB_COST``), both in lane
+cycles. A lane's backlog is the cost of its jobs that are queued or running, and a bucket's load
+is the cost of the jobs created for it in the current window of ``MIG_WINDOW`` cycles, held at
+65,535 when it would pass it. Each lane also keeps the lane range of the last job queued on it
+(0xff after reset).
 
 A move stays inside a lane range. When migration is enabled (CONTROL bit 5), the dispatcher finds
 the lane with the highest backlog every 8 cycles, and the lane with the lowest backlog among the
@@ -405,6 +446,53 @@ belongs to the new lane, which serves its own queue meanwhile and takes side job
 old lane has ended the marker job. New jobs of the bucket keep going to the side queue until it is
 empty, unless the new lane is outside the frame's lane range. The side queue gets priority over the
 lane's own queue once it is open.
+
+A lane walks one byte per cycle, so a payload byte counts one lane cycle. A job also takes cycles
+beside its walk (10.8): its hand-off, the flow read, the first progress sample and the fetch
+start, the end of the walk, the write-back and its acknowledge. At minimum size a job takes about
+53 cycles from its hand-off to its end with 6 or 18 payload bytes (6.12), so 35 to 47 cycles are
+fixed. The job cost takes the 47 cycles of the shortest job, rounded up to 48. A lane queue full
+of 6-byte jobs, with one more running, then counts 33 x 54 = 1,782, where its payload alone is
+198 bytes.
+
+The reset values of the migration registers (7.10) follow from two cases at line
+rate, with one job of 6 payload bytes (a cost of 54) for every minimum-size frame and one such
+frame every 60.5 cycles on each port. A lane ends a job every 53 to 62 cycles. The table below
+gives the first case, in which the connections of two ports share a home lane and the other
+lanes are idle or carry one connection each, counted in cycles from the first frame.
+
+.. table:: Two connections of minimum-size frames on one lane, reset values
+
+   ==================================================  ================  ===================
+   Event                                               Lane ends a job   Lane ends a job
+                                                       every 62 cycles   every 53 cycles
+   ==================================================  ================  ===================
+   Jobs outstanding grow by 2/60.5 - 1/62 or 1/53      0.0169 a cycle    0.0142 a cycle
+   Backlog above MIG_HIGH (1,500) at 28 jobs           1,654             1,973
+   Lane queue full at 33 jobs                          1,949             2,326
+   Move, at most 1,250 cycles after the backlog        2,904             3,223
+   passed MIG_HIGH
+   Port queues full, growing by 1/60.5 - 1/124 or      3,840             4,581
+   1/60.5 - 1/106 a cycle from the full lane queue
+   ==================================================  ================  ===================
+
+The 1,250 cycles of the move are the hold of 900 cycles, up to 11 cycles until a pass watches
+the lane and 8 until a pass finds the hold done, about 300 cycles for the scan of the 256
+buckets, and up to 20 cycles for the intake to empty. The bucket moves 936 to 1,357 cycles before
+a port's descriptor queue fills. Its load stays below the margin, because a 1,024-cycle window
+holds at most 17 of its jobs (918), against a margin of 1,500 minus the target's backlog, which is
+at most 6 jobs (324) on a lane of one such connection. The moved bucket's frames then wait in the
+side queue until the old lane has ended the marker job, up to 33 jobs later. In the unit case
+``lane_move`` the bucket moves 3,089 and 3,028 cycles after the first frame with seeds 1 and 2,
+and a port's descriptor queue holds at most 11 frames.
+
+In the second case every lane carries one connection of minimum-size frames. The lane ends its
+jobs faster than they come, and ``min_size_long`` shows queues of at most 6 jobs (396 with 18
+payload bytes), so no lane comes near the 28 jobs held for 900 cycles that start a search. A connection of full-size
+frames at line rate outruns its lane (Specification 8.3), but its bucket never moves, because one
+full-size job (1,460 payload bytes, a cost of 1,508) already reaches the margin of 1,500 on an
+idle target. A 1,024-cycle window holds at most one frame of such a connection, and a bucket
+without a job in the window has no load and is not a candidate either.
 
 6.9 Engine schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -428,9 +516,9 @@ cycle in which the engine takes the request and sets the lock of the set.
    5      Replacement way chosen from the valid bits, blocked flags and LRU ranks (way 3's valid
           bit and flags from the read data)
    6      Replacement way read, its bucket's marker requested, a free victim registered
-   7      Hit: bucket field written, result reported, lock released. Miss: previous occupant
-          copied into the free victim, marker registered, replacement way chosen again with the
-          stamps
+   7      No room for the frame's jobs: retry reported, lock released. Hit: bucket field
+          written, result reported, lock released. Miss: previous occupant copied into the free
+          victim, marker registered, replacement way chosen again with the stamps
    8      Queue pointers of the marker's queue registered, live victim of the way registered,
           the two choices compared
    9      Drain test and retry decision registered, lanes that hold jobs of the entry registered
@@ -472,8 +560,8 @@ intake's ordering rules of 6.5, which are asserted in the same way.
    Decision                            Condition asserted
    ==================================  ===============================================================
    Effective bucket and queue room of  The back stage holds the frame of the lookup in every cycle of
-   the intake                          it, the room is known by stage 9 and the queue's fill at
-                                       ``lk_done``
+   the intake                          it, the room is known by stage 7 and the queue's fill at
+                                       ``lk_done``, and no job is written into a full queue
    Bucket and marker reads             Never in one cycle, and never while an earlier frame's bucket
                                        map write is due (from its result to its first job)
    Intake's queue write pointer        Equal to the queue's pointer in every cycle of B_JOBS
@@ -584,8 +672,13 @@ lane ranges and effective buckets (every job of a connection still goes to one b
 queue), the clear write (an abandoned job writes fresh slots instead of its state), and queue
 capacity. The models' queues never fill, so they cannot show the deadlock of a full queue whose
 head job waits for the rollback copy of the insert that waits for room. The unit testbench found
-it (case ``partial`` with seeds 3 and 4 stopped), an insert now waits for room (6.2), and case
-``room`` stops without that rule.
+it (case ``partial`` with seeds 3 and 4 stopped), a lookup without room for its jobs is now
+retried (6.2), and case ``room`` stops without that rule. A retry for room, hit or miss, is the
+same stutter as the insert retries that ``flow_pipe.m`` contains: the set is locked, read and
+released without a write, and the engine idles a cycle. ``migration.m`` creates a job of any
+connection whose queue has room, in any order, which is what the retry lets the intake do, and
+chooses its moves freely, so the job cost of the counts does not change it. Neither model was
+changed.
 
 6.11 Unit testbench
 ~~~~~~~~~~~~~~~~~~~
@@ -661,11 +754,17 @@ after its walk.
                  within 180 cycles, three frame times
    queue_full    Frames of port 0 pending for 6,000 cycles and minimum-size frames of port 1 in
                  the same set, so port 1's queue stays full and its descriptors wait
+   lane_full     Minimum-size frames on four ports, one per 60.5 cycles a port and one job of
+                 about 55 lane cycles a frame. The connections of ports 0 and 1 share lane 3, which
+                 falls behind, and ports 2 and 3 have a lane each. Migration is off. Every
+                 descriptor of ports 2 and 3 is taken within 60 cycles
+   lane_move     The same with migration on at the reset values of 7.10. A bucket of lane 3 moves,
+                 no port's queue fills and every descriptor is taken within 60 cycles
    ============  ================================================================================
 
 The rate is the time between the 5th and the 5th last dispatch record after the stimulus starts,
 divided by the records between them. ``tb/unit/flow/planted.py`` runs cases on copies of the RTL
-with 47 planted faults, among them one for each check and assertion above, and one that restores
+with 49 planted faults, among them one for each check and assertion above, and one that restores
 the engine schedule of the run before, which fails the rate of ``line_insert``. A move that starts
 while side-queue jobs still run is not caught, because load-driven migration never produces the
 three overlapping moves it needs, and only ``migration.m`` covers it.
@@ -744,9 +843,9 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   job takes about 53 cycles from its hand-off to its end, so these two lanes run close to full.
   Before this change their queues filled, the intake waited for room in 7.7% of the cycles, and
   each port received 1,475 to 1,478 of its frames with 37 to 42 receive errors. With the
-  read-ahead hand-off the two queues held 6 jobs at most, with four clock seeds. Migration does
-  not relieve such lanes, because a lane's backlog counts payload bytes and a minimum-size job
-  carries 6 or 18. With the descriptor queues of 6.5 and the same clock seeds every frame is still
+  read-ahead hand-off the two queues held 6 jobs at most, with four clock seeds, a backlog of at
+  most 396 with the job cost of 6.8, so no bucket of theirs moves. With the descriptor queues of
+  6.5 and the same clock seeds every frame is still
   received without error, but lane 4 ends its jobs 62.3 cycles apart on average against 61.9
   before, the same pace as lane 7, and 525 verdicts are late against 106, each counted and
   released by the fail-open policy (302 against 83 with the default clock seed). The walks end at
@@ -755,6 +854,18 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   up to 814 cycles, and the wait did not count against the deadline. Counted from the frame ends of
   the unheld run, that dispatcher gives 408 late verdicts against 302 (run record
   2026-12-22-late-verdicts-queues).
+* A lane range whose lanes cannot end the minimum-size jobs of its ports, and which no move can
+  relieve (for example one lane pair that four ports of minimum-size frames all select), fills
+  its lane queues. The frames whose head waits for such a queue stay in their descriptor queues,
+  and once a queue of 16 is full the front end waits at the frame end and the receive FIFO drops
+  frames. The late-verdict policy does not reach these frames, because they have no jobs and the
+  frame store still has room. Dispatching such a frame without jobs, with its verdict left to the
+  policy (Specification 7.6 and 8.3), would keep the ports receiving. The other lanes' frames are
+  dispatched meanwhile (6.5).
+* A bucket's load covers only the part of the current window that has passed, so a connection
+  that outruns its lane with frames of less than 1,452 payload bytes shows a load below the
+  margin early in a window and can be moved, and moved again after ``MIG_COOL``. Full-size frames
+  reach the margin of the reset values with one job (6.8).
 * At that rate the hand-off is busy in about 87% of the cycles, a third of them waiting with a job
   read ahead. It serves one job at a time, so it is the next shared limit on the job rate.
 * A port's descriptor queue holds 16 frames, two fewer than the worst case of 8.8, in which a

@@ -243,10 +243,10 @@ The migration registers reset to the values below.
    ==============  ===========  ===============
    Register        Reset        Meaning
    ==============  ===========  ===============
-   MIG_HIGH        2,048        Bytes
+   MIG_HIGH        1,500        Lane cycles
    MIG_HOLD        900          10 us
    MIG_COOL        90,000       1 ms
-   MIG_WINDOW      9,000        100 us
+   MIG_WINDOW      1,024        11.4 us
    ==============  ===========  ===============
 
 7.11 Counters

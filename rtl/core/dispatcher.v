@@ -118,6 +118,10 @@ module dispatcher #(
 
     localparam SIDE = 4'd8;
 
+    // Lane cycles of a job beside its walk, counted as bytes in the backlog
+    // and the bucket load, so that queues of short jobs weigh as they run.
+    localparam [11:0] JOB_COST = 12'd48;
+
     // active descriptor bank; the other one is the shadow
     reg bank;
 
@@ -391,7 +395,6 @@ module dispatcher #(
     localparam B_IDLE = 2'd0;
     localparam B_LOOK = 2'd1;
     localparam B_JOBS = 2'd2;
-    localparam B_ROOM = 2'd3;
 
     localparam H_IDLE = 3'd0;
     localparam H_ADDR = 3'd1;
@@ -411,12 +414,13 @@ module dispatcher #(
     reg         swap_copy;
 
     reg  [1:0]  intake;
-    reg         room_ok;
     reg  [1:0]  rr_port;
     reg  [8:0]  init_ptr;
     reg  [2:0]  cur_lane;
     reg  [2:0]  map_lane;
     reg  [16:0] cur_load;
+    reg  [11:0] cur_cost;
+    reg  [12:0] cur_cost2;
     reg  [1:0]  cur_njobs;
     reg  [1:0]  cur_made;
     reg  [1:0]  jobs_left;
@@ -500,8 +504,8 @@ module dispatcher #(
     reg  [LANES-1:0] job_lane_hot;
     reg  [LANES-1:0] add_hot;
     reg  [LANES-1:0] sub_hot;
-    reg  [10:0]      add_len;
-    reg  [10:0]      sub_len;
+    reg  [11:0]      add_len;
+    reg  [11:0]      sub_len;
 
     reg         fence;
     reg  [10:0] fence_marker;
@@ -729,16 +733,24 @@ module dispatcher #(
     wire       moving    = (fence || q_rd[SIDE] != q_wr[SIDE]) && side_bucket == cur_bucket && cur_side_ok;
     wire [3:0] new_queue = moving ? SIDE : {1'b0, cur_lane};
     wire [3:0] cur_queue = job_queue;
-    wire       cur_room  = ({1'b0, fill_q} + {5'd0, cur_njobs}) <= 7'd32;
-    wire       room_two  = fill_q <= 6'd30;
+    wire [1:0] cur_need  = {1'b0, cur_g0} + {1'b0, cur_g1};
+    wire       room_need = ({1'b0, fill_q} + {5'd0, cur_need}) <= 7'd32;
 
     // the first job takes g0 when it is valid, the second always g1
     wire       job_gslot_sel = cur_made[0] || !cur_g0;
     wire [5:0] job_group_sel = job_gslot_sel ? cur_groups[11:6] : cur_groups[5:0];
     wire       job_finish    = (jobs_left == 2'd0);
-    wire       job_write     = (back == B_JOBS) && !job_finish && (cur_made != 2'd0 || room_ok);
+    wire       job_write     = (back == B_JOBS) && !job_finish;
     wire       job_last_one  = job_write && (jobs_left == 2'd1);
     wire       back_done     = (back == B_JOBS) && (job_finish || job_last_one);
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && job_write && (q_wr[cur_queue] - q_fin[cur_queue]) >= 6'd32) begin
+            $display("ERROR %m: job written into the full queue %0d", cur_queue);
+            $stop;
+        end
+`endif
 
     // frames leaving their queues: an uninspected one from prep, others in
     // the cycle of their registered dispatch records
@@ -769,8 +781,9 @@ module dispatcher #(
             fe_arriving[e] = fe_valid[e] && (rec_valid[e] ? fe_wait[e] == {(QB+1){1'b0}} : dj_ahead[e]);
         end
     wire [5:0] last_pos      = wr_q + {4'd0, cur_njobs} - 6'd1;
-    wire [15:0] load_sum     = ((cur_load[16] == window) ? cur_load[15:0] : 16'd0) +
-                               ({5'd0, cur_len} << (cur_njobs == 2'd2));
+    wire [16:0] load_wide    = {1'b0, (cur_load[16] == window) ? cur_load[15:0] : 16'd0} +
+                               ((cur_njobs == 2'd2) ? {4'd0, cur_cost2} : {5'd0, cur_cost});
+    wire [15:0] load_sum     = load_wide[16] ? 16'hffff : load_wide[15:0];
 
     // -----------------------------------------------------------------------
     // Hand-off: the next idle lane with a job
@@ -1159,6 +1172,10 @@ module dispatcher #(
             jobs_left   <= 2'd0;
             cur_blocked <= 1'b0;
         end
+        if (step[0]) begin
+            cur_cost  <= {1'b0, cur_len} + JOB_COST;
+            cur_cost2 <= {1'b0, cur_len, 1'b0} + {JOB_COST, 1'b0};
+        end
         if (step[1]) begin
             map_lane    <= bk_rdata[2:0];
             cur_load    <= bk_rdata[30:14];
@@ -1173,23 +1190,23 @@ module dispatcher #(
 
         // Backlog, a cycle after the job write or end: a job written and a
         // job ended may meet on one lane in a cycle, so both go into one sum.
-        add_len <= cur_len;
-        sub_len <= end_len;
+        add_len <= cur_cost;
+        sub_len <= {1'b0, end_len} + JOB_COST;
         for (i = 0; i < LANES; i = i + 1) begin
             add_hot[i] <= job_write && job_lane_hot[i];
             sub_hot[i] <= end_seen && end_slot == i[2:0];
-            backlog[i] <= backlog[i] + (add_hot[i] ? {6'd0, add_len} : 17'd0)
-                                     - (sub_hot[i] ? {6'd0, sub_len} : 17'd0);
+            backlog[i] <= backlog[i] + (add_hot[i] ? {5'd0, add_len} : 17'd0)
+                                     - (sub_hot[i] ? {5'd0, sub_len} : 17'd0);
         end
 
-        // The queue's fill is registered and only falls while the frame
-        // waits, because only the back stage adds jobs, so a late value is
-        // safe. Its write pointer is registered too and follows the back
-        // stage's own writes, so it is exact in B_JOBS, which the testbench
-        // asserts.
+        // Room for the frame's jobs, from a registered fill. Only the back
+        // stage adds jobs, and it holds this frame from the take to its last
+        // job, so the fill can only fall between the reading and the writes.
+        // The write pointer follows the back stage's own writes, so it is
+        // exact in B_JOBS, which the testbench asserts.
         fill_q     <= q_wr[job_queue] - q_fin[job_queue];
         wr_q       <= job_write ? wr_q + 6'd1 : q_wr[job_queue];
-        room_early <= room_two;
+        room_early <= room_need;
 
         case (back)
             B_LOOK: begin
@@ -1205,41 +1222,32 @@ module dispatcher #(
                         cur_blocked <= lk_blocked;
                         cur_njobs   <= lk_blocked ? 2'd0 : {1'b0, cur_g0} + {1'b0, cur_g1};
                         jobs_left   <= lk_blocked ? 2'd0 : {1'b0, cur_g0} + {1'b0, cur_g1};
-                        room_ok     <= room_two;
                         back        <= B_JOBS;
                     end
                 end
             end
 
-            // queue room for every job of the frame, registered
-            B_ROOM: begin
-                room_ok <= cur_room;
-                back    <= B_JOBS;
-            end
-
-            // the last job and the dispatch record go out in one cycle
+            // The flow table retries a lookup whose queue lacks room, so
+            // the jobs are written without a wait. The last job and the
+            // dispatch record go out in one cycle.
             B_JOBS: begin
-                if (!job_finish && cur_made == 2'd0 && !room_ok) begin
-                    back <= B_ROOM;
-                end else begin
-                    if (job_write) begin
-                        q_wr[cur_queue] <= q_wr[cur_queue] + 6'd1;
-                        cur_made        <= cur_made + 2'd1;
-                        jobs_left       <= jobs_left - 2'd1;
-                        for (i = 0; i < LANES; i = i + 1)
-                            if (job_lane_hot[i]) lane_range[i] <= cur_range;
-                    end
-                    if (back_done) begin
-                        dj_valid[cur_port]             <= 1'b1;
-                        dj_frame_no[cur_port*16 +: 16] <= cur_frame;
-                        rec_valid[cur_port]            <= 1'b1;
-                        rec_inspected[cur_port]        <= 1'b1;
-                        rec_frame[cur_port*16 +: 16]   <= cur_frame;
-                        dj_njobs[cur_port*2 +: 2]      <= cur_njobs;
-                        dj_blocked[cur_port]           <= cur_blocked;
-                        dj_uninspected[cur_port]       <= 1'b0;
-                        back                           <= B_IDLE;
-                    end
+                if (job_write) begin
+                    q_wr[cur_queue] <= q_wr[cur_queue] + 6'd1;
+                    cur_made        <= cur_made + 2'd1;
+                    jobs_left       <= jobs_left - 2'd1;
+                    for (i = 0; i < LANES; i = i + 1)
+                        if (job_lane_hot[i]) lane_range[i] <= cur_range;
+                end
+                if (back_done) begin
+                    dj_valid[cur_port]             <= 1'b1;
+                    dj_frame_no[cur_port*16 +: 16] <= cur_frame;
+                    rec_valid[cur_port]            <= 1'b1;
+                    rec_inspected[cur_port]        <= 1'b1;
+                    rec_frame[cur_port*16 +: 16]   <= cur_frame;
+                    dj_njobs[cur_port*2 +: 2]      <= cur_njobs;
+                    dj_blocked[cur_port]           <= cur_blocked;
+                    dj_uninspected[cur_port]       <= 1'b0;
+                    back                           <= B_IDLE;
                 end
             end
 

@@ -537,7 +537,7 @@ module flow_table #(
     // so the test errs towards keeping a victim.
     wire        need_now  = old_valid ||
                             (old_marker[10] && ((old_marker[5:0] - old_end) < (old_wr - old_end)));
-    wire        retry_now = (need_now && !new_vic_ok) || way_vic_q || !lk_room;
+    wire        retry_now = (need_now && !new_vic_ok) || way_vic_q;
 
     // -----------------------------------------------------------------------
     // Hand-off resolution
@@ -599,7 +599,8 @@ module flow_table #(
     // stands between the engine state and the compares.
     wire       lock_look = (eng == E_IDLE) && !gap && !fe_any && lk_req;
     wire       lock_rest = (eng == E_FE2) && fe_isbad && fe_insert;
-    wire       lock_free = ((eng == E_LOOK) && (stage == 4'd10)) || ((eng == E_LOOK) && (stage == 4'd7) && hit) ||
+    wire       lock_free = ((eng == E_LOOK) && (stage == 4'd10)) ||
+                           ((eng == E_LOOK) && (stage == 4'd7) && (hit || !lk_room)) ||
                            ((eng == E_REST) && (stage == 4'd2));
 
     reg [LANES-1:0] set_locked;
@@ -824,7 +825,7 @@ module flow_table #(
                 end
                 // the copy goes to a free victim only, a full buffer retries
                 if (stage == 4'd7) begin
-                    if (hit) begin
+                    if (hit && lk_room) begin
                         a_addr = {lock_set, hit_way};
                         a_be   = {31'd0, lk_select} << TOP_BYTE;
                         a_wdata[TOP +: 9]  = {4'd0, lk_bucket, req_sig[55:54]};
@@ -1186,8 +1187,19 @@ module flow_table #(
                     free_vic_q <= free_vic;
                     free_ok_q  <= free_ok;
                 end
+                // A frame whose lane queue lacks room for its jobs is
+                // retried, hit or miss, so that the back stage never holds
+                // it. Its jobs follow its lookup at once, and the frame end
+                // of an insert, which settles the rollback copy, follows its
+                // jobs.
                 if (stage == 4'd7) begin
-                    if (hit) begin
+                    if (!lk_room) begin
+                        lk_done  <= 1'b1;
+                        lk_retry <= 1'b1;
+                        lock     <= 1'b0;
+                        eng      <= E_IDLE;
+                        stage    <= 4'd0;
+                    end else if (hit) begin
                         lk_done     <= 1'b1;
                         lk_index    <= {lock_set, hit_way};
                         lk_gen      <= way_gen[hit_way];
@@ -1220,8 +1232,6 @@ module flow_table #(
                     old_end    <= queue_ptr(old_marker[9:6], q_end);
                     way_vic_q  <= way_has_vic;
                 end
-                // An insert also waits for queue room, because its frame end,
-                // which settles the rollback copy, follows the frame's jobs.
                 // The victim and the lanes that hold jobs of the evicted
                 // entry are found in stage 9 and taken in stage 10, where the
                 // lock is released with the insert write. Under the set lock

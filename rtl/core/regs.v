@@ -86,13 +86,13 @@ module regs #(
     localparam [6:0]  WRITE_GAP      = 7'd89;
 
     // ------------------------------------------------------------------
-    // Default migration settings: 2 KB of lane backlog held for 10 us,
-    // a 1 ms cool-down and a 100 us load window.
+    // Default migration settings: a lane backlog of 1,500 lane cycles
+    // held for 10 us, a 1 ms cool-down and an 11.4 us load window.
     // ------------------------------------------------------------------
-    localparam [31:0] MIG_HIGH_RESET   = 32'd2048;
+    localparam [31:0] MIG_HIGH_RESET   = 32'd1500;
     localparam [31:0] MIG_HOLD_RESET   = 32'd900;
     localparam [31:0] MIG_COOL_RESET   = 32'd90000;
-    localparam [31:0] MIG_WINDOW_RESET = 32'd9000;
+    localparam [31:0] MIG_WINDOW_RESET = 32'd1024;
 
     // ------------------------------------------------------------------
     // Default ageing: 64 units of 2^25 cycles, 23.9 s at 90 MHz. Writes

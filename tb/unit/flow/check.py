@@ -448,7 +448,8 @@ def check(stim_path, log_path, expect_path):
                         "(cycle %d)" % (flow_set, after, lookups[after], before, ended[before]))
 
     # a front end waits at most take_max cycles for its descriptor to be taken
-    waits = [int(ev[4]) for ev in events if ev[0] == "FD"]
+    take_ports = meta.get("take_ports") or [0, 1, 2, 3]
+    waits = [int(ev[4]) for ev in events if ev[0] == "FD" and int(ev[2]) in take_ports]
     if meta.get("take_max") is not None and waits and max(waits) > meta["take_max"]:
         problem("a descriptor waited %d cycles to be taken, limit %d" % (max(waits), meta["take_max"]))
 

@@ -50,6 +50,7 @@ class Stimulus:
         self.rate_from = None
         self.rate_max = None
         self.take_max = None
+        self.take_ports = None
 
     def record(self, kind, time, *fields):
         values = list(fields) + [0] * (8 - len(fields))
@@ -96,7 +97,8 @@ class Stimulus:
                 out.write("%d %d %s\n" % (3, time, " ".join("%x" % v for v in values)))
         with open(path + ".json", "w") as out:
             json.dump({"expect": self.expect, "rate_from": self.rate_from,
-                       "rate_max": self.rate_max, "take_max": self.take_max}, out)
+                       "rate_max": self.rate_max, "take_max": self.take_max,
+                       "take_ports": self.take_ports}, out)
 
 
 def base_tables(stim, time=0, offset=0):
@@ -598,7 +600,40 @@ def case_queue_full(seed):
     return stim
 
 
+def case_lane(seed, migrate, count=400):
+    # Minimum-size frames at line rate on four ports, one per 60.5 cycles a
+    # port, one job each and about 54 lane cycles a job. The connections of
+    # ports 0 and 1 lie in different sets and share home lane 3, so that lane
+    # is loaded twice over. Ports 2 and 3 carry one connection each, on lanes
+    # 5 and 6.
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    if migrate:
+        # the reset values of MIG_HIGH, MIG_HOLD, MIG_COOL and MIG_WINDOW
+        stim.migration(1400, 1, 1500, 900, 90000, 1024)
+    sets = rng.sample(range(256), 4)
+    conns = [make_sig(rng, flow_set=sets[port], bucket=lane_bucket(rng, lane))
+             for port, lane in enumerate((3, 3, 5, 6))]
+    start = 3000
+    for n in range(count):
+        for port in range(4):
+            stim.frame(start + (121 * n) // 2, port, conns[port], cls=0, direction=0,
+                       length=6, delay=8, walk=30)
+    if migrate:
+        stim.take_max = 60
+        stim.expect += ["MIGRATE", "!queue_full"]
+    else:
+        stim.take_max = 60
+        stim.take_ports = [2, 3]
+        stim.expect += ["retry_room_hit", "queue_full"]
+    return stim
+
+
 CASES = {
+    "lane_full": lambda s: case_lane(s, migrate=False),
+    "lane_move": lambda s: case_lane(s, migrate=True),
     "queue_full": case_queue_full,
     "order": lambda s: case_order(s, short_period=486, short_delay=43, short_count=90, take_max=4),
     "order_min": lambda s: case_order(s, short_period=121, short_delay=9, short_count=500, take_max=180),

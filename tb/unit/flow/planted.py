@@ -29,8 +29,8 @@ FAULTS = [
     ("flow_table.v", "if (rest_now && restore_hot[i] && inf_valid[i]) begin", "if (1'b0) begin",
      "rollback random"),
     # an insert ignores an older incarnation of its way
-    ("flow_table.v", "wire        retry_now = (need_now && !new_vic_ok) || way_vic_q || !lk_room;",
-     "wire        retry_now = (need_now && !new_vic_ok) || !lk_room;", "generation"),
+    ("flow_table.v", "wire        retry_now = (need_now && !new_vic_ok) || way_vic_q;",
+     "wire        retry_now = (need_now && !new_vic_ok);", "generation"),
     # the lane service ignores the set lock
     ("flow_table.v", ["wire pg_cancel = pg_locked || (vram_busy && pg_vic);", "inf_valid[l] && !set_locked[l];"],
      ["wire pg_cancel = vram_busy && pg_vic;", "inf_valid[l];"], "dense random"),
@@ -71,9 +71,19 @@ FAULTS = [
     # a clear write of a job whose entry is in the victim buffer is lost
     ("flow_table.v", "vram_we_slot = pg_clear ? (pg_k[1] ? 4'b1100 : 4'b0011) : (4'd1 << pg_k);",
      "vram_we_slot = 4'd1 << pg_k;", "clear"),
-    # an insert does not wait for queue room
-    ("flow_table.v", "wire        retry_now = (need_now && !new_vic_ok) || way_vic_q || !lk_room;",
-     "wire        retry_now = (need_now && !new_vic_ok) || way_vic_q;", "room"),
+    # a lookup does not wait for queue room
+    ("dispatcher.v", "room_early <= room_need;", "room_early <= 1'b1;", "room lane_full:1"),
+    # a hit does not wait for queue room
+    ("flow_table.v", ["((eng == E_LOOK) && (stage == 4'd7) && (hit || !lk_room)) ||",
+                      "                    if (!lk_room) begin\n",
+                      "                    if (hit && lk_room) begin"],
+     ["((eng == E_LOOK) && (stage == 4'd7) && (hit || (!lk_room && !hit))) ||",
+      "                    if (!lk_room && !hit) begin\n",
+      "                    if (hit) begin"],
+     "lane_full:1"),
+    # the backlog and the bucket loads count payload bytes only
+    ("dispatcher.v", "localparam [11:0] JOB_COST = 12'd48;", "localparam [11:0] JOB_COST = 12'd0;",
+     "lane_move:1"),
     # a miss copies its replacement way into a victim that is in use
     ("flow_table.v", "vram_we_all = free_ok_q && !hit;", "vram_we_all = !hit;", "full"),
     # the back stage's steps start five cycles late

@@ -8,7 +8,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/flow/tb}
 # a case may name its own seeds (case:seed,seed)
-cases=${CASES:-"r7 rollback generation block spill swap swaps random dense migration partial:1,3,4 clear room full rate_hit:1 rate_insert:1 line_hit:1,2 line_insert:1,2 order:1,2 order_min:1 queue_full:1"}
+cases=${CASES:-"r7 rollback generation block spill swap swaps random dense migration partial:1,3,4 clear room full rate_hit:1 rate_insert:1 line_hit:1,2 line_insert:1,2 order:1,2 order_min:1 queue_full:1 lane_full lane_move"}
 seeds=${SEEDS:-"1 2"}
 mkdir -p "$build"
 

@@ -554,7 +554,7 @@ module tb_flow;
             $fdisplay(log_fd, "LK %0d %0d %0d", now, dut.cur_port, dut.cur_frame);
 
     // Multicycle assumptions of the intake: the flow table takes the
-    // effective bucket in stages 7 and 10 and the queue room in stage 9 from
+    // effective bucket in stages 7 and 10 and the queue room in stage 7 from
     // the back stage, which must hold the frame of the lookup, and the back
     // stage takes its queue at lk_done. A bucket read by the intake or for a
     // marker must come after the bucket write of every earlier frame. The
@@ -593,7 +593,7 @@ module tb_flow;
                 (dut.back != 2'd1 || dut.cur_port !== dut.table_unit.req_port ||
                  dut.cur_frame !== dut.table_unit.req_frame))
                 $fdisplay(log_fd, "ERROR %0d lookup of a frame that the back stage does not hold", now);
-            if (dut.table_unit.eng == 4'd2 && dut.table_unit.stage == 4'd9 && !room_known)
+            if (dut.table_unit.eng == 4'd2 && dut.table_unit.stage == 4'd7 && !room_known)
                 $fdisplay(log_fd, "ERROR %0d queue room used before it is known", now);
             if (dut.back == 2'd1 && dut.lk_done && !dut.lk_retry && !fill_known)
                 $fdisplay(log_fd, "ERROR %0d lookup done before the job queue is known", now);
@@ -724,11 +724,13 @@ module tb_flow;
                 $fdisplay(log_fd, "MARK %0d hold_rollback", now);
             if (dut.table_unit.ho_valid && !dut.table_unit.ho_hold && dut.table_unit.res_match)
                 $fdisplay(log_fd, "MARK %0d handoff_victim", now);
+            if (dut.table_unit.eng == 3'd2 && dut.table_unit.stage == 4'd7 && !dut.table_unit.lk_room)
+                $fdisplay(log_fd, "MARK %0d %s", now, dut.table_unit.hit ? "retry_room_hit" : "retry_room");
             if (dut.table_unit.eng == 3'd2 && dut.table_unit.stage == 4'd10) begin
                 if (dut.table_unit.way_vic_q)
                     $fdisplay(log_fd, "MARK %0d retry_way", now);
                 else if (dut.table_unit.look_retry && !(dut.table_unit.need_victim && !dut.table_unit.new_vic_ok))
-                    $fdisplay(log_fd, "MARK %0d retry_room", now);
+                    $fdisplay(log_fd, "MARK %0d retry_stale", now);
                 else if (dut.table_unit.need_victim && !dut.table_unit.new_vic_ok)
                     $fdisplay(log_fd, "MARK %0d retry_full", now);
                 else if (dut.table_unit.need_victim)
