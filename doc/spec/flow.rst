@@ -274,10 +274,10 @@ later frame of the same port cannot overtake it, because only the head of a queu
 Swaps and migration moves take place only while both stages are empty and no lookup is in the
 engine, and no frame enters the prep stage while one of them waits.
 
-The flow table retries a lookup in stage 7 when the queue of the frame lacks room for the
-frame's jobs (``lk_room``), so the back stage never waits for a lane, and frames whose lanes have
-room are dispatched while another lane's queue stays full. The room is taken from registers, and
-the test is safe for the following reasons:
+The flow table retries a lookup in stage 7 when the queue of the frame lacks room for one job of
+each group that the frame selects (``lk_room``), so the back stage never waits for a lane, and
+frames whose lanes have room are dispatched while another lane's queue stays full. The room is
+taken from registers, and the test is safe for the following reasons:
 
 * The fill is read from the queue pointers in stage 5 and the room is registered in stage 6.
   Only the back stage adds jobs to a queue, and it holds the frame from the take to its last
@@ -455,11 +455,11 @@ fixed. The job cost takes the 47 cycles of the shortest job, rounded up to 48. A
 of 6-byte jobs, with one more running, then counts 33 x 54 = 1,782, where its payload alone is
 198 bytes.
 
-The reset values of the migration registers (7.10) follow from two cases at line
-rate, with one job of 6 payload bytes (a cost of 54) for every minimum-size frame and one such
-frame every 60.5 cycles on each port. A lane ends a job every 53 to 62 cycles. The table below
-gives the first case, in which the connections of two ports share a home lane and the other
-lanes are idle or carry one connection each, counted in cycles from the first frame.
+The reset values of the migration registers (7.10) follow from two cases at line rate, with one job
+of 6 payload bytes (a cost of 54) for every minimum-size frame and one such frame every 60.5 cycles
+on each port. A lane ends a job every 53 to 62 cycles. The table below gives the first case, in
+which the connections of two ports share a home lane and the other lanes are idle or carry one
+connection each, counted in cycles from the first frame.
 
 .. table:: Two connections of minimum-size frames on one lane, reset values
 
@@ -486,13 +486,13 @@ side queue until the old lane has ended the marker job, up to 33 jobs later. In 
 ``lane_move`` the bucket moves 3,089 and 3,028 cycles after the first frame with seeds 1 and 2,
 and a port's descriptor queue holds at most 11 frames.
 
-In the second case every lane carries one connection of minimum-size frames. The lane ends its
-jobs faster than they come, and ``min_size_long`` shows queues of at most 6 jobs (396 with 18
-payload bytes), so no lane comes near the 28 jobs held for 900 cycles that start a search. A connection of full-size
-frames at line rate outruns its lane (Specification 8.3), but its bucket never moves, because one
-full-size job (1,460 payload bytes, a cost of 1,508) already reaches the margin of 1,500 on an
-idle target. A 1,024-cycle window holds at most one frame of such a connection, and a bucket
-without a job in the window has no load and is not a candidate either.
+In the second case every lane carries one connection of minimum-size frames. A lane with one
+connection keeps up with it, and ``min_size_long`` shows queues of at most 6 jobs (396 with 18
+payload bytes), so no lane comes near the 28 jobs held for 900 cycles that start a search. A
+connection of full-size frames at line rate outruns its lane (Specification 8.3), but its bucket
+never moves, because one full-size job (1,460 payload bytes, a cost of 1,508) already reaches the
+margin of 1,500 on an idle target. A 1,024-cycle window holds at most one frame of such a
+connection, and a bucket without a job in the window has no load and is not a candidate either.
 
 6.9 Engine schedule
 ~~~~~~~~~~~~~~~~~~~
