@@ -487,12 +487,12 @@ side queue until the old lane has ended the marker job, up to 33 jobs later. In 
 and a port's descriptor queue holds at most 11 frames.
 
 In the second case every lane carries one connection of minimum-size frames. A lane with one
-connection keeps up with it, and ``min_size_long`` shows queues of at most 6 jobs (396 with 18
-payload bytes), so no lane comes near the 28 jobs held for 900 cycles that start a search. A
-connection of full-size frames at line rate outruns its lane (Specification 8.3), but its bucket
-never moves, because one full-size job (1,460 payload bytes, a cost of 1,508) already reaches the
-margin of 1,500 on an idle target. A 1,024-cycle window holds at most one frame of such a
-connection, and a bucket without a job in the window has no load and is not a candidate either.
+connection keeps up with it, and in the unit cases ``lane_full`` and ``lane_move`` such a lane
+holds at most 2 jobs (108), so no lane comes near the 28 jobs held for 900 cycles that start a
+search. A connection of full-size frames at line rate outruns its lane (Specification 8.3), but its
+bucket never moves, because one full-size job (1,460 payload bytes, a cost of 1,508) already
+reaches the margin of 1,500 on an idle target. A 1,024-cycle window holds at most one frame of such
+a connection, and a bucket without a job in the window has no load and is not a candidate either.
 
 6.9 Engine schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -843,17 +843,28 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   job takes about 53 cycles from its hand-off to its end, so these two lanes run close to full.
   Before this change their queues filled, the intake waited for room in 7.7% of the cycles, and
   each port received 1,475 to 1,478 of its frames with 37 to 42 receive errors. With the
-  read-ahead hand-off the two queues held 6 jobs at most, with four clock seeds, a backlog of at
-  most 396 with the job cost of 6.8, so no bucket of theirs moves. With the descriptor queues of
-  6.5 and the same clock seeds every frame is still
-  received without error, but lane 4 ends its jobs 62.3 cycles apart on average against 61.9
+  read-ahead hand-off the two queues held 6 jobs at most, with four clock seeds. With the
+  descriptor queues of 6.5 and the same clock seeds every frame is still received without error, but lane 4 ends its jobs 62.3 cycles apart on average against 61.9
   before, the same pace as lane 7, and 525 verdicts are late against 106, each counted and
   released by the fail-open policy (302 against 83 with the default clock seed). The walks end at
   nearly the same cycles as before. The dispatcher without queues held the front ends at their
   frame ends while it waited for room on lanes 4 and 7, so the next frames were time-stamped later,
   up to 814 cycles, and the wait did not count against the deadline. Counted from the frame ends of
   the unheld run, that dispatcher gives 408 late verdicts against 302 (run record
-  2026-12-22-late-verdicts-queues).
+  2026-12-22-late-verdicts-queues). With the job cost of 6.8 and the reset values of 7.10 the
+  backlogs of lanes 4 and 7 pass MIG_HIGH and buckets move. The table below gives the Verilator
+  runs of the case (``tb/top/run.sh min_size_long``), which match the model with every frame
+  received and no receive overflow.
+
+  .. table:: ``min_size_long`` with and without the job cost
+
+     ============================  ===========  ==========  ==================================
+     Version                       Clock seed   Moves       Late verdicts, ports 0 to 3
+     ============================  ===========  ==========  ==================================
+     Payload-only counts, 2,048    1            0           140, 173, 48, 188 (549)
+     Job cost, 1,500               1            3           91, 1, 28, 74 (194)
+     Job cost, 1,500               CI           2           0, 0, 0, 0
+     ============================  ===========  ==========  ==================================
 * A lane range whose lanes cannot end the minimum-size jobs of its ports, and which no move can
   relieve (for example one lane pair that four ports of minimum-size frames all select), fills
   its lane queues. The frames whose head waits for such a queue stay in their descriptor queues,

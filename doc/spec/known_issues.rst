@@ -71,17 +71,14 @@ sections above give the details, and each figure names the run or test that made
    K19   Little margin for minimum-size frames at line rate          ``min_size_long`` matches the model, but the shared
                                                                      hand-off is busy in about 87% of cycles, and lanes 4 and
                                                                      7 take 17% of the jobs each, because the bucket spread
-                                                                     of the case is uneven. Their queues hold at most 6 jobs,
-                                                                     far below MIG_HIGH, so no bucket moves. Its late
-                                                                     verdicts rose from 83 to 302 with the descriptor queues
-                                                                     (run record 2026-12-22-late-verdicts-queues), because
-                                                                     the front ends are no longer held at a frame end, so the
-                                                                     wait for lanes 4 and 7 now counts against the deadline.
-                                                                     The walks end no later than before. A lane range that
-                                                                     cannot end its ports' minimum-size jobs and that no move
-                                                                     relieves holds those ports' frames in their descriptor
-                                                                     queues, and their receive FIFOs drop frames once the
-                                                                     queues are full (section 6.12)
+                                                                     of the case is uneven. Buckets of these lanes move, and
+                                                                     verdicts still go late while they fill: 194 with clock
+                                                                     seed 1 and none with the CI seed, against 549 with
+                                                                     payload-only migration counts (section 6.12). A lane
+                                                                     range that cannot end its ports' minimum-size jobs and
+                                                                     that no move relieves holds those ports' frames in their
+                                                                     descriptor queues, and their receive FIFOs drop frames
+                                                                     once the queues are full (section 6.12)
    K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
          lane load                                                   14 of 5,383 verdicts are late in each image, none
                                                                      abandoned, at a walked ratio of 0.816 (run record
