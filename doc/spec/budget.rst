@@ -50,9 +50,9 @@ when the store needs room the oldest frames released by policy are abandoned and
 Minimum-size frames load a lane by their number rather than their bytes. A lane ends such a job
 every 53 to 62 cycles, and a port brings one such frame every 60.5 cycles, so two connections of
 minimum-size frames on one lane are beyond its rate, and migration moves one of them (section
-6.8). Where no move can help, the frames wait in their ports' descriptor queues without jobs,
-so their verdicts do not go late, and once those queues are full the receive FIFOs drop frames
-(section 6.12).
+6.8). Where no move can help, the frames wait in their ports' descriptor queues and their
+verdicts go late, but the waiting frames take about 3 KB of a port's 8 KB store, so none is
+abandoned, and once the descriptor queues are full the receive FIFOs drop frames (section 6.12).
 
 8.4 Verdict latency
 ~~~~~~~~~~~~~~~~~~~

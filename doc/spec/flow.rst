@@ -866,13 +866,14 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
      Job cost, 1,500               CI           2           0, 0, 0, 0
      ============================  ===========  ==========  ==================================
 * A lane range whose lanes cannot end the minimum-size jobs of its ports, and which no move can
-  relieve (for example one lane pair that four ports of minimum-size frames all select), fills
-  its lane queues. The frames whose head waits for such a queue stay in their descriptor queues,
-  and once a queue of 16 is full the front end waits at the frame end and the receive FIFO drops
-  frames. The late-verdict policy does not reach these frames, because they have no jobs and the
-  frame store still has room. Dispatching such a frame without jobs, with its verdict left to the
-  policy (Specification 7.6 and 8.3), would keep the ports receiving. The other lanes' frames are
-  dispatched meanwhile (6.5).
+  relieve (for example one lane pair that four ports of minimum-size frames all select), fills its
+  lane queues. The frames whose head waits for such a queue stay in their descriptor queues, and
+  once a queue of 16 is full the front end waits at the frame end and the receive FIFO drops
+  frames. Their verdicts go late and are released by the policy, but at most 16 queued frames and
+  32 with jobs, about 3 KB of minimum-size frames, wait in a port's store of 8 KB, so no frame is
+  abandoned and the lanes never catch up. Dispatching such a frame without jobs, with its verdict
+  left to the policy (Specification 7.6 and 8.3), would keep the ports receiving. The other lanes'
+  frames are dispatched meanwhile (6.5).
 * A bucket's load covers only the part of the current window that has passed, so a connection
   that outruns its lane with frames of less than 1,452 payload bytes shows a load below the
   margin early in a window and can be moved, and moved again after ``MIG_COOL``. Full-size frames
