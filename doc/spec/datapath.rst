@@ -11,10 +11,10 @@ Prefilter hits stream out between the two while the payload arrives.
 A word with ``rx_sof`` starts a frame, and the word with ``rx_eof`` ends it. ``rx_ready`` comes
 from a register and is asserted throughout a frame. Between frames it is asserted only after the
 previous frame's end has been sent and while the frame store reported at least 192 free words in
-the previous cycle, which is room for a maximum frame, and no descriptor was taken in that cycle.
-The release queue counts a descriptor in the cycle after its take and ``fs_room`` shows it a
-cycle later, so a frame never starts on a room that leaves out the frame before it, and in
-particular never while the release queue holds 64 frames. Words that arrive between frames
+the previous cycle, which is room for a maximum frame, and no descriptor was taken in that cycle or
+the one before. The release queue registers the take and counts the descriptor two cycles after
+it, and ``fs_room`` shows it a cycle later, so a frame never starts on a room that leaves out the
+frame before it, and in particular never while the release queue holds 64 frames. Words that arrive between frames
 without ``rx_sof`` are accepted and discarded. The table below lists every cause of a stall.
 
 .. table:: Receive stalls

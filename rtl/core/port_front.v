@@ -76,6 +76,7 @@ module port_front #(
 
     reg         ready_q;
     reg         room_ok;
+    reg         took;
     reg         in_frame;
     reg         ending;
     reg  [2:0]  end_count;
@@ -85,9 +86,10 @@ module port_front #(
     reg  [31:0] ts_last;
     wire        pw_pending;
 
-    // Input acceptance. The release queue counts a descriptor a cycle after
-    // its take and fs_room shows it a cycle later, so room_ok is cleared in
-    // the take cycle to keep the next frame from starting on a stale room.
+    // Input acceptance. The release queue counts a descriptor two cycles
+    // after its take and fs_room shows it a cycle later, so room_ok is
+    // cleared in the take cycle and the next to keep the next frame from
+    // starting on a stale room.
     assign rx_ready = ready_q && !rx_down && !rst;
 
     wire accept    = rx_valid && rx_ready;
@@ -105,10 +107,12 @@ module port_front #(
         if (rst) begin
             ready_q  <= 1'b0;
             room_ok  <= 1'b0;
+            took     <= 1'b0;
             in_frame <= 1'b0;
         end else begin
+            took     <= fd_valid && fd_ready;
             ready_q  <= !pw_pending && (frame_next || (!ending_next && room_ok));
-            room_ok  <= (fs_room >= ROOM_MIN) && !(fd_valid && fd_ready);
+            room_ok  <= (fs_room >= ROOM_MIN) && !(fd_valid && fd_ready) && !took;
             in_frame <= frame_next;
         end
         if (start_now)

@@ -151,13 +151,23 @@ module release_queue #(
 
     // The front end starts a frame only while fs_room, which is zero with 64
     // frames held, shows room after its last take, so no descriptor comes
-    // while the queue is full. The testbenches assert it.
-    wire fd_new = fd_take;
+    // while the queue is full. The testbenches assert it. The take is
+    // registered first, because the dispatcher's take would otherwise run
+    // through the event steps into the result arbiter of every port.
+    reg       fd_new;
+    reg [9:0] new_start;
+    reg       new_inspect;
+
+    always @(posedge clk) begin
+        fd_new      <= fd_take && !rst;
+        new_start   <= fd_start;
+        new_inspect <= fd_inspect;
+    end
 
     always @(posedge clk) begin
         if (fd_new) begin
-            start_tail[next_no[5:0]] <= fd_start;
-            start_head[next_no[5:0]] <= fd_start;
+            start_tail[next_no[5:0]] <= new_start;
+            start_head[next_no[5:0]] <= new_start;
         end
         if (fe_valid) begin
             length[fe_frame_no[5:0]] <= {fe_err, fe_len};
@@ -516,8 +526,8 @@ module release_queue #(
             st_we              = 1'b1;
             st_at              = next_no[5:0];
             st_new             = {S_BITS{1'b0}};
-            st_new[S_INSPECT]  = fd_inspect;
-            st_new[S_WALKED]   = !fd_inspect;
+            st_new[S_INSPECT]  = new_inspect;
+            st_new[S_WALKED]   = !new_inspect;
         end else if (apply && pick_hit) begin
             case (pick_kind)
                 K_DJ: begin
