@@ -33,6 +33,7 @@ module release_tx (
     localparam [1:0] S_IDLE  = 2'd0;
     localparam [1:0] S_SEND  = 2'd1;
     localparam [1:0] S_DRAIN = 2'd2;
+    localparam [1:0] S_LAST  = 2'd3;
 
     reg  [1:0]  state;
     reg  [9:0]  addr;
@@ -42,36 +43,42 @@ module release_tx (
     reg         first;
     reg  [1:0]  beat;
     reg  [1:0]  inflight;
+    reg         down;
 
     // two-word buffer
     reg  [63:0] buffer0;
     reg  [63:0] buffer1;
     reg  [1:0]  held;
 
+    // output stage, one beat each: {sof, eof, odd, data}
+    reg         out_valid;
+    reg  [18:0] out_beat;
+    reg         skid_valid;
+    reg  [18:0] skid_beat;
+
     assign emit_ready = (state == S_IDLE);
 
     // ------------------------------------------------------------------
     // store reads, at most two words ahead
     // ------------------------------------------------------------------
-    assign ra_req  = (state == S_SEND) && (words_left != 8'd0) && ((held + inflight) < 2'd2);
+    assign ra_req  = (state == S_SEND) && !down && (words_left != 8'd0) &&
+                     ((held + inflight) < 2'd2);
     assign ra_addr = addr;
 
-    wire take = ra_req && ra_gnt;
+    wire granted = ra_req && ra_gnt;
 
     // ------------------------------------------------------------------
     // serializer
     // ------------------------------------------------------------------
+    // Beats move on the registered room of the output stage and never on
+    // tx_ready, because the shell forms tx_ready from tx_valid and the
+    // round trip crosses the device.
     wire last_beat = (beats_left == 10'd1);
+    wire room      = !skid_valid;
+    wire push      = (state == S_SEND) && !down && (held != 2'd0) && room;
+    wire pop       = push && (beat == 2'd3 || last_beat);
 
-    assign tx_valid = (state == S_SEND) && (held != 2'd0) && !tx_down;
-    assign tx_data  = buffer0[16*beat +: 16];
-    assign tx_sof   = first;
-    assign tx_eof   = last_beat;
-    assign tx_odd   = last_beat && odd;
-
-    wire beat_out = tx_valid && tx_ready;
-    wire pop_if   = tx_valid && (beat == 2'd3 || last_beat);
-    wire pop      = pop_if && tx_ready;
+    wire [18:0] next_beat = {first, last_beat, last_beat && odd, buffer0[16*beat +: 16]};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -84,16 +91,14 @@ module release_tx (
             beat       <= 2'd0;
             inflight   <= 2'd0;
             held       <= 2'd0;
-            emit_done  <= 1'b0;
-            emit_sent  <= 1'b0;
+            down       <= 1'b1;
         end else begin
-            emit_done <= 1'b0;
-            emit_sent <= 1'b0;
+            down <= tx_down;
 
-            if (take)
+            if (granted)
                 addr <= addr + 10'd1;
 
-            inflight <= inflight + {1'b0, take} - {1'b0, ra_dv};
+            inflight <= inflight + {1'b0, granted} - {1'b0, ra_dv};
 
             case (state)
                 S_IDLE: begin
@@ -109,34 +114,37 @@ module release_tx (
                 end
 
                 S_SEND: begin
-                    if (take)
+                    if (granted)
                         words_left <= words_left - 8'd1;
-                    if (beat_out) begin
+                    if (push) begin
                         first      <= 1'b0;
                         beats_left <= beats_left - 10'd1;
                         beat       <= pop ? 2'd0 : beat + 2'd1;
                     end
-                    if (beat_out && last_beat) begin
-                        state     <= S_IDLE;
-                        emit_done <= 1'b1;
-                        emit_sent <= 1'b1;
-                    end else if (tx_down) begin
+                    if (down)
                         state <= S_DRAIN;
-                    end
+                    else if (push && last_beat)
+                        state <= S_LAST;
+                end
+
+                // last beat in the output stage, done when the port takes it
+                S_LAST: begin
+                    if (emit_done)
+                        state <= S_IDLE;
+                    else if (down)
+                        state <= S_DRAIN;
                 end
 
                 S_DRAIN: begin
-                    if (inflight == 2'd0 && !ra_dv) begin
-                        state     <= S_IDLE;
-                        emit_done <= 1'b1;
-                    end
+                    if (inflight == 2'd0 && !ra_dv)
+                        state <= S_IDLE;
                 end
 
                 default: state <= S_IDLE;
             endcase
 
             // buffer count
-            if (state == S_SEND && !(tx_down && !beat_out))
+            if (state == S_SEND && !down)
                 held <= held + {1'b0, ra_dv} - {1'b0, pop};
             else
                 held <= 2'd0;
@@ -144,16 +152,59 @@ module release_tx (
     end
 
     // buffer data
-    // Both next values of each buffer are formed ahead of tx_ready, which the
-    // shell answers from tx_valid, so that the answer meets only the last mux.
-    wire [63:0] popped0 = (held == 2'd2) ? buffer1 : ra_data;
-    wire [63:0] kept0   = (ra_dv && held == 2'd0) ? ra_data : buffer0;
-    wire [63:0] popped1 = (held == 2'd2) ? ra_data : buffer1;
-    wire [63:0] kept1   = (ra_dv && held != 2'd0) ? ra_data : buffer1;
+    always @(posedge clk) begin
+        if (pop)
+            buffer0 <= (held == 2'd2) ? buffer1 : ra_data;
+        else if (ra_dv && held == 2'd0)
+            buffer0 <= ra_data;
+
+        if (ra_dv && (pop ? (held == 2'd2) : (held != 2'd0)))
+            buffer1 <= ra_data;
+    end
+
+    // ------------------------------------------------------------------
+    // output stage
+    // ------------------------------------------------------------------
+    // Only these registers and emit_done and emit_sent follow tx_ready. A
+    // beat held here when tx_down rises is discarded, so that the port
+    // never sees the rest of a frame it has flushed.
+    wire sent     = out_valid && !tx_down && tx_ready;
+    wire out_load = !out_valid || sent;
 
     always @(posedge clk) begin
-        buffer0 <= pop ? popped0 : kept0;
-        buffer1 <= pop ? popped1 : kept1;
+        if (rst || tx_down) begin
+            out_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            if (out_load)
+                out_valid <= skid_valid || push;
+            skid_valid <= skid_valid ? !out_load : (push && !out_load);
+        end
+
+        if (out_load)
+            out_beat <= skid_valid ? skid_beat : next_beat;
+        if (!skid_valid)
+            skid_beat <= next_beat;
+    end
+
+    assign tx_valid = out_valid && !tx_down;
+    assign tx_sof   = out_beat[18];
+    assign tx_eof   = out_beat[17];
+    assign tx_odd   = out_beat[16];
+    assign tx_data  = out_beat[15:0];
+
+    // ------------------------------------------------------------------
+    // completion
+    // ------------------------------------------------------------------
+    always @(posedge clk) begin
+        if (rst) begin
+            emit_done <= 1'b0;
+            emit_sent <= 1'b0;
+        end else begin
+            emit_sent <= sent && tx_eof;
+            emit_done <= (sent && tx_eof) ||
+                         (state == S_DRAIN && inflight == 2'd0 && !ra_dv);
+        end
     end
 
 endmodule

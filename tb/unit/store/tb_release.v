@@ -379,8 +379,20 @@ module tb_release;
         end
     endtask
 
+    // phase 7 cuts frames with tx_down, and the rest of a cut frame must never follow
+    integer n_cut = 0;
+
     always @(posedge clk) begin
-        if (tx_valid && tx_ready_q) begin
+        if (tx_down && tx_in) begin
+            expect_tx[tx_frame] = 0;
+            tx_in     = 1'b0;
+            tx_expect = tx_frame + 1;
+            n_cut     = n_cut + 1;
+        end
+        if (tx_valid && tx_ready_q && !tx_sof && !tx_in) begin
+            $display("FAIL %0t: word outside a frame, after frame %0d", $time, tx_frame);
+            errors = errors + 1;
+        end else if (tx_valid && tx_ready_q) begin
             if (tx_sof) begin
                 if (tx_in) begin
                     $display("FAIL %0t: sof inside frame %0d", $time, tx_frame);
@@ -420,6 +432,90 @@ module tb_release;
                 tx_count  = tx_count + 1;
                 tx_expect = tx_frame + 1;
             end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // transmit handshake
+    // ------------------------------------------------------------------
+    // The shell forms tx_ready from tx_valid and tx_sof in the same cycle.
+    // tx_ready is inverted for 1 ns in every cycle, and no output may follow.
+    reg [31:0] probe;
+    reg        probe_ready;
+
+    always @(negedge clk) begin
+        if (!rst) begin
+            probe       = {tx_valid, tx_sof, tx_eof, tx_odd, tx_data, ra_req, ra_addr, emit_ready};
+            probe_ready = tx_ready_q;
+            tx_ready_q  = !probe_ready;
+            #1;
+            if ({tx_valid, tx_sof, tx_eof, tx_odd, tx_data, ra_req, ra_addr, emit_ready} !== probe) begin
+                $display("FAIL %0t: transmit outputs follow tx_ready", $time);
+                errors = errors + 1;
+            end
+            tx_ready_q  = probe_ready;
+        end
+    end
+
+    // a word offered and not taken stays offered, unchanged, until tx_down
+    reg        offer_held = 1'b0;
+    reg [18:0] offer_word;
+
+    always @(posedge clk) begin
+        if (offer_held && !tx_down && !(tx_valid && {tx_sof, tx_eof, tx_odd, tx_data} === offer_word)) begin
+            $display("FAIL %0t: offered word withdrawn or changed in frame %0d", $time, tx_frame);
+            errors = errors + 1;
+        end
+        offer_held = tx_valid && !tx_ready_q;
+        offer_word = {tx_sof, tx_eof, tx_odd, tx_data};
+    end
+
+    // tx_down for cut_length cycles once a word of the frame waits at the port
+    integer cut_length = 0;
+    integer cut_left   = 0;
+    reg     cut_armed  = 1'b0;
+
+    always @(posedge clk) begin
+        if (cut_left > 0) begin
+            cut_left = cut_left - 1;
+            if (cut_left == 0)
+                tx_down <= 1'b0;
+        end else if (cut_armed && tx_in && tx_bytes >= 100 && tx_valid && !tx_ready_q) begin
+            tx_down  <= 1'b1;
+            cut_armed = 1'b0;
+            cut_left  = cut_length;
+        end
+    end
+
+    // gap and latency with the port always ready
+    integer emit_at  = -1;
+    integer eof_at   = -1;
+    integer eof_now  = 0;
+    integer gap_min  = 1000000;
+    integer gap_max  = 0;
+    integer lat_min  = 1000000;
+    integer lat_max  = 0;
+    reg     measure  = 1'b0;
+
+    always @(posedge clk) begin
+        if (emit_valid && emit_ready)
+            emit_at = measure ? ticks : -1;
+        if (measure && tx_valid && tx_ready_q && tx_sof && emit_at >= 0) begin
+            if (ticks - emit_at < lat_min) lat_min = ticks - emit_at;
+            if (ticks - emit_at > lat_max) lat_max = ticks - emit_at;
+            // only frames whose end was in before the previous frame left
+            if (eof_at >= 0 && fe_time[{tx_data[15:8], tx_data[7:0]}] < eof_now) begin
+                if (ticks - eof_at < gap_min) gap_min = ticks - eof_at;
+                if (ticks - eof_at > gap_max) gap_max = ticks - eof_at;
+            end
+        end
+        if (tx_valid && tx_ready_q && tx_eof) begin
+            eof_at  = ticks;
+            eof_now = now;
+        end
+        if (measure && tx_in && !tx_valid) begin
+            $display("FAIL %0t: no word offered inside frame %0d", $time, tx_frame);
+            errors = errors + 1;
         end
     end
 
@@ -813,6 +909,49 @@ module tb_release;
         wait_idle(20000);
         fast = 1'b0;
         $display("phase 6 (result burst): checked");
+
+        // phase 7: tx_down in mid-frame while a word waits at the port
+        ready_random = 1'b1;
+        first = frames;
+        for (f = first; f < first + 24; f = f + 1)
+            define_frame(f, 300 + ({$random} % 1200), 0, 0, 0, 0, 0, 0, 0);
+        expect_frames(first, first + 24);
+        frames = first + 24;
+        r = n_cut;
+        for (f = first; f < frames; f = f + 1) begin
+            cut_length = (f - first) % 4 == 3 ? 7 : (f - first) % 4;
+            cut_armed  = (cut_length != 0);
+            send_frame(f);
+            wait_idle(20000);
+            cut_armed  = 1'b0;
+        end
+        if (n_cut - r != 18) begin
+            $display("FAIL: %0d frames cut by tx_down, expected 18", n_cut - r);
+            errors = errors + 1;
+        end
+        $display("phase 7 (tx_down in mid-frame): %0d frames cut", n_cut - r);
+
+        // phase 8: stored frames sent back to back with the port always ready
+        ready_random = 1'b0;
+        tx_ready     = 1'b0;
+        first = frames;
+        for (f = first; f < first + 6; f = f + 1)
+            define_frame(f, 61 + ({$random} % 1400), 0, 0, 0, 0, 0, 0, 0);
+        expect_frames(first, first + 6);
+        frames = first + 6;
+        for (f = first; f < frames; f = f + 1)
+            send_frame(f);
+        repeat (20) @(posedge clk);
+        measure  = 1'b1;
+        tx_ready = 1'b1;
+        wait_idle(20000);
+        measure = 1'b0;
+        $display("phase 8 (back to back): gap %0d to %0d cycles, emit to first word %0d to %0d cycles",
+                 gap_min, gap_max, lat_min, lat_max);
+        if (gap_min > gap_max || gap_max > 9 || lat_max > 5) begin
+            $display("FAIL: frames back to back more than 9 cycles apart or first word after 5 cycles");
+            errors = errors + 1;
+        end
 
         // ------------------------------------------------------------------
         // totals
