@@ -117,13 +117,38 @@ store-and-forward FIFO follows. The next frame is decided only after the last wo
 has been accepted, so frames leave in arrival order and a late frame is never overtaken.
 ``tx_frames`` is counted on the egress port.
 
+The sender reads the store at most two words ahead and hands each word to the port through an
+output stage of two registers, each holding one word with its flags. ``tx_valid`` and the word
+come from the first register, and ``tx_valid`` is gated only by ``tx_down``. The store reads and
+the word counters advance on the registered room of the stage and never on ``tx_ready``,
+because the shell forms ``tx_ready`` from ``tx_valid`` and ``tx_sof`` in the same cycle. A word
+that is offered and not accepted stays offered, unchanged, until it is accepted or ``tx_down``
+rises. While ``tx_ready`` stays asserted, one word is accepted every cycle. The queue learns that
+a frame is done in the cycle after its last word is accepted. The timing with ``tx_ready`` held
+asserted is given below.
+
+.. table:: Sender timing
+
+   =========================================================  ======
+   Interval                                                   Cycles
+   =========================================================  ======
+   Frame taken by the sender to its first word offered        5
+   Last word accepted to the first word of the next frame,    9
+   when that frame is already stored and walked
+   =========================================================  ======
+
+A frame of 1,518 bytes (759 words) therefore occupies the port for 768 cycles (8.5 us) against
+12.3 us on the wire, and a 64-byte frame for 39 cycles against 60.
+
 A frame is freed when it has been decided and walked. A frame released or dropped by the policy
 therefore stays in the store until its jobs end or it is abandoned (7.6), and the frames behind it
 stay as well, because the store is freed in order.
 
 While ``tx_down`` of the egress port is asserted or the segment's inline bit in ``CONTROL`` is 0,
 frames decided for release are discarded. A frame in transmission at that moment is cut without
-``tx_eof``, and the shell flushes it.
+``tx_eof``, and the shell flushes it. The words held in the output stage are discarded as well,
+so no word of the cut frame is offered after ``tx_down`` falls. The sender then waits for its
+store reads in flight and reports the frame done as not sent, so ``tx_frames`` does not count it.
 
 7.6 Abandonment
 ~~~~~~~~~~~~~~~
@@ -285,7 +310,7 @@ placer, and the heap placer for the frame store).
    ===================  =====  =====  =====  ====  =====  ======  =====
    frame_store          4      194    16     179   0      4       240
    release_queue        4      545    142    362   82     1       1,407
-   release_tx           4      191    23     169   0      0       259
+   release_tx           4      199    23     211   0      0       267
    capture_writer       1      624    17     230   0      0       676
    release_results      1      534    0      378   0      0       536
    alert_collector      1      586    24     163   0      1       656
