@@ -183,6 +183,8 @@ module release_tx (
 
         if (out_load)
             out_beat <= skid_valid ? skid_beat : next_beat;
+        if (rst)
+            out_beat[18:16] <= 3'd0;
         if (!skid_valid)
             skid_beat <= next_beat;
     end
