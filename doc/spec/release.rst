@@ -310,7 +310,7 @@ placer, and the heap placer for the frame store).
    ===================  =====  =====  =====  ====  =====  ======  =====
    frame_store          4      194    16     179   0      4       240
    release_queue        4      545    142    362   82     1       1,407
-   release_tx           4      199    23     211   0      0       267
+   release_tx           4      200    23     211   0      0       268
    capture_writer       1      624    17     230   0      0       676
    release_results      1      534    0      378   0      0       536
    alert_collector      1      586    24     163   0      1       656
