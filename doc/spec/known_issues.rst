@@ -38,9 +38,9 @@ sections above give the details, and each figure names the run or test that made
                                                                      phase adjustment is not built. The 8 MB ring holds
                                                                      200 ms of excess only for frames of about 480 B and
                                                                      more, and 166 ms at 64 B (section 7.17)
-   K9    Resource use above the estimates                            The flow unit takes 8,938 LUT4, 6,312 flip-flops and 23
-                                                                     block RAMs against 3,000 LUTs and 16, the release
-                                                                     units about 10,800 logic cells
+   K9    Resource use above the estimates                            The flow unit takes 11,092 LUT4, 8,559 flip-flops and 23
+                                                                     block RAMs against 3,000 LUTs and 16 (section 6.12),
+                                                                     the release units about 10,800 logic cells
    K10   A blocked mark can still be lost in two narrow cases        A set keeps five marks (four ways and its spill word),
                                                                      so traffic aimed at one set pushes the oldest out. A
                                                                      drop verdict of a job dispatched before its entry's
@@ -142,4 +142,18 @@ sections above give the details, and each figure names the run or test that made
                                                                      pinned 125.7 MHz or more. The floorplan window was timed
                                                                      only before skipping, with its first width (section
                                                                      13.4)
+   K29   One flow-table set keeps up with four ports of minimum-     A set serves 6.4 M frames/s on hits and 5.0 M/s when every
+         size frames only when they hit and carry one job            frame opens a connection, so four ports of new
+                                                                     connections in one set (5.95 M/s) fall behind. Lanes reach
+                                                                     a busy set's entries only while it is unlocked, so with
+                                                                     two jobs a frame they take 32.4 cycles a job against
+                                                                     30.25; the flow unit cases set_line3_two and
+                                                                     set_line_two are listed misses of its run.sh (sections
+                                                                     6.12 and 8.8)
+   K30   The takes follow the wire only while a port's descriptor    A front end waits at its frame end while its queue holds
+         queue has room                                              32 frames, for example behind a set pending for 32
+                                                                     minimum-size frame times or behind a lane that stays full,
+                                                                     and that port's later frames then take their set after
+                                                                     frames of other ports that completed later, so alerts can
+                                                                     differ from the reference model's (section 8.8)
    ====  ==========================================================  ========================================================

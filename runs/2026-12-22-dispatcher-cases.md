@@ -50,5 +50,18 @@ that each loses frames with some margin over its threshold.
 The run with four home lanes and the runs of `rst_order` with 15 or 16 small frames show that
 the failures come from the shared lane and from the full descriptor queue of port 1.
 
-Not run: Icarus, the CI set as a whole and `make coverage`. The cases fail until the dispatcher
-is mended and are listed in `tb/top/ci_cases.txt` as passing.
+## After the mends
+
+`make top` on the tree of commit 40c8a03 (the room retry and job cost of migration, the early
+pick of a set's next frame with descriptor queues of 32, the registered take of the release
+queue) passed all 42 CI runs, these four among them.
+
+| Case | Image | Wall | Result |
+|---|---|---|---|
+| `lane_shared` | inline | 25.9 s | PASS, jobs by lane 1,200, 1,200, 942, 1,458 and none on lanes 4 to 7: a bucket of lane 3 moved to lane 2 |
+| `set_three_ports` | inline | 32.3 s | PASS, every frame received |
+| `rst_order` | inline | 19.2 s | PASS, one alert, as the model gives |
+| `rst_order` | sensor | 24.6 s | PASS |
+
+The wall times are longer than above because the runs shared the machine with six
+place-and-route runs. Icarus was not run on the new cases.
