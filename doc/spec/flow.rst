@@ -841,10 +841,12 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   descriptor banks 2, the bucket map 1 and the spill words 1.
 * Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) the
   unit is placed in ``tb/unit/flow/ooc_flow_io.v``, which drives every input from a register and
-  ends every output at one, so the lanes' request lines are timed through the round robin. With
-  the queues of 32 and the early pick of 6.5 it reaches 129.30, 119.77 and 115.49 MHz on seeds 1
-  to 3 against the 120 MHz target, and the queues of 16 without the early pick 121.94, 109.95 and
-  117.59 MHz, both versions run on the same machine. The table below gives the worst paths. None
+  ends every output at one, so the lanes' request lines are timed through the round robin. The
+  present unit, with the room retry and the job cost of 6.5 and 6.8, reaches 124.36, 125.50 and
+  125.34 MHz on seeds 1 to 3 against the 120 MHz target (RTL of commit 5a8ebc8). Before the room
+  retry, with the queues of 32 and the early pick, it reached 129.30, 119.77 and 115.49 MHz, and
+  with the queues of 16 without the early pick 121.94, 109.95 and 117.59 MHz, both versions run
+  on the same machine. The table below gives the worst paths. None
   of them runs through the descriptor queues, the pick or the prep stage.
 
   .. table:: Worst paths out of context, queues of 32 against queues of 16

@@ -80,10 +80,10 @@ sections above give the details, and each figure names the run or test that made
                                                                      descriptor queues, and their receive FIFOs drop frames
                                                                      once the queues are full (section 6.12)
    K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
-         lane load                                                   14 of 5,383 verdicts are late in each image, none
+         lane load                                                   13 of 5,383 verdicts are late in each image, none
                                                                      abandoned, at a walked ratio of 0.816 (run record
-                                                                     rate-2026-12-21-81b8476; 8 at commit 82e757f, 12 at
-                                                                     9484e55). The queues move migration decisions and
+                                                                     rate-2026-12-22-5a8ebc8; 8 at commit 82e757f, 14 at
+                                                                     81b8476). The queues move migration decisions and
                                                                      one frame waits behind a full-size frame of its set
                                                                      (run record 2026-12-22-late-verdicts-queues). Section
                                                                      8.4 holds for an idle lane, and a job queued behind

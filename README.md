@@ -26,7 +26,8 @@ model are Python.
 The tools (Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11)
 are those of the build machine. CI synthesizes and packs both images and checks the shell identity
 and the host bridge's delay lines, but places and routes neither. The CI run of commit 264d139
-passed in 1,351 s. Placement, routing and timing come from `make layout` and `make release`, and
+passed in 1,351 s, and `.ci/run` in a clean clone of commit 5a8ebc8 with an empty HOME in 803 s
+on a machine loaded by six place-and-route runs. Placement, routing and timing come from `make layout` and `make release`, and
 `make layout` reads the host bridge budget of both routed images (`flow/host_timing.py`).
 
 ## Documents
@@ -53,7 +54,7 @@ section 11, list every open item with its reason.
 | Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set; the model skips, ages entries and keeps blocked marks exactly as the lanes and the flow table do | `tests/unit`, commit d31e13f |
 | Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit d31e13f |
-| Top-level testbench against the model | Thirty-eight runs match the model in CI: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `make top`: 38 passed, 0 listed misses | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, commit 6089fc9 (also at 81b8476) |
+| Top-level testbench against the model | Forty-two runs match the model in CI: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) and an RST whose header arrives before another port's frame of its set (`rst_order`, both images); R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `make top`: 42 passed, 0 listed misses | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, CI run of commit 5a8ebc8 in a clean clone |
 | Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
@@ -61,12 +62,13 @@ section 11, list every open item with its reason.
 | Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the tree of commit 81b8476 both images pass: hold 1.46 and 1.67 ns, input setup 2.42 and 2.30 ns, output 1.23 and 1.22 ns (sensor and inline) | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-21-pnr-81b8476.md` |
 | Global clocks | all ten clocks on global networks in both images of commit 9fcabe1 with the new order and in both images of the tree of commit 81b8476, where two were on general routing before; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
-| Dispatcher rate | 11.05 and 11.02 cycles per frame on hits and 14.01 on inserts for four ports of minimum-size frames, against 15.1 | `tb/unit/flow` cases `line_*`, commit 6089fc9 |
+| Dispatcher rate | 11.05 and 11.12 cycles per frame on hits and 14.01 and 14.09 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 14.02 cycles per frame on hits (four ports of minimum-size frames in one set at line rate) and 18.04 on inserts; a lane whose queue is full holds up only the ports whose head frame waits for it, and a lane loaded by minimum-size jobs hands a bucket to a lighter lane | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, commit 966e448 |
+| Flow unit out of context | 124.36, 125.50 and 125.34 MHz on seeds 1 to 3 against 120, every port of the unit launched and captured by a register (`tb/unit/flow/ooc.sh`) | RTL of commit 5a8ebc8, `doc/spec/flow.rst` 6.12 |
 | Units out of context at 120 MHz | release path 124.6 to 139.7 MHz; alert collector 169.9 to 171.9; front end 140.9 to 154.0; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/2026-12-21-set-order-ooc.md` (release path and front end, RTL of this change), `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
-| Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss, and the 24 us deadline under both policies, every late frame counted; alerts equal to the single-lane model in every run | `runs/rate-2026-12-21-81b8476.md`, on the tree of commit 81b8476 |
+| Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss, and the 24 us deadline under both policies, every late frame counted; alerts equal to the single-lane model in every run | `runs/rate-2026-12-22-5a8ebc8.md`, on the RTL of commit 5a8ebc8 |
 | Line coverage of the testbench | 96.6% of 4,705 RTL lines, 95.8% from the top-level cases alone; eight files below 90% (K21) | `make coverage` at commit 264d139, `runs/2026-12-22-signoff-264d139.md` |
-| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus); a planted X is caught (134,204 unknown outputs) | `make fourstate` at commit 264d139, `runs/2026-12-22-signoff-264d139.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
-| Murphi models | `make model`: the migration protocol (72,186,834 states, 296 s) and the flow-table pipeline (2,804,779 states, 171 s) report no error within the 300 s limit | `make model` at commit 9484e55 |
+| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit 5a8ebc8, `runs/2026-12-22-signoff-5a8ebc8.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
+| Murphi models | `make model`: the migration protocol (72,186,834 states, 192 s) and the flow-table pipeline (2,804,779 states, 171 s) report no error within the 300 s limit. Neither model was changed or run again for the room retry and the early pick of commit 966e448; Specification 6.10 gives why they still cover them | `make model` at commit 264d139, `runs/2026-12-22-signoff-264d139.md` |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 | Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
 | Hold analysis | nextpnr-ecp5 reports hold violations when they exist: `flow/hold_probe.sh` builds a design with one and fails if it is not reported | `flow/hold_probe.sh`, `runs/2026-12-21-floorplan-routed.md`, commit d31e13f |
@@ -78,10 +80,12 @@ section 11, list every open item with its reason.
 |---|---|
 | Core clock in the full device | misses 90 MHz in both images. On the tree of commit 81b8476, seed 1 without the floorplan, the sensor image reaches 84.98 MHz and the inline image 79.21 MHz; every other clock met, no hold violation, all ten clocks on globals, 73,547 and 73,194 logic cells (about 88%); worst paths a lane's flow-state request into the flow table (sensor) and the dispatcher's intake state into its old-epoch count (inline) (`runs/2026-12-21-pnr-81b8476.md`). Before the descriptor queues the sensor image met every clock at 91.14 MHz (commit 9fcabe1) and 91.66 MHz (commit 2509082), and the inline image reached 82.26 MHz (commit 9fcabe1, `runs/2026-12-21-pnr-both-9fcabe1.md`), so both figures are now worse. The dispatcher of commit 6089fc9 keeps its own copy of the dispatch records, which adds 193 LUT4 and 72 flip-flops and was not laid out; the second seed of both images was unfinished when this work stopped (K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
-| Flow unit out of context | with the descriptor queues 120.60, 121.76 and 115.11 MHz on seeds 1 to 3, every port launched and captured by a register, so seed 3 misses 120 MHz on the lane-service and hand-off paths (`runs/2026-12-21-set-order-ooc.md`, RTL of this change; 104.98 to 123.70 at commit 9fcabe1) |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
+| Lasting lane overload | a lane range that cannot end its ports' minimum-size jobs, and that no move relieves, holds those ports' frames in their descriptor queues, and their receive FIFOs drop frames once the queues are full; such frames are not yet decided by the late-verdict policy without their jobs (K19) |
+| One flow-table set at line rate | one set keeps up with four ports of minimum-size frames only when they hit and carry one job; four ports of new connections in one set, or two jobs a frame on three ports, fall behind (`set_line3_two` and `set_line_two`, listed misses of `tb/unit/flow/run.sh`) (K29) |
+| Take order with a full descriptor queue | the takes follow the wire only while a port's queue of 32 has room, so a set pending for 32 minimum-size frame times, or a lane that stays full, can move a port's takes and its alerts against the model (K30) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
-| Rate runs | on the tree of commit 81b8476 full-size frames of one class are walked 1.92 times with 416 late verdicts and 2 abandoned frames, and the overload mix has 14 late verdicts in each image, against 8 at commit 82e757f, so that figure is worse after the descriptor queues; both stay listed misses (K5, K20) (`runs/rate-2026-12-21-81b8476.md`) |
+| Rate runs | on the RTL of commit 5a8ebc8 full-size frames of one class are walked 1.92 times with 416 late verdicts and 2 abandoned frames, and the overload mix has 13 late verdicts in each image, against 8 at commit 82e757f and 14 at 81b8476; both stay listed misses (K5, K20) (`runs/rate-2026-12-22-5a8ebc8.md`) |
 | Skipping | walked bytes reach 1.92 times the arriving bytes on full-size frames of one class in the rate run, cause not found; only 15 hits per frame are kept, and walking starts after the frame end (K5) |
 | Capture path | the HyperRAM read sampling phase is fixed and has no margin over the assumed clock-to-data range, and the ring holds 200 ms of excess only for frames of about 480 B and more (K7) |
 | Release runs | `make release` (hold probe, four seeds per image with the lock, timing enforced) has not passed: the locked sensor image does not route (K25). CI synthesizes and packs both images; `make layout` places and routes them without the lock, timing reported, not enforced |
