@@ -66,7 +66,7 @@ section 11, list every open item with its reason.
 | Flow unit out of context | 124.36, 125.50 and 125.34 MHz on seeds 1 to 3 against 120, every port of the unit launched and captured by a register (`tb/unit/flow/ooc.sh`) | RTL of commit 5a8ebc8, `doc/spec/flow.rst` 6.12 |
 | Units out of context at 120 MHz | release path 124.6 to 139.7 MHz; alert collector 169.9 to 171.9; front end 140.9 to 154.0; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/2026-12-21-set-order-ooc.md` (release path and front end, RTL of this change), `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
 | Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss, and the 24 us deadline under both policies, every late frame counted; alerts equal to the single-lane model in every run | `runs/rate-2026-12-22-5a8ebc8.md`, on the RTL of commit 5a8ebc8 |
-| Line coverage of the testbench | 96.6% of 4,705 RTL lines, 95.8% from the top-level cases alone; eight files below 90% (K21) | `make coverage` at commit 264d139, `runs/2026-12-22-signoff-264d139.md` |
+| Line coverage of the testbench | 96.6% of 4,753 RTL lines, 95.6% from the top-level cases alone; seven files below 90% (K21) | `make coverage` on the RTL of commit 5a8ebc8, `runs/2026-12-22-signoff-5a8ebc8.md` |
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit 5a8ebc8, `runs/2026-12-22-signoff-5a8ebc8.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
 | Murphi models | `make model`: the migration protocol (72,186,834 states, 192 s) and the flow-table pipeline (2,804,779 states, 171 s) report no error within the 300 s limit. Neither model was changed or run again for the room retry and the early pick of commit 966e448; Specification 6.10 gives why they still cover them | `make model` at commit 264d139, `runs/2026-12-22-signoff-264d139.md` |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
