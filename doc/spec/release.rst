@@ -119,7 +119,9 @@ has been accepted, so frames leave in arrival order and a late frame is never ov
 
 The sender reads the store at most two words ahead and hands each word to the port through an
 output stage of two registers, each holding one word with its flags. ``tx_valid`` and the word
-come from the first register, and ``tx_valid`` is gated only by ``tx_down``. The store reads and
+come from the first register and are not gated by ``tx_down``, which comes from a shell register
+that the placer can put far from the sender. The port gives no ``tx_ready`` while it is down, and
+the stage is cleared in the cycle after ``tx_down`` rises. The store reads and
 the word counters advance on the registered room of the stage and never on ``tx_ready``,
 because the shell forms ``tx_ready`` from ``tx_valid`` and ``tx_sof`` in the same cycle. A word
 that is offered and not accepted stays offered, unchanged, until it is accepted or ``tx_down``

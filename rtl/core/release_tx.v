@@ -189,7 +189,10 @@ module release_tx (
             skid_beat <= next_beat;
     end
 
-    assign tx_valid = out_valid && !tx_down;
+    // tx_valid is not gated by tx_down, which comes from a register of the
+    // shell that can sit far away. The port answers no tx_ready while down,
+    // and the stage is cleared a cycle later.
+    assign tx_valid = out_valid;
     assign tx_sof   = out_beat[18];
     assign tx_eof   = out_beat[17];
     assign tx_odd   = out_beat[16];

@@ -152,6 +152,9 @@ module tb_release;
     wire        tx_odd;
     reg         tx_ready_q = 1'b1;
 
+    // the shell answers no tx_ready while its port is down
+    wire        port_ready = tx_ready_q && !tx_down;
+
     release_tx transmit (
         .clk (clk), .rst (rst),
         .emit_valid (emit_valid), .emit_ready (emit_ready), .emit_start (emit_start),
@@ -159,7 +162,7 @@ module tb_release;
         .ra_req (ra_req), .ra_addr (ra_addr), .ra_gnt (ra_gnt),
         .ra_data (ra_data[63:0]), .ra_dv (ra_dv),
         .tx_data (tx_data), .tx_valid (tx_valid), .tx_sof (tx_sof), .tx_eof (tx_eof),
-        .tx_odd (tx_odd), .tx_ready (tx_ready_q), .tx_down (tx_down)
+        .tx_odd (tx_odd), .tx_ready (port_ready), .tx_down (tx_down)
     );
 
     // the event reader stops for 2,000 cycles in every 4,000, so events
@@ -389,10 +392,10 @@ module tb_release;
             tx_expect = tx_frame + 1;
             n_cut     = n_cut + 1;
         end
-        if (tx_valid && tx_ready_q && !tx_sof && !tx_in) begin
+        if (tx_valid && port_ready && !tx_sof && !tx_in) begin
             $display("FAIL %0t: word outside a frame, after frame %0d", $time, tx_frame);
             errors = errors + 1;
-        end else if (tx_valid && tx_ready_q) begin
+        end else if (tx_valid && port_ready) begin
             if (tx_sof) begin
                 if (tx_in) begin
                     $display("FAIL %0t: sof inside frame %0d", $time, tx_frame);
@@ -466,7 +469,7 @@ module tb_release;
             $display("FAIL %0t: offered word withdrawn or changed in frame %0d", $time, tx_frame);
             errors = errors + 1;
         end
-        offer_held = tx_valid && !tx_ready_q;
+        offer_held = tx_valid && !port_ready && !tx_down;
         offer_word = {tx_sof, tx_eof, tx_odd, tx_data};
     end
 
@@ -480,7 +483,7 @@ module tb_release;
             cut_left = cut_left - 1;
             if (cut_left == 0)
                 tx_down <= 1'b0;
-        end else if (cut_armed && tx_in && tx_bytes >= 100 && tx_valid && !tx_ready_q) begin
+        end else if (cut_armed && tx_in && tx_bytes >= 100 && tx_valid && !port_ready) begin
             tx_down  <= 1'b1;
             cut_armed = 1'b0;
             cut_left  = cut_length;
@@ -500,7 +503,7 @@ module tb_release;
     always @(posedge clk) begin
         if (emit_valid && emit_ready)
             emit_at = measure ? ticks : -1;
-        if (measure && tx_valid && tx_ready_q && tx_sof && emit_at >= 0) begin
+        if (measure && tx_valid && port_ready && tx_sof && emit_at >= 0) begin
             if (ticks - emit_at < lat_min) lat_min = ticks - emit_at;
             if (ticks - emit_at > lat_max) lat_max = ticks - emit_at;
             // only frames whose end was in before the previous frame left
@@ -509,7 +512,7 @@ module tb_release;
                 if (ticks - eof_at > gap_max) gap_max = ticks - eof_at;
             end
         end
-        if (tx_valid && tx_ready_q && tx_eof) begin
+        if (tx_valid && port_ready && tx_eof) begin
             eof_at  = ticks;
             eof_now = now;
         end
