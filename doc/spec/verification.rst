@@ -107,7 +107,9 @@ word there and does not flag the event. With the Yosys black box in place of the
 (``run.sh --black-box``) the check fails.
 
 The results of the smoke test before and after the model was added are given below, from the
-run record 2026-12-21-netlist-smoke.
+run record 2026-12-21-netlist-smoke. The same results were given by the RTL of commit 5a8ebc8
+(run record 2026-12-22-signoff-5a8ebc8), whose netlist runs with the testbench hooks into the
+core left out (``-DTB_NETLIST``), so its walked bytes are not compared.
 
 .. table:: Smoke test on the core netlist
 
@@ -119,7 +121,8 @@ run record 2026-12-21-netlist-smoke.
    sensor  ``tb/models/DP16KD.v``  9 of 9      0 against 0      0            passes
    ======  ======================  ==========  ===============  ===========  ======
 
-Each image takes about 14 minutes on three cores from an empty build folder, of which about 3.5
-are synthesis, 7 the Verilator build at ``-O1`` and 3.5 the simulation. The synthesis and the
+Each image takes about 21 to 24 minutes on three cores from an empty build folder on a loaded
+machine, of which about 5 are synthesis and the rest the Verilator build at ``-O1`` and the
+simulation. The synthesis and the
 build are kept while their sources are unchanged. The netlist has no delays, so the test checks
 function only.

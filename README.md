@@ -54,7 +54,7 @@ section 11, list every open item with its reason.
 | Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set; the model skips, ages entries and keeps blocked marks exactly as the lanes and the flow table do | `tests/unit`, commit d31e13f |
 | Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit d31e13f |
-| Top-level testbench against the model | Forty-two runs match the model in CI: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) and an RST whose header arrives before another port's frame of its set (`rst_order`, both images); R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `make top`: 42 passed, 0 listed misses | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, CI run of commit 5a8ebc8 in a clean clone |
+| Top-level testbench against the model | Forty-two runs match the model in CI: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) and an RST whose header arrives before another port's frame of its set (`rst_order`, both images); R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `make top`: 42 passed, 0 listed misses | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, CI run of commit 5a8ebc8 in a clean clone, `make top` at commit b90e0dc |
 | Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
@@ -72,7 +72,7 @@ section 11, list every open item with its reason.
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 | Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
 | Hold analysis | nextpnr-ecp5 reports hold violations when they exist: `flow/hold_probe.sh` builds a design with one and fails if it is not reported | `flow/hold_probe.sh`, `runs/2026-12-21-floorplan-routed.md`, commit d31e13f |
-| Netlist smoke test | `tiny_rules` on the synthesized core: 8 of 8 alerts (inline) and 9 of 9 (sensor), no difference to the model (`make smoke`); not run again on the RTL with skipping, the capture path and the flow-table changes | `runs/2026-12-21-netlist-smoke.md`, recorded at commit 82e757f, on the RTL of commit 61bf61a with the pipelining of commit 85c1a46 |
+| Netlist smoke test | `tiny_rules` on the synthesized core: 8 of 8 alerts (inline) and 9 of 9 (sensor), no difference to the model (`make smoke`) | `runs/2026-12-22-signoff-5a8ebc8.md`, RTL of commit 5a8ebc8 |
 
 ### Open
 
