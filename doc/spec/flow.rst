@@ -872,9 +872,10 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   RAM's slot words (12.19 ns). Registering the request lines at the boundary removes them, but
   costs a cycle per access, and ``min_size_long`` then loses frames. The table below gives the
   worst path of each seed. None of them runs through the descriptor queues, whose paths were
-  registered where the first runs found them. Both images were placed and routed with the
-  version before the copy of the dispatch records (run record 2026-12-21-pnr-81b8476), and the
-  paths of the final version were not read.
+  registered where the first runs found them. With the dispatcher's own copies of the lane
+  requests, the sensor image of commit 5a8ebc8 on seed 1 still shows the distance from the lanes:
+  the copy of lane 1's write request is placed beside the lane, and its net to the grant into
+  ``pg_vic`` crosses half the device (11.50 ns, run record 2026-12-22-layout-5a8ebc8).
 
   .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh``, version before the copy
 

@@ -6,15 +6,16 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K2    The core clock misses 90 MHz in both images                 Seed 1 without the floorplan on the tree of commit
-                                                                     81b8476 (run record 2026-12-21-pnr-81b8476): sensor
-                                                                     84.98 MHz and inline 79.21 MHz, against 91.14 and 82.26
-                                                                     MHz at commit 9fcabe1 (run record 2026-12-21-pnr-
-                                                                     both-9fcabe1). The descriptor queues raise the logic
-                                                                     cells to about 88%. The worst paths are a lane's request
-                                                                     into the flow table and the dispatcher's intake state
-                                                                     into its old-epoch count. The second seeds and the
-                                                                     dispatcher of commit 6089fc9 were not laid out
+   K2    The core clock misses 90 MHz on the committed seed          Free placement on the RTL of commit 5a8ebc8 (run record
+                                                                     2026-12-22-layout-5a8ebc8): the sensor image meets every
+                                                                     clock on seed 4 at 96.12 MHz but reaches 86.95 MHz on
+                                                                     seed 1, and seeds 2 and 3 did not finish routing; the
+                                                                     inline image reaches 88.18 MHz on seed 3. The logic cells
+                                                                     fill about 89.5% of the device. The worst paths are a
+                                                                     lane's copied write request into the flow-state grant,
+                                                                     across half the device, and the transmit handshake
+                                                                     through the shell's tx_down, which commit b90e0dc
+                                                                     removes; its inline layout did not finish routing
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share
