@@ -15,7 +15,8 @@ sections above give the details, and each figure names the run or test that made
                                                                      lane's copied write request into the flow-state grant,
                                                                      across half the device, and the transmit handshake
                                                                      through the shell's tx_down, which commit b90e0dc
-                                                                     removes; its inline layout did not finish routing
+                                                                     removes. Its inline image reaches 85.77 MHz on seed 2,
+                                                                     limited by the release queue's store-room test
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share

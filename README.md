@@ -78,7 +78,7 @@ section 11, list every open item with its reason.
 
 | Item | State |
 |---|---|
-| Core clock in the full device | the sensor image meets every clock on seed 4 at 96.12 MHz core but misses 90 MHz on the committed seed 1 at 86.95 MHz, and seeds 2 and 3 did not finish routing; the inline image reaches 88.18 MHz on seed 3 (above the 82.26 MHz of commit 9fcabe1, below 90), all on the RTL of commit 5a8ebc8. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 89.9% (sensor) and 89.4% (inline) of the logic cells. Worst paths: a lane's copied write request in the dispatcher into the flow-state grant (sensor seed 1) and the transmit handshake through the shell's `tx_down` (inline seed 3), which commit b90e0dc removes; the inline layout of b90e0dc did not finish routing. Before the descriptor queues the sensor image reached 91.14 MHz (commit 9fcabe1); on the tree of commit 81b8476 84.98 (sensor) and 79.21 MHz (inline) (`runs/2026-12-22-layout-5a8ebc8.md`, `runs/2026-12-22-layout-e2c4f42.md`, K2) |
+| Core clock in the full device | the sensor image meets every clock on seed 4 at 96.12 MHz core but misses 90 MHz on the committed seed 1 at 86.95 MHz, and seeds 2 and 3 did not finish routing; the inline image reaches 88.18 MHz on seed 3 (above the 82.26 MHz of commit 9fcabe1, below 90), all on the RTL of commit 5a8ebc8. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 89.9% (sensor) and 89.4% (inline) of the logic cells. Worst paths: a lane's copied write request in the dispatcher into the flow-state grant (sensor seed 1) and the transmit handshake through the shell's `tx_down` (inline seed 3), which commit b90e0dc removes; the inline image of b90e0dc reaches 85.77 MHz on seed 2, limited by the release queue's store-room test into its abandonment request, and its seed 1 did not finish routing. Before the descriptor queues the sensor image reached 91.14 MHz (commit 9fcabe1); on the tree of commit 81b8476 84.98 (sensor) and 79.21 MHz (inline) (`runs/2026-12-22-layout-5a8ebc8.md`, `runs/2026-12-22-layout-e2c4f42.md`, K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
 | Lasting lane overload | a lane range that cannot end its ports' minimum-size jobs, and that no move relieves, holds those ports' frames in their descriptor queues, and their receive FIFOs drop frames once the queues are full; such frames are not yet decided by the late-verdict policy without their jobs (K19) |

@@ -16,7 +16,8 @@ sensor netlist of the two commits is the same.
 | 5a8ebc8 | sensor | 4 | 4,838 s | 96.12 MHz, met | the release queue of port 3 from its status RAM through the store-room test into the abandonment request, 10.40 ns, 7.92 ns routing |
 | 5a8ebc8 | inline | 3 | 3,782 s | 88.18 MHz | the shell's `tx[1].port.down` through the sender's `tx_valid` gate, the shell's `tx_ready` and back into the output stage, 11.34 ns, 3.79 ns on the `tx_down` net |
 | 5a8ebc8 | inline | 1, 2 | | stopped | stopped unfinished when commit b90e0dc removed that gate |
-| b90e0dc | inline | 1, 2 | | not finished | 37,000 and 34,000 overused wires after about 5,000 s, still routing when the session's results were written |
+| b90e0dc | inline | 2 | 5,767 s | 85.77 MHz | the release queue of port 3 from its status RAM through the store-room test into the abandonment request, 11.66 ns; host bridge PASS (input setup margin 1.63 ns, output 0.54 ns, hold 1.39 ns) |
+| b90e0dc | inline | 1 | | not finished | 27,000 overused wires after about 5,600 s, still routing when these results were written |
 | b90e0dc | inline | 3 | | stopped | 222,000 overused wires and 324 s per 1,000 iterations, stopped |
 
 Every finished run met every other clock with no hold violation and all ten clocks on global
