@@ -1124,7 +1124,7 @@ module flow_table #(
             end
 
             E_IDLE: begin
-                if (lk_ready && lk_req) begin
+                if (lock_look) begin
                     if (busy_q) begin
                         lk_done  <= 1'b1;
                         lk_retry <= 1'b1;
