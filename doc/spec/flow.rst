@@ -975,7 +975,7 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   its write-back and 12.0 to its next job) against the 30.25 that two jobs a frame at line rate
   allow. The lanes fall behind by about 7%, their queues fill, the lookups of their frames are
   retried for room (6.5), and descriptors wait 91 (seed 1) and 106 (seed 2) cycles for a take
-  against the limit of 4. With four such ports (``set_line_two``) they wait up to 80 cycles. Both
+  against the limit of 4. With four such ports (``set_line_two``, seed 1) they wait 105 cycles. Both
   cases are listed misses of ``run.sh``, which runs and reports them without counting them. One
   job a frame keeps up on four ports (``set_line``).
 * A swap to an image with a different layout, which a live update never makes, can leave jobs of

@@ -59,7 +59,7 @@ section 11, list every open item with its reason.
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
 | Host-domain reset, bridge turn and watchdog | eight records waiting in the record FIFO all arrive after a host reset (none before); a read among streaming records is answered in 0.94 us, the bus turning after at most 64 bytes; a host reset with WDOG_TIMEOUT at its reset value restarts the watchdog count (`tb_watchdog`) | `runs/2026-12-21-fault-cases.md`, commit fd6ce78 |
-| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit 5a8ebc8 every routed image passes: hold margin 1.29 and 1.34 ns, input setup 1.68 and 1.71 ns, output 0.84 and 1.37 ns (sensor seeds 1 and 4), and hold 1.76, input setup 1.73 and output 0.57 ns (inline seed 3) | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-22-layout-5a8ebc8.md` |
+| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit 5a8ebc8 every routed image passes: hold margin 1.29 and 1.34 ns, input setup 1.68 and 1.71 ns, output 0.84 and 1.37 ns (sensor seeds 1 and 4), and hold 1.76, input setup 1.73 and output 0.57 ns (inline seed 3); the inline image of commit b90e0dc passes on seed 2 with hold 1.39, input setup 1.63 and output 0.54 ns | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-22-layout-5a8ebc8.md` |
 | Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42 and 5a8ebc8, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-22-layout-5a8ebc8.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
 | Dispatcher rate | 11.05 and 11.12 cycles per frame on hits and 14.01 and 14.09 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 14.02 cycles per frame on hits (four ports of minimum-size frames in one set at line rate) and 18.04 on inserts; a lane whose queue is full holds up only the ports whose head frame waits for it, and a lane loaded by minimum-size jobs hands a bucket to a lighter lane | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, commit 966e448 |
@@ -78,7 +78,7 @@ section 11, list every open item with its reason.
 
 | Item | State |
 |---|---|
-| Core clock in the full device | the sensor image meets every clock on seed 4 at 96.12 MHz core but misses 90 MHz on the committed seed 1 at 86.95 MHz, and seeds 2 and 3 did not finish routing; the inline image reaches 88.18 MHz on seed 3 (above the 82.26 MHz of commit 9fcabe1, below 90), all on the RTL of commit 5a8ebc8. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 89.9% (sensor) and 89.4% (inline) of the logic cells. Worst paths: a lane's copied write request in the dispatcher into the flow-state grant (sensor seed 1) and the transmit handshake through the shell's `tx_down` (inline seed 3), which commit b90e0dc removes; the inline image of b90e0dc reaches 85.77 MHz on seed 2, limited by the release queue's store-room test into its abandonment request, and its seed 1 did not finish routing. Before the descriptor queues the sensor image reached 91.14 MHz (commit 9fcabe1); on the tree of commit 81b8476 84.98 (sensor) and 79.21 MHz (inline) (`runs/2026-12-22-layout-5a8ebc8.md`, `runs/2026-12-22-layout-e2c4f42.md`, K2) |
+| Core clock in the full device | the sensor image meets every clock on seed 4 at 96.12 MHz core but misses 90 MHz on the committed seed 1 at 86.95 MHz, and seeds 2 and 3 did not finish routing; the inline image reaches 88.18 MHz on seed 3 (above the 82.26 MHz of commit 9fcabe1, below 90), all on the RTL of commit 5a8ebc8. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 89.9% (sensor) and 89.4% (inline) of the logic cells. Worst paths: a lane's copied write request in the dispatcher into the flow-state grant (sensor seed 1) and the transmit handshake through the shell's `tx_down` (inline seed 3), which commit b90e0dc removes; the inline image of b90e0dc reaches 85.77 MHz on seed 2, limited by the release queue's store-room test into its abandonment request, and its seed 1 was unfinished, still routing, when these figures were written. Before the descriptor queues the sensor image reached 91.14 MHz (commit 9fcabe1); on the tree of commit 81b8476 84.98 (sensor) and 79.21 MHz (inline) (`runs/2026-12-22-layout-5a8ebc8.md`, `runs/2026-12-22-layout-e2c4f42.md`, K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
 | Lasting lane overload | a lane range that cannot end its ports' minimum-size jobs, and that no move relieves, holds those ports' frames in their descriptor queues, and their receive FIFOs drop frames once the queues are full; such frames are not yet decided by the late-verdict policy without their jobs (K19) |
