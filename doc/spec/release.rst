@@ -160,7 +160,8 @@ A port requests the abandonment of its oldest frame when all of the following ho
 
 - the first word of a frame waits at the receive stream of the port (``rx_valid`` and
   ``rx_sof``),
-- ``fs_room`` is below 192 words,
+- in cycle t-1 ``fs_room`` was below 192 words or the port's descriptor queue in the dispatcher
+  held 32 frames (``fd_full``, 6.5), the test being registered,
 - the oldest frame held is late and not walked, and no alert record of it has been taken by the
   alert collector (its alerted mark is clear),
 - in the inline image, the oldest frame has already been decided by the policy, and in the sensor
@@ -170,10 +171,10 @@ The request is registered in the queue (``ab_req``, asserted in cycle t+1), and 
 grants one of the four requests per cycle, round robin, through a register (``ab_gnt``, asserted
 in cycle t+2). No path therefore runs from the status of one port to the memories of another in
 one cycle. A grant in cycle t+2 frees the frame sampled in cycle t only if no frame of the port
-has been freed in cycles t and t+1, so that it is still the oldest frame held, and if it is still
-not walked and not alerted in cycle t+2. Otherwise the grant is void. A port keeps its request while the
-conditions hold, so a waiting port is granted within four cycles, and one port abandons at most
-one frame every three cycles. The frame is freed and counted in cycle t+2, and frame event 1 is
+has been freed in cycles t-1 to t+1, so that it is still the oldest frame held and the room test
+still stands, and if it is still not walked and not alerted in cycle t+2. Otherwise the grant is
+void. A port keeps its request while the conditions hold, so a waiting port is granted within
+four cycles, and one port abandons at most one frame every four cycles. The frame is freed and counted in cycle t+2, and frame event 1 is
 emitted. In cycle t+3 ``ab_valid`` is asserted for one cycle with ``ab_port`` and
 ``ab_frame_no``, the number of the freed frame, once for every abandoned frame. The lanes and the
 dispatcher then end the frame's jobs without write-back and without alert records, and the flow

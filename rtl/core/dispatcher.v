@@ -23,6 +23,7 @@ module dispatcher #(
     input  wire [3:0]          fd_dir,
     input  wire [3:0]          fd_finrst,
     input  wire [127:0]        fd_ts,
+    output wire [3:0]          fd_full,
 
     // frame ends
     input  wire [3:0]          fe_valid,
@@ -600,6 +601,8 @@ module dispatcher #(
     // Entry: 134:125 start, 124 inspect, 123:113 offset, 112:102 length,
     //   101:38 signature, 37:34 class, 33 dir, 32 FIN or RST, 31:0 time stamp.
     //   The ticket is kept beside it and written a cycle after the take.
+    assign fd_full = ~dq_room;
+
     wire [3:0] taking = fd_valid & fd_ready;
     wire [3:0] offer  = fd_valid & ~fd_ready & dq_room & {4{intake != I_INIT}};
     wire [3:0] grant  = offer & ~{|offer[2:0], |offer[1:0], offer[0], 1'b0};

@@ -47,6 +47,7 @@ module release_queue #(
     // store occupancy
     input  wire [9:0]  fs_wptr,
     input  wire        arrive,
+    input  wire        desc_full,
     output wire [9:0]  fs_tail,
     output wire        fs_held,
     output wire        fs_full,
@@ -387,20 +388,31 @@ module release_queue #(
     wire ab_decided = INLINE ? (rel_off != 7'd0)
                              : (rel_off == 7'd0 && head_has && head_state == H_IDLE);
 
-    // fs_room below 192 words, taken from the pointers to save a subtraction
-    wire [9:0] used    = fs_wptr - tail_start;
-    wire       short   = full || (used > SHORT_WORDS);
+    // The store is short of room below 192 words of fs_room, taken from the
+    // pointers to save a subtraction, or while the port's descriptor queue
+    // is full, so that a lane that stays behind sheds its late frames
+    // instead of holding the front end until the receive FIFO overflows.
+    // The test is registered, which keeps the subtraction out of the request
+    // path. It can then ask for a frame a cycle after room appeared, and the
+    // frame asked for is late and released by policy anyway.
+    wire [9:0] used = fs_wptr - tail_start;
+    reg        short;
+
+    always @(posedge clk)
+        short <= full || (used > SHORT_WORDS) || desc_full;
+
     // A frame with an alert already sent is never abandoned, because the
     // reference model reports no alert for an abandoned frame.
     wire       ab_want = arrive && short && ab_decided && free_late && !free_walked &&
                          !free_alerted;
 
     // The request is registered here and the grant in variant_core, so a
-    // grant answers the conditions of two cycles before. It frees the frame
-    // only while no frame was freed since and the frame is still not walked.
-    reg  [1:0] freed_since;
+    // grant answers the conditions of two cycles before, and the room test of
+    // three. It frees the frame only while no frame was freed since the room
+    // test and the frame is still not walked.
+    reg  [2:0] freed_since;
 
-    wire ab_fire = ab_gnt && (freed_since == 2'b00) && !free_walked && !free_alerted;
+    wire ab_fire = ab_gnt && (freed_since == 3'b000) && !free_walked && !free_alerted;
 
     // ------------------------------------------------------------------
     // freeing in order
@@ -569,11 +581,11 @@ module release_queue #(
         if (rst) begin
             ab_req      <= 1'b0;
             ab_done     <= 1'b0;
-            freed_since <= 2'b00;
+            freed_since <= 3'b000;
         end else begin
             ab_req      <= ab_want;
             ab_done     <= ab_fire;
-            freed_since <= {freed_since[0], free_step};
+            freed_since <= {freed_since[1:0], free_step};
         end
         if (ab_fire)
             ab_frame_no <= free_no;

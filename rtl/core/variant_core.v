@@ -174,6 +174,7 @@ module variant_core #(
 
     wire [3:0]   fd_valid;
     wire [3:0]   fd_ready;
+    wire [3:0]   fd_full;
     wire [63:0]  fd_frame_no;
     wire [39:0]  fd_start;
     wire [3:0]   fd_inspect;
@@ -391,6 +392,7 @@ module variant_core #(
         .fd_dir          (fd_dir),
         .fd_finrst       (fd_finrst),
         .fd_ts           (fd_ts),
+        .fd_full         (fd_full),
         .fe_valid        (fe_valid),
         .fe_frame_no     (fe_frame_no),
         .fe_err          (fe_err),
@@ -771,6 +773,7 @@ module variant_core #(
                 .look_late      (look_late[p]),
                 .fs_wptr        (fs_wptr[10*p +: 10]),
                 .arrive         (rx_valid[p] & rx_sof[p]),
+                .desc_full      (fd_full[p]),
                 .fs_tail        (fs_tail[10*p +: 10]),
                 .fs_held        (fs_held[p]),
                 .fs_full        (fs_full[p]),

@@ -46,6 +46,7 @@ module ooc_flow_io (
         .fd_dir          (core_q[571:568]),
         .fd_finrst       (core_q[575:572]),
         .fd_ts           (core_q[703:576]),
+        .fd_full         (),
         .fe_valid        (core_q[707:704]),
         .fe_frame_no     (core_q[771:708]),
         .fe_err          (core_q[775:772]),

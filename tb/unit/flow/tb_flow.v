@@ -213,6 +213,7 @@ module tb_flow;
     wire         stat_stall;
     wire         stat_evict;
     wire         stat_migrate;
+    wire [3:0]   fd_full;
 
     dispatcher #(.LANES(LANES)) dut (
         .clk (clk), .rst (rst), .now (now),
@@ -220,6 +221,7 @@ module tb_flow;
         .fd_start (fd_start), .fd_inspect (fd_inspect), .fd_payload_off (fd_payload_off),
         .fd_payload_len (fd_payload_len), .fd_sig (fd_sig), .fd_hash (fd_hash),
         .fd_class (fd_class), .fd_dir (fd_dir), .fd_finrst (fd_finrst), .fd_ts (fd_ts),
+        .fd_full (fd_full),
         .fe_valid (fe_valid), .fe_frame_no (fe_frame_no), .fe_err (fe_err),
         .dj_valid (dj_valid), .dj_frame_no (dj_frame_no), .dj_njobs (dj_njobs),
         .dj_blocked (dj_blocked), .dj_uninspected (dj_uninspected),

@@ -20,7 +20,7 @@ module ooc_release #(
     input  wire [10:0]  i_fe_len,
     input  wire         i_fe_err,
     input  wire [31:0]  i_fe_ts,
-    input  wire [2:0]   i_rx,
+    input  wire [3:0]   i_rx,
     input  wire         i_dj_valid,
     input  wire [15:0]  i_dj_frame_no,
     input  wire [3:0]   i_dj_flags,
@@ -61,7 +61,7 @@ module ooc_release #(
     reg  [10:0]  fe_len;
     reg          fe_err;
     reg  [31:0]  fe_ts;
-    reg  [2:0]   rx;
+    reg  [3:0]   rx;
     reg          dj_valid;
     reg  [15:0]  dj_frame_no;
     reg  [3:0]   dj_flags;
@@ -233,6 +233,7 @@ module ooc_release #(
         .look_late      (look_late),
         .fs_wptr        (fs_wptr),
         .arrive         (rx[2]),
+        .desc_full      (rx[3]),
         .fs_tail        (fs_tail),
         .fs_held        (fs_held),
         .fs_full        (fs_full),

@@ -45,6 +45,7 @@ module tb_release;
     reg  [127:0] res_frame_no = 128'd0;
     reg  [7:0]  res_drop = 8'd0;
     reg         arrive = 1'b0;
+    reg         desc_full = 1'b0;
     reg         fail_closed = 1'b0;
     reg         tx_ready = 1'b1;
     reg         tx_down = 1'b0;
@@ -134,7 +135,7 @@ module tb_release;
         .res_drop (m_drop),
         .mark_valid (1'b0), .mark_frame_no (16'd0),
         .look_frame_no (oldest_no), .look_late (look_late),
-        .fs_wptr (fs_wptr), .arrive (arrive),
+        .fs_wptr (fs_wptr), .arrive (arrive), .desc_full (desc_full),
         .fs_tail (fs_tail), .fs_held (fs_held), .fs_full (fs_full), .backlog (backlog),
         .ab_req (ab_req), .ab_gnt (ab_gnt), .ab_done (ab_done), .ab_frame_no (ab_frame_no),
         .out_down (tx_down),
