@@ -535,12 +535,14 @@ module tb_release;
     reg [2:0]  arrive_h = 3'd0;
     reg [2:0]  late_h = 3'd0;
     reg [2:0]  gnt_h = 3'd0;
-    reg [10:0] room_h [0:2];
+    reg [3:0]  desc_h = 4'd0;
+    reg [10:0] room_h [0:3];
     reg [15:0] oldest_h [0:2];
     reg [15:0] decided_h [0:2];
     integer n_ev = 0;
     integer n_ev_lost = 0;
     integer n_ev_expected = 0;
+    integer n_ab_queue = 0;
 
     initial for (i = 0; i < 10; i = i + 1) count[i] = 0;
 
@@ -559,11 +561,14 @@ module tb_release;
                          $time, ab_frame_no, oldest_h[2]);
                 errors = errors + 1;
             end
-            if (!arrive_h[2] || room_h[2] >= 11'd192) begin
-                $display("FAIL %0t: frame %0d abandoned without need (room %0d)",
-                         $time, ab_frame_no, room_h[2]);
+            // the room and descriptor queue test is registered, one cycle earlier
+            if (!arrive_h[2] || (room_h[3] >= 11'd192 && !desc_h[3])) begin
+                $display("FAIL %0t: frame %0d abandoned without need (room %0d, queue full %0d)",
+                         $time, ab_frame_no, room_h[3], desc_h[3]);
                 errors = errors + 1;
             end
+            if (room_h[3] >= 11'd192)
+                n_ab_queue = n_ab_queue + 1;
             // look_late is registered, so the lookup of t-2 shows in t-1
             if (!late_h[1] || !late[ab_frame_no]) begin
                 $display("FAIL %0t: frame %0d abandoned but not late", $time, ab_frame_no);
@@ -616,6 +621,8 @@ module tb_release;
         arrive_h  = {arrive_h[1:0], arrive};
         late_h    = {late_h[1:0], look_late};
         gnt_h     = {gnt_h[1:0], ab_gnt};
+        desc_h    = {desc_h[2:0], desc_full};
+        room_h[3] = room_h[2];
         room_h[2] = room_h[1];     room_h[1] = room_h[0];     room_h[0] = fs_room;
         oldest_h[2] = oldest_h[1]; oldest_h[1] = oldest_h[0]; oldest_h[0] = oldest_no;
         decided_h[2] = decided_h[1]; decided_h[1] = decided_h[0]; decided_h[0] = emit_frame_no;
@@ -739,6 +746,9 @@ module tb_release;
     integer n_err;
     integer n_tx;
     integer r;
+    integer n_req;
+    integer n_room_low;
+    integer waited;
 
     initial begin
         for (i = 0; i < NF; i = i + 1) begin
@@ -956,6 +966,67 @@ module tb_release;
             $display("FAIL: frames back to back more than 9 cycles apart or first word after 5 cycles");
             errors = errors + 1;
         end
+
+        // phase 9: late frames decided by policy in a store with room are
+        // abandoned only while the descriptor queue is full and a frame waits
+        first = frames;
+        for (f = first; f < first + 12; f = f + 1)
+            define_frame(f, 100, 1, 0, 1, 0, 0, NEVER, 0);
+        expect_frames(first, first + 12);
+        frames = first + 12;
+        for (f = first; f < frames; f = f + 1)
+            send_frame(f);
+        repeat (DEADLINE + 100) @(posedge clk);
+        r = n_ab;
+        n_req = 0;
+        n_room_low = 0;
+
+        // first word waiting, queue not full
+        arrive <= 1'b1;
+        repeat (200) begin
+            @(posedge clk);
+            if (ab_req) n_req = n_req + 1;
+            if (fs_room < 11'd192) n_room_low = n_room_low + 1;
+        end
+
+        // queue full, no first word waiting
+        arrive    <= 1'b0;
+        desc_full <= 1'b1;
+        repeat (200) begin
+            @(posedge clk);
+            if (ab_req) n_req = n_req + 1;
+            if (fs_room < 11'd192) n_room_low = n_room_low + 1;
+        end
+        if (n_req != 0 || n_ab != r || n_room_low != 0) begin
+            $display("FAIL: %0d requests and %0d frames abandoned without a full queue and a waiting word (room low %0d cycles)",
+                     n_req, n_ab - r, n_room_low);
+            errors = errors + 1;
+        end
+
+        // both
+        r = n_ab_queue;
+        arrive <= 1'b1;
+        waited = 0;
+        while (n_ab_queue - r < 12 && waited < 400) begin
+            @(posedge clk);
+            waited = waited + 1;
+        end
+        arrive    <= 1'b0;
+        desc_full <= 1'b0;
+        wait_idle(20000);
+        for (f = first; f < frames; f = f + 1) begin
+            if (abandoned[f] == 0) begin
+                $display("FAIL: frame %0d not abandoned behind a full descriptor queue", f);
+                errors = errors + 1;
+            end
+        end
+        if (n_ab_queue - r != 12) begin
+            $display("FAIL: %0d frames abandoned for a full descriptor queue, expected 12",
+                     n_ab_queue - r);
+            errors = errors + 1;
+        end
+        $display("phase 9 (descriptor queue full): %0d frames abandoned in %0d cycles",
+                 n_ab_queue - r, waited);
 
         // ------------------------------------------------------------------
         // totals
