@@ -20,7 +20,7 @@ from dyer.oracle import parse_rules
 from dyer.traffic import CASES, Context, cases
 
 CI_FRAME_LIMIT = 400
-RATE_CASES = {"min_size_long", "lane_shared", "set_three_ports"}
+RATE_CASES = {"min_size_long", "lane_shared", "set_three_ports", "lane_bucket"}
 
 
 class StubContext(Context):
@@ -185,6 +185,21 @@ def test_lane_shared_connections(tmp_path):
     assert lanes[0] == lanes[1] and len(set(lanes)) == 3
     assert flows[0].bucket != flows[1].bucket
     assert len({flow.set_index for flow in flows}) == 4
+    assert all(_back_to_back(times[port]) for port in range(4))
+
+
+def test_lane_bucket_connections(tmp_path):
+    events, _ = build("lane_bucket", tmp_path)
+    hashes, times = _connections(events)
+    assert sorted(hashes) == [0, 1, 2, 3]
+    flows = [frames.FlowHash(0, hashes[port].pop()) for port in range(4) if len(hashes[port]) == 1]
+    assert len(flows) == 4
+
+    # One bucket gives one effective bucket under every lane mask
+    assert flows[0].bucket == flows[1].bucket
+    assert len({flow.bucket & 7 for flow in flows}) == 3
+    assert len({flow.set_index for flow in flows}) == 4
+    assert all(len(times[port]) == cases.LaneBucket.frames_per_port for port in range(4))
     assert all(_back_to_back(times[port]) for port in range(4))
 
 

@@ -1334,6 +1334,48 @@ alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"SET
         return result, chosen
 
 
+class LaneBucket(LaneShared):
+    """Ports 0 to 3 receive 60-byte frames of one connection each, back to back from the
+    same moment. The connections of ports 0 and 1 lie in one effective bucket, so a move
+    takes both and never relieves their lane, and their descriptor queues fill. Those of
+    ports 2 and 3 have a home lane each."""
+    name = "lane_bucket"
+    title = "Minimum-size frames of two ports in one bucket, two ports on lanes of their own"
+    seed = 2600
+    frames_per_port = 400
+    marker = b"BUCKMARK"
+    aim = "Ports 0 and 1 share one bucket in two sets, ports 2 and 3 have a lane each."
+    rules = {"base": """\
+alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"BUCKMARK"; sid:26001;)
+"""}
+
+    def connections(self):
+        first, first_hash = self.pick(0, lambda flow_hash: True)
+
+        def same_bucket(flow_hash):
+            return (flow_hash.bucket == first_hash.bucket
+                    and flow_hash.set_index != first_hash.set_index)
+        second, second_hash = self.pick(1, same_bucket)
+
+        chosen = [first_hash, second_hash]
+        result = [first, second]
+        for port in (2, 3):
+            def own_lane(flow_hash):
+                return (_home_lane(flow_hash) not in {_home_lane(h) for h in chosen}
+                        and flow_hash.set_index not in {h.set_index for h in chosen})
+            connection, flow_hash = self.pick(port, own_lane)
+            chosen.append(flow_hash)
+            result.append(connection)
+        return result, chosen
+
+    def build(self):
+        super().build()
+
+        # Frames of ports 0 and 1 are shed, those of ports 2 and 3 never
+        self.traffic.header += [f"least port{port}.abandoned 1" for port in (0, 1)]
+        self.traffic.header += [f"most port{port}.abandoned 0" for port in (2, 3)]
+
+
 class RstOrder(Case):
     """Port 0 receives two full-size frames A and B of a connection, a literal split between
     them. Port 1 receives 17 minimum-size frames of the other direction from A's first byte
@@ -1379,7 +1421,7 @@ CASES = {case.name: case for case in (
     NonIp, BlockedRetransmit, ByteTestTail, PositionalSecond, WithinGap, RxStop, FlowSet,
     TinyRules, RxHold, TxReset, HostReset, CoreReset, RefReset, PllALoss, PllBLoss,
     WatchdogStall, BlockedFlood, FlowAgeing, HostResetRecords, SharedSetStream,
-    ReleaseQueueFull, BridgeTurn, LaneShared, SetThreePorts, RstOrder)}
+    ReleaseQueueFull, BridgeTurn, LaneShared, SetThreePorts, LaneBucket, RstOrder)}
 
 
 # ---------------------------------------------------------------------------
