@@ -50,9 +50,11 @@ when the store needs room the oldest frames released by policy are abandoned and
 Minimum-size frames load a lane by their number rather than their bytes. A lane ends such a job
 every 53 to 62 cycles, and a port brings one such frame every 60.5 cycles, so two connections of
 minimum-size frames on one lane are beyond its rate, and migration moves one of them (section
-6.8). Where no move can help, the frames wait in their ports' descriptor queues and their
-verdicts go late, but the waiting frames take about 3 KB of a port's 8 KB store, so none is
-abandoned, and once the descriptor queues are full the receive FIFOs drop frames (section 6.12).
+6.8). Where no move can help, for example two such connections in one bucket, the frames wait in
+their ports' descriptor queues and their verdicts go late. The waiting frames take only about
+3 KB of a port's 8 KB store, so a full descriptor queue counts as a store short of room (section 7.6):
+the port's oldest late frame is abandoned, its jobs end at once in the lane, and the lane catches
+up, while the port goes on receiving.
 
 8.4 Verdict latency
 ~~~~~~~~~~~~~~~~~~~

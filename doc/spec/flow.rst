@@ -394,11 +394,15 @@ never finds its queue empty.
 ``fr_req`` and ``fw_req`` are levels that a lane holds until the acknowledge, a one-cycle pulse,
 and drops afterwards. The dispatcher keeps its own copy of every request, so that the arbiter
 starts from registers next to it and not from the lanes. A read request rises in the cycle after
-the lane takes its job (``fr_rise``, that is ``job_valid`` and ``job_ready``), a write request in
-the cycle after the lane's raise term (``fw_rise``, made of the three raise outputs of 10.6 and
-the lane's ``fr_ack`` and ``al_ready``), and both fall in the cycle after the acknowledge. In
+the lane takes its job (``fr_rise``, that is ``job_valid`` and ``job_ready``). A write request
+rises two cycles after the lane's raise term (``fw_rise``, made of the three raise outputs of 10.6
+and the lane's ``fr_ack`` and ``al_ready``), which the dispatcher registers once more, because
+the raise logic lies in the lane and a single register left either the net into the copy or the
+net from the copy to the arbiter across half the device (11.50 ns in the sensor image of commit
+5a8ebc8, seed 1). The copy therefore follows the lane's ``fw_req`` a cycle late, and the write
+takes a lane one cycle more per job. Both copies fall in the cycle after the acknowledge. In
 simulation the dispatcher stops the run in any cycle in which a copy differs from the lane's
-request. The read data (``fr_valid``, ``fr_slot``, ``fr_state``, ``fr_c0``,
+request, the write copy's first cycle excepted. The read data (``fr_valid``, ``fr_slot``, ``fr_state``, ``fr_c0``,
 ``fr_c1``) is shared by the lanes and is valid with the lane's ``fr_ack``. The service takes one
 request per cycle, round robin. A request is granted in one cycle and accesses the memory in the
 next, two cycles before ``fr_ack`` for a read and one cycle before ``fw_ack`` for a write. A
@@ -869,13 +873,16 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   (run record 2026-12-21-set-order-ooc). The harness does not model the distance from the lanes.
   The full-device run of the inline image at 90 MHz shows that path from a lane's ``fw_req`` into
   ``pg_vic`` (12.40 ns) and ``pg_ref`` (11.31 ns), and the grant's one-hot lane into the victim
-  RAM's slot words (12.19 ns). Registering the request lines at the boundary removes them, but
-  costs a cycle per access, and ``min_size_long`` then loses frames. The table below gives the
+  RAM's slot words (12.19 ns). Registering every request line at the boundary removed them, but
+  cost a cycle per access, and ``min_size_long`` then lost frames, before the descriptor queues
+  and the job cost of migration. The table below gives the
   worst path of each seed. None of them runs through the descriptor queues, whose paths were
   registered where the first runs found them. With the dispatcher's own copies of the lane
-  requests, the sensor image of commit 5a8ebc8 on seed 1 still shows the distance from the lanes:
-  the copy of lane 1's write request is placed beside the lane, and its net to the grant into
-  ``pg_vic`` crosses half the device (11.50 ns, run record 2026-12-22-layout-5a8ebc8).
+  requests, the sensor image of commit 5a8ebc8 on seed 1 still showed the distance from the lanes:
+  the copy of lane 1's write request was placed beside the lane, and its net to the grant into
+  ``pg_vic`` crossed half the device (11.50 ns, run record 2026-12-22-layout-5a8ebc8). The write
+  request's raise term is now registered once more before the copy (6.6), at a cost of one lane
+  cycle per job, and ``min_size_long`` and ``lane_shared`` still receive every frame.
 
   .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh``, version before the copy
 
@@ -953,14 +960,14 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
      Job cost, 1,500               CI           2           0, 0, 0, 0
      ============================  ===========  ==========  ==================================
 * A lane range whose lanes cannot end the minimum-size jobs of its ports, and which no move can
-  relieve (for example one lane pair that four ports of minimum-size frames all select), fills its
-  lane queues. The frames whose head waits for such a queue stay in their descriptor queues, and
-  once a queue of 16 is full the front end waits at the frame end and the receive FIFO drops
-  frames. Their verdicts go late and are released by the policy, but at most 16 queued frames and
-  32 with jobs, about 3 KB of minimum-size frames, wait in a port's store of 8 KB, so no frame is
-  abandoned and the lanes never catch up. Dispatching such a frame without jobs, with its verdict
-  left to the policy (Specification 7.6 and 8.3), would keep the ports receiving. The other lanes'
-  frames are dispatched meanwhile (6.5).
+  relieve (for example two such connections in one bucket), fills its lane queues. The frames
+  whose head waits for such a queue stay in their descriptor queues, while the other lanes'
+  frames are dispatched (6.5). Their verdicts go late and are released by the policy. At most 32
+  queued frames and 32 with jobs, about 4 KB of minimum-size frames, wait in a port's store of
+  8 KB, so the store alone would never ask for room. A full descriptor queue (``fd_full``)
+  therefore counts as a store short of room in the release queue (Specification 7.6), and the
+  port's oldest late frame is abandoned. Its jobs end at once in the lane, without write-back,
+  and the lane catches up while the front end goes on receiving.
 * A bucket's load covers only the part of the current window that has passed, so a connection
   that outruns its lane with frames of less than 1,452 payload bytes shows a load below the
   margin early in a window and can be moved, and moved again after ``MIG_COOL``. Full-size frames

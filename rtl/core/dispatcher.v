@@ -297,26 +297,33 @@ module dispatcher #(
     reg  [LANES-1:0] h_hot;
     reg  [102:0] h_job;
 
-    // Copies of the lanes' flow requests. A request rises in the cycle after
-    // its raise term and falls in the cycle after its acknowledge, so the
-    // flow table's arbiter works from registers here instead of from the
-    // lanes across the device.
+    // Copies of the lanes' flow requests. A read request rises in the cycle
+    // after its raise term and falls in the cycle after its acknowledge, so
+    // the flow table's arbiter works from registers here instead of from the
+    // lanes across the device. A write request's raise term is registered
+    // once more, because its logic lies in the lane and a single register
+    // left one of the two halves of the net too long. The copy then rises a
+    // cycle after the lane's request, and the lane holds the request until
+    // its acknowledge, so the copy still falls with it.
     reg [LANES-1:0] fr_seen;
     reg [LANES-1:0] fw_seen;
+    reg [LANES-1:0] fw_raised;
 
     always @(posedge clk) begin
         if (rst) begin
-            fr_seen <= {LANES{1'b0}};
-            fw_seen <= {LANES{1'b0}};
+            fr_seen   <= {LANES{1'b0}};
+            fw_seen   <= {LANES{1'b0}};
+            fw_raised <= {LANES{1'b0}};
         end else begin
-            fr_seen <= (fr_seen & ~fr_ack) | fr_rise;
-            fw_seen <= (fw_seen & ~fw_ack) | fw_rise;
+            fr_seen   <= (fr_seen & ~fr_ack) | fr_rise;
+            fw_raised <= fw_rise;
+            fw_seen   <= (fw_seen & ~fw_ack) | fw_raised;
         end
     end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (!rst && (fr_seen != fr_req || fw_seen != fw_req)) begin
+        if (!rst && (fr_seen != fr_req || fw_seen != (fw_req & ~fw_raised))) begin
             $display("ERROR %m: request copies %b %b differ from the requests %b %b",
                      fr_seen, fw_seen, fr_req, fw_req);
             $stop;

@@ -750,7 +750,7 @@ module tb_flow;
             if ((fd_valid & ~dut.dq_room) != 4'd0)
                 $fdisplay(log_fd, "MARK %0d queue_full", now);
             if (dut.table_unit.g_write && dut.table_unit.pg_clear &&
-                now - read_at[dut.table_unit.pg_lane] <= 3)
+                now - read_at[dut.table_unit.pg_lane] <= 4)
                 $fdisplay(log_fd, "MARK %0d clear_at_read", now);
             if (dut.table_unit.g_write && dut.table_unit.pg_vic && dut.table_unit.pg_clear)
                 $fdisplay(log_fd, "MARK %0d clear_victim", now);
