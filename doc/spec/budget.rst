@@ -52,9 +52,10 @@ every 53 to 62 cycles, and a port brings one such frame every 60.5 cycles, so tw
 minimum-size frames on one lane are beyond its rate, and migration moves one of them (section
 6.8). Where no move can help, for example two such connections in one bucket, the frames wait in
 their ports' descriptor queues and their verdicts go late. The waiting frames take only about
-3 KB of a port's 8 KB store, so a full descriptor queue counts as a store short of room (section 7.6):
-the port's oldest late frame is abandoned, its jobs end at once in the lane, and the lane catches
-up, while the port goes on receiving.
+3 KB of a port's 8 KB store, so a full descriptor queue counts as a store short of room (section
+7.6) and the port's oldest late frame is abandoned. This sheds too slowly for two ports of
+minimum-size frames in one bucket, and the receive FIFO of one of them still drops frames
+(section 6.12).
 
 8.4 Verdict latency
 ~~~~~~~~~~~~~~~~~~~

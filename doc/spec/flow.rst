@@ -394,15 +394,16 @@ never finds its queue empty.
 ``fr_req`` and ``fw_req`` are levels that a lane holds until the acknowledge, a one-cycle pulse,
 and drops afterwards. The dispatcher keeps its own copy of every request, so that the arbiter
 starts from registers next to it and not from the lanes. A read request rises in the cycle after
-the lane takes its job (``fr_rise``, that is ``job_valid`` and ``job_ready``). A write request
-rises two cycles after the lane's raise term (``fw_rise``, made of the three raise outputs of 10.6
-and the lane's ``fr_ack`` and ``al_ready``), which the dispatcher registers once more, because
-the raise logic lies in the lane and a single register left either the net into the copy or the
-net from the copy to the arbiter across half the device (11.50 ns in the sensor image of commit
-5a8ebc8, seed 1). The copy therefore follows the lane's ``fw_req`` a cycle late, and the write
-takes a lane one cycle more per job. Both copies fall in the cycle after the acknowledge. In
-simulation the dispatcher stops the run in any cycle in which a copy differs from the lane's
-request, the write copy's first cycle excepted. The read data (``fr_valid``, ``fr_slot``, ``fr_state``, ``fr_c0``,
+the lane takes its job (``fr_rise``, that is ``job_valid`` and ``job_ready``). The copy of a
+write request is the lane's ``fw_req`` registered once, cleared by the acknowledge, so it rises
+a cycle after the lane's request and the write takes a lane one cycle more per job. A copy made
+from the lane's raise term instead (``fw_rise``, the three raise outputs of 10.6 with the lane's
+``fr_ack`` and ``al_ready``), one cycle earlier, took the lane's walk logic across the device:
+the copy's net to the grant into ``pg_vic`` took 11.50 ns in the sensor image of commit 5a8ebc8
+(seed 1), and the lane's job state through its walk-end logic, placed beside the arbiter, 11.63
+ns in the inline image of commit 0342763 (seed 2). Both copies fall in the cycle after the
+acknowledge. In simulation the dispatcher stops the run in any cycle in which a copy differs
+from the lane's request, the write copy's first cycle excepted. The read data (``fr_valid``, ``fr_slot``, ``fr_state``, ``fr_c0``,
 ``fr_c1``) is shared by the lanes and is valid with the lane's ``fr_ack``. The service takes one
 request per cycle, round robin. A request is granted in one cycle and accesses the memory in the
 next, two cycles before ``fr_ack`` for a read and one cycle before ``fw_ack`` for a write. A
@@ -881,8 +882,8 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   requests, the sensor image of commit 5a8ebc8 on seed 1 still showed the distance from the lanes:
   the copy of lane 1's write request was placed beside the lane, and its net to the grant into
   ``pg_vic`` crossed half the device (11.50 ns, run record 2026-12-22-layout-5a8ebc8). The write
-  request's raise term is now registered once more before the copy (6.6), at a cost of one lane
-  cycle per job, and ``min_size_long`` and ``lane_shared`` still receive every frame.
+  copy is now taken from the lane's registered request (6.6), at a cost of one lane cycle per
+  job, and ``min_size_long`` and ``lane_shared`` still receive every frame.
 
   .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh``, version before the copy
 
@@ -966,8 +967,17 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   queued frames and 32 with jobs, about 4 KB of minimum-size frames, wait in a port's store of
   8 KB, so the store alone would never ask for room. A full descriptor queue (``fd_full``)
   therefore counts as a store short of room in the release queue (Specification 7.6), and the
-  port's oldest late frame is abandoned. Its jobs end at once in the lane, without write-back,
-  and the lane catches up while the front end goes on receiving.
+  port's oldest late frame is abandoned. Its jobs end in the lane without walk or write-back.
+  This does not yet keep up. In the top-level case ``lane_bucket`` (two ports of minimum-size
+  frames in one bucket, 400 frames a port) ports 0 and 1 receive 400 and 389 frames with 0 and
+  21 receive overflows, 126 and 287 frames abandoned, against 329 and 275 frames with 117 and 184
+  overflows and none abandoned before the change, and the case stays a listed miss. Three limits
+  were seen in that run. An inline frame can be abandoned only after the policy has released it,
+  which the transmitter paces at one frame per frame time. An abandoned job still takes the lane
+  through its flow-state read and clear, so the shared lane ended 21 to 39 jobs per 900 cycles
+  against 29.8 arriving. Port 0's head won the lane's freed room more often than port 1's, so
+  port 1's queue stayed full in 780 to 873 of every 900 cycles. Starting the abandonment at 24
+  queued frames instead of 32 was tried and gave 64 overflows on port 1, so it was not kept.
 * A bucket's load covers only the part of the current window that has passed, so a connection
   that outruns its lane with frames of less than 1,452 payload bytes shows a load below the
   margin early in a window and can be moved, and moved again after ``MIG_COOL``. Full-size frames

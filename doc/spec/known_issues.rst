@@ -78,9 +78,10 @@ sections above give the details, and each figure names the run or test that made
                                                                      seed 1 and none with the CI seed, against 549 with
                                                                      payload-only migration counts (section 6.12). A lane
                                                                      range that cannot end its ports' minimum-size jobs and
-                                                                     that no move relieves holds those ports' frames in their
-                                                                     descriptor queues, and their receive FIFOs drop frames
-                                                                     once the queues are full (section 6.12)
+                                                                     that no move relieves abandons its ports' oldest late
+                                                                     frames while their descriptor queues are full (section
+                                                                     7.6), but not fast enough: in ``lane_bucket`` (listed
+                                                                     miss) port 1 still drops 21 of 400 frames (section 6.12)
    K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
          lane load                                                   13 of 5,383 verdicts are late in each image, none
                                                                      abandoned, at a walked ratio of 0.816 (run record

@@ -297,33 +297,35 @@ module dispatcher #(
     reg  [LANES-1:0] h_hot;
     reg  [102:0] h_job;
 
-    // Copies of the lanes' flow requests. A read request rises in the cycle
-    // after its raise term and falls in the cycle after its acknowledge, so
-    // the flow table's arbiter works from registers here instead of from the
-    // lanes across the device. A write request's raise term is registered
-    // once more, because its logic lies in the lane and a single register
-    // left one of the two halves of the net too long. The copy then rises a
-    // cycle after the lane's request, and the lane holds the request until
-    // its acknowledge, so the copy still falls with it.
+    // Copies of the lanes' flow requests, so that the flow table's arbiter
+    // works from registers here instead of from the lanes across the device.
+    // A read request's copy rises in the cycle after its raise term. A write
+    // request's copy follows the lane's registered request a cycle late,
+    // because the raise logic of a write lies deep in the lane, and taking it
+    // across pulled the lane's own walk logic towards the arbiter. Both fall
+    // in the cycle after the acknowledge.
     reg [LANES-1:0] fr_seen;
     reg [LANES-1:0] fw_seen;
-    reg [LANES-1:0] fw_raised;
 
     always @(posedge clk) begin
         if (rst) begin
-            fr_seen   <= {LANES{1'b0}};
-            fw_seen   <= {LANES{1'b0}};
-            fw_raised <= {LANES{1'b0}};
+            fr_seen <= {LANES{1'b0}};
+            fw_seen <= {LANES{1'b0}};
         end else begin
-            fr_seen   <= (fr_seen & ~fr_ack) | fr_rise;
-            fw_raised <= fw_rise;
-            fw_seen   <= (fw_seen & ~fw_ack) | fw_raised;
+            fr_seen <= (fr_seen & ~fr_ack) | fr_rise;
+            fw_seen <= fw_req & ~fw_ack;
         end
     end
 
 `ifndef SYNTHESIS
+    // the write copy lags the lane's request by its first cycle only
+    reg [LANES-1:0] fw_first;
+
     always @(posedge clk)
-        if (!rst && (fr_seen != fr_req || fw_seen != (fw_req & ~fw_raised))) begin
+        fw_first <= rst ? {LANES{1'b0}} : fw_rise;
+
+    always @(posedge clk)
+        if (!rst && (fr_seen != fr_req || fw_seen != (fw_req & ~fw_first))) begin
             $display("ERROR %m: request copies %b %b differ from the requests %b %b",
                      fr_seen, fw_seen, fr_req, fw_req);
             $stop;
