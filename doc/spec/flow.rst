@@ -969,15 +969,16 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   therefore counts as a store short of room in the release queue (Specification 7.6), and the
   port's oldest late frame is abandoned. Its jobs end in the lane without walk or write-back.
   This does not yet keep up. In the top-level case ``lane_bucket`` (two ports of minimum-size
-  frames in one bucket, 400 frames a port) ports 0 and 1 receive 400 and 389 frames with 0 and
-  21 receive overflows, 126 and 287 frames abandoned, against 329 and 275 frames with 117 and 184
-  overflows and none abandoned before the change, and the case stays a listed miss. Three limits
-  were seen in that run. An inline frame can be abandoned only after the policy has released it,
-  which the transmitter paces at one frame per frame time. An abandoned job still takes the lane
-  through its flow-state read and clear, so the shared lane ended 21 to 39 jobs per 900 cycles
-  against 29.8 arriving. Port 0's head won the lane's freed room more often than port 1's, so
-  port 1's queue stayed full in 780 to 873 of every 900 cycles. Starting the abandonment at 24
-  queued frames instead of 32 was tried and gave 64 overflows on port 1, so it was not kept.
+  frames in one bucket, 400 frames a port) ports 0 and 1 receive 400 and 352 frames with 0 and
+  85 receive overflows and 123 and 226 frames abandoned, against 329 and 275 frames with 117 and
+  184 overflows and none abandoned without the abandonment on a full queue. The case stays a
+  listed miss (run record 2026-12-22-lane-bucket). The extra cycle of each write (6.6) costs
+  this case: without it port 1 received 389 frames with 21 overflows. Three limits were seen.
+  An inline frame can be abandoned only after the policy has released it, which the transmitter
+  paces at one frame per frame time. An abandoned job still takes the lane through its
+  flow-state read and clear, so the shared lane ended 21 to 39 jobs per 900 cycles against 29.8
+  arriving. Port 0's head won the lane's freed room more often than port 1's, so port 1's queue
+  stayed full in 780 to 873 of every 900 cycles.
 * A bucket's load covers only the part of the current window that has passed, so a connection
   that outruns its lane with frames of less than 1,452 payload bytes shows a load below the
   margin early in a window and can be moved, and moved again after ``MIG_COOL``. Full-size frames

@@ -81,7 +81,7 @@ sections above give the details, and each figure names the run or test that made
                                                                      that no move relieves abandons its ports' oldest late
                                                                      frames while their descriptor queues are full (section
                                                                      7.6), but not fast enough: in ``lane_bucket`` (listed
-                                                                     miss) port 1 still drops 21 of 400 frames (section 6.12)
+                                                                     miss) port 1 still drops 48 of 400 frames (section 6.12)
    K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
          lane load                                                   13 of 5,383 verdicts are late in each image, none
                                                                      abandoned, at a walked ratio of 0.816 (run record

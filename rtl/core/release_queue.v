@@ -392,9 +392,9 @@ module release_queue #(
     // pointers to save a subtraction, or while the port's descriptor queue
     // is full, so that a lane that stays behind sheds its late frames
     // instead of holding the front end until the receive FIFO overflows.
-    // The test is registered, which keeps the subtraction out of the request
-    // path. It can then ask for a frame a cycle after room appeared, and the
-    // frame asked for is late and released by policy anyway.
+    // The test is registered to keep the subtraction out of the request
+    // path, so the grant below also waits out a frame freed in the cycle
+    // before the request.
     wire [9:0] used = fs_wptr - tail_start;
     reg        short;
 

@@ -54,7 +54,7 @@ section 11, list every open item with its reason.
 | Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set; the model skips, ages entries and keeps blocked marks exactly as the lanes and the flow table do | `tests/unit`, commit d31e13f |
 | Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit d31e13f |
-| Top-level testbench against the model | Forty-two runs match the model in CI: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) and an RST whose header arrives before another port's frame of its set (`rst_order`, both images); R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `make top`: 42 passed, 0 listed misses | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, CI run of commit 5a8ebc8 in a clean clone, `make top` at commit b90e0dc |
+| Top-level testbench against the model | Forty-two of the forty-three CI runs match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) and an RST whose header arrives before another port's frame of its set (`rst_order`, both images); R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. The forty-third, `lane_bucket` (two ports of minimum-size frames in one bucket), is a listed miss (K19). `make top`: 42 passed, 1 listed miss | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-22-lane-bucket.md`, `make top` at commit f41f5e6 |
 | Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
@@ -68,7 +68,7 @@ section 11, list every open item with its reason.
 | Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss, and the 24 us deadline under both policies, every late frame counted; alerts equal to the single-lane model in every run | `runs/rate-2026-12-22-5a8ebc8.md`, on the RTL of commit 5a8ebc8 |
 | Line coverage of the testbench | 96.6% of 4,753 RTL lines, 95.6% from the top-level cases alone; seven files below 90% (K21) | `make coverage` on the RTL of commit 5a8ebc8, `runs/2026-12-22-signoff-5a8ebc8.md` |
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit 5a8ebc8, `runs/2026-12-22-signoff-5a8ebc8.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
-| Murphi models | `make model`: the migration protocol (72,186,834 states, 192 s) and the flow-table pipeline (2,804,779 states, 171 s) report no error within the 300 s limit. Neither model was changed or run again for the room retry and the early pick of commit 966e448; Specification 6.10 gives why they still cover them | `make model` at commit 264d139, `runs/2026-12-22-signoff-264d139.md` |
+| Murphi models | `make model`: the migration protocol (72,186,834 states, 237 s) and the flow-table pipeline (2,804,779 states, 154 s) report no error within the 300 s limit. Neither model was changed for the room retry and the early pick of commit 966e448 (Specification 6.10 gives why they still cover them), and neither models abandonment or the write-request copy | `make model` at commit fd27189 |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 | Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
 | Hold analysis | nextpnr-ecp5 reports hold violations when they exist: `flow/hold_probe.sh` builds a design with one and fails if it is not reported | `flow/hold_probe.sh`, `runs/2026-12-21-floorplan-routed.md`, commit d31e13f |
@@ -81,7 +81,7 @@ section 11, list every open item with its reason.
 | Core clock in the full device | the sensor image meets every clock on seed 4 at 96.12 MHz core but misses 90 MHz on the committed seed 1 at 86.95 MHz, and seeds 2 and 3 did not finish routing; the inline image reaches 88.18 MHz on seed 3 (above the 82.26 MHz of commit 9fcabe1, below 90), all on the RTL of commit 5a8ebc8. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 89.9% (sensor) and 89.4% (inline) of the logic cells. Worst paths: a lane's copied write request in the dispatcher into the flow-state grant (sensor seed 1) and the transmit handshake through the shell's `tx_down` (inline seed 3), which commit b90e0dc removes; the inline image of b90e0dc reaches 85.77 MHz on seed 2, limited by the release queue's store-room test into its abandonment request, and its seed 1 was unfinished, still routing, when these figures were written. Before the descriptor queues the sensor image reached 91.14 MHz (commit 9fcabe1); on the tree of commit 81b8476 84.98 (sensor) and 79.21 MHz (inline) (`runs/2026-12-22-layout-5a8ebc8.md`, `runs/2026-12-22-layout-e2c4f42.md`, K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
-| Lasting lane overload | a lane range that cannot end its ports' minimum-size jobs, and that no move relieves, holds those ports' frames in their descriptor queues, and their receive FIFOs drop frames once the queues are full; such frames are not yet decided by the late-verdict policy without their jobs (K19) |
+| Lasting lane overload | a lane range that cannot end its ports' minimum-size jobs, and that no move relieves, now abandons its ports' oldest late frames while their descriptor queues are full, but too slowly: in `lane_bucket` port 1 receives 352 of 400 frames with 85 receive overflows (21 before the write-request copy of commit fd27189), so the case is a listed miss. An inline frame can be abandoned only after its policy release, and an abandoned job still costs its lane a flow-state read and clear (K19, `runs/2026-12-22-lane-bucket.md`) |
 | One flow-table set at line rate | one set keeps up with four ports of minimum-size frames only when they hit and carry one job; four ports of new connections in one set, or two jobs a frame on three ports, fall behind (`set_line3_two` and `set_line_two`, listed misses of `tb/unit/flow/run.sh`) (K29) |
 | Take order with a full descriptor queue | the takes follow the wire only while a port's queue of 32 has room, so a set pending for 32 minimum-size frame times, or a lane that stays full, can move a port's takes and its alerts against the model (K30) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
