@@ -65,7 +65,7 @@ section 11, list every open item with its reason.
 | Dispatcher rate | 11.05 and 11.12 cycles per frame on hits and 14.01 and 14.09 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 14.02 cycles per frame on hits (four ports of minimum-size frames in one set at line rate) and 18.04 on inserts; a lane whose queue is full holds up only the ports whose head frame waits for it, and a lane loaded by minimum-size jobs hands a bucket to a lighter lane | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, commit 966e448 |
 | Flow unit out of context | 124.36, 125.50 and 125.34 MHz on seeds 1 to 3 against 120, every port of the unit launched and captured by a register (`tb/unit/flow/ooc.sh`) | RTL of commit 5a8ebc8, `doc/spec/flow.rst` 6.12 |
 | Units out of context at 120 MHz | release path 124.6 to 139.7 MHz; alert collector 169.9 to 171.9; front end 140.9 to 154.0; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/2026-12-21-set-order-ooc.md` (release path and front end, RTL of this change), `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
-| Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss, and the 24 us deadline under both policies, every late frame counted; alerts equal to the single-lane model in every run | `runs/rate-2026-12-22-5a8ebc8.md`, on the RTL of commit 5a8ebc8 |
+| Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; no run loses a frame | `runs/rate-2026-12-22-f41f5e6.md`, on the RTL of commit f41f5e6 |
 | Line coverage of the testbench | 96.6% of 4,753 RTL lines, 95.6% from the top-level cases alone; seven files below 90% (K21) | `make coverage` on the RTL of commit 5a8ebc8, `runs/2026-12-22-signoff-5a8ebc8.md` |
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit 5a8ebc8, `runs/2026-12-22-signoff-5a8ebc8.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
 | Murphi models | `make model`: the migration protocol (72,186,834 states, 237 s) and the flow-table pipeline (2,804,779 states, 154 s) report no error within the 300 s limit. Neither model was changed for the room retry and the early pick of commit 966e448 (Specification 6.10 gives why they still cover them), and neither models abandonment or the write-request copy | `make model` at commit fd27189 |
@@ -85,7 +85,7 @@ section 11, list every open item with its reason.
 | One flow-table set at line rate | one set keeps up with four ports of minimum-size frames only when they hit and carry one job; four ports of new connections in one set, or two jobs a frame on three ports, fall behind (`set_line3_two` and `set_line_two`, listed misses of `tb/unit/flow/run.sh`) (K29) |
 | Take order with a full descriptor queue | the takes follow the wire only while a port's queue of 32 has room, so a set pending for 32 minimum-size frame times, or a lane that stays full, can move a port's takes and its alerts against the model (K30) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
-| Rate runs | on the RTL of commit 5a8ebc8 full-size frames of one class are walked 1.92 times with 416 late verdicts and 2 abandoned frames, and the overload mix has 13 late verdicts in each image, against 8 at commit 82e757f and 14 at 81b8476; both stay listed misses (K5, K20) (`runs/rate-2026-12-22-5a8ebc8.md`) |
+| Rate runs | `make rate` on the RTL of commit f41f5e6: 6 of 8 runs as listed. The deadline runs `late_open` and `late_closed` fail with one alert more than the model (30 against 29) on a frame abandoned just after its alert was taken (K18); both passed at commit 5a8ebc8, before the write-request copy's extra lane cycle moved that abandonment. Full-size frames of one class are walked 1.92 times with 421 late verdicts and 1 abandoned frame, and the overload mix has 14 late verdicts in each image (416, 2 and 13 at commit 5a8ebc8); both stay listed misses (K5, K20) (`runs/rate-2026-12-22-f41f5e6.md`) |
 | Skipping | walked bytes reach 1.92 times the arriving bytes on full-size frames of one class in the rate run, cause not found; only 15 hits per frame are kept, and walking starts after the frame end (K5) |
 | Capture path | the HyperRAM read sampling phase is fixed and has no margin over the assumed clock-to-data range, and the ring holds 200 ms of excess only for frames of about 480 B and more (K7) |
 | Release runs | `make release` (hold probe, four seeds per image with the lock, timing enforced) has not passed: the locked sensor image does not route (K25). CI synthesizes and packs both images; `make layout` places and routes them without the lock, timing reported, not enforced |
