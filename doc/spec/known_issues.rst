@@ -69,7 +69,9 @@ sections above give the details, and each figure names the run or test that made
                                                                      a full reload meets this (section 6.12)
    K18   An alert just before its frame's abandonment stays          The alerted mark follows the collector's pick by a few
                                                                      cycles, and an abandonment found after a job's write
-                                                                     request leaves its write-back (section 10.14)
+                                                                     request leaves its write-back (section 10.14). The rate
+                                                                     runs ``late_open`` and ``late_closed`` of commit f41f5e6
+                                                                     fail on one such alert (30 against 29)
    K19   Little margin for minimum-size frames at line rate          ``min_size_long`` matches the model, but the shared
                                                                      hand-off is busy in about 87% of cycles, and lanes 4 and
                                                                      7 take 17% of the jobs each, because the bucket spread
