@@ -59,20 +59,20 @@ section 11, list every open item with its reason.
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
 | Host-domain reset, bridge turn and watchdog | eight records waiting in the record FIFO all arrive after a host reset (none before); a read among streaming records is answered in 0.94 us, the bus turning after at most 64 bytes; a host reset with WDOG_TIMEOUT at its reset value restarts the watchdog count (`tb_watchdog`) | `runs/2026-12-21-fault-cases.md`, commit fd6ce78 |
-| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit 5a8ebc8 every routed image passes: hold margin 1.29 and 1.34 ns, input setup 1.68 and 1.71 ns, output 0.84 and 1.37 ns (sensor seeds 1 and 4), and hold 1.76, input setup 1.73 and output 0.57 ns (inline seed 3); the inline image of commit b90e0dc passes on seed 2 with hold 1.39, input setup 1.63 and output 0.54 ns | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-22-layout-5a8ebc8.md` |
-| Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42 and 5a8ebc8, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-22-layout-5a8ebc8.md` |
+| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit f41f5e6 every routed image passes: hold margin 1.34 to 1.92 ns, input setup 0.83 to 1.94 ns and output 0.39 to 1.49 ns on sensor seeds 1 to 3, and hold 1.38, input setup 2.05 and output 0.96 ns on inline seed 2 | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-22-layout-f41f5e6.md` |
+| Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42, 5a8ebc8, 0342763 and f41f5e6, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-22-layout-f41f5e6.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
-| Dispatcher rate | 11.05 and 11.12 cycles per frame on hits and 14.01 and 14.09 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 14.02 cycles per frame on hits (four ports of minimum-size frames in one set at line rate) and 18.04 on inserts; a lane whose queue is full holds up only the ports whose head frame waits for it, and a lane loaded by minimum-size jobs hands a bucket to a lighter lane | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, commit 966e448 |
+| Dispatcher rate | 11.05 and 11.12 cycles per frame on hits and 14.01 and 14.09 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 14.02 cycles per frame on hits (four ports of minimum-size frames in one set at line rate) and 18.04 on inserts; a lane whose queue is full holds up only the ports whose head frame waits for it, and a lane loaded by minimum-size jobs hands a bucket to a lighter lane | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, commit 966e448, the same figures at commit f41f5e6 |
 | Flow unit out of context | 124.36, 125.50 and 125.34 MHz on seeds 1 to 3 against 120, every port of the unit launched and captured by a register (`tb/unit/flow/ooc.sh`) | RTL of commit 5a8ebc8, `doc/spec/flow.rst` 6.12 |
 | Units out of context at 120 MHz | release path 124.6 to 139.7 MHz; alert collector 169.9 to 171.9; front end 140.9 to 154.0; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/2026-12-21-set-order-ooc.md` (release path and front end, RTL of this change), `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
 | Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; no run loses a frame | `runs/rate-2026-12-22-f41f5e6.md`, on the RTL of commit f41f5e6 |
-| Line coverage of the testbench | 96.6% of 4,753 RTL lines, 95.6% from the top-level cases alone; seven files below 90% (K21) | `make coverage` on the RTL of commit 5a8ebc8, `runs/2026-12-22-signoff-5a8ebc8.md` |
-| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit 5a8ebc8, `runs/2026-12-22-signoff-5a8ebc8.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
+| Line coverage of the testbench | 96.6% of 4,757 RTL lines, 95.8% from the top-level cases alone; seven files below 90% (K21). The target itself fails, because `tb_release` fails when built with Verilator for coverage (it passes under Icarus in CI) | `make coverage` on the RTL of commit f41f5e6, `runs/2026-12-22-layout-f41f5e6.md` |
+| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit f41f5e6, `runs/2026-12-22-layout-f41f5e6.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
 | Murphi models | `make model`: the migration protocol (72,186,834 states, 237 s) and the flow-table pipeline (2,804,779 states, 154 s) report no error within the 300 s limit. Neither model was changed for the room retry and the early pick of commit 966e448 (Specification 6.10 gives why they still cover them), and neither models abandonment or the write-request copy | `make model` at commit fd27189 |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 | Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
 | Hold analysis | nextpnr-ecp5 reports hold violations when they exist: `flow/hold_probe.sh` builds a design with one and fails if it is not reported | `flow/hold_probe.sh`, `runs/2026-12-21-floorplan-routed.md`, commit d31e13f |
-| Netlist smoke test | `tiny_rules` on the synthesized core: 8 of 8 alerts (inline) and 9 of 9 (sensor), no difference to the model (`make smoke`) | `runs/2026-12-22-signoff-5a8ebc8.md`, RTL of commit 5a8ebc8 |
+| Netlist smoke test | `tiny_rules` on the synthesized core: 8 of 8 alerts (inline) and 9 of 9 (sensor), no difference to the model (`make smoke`) | `runs/2026-12-22-layout-f41f5e6.md`, RTL of commit f41f5e6 |
 
 ### Open
 
