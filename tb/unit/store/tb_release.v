@@ -169,13 +169,33 @@ module tb_release;
     // the event reader stops for 2,000 cycles in every 4,000, so events
     // wait in the queue's pending registers and some are lost
     reg [31:0] ticks = 0;
+    reg        drain = 1'b0;
     always @(posedge clk) ticks <= ticks + 1;
-    assign ev_ready = (ticks % 4000) < 2000;
+    assign ev_ready = drain || (ticks % 4000) < 2000;
+
+    // random streams
+    // Every process draws from its own xorshift stream, so that the order in
+    // which a simulator runs the processes of one time step cannot change the
+    // draws, and both simulators see the same scenario.
+    function [31:0] shuffle;
+        input [31:0] seed;
+        reg   [31:0] x;
+        begin
+            x       = seed ^ (seed << 13);
+            x       = x ^ (x >> 17);
+            shuffle = x ^ (x << 5);
+        end
+    endfunction
+
+    reg [31:0] grant_seed = 32'd7;
+    reg [31:0] race_seed  = 32'd11;
+    reg [31:0] scene_seed = 32'd13;
 
     always @(posedge clk) begin
-        ab_gnt_random <= race_mode ? (($random & 3) == 0) : (($random & 3) != 0);
+        grant_seed     = shuffle(grant_seed);
+        ab_gnt_random <= race_mode ? (grant_seed[1:0] == 2'd0) : (grant_seed[1:0] != 2'd0);
         ab_gnt        <= !rst && ab_req && (!gnt_random || ab_gnt_random);
-        tx_ready_q    <= tx_ready && (!ready_random || (($random & 3) != 0));
+        tx_ready_q    <= tx_ready && (!ready_random || grant_seed[17:16] != 2'd0);
     end
 
     // ------------------------------------------------------------------
@@ -231,6 +251,17 @@ module tb_release;
     reg [9:0]  wptr_tb = 10'd0;
     reg [15:0] frame_at [0:1023];
 
+    // The stimulus acts 1 ns after the rising edge, away from every process
+    // that samples on the edge. Verilator 5.046 applies a non-blocking
+    // assignment made after @(posedge clk) in an initial block at once, so
+    // stimulus on the edge would reach the DUT a cycle earlier than in Icarus.
+    task next_cycle;
+        begin
+            @(posedge clk);
+            #1;
+        end
+    endtask
+
     always @(*) oldest_no = frame_at[fs_tail];
 
     task send_frame;
@@ -241,9 +272,9 @@ module tb_release;
         reg [9:0] start;
         begin
             arrive <= 1'b1;
-            @(posedge clk);
+            next_cycle;
             while (fs_room < 11'd192)
-                @(posedge clk);
+                next_cycle;
             arrive   <= 1'b0;
             rx_first <= 1'b1;
             start     = wptr_tb;
@@ -262,13 +293,15 @@ module tb_release;
                     fd_start    <= start;
                     fd_inspect  <= inspect[f][0];
                 end
-                @(posedge clk);
+                next_cycle;
                 rx_first <= 1'b0;
-                fs_we    <= 1'b0;
                 fd_take  <= 1'b0;
-                if (!fast)
-                    repeat (3) @(posedge clk);
+                if (!fast) begin
+                    fs_we <= 1'b0;
+                    repeat (3) next_cycle;
+                end
             end
+            fs_we       <= 1'b0;
             fe_valid    <= 1'b1;
             fe_frame_no <= f[15:0];
             fe_len      <= len[f][10:0];
@@ -277,9 +310,9 @@ module tb_release;
             fe_time[f]   = now;
             if (delay0[f] != NEVER) due0[f] = now + delay0[f];
             if (delay1[f] != NEVER) due1[f] = now + delay1[f];
-            @(posedge clk);
+            next_cycle;
             fe_valid <= 1'b0;
-            repeat (6) @(posedge clk);
+            repeat (6) next_cycle;
         end
     endtask
 
@@ -356,8 +389,11 @@ module tb_release;
     always @(posedge clk) begin
         if (race_mode && ab_req && race[oldest_no] != 0) begin
             requested[oldest_no] = 1;
-            if (due0[oldest_no] < 0 && ({$random} % 3) != 0) begin
-                due0[oldest_no]   = now + ({$random} % 6);
+            race_seed = shuffle(race_seed);
+            // The result is due one cycle ahead at the earliest, because the
+            // lane model reads due0 in this time step as well.
+            if (due0[oldest_no] < 0 && race_seed[7:0] % 3 != 0) begin
+                due0[oldest_no]   = now + 1 + race_seed[31:16] % 6;
                 delay0[oldest_no] = 0;
                 if (low > oldest_no)
                     low = oldest_no;
@@ -710,7 +746,7 @@ module tb_release;
         begin
             n = 0;
             while ((fs_room != 11'd1024 || tx_in) && n < cycles) begin
-                @(posedge clk);
+                next_cycle;
                 n = n + 1;
             end
             if (n >= cycles) begin
@@ -718,7 +754,7 @@ module tb_release;
                          $time, fs_room, cycles);
                 errors = errors + 1;
             end
-            repeat (10) @(posedge clk);
+            repeat (10) next_cycle;
         end
     endtask
 
@@ -749,6 +785,19 @@ module tb_release;
     integer n_req;
     integer n_room_low;
     integer waited;
+    integer quiet;
+    integer size;
+    integer wait0;
+    integer wait1;
+
+    task pick;
+        input  integer range;
+        output integer value;
+        begin
+            scene_seed = shuffle(scene_seed);
+            value      = scene_seed % range;
+        end
+    endtask
 
     initial begin
         for (i = 0; i < NF; i = i + 1) begin
@@ -757,21 +806,23 @@ module tb_release;
             res_taken[i] = 0; walk_at[i] = -1; race[i] = 0; requested[i] = 0;
             expect_tx[i] = 0; send_dj[i] = 0; late[i] = 0;
         end
-        repeat (5) @(posedge clk);
+        repeat (5) next_cycle;
         rst <= 1'b0;
-        repeat (5) @(posedge clk);
+        repeat (5) next_cycle;
 
         // phase 1: mixed verdicts, fail-open, late frames in between
         fail_closed  = 1'b0;
         ready_random = 1'b1;
         first = frames;
         for (f = first; f < first + 120; f = f + 1) begin
-            r = $random;
-            define_frame(f, 60 + ({$random} % 1459), (f % 7) != 3, (f % 23) == 5,
+            pick(1459, size);
+            pick(((f % 9) == 4) ? 300 : 400, wait0);
+            pick(300, wait1);
+            define_frame(f, 60 + size, (f % 7) != 3, (f % 23) == 5,
                          (f % 5 == 0) ? 2 : ((f % 11 == 4) ? 0 : 1),
                          (f % 17) == 9, (f % 13) == 2,
-                         ((f % 9) == 4) ? DEADLINE + 200 + {$random} % 300 : 20 + {$random} % 400,
-                         ((f % 10) == 5) ? DEADLINE + 100 : 30 + {$random} % 300);
+                         ((f % 9) == 4) ? DEADLINE + 200 + wait0 : 20 + wait0,
+                         ((f % 10) == 5) ? DEADLINE + 100 : 30 + wait1);
         end
         expect_frames(first, first + 120);
         frames = first + 120;
@@ -783,9 +834,10 @@ module tb_release;
         // phase 2: fail-closed with late frames
         fail_closed = 1'b1;
         first = frames;
-        for (f = first; f < first + 40; f = f + 1)
-            define_frame(f, 64 + ({$random} % 600), 1, 0, 1, 0, 0,
-                         ((f % 4) == 1) ? DEADLINE + 150 : 40, 0);
+        for (f = first; f < first + 40; f = f + 1) begin
+            pick(600, size);
+            define_frame(f, 64 + size, 1, 0, 1, 0, 0, ((f % 4) == 1) ? DEADLINE + 150 : 40, 0);
+        end
         expect_frames(first, first + 40);
         frames = first + 40;
         for (f = first; f < frames; f = f + 1)
@@ -817,7 +869,7 @@ module tb_release;
             delay0[f] = 0;
         end
         low = first + 5;
-        repeat (50) @(posedge clk);
+        repeat (50) next_cycle;
         $display("phase 3 (abandonment): %0d frames abandoned", n_ab);
 
         // phase 3b: results of late frames meet their abandonment, and
@@ -836,7 +888,7 @@ module tb_release;
         frames = first + 40;
         for (f = first; f < frames; f = f + 1)
             send_frame(f);
-        repeat (DEADLINE + 100) @(posedge clk);
+        repeat (DEADLINE + 100) next_cycle;
         race_mode = 1'b0;
         for (f = first; f < frames; f = f + 1) begin
             if (due0[f] < 0) begin
@@ -870,13 +922,13 @@ module tb_release;
         frames = first + 4;
         send_frame(first);
         send_frame(first + 1);
-        repeat (20) @(posedge clk);
+        repeat (20) next_cycle;
         if (backlog) begin
             $display("FAIL: backlog with two full frames queued");
             errors = errors + 1;
         end
         send_frame(first + 2);
-        repeat (20) @(posedge clk);
+        repeat (20) next_cycle;
         if (!backlog) begin
             $display("FAIL: no backlog with three full frames queued");
             errors = errors + 1;
@@ -918,7 +970,7 @@ module tb_release;
         frames = first + 16;
         for (f = first; f < frames; f = f + 1)
             send_frame(f);
-        repeat (20) @(posedge clk);
+        repeat (20) next_cycle;
         hold_results = 1'b0;
         wait_idle(20000);
         fast = 1'b0;
@@ -927,8 +979,10 @@ module tb_release;
         // phase 7: tx_down in mid-frame while a word waits at the port
         ready_random = 1'b1;
         first = frames;
-        for (f = first; f < first + 24; f = f + 1)
-            define_frame(f, 300 + ({$random} % 1200), 0, 0, 0, 0, 0, 0, 0);
+        for (f = first; f < first + 24; f = f + 1) begin
+            pick(1200, size);
+            define_frame(f, 300 + size, 0, 0, 0, 0, 0, 0, 0);
+        end
         expect_frames(first, first + 24);
         frames = first + 24;
         r = n_cut;
@@ -949,13 +1003,15 @@ module tb_release;
         ready_random = 1'b0;
         tx_ready     = 1'b0;
         first = frames;
-        for (f = first; f < first + 6; f = f + 1)
-            define_frame(f, 61 + ({$random} % 1400), 0, 0, 0, 0, 0, 0, 0);
+        for (f = first; f < first + 6; f = f + 1) begin
+            pick(1400, size);
+            define_frame(f, 61 + size, 0, 0, 0, 0, 0, 0, 0);
+        end
         expect_frames(first, first + 6);
         frames = first + 6;
         for (f = first; f < frames; f = f + 1)
             send_frame(f);
-        repeat (20) @(posedge clk);
+        repeat (20) next_cycle;
         measure  = 1'b1;
         tx_ready = 1'b1;
         wait_idle(20000);
@@ -976,7 +1032,7 @@ module tb_release;
         frames = first + 12;
         for (f = first; f < frames; f = f + 1)
             send_frame(f);
-        repeat (DEADLINE + 100) @(posedge clk);
+        repeat (DEADLINE + 100) next_cycle;
         r = n_ab;
         n_req = 0;
         n_room_low = 0;
@@ -984,7 +1040,7 @@ module tb_release;
         // first word waiting, queue not full
         arrive <= 1'b1;
         repeat (200) begin
-            @(posedge clk);
+            next_cycle;
             if (ab_req) n_req = n_req + 1;
             if (fs_room < 11'd192) n_room_low = n_room_low + 1;
         end
@@ -993,7 +1049,7 @@ module tb_release;
         arrive    <= 1'b0;
         desc_full <= 1'b1;
         repeat (200) begin
-            @(posedge clk);
+            next_cycle;
             if (ab_req) n_req = n_req + 1;
             if (fs_room < 11'd192) n_room_low = n_room_low + 1;
         end
@@ -1008,7 +1064,7 @@ module tb_release;
         arrive <= 1'b1;
         waited = 0;
         while (n_ab_queue - r < 12 && waited < 400) begin
-            @(posedge clk);
+            next_cycle;
             waited = waited + 1;
         end
         arrive    <= 1'b0;
@@ -1027,6 +1083,22 @@ module tb_release;
         end
         $display("phase 9 (descriptor queue full): %0d frames abandoned in %0d cycles",
                  n_ab_queue - r, waited);
+
+        // read the events still queued
+        // Without this the count depends on where the reader's pause falls at
+        // the end, because events left in the queue are neither read nor lost.
+        drain <= 1'b1;
+        quiet  = 0;
+        waited = 0;
+        while (quiet < 8 && waited < 200) begin
+            next_cycle;
+            quiet  = ev_valid ? 0 : quiet + 1;
+            waited = waited + 1;
+        end
+        if (quiet < 8) begin
+            $display("FAIL: frame events still offered after %0d cycles of reading", waited);
+            errors = errors + 1;
+        end
 
         // ------------------------------------------------------------------
         // totals
