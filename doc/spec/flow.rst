@@ -847,8 +847,12 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
 * Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) the
   unit is placed in ``tb/unit/flow/ooc_flow_io.v``, which drives every input from a register and
   ends every output at one, so the lanes' request lines are timed through the round robin. The
-  present unit, with the room retry and the job cost of 6.5 and 6.8, reaches 124.36, 125.50 and
-  125.34 MHz on seeds 1 to 3 against the 120 MHz target (RTL of commit 5a8ebc8). Before the room
+  unit with the room retry and the job cost of 6.5 and 6.8 reached 124.36, 125.50 and
+  125.34 MHz on seeds 1 to 3 against the 120 MHz target (RTL of commit 5a8ebc8). With the
+  write-request copy of 6.6 and the queue-full flag (RTL of commit f41f5e6, 11,109 LUT4, 595
+  carry cells and 8,582 flip-flops) it reaches 126.82, 118.81 and 126.25 MHz, so seed 2 misses
+  the target. Its worst path runs from a lane queue's write pointer through the fence and swap
+  tests into the bucket map's address (8.42 ns) and does not touch the changed logic. Before the room
   retry, with the queues of 32 and the early pick, it reached 129.30, 119.77 and 115.49 MHz, and
   with the queues of 16 without the early pick 121.94, 109.95 and 117.59 MHz, both versions run
   on the same machine. The table below gives the worst paths. None

@@ -6,17 +6,16 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K2    The core clock misses 90 MHz on the committed seed          Free placement on the RTL of commit 5a8ebc8 (run record
-                                                                     2026-12-22-layout-5a8ebc8): the sensor image meets every
-                                                                     clock on seed 4 at 96.12 MHz but reaches 86.95 MHz on
-                                                                     seed 1, and seeds 2 and 3 did not finish routing; the
-                                                                     inline image reaches 88.18 MHz on seed 3. The logic cells
-                                                                     fill about 89.5% of the device. The worst paths are a
-                                                                     lane's copied write request into the flow-state grant,
-                                                                     across half the device, and the transmit handshake
-                                                                     through the shell's tx_down, which commit b90e0dc
-                                                                     removes. Its inline image reaches 85.77 MHz on seed 2,
-                                                                     limited by the release queue's store-room test
+   K2    The core clock misses 90 MHz on the committed seed          Free placement on the RTL of commit f41f5e6 (run record
+                                                                     2026-12-22-layout-f41f5e6): the sensor image reaches
+                                                                     89.94, 87.72, 89.97 and 84.03 MHz on seeds 1 to 4 and
+                                                                     the inline image 89.52 MHz on seed 2. The logic cells
+                                                                     fill about 90% of the device and 204 of 208 block RAMs
+                                                                     are used. Each seed is limited by another structure,
+                                                                     mostly a block RAM or register placed far from its
+                                                                     logic: the grant's one-hot pick, a lane's TRANS halves,
+                                                                     the shell's core reset, the bucket map and the release
+                                                                     queue's store-room test
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share

@@ -59,14 +59,13 @@ section 11, list every open item with its reason.
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
 | Host-domain reset, bridge turn and watchdog | eight records waiting in the record FIFO all arrive after a host reset (none before); a read among streaming records is answered in 0.94 us, the bus turning after at most 64 bytes; a host reset with WDOG_TIMEOUT at its reset value restarts the watchdog count (`tb_watchdog`) | `runs/2026-12-21-fault-cases.md`, commit fd6ce78 |
-| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit f41f5e6 every routed image passes: hold margin 1.34 to 1.92 ns, input setup 0.83 to 1.94 ns and output 0.39 to 1.49 ns on sensor seeds 1 to 3, and hold 1.38, input setup 2.05 and output 0.96 ns on inline seed 2 | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-22-layout-f41f5e6.md` |
+| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit f41f5e6 every routed image passes: hold margin 1.34 to 1.92 ns, input setup 0.83 to 1.94 ns and output 0.39 to 1.49 ns on sensor seeds 1 to 4, and hold 1.38, input setup 2.05 and output 0.96 ns on inline seed 2 | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-22-layout-f41f5e6.md` |
 | Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42, 5a8ebc8, 0342763 and f41f5e6, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-22-layout-f41f5e6.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
 | Dispatcher rate | 11.05 and 11.12 cycles per frame on hits and 14.01 and 14.09 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 14.02 cycles per frame on hits (four ports of minimum-size frames in one set at line rate) and 18.04 on inserts; a lane whose queue is full holds up only the ports whose head frame waits for it, and a lane loaded by minimum-size jobs hands a bucket to a lighter lane | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, commit 966e448, the same figures at commit f41f5e6 |
-| Flow unit out of context | 124.36, 125.50 and 125.34 MHz on seeds 1 to 3 against 120, every port of the unit launched and captured by a register (`tb/unit/flow/ooc.sh`) | RTL of commit 5a8ebc8, `doc/spec/flow.rst` 6.12 |
 | Units out of context at 120 MHz | release path 124.6 to 139.7 MHz; alert collector 169.9 to 171.9; front end 140.9 to 154.0; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/2026-12-21-set-order-ooc.md` (release path and front end, RTL of this change), `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
 | Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; no run loses a frame | `runs/rate-2026-12-22-f41f5e6.md`, on the RTL of commit f41f5e6 |
-| Line coverage of the testbench | 96.6% of 4,757 RTL lines, 95.8% from the top-level cases alone; seven files below 90% (K21). The target itself fails, because `tb_release` fails when built with Verilator for coverage (it passes under Icarus in CI) | `make coverage` on the RTL of commit f41f5e6, `runs/2026-12-22-layout-f41f5e6.md` |
+| Line coverage of the testbench | 96.6% of 4,757 RTL lines, 95.8% from the top-level cases alone; seven files below 90% (K21) | `make coverage` at commit 29e7fe3 (RTL of commit f41f5e6), `runs/2026-12-22-layout-f41f5e6.md` |
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit f41f5e6, `runs/2026-12-22-layout-f41f5e6.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
 | Murphi models | `make model`: the migration protocol (72,186,834 states, 237 s) and the flow-table pipeline (2,804,779 states, 154 s) report no error within the 300 s limit. Neither model was changed for the room retry and the early pick of commit 966e448 (Specification 6.10 gives why they still cover them), and neither models abandonment or the write-request copy | `make model` at commit fd27189 |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
@@ -78,12 +77,13 @@ section 11, list every open item with its reason.
 
 | Item | State |
 |---|---|
-| Core clock in the full device | the sensor image meets every clock on seed 4 at 96.12 MHz core but misses 90 MHz on the committed seed 1 at 86.95 MHz, and seeds 2 and 3 did not finish routing; the inline image reaches 88.18 MHz on seed 3 (above the 82.26 MHz of commit 9fcabe1, below 90), all on the RTL of commit 5a8ebc8. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 89.9% (sensor) and 89.4% (inline) of the logic cells. Worst paths: a lane's copied write request in the dispatcher into the flow-state grant (sensor seed 1) and the transmit handshake through the shell's `tx_down` (inline seed 3), which commit b90e0dc removes; the inline image of b90e0dc reaches 85.77 MHz on seed 2, limited by the release queue's store-room test into its abandonment request, and its seed 1 was unfinished, still routing, when these figures were written. Before the descriptor queues the sensor image reached 91.14 MHz (commit 9fcabe1); on the tree of commit 81b8476 84.98 (sensor) and 79.21 MHz (inline) (`runs/2026-12-22-layout-5a8ebc8.md`, `runs/2026-12-22-layout-e2c4f42.md`, K2) |
+| Core clock in the full device | on the RTL of commit f41f5e6 the sensor image misses 90 MHz on every seed: 89.94 MHz on the committed seed 1, 87.72, 89.97 and 84.03 MHz on seeds 2 to 4, so the release rule (the committed seed and one of three others) is not met; the inline image reaches 89.52 MHz on seed 2 (above the 82.26 MHz of commit 9fcabe1), and its seeds 1 and 3 did not finish routing. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 90.1% (sensor) and 89.7% (inline) of the logic cells and 204 of 208 block RAMs. The worst paths differ from seed to seed: the grant's one-hot pick packed away from the arbiter (sensor 1), a lane's TRANS halves placed across the device (sensor 2), the shell's core reset fanned out from a corner (sensor 3), the bucket map placed away from the dispatcher (sensor 4) and the store-room test behind the release queue's tail RAM (inline 2). The sensor image of commit 5a8ebc8 met every clock on seed 4 at 96.12 MHz and reached 86.95 MHz on seed 1; commit 0342763 reached 87.80 and 87.09 MHz (sensor seeds 1 and 4) and 85.97 MHz (inline seed 2) (`runs/2026-12-22-layout-f41f5e6.md`, `runs/2026-12-22-layout-5a8ebc8.md`, K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
 | Lasting lane overload | a lane range that cannot end its ports' minimum-size jobs, and that no move relieves, now abandons its ports' oldest late frames while their descriptor queues are full, but too slowly: in `lane_bucket` port 1 receives 352 of 400 frames with 85 receive overflows (21 before the write-request copy of commit fd27189), so the case is a listed miss. An inline frame can be abandoned only after its policy release, and an abandoned job still costs its lane a flow-state read and clear (K19, `runs/2026-12-22-lane-bucket.md`) |
 | One flow-table set at line rate | one set keeps up with four ports of minimum-size frames only when they hit and carry one job; four ports of new connections in one set, or two jobs a frame on three ports, fall behind (`set_line3_two` and `set_line_two`, listed misses of `tb/unit/flow/run.sh`) (K29) |
 | Take order with a full descriptor queue | the takes follow the wire only while a port's queue of 32 has room, so a set pending for 32 minimum-size frame times, or a lane that stays full, can move a port's takes and its alerts against the model (K30) |
+| Flow unit out of context | 126.82, 118.81 and 126.25 MHz on seeds 1 to 3 against 120 on the RTL of commit f41f5e6 (`tb/unit/flow/ooc.sh`, every port launched and captured by a register), so seed 2 misses by 1.2 MHz: a lane queue's write pointer through the fence and swap tests into the bucket map's address (8.42 ns). On the RTL of commit 5a8ebc8 every seed met 120 (124.36, 125.50 and 125.34 MHz); the write-request copy and the queue-full flag are the only changes to the unit since (`doc/spec/flow.rst` 6.12) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
 | Rate runs | `make rate` on the RTL of commit f41f5e6: 6 of 8 runs as listed. The deadline runs `late_open` and `late_closed` fail with one alert more than the model (30 against 29) on a frame abandoned just after its alert was taken (K18); both passed at commit 5a8ebc8, before the write-request copy's extra lane cycle moved that abandonment. Full-size frames of one class are walked 1.92 times with 421 late verdicts and 1 abandoned frame, and the overload mix has 14 late verdicts in each image (416, 2 and 13 at commit 5a8ebc8); both stay listed misses (K5, K20) (`runs/rate-2026-12-22-f41f5e6.md`) |
 | Skipping | walked bytes reach 1.92 times the arriving bytes on full-size frames of one class in the rate run, cause not found; only 15 hits per frame are kept, and walking starts after the frame end (K5) |

@@ -28,9 +28,9 @@ write copy's raise term, which commit f41f5e6 removes (run record 2026-12-22-lan
 | sensor | 1 | 5,381 s | 89.94 MHz | lane 3's read-request copy through the round robin, whose one-hot pick of lane 2 was packed with its register at column 46 while its inputs and most loads sit at columns 4 to 23, into `pg_ref`, 11.12 ns |
 | sensor | 2 | 5,080 s | 87.72 MHz | pair 3's TRANS block of lane 1 (low half) through the loop's hit select into the high half's address, a block placed at column 4 while the low half sits at column 80, 11.40 ns, 5.08 ns on the last net |
 | sensor | 3 | 5,634 s | 89.97 MHz | the shell's core reset register at column 108, row 8, into a lane's job acceptance and skip unit at column 14, 11.12 ns, 5.50 ns on the reset net |
-| sensor | 4 | | PENDING | |
+| sensor | 4 | 8,254 s | 84.03 MHz | a lane queue's write pointer through the dispatcher's fence and swap tests at column 13 into the bucket map's address, a block RAM placed at column 111, 11.90 ns, 4.52 ns on one net |
 | inline | 2 | 3,551 s | 89.52 MHz | release queue 2's free pointer through the tail-start RAM, the store's room arithmetic and the front end's room test into `room_ok`, 11.17 ns, two carry chains |
-| inline | 3 | | PENDING | |
+| inline | 3 | | stopped | 27,000 overused wires with no progress for 30 minutes after about 4,000 s of routing, stopped |
 | inline | 1 | | stopped | 286,000 overused wires with no progress after 2,596 s, stopped |
 
 Every finished run met every other clock with no hold violation and all ten clocks on global
@@ -42,12 +42,16 @@ networks. The images hold 74,994 (inline) and 75,389 (sensor) logic cells, 89.7%
 | sensor | 1 | 1.34 ns | 1.94 ns | 1.49 ns |
 | sensor | 2 | 1.34 ns | 1.16 ns | 0.79 ns |
 | sensor | 3 | 1.92 ns | 0.83 ns | 0.39 ns |
+| sensor | 4 | 1.47 ns | 1.92 ns | 1.35 ns |
 
 The inline image reaches 89.52 MHz, above the 82.26 MHz of commit 9fcabe1 and the 85.77 MHz of
-commit b90e0dc. The sensor image misses 90 MHz on every finished seed, by 0.06 MHz on seed 1 and
-0.03 MHz on seed 3. The four worst paths are four different structures: the grant's pick placed
+commit b90e0dc. The sensor image misses 90 MHz on every seed, by 0.06 MHz on seed 1 and
+0.03 MHz on seed 3. The five worst paths are five different structures: the grant's pick placed
 away from the arbiter, a lane's TRANS halves split across the device, the core reset's fan-out
-from the shell's corner, and the store-room test behind the release queue's tail RAM.
+from the shell's corner, the bucket map placed away from the dispatcher, and the store-room test
+behind the release queue's tail RAM. The last two also limit the flow unit out of context
+(seed 2, 118.81 MHz) and the pinned trial below. Three of them are a block RAM or a register
+that the placer put far from its logic with 204 of 208 block RAMs in use.
 
 ## Trial: the flow table's entry memory bound to one EBR run
 
@@ -76,5 +80,5 @@ PENDING
 | `make fourstate` | pass: no unknown control output after reset in either image (resets end at 17,788,352 and 17,789,082 ps), a planted X caught (134,204 unknown outputs) |
 | `make smoke` | pass: 8 of 8 alerts (inline) and 9 of 9 (sensor) on the synthesized core netlists |
 | `make rate` | 6 of 8 as listed; `late_open` and `late_closed` fail by one alert (K18), run record rate-2026-12-22-f41f5e6 |
-| `make coverage` | 96.6% of 4,757 lines, 95.8% from the top-level cases alone, seven files below 90% (K21); the target fails because `tb_release` fails under Verilator since its phase 9 was added (124 frame events read and 21 lost against 151 expected), while it passes under Icarus in CI (143 read and 2 lost, as expected); the testbench at commit cd66ab1, without phase 9, passes under Verilator; cause not found |
+| `make coverage` | pass at commit 29e7fe3: 96.6% of 4,757 lines, 95.8% from the top-level cases alone, seven files below 90% (K21). At commit f41f5e6 the target failed, because `tb_release` failed under Verilator (124 frame events read and 21 lost against 151 expected) while it passed under Icarus. Its phase 9 ended the run with six events still queued while the event reader paused, Verilator applied the testbench's stimulus a cycle earlier than Icarus, and `$random` differs between the two. Commit ead0526 drains the events at the end, drives the stimulus 1 ns after the edge and draws from one xorshift stream per process, and both simulators now read 142 and lose 10 of 152 events |
 | `make model` | pass at commit fd27189 (72,186,834 and 2,804,779 states); the models were not changed |
