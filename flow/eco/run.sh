@@ -4,7 +4,9 @@
 # ---------------------------------------------------------------------------
 # usage: run.sh ROUTED_JSON ECO_SCRIPT OUT_PREFIX
 # Not part of the build or CI. ROUTED_JSON is a routed image of flow/pnr.sh;
-# its routing is removed and its placement kept.
+# its routing is removed and its placement kept. The clock frequencies of the
+# constraint file are attached during packing, which this run skips, so the
+# router here works to the default target and not to the design's clocks.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

@@ -77,7 +77,7 @@ section 11, list every open item with its reason.
 
 | Item | State |
 |---|---|
-| Core clock in the full device | on the RTL of commit f41f5e6 the sensor image misses 90 MHz on every seed: 89.94 MHz on the committed seed 1, 87.72, 89.97 and 84.03 MHz on seeds 2 to 4, so the release rule (the committed seed and one of three others) is not met; the inline image reaches 89.52 MHz on seed 2 (above the 82.26 MHz of commit 9fcabe1), and its seeds 1 and 3 did not finish routing. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 90.1% (sensor) and 89.7% (inline) of the logic cells and 204 of 208 block RAMs. The worst paths differ from seed to seed: the grant's one-hot pick packed away from the arbiter (sensor 1), a lane's TRANS halves placed across the device (sensor 2), the shell's core reset fanned out from a corner (sensor 3), the bucket map placed away from the dispatcher (sensor 4) and the store-room test behind the release queue's tail RAM (inline 2). The sensor image of commit 5a8ebc8 met every clock on seed 4 at 96.12 MHz and reached 86.95 MHz on seed 1; commit 0342763 reached 87.80 and 87.09 MHz (sensor seeds 1 and 4) and 85.97 MHz (inline seed 2) (`runs/2026-12-22-layout-f41f5e6.md`, `runs/2026-12-22-layout-5a8ebc8.md`, K2) |
+| Core clock in the full device | on the RTL of commit f41f5e6 the sensor image misses 90 MHz on every seed: 89.94 MHz on the committed seed 1, 87.72, 89.97 and 84.03 MHz on seeds 2 to 4, so the release rule (the committed seed and one of three others) is not met; the inline image reaches 89.52 MHz on seed 2 (above the 82.26 MHz of commit 9fcabe1), and its seeds 1 and 3 did not finish routing. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 90.1% (sensor) and 89.7% (inline) of the logic cells and 204 of 208 block RAMs. The worst paths differ from seed to seed: the grant's one-hot pick packed away from the arbiter (sensor 1), a lane's TRANS halves placed across the device (sensor 2), the shell's core reset fanned out from a corner (sensor 3), the bucket map placed away from the dispatcher (sensor 4) and the store-room test behind the release queue's tail RAM (inline 2). The sensor image of commit 5a8ebc8 met every clock on seed 4 at 96.12 MHz and reached 86.95 MHz on seed 1; commit 0342763 reached 87.80 and 87.09 MHz (sensor seeds 1 and 4) and 85.97 MHz (inline seed 2). The ECO scripts in `flow/eco/` run on the routed sensor image of commit f41f5e6, seed 1, outside the build and CI; their one run moved the grant's pick beside the arbiter but routed without the clock constraints (87.48 MHz, not a valid result) (`runs/2026-12-22-layout-f41f5e6.md`, `runs/2026-12-22-layout-5a8ebc8.md`, K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
 | Lasting lane overload | a lane range that cannot end its ports' minimum-size jobs, and that no move relieves, now abandons its ports' oldest late frames while their descriptor queues are full, but too slowly: in `lane_bucket` port 1 receives 352 of 400 frames with 85 receive overflows (21 before the write-request copy of commit fd27189), so the case is a listed miss. An inline frame can be abandoned only after its policy release, and an abandoned job still costs its lane a flow-state read and clear (K19, `runs/2026-12-22-lane-bucket.md`) |

@@ -70,7 +70,21 @@ read 126 and lost 14 of 146 frame events, and the change was dropped without a l
 
 ## ECO of sensor seed 1
 
-PENDING
+`flow/eco/run.sh` keeps the placement of the routed sensor image of seed 1, removes its routing,
+runs `flow/eco/sensor_s1_pick.py` before routing and routes again. The script moves the grant's
+one-hot pick of lane 2 (`pick_LUT4_Z_2`) and its register `pg_hot`, which the placer had packed
+at column 46, to the free slice nearest their inputs and loads (column 20, row 49). The LUT
+alone cannot move, because the register's data input is reachable only from the LUT of its own
+slice: the first try left that arc unroutable. The script fails when the two cells are not in
+one slice, as in the inline image of seed 2.
+
+The re-route took about 5,600 s and reached 87.48 MHz core, limited by the register block's
+counter pick (`count_pick`, 3.70 ns on its first net) into the counter block's pending counts.
+The run is not a valid timing result: the clock frequencies of `constraints/dyer.lpf` are
+attached during packing, which the ECO run skips, so nextpnr routed to its default 12 MHz target
+instead of 90 MHz and did not weigh the core paths. The ECO flow needs the clocks added back
+before routing. There was no time left in this run for that, so the sensor image of seed 1
+stays at 89.94 MHz.
 
 ## Sign-off on the RTL of commit f41f5e6
 
