@@ -25,10 +25,10 @@ model are Python.
 `.ci/run` installs the Python packages it uses (pytest, pytest-xdist, numpy) and runs `make test`.
 The tools (Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11)
 are those of the build machine. CI synthesizes and packs both images and checks the shell identity
-and the host bridge's delay lines, but places and routes neither. The CI run of commit 264d139
-passed in 1,351 s, and `.ci/run` in a clean clone of commit 5a8ebc8 with an empty HOME in 803 s
-on a machine loaded by six place-and-route runs. Placement, routing and timing come from `make layout` and `make release`, and
-`make layout` reads the host bridge budget of both routed images (`flow/host_timing.py`).
+and the host bridge's delay lines, but places and routes neither. `.ci/run` in a clean clone of
+commit b5d8d38 with an empty HOME passed in about 645 s on a machine loaded by three
+place-and-route runs. Placement, routing and timing come from `make layout` and `make release`,
+and `make layout` reads the host bridge budget of both routed images (`flow/host_timing.py`).
 
 ## Documents
 
