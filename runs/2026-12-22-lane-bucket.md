@@ -48,8 +48,9 @@ inline seed 2 a lane's walk-end logic, which fed the copy's raise term, was plac
 from the lane (11.63 ns, 85.97 MHz). The cost is one lane cycle per job. It doubles the
 overflows of `lane_bucket` and moved the timing of one abandonment in the rate runs `late_open`
 and `late_closed` into the window of known issue K18: frame 787 of port 0 keeps an alert that
-the model, told that the frame was abandoned, does not give (30 alerts against 29). Both rate
-runs passed at 0342763 and at cd66ab1 and fail at fd27189 and f41f5e6.
+the model, told that the frame was abandoned, does not give (30 alerts against 29). `late_open`
+passed at 0342763 and at cd66ab1, where `late_closed` was not run, and both fail at fd27189
+and f41f5e6.
 
 `make top` passed 42 of 42 on the tree of fd27189 before `lane_bucket` was added, and on the
 final tree as given in the layout record of this change.

@@ -30,8 +30,8 @@ write copy's raise term, which commit f41f5e6 removes (run record 2026-12-22-lan
 | sensor | 3 | 5,634 s | 89.97 MHz | the shell's core reset register at column 108, row 8, into a lane's job acceptance and skip unit at column 14, 11.12 ns, 5.50 ns on the reset net |
 | sensor | 4 | 8,254 s | 84.03 MHz | a lane queue's write pointer through the dispatcher's fence and swap tests at column 13 into the bucket map's address, a block RAM placed at column 111, 11.90 ns, 4.52 ns on one net |
 | inline | 2 | 3,551 s | 89.52 MHz | release queue 2's free pointer through the tail-start RAM, the store's room arithmetic and the front end's room test into `room_ok`, 11.17 ns, two carry chains |
-| inline | 3 | | stopped | 27,000 overused wires with no progress for 30 minutes after about 4,000 s of routing, stopped |
-| inline | 1 | | stopped | 286,000 overused wires with no progress after 2,596 s, stopped |
+| inline | 3 | | stopped, unfinished | 27,000 overused wires with no progress in its last 30 minutes, stopped after about 4,200 s |
+| inline | 1 | | stopped, unfinished | 286,000 overused wires with no progress, stopped after 2,596 s |
 
 Every finished run met every other clock with no hold violation and all ten clocks on global
 networks. The images hold 74,994 (inline) and 75,389 (sensor) logic cells, 89.7% and 90.1%, and 204 of 208 DP16KD. The host bridge budget passed on every finished image:
@@ -66,7 +66,9 @@ f41f5e6 with seeds 1 to 4, and fails on a list of sites of the wrong length. See
 
 Registering the release queue's tail, its held flag and its full flag, with the front end's
 take block extended by a cycle, cuts the store-room path of inline seed 2. `tb_release` then
-read 126 and lost 14 of 146 frame events, and the change was dropped without a layout.
+read 126 and lost 14 of 146 frame events, and the change was dropped without a layout. That
+run used the testbench before commit ead0526 made it race-free, and the failure was not
+analysed, so it may be the testbench's and not the change's.
 
 ## ECO of sensor seed 1
 
@@ -78,7 +80,7 @@ alone cannot move, because the register's data input is reachable only from the 
 slice: the first try left that arc unroutable. The script fails when the two cells are not in
 one slice, as in the inline image of seed 2.
 
-The re-route took about 5,600 s and reached 87.48 MHz core, limited by the register block's
+The re-route took 4,989 s of routing and reached 87.48 MHz core, limited by the register block's
 counter pick (`count_pick`, 3.70 ns on its first net) into the counter block's pending counts.
 The run is not a valid timing result: the clock frequencies of `constraints/dyer.lpf` are
 attached during packing, which the ECO run skips, so nextpnr routed to its default 12 MHz target
