@@ -685,8 +685,9 @@ module dispatcher #(
     // there after a long retry, when the search has already seen the queue
     // empty. The move therefore tests the side queue again, with the pipeline
     // empty, and waits until the queue's jobs have ended.
+    reg  side_clear_q;
     wire side_clear = !fence && q_rd[SIDE] == q_wr[SIDE] && q_fin[SIDE] == q_wr[SIDE];
-    wire move_now   = intake == I_RUN && !swap_ready && mv_pending && pipe_empty && side_clear;
+    wire move_now   = intake == I_RUN && !swap_ready && mv_pending && pipe_empty && side_clear_q;
     wire pick_open  = intake == I_RUN && !swap_ready && !mv_pending && !prep_busy;
 
     // Next ready head, round robin from the port after the last pick. The
@@ -775,6 +776,22 @@ module dispatcher #(
     wire       job_write     = (back == B_JOBS) && !job_finish;
     wire       job_last_one  = job_write && (jobs_left == 2'd1);
     wire       back_done     = (back == B_JOBS) && (job_finish || job_last_one);
+
+    // The side queue test is registered, off the path into the bucket map's
+    // address. Only a job written to the side queue or a new fence can make
+    // the queue busy again, and both clear the copy in the same edge, so the
+    // copy never reads clear while the queue is not.
+    always @(posedge clk)
+        side_clear_q <= !rst && side_clear && !(job_write && cur_queue == SIDE) &&
+                        intake != I_MOVE2;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && side_clear_q && !side_clear) begin
+            $display("ERROR %m: registered side queue test reads clear while the queue is busy");
+            $stop;
+        end
+`endif
 
 `ifndef SYNTHESIS
     always @(posedge clk)

@@ -53,12 +53,39 @@ module variant_core #(
     localparam LANES = 8;
 
     // =======================================================================
+    // Reset copies
+    // =======================================================================
+    // The shell's reset is registered again here, one kept copy per unit,
+    // so that no single net reaches across the region. Every unit leaves
+    // reset on the same edge, one cycle after the shell's crossings, whose
+    // other sides wait for their own synchronizers first.
+    // 0 shared, 1 to 4 port fronts and stores, 5 dispatcher, 6 lane
+    // results and alerts, 7 to 10 lane pairs, 11 to 14 release queues,
+    // 15 to 18 transmitters, or 15 the capture writer
+    localparam RESETS = INLINE ? 19 : 16;
+
+    wire [RESETS-1:0] unit_rst;
+
+    genvar r;
+    generate
+        for (r = 0; r < RESETS; r = r + 1) begin : reset_copy
+            reg copy;
+
+            (* keep *)
+            always @(posedge clk)
+                copy <= rst;
+
+            assign unit_rst[r] = copy;
+        end
+    endgenerate
+
+    // =======================================================================
     // Time stamp
     // =======================================================================
     reg [31:0] now;
 
     always @(posedge clk) begin
-        if (rst)
+        if (unit_rst[0])
             now <= 32'd0;
         else
             now <= now + 32'd1;
@@ -102,7 +129,7 @@ module variant_core #(
 
     regs #(.INLINE (INLINE)) registers (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (unit_rst[0]),
         .reg_addr        (reg_addr),
         .reg_wdata       (reg_wdata),
         .reg_write       (reg_write),
@@ -144,7 +171,7 @@ module variant_core #(
 
     counters counter_block (
         .clk        (clk),
-        .rst        (rst),
+        .rst        (unit_rst[0]),
         .inc        (count_inc),
         .read       (count_read),
         .read_index (count_index),
@@ -233,7 +260,7 @@ module variant_core #(
 
             port_front front (
                 .clk                (clk),
-                .rst                (rst),
+                .rst                (unit_rst[1 + p]),
                 .now                (now),
                 .rx_data            (rx_data[16*p +: 16]),
                 .rx_valid           (rx_valid[p]),
@@ -282,7 +309,7 @@ module variant_core #(
 
             frame_store #(.LANES (LANES)) store (
                 .clk      (clk),
-                .rst      (rst),
+                .rst      (unit_rst[1 + p]),
                 .fs_we    (fs_we[p]),
                 .fs_waddr (fs_waddr[10*p +: 10]),
                 .fs_wdata (fs_wdata[72*p +: 72]),
@@ -377,7 +404,7 @@ module variant_core #(
 
     dispatcher #(.LANES (LANES)) dispatch (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (unit_rst[5]),
         .now             (now),
         .fd_valid        (fd_valid),
         .fd_ready        (fd_ready),
@@ -506,7 +533,7 @@ module variant_core #(
 
     abandon_horizon horizon (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (unit_rst[0]),
         .ab_valid    (ab_valid),
         .ab_port     (ab_port),
         .ab_frame_no (ab_frame_no),
@@ -525,7 +552,7 @@ module variant_core #(
 
     pf_hits #(.LANES (LANES)) hits (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (unit_rst[6]),
         .hit0_valid   (hit0_valid),
         .hit0_group   (hit0_group),
         .hit0_pos     (hit0_pos),
@@ -543,7 +570,7 @@ module variant_core #(
 
     lane_frame_end frame_end (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (unit_rst[6]),
         .fe_valid    (fe_valid),
         .fe_frame_no (fe_frame_no),
         .fe_len      (fe_len),
@@ -562,7 +589,7 @@ module variant_core #(
         for (q = 0; q < LANES / 2; q = q + 1) begin : pair
             lane_pair #(.PAIR (q)) lanes (
                 .clk             (clk),
-                .rst             (rst),
+                .rst             (unit_rst[7 + q]),
                 .tw_valid        (tw_valid),
                 .tw_mem          (tw_mem),
                 .tw_lanes        (tw_lanes),
@@ -665,7 +692,7 @@ module variant_core #(
 
     release_results #(.LANES (LANES)) results (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (unit_rst[6]),
         .res_valid    (res_valid),
         .res_port     (res_port),
         .res_frame_no (res_frame_no),
@@ -693,7 +720,7 @@ module variant_core #(
 
     alert_collector #(.INLINE (INLINE), .LANES (LANES)) collector (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (unit_rst[6]),
         .al_valid      (al_valid),
         .al_ready      (al_ready),
         .al_port       (al_port),
@@ -742,7 +769,7 @@ module variant_core #(
         for (p = 0; p < 4; p = p + 1) begin : queue
             release_queue #(.INLINE (INLINE)) frames (
                 .clk            (clk),
-                .rst            (rst),
+                .rst            (unit_rst[11 + p]),
                 .now            (now),
                 .deadline       (deadline),
                 .fail_closed    (p < 2 ? fail_closed_a : fail_closed_b),
@@ -823,7 +850,7 @@ module variant_core #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst[0]) begin
             ab_grant <= 4'd0;
             ab_last  <= 2'd3;
         end else begin
@@ -849,7 +876,7 @@ module variant_core #(
                 // frames of port p leave on its segment partner p ^ 1
                 release_tx sender (
                     .clk        (clk),
-                    .rst        (rst),
+                    .rst        (unit_rst[15 + p]),
                     .emit_valid (emit_valid[p]),
                     .emit_ready (emit_ready[p]),
                     .emit_start (emit_start[10*p +: 10]),
@@ -878,7 +905,7 @@ module variant_core #(
         end else begin : sensor_image
             capture_writer capture (
                 .clk           (clk),
-                .rst           (rst),
+                .rst           (unit_rst[15]),
                 .emit_valid    (emit_valid),
                 .emit_ready    (emit_ready),
                 .emit_start    (emit_start),
