@@ -52,9 +52,14 @@ The synchronizer drives one reset register per unit of its domain, all asserted 
 released on the same edge, one cycle after the synchronizer. The tx domain has five (four ports
 and the shell) and the core domain thirteen (the variant region, the core side of every RX and TX
 port, the record port, the register crossing, the capture crossing and the shell), because these units lie on both
-sides of the device. Reset registers and synchronizers carry the keep attribute, so that
-synthesis does not merge the identical ones of different units into one flip-flop routed across
-the device.
+sides of the device. The variant region registers its reset once more, in one copy for each of
+its units (the lane pairs, the dispatcher, each port's front end and store, each release queue
+and transmitter or the capture writer, the lanes' result and alert units, and the shared logic),
+so every unit of the region leaves reset on the same edge, one core cycle after the shell's side
+of the crossings. The peer sides of those crossings wait for their own synchronizers first, so
+none offers a transfer in that cycle. Reset registers and synchronizers carry the keep attribute,
+so that synthesis does not merge the identical ones of different units into one flip-flop routed
+across the device.
 
 A domain is held in reset for the causes below. The hold inputs of the shell are tied off in
 ``dyer_top`` and are driven only by testbenches.

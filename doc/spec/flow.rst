@@ -478,7 +478,10 @@ buckets can be in cool-down at once, and a ninth move waits. A new move starts o
 previous one is complete: its fence is open and every job of the side queue has ended. The search
 tests this when it starts, and the move tests it again when it takes place with the intake empty,
 because a frame chooses its queue before its lookup and can write its jobs to the side queue after
-a long lookup retry, when the search has already begun.
+a long lookup retry, when the search has already begun. The second test is registered. Only a job
+written to the side queue or a new fence can make the queue busy again, and either clears the
+registered result on the same edge, so the move is at most one cycle later and never early, which
+a testbench assertion checks.
 
 The move is fenced. The bucket's marker becomes the fence, and new jobs of the bucket go to the
 side queue. A marker whose job has already ended opens the fence two cycles later. The side queue
