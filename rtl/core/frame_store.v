@@ -50,6 +50,15 @@ module frame_store #(
     assign fs_wptr = wptr;
     assign fs_room = fs_full ? 11'd0 : (11'd1024 - {1'b0, used});
 
+`ifndef SYNTHESIS
+    // the front end's room test is registered twice, so check its result
+    always @(posedge clk)
+        if (!rst && fs_we && fs_held && fs_waddr == fs_tail) begin
+            $display("ERROR %m: a write at word %0d overwrites the oldest frame held", fs_waddr);
+            $stop;
+        end
+`endif
+
     // ------------------------------------------------------------------
     // port B round-robin arbiter, registered. The lanes after the last
     // grant form the upper pool, so the grant is the lowest request of that

@@ -76,7 +76,9 @@ module port_front #(
 
     reg         ready_q;
     reg         room_ok;
+    reg         room_big;
     reg         took;
+    reg         took_late;
     reg         in_frame;
     reg         ending;
     reg  [2:0]  end_count;
@@ -87,8 +89,9 @@ module port_front #(
     wire        pw_pending;
 
     // Input acceptance. The release queue counts a descriptor two cycles
-    // after its take and fs_room shows it a cycle later, so room_ok is
-    // cleared in the take cycle and the next to keep the next frame from
+    // after its take and fs_room shows it a cycle later. The room test is
+    // registered once more, off the tail RAM's path, so room_ok is cleared
+    // in the take cycle and the two after it to keep the next frame from
     // starting on a stale room.
     assign rx_ready = ready_q && !rx_down && !rst;
 
@@ -105,15 +108,19 @@ module port_front #(
 
     always @(posedge clk) begin
         if (rst) begin
-            ready_q  <= 1'b0;
-            room_ok  <= 1'b0;
-            took     <= 1'b0;
-            in_frame <= 1'b0;
+            ready_q   <= 1'b0;
+            room_ok   <= 1'b0;
+            room_big  <= 1'b0;
+            took      <= 1'b0;
+            took_late <= 1'b0;
+            in_frame  <= 1'b0;
         end else begin
-            took     <= fd_valid && fd_ready;
-            ready_q  <= !pw_pending && (frame_next || (!ending_next && room_ok));
-            room_ok  <= (fs_room >= ROOM_MIN) && !(fd_valid && fd_ready) && !took;
-            in_frame <= frame_next;
+            took      <= fd_valid && fd_ready;
+            took_late <= took;
+            ready_q   <= !pw_pending && (frame_next || (!ending_next && room_ok));
+            room_big  <= fs_room >= ROOM_MIN;
+            room_ok   <= room_big && !(fd_valid && fd_ready) && !took && !took_late;
+            in_frame  <= frame_next;
         end
         if (start_now)
             ts_first <= now;
