@@ -10,11 +10,13 @@ Prefilter hits stream out between the two while the payload arrives.
 
 A word with ``rx_sof`` starts a frame, and the word with ``rx_eof`` ends it. ``rx_ready`` comes
 from a register and is asserted throughout a frame. Between frames it is asserted only after the
-previous frame's end has been sent and while the frame store reported at least 192 free words in
-the previous cycle, which is room for a maximum frame, and no descriptor was taken in that cycle or
-the one before. The release queue registers the take and counts the descriptor two cycles after
-it, and ``fs_room`` shows it a cycle later, so a frame never starts on a room that leaves out the
-frame before it, and in particular never while the release queue holds 64 frames. Words that arrive between frames
+previous frame's end has been sent and while the frame store reported at least 192 free words two
+cycles before, which is room for a maximum frame, and no descriptor was taken in the three cycles
+before. The release queue registers the take and counts the descriptor two cycles after it, and
+``fs_room`` shows it a cycle later. The room test is registered once more, off the path from the
+release queue's tail, and the take is masked one cycle longer for it, so a frame never starts on a
+room that leaves out the frame before it, and in particular never while the release queue holds
+64 frames. The frame store checks in simulation that no write lands on the oldest frame held. Words that arrive between frames
 without ``rx_sof`` are accepted and discarded. The table below lists every cause of a stall.
 
 .. table:: Receive stalls
@@ -22,7 +24,8 @@ without ``rx_sof`` are accepted and discarded. The table below lists every cause
    ==========================================  ==============================================
    Cause                                       Stall
    ==========================================  ==============================================
-   Frame end                                   5 cycles after the last word of every frame
+   Frame end                                   5 cycles after the last word of every frame,
+                                               and at least 4 after the descriptor's take
    Prefilter table write                       2 cycles per write
    Frame store below 192 free words            Until room is reported, at a frame start only
    Descriptor not yet taken at the frame end   Until ``fd_ready``, 1 to 4 cycles unless the
