@@ -191,14 +191,14 @@ module dispatcher #(
         dm_rdata <= desc_mem[dm_raddr];
     end
 
-    // bucket: 30 load window, 29:14 load, 13:8 marker position,
-    //   7:4 marker queue, 3 marker valid, 2:0 lane
-    reg  [30:0] bkt_mem [0:255];
+    // bucket: 46:31 load of the window before, 30 load window, 29:14 load,
+    //   13:8 marker position, 7:4 marker queue, 3 marker valid, 2:0 lane
+    reg  [46:0] bkt_mem [0:255];
     reg         bk_we;
     reg  [7:0]  bk_waddr;
-    reg  [30:0] bk_wdata;
+    reg  [46:0] bk_wdata;
     reg  [7:0]  bk_raddr;
-    reg  [30:0] bk_rdata;
+    reg  [46:0] bk_rdata;
 
     always @(posedge clk) begin
         if (bk_we) bkt_mem[bk_waddr] <= bk_wdata;
@@ -430,6 +430,7 @@ module dispatcher #(
     reg  [2:0]  cur_lane;
     reg  [2:0]  map_lane;
     reg  [16:0] cur_load;
+    reg  [15:0] cur_load_last;
     reg  [11:0] cur_cost;
     reg  [12:0] cur_cost2;
     reg  [1:0]  cur_njobs;
@@ -513,9 +514,11 @@ module dispatcher #(
     reg  [16:0]      backlog    [0:LANES-1];
     reg  [7:0]       lane_range [0:LANES-1];
     reg  [LANES-1:0] job_lane_hot;
+    reg  [2:0]       job_lane;
     reg  [LANES-1:0] add_hot;
     reg  [LANES-1:0] sub_hot;
     reg  [11:0]      add_len;
+    reg  [2:0]       add_lane;
     reg  [11:0]      sub_len;
 
     reg         fence;
@@ -536,23 +539,50 @@ module dispatcher #(
 
     reg         window;
     reg  [31:0] window_timer;
+    reg         window_turn;
+
+    // lane loads of this window and the one before
+    reg  [15:0] lane_load      [0:LANES-1];
+    reg  [15:0] lane_load_last [0:LANES-1];
+    wire [16:0] lane_load_sum = {1'b0, lane_load[add_lane]} + {5'd0, add_len};
 
     reg  [2:0]  scan_lane;
     reg  [2:0]  scan_idx;
     reg  [16:0] scan_bl;
     reg  [16:0] scan_max;
     reg  [2:0]  scan_max_lane;
-    reg  [16:0] scan_min;
-    reg  [2:0]  scan_min_lane;
-    reg         scan_min_ok;
+    reg  [15:0] scan_now;
+    reg  [15:0] scan_last;
     reg  [7:0]  pass_range;
     reg  [2:0]  pass_src;
-    reg         min_found;
-    reg  [2:0]  min_src;
     reg  [16:0] max_bl;
     reg  [2:0]  max_lane;
-    reg  [16:0] min_bl;
+
+    // lane weights, two stages behind the backlog scan
+    reg  [2:0]  weigh_idx;
+    reg  [16:0] weigh_bl;
+    reg  [15:0] weigh_load;
+    reg  [2:0]  rank_idx;
+    reg  [15:0] rank_load;
+    reg  [17:0] rank_weight;
+    reg  [7:0]  rank_range;
+    reg  [2:0]  rank_src;
+    reg  [17:0] rank_min;
+    reg  [15:0] rank_min_load;
+    reg  [2:0]  rank_min_lane;
+    reg         rank_min_ok;
+    reg  [15:0] rank_src_load;
+    wire        rank_lower = rank_range[rank_idx] &&
+                             (rank_idx == 3'd0 || !rank_min_ok || rank_weight < rank_min);
+
+    reg         min_found;
+    reg  [2:0]  min_src;
+    reg  [17:0] min_weight;
+    reg  [15:0] min_load;
     reg  [2:0]  min_lane;
+    reg  [15:0] src_load;
+    reg  [17:0] room_high;
+    reg  [16:0] room_share;
     reg         loads_ready;
     reg         loads_fresh;
     reg         load_high;
@@ -567,7 +597,7 @@ module dispatcher #(
     reg  [8:0]  search_count;
     reg  [2:0]  search_src;
     reg  [2:0]  search_dst;
-    reg  [16:0] search_margin;
+    reg  [17:0] search_margin;
     reg  [7:0]  search_range;
     reg         best_valid;
     reg  [7:0]  best_bucket;
@@ -578,11 +608,18 @@ module dispatcher #(
     reg         scan_valid;
     reg  [7:0]  scan_bucket;
     reg  [2:0]  scan_lane_q;
-    reg  [15:0] scan_load;
     reg         scan_cool;
+    reg  [15:0] scan_bucket_now;
+    reg  [15:0] scan_bucket_last;
+    reg         scan_same;
+    reg         cand_valid;
+    reg  [7:0]  cand_bucket;
+    reg  [2:0]  cand_lane;
+    reg         cand_cool;
+    reg  [15:0] cand_load;
 
     reg         mv_pending;
-    reg  [30:3] mv_entry;
+    reg  [46:3] mv_entry;
     reg  [7:0]  mv_bucket;
     reg  [2:0]  mv_target;
 
@@ -819,6 +856,7 @@ module dispatcher #(
     wire [16:0] load_wide    = {1'b0, (cur_load[16] == window) ? cur_load[15:0] : 16'd0} +
                                ((cur_njobs == 2'd2) ? {4'd0, cur_cost2} : {5'd0, cur_cost});
     wire [15:0] load_sum     = load_wide[16] ? 16'hffff : load_wide[15:0];
+    wire [15:0] load_last    = (cur_load[16] == window) ? cur_load_last : cur_load[15:0];
 
     // -----------------------------------------------------------------------
     // Hand-off: the next idle lane with a job
@@ -951,19 +989,19 @@ module dispatcher #(
     always @(*) begin
         bk_we    = 1'b0;
         bk_waddr = scan_at;
-        bk_wdata = {window, 16'd0, bk_rdata[13:0]};
+        bk_wdata = {16'd0, window, 16'd0, bk_rdata[13:0]};
         if (intake == I_INIT) begin
             bk_we    = 1'b1;
             bk_waddr = init_ptr[7:0];
-            bk_wdata = {1'b0, 16'd0, 6'd0, 4'd0, 1'b0, init_ptr[2:0]};
+            bk_wdata = {16'd0, 1'b0, 16'd0, 6'd0, 4'd0, 1'b0, init_ptr[2:0]};
         end else if (intake == I_MOVE2) begin
             bk_we    = 1'b1;
             bk_waddr = mv_bucket;
-            bk_wdata = {mv_entry[30:3], mv_target};
+            bk_wdata = {mv_entry[46:3], mv_target};
         end else if (job_write && cur_made == 2'd0) begin
             bk_we    = 1'b1;
             bk_waddr = cur_bucket;
-            bk_wdata = {window, load_sum, last_pos, cur_queue, 1'b1, cur_lane};
+            bk_wdata = {load_last, window, load_sum, last_pos, cur_queue, 1'b1, cur_lane};
         end
     end
 
@@ -1234,6 +1272,7 @@ module dispatcher #(
         if (step[1]) begin
             map_lane    <= bk_rdata[2:0];
             cur_load    <= bk_rdata[30:14];
+            cur_load_last <= bk_rdata[46:31];
             cur_side_ok <= cur_range[side_lane];
         end
         if (step[2])
@@ -1241,12 +1280,14 @@ module dispatcher #(
         if (step[3]) begin
             job_queue    <= new_queue;
             job_lane_hot <= 8'd1 << (moving ? side_lane : cur_lane);
+            job_lane     <= moving ? side_lane : cur_lane;
         end
 
         // Backlog, a cycle after the job write or end: a job written and a
         // job ended may meet on one lane in a cycle, so both go into one sum.
-        add_len <= cur_cost;
-        sub_len <= {1'b0, end_len} + JOB_COST;
+        add_len  <= cur_cost;
+        add_lane <= job_lane;
+        sub_len  <= {1'b0, end_len} + JOB_COST;
         for (i = 0; i < LANES; i = i + 1) begin
             add_hot[i] <= job_write && job_lane_hot[i];
             sub_hot[i] <= end_seen && end_slot == i[2:0];
@@ -1331,7 +1372,7 @@ module dispatcher #(
 
             // the bucket entry was read in the cycle before
             I_MOVE: begin
-                mv_entry <= bk_rdata[30:3];
+                mv_entry <= bk_rdata[46:3];
                 intake   <= I_MOVE2;
             end
 
@@ -1435,6 +1476,7 @@ module dispatcher #(
         // -------------------------------------------------------------------
 
         // load window
+        window_turn <= window_timer >= mig_window;
         if (window_timer >= mig_window) begin
             window_timer <= 32'd0;
             window       <= !window;
@@ -1442,41 +1484,79 @@ module dispatcher #(
             window_timer <= window_timer + 32'd1;
         end
 
-        // Heaviest lane, and the lightest other lane of the range that the
-        // heaviest lane of the pass before had, one lane per cycle from a
-        // registered backlog. A search starts only when the two passes agree
-        // on the heaviest lane.
+        // Lane loads, a cycle after the backlog's add. Only one lane takes
+        // a job in a cycle, so the lanes share one adder. They turn a cycle
+        // after the bucket loads, which only shifts the lanes' windows.
+        for (i = 0; i < LANES; i = i + 1) begin
+            if (window_turn) begin
+                lane_load_last[i] <= lane_load[i];
+                lane_load[i]      <= add_hot[i] ? {4'd0, add_len} : 16'd0;
+            end else if (add_hot[i]) begin
+                lane_load[i]      <= lane_load_sum[16] ? 16'hffff : lane_load_sum[15:0];
+            end
+        end
+
+        // Heaviest lane, one lane per cycle from a registered backlog
         scan_lane <= scan_lane + 3'd1;
         scan_idx  <= scan_lane;
         scan_bl   <= backlog[scan_lane];
+        scan_now  <= lane_load[scan_lane];
+        scan_last <= lane_load_last[scan_lane];
         if (scan_idx == 3'd0 || scan_bl > scan_max) begin
             scan_max      <= scan_bl;
             scan_max_lane <= scan_idx;
         end
-        if (pass_range[scan_idx] && (scan_idx == 3'd0 || !scan_min_ok || scan_bl < scan_min)) begin
-            scan_min      <= scan_bl;
-            scan_min_lane <= scan_idx;
-        end
-        scan_min_ok <= (scan_idx != 3'd0 && scan_min_ok) || pass_range[scan_idx];
         if (scan_idx == 3'd7) begin
             max_bl      <= (scan_bl > scan_max) ? scan_bl : scan_max;
             max_lane    <= (scan_bl > scan_max) ? 3'd7 : scan_max_lane;
-            min_bl      <= (pass_range[7] && (!scan_min_ok || scan_bl < scan_min)) ? scan_bl : scan_min;
-            min_lane    <= (pass_range[7] && (!scan_min_ok || scan_bl < scan_min)) ? 3'd7 : scan_min_lane;
-            min_found   <= scan_min_ok || pass_range[7];
-            min_src     <= pass_src;
             pass_range  <= lane_range[max_lane] & ~(8'd1 << max_lane);
             pass_src    <= max_lane;
+        end
+
+        // Lane weights: backlog plus the larger of the two window loads
+        weigh_idx  <= scan_idx;
+        weigh_bl   <= scan_bl;
+        weigh_load <= (scan_now > scan_last) ? scan_now : scan_last;
+        rank_idx    <= weigh_idx;
+        rank_load   <= weigh_load;
+        rank_weight <= {1'b0, weigh_bl} + {2'd0, weigh_load};
+
+        // Lightest other lane of the range that the heaviest lane of the
+        // pass before had, and that heaviest lane's own load. A search
+        // starts only when the two passes agree on the heaviest lane.
+        if (rank_lower) begin
+            rank_min      <= rank_weight;
+            rank_min_load <= rank_load;
+            rank_min_lane <= rank_idx;
+        end
+        rank_min_ok <= (rank_idx != 3'd0 && rank_min_ok) || rank_range[rank_idx];
+        if (rank_idx == rank_src) rank_src_load <= rank_load;
+        if (rank_idx == 3'd7) begin
+            min_weight  <= rank_lower ? rank_weight : rank_min;
+            min_load    <= rank_lower ? rank_load : rank_min_load;
+            min_lane    <= rank_lower ? 3'd7 : rank_min_lane;
+            min_found   <= rank_min_ok || rank_range[7];
+            min_src     <= rank_src;
+            src_load    <= (rank_src == 3'd7) ? rank_load : rank_src_load;
+            rank_range  <= pass_range;
+            rank_src    <= pass_src;
             loads_ready <= 1'b1;
         end
+
+        // A bucket moves only below both rooms: the target's weight must
+        // stay under MIG_HIGH, and the target's load must stay under the
+        // source's, so that every move lowers the sum of the squared lane
+        // loads and no bucket can return under a steady load.
+        room_high  <= (|mig_high[31:18]) ? 18'h3ffff : mig_high[17:0] - min_weight;
+        room_share <= (src_load > min_load) ? {1'b0, src_load - min_load} : 17'd0;
 
         // A lane above the threshold for the hold time starts a search. The
         // compares are registered in the first cycle after a pass and used
         // in the next one.
         load_high   <= {15'd0, max_bl} > mig_high;
-        load_low    <= {15'd0, min_bl} < mig_high;
+        load_low    <= {14'd0, min_weight} < mig_high;
         hold_done   <= now - watch_since >= mig_hold;
-        loads_fresh <= scan_idx == 3'd7;
+        loads_fresh <= rank_idx == 3'd7;
         if (loads_ready && !loads_fresh && !search && !mv_pending) begin
             loads_ready <= 1'b0;
             if (mig_enable && load_high) begin
@@ -1489,7 +1569,7 @@ module dispatcher #(
                         search_src    <= max_lane;
                         search_dst    <= min_lane;
                         search_range  <= lane_range[max_lane];
-                        search_margin <= mig_high[16:0] - min_bl;
+                        search_margin <= (room_high < {1'b0, room_share}) ? room_high : {1'b0, room_share};
                         best_valid    <= 1'b0;
                         best_load     <= 16'd0;
                     end
@@ -1503,23 +1583,32 @@ module dispatcher #(
             end
         end
 
-        // bucket scan: clears loads of past windows and finds the candidate
+        // Bucket scan for the candidate. A bucket's load is the larger of
+        // its two window loads. A bucket last written in an earlier window
+        // holds that window's load as its current one.
         scan_rd <= scan_grant;
         scan_at <= scan_ptr;
         if (scan_grant) scan_ptr <= scan_ptr + 8'd1;
-        scan_valid  <= scan_rd;
-        scan_bucket <= scan_at;
-        scan_cool   <= cool[scan_at];
-        scan_lane_q <= bk_rdata[2:0];
-        scan_load   <= (bk_rdata[30] == window) ? bk_rdata[29:14] : 16'd0;
-        if (scan_valid && search) begin
+        scan_valid       <= scan_rd;
+        scan_bucket      <= scan_at;
+        scan_cool        <= cool[scan_at];
+        scan_lane_q      <= bk_rdata[2:0];
+        scan_bucket_now  <= bk_rdata[29:14];
+        scan_bucket_last <= bk_rdata[46:31];
+        scan_same        <= bk_rdata[30] == window;
+        cand_valid  <= scan_valid;
+        cand_bucket <= scan_bucket;
+        cand_lane   <= scan_lane_q;
+        cand_cool   <= scan_cool;
+        cand_load   <= (scan_same && scan_bucket_last > scan_bucket_now) ? scan_bucket_last : scan_bucket_now;
+        if (cand_valid && search) begin
             search_count <= search_count + 9'd1;
-            if (scan_lane_q == search_src && search_range[scan_bucket[2:0]] &&
-                !scan_cool && scan_load != 16'd0 &&
-                {1'b0, scan_load} < search_margin && scan_load > best_load) begin
+            if (cand_lane == search_src && search_range[cand_bucket[2:0]] &&
+                !cand_cool && cand_load != 16'd0 &&
+                {2'd0, cand_load} < search_margin && cand_load > best_load) begin
                 best_valid  <= 1'b1;
-                best_bucket <= scan_bucket;
-                best_load   <= scan_load;
+                best_bucket <= cand_bucket;
+                best_load   <= cand_load;
             end
         end
         if (search && search_count == 9'd256) begin
@@ -1588,8 +1677,13 @@ module dispatcher #(
             cool_due     <= 1'b0;
             window       <= 1'b0;
             window_timer <= 32'd0;
+            window_turn  <= 1'b0;
             scan_lane    <= 3'd0;
             scan_idx     <= 3'd0;
+            weigh_idx    <= 3'd0;
+            rank_idx     <= 3'd0;
+            rank_range   <= 8'hfe;
+            rank_src     <= 3'd0;
             loads_ready  <= 1'b0;
             watch_valid  <= 1'b0;
             search       <= 1'b0;
@@ -1597,6 +1691,7 @@ module dispatcher #(
             scan_ptr     <= 8'd0;
             scan_rd      <= 1'b0;
             scan_valid   <= 1'b0;
+            cand_valid   <= 1'b0;
             desc_ok[0]   <= 64'd0;
             desc_ok[1]   <= 64'd0;
             gsel_ok0     <= 64'd0;
@@ -1614,10 +1709,12 @@ module dispatcher #(
                 q_fin[i] <= 6'd0;
             end
             for (i = 0; i < LANES; i = i + 1) begin
-                backlog[i]    <= 17'd0;
-                add_hot[i]    <= 1'b0;
-                sub_hot[i]    <= 1'b0;
-                lane_range[i] <= 8'hff;
+                backlog[i]        <= 17'd0;
+                add_hot[i]        <= 1'b0;
+                sub_hot[i]        <= 1'b0;
+                lane_range[i]     <= 8'hff;
+                lane_load[i]      <= 16'd0;
+                lane_load_last[i] <= 16'd0;
             end
             pass_range   <= 8'hfe;
             pass_src     <= 3'd0;
