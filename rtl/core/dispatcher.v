@@ -518,7 +518,6 @@ module dispatcher #(
     reg  [LANES-1:0] add_hot;
     reg  [LANES-1:0] sub_hot;
     reg  [11:0]      add_len;
-    reg  [2:0]       add_lane;
     reg  [11:0]      sub_len;
 
     reg         fence;
@@ -542,9 +541,12 @@ module dispatcher #(
     reg         window_turn;
 
     // lane loads of this window and the one before
-    reg  [15:0] lane_load      [0:LANES-1];
-    reg  [15:0] lane_load_last [0:LANES-1];
-    wire [16:0] lane_load_sum = {1'b0, lane_load[add_lane]} + {5'd0, add_len};
+    reg  [15:0]      lane_load      [0:LANES-1];
+    reg  [15:0]      lane_load_last [0:LANES-1];
+    reg  [LANES-1:0] load_hot;
+    reg  [15:0]      load_base;
+    reg  [15:0]      load_len;
+    wire [16:0]      lane_load_sum = {1'b0, load_base} + {1'b0, load_len};
 
     reg  [2:0]  scan_lane;
     reg  [2:0]  scan_idx;
@@ -1270,10 +1272,10 @@ module dispatcher #(
             cur_cost2 <= {1'b0, cur_len, 1'b0} + {JOB_COST, 1'b0};
         end
         if (step[1]) begin
-            map_lane    <= bk_rdata[2:0];
-            cur_load    <= bk_rdata[30:14];
+            map_lane      <= bk_rdata[2:0];
+            cur_load      <= bk_rdata[30:14];
             cur_load_last <= bk_rdata[46:31];
-            cur_side_ok <= cur_range[side_lane];
+            cur_side_ok   <= cur_range[side_lane];
         end
         if (step[2])
             cur_lane <= cur_range[map_lane] ? map_lane : cur_bucket[2:0];
@@ -1285,9 +1287,8 @@ module dispatcher #(
 
         // Backlog, a cycle after the job write or end: a job written and a
         // job ended may meet on one lane in a cycle, so both go into one sum.
-        add_len  <= cur_cost;
-        add_lane <= job_lane;
-        sub_len  <= {1'b0, end_len} + JOB_COST;
+        add_len <= cur_cost;
+        sub_len <= {1'b0, end_len} + JOB_COST;
         for (i = 0; i < LANES; i = i + 1) begin
             add_hot[i] <= job_write && job_lane_hot[i];
             sub_hot[i] <= end_seen && end_slot == i[2:0];
@@ -1484,14 +1485,25 @@ module dispatcher #(
             window_timer <= window_timer + 32'd1;
         end
 
-        // Lane loads, a cycle after the backlog's add. Only one lane takes
-        // a job in a cycle, so the lanes share one adder. They turn a cycle
-        // after the bucket loads, which only shifts the lanes' windows.
+        // Lane loads. A frame's jobs go to one lane, so its cost is added
+        // once, at its first job, and frames are several cycles apart. The
+        // lanes therefore share one adder, with the lane's load read in the
+        // cycle before the add. A move adds the bucket's load to its target
+        // at once, because the bucket's jobs would show there only with its
+        // next frames, and a second search could choose the same target
+        // meanwhile. No job is written during a move. The lanes turn a cycle
+        // after the bucket loads, which only shifts their windows.
+        for (i = 0; i < LANES; i = i + 1)
+            load_hot[i] <= (job_write && cur_made == 2'd0 && job_lane_hot[i]) ||
+                           (intake == I_MOVE2 && mv_target == i[2:0]);
+        load_len  <= (intake == I_MOVE2) ? best_load :
+                     (cur_njobs == 2'd2) ? {3'd0, cur_cost2} : {4'd0, cur_cost};
+        load_base <= window_turn ? 16'd0 : lane_load[(intake == I_MOVE2) ? mv_target : job_lane];
         for (i = 0; i < LANES; i = i + 1) begin
             if (window_turn) begin
                 lane_load_last[i] <= lane_load[i];
-                lane_load[i]      <= add_hot[i] ? {4'd0, add_len} : 16'd0;
-            end else if (add_hot[i]) begin
+                lane_load[i]      <= load_hot[i] ? load_len : 16'd0;
+            end else if (load_hot[i]) begin
                 lane_load[i]      <= lane_load_sum[16] ? 16'hffff : lane_load_sum[15:0];
             end
         end
@@ -1517,6 +1529,7 @@ module dispatcher #(
         weigh_idx  <= scan_idx;
         weigh_bl   <= scan_bl;
         weigh_load <= (scan_now > scan_last) ? scan_now : scan_last;
+
         rank_idx    <= weigh_idx;
         rank_load   <= weigh_load;
         rank_weight <= {1'b0, weigh_bl} + {2'd0, weigh_load};
@@ -1596,6 +1609,7 @@ module dispatcher #(
         scan_bucket_now  <= bk_rdata[29:14];
         scan_bucket_last <= bk_rdata[46:31];
         scan_same        <= bk_rdata[30] == window;
+
         cand_valid  <= scan_valid;
         cand_bucket <= scan_bucket;
         cand_lane   <= scan_lane_q;
@@ -1715,6 +1729,7 @@ module dispatcher #(
                 lane_range[i]     <= 8'hff;
                 lane_load[i]      <= 16'd0;
                 lane_load_last[i] <= 16'd0;
+                load_hot[i]       <= 1'b0;
             end
             pass_range   <= 8'hfe;
             pass_src     <= 3'd0;
