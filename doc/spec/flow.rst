@@ -462,18 +462,24 @@ class with the new descriptors.
 
 The bucket map holds one lane for each of the 256 effective buckets. After reset bucket b maps to
 its home lane, b mod 8. A job costs its payload bytes plus 48 (``JOB_COST``), both in lane
-cycles. A lane's backlog is the cost of its jobs that are queued or running, and a bucket's load
-is the cost of the jobs created for it in the current window of ``MIG_WINDOW`` cycles, held at
-65,535 when it would pass it. Each lane also keeps the lane range of the last job queued on it
-(0xff after reset).
+cycles. A lane's backlog is the cost of its jobs that are queued or running. Loads are counted in
+windows of ``MIG_WINDOW`` cycles and held at 65,535 when they would pass it. A lane's load in a
+window is the cost of the jobs queued on it, and a bucket's load the cost of the jobs created for
+it. Lanes and buckets keep the load of the current window and of the window before, and the
+larger of the two is their load in the rules below. A lane's weight is its backlog plus its load.
+Each lane also keeps the lane range of the last job queued on it (0xff after reset).
 
 A move stays inside a lane range. When migration is enabled (CONTROL bit 5), the dispatcher finds
-the lane with the highest backlog every 8 cycles, and the lane with the lowest backlog among the
-other lanes of that lane's range. When the same lane stays above ``MIG_HIGH`` for ``MIG_HOLD``
-cycles, one pass over the bucket map picks the heaviest bucket of that lane whose home lane lies in
-the range, that is not cooling down and whose load is above zero and below the target's margin
-(``MIG_HIGH`` minus the target's backlog). A bucket at or above the margin is never moved. The move
-takes place between two descriptors, and the bucket then cools down for ``MIG_COOL`` cycles. Eight
+the lane with the highest backlog every 8 cycles (the source), and the lane with the lowest weight
+among the other lanes of the source's range (the target). A tie goes to the lower lane number.
+When the same lane stays above ``MIG_HIGH`` for ``MIG_HOLD`` cycles and the target's weight is
+below ``MIG_HIGH``, one pass over the bucket map picks the heaviest bucket of the source whose home
+lane lies in the range, that is not cooling down and whose load is above zero and below the
+margin. The margin is the smaller of ``MIG_HIGH`` minus the target's weight and the source's load
+minus the target's load (zero when the target's load is the larger). A bucket at or above the
+margin is never moved. The move takes place between two descriptors, and the bucket then cools
+down for ``MIG_COOL`` cycles. The move adds the bucket's load to the target's load of the current
+window, so a search that follows before the bucket's next frame sees the target with it. Eight
 buckets can be in cool-down at once, and a ninth move waits. A new move starts only when the
 previous one is complete: its fence is open and every job of the side queue has ended. The search
 tests this when it starts, and the move tests it again when it takes place with the intake empty,
@@ -498,8 +504,8 @@ of 6-byte jobs, with one more running, then counts 33 x 54 = 1,782, where its pa
 The reset values of the migration registers (7.10) follow from two cases at line rate, with one job
 of 6 payload bytes (a cost of 54) for every minimum-size frame and one such frame every 60.5 cycles
 on each port. A lane ends a job every 53 to 62 cycles. The table below gives the first case, in
-which the connections of two ports share a home lane and the other lanes are idle or carry one
-connection each, counted in cycles from the first frame.
+which the connections of two ports share a home lane, another lane of the range is idle and the
+others carry at most one connection each, counted in cycles from the first frame.
 
 .. table:: Two connections of minimum-size frames on one lane, reset values
 
@@ -516,23 +522,39 @@ connection each, counted in cycles from the first frame.
    1/60.5 - 1/106 a cycle from the full lane queue
    ==================================================  ================  ===================
 
-The 1,250 cycles of the move are the hold of 900 cycles, up to 11 cycles until a pass watches
+The 1,250 cycles of the move are the hold of 900 cycles, up to 13 cycles until a pass watches
 the lane and 8 until a pass finds the hold done, about 300 cycles for the scan of the 256
 buckets, and up to 20 cycles for the intake to empty. The bucket moves 936 to 1,357 cycles before
-a port's descriptor queue fills. Its load stays below the margin, because a 1,024-cycle window
-holds at most 17 of its jobs (918), against a margin of 1,500 minus the target's backlog, which is
-at most 6 jobs (324) on a lane of one such connection. The moved bucket's frames then wait in the
-side queue until the old lane has ended the marker job, up to 33 jobs later. In the unit case
-``lane_move`` the bucket moves 3,089 and 3,028 cycles after the first frame with seeds 1 and 2,
-and a port's descriptor queue holds at most 11 frames.
+a port's descriptor queue fills. The target is the idle lane, of weight 0, because a lane with one
+such connection queues 16 or 17 of its jobs in a 1,024-cycle window (864 to 918). A window holds
+at most 17 jobs (918) of a bucket. The source queues 34 jobs a window (1,836) until its queue is
+full, and then as many as its job ends let in, 16 to 19 (864 to 1,026), shared by the two buckets.
+The margin is therefore at least 864 and lies above the bucket's load in both phases. The moved
+bucket's frames then wait in the side queue until the old lane has ended the marker job, up to 33
+jobs later. In the unit case ``lane_move`` the bucket moves 3,089 and 3,028 cycles after the first
+frame with seeds 1 and 2, and a port's descriptor queue holds at most 11 frames.
+
+When every other lane of the range carries one such connection, no bucket moves. The target then
+weighs at least 864, so ``MIG_HIGH`` leaves at most 636 against a bucket load of 918 while the
+source's queue fills, and the source's load leaves at most 1,026 - 864 = 162 against a bucket load
+of about 430 or more once it is full. A lane that one connection fills is therefore never the
+target while an idle lane is in the range, and never takes a second connection. With three
+connections on one lane and idle lanes beside it, the second move goes to another idle lane.
+
+The bound by the source's load makes every move lower the sum of the squared lane loads. A
+bucket of load L that moves from a source of load S to a target of load T changes that sum by
+2L(T + L - S), which is negative when L is below S - T. Under a steady load no sequence of moves
+can therefore bring the bucket map back to an earlier state, and no bucket moves back and forth. A
+connection alone on its lane never moves either, because its bucket's load equals the lane's.
 
 In the second case every lane carries one connection of minimum-size frames. A lane with one
 connection keeps up with it, and in the unit cases ``lane_full`` and ``lane_move`` such a lane
 holds at most 2 jobs (108), so no lane comes near the 28 jobs held for 900 cycles that start a
 search. A connection of full-size frames at line rate outruns its lane (Specification 8.3), but its
 bucket never moves, because one full-size job (1,460 payload bytes, a cost of 1,508) already
-reaches the margin of 1,500 on an idle target. A 1,024-cycle window holds at most one frame of such
-a connection, and a bucket without a job in the window has no load and is not a candidate either.
+reaches the margin of 1,500 on an idle target. Its frames come 1,107 cycles apart, so every two
+consecutive 1,024-cycle windows hold at least one of them, and the bucket's load stays at 1,508 or
+more while the connection runs.
 
 6.9 Engine schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -842,8 +864,10 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   queues. The same synthesis of the queues of 16 frames without the early pick of 6.5 gives
   10,519 LUT4, 576 carry cells, 503 TRELLIS_DPR16X4 and 8,525 flip-flops, so the queues of 32
   and the early pick take 573 LUT4, 12 carry cells, 144 TRELLIS_DPR16X4 and 34 flip-flops.
-* It takes 23 DP16KD against the 16 of the budget: the entry memory 16, the job queues 3, the
-  descriptor banks 2, the bucket map 1 and the spill words 1.
+* It takes 22 DP16KD against the 16 of the budget: the entry memory 16, the job queues 3, the
+  bucket map 2 and the spill words 1 (out-of-context synthesis). The descriptor banks are held in
+  distributed RAM. The bucket map's second block holds the loads of the window before (6.8), and
+  the unit took 21 DP16KD without it.
 * Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) the
   unit is placed in ``tb/unit/flow/ooc_flow_io.v``, which drives every input from a register and
   ends every output at one, so the lanes' request lines are timed through the round robin. The
@@ -852,7 +876,14 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   write-request copy of 6.6 and the queue-full flag (RTL of commit f41f5e6, 11,109 LUT4, 595
   carry cells and 8,582 flip-flops) it reaches 126.82, 118.81 and 126.25 MHz, so seed 2 misses
   the target. Its worst path runs from a lane queue's write pointer through the fence and swap
-  tests into the bucket map's address (8.42 ns) and does not touch the changed logic. Before the room
+  tests into the bucket map's address (8.42 ns) and does not touch the changed logic. With the lane
+  weights and window loads of 6.8 (11,735 LUT4, 648 carry cells, 9,209 flip-flops and 22 DP16KD
+  against 21) it reaches 124.81, 122.13 and 126.65 MHz. The worst paths run from the entry memory's
+  read data into ``pick_held_q`` (8.01 ns), from ``set_locked`` into ``pg_locked`` (8.19 ns) and
+  from the window timer's compare into ``window`` (7.90 ns). A first version that added each job's
+  cost to its lane through one adder behind an 8-to-1 select of the lane reached 103.84, 114.39 and
+  116.60 MHz, with that adder on the worst path of seed 3 (8.58 ns). The lane's load is now read a
+  cycle ahead, once a frame. Before the room
   retry, with the queues of 32 and the early pick, it reached 129.30, 119.77 and 115.49 MHz, and
   with the queues of 16 without the early pick 121.94, 109.95 and 117.59 MHz, both versions run
   on the same machine. The table below gives the worst paths. None
@@ -964,6 +995,9 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
      Job cost, 1,500               1            3           91, 1, 28, 74 (194)
      Job cost, 1,500               CI           2           0, 0, 0, 0
      ============================  ===========  ==========  ==================================
+
+  With the target of lowest backlog, the RTL just before the lane weights of 6.8 gives 3 moves
+  with the CI clock seed, and with the lane weights 2, with no late verdict in either run.
 * A lane range whose lanes cannot end the minimum-size jobs of its ports, and which no move can
   relieve (for example two such connections in one bucket), fills its lane queues. The frames
   whose head waits for such a queue stay in their descriptor queues, while the other lanes'
@@ -983,10 +1017,21 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   flow-state read and clear, so the shared lane ended 21 to 39 jobs per 900 cycles against 29.8
   arriving. Port 0's head won the lane's freed room more often than port 1's, so port 1's queue
   stayed full in 780 to 873 of every 900 cycles.
-* A bucket's load covers only the part of the current window that has passed, so a connection
-  that outruns its lane with frames of less than 1,452 payload bytes shows a load below the
-  margin early in a window and can be moved, and moved again after ``MIG_COOL``. Full-size frames
-  reach the margin of the reset values with one job (6.8).
+* Loads are counted when jobs are queued, so a lane whose queue is full counts only the jobs that
+  its job ends let in, and its buckets look lighter than they arrive. A move can then overload
+  its target. That target hands a bucket on only to a lane of lower load (6.8), so the bucket does
+  not come back while the counted loads stay steady. Counted loads vary by about one job a window
+  (54 at minimum size), and two lanes whose loads lie that close are not told apart.
+* A move adds the bucket's load to the target's load at once, and the bucket's later jobs of
+  that window count again, so for up to two windows the target looks heavier than it is. The
+  source keeps the bucket's earlier jobs in its loads as long, so a second move from it in that
+  time sees a source heavier than it is.
+* The next move waits until the side queue is empty. The moved bucket's jobs fill that queue while
+  the fence waits for the old lane's queue, and a bucket that nearly fills its new lane drains it
+  only by the small excess of the lane's rate over the bucket's. In a unit run with three
+  connections of minimum-size frames on one lane (a scratch stimulus, not a committed case) the
+  side queue held 31 or 32 jobs after the first move and emptied about 50,000 cycles later, so
+  the second move came 54,121 cycles after the first (58,959 with the target of lowest backlog).
 * At that rate the hand-off is busy in about 87% of the cycles, a third of them waiting with a job
   read ahead. It serves one job at a time, so it is the next shared limit on the job rate.
 * A front end still waits at its frame end when its queue holds 32 frames, which the traffic of
@@ -1010,8 +1055,8 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   right after a layout swap can use the old range.
 * A clear write takes the direction's blocked mark from the job's read, so a lane must read the
   entry before it clears it. The lanes always do (Specification 10).
-* A bucket's load carries a one-bit window tag, so a bucket without jobs for an even number of
-  windows shows its old load until it gets a job. A move of such a bucket is harmless but wasted.
+* A bucket's loads carry a one-bit window tag, so a bucket without jobs for two windows or more
+  shows its last loads until it gets a job. A move of such a bucket is harmless but wasted.
 * The unit testbench holds FLOW_AGE at its reset value, so the stamp test, the retry that frees a
   stale way and the sweep are checked only by the top-level case ``flow_ageing`` against the
   model.
