@@ -508,6 +508,20 @@ def check(stim_path, log_path, expect_path):
             if rank_after < rank_before:
                 problem("connection %016x: jobs out of dispatch order at cycle %d" % (sig, after["t"]))
 
+    # moves: how many, and no lane the target of two buckets that still cool down
+    moves = [tuple(map(int, ev[1:5])) for ev in events if ev[0] == "MIGRATE"]
+    if meta.get("moves_min") is not None and len(moves) < meta["moves_min"]:
+        problem("%d moves, at least %d expected" % (len(moves), meta["moves_min"]))
+    if meta.get("move_cool") is not None:
+        for n, (t, bucket, source, target) in enumerate(moves):
+            for earlier_t, earlier_bucket, _, earlier_target in moves[:n]:
+                if earlier_target == target and t - earlier_t < meta["move_cool"]:
+                    problem("bucket %d moved from lane %d to lane %d at cycle %d, where bucket %d "
+                            "moved at cycle %d and still cools down" %
+                            (bucket, source, target, t, earlier_bucket, earlier_t))
+    if moves:
+        marks_found.add("moves=%d" % len(moves))
+
     marks = {ev[2] for ev in events if ev[0] == "MARK"} | marks_found
     words = {" ".join(ev[:1]) for ev in events} | {"%s %s" % (ev[0], ev[2]) for ev in events
                                                    if ev[0] == "EPOCH"}

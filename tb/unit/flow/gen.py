@@ -52,6 +52,8 @@ class Stimulus:
         self.take_max = None
         self.wire_margin = None
         self.take_ports = None
+        self.moves_min = None
+        self.move_cool = None
 
     def record(self, kind, time, *fields):
         values = list(fields) + [0] * (8 - len(fields))
@@ -100,7 +102,8 @@ class Stimulus:
             json.dump({"expect": self.expect, "rate_from": self.rate_from,
                        "rate_max": self.rate_max, "take_max": self.take_max,
                        "wire_margin": self.wire_margin,
-                       "take_ports": self.take_ports}, out)
+                       "take_ports": self.take_ports, "moves_min": self.moves_min,
+                       "move_cool": self.move_cool}, out)
 
 
 def base_tables(stim, time=0, offset=0):
@@ -707,6 +710,38 @@ def case_lane(seed, migrate, count=400):
     return stim
 
 
+def case_lane_second_move(seed, first=150, pause=6000, count=400):
+    # Three connections of minimum-size frames on home lane 3, each in its
+    # own set and bucket, port 3 and the other lanes idle. Ports 0 and 1
+    # start, a first bucket moves, and both pause until its side queue has
+    # drained. All three ports then start together, so a second bucket moves
+    # while the first target carries a whole connection, and it must go to
+    # another lane.
+    rng = random.Random(seed)
+    stim = Stimulus()
+    base_tables(stim, 1200)
+    stim.swap(1300)
+    stim.migration(1400, 1, 1500, 900, 90000, 1024)
+    sets = rng.sample(range(256), 3)
+    buckets = [(bucket << 3) | 3 for bucket in rng.sample(range(32), 3)]
+    conns = [make_sig(rng, flow_set=sets[port], bucket=buckets[port]) for port in range(3)]
+    start = 3000
+    for n in range(first):
+        for port in (0, 1):
+            stim.frame(start + (121 * n) // 2, port, conns[port], cls=0, direction=0,
+                       length=6, delay=8, walk=30)
+    resume = start + (121 * first) // 2 + pause
+    for n in range(count):
+        for port in (0, 1, 2):
+            stim.frame(resume + (121 * n) // 2, port, conns[port], cls=0, direction=0,
+                       length=6, delay=8, walk=30)
+    stim.take_max = 60
+    stim.moves_min = 2
+    stim.move_cool = 90000
+    stim.expect += ["MIGRATE", "!queue_full"]
+    return stim
+
+
 CASES = {
     "set_line": lambda s: case_set_line(s, ports=4, insert=False),
     "set_line3_insert": lambda s: case_set_line(s, ports=3, insert=True),
@@ -717,6 +752,7 @@ CASES = {
     "wire_order": case_wire_order,
     "lane_full": lambda s: case_lane(s, migrate=False),
     "lane_move": lambda s: case_lane(s, migrate=True),
+    "lane_second_move": case_lane_second_move,
     "queue_full": case_queue_full,
     "order": lambda s: case_order(s, short_period=486, short_delay=43, short_count=90, take_max=4),
     "order_min": lambda s: case_order(s, short_period=121, short_delay=9, short_count=500, take_max=4),
