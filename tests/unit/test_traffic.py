@@ -20,7 +20,7 @@ from dyer.oracle import parse_rules
 from dyer.traffic import CASES, Context, cases
 
 CI_FRAME_LIMIT = 400
-RATE_CASES = {"min_size_long", "lane_shared", "set_three_ports", "lane_bucket"}
+RATE_CASES = {"min_size_long", "lane_shared", "set_three_ports", "lane_bucket", "lane_second_move"}
 
 
 class StubContext(Context):
@@ -201,6 +201,25 @@ def test_lane_bucket_connections(tmp_path):
     assert len({flow.set_index for flow in flows}) == 4
     assert all(len(times[port]) == cases.LaneBucket.frames_per_port for port in range(4))
     assert all(_back_to_back(times[port]) for port in range(4))
+
+
+def test_lane_second_move_connections(tmp_path):
+    events, _ = build("lane_second_move", tmp_path)
+    hashes, times = _connections(events)
+    assert sorted(hashes) == [0, 1, 2]
+    flows = [frames.FlowHash(0, hashes[port].pop()) for port in range(3) if len(hashes[port]) == 1]
+    assert len(flows) == 3
+    assert {flow.bucket & 7 for flow in flows} == {cases.LaneSecondMove.home_lane}
+    assert len({flow.bucket for flow in flows}) == 3
+    assert len({flow.set_index for flow in flows}) == 3
+
+    # ports 0 and 1 alone, a pause, then all three ports back to back
+    first = cases.LaneSecondMove.first_steps
+    later = cases.LaneSecondMove.frames_per_port
+    resume = first * 84 * 8 + cases.LaneSecondMove.pause_ns
+    assert [len(times[port]) for port in range(3)] == [first + later, first + later, later]
+    assert all(_back_to_back(times[port][:first]) for port in (0, 1))
+    assert all(_back_to_back([t - resume for t in times[port][-later:]]) for port in range(3))
 
 
 def test_set_three_ports_connections(tmp_path):

@@ -1376,6 +1376,73 @@ alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"BUC
         self.traffic.header += [f"most port{port}.abandoned 0" for port in (2, 3)]
 
 
+class LaneSecondMove(LaneShared):
+    """Ports 0, 1 and 2 receive 60-byte frames of one connection each, back to back, and port
+    3 stays idle. The three connections lie in three buckets and three sets with one home
+    lane. Ports 0 and 1 start together, so a first bucket moves, and then pause for 60 us.
+    All three ports then start together, so a second bucket moves while the first target
+    carries a whole connection, and it must go to another lane."""
+    name = "lane_second_move"
+    title = "Minimum-size frames of three ports on one home lane after a first move"
+    seed = 2700
+    first_steps = 300
+    pause_ns = 60000
+    frames_per_port = 1500
+    marker = b"MOVEMARK"
+    aim = "Ports 0, 1 and 2 share a home lane in three sets and buckets, port 3 is idle."
+    home_lane = 2
+    drain_us = 200
+    tb_seed = 4
+    rules = {"base": """\
+alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"MOVEMARK"; sid:27001;)
+"""}
+
+    def connections(self):
+        chosen = []
+        result = []
+        for port in range(3):
+            def same_lane(flow_hash):
+                return (_home_lane(flow_hash) == self.home_lane
+                        and flow_hash.bucket not in {h.bucket for h in chosen}
+                        and flow_hash.set_index not in {h.set_index for h in chosen})
+            connection, flow_hash = self.pick(port, same_lane)
+            chosen.append(flow_hash)
+            result.append(connection)
+        return result, chosen
+
+    def send(self, connections, steps, at):
+        # 6 payload bytes fill a 60-byte frame, and the literal is split over two frames
+        head, tail = self.marker[:4], self.marker[4:]
+        for step in range(steps):
+            for port, connection in enumerate(connections):
+                payload = self.fill(6)
+                if step % 20 == 4 + port:
+                    payload = self.fill(2) + head
+                elif step % 20 == 5 + port:
+                    payload = tail + self.fill(2)
+                start = at if step == 0 else None
+                self.traffic.frame(port, connection.frame(0, payload), at=start)
+
+    def build(self):
+        traffic = self.traffic
+        connections, hashes = self.connections()
+        traffic.note(self.aim)
+        for port, flow_hash in enumerate(hashes):
+            traffic.note(f"Port {port}: set {flow_hash.set_index}, bucket {flow_hash.bucket}, "
+                         f"home lane {_home_lane(flow_hash)}.")
+        resume_ns = self.first_steps * 84 * 8 + self.pause_ns
+        traffic.note(f"Ports 0 and 1 send {self.first_steps} frames from 0 ns, then all three "
+                     f"ports {self.frames_per_port} from {resume_ns} ns.")
+
+        self.send(connections[:2], self.first_steps, 0)
+        self.send(connections, self.frames_per_port, resume_ns)
+
+        # Of clock and stall seeds 1 to 12, seed 4 is the one whose second move takes the
+        # first target when the target is picked by backlog alone
+        traffic.header += [f"tb --drain-us {self.drain_us}", f"tb --seed {self.tb_seed}"]
+        traffic.header += [f"most shell.port{port}.rx_overflow 0" for port in range(4)]
+
+
 class RstOrder(Case):
     """Port 0 receives two full-size frames A and B of a connection, a literal split between
     them. Port 1 receives 17 minimum-size frames of the other direction from A's first byte
@@ -1421,7 +1488,8 @@ CASES = {case.name: case for case in (
     NonIp, BlockedRetransmit, ByteTestTail, PositionalSecond, WithinGap, RxStop, FlowSet,
     TinyRules, RxHold, TxReset, HostReset, CoreReset, RefReset, PllALoss, PllBLoss,
     WatchdogStall, BlockedFlood, FlowAgeing, HostResetRecords, SharedSetStream,
-    ReleaseQueueFull, BridgeTurn, LaneShared, SetThreePorts, LaneBucket, RstOrder)}
+    ReleaseQueueFull, BridgeTurn, LaneShared, SetThreePorts, LaneBucket, LaneSecondMove,
+    RstOrder)}
 
 
 # ---------------------------------------------------------------------------
