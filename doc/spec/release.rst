@@ -180,11 +180,35 @@ emitted. In cycle t+3 ``ab_valid`` is asserted for one cycle with ``ab_port`` an
 dispatcher then end the frame's jobs without write-back and without alert records, and the flow
 table marks the connection direction for resynchronization, so that its next frame starts from
 the group's ``start`` state. A frame with an error is never abandoned, because its jobs end
-without write-back anyway. A frame with an alert is never abandoned either, because an alert
-record cannot be taken back once it is queued for the host and the reference model reports none
-for an abandoned frame. Such a frame waits for its walk. Note that an alert taken by the
-collector reaches the alerted mark a few cycles later, so an abandonment in that window still
-leaves the alert with the host (Specification, known issues).
+without write-back anyway.
+
+A frame with an alert is never abandoned either, and no alert record of an abandoned frame is
+written or counted, because a record cannot be taken back once it is queued for the host and the
+reference model reports none for an abandoned frame. Such a frame waits for its walk. The collector
+takes a record in cycle c and asserts ``mark_valid`` in cycle c+1, and the mark then passes the
+two-entry mark buffer and the first two steps of the update engine before the alerted mark can be
+read. Two rules close the window between the take and the mark:
+
+- A grant in cycle g is void while a mark of the port is in flight: ``mark_valid`` asserted in
+  cycle g, a mark held in the buffer, or a mark in the first step of the engine or in its second
+  step behind a descriptor. This covers every take in cycle g-1 or earlier. The queue checks the
+  port and not the frame number, so a mark of any frame of the port voids the grant.
+- The collector drops an alert record of frame f when an abandoned frame n of its port has
+  (n - f) mod 2^16 < 2^15. It tests the record in the cycle after the take against
+  ``ab_frame_no`` while ``ab_valid`` is asserted for the port, and against the horizon of
+  ``abandon_horizon`` (``ab_last``, section 10.9), which follows ``ab_valid`` by one cycle. This
+  covers every take in cycle g or later. A dropped record is neither written to the FIFO nor
+  counted in ``alerts`` or as lost. A kept record is counted in ``alerts`` from that cycle, also
+  when the FIFO has no room for it.
+
+Every alert record of a frame at or behind the horizon belongs to an abandoned frame. A frame is
+freed otherwise only when the results of all its jobs have been applied. A lane raises a job's
+write request after its last record has been taken and gives the result after the write, so the
+result reaches the queue at least five cycles after that take, while the mark is in the buffer
+two cycles after it and the engine takes marks before results. This holds in both images and for
+each job of a frame with two jobs. The mark of a dropped record still enters the queue, where the
+engine ignores it because its frame has been freed (7.2). Like every mark, it voids the port's
+grants for four cycles, or longer while a dispatch count or a descriptor goes first.
 
 7.7 Transmit backlog
 ~~~~~~~~~~~~~~~~~~~~

@@ -29,6 +29,13 @@ module alert_collector #(
     output reg  [3:0]           mark_valid,
     output reg  [15:0]          mark_frame_no,
 
+    // abandoned frames of the release queues
+    input  wire                 ab_valid,
+    input  wire [1:0]           ab_port,
+    input  wire [15:0]          ab_frame_no,
+    input  wire [3:0]           horizon_seen,
+    input  wire [63:0]          horizon_last,
+
     // record stream
     output wire [31:0]          up_data,
     output wire                 up_valid,
@@ -58,6 +65,7 @@ module alert_collector #(
     reg         drop;
     reg  [31:0] stamp;
     reg  [2:0]  code;
+    reg         fits;
 
     // ------------------------------------------------------------------
     // Round robin over lanes, then event sources, one-hot. The sources
@@ -81,8 +89,8 @@ module alert_collector #(
     end
 
     // The choice is registered. A source never drops its request before
-    // it is taken, and a record takes at least three cycles, so the choice
-    // is fresh when the collector returns to the pick state.
+    // it is taken, and no take follows another within two cycles, so the
+    // choice is fresh when the collector returns to the pick state.
     reg                chosen_ok;
     reg  [SOURCES-1:0] chosen;
     reg  [SOURCES-1:0] chosen_above;
@@ -143,12 +151,26 @@ module alert_collector #(
 
     assign look_frame_no = frame_no;
 
+    // ------------------------------------------------------------------
+    // Records of abandoned frames, dropped in S_W0
+    // ------------------------------------------------------------------
+    // The horizon moves two cycles after a grant and ab_valid stands in for
+    // the cycle between, so a take in the grant cycle or later is caught
+    // here. The queue voids a grant while the mark of an earlier take is in
+    // flight.
+    wire [15:0] horizon_port = horizon_last[16*port +: 16];
+    wire [15:0] horizon_gap  = horizon_port - frame_no;
+    wire [15:0] granted_gap  = ab_frame_no - frame_no;
+    wire        behind       = (horizon_seen[port] && horizon_gap < 16'h8000) ||
+                               (ab_valid && ab_port == port && granted_gap < 16'h8000);
+    wire        keep         = !is_alert || !behind;
+
     always @(*) begin
         put      = 1'b0;
         put_data = 33'd0;
         case (state)
             S_W0: begin
-                put = 1'b1;
+                put = fits && keep;
                 if (is_alert)
                     put_data = {1'b0, 8'h41, 8'd3, port, drop, 1'b0, 3'd0, rule};
                 else
@@ -177,6 +199,7 @@ module alert_collector #(
             drop       <= 1'b0;
             stamp      <= 32'd0;
             code       <= 3'd0;
+            fits       <= 1'b0;
             mark_valid <= 4'd0;
             alert_inc  <= 4'd0;
             lost_inc   <= 1'b0;
@@ -197,19 +220,25 @@ module alert_collector #(
                             drop     <= (INLINE != 0) && alert_in[32];
                             stamp    <= alert_in[31:0];
                             mark_valid[alert_in[70:69]] <= 1'b1;
-                            alert_inc[alert_in[70:69]]  <= 1'b1;
                         end else begin
                             port     <= ev_index;
                             frame_no <= event_in[15:0];
                             code     <= event_in[18:16];
                         end
-                        if (room)
+                        // An alert without room still passes S_W0, where it
+                        // is counted unless its frame was abandoned.
+                        fits <= room;
+                        if (room || pick_alert)
                             state <= S_W0;
                         else
                             lost_inc <= 1'b1;
                     end
                 end
-                S_W0:    state <= S_W1;
+                S_W0: begin
+                    alert_inc[port] <= is_alert && keep;
+                    lost_inc        <= !fits && keep;
+                    state           <= (fits && keep) ? S_W1 : S_PICK;
+                end
                 S_W1:    state <= is_alert ? S_W2 : S_PICK;
                 default: state <= S_PICK;
             endcase

@@ -410,9 +410,15 @@ module release_queue #(
     // grant answers the conditions of two cycles before, and the room test of
     // three. It frees the frame only while no frame was freed since the room
     // test and the frame is still not walked.
-    reg  [2:0] freed_since;
+    //
+    // An alert taken before the grant cycle shows in free_alerted only once
+    // its mark has passed the buffer and two engine steps, so the grant is
+    // also void while any mark of the port is in flight. The collector drops
+    // the records of takes from the grant cycle on.
+    reg  [1:0] freed_since;
+    reg        ab_hold;
 
-    wire ab_fire = ab_gnt && (freed_since == 3'b000) && !free_walked && !free_alerted;
+    wire ab_fire = ab_gnt && !ab_hold && !mark_valid && !free_walked && !free_alerted;
 
     // ------------------------------------------------------------------
     // freeing in order
@@ -520,6 +526,10 @@ module release_queue #(
         end
     end
 
+    // a mark in the first step, or in the second while a descriptor holds it
+    wire mark_engine = (event_full && event_kind == K_MARK) ||
+                       (pick_full && pick_kind == K_MARK && fd_new);
+
     wire [5:0]        pick_i   = pick_no[5:0];
     wire              pick_hit = pick_in && !pick_off[7];
     wire [S_BITS-1:0] old      = status_engine[pick_i];
@@ -581,11 +591,14 @@ module release_queue #(
         if (rst) begin
             ab_req      <= 1'b0;
             ab_done     <= 1'b0;
-            freed_since <= 3'b000;
+            freed_since <= 2'b00;
+            ab_hold     <= 1'b0;
         end else begin
             ab_req      <= ab_want;
             ab_done     <= ab_fire;
-            freed_since <= {freed_since[1:0], free_step};
+            freed_since <= {freed_since[0], free_step};
+            ab_hold     <= free_step || (freed_since != 2'b00) ||
+                           mark_valid || mark_has || mark_engine;
         end
         if (ab_fire)
             ab_frame_no <= free_no;

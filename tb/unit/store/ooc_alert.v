@@ -16,6 +16,11 @@ module ooc_alert #(
     input  wire [3:0]           i_ev_valid,
     input  wire [75:0]          i_ev_data,
     input  wire [3:0]           i_look_late,
+    input  wire                 i_ab_valid,
+    input  wire [1:0]           i_ab_port,
+    input  wire [15:0]          i_ab_frame_no,
+    input  wire [3:0]           i_horizon_seen,
+    input  wire [63:0]          i_horizon_last,
     input  wire                 i_up_ready,
     output reg  [127:0]         o_pins
 );
@@ -33,20 +38,30 @@ module ooc_alert #(
     reg  [3:0]           ev_valid;
     reg  [75:0]          ev_data;
     reg  [3:0]           look_late;
+    reg                  ab_valid;
+    reg  [1:0]           ab_port;
+    reg  [15:0]          ab_frame_no;
+    reg  [3:0]           horizon_seen;
+    reg  [63:0]          horizon_last;
     reg                  up_ready;
 
     always @(posedge clk) begin
-        al_valid    <= i_al_valid;
-        al_port     <= i_al_port;
-        al_frame_no <= i_al_frame_no;
-        al_rule     <= i_al_rule;
-        al_pos      <= i_al_pos;
-        al_drop     <= i_al_drop;
-        al_ts       <= i_al_ts;
-        ev_valid    <= i_ev_valid;
-        ev_data     <= i_ev_data;
-        look_late   <= i_look_late;
-        up_ready    <= i_up_ready;
+        al_valid     <= i_al_valid;
+        al_port      <= i_al_port;
+        al_frame_no  <= i_al_frame_no;
+        al_rule      <= i_al_rule;
+        al_pos       <= i_al_pos;
+        al_drop      <= i_al_drop;
+        al_ts        <= i_al_ts;
+        ev_valid     <= i_ev_valid;
+        ev_data      <= i_ev_data;
+        look_late    <= i_look_late;
+        ab_valid     <= i_ab_valid;
+        ab_port      <= i_ab_port;
+        ab_frame_no  <= i_ab_frame_no;
+        horizon_seen <= i_horizon_seen;
+        horizon_last <= i_horizon_last;
+        up_ready     <= i_up_ready;
     end
 
     // =======================================================================
@@ -81,6 +96,11 @@ module ooc_alert #(
         .look_late     (look_late),
         .mark_valid    (mark_valid),
         .mark_frame_no (mark_frame_no),
+        .ab_valid      (ab_valid),
+        .ab_port       (ab_port),
+        .ab_frame_no   (ab_frame_no),
+        .horizon_seen  (horizon_seen),
+        .horizon_last  (horizon_last),
         .up_data       (up_data),
         .up_valid      (up_valid),
         .up_last       (up_last),

@@ -48,6 +48,8 @@ module tb_alert;
         .ev_valid (ev_valid), .ev_ready (ev_ready), .ev_data (ev_data),
         .look_frame_no (look_frame_no), .look_late (look_late),
         .mark_valid (mark_valid), .mark_frame_no (mark_frame_no),
+        .ab_valid (1'b0), .ab_port (2'd0), .ab_frame_no (16'd0),
+        .horizon_seen (4'd0), .horizon_last (64'd0),
         .up_data (up_data), .up_valid (up_valid), .up_last (up_last), .up_ready (up_ready),
         .alert_inc (alert_inc), .lost_inc (lost_inc)
     );
