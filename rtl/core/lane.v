@@ -142,7 +142,7 @@ module lane #(
 );
 
     localparam J_IDLE = 3'd0, J_READ = 3'd1, J_WALK = 3'd2, J_WRITE = 3'd3,
-               J_ALERT = 3'd4, J_RESULT = 3'd5;
+               J_ALERT = 3'd4;
 
     // -----------------------------------------------------------------------
     // Job
@@ -172,14 +172,17 @@ module lane #(
     reg         fetch_start;
     wire        accept = job_valid & job_ready;
 
-    // Ready is a register. It is set in the last cycle of a job, because the
-    // fetch and the frame-end lookup are quiet by then, and through the
-    // reset, so that a job can be taken in the first cycle after it. A
-    // frame-end lookup left open by an abandoned job is finished first.
+    // Ready is a register. It is set in the last cycle of a job, the cycle
+    // of fw_ack, because the fetch and the frame-end lookup are quiet by
+    // then, and through the reset, so that a job can be taken in the first
+    // cycle after it. A frame-end lookup left open by an abandoned job is
+    // finished first.
     reg         ready;
 
+    wire        job_ending = (job == J_WRITE) & fw_ack;
+
     always @(posedge clk)
-        ready <= rst | (~accept & ((job == J_IDLE) | (job == J_RESULT)) & ~fetch_busy &
+        ready <= rst | (~accept & ((job == J_IDLE) | job_ending) & ~fetch_busy &
                         ~fetch_start & ~fq_req);
 
     assign job_ready = ready & ~rst;
@@ -745,17 +748,19 @@ module lane #(
                         al_valid <= 1'b0;
                         job      <= J_WRITE;
                     end
+                // The result leaves with the first cycle of J_IDLE, while
+                // port and frame_no still hold this job, because a job
+                // taken in that cycle loads them only at its end.
                 J_WRITE:
                     if (fw_ack) begin
-                        fw_req <= 1'b0;
-                        job    <= J_RESULT;
+                        fw_req    <= 1'b0;
+                        res_valid <= 1'b1;
+                        res_drop  <= drop_found & ~abandoned;
+                        res_cut   <= ended & end_err & ~abandoned;
+                        job       <= J_IDLE;
                     end
-                default: begin
-                    res_valid <= 1'b1;
-                    res_drop  <= drop_found & ~abandoned;
-                    res_cut   <= ended & end_err & ~abandoned;
-                    job       <= J_IDLE;
-                end
+                default:
+                    job <= J_IDLE;
             endcase
         end
     end
