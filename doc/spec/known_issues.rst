@@ -66,11 +66,16 @@ sections above give the details, and each figure names the run or test that made
          connection                                                  while new frames of the connection go to the new
                                                                      layout's lane. A live update keeps the layout, so only
                                                                      a full reload meets this (section 6.12)
-   K18   An alert just before its frame's abandonment stays          The alerted mark follows the collector's pick by a few
-                                                                     cycles, and an abandonment found after a job's write
-                                                                     request leaves its write-back (section 10.14). The rate
-                                                                     runs ``late_open`` and ``late_closed`` of commit f41f5e6
-                                                                     fail on one such alert (30 against 29)
+   K18   An abandonment found after a job's write request leaves     A lane that sees the horizon only after it has raised
+         the job's write-back                                        its write request writes the walked state back instead
+                                                                     of clearing the direction, so the connection's next
+                                                                     frame can resume from that state where the model starts
+                                                                     from ``start`` (section 10.14). The alert window that
+                                                                     this row also listed is closed (section 7.6). The rate
+                                                                     runs ``late_open`` and ``late_closed`` gave 30 alerts
+                                                                     against the model's 29 at commit f41f5e6, 30 against
+                                                                     30 at commit 0a1a63b and 32 against 32 at commit
+                                                                     e52780f
    K19   Little margin for minimum-size frames at line rate          ``min_size_long`` matches the model, but the shared
                                                                      hand-off is busy in about 87% of cycles, and lanes 4 and
                                                                      7 take 17% of the jobs each, because the bucket spread

@@ -189,7 +189,7 @@ takes a record in cycle c and asserts ``mark_valid`` in cycle c+1, and the mark 
 two-entry mark buffer and the first two steps of the update engine before the alerted mark can be
 read. Two rules close the window between the take and the mark:
 
-- A grant in cycle g is void while a mark of the port is in flight: ``mark_valid`` asserted in
+- A grant in cycle g (t+2 above) is void while a mark of the port is in flight: ``mark_valid`` asserted in
   cycle g, a mark held in the buffer, or a mark in the first step of the engine or in its second
   step behind a descriptor. This covers every take in cycle g-1 or earlier. The queue checks the
   port and not the frame number, so a mark of any frame of the port voids the grant.
@@ -198,7 +198,7 @@ read. Two rules close the window between the take and the mark:
   ``ab_frame_no`` while ``ab_valid`` is asserted for the port, and against the horizon of
   ``abandon_horizon`` (``ab_last``, section 10.9), which follows ``ab_valid`` by one cycle. This
   covers every take in cycle g or later. A dropped record is neither written to the FIFO nor
-  counted in ``alerts`` or as lost. A kept record is counted in ``alerts`` from that cycle, also
+  counted in ``alerts`` or as lost. A kept record is counted in ``alerts`` in that cycle, also
   when the FIFO has no room for it.
 
 Every alert record of a frame at or behind the horizon belongs to an abandoned frame. A frame is
