@@ -54,6 +54,9 @@ module tb_release;
     reg         hold_results = 1'b0;
     reg         fast = 1'b0;
     reg         ready_random = 1'b0;
+    reg         gnt_timed = 1'b0;
+    reg         mark_valid = 1'b0;
+    reg  [15:0] mark_frame_no = 16'd0;
 
     // ------------------------------------------------------------------
     // DUT: one store, one release queue, one transmitter
@@ -133,7 +136,7 @@ module tb_release;
         .dj_blocked (dj_blocked), .dj_uninspected (dj_uninspected),
         .res_valid (m_valid[0]), .res_ready (m_ready), .res_frame_no (m_frame_no),
         .res_drop (m_drop),
-        .mark_valid (1'b0), .mark_frame_no (16'd0),
+        .mark_valid (mark_valid), .mark_frame_no (mark_frame_no),
         .look_frame_no (oldest_no), .look_late (look_late),
         .fs_wptr (fs_wptr), .arrive (arrive), .desc_full (desc_full),
         .fs_tail (fs_tail), .fs_held (fs_held), .fs_full (fs_full), .backlog (backlog),
@@ -191,10 +194,16 @@ module tb_release;
     reg [31:0] race_seed  = 32'd11;
     reg [31:0] scene_seed = 32'd13;
 
+    // grant_at and mark_at name the cycle (ticks) of a timed grant and mark
+    integer grant_at = -1;
+    integer mark_at  = -1;
+
     always @(posedge clk) begin
         grant_seed     = shuffle(grant_seed);
         ab_gnt_random <= race_mode ? (grant_seed[1:0] == 2'd0) : (grant_seed[1:0] != 2'd0);
-        ab_gnt        <= !rst && ab_req && (!gnt_random || ab_gnt_random);
+        ab_gnt        <= !rst && ab_req && (!gnt_random || ab_gnt_random) &&
+                         (!gnt_timed || ticks + 1 == grant_at);
+        mark_valid    <= !rst && mark_at >= 0 && ticks + 1 == mark_at;
         tx_ready_q    <= tx_ready && (!ready_random || grant_seed[17:16] != 2'd0);
     end
 
@@ -228,6 +237,7 @@ module tb_release;
     integer late_ev  [0:NF-1];
     integer ab_ev    [0:NF-1];
     integer block_ev [0:NF-1];
+    integer marked_at[0:NF-1];
 
     integer frames = 0;
     integer i;
@@ -579,6 +589,7 @@ module tb_release;
     integer n_ev_lost = 0;
     integer n_ev_expected = 0;
     integer n_ab_queue = 0;
+    integer grant_cycle;
 
     initial for (i = 0; i < 10; i = i + 1) count[i] = 0;
 
@@ -632,8 +643,17 @@ module tb_release;
                          $time, ab_frame_no, last_ab);
                 errors = errors + 1;
             end
+            // a grant in the cycle of an alert mark of the frame, or after it, is void
+            grant_cycle = ticks - 1;
+            if (marked_at[ab_frame_no] >= 0 && marked_at[ab_frame_no] <= grant_cycle) begin
+                $display("FAIL %0t: frame %0d abandoned with its alert mark %0d cycles from the grant",
+                         $time, ab_frame_no, marked_at[ab_frame_no] - grant_cycle);
+                errors = errors + 1;
+            end
             last_ab = ab_frame_no;
         end
+        if (mark_valid)
+            marked_at[mark_frame_no] = ticks;
         if (gnt_h[0] && !ab_done)
             n_dropped = n_dropped + 1;
 
@@ -789,6 +809,8 @@ module tb_release;
     integer size;
     integer wait0;
     integer wait1;
+    integer offset;
+    integer granted;
 
     task pick;
         input  integer range;
@@ -804,7 +826,7 @@ module tb_release;
             due0[i] = -1; due1[i] = -1; sent0[i] = 0; sent1[i] = 0; fe_time[i] = -1;
             abandoned[i] = 0; late_ev[i] = 0; ab_ev[i] = 0; block_ev[i] = 0;
             res_taken[i] = 0; walk_at[i] = -1; race[i] = 0; requested[i] = 0;
-            expect_tx[i] = 0; send_dj[i] = 0; late[i] = 0;
+            expect_tx[i] = 0; send_dj[i] = 0; late[i] = 0; marked_at[i] = -1;
         end
         repeat (5) next_cycle;
         rst <= 1'b0;
@@ -1083,6 +1105,81 @@ module tb_release;
         end
         $display("phase 9 (descriptor queue full): %0d frames abandoned in %0d cycles",
                  n_ab_queue - r, waited);
+
+        // phase 10: an alert mark of the oldest frame offered from 4 cycles
+        // before its grant to 3 cycles after. A grant is void while the mark
+        // is on its way to the status word, so only marks after the grant
+        // leave the frame abandoned.
+        first = frames;
+        for (f = first; f < first + 8; f = f + 1)
+            define_frame(f, 100, 1, 0, 1, 0, 0, NEVER, 0);
+        expect_frames(first, first + 8);
+        frames = first + 8;
+        for (f = first; f < frames; f = f + 1)
+            send_frame(f);
+        repeat (DEADLINE + 100) next_cycle;
+        r = n_ab;
+        gnt_timed  = 1'b1;
+        arrive    <= 1'b1;
+        desc_full <= 1'b1;
+        for (f = first; f < frames; f = f + 1) begin
+            offset = f - first - 4;
+
+            // request for this frame
+            waited = 0;
+            while (!(ab_req && oldest_no == f) && waited < 200) begin
+                next_cycle;
+                waited = waited + 1;
+            end
+            if (waited >= 200) begin
+                $display("FAIL: phase 10 frame %0d never requested", f);
+                errors = errors + 1;
+            end
+
+            // one grant and one mark, both timed
+            grant_at      = ticks + 6;
+            mark_at       = grant_at + offset;
+            mark_frame_no = f[15:0];
+            granted       = 0;
+            while (ticks < grant_at + 8) begin
+                next_cycle;
+                if (ab_gnt) granted = granted + 1;
+            end
+            if (granted != 1) begin
+                $display("FAIL: phase 10 frame %0d had %0d grants, expected 1", f, granted);
+                errors = errors + 1;
+            end
+            if ((abandoned[f] != 0) != (offset > 0)) begin
+                $display("FAIL: frame %0d with its alert mark %0d cycles from the grant was%0s abandoned",
+                         f, offset, (abandoned[f] != 0) ? "" : " not");
+                errors = errors + 1;
+            end
+            $display("phase 10 frame %0d: mark %0d cycles from the grant, %0s", f, offset,
+                     (abandoned[f] != 0) ? "abandoned" : "kept");
+
+            // a kept frame waits for its walk
+            if (abandoned[f] == 0) begin
+                due0[f]   = now;
+                delay0[f] = 0;
+                if (low > f)
+                    low = f;
+                waited = 0;
+                while (oldest_no == f && waited < 200) begin
+                    next_cycle;
+                    waited = waited + 1;
+                end
+                if (waited >= 200) begin
+                    $display("FAIL: phase 10 frame %0d not freed after its walk", f);
+                    errors = errors + 1;
+                end
+            end
+        end
+        arrive    <= 1'b0;
+        desc_full <= 1'b0;
+        gnt_timed  = 1'b0;
+        mark_at    = -1;
+        wait_idle(20000);
+        $display("phase 10 (alert mark against grant): %0d of 8 frames abandoned", n_ab - r);
 
         // read the events still queued
         // Without this the count depends on where the reader's pause falls at
