@@ -16,12 +16,13 @@ declare -A sources=(
     [tb_release]="$core/frame_store.v $core/release_queue.v $core/release_tx.v $core/release_results.v"
     [tb_capture]="$core/frame_store.v $core/release_queue.v $core/capture_writer.v"
     [tb_alert]="$core/alert_collector.v $core/alert_fifo.v"
+    [tb_alert_abandon]="$core/alert_collector.v $core/alert_fifo.v $core/abandon_horizon.v"
     [tb_regs]="$core/regs.v $core/counters.v"
     [tb_core]="$(ls "$core"/*.v | tr '\n' ' ')"
     [tb_abandon]="$(ls "$core"/*.v | tr '\n' ' ')"
 )
 
-benches=${*:-tb_frame_store tb_release tb_capture tb_alert tb_regs tb_core tb_abandon}
+benches=${*:-tb_frame_store tb_release tb_capture tb_alert tb_alert_abandon tb_regs tb_core tb_abandon}
 
 status=0
 for bench in $benches; do
