@@ -264,13 +264,17 @@ module tb_alert_abandon;
             while (ticks < start + 110)
                 next_cycle;
 
+            // A take of the frame from the grant on (ab_valid in the next
+            // cycle) must be dropped, because the queue voids only the grants
+            // that meet a mark. Older frames are left free for one cycle more,
+            // so that the collector may register the horizon once.
             taken = target_taken - nominal;
             expected = PASSES;
             if (kind == SAME && taken >= -1)
                 expected = DROPPED;
             else if (kind == SAME)
                 expected = EITHER;
-            else if ((kind == OLDER || kind == FAR_OLDER) && taken >= 1)
+            else if ((kind == OLDER || kind == FAR_OLDER) && taken >= 2)
                 expected = DROPPED;
             else if (kind == OLDER || kind == FAR_OLDER)
                 expected = EITHER;
