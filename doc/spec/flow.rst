@@ -375,7 +375,7 @@ The hand-off takes one job at a time in five steps: the lane pick, the job recor
 read, the resolution against the victim buffer (6.3), and the commit, which raises ``job_valid`` in
 the next cycle. It picks from a registered vector of lanes whose last job has ended and whose queue
 holds a job, registered again after the round robin, and the commit waits for a registered copy of
-the lane's ``job_ready``, which a lane raises two cycles after ``fw_ack`` at the earliest. The lane
+the lane's ``job_ready``, which a lane raises in the cycle after ``fw_ack`` at the earliest. The lane
 stays fixed from the job record's address to the commit, so the copy and the lane's flight flag are
 registered for that lane alone, the flag from its next value. The copy ends the route from the lanes
 at a flip-flop after the lane select and cannot be stale high, because ``job_ready`` falls only when

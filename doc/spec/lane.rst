@@ -280,8 +280,8 @@ come at most once per 90 cycles.
 ~~~~~~~~~~~~~~~~~
 
 A lane takes a job when it is idle, its fetch has no read in flight and no frame-end lookup is
-open. ``job_ready`` is a register: it is set in the last cycle of a job, when the fetch and the
-lookup are quiet, and during a reset, so that a job can be taken in the first cycle after it, and
+open. ``job_ready`` is a register: it is set in the last cycle of a job, the cycle of
+``fw_ack``, when the fetch and the lookup are quiet, and during a reset, so that a job can be taken in the first cycle after it, and
 it is cleared by the cycle that takes a job. The lane reads the flow entry and, once the first
 progress sample of the job's port has arrived (10.9), starts from ``start`` when the entry has no
 state for the slot,
@@ -290,7 +290,8 @@ saved state and counters otherwise. The walk ends when every symbol is retired a
 ended. The lane then sends one alert per stored rule, in report order, only when the frame has no
 error. It writes the flow entry last: the state, both counters as the bytes left to their
 deadlines, and the drop flag as ``fw_block``, or ``fw_abort`` when the frame has an error. After
-``fw_ack`` it ends with a one-cycle ``res_valid``. ``res_drop`` is the drop flag, which is
+``fw_ack`` it ends with a one-cycle ``res_valid`` in the first idle cycle, while the job's port and
+frame number are still held. ``res_drop`` is the drop flag, which is
 meaningful only with ``res_cut`` clear. Every field of the write, the result and the alert on
 offer is a register, and the end of the walk is registered before the write is raised.
 
@@ -339,9 +340,10 @@ phase in which the flag is set.
    During the walk                 The walk is left at once. The pipeline stays in flush until
                                    the next job starts and its reports are dropped. Clear write,
                                    then the result
-   During the alerts               The alert on offer is sent, because the collector never drops
-                                   a request that it has chosen. The others are dropped. Clear
-                                   write, then the result
+   During the alerts               The alert on offer is taken, because the collector never
+                                   refuses a request that it has chosen, and the collector drops
+                                   it at or behind the port's abandon horizon (7.6). The others
+                                   are dropped. Clear write, then the result
    After the write request         Too late. The write-back stands and the result follows
    ==============================  ================================================================
 
@@ -352,8 +354,9 @@ blocked mark, and it ends the job as a write-back does. The result is sent as us
 when it was abandoned. Reports that the lane takes after the flag is set neither store a rule nor
 pulse ``al_unsent``.
 
-An abandoned job takes at least 9 cycles from its hand-off to its result, because the flow table
-acknowledges a read 3 cycles and a write 2 cycles after the request. The result merge of section
+An abandoned job takes at least 8 cycles from its hand-off to its result, because the flow table
+acknowledges a read 3 cycles and a write 2 cycles after the request, and the result is registered
+in the cycle of the write's acknowledge. The result merge of section
 7.2 serves each lane within 8 cycles while the queues take results, so its two entries per lane
 still suffice.
 
@@ -816,15 +819,14 @@ well.
 * The testbench's table writes during jobs rewrite unchanged words. A swap to new rows while jobs
   run is not exercised.
 * An alert that was sent cannot be taken back. The release queue never abandons a frame whose
-  alerted mark is set (section 7.6), but the mark follows the alert collector's pick of the record
-  by a few cycles, so an abandonment in that window still leaves the alert with the host while the
-  reference model has none for the frame. Before the queue checked the mark, the top-level case
-  ``migration`` showed one or two extra alerts on 3 of 6 clock seeds. With the check it matches on
-  seeds 2 to 7.
+  alerted mark is set or whose mark is on its way, and the collector drops a record of a frame at
+  or behind its port's abandon horizon (section 7.6). Neither rule was seen to act in the rate runs
+  or the top-level cases. The unit testbenches ``tb_release`` and ``tb_alert_abandon`` drive each
+  cycle of the window.
 * An abandonment found after the write request has been raised comes too late. The write-back
   stands and the direction is cleared only by a later job of an abandoned frame. A second, clear
   write after it is not possible, because the flow table ends the job at its write.
-* An abandoned job ends 9 or more cycles after its hand-off, against 19 or more for a job that
+* An abandoned job ends 8 or more cycles after its hand-off, against 19 or more for a job that
   walks, so a run of them uses the second entry of the result merge more often.
 * A job abandoned in its flow read may already have read store words ahead, and the frame's words
   may already have been overwritten. The data is dropped with the job.

@@ -23,9 +23,9 @@ module release_results #(
 );
 
     // ------------------------------------------------------------------
-    // Two results per lane. A job takes more than eight cycles from its
+    // Two results per lane. A job takes at least eight cycles from its
     // start to its result, and every lane is served within nine cycles
-    // while the queues take results, so the second entry is a margin.
+    // while the queues take results, so two entries are enough.
     // ------------------------------------------------------------------
     reg [18:0]      first  [0:LANES-1];
     reg [18:0]      second [0:LANES-1];
