@@ -201,28 +201,32 @@ module capture_port (
         .q   ({hold_clear, hold})
     );
 
-    localparam [2:0] COLLECT = 3'd0,
-                     TYPE    = 3'd1,
-                     HEADER  = 3'd2,
-                     BODY    = 3'd3,
-                     PAD     = 3'd4;
+    localparam [1:0] COLLECT = 2'd0,
+                     TYPE    = 2'd1,
+                     HEADER  = 2'd2,
+                     BODY    = 2'd3;
 
-    reg  [2:0]  state;
+    reg  [1:0]  state;
     reg  [1:0]  header_words;
     reg  [63:0] header;
     reg  [2:0]  header_byte;
     reg  [10:0] body_left;
     reg         body_high;
-    reg  [10:0] pad_left;
+    reg         lost;
 
+    // Once its header has been read, a message is sent whole. A notice
+    // seen after that point is kept until the message ends, because its
+    // clear may empty the read side and fall again while the type and
+    // header bytes are still waiting for the bridge. The body is then
+    // sent as zero bytes from the notice on.
+    wire padding = lost || hold;
     wire sending = capture_valid && capture_ready;
     wire [10:0] body_bytes = {header[58:51] + {7'd0, header[50:48] != 3'd0}, 3'b000};
 
     assign capture_valid = (state == TYPE) || (state == HEADER) ||
-                           (state == BODY && word_valid && !hold) || (state == PAD);
-    assign capture_last  = (state == BODY && body_left == 11'd1) ||
-                           (state == PAD && pad_left == 11'd1);
-    assign message_sent  = sending && state == BODY && body_left == 11'd1;
+                           (state == BODY && (word_valid || padding));
+    assign capture_last  = (state == BODY && body_left == 11'd1);
+    assign message_sent  = sending && state == BODY && body_left == 11'd1 && !padding;
 
     always @(*) begin
         capture_byte = 8'h00;
@@ -231,11 +235,10 @@ module capture_port (
             COLLECT: word_ready = word_valid && !hold;
             TYPE:    capture_byte = MSG_CAPTURE;
             HEADER:  capture_byte = header[8*header_byte +: 8];
-            BODY: begin
-                capture_byte = body_high ? word[15:8] : word[7:0];
-                word_ready   = sending && body_high;
+            default: begin
+                capture_byte = padding ? 8'h00 : body_high ? word[15:8] : word[7:0];
+                word_ready   = sending && body_high && !padding;
             end
-            default: ;
         endcase
     end
 
@@ -247,10 +250,11 @@ module capture_port (
             header_byte  <= 3'd7;
             body_left    <= 11'd0;
             body_high    <= 1'b0;
-            pad_left     <= 11'd0;
+            lost         <= 1'b0;
             host_quiet   <= 1'b1;
         end else begin
             host_quiet <= hold;
+            lost       <= (state != COLLECT) && padding;
             case (state)
                 // a record is committed whole, so its header is read at once
                 COLLECT: begin
@@ -281,24 +285,11 @@ module capture_port (
                     end
                 end
 
-                BODY: begin
-                    if (hold) begin
-                        // A message already started is completed with zero
-                        // bytes, so the host keeps its framing.
-                        pad_left <= body_left;
-                        state    <= PAD;
-                    end else if (sending) begin
+                default: begin
+                    if (sending) begin
                         body_high <= !body_high;
                         body_left <= body_left - 1'b1;
                         if (body_left == 11'd1)
-                            state <= COLLECT;
-                    end
-                end
-
-                default: begin
-                    if (sending) begin
-                        pad_left <= pad_left - 1'b1;
-                        if (pad_left == 11'd1)
                             state <= COLLECT;
                     end
                 end

@@ -182,10 +182,10 @@ module record_port (
                      BYTES = 2'd1,
                      PAD   = 2'd2;
 
-    reg  [1:0] state;
-    reg  [1:0] byte_index;
-    reg  [7:0] words_left;
-    reg  [9:0] pad_left;
+    reg  [1:0]  state;
+    reg  [1:0]  byte_index;
+    reg  [7:0]  words_left;
+    reg  [31:0] first_bytes;
 
     // The host domain's own notice stops the stream and rewinds the FIFO,
     // so that no word is taken while its reset is asserted.
@@ -202,8 +202,9 @@ module record_port (
     assign record_valid = !stopping && (((state == IDLE) && word_valid && !hold) ||
                                         ((state == BYTES) && word_valid && !hold) ||
                                         (state == PAD));
-    assign record_last  = ((state == BYTES) && byte_index == 2'd0 && word_last) ||
-                          ((state == PAD) && pad_left == 10'd1);
+    assign record_last  = (byte_index == 2'd0) &&
+                          (((state == BYTES) && word_last) ||
+                           ((state == PAD) && words_left == 8'd1));
 
     always @(*) begin
         record_byte = 8'h00;
@@ -219,8 +220,19 @@ module record_port (
                 endcase
                 word_ready = sending && (byte_index == 2'd0);
             end
-            default: ;
+            default: record_byte = first_bytes[31:24];
         endcase
+    end
+
+    // After the core's notice the rest of the first word is still sent as
+    // read, because the host frames the message by the count in it, and the
+    // core's clear may empty the read side first. The word is kept here and
+    // shifted out a byte at a time, so the padding after it is zero.
+    always @(posedge host_clk) begin
+        if (state == IDLE)
+            first_bytes <= word[31:0];
+        else if (sending)
+            first_bytes <= {first_bytes[23:0], 8'h00};
     end
 
     always @(posedge host_clk or posedge host_rst) begin
@@ -228,7 +240,6 @@ module record_port (
             state        <= IDLE;
             byte_index   <= 2'd3;
             words_left   <= 8'd0;
-            pad_left     <= 10'd0;
             host_quiet   <= 1'b1;
         end else begin
             host_quiet   <= hold;
@@ -243,10 +254,7 @@ module record_port (
 
                 BYTES: begin
                     if (hold) begin
-                        // A message already started is completed with zero
-                        // bytes, so the host keeps its framing.
-                        pad_left <= {words_left - 1'b1, 2'b00} + {8'd0, byte_index} + 1'b1;
-                        state    <= PAD;
+                        state <= PAD;
                     end else if (sending) begin
                         byte_index <= byte_index - 1'b1;
                         if (byte_index == 2'd0) begin
@@ -259,9 +267,12 @@ module record_port (
 
                 default: begin
                     if (sending) begin
-                        pad_left <= pad_left - 1'b1;
-                        if (pad_left == 10'd1)
-                            state <= IDLE;
+                        byte_index <= byte_index - 1'b1;
+                        if (byte_index == 2'd0) begin
+                            words_left <= words_left - 1'b1;
+                            if (words_left == 8'd1)
+                                state <= IDLE;
+                        end
                     end
                 end
             endcase
