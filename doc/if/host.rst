@@ -25,10 +25,15 @@ message starts with a type byte, and multi-byte fields are sent most significant
 
 The header of a 0x43 message is the capture header word of the Specification (section 7.8),
 sent most significant byte first. The frame bytes follow in their order on the wire, FCS
-excluded, padded with undefined bytes to a multiple of eight. A message that the device has
-started while the hram domain enters reset is completed with zero bytes, so a host that checks
-its frames finds the bytes after the cut wrong. Frames are sent in the order in which the
-capture writer handed them over, which is arrival order within each port.
+excluded, padded with undefined bytes to a multiple of eight. Frames are sent in the order in
+which the capture writer handed them over, which is arrival order within each port.
+
+A message cut by a reset of the hram or core domain keeps its announced length. A 0x43 message
+whose header the device has read when the hram domain enters reset carries zero bytes in place
+of the frame bytes from the cut on (Specification, section 7.18). A 0x55 message cut by a reset
+of the core domain is completed as Specification, section 2.2, gives, with its first word as
+read, so its word count holds. A host that checks these messages finds their bytes after the cut
+wrong.
 
 A message to the host is never interleaved with another. An unknown type byte from the host is
 dropped and counted in the shell's ``HOST_ERRORS`` register, and the bridge resynchronizes on the

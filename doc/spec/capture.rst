@@ -127,8 +127,10 @@ the hram and host domains (section 2.3). Their sides act as follows.
    Drain write        hram    Moves no new record. The rest of the record     Write pointer
                               in progress is skipped, so that the next one
                               starts on its header
-   Drain read         host    Completes a message in progress with zero       Read pointer
-                              bytes, starts no new one
+   Drain read         host    Completes a message whose header it has read,   Read pointer
+                              with zero frame bytes from the notice on, also
+                              when the notice ends before the frame bytes
+                              start. Starts no new one
    =================  ======  ==============================================  ========================
 
 The core side takes no capture word while the hram domain is down, because no port accepts a

@@ -97,8 +97,9 @@ The peer side of each crossing of the domain acts as section 2.3 gives.
              A frame that is arriving is cut, and frames that start while the core is down are
              dropped whole by the RX FIFO write sides. Both count in RX_OVERFLOW. The TX MACs end
              any frame with TX_ER and empty their FIFOs. Host accesses to variant registers are
-             refused (section 2.8), and a record that was being sent to the host is completed
-             with zero bytes. The relays drop.
+             refused (section 2.8). A record whose type byte has been sent to the host is
+             completed with zero bytes from the notice on, except that the rest of its first
+             word is sent as read, so the host still finds its word count. The relays drop.
    host      Bytes of a partly received command and the rest of a message being sent to the
              host are lost. The records in the record FIFO wait and are sent afterwards, the
              one whose message was cut again whole (section 2.3). The core side holds
@@ -213,8 +214,8 @@ does.
    TX FIFO read       tx      Ends a frame with TX_ER, starts no frame        Crossing read pointer
    Record FIFO write  core    Lowers ``up_ready``, takes back the words of a  Nothing
                               record cut by the notice and drops its rest
-   Record FIFO read   host    Completes a message in progress with zero       Read pointer, also
-                              bytes, reads no further records                 while CLKOUT is
+   Record FIFO read   host    Completes a message in progress as section      Read pointer, also
+                              2.2 gives, reads no further records             while CLKOUT is
                                                                               stopped
    Register, host     host    Refuses new accesses, ends a pending one as     Request toggle
                               refused
@@ -522,8 +523,9 @@ so the margin rests on the structure below rather than on short routes.
   would follow for 10.5 ms and then train its link again.
 - The lock time after a lost lock is that of the PLL simulation model (32 reference periods).
   The recovery times of section 2.2 leave 4.5 us (PLL A) and 6 us (PLL B) for the lock time.
-- A record being sent when the core enters reset is completed with zero bytes, so the host sees
-  its announced length with zero words at the end.
+- A record being sent when the core enters reset reaches the host with its announced length,
+  but its bytes after the first word are zero from the notice on (section 2.2), and the host
+  cannot tell them from a record's own zero bytes.
 - A record whose last bytes are still in the bridge's output registers when the host domain is
   reset is lost and not counted, because its last word has already left the record FIFO.
 - The 16-cycle acknowledge settle time assumes side clocks of 25 MHz or more. An RXC between
