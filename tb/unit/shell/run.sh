@@ -10,7 +10,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL:-$root/rtl/shell}
 out=${OUT:-$root/build/shell/tb}
-tests=${*:-tb_rx tb_tx tb_host tb_reset tb_watchdog}
+tests=${*:-tb_rx tb_tx tb_host tb_reset tb_watchdog tb_capture_notice tb_record_notice}
 misses=$here/misses.txt
 
 for tool in iverilog vvp timeout; do
@@ -34,7 +34,7 @@ missed=0
 for test in $tests; do
     reason=$(sed -n "s/^$test[[:space:]]*|[[:space:]]*//p" "$misses")
     log="$out/$test.log"
-    if ! iverilog -g2005 -o "$out/$test.vvp" -I "$here" $models $benches "$here/$test.v" \
+    if ! iverilog -g2005 -s "$test" -o "$out/$test.vvp" -I "$here" $models $benches "$here/$test.v" \
             "$rtl"/*.v > "$out/$test.build.log" 2>&1; then
         echo "FAIL $test (does not build, see $out/$test.build.log)"
         failed=1
