@@ -25,8 +25,9 @@ A traffic file (``traffic.txt``, kind ``traffic``) lists events in time order, o
    ``S <t_ns> <port> <duration_ns>``            Stop the receive clock of the port
    ``X <t_ns> <domain> <duration_ns>``          Hold the reset of a clock domain (``rx0``
                                                 to ``rx3``, ``tx``, ``hram``, ``core``,
-                                                ``host``, ``ref``), or unlock ``pll_a`` or
-                                                ``pll_b``
+                                                ``host``, ``ref``), unlock ``pll_a`` or
+                                                ``pll_b``, or stop the reference
+                                                oscillator (``osc``)
    ===========================================  ============================================
 
 The frame number of a port counts ``F`` and ``R`` lines of that port from 0. Frames of one port

@@ -105,7 +105,9 @@ error of the traffic file, because the device never sees it and would number the
 port differently.
 
 An ``X`` line resets one domain as Specification 2.2 describes, and ``pll_a`` and ``pll_b``
-stand for a lost lock of that PLL for the line's duration. The model follows the data path only.
+stand for a lost lock of that PLL for the line's duration. ``osc`` stands for a stopped
+reference oscillator, which unlocks both PLLs, so the model applies the ``pll_a`` and
+``pll_b`` rows together with the recovery of PLL B. The model follows the data path only.
 The recovery R is the time of Specification 2.2 after the line ends, and the interval from the
 line's time t to its end plus R is the reset's window. Any other domain name is an error of the
 traffic file.

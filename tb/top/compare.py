@@ -408,7 +408,7 @@ class Hardware:
             windows = []
             for reset in manifest["resets"]:
                 domain = resets.DOMAINS.get(reset["domain"])
-                if domain is None or domain.part != "tx" or \
+                if domain is None or "tx" not in (domain.part,) + domain.also or \
                         port not in resets.tx_ports(reset["domain"]):
                     continue
                 end = reset["time_ns"] + reset["duration_ns"] + domain.recovery_ns
@@ -704,7 +704,7 @@ def compare(hardware, model, manifest, floors=(), ceilings=(), limit=20):
     return differences
 
 
-CAPTURE_RESETS = ("hram", "core", "host")
+CAPTURE_RESETS = ("hram", "core", "host", "osc")
 
 
 def cut_by_reset(data, expected):
@@ -795,7 +795,7 @@ def compare_captures(hardware, model_captures, manifest, drops="none", limit=20)
         if registers["dropped"] != len(hardware.capture_drops):
             differences.append(f"CAP_DROPPED {registers['dropped']}, "
                                f"{len(hardware.capture_drops)} frames listed")
-        if not any(reset["domain"] == "core" for reset in manifest["resets"]) and \
+        if not any(reset["domain"] in ("core", "osc") for reset in manifest["resets"]) and \
                 registers["frames"] != len(expected):
             differences.append(f"CAP_FRAMES {registers['frames']}, model capture set "
                                f"{len(expected)}")

@@ -46,6 +46,7 @@ module ft245_bridge #(
     integer      ppb;
     integer      stall_rx;
     integer      stall_tx;
+    integer      stall_tx_max;
     reg   [31:0] seed;
     reg   [27:0] random;
     reg   [63:0] edge_as;
@@ -98,6 +99,7 @@ module ft245_bridge #(
         ppb = 0;
         stall_rx = 20;
         stall_tx = 20;
+        stall_tx_max = 16;
         seed = 1;
         if (!$value$plusargs("host_ppb=%d", ppb))
             ppb = 0;
@@ -105,6 +107,9 @@ module ft245_bridge #(
             stall_rx = 20;
         if (!$value$plusargs("host_stall_tx=%d", stall_tx))
             stall_tx = 20;
+        if (!$value$plusargs("host_stall_tx_max=%d", stall_tx_max) ||
+                stall_tx_max < 1 || stall_tx_max > 256)
+            stall_tx_max = 16;
         if (!$value$plusargs("seed=%d", seed) || seed == 0)
             seed = 1;
         // 8.333 as per ppb
@@ -134,7 +139,9 @@ module ft245_bridge #(
         end
     endtask
 
-    // A stall of 1 to 16 cycles starts with a chance of stall_rx (stall_tx) in 1,024.
+    // A stall of 1 to 16 cycles (1 to stall_tx_max on TXE#) starts with a chance of
+    // stall_rx (stall_tx) in 1,024. The TXE# length is seed bits 31:24 modulo the
+    // maximum, which equals random[27:24] at the default of 16.
     always @(posedge clk) begin
         draw;
         if (rx_hold > 0)
@@ -144,7 +151,7 @@ module ft245_bridge #(
         if (tx_hold > 0)
             tx_hold = tx_hold - 1;
         else if ({22'd0, random[23:14]} < stall_tx)
-            tx_hold = 1 + {28'd0, random[27:24]};
+            tx_hold = 1 + ({24'd0, seed[31:24]} % stall_tx_max);
     end
 
     // host to FPGA

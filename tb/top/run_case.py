@@ -271,7 +271,9 @@ def plusargs(seed, manifest, options):
     arguments.append(f"+ppb_limit={limit}")
     arguments.append(f"+host_ppb={draw.randint(-50000, 50000)}")
     arguments.append(f"+host_stall_rx={options.stall}")
-    arguments.append(f"+host_stall_tx={options.stall}")
+    stall_tx = options.stall if options.stall_tx is None else options.stall_tx
+    arguments.append(f"+host_stall_tx={stall_tx}")
+    arguments.append(f"+host_stall_tx_max={options.stall_tx_max}")
 
     # Boot load at about 1.1 us per throttled write, then the traffic and the drain.
     boot_us = 200 + manifest["boot_writes"] * 11 // 10
@@ -347,6 +349,7 @@ def run(options, built=None):
 
 
 CASE_OPTIONS = ("--image-mode", "--seed", "--ppm-limit", "--drift-ppb-us", "--stall",
+                "--stall-tx", "--stall-tx-max",
                 "--drain-us", "--origin-margin-us", "--xcheck-us", "--capture-ring-log2",
                 "--capture-drops")
 
@@ -388,6 +391,10 @@ def make_parser():
     parser.add_argument("--ppm-limit", type=int, default=100)
     parser.add_argument("--drift-ppb-us", type=int, default=200)
     parser.add_argument("--stall", type=int, default=20, help="stall starts per 1,024 cycles")
+    parser.add_argument("--stall-tx", type=int,
+                        help="TXE# stall starts per 1,024 cycles, --stall if not given")
+    parser.add_argument("--stall-tx-max", type=int, choices=range(1, 257), default=16,
+                        metavar="CYCLES", help="longest TXE# stall, 16 by default")
     parser.add_argument("--drain-us", type=int, default=60)
     parser.add_argument("--origin-margin-us", type=int, default=2)
     parser.add_argument("--xcheck-us", type=int)

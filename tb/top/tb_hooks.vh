@@ -2,7 +2,7 @@
 // tb_hooks.vh : reset hooks and crossing assertions of the testbench
 // ---------------------------------------------------------------------------
 // Hooks: 0 to 3 rx0 to rx3, 4 tx, 5 hram, 6 core, 7 host, 8 ref, 9 to 12 tx0 to tx3,
-// 13 lost lock of PLL A, 14 lost lock of PLL B.
+// 13 lost lock of PLL A, 14 lost lock of PLL B, 15 reference oscillator stopped.
 
 // ===========================================================================
 // Domain resets through the shell's hold input
@@ -66,6 +66,14 @@ always @(posedge hold[14]) begin
     #(hold_ps[14]);
     force dut.shell.clocks.pll_b.lost_lock = 1'b0;
     hold[14] = 1'b0;
+end
+
+// A stopped oscillator also freezes the reference domain. Both PLL models lose lock three
+// input periods after the last edge and lock again 32 periods after it returns.
+always @(posedge hold[15]) begin
+    osc_stop_end_ps = $time + hold_ps[15];
+    #(hold_ps[15]);
+    hold[15] = 1'b0;
 end
 
 // ===========================================================================

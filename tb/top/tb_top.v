@@ -144,17 +144,26 @@ module tb_top #(
     reg         osc;
     reg  [63:0] osc_edge_as;
     reg  [63:0] osc_half_as;
+    reg  [63:0] osc_stop_end_ps;
 
     assign clk_25m = osc;
 
+    // A stop (hook 15) holds the oscillator low from its next rising edge until the first
+    // rising edge of the same phase after osc_stop_end_ps.
     initial begin
         osc = 1'b0;
+        osc_stop_end_ps = 64'd0;
         #1;
         osc_half_as = 64'd20000000000 - 20 * ref_ppb;
         osc_edge_as = 64'd1000000;
         forever begin
             osc_edge_as = osc_edge_as + osc_half_as;
             #((osc_edge_as / 1000000) - $time);
+            if (!osc && $time < osc_stop_end_ps) begin
+                while (osc_edge_as / 1000000 < osc_stop_end_ps)
+                    osc_edge_as = osc_edge_as + 2 * osc_half_as;
+                #((osc_edge_as / 1000000) - $time);
+            end
             osc = ~osc;
         end
     end
@@ -267,11 +276,11 @@ module tb_top #(
     // Domain resets
     // ========================================================================
 
-    reg  [14:0] hold;
-    reg  [63:0] hold_ps [0:14];
+    reg  [15:0] hold;
+    reg  [63:0] hold_ps [0:15];
     integer     errors;
 
-    initial hold = 15'd0;
+    initial hold = 16'd0;
 
 `include "tb_hooks.vh"
 
@@ -338,7 +347,7 @@ module tb_top #(
             end else if (kind == 2) begin
                 scanned = $fscanf(control, "%d %d %d", event_ps, domain, duration_ps);
                 wait_until_ps(base_ps + event_ps);
-                if (domain < 0 || domain > 14 || hold[domain]) begin
+                if (domain < 0 || domain > 15 || hold[domain]) begin
                     $display("%t tb_top: reset of domain %0d refused", $time, domain);
                     errors = errors + 1;
                 end else begin
@@ -459,7 +468,7 @@ module tb_top #(
     reg         timed_out;
 
     wire quiet = stimulus_done && queue_head == queue_tail && replies >= expected &&
-                 source_done == 4'hf && sink_busy == 4'h0 && hold == 15'd0 && !host_busy;
+                 source_done == 4'hf && sink_busy == 4'h0 && hold == 16'd0 && !host_busy;
 
     initial begin
         timed_out = 1'b0;

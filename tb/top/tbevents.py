@@ -23,7 +23,7 @@ FCS_BYTES = 4
 # Hook index of every domain that an X line may name
 DOMAINS = {
     "rx0": 0, "rx1": 1, "rx2": 2, "rx3": 3, "tx": 4, "hram": 5, "core": 6, "host": 7, "ref": 8,
-    "tx0": 9, "tx1": 10, "tx2": 11, "tx3": 12, "pll_a": 13, "pll_b": 14,
+    "tx0": 9, "tx1": 10, "tx2": 11, "tx3": 12, "pll_a": 13, "pll_b": 14, "osc": 15,
 }
 
 SHELL_ID = 0x0000
@@ -305,7 +305,7 @@ def convert(case_folder, traffic_path, image_path, output, drain_ns, origin_marg
                                        "duration_ns": event["duration"]})
             # A read waits at the bridge as the reset ends, so the host domain sees an
             # access in its first cycles after a reset of its own.
-            if name in ("host", "core", "ref", "pll_b"):
+            if name in ("host", "core", "ref", "pll_b", "osc"):
                 host.read(max(time, release - 1000), SHELL_ID, "reset",
                           expect=SHELL_ID_VALUE, name=name)
 

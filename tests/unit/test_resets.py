@@ -110,7 +110,7 @@ def test_watchdog_windows_follow_kicks_and_timeout_writes():
 
 def test_every_domain_that_drops_the_relays_is_listed():
     dropping = sorted(name for name, domain in resets.DOMAINS.items() if domain.relays)
-    assert dropping == ["core", "pll_a", "pll_b", "ref"]
+    assert dropping == ["core", "osc", "pll_a", "pll_b", "ref"]
 
 
 def test_host_and_hram_resets_leave_the_data_path_alone(tmp_path):

@@ -154,12 +154,12 @@ class Device:
         window = (event.time, event.time + event.duration)
         if domain.part == "rx":
             self.stops[int(name[2:])].append(window)
-        elif domain.part == "tx":
+        if domain.part == "tx" or "tx" in domain.also:
             for port in resets.tx_ports(name):
                 self.tx_resets[port].append((window[0], window[1] + domain.recovery_ns))
                 self.tx_edges[port].append((window[0], window[1],
                                             window[1] + domain.recovery_ns, event.line))
-        if name in ("hram", "pll_a"):
+        if name in ("hram", "pll_a") or "hram" in domain.also:
             # Alerts and verdicts do not depend on the hram domain. The frames that its
             # reset takes from the capture ring are judged by the comparison.
             self.hram_resets.append(window)

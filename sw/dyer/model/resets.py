@@ -38,10 +38,12 @@ SHELL_WDOG_TIMEOUT = 0x0010
 @dataclass(frozen=True)
 class Domain:
     """What an X line does: the part of the device it resets, the time after the line ends
-    until that part takes transfers again, and whether the relays drop while it lasts."""
+    until that part takes transfers again, whether the relays drop while it lasts, and the
+    other parts that it resets with it."""
     part: str
     recovery_ns: int
     relays: bool
+    also: tuple = ()
 
 
 DOMAINS = {
@@ -60,6 +62,7 @@ DOMAINS = {
     "ref": Domain("variant", 25000, True),
     "pll_a": Domain("tx", 15000, True),
     "pll_b": Domain("variant", 20000, True),
+    "osc": Domain("variant", 20000, True, ("tx", "hram")),
 }
 
 
