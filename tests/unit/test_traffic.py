@@ -20,7 +20,8 @@ from dyer.oracle import parse_rules
 from dyer.traffic import CASES, Context, cases
 
 CI_FRAME_LIMIT = 400
-RATE_CASES = {"min_size_long", "lane_shared", "set_three_ports", "lane_bucket", "lane_second_move"}
+RATE_CASES = {"min_size_long", "lane_shared", "set_three_ports", "lane_bucket", "lane_second_move",
+              "lane_three_start"}
 
 
 class StubContext(Context):
@@ -221,6 +222,19 @@ def test_lane_second_move_connections(tmp_path):
     assert all(_back_to_back(times[port][:first]) for port in (0, 1))
     assert all(_back_to_back([t - resume for t in times[port][-later:]]) for port in range(3))
 
+
+def test_lane_three_start_connections(tmp_path):
+    events, _ = build("lane_three_start", tmp_path)
+    hashes, times = _connections(events)
+    assert sorted(hashes) == [0, 1, 2]
+    flows = [frames.FlowHash(0, hashes[port].pop()) for port in range(3) if len(hashes[port]) == 1]
+    assert len(flows) == 3
+    assert {flow.bucket & 7 for flow in flows} == {cases.LaneThreeStart.home_lane}
+    assert len({flow.bucket for flow in flows}) == 3
+    assert len({flow.set_index for flow in flows}) == 3
+    assert [len(times[port]) for port in range(3)] == [cases.LaneThreeStart.frames_per_port] * 3
+    assert all(times[port][0] == times[0][0] for port in range(3))
+    assert all(_back_to_back(times[port]) for port in range(3))
 
 def test_set_three_ports_connections(tmp_path):
     events, _ = build("set_three_ports", tmp_path)

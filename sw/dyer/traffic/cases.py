@@ -1443,6 +1443,31 @@ alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"MOV
         traffic.header += [f"most shell.port{port}.rx_overflow 0" for port in range(4)]
 
 
+class LaneThreeStart(LaneSecondMove):
+    """Ports 0, 1 and 2 receive 1,800 frames of 60 bytes each from the same moment, one
+    connection a port, in three buckets and three sets with one home lane. Two buckets must
+    move to two different lanes while every frame is received."""
+    name = "lane_three_start"
+    title = "Minimum-size frames of three ports on one home lane from one moment"
+    frames_per_port = 1800
+    # clock and stall seed 4 loses frames when the target is picked by backlog alone
+    tb_seed = 4
+
+    def build(self):
+        traffic = self.traffic
+        connections, hashes = self.connections()
+        traffic.note(self.aim)
+        for port, flow_hash in enumerate(hashes):
+            traffic.note(f"Port {port}: set {flow_hash.set_index}, bucket {flow_hash.bucket}, "
+                         f"home lane {_home_lane(flow_hash)}.")
+        traffic.note(f"Ports 0, 1 and 2 send {self.frames_per_port} frames from 0 ns.")
+
+        self.send(connections, self.frames_per_port, 0)
+
+        traffic.header += [f"tb --drain-us {self.drain_us}", f"tb --seed {self.tb_seed}"]
+        traffic.header += [f"most shell.port{port}.rx_overflow 0" for port in range(4)]
+
+
 class RstOrder(Case):
     """Port 0 receives two full-size frames A and B of a connection, a literal split between
     them. Port 1 receives 17 minimum-size frames of the other direction from A's first byte
@@ -1489,7 +1514,7 @@ CASES = {case.name: case for case in (
     TinyRules, RxHold, TxReset, HostReset, CoreReset, RefReset, PllALoss, PllBLoss,
     WatchdogStall, BlockedFlood, FlowAgeing, HostResetRecords, SharedSetStream,
     ReleaseQueueFull, BridgeTurn, LaneShared, SetThreePorts, LaneBucket, LaneSecondMove,
-    RstOrder)}
+    LaneThreeStart, RstOrder)}
 
 
 # ---------------------------------------------------------------------------
