@@ -873,75 +873,26 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   the unit took 21 DP16KD without it.
 * Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) the
   unit is placed in ``tb/unit/flow/ooc_flow_io.v``, which drives every input from a register and
-  ends every output at one, so the lanes' request lines are timed through the round robin. The
-  unit with the room retry and the job cost of 6.5 and 6.8 reached 124.36, 125.50 and
-  125.34 MHz on seeds 1 to 3 against the 120 MHz target (RTL of commit 5a8ebc8). With the
-  write-request copy of 6.6 and the queue-full flag (RTL of commit f41f5e6, 11,109 LUT4, 595
-  carry cells and 8,582 flip-flops) it reaches 126.82, 118.81 and 126.25 MHz, so seed 2 misses
-  the target. Its worst path runs from a lane queue's write pointer through the fence and swap
-  tests into the bucket map's address (8.42 ns) and does not touch the changed logic. With the lane
-  weights and window loads of 6.8 (11,735 LUT4, 648 carry cells, 9,209 flip-flops and 22 DP16KD
-  against 21) it reaches 124.81, 122.13 and 126.65 MHz. The worst paths run from the entry memory's
-  read data into ``pick_held_q`` (8.01 ns), from ``set_locked`` into ``pg_locked`` (8.19 ns) and
-  from the window timer's compare into ``window`` (7.90 ns). A first version that added each job's
-  cost to its lane through one adder behind an 8-to-1 select of the lane reached 103.84, 114.39 and
-  116.60 MHz, with that adder on the worst path of seed 3 (8.58 ns). The lane's load is now read a
-  cycle ahead, once a frame. Before the room
-  retry, with the queues of 32 and the early pick, it reached 129.30, 119.77 and 115.49 MHz, and
-  with the queues of 16 without the early pick 121.94, 109.95 and 117.59 MHz, both versions run
-  on the same machine. The table below gives the worst paths. None
-  of them runs through the descriptor queues, the pick or the prep stage.
+  ends every output at one, so the lanes' request lines are timed through the round robin. On the
+  RTL of commit e7436cb (11,691 LUT4, 646 carry cells, 9,210 flip-flops, 22 DP16KD) it reaches
+  127.50, 123.11 and 121.46 MHz on seeds 1 to 3 against the 120 MHz target. The table below gives
+  the worst path of each seed.
 
-  .. table:: Worst paths out of context, queues of 32 against queues of 16
-
-     ====  ========================================================  ========================================
-     Seed  Queues of 32, early pick                                  Queues of 16
-     ====  ========================================================  ========================================
-     1     A lane's copied write request through the grant into      A way's stamp test through the hit into
-           ``pg_ref``, 7.73 ns                                       the entry memory's address, 8.20 ns
-     2     A way's blocked flag from the entry memory into           The hand-off's registered ``job_ready``
-           ``replace_q``, 8.35 ns, 4.10 ns of it the block RAM's     into the lane records' enables, 9.10 ns
-           output
-     3     A lane's job record through the round robin into          The side queue's write pointer through
-           ``grant_ref``, 8.66 ns                                    the move test into the bucket map's
-                                                                     address, 8.50 ns
-     ====  ========================================================  ========================================
-
-  Earlier versions reached 120.60, 121.76 and 115.11 MHz with the copy of the dispatch records,
-  113.29, 119.59 and 127.89 MHz before it, and 104.98, 114.96 and 123.70 MHz without the queues
-  (run record 2026-12-21-set-order-ooc). The harness does not model the distance from the lanes.
-  The full-device run of the inline image at 90 MHz shows that path from a lane's ``fw_req`` into
-  ``pg_vic`` (12.40 ns) and ``pg_ref`` (11.31 ns), and the grant's one-hot lane into the victim
-  RAM's slot words (12.19 ns). Registering every request line at the boundary removed them, but
-  cost a cycle per access, and ``min_size_long`` then lost frames, before the descriptor queues
-  and the job cost of migration. The table below gives the
-  worst path of each seed. None of them runs through the descriptor queues, whose paths were
-  registered where the first runs found them. With the dispatcher's own copies of the lane
-  requests, the sensor image of commit 5a8ebc8 on seed 1 still showed the distance from the lanes:
-  the copy of lane 1's write request was placed beside the lane, and its net to the grant into
-  ``pg_vic`` crossed half the device (11.50 ns, run record 2026-12-22-layout-5a8ebc8). The write
-  copy is now taken from the lane's registered request (6.6), at a cost of one lane cycle per
-  job, and ``min_size_long`` and ``lane_shared`` still receive every frame.
-
-  .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh``, version before the copy
+  .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh``, commit e7436cb
 
      ====  =========  ========================================================================
      Seed  Fmax MHz   Worst path
      ====  =========  ========================================================================
-     1     113.29     The hand-off's one-hot lane through the commit into ``lane_work``, 8.83 ns
-     2     119.59     A lane's write busy flag through the grant into ``pg_clear``, 8.36 ns
-     3     127.89     A lane's registered write request through the grant into ``pg_clear``,
-                      7.82 ns
+     1     127.50     A lane's copied read request through the grant into the victim buffer's
+                      live flags, 7.85 ns
+     2     123.11     The engine's stage into the bucket map's address, 8.12 ns
+     3     121.46     A set lock through the grant into ``pg_vic``, 8.24 ns
      ====  =========  ========================================================================
 
-  The two long paths of the full-device run at commit 7556b6e were shortened as follows. The lock
-  test of a granted access is split (6.9), so the frame-end flags reach ``pg_locked`` through
-  three gates instead of through the round robin, where that run measured 10.96 ns. The grant's
-  ``pg_ref`` path keeps its depth, because moving its one-hot select into the access cycle
-  lengthened the access paths into the entry memory by as much. The intermediate runs of this
-  change showed four further paths, all removed: the stamp test on the read data (95 to 99 MHz),
-  the spill word write from the victim RAM (103 to 111 MHz), the hand-off's test of its lane's
-  flight flag (116 MHz) and the victim RAM address of a restore (117 MHz).
+  The harness does not model the distance from the lanes. The dispatcher therefore keeps its own
+  copies of the lanes' flow requests (6.6), and the grant's ``pg_ref`` select stays in the grant
+  cycle, because moving it into the access cycle lengthens the paths into the entry memory by as
+  much.
 * Hits take 11.05 cycles per frame and inserts 14.06 (8.1 and 6.4 M frames/s at 90 MHz), so four
   ports of minimum-size frames (5.95 M frames/s, one every 15.1 cycles) are dispatched at line
   rate whether they hit or open new connections. Hits leave 27% of that budget and inserts 7%.

@@ -296,6 +296,12 @@ module ooc_release #(
         .tx_down    (tx[1] | control[2])
     );
 
+    // the block below is copied from variant_core, whose reset copy it uses
+    reg [0:0] unit_rst;
+
+    always @(posedge clk)
+        unit_rst <= rst;
+
     // =======================================================================
     // Abandonment, registered requests and a registered round-robin grant
     // =======================================================================
@@ -319,7 +325,7 @@ module ooc_release #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (unit_rst[0]) begin
             ab_grant <= 4'd0;
             ab_last  <= 2'd3;
         end else begin
