@@ -121,4 +121,16 @@ The findings and their status are listed in the table below.
          the bridge                  the ball, before the edge reaches the                   bus driven a cycle before WR#, the budget     the delay lines; Interface 1.3
                                      registers, and no constraint or report held             read from the routed image
                                      hold
+   B14   Second move onto a full     A lane carrying one minimum-size connection   high      The target is the lane of least weight,       Top-level cases lane_second_move and
+         lane                        reads a backlog of 0 to 54 between jobs,                backlog plus window load, and the margin is   lane_three_start; flow unit case
+                                     so a second bucket moved onto it and port               bounded by the target's weight and the        lane_second_move
+                                     0 lost 114 frames                                       source's load
+   B15   Alert left with the host    The alerted mark followed the collector's     medium    The queue voids a grant while a mark of its   Unit testbenches tb_release (phase 10) and
+         for an abandoned frame      take by a few cycles, so a frame abandoned              port is in flight, and the collector drops a  tb_alert_abandon; rate runs late_open and
+                                     in that window kept its alert (30 against               record of a frame at or behind the horizon    late_closed
+                                     the model's 29)
+   B16   Host link stopped by a      A hram notice while a capture message was in  high      A notice after the header is kept until the   Shell testbenches tb_capture_notice and
+         notice mid-message          its type or header bytes left it waiting for            message ends, and a record's first word is    tb_record_notice
+                                     words that the clear had discarded; a core              kept from its type byte
+                                     notice zeroed a record's count byte
    ====  ==========================  ============================================  ========  ============================================  ============================================
