@@ -14,20 +14,20 @@ assignments and instances carry no point, so the files made of them alone (``dye
 counted. A line is reached when any instance reaches it in any run. Each image elaborates only
 its own side of ``INLINE``, so a line on one side counts once a run of that image reaches it.
 
-The data come from the 41 runs of the top-level CI set in both images and from the nine unit
+The data come from the 44 runs of the top-level CI set in both images and from the nine unit
 testbenches that pass under Verilator as they are. ``tb_host`` and ``tb_abandon`` fail under
 Verilator, and the front, lane and flow testbenches are driven by Python on Icarus, so none of
 these adds to the figure. ``make coverage`` fails when any run fails or leaves no
 data, and when the merged total is below 90%. The results are given below, both over the same
-lines (run record 2026-12-22-signoff-5a8ebc8, RTL of commit 5a8ebc8).
+lines (run record 2026-12-23-signoff-e7436cb, RTL of commit e7436cb).
 
 .. table:: Line coverage of rtl/
 
    ==============================  ======  =======  ========
    Data                            Lines   Reached  Coverage
    ==============================  ======  =======  ========
-   Top-level CI runs alone         4,753   4,546    95.6%
-   With the unit testbenches       4,753   4,591    96.6%
+   Top-level CI runs alone         4,821   4,620    95.8%
+   With the unit testbenches       4,821   4,656    96.6%
    ==============================  ======  =======  ========
 
 The files that stay below 90% with every run merged are listed below, with what their missing
@@ -49,8 +49,9 @@ lines handle. No line is waived, and the files are listed as K21 in section 11.
    ``capture_dma.v``           89.6%     A capture record of the wrong length, and the
                                          core side stopping in mid-capture or mid-drain
    ``domain_sequencer.v``      89.7%     A new reset request during the release step
-   ``record_port.v``           87.8%     The spare slot of the write side, a malformed
-                                         record, and a message to the host cut by a reset
+   ``record_port.v``           87.4%     A malformed record, and a message to the host
+                                         cut by a reset, which the shell testbench
+                                         ``tb_record_notice`` drives on Icarus
    ``shell_registers.v``       87.2%     Reads of IMAGE, STATUS and HOST_ERRORS, and a
                                          message of unknown type
    ==========================  ========  =================================================

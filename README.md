@@ -54,7 +54,7 @@ section 11, list every open item with its reason.
 | Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set; the model skips, ages entries and keeps blocked marks exactly as the lanes and the flow table do | `tests/unit`, commit d31e13f |
 | Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit d31e13f |
-| Top-level testbench against the model | Forty-two of the forty-three CI runs match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) and an RST whose header arrives before another port's frame of its set (`rst_order`, both images); R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. The forty-third, `lane_bucket` (two ports of minimum-size frames in one bucket), is a listed miss (K19). `make top`: 42 passed, 1 listed miss | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-22-lane-bucket.md`, `make top` at commit f41f5e6, CI of commit 55617d3 |
+| Top-level testbench against the model | Forty-four of the forty-five CI runs match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) an RST whose header arrives before another port's frame of its set (`rst_order`, both images), and three ports of minimum-size frames on one home lane, after a first move (`lane_second_move`) and from one moment (`lane_three_start`), where a second bucket must move to a lane of its own; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. The forty-fifth, `lane_bucket` (two ports of minimum-size frames in one bucket), is a listed miss (K19). `make top`: 44 passed, 1 listed miss | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-22-lane-bucket.md`, `runs/2026-12-23-fault-cases.md`, CI of commit e7436cb (43 passed, 1 listed miss, before `lane_three_start`) and `tb/top/run.sh lane_three_start` on the same RTL |
 | Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
@@ -62,12 +62,12 @@ section 11, list every open item with its reason.
 | Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit f41f5e6 every routed image passes: hold margin 1.34 to 1.92 ns, input setup 0.83 to 1.94 ns and output 0.39 to 1.49 ns on sensor seeds 1 to 4, and hold 1.38, input setup 2.05 and output 0.96 ns on inline seed 2 | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-22-layout-f41f5e6.md` |
 | Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42, 5a8ebc8, 0342763 and f41f5e6, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-22-layout-f41f5e6.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
-| Dispatcher rate | 11.05 and 11.12 cycles per frame on hits and 14.01 and 14.09 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 14.02 cycles per frame on hits (four ports of minimum-size frames in one set at line rate) and 18.04 on inserts; a lane whose queue is full holds up only the ports whose head frame waits for it, and a lane loaded by minimum-size jobs hands a bucket to a lighter lane | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, commit 966e448, the same figures at commit f41f5e6 |
-| Units out of context at 120 MHz | release path 124.6 to 139.7 MHz; alert collector 169.9 to 171.9; front end 140.9 to 154.0; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | `runs/2026-12-21-set-order-ooc.md` (release path and front end, RTL of this change), `doc/spec/release.rst`, `doc/spec/datapath.rst`, `runs/2026-12-21-capture-ooc.md` |
-| Rate runs, 10 ms at line rate on four ports | `make rate`: minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; no run loses a frame | `runs/rate-2026-12-22-f41f5e6.md`, on the RTL of commit f41f5e6 |
-| Line coverage of the testbench | 96.6% of 4,757 RTL lines, 95.8% from the top-level cases alone; seven files below 90% (K21) | `make coverage` at commit 29e7fe3 (RTL of commit f41f5e6), `runs/2026-12-22-layout-f41f5e6.md` |
-| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit f41f5e6, `runs/2026-12-22-layout-f41f5e6.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
-| Murphi models | `make model`: the migration protocol (72,186,834 states, 237 s) and the flow-table pipeline (2,804,779 states, 154 s) report no error within the 300 s limit. Neither model was changed for the room retry and the early pick of commit 966e448 (Specification 6.10 gives why they still cover them), and neither models abandonment or the write-request copy | `make model` at commit fd27189 |
+| Dispatcher rate | 11.05 and 11.12 cycles per frame on hits and 14.01 and 14.09 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 14.02 cycles per frame on hits (four ports of minimum-size frames in one set at line rate) and 18.04 on inserts; a lane whose queue is full holds up only the ports whose head frame waits for it, and a lane loaded by minimum-size jobs hands a bucket to a lighter lane, a second bucket to another lane than the first | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, `lane_second_move`, commit 966e448, the same figures at commit e7436cb |
+| Units out of context at 120 MHz | flow unit 127.50, 123.11 and 121.46 MHz; release path 132.63 to 136.20 (inline) and 132.36 to 140.21 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `tb/unit/flow/ooc.sh`, `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb (`doc/spec/flow.rst` 6.12, `runs/2026-12-23-signoff-e7436cb.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
+| Rate runs, 10 ms at line rate on four ports | `make rate`: 8 of 8 runs as listed. Minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; the deadline runs, with 1,865 frames abandoned, give the single-lane model's 29 alerts; no run loses a frame | `runs/rate-2026-12-23-e7436cb.md`, on the RTL of commit e7436cb |
+| Line coverage of the testbench | 96.6% of 4,821 RTL lines, 95.8% from the 44 top-level runs alone; seven files below 90% (K21) | `make coverage` at commit 67a5b2d (RTL of commit e7436cb), `runs/2026-12-23-signoff-e7436cb.md` |
+| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit e7436cb, `runs/2026-12-23-signoff-e7436cb.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
+| Murphi models | `make model`: the migration protocol (72,186,834 states, 226 s) and the flow-table pipeline (2,804,779 states, 128 s) report no error within the 300 s limit. Neither model was changed for the room retry and the early pick of commit 966e448 (Specification 6.10 gives why they still cover them), and neither models abandonment, the write-request copy or the choice of a move's target; the pipeline model allows a re-read four cycles after a write-back, where the lanes now take six | `make model` at commit e7436cb |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 | Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
 | Hold analysis | nextpnr-ecp5 reports hold violations when they exist: `flow/hold_probe.sh` builds a design with one and fails if it is not reported | `flow/hold_probe.sh`, `runs/2026-12-21-floorplan-routed.md`, commit d31e13f |
@@ -80,12 +80,11 @@ section 11, list every open item with its reason.
 | Core clock in the full device | on the RTL of commit f41f5e6 the sensor image misses 90 MHz on every seed: 89.94 MHz on the committed seed 1, 87.72, 89.97 and 84.03 MHz on seeds 2 to 4, so the release rule (the committed seed and one of three others) is not met; the inline image reaches 89.52 MHz on seed 2 (above the 82.26 MHz of commit 9fcabe1), and its seeds 1 and 3 did not finish routing. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 90.1% (sensor) and 89.7% (inline) of the logic cells and 204 of 208 block RAMs. The worst paths differ from seed to seed: the grant's one-hot pick packed away from the arbiter (sensor 1), a lane's TRANS halves placed across the device (sensor 2), the shell's core reset fanned out from a corner (sensor 3), the bucket map placed away from the dispatcher (sensor 4) and the store-room test behind the release queue's tail RAM (inline 2). The sensor image of commit 5a8ebc8 met every clock on seed 4 at 96.12 MHz and reached 86.95 MHz on seed 1; commit 0342763 reached 87.80 and 87.09 MHz (sensor seeds 1 and 4) and 85.97 MHz (inline seed 2). The ECO scripts in `flow/eco/` run on the routed sensor image of commit f41f5e6, seed 1, outside the build and CI; their one run moved the grant's pick beside the arbiter but routed without the clock constraints (87.48 MHz, not a valid result) (`runs/2026-12-22-layout-f41f5e6.md`, `runs/2026-12-22-layout-5a8ebc8.md`, K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
-| Lasting lane overload | a lane range that cannot end its ports' minimum-size jobs, and that no move relieves, now abandons its ports' oldest late frames while their descriptor queues are full, but too slowly: in `lane_bucket` port 1 receives 352 of 400 frames with 85 receive overflows (21 before the write-request copy of commit fd27189), so the case is a listed miss. An inline frame can be abandoned only after its policy release, and an abandoned job still costs its lane a flow-state read and clear (K19, `runs/2026-12-22-lane-bucket.md`) |
+| Lasting lane overload | a lane range that cannot end its ports' minimum-size jobs, and that no move relieves, abandons its ports' oldest late frames while their descriptor queues are full, but too slowly: in `lane_bucket` port 1 receives 365 of 400 frames with 67 receive overflows on the RTL of commit e7436cb, so the case is a listed miss. An inline frame can be abandoned only after its policy release, and an abandoned job still costs its lane a flow-state read and clear (K19, `runs/2026-12-22-lane-bucket.md`, `runs/2026-12-23-fault-cases.md`) |
 | One flow-table set at line rate | one set keeps up with four ports of minimum-size frames only when they hit and carry one job; four ports of new connections in one set, or two jobs a frame on three ports, fall behind (`set_line3_two` and `set_line_two`, listed misses of `tb/unit/flow/run.sh`) (K29) |
 | Take order with a full descriptor queue | the takes follow the wire only while a port's queue of 32 has room, so a set pending for 32 minimum-size frame times, or a lane that stays full, can move a port's takes and its alerts against the model (K30) |
-| Flow unit out of context | 126.82, 118.81 and 126.25 MHz on seeds 1 to 3 against 120 on the RTL of commit f41f5e6 (`tb/unit/flow/ooc.sh`, every port launched and captured by a register), so seed 2 misses by 1.2 MHz: a lane queue's write pointer through the fence and swap tests into the bucket map's address (8.42 ns). On the RTL of commit 5a8ebc8 every seed met 120 (124.36, 125.50 and 125.34 MHz); the write-request copy and the queue-full flag are the only changes to the unit since (`doc/spec/flow.rst` 6.12) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
-| Rate runs | `make rate` on the RTL of commit f41f5e6: 6 of 8 runs as listed. The deadline runs `late_open` and `late_closed` fail with one alert more than the model (30 against 29) on a frame abandoned just after its alert was taken (K18); both passed at commit 5a8ebc8, before the write-request copy's extra lane cycle moved that abandonment. Full-size frames of one class are walked 1.92 times with 421 late verdicts and 1 abandoned frame, and the overload mix has 14 late verdicts in each image (416, 2 and 13 at commit 5a8ebc8); both stay listed misses (K5, K20) (`runs/rate-2026-12-22-f41f5e6.md`) |
+| Rate runs | full-size frames of one class are walked 1.92 times with 409 late verdicts and 2 abandoned frames, and the overload mix has 11 late verdicts in each image, on the RTL of commit e7436cb (421, 1 and 14 at commit f41f5e6, 416, 2 and 13 at commit 5a8ebc8); both stay listed misses (K5, K20) (`runs/rate-2026-12-23-e7436cb.md`) |
 | Skipping | walked bytes reach 1.92 times the arriving bytes on full-size frames of one class in the rate run, cause not found; only 15 hits per frame are kept, and walking starts after the frame end (K5) |
 | Capture path | the HyperRAM read sampling phase is fixed and has no margin over the assumed clock-to-data range, and the ring holds 200 ms of excess only for frames of about 480 B and more (K7) |
 | Release runs | `make release` (hold probe, four seeds per image with the lock, timing enforced) has not passed: the locked sensor image does not route (K25). CI synthesizes and packs both images; `make layout` places and routes them without the lock, timing reported, not enforced |
