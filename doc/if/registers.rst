@@ -32,7 +32,7 @@ writes go to the shadow bank, which a swap makes active.
    0x0180   MIG_HIGH         RW    31:0 lane backlog high threshold in lane cycles
    0x0184   MIG_HOLD         RW    31:0 hold time in core cycles
    0x0188   MIG_COOL         RW    31:0 bucket cool-down in core cycles
-   0x018C   MIG_WINDOW       RW    31:0 bucket load window in core cycles
+   0x018C   MIG_WINDOW       RW    31:0 bucket and lane load window in core cycles
    0x0190   FLOW_AGE         RW    4:0 ageing unit u (2^u core cycles, 10 to 31), 14:8 limit
                                    n in units (1 to 64). Writes outside the ranges take the
                                    nearest limit. Reset 0x4019 (u = 25, n = 64), which frees
