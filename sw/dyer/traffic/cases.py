@@ -1423,13 +1423,17 @@ alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"MOV
                 start = at if step == 0 else None
                 self.traffic.frame(port, connection.frame(0, payload), at=start)
 
+    def described_connections(self):
+        connections, hashes = self.connections()
+        self.traffic.note(self.aim)
+        for port, flow_hash in enumerate(hashes):
+            self.traffic.note(f"Port {port}: set {flow_hash.set_index}, bucket {flow_hash.bucket}, "
+                              f"home lane {_home_lane(flow_hash)}.")
+        return connections
+
     def build(self):
         traffic = self.traffic
-        connections, hashes = self.connections()
-        traffic.note(self.aim)
-        for port, flow_hash in enumerate(hashes):
-            traffic.note(f"Port {port}: set {flow_hash.set_index}, bucket {flow_hash.bucket}, "
-                         f"home lane {_home_lane(flow_hash)}.")
+        connections = self.described_connections()
         resume_ns = self.first_steps * 84 * 8 + self.pause_ns
         traffic.note(f"Ports 0 and 1 send {self.first_steps} frames from 0 ns, then all three "
                      f"ports {self.frames_per_port} from {resume_ns} ns.")
@@ -1455,11 +1459,7 @@ class LaneThreeStart(LaneSecondMove):
 
     def build(self):
         traffic = self.traffic
-        connections, hashes = self.connections()
-        traffic.note(self.aim)
-        for port, flow_hash in enumerate(hashes):
-            traffic.note(f"Port {port}: set {flow_hash.set_index}, bucket {flow_hash.bucket}, "
-                         f"home lane {_home_lane(flow_hash)}.")
+        connections = self.described_connections()
         traffic.note(f"Ports 0, 1 and 2 send {self.frames_per_port} frames from 0 ns.")
 
         self.send(connections, self.frames_per_port, 0)
