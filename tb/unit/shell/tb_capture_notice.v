@@ -82,44 +82,12 @@ module tb_capture_notice;
     );
     // verilator lint_on PINCONNECTEMPTY
 
-    // ========================================================================
-    // Checks
-    // ========================================================================
-    integer failures = 0;
-
-    task expect;
-        input        condition;
-        input [8*72-1:0] message;
-        begin
-            if (!condition) begin
-                failures = failures + 1;
-                $display("%t FAIL %0s", $realtime, message);
-            end
-        end
-    endtask
-
-    // ========================================================================
-    // Host side, every byte kept
-    // ========================================================================
-    // allow counts the bytes that the host may still take (-1: no limit),
-    // so a test can stop the host after an exact byte of a message.
-    reg [7:0] seen_byte [0:8191];
-    reg       seen_last [0:8191];
-    integer   seen = 0;
-    integer   allow = 0;
-
-    always @(posedge host_clk) begin
-        if (capture_valid && capture_ready) begin
-            seen_byte[seen] = capture_byte;
-            seen_last[seen] = capture_last;
-            seen = seen + 1;
-            if (allow > 0)
-                allow = allow - 1;
-        end
-    end
-
-    always @(negedge host_clk)
-        capture_ready <= (allow != 0);
+`define NOTICE_VALID capture_valid
+`define NOTICE_BYTE  capture_byte
+`define NOTICE_LAST  capture_last
+`define NOTICE_READY capture_ready
+`define NOTICE_DEPTH 8192
+`include "notice_host.vh"
 
     // ========================================================================
     // Drain side, one record per commit

@@ -65,44 +65,12 @@ module tb_record_notice;
         .record_ready (record_ready)
     );
 
-    // ========================================================================
-    // Checks
-    // ========================================================================
-    integer failures = 0;
-
-    task expect;
-        input        condition;
-        input [8*72-1:0] message;
-        begin
-            if (!condition) begin
-                failures = failures + 1;
-                $display("%t FAIL %0s", $realtime, message);
-            end
-        end
-    endtask
-
-    // ========================================================================
-    // Host side, every byte kept
-    // ========================================================================
-    // allow counts the bytes that the host may still take (-1: no limit),
-    // so a test can stop the host after an exact byte of a message.
-    reg [7:0] seen_byte [0:4095];
-    reg       seen_last [0:4095];
-    integer   seen = 0;
-    integer   allow = 0;
-
-    always @(posedge host_clk) begin
-        if (record_valid && record_ready) begin
-            seen_byte[seen] = record_byte;
-            seen_last[seen] = record_last;
-            seen = seen + 1;
-            if (allow > 0)
-                allow = allow - 1;
-        end
-    end
-
-    always @(negedge host_clk)
-        record_ready <= (allow != 0);
+`define NOTICE_VALID record_valid
+`define NOTICE_BYTE  record_byte
+`define NOTICE_LAST  record_last
+`define NOTICE_READY record_ready
+`define NOTICE_DEPTH 4096
+`include "notice_host.vh"
 
     task wait_bytes;
         input integer count;
