@@ -38,7 +38,6 @@ module frame_store #(
     // write pointer and room
     // ------------------------------------------------------------------
     reg  [9:0]  wptr;
-    wire [9:0]  used = fs_held ? (wptr - fs_tail) : 10'd0;
 
     always @(posedge clk) begin
         if (rst)
@@ -47,8 +46,15 @@ module frame_store #(
             wptr <= fs_waddr + 10'd1;
     end
 
+    // The room is 1,024 minus the words from the tail to the write pointer,
+    // taken as the tail minus the pointer in one subtraction. Equal
+    // pointers with a frame held leave the whole store, as the long form
+    // does.
+    wire [9:0]  ahead = fs_tail - wptr;
+    wire        whole = !fs_held || (ahead == 10'd0);
+
     assign fs_wptr = wptr;
-    assign fs_room = fs_full ? 11'd0 : (11'd1024 - {1'b0, used});
+    assign fs_room = fs_full ? 11'd0 : (whole ? 11'd1024 : {1'b0, ahead});
 
 `ifndef SYNTHESIS
     // the front end's room test is registered twice, so check its result
