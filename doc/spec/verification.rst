@@ -19,15 +19,15 @@ testbenches that pass under Verilator as they are. ``tb_host`` and ``tb_abandon`
 Verilator, and the front, lane and flow testbenches are driven by Python on Icarus, so none of
 these adds to the figure. ``make coverage`` fails when any run fails or leaves no
 data, and when the merged total is below 90%. The results are given below, both over the same
-lines (run record 2026-12-23-signoff-e7436cb, RTL of commit e7436cb).
+lines (run record 2026-12-23-signoff-92d85dd, RTL of commit 92d85dd).
 
 .. table:: Line coverage of rtl/
 
    ==============================  ======  =======  ========
    Data                            Lines   Reached  Coverage
    ==============================  ======  =======  ========
-   Top-level CI runs alone         4,821   4,620    95.8%
-   With the unit testbenches       4,821   4,656    96.6%
+   Top-level CI runs alone         4,820   4,619    95.8%
+   With the unit testbenches       4,820   4,655    96.6%
    ==============================  ======  =======  ========
 
 The files that stay below 90% with every run merged are listed below, with what their missing

@@ -63,15 +63,15 @@ section 11, list every open item with its reason.
 | Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42, 5a8ebc8, 0342763 and f41f5e6, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-22-layout-f41f5e6.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
 | Dispatcher rate | 11.05 and 11.12 cycles per frame on hits and 14.01 and 14.09 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 14.02 cycles per frame on hits (four ports of minimum-size frames in one set at line rate) and 18.04 on inserts; a lane whose queue is full holds up only the ports whose head frame waits for it, and a lane loaded by minimum-size jobs hands a bucket to a lighter lane, a second bucket to another lane than the first | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, `lane_second_move`, commit 966e448, the same figures at commit e7436cb |
-| Units out of context at 120 MHz | flow unit 127.50, 123.11 and 121.46 MHz; release path 132.63 to 136.20 (inline) and 132.36 to 140.21 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `tb/unit/flow/ooc.sh`, `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb (`doc/spec/flow.rst` 6.12, `runs/2026-12-23-signoff-e7436cb.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
-| Rate runs, 10 ms at line rate on four ports | `make rate`: 8 of 8 runs as listed. Minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; the deadline runs, with 1,865 frames abandoned, give the single-lane model's 29 alerts; no run loses a frame | `runs/rate-2026-12-23-e7436cb.md`, on the RTL of commit e7436cb |
-| Line coverage of the testbench | 96.6% of 4,821 RTL lines, 95.8% from the 44 top-level runs alone; seven files below 90% (K21) | `make coverage` at commit 67a5b2d (RTL of commit e7436cb), `runs/2026-12-23-signoff-e7436cb.md` |
-| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit e7436cb, `runs/2026-12-23-signoff-e7436cb.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
+| Units out of context at 120 MHz | flow unit 127.50, 123.11 and 121.46 MHz; release path 127.05 to 132.47 (inline) and 123.82 to 138.73 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `tb/unit/flow/ooc.sh`, `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb, the release path on that of commit 92d85dd (`doc/spec/flow.rst` 6.12, `runs/2026-12-23-signoff-92d85dd.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
+| Rate runs, 10 ms at line rate on four ports | `make rate`: 8 of 8 runs as listed. Minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; the deadline runs, with 1,865 frames abandoned, give the single-lane model's 29 alerts; no run loses a frame | `runs/rate-2026-12-23-e7436cb.md`, on the RTL of commit e7436cb, and the same figures on that of commit 92d85dd |
+| Line coverage of the testbench | 96.6% of 4,820 RTL lines, 95.8% from the 44 top-level runs alone; seven files below 90% (K21) | `make coverage` on the RTL of commit 92d85dd, `runs/2026-12-23-signoff-92d85dd.md` |
+| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit 92d85dd, `runs/2026-12-23-signoff-92d85dd.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
 | Murphi models | `make model`: the migration protocol (72,186,834 states, 226 s) and the flow-table pipeline (2,804,779 states, 128 s) report no error within the 300 s limit. Neither model was changed for the room retry and the early pick of commit 966e448 (Specification 6.10 gives why they still cover them), and neither models abandonment, the write-request copy or the choice of a move's target; the pipeline model allows a re-read four cycles after a write-back, where the lanes now take six | `make model` at commit e7436cb |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 | Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
 | Hold analysis | nextpnr-ecp5 reports hold violations when they exist: `flow/hold_probe.sh` builds a design with one and fails if it is not reported | `flow/hold_probe.sh`, `runs/2026-12-21-floorplan-routed.md`, commit d31e13f |
-| Netlist smoke test | `tiny_rules` on the synthesized core: 8 of 8 alerts (inline) and 9 of 9 (sensor), no difference to the model (`make smoke`) | `runs/2026-12-23-signoff-e7436cb.md`, RTL of commit e7436cb |
+| Netlist smoke test | `tiny_rules` on the synthesized core: 8 of 8 alerts (inline) and 9 of 9 (sensor), no difference to the model (`make smoke`) | `runs/2026-12-23-signoff-92d85dd.md`, RTL of commit 92d85dd |
 
 ### Open
 
