@@ -70,12 +70,7 @@ sections above give the details, and each figure names the run or test that made
          the job's write-back                                        its write request writes the walked state back instead
                                                                      of clearing the direction, so the connection's next
                                                                      frame can resume from that state where the model starts
-                                                                     from ``start`` (section 10.14). The alert window that
-                                                                     this row also listed is closed (section 7.6). The rate
-                                                                     runs ``late_open`` and ``late_closed`` gave 30 alerts
-                                                                     against the model's 29 at commit f41f5e6, 30 against
-                                                                     30 at commit 0a1a63b and 32 against 32 at commit
-                                                                     e52780f
+                                                                     from ``start`` (section 10.14)
    K19   Little margin for minimum-size frames at line rate          ``min_size_long`` matches the model, but the shared
                                                                      hand-off is busy in about 87% of cycles, and lanes 4 and
                                                                      7 take 17% of the jobs each, because the bucket spread
@@ -87,12 +82,12 @@ sections above give the details, and each figure names the run or test that made
                                                                      that no move relieves abandons its ports' oldest late
                                                                      frames while their descriptor queues are full (section
                                                                      7.6), but not fast enough: in ``lane_bucket`` (listed
-                                                                     miss) port 1 still drops 48 of 400 frames (section 6.12)
+                                                                     miss) port 1 still drops 35 of 400 frames, with 67
+                                                                     receive overflows (run record 2026-12-23-fault-cases)
    K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
-         lane load                                                   13 of 5,383 verdicts are late in each image, none
-                                                                     abandoned, at a walked ratio of 0.816 (run record
-                                                                     rate-2026-12-22-5a8ebc8; 8 at commit 82e757f, 14 at
-                                                                     81b8476). The queues move migration decisions and
+         lane load                                                   11 verdicts are late in each image, none abandoned
+                                                                     (run record rate-2026-12-23-e7436cb). The queues move
+                                                                     migration decisions and
                                                                      one frame waits behind a full-size frame of its set
                                                                      (run record 2026-12-22-late-verdicts-queues). Section
                                                                      8.4 holds for an idle lane, and a job queued behind
