@@ -6,16 +6,16 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K2    The core clock misses 90 MHz on the committed seed          Free placement on the RTL of commit f41f5e6 (run record
-                                                                     2026-12-22-layout-f41f5e6): the sensor image reaches
-                                                                     89.94, 87.72, 89.97 and 84.03 MHz on seeds 1 to 4 and
-                                                                     the inline image 89.52 MHz on seed 2. The logic cells
-                                                                     fill about 90% of the device and 204 of 208 block RAMs
-                                                                     are used. Each seed is limited by another structure,
-                                                                     mostly a block RAM or register placed far from its
-                                                                     logic: the grant's one-hot pick, a lane's TRANS halves,
-                                                                     the shell's core reset, the bucket map and the release
-                                                                     queue's store-room test
+   K2    The core clock misses 90 MHz on some seeds                  Free placement on the RTL of commit 92d85dd (run record
+                                                                     2026-12-23-layout-92d85dd): the sensor image reaches
+                                                                     91.35, 91.40 and 93.14 MHz on seeds 1 to 3 and the
+                                                                     inline image 93.20 and 98.45 MHz on seeds 1 and 4, but
+                                                                     inline seed 3 reaches 85.44 MHz, limited by the release
+                                                                     queue's status RAM into its release offset placed
+                                                                     across the device. Sensor seed 4 and inline seed 2 did
+                                                                     not finish routing in that run. The logic cells fill
+                                                                     about 91% of the device and 205 of 208 block RAMs are
+                                                                     used
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share

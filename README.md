@@ -26,8 +26,8 @@ model are Python.
 The tools (Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11)
 are those of the build machine. CI synthesizes and packs both images and checks the shell identity
 and the host bridge's delay lines, but places and routes neither. `.ci/run` in a clean clone of
-commit 55617d3 with an empty HOME passed in about 570 s, and of commit b5d8d38 in about 645 s
-on a machine loaded by three place-and-route runs. Placement, routing and timing come from `make layout` and `make release`,
+commit ee3149b with an empty HOME passed in about 12 minutes on a machine loaded by six
+place-and-route runs. Placement, routing and timing come from `make layout` and `make release`,
 and `make layout` reads the host bridge budget of both routed images (`flow/host_timing.py`).
 
 ## Documents
@@ -54,13 +54,13 @@ section 11, list every open item with its reason.
 | Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set; the model skips, ages entries and keeps blocked marks exactly as the lanes and the flow table do | `tests/unit`, commit d31e13f |
 | Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit d31e13f |
-| Top-level testbench against the model | Forty-four of the forty-five CI runs match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) an RST whose header arrives before another port's frame of its set (`rst_order`, both images), and three ports of minimum-size frames on one home lane, after a first move (`lane_second_move`) and from one moment (`lane_three_start`), where a second bucket must move to a lane of its own; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. The forty-fifth, `lane_bucket` (two ports of minimum-size frames in one bucket), is a listed miss (K19). `make top`: 44 passed, 1 listed miss | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-22-lane-bucket.md`, `runs/2026-12-23-fault-cases.md`, CI of commit e7436cb (43 passed, 1 listed miss, before `lane_three_start`) and `tb/top/run.sh lane_three_start` on the same RTL |
+| Top-level testbench against the model | Forty-four of the forty-five CI runs match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) an RST whose header arrives before another port's frame of its set (`rst_order`, both images), and three ports of minimum-size frames on one home lane, after a first move (`lane_second_move`) and from one moment (`lane_three_start`), where a second bucket must move to a lane of its own; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. The forty-fifth, `lane_bucket` (two ports of minimum-size frames in one bucket), is a listed miss (K19). `make top`: 44 passed, 1 listed miss | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-22-lane-bucket.md`, `runs/2026-12-23-fault-cases.md`, CI of commit ee3149b (44 passed, 1 listed miss) |
 | Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
 | Host-domain reset, bridge turn and watchdog | eight records waiting in the record FIFO all arrive after a host reset (none before); a read among streaming records is answered in 0.94 us, the bus turning after at most 64 bytes; a host reset with WDOG_TIMEOUT at its reset value restarts the watchdog count (`tb_watchdog`) | `runs/2026-12-21-fault-cases.md`, commit fd6ce78 |
-| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit f41f5e6 every routed image passes: hold margin 1.34 to 1.92 ns, input setup 0.83 to 1.94 ns and output 0.39 to 1.49 ns on sensor seeds 1 to 4, and hold 1.38, input setup 2.05 and output 0.96 ns on inline seed 2 | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-22-layout-f41f5e6.md` |
-| Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42, 5a8ebc8, 0342763 and f41f5e6, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-22-layout-f41f5e6.md` |
+| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit 92d85dd every finished routed image passes: hold margin 1.34 to 1.77 ns, input setup 2.08 to 3.48 ns and output 1.27 to 1.76 ns on sensor seeds 1 to 3 and inline seeds 1 and 4 | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-23-layout-92d85dd.md` |
+| Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42, 5a8ebc8, 0342763, f41f5e6, e7436cb and 92d85dd, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-23-layout-92d85dd.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
 | Dispatcher rate | 11.05 and 11.12 cycles per frame on hits and 14.01 and 14.09 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 14.02 cycles per frame on hits (four ports of minimum-size frames in one set at line rate) and 18.04 on inserts; a lane whose queue is full holds up only the ports whose head frame waits for it, and a lane loaded by minimum-size jobs hands a bucket to a lighter lane, a second bucket to another lane than the first | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, `lane_second_move`, commit 966e448, the same figures at commit e7436cb |
 | Units out of context at 120 MHz | flow unit 127.50, 123.11 and 121.46 MHz; release path 127.05 to 132.47 (inline) and 123.82 to 138.73 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `tb/unit/flow/ooc.sh`, `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb, the release path on that of commit 92d85dd (`doc/spec/flow.rst` 6.12, `runs/2026-12-23-signoff-92d85dd.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
@@ -77,7 +77,7 @@ section 11, list every open item with its reason.
 
 | Item | State |
 |---|---|
-| Core clock in the full device | on the RTL of commit f41f5e6 the sensor image misses 90 MHz on every seed: 89.94 MHz on the committed seed 1, 87.72, 89.97 and 84.03 MHz on seeds 2 to 4, so the release rule (the committed seed and one of three others) is not met; the inline image reaches 89.52 MHz on seed 2 (above the 82.26 MHz of commit 9fcabe1), and its seeds 1 and 3 did not finish routing. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 90.1% (sensor) and 89.7% (inline) of the logic cells and 204 of 208 block RAMs. The worst paths differ from seed to seed: the grant's one-hot pick packed away from the arbiter (sensor 1), a lane's TRANS halves placed across the device (sensor 2), the shell's core reset fanned out from a corner (sensor 3), the bucket map placed away from the dispatcher (sensor 4) and the store-room test behind the release queue's tail RAM (inline 2). The sensor image of commit 5a8ebc8 met every clock on seed 4 at 96.12 MHz and reached 86.95 MHz on seed 1; commit 0342763 reached 87.80 and 87.09 MHz (sensor seeds 1 and 4) and 85.97 MHz (inline seed 2). The ECO scripts in `flow/eco/` run on the routed sensor image of commit f41f5e6, seed 1, outside the build and CI; their one run moved the grant's pick beside the arbiter but routed without the clock constraints (87.48 MHz, not a valid result) (`runs/2026-12-22-layout-f41f5e6.md`, `runs/2026-12-22-layout-5a8ebc8.md`, K2) |
+| Core clock in the full device | on the RTL of commit 92d85dd, placed freely without the lock, both images meet 90 MHz on the committed seed and on at least one other: sensor 91.35, 91.40 and 93.14 MHz on seeds 1 to 3, inline 93.20 MHz on seed 1 and 98.45 MHz on seed 4, but inline seed 3 misses at 85.44 MHz (the release queue's status RAM into its release offset), and sensor seed 4 and inline seed 2 had not finished routing when the record was written. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 91.3% (sensor) and 90.6% (inline) of the logic cells and 205 of 208 block RAMs. The release rule is therefore met by these free placements, not by `make release`, whose locked placement does not route (K25). The store-room test, which limited every run of commit e7436cb (78.27 to 91.97 MHz), is taken in one subtraction since commit 92d85dd (`runs/2026-12-23-layout-92d85dd.md`, K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
 | Lasting lane overload | a lane range that cannot end its ports' minimum-size jobs, and that no move relieves, abandons its ports' oldest late frames while their descriptor queues are full, but too slowly: in `lane_bucket` port 1 receives 365 of 400 frames with 67 receive overflows on the RTL of commit e7436cb, so the case is a listed miss. An inline frame can be abandoned only after its policy release, and an abandoned job still costs its lane a flow-state read and clear (K19, `runs/2026-12-22-lane-bucket.md`, `runs/2026-12-23-fault-cases.md`) |

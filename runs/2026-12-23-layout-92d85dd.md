@@ -57,4 +57,30 @@ input.
 | sensor | 3 | 3,922 s | 93.14 MHz | the flow table's in-flight flag through the grant into `pg_ref`, 10.74 ns |
 | inline | 4 | 4,293 s | 98.45 MHz | a lane's copied read request through the grant into the victim buffer's live flags, 10.16 ns |
 | inline | 3 | 6,002 s | 85.44 MHz | release queue 3's free pointer through the status RAM into the release offset `dl_off`, 11.70 ns |
-LAYOUT_REST
+| sensor | 2 | 7,490 s | 91.40 MHz | port 2's word register into the parser's last-word register, 10.94 ns |
+| inline | 1 | 7,281 s | 93.20 MHz | one block RAM of lane 0's low TRANS half in pair 3 through the transition loop into another block's address, 10.73 ns |
+| sensor | 4 | | unfinished | 22,000 overused wires after 6,600 s, still routing when the record was written |
+| inline | 2 | | unfinished | 27,000 overused wires after 6,700 s, still routing when the record was written |
+
+The images hold 76,337 (sensor) and 75,816 (inline) logic cells, 91.3% and 90.6%, and 205 of 208
+DP16KD. Every finished run met every other clock with no hold violation and all ten clocks on
+global networks, and passed the host bridge budget:
+
+| Image | Seed | Input hold margin | Input setup margin | Output setup margin |
+|---|---|---:|---:|---:|
+| sensor | 1 | 1.34 ns | 3.48 ns | 1.54 ns |
+| sensor | 2 | 1.77 ns | 2.36 ns | 1.76 ns |
+| sensor | 3 | 1.53 ns | 2.08 ns | 1.27 ns |
+| inline | 1 | 1.47 ns | 2.75 ns | 1.53 ns |
+| inline | 4 | 1.56 ns | 2.55 ns | 1.47 ns |
+
+Both images meet 90 MHz on the committed seed 1 and on at least one of seeds 2 to 4: the sensor
+image on seeds 1, 2 and 3 (91.35, 91.40 and 93.14 MHz) and the inline image on seeds 1 and 4
+(93.20 and 98.45 MHz). Inline seed 3 misses at 85.44 MHz on the release queue's status RAM into
+its release offset, a path of the release queue alone, placed across the device. The store-room
+test no longer limits any seed. Sensor seed 4 and inline seed 2 had not finished when this record
+was written, so they are not reported.
+
+These runs are free placements without the locked shell, with timing allowed to fail, not the
+release runs of `make release`, which need the lock and do not route (K25). The placement of
+sensor seed 1 is in `2026-12-23-92d85dd-sensor-placed.png`.
