@@ -42,3 +42,17 @@
 
     always @(negedge host_clk)
         `NOTICE_READY <= (allow != 0);
+
+    // waits until count bytes have been taken, or limit_ns
+    task wait_bytes;
+        input integer count;
+        input integer limit_ns;
+        integer       waited;
+        begin
+            waited = 0;
+            while (seen < count && waited < limit_ns) begin
+                #100;
+                waited = waited + 100;
+            end
+        end
+    endtask

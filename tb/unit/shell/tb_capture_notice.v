@@ -153,19 +153,6 @@ module tb_capture_notice;
         end
     endfunction
 
-    task wait_bytes;
-        input integer count;
-        input integer limit_ns;
-        integer       waited;
-        begin
-            waited = 0;
-            while (seen < count && waited < limit_ns) begin
-                #100;
-                waited = waited + 100;
-            end
-        end
-    endtask
-
     // zeroed: frame bytes expected as zero from this index on
     task check_message;
         input integer start;

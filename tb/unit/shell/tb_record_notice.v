@@ -72,19 +72,6 @@ module tb_record_notice;
 `define NOTICE_DEPTH 4096
 `include "notice_host.vh"
 
-    task wait_bytes;
-        input integer count;
-        input integer limit_ns;
-        integer       waited;
-        begin
-            waited = 0;
-            while (seen < count && waited < limit_ns) begin
-                #100;
-                waited = waited + 100;
-            end
-        end
-    endtask
-
     // ========================================================================
     // Message check
     // ========================================================================
