@@ -326,7 +326,9 @@ Five stored frames of 1,518 bytes (190 words each) leave less than 192 words of 
 wire rate such frames end 12.3 us apart. Back to back, the store therefore turns short when its
 oldest frame ended 49 us ago, and abandonment starts when walks fall that far behind.
 
-The resources below were counted on each module alone with ``yosys synth_ecp5 -nowidelut``.
+The resources below were counted on each module alone with ``yosys synth_ecp5 -nowidelut``,
+before the changes of commit e7436cb to frame_store, release_queue and alert_collector, and were
+not counted again since.
 The logic cells (COMB) come from ``nextpnr-ecp5 --out-of-context`` with seed 1 (the static
 placer, and the heap placer for the frame store).
 
@@ -357,29 +359,29 @@ a harness of ``tb/unit/store`` whose inputs and outputs are registered, and plac
 on seeds 1, 2 and 3. The release unit is one release_queue with its frame_store and release_tx,
 the release_results merge and the abandonment block of ``variant_core`` over four ports. The
 harness holds a copy of that block, which the script compares with ``variant_core`` before each
-run. The table below gives the clock rates of the run recorded as release-ooc-2026-12-20, and
-for the units changed by the late lookup of 7.9 (release and alert) those of
-``flow/ooc_units.sh release sensor alert`` on the tree of the run record
-2026-12-21-pnr-inline-late-lookup.
+run. The table below gives the clock rates of the run recorded as release-ooc-2026-12-20 for
+regs, counters and capture_writer, and for the release and alert units those of
+``flow/ooc_units.sh`` on the RTL of commit 92d85dd (release) and e7436cb (alert), run record
+2026-12-23-signoff-92d85dd.
 
 .. table:: Out-of-context clock rate per unit and seed
 
    ===========================  ======  ======  ======  =====
    Unit                         Seed 1  Seed 2  Seed 3  COMB
    ===========================  ======  ======  ======  =====
-   Release, inline image        120.80  135.21  128.14  2,385
-   Release, sensor image        126.71  131.91  134.37  2,378
-   alert_collector, alert_fifo  169.92  171.88  170.30  638
+   Release, inline image        127.05  132.47  131.65  2,717
+   Release, sensor image        133.21  138.73  123.82  3,013
+   alert_collector, alert_fifo  151.24  140.96  147.10  746
    regs                         182.15  180.15  188.96  383
    counters                     134.55  143.86  145.82  1,631
    capture_writer               184.54  171.53  179.24  681
    ===========================  ======  ======  ======  =====
 
-The worst path of the release unit (8.28 ns, seed 1) runs from the free status of the oldest
-frame through the free decision to the deadline scanner's offset, all within one queue. The
-changes of 7.9 left the logic of that path as it was, and a path from the same free status
-limited seed 3 of the earlier run at 7.59 ns. The alert unit is limited by its round robin
-(5.89 ns).
+The worst paths of the release unit run within one queue, from the free status of the oldest
+frame through the free decision to the deadline scanner's offset (7.87 ns, inline seed 1, and
+8.08 ns, sensor seed 3), or from the engine's status copy into the head status (sensor seed 1).
+The alert unit is limited by its drop test of 7.6, from the latched port through the horizon
+select and its 16-bit compare into the FIFO's word count (7.09 ns, seed 2).
 
 7.13 Known issues
 ~~~~~~~~~~~~~~~~~

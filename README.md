@@ -77,7 +77,7 @@ section 11, list every open item with its reason.
 
 | Item | State |
 |---|---|
-| Core clock in the full device | on the RTL of commit 92d85dd, placed freely without the lock, both images meet 90 MHz on the committed seed and on at least one other: sensor 91.35, 91.40 and 93.14 MHz on seeds 1 to 3, inline 93.20 MHz on seed 1 and 98.45 MHz on seed 4, but inline seed 3 misses at 85.44 MHz (the release queue's status RAM into its release offset), and sensor seed 4 and inline seed 2 had not finished routing when the record was written. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 91.3% (sensor) and 90.6% (inline) of the logic cells and 205 of 208 block RAMs. The release rule is therefore met by these free placements, not by `make release`, whose locked placement does not route (K25). The store-room test, which limited every run of commit e7436cb (78.27 to 91.97 MHz), is taken in one subtraction since commit 92d85dd (`runs/2026-12-23-layout-92d85dd.md`, K2) |
+| Core clock in the full device | on the RTL of commit 92d85dd, placed freely without the lock, both images meet 90 MHz on the committed seed and on at least one other: sensor 91.35, 91.40 and 93.14 MHz on seeds 1 to 3, inline 93.20 MHz on seed 1 and 98.45 MHz on seed 4, but inline seed 3 misses at 85.44 MHz (the release queue's status RAM into its release offset), and sensor seed 4 and inline seed 2 did not finish routing and were stopped. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 91.3% (sensor) and 90.6% (inline) of the logic cells and 205 of 208 block RAMs. The release rule is therefore met by these free placements, not by `make release`, whose locked placement does not route (K25). The store-room test, which limited every run of commit e7436cb (78.27 to 91.97 MHz), is taken in one subtraction since commit 92d85dd (`runs/2026-12-23-layout-92d85dd.md`, K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
 | Lasting lane overload | a lane range that cannot end its ports' minimum-size jobs, and that no move relieves, abandons its ports' oldest late frames while their descriptor queues are full, but too slowly: in `lane_bucket` port 1 receives 365 of 400 frames with 67 receive overflows on the RTL of commit e7436cb, so the case is a listed miss. An inline frame can be abandoned only after its policy release, and an abandoned job still costs its lane a flow-state read and clear (K19, `runs/2026-12-22-lane-bucket.md`, `runs/2026-12-23-fault-cases.md`) |

@@ -19,7 +19,7 @@ functional changes of commit e7436cb.
 | sensor | 3 | 3,308 s | 91.13 MHz | 89.97 | the same path of queue 1, 10.97 ns |
 | sensor | 4 | 5,110 s | 91.40 MHz | 84.03 | the same path of queue 3, 10.94 ns |
 | inline | 2 | 8,147 s | 86.78 MHz | 89.52 | the same path of queue 0, 11.52 ns, 7.87 ns of it routing |
-| inline | 1 | | stopped, unfinished | | 22,000 overused wires after 7,200 s, stopped to free the machine |
+| inline | 1 | | stopped, unfinished | | 22,000 overused wires after 7,200 s of routing, stopped to free the machine |
 
 Every finished sensor run met every clock with no hold violation, at 75,342 logic cells (90.1%)
 and 204 of 208 DP16KD. None of the paths named at commit f41f5e6 (the core reset, the side-queue
@@ -37,8 +37,8 @@ window, the earlier lane result and the host messages completed across a notice)
 | inline | 2 | 3,389 s | 91.25 MHz | the store-room test of queue 1, 10.96 ns |
 | sensor | 2 | 8,819 s | 91.97 MHz | the store-room test of queue 3, 10.87 ns |
 | sensor | 4 | 7,504 s | 78.27 MHz | the store-room test of queue 3, 12.78 ns, 8.99 ns of it routing: the free pointer, the tail-start RAM and their first LUT lie at columns 35 to 36, rows 18 to 35, and the room arithmetic at column 55 |
-| sensor, inline | 1 | | stopped, unfinished | 32,000 and 53,000 overused wires after about 9,100 s, stopped once commit 92d85dd routed |
-| sensor, inline | 3, and inline 4 | | stopped, unfinished | 41,000, 26,000 and 27,000 overused wires after about 5,450 s, stopped to free the machine |
+| sensor, inline | 1 | | stopped, unfinished | 32,000 and 53,000 overused wires after about 9,100 s of routing, stopped once commit 92d85dd routed |
+| sensor, inline | 3, and inline 4 | | stopped, unfinished | 41,000, 26,000 and 27,000 overused wires after about 5,450 s of routing, stopped to free the machine |
 
 The images hold 76,206 (sensor) and 75,826 (inline) logic cells, 91.1% and 90.7%, and 205 of 208
 DP16KD, one more than the trial for the bucket map's second block. Every finished run met every
@@ -59,8 +59,8 @@ input.
 | inline | 3 | 6,002 s | 85.44 MHz | release queue 3's free pointer through the status RAM into the release offset `dl_off`, 11.70 ns |
 | sensor | 2 | 7,490 s | 91.40 MHz | port 2's word register into the parser's last-word register, 10.94 ns |
 | inline | 1 | 7,281 s | 93.20 MHz | one block RAM of lane 0's low TRANS half in pair 3 through the transition loop into another block's address, 10.73 ns |
-| sensor | 4 | | unfinished | 22,000 overused wires after 6,600 s, still routing when the record was written |
-| inline | 2 | | unfinished | 27,000 overused wires after 6,700 s, still routing when the record was written |
+| sensor | 4 | | stopped, unfinished | 20,484 overused wires after about 7,440 s of routing, with little progress in its last hour, stopped before the landing |
+| inline | 2 | | stopped, unfinished | 22,250 overused wires after about 7,530 s of routing, stopped before the landing |
 
 The images hold 76,337 (sensor) and 75,816 (inline) logic cells, 91.3% and 90.6%, and 205 of 208
 DP16KD. Every finished run met every other clock with no hold violation and all ten clocks on
@@ -78,8 +78,8 @@ Both images meet 90 MHz on the committed seed 1 and on at least one of seeds 2 t
 image on seeds 1, 2 and 3 (91.35, 91.40 and 93.14 MHz) and the inline image on seeds 1 and 4
 (93.20 and 98.45 MHz). Inline seed 3 misses at 85.44 MHz on the release queue's status RAM into
 its release offset, a path of the release queue alone, placed across the device. The store-room
-test no longer limits any seed. Sensor seed 4 and inline seed 2 had not finished when this record
-was written, so they are not reported.
+test no longer limits any seed. Sensor seed 4 and inline seed 2 did not finish routing and were
+stopped, so they give no figure.
 
 These runs are free placements without the locked shell, with timing allowed to fail, not the
 release runs of `make release`, which need the lock and do not route (K25). The placement of

@@ -10,8 +10,8 @@ place-and-route runs of run record 2026-12-23-layout-92d85dd.
 
 | Check | Command | e7436cb | 92d85dd |
 |---|---|---|---|
-| CI | `.ci/run` in a clean clone with an empty HOME | pass; images 621 s, lint 46 s, pytest 325 s, unit 463 s, top 957 s (43 passed, 1 listed miss), faults 496 s (3 of 3 caught) | see the README for the clone of the landed commit |
-| New top-level case | `tb/top/run.sh lane_three_start` | pass at commit 274e04c, 1.87 ms simulated in 24 s | in CI |
+| CI | `.ci/run` in a clean clone with an empty HOME | pass; images 621 s, lint 46 s, pytest 325 s, unit 463 s, top 957 s (43 passed, 1 listed miss), faults 496 s (3 of 3 caught) | pass in clean clones of commits ee3149b (images 476 s, lint 32 s, pytest 243 s, unit 358 s, top 657 s, faults 382 s) and ec7280b (422, 35, 210, 326, 610 and 348 s); top 44 passed, 1 listed miss (`lane_bucket`: port 1 365 of 400 frames, 67 overflows, as at e7436cb) |
+| New top-level case | `tb/top/run.sh lane_three_start` | pass at commit 274e04c, 1.87 ms simulated in 24 s | pass in CI |
 | Four-state | `make fourstate` | pass | pass: reset ends at 17,788,352 ps (inline) and 17,789,082 ps (sensor), no unknown control output after it; the planted X gives 134,204 |
 | Line coverage | `make coverage` | 96.6% of 4,821 lines (commit 67a5b2d) | 96.6% of 4,820 lines, 95.8% from the 44 top-level runs alone, 9 unit testbenches; the same seven files below 90% (K21) |
 | Murphi models | `make model` | pass: migration 72,186,834 states in 226 s, flow pipeline 2,804,779 states in 128 s | not run; neither model holds the frame store |
