@@ -223,7 +223,13 @@ and the count of its port moves at the same clock edge, so a lane that has seen 
 finds the entry written. Lookups from the eight lanes are picked round robin into a register, one
 per cycle, and a lane is not picked again before its acknowledge. The address of the lane picked
 is registered in the next cycle and read in the one after, so ``fq_ack`` comes at the earliest four
-cycles after ``fq_req`` is raised, and a lane waits behind at most seven others. The ports
+cycles after ``fq_req`` is raised, and a lane waits behind at most seven others. With the address
+the table registers the picked port's count less the frame, and it sets ``fq_open`` with the
+answer when the frame had not ended at the read (count at or below the frame, modulo 2^16). A
+lane asks once with each hand-off, before its samples tell whether the frame has ended: a frame
+that ended long ago, as behind a backlog, then has its length about five cycles sooner. When
+``fq_open`` is set, the answer is void and the lane asks again once its samples show the frame
+end, as before. The ports
 of ``lane_pair`` are those of the streams of the variant region (jobs, flow state, store reads,
 results and alerts, table writes) for its two lanes, packed with the even lane in the low field,
 with the additions below.
@@ -250,6 +256,10 @@ with the additions below.
    ``fq_ack``             in     2           Lookup answered, one cycle
    ``fq_len``             in     11          Stored bytes, with ``fq_ack``
    ``fq_err``             in     1           Frame error or entry reused, with ``fq_ack``
+   ``fq_open``            in     1           Frame not ended at the read, answer void, with ``fq_ack``
+   ``fin``                out    2           A walked job's result is on its way (7.6, 10.9)
+   ``fin_port``           out    2 x 2       Port of the job that raised ``fin``
+   ``fin_frame``          out    2 x 16      Frame of the job that raised ``fin``
    ``al_unsent``          out    2           One pulse per report that sends no alert
    ``hq_addr``            out    2 x 10      Hit record address {frame[6:0], pair of records}
    ``hq_port``            out    2 x 2       Port of the hit records
@@ -344,8 +354,16 @@ phase in which the flag is set.
                                    refuses a request that it has chosen, and the collector drops
                                    it at or behind the port's abandon horizon (7.6). The others
                                    are dropped. Clear write, then the result
-   After the write request         Too late. The write-back stands and the result follows
+   After the write request         Does not occur: the release queue abandons no frame whose
+                                   walked job has raised ``fin`` (7.6), and the walk ends at
+                                   least eight cycles after the flag, by which time a grant
+                                   made before the queue saw it has set ``abandoned``
    ==============================  ================================================================
+
+A lane raises ``fin`` in the cycle after every payload byte of its job is in the buffer
+(``fetched``: the frame end is known and the fill has reached the stored length), or when the walk
+is ready to end before that, and drops it two cycles after the job's result. ``fin_age`` counts
+the cycles since, up to 8, and the walk-end register waits for 8.
 
 A clear write is ``fw_req`` with ``fw_clear`` set and ``fw_abort`` and ``fw_block`` clear. The
 flow table then writes both group slots of the job's direction invalid and keeps the direction's

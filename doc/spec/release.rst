@@ -162,8 +162,8 @@ A port requests the abandonment of its oldest frame when all of the following ho
   ``rx_sof``),
 - in cycle t-1 ``fs_room`` was below 192 words or the port's descriptor queue in the dispatcher
   held 32 frames (``fd_full``, 6.5), the test being registered,
-- the oldest frame held is late and not walked, and no alert record of it has been taken by the
-  alert collector (its alerted mark is clear),
+- the oldest frame held is late and not walked, no alert record of it has been taken by the
+  alert collector (its alerted mark is clear), and no result of any of its jobs has been applied,
 - in the inline image, the oldest frame has already been decided by the policy, and in the sensor
   image it is the head of the queue.
 
@@ -172,8 +172,8 @@ grants one of the four requests per cycle, round robin, through a register (``ab
 in cycle t+2). No path therefore runs from the status of one port to the memories of another in
 one cycle. A grant in cycle t+2 frees the frame sampled in cycle t only if no frame of the port
 has been freed in cycles t-1 to t+1, so that it is still the oldest frame held and the room test
-still stands, and if it is still not walked and not alerted in cycle t+2. Otherwise the grant is
-void. A port keeps its request while the conditions hold, so a waiting port is granted within
+still stands, and if it is still not walked, not alerted and without an applied result in cycle
+t+2. Otherwise the grant is void. A port keeps its request while the conditions hold, so a waiting port is granted within
 four cycles, and one port abandons at most one frame every four cycles. The frame is freed and counted in cycle t+2, and frame event 1 is
 emitted. In cycle t+3 ``ab_valid`` is asserted for one cycle with ``ab_port`` and
 ``ab_frame_no``, the number of the freed frame, once for every abandoned frame. The lanes and the
@@ -200,6 +200,32 @@ read. Two rules close the window between the take and the mark:
   covers every take in cycle g or later. A dropped record is neither written to the FIFO nor
   counted in ``alerts`` or as lost. A kept record is counted in ``alerts`` in that cycle, also
   when the FIFO has no room for it.
+
+A frame whose walked state is written back is never abandoned either, because the reference
+model clears the state of every job of an abandoned frame. A lane raises its ``fin`` flag, with
+the job's port and frame number (``fin_port``, ``fin_frame``), from the cycle in which every
+payload byte of a walked job is in its buffer (``fetched``, 10.5) until two cycles after the
+job's result, and ``release_results`` reports each port with a result in its entries, spare or
+output (``held``). Each queue gives its oldest frame number (``oldest_no``). ``variant_core``
+registers, for each port, whether a lane's flag names the port's oldest frame or the merge holds
+a result of the port (``fin_hold``). Three rules close the window between the walk and the
+result:
+
+- A grant in cycle g is void while ``fin_hold`` of the port was asserted in cycle g-1, while a
+  result waits at the queue's input or while a result is in the first step of the engine or in
+  its second step behind a descriptor (the hold register, as for marks). A flag raised in cycle
+  m therefore voids every grant of its frame from cycle m+2 until the result has been applied.
+  The compare with ``oldest_no`` lags a free by a cycle, which the hold after a free covers.
+- A grant in cycle m+1 or earlier gives ``ab_valid`` by cycle m+2 and reaches the lane's
+  ``abandoned`` flag by cycle m+8 (10.9). A lane ends its walk no sooner than eight cycles
+  after the flag rose (the walk-end register takes ``fin_age`` = 8), so such a grant turns the
+  job's write into a clear.
+- A frame with two jobs is not abandoned once the result of one of them has been applied.
+
+A lane's flag holds only its own frame, but a result in the merge holds every frame of its port,
+for the two to nine cycles that the merge keeps it. An abandoned job raises no flag. ``variant_core``
+checks in simulation that no frame is abandoned within 64 cycles before or after a lane writes
+back its state.
 
 Every alert record of a frame at or behind the horizon belongs to an abandoned frame. A frame is
 freed otherwise only when the results of all its jobs have been applied. A lane raises a job's

@@ -91,6 +91,7 @@ module lane #(
     input  wire         fq_ack,
     input  wire [10:0]  fq_len,
     input  wire         fq_err,
+    input  wire         fq_open,
 
     // Results and alerts
     output reg          res_valid,
@@ -108,6 +109,11 @@ module lane #(
     output wire         al_drop,
     output wire [31:0]  al_ts,
     output reg          al_unsent,
+
+    // A walked job's result is on its way (Specification 7.6)
+    output wire         fin,
+    output reg  [1:0]   fin_port,
+    output reg  [15:0]  fin_frame,
 
     // Tables
     input  wire         steal_trans_next,
@@ -165,6 +171,7 @@ module lane #(
     reg  [31:0] timestamp;
 
     wire        fetch_busy;
+    wire        fetched;
     wire        walk_done;
     reg         abandoned;
     reg         halted;
@@ -252,16 +259,22 @@ module lane #(
     assign fq_port  = port;
     assign fq_frame = frame_no;
 
+    // The first lookup is asked with the hand-off, before the samples tell
+    // whether the frame has ended; the table voids its answer when the frame
+    // had not ended (fq_open), and the lookup is asked again once the
+    // samples show the frame end. A frame that has long ended, the usual
+    // case behind a backlog, so starts its fetch about five cycles sooner.
     wire        end_open  = ~ended & (job != J_IDLE) & ~abandoned & ~fq_req;
-    wire        end_found = (fq_req & fq_ack) | (end_open & ~end_recent & end_lost);
+    wire        end_found = (fq_req & fq_ack & ~fq_open) | (end_open & ~end_recent & end_lost);
 
     always @(posedge clk) begin
         if (rst) begin
             ended  <= 1'b0;
             fq_req <= 1'b0;
-        end else if (accept)
-            ended <= 1'b0;
-        else begin
+        end else if (accept) begin
+            ended  <= 1'b0;
+            fq_req <= 1'b1;
+        end else begin
             if (end_found)
                 ended <= 1'b1;
             if (fq_ack)
@@ -274,7 +287,7 @@ module lane #(
     // Length and error are meaningful only with ended, so they take no reset
     // and no hand-off term, which keeps the reset out of their enables.
     always @(posedge clk) begin
-        if (fq_req & fq_ack) begin
+        if (fq_req & fq_ack & ~fq_open) begin
             end_len <= fq_len;
             end_err <= fq_err;
         end else if (end_found) begin
@@ -355,6 +368,51 @@ module lane #(
     wire [8:0]  rep_rule;
     wire [10:0] rep_pos;
     wire        rep_ready;
+
+    // -----------------------------------------------------------------------
+    // Result on its way
+    // -----------------------------------------------------------------------
+
+    // The release queue may not abandon a frame whose walked state is about
+    // to be written back, because the reference model clears the state of
+    // an abandoned frame. From the cycle in which every payload byte is in
+    // the buffer until two cycles after its result, the lane shows the
+    // job's port and frame (fin), and the release queue of that port does
+    // not abandon that frame while it sees the flag (Specification 7.6). The flag rises in cycle M,
+    // the queue's hold in M + 2, so the last grant it does not stop comes
+    // in M + 1; its abandonment is valid in M + 2 and reaches this lane's
+    // abandoned flag by M + 8 (section 10.9: three to six cycles after
+    // ab_valid). The walk therefore ends no sooner than M + 9, when the
+    // flag has been up for eight cycles, and the write then clears the
+    // direction instead. A walk that is ready before its last byte shows
+    // as fetched raises the flag then and waits the eight cycles.
+    reg         fin_walk;
+    reg  [3:0]  fin_age;
+    reg  [1:0]  fin_tail;
+    wire        walk_ready;
+    wire        fin_rise = (job == J_WALK) & ~init & ~fin_walk & (fetched | walk_ready);
+
+    always @(posedge clk) begin
+        if (rst | accept) begin
+            fin_walk <= 1'b0;
+            fin_age  <= 4'd0;
+        end else begin
+            if (fin_rise)
+                fin_walk <= 1'b1;
+            if (fin_walk & (fin_age != 4'd8))
+                fin_age <= fin_age + 4'd1;
+        end
+        if (rst)
+            fin_tail <= 2'b00;
+        else
+            fin_tail <= {fin_tail[0], res_valid & fin_walk};
+        if (fin_rise) begin
+            fin_port  <= port;
+            fin_frame <= frame_no;
+        end
+    end
+
+    assign fin = fin_walk | (|fin_tail);
 
     // The fetch starts a cycle after the job is taken, from the job registers
     always @(posedge clk)
@@ -445,6 +503,7 @@ module lane #(
         .fill_step     (fill_step),
         .end_known     (end_known),
         .end_count     (end_count),
+        .fetched       (fetched),
         .busy          (fetch_busy)
     );
 
@@ -662,9 +721,11 @@ module lane #(
     // once the walk is done, except a flush, which is tested again here.
     reg         walked;
 
+    assign walk_ready = walking & ~init & ~rollback & ~flush & issue_done & retire_idle &
+                        (in_flight == 6'd0) & ended & ~fetch_busy & ~rep_valid & ~rule_wait;
+
     always @(posedge clk)
-        walked <= walking & ~init & ~rollback & ~flush & issue_done & retire_idle &
-                  (in_flight == 6'd0) & ended & ~fetch_busy & ~rep_valid & ~rule_wait;
+        walked <= walk_ready & (fin_age == 4'd8);
 
     assign walk_done = walked & walking & ~init & ~rollback & ~flush;
 

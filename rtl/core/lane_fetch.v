@@ -49,6 +49,7 @@ module lane_fetch (
     output wire        fill_step,
     output reg         end_known,
     output wire [11:0] end_count,
+    output reg         fetched,
     output wire        busy
 );
 
@@ -238,6 +239,11 @@ module lane_fetch (
     always @(posedge clk)
         end_known <= ~start & (limit_known | (fill == {1'b0, payload_len}));
     assign end_count = limit;
+
+    // Every byte of the payload held in the store is in the buffer: the
+    // frame end is known and the fill has reached the limit
+    always @(posedge clk)
+        fetched <= ~start & limit_known & (fill >= limit);
     assign busy      = setup | settling | pending | granted | (in_flight != 2'd0) |
                        map_reading | class_valid;
 

@@ -21,7 +21,9 @@ module lane_frame_end (
     input  wire [127:0]         fq_frame,
     output reg  [7:0]           fq_ack,
     output wire [10:0]          fq_len,
-    output wire                 fq_err
+    output wire                 fq_err,
+    // The frame had not ended when its entry was read (the answer is void)
+    output wire                 fq_open
 );
 
     // -----------------------------------------------------------------------
@@ -137,18 +139,30 @@ module lane_frame_end (
     wire [7:0]  pick         = use_top ? (top & ~top_less) : (waiting & ~waiting_less);
     reg  [9:0]  pick_addr;
     reg  [5:0]  pick_tag;
+    reg  [15:0] pick_frame;
 
     integer l;
     always @(*) begin
-        pick_addr = 10'd0;
-        pick_tag  = 6'd0;
+        pick_addr  = 10'd0;
+        pick_tag   = 6'd0;
+        pick_frame = 16'd0;
         for (l = 0; l < 8; l = l + 1) begin
             if (picked[l]) begin
-                pick_addr = pick_addr | {fq_port[2*l +: 2], fq_frame[16*l +: 8]};
-                pick_tag  = pick_tag | fq_frame[16*l + 8 +: 6];
+                pick_addr  = pick_addr | {fq_port[2*l +: 2], fq_frame[16*l +: 8]};
+                pick_tag   = pick_tag | fq_frame[16*l + 8 +: 6];
+                pick_frame = pick_frame | fq_frame[16*l +: 16];
             end
         end
     end
+
+    // Frames ended on the picked port, less the frame asked for. The count
+    // moves with the table write, so a frame below the count at the ask has
+    // its entry written before the read; a frame at or above it has not
+    // ended, and its answer is void. A lane may therefore ask before it knows
+    // that the frame has ended.
+    wire [15:0] pick_count = fe_count[16*pick_addr[9:8] +: 16];
+    reg  [15:0] ask_gap;
+    reg         read_open;
 
     lane_ram #(.ADDR_BITS(10), .DATA_BITS(18)) table_ram (
         .clk     (clk),
@@ -181,20 +195,26 @@ module lane_frame_end (
             reader  <= asked;
             fq_ack  <= reading ? reader : 8'd0;
         end
-        ask_addr <= pick_addr;
-        ask_tag  <= pick_tag;
-        read_tag <= ask_tag;
+        ask_addr  <= pick_addr;
+        ask_tag   <= pick_tag;
+        ask_gap   <= pick_count - pick_frame;
+        read_tag  <= ask_tag;
+        read_open <= (ask_gap == 16'd0) | ask_gap[15];
     end
 
     // A tag mismatch means the entry was reused, so the frame counts as cut
     reg [11:0] answer;
     reg        answer_stale;
+    reg        answer_open;
     always @(posedge clk) begin
         if (reading) begin
             answer       <= entry[11:0];
             answer_stale <= (entry[17:12] != read_tag);
+            answer_open  <= read_open;
         end
     end
+
+    assign fq_open = answer_open;
 
     assign fq_len = answer[10:0];
     assign fq_err = answer[11] | answer_stale;

@@ -96,6 +96,7 @@ module lane_pair #(
     input  wire [1:0]     fq_ack,
     input  wire [10:0]    fq_len,
     input  wire           fq_err,
+    input  wire           fq_open,
 
     // Results and alerts
     output wire [1:0]     res_valid,
@@ -112,7 +113,10 @@ module lane_pair #(
     output wire [21:0]    al_pos,
     output wire [1:0]     al_drop,
     output wire [63:0]    al_ts,
-    output wire [1:0]     al_unsent
+    output wire [1:0]     al_unsent,
+    output wire [1:0]     fin,
+    output wire [3:0]     fin_port,
+    output wire [31:0]    fin_frame
 );
 
     // -----------------------------------------------------------------------
@@ -319,6 +323,7 @@ module lane_pair #(
                 .fq_ack       (fq_ack[l]),
                 .fq_len       (fq_len),
                 .fq_err       (fq_err),
+                .fq_open      (fq_open),
                 .res_valid    (res_valid[l]),
                 .res_port     (res_port[2*l +: 2]),
                 .res_frame_no (res_frame_no[16*l +: 16]),
@@ -334,6 +339,9 @@ module lane_pair #(
                 .al_drop      (al_drop[l]),
                 .al_ts        (al_ts[32*l +: 32]),
                 .al_unsent    (al_unsent[l]),
+                .fin          (fin[l]),
+                .fin_port     (fin_port[2*l +: 2]),
+                .fin_frame    (fin_frame[16*l +: 16]),
                 .steal_trans_next (steal_trans_next[l]),
                 .steal_shared (steal_shared & (l == 1)),
                 .trans_en     (trans_en[l]),

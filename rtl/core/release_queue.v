@@ -48,6 +48,10 @@ module release_queue #(
     input  wire [9:0]  fs_wptr,
     input  wire        arrive,
     input  wire        desc_full,
+    // a walked result of the oldest frame is on its way from a lane, or a
+    // result of the port waits in the merge
+    input  wire        fin_hold,
+    output wire [15:0] oldest_no,
     output wire [9:0]  fs_tail,
     output wire        fs_held,
     output wire        fs_full,
@@ -231,7 +235,8 @@ module release_queue #(
         if (st_we) begin
             status_engine[st_at] <= st_new;
             status_head[st_at]   <= head_view;
-            status_free[st_at]   <= {st_new[S_ALERTED], st_new[S_LATE], st_new[S_WALKED]};
+            status_free[st_at]   <= {st_new[S_ALERTED] | (st_new[S_RES +: 2] != 2'd0),
+                                     st_new[S_LATE], st_new[S_WALKED]};
             status_dl[st_at]     <= st_new[S_WALKED];
             status_look[st_at]   <= st_new[S_LATE];
         end
@@ -249,7 +254,7 @@ module release_queue #(
     wire head_inspect = head_bits[6];
     wire free_walked  = free_bits[0];
     wire free_late    = free_bits[1];
-    wire free_alerted = free_bits[2];
+    wire free_kept    = free_bits[2];
     wire dl_walked    = status_dl[dl_i];
     wire look_bit     = status_look[look_frame_no[5:0]];
 
@@ -401,24 +406,32 @@ module release_queue #(
     always @(posedge clk)
         short <= full || (used > SHORT_WORDS) || desc_full;
 
-    // A frame with an alert already sent is never abandoned, because the
-    // reference model reports no alert for an abandoned frame.
+    // A frame with an alert already sent, or with the result of one of its
+    // jobs in, is never abandoned, because the reference model reports no
+    // alert for an abandoned frame and clears the state of all its jobs.
     wire       ab_want = arrive && short && ab_decided && free_late && !free_walked &&
-                         !free_alerted;
+                         !free_kept;
 
     // The request is registered here and the grant in variant_core, so a
     // grant answers the conditions of two cycles before, and the room test of
     // three. It frees the frame only while no frame was freed since the room
     // test and the frame is still not walked.
     //
-    // An alert taken before the grant cycle shows in free_alerted only once
+    // An alert taken before the grant cycle shows in free_kept only once
     // its mark has passed the buffer and two engine steps, so the grant is
     // also void while any mark of the port is in flight. The collector drops
-    // the records of takes from the grant cycle on.
+    // the records of takes from the grant cycle on. In the same way the grant
+    // is void while a lane has fetched the last payload byte of a job of the
+    // oldest frame and until its result has passed the merge (fin_hold) and
+    // the engine (the result input and the engine steps), so that no walked
+    // state written back belongs to an abandoned frame. fin_hold compares
+    // with oldest_no a cycle late, which the two cycles after a free cover.
     reg  [1:0] freed_since;
     reg        ab_hold;
 
-    wire ab_fire = ab_gnt && !ab_hold && !mark_valid && !free_walked && !free_alerted;
+    wire ab_fire = ab_gnt && !ab_hold && !mark_valid && !free_walked && !free_kept;
+
+    assign oldest_no = free_no;
 
     // ------------------------------------------------------------------
     // freeing in order
@@ -529,6 +542,9 @@ module release_queue #(
     // a mark in the first step, or in the second while a descriptor holds it
     wire mark_engine = (event_full && event_kind == K_MARK) ||
                        (pick_full && pick_kind == K_MARK && fd_new);
+    // the same for a result
+    wire res_engine  = (event_full && event_kind == K_RES) ||
+                       (pick_full && pick_kind == K_RES && fd_new);
 
     wire [5:0]        pick_i   = pick_no[5:0];
     wire              pick_hit = pick_in && !pick_off[7];
@@ -598,7 +614,8 @@ module release_queue #(
             ab_done     <= ab_fire;
             freed_since <= {freed_since[0], free_step};
             ab_hold     <= free_step || (freed_since != 2'b00) ||
-                           mark_valid || mark_has || mark_engine;
+                           mark_valid || mark_has || mark_engine ||
+                           fin_hold || res_valid || res_engine;
         end
         if (ab_fire)
             ab_frame_no <= free_no;

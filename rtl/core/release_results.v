@@ -19,6 +19,9 @@ module release_results #(
     output reg  [15:0]          out_frame_no,
     output reg                  out_drop,
 
+    // ports with a result held here, registered
+    output reg  [3:0]           held,
+
     output reg                  overflow
 );
 
@@ -146,5 +149,25 @@ module release_results #(
         if (load)
             spare <= head;
     end
+
+    // A result stays in held from the cycle after its pulse until the cycle
+    // after its queue took it
+    reg [3:0] held_now;
+    integer   h;
+
+    always @(*) begin
+        held_now = out_valid;
+        if (spare_valid)
+            held_now = held_now | (4'd1 << spare[18:17]);
+        for (h = 0; h < LANES; h = h + 1) begin
+            if (has_first[h])
+                held_now = held_now | (4'd1 << first[h][18:17]);
+            if (has_second[h])
+                held_now = held_now | (4'd1 << second[h][18:17]);
+        end
+    end
+
+    always @(posedge clk)
+        held <= rst ? 4'd0 : held_now;
 
 endmodule

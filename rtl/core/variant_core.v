@@ -507,6 +507,7 @@ module variant_core #(
     wire [LANES-1:0]     fq_ack;
     wire [10:0]          fq_len;
     wire                 fq_err;
+    wire                 fq_open;
 
     wire [LANES-1:0]     res_valid;
     wire [2*LANES-1:0]   res_port;
@@ -523,6 +524,9 @@ module variant_core #(
     wire [LANES-1:0]     al_drop;
     wire [32*LANES-1:0]  al_ts;
     wire [LANES-1:0]     al_unsent;
+    wire [LANES-1:0]     fin;
+    wire [2*LANES-1:0]   fin_port;
+    wire [16*LANES-1:0]  fin_frame;
 
     // a lane's write request rises in the cycle after its raise term
     assign fw_rise = fw_rise_now | (fw_rise_read & fr_ack) | (fw_rise_alert & al_ready);
@@ -581,7 +585,8 @@ module variant_core #(
         .fq_frame    (fq_frame),
         .fq_ack      (fq_ack),
         .fq_len      (fq_len),
-        .fq_err      (fq_err)
+        .fq_err      (fq_err),
+        .fq_open     (fq_open)
     );
 
     genvar q;
@@ -662,6 +667,7 @@ module variant_core #(
                 .fq_ack          (fq_ack[2*q +: 2]),
                 .fq_len          (fq_len),
                 .fq_err          (fq_err),
+                .fq_open         (fq_open),
                 .res_valid       (res_valid[2*q +: 2]),
                 .res_port        (res_port[4*q +: 4]),
                 .res_frame_no    (res_frame_no[32*q +: 32]),
@@ -676,7 +682,10 @@ module variant_core #(
                 .al_pos          (al_pos[22*q +: 22]),
                 .al_drop         (al_drop[2*q +: 2]),
                 .al_ts           (al_ts[64*q +: 64]),
-                .al_unsent       (al_unsent[2*q +: 2])
+                .al_unsent       (al_unsent[2*q +: 2]),
+                .fin             (fin[2*q +: 2]),
+                .fin_port        (fin_port[4*q +: 4]),
+                .fin_frame       (fin_frame[32*q +: 32])
             );
         end
     endgenerate
@@ -688,6 +697,7 @@ module variant_core #(
     wire [3:0]  merged_ready;
     wire [15:0] merged_frame_no;
     wire        merged_drop;
+    wire [3:0]  merged_held;
     wire        merged_overflow;
 
     release_results #(.LANES (LANES)) results (
@@ -701,8 +711,25 @@ module variant_core #(
         .out_ready    (merged_ready),
         .out_frame_no (merged_frame_no),
         .out_drop     (merged_drop),
+        .held         (merged_held),
         .overflow     (merged_overflow)
     );
+
+    // Walked results of a port's oldest frame on their way from a lane's
+    // last payload byte, and any result of the port in the merge,
+    // registered: the queue does not abandon its oldest frame meanwhile
+    // (Specification 7.6)
+    wire [63:0] oldest_no;
+    reg  [3:0]  fin_hold;
+    integer     f;
+
+    always @(posedge clk) begin
+        for (f = 0; f < 4; f = f + 1)
+            fin_hold[f] <= merged_held[f];
+        for (f = 0; f < LANES; f = f + 1)
+            if (fin[f] && fin_frame[16*f +: 16] == oldest_no[16*fin_port[2*f +: 2] +: 16])
+                fin_hold[fin_port[2*f +: 2]] <= 1'b1;
+    end
 
     // =======================================================================
     // Alert collector
@@ -806,6 +833,8 @@ module variant_core #(
                 .fs_wptr        (fs_wptr[10*p +: 10]),
                 .arrive         (rx_valid[p] & rx_sof[p]),
                 .desc_full      (fd_full[p]),
+                .fin_hold       (fin_hold[p]),
+                .oldest_no      (oldest_no[16*p +: 16]),
                 .fs_tail        (fs_tail[10*p +: 10]),
                 .fs_held        (fs_held[p]),
                 .fs_full        (fs_full[p]),
@@ -871,6 +900,45 @@ module variant_core #(
     assign ab_valid    = |ab_done;
     assign ab_port     = {ab_done[3] | ab_done[2], ab_done[3] | ab_done[1]};
     assign ab_frame_no = ab_no[16*ab_port +: 16];
+
+`ifndef SYNTHESIS
+    // The reference model clears the state of an abandoned frame, so no
+    // frame may be abandoned within 64 cycles of a write-back of its walked
+    // state, before or after it.
+    reg  [6:0]  wb_watch [0:LANES-1];
+    reg  [17:0] wb_job   [0:LANES-1];
+    reg  [6:0]  ab_age   [0:3];
+    reg  [15:0] ab_seen  [0:3];
+    integer     w;
+
+    always @(posedge clk) begin
+        for (w = 0; w < 4; w = w + 1) begin
+            if (rst)
+                ab_age[w] <= 7'd0;
+            else if (ab_valid && ab_port == w[1:0]) begin
+                ab_age[w]  <= 7'd64;
+                ab_seen[w] <= ab_frame_no;
+            end else if (ab_age[w] != 7'd0)
+                ab_age[w] <= ab_age[w] - 7'd1;
+        end
+        for (w = 0; w < LANES; w = w + 1) begin
+            if (rst)
+                wb_watch[w] <= 7'd0;
+            else if (fw_ack[w] & ~fw_clear[w]) begin
+                wb_watch[w] <= 7'd64;
+                wb_job[w]   <= {res_port[2*w +: 2], res_frame_no[16*w +: 16]};
+                if (ab_age[res_port[2*w +: 2]] != 7'd0 &&
+                    ab_seen[res_port[2*w +: 2]] == res_frame_no[16*w +: 16])
+                    $display("ERROR %m: lane %0d writes back the state of frame %0d of port %0d, abandoned before",
+                             w, res_frame_no[16*w +: 16], res_port[2*w +: 2]);
+            end else if (wb_watch[w] != 7'd0)
+                wb_watch[w] <= wb_watch[w] - 7'd1;
+            if (wb_watch[w] != 7'd0 && ab_valid && {ab_port, ab_frame_no} == wb_job[w])
+                $display("ERROR %m: frame %0d of port %0d abandoned after lane %0d wrote back its state",
+                         ab_frame_no, ab_port, w);
+        end
+    end
+`endif
 
     // =======================================================================
     // Transmit or capture

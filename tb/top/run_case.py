@@ -344,8 +344,21 @@ def run(options, built=None):
                           + (["--model", options.model] if options.model else [])
                           + (["--capture-drops", options.capture_drops]
                              if options.capture_drops else []))
+    # The design's simulation assertions print lines that begin with ERROR
+    assertions = design_errors(os.path.join(folder, "sim.log"))
+    for line in assertions[:10]:
+        print(f"run_case: design assertion: {line}")
+    if assertions:
+        print(f"run_case: {label}: {len(assertions)} design assertion messages")
+        result = 1
     print(f"run_case: {label}: {'PASS' if result == 0 else 'FAIL'} ({folder})")
     return result
+
+
+def design_errors(path):
+    """Lines of the simulation log in which a design assertion reports an error."""
+    with open(path, errors="replace") as log:
+        return [line.strip() for line in log if line.startswith("ERROR")]
 
 
 CASE_OPTIONS = ("--image-mode", "--seed", "--ppm-limit", "--drift-ppb-us", "--stall",

@@ -96,6 +96,9 @@ module ooc_pair_io (
     output reg  [1:0]     al_drop,
     output reg  [63:0]    al_ts,
     output reg  [1:0]     al_unsent,
+    output reg  [1:0]     fin,
+    output reg  [3:0]     fin_port,
+    output reg  [31:0]    fin_frame,
     output reg  [5:0]     fq_ack_other
 );
 
@@ -240,6 +243,9 @@ module ooc_pair_io (
     wire [1:0]      pair_al_drop;
     wire [63:0]     pair_al_ts;
     wire [1:0]      pair_al_unsent;
+    wire [1:0]      pair_fin;
+    wire [3:0]      pair_fin_port;
+    wire [31:0]     pair_fin_frame;
     wire [19:0]     pair_hq_addr;
     wire [3:0]      pair_hq_port;
     wire [1:0]      pair_walk_byte;
@@ -284,6 +290,9 @@ module ooc_pair_io (
         al_drop      <= pair_al_drop;
         al_ts        <= pair_al_ts;
         al_unsent    <= pair_al_unsent;
+        fin          <= pair_fin;
+        fin_port     <= pair_fin_port;
+        fin_frame    <= pair_fin_frame;
         fq_ack_other <= fq_ack[7:2];
     end
 
@@ -291,6 +300,7 @@ module ooc_pair_io (
     wire [63:0]     fe_count;
     wire [10:0]     fq_len;
     wire            fq_err;
+    wire            fq_open;
 
     lane_frame_end frame_end (
         .clk         (clk),
@@ -305,7 +315,8 @@ module ooc_pair_io (
         .fq_frame    ({in_fq_frame_other, pair_fq_frame}),
         .fq_ack      (fq_ack),
         .fq_len      (fq_len),
-        .fq_err      (fq_err)
+        .fq_err      (fq_err),
+        .fq_open     (fq_open)
     );
 
     // Lane pair
@@ -381,6 +392,7 @@ module ooc_pair_io (
         .fq_ack          (fq_ack[1:0]),
         .fq_len          (fq_len),
         .fq_err          (fq_err),
+        .fq_open         (fq_open),
         .res_valid       (pair_res_valid),
         .res_port        (pair_res_port),
         .res_frame_no    (pair_res_frame_no),
@@ -395,7 +407,10 @@ module ooc_pair_io (
         .al_pos          (pair_al_pos),
         .al_drop         (pair_al_drop),
         .al_ts           (pair_al_ts),
-        .al_unsent       (pair_al_unsent)
+        .al_unsent       (pair_al_unsent),
+        .fin             (pair_fin),
+        .fin_port        (pair_fin_port),
+        .fin_frame       (pair_fin_frame)
     );
 
 endmodule

@@ -233,6 +233,7 @@ module tb_lane;
     wire [1:0]   fq_ack;
     wire [10:0]  fq_len;
     wire         fq_err;
+    wire         fq_open;
 
     wire [1:0]   res_valid;
     wire [3:0]   res_port;
@@ -274,7 +275,7 @@ module tb_lane;
         .hq_addr (hq_addr), .hq_port (hq_port), .hq_take (hq_take), .hq_data (hq_data),
         .walk_byte (walk_byte),
         .fe_count (fe_count), .fq_req (fq_req), .fq_port (fq_port), .fq_frame (fq_frame),
-        .fq_ack (fq_ack), .fq_len (fq_len), .fq_err (fq_err),
+        .fq_ack (fq_ack), .fq_len (fq_len), .fq_err (fq_err), .fq_open (fq_open),
         .res_valid (res_valid), .res_port (res_port), .res_frame_no (res_frame_no),
         .res_drop (res_drop), .res_cut (res_cut), .res_lane (res_lane),
         .al_valid (al_valid), .al_ready (al_ready), .al_port (al_port),
@@ -289,7 +290,7 @@ module tb_lane;
         .fe_valid (fe_valid), .fe_frame_no (fe_frame_no), .fe_len (fe_len),
         .fe_err (fe_err), .fe_count (fe_count),
         .fq_req ({6'd0, fq_req}), .fq_port ({12'd0, fq_port}), .fq_frame ({96'd0, fq_frame}),
-        .fq_ack (fq_ack_all), .fq_len (fq_len), .fq_err (fq_err)
+        .fq_ack (fq_ack_all), .fq_len (fq_len), .fq_err (fq_err), .fq_open (fq_open)
     );
 
     assign fq_ack = fq_ack_all[1:0];

@@ -166,6 +166,13 @@ module ooc_release #(
     wire [15:0] merged_frame_no;
     wire        merged_drop;
     wire        merged_overflow;
+    wire [3:0]  merged_held;
+    reg         fin_hold;
+
+    // as variant_core registers it, with a lane's result pulse standing in
+    // for the lanes' fin flags
+    always @(posedge clk)
+        fin_hold <= merged_held[0] | res_valid[0];
 
     release_results #(.LANES (LANES)) results (
         .clk          (clk),
@@ -178,6 +185,7 @@ module ooc_release #(
         .out_ready    (merged_ready),
         .out_frame_no (merged_frame_no),
         .out_drop     (merged_drop),
+        .held         (merged_held),
         .overflow     (merged_overflow)
     );
 
@@ -234,6 +242,7 @@ module ooc_release #(
         .fs_wptr        (fs_wptr),
         .arrive         (rx[2]),
         .desc_full      (rx[3]),
+        .fin_hold       (fin_hold),
         .fs_tail        (fs_tail),
         .fs_held        (fs_held),
         .fs_full        (fs_full),

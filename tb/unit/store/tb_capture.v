@@ -98,7 +98,7 @@ module capture_port #(
         .res_drop (1'b0),
         .mark_valid (mark_valid), .mark_frame_no (mark_frame_no),
         .look_frame_no (16'd0), .look_late (look_late),
-        .fs_wptr (fs_wptr), .arrive (arrive), .desc_full (1'b0),
+        .fs_wptr (fs_wptr), .arrive (arrive), .desc_full (1'b0), .fin_hold (1'b0),
         .fs_tail (fs_tail), .fs_held (fs_held), .fs_full (fs_full), .backlog (backlog),
         .ab_req (ab_req), .ab_gnt (ab_gnt), .ab_done (ab_done), .ab_frame_no (ab_frame_no),
         .out_down (1'b0),

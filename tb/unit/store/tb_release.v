@@ -91,13 +91,21 @@ module tb_release;
     wire        m_drop;
     wire        m_overflow;
     wire        m_ready;
+    wire [3:0]  m_held;
+    // A lane's result on its way, as variant_core registers it from the
+    // lanes' fin flags and the merge
+    reg         lane_fin = 1'b0;
+    reg         fin_hold = 1'b0;
+
+    always @(posedge clk)
+        fin_hold <= lane_fin | m_held[0];
 
     release_results merge (
         .clk (clk), .rst (rst),
         .res_valid (res_valid), .res_port (res_port),
         .res_frame_no (res_frame_no), .res_drop (res_drop),
         .out_valid (m_valid), .out_ready ({3'd0, m_ready}), .out_frame_no (m_frame_no),
-        .out_drop (m_drop),
+        .out_drop (m_drop), .held (m_held),
         .overflow (m_overflow)
     );
 
@@ -139,6 +147,7 @@ module tb_release;
         .mark_valid (mark_valid), .mark_frame_no (mark_frame_no),
         .look_frame_no (oldest_no), .look_late (look_late),
         .fs_wptr (fs_wptr), .arrive (arrive), .desc_full (desc_full),
+        .fin_hold (fin_hold),
         .fs_tail (fs_tail), .fs_held (fs_held), .fs_full (fs_full), .backlog (backlog),
         .ab_req (ab_req), .ab_gnt (ab_gnt), .ab_done (ab_done), .ab_frame_no (ab_frame_no),
         .out_down (tx_down),
