@@ -133,4 +133,9 @@ The findings and their status are listed in the table below.
          notice mid-message          its type or header bytes left it waiting for            message ends, and a record's first word is    tb_record_notice
                                      words that the clear had discarded; a core              kept from its type byte
                                      notice zeroed a record's count byte
+   B17   Abandoned frame keeps its   A frame abandoned while its walked state was  high      A lane shows fin from its last fetched byte   Top-level case lane_bucket (CI seed) with the
+         walked state                being written back left that state for the              to its result, the queue voids a grant of     write-back check of variant_core, which fires
+                                     next frame, where the model clears it; two              that frame meanwhile, and the walk ends at    twice on the RTL before; unit tests of
+                                     ports in one bucket also overflowed, a                  least eight cycles after fin; the lane asks   tb_release, tb_lane and tb_frame_end
+                                     walked minimum job taking 46.6 cycles                   the frame-end table at hand-off
    ====  ==========================  ============================================  ========  ============================================  ============================================

@@ -960,17 +960,13 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   8 KB, so the store alone would never ask for room. A full descriptor queue (``fd_full``)
   therefore counts as a store short of room in the release queue (Specification 7.6), and the
   port's oldest late frame is abandoned. Its jobs end in the lane without walk or write-back.
-  This does not yet keep up. In the top-level case ``lane_bucket`` (two ports of minimum-size
-  frames in one bucket, 400 frames a port) ports 0 and 1 receive 400 and 352 frames with 0 and
-  85 receive overflows and 123 and 226 frames abandoned, against 329 and 275 frames with 117 and
-  184 overflows and none abandoned without the abandonment on a full queue. The case stays a
-  listed miss (run record 2026-12-22-lane-bucket). The extra cycle of each write (6.6) costs
-  this case: without it port 1 received 389 frames with 21 overflows. Three limits were seen.
-  An inline frame can be abandoned only after the policy has released it, which the transmitter
-  paces at one frame per frame time. An abandoned job still takes the lane through its
-  flow-state read and clear, so the shared lane ended 21 to 39 jobs per 900 cycles against 29.8
-  arriving. Port 0's head won the lane's freed room more often than port 1's, so port 1's queue
-  stayed full in 780 to 873 of every 900 cycles.
+  In the top-level case ``lane_bucket`` (two ports of minimum-size frames in one bucket, 400
+  frames a port) no frame is lost at the CI seed, with 15 and 277 frames of ports 0 and 1
+  abandoned. A walked job takes the shared lane about 41 cycles and an abandoned one about 10,
+  against 60.5 cycles for a frame of each port, so the lane keeps up only while most frames of
+  one port are abandoned. Which port that is follows from the order in which the heads win the
+  lane's freed room, and on two of six other clock seeds port 0 has none abandoned, which the case
+  counts as a failure (run record 2026-12-23-lane-bucket-877b154).
 * Loads are counted when jobs are queued, so a lane whose queue is full counts only the jobs that
   its job ends let in, and its buckets look lighter than they arrive. A move can then overload
   its target. That target hands a bucket on only to a lane of lower load (6.8), so the bucket does

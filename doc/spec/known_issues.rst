@@ -66,24 +66,22 @@ sections above give the details, and each figure names the run or test that made
          connection                                                  while new frames of the connection go to the new
                                                                      layout's lane. A live update keeps the layout, so only
                                                                      a full reload meets this (section 6.12)
-   K18   An abandonment found after a job's write request leaves     A lane that sees the horizon only after it has raised
-         the job's write-back                                        its write request writes the walked state back instead
-                                                                     of clearing the direction, so the connection's next
-                                                                     frame can resume from that state where the model starts
-                                                                     from ``start`` (section 10.14)
    K19   Little margin for minimum-size frames at line rate          ``min_size_long`` matches the model, but the shared
                                                                      hand-off is busy in about 87% of cycles, and lanes 4 and
                                                                      7 take 17% of the jobs each, because the bucket spread
                                                                      of the case is uneven. Buckets of these lanes move, and
                                                                      verdicts still go late while they fill: 194 with clock
                                                                      seed 1 and none with the CI seed, against 549 with
-                                                                     payload-only migration counts (section 6.12). A lane
-                                                                     range that cannot end its ports' minimum-size jobs and
-                                                                     that no move relieves abandons its ports' oldest late
-                                                                     frames while their descriptor queues are full (section
-                                                                     7.6), but not fast enough: in ``lane_bucket`` (listed
-                                                                     miss) port 1 still drops 35 of 400 frames, with 67
-                                                                     receive overflows (run record 2026-12-23-fault-cases)
+                                                                     payload-only migration counts (section 6.12). Two ports
+                                                                     of minimum-size frames in one bucket (``lane_bucket``)
+                                                                     pass at the CI seed: port 1's frames are abandoned
+                                                                     while port 0's are walked, at about 41 cycles a walked
+                                                                     job and 10 an abandoned one, against 60.5 for
+                                                                     the pair. Of seeds 1 to 6, seeds 1 and 5 lose no frame
+                                                                     and match the model but abandon no frame of port 0,
+                                                                     which the case requires, so the margin rests on which
+                                                                     port the dispatcher serves first (run record
+                                                                     2026-12-23-lane-bucket-877b154)
    K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
          lane load                                                   11 verdicts are late in each image, none abandoned
                                                                      (run record rate-2026-12-23-e7436cb). The queues move

@@ -841,9 +841,12 @@ well.
   or behind its port's abandon horizon (section 7.6). Neither rule was seen to act in the rate runs
   or the top-level cases. The unit testbenches ``tb_release`` and ``tb_alert_abandon`` drive each
   cycle of the window.
-* An abandonment found after the write request has been raised comes too late. The write-back
-  stands and the direction is cleared only by a later job of an abandoned frame. A second, clear
-  write after it is not possible, because the flow table ends the job at its write.
+* A walked job's write-back must not meet an abandonment of its frame, because the flow table
+  ends the job at its write and no clear can follow. The ``fin`` hold of section 7.6 and the
+  eight-cycle wait before the walk ends keep them apart. The bound rests on the horizon reaching
+  the lane within six cycles of ``ab_valid``; ``variant_core`` checks the outcome in simulation
+  but no proof covers it. While a walked job of the oldest frame holds ``fin`` that frame cannot
+  be abandoned, so a store short of room waits up to about 40 cycles more on a long frame.
 * An abandoned job ends 8 or more cycles after its hand-off, against 19 or more for a job that
   walks, so a run of them uses the second entry of the result merge more often.
 * A job abandoned in its flow read may already have read store words ahead, and the frame's words

@@ -54,7 +54,7 @@ section 11, list every open item with its reason.
 | Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set; the model skips, ages entries and keeps blocked marks exactly as the lanes and the flow table do | `tests/unit`, commit d31e13f |
 | Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit d31e13f |
-| Top-level testbench against the model | Forty-four of the forty-five CI runs match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) an RST whose header arrives before another port's frame of its set (`rst_order`, both images), and three ports of minimum-size frames on one home lane, after a first move (`lane_second_move`) and from one moment (`lane_three_start`), where a second bucket must move to a lane of its own; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. The forty-fifth, `lane_bucket` (two ports of minimum-size frames in one bucket), is a listed miss (K19). `make top`: 44 passed, 1 listed miss | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-22-lane-bucket.md`, `runs/2026-12-23-fault-cases.md`, CI of commit ee3149b (44 passed, 1 listed miss) |
+| Top-level testbench against the model | All forty-five CI runs match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) an RST whose header arrives before another port's frame of its set (`rst_order`, both images), and three ports of minimum-size frames on one home lane, after a first move (`lane_second_move`) and from one moment (`lane_three_start`), where a second bucket must move to a lane of its own, and two ports of minimum-size frames in one bucket (`lane_bucket`), which no move can relieve, without loss by abandonment; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `lane_bucket` passes at its CI seed and at seeds 2, 3, 4 and 6; seeds 1 and 5 lose no frame but abandon none of port 0, which the case requires (K19). No frame is abandoned within 64 cycles of a write-back of its state (simulation check). `make top`: 45 passed | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-23-fault-cases.md`, `runs/2026-12-23-lane-bucket-877b154.md`, `make test` on commit 877b154 (45 passed) |
 | Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
@@ -80,7 +80,7 @@ section 11, list every open item with its reason.
 | Core clock in the full device | on the RTL of commit 92d85dd, placed freely without the lock, both images meet 90 MHz on the committed seed and on at least one other: sensor 91.35, 91.40 and 93.14 MHz on seeds 1 to 3, inline 93.20 MHz on seed 1 and 98.45 MHz on seed 4, but inline seed 3 misses at 85.44 MHz (the release queue's status RAM into its release offset), and sensor seed 4 and inline seed 2 did not finish routing and were stopped. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 91.3% (sensor) and 90.6% (inline) of the logic cells and 205 of 208 block RAMs. The release rule is therefore met by these free placements, not by `make release`, whose locked placement does not route (K25). The store-room test, which limited every run of commit e7436cb (78.27 to 91.97 MHz), is taken in one subtraction since commit 92d85dd (`runs/2026-12-23-layout-92d85dd.md`, K2) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lane pair out of context | with skipping the pair reaches 121.2, 119.98 and 128.0 MHz placed freely on seeds 1 to 3, so seed 2 misses 120 by 0.02 MHz, and 131.4, 125.7 and 131.8 with its TRANS blocks pinned (`doc/spec/lane.rst`, commit 2509082); in the first, 38-column window it reached 132.8 to 136.4 MHz before skipping (Specification 13.4), not repeated with the present window or with skipping (K28) |
-| Lasting lane overload | a lane range that cannot end its ports' minimum-size jobs, and that no move relieves, abandons its ports' oldest late frames while their descriptor queues are full, but too slowly: in `lane_bucket` port 1 receives 365 of 400 frames with 67 receive overflows on the RTL of commit e7436cb, so the case is a listed miss. An inline frame can be abandoned only after its policy release, and an abandoned job still costs its lane a flow-state read and clear (K19, `runs/2026-12-22-lane-bucket.md`, `runs/2026-12-23-fault-cases.md`) |
+| Lasting lane overload | a walked minimum-size job takes about 41 cycles of its lane (46.6 at commit 990eb61), so two ports of such frames on one lane keep up only by abandonment, and which port's frames are abandoned follows from the dispatcher's order: `lane_bucket` seeds 1 and 5 lose nothing but abandon no frame of port 0, against the case's rule (K19, `runs/2026-12-23-lane-bucket-877b154.md`) |
 | One flow-table set at line rate | one set keeps up with four ports of minimum-size frames only when they hit and carry one job; four ports of new connections in one set, or two jobs a frame on three ports, fall behind (`set_line3_two` and `set_line_two`, listed misses of `tb/unit/flow/run.sh`) (K29) |
 | Take order with a full descriptor queue | the takes follow the wire only while a port's queue of 32 has room, so a set pending for 32 minimum-size frame times, or a lane that stays full, can move a port's takes and its alerts against the model (K30) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
