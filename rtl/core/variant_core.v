@@ -731,6 +731,45 @@ module variant_core #(
                 fin_hold[fin_port[2*f +: 2]] <= 1'b1;
     end
 
+`ifndef SYNTHESIS
+    // The reference model clears the state of an abandoned frame, so no
+    // frame may be abandoned within 64 cycles of a write-back of its walked
+    // state, before or after it.
+    reg  [6:0]  wb_watch [0:LANES-1];
+    reg  [17:0] wb_job   [0:LANES-1];
+    reg  [6:0]  ab_age   [0:3];
+    reg  [15:0] ab_seen  [0:3];
+    integer     w;
+
+    always @(posedge clk) begin
+        for (w = 0; w < 4; w = w + 1) begin
+            if (rst)
+                ab_age[w] <= 7'd0;
+            else if (ab_valid && ab_port == w[1:0]) begin
+                ab_age[w]  <= 7'd64;
+                ab_seen[w] <= ab_frame_no;
+            end else if (ab_age[w] != 7'd0)
+                ab_age[w] <= ab_age[w] - 7'd1;
+        end
+        for (w = 0; w < LANES; w = w + 1) begin
+            if (rst)
+                wb_watch[w] <= 7'd0;
+            else if (fw_ack[w] & ~fw_clear[w]) begin
+                wb_watch[w] <= 7'd64;
+                wb_job[w]   <= {res_port[2*w +: 2], res_frame_no[16*w +: 16]};
+                if (ab_age[res_port[2*w +: 2]] != 7'd0 &&
+                    ab_seen[res_port[2*w +: 2]] == res_frame_no[16*w +: 16])
+                    $display("ERROR %m: lane %0d writes back the state of frame %0d of port %0d, abandoned before",
+                             w, res_frame_no[16*w +: 16], res_port[2*w +: 2]);
+            end else if (wb_watch[w] != 7'd0)
+                wb_watch[w] <= wb_watch[w] - 7'd1;
+            if (wb_watch[w] != 7'd0 && ab_valid && {ab_port, ab_frame_no} == wb_job[w])
+                $display("ERROR %m: frame %0d of port %0d abandoned after lane %0d wrote back its state",
+                         ab_frame_no, ab_port, w);
+        end
+    end
+`endif
+
     // =======================================================================
     // Alert collector
     // =======================================================================
@@ -900,45 +939,6 @@ module variant_core #(
     assign ab_valid    = |ab_done;
     assign ab_port     = {ab_done[3] | ab_done[2], ab_done[3] | ab_done[1]};
     assign ab_frame_no = ab_no[16*ab_port +: 16];
-
-`ifndef SYNTHESIS
-    // The reference model clears the state of an abandoned frame, so no
-    // frame may be abandoned within 64 cycles of a write-back of its walked
-    // state, before or after it.
-    reg  [6:0]  wb_watch [0:LANES-1];
-    reg  [17:0] wb_job   [0:LANES-1];
-    reg  [6:0]  ab_age   [0:3];
-    reg  [15:0] ab_seen  [0:3];
-    integer     w;
-
-    always @(posedge clk) begin
-        for (w = 0; w < 4; w = w + 1) begin
-            if (rst)
-                ab_age[w] <= 7'd0;
-            else if (ab_valid && ab_port == w[1:0]) begin
-                ab_age[w]  <= 7'd64;
-                ab_seen[w] <= ab_frame_no;
-            end else if (ab_age[w] != 7'd0)
-                ab_age[w] <= ab_age[w] - 7'd1;
-        end
-        for (w = 0; w < LANES; w = w + 1) begin
-            if (rst)
-                wb_watch[w] <= 7'd0;
-            else if (fw_ack[w] & ~fw_clear[w]) begin
-                wb_watch[w] <= 7'd64;
-                wb_job[w]   <= {res_port[2*w +: 2], res_frame_no[16*w +: 16]};
-                if (ab_age[res_port[2*w +: 2]] != 7'd0 &&
-                    ab_seen[res_port[2*w +: 2]] == res_frame_no[16*w +: 16])
-                    $display("ERROR %m: lane %0d writes back the state of frame %0d of port %0d, abandoned before",
-                             w, res_frame_no[16*w +: 16], res_port[2*w +: 2]);
-            end else if (wb_watch[w] != 7'd0)
-                wb_watch[w] <= wb_watch[w] - 7'd1;
-            if (wb_watch[w] != 7'd0 && ab_valid && {ab_port, ab_frame_no} == wb_job[w])
-                $display("ERROR %m: frame %0d of port %0d abandoned after lane %0d wrote back its state",
-                         ab_frame_no, ab_port, w);
-        end
-    end
-`endif
 
     // =======================================================================
     // Transmit or capture
