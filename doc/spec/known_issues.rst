@@ -28,8 +28,10 @@ sections above give the details, and each figure names the run or test that made
          size frames of one class                                    (the Modbus class on four ports at line rate, run record
                                                                      rate-2026-12-21-81b8476) the lanes walk 1.92 times the
                                                                      arriving bytes and 416 verdicts are late, as at commit
-                                                                     82e757f; skipping saves nothing on those payloads, cause
-                                                                     not found. Elsewhere skipping holds: 1.30 in
+                                                                     82e757f (373 at commit 877b154, run record
+                                                                     rate-2026-12-23-877b154); skipping saves nothing on
+                                                                     those payloads, cause not found. Elsewhere skipping
+                                                                     holds: 1.30 in
                                                                      ics512_two_groups, where every byte behind a frame's
                                                                      16th hit is walked, and 0.36 in ics512_mix (section
                                                                      10.10). A lane resumes at a hit only after the frame has
@@ -83,8 +85,8 @@ sections above give the details, and each figure names the run or test that made
                                                                      port the dispatcher serves first (run record
                                                                      2026-12-23-lane-bucket-877b154)
    K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
-         lane load                                                   11 verdicts are late in each image, none abandoned
-                                                                     (run record rate-2026-12-23-e7436cb). The queues move
+         lane load                                                   9 verdicts are late in each image, none abandoned
+                                                                     (run record rate-2026-12-23-877b154). The queues move
                                                                      migration decisions and
                                                                      one frame waits behind a full-size frame of its set
                                                                      (run record 2026-12-22-late-verdicts-queues). Section

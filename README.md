@@ -64,7 +64,7 @@ section 11, list every open item with its reason.
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
 | Dispatcher rate | 11.05 and 11.12 cycles per frame on hits and 14.01 and 14.09 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 14.02 cycles per frame on hits (four ports of minimum-size frames in one set at line rate) and 18.04 on inserts; a lane whose queue is full holds up only the ports whose head frame waits for it, and a lane loaded by minimum-size jobs hands a bucket to a lighter lane, a second bucket to another lane than the first | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, `lane_second_move`, commit 966e448, the same figures at commit e7436cb |
 | Units out of context at 120 MHz | flow unit 127.50, 123.11 and 121.46 MHz; release path 127.05 to 132.47 (inline) and 123.82 to 138.73 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `tb/unit/flow/ooc.sh`, `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb, the release path on that of commit 92d85dd (`doc/spec/flow.rst` 6.12, `runs/2026-12-23-signoff-92d85dd.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
-| Rate runs, 10 ms at line rate on four ports | `make rate`: 8 of 8 runs as listed. Minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; the deadline runs, with 1,865 frames abandoned, give the single-lane model's 29 alerts; no run loses a frame | `runs/rate-2026-12-23-e7436cb.md`, on the RTL of commit e7436cb, and the same figures on that of commit 92d85dd |
+| Rate runs, 10 ms at line rate on four ports | `make rate`: 8 of 8 runs as listed. Minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; the deadline runs, with 1,345 frames abandoned, give the single-lane model's 38 alerts; no run loses a frame | `runs/rate-2026-12-23-877b154.md`, on the RTL of commit 877b154 |
 | Line coverage of the testbench | 96.6% of 4,820 RTL lines, 95.8% from the 44 top-level runs alone; seven files below 90% (K21) | `make coverage` on the RTL of commit 92d85dd, `runs/2026-12-23-signoff-92d85dd.md` |
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit 92d85dd, `runs/2026-12-23-signoff-92d85dd.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
 | Murphi models | `make model`: the migration protocol (72,186,834 states, 226 s) and the flow-table pipeline (2,804,779 states, 128 s) report no error within the 300 s limit. Neither model was changed for the room retry and the early pick of commit 966e448 (Specification 6.10 gives why they still cover them), and neither models abandonment, the write-request copy or the choice of a move's target; the pipeline model allows a re-read four cycles after a write-back, where the lanes now take six | `make model` at commit e7436cb |
@@ -84,7 +84,7 @@ section 11, list every open item with its reason.
 | One flow-table set at line rate | one set keeps up with four ports of minimum-size frames only when they hit and carry one job; four ports of new connections in one set, or two jobs a frame on three ports, fall behind (`set_line3_two` and `set_line_two`, listed misses of `tb/unit/flow/run.sh`) (K29) |
 | Take order with a full descriptor queue | the takes follow the wire only while a port's queue of 32 has room, so a set pending for 32 minimum-size frame times, or a lane that stays full, can move a port's takes and its alerts against the model (K30) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
-| Rate runs | full-size frames of one class are walked 1.92 times with 409 late verdicts and 2 abandoned frames, and the overload mix has 11 late verdicts in each image, on the RTL of commit e7436cb (421, 1 and 14 at commit f41f5e6, 416, 2 and 13 at commit 5a8ebc8); both stay listed misses (K5, K20) (`runs/rate-2026-12-23-e7436cb.md`) |
+| Rate runs | full-size frames of one class are walked 1.92 times with 373 late verdicts and none abandoned, and the overload mix has 9 late verdicts in each image, on the RTL of commit 877b154 (409, 2 and 11 at commit e7436cb, 421, 1 and 14 at commit f41f5e6); both stay listed misses (K5, K20) (`runs/rate-2026-12-23-877b154.md`) |
 | Skipping | walked bytes reach 1.92 times the arriving bytes on full-size frames of one class in the rate run, cause not found; only 15 hits per frame are kept, and walking starts after the frame end (K5) |
 | Capture path | the HyperRAM read sampling phase is fixed and has no margin over the assumed clock-to-data range, and the ring holds 200 ms of excess only for frames of about 480 B and more (K7) |
 | Release runs | `make release` (hold probe, four seeds per image with the lock, timing enforced) has not passed: the locked sensor image does not route (K25). CI synthesizes and packs both images; `make layout` places and routes them without the lock, timing reported, not enforced |
