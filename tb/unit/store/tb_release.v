@@ -207,12 +207,26 @@ module tb_release;
     integer grant_at = -1;
     integer mark_at  = -1;
 
+    // phase 11: grants in cycles open_from to open_upto - 1, the lane flag in
+    // cycles fin_from to fin_upto - 1 (open-ended at -1), and inject_count
+    // results of inject_frame on lanes 5 to 7 in cycle inject_at
+    integer open_from    = -1;
+    integer open_upto    = -1;
+    integer fin_from     = -1;
+    integer fin_upto     = -1;
+    integer inject_at    = -1;
+    integer inject_count = 0;
+    integer inject_frame = 0;
+
     always @(posedge clk) begin
         grant_seed     = shuffle(grant_seed);
         ab_gnt_random <= race_mode ? (grant_seed[1:0] == 2'd0) : (grant_seed[1:0] != 2'd0);
         ab_gnt        <= !rst && ab_req && (!gnt_random || ab_gnt_random) &&
-                         (!gnt_timed || ticks + 1 == grant_at);
+                         (!gnt_timed || ticks + 1 == grant_at ||
+                          (open_from >= 0 && ticks + 1 >= open_from && ticks + 1 < open_upto));
         mark_valid    <= !rst && mark_at >= 0 && ticks + 1 == mark_at;
+        lane_fin      <= !rst && fin_from >= 0 && ticks + 1 >= fin_from &&
+                         (fin_upto < 0 || ticks + 1 < fin_upto);
         tx_ready_q    <= tx_ready && (!ready_random || grant_seed[17:16] != 2'd0);
     end
 
@@ -368,6 +382,7 @@ module tb_release;
     // ------------------------------------------------------------------
     integer low = 0;
     integer f_scan;
+    integer k_inject;
     reg [7:0] busy;
 
     always @(posedge clk) begin
@@ -395,6 +410,20 @@ module tb_release;
         while (low < frames && fe_time[low] >= 0 && (sent0[low] != 0 || due0[low] < 0) &&
                (sent1[low] != 0 || due1[low] < 0))
             low = low + 1;
+
+        // timed results
+        if (inject_at >= 0 && ticks + 1 == inject_at) begin
+            for (k_inject = 0; k_inject < inject_count; k_inject = k_inject + 1) begin
+                if (busy[5 + k_inject]) begin
+                    $display("FAIL %0t: timed result meets a scheduled one on lane %0d", $time,
+                             5 + k_inject);
+                    errors = errors + 1;
+                end
+                res_valid[5 + k_inject]               <= 1'b1;
+                res_frame_no[16*(5 + k_inject) +: 16] <= inject_frame[15:0];
+                res_drop[5 + k_inject]                <= 1'b0;
+            end
+        end
     end
 
     // ------------------------------------------------------------------
@@ -600,11 +629,28 @@ module tb_release;
     integer n_ab_queue = 0;
     integer grant_cycle;
 
+    // Results of the port on their way to the status word. The merge's held
+    // output and fin_hold are both registers, so a grant in cycle g is void
+    // when the lane flag stood in g-2, a result was in the merge in g-3,
+    // waited at the queue's input in g-1 or was taken there in g-2.
+    integer    in_merge = 0;
+    integer    k_res;
+    reg [2:0]  fin_h = 3'd0;
+    reg [3:0]  merge_h = 4'd0;
+    reg [1:0]  input_h = 2'd0;
+    reg [2:0]  taken_h = 3'd0;
+    reg        result_near;
+    reg        grant_void = 1'b0;
+
     initial for (i = 0; i < 10; i = i + 1) count[i] = 0;
 
     always @(posedge clk) begin
         for (i = 0; i < 10; i = i + 1)
             if (count_inc[i]) count[i] = count[i] + 1;
+
+        result_near = fin_h[2] || merge_h[3] || input_h[1] || taken_h[2];
+        if (gnt_h[0])
+            grant_void = result_near;
 
         // The grant of cycle t answers the request registered in t-1, which
         // holds the conditions of t-2. The freed frame shows on ab_done in
@@ -659,6 +705,11 @@ module tb_release;
                          $time, ab_frame_no, marked_at[ab_frame_no] - grant_cycle);
                 errors = errors + 1;
             end
+            if (result_near) begin
+                $display("FAIL %0t: frame %0d abandoned with a result of its port on its way (flag %0d, merge %0d, input %0d, engine %0d)",
+                         $time, ab_frame_no, fin_h[2], merge_h[3], input_h[1], taken_h[2]);
+                errors = errors + 1;
+            end
             last_ab = ab_frame_no;
         end
         if (mark_valid)
@@ -691,6 +742,15 @@ module tb_release;
         room_h[2] = room_h[1];     room_h[1] = room_h[0];     room_h[0] = fs_room;
         oldest_h[2] = oldest_h[1]; oldest_h[1] = oldest_h[0]; oldest_h[0] = oldest_no;
         decided_h[2] = decided_h[1]; decided_h[1] = decided_h[0]; decided_h[0] = emit_frame_no;
+        fin_h   = {fin_h[1:0], lane_fin};
+        merge_h = {merge_h[2:0], in_merge != 0};
+        input_h = {input_h[0], m_valid[0]};
+        taken_h = {taken_h[1:0], m_valid[0] && m_ready};
+        for (k_res = 0; k_res < 8; k_res = k_res + 1)
+            if (res_valid[k_res])
+                in_merge = in_merge + 1;
+        if (m_valid[0] && m_ready)
+            in_merge = in_merge - 1;
 
         if (ev_valid && ev_ready) begin
             n_ev = n_ev + 1;
@@ -820,6 +880,10 @@ module tb_release;
     integer wait1;
     integer offset;
     integer granted;
+    integer n_fin_kept;
+    integer n_res_kept;
+    integer n_held_grants;
+    integer n_kept_grants;
 
     task pick;
         input  integer range;
@@ -827,6 +891,34 @@ module tb_release;
         begin
             scene_seed = shuffle(scene_seed);
             value      = scene_seed % range;
+        end
+    endtask
+
+    task wait_request;
+        input integer frame;
+        integer n;
+        begin
+            n = 0;
+            while (!(ab_req && oldest_no == frame) && n < 200) begin
+                next_cycle;
+                n = n + 1;
+            end
+            if (n >= 200) begin
+                $display("FAIL: phase 11 frame %0d never requested", frame);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task count_grants;
+        input  integer until;
+        output integer n;
+        begin
+            n = 0;
+            while (ticks < until) begin
+                next_cycle;
+                if (ab_gnt) n = n + 1;
+            end
         end
     endtask
 
@@ -1189,6 +1281,193 @@ module tb_release;
         mark_at    = -1;
         wait_idle(20000);
         $display("phase 10 (alert mark against grant): %0d of 8 frames abandoned", n_ab - r);
+
+        // phase 11: results on their way against the grant. The lane flag
+        // rises from 4 cycles before a timed grant to 1 cycle after it, and a
+        // frame it keeps waits for the flag to fall. Results of an abandoned
+        // frame pass the merge from 9 cycles before the grant to the grant.
+        // Frames with two jobs have one result in, before, at or just after
+        // their request.
+        first = frames;
+        for (f = first; f < first + 16; f = f + 1)
+            define_frame(f, 100, 1, 0, 1, 0, 0, NEVER, 0);
+        define_frame(first + 16, 100, 1, 0, 2, 0, 0, 20, NEVER);
+        define_frame(first + 17, 100, 1, 0, 2, 0, 0, NEVER, DEADLINE + 50);
+        for (f = first + 18; f < first + 22; f = f + 1)
+            define_frame(f, 100, 1, 0, 2, 0, 0, NEVER, NEVER);
+        expect_frames(first, first + 22);
+        frames = first + 22;
+        for (f = first; f < frames; f = f + 1)
+            send_frame(f);
+        repeat (DEADLINE + 100) next_cycle;
+        r             = n_ab;
+        n_fin_kept    = 0;
+        n_res_kept    = 0;
+        n_held_grants = 0;
+        n_kept_grants = 0;
+        gnt_timed     = 1'b1;
+        arrive       <= 1'b1;
+        desc_full    <= 1'b1;
+
+        // lane flag
+        for (f = first; f < first + 6; f = f + 1) begin
+            offset = f - first - 4;
+            wait_request(f);
+            grant_at = ticks + 6;
+            fin_from = grant_at + offset;
+            fin_upto = -1;
+            count_grants(grant_at + 8, granted);
+            if (granted != 1) begin
+                $display("FAIL: phase 11 frame %0d had %0d grants, expected 1", f, granted);
+                errors = errors + 1;
+            end
+            if ((abandoned[f] != 0) != (offset >= -1)) begin
+                $display("FAIL: phase 11 frame %0d with the lane flag %0d cycles from the grant was%0s abandoned",
+                         f, offset, (abandoned[f] != 0) ? "" : " not");
+                errors = errors + 1;
+            end
+            $display("phase 11 frame %0d: lane flag %0d cycles from the grant, %0s", f, offset,
+                     (abandoned[f] != 0) ? "abandoned" : "kept");
+
+            // flag held, then dropped in cycle fin_upto
+            if (abandoned[f] == 0) begin
+                n_fin_kept = n_fin_kept + 1;
+                open_from  = ticks + 1;
+                open_upto  = ticks + 41;
+                count_grants(open_upto, granted);
+                n_held_grants = n_held_grants + granted;
+                if (granted == 0 || abandoned[f] != 0) begin
+                    $display("FAIL: phase 11 frame %0d had %0d grants with the lane flag held and was%0s abandoned",
+                             f, granted, (abandoned[f] != 0) ? "" : " not");
+                    errors = errors + 1;
+                end
+                fin_upto  = ticks + 2;
+                open_from = fin_upto;
+                open_upto = fin_upto + 3;
+                count_grants(open_upto + 4, granted);
+                if (abandoned[f] == 0 || grant_cycle != fin_upto + 2) begin
+                    $display("FAIL: phase 11 frame %0d: lane flag down in cycle %0d, %0s",
+                             f, fin_upto, (abandoned[f] != 0) ? "abandoned by a grant other than the second after it"
+                                                            : "not abandoned");
+                    errors = errors + 1;
+                end
+            end
+            fin_from  = -1;
+            open_from = -1;
+        end
+
+        // results of an abandoned frame in the merge, one or three at once
+        for (f = first + 6; f < first + 16; f = f + 1) begin
+            offset = f - first - 15;
+            wait_request(f);
+            grant_at     = ticks + 12;
+            inject_at    = grant_at + offset;
+            inject_count = ((f - first) % 2 == 0) ? 1 : 3;
+            inject_frame = first;
+            count_grants(grant_at + 8, granted);
+            inject_at = -1;
+            if (granted != 1) begin
+                $display("FAIL: phase 11 frame %0d had %0d grants, expected 1", f, granted);
+                errors = errors + 1;
+            end
+            if ((abandoned[f] != 0) == grant_void) begin
+                $display("FAIL: phase 11 frame %0d with %0d results %0d cycles from the grant was%0s abandoned",
+                         f, inject_count, offset, (abandoned[f] != 0) ? "" : " not");
+                errors = errors + 1;
+            end
+            $display("phase 11 frame %0d: %0d results %0d cycles from the grant, %0s", f,
+                     inject_count, offset, (abandoned[f] != 0) ? "abandoned" : "kept");
+
+            // a kept frame goes with the first grant after the results
+            if (abandoned[f] == 0) begin
+                n_res_kept = n_res_kept + 1;
+                open_from  = ticks + 1;
+                open_upto  = ticks + 30;
+                while (abandoned[f] == 0 && ticks < open_upto)
+                    next_cycle;
+                open_from = -1;
+                if (abandoned[f] == 0) begin
+                    $display("FAIL: phase 11 frame %0d not abandoned after its port's results", f);
+                    errors = errors + 1;
+                end
+            end
+        end
+
+        // two jobs, one result in
+        for (f = first + 16; f < first + 22; f = f + 1) begin
+            if (f < first + 18) begin
+                waited = 0;
+                while (oldest_no != f && waited < 200) begin
+                    next_cycle;
+                    waited = waited + 1;
+                end
+                $display("phase 11 frame %0d: result of job %0d applied %0s the deadline", f,
+                         f - first - 16, (f == first + 16) ? "before" : "after");
+            end else begin
+                offset = (f == first + 18) ? -10 : (f == first + 19) ? -8 : (f == first + 20) ? -7 : -6;
+                wait_request(f);
+                grant_at     = ticks + 14;
+                inject_at    = grant_at + offset;
+                inject_count = 1;
+                inject_frame = f;
+                count_grants(grant_at + 8, granted);
+                inject_at = -1;
+                if (granted != 0 && !grant_void)
+                    n_kept_grants = n_kept_grants + 1;
+                $display("phase 11 frame %0d: first of two results %0d cycles from the grant, %0d grants, %0s",
+                         f, offset, granted, (abandoned[f] != 0) ? "abandoned" : "kept");
+            end
+
+            // late and short, with every request granted
+            n_req     = 0;
+            open_from = ticks + 1;
+            open_upto = ticks + 101;
+            while (ticks < open_upto) begin
+                next_cycle;
+                if (ab_req) n_req = n_req + 1;
+            end
+            open_from = -1;
+            if (abandoned[f] != 0 || n_req != 0 || oldest_no != f) begin
+                $display("FAIL: phase 11 frame %0d with one of two results in: %0d requests, %0s",
+                         f, n_req, (abandoned[f] != 0) ? "abandoned" : (oldest_no != f) ? "freed" : "kept");
+                errors = errors + 1;
+            end
+
+            // the other result frees it
+            if (f == first + 16) begin
+                due1[f]   = now;
+                delay1[f] = 0;
+            end else begin
+                due0[f]   = now;
+                delay0[f] = 0;
+            end
+            if (low > f)
+                low = f;
+            waited = 0;
+            while (oldest_no == f && waited < 200) begin
+                next_cycle;
+                waited = waited + 1;
+            end
+            if (waited >= 200 || abandoned[f] != 0) begin
+                $display("FAIL: phase 11 frame %0d %0s after its second result", f,
+                         (abandoned[f] != 0) ? "abandoned" : "not freed");
+                errors = errors + 1;
+            end
+        end
+        if (n_kept_grants == 0) begin
+            $display("FAIL: phase 11 no grant met a frame with one of two results in alone");
+            errors = errors + 1;
+        end
+        arrive    <= 1'b0;
+        desc_full <= 1'b0;
+        gnt_timed  = 1'b0;
+        wait_idle(20000);
+        if (n_ab - r != 16) begin
+            $display("FAIL: phase 11 abandoned %0d frames, expected 16", n_ab - r);
+            errors = errors + 1;
+        end
+        $display("phase 11 (results on their way against grant): %0d of 6 kept by the lane flag (%0d grants void while held), %0d of 10 by results, %0d of 22 abandoned",
+                 n_fin_kept, n_held_grants, n_res_kept, n_ab - r);
 
         // read the events still queued
         // Without this the count depends on where the reader's pause falls at
