@@ -52,6 +52,18 @@ else
     note 1 "tb_loop build (see $work/loop_build.log)"
 fi
 
+# Frame-end table against a model, with eight lanes asking at once
+if iverilog -g2005 -o "$work/tb_frame_end.vvp" "$here/tb_frame_end.v" "$rtl/lane_frame_end.v" \
+        "$rtl/lane_ram.v" > "$work/frame_end_build.log" 2>&1; then
+    for seed in 1 2; do
+        timeout 600 vvp -n "$work/tb_frame_end.vvp" +seed=$seed > "$work/frame_end_$seed.log" 2>&1
+        grep -q "^PASS" "$work/frame_end_$seed.log" && ! grep -q "FAIL" "$work/frame_end_$seed.log"
+        note $? "tb_frame_end seed $seed ($(grep "^tb_frame_end" "$work/frame_end_$seed.log"))"
+    done
+else
+    note 1 "tb_frame_end build (see $work/frame_end_build.log)"
+fi
+
 # Lane pair jobs against the walk reference
 if ! iverilog -g2005 -o "$work/tb_lane.vvp" "$here/tb_lane.v" "$rtl"/lane*.v \
         "$rtl/abandon_horizon.v" > "$work/lane_build.log" 2>&1; then
