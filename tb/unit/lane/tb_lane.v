@@ -250,6 +250,9 @@ module tb_lane;
     wire [1:0]   al_drop;
     wire [63:0]  al_ts;
     wire [1:0]   al_unsent;
+    wire [1:0]   fin;
+    wire [3:0]   fin_port;
+    wire [31:0]  fin_frame;
 
     lane_pair #(.PAIR(0)) dut (
         .clk (clk), .rst (core_rst),
@@ -280,7 +283,8 @@ module tb_lane;
         .res_drop (res_drop), .res_cut (res_cut), .res_lane (res_lane),
         .al_valid (al_valid), .al_ready (al_ready), .al_port (al_port),
         .al_frame_no (al_frame_no), .al_rule (al_rule), .al_pos (al_pos),
-        .al_drop (al_drop), .al_ts (al_ts), .al_unsent (al_unsent)
+        .al_drop (al_drop), .al_ts (al_ts), .al_unsent (al_unsent),
+        .fin (fin), .fin_port (fin_port), .fin_frame (fin_frame)
     );
 
     wire [7:0] fq_ack_all;
@@ -939,6 +943,105 @@ module tb_lane;
     end
 
     // -----------------------------------------------------------------------
+    // Walked result on its way
+    // -----------------------------------------------------------------------
+
+    // A job that writes back its state raises fin at least 8 cycles before
+    // its write request and holds it until 2 cycles after its result. While
+    // fin is set it names the job that raised it, which after a hand-off is
+    // still the job before.
+    reg  [1:0]  job_held_port  [0:1];
+    reg  [15:0] job_held_frame [0:1];
+    reg  [1:0]  fin_owner_port  [0:1];
+    reg  [15:0] fin_owner_frame [0:1];
+    reg         fin_owner_known [0:1];
+    reg         fin_before [0:1];
+    reg         write_before [0:1];
+    reg         wrote_back [0:1];
+    integer     fin_run  [0:1];
+    integer     fin_tail [0:1];
+    integer     fin_checked;
+    integer     fin_lead;
+    integer     lf;
+
+    initial begin
+        fin_checked = 0;
+        fin_lead    = 1000000;
+    end
+
+    always @(posedge clk) begin
+        for (lf = 0; lf < 2; lf = lf + 1) begin
+            if (core_rst) begin
+                fin_owner_known[lf] = 1'b0;
+                fin_before[lf]      = 1'b0;
+                write_before[lf]    = 1'b0;
+                wrote_back[lf]      = 1'b0;
+                fin_run[lf]         = 0;
+                fin_tail[lf]        = 0;
+            end else begin
+                // a rise belongs to the job held
+                if (fin[lf] && !fin_before[lf]) begin
+                    fin_owner_known[lf] = 1'b1;
+                    fin_owner_port[lf]  = job_held_port[lf];
+                    fin_owner_frame[lf] = job_held_frame[lf];
+                end
+                if (fin[lf] && fin_owner_known[lf] &&
+                        (fin_port[2*lf +: 2] !== fin_owner_port[lf] ||
+                         fin_frame[16*lf +: 16] !== fin_owner_frame[lf])) begin
+                    $display("FAIL: cycle %0d lane %0d fin names port %0d frame %0d, raised by port %0d frame %0d",
+                             cycle, lf, fin_port[2*lf +: 2], fin_frame[16*lf +: 16],
+                             fin_owner_port[lf], fin_owner_frame[lf]);
+                    $fdisplay(log, "FAIL fin names another job");
+                end
+
+                // write-back: fin up for the 8 cycles before the request
+                if (fw_req[lf] && !write_before[lf] && !fw_clear[lf]) begin
+                    wrote_back[lf] = 1'b1;
+                    fin_checked    = fin_checked + 1;
+                    if (fin_run[lf] < fin_lead)
+                        fin_lead = fin_run[lf];
+                    if (fin_run[lf] < 8 || !fin[lf] || !fin_owner_known[lf] ||
+                            fin_owner_port[lf] != job_held_port[lf] ||
+                            fin_owner_frame[lf] != job_held_frame[lf]) begin
+                        $display("FAIL: cycle %0d lane %0d writes back port %0d frame %0d with fin up %0d cycles",
+                                 cycle, lf, job_held_port[lf], job_held_frame[lf], fin_run[lf]);
+                        $fdisplay(log, "FAIL fin late for a write-back");
+                    end
+                end
+
+                // until 2 cycles after the result
+                if (fin_tail[lf] > 0) begin
+                    fin_tail[lf] = fin_tail[lf] - 1;
+                    if (!fin[lf]) begin
+                        $display("FAIL: cycle %0d lane %0d fin down %0d cycles after the result",
+                                 cycle, lf, 2 - fin_tail[lf]);
+                        $fdisplay(log, "FAIL fin down after the result");
+                    end
+                end
+                if (res_valid[lf] && wrote_back[lf]) begin
+                    wrote_back[lf] = 1'b0;
+                    fin_tail[lf]   = 2;
+                    if (!fin[lf]) begin
+                        $display("FAIL: cycle %0d lane %0d fin down with the result", cycle, lf);
+                        $fdisplay(log, "FAIL fin down after the result");
+                    end
+                end
+
+                fin_run[lf]      = fin[lf] ? fin_run[lf] + 1 : 0;
+                fin_before[lf]   = fin[lf];
+                write_before[lf] = fw_req[lf];
+            end
+
+            if (job_valid[lf] && job_ready[lf]) begin
+                job_held_port[lf]  = job_port[2*lf +: 2];
+                job_held_frame[lf] = job_frame_no[16*lf +: 16];
+                wrote_back[lf]     = 1'b0;
+                fin_run[lf]        = 0;
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
     // Coverage of the restart paths
     // -----------------------------------------------------------------------
 
@@ -1031,6 +1134,11 @@ module tb_lane;
                  seen_rollback, seen_flush, seen_steal, seen_unsent, seen_lookup);
         $display("shortest empty job %0d cycles, %0d cycles for %0d bytes of long jobs",
                  shortest, walk_cycles, walk_bytes);
+        $display("write-backs %0d, fin up %0d cycles or more before each", fin_checked, fin_lead);
+        if (fin_checked == 0) begin
+            $display("FAIL: no write-back to check fin against");
+            $fdisplay(log, "FAIL no write-back");
+        end
         if (ab_targets != 0) begin
             $display("abandoned before hand-off %0d, in flow read %0d, in walk %0d, in alerts %0d",
                      seen_ab[0], seen_ab[1], seen_ab[2], seen_ab[3]);
