@@ -665,6 +665,15 @@ returns non-zero on any failure, a missing tool, a missing table image or a miss
    ``tb_loop.v``        ``lane_loop`` with its tables against delta computed in the testbench,
                         200,000 steps per seed with random symbol gaps, output stalls, ROOT port
                         writes, drains and restarts with symbols in flight
+   ``tb_frame_end.v``   ``lane_frame_end`` against a model, two seeds of 40,000 cycles. Four ports
+                        end frames 8 to 71 cycles apart, and eight lanes ask for frames not yet
+                        ended, ended within the last 256, ended longer ago and at the edge of the
+                        256, all eight in one cycle every 400 cycles. An answer must have
+                        ``fq_open`` set for a frame not ended at the answer and clear for one ended
+                        before the request, carry the frame's length and error while its entry
+                        stands and ``fq_err`` once the entry is reused, and come 4 to 11 cycles
+                        after the request. ``fe_count`` must reach the frames ended within six
+                        cycles of the pulse
    ``tb_lane.v``        A lane pair with random tables (or the table image
                         ``tests/cases/rules/tiny.tbl.json``), four ports of arriving frames with
                         errors and short frames, one or two jobs per frame, jobs released before,
@@ -712,6 +721,11 @@ and a loop select not cleared at a restart (both ``tb_loop`` seeds and 8 of 15 l
 ``loop_scheme.py`` failed at its first table when a copy of it read the miss path with the
 current class instead of the next one.
 
+``tb_lane`` also checks ``fin`` in every run. A job that writes back its state must have raised
+the flag at least 8 cycles before its write request and hold it until 2 cycles after its result,
+and while the flag is set it must name the port and frame of the job that raised it. Every run
+shows the flag up 10 cycles or more before each write-back.
+
 The abandonment checks were seen to fail on the planted faults below, each in a copy of the RTL
 and run with ``run.sh 1``. Every other run of those copies passed.
 
@@ -750,6 +764,27 @@ each in a copy of the RTL and run with ``run.sh 2`` (30 runs).
                                                        registered store,  alert lines
                                                        0 of 20 without
    ==================================================  =================  =========================
+
+The checks of the frame-end table and of ``fin`` were seen to fail on the planted faults below,
+each in a copy of the RTL. ``tb_frame_end`` was run at seed 1, and ``tb_lane`` with ``run.sh 1``
+(44 runs).
+
+.. table:: Planted faults of the frame-end table and of ``fin``
+
+   ==================================================  ===========  ==============================
+   Fault                                               Failed runs  Check that failed
+   ==================================================  ===========  ==============================
+   ``fq_open`` only when the count equals the frame    1 of 1       Answer for a frame not ended
+   Tag compare left out                                1 of 1       Reused entry without error
+   Count moved at the frame-end pulse                  1 of 1       Length and error of the answer
+   Lane 7 never picked                                 1 of 1       Lookup not answered
+   Walk end after ``fin_age`` = 4                      5 of 44      ``fin`` late for a write-back
+   ``fin`` held one cycle after the result, not two    44 of 44     ``fin`` down after the result
+   ``fin_port`` and ``fin_frame`` taken at hand-off    44 of 44     ``fin`` names another job
+   ==================================================  ===========  ==============================
+
+A copy in which the count moves one cycle ahead of the table write fails no run. It is
+equivalent, because the table registers the count one cycle before it reads the entry.
 
 A copy of the fetch that waits one cycle less after a request fails no run. It is equivalent,
 because a lane requests only in every second cycle, and the shorter wait is now the one built.
@@ -847,6 +882,11 @@ well.
   the lane within six cycles of ``ab_valid``; ``variant_core`` checks the outcome in simulation
   but no proof covers it. While a walked job of the oldest frame holds ``fin`` that frame cannot
   be abandoned, so a store short of room waits up to about 40 cycles more on a long frame.
+* A lane keeps ``fin`` set from its result until it takes its next job, not only for two cycles
+  after the result as 10.9 states (8,826 cycles after the last job of one ``tb_lane`` run). The
+  frame it names is freed or has a result applied, so the flag changes nothing until the port's
+  frame numbers come round to it again after 65,536 frames. A lane still idle by then keeps the
+  new frame of that number from being abandoned while it is the oldest.
 * An abandoned job ends 8 or more cycles after its hand-off, against 19 or more for a job that
   walks, so a run of them uses the second entry of the result merge more often.
 * A job abandoned in its flow read may already have read store words ahead, and the frame's words
