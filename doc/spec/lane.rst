@@ -362,7 +362,8 @@ phase in which the flag is set.
 
 A lane raises ``fin`` in the cycle after every payload byte of its job is in the buffer
 (``fetched``: the frame end is known and the fill has reached the stored length), or when the walk
-is ready to end before that, and drops it two cycles after the job's result. ``fin_age`` counts
+is ready to end before that. It keeps the flag up for at least two cycles after the job's result
+and drops it when it takes its next job, so an idle lane keeps it. ``fin_age`` counts
 the cycles since, up to 8, and the walk-end register waits for 8.
 
 A clear write is ``fw_req`` with ``fw_clear`` set and ``fw_abort`` and ``fw_block`` clear. The
@@ -882,11 +883,10 @@ well.
   the lane within six cycles of ``ab_valid``; ``variant_core`` checks the outcome in simulation
   but no proof covers it. While a walked job of the oldest frame holds ``fin`` that frame cannot
   be abandoned, so a store short of room waits up to about 40 cycles more on a long frame.
-* A lane keeps ``fin`` set from its result until it takes its next job, not only for two cycles
-  after the result as 10.9 states (8,826 cycles after the last job of one ``tb_lane`` run). The
-  frame it names is freed or has a result applied, so the flag changes nothing until the port's
-  frame numbers come round to it again after 65,536 frames. A lane still idle by then keeps the
-  new frame of that number from being abandoned while it is the oldest.
+* An idle lane keeps ``fin`` set after its last job (8,826 cycles after the last job of one
+  ``tb_lane`` run). The frame it names is freed or has a result applied, so the flag changes
+  nothing until the port's frame numbers come round to it again after 65,536 frames. A lane still
+  idle by then keeps the new frame of that number from being abandoned while it is the oldest.
 * An abandoned job ends 8 or more cycles after its hand-off, against 19 or more for a job that
   walks, so a run of them uses the second entry of the result merge more often.
 * A job abandoned in its flow read may already have read store words ahead, and the frame's words

@@ -204,8 +204,8 @@ read. Two rules close the window between the take and the mark:
 A frame whose walked state is written back is never abandoned either, because the reference
 model clears the state of every job of an abandoned frame. A lane raises its ``fin`` flag, with
 the job's port and frame number (``fin_port``, ``fin_frame``), from the cycle in which every
-payload byte of a walked job is in its buffer (``fetched``, 10.5) until two cycles after the
-job's result, and ``release_results`` reports each port with a result in its entries, spare or
+payload byte of a walked job is in its buffer (``fetched``, 10.5) until the lane takes its next
+job, and at least until two cycles after the job's result, and ``release_results`` reports each port with a result in its entries, spare or
 output (``held``). Each queue gives its oldest frame number (``oldest_no``). ``variant_core``
 registers, for each port, whether a lane's flag names the port's oldest frame or the merge holds
 a result of the port (``fin_hold``). Three rules close the window between the walk and the

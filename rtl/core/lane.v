@@ -376,7 +376,8 @@ module lane #(
     // The release queue may not abandon a frame whose walked state is about
     // to be written back, because the reference model clears the state of
     // an abandoned frame. From the cycle in which every payload byte is in
-    // the buffer until two cycles after its result, the lane shows the
+    // the buffer until its next job, and two cycles after its result at
+    // least, the lane shows the
     // job's port and frame (fin), and the release queue of that port does
     // not abandon that frame while it sees the flag (Specification 7.6). The flag rises in cycle M,
     // the queue's hold in M + 2, so the last grant it does not stop comes

@@ -150,8 +150,8 @@ module release_results #(
             spare <= head;
     end
 
-    // A result stays in held from the cycle after its pulse until the cycle
-    // after its queue took it
+    // A result shows in held from the second cycle after its pulse until
+    // the cycle after its queue took it
     reg [3:0] held_now;
     integer   h;
 
