@@ -6,16 +6,18 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K2    The core clock misses 90 MHz on some seeds                  Free placement on the RTL of commit 92d85dd (run record
-                                                                     2026-12-23-layout-92d85dd): the sensor image reaches
-                                                                     91.35, 91.40 and 93.14 MHz on seeds 1 to 3 and the
-                                                                     inline image 93.20 and 98.45 MHz on seeds 1 and 4, but
-                                                                     inline seed 3 reaches 85.44 MHz, limited by the release
-                                                                     queue's status RAM into its release offset placed
-                                                                     across the device. Sensor seed 4 and inline seed 2 did
-                                                                     not finish routing in that run. The logic cells fill
-                                                                     about 91% of the device and 205 of 208 block RAMs are
-                                                                     used
+   K2    The core clock misses 90 MHz in the sensor image and on     Free placement on the RTL of commit 877b154 (run record
+         one inline seed                                             2026-12-23-layout-877b154): the inline image reaches
+                                                                     92.40 MHz on seed 1 and 83.39 MHz on seed 3, the sensor
+                                                                     image 89.06 and 88.90 MHz on seeds 1 and 2, below the
+                                                                     91.35 and 91.40 MHz of commit 92d85dd. Sensor seeds 3
+                                                                     and 4 and inline seeds 2 and 4 did not finish routing.
+                                                                     The worst paths are the enable of a lane's fin
+                                                                     registers, which the placer spreads toward variant_core,
+                                                                     the flow table's grant into pg_ref and a release queue's
+                                                                     store-room test, each with 9.2 to 10 ns of route. The
+                                                                     logic cells fill about 92% of the device and 205 of 208
+                                                                     block RAMs are used
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share
@@ -93,7 +95,7 @@ sections above give the details, and each figure names the run or test that made
                                                                      8.4 holds for an idle lane, and a job queued behind
                                                                      one or two full-size walks of 16.2 us passes the
                                                                      24 us deadline
-   K21   Seven RTL files stay below 90% line coverage                The total is 96.6% (section 12.1). Cuts by a domain
+   K21   Seven RTL files stay below 90% line coverage                The total is 96.5% (section 12.1). Cuts by a domain
                                                                      reset in mid-transfer are kept out of the cases (K15),
                                                                      the traffic file has no register read, no case aims at
                                                                      coinciding lane events or paired prefilter hits, and
@@ -123,7 +125,9 @@ sections above give the details, and each figure names the run or test that made
                                                                      combinational ``tx_ready``. The sensor image stopped
                                                                      in routing on one arc of the locked transmit FIFO of
                                                                      port 1 on both tries, cause not known, so it has no
-                                                                     clock figure with the floorplan
+                                                                     clock figure with the floorplan. The lane pair's
+                                                                     floorplan window was timed only before skipping, with
+                                                                     its first width (section 13.4)
    K26   The order of the global clocks rests on nextpnr's cell      nextpnr-ecp5 0.11.1 hands globals 0 to 7 only to
          table                                                       clocks that reach a non-clock pin, block RAM clocks
                                                                      included, in the order of its cell table.
@@ -140,12 +144,6 @@ sections above give the details, and each figure names the run or test that made
                                                                      victim. The rate monitor found 121 victim stalls from 6
                                                                      frames in 2 ms of the overload mix, with no eviction;
                                                                      alerts are unchanged
-   K28   The lane pair with skipping misses 120 MHz out of context   Placed freely it reaches 121.2, 119.98 and 128.0 MHz on
-         on one seed                                                 seeds 1 to 3 (section 10), seed 2 on the unchanged loop
-                                                                     through a distant TRANS block; with the TRANS blocks
-                                                                     pinned 125.7 MHz or more. The floorplan window was timed
-                                                                     only before skipping, with its first width (section
-                                                                     13.4)
    K29   One flow-table set keeps up with four ports of minimum-     A set serves 6.4 M frames/s on hits and 5.0 M/s when every
          size frames only when they hit and carry one job            frame opens a connection, so four ports of new
                                                                      connections in one set (5.95 M/s) fall behind. Lanes reach

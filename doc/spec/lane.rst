@@ -620,17 +620,18 @@ those of the table above.
 
 .. table:: Lane pair with skipping
 
-   ========================================  =======  =====  =====  =========  =========  =========
-   Pair                                      LUT4     CCU2C  FF     Seed 1     Seed 2     Seed 3
-   ========================================  =======  =====  =====  =========  =========  =========
-   Before, ports registered                  3,716    579    4,714  125.7 MHz  139.3 MHz  136.4 MHz
-   With skipping, ports registered           4,560    834    5,318  121.2 MHz  120.0 MHz  128.0 MHz
-   With skipping, TRANS pinned               -        -      -      131.4 MHz  125.7 MHz  131.8 MHz
-   ========================================  =======  =====  =====  =========  =========  =========
+   ========================================  =======  =====  =====  ==========  ==========  ==========
+   Pair                                      LUT4     CCU2C  FF     Seed 1      Seed 2      Seed 3
+   ========================================  =======  =====  =====  ==========  ==========  ==========
+   Before, ports registered                  3,716    579    4,714  125.7 MHz   139.3 MHz   136.4 MHz
+   With skipping, ports registered           4,560    834    5,318  121.2 MHz   120.0 MHz   128.0 MHz
+   With skipping, TRANS pinned               -        -      -      131.4 MHz   125.7 MHz   131.8 MHz
+   Frame-end lookup at hand-off, registered  4,626    854    5,440  126.25 MHz  127.10 MHz  125.31 MHz
+   ========================================  =======  =====  =====  ==========  ==========  ==========
 
 Skipping costs about 420 LUT4, 130 CCU2C and 300 flip-flops a lane, most of it in the 12-bit
 compares and differences of the skip unit and the four-entry hit queue. The transition loop is
-unchanged. Free seed 2 misses 120 MHz by 0.02% (119.98 MHz) on the loop, a TRANS read through one
+unchanged. With skipping alone, free seed 2 missed 120 MHz by 0.02% (119.98 MHz) on the loop, a TRANS read through one
 LUT to a TRANS address with 3.7 ns of route to a block that the placer put far away, the
 weakness of free placement listed in 10.14. With the TRANS blocks pinned every seed has 125.7 MHz
 or more, and the worst path of seeds 1 and 2 lies in the skip unit, from L - 1 through the window
@@ -640,6 +641,12 @@ seen quiet (10 LUT levels from the fetch's request state to the retire stage's m
 1 at 118.0 MHz), the hit records taken straight from ``hq_data`` into the queue (9 levels, free
 seed 1 at 119.95 MHz), and the skip candidate formed from the queue head into the mode (10 levels,
 pinned seed 2 at 117.5 MHz).
+
+The last row is the pair of commit 877b154, whose lanes ask the frame-end table at hand-off and
+hold ``fin`` (10.6 and 10.8), placed freely on 2026-12-23 (run record
+2026-12-23-signoff-877b154). Every seed reaches 120 MHz. The worst path of seeds 1 and 3 is the
+transition loop, a TRANS read into another TRANS block's address with 3.4 ns of route, and that
+of seed 2 a lane's job register into the reset of a retire-stage register, with 5.9 ns of route.
 
 ``pf_hits`` was placed alone at 120 MHz out of context (``tb/unit/front/ooc.sh SEED pf_hits``):
 622 LUT4, 12 CCU2C, 348 flip-flops and 4 DP16KD, 145.3, 142.0 and 143.2 MHz with seeds 1 to 3.
@@ -844,10 +851,10 @@ well.
 * A lane takes 2,708 LUT sites and 16.5 block RAMs against the Architecture's 2,200 and 12.5,
   before skipping added about 420 LUT4 and 130 CCU2C a lane (10.12). The hit records take 4 more
   block RAMs in ``pf_hits``.
-* With free placement the worst seed has 119.98 MHz out of context with skipping (``ooc_pair_io``,
-  seed 2), 0.02% below the target, because the placer may put a lane's TRANS blocks far from
-  their address LUTs. The seeds move by up to 10% with any change of the netlist. With the blocks
-  pinned every seed has 125.7 MHz or more (10.12).
+* Out of context the pair reaches 125.31 MHz or more on seeds 1 to 3 with free placement, 4%
+  above the target. The placer may put a lane's TRANS blocks far from their address LUTs, and the
+  seeds move by up to 10% with any change of the netlist (with skipping alone seed 2 had 119.98
+  MHz). With the blocks pinned every seed had 125.7 MHz or more (10.12).
 * In the synthesized inline image the job state reaches ``fw_req`` through 9 levels, one more than
   when the pair is synthesized alone.
 * The unit testbench runs one pair. Four pairs together are not simulated by it.

@@ -387,16 +387,16 @@ the release_results merge and the abandonment block of ``variant_core`` over fou
 harness holds a copy of that block, which the script compares with ``variant_core`` before each
 run. The table below gives the clock rates of the run recorded as release-ooc-2026-12-20 for
 regs, counters and capture_writer, and for the release and alert units those of
-``flow/ooc_units.sh`` on the RTL of commit 92d85dd (release) and e7436cb (alert), run record
-2026-12-23-signoff-92d85dd.
+``flow/ooc_units.sh`` on the RTL of commit 877b154 (release, run record
+2026-12-23-signoff-877b154) and e7436cb (alert, run record 2026-12-23-signoff-92d85dd).
 
 .. table:: Out-of-context clock rate per unit and seed
 
    ===========================  ======  ======  ======  =====
    Unit                         Seed 1  Seed 2  Seed 3  COMB
    ===========================  ======  ======  ======  =====
-   Release, inline image        127.05  132.47  131.65  2,717
-   Release, sensor image        133.21  138.73  123.82  3,013
+   Release, inline image        138.26  140.65  130.24  2,739
+   Release, sensor image        135.06  128.32  134.30  3,021
    alert_collector, alert_fifo  151.24  140.96  147.10  746
    regs                         182.15  180.15  188.96  383
    counters                     134.55  143.86  145.82  1,631
@@ -404,8 +404,9 @@ regs, counters and capture_writer, and for the release and alert units those of
    ===========================  ======  ======  ======  =====
 
 The worst paths of the release unit run within one queue, from the free status of the oldest
-frame through the free decision to the deadline scanner's offset (7.87 ns, inline seed 1, and
-8.08 ns, sensor seed 3), or from the engine's status copy into the head status (sensor seed 1).
+frame into the pick or deadline scanner's offset (14 levels, 7.23 ns, inline seed 1, and 7.79 ns,
+sensor seed 2), or from the engine's status copy into the free or engine status RAM (inline seeds
+2 and 3, sensor seed 1).
 The alert unit is limited by its drop test of 7.6, from the latched port through the horizon
 select and its 16-bit compare into the FIFO's word count (7.09 ns, seed 2).
 

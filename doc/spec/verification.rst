@@ -19,15 +19,15 @@ testbenches that pass under Verilator as they are. ``tb_host`` and ``tb_abandon`
 Verilator, and the front, lane and flow testbenches are driven by Python on Icarus, so none of
 these adds to the figure. ``make coverage`` fails when any run fails or leaves no
 data, and when the merged total is below 90%. The results are given below, both over the same
-lines (run record 2026-12-23-signoff-92d85dd, RTL of commit 92d85dd).
+lines (run record 2026-12-23-signoff-877b154, RTL of commit 877b154).
 
 .. table:: Line coverage of rtl/
 
    ==============================  ======  =======  ========
    Data                            Lines   Reached  Coverage
    ==============================  ======  =======  ========
-   Top-level CI runs alone         4,820   4,619    95.8%
-   With the unit testbenches       4,820   4,655    96.6%
+   Top-level CI runs alone         4,883   4,668    95.6%
+   With the unit testbenches       4,883   4,714    96.5%
    ==============================  ======  =======  ========
 
 The files that stay below 90% with every run merged are listed below, with what their missing
@@ -65,8 +65,8 @@ starting at the end of the configuration reset, which is the first time at which
 reset of the shell has been released. From then on every change that leaves a control output, or
 a data bus while it is enabled, at X or Z fails the run. The pins and their enables are those of
 the checks of the top-level testbench. The same target runs a copy of the design in which the
-LED blink counter has lost its reset and fails unless that run fails. The results are given
-below.
+LED blink counter has lost its reset and fails unless that run fails. The results below come
+from ``make fourstate`` on the RTL of commit 877b154 (run record 2026-12-23-signoff-877b154).
 
 .. table:: Four-state runs
 
@@ -75,7 +75,7 @@ below.
    ================================  ========  ===========  ================  ==============
    Design as committed               inline    17.788 us    0                 pass
    Design as committed               sensor    17.789 us    0                 pass
-   Blink counter without reset       inline    17.788 us    133,597, first    fails, as it
+   Blink counter without reset       inline    17.788 us    134,204, first    fails, as it
                                                             at 17.792 us      must
    ================================  ========  ===========  ================  ==============
 
@@ -108,9 +108,10 @@ word there and does not flag the event. With the Yosys black box in place of the
 (``run.sh --black-box``) the check fails.
 
 The results of the smoke test before and after the model was added are given below, from the
-run record 2026-12-21-netlist-smoke. The same results were given by the RTL of commit 5a8ebc8
-(run record 2026-12-22-signoff-5a8ebc8), whose netlist runs with the testbench hooks into the
-core left out (``-DTB_NETLIST``), so its walked bytes are not compared.
+run record 2026-12-21-netlist-smoke. The same results were given by the RTL of
+commits 5a8ebc8 and 877b154 (run records 2026-12-22-signoff-5a8ebc8 and
+2026-12-23-signoff-877b154), whose netlists run with the testbench hooks into the core left out
+(``-DTB_NETLIST``), so their walked bytes are not compared.
 
 .. table:: Smoke test on the core netlist
 
