@@ -895,6 +895,7 @@ module tb_release;
     endtask
 
     task wait_request;
+        input integer phase;
         input integer frame;
         integer n;
         begin
@@ -904,7 +905,7 @@ module tb_release;
                 n = n + 1;
             end
             if (n >= 200) begin
-                $display("FAIL: phase 11 frame %0d never requested", frame);
+                $display("FAIL: phase %0d frame %0d never requested", phase, frame);
                 errors = errors + 1;
             end
         end
@@ -1227,15 +1228,7 @@ module tb_release;
             offset = f - first - 4;
 
             // request for this frame
-            waited = 0;
-            while (!(ab_req && oldest_no == f) && waited < 200) begin
-                next_cycle;
-                waited = waited + 1;
-            end
-            if (waited >= 200) begin
-                $display("FAIL: phase 10 frame %0d never requested", f);
-                errors = errors + 1;
-            end
+            wait_request(10, f);
 
             // one grant and one mark, both timed
             grant_at      = ticks + 6;
@@ -1312,7 +1305,7 @@ module tb_release;
         // lane flag
         for (f = first; f < first + 6; f = f + 1) begin
             offset = f - first - 4;
-            wait_request(f);
+            wait_request(11, f);
             grant_at = ticks + 6;
             fin_from = grant_at + offset;
             fin_upto = -1;
@@ -1359,7 +1352,7 @@ module tb_release;
         // results of an abandoned frame in the merge, one or three at once
         for (f = first + 6; f < first + 16; f = f + 1) begin
             offset = f - first - 15;
-            wait_request(f);
+            wait_request(11, f);
             grant_at     = ticks + 12;
             inject_at    = grant_at + offset;
             inject_count = ((f - first) % 2 == 0) ? 1 : 3;
@@ -1405,7 +1398,7 @@ module tb_release;
                          f - first - 16, (f == first + 16) ? "before" : "after");
             end else begin
                 offset = (f == first + 18) ? -10 : (f == first + 19) ? -8 : (f == first + 20) ? -7 : -6;
-                wait_request(f);
+                wait_request(11, f);
                 grant_at     = ticks + 14;
                 inject_at    = grant_at + offset;
                 inject_count = 1;
