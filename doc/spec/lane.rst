@@ -631,16 +631,16 @@ those of the table above.
 
 Skipping costs about 420 LUT4, 130 CCU2C and 300 flip-flops a lane, most of it in the 12-bit
 compares and differences of the skip unit and the four-entry hit queue. The transition loop is
-unchanged. With skipping alone, free seed 2 missed 120 MHz by 0.02% (119.98 MHz) on the loop, a TRANS read through one
-LUT to a TRANS address with 3.7 ns of route to a block that the placer put far away, the
-weakness of free placement listed in 10.14. With the TRANS blocks pinned every seed has 125.7 MHz
-or more, and the worst path of seeds 1 and 2 lies in the skip unit, from L - 1 through the window
-start of a decision. Three paths of the first versions were
-registered after they failed: the restart of the fetch decided in the cycle that the fetch was
-seen quiet (10 LUT levels from the fetch's request state to the retire stage's mode, pinned seed
-1 at 118.0 MHz), the hit records taken straight from ``hq_data`` into the queue (9 levels, free
-seed 1 at 119.95 MHz), and the skip candidate formed from the queue head into the mode (10 levels,
-pinned seed 2 at 117.5 MHz).
+unchanged. With skipping alone, free seed 2 missed 120 MHz by 0.02% (119.98 MHz) on the loop, a
+TRANS read through one LUT to a TRANS address with 3.7 ns of route to a block that the placer put
+far away, the weakness of free placement listed in 10.14. With the TRANS blocks pinned every seed
+has 125.7 MHz or more, and the worst path of seeds 1 and 2 lies in the skip unit, from L - 1
+through the window start of a decision. Three paths of the first versions were registered after
+they failed: the restart of the fetch decided in the cycle that the fetch was seen quiet (10 LUT
+levels from the fetch's request state to the retire stage's mode, pinned seed 1 at 118.0 MHz), the
+hit records taken straight from ``hq_data`` into the queue (9 levels, free seed 1 at 119.95 MHz),
+and the skip candidate formed from the queue head into the mode (10 levels, pinned seed 2 at
+117.5 MHz).
 
 The last row is the pair of commit 877b154, whose lanes ask the frame-end table at hand-off and
 hold ``fin`` (10.6 and 10.8), placed freely on 2026-12-23 (run record

@@ -27,8 +27,9 @@ The tools (Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Ver
 are those of the build machine. CI synthesizes and packs both images and checks the shell identity
 and the host bridge's delay lines, but places and routes neither. `.ci/run` in a clean clone of
 commit 0f472ce with an empty HOME passed in about 14 minutes (images 492 s, lint 40 s, pytest
-257 s, unit 368 s, top 718 s with 45 passed, faults 403 s). Placement, routing and timing come from `make layout` and `make release`,
-and `make layout` reads the host bridge budget of both routed images (`flow/host_timing.py`).
+257 s, unit 368 s, top 718 s with 45 passed, faults 403 s). Placement, routing and timing come from
+`make layout` and `make release`, and `make layout` reads the host bridge budget of both routed
+images (`flow/host_timing.py`).
 
 ## Documents
 
