@@ -226,6 +226,7 @@ module dispatcher #(
     wire        lk_req;
     wire        lk_done;
     wire        lk_retry;
+    wire        lk_full;
     wire [9:0]  lk_index;
     wire        lk_gen;
     wire        lk_blocked;
@@ -254,6 +255,7 @@ module dispatcher #(
     reg  [10:0] prep_len;
     reg  [31:0] prep_ts;
     reg  [7:0]  prep_ticket;
+    reg         prep_end;
     reg         prep_go;
     reg  [11:0] prep_groups;
     reg  [1:0]  prep_gsel_ok;
@@ -282,6 +284,7 @@ module dispatcher #(
     reg  [7:0]  cur_range;
     reg  [7:0]  cur_set;
     reg  [7:0]  cur_ticket;
+    reg         cur_end;
     reg         cur_side_ok;
     reg  [3:0]  step;
     reg         room_early;
@@ -348,8 +351,10 @@ module dispatcher #(
         .lk_bucket   (cur_bucket[2:0]),
         .lk_select   (cur_select),
         .lk_room     (room_early),
+        .lk_end      (prep_end),
         .lk_done     (lk_done),
         .lk_retry    (lk_retry),
+        .lk_full     (lk_full),
         .lk_index    (lk_index),
         .lk_gen      (lk_gen),
         .lk_blocked  (lk_blocked),
@@ -469,6 +474,14 @@ module dispatcher #(
     reg  [15:0] serve_match;
     reg  [3:0]  next_match;
     reg         serve_we;
+
+    // heads retried for room, and the queue they wait for
+    reg  [3:0]  wait_room;
+    reg  [3:0]  wait_queue [0:3];
+    reg  [1:0]  wait_need  [0:3];
+    reg  [1:0]  wait_port;
+    reg  [1:0]  wait_at;
+    reg         wait_ok;
     reg  [7:0]  serve_set;
     reg  [7:0]  serve_ticket;
     reg  [1:0]  probe_port;
@@ -716,7 +729,7 @@ module dispatcher #(
     // in the back stage with its frame end in, and then waits in prep for
     // its ticket, so that only its lookup follows that frame end.
     wire [3:0] ready_port = dq_any & ~dq_busy & head_known &
-                            (~head_inspect | (head_ok & ~pend_q) | next_match);
+                            (~head_inspect | (((head_ok & ~pend_q) | next_match) & ~wait_room));
 
     wire pipe_empty = !prep_busy && back == B_IDLE;
     wire swap_now   = intake == I_RUN && swap_ready && pipe_empty;
@@ -1134,6 +1147,22 @@ module dispatcher #(
         probe_hit    <= head_mem[probe_set] == probe_ticket;
         probe_for    <= probe_at;
 
+        // A head retried for room is not picked again until its queue shows
+        // room, one port a cycle, so that a full lane does not keep the
+        // engine and its set busy. The test is only a hint, because the
+        // flow table tests the room again at the lookup.
+        wait_port <= wait_port + 2'd1;
+        wait_at   <= wait_port;
+        wait_ok   <= ({1'b0, q_wr[wait_queue[wait_port]] - q_fin[wait_queue[wait_port]]} +
+                      {5'd0, wait_need[wait_port]}) <= 7'd32;
+        if (wait_ok)
+            wait_room[wait_at] <= 1'b0;
+        if (look_retried && lk_full) begin
+            wait_room[cur_port]  <= 1'b1;
+            wait_queue[cur_port] <= cur_queue;
+            wait_need[cur_port]  <= cur_need;
+        end
+
         // queue fill, and its flags registered from the next fill
         for (i = 0; i < 4; i = i + 1) begin
             dq_held[i] <= held_next[i];
@@ -1174,7 +1203,7 @@ module dispatcher #(
         // -------------------------------------------------------------------
 
         for (i = 0; i < 4; i = i + 1) begin
-            table_fe_valid[i] <= fe_stored[i] || fe_arriving[i];
+            table_fe_valid[i] <= (fe_stored[i] && !(look_done && cur_end && cur_port == i[1:0])) || fe_arriving[i];
             table_fe_frame_no[i*16 +: 16] <= fe_stored[i] ? dq_frame[i] : fe_frame_no[i*16 +: 16];
             table_fe_err[i]   <= fe_stored[i] ? fe_bad[{i[1:0], dq_frame[i][QB-1:0]}] : fe_err[i];
             if (fe_valid[i] && !fe_arriving[i])
@@ -1192,6 +1221,7 @@ module dispatcher #(
 
         prep_step <= {prep_step[2:0], pick};
         prep_go   <= served_next[prep_port];
+        prep_end  <= fe_wait[prep_port] != {(QB+1){1'b0}} && !fe_bad[{prep_port, prep_frame[QB-1:0]}];
         if (pick) begin
             rr_port             <= cand_port;
             dq_busy[cand_port]  <= 1'b1;
@@ -1268,6 +1298,9 @@ module dispatcher #(
             cur_range   <= prep_range;
             cur_set     <= prep_sig[39:32] ^ prep_sig[55:48];
             cur_ticket  <= prep_ticket;
+            cur_end     <= prep_end;
+            pend_set[prep_port]    <= prep_sig[39:32] ^ prep_sig[55:48];
+            pend_ticket[prep_port] <= prep_ticket;
             cur_made    <= 2'd0;
             cur_njobs   <= 2'd0;
             jobs_left   <= 2'd0;
@@ -1329,8 +1362,6 @@ module dispatcher #(
                         dq_busy[cur_port] <= 1'b0;
                         back              <= B_IDLE;
                     end else begin
-                        pend_set[cur_port]    <= cur_set;
-                        pend_ticket[cur_port] <= cur_ticket;
                         cur_index   <= lk_index;
                         cur_gen     <= lk_gen;
                         cur_blocked <= lk_blocked;
@@ -1676,6 +1707,9 @@ module dispatcher #(
             dq_any       <= 4'd0;
             dq_room      <= 4'd0;
             pend_q       <= 4'd0;
+            wait_room    <= 4'd0;
+            wait_port    <= 2'd0;
+            wait_ok      <= 1'b0;
             serve_we     <= 1'b0;
             probe_go     <= 1'b0;
             probe_found  <= 1'b0;

@@ -24,8 +24,10 @@ module flow_table #(
     input  wire [2:0]          lk_bucket,
     input  wire                lk_select,
     input  wire                lk_room,
+    input  wire                lk_end,
     output reg                 lk_done,
     output reg                 lk_retry,
+    output reg                 lk_full,
     output reg  [9:0]          lk_index,
     output reg                 lk_gen,
     output reg                 lk_blocked,
@@ -236,6 +238,7 @@ module flow_table #(
     reg        vic_gen    [0:7];
     reg [10:0] vic_marker [0:7];
     reg        vic_live   [0:7];
+    reg [1:0]  vic_young  [0:7];
 
     // -----------------------------------------------------------------------
     // Pending frames: one per port between descriptor and frame end
@@ -280,6 +283,7 @@ module flow_table #(
     reg [55:0]  req_sig;
     reg         req_dir;
     reg         req_fin;
+    reg         req_end;
 
     reg [3:0]   way_valid;
     reg [3:0]   way_fresh;
@@ -533,6 +537,10 @@ module flow_table #(
     reg  [7:0]       fe_vic_hot;
     reg  way_vic_q;
     reg  [10:0] old_marker;
+
+    // An insert whose frame end came with its lookup commits in the next
+    // cycle, so its victim drains and its spill word is read there.
+    wire end_insert = (eng == E_LOOK) && (stage == 4'd10) && !look_retry && req_end;
     reg  [5:0]  old_wr;
     reg  [5:0]  old_end;
 
@@ -607,22 +615,36 @@ module flow_table #(
                            ((eng == E_LOOK) && (stage == 4'd7) && (hit || !lk_room)) ||
                            ((eng == E_REST) && (stage == 4'd2));
 
+    // A lookup keeps the lane writes off its set while port A reads the
+    // ways (stages 1 to 4) and the replacement way (stage 6), and every
+    // lane access from stage 7 until its unlock, so that a hit or a retry
+    // leaves the set open to the lanes for most of its cycles.
+    wire       look_read = (eng == E_LOOK) && (stage == 4'd1 || stage == 4'd2 || stage == 4'd3 ||
+                                               stage == 4'd5);
+    wire       look_copy = (eng == E_LOOK) && (stage == 4'd6);
+
     reg [LANES-1:0] set_locked;
+    reg [LANES-1:0] set_wlocked;
     reg [LANES-1:0] locked_next;
+    reg [LANES-1:0] wlocked_next;
     reg [LANES-1:0] look_same;
     reg [LANES-1:0] other_next;
+    reg [LANES-1:0] lane_read;
     (* keep *) wire pick_other;
     (* keep *) wire pick_same;
     reg [LANES-1:0] eligible;
     integer l;
     always @(*) begin
         for (l = 0; l < LANES; l = l + 1) begin
-            look_same[l]   = inf_set[l] == lk_set;
-            other_next[l]  = (lock_rest && inf_set[l] == fe_set) || (lock && !lock_free && inf_set[l] == lock_set);
-            locked_next[l] = (lock_look && look_same[l]) || other_next[l];
+            lane_read[l]    = fr_req[l] && !busy_fr[l];
+            look_same[l]    = inf_set[l] == lk_set;
+            locked_next[l]  = (lock_rest && inf_set[l] == fe_set) ||
+                              (((lock && !lock_free) || look_copy) && inf_set[l] == lock_set);
+            wlocked_next[l] = (lock_look && look_same[l]) || (look_read && inf_set[l] == lock_set);
+            other_next[l]   = locked_next[l] || (look_read && inf_set[l] == lock_set && !lane_read[l]);
         end
         for (l = 0; l < LANES; l = l + 1)
-            eligible[l] = ((fr_req[l] && !busy_fr[l]) || (fw_req[l] && !busy_fw[l])) &&
+            eligible[l] = (lane_read[l] || (fw_req[l] && !busy_fw[l] && !set_wlocked[l])) &&
                           inf_valid[l] && !set_locked[l];
     end
 
@@ -649,7 +671,7 @@ module flow_table #(
     wire [LANES-1:0] pick_read = pick & fr_req & ~busy_fr;
 
     assign pick_other = |(pick & other_next);
-    assign pick_same  = |(pick & look_same);
+    assign pick_same  = |(pick & look_same & ~lane_read);
 
     reg  [2:0]       grant_lane;
     reg  [LANES-1:0] grant_above;
@@ -923,6 +945,7 @@ module flow_table #(
     always @(posedge clk) begin
         lk_done    <= 1'b0;
         lk_retry   <= 1'b0;
+        lk_full    <= 1'b0;
         end_valid  <= 1'b0;
         fr_ack     <= {LANES{1'b0}};
         fw_ack     <= {LANES{1'b0}};
@@ -949,7 +972,8 @@ module flow_table #(
             vic_end[i]     <= queue_ptr(vic_marker[i][9:6], q_end);
             vic_pending[i] <= vic_marker[i][10] &&
                               ((vic_marker[i][5:0] - vic_end[i]) < (vic_wr[i] - vic_end[i]));
-            if (vic_state[i] == V_DRAIN && !vic_pending[i])
+            vic_young[i] <= {1'b0, vic_young[i][1]};
+            if (vic_state[i] == V_DRAIN && !vic_pending[i] && vic_young[i] == 2'd0)
                 vic_state[i] <= V_FREE;
         end
 
@@ -957,7 +981,8 @@ module flow_table #(
         // cycle ahead: a victim taken in stage 10, drained at a good frame
         // end (E_FE2) or freed by a restore (E_REST stage 1).
         take_now  <= 1'b0;
-        drain_now <= (eng == E_FE) && !fe_bad[fe_cur] && pend_hasvic[fe_cur];
+        drain_now <= ((eng == E_FE) && !fe_bad[fe_cur] && pend_hasvic[fe_cur]) ||
+                     (end_insert && need_victim);
         rest_now  <= lock_rest && fe_hasvic;
         for (i = 0; i < LANES; i = i + 1)
             restore_hot[i] <= inf_valid[i] && inf_isvic[i] && inf_ref[i][2:0] == fe_vic;
@@ -965,6 +990,7 @@ module flow_table #(
             if (take_now && new_vic == i[2:0]) begin
                 vic_state[i]   <= V_ROLLBACK;
                 vic_pending[i] <= 1'b1;
+                vic_young[i]   <= 2'b11;
             end
             if (drain_now && fe_vic_hot[i]) vic_state[i] <= V_DRAIN;
             if (rest_now && fe_vic_hot[i])  vic_state[i] <= V_FREE;
@@ -994,8 +1020,10 @@ module flow_table #(
             if (!fr_req[i]) busy_fr[i] <= 1'b0;
             if (!fw_req[i]) busy_fw[i] <= 1'b0;
         end
-        for (i = 0; i < LANES; i = i + 1)
-            set_locked[i] <= locked_next[i];
+        for (i = 0; i < LANES; i = i + 1) begin
+            set_locked[i]  <= locked_next[i];
+            set_wlocked[i] <= wlocked_next[i];
+        end
         pg_locked <= pick_other || (pick_same && lock_look);
 
         pg_valid <= grant;
@@ -1011,8 +1039,10 @@ module flow_table #(
             pg_clear <= |(pick & fw_clear);
         end
         vram_busy <= ((eng == E_LOOK) && (stage == 4'd6)) || lock_rest ||
-                     ((eng == E_FE) && (pend_hasvic[fe_cur] || pend_spill[fe_cur]));
-        vram_engine <= lock_rest || ((eng == E_FE) && (pend_hasvic[fe_cur] || pend_spill[fe_cur]));
+                     ((eng == E_FE) && (pend_hasvic[fe_cur] || pend_spill[fe_cur])) ||
+                     (end_insert && (need_victim || spill_hit));
+        vram_engine <= lock_rest || ((eng == E_FE) && (pend_hasvic[fe_cur] || pend_spill[fe_cur])) ||
+                       (end_insert && (need_victim || spill_hit));
         copy_now  <= (eng == E_LOOK) && (stage == 4'd6);
         for (i = 0; i < LANES; i = i + 1)
             if (pick_read[i])    busy_fr[i] <= 1'b1;
@@ -1131,13 +1161,13 @@ module flow_table #(
                     end else begin
                         eng       <= E_LOOK;
                         stage     <= 4'd1;
-                        lock      <= 1'b1;
                         lock_set  <= lk_set;
                         req_port  <= lk_port;
                         req_frame <= lk_frame_no;
                         req_sig   <= {lk_sig[63:40], lk_sig[31:0]};
                         req_dir   <= lk_dir;
                         req_fin   <= lk_finrst;
+                        req_end   <= lk_end;
                     end
                 end else if (fe_any) begin
                     fe_cur <= fe_port;
@@ -1187,6 +1217,7 @@ module flow_table #(
                 // A free victim stays free until this lookup takes it, so the
                 // search for one is registered a stage ahead of the copy.
                 if (stage == 4'd6) begin
+                    lock       <= 1'b1;
                     choice     <= replace_q;
                     free_vic_q <= free_vic;
                     free_ok_q  <= free_ok;
@@ -1200,6 +1231,7 @@ module flow_table #(
                     if (!lk_room) begin
                         lk_done  <= 1'b1;
                         lk_retry <= 1'b1;
+                        lk_full  <= 1'b1;
                         lock     <= 1'b0;
                         eng      <= E_IDLE;
                         stage    <= 4'd0;
@@ -1219,6 +1251,19 @@ module flow_table #(
                         lock  <= 1'b0;
                         eng   <= E_IDLE;
                         stage <= 4'd0;
+                        if (req_end) begin
+                            eng       <= E_FE2;
+                            fe_cur    <= req_port;
+                            fe_set    <= lock_set;
+                            fe_ranks  <= look_ranks;
+                            fe_isbad  <= 1'b0;
+                            fe_insert <= 1'b0;
+                            fe_hasvic <= 1'b0;
+                            fe_way    <= hit_way;
+                            fe_gen    <= way_gen[hit_way];
+                            fe_fin    <= req_fin;
+                            fe_spill  <= 1'b0;
+                        end
                     end else begin
                         old_valid  <= way_valid[choice] && way_fresh[choice];
                         correct_q  <= correct_way;
@@ -1271,6 +1316,21 @@ module flow_table #(
                         pend_fin[req_port]    <= req_fin;
                         pend_gen[req_port]    <= !old_gen;
                         pend_frame[req_port]  <= req_frame;
+                        if (req_end) begin
+                            eng        <= E_FE2;
+                            fe_cur     <= req_port;
+                            fe_set     <= lock_set;
+                            fe_ranks   <= look_ranks;
+                            fe_isbad   <= 1'b0;
+                            fe_insert  <= 1'b1;
+                            fe_hasvic  <= need_victim;
+                            fe_vic     <= new_vic;
+                            fe_vic_hot <= 8'd1 << new_vic;
+                            fe_way     <= choice;
+                            fe_gen     <= !old_gen;
+                            fe_fin     <= req_fin;
+                            fe_spill   <= spill_hit;
+                        end
                         if (need_victim) begin
                             vic_orig[new_vic]   <= {lock_set, choice};
                             vic_gen[new_vic]    <= old_gen;
@@ -1333,14 +1393,17 @@ module flow_table #(
             vram_busy   <= 1'b0;
             copy_now    <= 1'b0;
             set_locked  <= {LANES{1'b0}};
+            set_wlocked <= {LANES{1'b0}};
             s1_valid    <= 1'b0;
             rd_valid    <= 1'b0;
             lk_done     <= 1'b0;
             end_valid   <= 1'b0;
             fr_ack      <= {LANES{1'b0}};
             fw_ack      <= {LANES{1'b0}};
-            for (i = 0; i < 8; i = i + 1)
+            for (i = 0; i < 8; i = i + 1) begin
                 vic_state[i] <= V_FREE;
+                vic_young[i] <= 2'd0;
+            end
         end
     end
 

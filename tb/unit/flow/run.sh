@@ -8,10 +8,10 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/flow/tb}
 # a case may name its own seeds (case:seed,seed)
-cases=${CASES:-"r7 rollback generation block spill swap swaps random dense migration partial:1,3,4 clear room full rate_hit:1 rate_insert:1 line_hit:1,2 line_insert:1,2 order:1,2 order_min:1 queue_full:1 set_line:1,2 set_line3_insert:1,2 set_rate_hit:1 set_rate_insert:1 wire_order:1,2 lane_full lane_move lane_second_move:1,10"}
+cases=${CASES:-"r7 rollback generation block spill swap swaps random dense migration partial:1,3,4 clear room full rate_hit:1 rate_insert:1 line_hit:1,2 line_insert:1,2 order:1,2 order_min:1 queue_full:1 set_line:1,2 set_line3_insert:1,2 set_rate_hit:1 set_rate_insert:1 wire_order:1,2 lane_full lane_move lane_second_move:1,10 set_line3_two:1,2 set_line_two:1"}
 # listed misses, run and reported but not counted as failures, unless
 # cases are chosen
-misses=${MISSES:-"set_line3_two:1,2 set_line_two:1"}
+misses=${MISSES:-""}
 [ -n "${CASES:-}" ] && misses=${MISSES:-}
 seeds=${SEEDS:-"1 2"}
 mkdir -p "$build"

@@ -535,7 +535,7 @@ module tb_flow;
         end
 
     // A victim's pending flag is valid two cycles after the victim is
-    // taken, so it must not drain earlier.
+    // taken, so it must not be freed earlier.
     integer vic;
     integer vic_taken [0:7];
     reg [1:0] vic_was [0:7];
@@ -544,9 +544,9 @@ module tb_flow;
             vic_was[vic] <= dut.table_unit.vic_state[vic];
             if (!rst && dut.table_unit.vic_state[vic] == 2'd1 && vic_was[vic] == 2'd0)
                 vic_taken[vic] = now;
-            if (!rst && dut.table_unit.vic_state[vic] == 2'd2 && vic_was[vic] == 2'd1 &&
+            if (!rst && dut.table_unit.vic_state[vic] == 2'd0 && vic_was[vic] == 2'd2 &&
                 now - vic_taken[vic] < 3)
-                $fdisplay(log_fd, "ERROR %0d victim %0d drains %0d cycles after it was taken", now, vic,
+                $fdisplay(log_fd, "ERROR %0d victim %0d freed %0d cycles after it was taken", now, vic,
                           now - vic_taken[vic]);
         end
 
@@ -679,6 +679,26 @@ module tb_flow;
                 $fdisplay(log_fd, "ERROR %0d lookup taken with a stale set test", now);
             if (dut.back == 2'd2 && dut.wr_q !== dut.q_wr[dut.cur_queue])
                 $fdisplay(log_fd, "ERROR %0d job written at a stale queue position", now);
+        end
+
+    // A lookup that takes its frame end must find it in and good, and the
+    // lane service must keep its writes off the set while port A reads the
+    // ways, and every access off the set while an insert or a restore holds
+    // it.
+    wire [3:0] look_stage = dut.table_unit.stage;
+    wire       look_on    = dut.table_unit.eng == 4'd2;
+    wire       lane_entry = dut.table_unit.go && !dut.table_unit.pg_vic &&
+                            dut.table_unit.pg_ref[9:2] == dut.table_unit.lock_set;
+    always @(posedge clk)
+        if (!rst) begin
+            if (dut.take && dut.prep_end &&
+                (dut.fe_wait[dut.prep_port] == 0 || dut.fe_bad[{dut.prep_port, dut.prep_frame[4:0]}]))
+                $fdisplay(log_fd, "ERROR %0d lookup takes a frame end that is not in or not good", now);
+            if (lane_entry && dut.table_unit.g_write && look_on &&
+                (look_stage >= 4'd1 && look_stage <= 4'd4 || look_stage == 4'd6))
+                $fdisplay(log_fd, "ERROR %0d lane write to a set whose ways are read", now);
+            if (lane_entry && dut.table_unit.lock)
+                $fdisplay(log_fd, "ERROR %0d lane access to a locked set", now);
         end
 
     // The dispatcher picks a frame only after the earlier frames of its set
