@@ -63,7 +63,7 @@ either order. The model accepts such a pair when the order changes nothing, and 
 when either frame carries FIN or RST, when both belong to one connection direction, when either
 dispatch evicts an entry, or when a later eviction chooses between the two frames' entries by their
 LRU rank. The committed cases keep every such pair outside the margin. The closest, in
-``capture_burst``, are 200 ns apart at 505 us, against a margin of 181 ns.
+``set_insert_line``, are 168 ns apart at 430 us, against a margin of 166 ns.
 
 9.3 Register writes and table swaps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

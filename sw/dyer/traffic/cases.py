@@ -1468,6 +1468,137 @@ class LaneThreeStart(LaneSecondMove):
         traffic.header += [f"most shell.port{port}.rx_overflow 0" for port in range(4)]
 
 
+class SetInsertLine(Case):
+    """Ports 0 to 3 receive 60-byte frames back to back, every frame of a new connection toward
+    one server, and every connection in one flow-table set, so every lookup inserts and evicts.
+    Every register keeps its reset value."""
+    name = "set_insert_line"
+    title = "Minimum-size frames of new connections on four ports in one flow-table set"
+    seed = 2800
+    serial = False
+    # Inserts of one set on two ports whose descriptors lie within 80 ns plus 200 ppm of the
+    # traffic time stop the model, so the ports start 168 ns apart and stop at 430 us, where
+    # the margin reaches 166 ns.
+    frames_per_port = 640
+    marker = b"NEWSET"
+    rules = {"base": """\
+alert tcp any any -> any 80 (msg:"literal in a minimum frame"; content:"NEWSET"; sid:28001;)
+"""}
+
+    def port_connections(self, port, set_index):
+        """Client ends (address, port) of the port's connections, all in the given set."""
+        ends = []
+        address = 0
+        client_port = 1023
+        while len(ends) < self.frames_per_port:
+            client = f"10.10.{port + 1}.{address + 1}"
+            try:
+                client_port = find_client_port(
+                    client, f"{SERVER_NET}1", 80,
+                    lambda flow_hash: flow_hash.set_index == set_index, start=client_port + 1)
+            except ValueError:
+                address += 1
+                client_port = 1023
+                continue
+            ends.append((client, client_port))
+        return ends
+
+    def build(self):
+        traffic = self.traffic
+        server = f"{SERVER_NET}1"
+        set_index = connection_hash("10.10.1.1", server, 1024, 80).set_index
+        ends = [self.port_connections(port, set_index) for port in range(4)]
+        traffic.note(f"Every connection lies in set {set_index} and carries one frame.")
+
+        # Ports a quarter of a frame apart
+        for port in range(4):
+            start = port * 168
+            for step, (client, client_port) in enumerate(ends[port]):
+                payload = self.fill(6)
+                if step % 20 == 3 + 4 * port:
+                    payload = self.marker
+                frame = packets.tcp4(client, server, client_port, 80, payload)
+                traffic.frame(port, frame, at=start if step == 0 else None)
+
+        traffic.header += [f"most shell.port{port}.rx_overflow 0" for port in range(4)]
+
+
+class SetRetryLanes(LaneShared):
+    """Ports 0, 1 and 2 receive 60-byte frames of one connection each, back to back from the
+    same moment. The connections lie in one flow-table set, on home lanes L, L+3 and L+6, and
+    their class selects two groups, so every frame has two jobs."""
+    name = "set_retry_lanes"
+    title = "Minimum-size frames of three ports in one flow-table set, two jobs a frame"
+    seed = 2900
+    # The lanes cannot walk two jobs a frame at this rate, so most frames are late and many
+    # are abandoned. Their frame events come close to the rate of the host bridge, so the host
+    # never stalls, and the run stops before the record FIFO would start to lose events.
+    frames_per_port = 700
+    marker = b"RETRYMRK"
+    aim = "The three connections share one set, and their home lanes lie three lanes apart."
+    drain_us = 200
+    # Three counted chains need three gap counters against a lane's two, so the compiler
+    # splits the class into two groups.
+    rules = {"base": """\
+alert tcp any any -> any 80 (msg:"literal over two minimum frames"; content:"RETRYMRK"; sid:29001;)
+alert tcp any any -> any 80 (msg:"first counted chain"; content:"AUTH"; content:"admin"; distance:0; within:400; sid:29002;)
+alert tcp any any -> any 80 (msg:"second counted chain"; content:"USER"; content:"root"; distance:0; within:400; sid:29003;)
+alert tcp any any -> any 80 (msg:"third counted chain"; content:"PASS"; content:"word"; distance:0; within:400; sid:29004;)
+"""}
+
+    def pick_any(self, port, predicate):
+        # Set and home lane are affine in the client port bits, so one client address may
+        # reach no port with both, and the next address is tried.
+        for address in range(port + 1, 250, 4):
+            client = f"{CLIENT_NET}{address}"
+            try:
+                client_port = find_client_port(client, f"{SERVER_NET}1", 80, predicate)
+            except ValueError:
+                continue
+            flow_hash = connection_hash(client, f"{SERVER_NET}1", client_port, 80)
+            return packets.TcpConnection(client, f"{SERVER_NET}1", client_port, 80), flow_hash
+        raise ValueError(f"no connection of port {port} satisfies the hash condition")
+
+    def connections(self):
+        first, first_hash = self.pick(0, lambda flow_hash: True)
+        chosen = [first_hash]
+        result = [first]
+        for port, step in ((1, 3), (2, 6)):
+            def next_lane(flow_hash):
+                return (flow_hash.set_index == first_hash.set_index
+                        and _home_lane(flow_hash) == (_home_lane(first_hash) + step) % 8)
+            connection, flow_hash = self.pick_any(port, next_lane)
+            chosen.append(flow_hash)
+            result.append(connection)
+        return result, chosen
+
+    def build(self):
+        traffic = self.traffic
+        connections, hashes = self.connections()
+        traffic.note(self.aim)
+        for port, flow_hash in enumerate(hashes):
+            traffic.note(f"Port {port}: set {flow_hash.set_index}, bucket {flow_hash.bucket}, "
+                         f"home lane {_home_lane(flow_hash)}.")
+
+        # A literal of one group and a chain of the other, each over two frames
+        head, tail = self.marker[:4], self.marker[4:]
+        for step in range(self.frames_per_port):
+            for port, connection in enumerate(connections):
+                payload = self.fill(6)
+                if step % 30 == 4 + 2 * port:
+                    payload = self.fill(2) + head
+                elif step % 30 == 5 + 2 * port:
+                    payload = tail + self.fill(2)
+                elif step % 30 == 14 + 2 * port:
+                    payload = b"PASS" + self.fill(2)
+                elif step % 30 == 15 + 2 * port:
+                    payload = self.fill(1) + b"word" + self.fill(1)
+                traffic.frame(port, connection.frame(0, payload))
+
+        traffic.header += [f"tb --drain-us {self.drain_us}", "tb --stall 0"]
+        traffic.header += [f"most shell.port{port}.rx_overflow 0" for port in range(4)]
+
+
 class RstOrder(Case):
     """Port 0 receives two full-size frames A and B of a connection, a literal split between
     them. Port 1 receives 17 minimum-size frames of the other direction from A's first byte
@@ -1514,7 +1645,7 @@ CASES = {case.name: case for case in (
     TinyRules, RxHold, TxReset, HostReset, CoreReset, RefReset, PllALoss, PllBLoss,
     WatchdogStall, BlockedFlood, FlowAgeing, HostResetRecords, SharedSetStream,
     ReleaseQueueFull, BridgeTurn, LaneShared, SetThreePorts, LaneBucket, LaneSecondMove,
-    LaneThreeStart, RstOrder)}
+    LaneThreeStart, SetInsertLine, SetRetryLanes, RstOrder)}
 
 
 # ---------------------------------------------------------------------------
