@@ -477,11 +477,16 @@ module dispatcher #(
 
     // heads retried for room, and the queue they wait for
     reg  [3:0]  wait_room;
+    reg  [3:0]  wait_behind [0:3];
     reg  [3:0]  wait_queue [0:3];
     reg  [1:0]  wait_need  [0:3];
     reg  [1:0]  wait_port;
     reg  [1:0]  wait_at;
     reg         wait_ok;
+    reg         wait_first;
+    reg  [3:0]  wait_go;
+    reg  [3:0]  wait_same;
+    reg  [3:0]  wait_ahead;
     reg  [7:0]  serve_set;
     reg  [7:0]  serve_ticket;
     reg  [1:0]  probe_port;
@@ -806,6 +811,19 @@ module dispatcher #(
     wire look_retried = back == B_LOOK && lk_done && lk_retry;
     wire flush_prep   = look_retried && prep_busy && prep_inspect && !head_ok[prep_port];
     wire flush_pick   = look_retried && pick && head_inspect[cand_port] && !head_ok[cand_port];
+
+    // waiting heads of the same queue ahead of the one checked now
+    integer a;
+    always @(*) begin
+        for (a = 0; a < 4; a = a + 1)
+            wait_same[a] = (wait_room[a] || wait_go[a]) && wait_queue[a] == job_queue && a[1:0] != cur_port;
+        for (a = 0; a < 4; a = a + 1)
+            wait_ahead[a] = a[1:0] != wait_port && wait_queue[a] == wait_queue[wait_port] &&
+                            (wait_go[a] ||
+                             (wait_room[a] &&
+                              (dq_held[a] > dq_held[wait_port] ||
+                               (dq_held[a] == dq_held[wait_port] && wait_behind[wait_port][a]))));
+    end
 
     // heads whose ticket is served and whose port is free, from the next cycle
     reg [3:0] served_next;
@@ -1155,12 +1173,25 @@ module dispatcher #(
         wait_at   <= wait_port;
         wait_ok   <= ({1'b0, q_wr[wait_queue[wait_port]] - q_fin[wait_queue[wait_port]]} +
                       {5'd0, wait_need[wait_port]}) <= 7'd32;
-        if (wait_ok)
+        // Heads that wait for one queue are let go with the port of most
+        // queued frames first, and in the order in which they began to wait
+        // among equals, so that the ports share the room that a full lane
+        // frees and their descriptor queues fill alike.
+        wait_first <= !(|wait_ahead);
+        if (wait_ok && wait_first && wait_room[wait_at]) begin
             wait_room[wait_at] <= 1'b0;
+            wait_go[wait_at]   <= 1'b1;
+        end
+        if (back == B_LOOK && lk_done)
+            wait_go[cur_port] <= 1'b0;
         if (look_retried && lk_full) begin
             wait_room[cur_port]  <= 1'b1;
             wait_queue[cur_port] <= cur_queue;
             wait_need[cur_port]  <= cur_need;
+            for (i = 0; i < 4; i = i + 1) begin
+                wait_behind[cur_port][i] <= wait_room[i] && wait_queue[i] == cur_queue && i[1:0] != cur_port;
+                wait_behind[i][cur_port] <= 1'b0;
+            end
         end
 
         // queue fill, and its flags registered from the next fill
@@ -1353,7 +1384,9 @@ module dispatcher #(
         // exact in B_JOBS, which the testbench asserts.
         fill_q     <= q_wr[job_queue] - q_fin[job_queue];
         wr_q       <= job_write ? wr_q + 6'd1 : q_wr[job_queue];
-        room_early <= room_need;
+        // A frame does not take room that a waiting head of another port is
+        // owed, unless its own head was let go first.
+        room_early <= room_need && (wait_go[cur_port] || !(|wait_same));
 
         case (back)
             B_LOOK: begin
@@ -1710,6 +1743,7 @@ module dispatcher #(
             wait_room    <= 4'd0;
             wait_port    <= 2'd0;
             wait_ok      <= 1'b0;
+            wait_go      <= 4'd0;
             serve_we     <= 1'b0;
             probe_go     <= 1'b0;
             probe_found  <= 1'b0;
