@@ -407,13 +407,46 @@ module lane #(
             fin_tail <= 2'b00;
         else
             fin_tail <= {fin_tail[0], res_valid & fin_walk};
-        if (fin_rise) begin
+    end
+
+    assign fin = fin_walk | (|fin_tail);
+
+    // The port and frame of the flag follow the job while the flag is down
+    // and hold while it is up, which keeps the walk end out of their enable.
+    // This needs the flag down in the cycle of every rise. A job is taken in
+    // the cycle of the result before it at the earliest and raises the flag
+    // four cycles after its hand-off at the earliest (settle, flow read,
+    // init), while the tail of that result lasts two.
+    always @(posedge clk) begin
+        if (~fin) begin
             fin_port  <= port;
             fin_frame <= frame_no;
         end
     end
 
-    assign fin = fin_walk | (|fin_tail);
+`ifndef SYNTHESIS
+    // the flag names the job that raised it, and during its tail the job
+    // whose result it follows
+    reg  [1:0]  tail_port;
+    reg  [15:0] tail_frame;
+
+    always @(posedge clk) begin
+        if (res_valid) begin
+            tail_port  <= port;
+            tail_frame <= frame_no;
+        end
+        if (!rst && fin_walk && {fin_port, fin_frame} != {port, frame_no}) begin
+            $display("ERROR %m: fin shows port %0d frame %0d for the job of port %0d frame %0d",
+                     fin_port, fin_frame, port, frame_no);
+            $stop;
+        end
+        if (!rst && (fin_tail != 2'b00) && {fin_port, fin_frame} != {tail_port, tail_frame}) begin
+            $display("ERROR %m: fin shows port %0d frame %0d after the result of port %0d frame %0d",
+                     fin_port, fin_frame, tail_port, tail_frame);
+            $stop;
+        end
+    end
+`endif
 
     // The fetch starts a cycle after the job is taken, from the job registers
     always @(posedge clk)
