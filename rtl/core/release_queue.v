@@ -397,14 +397,22 @@ module release_queue #(
     // pointers to save a subtraction, or while the port's descriptor queue
     // is full, so that a lane that stays behind sheds its late frames
     // instead of holding the front end until the receive FIFO overflows.
-    // The test is registered to keep the subtraction out of the request
-    // path, so the grant below also waits out a frame freed in the cycle
-    // before the request.
-    wire [9:0] used = fs_wptr - tail_start;
+    // The tail start is registered after its read and the test after the
+    // subtraction, which keeps the read and the subtraction out of the
+    // request path and out of one cycle. The test therefore takes the tail
+    // of two cycles before the request, and the grant below waits out a
+    // frame freed in any of the three cycles before the request. The tail
+    // changes otherwise only with the descriptor of a frame into an empty
+    // queue, which is not late for many cycles after.
+    reg  [9:0] tail_seen;
     reg        short;
 
-    always @(posedge clk)
-        short <= full || (used > SHORT_WORDS) || desc_full;
+    wire [9:0] used = fs_wptr - tail_seen;
+
+    always @(posedge clk) begin
+        tail_seen <= tail_start;
+        short     <= full || (used > SHORT_WORDS) || desc_full;
+    end
 
     // A frame with an alert already sent, or with the result of one of its
     // jobs in, is never abandoned, because the reference model reports no
@@ -413,9 +421,9 @@ module release_queue #(
                          !free_kept;
 
     // The request is registered here and the grant in variant_core, so a
-    // grant answers the conditions of two cycles before, and the room test of
-    // three. It frees the frame only while no frame was freed since the room
-    // test and the frame is still not walked.
+    // grant answers the conditions of two cycles before, the room test of
+    // three and its tail of four. It frees the frame only while no frame was
+    // freed since that tail and the frame is still not walked.
     //
     // An alert taken before the grant cycle shows in free_kept only once
     // its mark has passed the buffer and two engine steps, so the grant is
@@ -425,8 +433,8 @@ module release_queue #(
     // oldest frame and until its result has passed the merge (fin_hold) and
     // the engine (the result input and the engine steps), so that no walked
     // state written back belongs to an abandoned frame. fin_hold compares
-    // with oldest_no a cycle late, which the two cycles after a free cover.
-    reg  [1:0] freed_since;
+    // with oldest_no a cycle late, which the hold after a free covers.
+    reg  [2:0] freed_since;
     reg        ab_hold;
 
     wire ab_fire = ab_gnt && !ab_hold && !mark_valid && !free_walked && !free_kept;
@@ -607,19 +615,33 @@ module release_queue #(
         if (rst) begin
             ab_req      <= 1'b0;
             ab_done     <= 1'b0;
-            freed_since <= 2'b00;
+            freed_since <= 3'b000;
             ab_hold     <= 1'b0;
         end else begin
             ab_req      <= ab_want;
             ab_done     <= ab_fire;
-            freed_since <= {freed_since[0], free_step};
-            ab_hold     <= free_step || (freed_since != 2'b00) ||
+            freed_since <= {freed_since[1:0], free_step};
+            ab_hold     <= free_step || (freed_since != 3'b000) ||
                            mark_valid || mark_has || mark_engine ||
                            fin_hold || res_valid || res_engine;
         end
         if (ab_fire)
             ab_frame_no <= free_no;
     end
+
+`ifndef SYNTHESIS
+    // the room test of a grant that fires stands on the tail of its frame
+    reg [29:0] tail_tested;
+
+    always @(posedge clk) begin
+        tail_tested <= {tail_tested[19:0], tail_seen};
+        if (!rst && ab_fire && tail_tested[29:20] != tail_start) begin
+            $display("ERROR %m: frame %0d abandoned on the room test of tail %0d, its tail is %0d",
+                     free_no, tail_tested[29:20], tail_start);
+            $stop;
+        end
+    end
+`endif
 
     always @(posedge clk) begin
         if (rst)
