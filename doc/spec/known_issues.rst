@@ -17,7 +17,10 @@ sections above give the details, and each figure names the run or test that made
                                                                      the flow table's grant into pg_ref and a release queue's
                                                                      store-room test, each with 9.2 to 10 ns of route. The
                                                                      logic cells fill about 92% of the device and 205 of 208
-                                                                     block RAMs are used
+                                                                     block RAMs are used. Commits 3300d24 and bce8077 load
+                                                                     the fin registers on the flag and register the tail of
+                                                                     the store-room test (sections 10.9 and 7.6). They have
+                                                                     not been placed in the full device
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share

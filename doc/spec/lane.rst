@@ -366,6 +366,19 @@ is ready to end before that. It keeps the flag up for at least two cycles after 
 and drops it when it takes its next job, so an idle lane keeps it. ``fin_age`` counts
 the cycles since, up to 8, and the walk-end register waits for 8.
 
+``fin_port`` and ``fin_frame`` follow the job's port and frame while the flag is down and hold
+while it is up, so their enable comes from the three registers of the flag and not from the walk
+end that raises it. They name the right job only if the flag is down whenever its rise term
+(``fin_rise``) is true. A job is taken in the cycle of the previous job's result at the earliest,
+and the tail of that result keeps the flag up for the two cycles after it. The rise term of the new
+job is true no sooner than four cycles after its hand-off, because its flow read ends no sooner
+than the second cycle after the hand-off, when the first progress sample of the port has passed the
+compare stage (``settle``), and the first cycle of the walk (``init``) raises nothing. The flag is
+therefore down in the cycle of every rise term and in the cycle before it. In the runs of
+``tb_lane`` the shortest interval from a hand-off or a result to the next rise term was 8 cycles.
+The lane stops a simulation when the registers differ from the job's port and frame while the walk
+part of the flag is up, or from the port and frame of the last result during its tail (10.13).
+
 A clear write is ``fw_req`` with ``fw_clear`` set and ``fw_abort`` and ``fw_block`` clear. The
 flow table then writes both group slots of the job's direction invalid and keeps the direction's
 blocked mark, and it ends the job as a write-back does. The result is sent as usual with
@@ -627,6 +640,7 @@ those of the table above.
    With skipping, ports registered           4,560    834    5,318  121.2 MHz   120.0 MHz   128.0 MHz
    With skipping, TRANS pinned               -        -      -      131.4 MHz   125.7 MHz   131.8 MHz
    Frame-end lookup at hand-off, registered  4,626    854    5,440  126.25 MHz  127.10 MHz  125.31 MHz
+   Port and frame of ``fin`` on the flag     4,630    854    5,440  118.43 MHz  132.84 MHz  130.11 MHz
    ========================================  =======  =====  =====  ==========  ==========  ==========
 
 Skipping costs about 420 LUT4, 130 CCU2C and 300 flip-flops a lane, most of it in the 12-bit
@@ -642,11 +656,19 @@ hit records taken straight from ``hq_data`` into the queue (9 levels, free seed 
 and the skip candidate formed from the queue head into the mode (10 levels, pinned seed 2 at
 117.5 MHz).
 
-The last row is the pair of commit 877b154, whose lanes ask the frame-end table at hand-off and
-hold ``fin`` (10.6 and 10.8), placed freely on 2026-12-23 (run record
+The row before the last is the pair of commit 877b154, whose lanes ask the frame-end table at
+hand-off and hold ``fin`` (10.6 and 10.8), placed freely on 2026-12-23 (run record
 2026-12-23-signoff-877b154). Every seed reaches 120 MHz. The worst path of seeds 1 and 3 is the
 transition loop, a TRANS read into another TRANS block's address with 3.4 ns of route, and that
 of seed 2 a lane's job register into the reset of a retire-stage register, with 5.9 ns of route.
+
+The last row is the pair of commit 3300d24, whose lanes load ``fin_port`` and ``fin_frame`` on the
+flag instead of its rise term (10.9), which removes 18 clock enables from the walk end (run record
+2026-12-25-fin-room-ooc). Seed 1 misses 120 MHz at 118.43 MHz on the job state into the enable
+of its own register, 8 LUT levels with 6.61 ns of route. The path has 8 levels in the netlist of
+commit 877b154 as well. Seeds 2 and 3 end in the transition loop and the skip unit. Seeds 4 to 6
+give 124.91, 124.33 and 127.91 MHz, against 129.23, 127.02 and 130.26 MHz for the pair of commit
+877b154, so the mean of six seeds is 126.4 MHz after the change and 127.5 MHz before it.
 
 ``pf_hits`` was placed alone at 120 MHz out of context (``tb/unit/front/ooc.sh SEED pf_hits``):
 622 LUT4, 12 CCU2C, 348 flip-flops and 4 DP16KD, 145.3, 142.0 and 143.2 MHz with seeds 1 to 3.
@@ -732,7 +754,10 @@ current class instead of the next one.
 ``tb_lane`` also checks ``fin`` in every run. A job that writes back its state must have raised
 the flag at least 8 cycles before its write request and hold it until 2 cycles after its result,
 and while the flag is set it must name the port and frame of the job that raised it. Every run
-shows the flag up 10 cycles or more before each write-back.
+shows the flag up 10 cycles or more before each write-back. The lane checks its own registers as
+well, in every simulation that contains it: ``fin_port`` and ``fin_frame`` must equal the job's
+port and frame while ``fin_walk`` is set, and those of the last result while the tail is set
+(10.9). A failure prints a line that begins with ``ERROR`` and stops the run.
 
 The abandonment checks were seen to fail on the planted faults below, each in a copy of the RTL
 and run with ``run.sh 1``. Every other run of those copies passed.
@@ -789,6 +814,8 @@ each in a copy of the RTL. ``tb_frame_end`` was run at seed 1, and ``tb_lane`` w
    Walk end after ``fin_age`` = 4                      5 of 44      ``fin`` late for a write-back
    ``fin`` held one cycle after the result, not two    44 of 44     ``fin`` down after the result
    ``fin_port`` and ``fin_frame`` taken at hand-off    44 of 44     ``fin`` names another job
+   Tail of ``fin`` 16 cycles long, over the next rise  44 of 44     The lane's check of
+                                                                    ``fin_port`` and ``fin_frame``
    ==================================================  ===========  ==============================
 
 A copy in which the count moves one cycle ahead of the table write fails no run. It is
@@ -851,10 +878,12 @@ well.
 * A lane takes 2,708 LUT sites and 16.5 block RAMs against the Architecture's 2,200 and 12.5,
   before skipping added about 420 LUT4 and 130 CCU2C a lane (10.12). The hit records take 4 more
   block RAMs in ``pf_hits``.
-* Out of context the pair reaches 125.31 MHz or more on seeds 1 to 3 with free placement, 4%
-  above the target. The placer may put a lane's TRANS blocks far from their address LUTs, and the
-  seeds move by up to 10% with any change of the netlist (with skipping alone seed 2 had 119.98
-  MHz). With the blocks pinned every seed had 125.7 MHz or more (10.12).
+* Out of context with free placement the pair misses the target on seed 1 at 118.43 MHz, on the
+  job state into its own enable, and reaches 124.33 MHz or more on seeds 2 to 6 (commit 3300d24).
+  The placer may put a lane's TRANS blocks far from their address LUTs, and the seeds move by up
+  to 10% with any change of the netlist (commit 877b154 had 125.31 MHz or more on seeds 1 to 6,
+  and with skipping alone seed 2 had 119.98 MHz). With the blocks pinned every seed had 125.7 MHz
+  or more (10.12).
 * In the synthesized inline image the job state reaches ``fw_req`` through 9 levels, one more than
   when the pair is synthesized alone.
 * The unit testbench runs one pair. Four pairs together are not simulated by it.

@@ -161,26 +161,33 @@ A port requests the abandonment of its oldest frame when all of the following ho
 - the first word of a frame waits at the receive stream of the port (``rx_valid`` and
   ``rx_sof``),
 - in cycle t-1 ``fs_room`` was below 192 words or the port's descriptor queue in the dispatcher
-  held 32 frames (``fd_full``, 6.5), the test being registered,
+  held 32 frames (``fd_full``, 6.5), the test being registered. The queue takes the room from
+  ``fs_wptr`` and the first word of its oldest frame, which it registers after the read, so that
+  word is the one of cycle t-2,
 - the oldest frame held is late and not walked, no alert record of it has been taken by the
   alert collector (its alerted mark is clear), and no result of any of its jobs has been applied,
 - in the inline image, the oldest frame has already been decided by the policy, and in the sensor
   image it is the head of the queue.
 
 The request is registered in the queue (``ab_req``, asserted in cycle t+1), and ``variant_core``
-grants one of the four requests per cycle, round robin, through a register (``ab_gnt``, asserted
-in cycle t+2). No path therefore runs from the status of one port to the memories of another in
-one cycle. A grant in cycle t+2 frees the frame sampled in cycle t only if no frame of the port
-has been freed in cycles t-1 to t+1, so that it is still the oldest frame held and the room test
-still stands, and if it is still not walked, not alerted and without an applied result in cycle
-t+2. Otherwise the grant is void. A port keeps its request while the conditions hold, so a waiting port is granted within
-four cycles, and one port abandons at most one frame every four cycles. The frame is freed and counted in cycle t+2, and frame event 1 is
-emitted. In cycle t+3 ``ab_valid`` is asserted for one cycle with ``ab_port`` and
-``ab_frame_no``, the number of the freed frame, once for every abandoned frame. The lanes and the
-dispatcher then end the frame's jobs without write-back and without alert records, and the flow
-table marks the connection direction for resynchronization, so that its next frame starts from
-the group's ``start`` state. A frame with an error is never abandoned, because its jobs end
-without write-back anyway.
+grants one of the four requests per cycle, round robin, through a register (``ab_gnt``, asserted in
+cycle t+2). No path therefore runs from the status of one port to the memories of another in one
+cycle. A grant in cycle t+2 frees the frame sampled in cycle t only if no frame of the port has
+been freed in cycles t-2 to t+1, so that it is still the oldest frame held and the room test stands
+on its first word, and if it is still not walked, not alerted and without an applied result in
+cycle t+2. Otherwise the grant is void. The first word changes otherwise only when a descriptor
+enters an empty queue, and that frame is not late for many cycles after. A port keeps its request
+while the conditions hold, so a waiting port is granted within four cycles, and one port abandons
+at most one frame every five cycles. ``release_queue`` checks in simulation that the room test of
+every grant that frees a frame took the first word of that frame. The check failed in
+``tb_release`` and ``tb_capture`` on a copy of the RTL whose grants waited out the frees of three
+cycles only, which both testbenches' other checks passed. The frame is freed and counted in cycle
+t+2, and frame event 1 is emitted. In cycle t+3 ``ab_valid`` is asserted for one cycle with
+``ab_port`` and ``ab_frame_no``, the number of the freed frame, once for every abandoned frame. The
+lanes and the dispatcher then end the frame's jobs without write-back and without alert records,
+and the flow table marks the connection direction for resynchronization, so that its next frame
+starts from the group's ``start`` state. A frame with an error is never abandoned, because its jobs
+end without write-back anyway.
 
 A frame with an alert is never abandoned either, and no alert record of an abandoned frame is
 written or counted, because a record cannot be taken back once it is queued for the host and the
@@ -387,26 +394,31 @@ the release_results merge and the abandonment block of ``variant_core`` over fou
 harness holds a copy of that block, which the script compares with ``variant_core`` before each
 run. The table below gives the clock rates of the run recorded as release-ooc-2026-12-20 for
 regs, counters and capture_writer, and for the release and alert units those of
-``flow/ooc_units.sh`` on the RTL of commit 877b154 (release, run record
-2026-12-23-signoff-877b154) and e7436cb (alert, run record 2026-12-23-signoff-92d85dd).
+``flow/ooc_units.sh`` on the RTL of commit bce8077 (release, run record 2026-12-25-fin-room-ooc)
+and e7436cb (alert, run record 2026-12-23-signoff-92d85dd).
 
 .. table:: Out-of-context clock rate per unit and seed
 
    ===========================  ======  ======  ======  =====
    Unit                         Seed 1  Seed 2  Seed 3  COMB
    ===========================  ======  ======  ======  =====
-   Release, inline image        138.26  140.65  130.24  2,739
-   Release, sensor image        135.06  128.32  134.30  3,021
+   Release, inline image        148.46  146.50  145.94  2,739
+   Release, sensor image        143.16  138.37  139.76  3,023
    alert_collector, alert_fifo  151.24  140.96  147.10  746
    regs                         182.15  180.15  188.96  383
    counters                     134.55  143.86  145.82  1,631
    capture_writer               184.54  171.53  179.24  681
    ===========================  ======  ======  ======  =====
 
-The worst paths of the release unit run within one queue, from the free status of the oldest
-frame into the pick or deadline scanner's offset (14 levels, 7.23 ns, inline seed 1, and 7.79 ns,
-sensor seed 2), or from the engine's status copy into the free or engine status RAM (inline seeds
-2 and 3, sensor seed 1).
+The worst paths of the release unit run within one queue, from the oldest frame's number through
+its free status into the pick or deadline scanner's offset (12 or 13 levels, 6.74 to 6.99 ns,
+inline seeds 1 and 3 and sensor seed 1), or from the engine's status copy into the free, head or
+engine status RAM (6.83 to 7.23 ns, inline seed 2 and sensor seeds 2 and 3). On the RTL of commit
+877b154, before the tail of the room test was registered, the unit reached 138.26, 140.65 and
+130.24 MHz (inline) and 135.06, 128.32 and 134.30 MHz (sensor) on the same paths. The room test
+was not the worst path of any seed before or after. By ``flow/depth.py`` it took 7.15 levels from
+``free_no`` through the tail-start RAM into ``short`` before, and takes 3 levels into the
+registered tail and 6 from there into ``short`` now.
 The alert unit is limited by its drop test of 7.6, from the latched port through the horizon
 select and its 16-bit compare into the FIFO's word count (7.09 ns, seed 2).
 
@@ -427,11 +439,9 @@ select and its 16-bit compare into the FIFO's word count (7.09 ns, seed 2).
   outputs. Paths between units are timed in none of them, in particular the two halves of the
   late lookup (7.9), the queues' hand-off to the capture writer and the lanes' port B requests
   into the registered arbiter (7.1).
-- The inline image placed with these units reached 81.05 and 93.02 MHz on the core clock (seeds 1
-  and 2, run record 2026-12-21-pnr-inline-late-lookup), limited by the lanes. Those runs report
-  only the worst path of the clock, so the margin of the release paths in the full device is not
-  known.
-- The release unit met 120 MHz on seed 1 by 0.8 MHz only. Its worst path is the free decision
-  into the offset counters, which all take ``free_step`` at the end of a carry chain.
+- The store-room test was the worst path of inline seed 3 in the layout of commit 877b154
+  (11.99 ns, 9.65 ns of it routing, run record 2026-12-23-layout-877b154). Its tail is registered
+  since commit bce8077, which has not been placed in the full device. The layouts report only the
+  worst path of each clock, so the margin of the other release paths there is not known.
 - The resource table of 7.12 was counted before the late lookup was split. The collector has
   since gained about 45 flip-flops for the stage register and its word count.

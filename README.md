@@ -64,7 +64,7 @@ section 11, list every open item with its reason.
 | Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42, 5a8ebc8, 0342763, f41f5e6, e7436cb, 92d85dd and 877b154, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-23-layout-877b154.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
 | Dispatcher rate | 11.05 and 11.12 cycles per frame on hits and 14.01 and 14.09 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 14.02 cycles per frame on hits (four ports of minimum-size frames in one set at line rate) and 18.04 on inserts; a lane whose queue is full holds up only the ports whose head frame waits for it, and a lane loaded by minimum-size jobs hands a bucket to a lighter lane, a second bucket to another lane than the first | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, `lane_second_move`, commit 966e448, the same figures at commit e7436cb |
-| Units out of context at 120 MHz | flow unit 127.50, 123.11 and 121.46 MHz; lane pair 126.25, 127.10 and 125.31 MHz placed freely; release path 130.24 to 140.65 (inline) and 128.32 to 135.06 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `tb/unit/flow/ooc.sh`, `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb, `tb/unit/lane/ooc.sh` and the release path on that of commit 877b154 (`doc/spec/flow.rst` 6.12, `doc/spec/lane.rst` 10.12, `runs/2026-12-23-signoff-877b154.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
+| Units out of context at 120 MHz | flow unit 127.50, 123.11 and 121.46 MHz; lane pair 118.43, 132.84 and 130.11 MHz placed freely, seed 1 below 120 MHz on the job state into its own enable; release path 145.94 to 148.46 (inline) and 138.37 to 143.16 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `tb/unit/flow/ooc.sh`, `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb, `tb/unit/lane/ooc.sh` on that of commit 3300d24 and the release path on that of commit bce8077 (`doc/spec/flow.rst` 6.12, `doc/spec/lane.rst` 10.12, `runs/2026-12-25-fin-room-ooc.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
 | Rate runs, 10 ms at line rate on four ports | `make rate`: 8 of 8 runs as listed. Minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; the deadline runs, with 1,345 frames abandoned, give the single-lane model's 38 alerts; no run loses a frame | `runs/rate-2026-12-23-877b154.md`, on the RTL of commit 877b154 |
 | Line coverage of the testbench | 96.5% of 4,883 RTL lines, 95.6% from the 44 top-level runs alone; seven files below 90% (K21) | `make coverage` on the RTL of commit 877b154 (tree of commit fa5ed30), `runs/2026-12-23-signoff-877b154.md` |
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit 877b154 (tree of commit fa5ed30), `runs/2026-12-23-signoff-877b154.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
@@ -78,7 +78,7 @@ section 11, list every open item with its reason.
 
 | Item | State |
 |---|---|
-| Core clock in the full device | on the RTL of commit 877b154, placed freely without the lock, the inline image meets 90 MHz on the committed seed 1 (92.40 MHz) and reaches 83.39 MHz on seed 3, but the sensor image misses 90 MHz on both of its finished seeds, 89.06 MHz on seed 1 and 88.90 MHz on seed 2, where commit 92d85dd reached 91.35 and 91.40 MHz; sensor seeds 3 and 4 and inline seeds 2 and 4 did not finish routing and were stopped. The new worst path is the enable of a lane's `fin` registers, which spans the device; the others are the flow table's grant into `pg_ref` and a release queue's store-room test. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 92.3% (sensor) and 92.0% (inline) of the logic cells and 205 of 208 block RAMs. The release rule of the committed seed and one other is therefore not met for the sensor image, and `make release`, whose locked placement does not route, has not passed (K25) (`runs/2026-12-23-layout-877b154.md`, K2) |
+| Core clock in the full device | on the RTL of commit 877b154, placed freely without the lock, the inline image meets 90 MHz on the committed seed 1 (92.40 MHz) and reaches 83.39 MHz on seed 3, but the sensor image misses 90 MHz on both of its finished seeds, 89.06 MHz on seed 1 and 88.90 MHz on seed 2, where commit 92d85dd reached 91.35 and 91.40 MHz; sensor seeds 3 and 4 and inline seeds 2 and 4 did not finish routing and were stopped. The new worst path is the enable of a lane's `fin` registers, which spans the device; the others are the flow table's grant into `pg_ref` and a release queue's store-room test. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 92.3% (sensor) and 92.0% (inline) of the logic cells and 205 of 208 block RAMs. The release rule of the committed seed and one other is therefore not met for the sensor image, and `make release`, whose locked placement does not route, has not passed (K25) (`runs/2026-12-23-layout-877b154.md`, K2). Commits 3300d24 and bce8077 load the `fin` registers on the flag and register the tail of the store-room test, and have not been placed in the full device (`runs/2026-12-25-fin-room-ooc.md`) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lasting lane overload | a walked minimum-size job takes about 41 cycles of its lane (46.6 at commit 990eb61), so two ports of such frames on one lane keep up only by abandonment, and which port's frames are abandoned follows from the dispatcher's order: `lane_bucket` seeds 1 and 5 lose nothing but abandon no frame of port 0, against the case's rule (K19, `runs/2026-12-23-lane-bucket-877b154.md`) |
 | One flow-table set at line rate | one set keeps up with four ports of minimum-size frames only when they hit and carry one job; four ports of new connections in one set, or two jobs a frame on three ports, fall behind (`set_line3_two` and `set_line_two`, listed misses of `tb/unit/flow/run.sh`) (K29) |
