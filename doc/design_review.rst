@@ -138,4 +138,11 @@ The findings and their status are listed in the table below.
                                      next frame, where the model clears it; two              that frame meanwhile, and the walk ends at    twice on the RTL before; unit tests of
                                      ports in one bucket also overflowed, a                  least eight cycles after fin; the lane asks   tb_release, tb_lane and tb_frame_end
                                      walked minimum job taking 46.6 cycles                   the frame-end table at hand-off
+   B18   One flow-table set at       Four ports of new connections in one set: a   high      A frame end that is in at the take is         Top-level cases set_insert_line and
+         line rate                   set served 18 cycles an insert against 15.1,            committed with the lookup, a lookup keeps     set_retry_lanes, which lose frames on the
+                                     so 16 to 21 frames a port overflowed the                only lane writes off its set while it reads   RTL before; unit cases set_line_two,
+                                     receive FIFOs in 640; three ports of two jobs           the ways, and a head retried for room waits   set_line3_two and set_rate_insert (15.1
+                                     a frame in one set lost 17 to 155 a port in             for room, deepest port queue first            cycles)
+                                     700, because a retry for room held the set
+                                     and locked it against the lanes
    ====  ==========================  ============================================  ========  ============================================  ============================================

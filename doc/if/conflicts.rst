@@ -71,9 +71,15 @@ one read-modify-write engine.
    ==============================  =================================================================
    Requests                        Outcome
    ==============================  =================================================================
-   Lane state access and a         The lookup locks the set for its read-modify-write. A lane's
-   dispatcher lookup or insert     read or write-back to an entry of that set waits until the
-   in the same set                 lock is released
+   Lane state access and a         A lane's write-back to an entry of the set waits while the
+   dispatcher lookup or insert     lookup reads the set's ways, and any access waits from the
+   in the same set                 lookup's result cycle until the set is unlocked (one cycle for
+                                   a hit, four for an insert). A drop verdict written while the
+                                   ways are read counts as written after the lookup
+   A frame whose lane queue is     The frame's lookup is retried and the frame waits in its
+   full                            descriptor queue until the lane queue has room. Frames of
+                                   several ports waiting for one lane queue are let go one at a
+                                   time, the port with the most queued frames first
    Lane write-back and the         The evicted entry moves to the victim buffer, and the jobs that
    eviction of its entry           hold it read and write it there. The victim is freed once its
                                    bucket has no job from before the eviction

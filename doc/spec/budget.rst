@@ -180,18 +180,19 @@ of the same set at line rate.
    Minimum-size frames of the other port           one per 60.5 cycles, 18.3 per period
    Frames completing after the next descriptor     (1,107 - 53) / 60.5 = 17.4, at most 18
    Descriptor queue per port                       32 frames
-   Cycles per waiting frame                        14 for a hit, 17 for an insert
-   Frames of the set served per second             6.4 M for hits, 5.0 M for inserts
+   Cycles per waiting frame                        10 for a hit, 13 for an insert
+   Frames of the set served per second             9.0 M for hits, 6.8 M for inserts
    ==============================================  ==========================================
 
-The cycles per waiting frame run from one lookup of the set to the next (6.5). The next frame of
+The cycles per waiting frame run from one lookup of the set to the next (6.5). A waiting frame's
+end is in at its take, so its lookup commits it in the cycle after the unlock. The next frame of
 the set runs its prep steps during the lookup of the frame before, and its lookup follows that
-frame's end by four cycles. They were measured in the unit cases ``set_rate_hit`` (14.02) and
-``set_rate_insert`` (18.04, where some inserts retry while the victim of their way drains).
+commit by two cycles. They were measured in the unit cases ``set_rate_hit`` (10.02) and
+``set_rate_insert`` (13.30, where some inserts retry while the victim of their way drains).
 
 A frame's next descriptor is younger than every frame of the set that completed before it, so it
 waits until they have ended. In each period the other port's frames that completed while the
-full-size frame was pending therefore drain first, 18 x 14 = 252 cycles, and the next full-size
+full-size frame was pending therefore drain first, 18 x 10 = 180 cycles, and the next full-size
 frame is then looked up and pends for the rest of its frame, at least 640 cycles. The other port
 completes at most 18 frames in that time, so the queue does not grow from period to period and
 the port keeps up. All 18 wait in the queue of 32, and every descriptor is taken within 4 cycles
@@ -200,11 +201,12 @@ up at most 409 cycles after their descriptors. The other direction of the connec
 bytes every 2.7 us, as the acknowledgements of a TCP download, leaves at most 5 frames waiting
 (unit case ``order``).
 
-One set serves 6.4 M frames/s when its frames hit, so four ports of minimum-size frames in one set
-(5.95 M frames/s) are dispatched at line rate (unit case ``set_line``). When every frame opens a
-new connection it serves 5.0 M frames/s, enough for three such ports (4.46 M frames/s, unit case
-``set_line3_insert``) but not for four. The lanes of a busy set can fall behind first, because
-they reach its entries only while it is unlocked (6.12).
+One set serves 9.0 M frames/s when its frames hit and 6.8 M frames/s when every frame opens a new
+connection, so four ports of minimum-size frames in one set (5.95 M frames/s) are dispatched at
+line rate either way (unit cases ``set_line`` and ``set_line3_insert``, top-level case
+``set_insert_line``). A lookup keeps lane writes off its set for five of its cycles and every lane
+access for one cycle on a hit and four on an insert (6.9), so the lanes of a busy set keep up with
+two jobs a frame on four ports (unit cases ``set_line3_two`` and ``set_line_two``).
 
 A front end waits at a frame end until its descriptor has been taken (3.1). A descriptor is taken
 within 4 cycles of its offer while its port's queue holds fewer than 32 frames, so the front end

@@ -81,14 +81,13 @@ sections above give the details, and each figure names the run or test that made
                                                                      seed 1 and none with the CI seed, against 549 with
                                                                      payload-only migration counts (section 6.12). Two ports
                                                                      of minimum-size frames in one bucket (``lane_bucket``)
-                                                                     pass at the CI seed: port 1's frames are abandoned
-                                                                     while port 0's are walked, at about 41 cycles a walked
-                                                                     job and 10 an abandoned one, against 60.5 for
-                                                                     the pair. Of seeds 1 to 6, seeds 1 and 5 lose no frame
-                                                                     and match the model but abandon no frame of port 0,
-                                                                     which the case requires, so the margin rests on which
-                                                                     port the dispatcher serves first (run record
-                                                                     2026-12-23-lane-bucket-877b154)
+                                                                     lose no frame at the CI seed or at seeds 1 to 6, at
+                                                                     about 41 cycles a walked job and 10 an abandoned one,
+                                                                     against 60.5 for the pair. The waiting heads share the
+                                                                     freed room, but port 1 sheds 243 to 259 frames and
+                                                                     port 0 only 0 to 15, and none at seed 2, where the
+                                                                     case's floor of one fails (run record
+                                                                     2026-12-25-set-line-mend)
    K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
          lane load                                                   9 verdicts are late in each image, none abandoned
                                                                      (run record rate-2026-12-23-877b154). The queues move
@@ -147,18 +146,17 @@ sections above give the details, and each figure names the run or test that made
                                                                      victim. The rate monitor found 121 victim stalls from 6
                                                                      frames in 2 ms of the overload mix, with no eviction;
                                                                      alerts are unchanged
-   K29   One flow-table set keeps up with four ports of minimum-     A set serves 6.4 M frames/s on hits and 5.0 M/s when every
-         size frames only when they hit and carry one job            frame opens a connection, so four ports of new
-                                                                     connections in one set (5.95 M/s) fall behind. Lanes reach
-                                                                     a busy set's entries only while it is unlocked, so with
-                                                                     two jobs a frame they take 32.4 cycles a job against
-                                                                     30.25; the flow unit cases set_line3_two and
-                                                                     set_line_two are listed misses of its run.sh (sections
-                                                                     6.12 and 8.8)
    K30   The takes follow the wire only while a port's descriptor    A front end waits at its frame end while its queue holds
          queue has room                                              32 frames, for example behind a set pending for 32
                                                                      minimum-size frame times or behind a lane that stays full,
                                                                      and that port's later frames then take their set after
                                                                      frames of other ports that completed later, so alerts can
                                                                      differ from the reference model's (section 8.8)
+   K31   Long runs of one flow-table set at line rate are not        Two evicting frames of one set that complete within the
+         checked against the model                                   model's order margin stop the model, so
+                                                                     ``set_insert_line`` ends at 640 frames a port. Three
+                                                                     overloaded ports of two jobs a frame send frame events
+                                                                     close to the host bridge rate, so ``set_retry_lanes``
+                                                                     runs 600 frames a port, and at 700 one record was lost
+                                                                     (section 6.12)
    ====  ==========================================================  ========================================================

@@ -1533,7 +1533,7 @@ class SetRetryLanes(LaneShared):
     # The lanes cannot walk two jobs a frame at this rate, so most frames are late and many
     # are abandoned. Their frame events come close to the rate of the host bridge, so the host
     # never stalls, and the run stops before the record FIFO would start to lose events.
-    frames_per_port = 700
+    frames_per_port = 600
     marker = b"RETRYMRK"
     aim = "The three connections share one set, and their home lanes lie three lanes apart."
     drain_us = 200

@@ -652,7 +652,7 @@ def case_set_rate(seed, insert, count=150):
                    length=6 if port % 2 == 0 else 18, delay=8 if port % 2 == 0 else 14,
                    walk=rng.randrange(2))
     stim.rate_from = start
-    stim.rate_max = 18.5 if insert else 15.1
+    stim.rate_max = 15.1
     return stim
 
 

@@ -171,9 +171,11 @@ FAULTS = [
     # descriptor queues of 16 frames
     ("dispatcher.v", "localparam QB = 5;", "localparam QB = 4;", "wire_order:1"),
     # a victim drains in the cycle after it is taken, before its pending flag is valid
-    ("flow_table.v", ["drain_now <= (eng == E_FE) && !fe_bad[fe_cur] && pend_hasvic[fe_cur];",
-                      "if (drain_now && fe_vic_hot[i]) vic_state[i] <= V_DRAIN;"],
-     ["drain_now <= take_now;", "if (drain_now && new_vic == i[2:0]) vic_state[i] <= V_DRAIN;"], "r7"),
+    ("flow_table.v", ["drain_now <= ((eng == E_FE) && !fe_bad[fe_cur] && pend_hasvic[fe_cur]) ||",
+                      "if (drain_now && fe_vic_hot[i]) vic_state[i] <= V_DRAIN;",
+                      "if (vic_state[i] == V_DRAIN && !vic_pending[i] && vic_young[i] == 2'd0)"],
+     ["drain_now <= take_now || 1'b0 &&", "if (drain_now && new_vic == i[2:0]) vic_state[i] <= V_DRAIN;",
+      "if (vic_state[i] == V_DRAIN && !vic_pending[i])"], "r7"),
     # the pending frame's record keeps the victim of an earlier frame end
     ("flow_table.v", "fe_vic    <= pend_vic[fe_cur];", "fe_vic    <= fe_vic;", "r7 rollback"),
     # the hand-off ignores the set lock
@@ -190,6 +192,21 @@ FAULTS = [
     # a verdict written to a drained victim is lost
     ("flow_table.v", "wire       sp_push = (sp_commit && sp_live && (|sp_new)) || (sp_lane && sp_new != sp_old);",
      "wire       sp_push = sp_commit && sp_live && (|sp_new);", "spill"),
+    # lane writes go ahead while port A reads the ways of their set
+    ("flow_table.v", ["(fw_req[l] && !busy_fw[l] && !set_wlocked[l])",
+                      "other_next[l]   = locked_next[l] || (look_read && inf_set[l] == lock_set && !lane_read[l]);",
+                      "assign pick_same  = |(pick & look_same & ~lane_read);"],
+     ["(fw_req[l] && !busy_fw[l])", "other_next[l]   = locked_next[l];", "assign pick_same  = 1'b0;"],
+     "set_line_two:1 dense"),
+    # a lookup takes the frame end of a bad frame with it
+    ("dispatcher.v", "prep_end  <= fe_wait[prep_port] != {(QB+1){1'b0}} && !fe_bad[{prep_port, prep_frame[QB-1:0]}];",
+     "prep_end  <= fe_wait[prep_port] != {(QB+1){1'b0}};", "rollback random r7"),
+    # the dispatcher passes on a frame end that the lookup took
+    ("dispatcher.v", "(fe_stored[i] && !(look_done && cur_end && cur_port == i[1:0]))", "fe_stored[i]",
+     "rate_hit:1"),
+    # a victim of an insert that took its frame end is freed before its pending flag is valid
+    ("flow_table.v", "if (vic_state[i] == V_DRAIN && !vic_pending[i] && vic_young[i] == 2'd0)",
+     "if (vic_state[i] == V_DRAIN && !vic_pending[i])", "set_rate_insert:1 line_insert:1"),
 ]
 
 
