@@ -21,7 +21,7 @@ from dyer.traffic import CASES, Context, cases
 
 CI_FRAME_LIMIT = 400
 RATE_CASES = {"min_size_long", "lane_shared", "set_three_ports", "lane_bucket", "lane_second_move",
-              "lane_three_start"}
+              "lane_three_start", "set_insert_line", "set_retry_lanes"}
 
 
 class StubContext(Context):
