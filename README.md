@@ -55,7 +55,7 @@ section 11, list every open item with its reason.
 | Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set; the model skips, ages entries and keeps blocked marks exactly as the lanes and the flow table do | `tests/unit`, commit d31e13f |
 | Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit d31e13f |
-| Top-level testbench against the model | All forty-six CI cases match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) an RST whose header arrives before another port's frame of its set (`rst_order`, both images), and three ports of minimum-size frames on one home lane, after a first move (`lane_second_move`) and from one moment (`lane_three_start`), where a second bucket must move to a lane of its own, two ports of minimum-size frames in one bucket (`lane_bucket`), which no move can relieve, without loss by abandonment, four ports of minimum-size frames of new connections in one flow-table set (`set_insert_line`) and three ports of two jobs a frame in one set (`set_retry_lanes`), without loss; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `lane_bucket` passes at its CI seed and at seeds 1, 3, 4, 5 and 6; seed 2 loses no frame but abandons none of port 0, which the case requires (K19). No frame is abandoned within 64 cycles of a write-back of its state (simulation check). `make top`: 47 passed, the 46 cases and the comparator's self-test | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-23-fault-cases.md`, `runs/2026-12-23-lane-bucket-877b154.md`, `runs/2026-12-25-set-line-cases.md`, `runs/2026-12-25-set-line-mend.md`, `make test` on the RTL of commit 077c2e0 (47 passed) |
+| Top-level testbench against the model | All forty-six CI cases match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) an RST whose header arrives before another port's frame of its set (`rst_order`, both images), and three ports of minimum-size frames on one home lane, after a first move (`lane_second_move`) and from one moment (`lane_three_start`), where a second bucket must move to a lane of its own, two ports of minimum-size frames in one bucket (`lane_bucket`), which no move can relieve, without loss by abandonment, four ports of minimum-size frames of new connections in one flow-table set (`set_insert_line`) and three ports of two jobs a frame in one set (`set_retry_lanes`), without loss; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `lane_bucket` passes at its CI seed and at seeds 1, 3, 4, 5 and 6; seed 2 loses no frame but abandons none of port 0, which the case requires (K19). No frame is abandoned within 64 cycles of a write-back of its state (simulation check). `make top`: 47 passed, the 46 cases and the comparator's self-test | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-23-fault-cases.md`, `runs/2026-12-23-lane-bucket-877b154.md`, `runs/2026-12-25-set-line-cases.md`, `runs/2026-12-25-set-line-mend.md`, `make test` on the RTL of commit 0c1c0c6 (47 passed) |
 | Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
@@ -63,7 +63,7 @@ section 11, list every open item with its reason.
 | Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit 877b154 every finished routed image passes: hold margin 1.50 to 2.14 ns, input setup 2.20 to 3.10 ns and output 0.81 to 1.64 ns on sensor seeds 1 and 2 and inline seeds 1 and 3 | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-23-layout-877b154.md` |
 | Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42, 5a8ebc8, 0342763, f41f5e6, e7436cb, 92d85dd and 877b154, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-23-layout-877b154.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
-| Dispatcher rate | 10.04 cycles per frame on hits and 13.06 on inserts (`rate_hit`, `rate_insert`), 10.55 and 10.58 on hits and 13.51 and 13.52 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 10.02 cycles per frame on hits and 13.30 on inserts, so four ports of minimum-size frames that all open new connections in one set keep up (`set_insert_line`), and the lanes of such a set keep up with two jobs a frame (`set_line3_two`, `set_line_two`); a head frame whose lane queue is full waits for room without holding the engine, and the ports that share the lane dispatch alike (`set_retry_lanes`) | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, `lane_second_move`, `runs/2026-12-25-set-line-mend.md`, on the RTL of commit 077c2e0 |
+| Dispatcher rate | 10.04 cycles per frame on hits and 13.06 on inserts (`rate_hit`, `rate_insert`), 10.55 and 10.58 on hits and 13.51 and 13.52 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 10.02 cycles per frame on hits and 13.30 on inserts, so four ports of minimum-size frames that all open new connections in one set keep up (`set_insert_line`), and the lanes of such a set keep up with two jobs a frame (`set_line3_two`, `set_line_two`); a head frame whose lane queue is full waits for room without holding the engine, and the ports that share the lane dispatch alike (`set_retry_lanes`) | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, `lane_second_move`, `runs/2026-12-25-set-line-mend.md`, on the RTL of commit 0c1c0c6 |
 | Units out of context at 120 MHz | flow unit 127.50, 123.11 and 121.46 MHz; lane pair 118.43, 132.84 and 130.11 MHz placed freely, seed 1 below 120 MHz on the job state into its own enable; release path 145.94 to 148.46 (inline) and 138.37 to 143.16 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `tb/unit/flow/ooc.sh`, `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb, `tb/unit/lane/ooc.sh` on that of commit 3300d24 and the release path on that of commit bce8077 (`doc/spec/flow.rst` 6.12, `doc/spec/lane.rst` 10.12, `runs/2026-12-25-fin-room-ooc.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
 | Rate runs, 10 ms at line rate on four ports | `make rate`: 8 of 8 runs as listed. Minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; the deadline runs, with 1,345 frames abandoned, give the single-lane model's 38 alerts; no run loses a frame | `runs/rate-2026-12-23-877b154.md`, on the RTL of commit 877b154 |
 | Line coverage of the testbench | 96.5% of 4,883 RTL lines, 95.6% from the 44 top-level runs alone; seven files below 90% (K21) | `make coverage` on the RTL of commit 877b154 (tree of commit fa5ed30), `runs/2026-12-23-signoff-877b154.md` |
