@@ -482,8 +482,18 @@ module dispatcher #(
     reg  [1:0]  wait_need  [0:3];
     reg  [1:0]  wait_port;
     reg  [1:0]  wait_at;
+    reg  [1:0]  wait_at1;
+    reg  [1:0]  wait_at2;
+    reg  [3:0]  wait_q1;
+    reg  [1:0]  wait_n1;
+    reg  [1:0]  wait_n2;
+    reg  [5:0]  wait_fill;
     reg         wait_ok;
     reg         wait_first;
+    reg         wait_first1;
+    reg         wait_first2;
+    reg         wait_block;
+    reg         wait_mine;
     reg  [3:0]  wait_go;
     reg  [3:0]  wait_same;
     reg  [3:0]  wait_ahead;
@@ -1170,15 +1180,23 @@ module dispatcher #(
         // engine and its set busy. The test is only a hint, because the
         // flow table tests the room again at the lookup.
         wait_port <= wait_port + 2'd1;
-        wait_at   <= wait_port;
-        wait_ok   <= ({1'b0, q_wr[wait_queue[wait_port]] - q_fin[wait_queue[wait_port]]} +
-                      {5'd0, wait_need[wait_port]}) <= 7'd32;
         // Heads that wait for one queue are let go with the port of most
         // queued frames first, and in the order in which they began to wait
         // among equals, so that the ports share the room that a full lane
-        // frees and their descriptor queues fill alike.
-        wait_first <= !(|wait_ahead);
-        if (wait_ok && wait_first && wait_room[wait_at]) begin
+        // frees and their descriptor queues fill alike. The test runs over
+        // three registered steps, so one head is let go at a time.
+        wait_at1    <= wait_port;
+        wait_q1     <= wait_queue[wait_port];
+        wait_n1     <= wait_need[wait_port];
+        wait_first1 <= !(|wait_ahead);
+        wait_at2    <= wait_at1;
+        wait_fill   <= q_wr[wait_q1] - q_fin[wait_q1];
+        wait_n2     <= wait_n1;
+        wait_first2 <= wait_first1;
+        wait_at     <= wait_at2;
+        wait_ok     <= ({1'b0, wait_fill} + {5'd0, wait_n2}) <= 7'd32;
+        wait_first  <= wait_first2;
+        if (wait_ok && wait_first && wait_room[wait_at] && !(|wait_go)) begin
             wait_room[wait_at] <= 1'b0;
             wait_go[wait_at]   <= 1'b1;
         end
@@ -1386,7 +1404,9 @@ module dispatcher #(
         wr_q       <= job_write ? wr_q + 6'd1 : q_wr[job_queue];
         // A frame does not take room that a waiting head of another port is
         // owed, unless its own head was let go first.
-        room_early <= room_need && (wait_go[cur_port] || !(|wait_same));
+        wait_block <= |wait_same;
+        wait_mine  <= wait_go[cur_port];
+        room_early <= room_need && (wait_mine || !wait_block);
 
         case (back)
             B_LOOK: begin
