@@ -314,10 +314,10 @@ In simulation the dispatcher stops the run when a job is written into a full que
 A retried frame returns to the head of its queue and waits there until its lane queue shows room
 for its jobs (``wait_room``), so a full lane does not keep the engine busy with retries, and its
 set stays open to the lanes meanwhile. One port a cycle, the fill of the queue that a waiting head
-needs is compared with its jobs, and the head is let go once they fit. The test is only a hint,
-because the flow table tests the room again at the lookup. Heads of several ports that wait for
-one queue are let go one at a time, first the port with the most frames in its descriptor queue
-and among equals the one that began to wait first. A frame of another port that finds a head
+needs is compared with its jobs over three registered steps, and the head is let go once they
+fit, one head at a time. The test is only a hint, because the flow table tests the room again at
+the lookup. Heads of several ports that wait for one queue are let go first the port with the
+most frames in its descriptor queue and among equals the one that began to wait first. A frame of another port that finds a head
 waiting for its queue is retried as well, unless its own head was let go, so the room that a
 full lane frees goes to the waiting heads in that order. The ports that share a full lane
 therefore dispatch alike and their descriptor queues fill alike, and each sheds frames by
@@ -876,7 +876,9 @@ divided by the records between them. ``tb/unit/flow/planted.py`` runs cases on c
 with 59 planted faults, among them one for each check and assertion above, and one that restores
 the engine schedule of the run before, which fails the rate of ``line_insert``. A move that starts
 while side-queue jobs still run is not caught, because load-driven migration never produces the
-three overlapping moves it needs, and only ``migration.m`` covers it.
+three overlapping moves it needs, and only ``migration.m`` covers it. Frame ends that go ahead of a lookup of
+another set are no longer caught by a rate, because a frame end that comes with its lookup never
+waits for the engine.
 
 6.12 Known issues
 ~~~~~~~~~~~~~~~~~
@@ -894,19 +896,23 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
 * Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) the
   unit is placed in ``tb/unit/flow/ooc_flow_io.v``, which drives every input from a register and
   ends every output at one, so the lanes' request lines are timed through the round robin. On the
-  RTL of commit e7436cb (11,691 LUT4, 646 carry cells, 9,210 flip-flops, 22 DP16KD) it reaches
-  127.50, 123.11 and 121.46 MHz on seeds 1 to 3 against the 120 MHz target. The table below gives
-  the worst path of each seed.
+  RTL of commit 45df216 (12,238 LUT4, 664 carry cells, 9,313 flip-flops, 22 DP16KD) it reaches
+  119.02, 114.90 and 116.97 MHz on seeds 1 to 3, below the 120 MHz target and below the 127.50,
+  123.11 and 121.46 MHz of commit e7436cb. The write lock of 6.9 adds a term to every lane's
+  eligibility, so a copied request reaches the round robin through one more level, and that path
+  limits two seeds. The table below gives the worst path of each seed.
 
-  .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh``, commit e7436cb
+  .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh``, commit 45df216
 
      ====  =========  ========================================================================
      Seed  Fmax MHz   Worst path
      ====  =========  ========================================================================
-     1     127.50     A lane's copied read request through the grant into the victim buffer's
-                      live flags, 7.85 ns
-     2     123.11     The engine's stage into the bucket map's address, 8.12 ns
-     3     121.46     A set lock through the grant into ``pg_vic``, 8.24 ns
+     1     119.02     A lane's copied read request through the round robin into
+                      ``grant_ref``, 8.40 ns
+     2     114.90     The engine's stage through ``ev_req`` into the bucket map's address,
+                      8.70 ns
+     3     116.97     A lane's copied write request through the write lock, the round robin
+                      and ``grant_ref`` into a victim's live flag, 8.55 ns
      ====  =========  ========================================================================
 
   The harness does not model the distance from the lanes. The dispatcher therefore keeps its own
@@ -981,10 +987,9 @@ three overlapping moves it needs, and only ``migration.m`` covers it.
   frames a port) no frame is lost at the CI seed or at clock seeds 1 to 6. A walked job takes the
   shared lane about 41 cycles and an abandoned one about 10, against 60.5 cycles for a frame of
   each port, so the lane keeps up only while most frames of the two ports together are
-  abandoned. The waiting heads share the freed room (6.5), but port 1's descriptor queue still
-  reaches 32 frames more often than port 0's, so port 1 sheds 243 to 259 frames and port 0 only
-  0 to 15. At clock seed 2 port 0 sheds none, which the case counts as a failure (run record
-  2026-12-25-set-line-mend).
+  abandoned. The waiting heads share the freed room (6.5), and both ports shed frames, port 0 4 to
+  43 and port 1 207 to 261 over the seven seeds, because port 1's descriptor queue still reaches
+  32 frames more often than port 0's (run record 2026-12-25-set-line-mend).
 * Loads are counted when jobs are queued, so a lane whose queue is full counts only the jobs that
   its job ends let in, and its buckets look lighter than they arrive. A move can then overload
   its target. That target hands a bucket on only to a lane of lower load (6.8), so the bucket does

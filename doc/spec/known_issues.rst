@@ -81,13 +81,11 @@ sections above give the details, and each figure names the run or test that made
                                                                      seed 1 and none with the CI seed, against 549 with
                                                                      payload-only migration counts (section 6.12). Two ports
                                                                      of minimum-size frames in one bucket (``lane_bucket``)
-                                                                     lose no frame at the CI seed or at seeds 1 to 6, at
-                                                                     about 41 cycles a walked job and 10 an abandoned one,
-                                                                     against 60.5 for the pair. The waiting heads share the
-                                                                     freed room, but port 1 sheds 243 to 259 frames and
-                                                                     port 0 only 0 to 15, and none at seed 2, where the
-                                                                     case's floor of one fails (run record
-                                                                     2026-12-25-set-line-mend)
+                                                                     lose no frame at the CI seed or at seeds 1 to 6 only by
+                                                                     abandonment, at about 41 cycles a walked job and 10 an
+                                                                     abandoned one, against 60.5 for the pair. Port 0 sheds
+                                                                     only 4 to 43 frames against port 1's 207 to 261 (run
+                                                                     record 2026-12-25-set-line-mend)
    K20   Verdicts go late behind full-size walks at moderate         In the overload run of the rate runs (10 ms, seed 1)
          lane load                                                   9 verdicts are late in each image, none abandoned
                                                                      (run record rate-2026-12-23-877b154). The queues move
@@ -159,4 +157,11 @@ sections above give the details, and each figure names the run or test that made
                                                                      close to the host bridge rate, so ``set_retry_lanes``
                                                                      runs 600 frames a port, and at 700 one record was lost
                                                                      (section 6.12)
+   K32   The flow unit and the lane pair miss 120 MHz out of         The flow unit reaches 119.02, 114.90 and 116.97 MHz
+         context                                                     on seeds 1 to 3 (127.50, 123.11 and 121.46 at commit
+                                                                     e7436cb), because the write lock of a lookup adds a
+                                                                     term to each lane's eligibility before the round robin
+                                                                     (section 6.12). The lane pair reaches 118.43 MHz on
+                                                                     seed 1, on the job state into its own enable (section
+                                                                     10.14). The full device is timed in K2
    ====  ==========================================================  ========================================================

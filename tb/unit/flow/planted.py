@@ -72,7 +72,7 @@ FAULTS = [
     ("flow_table.v", "vram_we_slot = pg_clear ? (pg_k[1] ? 4'b1100 : 4'b0011) : (4'd1 << pg_k);",
      "vram_we_slot = 4'd1 << pg_k;", "clear"),
     # a lookup does not wait for queue room
-    ("dispatcher.v", "room_early <= room_need;", "room_early <= 1'b1;", "room lane_full:1"),
+    ("dispatcher.v", "room_early <= room_need && (wait_mine || !wait_block);", "room_early <= 1'b1;", "room lane_full:1"),
     # a hit does not wait for queue room
     ("flow_table.v", ["((eng == E_LOOK) && (stage == 4'd7) && (hit || !lk_room)) ||",
                       "                    if (!lk_room) begin\n",
@@ -116,16 +116,16 @@ FAULTS = [
     ("dispatcher.v", "wire swap_now   = intake == I_RUN && swap_ready && pipe_empty;",
      "wire swap_now   = intake == I_RUN && swap_ready;", "swaps"),
     # a frame end goes to the flow table before the frame's lookup
-    ("dispatcher.v", "table_fe_valid[i] <= fe_stored[i] || fe_arriving[i];",
+    ("dispatcher.v", "table_fe_valid[i] <= (fe_stored[i] && !(look_done && cur_end && cur_port == i[1:0])) || fe_arriving[i];",
      "table_fe_valid[i] <= fe_valid[i] || fe_stored[i];", "rate_hit:1"),
     # a picked frame stays in the pick pool, so its port's frame is dispatched twice
     ("dispatcher.v", "dq_busy[cand_port]  <= 1'b1;", "dq_busy[cand_port]  <= 1'b0;", "r7"),
     # a head is picked without waiting for the earlier frames of its set
-    ("dispatcher.v", "(~head_inspect | (head_ok & ~pend_q) | next_match)", "(~head_inspect | ~pend_q | next_match)",
+    ("dispatcher.v", "(~head_inspect | (((head_ok & ~pend_q) | next_match) & ~wait_room))", "(~head_inspect | ((~pend_q | next_match) & ~wait_room))",
      "order:1"),
     # a head is picked, and looked up, while its port has a frame pending
-    ("dispatcher.v", ["(~head_inspect | (head_ok & ~pend_q) | next_match)", "(|(serve_match[4*s +: 4] & pend_fall))) && !pend_q[s];"],
-     ["(~head_inspect | head_ok | next_match)", "(|(serve_match[4*s +: 4] & pend_fall)));"], "partial:1"),
+    ("dispatcher.v", ["(~head_inspect | (((head_ok & ~pend_q) | next_match) & ~wait_room))", "(|(serve_match[4*s +: 4] & pend_fall))) && !pend_q[s];"],
+     ["(~head_inspect | ((head_ok | next_match) & ~wait_room))", "(|(serve_match[4*s +: 4] & pend_fall)));"], "partial:1"),
     # a head whose ticket came up before it became the head is never found
     ("dispatcher.v", "if (head_known[i] && probe_found && probe_hit && probe_for == i[1:0])",
      "if (1'b0)", "random"),
@@ -152,7 +152,7 @@ FAULTS = [
       "                    eng   <= E_IDLE;\n                    stage <= 4'd0;\n                end\n"],
      "line_insert:1"),
     # a set's next frame is not picked before the frame ahead of it has ended
-    ("dispatcher.v", "(~head_inspect | (head_ok & ~pend_q) | next_match)", "(~head_inspect | (head_ok & ~pend_q))",
+    ("dispatcher.v", "(~head_inspect | (((head_ok & ~pend_q) | next_match) & ~wait_room))", "(~head_inspect | ((head_ok & ~pend_q) & ~wait_room))",
      "set_rate_hit:1"),
     # a next frame picked early is looked up without waiting for its ticket
     ("dispatcher.v", "assign lk_req = prep_ready && prep_go && back == B_IDLE;",

@@ -25,13 +25,21 @@ Three changes in the flow table and the dispatcher (Specification 6.2, 6.5 and 6
   valid only then.
 - A head retried for room waits until its lane queue shows room, and heads of one queue are let
   go one at a time, the port with the most queued frames first, so a full lane no longer keeps
-  the engine busy and the ports that share it dispatch alike.
+  the engine busy and the ports that share it dispatch alike. The room test of a waiting head
+  runs over three registered steps.
 
 The first version without the ordering of waiting heads let two ports share the freed room by
 turns, which kept their queue depths apart by a constant, so port 1's descriptor queue reached 32
 frames alone and `lane_bucket` abandoned no frame of port 0 at its CI seed. A head that was let
 go now counts ahead of every waiting head of its queue, and a frame of another port that finds a
 head waiting for its queue is retried too.
+
+The first version tested a waiting head's room in one cycle, from the port counter through the
+queue index and the queue's pointers into the sum, and the flow unit reached only 106.66, 109.60
+and 106.17 MHz out of context on seeds 1 to 3, every worst path on that test (9.1 to 9.4 ns).
+The test now runs over three registered steps, one head is let go at a time, and the reservation
+for waiting heads is registered beside the queue fill. Out-of-context figures of the final
+version are in the layout record.
 
 ## Unit testbench
 
@@ -52,13 +60,16 @@ were listed misses, and the limit of `set_rate_insert` lowered from 18.5 to 15.1
 The b9202b9 column is that of Specification 6.12 (commit e7436cb for the first six rows). The
 testbench asserts three new conditions: a lookup that takes its frame end finds it in and good,
 no lane writes to a set whose ways port A reads and no lane access to a locked set, and a victim
-is freed no sooner than three cycles after its take. Four new planted faults of
-`tb/unit/flow/planted.py` (faults 56 to 59) are caught, each by one of these checks or by the
+is freed no sooner than three cycles after its take. Of the 59 planted faults of `tb/unit/flow/planted.py`, the four new ones (56 to 59) are caught, each by one of these checks or by the
 frame end check that was there: lane writes during the way reads (caught by the new check and
 by the memory model's port collision check), the frame end of a bad frame taken by its lookup,
 a taken frame end passed on as well, and the victim freed without the two-cycle guard. Fault 49,
 a victim drained in the cycle after its take, was masked by the new guard and now removes the
-guard too.
+guard too. Five faults whose lines changed were moved to the new lines. Fault 47, the frame ends
+going ahead of a lookup of another set, is no longer caught: a frame end that comes with its
+lookup never waits for the engine, and no rate case (`rate_hit`, `line_hit`, `line_insert`,
+`set_rate_hit`, `set_line`, `order`, `wire_order`) has enough later frame ends to move its rate.
+Fault 8, a move while side-queue jobs run, stays uncaught as before (Specification 6.11).
 
 ## Top-level cases
 
@@ -67,14 +78,15 @@ guard too.
 | Case | Seed | b9202b9 | This change |
 |---|---|---|---|
 | `set_insert_line` (640 frames a port) | CI | 16 to 21 overflows a port | pass, every frame received |
-| `set_retry_lanes` (600 frames a port) | CI | 5, 7 and 5 overflows | pass, 357, 341 and 354 abandoned |
-| `set_retry_lanes` (600 frames a port) | 2 | 113, 106 and 122 overflows | pass, 352, 343 and 363 abandoned |
-| `lane_bucket` | CI | pass, 15 and 277 abandoned | pass, 2 and 259 abandoned |
+| `set_retry_lanes` (600 frames a port) | CI | 5, 7 and 5 overflows | pass |
+| `set_retry_lanes` (600 frames a port) | 2 | 113, 106 and 122 overflows | pass |
+| `lane_bucket` | CI | pass, 15 and 277 abandoned | pass, 20 and 246 abandoned |
 
-`lane_bucket` on clock seeds 1 to 6 loses no frame on any seed. It abandons 5, 0, 3, 11, 15 and 3
-frames of port 0 and 252, 247, 259, 243, 245 and 244 of port 1, so seed 2 fails the case's floor
-of one abandoned frame on port 0 (K19). On commit 877b154 seeds 1 and 5 failed it.
-`set_three_ports`, `shared_set_stream`, `min_size_long` and `lane_shared` pass.
+`lane_bucket` on clock seeds 1 to 6 passes and loses no frame on any seed. It abandons 4, 4, 43,
+43, 22 and 6 frames of port 0 and 261, 257, 207, 217, 238 and 238 of port 1. On commit 877b154
+seeds 1 and 5 failed the case's floor of one abandoned frame on port 0, and so did seed 2 with
+the one-cycle room test above. `make test` on the tree before the three-step test passed every
+top-level case (47 passed); its rerun on the final tree is in the layout record.
 
 ## Not done here
 
