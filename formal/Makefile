@@ -11,7 +11,7 @@ BUILD  ?= ../build/model
 MODELS  := migration flow_pipe
 PLANTED := migration:1 migration:2 migration:3 \
            flow_pipe:1 flow_pipe:2 flow_pipe:3 flow_pipe:4 flow_pipe:5 flow_pipe:6 \
-           flow_pipe:7
+           flow_pipe:7 flow_pipe:8 flow_pipe:9 flow_pipe:10 flow_pipe:11 flow_pipe:12
 
 .PHONY: model planted clean
 

@@ -17,14 +17,28 @@
 -- set is locked by then. A hand-off is resolved in one cycle and committed
 -- in the next.
 --
+-- A lookup takes stages 1 to 6 after its take. Stage 1 reads way 0, stage 2
+-- the last way (engine stages 2 to 4), stage 3 chooses the way (engine
+-- stage 5) and stage 4 reads it (engine stage 6). A hit ends in stage 5
+-- (engine stage 7), a miss copies the way there and inserts in stage 6
+-- (engine stages 8 to 10). Lane writes are kept off in the read stages
+-- (wlock), and every lane access from stage 5 to the end (lock). A frame
+-- whose end is in and good at the take is committed in the cycle after the
+-- result.
+--
 -- BUG selects a planted fault:
---   1 the lookup reads way 0 in the cycle that sets the set lock
---   2 the lane service ignores the set lock, at the grant and at the access
+--   1 the lookup reads way 0 in its take, before the write lock holds
+--   2 the lane service ignores both set locks, at the grant and at the access
 --   3 an eviction does not redirect the lanes holding jobs of the victim
 --   4 a bad frame end does not restore the evicted entry
 --   5 a job whose entry is a rollback copy is handed out with the victim index
 --   6 an insert without a victim ignores an older incarnation still draining
---   7 the engine locks again in the first cycle after an unlock
+--   7 the engine takes a lookup in the first cycle after an unlock
+--   8 lane writes are let through while port A reads the ways
+--   9 lane accesses are let through in the result stage of a lookup
+--  10 a frame end that is in but bad is committed with its lookup
+--  11 a frame end that is not yet in is committed with its lookup
+--  12 the commit with an insert frees its victim without the drain test
 
 const
   WAYS   : 2;
@@ -44,7 +58,7 @@ type
   conn_t   : 0..CONNS-1;
   frame_t  : 1..FRAMES;
   framen_t : 0..FRAMES;
-  stage_t  : 0..WAYS+2;
+  stage_t  : 0..WAYS+4;
 
   entry_t : record
     valid : boolean;
@@ -81,7 +95,7 @@ type
   end;
 
   fe_t     : enum { FE_NONE, FE_GOOD, FE_BAD };
-  op_t     : enum { OP_IDLE, OP_LOOKUP, OP_RESTORE };
+  op_t     : enum { OP_IDLE, OP_LOOKUP, OP_COMMIT, OP_RESTORE };
   lphase_t : enum { LP_IDLE, LP_READ, LP_WALK, LP_WRITE };
 
   -- a resolved entry reference: a table way or a victim
@@ -92,9 +106,9 @@ type
   end;
 
   frame_rec_t : record
-    port     : port_t;
     conn     : conn_t;
     fin      : boolean;
+    early    : fe_t;      -- end already in at the take, FE_NONE if it comes later
     done     : boolean;   -- frame end processed
     good     : boolean;
     inc      : framen_t;
@@ -102,9 +116,7 @@ type
     read_val : framen_t;
     way      : way_t;
     gen      : boolean;
-    lane     : lane_t;
     pos      : framen_t;
-    ended    : boolean;
   end;
 
   queue_t : record
@@ -126,11 +138,14 @@ var
   op        : op_t;
   stage     : stage_t;
   op_port   : port_t;
-  lock      : boolean;
+  wlock     : boolean;                        -- lane writes off
+  lock      : boolean;                        -- every lane access off
   gap       : boolean;                        -- first cycle after an unlock
+  req_end   : boolean;                        -- frame end committed with the lookup
   rd        : entry_t;
   summary   : array [way_t] of entry_t;
   choice    : way_t;
+  look_hit  : boolean;
 
   queue     : array [lane_t] of queue_t;
   ho_pend   : boolean;                        -- resolved hand-off, commits next cycle
@@ -284,7 +299,6 @@ begin
   frame[j].gen := gen;
   frame[j].inc := inc;
   frame[j].prev := last_good[inc];
-  frame[j].lane := l;
   frame[j].pos := queue[l].appended;
   queue[l].entry[queue[l].count] := j;
   queue[l].count := queue[l].count + 1;
@@ -292,6 +306,51 @@ begin
   last[l].valid := true;
   last[l].lane := l;
   last[l].pos := frame[j].pos;
+end;
+
+-- A lane request may be granted or served in a cycle with these locks
+function lane_open(l : lane_t; locked : boolean; wlocked : boolean; engine : op_t) : boolean;
+begin
+  if BUG = 2 then return true; endif;
+  if locked & !(BUG = 9 & engine = OP_LOOKUP) then return false; endif;
+  return !wlocked | phase[l] != LP_WRITE | BUG = 8;
+end;
+
+-- Fields that no step reads after the frame end are dropped, so that
+-- states differing only in them merge
+procedure settle(j : frame_t);
+begin
+  undefine frame[j].conn;
+  undefine frame[j].fin;
+  undefine frame[j].early;
+  undefine frame[j].inc;
+end;
+
+-- Good frame end: the victim drains, the ranks move and a FIN frees the
+-- entry. A frame committed with its lookup brings its own victim.
+procedure commit(p : port_t; with_lookup : boolean);
+var j : frame_t;
+begin
+  j := pend[p].frame;
+  if frame[j].good then
+    last_good[frame[j].inc] := j;
+    reference_frame(frame[j].conn, frame[j].fin);
+  endif;
+  if pend[p].hasvic then
+    if outstanding(victim[pend[p].vic].marker) & !(with_lookup & BUG = 12) then
+      victim[pend[p].vic].state := V_DRAIN;
+    else
+      free_victim(pend[p].vic);
+    endif;
+  endif;
+  touch(rank, pend[p].way);
+  if frame[j].fin then
+    -- header column write, no lock: lanes write only slot columns
+    table[pend[p].way].valid := false;
+  endif;
+  settle(j);
+  undefine pend[p];
+  pend[p].busy := false;
 end;
 
 procedure pop(l : lane_t);
@@ -310,6 +369,8 @@ end;
 procedure clock(finish : array [lane_t] of boolean);
 var
   lock_q   : boolean;
+  wlock_q  : boolean;
+  op_q     : op_t;
   gap_q    : boolean;
   idle_q   : array [lane_t] of boolean;
   victim_q : array [vic_t] of victim_t;
@@ -327,6 +388,7 @@ var
   p        : port_t;
   w        : way_t;
   found    : boolean;
+  made     : boolean;
   need     : boolean;
   nv       : vic_t;
   nv_ok    : boolean;
@@ -336,6 +398,8 @@ var
 begin
   -- registers as they stand at the start of the cycle
   lock_q := lock;
+  wlock_q := wlock;
+  op_q := op;
   gap_q := gap;
   gap := false;
   victim_q := victim;
@@ -354,7 +418,7 @@ begin
   -- set has been locked since
   served := false;
   for l : lane_t do
-    if !served & pg_valid & pg_lane = l & (!lock_q | BUG = 2) then
+    if !served & pg_valid & pg_lane = l & lane_open(l, lock_q, wlock_q, op_q) then
       served := true;
       j := job[l];
       r := resolve_lane(l);
@@ -380,7 +444,7 @@ begin
         endif;
         if frame[j].pos != queue[l].ended then error "jobs of one lane ended out of order"; endif;
         queue[l].ended := queue[l].ended + 1;
-        frame[j].ended := true;
+        undefine frame[j];
         for v : vic_t do victim[v].held[l] := false; endfor;
         phase[l] := LP_IDLE;
         job[l] := 0;
@@ -389,11 +453,12 @@ begin
     endif;
   endfor;
 
-  -- grant for the next cycle: lowest lane with a request, not in a locked set
+  -- grant for the next cycle: lowest lane with a request that its set's
+  -- locks let through in this cycle
   pg_valid := false;
   undefine pg_lane;
   for l : lane_t do
-    if !pg_valid & (phase[l] = LP_READ | phase[l] = LP_WRITE) & (!lock_q | BUG = 2) then
+    if !pg_valid & (phase[l] = LP_READ | phase[l] = LP_WRITE) & lane_open(l, lock_q, wlock_q, op_q) then
       pg_valid := true;
       pg_lane := l;
     endif;
@@ -403,8 +468,8 @@ begin
   switch op
   case OP_IDLE:
     -- The engine takes no lookup in the first cycle after an unlock, so a
-    -- lane request granted in that cycle reaches the memory before the next
-    -- lock. A frame end may be taken in that cycle. The model locks a set for
+    -- lane write granted in that cycle reaches the memory before the next
+    -- lookup keeps writes off. A frame end may be taken in that cycle. The model locks a set for
     -- a restore at once, where the RTL locks it two cycles later.
     found := false;
     for q : port_t do
@@ -419,28 +484,15 @@ begin
       frame[j].good := fe_flag[p] = FE_GOOD;
       fe_flag[p] := FE_NONE;
       if frame[j].good then
-        last_good[frame[j].inc] := j;
-        reference_frame(frame[j].conn, frame[j].fin);
-        if pend[p].hasvic then
-          if outstanding(victim[pend[p].vic].marker) then
-            victim[pend[p].vic].state := V_DRAIN;
-          else
-            free_victim(pend[p].vic);
-          endif;
-        endif;
-        touch(rank, pend[p].way);
-        if frame[j].fin then
-          -- header column write, no lock: lanes write only slot columns
-          table[pend[p].way].valid := false;
-        endif;
-        undefine pend[p];
-        pend[p].busy := false;
+        commit(p, false);
       elsif pend[p].insert & BUG != 4 then
+        settle(j);
         op := OP_RESTORE;
         op_port := p;
         stage := 0;
         lock := true;
       else
+        settle(j);
         undefine pend[p];
         pend[p].busy := false;
       endif;
@@ -453,15 +505,19 @@ begin
           for o : port_t do if o != q & pend[o].busy then busy_way := true; endif; endfor;
           if !busy_way then
             found := true;
+            j := fd_wait[q];
             op := OP_LOOKUP;
             op_port := q;
-            stage := 0;
-            lock := true;
+            stage := 1;
+            wlock := true;
+            req_end := frame[j].early = FE_GOOD |
+                       (BUG = 10 & frame[j].early = FE_BAD) |
+                       (BUG = 11 & frame[j].early = FE_NONE);
             if BUG = 1 then
               a_read := true;
               a_read_way := 0;
               rd := table[0];
-              stage := 1;
+              stage := 2;
             endif;
           endif;
         endif;
@@ -470,113 +526,147 @@ begin
 
   case OP_LOOKUP:
     p := op_port;
-    if stage <= WAYS + 1 then j := fd_wait[p]; endif;
-    if stage < WAYS then
+    j := fd_wait[p];
+    if stage <= WAYS then
+      -- ways read one a cycle, lane writes off until the last
       a_read := true;
-      a_read_way := stage;
-      if stage > 0 then summary[stage - 1] := rd; endif;
-      rd := table[stage];
+      a_read_way := stage - 1;
+      if stage > 1 then summary[stage - 2] := rd; endif;
+      rd := table[stage - 1];
+      wlock := stage < WAYS;
       stage := stage + 1;
-    elsif stage = WAYS then
+
+    elsif stage = WAYS + 1 then
+      -- hit test, else the first free way, else the least recently used
       summary[WAYS - 1] := rd;
       undefine rd;
-      found := false;
+      look_hit := false;
       for k : way_t do
         if summary[k].valid then
-          if summary[k].conn = frame[j].conn then found := true; w := k; endif;
+          if summary[k].conn = frame[j].conn then look_hit := true; choice := k; endif;
         endif;
       endfor;
-      if found then
+      if !look_hit then
+        found := false;
+        for k : way_t do
+          if !found & !summary[k].valid then found := true; choice := k; endif;
+        endfor;
+        if !found then choice := lru_way(); endif;
+      endif;
+      for k : way_t do undefine summary[k]; endfor;
+      wlock := true;
+      stage := WAYS + 2;
+
+    elsif stage = WAYS + 2 then
+      -- chosen way read before the result, the set locked from the next cycle
+      a_read := true;
+      a_read_way := choice;
+      rd := table[choice];
+      wlock := false;
+      lock := true;
+      stage := WAYS + 3;
+
+    elsif stage = WAYS + 3 & !look_hit then
+      -- a miss copies the chosen way in this cycle and inserts in the next
+      stage := WAYS + 4;
+
+    else
+      -- result, unlock
+      w := choice;
+      e := rd;
+      undefine rd;
+      made := false;
+      if look_hit then
+        made := true;
         pend[p].busy := true;
         pend[p].frame := j;
         pend[p].way := w;
         pend[p].insert := false;
         pend[p].hasvic := false;
         undefine pend[p].vic;
-        create_job(j, w, summary[w].gen, summary[w].inc);
+        create_job(j, w, table[w].gen, table[w].inc);
         fd_wait[p] := 0;
-        stage := WAYS + 2;
       else
-        found := false;
-        for k : way_t do
-          if !found & !summary[k].valid then found := true; w := k; endif;
+        -- the previous occupant needs a victim if it is live (for a rollback)
+        -- or if jobs of its bucket are outstanding
+        m.valid := false;
+        undefine m.lane;
+        undefine m.pos;
+        if !isundefined(e.conn) then m := last[lane_of(e.conn)]; endif;
+        need := e.valid | outstanding(m);
+        nv_ok := false;
+        busy_way := false;
+        for v : vic_t do
+          if victim[v].state = V_FREE then
+            if !nv_ok then nv_ok := true; nv := v; endif;
+          elsif victim[v].orig = w then
+            busy_way := true;
+          endif;
         endfor;
-        if !found then w := lru_way(); endif;
-        choice := w;
-        a_read := true;
-        a_read_way := w;
-        rd := table[w];
-        stage := WAYS + 1;
-      endif;
-      for k : way_t do undefine summary[k]; endfor;
-    elsif stage = WAYS + 1 then
-      w := choice;
-      e := rd;
-      undefine rd;
-      -- the previous occupant needs a victim if it is live (for a rollback)
-      -- or if jobs of its bucket are outstanding
-      m.valid := false;
-      undefine m.lane;
-      undefine m.pos;
-      if !isundefined(e.conn) then m := last[lane_of(e.conn)]; endif;
-      need := e.valid | outstanding(m);
-      nv_ok := false;
-      busy_way := false;
-      for v : vic_t do
-        if victim[v].state = V_FREE then
-          if !nv_ok then nv_ok := true; nv := v; endif;
-        elsif victim[v].orig = w then
-          busy_way := true;
-        endif;
-      endfor;
-      -- a way keeps at most one older incarnation, so one generation bit
-      -- tells the two apart
-      if (need & !nv_ok) | (busy_way & BUG != 6) then
-        -- retry later, the descriptor stays
-        stage := WAYS + 2;
-      else
-        a_write := true;
-        a_write_data := true;
-        a_write_way := w;
-        a_value.valid := true;
-        a_value.conn := frame[j].conn;
-        a_value.gen := !e.gen;
-        a_value.inc := j;
-        a_value.data := 0;
-        pend[p].busy := true;
-        pend[p].frame := j;
-        pend[p].way := w;
-        pend[p].insert := true;
-        pend[p].hasvic := need;
-        if need then
-          pend[p].vic := nv;
-          victim[nv].state := V_ROLLBACK;
-          victim[nv].orig := w;
-          victim[nv].entry := e;
-          victim[nv].marker := m;
-          for l : lane_t do
-            victim[nv].held[l] := false;
-            if job_q[l] != 0 then
-              if !target_q[l].isvic then
-                if target_q[l].way = w then victim[nv].held[l] := true; endif;
+        -- a way keeps at most one older incarnation, so one generation bit
+        -- tells the two apart; otherwise retry, the descriptor stays
+        if !((need & !nv_ok) | (busy_way & BUG != 6)) then
+          made := true;
+          a_write := true;
+          a_write_data := true;
+          a_write_way := w;
+          a_value.valid := true;
+          a_value.conn := frame[j].conn;
+          a_value.gen := !e.gen;
+          a_value.inc := j;
+          a_value.data := 0;
+          pend[p].busy := true;
+          pend[p].frame := j;
+          pend[p].way := w;
+          pend[p].insert := true;
+          pend[p].hasvic := need;
+          if need then
+            pend[p].vic := nv;
+            victim[nv].state := V_ROLLBACK;
+            victim[nv].orig := w;
+            victim[nv].entry := e;
+            victim[nv].marker := m;
+            for l : lane_t do
+              victim[nv].held[l] := false;
+              if job_q[l] != 0 then
+                if !target_q[l].isvic then
+                  if target_q[l].way = w then victim[nv].held[l] := true; endif;
+                endif;
               endif;
-            endif;
-          endfor;
-        else
-          undefine pend[p].vic;
+            endfor;
+          else
+            undefine pend[p].vic;
+          endif;
+          create_job(j, w, !e.gen, j);
+          fd_wait[p] := 0;
         endif;
-        create_job(j, w, !e.gen, j);
-        fd_wait[p] := 0;
-        stage := WAYS + 2;
       endif;
-    else
+
       lock := false;
       gap := true;
       op := OP_IDLE;
+      if made & req_end then
+        op := OP_COMMIT;
+      else
+        undefine op_port;
+        if made & frame[j].early != FE_NONE then fe_flag[p] := frame[j].early; endif;
+      endif;
       stage := 0;
-      undefine op_port;
       undefine choice;
+      look_hit := false;
+      req_end := false;
     endif;
+
+  case OP_COMMIT:
+    -- frame end taken with the lookup. The frame is good unless a planted
+    -- fault took a bad end, or an end not yet in, which is then bad.
+    p := op_port;
+    j := pend[p].frame;
+    frame[j].done := true;
+    frame[j].good := frame[j].early = FE_GOOD;
+    commit(p, true);
+    op := OP_IDLE;
+    undefine op_port;
 
   case OP_RESTORE:
     p := op_port;
@@ -611,6 +701,8 @@ begin
     pop(ho_lane);
     job[ho_lane] := j;
     target[ho_lane] := ho_target;
+    undefine frame[j].way;
+    undefine frame[j].gen;
     phase[ho_lane] := LP_READ;
     ho_pend := false;
     undefine ho_lane;
@@ -688,11 +780,14 @@ begin
   op := OP_IDLE;
   stage := 0;
   undefine op_port;
+  wlock := false;
   lock := false;
   gap := false;
+  req_end := false;
   undefine rd;
   for w : way_t do undefine summary[w]; endfor;
   undefine choice;
+  look_hit := false;
   for l : lane_t do
     queue[l].count := 0;
     for i : 0..FRAMES-1 do undefine queue[l].entry[i]; endfor;
@@ -734,7 +829,8 @@ ruleset f0 : boolean; f1 : boolean do
     clock(finish);
   endrule;
 
-  ruleset p : port_t; c : conn_t; fin : boolean do
+  -- A frame's end may already be in when its descriptor is looked up
+  ruleset p : port_t; c : conn_t; fin : boolean; early : fe_t do
     rule "cycle with a descriptor"
       can_finish(0, f0) & can_finish(1, f1) &
       frames < FRAMES & fd_wait[p] = 0 & !pend[p].busy
@@ -743,12 +839,11 @@ ruleset f0 : boolean; f1 : boolean do
     begin
       j := frames + 1;
       frames := j;
-      frame[j].port := p;
       frame[j].conn := c;
       frame[j].fin := fin;
+      frame[j].early := early;
       frame[j].done := false;
       frame[j].good := false;
-      frame[j].ended := false;
       fd_wait[p] := j;
       finish[0] := f0;
       finish[1] := f1;
@@ -759,7 +854,8 @@ ruleset f0 : boolean; f1 : boolean do
   ruleset p : port_t; good : boolean do
     rule "cycle with a frame end"
       can_finish(0, f0) & can_finish(1, f1) &
-      pend[p].busy & fe_flag[p] = FE_NONE & !frame[pend[p].frame].done
+      pend[p].busy & fe_flag[p] = FE_NONE & !frame[pend[p].frame].done &
+      frame[pend[p].frame].early = FE_NONE
     ==>
     var finish : array [lane_t] of boolean;
     begin
