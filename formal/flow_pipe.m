@@ -664,6 +664,7 @@ begin
     j := pend[p].frame;
     frame[j].done := true;
     frame[j].good := frame[j].early = FE_GOOD;
+    fe_flag[p] := FE_NONE;
     commit(p, true);
     op := OP_IDLE;
     undefine op_port;
