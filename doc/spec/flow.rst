@@ -690,7 +690,8 @@ Two Murphi models in ``formal/`` check the protocol. ``make -C formal model`` ru
                                                                    symmetric scalarset
    flow_pipe.m     Table follows good frames, stale reads, port    1 set of 2 ways, 2 victims, 2
                    collisions, freed victim in use, quiescence     ports, 2 lanes, 3 connections,
-                   reachable                                       3 frames of one job each
+                   reachable                                       3 frames of one job each, frame
+                                                                   ends in or to come
    ==============  ==============================================  ===============================
 
 Ownership is stated exactly as follows: for every connection, at most one lane holds a job of it,
@@ -698,24 +699,48 @@ where a lane holds a job from its hand-off until the flow table has applied the 
 or abort. Data requires that every read returns the state written by the last good job of the
 same connection and entry incarnation in dispatch order, or a fresh slot after an insert.
 
-``flow_pipe.m`` is cut to two ways, two victims and three frames. With four frames it explores 110 M
-states in 334 s without its liveness check. It leaves out migration, which ``migration.m`` covers,
-ageing, which frees entries like FIN does, and the blocked flags with the spill words. It always
-replaces the least recently used valid way, where the hardware may pass over a blocked way, and the
-stale test, the stamp write at a good frame end and the spill word write are header-only writes or
-engine-local choices of the kind it already has. The model was therefore not changed for them, and
-the unit case ``spill`` covers the replacement and the spill word instead. The lock test of a
-granted access is now computed in two parts with the same value, so the model's grant and access
-steps are unchanged. The migration model leaves out evictions, the victim buffer and frame timing,
-which ``flow_pipe.m`` covers. ``flow_pipe.m`` takes a frame end in the cycle after an unlock, as the
-engine does, and locks the set for a restore in the same step, where the engine locks it two cycles
-later. A lane access between the select and the restore therefore appears in the model only for a
-lane granted before the select. From a clean build ``make -C formal model -j2`` takes 3 min 13 s on
-the project's 15-core machine at a load average of about 10: ``migration.m`` explores 72 M states in
-176 s and ``flow_pipe.m`` 2.8 M states in 186 s, most of it in its liveness check. On the version
-with ageing and spill words the same command ran out of its 300 s limit on both models twice, at
-load averages of 11 to 38, so it did not pass. With ``LIMIT=900`` both finished without error,
-``migration.m`` with 72.2 M states in 315 s and ``flow_pipe.m`` with 2.80 M states in 318 s.
+``flow_pipe.m`` follows the lookup of 6.9 in six stages after the take. Stage 1 reads way 0 and
+stage 2 the last way, as engine stages 1 to 4 do. Stage 3 chooses the replacement way (engine
+stage 5) and stage 4 reads it (engine stage 6). A hit gives its result and releases the set in
+stage 5 (engine stage 7). A miss copies the chosen way in stage 5, and in stage 6 it writes the
+insert, takes the victim and releases the set (engine stages 8 to 10). The model holds both locks
+of the engine. Lane writes are kept off in the cycles in which port A reads, and every lane access
+from stage 5 to the release and during a restore. A grant sees the locks of its own cycle and the
+access those of the next cycle, and the hand-off resolution is held by the full lock alone.
+
+The environment gives each descriptor a frame end that is already in and good, already in and bad,
+or still to come. A frame whose end is in and good when its lookup is taken is committed in the
+cycle after the result, and no frame end is passed on for it. The commit sets and clears the
+pending record, moves the victim from rollback to drain or frees it, moves the LRU ranks and frees
+the entry of a FIN frame. Every other frame ends through its pending record.
+
+``flow_pipe.m`` is cut to two ways, two victims and three frames. A frame's fields are dropped
+once no step reads them, that is after its frame end, its hand-off and the end of its job, which
+alone takes the previous version of the model from 2.80 M to 0.28 M states without its liveness
+check. With four frames it explores 20.8 M states in 614 s without its liveness check and finds
+no error. It leaves out migration, which ``migration.m`` covers, ageing, which frees entries as
+FIN does, the blocked flags with the spill words, the room wait of 6.5, because its queues have
+no capacity, and the two cycles in which a victim drained by a commit with its lookup is not
+freed, because its drain test reads the marker in the cycle in which the marker is taken. It
+always replaces the least recently used valid way, where the hardware may pass over a blocked
+way, and the unit case ``spill`` covers the replacement and the spill word instead. It locks the
+set for a restore in the step that takes the frame end, where the engine locks it two cycles
+later, so a lane access between the select and the restore appears in the model only for a lane
+granted before the select. The migration model leaves out evictions, the victim buffer and frame
+timing, which ``flow_pipe.m`` covers.
+
+From a clean build of commit 7286980 of the model, ``make -C formal -k model`` with rumur limited to
+three threads gave ``flow_pipe.m`` 673,493 states in 174 s at a load average of 17 to 21, most of
+it in its liveness check. On three threads ``migration.m``, which is unchanged, did not finish
+within its 300 s limit, so the target did not pass. With ``LIMIT=900`` it explored 72.2 M states
+in 610 s. The run of ``make model`` for this version is in run record 2026-12-25-signoff-45df216.
+
+Two copies of the model were also run without the liveness check. The first stops on any lane
+write that reaches the set between the take and the release, and found none in 673,493 states. A
+write granted in engine stage 5 reaches the memory in stage 6 and is dropped there, so lane writes
+reach a set only in the take cycle and after the release, while lane reads use stages 1 to 6. In
+the second copy the hand-off ignores the set lock, and it found no error in 631,099 states, so the
+hand-off does not need the lock. The check is kept because it is cheap.
 
 The models forced the following decisions, each now covered by a directed test in
 ``tb/unit/flow/``:
@@ -746,9 +771,12 @@ port's frame of the set is pending. The ticket order of 6.5 is one of these orde
 was not changed for it, and the unit cases ``order`` and ``order_min`` check the order itself.
 
 The idle cycle after an unlock has no unit test of its own. The intake requests lookups in that
-cycle, and ``flow_pipe.m`` catches a lookup that locks in it (planted bug 7). The model also showed
-that the hand-off would not need the set lock, because no lane becomes idle while its set is
-locked. The check is kept because it is cheap.
+cycle, and ``flow_pipe.m`` catches a lookup taken in it (planted bug 7): a lookup that retries for
+a victim of its way is then taken again after every release, its write lock drops every lane
+write granted in the cycle of the take, and the victim never drains. Planted bugs 8 to 12 let lane
+writes through during the way reads, let lane accesses through in engine stages 7 to 10, commit a
+bad frame end or one not yet in with its lookup, and free a committed insert's victim without its
+drain test, and each is caught.
 
 The models describe the protocol at the level of ways, victims, queues and frame ends, not the
 stage numbers of the engine, and they were not changed for the lane masks, the clear write, the
