@@ -733,7 +733,7 @@ From a clean build of commit 7286980 of the model, ``make -C formal -k model`` w
 three threads gave ``flow_pipe.m`` 673,493 states in 174 s at a load average of 17 to 21, most of
 it in its liveness check. On three threads ``migration.m``, which is unchanged, did not finish
 within its 300 s limit, so the target did not pass. With ``LIMIT=900`` it explored 72.2 M states
-in 610 s. The run of ``make model`` for this version is in run record 2026-12-25-signoff-45df216.
+in 610 s. The run of ``make model`` for this version is in run record 2026-12-26-signoff-45df216.
 
 Two copies of the model were also run without the liveness check. The first stops on any lane
 write that reaches the set between the take and the release, and found none in 673,493 states. A
