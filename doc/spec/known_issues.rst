@@ -95,7 +95,7 @@ sections above give the details, and each figure names the run or test that made
                                                                      8.4 holds for an idle lane, and a job queued behind
                                                                      one or two full-size walks of 16.2 us passes the
                                                                      24 us deadline
-   K21   Seven RTL files stay below 90% line coverage                The total is 96.5% (section 12.1). Cuts by a domain
+   K21   Seven RTL files stay below 90% line coverage                The total is 96.7% (section 12.1). Cuts by a domain
                                                                      reset in mid-transfer are kept out of the cases (K15),
                                                                      the traffic file has no register read, no case aims at
                                                                      coinciding lane events or paired prefilter hits, and

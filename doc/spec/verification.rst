@@ -14,20 +14,20 @@ assignments and instances carry no point, so the files made of them alone (``dye
 counted. A line is reached when any instance reaches it in any run. Each image elaborates only
 its own side of ``INLINE``, so a line on one side counts once a run of that image reaches it.
 
-The data come from the 44 runs of the top-level CI set in both images and from the nine unit
+The data come from the 46 runs of the top-level CI set in both images and from the nine unit
 testbenches that pass under Verilator as they are. ``tb_host`` and ``tb_abandon`` fail under
 Verilator, and the front, lane and flow testbenches are driven by Python on Icarus, so none of
 these adds to the figure. ``make coverage`` fails when any run fails or leaves no
 data, and when the merged total is below 90%. The results are given below, both over the same
-lines (run record 2026-12-23-signoff-877b154, RTL of commit 877b154).
+lines (run record 2026-12-26-signoff-45df216, RTL of commit 45df216).
 
 .. table:: Line coverage of rtl/
 
    ==============================  ======  =======  ========
    Data                            Lines   Reached  Coverage
    ==============================  ======  =======  ========
-   Top-level CI runs alone         4,883   4,668    95.6%
-   With the unit testbenches       4,883   4,714    96.5%
+   Top-level CI runs alone         4,968   4,760    95.8%
+   With the unit testbenches       4,968   4,806    96.7%
    ==============================  ======  =======  ========
 
 The files that stay below 90% with every run merged are listed below, with what their missing
@@ -41,7 +41,7 @@ lines handle. No line is waived, and the files are listed as K21 in section 11.
    ``lane_issue.v``            87.2%     Several due events in one step (the second window
                                          with a byte_test end), and a symbol stepped while
                                          both queue slots are full
-   ``lane_retire.v``           87.1%     Counter 1 loaded, its expiry and the byte_test
+   ``lane_retire.v``           87.9%     Counter 1 loaded, its expiry and the byte_test
                                          events in the retire order, the late action
                                          lookup, and the byte_test operators <, & and !=
    ``pf_scan.v``               85.0%     Two unfolded prefilter hits in one half of a word

@@ -65,10 +65,10 @@ section 11, list every open item with its reason.
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
 | Dispatcher rate | 10.04 cycles per frame on hits and 13.06 on inserts (`rate_hit`, `rate_insert`), 10.55 and 10.58 on hits and 13.51 and 13.52 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 10.02 cycles per frame on hits and 13.30 on inserts, so four ports of minimum-size frames that all open new connections in one set keep up (`set_insert_line`), and the lanes of such a set keep up with two jobs a frame (`set_line3_two`, `set_line_two`); a head frame whose lane queue is full waits for room without holding the engine, and the ports that share the lane dispatch alike (`set_retry_lanes`) | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, `lane_second_move`, `runs/2026-12-25-set-line-mend.md`, on the RTL of commit 45df216 |
 | Units out of context at 120 MHz | release path 145.94 to 148.46 (inline) and 138.37 to 143.16 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb and the release path on that of commit bce8077 (`runs/2026-12-25-fin-room-ooc.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
-| Rate runs, 10 ms at line rate on four ports | `make rate`: 8 of 8 runs as listed. Minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; the deadline runs, with 1,345 frames abandoned, give the single-lane model's 38 alerts; no run loses a frame | `runs/rate-2026-12-23-877b154.md`, on the RTL of commit 877b154 |
-| Line coverage of the testbench | 96.5% of 4,883 RTL lines, 95.6% from the 44 top-level runs alone; seven files below 90% (K21) | `make coverage` on the RTL of commit 877b154 (tree of commit fa5ed30), `runs/2026-12-23-signoff-877b154.md` |
-| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit 877b154 (tree of commit fa5ed30), `runs/2026-12-23-signoff-877b154.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
-| Murphi models | `make model`: the migration protocol (72,186,834 states, 145 s) and the flow-table pipeline (2,804,779 states, 119 s) report no error within the 300 s limit. Neither model was changed for the room retry and the early pick of commit 966e448 (Specification 6.10 gives why they still cover them), and neither models abandonment, the write-request copy or the choice of a move's target; the pipeline model allows a re-read four cycles after a write-back, where the lanes now take six | `make model` at commits e7436cb, 877b154 and fa5ed30, the same states each time; times of fa5ed30 |
+| Rate runs, 10 ms at line rate on four ports | `make rate`: 8 of 8 runs as listed. Minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; the deadline runs, with 1,340 frames abandoned, give the single-lane model's 37 alerts; no run loses a frame | `runs/rate-2026-12-26-45df216.md`, on the RTL of commit 45df216 |
+| Line coverage of the testbench | 96.7% of 4,968 RTL lines, 95.8% from the 46 top-level runs alone; seven files below 90% (K21) | `make coverage` on the RTL of commit 45df216, `runs/2026-12-26-signoff-45df216.md` |
+| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit 45df216, `runs/2026-12-26-signoff-45df216.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
+| Murphi models | `make model`: the migration protocol (72,186,834 states, 193 s) and the flow-table pipeline (673,493 states, 169 s) report no error within the 300 s limit. The pipeline model follows the frame end taken by its lookup and the narrow set lock, and catches 12 planted faults (`make -C formal planted`, 15 of 15 with the migration model's); it leaves out the room wait, the two-cycle guard of a victim, migration, ageing and the blocked flags (Specification 6.10); neither model holds abandonment, the write-request copy or the choice of a move's target | `make model` on the tree of commit 45df216 and later, `runs/2026-12-26-signoff-45df216.md` |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 | Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
 | Hold analysis | nextpnr-ecp5 reports hold violations when they exist: `flow/hold_probe.sh` builds a design with one and fails if it is not reported | `flow/hold_probe.sh`, `runs/2026-12-21-floorplan-routed.md`, commit d31e13f |
@@ -85,7 +85,7 @@ section 11, list every open item with its reason.
 | Take order with a full descriptor queue | the takes follow the wire only while a port's queue of 32 has room, so a set pending for 32 minimum-size frame times, or a lane that stays full, can move a port's takes and its alerts against the model (K30) |
 | Long runs of one set at line rate | the model stops on two evicting frames of one set within its order margin, so `set_insert_line` ends at 640 frames a port, and `set_retry_lanes` runs 600 frames a port because its frame events come close to the host bridge rate (K31, `runs/2026-12-25-set-line-cases.md`) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
-| Rate runs | full-size frames of one class are walked 1.92 times with 373 late verdicts and none abandoned, and the overload mix has 9 late verdicts in each image, on the RTL of commit 877b154 (409, 2 and 11 at commit e7436cb, 421, 1 and 14 at commit f41f5e6); both stay listed misses (K5, K20) (`runs/rate-2026-12-23-877b154.md`) |
+| Rate runs | full-size frames of one class are walked 1.92 times with 373 late verdicts and none abandoned, and the overload mix has 9 late verdicts in each image, on the RTL of commit 45df216, as at commit 877b154 (409, 2 and 11 at commit e7436cb); both stay listed misses (K5, K20) (`runs/rate-2026-12-26-45df216.md`) |
 | Skipping | walked bytes reach 1.92 times the arriving bytes on full-size frames of one class in the rate run, cause not found; only 15 hits per frame are kept, and walking starts after the frame end (K5) |
 | Capture path | the HyperRAM read sampling phase is fixed and has no margin over the assumed clock-to-data range, and the ring holds 200 ms of excess only for frames of about 480 B and more (K7) |
 | Release runs | `make release` (hold probe, four seeds per image with the lock, timing enforced) has not passed: the locked sensor image does not route (K25). CI synthesizes and packs both images; `make layout` places and routes them without the lock, timing reported, not enforced |
