@@ -6,21 +6,21 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K2    The core clock misses 90 MHz in the sensor image and on     Free placement on the RTL of commit 877b154 (run record
-         one inline seed                                             2026-12-23-layout-877b154): the inline image reaches
-                                                                     92.40 MHz on seed 1 and 83.39 MHz on seed 3, the sensor
-                                                                     image 89.06 and 88.90 MHz on seeds 1 and 2, below the
-                                                                     91.35 and 91.40 MHz of commit 92d85dd. Sensor seeds 3
-                                                                     and 4 and inline seeds 2 and 4 did not finish routing.
-                                                                     The worst paths are the enable of a lane's fin
-                                                                     registers, which the placer spreads toward variant_core,
-                                                                     the flow table's grant into pg_ref and a release queue's
-                                                                     store-room test, each with 9.2 to 10 ns of route. The
-                                                                     logic cells fill about 92% of the device and 205 of 208
-                                                                     block RAMs are used. Commits 3300d24 and bce8077 load
-                                                                     the fin registers on the flag and register the tail of
-                                                                     the store-room test (sections 10.9 and 7.6). They have
-                                                                     not been placed in the full device
+   K2    The core clock misses 90 MHz in the sensor image and on     The last finished layout is that of commit 877b154
+         one inline seed                                             (run record 2026-12-23-layout-877b154, free placement):
+                                                                     the inline image reaches 92.40 MHz on seed 1 and 83.39
+                                                                     MHz on seed 3, the sensor image 89.06 and 88.90 MHz on
+                                                                     seeds 1 and 2, below the 91.35 and 91.40 MHz of commit
+                                                                     92d85dd, with the enable of a lane's fin registers, the
+                                                                     flow table's grant into pg_ref and a release queue's
+                                                                     store-room test as worst paths. Commit 45df216 loads the
+                                                                     fin registers on the flag and registers the tail of the
+                                                                     store-room test (sections 10.9 and 7.6), but its layout
+                                                                     on seeds 1 to 4 of both images did not finish routing:
+                                                                     29,428 to 118,573 wires were still overused after about
+                                                                     5,650 s, at 92.5% (inline) and 93.1% (sensor) of the
+                                                                     logic cells and 205 of 208 block RAMs (run record
+                                                                     2026-12-26-layout-45df216)
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share

@@ -26,8 +26,8 @@ model are Python.
 The tools (Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11)
 are those of the build machine. CI synthesizes and packs both images and checks the shell identity
 and the host bridge's delay lines, but places and routes neither. `.ci/run` in a clean clone of
-commit 0f472ce with an empty HOME passed in about 14 minutes (images 492 s, lint 40 s, pytest
-257 s, unit 368 s, top 718 s with 45 passed, faults 403 s). Placement, routing and timing come from
+commit b9d3665 with an empty HOME passed in about 21 minutes beside eight place-and-route runs
+(images 931 s, lint 69 s, pytest 538 s, unit 787 s, top 1,247 s with 47 passed, faults 831 s). Placement, routing and timing come from
 `make layout` and `make release`, and `make layout` reads the host bridge budget of both routed
 images (`flow/host_timing.py`).
 
@@ -78,7 +78,7 @@ section 11, list every open item with its reason.
 
 | Item | State |
 |---|---|
-| Core clock in the full device | on the RTL of commit 877b154, placed freely without the lock, the inline image meets 90 MHz on the committed seed 1 (92.40 MHz) and reaches 83.39 MHz on seed 3, but the sensor image misses 90 MHz on both of its finished seeds, 89.06 MHz on seed 1 and 88.90 MHz on seed 2, where commit 92d85dd reached 91.35 and 91.40 MHz; sensor seeds 3 and 4 and inline seeds 2 and 4 did not finish routing and were stopped. The new worst path is the enable of a lane's `fin` registers, which spans the device; the others are the flow table's grant into `pg_ref` and a release queue's store-room test. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 92.3% (sensor) and 92.0% (inline) of the logic cells and 205 of 208 block RAMs. The release rule of the committed seed and one other is therefore not met for the sensor image, and `make release`, whose locked placement does not route, has not passed (K25) (`runs/2026-12-23-layout-877b154.md`, K2). Commits 3300d24 and bce8077 load the `fin` registers on the flag and register the tail of the store-room test, and have not been placed in the full device (`runs/2026-12-25-fin-room-ooc.md`) |
+| Core clock in the full device | the last finished layout is that of commit 877b154: on its RTL, placed freely without the lock, the inline image meets 90 MHz on the committed seed 1 (92.40 MHz) and reaches 83.39 MHz on seed 3, but the sensor image misses 90 MHz on both of its finished seeds, 89.06 MHz on seed 1 and 88.90 MHz on seed 2, where commit 92d85dd reached 91.35 and 91.40 MHz; sensor seeds 3 and 4 and inline seeds 2 and 4 did not finish routing and were stopped. The new worst path is the enable of a lane's `fin` registers, which spans the device; the others are the flow table's grant into `pg_ref` and a release queue's store-room test. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 92.3% (sensor) and 92.0% (inline) of the logic cells and 205 of 208 block RAMs. The release rule of the committed seed and one other is therefore not met for the sensor image, and `make release`, whose locked placement does not route, has not passed (K25) (`runs/2026-12-23-layout-877b154.md`, K2). Commit 45df216 holds those two changes, which load the `fin` registers on the flag and register the tail of the store-room test (`runs/2026-12-25-fin-room-ooc.md`), with the flow-table mend; its layout on seeds 1 to 4 of both images did not finish routing, with 29,428 to 118,573 wires still overused after about 5,650 s, so the figures above, of commit 877b154, are those of the last finished layout (`runs/2026-12-26-layout-45df216.md`) |
 | Flow unit and lane pair out of context | the flow unit reaches 119.02, 114.90 and 116.97 MHz on seeds 1 to 3 against 120 MHz, where commit e7436cb reached 127.50, 123.11 and 121.46, because the write lock adds a term to each lane's eligibility on the path into the round robin (`tb/unit/flow/ooc.sh`, RTL of commit 45df216); the lane pair reaches 118.43, 132.84 and 130.11 MHz placed freely, seed 1 below 120 MHz on the job state into its own enable (`tb/unit/lane/ooc.sh`, RTL of commit 3300d24, `runs/2026-12-25-fin-room-ooc.md`) (K32) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lasting lane overload | a walked minimum-size job takes about 41 cycles of its lane, so two ports of such frames on one lane keep up only by abandonment; the ports share the lane's freed room and both shed frames, but `lane_bucket` abandons only 4 to 43 frames of port 0 against 207 to 261 of port 1 over its CI seed and seeds 1 to 6 (K19, `runs/2026-12-25-set-line-mend.md`) |
