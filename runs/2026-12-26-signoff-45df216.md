@@ -15,7 +15,7 @@ averages of 13 to 21 on the 15-core machine.
 | Murphi models | `make model` | pass: migration 72,186,834 states in 193 s, flow pipeline 673,493 states in 169 s | 72,186,834 and 2,804,779 states |
 | Murphi planted faults | `make -C formal planted` on the model commit 7286980 | 15 of 15 caught (3 in the migration model, 12 in the flow pipeline, 5 of them new) | 10 of 10 |
 | Rate runs | `make rate` | 8 of 8 as listed (run record rate-2026-12-26-45df216) | 8 of 8 as listed |
-| Netlist smoke test | `make smoke` | SMOKE_RESULT | pass, 8 of 8 and 9 of 9 |
+| Netlist smoke test | `make smoke` | pass: 8 of 8 alerts (inline) and 9 of 9 (sensor) equal to the model (synthesis 597 s and 638 s, build and run 2,230 s and 2,450 s) | pass, 8 of 8 and 9 of 9 |
 | Flow unit | `tb/unit/flow/run.sh` | 56 passed, no listed miss | 53 passed, 3 listed misses |
 | Flow unit planted faults | `tb/unit/flow/planted.py` | 57 of 59 caught; fault 8 (a move while side-queue jobs run) is not caught, as before, and fault 47 (frame ends ahead of another set's lookup) no longer moves a rate (run record 2026-12-25-set-line-mend) | |
 | Flow unit out of context | `tb/unit/flow/ooc.sh "1 2 3"` | 119.02, 114.90, 116.97 MHz, below 120 MHz (K32); 12,238 LUT4, 664 CCU2C, 9,313 FF, 22 DP16KD | 127.50, 123.11, 121.46 MHz at commit e7436cb |
