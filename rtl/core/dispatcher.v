@@ -1176,15 +1176,15 @@ module dispatcher #(
         probe_for    <= probe_at;
 
         // A head retried for room is not picked again until its queue shows
-        // room, one port a cycle, so that a full lane does not keep the
-        // engine and its set busy. The test is only a hint, because the
-        // flow table tests the room again at the lookup.
-        wait_port <= wait_port + 2'd1;
-        // Heads that wait for one queue are let go with the port of most
-        // queued frames first, and in the order in which they began to wait
-        // among equals, so that the ports share the room that a full lane
-        // frees and their descriptor queues fill alike. The test runs over
-        // three registered steps, so one head is let go at a time.
+        // room, so that a full lane does not keep the engine and its set
+        // busy. The test is only a hint, because the flow table tests the
+        // room again at the lookup. It visits one port a cycle over three
+        // registered steps, so one head is let go at a time. Heads that wait
+        // for one queue go with the port of most queued frames first, and in
+        // the order in which they began to wait among equals, so that the
+        // ports share the room that a full lane frees and their descriptor
+        // queues fill alike.
+        wait_port   <= wait_port + 2'd1;
         wait_at1    <= wait_port;
         wait_q1     <= wait_queue[wait_port];
         wait_n1     <= wait_need[wait_port];

@@ -618,7 +618,9 @@ module flow_table #(
     // A lookup keeps the lane writes off its set while port A reads the
     // ways (stages 1 to 4) and the replacement way (stage 6), and every
     // lane access from stage 7 until its unlock, so that a hit or a retry
-    // leaves the set open to the lanes for most of its cycles.
+    // leaves the set open to the lanes for most of its cycles. Both terms
+    // name the stage before, like the lock of the next cycle: a way read
+    // follows stages 1 to 3 and 5, and the full lock stage 6.
     wire       look_read = (eng == E_LOOK) && (stage == 4'd1 || stage == 4'd2 || stage == 4'd3 ||
                                                stage == 4'd5);
     wire       look_copy = (eng == E_LOOK) && (stage == 4'd6);
