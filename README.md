@@ -55,7 +55,7 @@ section 11, list every open item with its reason.
 | Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set; the model skips, ages entries and keeps blocked marks exactly as the lanes and the flow table do | `tests/unit`, commit d31e13f |
 | Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit d31e13f |
-| Top-level testbench against the model | All forty-six CI cases match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) an RST whose header arrives before another port's frame of its set (`rst_order`, both images), and three ports of minimum-size frames on one home lane, after a first move (`lane_second_move`) and from one moment (`lane_three_start`), where a second bucket must move to a lane of its own, two ports of minimum-size frames in one bucket (`lane_bucket`), which no move can relieve, without loss by abandonment, four ports of minimum-size frames of new connections in one flow-table set (`set_insert_line`) and three ports of two jobs a frame in one set (`set_retry_lanes`), without loss; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `lane_bucket` passes at its CI seed and at seeds 1 to 6, both ports shedding frames (K19). No frame is abandoned within 64 cycles of a write-back of its state (simulation check). `make top`: 47 passed, the 46 cases and the comparator's self-test | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-23-fault-cases.md`, `runs/2026-12-23-lane-bucket-877b154.md`, `runs/2026-12-25-set-line-cases.md`, `runs/2026-12-25-set-line-mend.md`, `make test` on the RTL of commit 45df216 (47 passed) |
+| Top-level testbench against the model | All forty-six CI cases match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) an RST whose header arrives before another port's frame of its set (`rst_order`, both images), and three ports of minimum-size frames on one home lane, after a first move (`lane_second_move`) and from one moment (`lane_three_start`), where a second bucket must move to a lane of its own, two ports of minimum-size frames in one bucket (`lane_bucket`), which no move can relieve, without loss by abandonment, four ports of minimum-size frames of new connections in one flow-table set (`set_insert_line`) and three ports of two jobs a frame in one set (`set_retry_lanes`), without loss; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `lane_bucket` passes at its CI seed and at seeds 1 to 6, both ports shedding frames (K19). No frame is abandoned within 64 cycles of a write-back of its state (simulation check). `make top`: 47 passed, the 46 cases and the comparator's self-test | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-23-fault-cases.md`, `runs/2026-12-23-lane-bucket-877b154.md`, `runs/2026-12-25-set-line-cases.md`, `runs/2026-12-25-set-line-mend.md`, `.ci/run` on commit b9d3665, RTL of commit 45df216 (47 passed) |
 | Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |

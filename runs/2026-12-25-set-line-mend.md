@@ -38,8 +38,8 @@ The first version tested a waiting head's room in one cycle, from the port count
 queue index and the queue's pointers into the sum, and the flow unit reached only 106.66, 109.60
 and 106.17 MHz out of context on seeds 1 to 3, every worst path on that test (9.1 to 9.4 ns).
 The test now runs over three registered steps, one head is let go at a time, and the reservation
-for waiting heads is registered beside the queue fill. Out-of-context figures of the final
-version are in the layout record.
+for waiting heads is registered beside the queue fill. The flow unit then reaches 119.02, 114.90
+and 116.97 MHz out of context, still below 120 MHz (run record 2026-12-26-signoff-45df216, K32).
 
 ## Unit testbench
 
@@ -86,7 +86,9 @@ Fault 8, a move while side-queue jobs run, stays uncaught as before (Specificati
 43, 22 and 6 frames of port 0 and 261, 257, 207, 217, 238 and 238 of port 1. On commit 877b154
 seeds 1 and 5 failed the case's floor of one abandoned frame on port 0, and so did seed 2 with
 the one-cycle room test above. `make test` on the tree before the three-step test passed every
-top-level case (47 passed); its rerun on the final tree is in the layout record.
+top-level case (47 passed), and `.ci/run` on commit b9d3665, with the three-step test, passed with
+47 again (run record 2026-12-26-signoff-45df216). The unit figures above and the top-level runs
+of this section are of commit 45df216.
 
 ## Not done here
 

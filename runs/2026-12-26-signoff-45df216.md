@@ -2,9 +2,10 @@
 
 Commit 45df216 holds the frame end taken by its lookup, the narrow set lock and the room wait of
 run record 2026-12-25-set-line-mend, with the fin registers and the registered store-room test of
-run record 2026-12-25-fin-room-ooc. The commits after it change only documents, records and the
-Murphi model, so their RTL is that of 45df216. The runs below were made on trees 33c92e6 to
-the landing commit beside the eight layout runs of run record 2026-12-26-layout-45df216, at load
+run record 2026-12-25-fin-room-ooc. The commits after it change documents, records, the
+Murphi model and, in commit 8f51dc2, two RTL comments, whose out-of-context synthesis of the flow
+unit gives the same cell counts, so their logic is that of 45df216. The runs below were made on
+trees 33c92e6 to f0ee60f beside the eight layout runs of run record 2026-12-26-layout-45df216, at load
 averages of 13 to 21 on the 15-core machine.
 
 | Check | Command | Result | At commit 877b154 |
