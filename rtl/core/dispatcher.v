@@ -245,6 +245,7 @@ module dispatcher #(
     reg  [1:0]  prep_port;
     reg  [15:0] prep_frame;
     reg  [63:0] prep_sig;
+    reg  [7:0]  prep_set;
     reg         prep_dir;
     reg         prep_fin;
     reg  [7:0]  prep_hash;
@@ -346,6 +347,7 @@ module dispatcher #(
         .lk_port     (prep_port),
         .lk_frame_no (prep_frame),
         .lk_sig      (prep_sig),
+        .lk_set      (prep_set),
         .lk_dir      (prep_dir),
         .lk_finrst   (prep_fin),
         .lk_bucket   (cur_bucket[2:0]),
@@ -1283,6 +1285,7 @@ module dispatcher #(
             prep_off            <= pick_entry[123:113];
             prep_len            <= pick_entry[112:102];
             prep_sig            <= pick_entry[101:38];
+            prep_set            <= pick_entry[77:70] ^ pick_entry[93:86];
             prep_hash           <= pick_entry[85:78] ^ pick_entry[101:94];
             prep_class          <= pick_entry[37:34];
             prep_dir            <= pick_entry[33];
@@ -1345,10 +1348,10 @@ module dispatcher #(
             cur_select  <= prep_select;
             cur_bucket  <= prep_bucket;
             cur_range   <= prep_range;
-            cur_set     <= prep_sig[39:32] ^ prep_sig[55:48];
+            cur_set     <= prep_set;
             cur_ticket  <= prep_ticket;
             cur_end     <= prep_end;
-            pend_set[prep_port]    <= prep_sig[39:32] ^ prep_sig[55:48];
+            pend_set[prep_port]    <= prep_set;
             pend_ticket[prep_port] <= prep_ticket;
             cur_made    <= 2'd0;
             cur_njobs   <= 2'd0;
@@ -1533,9 +1536,7 @@ module dispatcher #(
             end
             H_HOLD: hand <= H_RES;
             H_RES: begin
-                if (ho_hold || (h_prime && !lane_free && ahead_yield)) begin
-                    hand <= H_IDLE;
-                end else if (lane_free) begin
+                if (ho_commit) begin
                     q_rd[h_queue]      <= q_rd[h_queue] + 6'd1;
                     inflight[ho_lane]  <= 1'b1;
                     inf_queue[ho_lane] <= h_queue;
@@ -1562,6 +1563,8 @@ module dispatcher #(
                     job_depth       <= dm_rdata[67:57];
                     job_noskip      <= dm_rdata[68];
                     hand            <= H_WAIT;
+                end else if (ho_hold || (h_prime && !lane_free && ahead_yield)) begin
+                    hand <= H_IDLE;
                 end
             end
             H_WAIT: begin

@@ -19,6 +19,7 @@ module flow_table #(
     input  wire [1:0]          lk_port,
     input  wire [15:0]         lk_frame_no,
     input  wire [63:0]         lk_sig,
+    input  wire [7:0]          lk_set,
     input  wire                lk_dir,
     input  wire                lk_finrst,
     input  wire [2:0]          lk_bucket,
@@ -386,8 +387,11 @@ module flow_table #(
     wire [1:0]  part_way = stage[1:0] - 2'd3;
     wire [55:0] head_sig = {a_rdata[HEAD+41 +: 24], a_rdata[HEAD+9 +: 32]};
 
-    // set index = hash16[7:0] of the signature's upper half
-    wire [7:0] lk_set = lk_sig[39:32] ^ lk_sig[55:48];
+    // The set index (hash16[7:0] of the signature's upper half) comes
+    // registered with the lookup, so signature bits 39:32 go unused.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0]  unused_sig = lk_sig[39:32];
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // fe work waiting, lowest port first
     reg       fe_any;
@@ -522,9 +526,14 @@ module flow_table #(
 
     // Effective bucket of each way as it is read: hash16[15:11] (signature
     // bits 47:43 ^ 63:59) and the stored low bits. The replacement way's
-    // marker is requested in stage 6, before the hit is known.
+    // marker is requested in stage 6, before the hit is known. The request
+    // is registered from stage 5, which always leads to stage 6, because
+    // the bucket memory's address lies across the device.
     reg  [7:0] way_bucket [0:3];
-    assign ev_req    = (eng == E_LOOK) && (stage == 4'd6);
+    reg        ev_due;
+    always @(posedge clk)
+        ev_due <= !rst && (eng == E_LOOK) && (stage == 4'd5);
+    assign ev_req    = ev_due;
     assign ev_bucket = way_bucket[replace_q];
 
     reg  need_victim;
@@ -625,15 +634,16 @@ module flow_table #(
                                                stage == 4'd5);
     wire       look_copy = (eng == E_LOOK) && (stage == 4'd6);
 
-    reg [LANES-1:0] set_locked;
-    reg [LANES-1:0] set_wlocked;
     reg [LANES-1:0] locked_next;
     reg [LANES-1:0] wlocked_next;
     reg [LANES-1:0] look_same;
-    reg [LANES-1:0] other_next;
     reg [LANES-1:0] lane_read;
-    (* keep *) wire pick_other;
-    (* keep *) wire pick_same;
+    reg [LANES-1:0] hold_now;
+    reg [LANES-1:0] hold_lock;
+    reg [LANES-1:0] hold_rest;
+    reg [LANES-1:0] hold_look;
+    reg [LANES-1:0] set_locked;
+    reg [LANES-1:0] set_wlocked;
     reg [LANES-1:0] eligible;
     integer l;
     always @(*) begin
@@ -643,7 +653,13 @@ module flow_table #(
             locked_next[l]  = (lock_rest && inf_set[l] == fe_set) ||
                               (((lock && !lock_free) || look_copy) && inf_set[l] == lock_set);
             wlocked_next[l] = (lock_look && look_same[l]) || (look_read && inf_set[l] == lock_set);
-            other_next[l]   = locked_next[l] || (look_read && inf_set[l] == lock_set && !lane_read[l]);
+
+            // the lane's terms of its grant's cancel, before the late
+            // engine and lookup flags
+            hold_now[l]  = inf_set[l] == lock_set && (look_copy || (look_read && !lane_read[l]));
+            hold_lock[l] = inf_set[l] == lock_set && lock;
+            hold_rest[l] = inf_set[l] == fe_set;
+            hold_look[l] = look_same[l] && !lane_read[l];
         end
         for (l = 0; l < LANES; l = l + 1)
             eligible[l] = (lane_read[l] || (fw_req[l] && !busy_fw[l] && !set_wlocked[l])) &&
@@ -670,32 +686,61 @@ module flow_table #(
     wire [LANES-1:0] upper = eligible & rr_above;
     wire [LANES-1:0] pick  = (|upper) ? lowest(upper) : lowest(eligible);
     wire             grant = |eligible;
-    wire [LANES-1:0] pick_read = pick & fr_req & ~busy_fr;
+    wire [LANES-1:0] pick_read = pick & lane_read;
 
-    assign pick_other = |(pick & other_next);
-    assign pick_same  = |(pick & look_same & ~lane_read);
+    // The granted lane's fields are selected by a tree over the eligible
+    // lanes, each node taking its lower half when that half has a lane,
+    // instead of by the one-hot pick. A field then lies three levels past
+    // the eligibility, where the pick and an AND-OR of it took seven.
+    localparam GRANT_W = 23;
 
-    reg  [2:0]       grant_lane;
-    reg  [LANES-1:0] grant_above;
-    reg  [1:0]       grant_k;
-    reg              grant_vic;
-    reg  [9:0]       grant_ref;
-    integer n;
-    always @(*) begin
-        grant_lane  = 3'd0;
-        grant_above = {LANES{1'b0}};
-        grant_k     = 2'd0;
-        grant_vic   = 1'b0;
-        grant_ref   = 10'd0;
-        for (n = 0; n < LANES; n = n + 1) begin
-            grant_lane  = grant_lane | ({3{pick[n]}} & n[2:0]);
-            grant_k     = grant_k | ({2{pick_read[n]}} & {fr_dir[n], fr_gslot[n]})
-                                  | ({2{pick[n] && !pick_read[n]}} & {fw_dir[n], fw_gslot[n]});
-            grant_vic   = grant_vic | (pick[n] && inf_isvic[n]);
-            grant_ref   = grant_ref | ({10{pick[n]}} & inf_ref[n]);
-            if (n > 0) grant_above[n] = grant_above[n-1] || pick[n-1];
+    function [GRANT_W-1:0] first_of;
+        input [LANES-1:0]         bits;
+        input [LANES*GRANT_W-1:0] fields;
+        integer                   width;
+        integer                   m;
+        reg   [LANES-1:0]         any;
+        reg   [LANES*GRANT_W-1:0] node;
+        begin
+            any  = bits;
+            node = fields;
+            for (width = 1; width < LANES; width = width * 2)
+                for (m = 0; m < LANES; m = m + 2 * width) begin
+                    if (!any[m]) node[m*GRANT_W +: GRANT_W] = node[(m+width)*GRANT_W +: GRANT_W];
+                    any[m] = any[m] || any[m+width];
+                end
+            first_of = node[GRANT_W-1:0];
         end
-    end
+    endfunction
+
+    reg [LANES*GRANT_W-1:0] lane_fields;
+    integer n;
+    always @(*)
+        for (n = 0; n < LANES; n = n + 1)
+            lane_fields[n*GRANT_W +: GRANT_W] =
+                {hold_look[n], hold_rest[n], hold_lock[n], hold_now[n],
+                 lane_read[n] ? {fr_dir[n], fr_gslot[n]} : {fw_dir[n], fw_gslot[n]},
+                 lane_read[n], fw_abort[n], fw_clear[n], inf_isvic[n], n[2:0], inf_ref[n]};
+
+    (* keep *) wire [GRANT_W-1:0] upper_fields = first_of(upper, lane_fields);
+    (* keep *) wire [GRANT_W-1:0] all_fields   = first_of(eligible, lane_fields);
+    wire [GRANT_W-1:0] grant_fields = (|upper) ? upper_fields : all_fields;
+
+    wire [9:0] grant_ref   = grant_fields[9:0];
+    wire [2:0] grant_lane  = grant_fields[12:10];
+    wire       grant_vic   = grant_fields[13];
+    wire       grant_clear = grant_fields[14];
+    wire       grant_abort = grant_fields[15];
+    wire       grant_read  = grant_fields[16];
+    wire [1:0] grant_k     = grant_fields[18:17];
+
+    wire       grant_held  = grant_fields[19] || (grant_fields[20] && !lock_free) ||
+                             (grant_fields[21] && lock_rest) || (grant_fields[22] && lock_look);
+
+    reg  [LANES-1:0] grant_above;
+    always @(*)
+        for (n = 0; n < LANES; n = n + 1)
+            grant_above[n] = n[2:0] > grant_lane;
 
     // granted request, registered
     reg             pg_valid;
@@ -708,10 +753,9 @@ module flow_table #(
 
     // The set may have been locked in the cycle after the grant. The access is
     // then dropped and the request competes again, so a lane never touches a
-    // locked set. The test is split into the pick's match with the locks the
-    // engine holds or a restore takes and its match with the set of the
-    // lookup request, kept apart so that the frame-end flags, which decide
-    // whether the lookup is taken, meet the pick only in the last gate.
+    // locked set. The granted lane's set matches come through the tree, and
+    // the unlock, the restore and the lookup taken, which arrive late, meet
+    // them only in the last gate.
     reg  pg_locked;
     wire pg_cancel = pg_locked || (vram_busy && pg_vic);
     wire go        = pg_valid && !pg_cancel;
@@ -1026,19 +1070,19 @@ module flow_table #(
             set_locked[i]  <= locked_next[i];
             set_wlocked[i] <= wlocked_next[i];
         end
-        pg_locked <= pick_other || (pick_same && lock_look);
+        pg_locked <= grant_held;
 
         pg_valid <= grant;
         if (grant) begin
             rr_above <= grant_above;
             pg_lane  <= grant_lane;
             pg_hot   <= pick;
-            pg_read  <= |pick_read;
+            pg_read  <= grant_read;
             pg_k     <= grant_k;
             pg_vic   <= grant_vic;
             pg_ref   <= grant_ref;
-            pg_abort <= |(pick & fw_abort);
-            pg_clear <= |(pick & fw_clear);
+            pg_abort <= grant_abort;
+            pg_clear <= grant_clear;
         end
         vram_busy <= ((eng == E_LOOK) && (stage == 4'd6)) || lock_rest ||
                      ((eng == E_FE) && (pend_hasvic[fe_cur] || pend_spill[fe_cur])) ||
@@ -1391,11 +1435,11 @@ module flow_table #(
             busy_fr     <= {LANES{1'b0}};
             busy_fw     <= {LANES{1'b0}};
             rr_above    <= {{(LANES-1){1'b1}}, 1'b0};
+            set_locked  <= {LANES{1'b0}};
+            set_wlocked <= {LANES{1'b0}};
             pg_valid    <= 1'b0;
             vram_busy   <= 1'b0;
             copy_now    <= 1'b0;
-            set_locked  <= {LANES{1'b0}};
-            set_wlocked <= {LANES{1'b0}};
             s1_valid    <= 1'b0;
             rd_valid    <= 1'b0;
             lk_done     <= 1'b0;

@@ -611,6 +611,15 @@ module tb_flow;
                 $fdisplay(log_fd, "ERROR %0d write-back before the flags of its read are kept", now);
             if ((fw_req & fw_clear & fw_abort) != 0)
                 $fdisplay(log_fd, "ERROR %0d clear and abort together", now);
+            if (dut.ev_req !== (dut.table_unit.eng == 4'd2 && dut.table_unit.stage == 4'd6))
+                $fdisplay(log_fd, "ERROR %0d marker request outside stage 6 of a lookup", now);
+            if (dut.table_unit.grant &&
+                (dut.table_unit.pick !== (1 << dut.table_unit.grant_lane) ||
+                 dut.table_unit.grant_ref !== dut.table_unit.inf_ref[dut.table_unit.grant_lane] ||
+                 dut.table_unit.grant_read !== dut.table_unit.lane_read[dut.table_unit.grant_lane]))
+                $fdisplay(log_fd, "ERROR %0d granted fields differ from the lane of the pick", now);
+            if (dut.prep_busy && dut.prep_set !== (dut.prep_sig[39:32] ^ dut.prep_sig[55:48]))
+                $fdisplay(log_fd, "ERROR %0d set of the lookup differs from its signature", now);
         end
 
     // A hand-off is resolved in one cycle and committed in a later one, so
