@@ -1270,7 +1270,9 @@ module dispatcher #(
         // cycle. An uninspected frame gets its dispatch record at once.
         // -------------------------------------------------------------------
 
-        prep_step <= {prep_step[2:0], pick};
+        // A pick finds prep empty, so a flushed pick only keeps its own
+        // step bit down, and the pick stays off the steps' reset.
+        prep_step <= {prep_step[2:0], pick && !flush_pick};
         prep_go   <= served_next[prep_port];
         prep_end  <= fe_wait[prep_port] != {(QB+1){1'b0}} && !fe_bad[{prep_port, prep_frame[QB-1:0]}];
         if (pick) begin
@@ -1366,7 +1368,6 @@ module dispatcher #(
         end
         if (flush_pick) begin
             prep_busy          <= 1'b0;
-            prep_step          <= 4'd0;
             dq_busy[cand_port] <= 1'b0;
         end
         if (step[0]) begin

@@ -618,6 +618,8 @@ module tb_flow;
                  dut.table_unit.grant_ref !== dut.table_unit.inf_ref[dut.table_unit.grant_lane] ||
                  dut.table_unit.grant_read !== dut.table_unit.lane_read[dut.table_unit.grant_lane]))
                 $fdisplay(log_fd, "ERROR %0d granted fields differ from the lane of the pick", now);
+            if (!dut.prep_busy && dut.prep_step != 4'd0)
+                $fdisplay(log_fd, "ERROR %0d prep step without a frame in prep", now);
             if (dut.prep_busy && dut.prep_set !== (dut.prep_sig[39:32] ^ dut.prep_sig[55:48]))
                 $fdisplay(log_fd, "ERROR %0d set of the lookup differs from its signature", now);
         end
