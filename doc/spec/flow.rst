@@ -826,7 +826,10 @@ the order of the wire, that is in the order of the cycles in which a port that n
 take would offer their descriptors, the lower port first. Frames offered within 8 cycles of each
 other may be looked up in either order, as in the reference model (9.2). The simulation model of
 the entry memory reports any cycle in which one port writes a block at an address that the other
-port accesses, and the testbench asserts the conditions of 6.9.
+port accesses, and the testbench asserts the conditions of 6.9. It also asserts that the granted
+fields are those of the lane that the round robin picks, that the registered set index of a lookup
+equals the one formed from its signature, that the eviction marker request comes in stage 6 of a
+lookup only, and that no prep step is set while prep holds no frame.
 
 A lane model ends an abandoned job without a walk with its clear write in the cycle after
 ``fr_ack``, as a lane does that finds the abandonment at the hand-off, and any other abandoned job
@@ -901,7 +904,7 @@ after its walk.
 
 The rate is the time between the 5th and the 5th last dispatch record after the stimulus starts,
 divided by the records between them. ``tb/unit/flow/planted.py`` runs cases on copies of the RTL
-with 59 planted faults, among them one for each check and assertion above, and one that restores
+with 63 planted faults, among them one for each check and assertion above, and one that restores
 the engine schedule of the run before, which fails the rate of ``line_insert``. A move that starts
 while side-queue jobs still run is not caught, because load-driven migration never produces the
 three overlapping moves it needs, and only ``migration.m`` covers it. Frame ends that go ahead of a lookup of
@@ -924,23 +927,31 @@ waits for the engine.
 * Out of context (nextpnr-ecp5 ``--out-of-context --placer static``, ``tb/unit/flow/ooc.sh``) the
   unit is placed in ``tb/unit/flow/ooc_flow_io.v``, which drives every input from a register and
   ends every output at one, so the lanes' request lines are timed through the round robin. On the
-  RTL of commit 45df216 (12,238 LUT4, 664 carry cells, 9,313 flip-flops, 22 DP16KD) it reaches
-  119.02, 114.90 and 116.97 MHz on seeds 1 to 3, below the 120 MHz target and below the 127.50,
-  123.11 and 121.46 MHz of commit e7436cb. The write lock of 6.9 adds a term to every lane's
-  eligibility, so a copied request reaches the round robin through one more level, and that path
-  limits two seeds. The table below gives the worst path of each seed.
+  RTL of commit b46fd01 (12,392 LUT4, 664 carry cells, 9,311 flip-flops, 22 DP16KD) it reaches
+  124.97, 122.07 and 120.34 MHz on seeds 1 to 3 and 123.89, 119.30 and 119.59 MHz on seeds 4 to
+  6. The write lock of 6.9 adds a term to every lane's eligibility, so the granted lane's fields
+  (``grant_ref``, ``grant_k``, ``grant_vic`` and the lane) are selected by a priority tree over
+  the eligible lanes, three levels deep, instead of an AND-OR of the one-hot pick. The cancel of
+  a grant (``pg_locked``) takes the granted lane's set matches from the same tree and meets the
+  unlock, the restore and the lookup taken only in its last gate. The set index of a lookup is
+  registered in the dispatcher (``prep_set``), and the eviction marker request (``ev_req``) is
+  registered from stage 5. The table below gives the worst path of each seed.
 
-  .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh``, commit 45df216
+  .. table:: Worst paths out of context, ``tb/unit/flow/ooc.sh``, commit b46fd01
 
      ====  =========  ========================================================================
      Seed  Fmax MHz   Worst path
      ====  =========  ========================================================================
-     1     119.02     A lane's copied read request through the round robin into
-                      ``grant_ref``, 8.40 ns
-     2     114.90     The engine's stage through ``ev_req`` into the bucket map's address,
-                      8.70 ns
-     3     116.97     A lane's copied write request through the write lock, the round robin
-                      and ``grant_ref`` into a victim's live flag, 8.55 ns
+     1     124.97     A way's valid flag through the hit into the entry memory's port A
+                      address, 8.00 ns
+     2     122.07     The entry memory's read data into the replacement way, 8.19 ns
+     3     120.34     A lane's copied read request through the grant tree into a victim's
+                      live flag, 8.31 ns
+     4     123.89     The same path as seed 3, 8.07 ns
+     5     119.30     A lane's read busy flag through the round robin into its write busy
+                      flag, 8.38 ns
+     6     119.59     The port pick's frame through the held count into a queue's
+                      ``dq_any``, 8.36 ns
      ====  =========  ========================================================================
 
   The harness does not model the distance from the lanes. The dispatcher therefore keeps its own
@@ -959,18 +970,18 @@ waits for the engine.
 
   .. table:: Intake rate in cycles per frame
 
-     ===================  ===============================================  ======  =========
+     ===================  ===============================================  =======  =========
      Case                 Frames                                           e7436cb  End taken
-     ===================  ===============================================  ======  =========
-     ``rate_hit``         One job, frame end 1 cycle after the descriptor  11.05   10.04
-     ``rate_insert``      The same, a new connection per frame             14.06   13.06
-     ``line_hit``         Minimum size, seed 1                             11.02   10.55
-     ``line_hit``         Minimum size, seed 2                             11.07   10.58
-     ``line_insert``      Minimum size, new connections, seed 1            14.04   13.51
-     ``line_insert``      Minimum size, new connections, seed 2            14.05   13.52
-     ``set_rate_hit``     One set, four ports, hits                        14.02   10.02
-     ``set_rate_insert``  One set, four ports, new connections             18.04   13.30
-     ===================  ===============================================  ======  =========
+     ===================  ===============================================  =======  =========
+     ``rate_hit``         One job, frame end 1 cycle after the descriptor  11.05    10.04
+     ``rate_insert``      The same, a new connection per frame             14.06    13.06
+     ``line_hit``         Minimum size, seed 1                             11.02    10.55
+     ``line_hit``         Minimum size, seed 2                             11.07    10.58
+     ``line_insert``      Minimum size, new connections, seed 1            14.04    13.51
+     ``line_insert``      Minimum size, new connections, seed 2            14.05    13.52
+     ``set_rate_hit``     One set, four ports, hits                        14.02    10.02
+     ``set_rate_insert``  One set, four ports, new connections             18.04    13.30
+     ===================  ===============================================  =======  =========
 
 * ``min_size_long`` (6,000 minimum-size frames on four ports, not in CI) matches the model, with
   all 1,500 frames of every port received and no receive error. Its 32 connections put 17% of the

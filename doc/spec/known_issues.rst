@@ -157,11 +157,10 @@ sections above give the details, and each figure names the run or test that made
                                                                      close to the host bridge rate, so ``set_retry_lanes``
                                                                      runs 600 frames a port, and at 700 one record was lost
                                                                      (section 6.12)
-   K32   The flow unit and the lane pair miss 120 MHz out of         The flow unit reaches 119.02, 114.90 and 116.97 MHz
-         context                                                     on seeds 1 to 3 (127.50, 123.11 and 121.46 at commit
-                                                                     e7436cb), because the write lock of a lookup adds a
-                                                                     term to each lane's eligibility before the round robin
-                                                                     (section 6.12). The lane pair reaches 118.43 MHz on
-                                                                     seed 1, on the job state into its own enable (section
-                                                                     10.14). The full device is timed in K2
+   K32   The lane pair misses 120 MHz out of context on one seed,    The lane pair reaches 118.43 MHz on seed 1, on the job
+         and the flow unit passes it by little                       state into its own enable (section 10.14). The flow
+                                                                     unit reaches 124.97, 122.07 and 120.34 MHz on seeds
+                                                                     1 to 3 but 119.30 and 119.59 MHz on seeds 5 and 6, on
+                                                                     the grant and on the port pick (section 6.12). The
+                                                                     full device is timed in K2
    ====  ==========================================================  ========================================================

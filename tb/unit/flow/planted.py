@@ -182,8 +182,8 @@ FAULTS = [
     ("flow_table.v", "res_hold  <= ho_rollback || (lock && ho_index[9:2] == lock_set) || (eng == E_INIT);",
      "res_hold  <= ho_rollback || (eng == E_INIT);", "dense random"),
     # the access ignores a lock taken in the cycle of its grant
-    ("flow_table.v", "pg_locked <= pick_other || (pick_same && lock_look);", "pg_locked <= pick_other;",
-     "dense random"),
+    ("flow_table.v", "(grant_fields[21] && lock_rest) || (grant_fields[22] && lock_look);",
+     "(grant_fields[21] && lock_rest);", "dense random"),
     # the replacement ignores the blocked flags
     ("flow_table.v", "lowest = among[w];", "lowest = 1'b1;", "spill"),
     # an insert never takes the marks of its spill word
@@ -194,9 +194,10 @@ FAULTS = [
      "wire       sp_push = sp_commit && sp_live && (|sp_new);", "spill"),
     # lane writes go ahead while port A reads the ways of their set
     ("flow_table.v", ["(fw_req[l] && !busy_fw[l] && !set_wlocked[l])",
-                      "other_next[l]   = locked_next[l] || (look_read && inf_set[l] == lock_set && !lane_read[l]);",
-                      "assign pick_same  = |(pick & look_same & ~lane_read);"],
-     ["(fw_req[l] && !busy_fw[l])", "other_next[l]   = locked_next[l];", "assign pick_same  = 1'b0;"],
+                      "hold_now[l]  = inf_set[l] == lock_set && (look_copy || (look_read && !lane_read[l]));",
+                      "hold_look[l] = look_same[l] && !lane_read[l];"],
+     ["(fw_req[l] && !busy_fw[l])", "hold_now[l]  = inf_set[l] == lock_set && look_copy;",
+      "hold_look[l] = 1'b0;"],
      "set_line_two:1 dense"),
     # a lookup takes the frame end of a bad frame with it
     ("dispatcher.v", "prep_end  <= fe_wait[prep_port] != {(QB+1){1'b0}} && !fe_bad[{prep_port, prep_frame[QB-1:0]}];",
@@ -207,6 +208,17 @@ FAULTS = [
     # a victim of an insert that took its frame end is freed before its pending flag is valid
     ("flow_table.v", "if (vic_state[i] == V_DRAIN && !vic_pending[i] && vic_young[i] == 2'd0)",
      "if (vic_state[i] == V_DRAIN && !vic_pending[i])", "set_rate_insert:1 line_insert:1"),
+    # the grant's tree prefers the upper half of each node
+    ("flow_table.v", "if (!any[m]) node[m*GRANT_W +: GRANT_W]", "if (any[m+width]) node[m*GRANT_W +: GRANT_W]",
+     "random"),
+    # the marker request comes a stage early
+    ("flow_table.v", "ev_due <= !rst && (eng == E_LOOK) && (stage == 4'd5);",
+     "ev_due <= !rst && (eng == E_LOOK) && (stage == 4'd4);", "r7"),
+    # the registered set index misses the signature's upper byte
+    ("dispatcher.v", "prep_set            <= pick_entry[77:70] ^ pick_entry[93:86];",
+     "prep_set            <= pick_entry[77:70];", "random"),
+    # an uninspected frame leaves its prep steps running
+    ("dispatcher.v", "prep_step[1]                   <= 1'b0;", "", "random"),
 ]
 
 
