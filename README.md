@@ -55,7 +55,7 @@ section 11, list every open item with its reason.
 | Offsets and depths up to 2,047 | counted zones: content at offset 2047 takes 2 TRANS entries, depth 700 takes 6 | `tests/unit/test_compiler.py`, commit 8b51f99 |
 | Reference model and oracle | equal alerts on every committed case the oracle models and on random traffic against the 512-rule set; the model skips, ages entries and keeps blocked marks exactly as the lanes and the flow table do | `tests/unit`, commit d31e13f |
 | Specification tests | written from the documents; all pass, with no expected failure left | `tests/unit/test_spec_*.py`, commit d31e13f |
-| Top-level testbench against the model | All forty-six CI cases match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) an RST whose header arrives before another port's frame of its set (`rst_order`, both images), and three ports of minimum-size frames on one home lane, after a first move (`lane_second_move`) and from one moment (`lane_three_start`), where a second bucket must move to a lane of its own, two ports of minimum-size frames in one bucket (`lane_bucket`), which no move can relieve, without loss by abandonment, four ports of minimum-size frames of new connections in one flow-table set (`set_insert_line`) and three ports of two jobs a frame in one set (`set_retry_lanes`), without loss; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `lane_bucket` passes at its CI seed and at seeds 1 to 6, both ports shedding frames (K19). No frame is abandoned within 64 cycles of a write-back of its state (simulation check). `make top`: 47 passed, the 46 cases and the comparator's self-test | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-23-fault-cases.md`, `runs/2026-12-23-lane-bucket-877b154.md`, `runs/2026-12-25-set-line-cases.md`, `runs/2026-12-25-set-line-mend.md`, `.ci/run` on commit b9d3665, RTL of commit 45df216 (47 passed) |
+| Top-level testbench against the model | All forty-six CI cases match the model: the 512-rule set at full width in both images, on half the lanes (`ics512_partial`) and with two groups per frame (`ics512_two_groups`); minimum-size frames at line rate on four ports (6,000 frames); overload with migration and abandonment; a reset of each clock domain alone and lost lock of each PLL in mid-traffic, with the relays; the capture path; blocked connections under a flood of new ones; ageing; records kept through a host reset, a read answered while records stream, a port sharing a flow-table set with another port's full-size stream, a full release queue; two ports of minimum-size frames on one home lane (`lane_shared`), three ports of minimum-size frames in one flow-table set (`set_three_ports`) an RST whose header arrives before another port's frame of its set (`rst_order`, both images), and three ports of minimum-size frames on one home lane, after a first move (`lane_second_move`) and from one moment (`lane_three_start`), where a second bucket must move to a lane of its own, two ports of minimum-size frames in one bucket (`lane_bucket`), which no move can relieve, without loss by abandonment, four ports of minimum-size frames of new connections in one flow-table set (`set_insert_line`) and three ports of two jobs a frame in one set (`set_retry_lanes`), without loss; R2, R5, R6, R7, R8, S1 and S5; short frames, bad FCS, runts, stalls, VLAN, IPv6 and non-IP frames. `lane_bucket` passes at its CI seed and at seeds 1 to 6, both ports shedding frames (K19). No frame is abandoned within 64 cycles of a write-back of its state (simulation check). `make top`: 47 passed, the 46 cases and the comparator's self-test | `tb/top/ci_cases.txt`, `runs/2026-12-21-fault-cases.md`, `runs/2026-12-22-dispatcher-cases.md`, `runs/2026-12-23-fault-cases.md`, `runs/2026-12-23-lane-bucket-877b154.md`, `runs/2026-12-25-set-line-cases.md`, `runs/2026-12-25-set-line-mend.md`, `runs/2026-12-28-grant-tree-ooc.md`, `tb/top/run.sh --ci` on the RTL of commit b46fd01 (47 passed) |
 | Skipping | walked bytes are 0.358 of the frame bytes in `ics512_mix`, 0.353 in `ics512_sensor` and 1.302 in `ics512_two_groups` (1.116, 1.107 and 1.730 without skipping), against 1.4; walked bytes of every job equal to the model's in every top-level case | `doc/spec/lane.rst` 10.10, commit d31e13f |
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
@@ -63,11 +63,11 @@ section 11, list every open item with its reason.
 | Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit 877b154 every finished routed image passes: hold margin 1.50 to 2.14 ns, input setup 2.20 to 3.10 ns and output 0.81 to 1.64 ns on sensor seeds 1 and 2 and inline seeds 1 and 3 | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-23-layout-877b154.md` |
 | Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42, 5a8ebc8, 0342763, f41f5e6, e7436cb, 92d85dd and 877b154, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-23-layout-877b154.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
-| Dispatcher rate | 10.04 cycles per frame on hits and 13.06 on inserts (`rate_hit`, `rate_insert`), 10.55 and 10.58 on hits and 13.51 and 13.52 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 10.02 cycles per frame on hits and 13.30 on inserts, so four ports of minimum-size frames that all open new connections in one set keep up (`set_insert_line`), and the lanes of such a set keep up with two jobs a frame (`set_line3_two`, `set_line_two`); a head frame whose lane queue is full waits for room without holding the engine, and the ports that share the lane dispatch alike (`set_retry_lanes`) | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, `lane_second_move`, `runs/2026-12-25-set-line-mend.md`, on the RTL of commit 45df216 |
-| Units out of context at 120 MHz | release path 145.94 to 148.46 (inline) and 138.37 to 143.16 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb and the release path on that of commit bce8077 (`runs/2026-12-25-fin-room-ooc.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
-| Rate runs, 10 ms at line rate on four ports | `make rate`: 8 of 8 runs as listed. Minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; the deadline runs, with 1,340 frames abandoned, give the single-lane model's 37 alerts; no run loses a frame | `runs/rate-2026-12-26-45df216.md`, on the RTL of commit 45df216 |
+| Dispatcher rate | 10.04 cycles per frame on hits and 13.06 on inserts (`rate_hit`, `rate_insert`), 10.55 and 10.58 on hits and 13.51 and 13.52 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 10.02 cycles per frame on hits and 13.30 on inserts, so four ports of minimum-size frames that all open new connections in one set keep up (`set_insert_line`), and the lanes of such a set keep up with two jobs a frame (`set_line3_two`, `set_line_two`); a head frame whose lane queue is full waits for room without holding the engine, and the ports that share the lane dispatch alike (`set_retry_lanes`) | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, `lane_second_move`, `runs/2026-12-25-set-line-mend.md`, on the RTL of commit 45df216, the same figures on that of commit b46fd01 (`runs/2026-12-28-grant-tree-ooc.md`) |
+| Units out of context at 120 MHz | flow unit (dispatcher and flow table) 124.97, 122.07 and 120.34 on seeds 1 to 3 (`tb/unit/flow/ooc.sh`, RTL of commit b46fd01, `runs/2026-12-28-grant-tree-ooc.md`); release path 145.94 to 148.46 (inline) and 138.37 to 143.16 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb and the release path on that of commit bce8077 (`runs/2026-12-25-fin-room-ooc.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
+| Rate runs, 10 ms at line rate on four ports | `make rate`: 8 of 8 runs as listed. Minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; the deadline runs, with 1,340 frames abandoned, give the single-lane model's 37 alerts; no run loses a frame | `runs/rate-2026-12-28-b46fd01.md`, on the RTL of commit b46fd01 (the same figures as commit 45df216) |
 | Line coverage of the testbench | 96.7% of 4,968 RTL lines, 95.8% from the 46 top-level runs alone; seven files below 90% (K21) | `make coverage` on the RTL of commit 45df216, `runs/2026-12-26-signoff-45df216.md` |
-| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit 45df216, `runs/2026-12-26-signoff-45df216.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
+| Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit b46fd01, `runs/2026-12-28-signoff-b46fd01.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
 | Murphi models | `make model`: the migration protocol (72,186,834 states, 193 s) and the flow-table pipeline (673,493 states, 169 s) report no error within the 300 s limit. The pipeline model follows the frame end taken by its lookup and the narrow set lock, and catches 12 planted faults (`make -C formal planted`, 15 of 15 with the migration model's); it leaves out the room wait, the two-cycle guard of a victim, migration, ageing and the blocked flags (Specification 6.10); neither model holds abandonment, the write-request copy or the choice of a move's target | `make model` on the tree of commit 45df216 and later, `runs/2026-12-26-signoff-45df216.md` |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 | Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
@@ -79,7 +79,7 @@ section 11, list every open item with its reason.
 | Item | State |
 |---|---|
 | Core clock in the full device | the last finished layout is that of commit 877b154: on its RTL, placed freely without the lock, the inline image meets 90 MHz on the committed seed 1 (92.40 MHz) and reaches 83.39 MHz on seed 3, but the sensor image misses 90 MHz on both of its finished seeds, 89.06 MHz on seed 1 and 88.90 MHz on seed 2, where commit 92d85dd reached 91.35 and 91.40 MHz; sensor seeds 3 and 4 and inline seeds 2 and 4 did not finish routing and were stopped. The new worst path is the enable of a lane's `fin` registers, which spans the device; the others are the flow table's grant into `pg_ref` and a release queue's store-room test. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 92.3% (sensor) and 92.0% (inline) of the logic cells and 205 of 208 block RAMs. The release rule of the committed seed and one other is therefore not met for the sensor image, and `make release`, whose locked placement does not route, has not passed (K25) (`runs/2026-12-23-layout-877b154.md`, K2). Commit 45df216 holds those two changes, which load the `fin` registers on the flag and register the tail of the store-room test (`runs/2026-12-25-fin-room-ooc.md`), with the flow-table mend; its layout on seeds 1 to 4 of both images did not finish routing, with 29,428 to 118,573 wires still overused after about 5,650 s, so the figures above, of commit 877b154, are those of the last finished layout (`runs/2026-12-26-layout-45df216.md`) |
-| Flow unit and lane pair out of context | the flow unit reaches 119.02, 114.90 and 116.97 MHz on seeds 1 to 3 against 120 MHz, where commit e7436cb reached 127.50, 123.11 and 121.46, because the write lock adds a term to each lane's eligibility on the path into the round robin (`tb/unit/flow/ooc.sh`, RTL of commit 45df216); the lane pair reaches 118.43, 132.84 and 130.11 MHz placed freely, seed 1 below 120 MHz on the job state into its own enable (`tb/unit/lane/ooc.sh`, RTL of commit 3300d24, `runs/2026-12-25-fin-room-ooc.md`) (K32) |
+| Lane pair out of context, and the flow unit's margin | the flow unit meets 120 MHz on seeds 1 to 3 but reaches 119.30 and 119.59 MHz on seeds 5 and 6, on the grant and on the port pick (`tb/unit/flow/ooc.sh`, RTL of commit b46fd01, `runs/2026-12-28-grant-tree-ooc.md`); the lane pair reaches 118.43, 132.84 and 130.11 MHz placed freely, seed 1 below 120 MHz on the job state into its own enable (`tb/unit/lane/ooc.sh`, RTL of commit 3300d24, `runs/2026-12-25-fin-room-ooc.md`) (K32) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lasting lane overload | a walked minimum-size job takes about 41 cycles of its lane, so two ports of such frames on one lane keep up only by abandonment; the ports share the lane's freed room and both shed frames, but `lane_bucket` abandons only 4 to 43 frames of port 0 against 207 to 261 of port 1 over its CI seed and seeds 1 to 6 (K19, `runs/2026-12-25-set-line-mend.md`) |
 | Take order with a full descriptor queue | the takes follow the wire only while a port's queue of 32 has room, so a set pending for 32 minimum-size frame times, or a lane that stays full, can move a port's takes and its alerts against the model (K30) |
