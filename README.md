@@ -26,8 +26,8 @@ model are Python.
 The tools (Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11)
 are those of the build machine. CI synthesizes and packs both images and checks the shell identity
 and the host bridge's delay lines, but places and routes neither. `.ci/run` in a clean clone of
-commit b9d3665 with an empty HOME passed in about 21 minutes beside eight place-and-route runs
-(images 931 s, lint 69 s, pytest 538 s, unit 787 s, top 1,247 s with 47 passed, faults 831 s). Placement, routing and timing come from
+commit 9526334 with an empty HOME passed in about 16 minutes beside seven place-and-route runs
+(images 728 s, lint 68 s, pytest 417 s, unit 473 s, top 945 s with 47 passed, faults 571 s). Placement, routing and timing come from
 `make layout` and `make release`, and `make layout` reads the host bridge budget of both routed
 images (`flow/host_timing.py`).
 
@@ -66,13 +66,13 @@ section 11, list every open item with its reason.
 | Dispatcher rate | 10.04 cycles per frame on hits and 13.06 on inserts (`rate_hit`, `rate_insert`), 10.55 and 10.58 on hits and 13.51 and 13.52 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 10.02 cycles per frame on hits and 13.30 on inserts, so four ports of minimum-size frames that all open new connections in one set keep up (`set_insert_line`), and the lanes of such a set keep up with two jobs a frame (`set_line3_two`, `set_line_two`); a head frame whose lane queue is full waits for room without holding the engine, and the ports that share the lane dispatch alike (`set_retry_lanes`) | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, `lane_second_move`, `runs/2026-12-25-set-line-mend.md`, on the RTL of commit 45df216, the same figures on that of commit b46fd01 (`runs/2026-12-28-grant-tree-ooc.md`) |
 | Units out of context at 120 MHz | flow unit (dispatcher and flow table) 124.97, 122.07 and 120.34 on seeds 1 to 3 (`tb/unit/flow/ooc.sh`, RTL of commit b46fd01, `runs/2026-12-28-grant-tree-ooc.md`); release path 145.94 to 148.46 (inline) and 138.37 to 143.16 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb and the release path on that of commit bce8077 (`runs/2026-12-25-fin-room-ooc.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
 | Rate runs, 10 ms at line rate on four ports | `make rate`: 8 of 8 runs as listed. Minimum-size frames (59,524) with no loss and alerts equal to the single-lane model; the deadline runs, with 1,340 frames abandoned, give the single-lane model's 37 alerts; no run loses a frame | `runs/rate-2026-12-28-b46fd01.md`, on the RTL of commit b46fd01 (the same figures as commit 45df216) |
-| Line coverage of the testbench | 96.7% of 4,968 RTL lines, 95.8% from the 46 top-level runs alone; seven files below 90% (K21) | `make coverage` on the RTL of commit 45df216, `runs/2026-12-26-signoff-45df216.md` |
+| Line coverage of the testbench | 96.8% of 4,983 RTL lines, 95.8% from the 46 top-level runs alone; seven files below 90% (K21) | `make coverage` on the RTL of commit b46fd01, `runs/2026-12-28-signoff-b46fd01.md` |
 | Four-state run after reset | no unknown control output after the configuration reset in either image (`non_ip`, Icarus; the reset ends at 17,788,352 and 17,789,082 ps); a planted X is caught (134,204 unknown outputs) | `make fourstate` on the RTL of commit b46fd01, `runs/2026-12-28-signoff-b46fd01.md` (and `runs/2026-12-21-coverage-fourstate.md` for the method) |
 | Murphi models | `make model`: the migration protocol (72,186,834 states, 193 s) and the flow-table pipeline (673,493 states, 169 s) report no error within the 300 s limit. The pipeline model follows the frame end taken by its lookup and the narrow set lock, and catches 12 planted faults (`make -C formal planted`, 15 of 15 with the migration model's); it leaves out the room wait, the two-cycle guard of a victim, migration, ageing and the blocked flags (Specification 6.10); neither model holds abandonment, the write-request copy or the choice of a move's target | `make model` on the tree of commit 45df216 and later, `runs/2026-12-26-signoff-45df216.md` |
 | Planted faults | three drawn faults (receive MAC, parser, pin constraints) caught by their checks | `tests/cases/faults.tsv`, every CI run |
 | Shell netlist and lock | the shell is synthesized once and is the same netlist in both images (checked by `flow/netlist.py`); `make lock` writes the same 16,823-cell lock on every run; the shell placements of the two images compare equal, and a swapped pair of cells fails the compare | `runs/2026-12-21-floorplan-routed.md`, on the tree of commit dfbb548 with the floorplan change (landed as d31e13f), before skipping |
 | Hold analysis | nextpnr-ecp5 reports hold violations when they exist: `flow/hold_probe.sh` builds a design with one and fails if it is not reported | `flow/hold_probe.sh`, `runs/2026-12-21-floorplan-routed.md`, commit d31e13f |
-| Netlist smoke test | `tiny_rules` on the synthesized core: 8 of 8 alerts (inline) and 9 of 9 (sensor), no difference to the model (`make smoke`) | `runs/2026-12-26-signoff-45df216.md`, RTL of commit 45df216 |
+| Netlist smoke test | `tiny_rules` on the synthesized core: 8 of 8 alerts (inline) and 9 of 9 (sensor), no difference to the model (`make smoke`) | `runs/2026-12-28-signoff-b46fd01.md`, RTL of commit b46fd01 |
 
 ### Open
 
