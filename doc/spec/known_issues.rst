@@ -6,21 +6,21 @@ sections above give the details, and each figure names the run or test that made
    ====  ==========================================================  ========================================================
    Id    Issue                                                       Reason or state
    ====  ==========================================================  ========================================================
-   K2    The core clock misses 90 MHz in the sensor image and on     The last finished layout is that of commit 877b154
-         one inline seed                                             (run record 2026-12-23-layout-877b154, free placement):
-                                                                     the inline image reaches 92.40 MHz on seed 1 and 83.39
-                                                                     MHz on seed 3, the sensor image 89.06 and 88.90 MHz on
-                                                                     seeds 1 and 2, below the 91.35 and 91.40 MHz of commit
-                                                                     92d85dd, with the enable of a lane's fin registers, the
-                                                                     flow table's grant into pg_ref and a release queue's
-                                                                     store-room test as worst paths. Commit 45df216 loads the
-                                                                     fin registers on the flag and registers the tail of the
-                                                                     store-room test (sections 10.9 and 7.6), but its layout
-                                                                     on seeds 1 to 4 of both images did not finish routing:
-                                                                     29,428 to 118,573 wires were still overused after about
-                                                                     5,650 s, at 92.5% (inline) and 93.1% (sensor) of the
-                                                                     logic cells and 205 of 208 block RAMs (run record
-                                                                     2026-12-26-layout-45df216)
+   K2    The core clock misses 90 MHz on one inline seed, and        The layout of commit b46fd01 (run record
+         the release rule's second seed is not shown                 2026-12-28-layout-b46fd01, free placement) finished
+                                                                     three of eight runs: the sensor image meets every clock
+                                                                     on its committed seed 1 (core 96.47 MHz), and the inline
+                                                                     image on seed 4 (93.53 MHz) but reaches 86.91 MHz on
+                                                                     seed 3, on a lane's copied read request through the
+                                                                     round robin into a write busy flag, with two routes of
+                                                                     about 3.1 ns across the device. Inline seeds 1 and 2 and
+                                                                     sensor seeds 2 to 4 did not finish routing and were
+                                                                     stopped, at 92.9% (inline) and 93.2% (sensor) of the
+                                                                     logic cells and 205 of 208 block RAMs. So neither image
+                                                                     has the committed seed and one other with every clock
+                                                                     met. The last layout with the committed inline seed met
+                                                                     is that of commit 877b154 (92.40 MHz, run record
+                                                                     2026-12-23-layout-877b154)
    K3    The fully replicated 512-rule set leaves little room for    7,638 of 8,192 transition entries and 61 of 64 class
          a live update                                               maps per pair, three maps kept free for updates
                                                                      (runs/fill-ics512-live-update.md). New versions share

@@ -441,8 +441,10 @@ select and its 16-bit compare into the FIFO's word count (7.09 ns, seed 2).
   into the registered arbiter (7.1).
 - The store-room test was the worst path of inline seed 3 in the layout of commit 877b154
   (11.99 ns, 9.65 ns of it routing, run record 2026-12-23-layout-877b154). Its tail is registered
-  since commit bce8077, whose layout in commit 45df216 did not finish routing (run record
-  2026-12-26-layout-45df216). The layouts report only the
-  worst path of each clock, so the margin of the other release paths there is not known.
+  since commit bce8077. In the layout of commit b46fd01 the worst path of sensor seed 1 is a
+  release queue's free status into ``dl_known`` (10.37 ns, with the core clock met), and no
+  release path is the worst of the two finished inline runs (run record
+  2026-12-28-layout-b46fd01). The layouts report only the worst path of each clock, so the margin
+  of the other release paths there is not known.
 - The resource table of 7.12 was counted before the late lookup was split. The collector has
   since gained about 45 flip-flops for the stage register and its word count.

@@ -19,15 +19,15 @@ testbenches that pass under Verilator as they are. ``tb_host`` and ``tb_abandon`
 Verilator, and the front, lane and flow testbenches are driven by Python on Icarus, so none of
 these adds to the figure. ``make coverage`` fails when any run fails or leaves no
 data, and when the merged total is below 90%. The results are given below, both over the same
-lines (run record 2026-12-26-signoff-45df216, RTL of commit 45df216).
+lines (run record 2026-12-28-signoff-b46fd01, RTL of commit b46fd01).
 
 .. table:: Line coverage of rtl/
 
    ==============================  ======  =======  ========
    Data                            Lines   Reached  Coverage
    ==============================  ======  =======  ========
-   Top-level CI runs alone         4,968   4,760    95.8%
-   With the unit testbenches       4,968   4,806    96.7%
+   Top-level CI runs alone         4,983   4,776    95.8%
+   With the unit testbenches       4,983   4,822    96.8%
    ==============================  ======  =======  ========
 
 The files that stay below 90% with every run merged are listed below, with what their missing

@@ -60,8 +60,8 @@ section 11, list every open item with its reason.
 | Capture path of the sensor image | 123 of 123 alerted frames of `ics512_sensor` read back by the host equal to the model; 78 frames dropped whole and counted by a 32-word ring in `capture_overflow`; a hram reset in mid-capture in `capture_hram_reset`; the hram clock at 142.1 to 153.9 MHz out of context (133 MHz target) | `runs/2026-12-21-capture-path.md`, `runs/2026-12-21-capture-ooc.md`, commit dfbb548 |
 | Domain resets and relays | rx, tx, host, core, ref and hram resets alone in mid-traffic with a first access after each, lost lock of each PLL and a watchdog stall drive the relays as specified; no crossing takes a transfer while the logic behind it is in reset (testbench assertions) | `runs/2026-12-21-domain-resets.md`, commit 17bf796; the hram reset in `runs/2026-12-21-capture-path.md`, commit dfbb548 |
 | Host-domain reset, bridge turn and watchdog | eight records waiting in the record FIFO all arrive after a host reset (none before); a read among streaming records is answered in 0.94 us, the bus turning after at most 64 bytes; a host reset with WDOG_TIMEOUT at its reset value restarts the watchdog count (`tb_watchdog`) | `runs/2026-12-21-fault-cases.md`, commit fd6ce78 |
-| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit 877b154 every finished routed image passes: hold margin 1.50 to 2.14 ns, input setup 2.20 to 3.10 ns and output 0.81 to 1.64 ns on sensor seeds 1 and 2 and inline seeds 1 and 3 | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-23-layout-877b154.md` |
-| Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42, 5a8ebc8, 0342763, f41f5e6, e7436cb, 92d85dd and 877b154, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-23-layout-877b154.md` |
+| Host bridge timing budget | every input passes a 59-tap delay line in its I/O cell; hold margin 1.34 ns at the registers (0.67 ns from pad and delay line alone), input setup margin 2.77 ns, output margin 0.82 ns, the data bus driven a cycle before WR#; read from routed images by `flow/host_timing.py` (Interface 1.3). On the RTL of commit b46fd01 every finished routed image passes: hold margin 1.34 to 1.82 ns, input setup 1.35 to 2.97 ns and output 0.66 to 1.85 ns on sensor seed 1 and inline seeds 3 and 4 | `runs/2026-12-21-host-bridge-io.md`, images of commit 9fcabe1 with the delay lines (enable a cycle ahead added after it); `runs/2026-12-28-layout-b46fd01.md` |
+| Global clocks | all ten clocks on global networks in every routed image of commits 9fcabe1, 81b8476, e2c4f42, 5a8ebc8, 0342763, f41f5e6, e7436cb, 92d85dd, 877b154 and b46fd01, where two were on general routing before the new order; `flow/globals_probe.sh` fails with the old order (K26) | `runs/2026-12-21-host-bridge-io.md`, `runs/2026-12-21-pnr-81b8476.md`, `runs/2026-12-23-layout-877b154.md`, `runs/2026-12-28-layout-b46fd01.md` |
 | Blocked marks and ageing | a blocked connection's retransmission is dropped after a flood of new connections evicts it (`k10_blocked_flood`); idle entries age out after the FLOW_AGE time, in the model too (`k11_flow_ageing`) | commit 012182a |
 | Dispatcher rate | 10.04 cycles per frame on hits and 13.06 on inserts (`rate_hit`, `rate_insert`), 10.55 and 10.58 on hits and 13.51 and 13.52 on inserts for four ports of minimum-size frames, against 15.1; one flow-table set serves 10.02 cycles per frame on hits and 13.30 on inserts, so four ports of minimum-size frames that all open new connections in one set keep up (`set_insert_line`), and the lanes of such a set keep up with two jobs a frame (`set_line3_two`, `set_line_two`); a head frame whose lane queue is full waits for room without holding the engine, and the ports that share the lane dispatch alike (`set_retry_lanes`) | `tb/unit/flow` cases `line_*`, `set_*`, `lane_full`, `lane_move`, `lane_second_move`, `runs/2026-12-25-set-line-mend.md`, on the RTL of commit 45df216, the same figures on that of commit b46fd01 (`runs/2026-12-28-grant-tree-ooc.md`) |
 | Units out of context at 120 MHz | flow unit (dispatcher and flow table) 124.97, 122.07 and 120.34 on seeds 1 to 3 (`tb/unit/flow/ooc.sh`, RTL of commit b46fd01, `runs/2026-12-28-grant-tree-ooc.md`); release path 145.94 to 148.46 (inline) and 138.37 to 143.16 (sensor); alert collector 140.96 to 151.24; front end 143.9 to 159.7; hit records 142.0 to 145.3; HyperRAM controller and DMA 142.1 to 153.9 at 133 | seeds 1 to 3 of `flow/ooc_units.sh` and `tb/unit/front/ooc.sh` on the RTL of commit e7436cb and the release path on that of commit bce8077 (`runs/2026-12-25-fin-room-ooc.md`); hit records and HyperRAM from `doc/spec/datapath.rst` and `runs/2026-12-21-capture-ooc.md` |
@@ -78,7 +78,7 @@ section 11, list every open item with its reason.
 
 | Item | State |
 |---|---|
-| Core clock in the full device | the last finished layout is that of commit 877b154: on its RTL, placed freely without the lock, the inline image meets 90 MHz on the committed seed 1 (92.40 MHz) and reaches 83.39 MHz on seed 3, but the sensor image misses 90 MHz on both of its finished seeds, 89.06 MHz on seed 1 and 88.90 MHz on seed 2, where commit 92d85dd reached 91.35 and 91.40 MHz; sensor seeds 3 and 4 and inline seeds 2 and 4 did not finish routing and were stopped. The new worst path is the enable of a lane's `fin` registers, which spans the device; the others are the flow table's grant into `pg_ref` and a release queue's store-room test. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 92.3% (sensor) and 92.0% (inline) of the logic cells and 205 of 208 block RAMs. The release rule of the committed seed and one other is therefore not met for the sensor image, and `make release`, whose locked placement does not route, has not passed (K25) (`runs/2026-12-23-layout-877b154.md`, K2). Commit 45df216 holds those two changes, which load the `fin` registers on the flag and register the tail of the store-room test (`runs/2026-12-25-fin-room-ooc.md`), with the flow-table mend; its layout on seeds 1 to 4 of both images did not finish routing, with 29,428 to 118,573 wires still overused after about 5,650 s, so the figures above, of commit 877b154, are those of the last finished layout (`runs/2026-12-26-layout-45df216.md`) |
+| Core clock in the full device | the layout of commit b46fd01, placed freely without the lock, finished three of eight runs. The sensor image meets every clock on the committed seed 1 (core 96.47 MHz, worst path a release queue's free status into `dl_known`), and the inline image on seed 4 (93.53 MHz, worst path the transition loop), but the inline image reaches 86.91 MHz on seed 3, on a lane's copied read request through the round robin into a write busy flag with two routes of about 3.1 ns across the device. Inline seeds 1 and 2 and sensor seeds 2 to 4 did not finish routing and were stopped. Every finished run meets every other clock with no hold violation and all ten clocks on globals, at 92.9% (inline) and 93.2% (sensor) of the logic cells and 205 of 208 block RAMs. Neither image therefore shows the committed seed and one other with every clock met, and `make release`, whose locked placement does not route, has not passed (K25) (`runs/2026-12-28-layout-b46fd01.md`, K2). The last layout that met 90 MHz on the committed inline seed is that of commit 877b154 (92.40 MHz on seed 1, 83.39 MHz on seed 3, sensor 89.06 and 88.90 MHz, `runs/2026-12-23-layout-877b154.md`) |
 | Lane pair out of context, and the flow unit's margin | the flow unit meets 120 MHz on seeds 1 to 3 but reaches 119.30 and 119.59 MHz on seeds 5 and 6, on the grant and on the port pick (`tb/unit/flow/ooc.sh`, RTL of commit b46fd01, `runs/2026-12-28-grant-tree-ooc.md`); the lane pair reaches 118.43, 132.84 and 130.11 MHz placed freely, seed 1 below 120 MHz on the job state into its own enable (`tb/unit/lane/ooc.sh`, RTL of commit 3300d24, `runs/2026-12-25-fin-room-ooc.md`) (K32) |
 | Floorplan | with the locked shell, the fixed rectangle and the pair windows the inline image routes at 69.26 MHz core on seed 1 and the sensor image does not route (K25), both before skipping; the lock is stale since the host bridge's delay lines were added, and `make lock` was not run again; `make layout` places both images without the lock (`runs/2026-12-21-floorplan-routed.md`). No floorplanned run of the design with skipping exists |
 | Lasting lane overload | a walked minimum-size job takes about 41 cycles of its lane, so two ports of such frames on one lane keep up only by abandonment; the ports share the lane's freed room and both shed frames, but `lane_bucket` abandons only 4 to 43 frames of port 0 against 207 to 261 of port 1 over its CI seed and seeds 1 to 6 (K19, `runs/2026-12-25-set-line-mend.md`) |
