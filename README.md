@@ -26,7 +26,7 @@ model are Python.
 The tools (Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3.11)
 are those of the build machine. CI synthesizes and packs both images and checks the shell identity
 and the host bridge's delay lines, but places and routes neither. `.ci/run` in a clean clone of
-commit 9526334 with an empty HOME passed in about 16 minutes beside seven place-and-route runs
+commit 9526334 with an empty HOME passed in about 16 minutes beside six place-and-route runs
 (images 728 s, lint 68 s, pytest 417 s, unit 473 s, top 945 s with 47 passed, faults 571 s). Placement, routing and timing come from
 `make layout` and `make release`, and `make layout` reads the host bridge budget of both routed
 images (`flow/host_timing.py`).
@@ -85,7 +85,7 @@ section 11, list every open item with its reason.
 | Take order with a full descriptor queue | the takes follow the wire only while a port's queue of 32 has room, so a set pending for 32 minimum-size frame times, or a lane that stays full, can move a port's takes and its alerts against the model (K30) |
 | Long runs of one set at line rate | the model stops on two evicting frames of one set within its order margin, so `set_insert_line` ends at 640 frames a port, and `set_retry_lanes` runs 600 frames a port because its frame events come close to the host bridge rate (K31, `runs/2026-12-25-set-line-cases.md`) |
 | Live rule updates beside the full set | 14 of 28 one-literal changes and 2 of 16 offset changes of the 512-rule set load live; the others need a full reload, and no rule can be added to a set of 512 (K3) |
-| Rate runs | full-size frames of one class are walked 1.92 times with 373 late verdicts and none abandoned, and the overload mix has 9 late verdicts in each image, on the RTL of commit 45df216, as at commit 877b154 (409, 2 and 11 at commit e7436cb); both stay listed misses (K5, K20) (`runs/rate-2026-12-26-45df216.md`) |
+| Rate runs | full-size frames of one class are walked 1.92 times with 373 late verdicts and none abandoned, and the overload mix has 9 late verdicts in each image, on the RTL of commit b46fd01, as at commits 45df216 and 877b154 (409, 2 and 11 at commit e7436cb); both stay listed misses (K5, K20) (`runs/rate-2026-12-28-b46fd01.md`) |
 | Skipping | walked bytes reach 1.92 times the arriving bytes on full-size frames of one class in the rate run, cause not found; only 15 hits per frame are kept, and walking starts after the frame end (K5) |
 | Capture path | the HyperRAM read sampling phase is fixed and has no margin over the assumed clock-to-data range, and the ring holds 200 ms of excess only for frames of about 480 B and more (K7) |
 | Release runs | `make release` (hold probe, four seeds per image with the lock, timing enforced) has not passed: the locked sensor image does not route (K25). CI synthesizes and packs both images; `make layout` places and routes them without the lock, timing reported, not enforced |

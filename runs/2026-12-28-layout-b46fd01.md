@@ -12,11 +12,11 @@ the device, against 77,408 and 77,890 at commit 45df216, and 205 of 208 DP16KD.
 
 ## Finished runs
 
-| Image | Seed | Run time | Core clock | Every other clock | Hold | Globals | Host bridge |
+| Image | Seed | Place and route | Core clock | Every other clock | Hold | Globals | Host bridge |
 |---|---|---:|---:|---|---|---|---|
-| sensor | 1 | 6,500 s | 96.47 MHz, met | met | no violation | 10 of 10 | pass: hold margin 1.34 ns, input setup 2.97 ns, output 0.70 ns |
-| inline | 3 | 6,787 s | 86.91 MHz, fails 90 MHz | met | no violation | 10 of 10 | pass: hold margin 1.82 ns, input setup 2.73 ns, output 1.85 ns |
-| inline | 4 | 10,707 s | 93.53 MHz, met | met | no violation | 10 of 10 | pass: hold margin 1.81 ns, input setup 1.35 ns, output 0.66 ns |
+| sensor | 1 | 6,115 s | 96.47 MHz, met | met | no violation | 10 of 10 | pass: hold margin 1.34 ns, input setup 2.97 ns, output 0.70 ns |
+| inline | 3 | 6,779 s | 86.91 MHz, fails 90 MHz | met | no violation | 10 of 10 | pass: hold margin 1.82 ns, input setup 2.73 ns, output 1.85 ns |
+| inline | 4 | 10,699 s | 93.53 MHz, met | met | no violation | 10 of 10 | pass: hold margin 1.81 ns, input setup 1.35 ns, output 0.66 ns |
 
 Sensor seed 1 meets every clock. Its worst core path is the release queue's free status into
 `dl_known`, 10.37 ns, of which 8.06 ns is routing:
